@@ -404,6 +404,7 @@ Addr Name          Type Reset      Fields
 0x08 UDP_PORTS     rw   0          bits 31:16 source, 15:0 destination port
 0x09 IP_FIELDS     rw   0x4000     bits 15:8 TTL, 7:0 TOS
 0x0A TIMEOUT       rw   0x10_03E8  bits 20:16 buckets, 15:0 tick cycles
+0x0B START_SEQ     rw   0          first sequence number, see below
 0x10 NEXT_SEQ      ro   0          ``next``
 0x11 BASE_SEQ      ro   0          ``base``
 0x12 SENT          ro   0          datagrams sent for the first time
@@ -412,6 +413,13 @@ Addr Name          Type Reset      Fields
 0x15 ACK_DROPPED   ro   0          acknowledgments dropped (session, range)
 0x16 FRAGMENTS     ro   0          fragments received
 ==== ============= ==== ========== ==========================================
+
+A write to START_SEQ also sets ``base`` and ``next`` to the written
+value, but only while the channel holds no datagram and no fragment is
+being written (every credit returned). At any other time the register
+takes the value and the window is unchanged. Software uses it to start a
+session at a number of its choice; sequence numbers wrap from
+0xFFFF_FFFF to 0.
 
 Top registers (unit 4)
 

@@ -1,0 +1,20 @@
+// Sizes shared by the top and the channel partition
+package rudp_pkg;
+
+  // Retransmit window: 8 or 16 slots only, so a slot stays continuous across the 2^32 wrap
+  localparam int WINDOW_SLOTS = 16;
+  localparam int SLOT_BITS = $clog2(WINDOW_SLOTS);
+
+  // 8 KB buffer split into slots of 64-bit words
+  localparam int BUFFER_WORDS = 1024;
+  localparam int PAYLOAD_WORDS = BUFFER_WORDS / WINDOW_SLOTS;
+  localparam int PAYLOAD_BITS = $clog2(PAYLOAD_WORDS);
+
+  // Fragment limits
+  localparam int MAX_FRAGMENT_WORDS = 512;
+  localparam int MAX_DATAGRAMS = MAX_FRAGMENT_WORDS / PAYLOAD_WORDS;
+
+  // Datagram layout on the MAC stream
+  localparam int HEADER_WORDS = 13;
+
+endpackage
