@@ -1,0 +1,86 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in
+it and saw only the requirements (Banchory-RUDP requirements) and the
+plan. A second reading of the plan followed. Each row gives the failing
+case that was shown, its severity, the fix now in the specification
+(doc/interface.rst and doc/plan.rst), and the test or run that covers
+it. A test is named by its bench run (``+test=NAME``), a protocol model
+by its file under ``protocol/``.
+
+First review
+------------
+
+==== ======== ================================================ ============================================== ====================================
+Row  Severity Failing case                                     Fix                                            Covered by
+==== ======== ================================================ ============================================== ====================================
+R1   serious  16 slots hold 100 to 115, 100 is lost, and a     Slots are used in sequence order, and credits  pipeline model; ``lost_one``
+              bitmap frees 101 to 115. The 15 credits let the  are returned only as the base advances, which
+              next fragment take 116, which maps to the slot   stops at an unacknowledged, queued or
+              still holding 100.                               still-read slot.
+R2   serious  A registered ``mac_ready`` leaves the sender     ``mac_ready`` drives only the select of a      ``workload`` (intake_rate_pct);
+              unsure whether its last word went, so it can     two-entry output buffer at the south pins,     placed timing of the
+              drive valid only every other cycle: 4 words in   held to 1.5 ns inside the partition.           ``mac_ready`` path
+              12 cycles at ready 1,1,0.
+R3   serious  One ``reg_valid`` reached all four channels, so  One ``reg_valid`` per channel and a tied       ``config``
+              a write of channel 2's address changed every     ``channel_id`` input.
+              channel's headers.
+R4   serious  A cumulative number that frees only its own      Apply only if base - 1 <= cum <= next - 1      message model; ``bad_acks``
+              slot resends earlier slots for ever after a      modulo 2^32, cum frees base through cum,
+              lost acknowledgment; one that frees everything   bitmap bits count only between cum and next,
+              up to it lets an old acknowledgment free new     first number after reset stated.
+              slots after a core reset.
+R5   serious  A ring reset cleared the request bundle between  Four-phase handshake, flags alone reset,       ``resets``
+              core edges, and a short core reset could end     bundle in registers without reset taken on
+              before the ring saw it.                          the synchronized flag, each reset at least 4
+                                                               ``ring_clk`` cycles, error answer while the
+                                                               core is in reset.
+R6   serious  A core reset at word 100 of a 400-word fragment  The length field alone sets credits and bus    ``framing``
+              made word 101 a header of length 3, and the      words, mismatches are padded or cut, illegal
+              credit counter stayed four high.                 lengths dropped to ``in_last``, all counted;
+                                                               after a reset the intake drops words through
+                                                               the first ``in_last``.
+R7   serious  Fragments under 16 words can't keep one intake   The specification states the size floor and    ``workload``; ``short``
+              word per cycle on four MACs at two in three.     the acknowledgment round trip for full rate.
+R8   minor    12 slots don't divide 8 KB into whole words,     ``WINDOW_SLOTS`` is 8 or 16 only.              ``wrap``
+              and 2^32 mod 12 = 4 puts two live numbers in one
+              slot at the wrap.
+R9   minor    The partition's reset fanned out from its port,  ``rst_n`` is registered at the partition's     signoff ``clocks`` at the partition
+              so every flop was a port register under the      pin.
+              300 ps bound.
+R10  minor    A flat 250 ps skew bound did not combine with    The bound was dropped; skew and insertion are  flat timing run
+              the per-level port bound: a partition register   measured and reported with each bus's flat
+              280 ps from its own mean passed at its level     slack.
+              and failed flat.
+R11  minor    The SRAM read capture has about 0.8 ns, not      Capture flops next to the macro pins, bank     placed and routed timing of the
+              1 ns, and macro inputs need about 1 ns of hold.  select a cycle later, macro clocks planned      macro paths at both corners
+                                                               0.5 ns early, hold buffers counted.
+==== ======== ================================================ ============================================== ====================================
+
+Second review
+-------------
+
+==== ======== ================================================ ============================================== ====================================
+Row  Severity Failing case                                     Fix                                            Covered by
+==== ======== ================================================ ============================================== ====================================
+S1   serious  After a core reset alone a channel restarts at   Every datagram carries the channel's session   message model (session variant);
+              0. The farm, expecting 10, answers cum = 9 to    number, and acknowledgments carry it back.     ``bad_acks`` (old acknowledgment
+              the new 0 to 9, and the channel frees ten slots  Software writes a new ``SESSION`` after a      after a core reset, wrong session)
+              the farm never kept.                             core reset before enabling the channel; the
+                                                               window drops other sessions. The partition
+                                                               gains ``ackd_session[7:0]``.
+S2   serious  Every fourth event at 512 words and the rest at  The full-rate conditions add channel balance;  ``short`` (unbalanced mix against its
+              16 overload channel 0; the intake falls to 33%   the workload uses consecutive events of equal   ceiling); ``workload``
+              although every fragment meets the 16-word floor. size, and mixed sizes are measured against
+                                                               their ceiling.
+S3   serious  A read followed at once by another frame on the  The ring master keeps one frame on the ring;   ``ring`` (overrun); ring port
+              ring has its answer and the second frame meet at a frame that reaches a busy node is dropped  assertion
+              ``ring_out``.                                    and counted in RING_OVERRUN.
+==== ======== ================================================ ============================================== ====================================
+
+The session number changes the partition's ports, so the change was
+read again against the plan's pin and timing budgets: the ack dispatch
+grows from 48 to 56 bits plus the valids, still one station in the
+middle of the die, and the window compares 8 more bits in the cycle
+before it applies the acknowledgment.
