@@ -1,0 +1,140 @@
+Banchory-RUDP design plan
+=========================
+
+Banchory-RUDP is the readout sender of the detector front-end chip.
+Event fragments arrive from the aggregator on a 64-bit stream, wait in a
+4 KB intake FIFO and are handed whole to one of four identical channels.
+Each channel cuts its fragments into UDP datagrams, keeps every datagram
+in a retransmit buffer until the DAQ farm acknowledges it, and sends new
+datagrams and resends to its link MAC on a 32-bit stream. Selective
+acknowledgments come back on one 32-bit stream and are checked and
+dispatched by the top. Configuration and status are reached from the
+chip's register ring through one ring node. The port and register
+behaviour is specified in doc/interface.rst; this document covers the
+structure, clocking, floorplan and budgets. Figures come from the
+Banchory-RUDP requirements unless a run is named.
+
+Levels
+------
+
+The design has two levels in IHP SG13G2. The channel partition
+``rudp_channel`` is laid out once and placed four times as
+``u_channel0`` to ``u_channel3``, west to east. The top ``rudp_sender``
+holds the intake FIFO, the distributor, the acknowledgment receiver, the
+ring node and the stations of the long buses.
+
+===== ========================= ==================================================
+Level Unit                      Job
+===== ========================= ==================================================
+top   ``rudp_intake_fifo``      intake framing and the 512 x 64 FIFO bank
+top   ``rudp_distributor``      picks the channel, waits for credits, drives the
+                                fragment bus back to back
+top   ``rudp_ack_receiver``     checks and dispatches acknowledgments
+top   ``rudp_ring_node``        ring node and the ring-to-core crossing
+top   ``rudp_bus_station``      one register stage of a long bus
+part. ``rudp_segmenter``        datagrams, sequence numbers, payload checksum
+part. ``rudp_retx_buffer``      two 512 x 64 banks and their read capture
+part. ``rudp_window``           slot states, acknowledgment loop, timeout wheel,
+                                credit return
+part. ``rudp_scheduler``        resends first, then new datagrams
+part. ``rudp_header_builder``   headers, checksums, payload, MAC output buffer
+part. ``rudp_channel_regs``     channel registers on the register bus
+===== ========================= ==================================================
+
+Clocks, resets and modes
+------------------------
+
+============ ===================================== ============ ============
+Clock        Where                                 ``func``     ``shift``
+============ ===================================== ============ ============
+``clk``      core, both levels                     8.333 ns     40 ns
+``ring_clk`` ring node, top only, asynchronous     40 ns        40 ns
+============ ===================================== ============ ============
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in both modes.
+Timing is signed off at the slow corner (1.08 V, 125 C) for setup and at
+the slow and fast corners for hold, with 5% OCV on cells and nets. In
+``shift`` the ports ``scan_en`` and ``test_mode`` are held at 1.
+
+The core reset is synchronized once in the top and reaches each
+partition through one register stage, so the four channels and the top
+leave reset on the same ``clk`` edge. Inside the partition ``rst_n``
+passes one more flip-flop at its pin, which asserts asynchronously and
+releases on the next edge. The partition's reset tree therefore starts
+at a register and its ``rst_n`` port is timed as a synchronous input.
+The ring reset has its own synchronizer in the ``ring_clk`` domain.
+
+The only crossing between clocks is the ring node's four-phase request
+and acknowledge. Only the two flags are reset and synchronized; the
+address, data and write bit sit in registers without reset and are taken
+on the synchronized flag. The constraints bound the crossing paths with
+a maximum delay of one ``clk`` period and no hold check.
+
+Every flip-flop is a scan flop, and register banks with an enable are
+clock gated through ``rudp_clock_gate`` (sg13g2_slgcp_1, test enable on
+``test_mode``). Chains never mix clocks. The partition has four chains.
+The top has five: chains 0 to 3 run through the top's own ``clk`` flops
+and then through chain k of ``u_channel0`` to ``u_channel3``, and chain
+4 holds the ``ring_clk`` flops.
+
+Memories
+--------
+
+All 18 memories are RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77
+um, every pin on the bottom edge, supply on Metal4), joined in pairs by
+``rudp_sram_bank`` into 512 x 64 banks with port A for writes and port B
+for reads. The intake FIFO uses one bank and each partition two.
+
+At the slow corner a macro's clock-to-output is 6.6 ns, 6.9 ns with OCV,
+which leaves about 0.8 ns of the period after uncertainty and the
+capture flop's setup. Read data is captured by flip-flops next to the
+macro pins with no logic between, and bank selection happens a cycle
+later. The macro inputs need about 1 ns of hold at the slow corner, so
+each macro's clock pins are planned about 0.5 ns ahead of the registers
+that drive and capture them. The macro has no read-write conflict
+handling, and the design never reads the word that it writes in the same
+cycle.
+
+Acknowledgment latency
+----------------------
+
+An acknowledgment must reach the window of any channel within 7 cycles
+of its last word at the pins. Edge 0 takes the last word at the pins.
+
+==== ================== ==================================================
+Edge Where              Work
+==== ================== ==================================================
+1    ack receiver       last word registered
+2    ack receiver       checksums folded and compared, header checks
+3    ack receiver       verdict, bitmap aligned, channel decoded, dispatch
+4    bus station        middle of the die
+5    partition          ``ackd_*`` registered at the pins
+6    partition          window state written
+==== ================== ==================================================
+
+This leaves one cycle in hand, which is kept for a second station if the
+flat slack of the dispatch bus needs one.
+
+Port budgets
+------------
+
+The top's budgets count from the mean clock arrival at the registers,
+with sg13g2_buf_4 driving every input and 10 fF on every output. After
+the 0.25 ns setup uncertainty the block keeps, inside:
+
+============================ =========== ===========================
+Interface                    Outside     Inside the block
+============================ =========== ===========================
+intake (west)                3.8 ns      4.28 ns
+acknowledgments (east)       4.2 ns      3.88 ns
+MAC ports (south), each way  5.4 ns      2.68 ns
+ring (north, ``ring_clk``)   16 ns       23.75 ns
+============================ =========== ===========================
+
+The partition gives the top 5.5 ns of the cycle on every north port, each
+way, which leaves the partition 2.58 ns from or to its pin register. On
+the MAC port the top keeps 0.6 ns beyond the MAC's 5.4 ns for its port
+buffer and the wire to the partition's pin, so the partition is
+constrained at 6.0 ns each way and has 2.08 ns inside. The path from
+``mac_ready`` to the output buffer's load select is held to 1.5 ns
+inside the partition, which is an input delay of 6.58 ns.
