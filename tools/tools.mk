@@ -1,0 +1,6 @@
+# Commands of the synthesis, layout, simulation and equivalence tools
+
+SYNTH_RUN = gatesyn tools/synth.tcl
+PNR_RUN = laypnr -exit
+EQUIV_RUN = eqcheck
+SIM_RUN = poppy sim
