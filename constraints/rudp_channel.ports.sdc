@@ -1,0 +1,52 @@
+# rudp_channel ports, shared by both modes
+
+# Loads, drivers and derates
+set_load 0.010 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_ref [at_mean_arrival clk]
+
+# North edge, top side of the partition budget
+set north_budget 5.5
+
+# Fragment bus and acknowledgment dispatch
+set_input_delay {*}$clk_ref -max $north_budget [get_ports {frag_*}]
+set_input_delay {*}$clk_ref -min 0.0 [get_ports {frag_*}]
+set_input_delay {*}$clk_ref -max $north_budget [get_ports {ackd_*}]
+set_input_delay {*}$clk_ref -min 0.0 [get_ports {ackd_*}]
+
+# Credit return
+set_output_delay {*}$clk_ref -max $north_budget [get_ports {credit_*}]
+set_output_delay {*}$clk_ref -min 0.0 [get_ports {credit_*}]
+
+# Register bus
+set_input_delay {*}$clk_ref -max $north_budget [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$clk_ref -min 0.0 [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$clk_ref -max $north_budget [get_ports {reg_rvalid reg_rdata[*]}]
+set_output_delay {*}$clk_ref -min 0.0 [get_ports {reg_rvalid reg_rdata[*]}]
+
+# Channel number, reset and test
+set_input_delay {*}$clk_ref -max $north_budget [get_ports {channel_id[*] rst_n}]
+set_input_delay {*}$clk_ref -min 0.0 [get_ports {channel_id[*] rst_n}]
+set_input_delay {*}$clk_ref -max $north_budget [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$clk_ref -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$clk_ref -max $north_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_ref -min 0.0 [get_ports {scan_out[*]}]
+
+# MAC stream, south edge
+set mac_budget 6.0
+set_output_delay {*}$clk_ref -max $mac_budget [get_ports {mac_valid mac_data[*] mac_last}]
+set_output_delay {*}$clk_ref -min 0.0 [get_ports {mac_valid mac_data[*] mac_last}]
+
+# mac_ready drives only the load select of the two-entry output buffer, and
+# that path may take 1.5 ns inside the partition. It is written as an input
+# delay of the period less 1.5 ns, so setup and uncertainty come out of the
+# 1.5 ns. That is tighter than the 6.0 ns MAC budget.
+set_input_delay {*}$clk_ref -max [expr {$clk_period - 1.5}] [get_ports mac_ready]
+set_input_delay {*}$clk_ref -min 0.0 [get_ports mac_ready]

@@ -1,0 +1,13 @@
+# rudp_channel, scan shift mode
+
+set clk_period 40.0
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Every scan flop takes its scan input while shifting
+set_case_analysis 1 [get_ports scan_en]
+# Clock gates are forced open and asynchronous resets held off while shifting
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/rudp_channel.ports.sdc

@@ -1,0 +1,101 @@
+# Partition floorplan: outline from utilization, SRAM column on the west side,
+# logic column to the east, MAC pins south and every other pin north
+
+source flow/common.tcl
+read_physical
+read_timing slow
+read_verilog $build/1_synth.v
+link_design $level
+read_sdc $sdc_func
+set_wire_values
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Cell area as it will be after scan insertion
+set std_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  set twin [[ord::get_db] findMaster [scan_twin [$master getName]]]
+  if {$twin ne "NULL"} { set master $twin }
+  set std_area [expr {$std_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# Banks by instance name, each with its low and high macro
+set banks [dict create]
+foreach inst $macros {
+  if {![regexp {^(.*)[./]u_sram_(low|high)$} [$inst getName] -> bank half]} {
+    error "macro [$inst getName] is not the low or high half of an SRAM bank"
+  }
+  dict set banks $bank $half $inst
+}
+set bank_names [lsort [dict keys $banks]]
+if {[llength $bank_names] != 2} { error "expected two SRAM banks, found: $bank_names" }
+
+# Column height from the macros, width from utilization
+set master [[lindex $macros 0] getMaster]
+set macro_width [expr {[$master getWidth] / double($dbu)}]
+set macro_height [expr {[$master getHeight] / double($dbu)}]
+set column_height [expr {4 * $macro_height + 2 * $pair_channel + $pair_gap + 2 * $macro_halo}]
+set column_width [expr {$macro_width + 2 * $macro_halo}]
+set halo_area [expr {4 * ($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
+set core_area [expr {$std_area / $utilization + $halo_area}]
+set core_width [expr {$core_area / $column_height}]
+
+# The north pins must fit over the logic column, one every second Metal4 track
+set pin_pitch 0.96
+set pin_span [expr {([llength [$block getBTerms]] + 10) * $pin_pitch}]
+set core_width [expr {max($core_width, $column_width + $logic_gap + $pin_span)}]
+
+# Snap to the site grid and the rows
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($column_height / $row_height) * $row_height}]
+set margin_x [expr {ceil($edge_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($edge_margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "floorplan: cell area %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, target utilization %.2f" \
+  $std_area $die_width $die_height $core_width $core_height $utilization]
+
+make_level_tracks
+set_routing_layers -signal $min_layer-$max_layer
+
+# Macros: for each bank the low half faces up (MX) and the high half faces
+# down (R0), so both pin rows open onto the channel between them
+set x [expr {$margin_x + $macro_halo}]
+set y [expr {$margin_y + $macro_halo}]
+foreach bank $bank_names {
+  set low [dict get $banks $bank low]
+  set high [dict get $banks $bank high]
+  place_macro -macro_name [$low getName] -location [list $x $y] -orientation MX -exact
+  set y [expr {$y + $macro_height + $pair_channel}]
+  place_macro -macro_name [$high getName] -location [list $x $y] -orientation R0 -exact
+  set y [expr {$y + $macro_height + $pair_gap}]
+  foreach inst [list $low $high] { $inst setPlacementStatus FIRM }
+}
+
+# Keep-outs: rows are cut a halo's width around every macro
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins over the logic column, MAC stream south and the rest north
+set logic_left [expr {$margin_x + $column_width + $logic_gap}]
+set south_pins [get_ports mac_*]
+set north_pins {}
+foreach port [get_ports *] {
+  if {[lsearch -exact $south_pins $port] < 0} { lappend north_pins $port }
+}
+set_io_pin_constraint -pin_names $south_pins -region bottom:$logic_left-$die_width
+set_io_pin_constraint -pin_names $north_pins -region top:$logic_left-$die_width
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+
+save_stage 2_floorplan

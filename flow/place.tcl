@@ -1,0 +1,35 @@
+# Global placement, scan stitching, port buffers, repair and detailed
+# placement, with the placed timing at the slow corner
+
+source flow/common.tcl
+read_physical
+read_timing slow
+read_db $build/4_pdn.odb
+read_sdc $sdc_func
+set_wire_values
+set_dont_use $dont_use_cells
+
+# Each tie cell drives one pin, next to it
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# First placement, then chains by location
+global_placement -timing_driven -density $place_density
+source flow/scan_stitch.tcl
+
+# Buffers at the ports, then slew, capacitance and fanout
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Placed timing, slow corner, scan off
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/5_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_place_electrical.rpt
+report_design_area
+
+save_stage 5_place

@@ -1,0 +1,37 @@
+# rudp_channel settings, by stage
+
+# Constraints
+set sdc_func constraints/rudp_channel.func.sdc
+
+# Floorplan
+set utilization 0.52
+set macro_halo 5.0
+set pair_channel 42.0
+set pair_gap 12.0
+set edge_margin 10.0
+set logic_gap 20.0
+set min_layer Metal1
+set max_layer TopMetal1
+set pin_hor_layer Metal3
+set pin_ver_layer Metal4
+
+# Scan: four chains on clk, none through hardened blocks
+set scan_clocks {clk 4}
+set block_chains 0
+set scan_block_pattern ""
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set test_mode_port test_mode
+set sync_first_stages {}
+
+# Power grid
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 37.8
+set topmetal1_width 4.0
+set topmetal1_pitch 60.0
+
+# Placement
+set place_density 0.60
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}

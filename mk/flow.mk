@@ -1,0 +1,105 @@
+# Physical flow of both levels, one stamped stage at a time
+
+THREADS ?= 8
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PYTHON ?= python3
+STAMP = $(PYTHON) scripts/stamp.py
+export PDK_ROOT
+
+SRAM_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTER := RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_LIB_SLOW := $(SRAM_REF)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+SRAM_LEF := $(SRAM_REF)/lef/$(SRAM_MASTER).lef
+CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# The package first, then every other unit
+RTL := $(wildcard rtl/rudp_pkg.sv) $(filter-out rtl/rudp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+FLOW_COMMON := flow/common.tcl
+CORNERS := slow typical fast
+
+# Per level
+SDC_rudp_channel := constraints/rudp_channel.func.sdc constraints/rudp_channel.ports.sdc
+SDC_rudp_sender := constraints/rudp_sender.func.sdc constraints/rudp_sender.ports.sdc
+RESETS_rudp_channel := rst_n
+RESETS_rudp_sender := rst_n ring_rst_n
+BLACKBOXES_rudp_channel :=
+BLACKBOXES_rudp_sender := rudp_channel
+CHANNEL_VIEWS := build/rudp_channel/views
+BLOCK_LEFS_rudp_channel :=
+BLOCK_LEFS_rudp_sender := $(CHANNEL_VIEWS)/rudp_channel.lef
+BLOCK_VIEWS_rudp_channel :=
+BLOCK_VIEWS_rudp_sender := $(CHANNEL_VIEWS)/rudp_channel.lef $(foreach c,$(CORNERS),$(CHANNEL_VIEWS)/rudp_channel.$(c).lib)
+
+# Level, stage name, stage script, inputs
+define pnr_stage
+build/$(1)/$(2).odb: $(4) FORCE
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	$$(STAMP) build/$(1)/$(2).stamp --log build/$(1)/logs/$(2).log --env THREADS \
+	  --inputs $(3) $$(FLOW_COMMON) flow/settings/$(1).tcl $$(SDC_$(1)) $(4) \
+	  --outputs build/$(1)/$(2).odb build/$(1)/$(2).def \
+	  -- env LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(THREADS) \
+	     BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" $$(PNR_RUN) $(3)
+endef
+
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1)
+
+synth-$(1): build/$(1)/1_synth.v
+build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	$$(STAMP) build/$(1)/1_synth.stamp --log build/$(1)/logs/1_synth.log --env THREADS \
+	  --inputs tools/synth.tcl $$(RTL) $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) \
+	  --outputs build/$(1)/1_synth.v \
+	  -- env SYNTH_TOP=$(1) SYNTH_OUT=build/$(1) SYNTH_THREADS=$$(THREADS) \
+	     SYNTH_CELL_LIB=$$(CELL_LIB_SLOW) SYNTH_MACRO_LIBS=$$(SRAM_LIB_SLOW) \
+	     SYNTH_BLOCK_LIBS="$$(filter %.slow.lib,$$(BLOCK_VIEWS_$(1)))" \
+	     SYNTH_TECH_LEF=$$(TECH_LEF) SYNTH_CELL_LEF=$$(CELL_LEF) \
+	     SYNTH_MACRO_LEFS="$$(SRAM_LEF) $$(BLOCK_LEFS_$(1))" \
+	     SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_RESETS="$$(RESETS_$(1))" SYNTH_RTL="$$(RTL)" \
+	     SYNTH_SDC=$$(word 1,$$(SDC_$(1))) $$(SYNTH_RUN)
+	@grep -h "^cells\|^registers\|^area\|worst slack" build/$(1)/reports/synth.rpt || true
+
+$(call pnr_stage,$(1),2_floorplan,flow/floorplan_$(1).tcl,build/$(1)/1_synth.v $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),3_scan,flow/scan_insert.tcl,build/$(1)/2_floorplan.odb $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),4_pdn,flow/pdn_$(1).tcl,build/$(1)/3_scan.odb $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stitch.tcl $$(BLOCK_VIEWS_$(1)))
+
+floorplan-$(1): build/$(1)/2_floorplan.odb
+place-$(1): build/$(1)/5_place.odb
+
+image-$(1): build/$(1)/5_place.png
+build/$(1)/5_place.png: build/$(1)/5_place.odb FORCE
+	$$(STAMP) build/$(1)/5_place_png.stamp --log build/$(1)/logs/5_place_png.log \
+	  --inputs flow/image.tcl build/$(1)/5_place.def $$(BLOCK_LEFS_$(1)) --outputs $$@ \
+	  -- env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(PLATFORM_DIR) DEF=build/$(1)/5_place.def \
+	     IMAGE=$$@ BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" openroad -exit flow/image.tcl
+endef
+
+$(foreach level,rudp_channel rudp_sender,$(eval $(call level_rules,$(level))))
+
+# Partition views for the top: abstract and one timing view per corner, each
+# corner in a session of its own
+.PHONY: views-rudp_channel
+views-rudp_channel: $(BLOCK_VIEWS_rudp_sender)
+
+$(CHANNEL_VIEWS)/rudp_channel.lef: build/rudp_channel/5_place.odb FORCE
+	@mkdir -p $(CHANNEL_VIEWS)
+	$(STAMP) $(CHANNEL_VIEWS)/lef.stamp --log build/rudp_channel/logs/views_lef.log \
+	  --inputs flow/write_views.tcl $(FLOW_COMMON) flow/settings/rudp_channel.tcl build/rudp_channel/5_place.odb \
+	  --outputs $@ \
+	  -- env LEVEL=rudp_channel BUILD_DIR=build/rudp_channel PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	     BLOCK_LEFS= VIEW=lef $(PNR_RUN) flow/write_views.tcl
+
+$(CHANNEL_VIEWS)/rudp_channel.%.lib: build/rudp_channel/5_place.odb FORCE
+	@mkdir -p $(CHANNEL_VIEWS)
+	$(STAMP) $(CHANNEL_VIEWS)/$*.stamp --log build/rudp_channel/logs/views_$*.log \
+	  --inputs flow/write_views.tcl $(FLOW_COMMON) flow/settings/rudp_channel.tcl $(SDC_rudp_channel) \
+	     build/rudp_channel/5_place.odb \
+	  --outputs $@ \
+	  -- env LEVEL=rudp_channel BUILD_DIR=build/rudp_channel PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	     BLOCK_LEFS= VIEW=$* $(PNR_RUN) flow/write_views.tcl
