@@ -23,7 +23,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
 set test_mode_port test_mode
-set sync_first_stages {}
+set sync_first_stages {*.meta*}
 
 # Power grid
 set rail_width 0.44

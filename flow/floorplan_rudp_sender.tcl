@@ -1,0 +1,104 @@
+# Top floorplan: the four partitions in a row along the south edge, the
+# top's strip above them with the FIFO macros at its north-west corner,
+# and an outline of about 3:1
+
+source flow/common.tcl
+read_physical
+read_timing slow
+read_verilog $build/1_synth.v
+link_design $level
+read_sdc $sdc_func
+set_wire_values
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Partitions in channel order, and the FIFO macros
+set partitions {}
+set fifo_macros {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $partition_master} { lappend partitions $inst }
+  if {$master eq $sram_master} { lappend fifo_macros $inst }
+}
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+set fifo_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $fifo_macros]
+if {[llength $partitions] != 4} { error "expected four $partition_master instances" }
+if {[llength $fifo_macros] != 2} { error "expected the two FIFO macros" }
+
+# Width from the row of partitions, height from the aspect ratio
+set partition [[lindex $partitions 0] getMaster]
+set partition_width [expr {[$partition getWidth] / double($dbu)}]
+set partition_height [expr {[$partition getHeight] / double($dbu)}]
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {ceil($edge_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($edge_margin / $row_height) * $row_height}]
+set row_width [expr {4 * $partition_width + 3 * $partition_gap}]
+set core_width [expr {ceil((2 * $side_margin + $row_width) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set core_height [expr {ceil(($die_width / $aspect_ratio - 2 * $margin_y) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+make_level_tracks
+set_routing_layers -signal $min_layer-$max_layer
+
+# Partitions R0 from west to east, a few rows above the south edge for the
+# port buffers of the MAC streams
+set partition_y [expr {$margin_y + $south_rows * $row_height}]
+set x [expr {$margin_x + $side_margin}]
+set mac_regions {}
+foreach inst $partitions {
+  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  lappend mac_regions [list $x [expr {$x + $partition_width}]]
+  set x [expr {$x + $partition_width + $partition_gap}]
+}
+set strip_bottom [expr {$partition_y + $partition_height}]
+puts [format "floorplan: die %.2f x %.2f um, partitions %.2f x %.2f um, strip %.2f um high" \
+  $die_width $die_height $partition_width $partition_height [expr {$die_height - $strip_bottom}]]
+
+# FIFO macros side by side against the north edge at the west end, pins
+# facing south into the strip
+set master [[lindex $fifo_macros 0] getMaster]
+set macro_width [expr {[$master getWidth] / double($dbu)}]
+set macro_height [expr {[$master getHeight] / double($dbu)}]
+set x [expr {$margin_x + $macro_halo}]
+set y [expr {$margin_y + $core_height - $macro_halo - $macro_height}]
+foreach inst $fifo_macros {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $macro_width + $fifo_gap}]
+}
+
+# Keep-outs: rows are cut around the partitions and the macros
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins: intake west, acknowledgments east, each MAC stream south under its
+# partition, ring, clocks, resets and test north
+set west {}
+set east {}
+set north {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match in_* $name]} {
+    lappend west $name
+  } elseif {[string match ack_* $name]} {
+    lappend east $name
+  } elseif {![string match mac* $name]} {
+    lappend north $name
+  }
+}
+set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $east -region right:*
+set_io_pin_constraint -pin_names $north -region top:*
+for {set k 0} {$k < 4} {incr k} {
+  lassign [lindex $mac_regions $k] low high
+  set_io_pin_constraint -pin_names [get_ports "mac${k}_*"] -region bottom:$low-$high
+}
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+
+save_stage 2_floorplan
