@@ -1,0 +1,346 @@
+// Intake framing and the 512-word FIFO ahead of the distributor.
+// We frame each fragment by its length field as it arrives, pad, cut or drop it
+// as needed, and write exactly the header and L payload words into the SRAM bank.
+// Reads run ahead into a four-word queue, and the fragment at the head is offered
+// only once all of its words are written and the queue can feed them without a gap.
+module rudp_intake_fifo
+  import rudp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [63:0] in_data,
+  input  logic        in_last,
+
+  output logic [63:0] head_data,
+  output logic        head_ready,
+  input  logic        head_pop,
+  input  logic        fragment_start,
+
+  output logic [31:0] padded_count,
+  output logic [31:0] cut_count,
+  output logic [31:0] dropped_count
+);
+
+  localparam int DEPTH = 512;
+  localparam int QUEUE_DEPTH = 4;
+
+  typedef enum logic [2:0] {
+    RESYNC,
+    HEADER,
+    PAYLOAD,
+    PAD,
+    CUT,
+    DROP
+  } frame_state_t;
+
+  logic         in_ready_q;
+  logic         word_held;
+  logic [63:0]  word_data;
+  logic         word_last;
+  logic         word_clk;
+  logic         word_taken;
+
+  frame_state_t state;
+  frame_state_t state_next;
+  logic [9:0]   remaining;
+  logic [9:0]   remaining_next;
+  logic [9:0]   header_length;
+  logic         length_legal;
+  logic         pad_room;
+  logic         write_word;
+  logic         write_zero;
+  logic         write_last;
+  logic         padded_hit;
+  logic         cut_hit;
+  logic         dropped_hit;
+
+  logic         write_enable_q;
+  logic         write_last_q;
+  logic [63:0]  write_data_q;
+  logic [8:0]   write_address_q;
+  logic         write_clk;
+
+  logic [9:0]   stored;
+  logic [9:0]   stored_next;
+  logic [8:0]   read_address_q;
+  logic         read_issue;
+  logic         read_pending;
+  logic [63:0]  read_word;
+  logic         capture_valid;
+  logic [63:0]  capture_data;
+  logic         capture_clk;
+
+  logic [QUEUE_DEPTH-1:0][63:0] queue_data;
+  logic [1:0]   queue_write;
+  logic [1:0]   queue_read;
+  logic [2:0]   queue_count;
+  logic [2:0]   queue_supply;
+  logic [9:0]   complete_count;
+
+  // Pin registers
+  assign in_ready = in_ready_q;
+
+  rudp_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (in_ready_q),
+    .test_enable (test_mode),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_data <= in_data;
+    word_last <= in_last;
+  end
+
+  // A word taken while the framing pads stays held until the padding ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_held <= 1'b0;
+    end else if (in_ready_q) begin
+      word_held <= in_valid;
+    end else if (word_taken) begin
+      word_held <= 1'b0;
+    end
+  end
+
+  // Framing
+  assign header_length = word_data[41:32];
+  assign length_legal = header_length != 10'd0 && header_length <= 10'(MAX_FRAGMENT_WORDS);
+  assign word_taken = word_held && state != PAD;
+  assign pad_room = stored + 10'(write_enable_q) + 10'(word_held) < 10'(DEPTH);
+
+  always_comb begin
+    state_next = state;
+    remaining_next = remaining;
+    write_word = 1'b0;
+    write_zero = 1'b0;
+    write_last = 1'b0;
+    padded_hit = 1'b0;
+    cut_hit = 1'b0;
+    dropped_hit = 1'b0;
+
+    case (state)
+      RESYNC: begin
+        if (word_taken && word_last) begin
+          state_next = HEADER;
+          dropped_hit = 1'b1;
+        end
+      end
+
+      HEADER: begin
+        if (word_taken && !length_legal) begin
+          dropped_hit = 1'b1;
+          state_next = word_last ? HEADER : DROP;
+        end else if (word_taken) begin
+          write_word = 1'b1;
+          remaining_next = header_length;
+          if (word_last) begin
+            state_next = PAD;
+            padded_hit = 1'b1;
+          end else begin
+            state_next = PAYLOAD;
+          end
+        end
+      end
+
+      PAYLOAD: begin
+        if (word_taken) begin
+          write_word = 1'b1;
+          remaining_next = remaining - 10'd1;
+          if (remaining == 10'd1) begin
+            write_last = 1'b1;
+            state_next = word_last ? HEADER : CUT;
+            cut_hit = !word_last;
+          end else if (word_last) begin
+            state_next = PAD;
+            padded_hit = 1'b1;
+          end
+        end
+      end
+
+      PAD: begin
+        if (pad_room) begin
+          write_zero = 1'b1;
+          remaining_next = remaining - 10'd1;
+          if (remaining == 10'd1) begin
+            write_last = 1'b1;
+            state_next = HEADER;
+          end
+        end
+      end
+
+      default: begin
+        if (word_taken && word_last) begin
+          state_next = HEADER;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= RESYNC;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    remaining <= remaining_next;
+  end
+
+  // Write stage
+  rudp_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_word | write_zero),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data_q <= write_zero ? 64'd0 : word_data;
+    write_last_q <= write_last;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable_q <= 1'b0;
+      write_address_q <= '0;
+    end else begin
+      write_enable_q <= write_word | write_zero;
+      write_address_q <= write_address_q + 9'(write_enable_q);
+    end
+  end
+
+  // A word becomes readable on the edge that writes it, so a read never
+  // meets a write of the same address in one cycle.
+  assign queue_supply = queue_count + 3'(capture_valid) + 3'(read_pending);
+  assign read_issue = stored != 10'd0 && queue_supply < 3'(QUEUE_DEPTH);
+  assign stored_next = stored + 10'(write_enable_q) - 10'(read_issue);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored <= '0;
+      read_address_q <= '0;
+      read_pending <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      stored <= stored_next;
+      read_address_q <= read_address_q + 9'(read_issue);
+      read_pending <= read_issue;
+      capture_valid <= read_pending;
+    end
+  end
+
+  // Room for the held word and one more is kept, so in_ready can come from a register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ready_q <= 1'b0;
+    end else begin
+      in_ready_q <= stored_next + 10'(write_word | write_zero) <= 10'(DEPTH - 2) && state_next != PAD;
+    end
+  end
+
+  rudp_sram_bank u_bank (
+    .clk           (clk),
+    .write_enable  (write_enable_q),
+    .write_address (write_address_q),
+    .write_data    (write_data_q),
+    .read_enable   (read_issue),
+    .read_address  (read_address_q),
+    .read_data     (read_word)
+  );
+
+  // Read capture next to the macro pins
+  rudp_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_data <= read_word;
+  end
+
+  // Head queue
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic entry_clk;
+
+    rudp_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (capture_valid && queue_write == 2'(entry)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [63:0] entry_data;
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= capture_data;
+    end
+
+    assign queue_data[entry] = entry_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_write <= queue_write + 2'(capture_valid);
+      queue_read <= queue_read + 2'(head_pop);
+      queue_count <= queue_count + 3'(capture_valid) - 3'(head_pop);
+    end
+  end
+
+  assign head_data = queue_data[queue_read];
+
+  // Fragments written in full and not yet started
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete_count <= '0;
+    end else begin
+      complete_count <= complete_count + 10'(write_enable_q && write_last_q) - 10'(fragment_start);
+    end
+  end
+
+  // Once started, a fragment is popped one word a cycle. The queue keeps up if it
+  // holds the header, has the next word in it or in capture, and one more word is
+  // at most a read behind; a one-word fragment needs only the first two.
+  assign head_ready = complete_count != 10'd0
+                   && queue_count != 3'd0
+                   && queue_count + 3'(capture_valid) >= 3'd2
+                   && (queue_supply >= 3'd3 || head_data[41:32] == 10'd1);
+
+  // Counters
+  rudp_event_counter u_padded_counter (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .event_hit (padded_hit),
+    .count     (padded_count)
+  );
+
+  rudp_event_counter u_cut_counter (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .event_hit (cut_hit),
+    .count     (cut_count)
+  );
+
+  rudp_event_counter u_dropped_counter (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .event_hit (dropped_hit),
+    .count     (dropped_count)
+  );
+
+endmodule
