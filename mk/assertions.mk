@@ -1,0 +1,83 @@
+# Interface assertions bound on both sides of every boundary, and the
+# acknowledgment latency at all four channel positions
+
+include tools/assertions.mk
+
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+
+ASSERTIONS_BUILD := build/assertions
+ASSERTIONS_CHECK = $(PYTHON) tb/assertions/check_run.py
+ASSERTIONS_INCLUDES := tb/assertions
+
+# Assertion modules, then the bind files that place them
+ASSERTIONS_MODULES := \
+  tb/assertions/rudp_ack_latency_pkg.sv \
+  tb/assertions/rudp_stream_sva.sv \
+  tb/assertions/rudp_intake_sva.sv \
+  tb/assertions/rudp_ack_sva.sv \
+  tb/assertions/rudp_mac_sva.sv \
+  tb/assertions/rudp_ring_sva.sv \
+  tb/assertions/rudp_partition_sva.sv \
+  tb/assertions/rudp_window_probe.sv \
+  tb/assertions/rudp_ack_latency_monitor.sv
+ASSERTIONS_BINDS := \
+  tb/assertions/rudp_sender_bind.sv \
+  tb/assertions/rudp_channel_bind.sv \
+  tb/assertions/rudp_sender_tb_bind.sv
+
+# Design, kit models and bench
+ASSERTIONS_RTL := rtl/rudp_pkg.sv $(filter-out rtl/rudp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ASSERTIONS_KIT := \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+ASSERTIONS_BENCH := tb/rudp_tb_pkg.sv tb/rudp_farm_pkg.sv tb/rudp_sender_tb.sv
+ASSERTIONS_BENCH_TOP := rudp_sender_tb
+
+# Bench runs that carry acknowledgments to every channel
+ASSERTIONS_RUNS := workload random
+ASSERTIONS_PLUSARGS_workload := +test=workload
+ASSERTIONS_PLUSARGS_random := +test=random +seed=1
+
+ASSERTIONS_SOURCES := rtl/rudp_pkg.sv $(ASSERTIONS_MODULES) $(ASSERTIONS_KIT) \
+  $(filter-out rtl/rudp_pkg.sv,$(ASSERTIONS_RTL)) $(ASSERTIONS_BENCH) $(ASSERTIONS_BINDS)
+
+.PHONY: assertions assertions-selftest assertions-always
+
+assertions: $(foreach run,$(ASSERTIONS_RUNS),$(ASSERTIONS_BUILD)/design/$(run).log)
+	@passed=0; failed=0; \
+	for run in $(ASSERTIONS_RUNS); do \
+	  if $(ASSERTIONS_CHECK) --name $$run --log $(ASSERTIONS_BUILD)/design/$$run.log \
+	    --status $(ASSERTIONS_BUILD)/design/$$run.status; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "assertions: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(ASSERTIONS_BUILD)/design/%.log: assertions-always
+	@mkdir -p $(@D)
+	@rm -f $@ $(basename $@).status
+	@echo "assertion run $* ($(ASSERTIONS_PLUSARGS_$*))"
+	@$(call assertions_simulate,$(ASSERTIONS_SOURCES),$(ASSERTIONS_BENCH_TOP),$(ASSERTIONS_PLUSARGS_$*),$@)
+
+# Each assertion module shown failing on a broken stimulus, and passing on a clean one
+ASSERTIONS_CASE_LIST := tests/cases/assertions/cases.txt
+ASSERTIONS_CASES := $(shell awk '!/^\#/ && NF >= 3 {print $$1 "." $$2}' $(ASSERTIONS_CASE_LIST))
+ASSERTIONS_CASE_SOURCES := rtl/rudp_pkg.sv $(ASSERTIONS_MODULES)
+
+assertions-selftest: $(foreach case,$(ASSERTIONS_CASES),$(ASSERTIONS_BUILD)/selftest/$(case).log)
+	@passed=0; failed=0; \
+	for case in $(ASSERTIONS_CASES); do \
+	  if $(ASSERTIONS_CHECK) --name $$case --cases $(ASSERTIONS_CASE_LIST) --case $$case \
+	    --log $(ASSERTIONS_BUILD)/selftest/$$case.log \
+	    --status $(ASSERTIONS_BUILD)/selftest/$$case.status; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "assertions-selftest: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(ASSERTIONS_BUILD)/selftest/%.log: assertions-always
+	@mkdir -p $(@D)
+	@rm -f $@ $(basename $@).status
+	@$(call assertions_simulate,$(ASSERTIONS_CASE_SOURCES) tests/cases/assertions/$(basename $*).sv,$(basename $*),+fault=$(subst .,,$(suffix $*)),$@)
