@@ -1,0 +1,27 @@
+// Wrapping 32-bit status counter on a gated clock
+module rudp_channel_counter (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        test_mode,
+  input  logic        increment,
+  output logic [31:0] count
+);
+
+  logic count_clk;
+
+  rudp_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (increment),
+    .test_enable (test_mode),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      count <= '0;
+    end else begin
+      count <= count + 32'd1;
+    end
+  end
+
+endmodule

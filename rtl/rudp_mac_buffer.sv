@@ -1,0 +1,57 @@
+// Two-entry MAC output buffer at the south pins
+module rudp_mac_buffer (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        word_valid,
+  input  logic [31:0] word_data,
+  input  logic        word_last,
+  output logic        word_ready,
+  output logic        mac_valid,
+  input  logic        mac_ready,
+  output logic [31:0] mac_data,
+  output logic        mac_last
+);
+
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        skid_last;
+  logic        output_free;
+
+  // mac_ready selects the output load and nothing else, so the sender
+  // side only ever sees the registered skid state.
+  assign word_ready = !skid_valid;
+  assign output_free = !mac_valid || mac_ready;
+
+  // Output register
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      mac_valid <= 1'b0;
+    end else if (output_free) begin
+      mac_valid <= skid_valid || word_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      mac_data <= skid_valid ? skid_data : word_data;
+      mac_last <= skid_valid ? skid_last : word_last;
+    end
+  end
+
+  // Skid register
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= !output_free && (skid_valid || word_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= word_data;
+      skid_last <= word_last;
+    end
+  end
+
+endmodule
