@@ -32,6 +32,7 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 
 read_sdc -read_dir /opt/signoff [lindex $::env(SYNTH_SDC) 0]
 synthesize -effort high -stages $out/synth_stages
+write_hints $out/synth_hints
 report_results > $out/reports/synth.rpt
 report_cell_usage > $out/reports/synth_cells.rpt
 report_checks -path_count 20 -format full > $out/reports/synth_paths.rpt

@@ -2,5 +2,5 @@
 
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit
-EQUIV_RUN = eqcheck
+EQUIV_RUN = $(PYTHON) tools/eqcheck.py
 SIM_RUN = poppy sim
