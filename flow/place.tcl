@@ -32,4 +32,5 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded >
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_place_electrical.rpt
 report_design_area
 
+write_verilog $build/5_place.v
 save_stage 5_place

@@ -103,3 +103,49 @@ $(CHANNEL_VIEWS)/rudp_channel.%.lib: build/rudp_channel/5_place.odb FORCE
 	  --outputs $@ \
 	  -- env LEVEL=rudp_channel BUILD_DIR=build/rudp_channel PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	     BLOCK_LEFS= VIEW=$* $(PNR_RUN) flow/write_views.tcl
+
+# Equivalence of the partition's placed netlist with its RTL. Scan outputs
+# are left out and scan_en held at 0. test_mode is held at 0 too, because
+# it forces open the clock gates that synthesis put in place of enables.
+.PHONY: eqcheck-rudp_channel
+eqcheck-rudp_channel: build/rudp_channel/5_place.odb
+	$(EQUIV_RUN) --top rudp_channel --netlist build/rudp_channel/5_place.v \
+	  --hints build/rudp_channel/synth_hints --lib $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) \
+	  --rtl $(RTL) --remove-port scan_out --hold scan_en test_mode --clock clk \
+	  --threads $(THREADS) --work build/rudp_channel/eqcheck
+
+# Floorplan and scan targets of the placed levels, and the check's own cases
+LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+FLOORPLAN_CASES := tests/cases/check_floorplan
+.PHONY: check-floorplan check-floorplan-cases check-floorplan-rudp_channel check-floorplan-rudp_sender
+check-floorplan: check-floorplan-cases check-floorplan-rudp_channel
+
+check-floorplan-rudp_channel: build/rudp_channel/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings flow/settings/rudp_channel.tcl \
+	  --placed build/rudp_channel/5_place.def --scan-def build/rudp_channel/3_scan.def --lef $(LEFS)
+
+check-floorplan-rudp_sender: build/rudp_sender/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level rudp_sender --settings flow/settings/rudp_sender.tcl \
+	  --placed build/rudp_sender/5_place.def --lef $(LEFS) $(BLOCK_LEFS_rudp_sender)
+
+check-floorplan-cases:
+	@mkdir -p build
+	$(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings $(FLOORPLAN_CASES)/settings.tcl \
+	  --placed $(FLOORPLAN_CASES)/good.def --scan-def $(FLOORPLAN_CASES)/good.def --lef $(LEFS)
+	@if $(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings $(FLOORPLAN_CASES)/settings.tcl \
+	  --placed $(FLOORPLAN_CASES)/bad_pin_side.def --scan-def $(FLOORPLAN_CASES)/bad_pin_side.def \
+	  --lef $(LEFS) > build/check_floorplan_bad.log; then \
+	  echo "check_floorplan passed a MAC pin on the north edge"; exit 1; fi
+	@grep -q "pin mac_valid is on the north edge" build/check_floorplan_bad.log || \
+	  { cat build/check_floorplan_bad.log; echo "check_floorplan failed the bad case for another reason"; exit 1; }
+	@echo "check_floorplan: the case with a MAC pin on the north edge fails as it should"
+
+# Constraints and taps of each level before routing, by sign-off's early run
+.PHONY: early early-rudp_channel early-rudp_sender
+early: early-rudp_channel early-rudp_sender
+
+early-rudp_channel: build/rudp_channel/5_place.odb
+	signoff run signoff/rudp_channel.toml --early build/rudp_channel/5_place.def
+
+early-rudp_sender: build/rudp_sender/1_synth.v
+	signoff run signoff/rudp_sender.toml --early build/rudp_sender/1_synth.v

@@ -1,0 +1,439 @@
+#!/usr/bin/env python3
+"""Hold a placed level and its flow settings to the floorplan and scan targets."""
+import argparse
+import fnmatch
+import re
+import sys
+
+PLAN_LAYERS = {"rudp_channel": ("Metal1", "TopMetal1"), "rudp_sender": ("Metal1", "TopMetal2")}
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+PARTITION = "rudp_channel"
+PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate")
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+            if match:
+                value = match.group(2)
+                if value.startswith("{") and value.endswith("}"):
+                    value = value[1:-1].split()
+                settings[match.group(1)] = value
+    return settings
+
+
+def read_lefs(paths):
+    """Size, class and pin directions of every macro in the LEF files."""
+    masters = {}
+    for path in paths:
+        name = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name, pin = words[1], None
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                elif name and words[0] == "END" and words[1:] == [name]:
+                    name = None
+                elif name and words[0] == "SIZE" and pin is None:
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "CLASS" and pin is None:
+                    masters[name]["class"] = words[1]
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION":
+                    masters[name]["pins"][pin] = words[1]
+                elif name and pin and words[0] == "END" and words[1:] == [pin]:
+                    pin = None
+    return masters
+
+
+def statements(text, section):
+    """The ';'-ended statements of one DEF section, as word lists."""
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [item.split() for item in match.group(1).split(";") if item.strip()]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+    rows = [(float(x) / units, float(y) / units, int(count) * float(step) / units)
+            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)]
+    design["rows"] = rows
+    design["tracks"] = {(layer, axis): float(step) / units
+                        for axis, step, layer in re.findall(r"^TRACKS ([XY]) -?\d+ DO \d+ STEP (\d+) LAYER (\S+)", text, re.M)}
+
+    components = {}
+    for words in statements(text, "COMPONENTS"):
+        if words[0] != "-":
+            continue
+        entry = {"master": words[2], "placed": False}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                entry["placed"] = True
+                entry["x"] = float(words[index + 2]) / units
+                entry["y"] = float(words[index + 3]) / units
+                entry["orient"] = words[index + 5]
+        components[words[1].replace("\\", "")] = entry
+    design["components"] = components
+
+    pins = {}
+    for words in statements(text, "PINS"):
+        if words[0] != "-":
+            continue
+        entry = {"net": words[words.index("NET") + 1] if "NET" in words else None, "layers": []}
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                entry["layers"].append(words[index + 1])
+            if word in ("PLACED", "FIXED"):
+                entry["x"] = float(words[index + 2]) / units
+                entry["y"] = float(words[index + 3]) / units
+            if word == "DIRECTION":
+                entry["direction"] = words[index + 1]
+        pins[words[1].replace("\\", "")] = entry
+    design["pins"] = pins
+
+    nets = {}
+    for words in statements(text, "NETS"):
+        if words[0] != "-":
+            continue
+        terms = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+        nets[words[1]] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in terms]
+    design["nets"] = nets
+
+    wires = []
+    for words in statements(text, "SPECIALNETS"):
+        joined = " ".join(words)
+        for layer, width, x1, y1, x2, y2 in re.findall(
+                r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE \S+ \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", joined):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            wires.append((words[1], layer, float(width) / units, float(x1) / units, float(y1) / units,
+                          float(x2) / units, float(y2) / units))
+    design["special_wires"] = wires
+    return design
+
+
+class Checker:
+    def __init__(self):
+        self.misses = []
+        self.passes = 0
+
+    def expect(self, condition, message):
+        if condition:
+            self.passes += 1
+        else:
+            self.misses.append(message)
+
+
+def box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component.get("orient", "N") in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def pin_side(pin, die, tolerance=1.0):
+    x, y = pin.get("x"), pin.get("y")
+    if x is None:
+        return "unplaced"
+    if abs(y - die[1]) < tolerance:
+        return "south"
+    if abs(y - die[3]) < tolerance:
+        return "north"
+    if abs(x - die[0]) < tolerance:
+        return "west"
+    if abs(x - die[2]) < tolerance:
+        return "east"
+    return "inside"
+
+
+def core_box(design):
+    rows = design["rows"]
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + 3.78)
+
+
+def check_layers(check, level, settings, design):
+    low, high = PLAN_LAYERS[level]
+    check.expect(settings.get("min_layer") == low and settings.get("max_layer") == high,
+                 f"routing layers are {settings.get('min_layer')} to {settings.get('max_layer')}, the plan has {low} to {high}")
+    allowed = LAYER_ORDER[LAYER_ORDER.index(low):LAYER_ORDER.index(high) + 1]
+    for name, pin in design["pins"].items():
+        for layer in pin["layers"]:
+            check.expect(layer in allowed, f"pin {name} is on {layer}, above the level's layers")
+    for net, layer, *_ in design["special_wires"]:
+        check.expect(layer in allowed, f"supply net {net} has a wire on {layer}, above the level's layers")
+    for layer in LAYER_ORDER[:5]:
+        check.expect(design["tracks"].get((layer, "X")) == 0.48 and design["tracks"].get((layer, "Y")) == 0.42,
+                     f"{layer} tracks are not 0.48 x 0.42 um")
+
+
+def check_topmetal2_spacing(check, design):
+    """Lines over 5 um wide that run side by side for over 50 um stand 5 um apart."""
+    lines = []
+    for net, layer, width, x1, y1, x2, y2 in design["special_wires"]:
+        if layer != "TopMetal2":
+            continue
+        if y1 == y2:
+            lines.append(("h", y1 - width / 2, y1 + width / 2, min(x1, x2), max(x1, x2), width))
+        else:
+            lines.append(("v", x1 - width / 2, x1 + width / 2, min(y1, y2), max(y1, y2), width))
+    for index, a in enumerate(lines):
+        for b in lines[index + 1:]:
+            if a[0] != b[0] or max(a[5], b[5]) <= 5.0:
+                continue
+            run = min(a[4], b[4]) - max(a[3], b[3])
+            gap = max(a[1], b[1]) - min(a[2], b[2])
+            check.expect(not (run > 50.0 and 0 < gap < 5.0),
+                         f"TopMetal2 lines {gap:.2f} um apart over {run:.0f} um, one over 5 um wide")
+
+
+def check_keepouts(check, design, masters, halo):
+    macros = [box(c, masters) for c in design["components"].values()
+              if c["placed"] and masters[c["master"]]["class"] == "BLOCK"]
+    zones = [(b[0] - halo + 0.01, b[1] - halo + 0.01, b[2] + halo - 0.01, b[3] + halo - 0.01) for b in macros]
+    intruders = [name for name, c in design["components"].items()
+                 if c["placed"] and masters[c["master"]]["class"] == "CORE"
+                 and any(overlaps(box(c, masters), zone) for zone in zones)]
+    check.expect(not intruders, f"{len(intruders)} cells inside a macro's keep-out, such as {intruders[:3]}")
+
+
+def utilization(design, masters, halo):
+    core = core_box(design)
+    cells = 0.0
+    blocked = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        width, height = master["size"]
+        if master["class"] == "BLOCK":
+            blocked += (width + 2 * halo) * (height + 2 * halo)
+        elif master["class"] == "CORE":
+            cells += width * height
+    return cells / ((core[2] - core[0]) * (core[3] - core[1]) - blocked)
+
+
+def check_partition(check, settings, design, scan_design, masters):
+    die = design["die"]
+    halo = float(settings["macro_halo"])
+    target = float(settings["utilization"])
+    measured = utilization(scan_design, masters, halo)
+    check.expect(target * 0.95 <= measured <= target * 1.01,
+                 f"starting utilization {measured:.3f}, the target is {target:.2f}")
+
+    sides = {name: pin_side(pin, die) for name, pin in design["pins"].items() if pin["net"] not in ("VDD", "VSS")}
+    for name, side in sides.items():
+        wanted = "south" if name.startswith("mac_") else "north"
+        check.expect(side == wanted, f"pin {name} is on the {side} edge, the plan puts it {wanted}")
+
+    banks = {}
+    for name, component in design["components"].items():
+        match = re.match(r"(.*)[./]u_sram_(low|high)$", name)
+        if component["master"] == SRAM and match:
+            banks.setdefault(match.group(1), {})[match.group(2)] = component
+    check.expect(len(banks) == 2 and all(len(halves) == 2 for halves in banks.values()),
+                 f"expected two banks of two macros, found {sorted(banks)}")
+    core = core_box(design)
+    for bank, halves in sorted(banks.items()):
+        if len(halves) != 2:
+            continue
+        low, high = halves["low"], halves["high"]
+        check.expect(low["orient"] == "FS" and high["orient"] == "N",
+                     f"bank {bank} is {low['orient']}/{high['orient']}, its pins must face each other (FS below N)")
+        low_box, high_box = box(low, masters), box(high, masters)
+        channel = high_box[1] - low_box[3]
+        check.expect(abs(channel - float(settings["pair_channel"])) < 0.01 and abs(low_box[0] - high_box[0]) < 0.01,
+                     f"bank {bank} pair is not stacked over a {settings['pair_channel']} um channel")
+        check.expect(low_box[0] - core[0] <= halo + 0.5,
+                     f"bank {bank} does not stand against the west edge of the core")
+
+
+def check_top(check, settings, design, masters):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    ratio = float(settings["aspect_ratio"])
+    check.expect(abs(width / height - ratio) <= 0.1 * ratio, f"outline {width:.0f} x {height:.0f} um is not about {ratio}:1")
+
+    partitions = sorted((name, c) for name, c in design["components"].items() if c["master"] == PARTITION)
+    check.expect(len(partitions) == 4, f"expected four partitions, found {len(partitions)}")
+    boxes = [box(c, masters) for _, c in partitions]
+    for (name, component), placed in zip(partitions, boxes):
+        check.expect(component.get("orient") == "N", f"{name} is placed {component.get('orient')}, the plan has R0")
+        check.expect(abs(placed[1] - boxes[0][1]) < 0.01, f"{name} is not in the row along the south edge")
+    for (left, a), (right, b) in zip(zip(partitions, boxes), list(zip(partitions, boxes))[1:]):
+        gap = b[0] - a[2]
+        check.expect(abs(gap - float(settings["partition_gap"])) < 0.01,
+                     f"{left[0]} and {right[0]} stand {gap:.2f} um apart")
+
+    core = core_box(design)
+    fifo = [box(c, masters) for c in design["components"].values() if c["master"] == SRAM]
+    check.expect(len(fifo) == 2, f"expected the two FIFO macros, found {len(fifo)}")
+    for name, component in design["components"].items():
+        if component["master"] == SRAM:
+            placed = box(component, masters)
+            check.expect(component["orient"] == "N" and core[3] - placed[3] <= float(settings["macro_halo"]) + 0.5,
+                         f"FIFO macro {name} is not against the north edge with its pins facing south")
+            check.expect(placed[0] < die[2] / 4, f"FIFO macro {name} is not at the west end")
+
+    for name, pin in design["pins"].items():
+        if pin["net"] in ("VDD", "VSS"):
+            continue
+        side = pin_side(pin, die)
+        match = re.match(r"mac(\d)_", name)
+        if name.startswith("in_"):
+            wanted = "west"
+        elif name.startswith("ack_"):
+            wanted = "east"
+        elif match:
+            wanted = "south"
+            span = boxes[int(match.group(1))] if len(boxes) == 4 else None
+            if span and side == "south":
+                check.expect(span[0] <= pin["x"] <= span[2], f"pin {name} is not under u_channel{match.group(1)}")
+        else:
+            wanted = "north"
+        check.expect(side == wanted, f"pin {name} is on the {side} edge, the plan puts it {wanted}")
+
+
+def check_scan(check, settings, design, masters):
+    components = design["components"]
+    pin_net = {}
+    loads = {}
+    drivers = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            pin_net[(inst, pin)] = net
+            if inst == "PIN":
+                direction = design["pins"].get(pin, {}).get("direction", "INPUT")
+                (drivers if direction == "INPUT" else loads).setdefault(net, []).append((inst, pin))
+                continue
+            direction = masters[components[inst]["master"]]["pins"].get(pin, "INPUT")
+            (drivers if direction == "OUTPUT" else loads).setdefault(net, []).append((inst, pin))
+
+    def clock_of(inst):
+        net = pin_net.get((inst, "CLK"))
+        for _ in range(100):
+            if net is None:
+                return None
+            for source, pin in drivers.get(net, []):
+                if source == "PIN":
+                    return pin
+                master = components[source]["master"]
+                net = pin_net.get((source, "CLK"), pin_net.get((source, "A")))
+                break
+            else:
+                return None
+        return None
+
+    flops = {name for name, c in components.items() if "SCD" in masters[c["master"]]["pins"]}
+    counts = settings["scan_clocks"]
+    wanted = {counts[i]: int(counts[i + 1]) for i in range(0, len(counts), 2)}
+    patterns = settings.get("sync_first_stages", [])
+    if isinstance(patterns, str):
+        patterns = [patterns]
+    seen = set()
+    chain = 0
+    per_clock = {}
+    def scan_loads(net):
+        """Scan inputs that a net reaches, also through buffers that repair put in."""
+        found = []
+        queue = [net]
+        visited = set()
+        while queue:
+            current = queue.pop()
+            if current is None or current in visited:
+                continue
+            visited.add(current)
+            for inst, pin in loads.get(current, []):
+                if inst == "PIN":
+                    if pin == f"scan_out[{chain}]":
+                        found.append((inst, pin))
+                elif pin == "SCD" or (pin == f"scan_in[{chain}]" and components[inst]["master"] == PARTITION):
+                    found.append((inst, pin))
+                elif components[inst]["master"].startswith(PASS_THROUGH):
+                    queue.append(pin_net.get((inst, "X")))
+        return found
+
+    while f"scan_in[{chain}]" in design["pins"]:
+        net = design["pins"][f"scan_in[{chain}]"]["net"]
+        members = []
+        end = None
+        for _ in range(len(components) + 10):
+            nexts = scan_loads(net)
+            if len(nexts) != 1:
+                break
+            inst, pin = nexts[0]
+            if inst == "PIN":
+                end = pin
+                break
+            if pin == "SCD":
+                members.append(inst)
+                net = pin_net.get((inst, "Q"))
+            else:
+                net = pin_net.get((inst, f"scan_out[{chain}]"))
+        check.expect(end == f"scan_out[{chain}]", f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
+        clocks = {clock_of(inst) for inst in members}
+        check.expect(len(clocks) == 1, f"chain {chain} mixes or lacks clocks: {sorted(map(str, clocks))}")
+        if len(clocks) == 1:
+            clock = clocks.pop()
+            per_clock[clock] = per_clock.get(clock, 0) + 1
+        if members:
+            check.expect(not any(fnmatch.fnmatchcase(members[-1], p) for p in patterns),
+                         f"chain {chain} ends on a synchronizer's first stage, {members[-1]}")
+        seen.update(members)
+        chain += 1
+    check.expect(per_clock == wanted, f"chains per clock are {per_clock}, the settings ask for {wanted}")
+    check.expect(seen == flops, f"{len(flops - seen)} scan flops are on no chain")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(PLAN_LAYERS))
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--scan-def", help="floorplan with scan flops, for the starting utilization")
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    masters = read_lefs(args.lef)
+    design = read_def(args.placed)
+    unknown = sorted({c["master"] for c in design["components"].values()} - set(masters))
+    if unknown:
+        sys.exit(f"check_floorplan: no LEF for {unknown}")
+
+    check = Checker()
+    check_layers(check, args.level, settings, design)
+    check_keepouts(check, design, masters, float(settings["macro_halo"]))
+    if args.level == "rudp_channel":
+        if not args.scan_def:
+            sys.exit("check_floorplan: the partition needs --scan-def")
+        check_partition(check, settings, design, read_def(args.scan_def), masters)
+    else:
+        check_top(check, settings, design, masters)
+        check_topmetal2_spacing(check, design)
+    check_scan(check, settings, design, masters)
+
+    for miss in check.misses:
+        print(f"MISS {miss}")
+    print(f"check_floorplan {args.level}: {check.passes} passed, {len(check.misses)} failed")
+    sys.exit(1 if check.misses else 0)
+
+
+if __name__ == "__main__":
+    main()
