@@ -16,6 +16,7 @@ module latency_case;
   logic [15:0] ring_out_data = '0;
   string       fault;
   int          ack_channel;
+  logic        ack_good;
 
   rudp_ack_latency_monitor u_monitor (.*);
 
@@ -28,25 +29,27 @@ module latency_case;
     end
   end
 
-  // Stand-in windows: each changes its state a fixed number of edges after
-  // an acknowledgment for it was taken at the pins
-  logic [7:0]      window_state [4];
+  // Stand-in windows: all slots occupied, and one slot acknowledged for one
+  // cycle a fixed number of edges after an acknowledgment was taken at the pins
+  logic [15:0]     window_acked [4];
+  logic [15:0]     all_occupied = '1;
   longint unsigned edge_number = 0;
   longint unsigned change_edges [4][$];
   int              delay [4] = '{6, 6, 6, 6};
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_window
-    rudp_window_probe #(.STATE_BITS(8)) u_probe (
+    rudp_window_probe u_probe (
       .clk        (clk),
       .rst_n      (rst_n),
       .channel_id (2'(channel)),
-      .ack_state  (window_state[channel])
+      .occupied   (all_occupied),
+      .acked      (window_acked[channel])
     );
   end
 
   initial begin
     for (int channel = 0; channel < 4; channel++) begin
-      window_state[channel] = '0;
+      window_acked[channel] = '0;
     end
     if (fault == "late") begin
       delay[2] = 8;
@@ -55,14 +58,15 @@ module latency_case;
 
   always @(posedge clk) begin
     edge_number <= edge_number + 1;
-    if (ack_valid && ack_ready && ack_last && ack_data[15:0] == 16'hA5A5) begin
+    if (ack_valid && ack_ready && ack_last && (ack_good || (fault == "stray" && ack_channel == 0))) begin
       change_edges[ack_channel].push_back(edge_number + longint'(delay[ack_channel]));
     end
     for (int channel = 0; channel < 4; channel++) begin
+      window_acked[channel] <= '0;
       if (change_edges[channel].size() != 0 && change_edges[channel][0] == edge_number) begin
         void'(change_edges[channel].pop_front());
         if (!(fault == "never" && channel == 1)) begin
-          window_state[channel] <= window_state[channel] + 8'd1;
+          window_acked[channel] <= 16'h0001;
         end
       end
     end
@@ -108,7 +112,7 @@ module latency_case;
     return w;
   endfunction
 
-  task automatic send_ack(int channel, logic [15:0] port, logic [31:0] cum, bit corrupt);
+  task automatic send_ack(int channel, logic [15:0] port, logic [31:0] cum, bit corrupt, bit good);
     ack_words_t w;
     w = build_ack(channel, port, cum, corrupt);
     for (int i = 0; i < 10; i++) begin
@@ -118,6 +122,7 @@ module latency_case;
       ack_last <= i == 9;
       if (i == 9) begin
         ack_channel <= channel;
+        ack_good <= good;
       end
     end
     @(posedge clk);
@@ -136,10 +141,10 @@ module latency_case;
     for (int round = 0; round < 3; round++) begin
       for (int channel = 0; channel < 4; channel++) begin
         if (!(fault == "silent" && channel == 3)) begin
-          send_ack(channel, 16'hC350, 32'(round), 1'b0);
+          send_ack(channel, 16'hC350, 32'(round), 1'b0, 1'b1);
         end
-        send_ack(channel, 16'hC350, 32'(round), 1'b1);
-        send_ack(channel, 16'hC351, 32'(round), 1'b0);
+        send_ack(channel, 16'hC350, 32'(round), 1'b1, 1'b0);
+        send_ack(channel, 16'hC351, 32'(round), 1'b0, 1'b0);
       end
     end
 
@@ -168,9 +173,9 @@ module latency_case;
     ring_out_valid <= 1'b0;
     repeat (2) @(posedge ring_clk);
     for (int channel = 0; channel < 4; channel++) begin
-      send_ack(channel, 16'hC350, 32'd9, 1'b0);
+      send_ack(channel, 16'hC350, 32'd9, 1'b0, 1'b0);
       if (!(fault == "silent" && channel == 3)) begin
-        send_ack(channel, 16'h1234, 32'd9, 1'b0);
+        send_ack(channel, 16'h1234, 32'd9, 1'b0, 1'b1);
       end
     end
 
