@@ -1,7 +1,7 @@
 // Acknowledgment receiver on the 32-bit stream from the farm.
 // Each word adds its two halves to running IPv4 and UDP sums and has its fixed
-// fields checked as it arrives, so after the last word only the folds and compares
-// remain. A good acknowledgment has its bitmap rotated to slot positions and goes
+// fields checked as it arrives, so after the last word only one add and the
+// checksum compares remain. A good acknowledgment has its bitmap rotated to slot positions and goes
 // out on the dispatch register three edges after its last word was taken.
 module rudp_ack_receiver
   import rudp_pkg::*;
@@ -28,7 +28,7 @@ module rudp_ack_receiver
 );
 
   // Pseudo-header protocol (0x0011) plus the UDP length of 20
-  localparam logic [19:0] PSEUDO_HEADER_CONSTANT = 20'h00025;
+  localparam logic [18:0] PSEUDO_HEADER_CONSTANT = 19'h00025;
 
   logic        ack_ready_q;
   logic        word_taken;
@@ -36,10 +36,11 @@ module rudp_ack_receiver
   logic        word_last;
 
   logic [3:0]  word_index;
-  logic [16:0] half_sum;
   logic        field_bad;
-  logic [19:0] ip_sum;
-  logic [19:0] udp_sum;
+  logic [18:0] ip_high;
+  logic [18:0] ip_low;
+  logic [18:0] udp_high;
+  logic [18:0] udp_low;
   logic        format_bad;
   logic        checksum_zero;
   logic        count_ok;
@@ -63,10 +64,10 @@ module rudp_ack_receiver
   logic [WINDOW_SLOTS-1:0] aligned;
   logic        dispatch_clk;
 
-  function automatic logic [15:0] fold(input logic [19:0] sum);
-    logic [16:0] partial;
-    partial = {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
-    return partial[15:0] + {15'd0, partial[16]};
+  // A binary sum of 16-bit words folds to 0xFFFF exactly when its low half and
+  // its carries add up to 0xFFFF, which is a compare with no carry chain
+  function automatic logic folds_to_ones(input logic [19:0] sum);
+    return sum[15:4] == 12'hFFF && sum[3:0] == ~sum[19:16];
   endfunction
 
   // Pin registers, edge 0
@@ -88,8 +89,6 @@ module rudp_ack_receiver
   end
 
   // Word checks
-  assign half_sum = {1'b0, word_data[31:16]} + {1'b0, word_data[15:0]};
-
   always_comb begin
     case (word_index)
       4'd0: field_bad = word_data[31:24] != 8'h45 || word_data[15:0] != 16'd40;
@@ -102,7 +101,8 @@ module rudp_ack_receiver
     endcase
   end
 
-  // Running sums and fields, edge 1
+  // Running sums and fields, edge 1. Each half has its own sum, so that every
+  // add here is a single carry chain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_index <= '0;
@@ -126,18 +126,22 @@ module rudp_ack_receiver
 
   always_ff @(posedge sum_clk) begin
     if (word_index == 4'd0) begin
-      ip_sum <= 20'(half_sum);
+      ip_high <= 19'(word_data[31:16]);
+      ip_low <= 19'(word_data[15:0]);
       format_bad <= field_bad;
     end else begin
       format_bad <= format_bad | field_bad;
     end
     if (word_index != 4'd0 && word_index <= 4'd4) begin
-      ip_sum <= ip_sum + 20'(half_sum);
+      ip_high <= ip_high + 19'(word_data[31:16]);
+      ip_low <= ip_low + 19'(word_data[15:0]);
     end
     if (word_index == 4'd3) begin
-      udp_sum <= PSEUDO_HEADER_CONSTANT + 20'(half_sum);
+      udp_high <= 19'(word_data[31:16]);
+      udp_low <= PSEUDO_HEADER_CONSTANT + 19'(word_data[15:0]);
     end else begin
-      udp_sum <= udp_sum + 20'(half_sum);
+      udp_high <= udp_high + 19'(word_data[31:16]);
+      udp_low <= udp_low + 19'(word_data[15:0]);
     end
     if (word_index == 4'd6) begin
       checksum_zero <= word_data[15:0] == 16'd0;
@@ -179,7 +183,7 @@ module rudp_ack_receiver
     bitmap <= word_data[31:16];
   end
 
-  // Folds and compares, edge 2
+  // Checksum compares, edge 2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       verdict_valid <= 1'b0;
@@ -190,7 +194,9 @@ module rudp_ack_receiver
 
   always_ff @(posedge clk) begin
     format_ok <= !format_bad && count_ok;
-    checksum_ok <= fold(ip_sum) == 16'hFFFF && fold(udp_sum) == 16'hFFFF && !checksum_zero;
+    checksum_ok <= folds_to_ones(20'(ip_high) + 20'(ip_low))
+                && folds_to_ones(20'(udp_high) + 20'(udp_low))
+                && !checksum_zero;
   end
 
   // Dispatch register, edge 3. The fields above stay put until the next

@@ -1,6 +1,6 @@
 // Distributor between the intake FIFO and the fragment bus.
-// The header at the FIFO head names the channel (event[1:0]) and the length, from
-// which we get the datagram count D. The fragment starts once the FIFO offers it and
+// The header at the FIFO head names the channel (event[1:0]) and comes with its
+// datagram count D, worked out from the length as the word entered the head queue. The fragment starts once the FIFO offers it and
 // the channel holds D credits, and its words then leave one a cycle. The header of
 // the next fragment is already at the head, so it can start in the following cycle.
 module rudp_distributor
@@ -11,6 +11,7 @@ module rudp_distributor
   input  logic            test_mode,
 
   input  logic [63:0]     head_data,
+  input  logic [3:0]      head_datagrams,
   input  logic            head_ready,
   output logic            head_pop,
   output logic            fragment_start,
@@ -27,7 +28,6 @@ module rudp_distributor
 
   logic [9:0]      head_length;
   logic [1:0]      head_channel;
-  logic [9:0]      head_datagrams;
   logic [3:0][4:0] credits;
   logic            sending;
   logic [9:0]      remaining;
@@ -37,8 +37,7 @@ module rudp_distributor
   // Start decision
   assign head_length = head_data[41:32];
   assign head_channel = head_data[1:0];
-  assign head_datagrams = (head_length + 10'(PAYLOAD_WORDS - 1)) >> PAYLOAD_BITS;
-  assign fragment_start = !sending && head_ready && 10'(credits[head_channel]) >= head_datagrams;
+  assign fragment_start = !sending && head_ready && credits[head_channel] >= 5'(head_datagrams);
   assign head_pop = fragment_start || sending;
 
   // Fragment in progress
@@ -91,7 +90,7 @@ module rudp_distributor
     logic [4:0] taken;
     logic [4:0] returned;
 
-    assign taken = fragment_start && head_channel == 2'(k) ? head_datagrams[4:0] : 5'd0;
+    assign taken = fragment_start && head_channel == 2'(k) ? 5'(head_datagrams) : 5'd0;
     assign returned = credit_valid[k] ? credit_count[k] : 5'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -1,7 +1,7 @@
 // Intake framing and the 512-word FIFO ahead of the distributor.
 // We frame each fragment by its length field as it arrives, pad, cut or drop it
 // as needed, and write exactly the header and L payload words into the SRAM bank.
-// Reads run ahead into a four-word queue, and the fragment at the head is offered
+// Reads run ahead into a five-word queue, and the fragment at the head is offered
 // only once all of its words are written and the queue can feed them without a gap.
 module rudp_intake_fifo
   import rudp_pkg::*;
@@ -16,6 +16,7 @@ module rudp_intake_fifo
   input  logic        in_last,
 
   output logic [63:0] head_data,
+  output logic [3:0]  head_datagrams,
   output logic        head_ready,
   input  logic        head_pop,
   input  logic        fragment_start,
@@ -26,7 +27,12 @@ module rudp_intake_fifo
 );
 
   localparam int DEPTH = 512;
-  localparam int QUEUE_DEPTH = 4;
+  // A 512-word fragment starts three edges after its last word is taken, so at
+  // full rate 516 words wait for the bus. Five queue words, the SRAM's 510 under
+  // the in_ready rule and the pin register hold them all.
+  localparam int QUEUE_DEPTH = 5;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 3);
 
   typedef enum logic [2:0] {
     RESYNC,
@@ -74,11 +80,16 @@ module rudp_intake_fifo
   logic [63:0]  capture_data;
   logic         capture_clk;
 
+  logic [9:0]   capture_length;
+  logic [3:0]   capture_datagrams;
+  logic         capture_single;
   logic [QUEUE_DEPTH-1:0][63:0] queue_data;
-  logic [1:0]   queue_write;
-  logic [1:0]   queue_read;
-  logic [2:0]   queue_count;
-  logic [2:0]   queue_supply;
+  logic [QUEUE_DEPTH-1:0][3:0]  queue_datagrams;
+  logic [QUEUE_DEPTH-1:0]       queue_single;
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [COUNT_BITS-1:0] queue_count;
+  logic [COUNT_BITS-1:0] queue_supply;
   logic [9:0]   complete_count;
 
   // Pin registers
@@ -218,8 +229,8 @@ module rudp_intake_fifo
 
   // A word becomes readable on the edge that writes it, so a read never
   // meets a write of the same address in one cycle.
-  assign queue_supply = queue_count + 3'(capture_valid) + 3'(read_pending);
-  assign read_issue = stored != 10'd0 && queue_supply < 3'(QUEUE_DEPTH);
+  assign queue_supply = queue_count + COUNT_BITS'(capture_valid) + COUNT_BITS'(read_pending);
+  assign read_issue = stored != 10'd0 && queue_supply < COUNT_BITS'(QUEUE_DEPTH);
   assign stored_next = stored + 10'(write_enable_q) - 10'(read_issue);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -267,13 +278,20 @@ module rudp_intake_fifo
     capture_data <= read_word;
   end
 
-  // Head queue
+  // Head queue. Every word carries the datagram count and the one-word flag that
+  // it would have as a header, so the start decision needs no arithmetic.
+  assign capture_length = capture_data[41:32];
+  assign capture_datagrams = 4'((capture_length + 10'(PAYLOAD_WORDS - 1)) >> PAYLOAD_BITS);
+  assign capture_single = capture_length == 10'd1;
+
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
-    logic entry_clk;
+    logic       entry_clk;
+    logic [3:0] entry_datagrams;
+    logic       entry_single;
 
     rudp_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (capture_valid && queue_write == 2'(entry)),
+      .enable      (capture_valid && queue_write == QUEUE_BITS'(entry)),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
@@ -282,9 +300,13 @@ module rudp_intake_fifo
 
     always_ff @(posedge entry_clk) begin
       entry_data <= capture_data;
+      entry_datagrams <= capture_datagrams;
+      entry_single <= capture_single;
     end
 
     assign queue_data[entry] = entry_data;
+    assign queue_datagrams[entry] = entry_datagrams;
+    assign queue_single[entry] = entry_single;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -293,13 +315,18 @@ module rudp_intake_fifo
       queue_read <= '0;
       queue_count <= '0;
     end else begin
-      queue_write <= queue_write + 2'(capture_valid);
-      queue_read <= queue_read + 2'(head_pop);
-      queue_count <= queue_count + 3'(capture_valid) - 3'(head_pop);
+      if (capture_valid) begin
+        queue_write <= queue_write == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_write + 1'b1;
+      end
+      if (head_pop) begin
+        queue_read <= queue_read == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_read + 1'b1;
+      end
+      queue_count <= queue_count + COUNT_BITS'(capture_valid) - COUNT_BITS'(head_pop);
     end
   end
 
   assign head_data = queue_data[queue_read];
+  assign head_datagrams = queue_datagrams[queue_read];
 
   // Fragments written in full and not yet started
   always_ff @(posedge clk or negedge rst_n) begin
@@ -314,9 +341,9 @@ module rudp_intake_fifo
   // holds the header, has the next word in it or in capture, and one more word is
   // at most a read behind; a one-word fragment needs only the first two.
   assign head_ready = complete_count != 10'd0
-                   && queue_count != 3'd0
-                   && queue_count + 3'(capture_valid) >= 3'd2
-                   && (queue_supply >= 3'd3 || head_data[41:32] == 10'd1);
+                   && queue_count != '0
+                   && queue_count + COUNT_BITS'(capture_valid) >= COUNT_BITS'(2)
+                   && (queue_supply >= COUNT_BITS'(3) || queue_single[queue_read]);
 
   // Counters
   rudp_event_counter u_padded_counter (

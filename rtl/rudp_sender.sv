@@ -51,6 +51,7 @@ module rudp_sender (
   logic            ring_sync_rst_n;
 
   logic [63:0]     head_data;
+  logic [3:0]      head_datagrams;
   logic            head_ready;
   logic            head_pop;
   logic            fragment_start;
@@ -144,6 +145,7 @@ module rudp_sender (
     .in_data        (in_data),
     .in_last        (in_last),
     .head_data      (head_data),
+    .head_datagrams (head_datagrams),
     .head_ready     (head_ready),
     .head_pop       (head_pop),
     .fragment_start (fragment_start),
@@ -157,6 +159,7 @@ module rudp_sender (
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .head_data      (head_data),
+    .head_datagrams (head_datagrams),
     .head_ready     (head_ready),
     .head_pop       (head_pop),
     .fragment_start (fragment_start),
