@@ -74,8 +74,10 @@ foreach inst $fifo_macros {
   set x [expr {$x + $macro_width + $fifo_gap}]
 }
 
-# Keep-outs: rows are cut around the partitions and the macros
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Keep-outs: rows are cut around the partitions and the macros. The channels
+# between partitions carry no bus and get no rows, because a row there
+# would be narrower than the pitch of the grid's straps.
+cut_rows -halo_width_x [expr {max($macro_halo, $partition_gap / 2)}] -halo_width_y $macro_halo
 
 # Pins: intake west, acknowledgments east, each MAC stream south under its
 # partition, ring, clocks, resets and test north

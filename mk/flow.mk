@@ -62,7 +62,7 @@ build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
 	     SYNTH_MACRO_LEFS="$$(SRAM_LEF) $$(BLOCK_LEFS_$(1))" \
 	     SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_RESETS="$$(RESETS_$(1))" SYNTH_RTL="$$(RTL)" \
 	     SYNTH_SDC=$$(word 1,$$(SDC_$(1))) $$(SYNTH_RUN)
-	@grep -h "^cells\|^registers\|^area\|worst slack" build/$(1)/reports/synth.rpt || true
+	@$$(PYTHON) scripts/count_cells.py build/$(1)/1_synth.v | tee build/$(1)/reports/1_synth_cells.txt
 
 $(call pnr_stage,$(1),2_floorplan,flow/floorplan_$(1).tcl,build/$(1)/1_synth.v $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),3_scan,flow/scan_insert.tcl,build/$(1)/2_floorplan.odb $$(BLOCK_VIEWS_$(1)))
@@ -71,6 +71,8 @@ $(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stit
 
 floorplan-$(1): build/$(1)/2_floorplan.odb
 place-$(1): build/$(1)/5_place.odb
+	@$$(PYTHON) scripts/count_cells.py build/$(1)/5_place.def | tee build/$(1)/reports/5_place_cells.txt
+	@grep -h "^worst slack\|^tns" build/$(1)/logs/5_place.log
 
 image-$(1): build/$(1)/5_place.png
 build/$(1)/5_place.png: build/$(1)/5_place.odb FORCE
