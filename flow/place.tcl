@@ -28,6 +28,8 @@ check_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+report_worst_slack -max > $build/reports/5_place_slack.rpt
+report_tns >> $build/reports/5_place_slack.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/5_place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_place_electrical.rpt
 report_design_area
