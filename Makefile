@@ -8,6 +8,6 @@ include tools/tools.mk
 .PHONY: help FORCE
 help:
 	@echo "Targets: synth-LEVEL floorplan-LEVEL place-LEVEL (LEVEL = rudp_channel or rudp_sender),"
-	@echo "         views-rudp_channel eqcheck-rudp_channel check-floorplan early"
+	@echo "         views-rudp_channel equiv-rudp_channel check-floorplan early"
 
 FORCE:

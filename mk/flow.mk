@@ -109,12 +109,12 @@ $(CHANNEL_VIEWS)/rudp_channel.%.lib: build/rudp_channel/5_place.odb FORCE
 # Equivalence of the partition's placed netlist with its RTL. Scan outputs
 # are left out and scan_en held at 0. test_mode is held at 0 too, because
 # it forces open the clock gates that synthesis put in place of enables.
-.PHONY: eqcheck-rudp_channel
-eqcheck-rudp_channel: build/rudp_channel/5_place.odb
+.PHONY: equiv-rudp_channel
+equiv-rudp_channel: build/rudp_channel/5_place.odb
 	$(EQUIV_RUN) --top rudp_channel --netlist build/rudp_channel/5_place.v \
 	  --hints build/rudp_channel/synth_hints --lib $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) \
 	  --rtl $(RTL) --remove-port scan_out --hold scan_en test_mode --clock clk \
-	  --threads $(THREADS) --work build/rudp_channel/eqcheck
+	  --threads $(THREADS) --work build/rudp_channel/equiv
 
 # Floorplan and scan targets of the placed levels, and the check's own cases
 LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
