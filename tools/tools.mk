@@ -4,3 +4,7 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit
 EQUIV_RUN = $(PYTHON) tools/eqcheck.py
 SIM_RUN = poppy sim
+
+# The equivalence target under the checker's name
+.PHONY: eqcheck-rudp_channel
+eqcheck-rudp_channel: equiv-rudp_channel
