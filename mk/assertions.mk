@@ -36,10 +36,13 @@ ASSERTIONS_KIT := \
 ASSERTIONS_BENCH := tb/rudp_tb_pkg.sv tb/rudp_farm_pkg.sv tb/rudp_sender_tb.sv
 ASSERTIONS_BENCH_TOP := rudp_sender_tb
 
-# Bench runs that carry acknowledgments to every channel
-ASSERTIONS_RUNS := workload random
-ASSERTIONS_PLUSARGS_workload := +test=workload
+# Bench runs that carry acknowledgments to every channel. A run is given
+# +test=NAME unless it has plusargs of its own. The resets run sends a ring
+# frame into a busy node on purpose, and the ring rule must report it.
+ASSERTIONS_RUNS := workload short random config framing wrap resets
 ASSERTIONS_PLUSARGS_random := +test=random +seed=1
+ASSERTIONS_EXPECTED_resets := one_frame_on_ring
+assertions_plusargs = $(or $(ASSERTIONS_PLUSARGS_$(1)),+test=$(1))
 
 ASSERTIONS_SOURCES := rtl/rudp_pkg.sv $(ASSERTIONS_MODULES) $(ASSERTIONS_KIT) \
   $(filter-out rtl/rudp_pkg.sv,$(ASSERTIONS_RTL)) $(ASSERTIONS_BENCH) $(ASSERTIONS_BINDS)
@@ -48,19 +51,19 @@ ASSERTIONS_SOURCES := rtl/rudp_pkg.sv $(ASSERTIONS_MODULES) $(ASSERTIONS_KIT) \
 
 assertions: $(foreach run,$(ASSERTIONS_RUNS),$(ASSERTIONS_BUILD)/design/$(run).log)
 	@passed=0; failed=0; \
-	for run in $(ASSERTIONS_RUNS); do \
-	  if $(ASSERTIONS_CHECK) --name $$run --log $(ASSERTIONS_BUILD)/design/$$run.log \
-	    --status $(ASSERTIONS_BUILD)/design/$$run.status; \
-	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
+	$(foreach run,$(ASSERTIONS_RUNS), \
+	  if $(ASSERTIONS_CHECK) --name $(run) --log $(ASSERTIONS_BUILD)/design/$(run).log \
+	    --status $(ASSERTIONS_BUILD)/design/$(run).status \
+	    $(foreach rule,$(ASSERTIONS_EXPECTED_$(run)),--expect-rule $(rule)); \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;) \
 	echo "assertions: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 $(ASSERTIONS_BUILD)/design/%.log: assertions-always
 	@mkdir -p $(@D)
 	@rm -f $@ $(basename $@).status
-	@echo "assertion run $* ($(ASSERTIONS_PLUSARGS_$*))"
-	@$(call assertions_simulate,$(ASSERTIONS_SOURCES),$(ASSERTIONS_BENCH_TOP),$(ASSERTIONS_PLUSARGS_$*),$@)
+	@echo "assertion run $* ($(call assertions_plusargs,$*))"
+	@$(call assertions_simulate,$(ASSERTIONS_SOURCES),$(ASSERTIONS_BENCH_TOP),$(call assertions_plusargs,$*),$@)
 
 # Each assertion module shown failing on a broken stimulus, and passing on a clean one
 ASSERTIONS_CASE_LIST := tests/cases/assertions/cases.txt
