@@ -47,7 +47,7 @@ assertions_plusargs = $(or $(ASSERTIONS_PLUSARGS_$(1)),+test=$(1))
 ASSERTIONS_SOURCES := rtl/rudp_pkg.sv $(ASSERTIONS_MODULES) $(ASSERTIONS_KIT) \
   $(filter-out rtl/rudp_pkg.sv,$(ASSERTIONS_RTL)) $(ASSERTIONS_BENCH) $(ASSERTIONS_BINDS)
 
-.PHONY: assertions assertions-selftest assertions-always
+.PHONY: assertions assertions-ring assertions-selftest assertions-always
 
 assertions: $(foreach run,$(ASSERTIONS_RUNS),$(ASSERTIONS_BUILD)/design/$(run).log)
 	@passed=0; failed=0; \
@@ -64,6 +64,21 @@ $(ASSERTIONS_BUILD)/design/%.log: assertions-always
 	@rm -f $@ $(basename $@).status
 	@echo "assertion run $* ($(call assertions_plusargs,$*))"
 	@$(call assertions_simulate,$(ASSERTIONS_SOURCES),$(ASSERTIONS_BENCH_TOP),$(call assertions_plusargs,$*),$@)
+
+# The ring run sends frames into a busy node on purpose and carries no
+# acknowledgments, so only its ring overrun reports are expected
+ASSERTIONS_RING_RUNS := ring
+ASSERTIONS_EXPECTED_ring := one_frame_on_ring
+
+assertions-ring: $(foreach run,$(ASSERTIONS_RING_RUNS),$(ASSERTIONS_BUILD)/design/$(run).log)
+	@passed=0; failed=0; \
+	$(foreach run,$(ASSERTIONS_RING_RUNS), \
+	  if $(ASSERTIONS_CHECK) --name $(run) --log $(ASSERTIONS_BUILD)/design/$(run).log \
+	    --status $(ASSERTIONS_BUILD)/design/$(run).status --no-latency \
+	    $(foreach rule,$(ASSERTIONS_EXPECTED_$(run)),--expect-rule $(rule)); \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;) \
+	echo "assertions-ring: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Each assertion module shown failing on a broken stimulus, and passing on a clean one
 ASSERTIONS_CASE_LIST := tests/cases/assertions/cases.txt
