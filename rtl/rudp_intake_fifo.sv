@@ -44,11 +44,11 @@ module rudp_intake_fifo
   } frame_state_t;
 
   logic         in_ready_q;
-  logic         word_held;
+  logic         pin_pads;
   logic [63:0]  word_data;
   logic         word_last;
   logic         word_clk;
-  logic         word_taken;
+  logic         word_valid;
 
   frame_state_t state;
   frame_state_t state_next;
@@ -92,6 +92,10 @@ module rudp_intake_fifo
   logic [COUNT_BITS-1:0] queue_supply;
   logic [9:0]   complete_count;
 
+  function automatic logic legal_length(input logic [9:0] length);
+    return length != 10'd0 && length <= 10'(MAX_FRAGMENT_WORDS);
+  endfunction
+
   // Pin registers
   assign in_ready = in_ready_q;
 
@@ -107,22 +111,18 @@ module rudp_intake_fifo
     word_last <= in_last;
   end
 
-  // A word taken while the framing pads stays held until the padding ends
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_held <= 1'b0;
-    end else if (in_ready_q) begin
-      word_held <= in_valid;
-    end else if (word_taken) begin
-      word_held <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= in_valid && in_ready_q;
     end
   end
 
   // Framing
   assign header_length = word_data[41:32];
-  assign length_legal = header_length != 10'd0 && header_length <= 10'(MAX_FRAGMENT_WORDS);
-  assign word_taken = word_held && state != PAD;
-  assign pad_room = stored + 10'(write_enable_q) + 10'(word_held) < 10'(DEPTH);
+  assign length_legal = legal_length(header_length);
+  assign pad_room = stored + 10'(write_enable_q) < 10'(DEPTH);
 
   always_comb begin
     state_next = state;
@@ -136,17 +136,17 @@ module rudp_intake_fifo
 
     case (state)
       RESYNC: begin
-        if (word_taken && word_last) begin
+        if (word_valid && word_last) begin
           state_next = HEADER;
           dropped_hit = 1'b1;
         end
       end
 
       HEADER: begin
-        if (word_taken && !length_legal) begin
+        if (word_valid && !length_legal) begin
           dropped_hit = 1'b1;
           state_next = word_last ? HEADER : DROP;
-        end else if (word_taken) begin
+        end else if (word_valid) begin
           write_word = 1'b1;
           remaining_next = header_length;
           if (word_last) begin
@@ -159,7 +159,7 @@ module rudp_intake_fifo
       end
 
       PAYLOAD: begin
-        if (word_taken) begin
+        if (word_valid) begin
           write_word = 1'b1;
           remaining_next = remaining - 10'd1;
           if (remaining == 10'd1) begin
@@ -185,7 +185,7 @@ module rudp_intake_fifo
       end
 
       default: begin
-        if (word_taken && word_last) begin
+        if (word_valid && word_last) begin
           state_next = HEADER;
         end
       end
@@ -247,12 +247,17 @@ module rudp_intake_fifo
     end
   end
 
-  // Room for the held word and one more is kept, so in_ready can come from a register
+  // in_ready keeps room for the word in the pin register and one more. It drops
+  // in the cycle after an early in_last, so the pin word is framed here already,
+  // by the state that the word in the pin register leaves behind.
+  assign pin_pads = in_valid && in_ready_q && in_last
+                 && (state_next == HEADER ? legal_length(in_data[41:32]) : state_next == PAYLOAD && remaining_next != 10'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready_q <= 1'b0;
     end else begin
-      in_ready_q <= stored_next + 10'(write_word | write_zero) <= 10'(DEPTH - 2) && state_next != PAD;
+      in_ready_q <= stored_next + 10'(write_word | write_zero) <= 10'(DEPTH - 2) && state_next != PAD && !pin_pads;
     end
   end
 
