@@ -39,8 +39,10 @@ ASSERTIONS_BENCH_TOP := rudp_sender_tb
 # Bench runs that carry acknowledgments to every channel. A run is given
 # +test=NAME unless it has plusargs of its own. The resets run sends a ring
 # frame into a busy node on purpose, and the ring rule must report it.
-ASSERTIONS_RUNS := workload short random config framing wrap resets
+ASSERTIONS_RUNS := workload short random random2 random3 config framing wrap resets
 ASSERTIONS_PLUSARGS_random := +test=random +seed=1
+ASSERTIONS_PLUSARGS_random2 := +test=random +seed=2
+ASSERTIONS_PLUSARGS_random3 := +test=random +seed=3
 ASSERTIONS_EXPECTED_resets := one_frame_on_ring
 assertions_plusargs = $(or $(ASSERTIONS_PLUSARGS_$(1)),+test=$(1))
 
