@@ -1,7 +1,7 @@
 // Header builder: sends a picked datagram as 13 header words and then its
 // payload, one 32-bit word per cycle into the output buffer.
-// The checksums are ready three cycles after the slot is loaded, well before
-// word 6. Payload words are read one 64-bit word ahead: the next read is
+// The checksums are summed in a short pipeline that is ready before word 6
+// can leave. Payload words are read one 64-bit word ahead: the next read is
 // issued when the high half of a word is handed over, and its low half is
 // kept in its own register, so the capture register is free again in time.
 module rudp_header_builder
@@ -42,16 +42,21 @@ module rudp_header_builder
   output logic                    mac_last
 );
 
-  // One's-complement fold of a 20-bit sum
-  function automatic logic [15:0] fold(input logic [19:0] sum);
-    logic [16:0] partial;
-    partial = 17'(sum[15:0]) + 17'(sum[19:16]);
-    return partial[15:0] + 16'(partial[16]);
+  // End-around carry of a 20-bit sum into 16 bits. A carry out of the
+  // first add leaves at most 14 in the low bits, so the second add only
+  // needs the low four bits.
+  function automatic logic [16:0] fold_upper(input logic [19:0] sum);
+    return 17'(sum[15:0]) + 17'(sum[19:16]);
+  endfunction
+
+  function automatic logic [15:0] fold_carry(input logic [16:0] partial);
+    return {partial[15:4], partial[3:0] + 4'(partial[16])};
   endfunction
 
   logic [3:0]              header_word;
   logic                    in_payload;
   logic                    low_half;
+  logic                    on_last_word;
   logic                    fetch_first;
   logic [PAYLOAD_BITS-1:0] payload_word;
   logic                    word_ready;
@@ -61,11 +66,11 @@ module rudp_header_builder
   logic                    fetch_next;
 
   assign handover = busy && word_ready;
-  assign final_word = in_payload && low_half && payload_word == last_word;
+  assign final_word = in_payload && low_half && on_last_word;
   assign read_end = handover && final_word;
   assign free = !busy || read_end;
   assign high_handover = handover && in_payload && !low_half;
-  assign fetch_next = high_handover && payload_word != last_word;
+  assign fetch_next = high_handover && !on_last_word;
   assign read_enable = fetch_first || fetch_next;
 
   // Datagram under way
@@ -79,7 +84,8 @@ module rudp_header_builder
     end
   end
 
-  // Word position
+  // Word position. The last-word flag is kept in a register because the
+  // end of a datagram frees the builder, and the window loop waits on that.
   always_ff @(posedge clk) begin
     if (pick_valid) begin
       slot <= pick_slot;
@@ -91,10 +97,12 @@ module rudp_header_builder
       if (!in_payload) begin
         header_word <= header_word + 1'b1;
         in_payload <= header_word == 4'(HEADER_WORDS - 1);
+        on_last_word <= last_word == '0;
       end else begin
         low_half <= !low_half;
         if (low_half) begin
           payload_word <= payload_word + 1'b1;
+          on_last_word <= payload_word + 1'b1 == last_word;
         end
       end
     end
@@ -134,23 +142,34 @@ module rudp_header_builder
   assign ip_length = udp_length + 16'd20;
   assign flags = {datagram_index == '0, last_datagram, 2'b00, 4'(datagram_index)};
 
-  // Checksums
+  // Checksums, four stages after the sequence number. They are ready six
+  // cycles after the slot is loaded, a cycle before word 6 can leave.
   logic [31:0] seq_held;
-  logic [19:0] address_sum;
+  logic [17:0] address_sum;
+  logic [17:0] ip_fields_sum;
+  logic [18:0] udp_fields_sum;
+  logic [18:0] udp_transport_sum;
   logic [19:0] ip_sum;
   logic [19:0] udp_sum;
+  logic [16:0] ip_partial;
+  logic [16:0] udp_partial;
   logic [15:0] ip_checksum;
   logic [15:0] udp_checksum;
   logic [15:0] udp_folded;
 
-  assign address_sum = 20'(src_ip[31:16]) + 20'(src_ip[15:0]) + 20'(dst_ip[31:16]) + 20'(dst_ip[15:0]);
-  assign udp_folded = fold(udp_sum);
+  assign udp_folded = fold_carry(udp_partial);
 
   always_ff @(posedge clk) begin
     seq_held <= seq;
-    ip_sum <= address_sum + 20'({8'h45, tos}) + 20'(ip_length) + 20'(seq_held[15:0]) + 20'h04000 + 20'({ttl, 8'd17});
-    udp_sum <= address_sum + 20'd17 + 20'(udp_length) + 20'(udp_length) + 20'(src_port) + 20'(dst_port) + 20'(seq_held[31:16]) + 20'(seq_held[15:0]) + 20'(event_number[31:16]) + 20'(event_number[15:0]) + 20'({session, flags}) + 20'(payload_sum);
-    ip_checksum <= ~fold(ip_sum);
+    address_sum <= 18'(src_ip[31:16]) + 18'(src_ip[15:0]) + 18'(dst_ip[31:16]) + 18'(dst_ip[15:0]);
+    ip_fields_sum <= 18'({8'h45, tos}) + 18'(ip_length) + 18'(seq_held[15:0]) + 18'h04000 + 18'({ttl, 8'd17});
+    udp_fields_sum <= 19'd17 + 19'(udp_length) + 19'(udp_length) + 19'(src_port) + 19'(dst_port);
+    udp_transport_sum <= 19'(seq_held[31:16]) + 19'(seq_held[15:0]) + 19'(event_number[31:16]) + 19'(event_number[15:0]) + 19'({session, flags}) + 19'(payload_sum);
+    ip_sum <= 20'(address_sum) + 20'(ip_fields_sum);
+    udp_sum <= 20'(address_sum) + 20'(udp_fields_sum) + 20'(udp_transport_sum);
+    ip_partial <= fold_upper(ip_sum);
+    udp_partial <= fold_upper(udp_sum);
+    ip_checksum <= ~fold_carry(ip_partial);
     udp_checksum <= udp_folded == 16'hFFFF ? 16'hFFFF : ~udp_folded;
   end
 

@@ -111,8 +111,9 @@ module rudp_segmenter
     end
   end
 
+  // A carry out of the first add leaves at most 6 in the low bits
   assign sum_partial = 17'(sum[15:0]) + 17'(sum[18:16]);
-  assign done_sum = sum_partial[15:0] + 16'(sum_partial[16]);
+  assign done_sum = {sum_partial[15:3], sum_partial[2:0] + 3'(sum_partial[16])};
   assign done_event = event_number;
   assign idle = !in_fragment && !done_valid;
 

@@ -1,13 +1,12 @@
 // Retransmit window of one channel: slot states, the one-cycle
 // acknowledgment loop, the timeout wheel and the credit return.
-// We work in slot positions. The base is a one-hot slot register, and the
-// sequence number just below it (the last freed one) is kept as its slot
-// and its upper bits, together with the upper bits plus one. An
-// acknowledgment is then range checked with two equality compares and a few
-// slot masks, and the base advance is a prefix search from the base slot.
-// The advance is computed both with and without the acknowledgment, and the
-// range check picks one at the end, so the 32-bit compare stays off the
-// long path.
+// We work in slot positions. The base is kept as a thermometer of the slots
+// at or after it, and the sequence number just below the base (the last
+// freed one) as its upper bits and those plus one, so an acknowledgment is
+// range checked with two equality compares and a few slot masks. The base
+// advance is a prefix search from the base, computed with and without the
+// acknowledgment, and the range check picks one at the end. A datagram picked
+// in the same cycle cuts the run late, so the scheduler is off the long path.
 module rudp_window
   import rudp_pkg::*;
 (
@@ -82,15 +81,15 @@ module rudp_window
   logic [WINDOW_SLOTS-1:0][4:0] bucket;
 
   // Base slot and the last freed sequence number
-  logic [WINDOW_SLOTS-1:0] base_slots;
   logic [UPPER_BITS-1:0]   freed_upper;
   logic [UPPER_BITS-1:0]   freed_upper_plus_one;
+  logic [WINDOW_SLOTS-1:0] base_slots;
   logic [WINDOW_SLOTS-1:0] freed_slots;
   logic [WINDOW_SLOTS-1:0] after_freed;
   logic [SLOT_BITS-1:0]    base_index;
 
-  assign from_base = ones_below(base_slots) | base_slots;
-  assign after_freed = base_slots[0] ? '0 : from_base;
+  assign base_slots = from_base & ~(from_base << 1);
+  assign after_freed = from_base[0] ? '0 : from_base;
   assign freed_slots = {base_slots[0], base_slots[WINDOW_SLOTS-1:1]};
 
   always_comb begin
@@ -159,30 +158,57 @@ module rudp_window
   // Base advance, with and without the acknowledgment
   logic [WINDOW_SLOTS-1:0] stop_held;
   logic [WINDOW_SLOTS-1:0] stop_applied;
-  logic [WINDOW_SLOTS-1:0] passed;
-  logic [WINDOW_SLOTS-1:0] first_stop;
-  logic                    all_passed;
-  logic [WINDOW_SLOTS-1:0] new_base;
-  logic [SLOT_BITS:0]      advance;
+  logic [WINDOW_SLOTS-1:0] run_held;
+  logic [WINDOW_SLOTS-1:0] run_applied;
+  logic [WINDOW_SLOTS-1:0] run;
+  logic [SLOT_BITS:0]      advance_held;
+  logic [SLOT_BITS:0]      advance_applied;
 
-  assign stop_held = ~(occupied & acked) | reading_slots | pick_slots;
-  assign stop_applied = ~(occupied & (acked | covered)) | reading_slots | pick_slots;
-  assign passed = apply ? run_from_base(stop_applied, from_base) : run_from_base(stop_held, from_base);
-  assign first_stop = apply ? first_from_base(stop_applied, from_base) : first_from_base(stop_held, from_base);
-  assign all_passed = apply ? ~|stop_applied : ~|stop_held;
-  assign new_base = all_passed ? base_slots : first_stop;
+  assign stop_held = ~(occupied & acked) | reading_slots;
+  assign stop_applied = ~(occupied & (acked | covered)) | reading_slots;
+  assign run_held = run_from_base(stop_held, from_base);
+  assign run_applied = run_from_base(stop_applied, from_base);
+  assign run = apply ? run_applied : run_held;
 
   // The distance of each slot from the base does not depend on the loop,
-  // so the advance is a one-hot select of it.
+  // so an advance is a one-hot select of it.
+  logic [WINDOW_SLOTS-1:0][SLOT_BITS:0] distance;
+
   always_comb begin
-    advance = '0;
     for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
-      advance = advance | ({(SLOT_BITS + 1){first_stop[slot]}} & {1'b0, SLOT_BITS'(slot) - base_index});
-    end
-    if (all_passed) begin
-      advance = (SLOT_BITS + 1)'(WINDOW_SLOTS);
+      distance[slot] = {1'b0, SLOT_BITS'(slot) - base_index};
     end
   end
+
+  function automatic logic [SLOT_BITS:0] distance_to(
+    input logic [WINDOW_SLOTS-1:0]              one_hot,
+    input logic [WINDOW_SLOTS-1:0][SLOT_BITS:0] table_value
+  );
+    logic [SLOT_BITS:0] result;
+    result = '0;
+    for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
+      result = result | ({(SLOT_BITS + 1){one_hot[slot]}} & table_value[slot]);
+    end
+    return result;
+  endfunction
+
+  assign advance_held = ~|stop_held ? (SLOT_BITS + 1)'(WINDOW_SLOTS) : distance_to(first_from_base(stop_held, from_base), distance);
+  assign advance_applied = ~|stop_applied ? (SLOT_BITS + 1)'(WINDOW_SLOTS) : distance_to(first_from_base(stop_applied, from_base), distance);
+
+  // A picked slot was unacknowledged at the start of the cycle, so it lies
+  // in the run only when this acknowledgment covers it. The run then ends
+  // just before it, because the pick stands.
+  logic [WINDOW_SLOTS-1:0] below_pick;
+  logic [WINDOW_SLOTS-1:0] before_pick;
+  logic                    pick_in_run;
+  logic [WINDOW_SLOTS-1:0] passed;
+  logic [SLOT_BITS:0]      advance;
+
+  assign below_pick = ~(ones_below(pick_slots) | pick_slots);
+  assign before_pick = |(pick_slots & from_base) ? from_base & below_pick : from_base | below_pick;
+  assign pick_in_run = |(pick_slots & run);
+  assign passed = run & before_pick;
+  assign advance = pick_in_run ? distance_to(pick_slots, distance) : apply ? advance_applied : advance_held;
 
   // Timeout wheel
   logic [15:0]             tick_count;
@@ -251,21 +277,33 @@ module rudp_window
   end
 
   // Base update
-  logic [UPPER_BITS-1:0] start_freed_upper;
+  logic [UPPER_BITS-1:0] start_upper;
+  logic                  start_at_zero;
 
-  assign start_freed_upper = start_seq[31:SLOT_BITS] - UPPER_BITS'(start_seq[SLOT_BITS-1:0] == '0);
+  assign start_upper = start_seq[31:SLOT_BITS];
+  assign start_at_zero = start_seq[SLOT_BITS-1:0] == '0;
 
+  logic [WINDOW_SLOTS-1:0] start_from;
+
+  always_comb begin
+    for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
+      start_from[slot] = SLOT_BITS'(slot) >= start_seq[SLOT_BITS-1:0];
+    end
+  end
+
+  // A run that reaches the top slot wraps, and the base thermometer then
+  // grows by the slots not passed, else it loses the passed ones.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      base_slots <= WINDOW_SLOTS'(1);
+      from_base <= '1;
       freed_upper <= '1;
       freed_upper_plus_one <= '0;
     end else if (start_load) begin
-      base_slots <= WINDOW_SLOTS'(1) << start_seq[SLOT_BITS-1:0];
-      freed_upper <= start_freed_upper;
-      freed_upper_plus_one <= start_freed_upper + 1'b1;
+      from_base <= start_from;
+      freed_upper <= start_at_zero ? start_upper - 1'b1 : start_upper;
+      freed_upper_plus_one <= start_at_zero ? start_upper : start_upper + 1'b1;
     end else begin
-      base_slots <= new_base;
+      from_base <= passed[WINDOW_SLOTS-1] ? from_base | ~passed : from_base & ~passed;
       if (passed[0]) begin
         freed_upper <= freed_upper_plus_one;
         freed_upper_plus_one <= freed_upper_plus_one + 1'b1;
@@ -273,12 +311,17 @@ module rudp_window
     end
   end
 
-  // Credit return at the pins
+  // Credit return at the pins. Some slot is passed exactly when the base
+  // slot itself is no stop, which is known well before the advance.
+  logic base_passed;
+
+  assign base_passed = (apply ? |(base_slots & ~stop_applied) : |(base_slots & ~stop_held)) && !(|(base_slots & pick_slots));
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       credit_valid <= 1'b0;
     end else begin
-      credit_valid <= advance != '0;
+      credit_valid <= base_passed;
     end
   end
 
@@ -294,7 +337,7 @@ module rudp_window
   logic [SLOT_BITS:0] held;
 
   assign reading_seq = {after_freed[reading_slot] ? freed_upper : freed_upper_plus_one, reading_slot};
-  assign base_seq = {base_slots[0] ? freed_upper_plus_one : freed_upper, base_index};
+  assign base_seq = {from_base[0] ? freed_upper_plus_one : freed_upper, base_index};
 
   always_comb begin
     held = '0;
