@@ -9,9 +9,12 @@ module rudp_channel_counter (
 
   logic count_clk;
 
+  // The gate also opens during reset. A simulation that starts with the
+  // reset already low sees no reset edge, and the registers would keep
+  // their start values.
   rudp_clock_gate u_gate (
     .clk         (clk),
-    .enable      (increment),
+    .enable      (increment || !reset_n),
     .test_enable (test_mode),
     .gated_clk   (count_clk)
   );

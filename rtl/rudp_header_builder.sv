@@ -147,9 +147,9 @@ module rudp_header_builder
   logic [31:0] seq_held;
   logic [17:0] address_sum;
   logic [17:0] ip_fields_sum;
-  logic [18:0] udp_fields_sum;
+  logic [17:0] udp_fields_sum;
   logic [18:0] udp_transport_sum;
-  logic [19:0] ip_sum;
+  logic [18:0] ip_sum;
   logic [19:0] udp_sum;
   logic [16:0] ip_partial;
   logic [16:0] udp_partial;
@@ -163,11 +163,11 @@ module rudp_header_builder
     seq_held <= seq;
     address_sum <= 18'(src_ip[31:16]) + 18'(src_ip[15:0]) + 18'(dst_ip[31:16]) + 18'(dst_ip[15:0]);
     ip_fields_sum <= 18'({8'h45, tos}) + 18'(ip_length) + 18'(seq_held[15:0]) + 18'h04000 + 18'({ttl, 8'd17});
-    udp_fields_sum <= 19'd17 + 19'(udp_length) + 19'(udp_length) + 19'(src_port) + 19'(dst_port);
+    udp_fields_sum <= 18'd17 + 18'(udp_length) + 18'(udp_length) + 18'(src_port) + 18'(dst_port);
     udp_transport_sum <= 19'(seq_held[31:16]) + 19'(seq_held[15:0]) + 19'(event_number[31:16]) + 19'(event_number[15:0]) + 19'({session, flags}) + 19'(payload_sum);
-    ip_sum <= 20'(address_sum) + 20'(ip_fields_sum);
+    ip_sum <= 19'(address_sum) + 19'(ip_fields_sum);
     udp_sum <= 20'(address_sum) + 20'(udp_fields_sum) + 20'(udp_transport_sum);
-    ip_partial <= fold_upper(ip_sum);
+    ip_partial <= fold_upper(20'(ip_sum));
     udp_partial <= fold_upper(udp_sum);
     ip_checksum <= ~fold_carry(ip_partial);
     udp_checksum <= udp_folded == 16'hFFFF ? 16'hFFFF : ~udp_folded;
