@@ -334,19 +334,19 @@ module rudp_window
   assign unsent_slots = occupied & ~sent & ~acked;
 
   // Sequence numbers of the slot being read, the base and next
-  logic [SLOT_BITS:0] held;
+  logic [SLOT_BITS:0] occupied_count;
 
   assign reading_seq = {after_freed[reading_slot] ? freed_upper : freed_upper_plus_one, reading_slot};
   assign base_seq = {from_base[0] ? freed_upper_plus_one : freed_upper, base_index};
 
   always_comb begin
-    held = '0;
+    occupied_count = '0;
     for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
-      held = held + (SLOT_BITS + 1)'(occupied[slot]);
+      occupied_count = occupied_count + (SLOT_BITS + 1)'(occupied[slot]);
     end
   end
 
-  assign next_seq = base_seq + 32'(held);
+  assign next_seq = base_seq + 32'(occupied_count);
   assign empty = ~|occupied;
 
 endmodule
