@@ -1,0 +1,48 @@
+include = "signoff/rudp_channel.limits.toml"
+design = "designs/rudp_channel.json"
+
+[files]
+synth = "build/rudp_channel/1_synth.v"
+def = "build/rudp_channel/final.def"
+gds = "build/rudp_channel/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rudp_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rudp_channel.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Partition port budgets, derived from the top's in doc/plan.rst
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["frag_*", "ackd_*", "credit_*", "reg_*", "channel_id*", "rst_n", "scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["mac_valid", "mac_data*", "mac_last"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["mac_ready"]
+modes = ["func"]
+input_ns = [0.0, 6.583]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
