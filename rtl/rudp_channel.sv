@@ -188,7 +188,6 @@ module rudp_channel
   );
 
   // Datagram fields per slot
-  logic                    builder_busy;
   logic [SLOT_BITS-1:0]    builder_slot;
   logic [31:0]             slot_event;
   logic [PAYLOAD_BITS-1:0] slot_last_word;
@@ -246,6 +245,7 @@ module rudp_channel
   rudp_window u_window (
     .clk             (clk),
     .reset_n         (reset_n),
+    .test_mode       (test_mode),
     .ack_valid       (ack_valid_q),
     .ack_session     (ack_session_q),
     .ack_cum         (ack_cum_q),
@@ -258,7 +258,6 @@ module rudp_channel
     .done_valid      (done_valid),
     .done_slot       (done_slot),
     .pick_slots      (pick_slots),
-    .reading         (builder_busy),
     .reading_slot    (builder_slot),
     .read_end        (read_end),
     .from_base       (from_base),
@@ -295,7 +294,6 @@ module rudp_channel
     .pick_valid     (pick_valid),
     .pick_slot      (pick_slot),
     .free           (builder_free),
-    .busy           (builder_busy),
     .slot           (builder_slot),
     .read_end       (read_end),
     .seq            (reading_seq),

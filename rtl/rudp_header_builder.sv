@@ -15,7 +15,6 @@ module rudp_header_builder
   input  logic                    pick_valid,
   input  logic [SLOT_BITS-1:0]    pick_slot,
   output logic                    free,
-  output logic                    busy,
   output logic [SLOT_BITS-1:0]    slot,
   output logic                    read_end,
   input  logic [31:0]             seq,
@@ -53,6 +52,7 @@ module rudp_header_builder
     return {partial[15:4], partial[3:0] + 4'(partial[16])};
   endfunction
 
+  logic                    busy;
   logic [3:0]              header_word;
   logic                    in_payload;
   logic                    low_half;
@@ -201,6 +201,7 @@ module rudp_header_builder
   rudp_mac_buffer u_mac_buffer (
     .clk        (clk),
     .reset_n    (reset_n),
+    .test_mode  (test_mode),
     .word_valid (busy),
     .word_data  (word_data),
     .word_last  (final_word),

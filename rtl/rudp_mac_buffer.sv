@@ -2,6 +2,7 @@
 module rudp_mac_buffer (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        test_mode,
   input  logic        word_valid,
   input  logic [31:0] word_data,
   input  logic        word_last,
@@ -16,9 +17,12 @@ module rudp_mac_buffer (
   logic [31:0] skid_data;
   logic        skid_last;
   logic        output_free;
+  logic        output_clk;
 
   // mac_ready selects the output load and nothing else, so the sender
-  // side only ever sees the registered skid state.
+  // side only ever sees the registered skid state. The output word sits on
+  // a gated clock, so that mac_ready drives one gate and two flip-flops
+  // instead of every data bit.
   assign word_ready = !skid_valid;
   assign output_free = !mac_valid || mac_ready;
 
@@ -31,11 +35,16 @@ module rudp_mac_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      mac_data <= skid_valid ? skid_data : word_data;
-      mac_last <= skid_valid ? skid_last : word_last;
-    end
+  rudp_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_free),
+    .test_enable (test_mode),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    mac_data <= skid_valid ? skid_data : word_data;
+    mac_last <= skid_valid ? skid_last : word_last;
   end
 
   // Skid register

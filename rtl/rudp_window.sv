@@ -12,6 +12,7 @@ module rudp_window
 (
   input  logic                    clk,
   input  logic                    reset_n,
+  input  logic                    test_mode,
   input  logic                    ack_valid,
   input  logic [7:0]              ack_session,
   input  logic [31:0]             ack_cum,
@@ -24,7 +25,6 @@ module rudp_window
   input  logic                    done_valid,
   input  logic [SLOT_BITS-1:0]    done_slot,
   input  logic [WINDOW_SLOTS-1:0] pick_slots,
-  input  logic                    reading,
   input  logic [SLOT_BITS-1:0]    reading_slot,
   input  logic                    read_end,
   output logic [WINDOW_SLOTS-1:0] from_base,
@@ -146,12 +146,15 @@ module rudp_window
   assign hit = apply ? covered : '0;
   assign acked_now = acked | hit;
 
-  // Slot being read
+  // Slot being read, kept one-hot beside the builder's own slot number so
+  // that no decode stands at the start of the loop
   logic [WINDOW_SLOTS-1:0] reading_slots;
 
-  always_comb begin
-    for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
-      reading_slots[slot] = reading && reading_slot == SLOT_BITS'(slot);
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reading_slots <= '0;
+    end else begin
+      reading_slots <= pick_slots | (read_end ? '0 : reading_slots);
     end
   end
 
@@ -296,18 +299,36 @@ module rudp_window
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       from_base <= '1;
+    end else if (start_load) begin
+      from_base <= start_from;
+    end else begin
+      from_base <= passed[WINDOW_SLOTS-1] ? from_base | ~passed : from_base & ~passed;
+    end
+  end
+
+  // The freed sequence number moves on when slot 0 is passed. That comes
+  // late in the loop, so it opens a clock gate rather than driving the
+  // enables of all these flip-flops. The gate also opens during reset for
+  // simulations that start with the reset already low.
+  logic freed_clk;
+
+  rudp_clock_gate u_freed_gate (
+    .clk         (clk),
+    .enable      (passed[0] || start_load || !reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (freed_clk)
+  );
+
+  always_ff @(posedge freed_clk or negedge reset_n) begin
+    if (!reset_n) begin
       freed_upper <= '1;
       freed_upper_plus_one <= '0;
     end else if (start_load) begin
-      from_base <= start_from;
       freed_upper <= start_at_zero ? start_upper - 1'b1 : start_upper;
       freed_upper_plus_one <= start_at_zero ? start_upper : start_upper + 1'b1;
     end else begin
-      from_base <= passed[WINDOW_SLOTS-1] ? from_base | ~passed : from_base & ~passed;
-      if (passed[0]) begin
-        freed_upper <= freed_upper_plus_one;
-        freed_upper_plus_one <= freed_upper_plus_one + 1'b1;
-      end
+      freed_upper <= freed_upper_plus_one;
+      freed_upper_plus_one <= freed_upper_plus_one + 1'b1;
     end
   end
 
