@@ -9,9 +9,11 @@ module rudp_event_counter (
 
   logic count_clk;
 
+  // The gate opens during reset as well. A simulation that starts with the
+  // reset already low has no reset edge, and only a clock edge clears the count.
   rudp_clock_gate u_gate (
     .clk         (clk),
-    .enable      (event_hit),
+    .enable      (event_hit || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (count_clk)
   );

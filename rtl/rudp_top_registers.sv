@@ -28,9 +28,11 @@ module rudp_top_registers
 
   logic port_clk;
 
+  // Open during reset too, so that the reset value is taken even where the
+  // reset has no falling edge in simulation
   rudp_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (access_valid && access_write && access_addr == 6'h01),
+    .enable      ((access_valid && access_write && access_addr == 6'h01) || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (port_clk)
   );
