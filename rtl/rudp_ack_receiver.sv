@@ -1,8 +1,9 @@
 // Acknowledgment receiver on the 32-bit stream from the farm.
 // Each word adds its two halves to running IPv4 and UDP sums and has its fixed
 // fields checked as it arrives, so after the last word only one add and the
-// checksum compares remain. A good acknowledgment has its bitmap rotated to slot positions and goes
-// out on the dispatch register three edges after its last word was taken.
+// checksum compares remain. A good acknowledgment has its bitmap rotated to slot
+// positions and goes out on the dispatch register three edges after its last
+// word was taken.
 module rudp_ack_receiver
   import rudp_pkg::*;
 (
@@ -199,8 +200,8 @@ module rudp_ack_receiver
                 && !checksum_zero;
   end
 
-  // Dispatch register, edge 3. The fields above stay put until the next
-  // acknowledgment reaches its word 7, at least seven edges later.
+  // Dispatch register, edge 3. The fields above change only at words 7 to 9 of
+  // the next acknowledgment, well after this edge, so they need no copy.
   assign good = verdict_valid && format_ok && checksum_ok;
   assign rotation = cum[SLOT_BITS-1:0] + SLOT_BITS'(1);
   assign window_bits = bitmap[WINDOW_SLOTS-1:0];

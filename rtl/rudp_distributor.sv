@@ -1,8 +1,9 @@
 // Distributor between the intake FIFO and the fragment bus.
 // The header at the FIFO head names the channel (event[1:0]) and comes with its
-// datagram count D, worked out from the length as the word entered the head queue. The fragment starts once the FIFO offers it and
-// the channel holds D credits, and its words then leave one a cycle. The header of
-// the next fragment is already at the head, so it can start in the following cycle.
+// datagram count D, worked out from the length as the word entered the head
+// queue. The fragment starts once the FIFO offers it and the channel holds D
+// credits, and its words then leave one a cycle. The next header is at the head
+// as the last word leaves, so the next fragment can start in the following cycle.
 module rudp_distributor
   import rudp_pkg::*;
 (

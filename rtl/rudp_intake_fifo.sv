@@ -44,6 +44,7 @@ module rudp_intake_fifo
   } frame_state_t;
 
   logic         in_ready_q;
+  logic         room;
   logic         pin_pads;
   logic [63:0]  word_data;
   logic         word_last;
@@ -250,6 +251,7 @@ module rudp_intake_fifo
   // in_ready keeps room for the word in the pin register and one more. It drops
   // in the cycle after an early in_last, so the pin word is framed here already,
   // by the state that the word in the pin register leaves behind.
+  assign room = stored_next + 10'(write_word | write_zero) <= 10'(DEPTH - 2);
   assign pin_pads = in_valid && in_ready_q && in_last
                  && (state_next == HEADER ? legal_length(in_data[41:32]) : state_next == PAYLOAD && remaining_next != 10'd1);
 
@@ -257,7 +259,7 @@ module rudp_intake_fifo
     if (!rst_n) begin
       in_ready_q <= 1'b0;
     end else begin
-      in_ready_q <= stored_next + 10'(write_word | write_zero) <= 10'(DEPTH - 2) && state_next != PAD && !pin_pads;
+      in_ready_q <= room && state_next != PAD && !pin_pads;
     end
   end
 
@@ -290,9 +292,10 @@ module rudp_intake_fifo
   assign capture_single = capture_length == 10'd1;
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
-    logic       entry_clk;
-    logic [3:0] entry_datagrams;
-    logic       entry_single;
+    logic        entry_clk;
+    logic [63:0] entry_data;
+    logic [3:0]  entry_datagrams;
+    logic        entry_single;
 
     rudp_clock_gate u_entry_gate (
       .clk         (clk),
@@ -300,8 +303,6 @@ module rudp_intake_fifo
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
-
-    logic [63:0] entry_data;
 
     always_ff @(posedge entry_clk) begin
       entry_data <= capture_data;
@@ -343,8 +344,8 @@ module rudp_intake_fifo
   end
 
   // Once started, a fragment is popped one word a cycle. The queue keeps up if it
-  // holds the header, has the next word in it or in capture, and one more word is
-  // at most a read behind; a one-word fragment needs only the first two.
+  // holds the header, has the next word in it or in capture, and has one more word
+  // at most a read behind. A one-word fragment needs only the first two.
   assign head_ready = complete_count != 10'd0
                    && queue_count != '0
                    && queue_count + COUNT_BITS'(capture_valid) >= COUNT_BITS'(2)
