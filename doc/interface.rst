@@ -230,7 +230,10 @@ whenever the header builder is free: the oldest datagram queued for
 resend (counted from the base), else the oldest datagram that has never
 been sent. A datagram being sent is read from its slot until its last
 word has been handed to the output buffer. Clearing ``CTRL.enable`` lets
-the datagram under way finish and stops further picks.
+the datagram under way finish and stops further picks. The timeout wheel
+keeps running while the channel is disabled, and resends that fall due
+wait for ``CTRL.enable``. A datagram that is acknowledged before it was
+ever picked is never sent. SENT and RESENT count at the pick.
 
 Acknowledgment rules
 ~~~~~~~~~~~~~~~~~~~~
@@ -284,9 +287,12 @@ The wheel has 32 buckets and a pointer that advances one bucket every
 ``TIMEOUT.tick`` cycles. When a datagram's last word is handed to the
 output buffer and it is not acknowledged, its timer is armed in bucket
 ``(pointer + TIMEOUT.buckets) mod 32``. When the pointer moves onto a
-bucket, every datagram armed there is queued for resend. The timeout is
+bucket, every datagram armed there is queued for resend. A timer armed on
+the edge that moves the pointer uses the new pointer. The timeout is
 therefore between ``(buckets - 1) * tick`` and ``buckets * tick``
-cycles. A ``TIMEOUT.buckets`` of 0 is taken as 1 and a ``TIMEOUT.tick``
+cycles. A new ``TIMEOUT.tick`` takes effect at the next step of the
+wheel. An acknowledgment applied in the cycle in which a datagram's last
+word is handed over counts as acknowledged, and no timer is armed. A ``TIMEOUT.buckets`` of 0 is taken as 1 and a ``TIMEOUT.tick``
 of 0 as 1.
 
 Acknowledgments
@@ -417,7 +423,12 @@ Addr Name          Type Reset      Fields
 A write to START_SEQ also sets ``base`` and ``next`` to the written
 value, but only while the channel holds no datagram and no fragment is
 being written (every credit returned). At any other time the register
-takes the value and the window is unchanged. Software uses it to start a
+takes the value and the window is unchanged. Idle means no occupied
+slot, no fragment in progress and no datagram completing; a header word
+that arrives in the same cycle is numbered from the new value. Words
+still on their way through the top can't be seen by the channel, so
+software writes START_SEQ only while the intake is quiet. The register
+reads back the last value written. Software uses it to start a
 session at a number of its choice; sequence numbers wrap from
 0xFFFF_FFFF to 0.
 
