@@ -94,6 +94,10 @@ in_last      in  last word of a fragment
 
 ``in_ready`` comes from a register. It is high while the FIFO has room
 and the intake is not padding a fragment, and low during a core reset.
+It keeps room for two words, so it falls once the stored words and the
+pending write would pass 510. After an early ``in_last`` with n pad words
+it is low for n + 1 cycles. ``in_ready`` and ``ack_ready`` rise one edge
+after the top leaves reset, 4 edges after ``rst_n`` rises.
 The transfer rule is the usual one: a word moves at a rising edge where
 ``in_valid`` and ``in_ready`` are both high.
 
@@ -127,7 +131,9 @@ L = 0 or L > 512                header and every word up to and including
 
 The FIFO holds 512 words of 64 bits. Words leave in order, and the
 framed fragments (header plus exactly L words) are what the distributor
-sees.
+sees. A fragment is offered to the distributor only once its last word
+is written, so its header reaches the fragment bus at the earliest 3
+edges after its last intake word.
 
 Distribution and credits
 ------------------------
@@ -333,14 +339,18 @@ checksums. An acknowledgment is dropped whole when any check fails, and
 counted once in the first matching counter: ACK_BAD_FORMAT for a word
 count other than 10, a wrong fixed field, a wrong port or a channel
 above 3; ACK_BAD_CHECKSUM for a checksum mismatch or a zero UDP
-checksum. A good one is counted in ACK_GOOD and dispatched.
+checksum. A good one is counted in ACK_GOOD and dispatched. The reserved flag
+bit (word 1, bit 15) is not checked. The acknowledgment stream does not
+resynchronize after a core reset: the first word taken starts a
+datagram, so the rest of a datagram cut by the reset counts once in
+ACK_BAD_FORMAT.
 
 Acknowledgment dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The receiver rotates the bitmap to slot positions: the dispatched bit
 for slot ``s`` is bitmap bit ``(s - cum - 1) mod WINDOW_SLOTS``. At 8
-slots only bitmap bits 0 to 7 are used.
+slots only bitmap bits 0 to 7 are used, and ``ackd_bitmap[15:8]`` is 0.
 
 An acknowledgment reaches the window of its channel no more than 7
 cycles after its last word. Latency is counted from the rising edge at
@@ -381,9 +391,19 @@ status 01 and, for a read, the read data. It answers with status 10 and
 unchanged data while the core is in reset, for a unit above 4, or for
 operation 00 or 11 addressed to it.
 
+Address bits 15:9 are not checked. A frame for another node passes on
+as it came, even if it is incomplete, because the node has passed its
+first words on before it could see the end. An incomplete access frame
+for this node is dropped. A ring read takes about 420 ns from the end
+of its frame to the end of its answer, most of it in the two
+synchronizers. RING_OVERRUN is answered in the ``ring_clk`` domain with
+status 01, even while the core is in reset, and a write to it is
+ignored with status 01.
+
 The ring master sends a frame only after the previous one has come back
-round the ring. A frame that reaches the node while it holds another
-access is dropped and counted in RING_OVERRUN, and the interface
+round the ring. A frame whose first word reaches the node while it holds an access
+(from taking it to the last word of its answer) is dropped, whatever its
+node, and counted once in RING_OVERRUN at its fourth word, and the interface
 assertion on the ring port reports it. The order of accesses is the
 order of their frames.
 
@@ -392,7 +412,8 @@ Registers
 
 Registers are 32 bits. A write to a read-only register or to an
 unmapped address is ignored; a read of an unmapped address returns 0.
-Counters wrap.
+Counters wrap. A counter read returns the value before any increment in
+the same cycle.
 
 Channel registers (unit 0 to 3)
 
