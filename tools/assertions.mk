@@ -1,9 +1,10 @@
 # Simulator commands of the assertion runs
 
 # One call compiles and runs. The exit status is 1 after any $error or failed
-# assertion, and one thread keeps a run repeatable. The kit's SRAM model holds
-# timing checks that fire on zero-delay RTL edges, so specify blocks are off.
-ASSERTIONS_SIM := poppy sim --threads 1 --seed 1 -nospecify
+# assertion, and one thread keeps a run repeatable. Time unit and timing
+# checks are set as for the bench's own runs, since the kit's SRAM model
+# raises hold checks on every zero-delay RTL edge.
+ASSERTIONS_SIM := poppy sim --threads 1 --seed 1 --timescale 1ns/1ps -notimingchecks
 
 # Sources, top, plusargs, log; the exit status is written beside the log
 define assertions_simulate
