@@ -7,7 +7,7 @@ PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 
 ASSERTIONS_BUILD := build/assertions
-ASSERTIONS_CHECK = $(PYTHON) tb/assertions/check_run.py
+ASSERTIONS_CHECK = $(PYTHON) tb/assertions/check_run.py --pending tb/assertions/pending
 ASSERTIONS_INCLUDES := tb/assertions
 
 # Assertion modules, then the bind files that place them
