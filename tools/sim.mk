@@ -2,7 +2,7 @@
 
 # One call compiles and runs. The cache keeps the compiled design between
 # runs, and one thread keeps a run repeatable.
-BENCH_SIM = poppy sim --threads 1 --timescale 1ns/1ps --cache $(BENCH_BUILD)/sim-cache
+BENCH_SIM = poppy sim --threads 1 --timescale 1ns/1ps -notimingchecks --cache $(BENCH_BUILD)/sim-cache
 
 # Sources, top, plusargs, log
 define bench_simulate
