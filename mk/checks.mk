@@ -82,6 +82,88 @@ xcheck:
 	@$(call xcheck_run,,$(CHECKS)/xcheck/sim.log) || { echo "xcheck: FAIL ($(CHECKS)/xcheck/sim.log)"; exit 1; }
 	@echo "xcheck: PASS"
 
+# Flat timing of the top with the four partitions linked in
+
+FLAT := $(CHECKS)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_THREADS ?= 4
+
+# The buses are planned for functional timing. Scan shift holds every
+# functional input of a register off, so most bus segments have no path there.
+FLAT_BUSES_func := scripts/flat_buses.tcl
+FLAT_BUSES_shift :=
+CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/$(CHECK_SRAM).lef
+CHANNEL_LEF := build/rudp_channel/views/rudp_channel.lef
+CHANNEL_LIB := build/rudp_channel/views/rudp_channel.slow.lib
+
+# The sign-off run's extracted SPEF of a level at a corner, once the level is routed
+extracted_spef = $(if $(wildcard build/$(1)/final.v),$(firstword $(wildcard build/signoff/$(1)/parasitics/$(2)*.spef)))
+flat_spef = $(or $(call extracted_spef,$(1),$(2)),$(FLAT)/$(1).estimated.spef)
+flat_parasitics = $(if $(call extracted_spef,rudp_channel,$(1)),$(if $(call extracted_spef,rudp_sender,$(1)),extracted,mixed),$(if $(call extracted_spef,rudp_sender,$(1)),mixed,estimated))
+flat_tree = $(if $(and $(wildcard build/rudp_channel/final.v),$(wildcard build/rudp_sender/final.v)),1,0)
+flat_stage = $(if $(filter 1,$(flat_tree)),routed,placed)
+
+# Level, extra LEFs, extra Liberty
+define flat_layout
+env THREADS=$(FLAT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(CHECK_LEFS) $(2)" \
+  LIBS="$(CHECK_LIBERTY_slow) $(3)" DEF=build/$(1)/$(call checked_stage,$(1)).def \
+  REPORT=$(FLAT)/$(1).layout.rpt \
+  SPEF_OUT=$(if $(call extracted_spef,$(1),slow),,$(FLAT)/$(1).estimated.spef) \
+  $(CHECKS_TIMER) scripts/flat_timing_layout.tcl > $(FLAT)/$(1).layout.log 2>&1 \
+  || { tail -n 20 $(FLAT)/$(1).layout.log; echo "flat timing: the layout of $(1) was not read"; exit 1; }
+endef
+
+# Mode, corner
+define flat_session
+env THREADS=$(FLAT_THREADS) LIBS="$(CHECK_LIBERTY_$(2))" TOP=rudp_sender \
+  NETLISTS="$(call checked_netlist,rudp_channel) $(call checked_netlist,rudp_sender)" \
+  SDC=constraints/rudp_sender.$(1).sdc TREE=$(flat_tree) STAGE=$(flat_stage) MODE=$(1) CORNER=$(2) \
+  PARASITICS=$(call flat_parasitics,$(2)) SPEF=$(call flat_spef,rudp_sender,$(2)) \
+  BLOCK_SPEFS="rudp_channel $(call flat_spef,rudp_channel,$(2))" BUSES=$(FLAT_BUSES_$(1)) \
+  TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(FLAT)/$(1)_$(2).rpt \
+  $(CHECKS_TIMER) scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1
+endef
+
+# The partition alone, for its own clock arrival; corner
+define channel_clocks
+env THREADS=$(FLAT_THREADS) LIBS="$(CHECK_LIBERTY_$(1))" TOP=rudp_channel \
+  NETLISTS="$(call checked_netlist,rudp_channel)" SDC=constraints/rudp_channel.func.sdc \
+  TREE=$(flat_tree) STAGE=$(flat_stage) MODE=func CORNER=$(1) \
+  PARASITICS=$(call flat_parasitics,$(1)) SPEF=$(call flat_spef,rudp_channel,$(1)) BLOCK_SPEFS= BUSES= \
+  TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=1 REPORT=$(FLAT)/rudp_channel_$(1).rpt \
+  $(CHECKS_TIMER) scripts/flat_timing.tcl > $(FLAT)/rudp_channel_$(1).log 2>&1
+endef
+
+# Case's SDC, buses, report
+define flat_case
+env THREADS=2 LIBS="$(CHECK_LIBERTY_slow)" TOP=flat_top \
+  NETLISTS="$(CHECK_CASES)/flat_block.v $(CHECK_CASES)/flat_top.v" SDC=$(1) TREE=1 STAGE=case \
+  MODE=case CORNER=slow PARASITICS=none SPEF= BLOCK_SPEFS= BUSES=$(2) TIE_CELLS='sg13g2_tie*' \
+  MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(3) $(CHECKS_TIMER) scripts/flat_timing.tcl
+endef
+
+.PHONY: flat-timing
+checks: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/*.rpt $(FLAT)/*.spef
+	@$(call flat_layout,rudp_channel,,)
+	@$(call flat_layout,rudp_sender,$(CHANNEL_LEF),$(CHANNEL_LIB))
+	@pids=""; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),{ $(call flat_session,$(mode),$(corner)); } & pids="$$pids $$!";)) \
+	$(foreach corner,$(FLAT_CORNERS),{ $(call channel_clocks,$(corner)); } & pids="$$pids $$!";) \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	{ cat $(FLAT)/rudp_channel.layout.rpt $(FLAT)/rudp_sender.layout.rpt; \
+	  for report in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).rpt)) \
+	    $(foreach corner,$(FLAT_CORNERS),$(FLAT)/rudp_channel_$(corner).rpt); do \
+	    test -f $$report || { echo "FAIL: $$report was not written"; continue; }; \
+	    grep -h '^FAIL\|^flat timing\|^clocks of' $$report; done; } | tee $(FLAT)/summary.txt; \
+	if [ $$failed -ne 0 ] || grep -q '^FAIL' $(FLAT)/summary.txt; then \
+	  echo "flat-timing: FAIL (reports in $(FLAT))"; exit 1; fi; \
+	echo "flat-timing: PASS (reports in $(FLAT))"
+
 # Bad cases
 
 checks-selftest:
@@ -93,3 +175,9 @@ checks-selftest:
 	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_enable_tied.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_enable_tied),$(CHECKS)/selftest/scan_enable_tied.log,scan shift,chain 0 should pass the pattern after 3 shifts)
 	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_mixed_clocks.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_mixed_clocks),$(CHECKS)/selftest/scan_mixed_clocks.log,scan shift,chain 0 mixes clocks)
 	@$(call expect_failure,$(call xcheck_run,+define+XCHECK_DUT=xcheck_unreset_sender $(CHECK_CASES)/xcheck_unreset_sender.sv,$(CHECKS)/selftest/xcheck_unreset.sim.log),$(CHECKS)/selftest/xcheck_unreset.log,xcheck,mac1_valid unknown at)
+	@$(call flat_case,$(CHECK_CASES)/flat.sdc,$(CHECK_CASES)/flat_buses.tcl,$(CHECKS)/selftest/flat.rpt) \
+	  > $(CHECKS)/selftest/flat.log 2>&1 || { cat $(CHECKS)/selftest/flat.log; \
+	  echo "selftest: the flat timing check failed its good case"; exit 1; }
+	@echo "selftest: flat timing passes its good case"
+	@$(call expect_failure,$(call flat_case,$(CHECK_CASES)/flat_tight.sdc,$(CHECK_CASES)/flat_buses.tcl,$(CHECKS)/selftest/flat_tight.rpt),$(CHECKS)/selftest/flat_tight.log,flat timing,flat timing case slow: FAIL)
+	@$(call expect_failure,$(call flat_case,$(CHECK_CASES)/flat.sdc,$(CHECK_CASES)/flat_buses_wrong.tcl,$(CHECKS)/selftest/flat_wrong.rpt),$(CHECKS)/selftest/flat_wrong.log,flat timing,FAIL: bus case bus: query)

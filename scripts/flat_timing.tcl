@@ -1,0 +1,208 @@
+# Flat timing of a level with its hardened blocks linked in, one mode at one
+# corner, with the worst slack of each long bus and the clock arrival at
+# each level
+
+set_thread_count $::env(THREADS)
+foreach lib $::env(LIBS) { read_liberty $lib }
+foreach netlist $::env(NETLISTS) { read_verilog $netlist }
+link_design $::env(TOP)
+
+# Behind a tree the SDC's port budgets count from the mean clock arrival
+set tree [expr {$::env(TREE) eq "1"}]
+if {$tree} { set ::clock_tree_built 1 }
+read_sdc $::env(SDC)
+if {$tree} { set_propagated_clock [all_clocks] }
+
+set report [open $::env(REPORT) w]
+proc note {text} {
+  global report
+  puts $report $text
+  puts $text
+}
+set faults {}
+
+note "design $::env(TOP), mode $::env(MODE), corner $::env(CORNER)"
+note "netlists $::env(NETLISTS)"
+note "clocks [expr {$tree ? {propagated through the tree} : {ideal, since the netlists have no clock tree yet}}]"
+
+# The level's own parasitics, then each block's on every instance of it
+set parasitics $::env(PARASITICS)
+if {$parasitics eq "none"} {
+  note "parasitics none"
+} else {
+  read_spef $::env(SPEF)
+  set spef_list "$::env(SPEF)"
+  foreach {master spef} $::env(BLOCK_SPEFS) {
+    set instances [get_cells -filter "ref_name==$master" *]
+    if {![llength $instances]} { lappend faults "no instance of $master to take $spef" }
+    foreach instance $instances {
+      read_spef -path [get_full_name $instance] $spef
+      append spef_list ", $spef on [get_full_name $instance]"
+    }
+  }
+  note "parasitics $parasitics: $spef_list"
+
+  # Every driver with loads must be annotated. Tie cells and outputs that
+  # drive nothing are the only ones a SPEF may leave out.
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set section ""
+  set missing {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
+      set section [expr {$partial eq "" ? "none" : "partial"}]
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} continue
+    if {$section eq "partial"} {
+      lappend missing "$name (partly)"
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {[llength $driver]} {
+      if {[string match $::env(TIE_CELLS) [get_property [get_cells -of_objects $driver] ref_name]]} continue
+    } else {
+      set driver [get_ports -quiet $name]
+    }
+    if {![llength $driver]} {
+      lappend missing $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} continue
+    lappend missing $name
+  }
+  if {$section eq ""} { lappend faults "the parasitic annotation report was not read" }
+  if {[llength $missing]} {
+    lappend faults "[llength $missing] drivers lack parasitics, e.g. [join [lrange $missing 0 4] {, }]"
+  }
+}
+
+# Worst slack of the whole design
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+foreach {side value} [list setup $setup hold $hold] {
+  if {abs($value) > 1e6} { lappend faults "no $side path is timed" }
+}
+note [format "worst setup slack %.3f ns, total negative %.3f ns" $setup [total_negative_slack -max]]
+note [format "worst hold slack %.3f ns, total negative %.3f ns" $hold [total_negative_slack -min]]
+
+# Long buses, each found by the registers and pins of its segments
+proc bus_paths {segment side} {
+  set arguments {}
+  dict for {key patterns} $segment {
+    switch $key {
+      from { lappend arguments -from [get_cells $patterns] }
+      through { lappend arguments -through [get_pins $patterns] }
+      to { lappend arguments -to [get_pins $patterns] }
+      default { error "unknown key $key in a bus segment" }
+    }
+  }
+  find_timing_paths {*}$arguments -path_delay $side -group_path_count 1 -sort_by_slack
+}
+
+if {$::env(BUSES) ne ""} {
+  source $::env(BUSES)
+  note ""
+  note [format "%-18s %10s %10s  %s" bus "setup ns" "hold ns" "worst setup path"]
+  foreach {bus segments} $buses {
+    set worst {max {} min {}}
+    set where ""
+    foreach segment $segments {
+      foreach side {max min} {
+        if {[catch {bus_paths $segment $side} paths]} {
+          lappend faults "bus $bus: query {$segment} failed: $paths"
+          continue
+        }
+        if {![llength $paths]} {
+          lappend faults "bus $bus: query {$segment} finds no $side path"
+          continue
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        if {[dict get $worst $side] eq "" || $slack < [dict get $worst $side]} {
+          dict set worst $side $slack
+          if {$side eq "max"} {
+            set where "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+          }
+        }
+      }
+    }
+    set values [lmap side {max min} {
+      expr {[dict get $worst $side] eq "" ? "-" : [format %.3f [dict get $worst $side]]}
+    }]
+    note [format "%-18s %10s %10s  %s" $bus {*}$values $where]
+  }
+}
+
+# Clock arrival at the registers of each level and of the flat design, the
+# mean of early and late at each clock pin, with macros apart
+proc arrival_groups {clock} {
+  set edge 0.0
+  catch { set edge [lindex [get_property $clock waveform] 0] }
+  set groups {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} continue
+    set time [expr {($late + $early) / 2.0 - $edge}]
+    set name [get_full_name $pin]
+    set owner $::env(TOP)
+    if {[regexp {^([^/]+)/} $name -> instance] && [get_property [get_cells $instance] is_hierarchical]} {
+      set owner $instance
+    }
+    set kind registers
+    if {[string match $::env(MACRO_CELLS) [get_property [get_cells -of_objects $pin] ref_name]]} { set kind macros }
+    dict lappend groups "$owner $kind" $time
+    dict lappend groups "flat $kind" $time
+  }
+  return $groups
+}
+
+note ""
+if {!$tree} {
+  note "clock insertion and skew: not measured, the clocks are ideal before the tree"
+} else {
+  note [format "%-10s %-24s %6s %9s %9s %9s %9s" clock "registers of" pins "min ns" "mean ns" "max ns" "skew ns"]
+  foreach clock [all_clocks] {
+    set groups [arrival_groups $clock]
+    if {![dict size $groups]} { lappend faults "no register clock pin reached by [get_name $clock]" }
+    foreach key [lsort [dict keys $groups]] {
+      set times [dict get $groups $key]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      note [format "%-10s %-24s %6d %9.3f %9.3f %9.3f %9.3f" [get_name $clock] $key [llength $times] $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  with_output_to_variable skew { report_clock_skew -setup }
+  note "\nskew on timed paths, setup:\n[string trim $skew]"
+  with_output_to_variable skew { report_clock_skew -hold }
+  note "skew on timed paths, hold:\n[string trim $skew]"
+}
+
+# Worst paths for the reader
+with_output_to_variable text { report_checks -path_delay max -group_path_count 5 -format end }
+puts $report "\n[string trim $text]"
+with_output_to_variable text { report_checks -path_delay min -group_path_count 5 -format end }
+puts $report "\n[string trim $text]"
+
+# Verdict
+set label "$::env(STAGE) netlists, [expr {$parasitics eq {none} ? {no} : $parasitics}] parasitics, [expr {$tree ? {propagated} : {ideal}}] clocks"
+foreach fault $faults { note "FAIL: $fault" }
+if {[llength $faults]} {
+  set verdict FAIL
+} elseif {$::env(CLOCKS_ONLY) eq "1"} {
+  set verdict DONE
+} elseif {$setup < 0 || $hold < 0} {
+  set verdict FAIL
+} else {
+  set verdict PASS
+}
+if {$::env(CLOCKS_ONLY) eq "1"} {
+  note "clocks of $::env(TOP) $::env(MODE) $::env(CORNER): $verdict ($label)"
+} else {
+  note [format "flat timing %s %s: %s, setup %.3f ns, hold %.3f ns (%s)" $::env(MODE) $::env(CORNER) $verdict $setup $hold $label]
+}
+close $report
+if {$verdict eq "FAIL"} { exit 1 }
