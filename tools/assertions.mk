@@ -6,7 +6,7 @@
 # raises hold checks on every zero-delay RTL edge.
 ASSERTIONS_SIM := poppy sim --threads 1 --seed 1 --timescale 1ns/1ps -notimingchecks
 
-# Sources, top, plusargs, log; the exit status is written beside the log
+# Sources, top, plusargs and log, with the exit status written beside the log
 define assertions_simulate
 $(ASSERTIONS_SIM) $(addprefix +incdir+,$(ASSERTIONS_INCLUDES)) $(1) --top $(2) $(3) > $(4) 2>&1; \
 echo $$? > $(basename $(4)).status
