@@ -164,6 +164,15 @@ flat-timing:
 	  echo "flat-timing: FAIL (reports in $(FLAT))"; exit 1; fi; \
 	echo "flat-timing: PASS (reports in $(FLAT))"
 
+# TopMetal2 spacing of the top, on its power grid until the final DEF exists
+
+TM2_DEF = $(if $(wildcard build/rudp_sender/final.def),build/rudp_sender/final.def,build/rudp_sender/4_pdn.def)
+
+.PHONY: tm2-spacing
+checks: tm2-spacing
+tm2-spacing:
+	@$(PYTHON) scripts/check_tm2_spacing.py $(TM2_DEF) --lef $(CHECK_LEFS) $(CHANNEL_LEF)
+
 # Bad cases
 
 checks-selftest:
@@ -181,3 +190,7 @@ checks-selftest:
 	@echo "selftest: flat timing passes its good case"
 	@$(call expect_failure,$(call flat_case,$(CHECK_CASES)/flat_tight.sdc,$(CHECK_CASES)/flat_buses.tcl,$(CHECKS)/selftest/flat_tight.rpt),$(CHECKS)/selftest/flat_tight.log,flat timing,flat timing case slow: FAIL)
 	@$(call expect_failure,$(call flat_case,$(CHECK_CASES)/flat.sdc,$(CHECK_CASES)/flat_buses_wrong.tcl,$(CHECKS)/selftest/flat_wrong.rpt),$(CHECKS)/selftest/flat_wrong.log,flat timing,FAIL: bus case bus: query)
+	@$(PYTHON) scripts/check_tm2_spacing.py $(CHECK_CASES)/tm2_apart.def --lef $(CHECK_LEFS) > $(CHECKS)/selftest/tm2_apart.log 2>&1 \
+	  || { cat $(CHECKS)/selftest/tm2_apart.log; echo "selftest: the TopMetal2 spacing check failed its good case"; exit 1; }
+	@echo "selftest: TopMetal2 spacing passes its good case"
+	@$(call expect_failure,$(PYTHON) scripts/check_tm2_spacing.py $(CHECK_CASES)/tm2_close.def --lef $(CHECK_LEFS),$(CHECKS)/selftest/tm2_close.log,TopMetal2 spacing,FAIL: 3.000 um between)

@@ -1,0 +1,22 @@
+# Bad case for the TopMetal2 spacing check: an 8 um strap 3 um from a 4 um one over 120 um
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN tm2_case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 300000 300000 ) ;
+PINS 1 ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT
+        + LAYER TopMetal2 ( -60000 -4000 ) ( 60000 4000 )
+        + FIXED ( 80000 100000 ) N ;
+END PINS
+SPECIALNETS 2 ;
+    - VDD ( PIN VDD ) + USE POWER
+      + ROUTED TopMetal2 8000 + SHAPE STRIPE ( 20000 100000 ) ( 140000 100000 )
+      NEW TopMetal2 0 + SHAPE STRIPE ( 30000 100000 ) TopVia2EWNS ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED TopMetal2 4000 + SHAPE STRIPE ( 20000 109000 ) ( 140000 109000 )
+      NEW TopMetal2 4000 + SHAPE STRIPE ( 200000 20000 ) ( 200000 280000 ) ;
+END SPECIALNETS
+END DESIGN
