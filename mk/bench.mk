@@ -26,15 +26,15 @@ BENCH_FILES := tb/rudp_tb_pkg.sv tb/rudp_farm_pkg.sv tb/rudp_sender_tb.sv
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_KIT) $(BENCH_FILES)
 BENCH_DEPENDS := $(BENCH_SOURCES) tb/rudp_sender_tb_runs.svh
 
-# A run passes when the last line it prints, Verilator's own report aside, is BENCH PASS
-BENCH_VERDICT = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
+# A run passes when the last line it prints, the simulators' own reports and warnings aside, is BENCH PASS
+BENCH_VERDICT = grep -v -e '^- ' $(BENCH_SIM_NOTES) $(1) | tail -n 1 | grep -qx 'BENCH PASS'
 
 .PHONY: bench bench-verilator cases check-cases model-test bench-always
 
 bench: $(foreach run,$(RUN),$(BENCH_BUILD)/sim/$(run).log)
 	@passed=0; failed=0; \
 	for run in $(RUN); do \
-	  if $(call BENCH_VERDICT,$(BENCH_BUILD)/sim/$$run.log); \
+	  if test "$$(cat $(BENCH_BUILD)/sim/$$run.status)" = 0 && $(call BENCH_VERDICT,$(BENCH_BUILD)/sim/$$run.log); \
 	  then echo "PASS $$run"; passed=$$((passed + 1)); \
 	  else echo "FAIL $$run ($(BENCH_BUILD)/sim/$$run.log)"; failed=$$((failed + 1)); fi; \
 	done; \
@@ -44,7 +44,7 @@ bench: $(foreach run,$(RUN),$(BENCH_BUILD)/sim/$(run).log)
 $(BENCH_BUILD)/sim/%.log: bench-always
 	@mkdir -p $(@D)
 	@echo "simulator run $* ($(call bench_plusargs,$*))"
-	@$(call bench_simulate,$(BENCH_SOURCES),$(BENCH_TOP),$(call bench_plusargs,$*),$@) || true
+	@$(call bench_simulate,$(BENCH_SOURCES),$(BENCH_TOP),$(call bench_plusargs,$*),$@); echo $$? > $(basename $@).status
 
 # Built and run as sign-off builds the bench, with the runs' total time
 BENCH_VERILATOR := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
