@@ -14,6 +14,8 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 CHECK_LIBERTY_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_REF)/sg13g2_sram/lib/$(CHECK_SRAM)_slow_1p08V_125C.lib
+CHECK_LIBERTY_typical := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/$(CHECK_SRAM)_typ_1p20V_25C.lib
 CHECK_LIBERTY_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT_REF)/sg13g2_sram/lib/$(CHECK_SRAM)_fast_1p32V_m55C.lib
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -173,6 +175,28 @@ checks: tm2-spacing
 tm2-spacing:
 	@$(PYTHON) scripts/check_tm2_spacing.py $(TM2_DEF) --lef $(CHECK_LEFS) $(CHANNEL_LEF)
 
+# Clock slew against the SDCs' clock path limits, at every level, mode and corner
+
+CLOCK_SLEW_CORNERS := slow typical fast
+CLOCK_SLEW_VIEWS_rudp_channel :=
+CLOCK_SLEW_VIEWS_rudp_sender = build/rudp_channel/views/rudp_channel.$(1).lib
+
+define clock_slew_rules
+.PHONY: clock-slew-$(1)
+clock-slew: clock-slew-$(1)
+clock-slew-$(1):
+	@$(PYTHON) scripts/check_clock_slew.py --top $(1) \
+	  --sdc func=constraints/$(1).func.sdc shift=constraints/$(1).shift.sdc \
+	  --netlist $$(call checked_netlist,$(1)) --tree $$(if $$(wildcard build/$(1)/final.v),1,0) \
+	  --liberty $$(foreach corner,$(CLOCK_SLEW_CORNERS),"$$(corner)=$$(CHECK_LIBERTY_$$(corner)) $$(call CLOCK_SLEW_VIEWS_$(1),$$(corner))") \
+	  --spef $$(foreach corner,$(CLOCK_SLEW_CORNERS),$$(if $$(call extracted_spef,$(1),$$(corner)),$$(corner)=$$(call extracted_spef,$(1),$$(corner)))) \
+	  --timer "$(CHECKS_TIMER)" --threads $(FLAT_THREADS) --work $(CHECKS)/clock_slew
+endef
+
+.PHONY: clock-slew
+checks: clock-slew
+$(foreach level,$(CHECK_LEVELS),$(eval $(call clock_slew_rules,$(level))))
+
 # Bad cases
 
 checks-selftest:
@@ -194,3 +218,9 @@ checks-selftest:
 	  || { cat $(CHECKS)/selftest/tm2_apart.log; echo "selftest: the TopMetal2 spacing check failed its good case"; exit 1; }
 	@echo "selftest: TopMetal2 spacing passes its good case"
 	@$(call expect_failure,$(PYTHON) scripts/check_tm2_spacing.py $(CHECK_CASES)/tm2_close.def --lef $(CHECK_LEFS),$(CHECKS)/selftest/tm2_close.log,TopMetal2 spacing,FAIL: 3.000 um between)
+	@$(PYTHON) scripts/check_clock_slew.py --top flat_block --sdc case=$(CHECK_CASES)/clock_slew_loose.sdc \
+	  --netlist $(CHECK_CASES)/flat_block.v --liberty "slow=$(CHECK_LIBERTY_slow)" "fast=$(CHECK_LIBERTY_fast)" \
+	  --timer "$(CHECKS_TIMER)" --threads 2 --work $(CHECKS)/selftest/clock_slew_loose > $(CHECKS)/selftest/clock_slew_loose.log 2>&1 \
+	  || { cat $(CHECKS)/selftest/clock_slew_loose.log; echo "selftest: the clock slew check failed its good case"; exit 1; }
+	@echo "selftest: clock slew passes its good case"
+	@$(call expect_failure,$(PYTHON) scripts/check_clock_slew.py --top flat_block --sdc case=$(CHECK_CASES)/clock_slew_tight.sdc --netlist $(CHECK_CASES)/flat_block.v --liberty "slow=$(CHECK_LIBERTY_slow)" "fast=$(CHECK_LIBERTY_fast)" --timer "$(CHECKS_TIMER)" --threads 2 --work $(CHECKS)/selftest/clock_slew_tight,$(CHECKS)/selftest/clock_slew_tight.log,clock slew,OVER capture/CLK slew)
