@@ -161,7 +161,8 @@ flat-timing:
 	  for report in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).rpt)) \
 	    $(foreach corner,$(FLAT_CORNERS),$(FLAT)/rudp_channel_$(corner).rpt); do \
 	    test -f $$report || { echo "FAIL: $$report was not written"; continue; }; \
-	    grep -h '^FAIL\|^flat timing\|^clocks of' $$report; done; } | tee $(FLAT)/summary.txt; \
+	    grep -h '^FAIL\|^flat timing\|^clocks of' $$report; done; \
+	  test -f $(FLAT)/func_slow.rpt && sed -n '/^bus /,/^$$/p' $(FLAT)/func_slow.rpt; } | tee $(FLAT)/summary.txt; \
 	if [ $$failed -ne 0 ] || grep -q '^FAIL' $(FLAT)/summary.txt; then \
 	  echo "flat-timing: FAIL (reports in $(FLAT))"; exit 1; fi; \
 	echo "flat-timing: PASS (reports in $(FLAT))"

@@ -156,6 +156,9 @@ proc arrival_groups {clock} {
     dict lappend groups "$owner $kind" $time
     dict lappend groups "flat $kind" $time
   }
+  if {![llength [get_cells -quiet -filter "is_hierarchical==1" *]]} {
+    set groups [dict filter $groups key "$::env(TOP) *"]
+  }
   return $groups
 }
 
