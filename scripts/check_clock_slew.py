@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Clock slew against the SDCs' set_max_transition -clock_path.
-
-Where no SDC of a level sets such a limit there is nothing to measure, and
-the check says so and passes. Otherwise the timer reads the slew at every
-clock network pin of the level in each mode at each corner, and any pin over
-its limit fails the check.
-"""
+"""Clock slew of one level against its SDCs' set_max_transition -clock_path."""
 
 import argparse
 import os

@@ -1,4 +1,4 @@
-"""Gate-level netlist and Liberty reading shared by the netlist checks."""
+"""Gate-level netlists and Liberty, read for the netlist checks."""
 
 import re
 import sys

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift check of a placed or routed netlist.
-
-'prepare' traces every chain from its scan_in port to its scan_out port,
-checks that a chain keeps to one clock and holds as many flops as the stitch
-reported, and writes a testbench that shifts a known pattern through all
-chains at once. 'judge' reads the simulator's log of that testbench.
-"""
+"""Scan shift through every chain of a placed or routed netlist."""
 
 import argparse
 import json
@@ -320,10 +314,9 @@ def write_bench(arguments, design, chains):
 def write_models(sources, target):
     """Run-time copy of the kit's cell models with 100 ps on every flop output.
 
-    The models have zero delay once their specify blocks are off. A flop
-    behind a clock gate or a tree buffer then sees its clock a few delta
-    cycles after the flop ahead of it on the chain has changed, and takes the
-    new bit. A delay on Q keeps every capture ahead of every change."""
+    Without specify blocks the models have no delay, so a flop behind a clock
+    gate or tree buffer would take the bit that its chain neighbour has just
+    launched. The delay on Q keeps every capture ahead of every change."""
     with open(target, 'w') as handle:
         handle.write('// Written by scripts/check_scan_shift.py from the kit\'s cell models\n')
         changed = 0
@@ -391,7 +384,7 @@ def judge(arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     steps = parser.add_subparsers(dest='step', required=True)
-    setup = steps.add_parser('prepare')
+    setup = steps.add_parser('prepare', help='trace the chains and write the testbench')
     setup.add_argument('--top', required=True)
     setup.add_argument('--netlist', nargs='+', required=True)
     setup.add_argument('--liberty', nargs='+', required=True)
@@ -406,7 +399,7 @@ def main():
     setup.add_argument('--test-mode', default='test_mode')
     setup.add_argument('--seed', type=int, default=1)
     setup.add_argument('--work', required=True)
-    verdict = steps.add_parser('judge')
+    verdict = steps.add_parser('judge', help="compare the simulator's log with the patterns")
     verdict.add_argument('--work', required=True)
     verdict.add_argument('--log', required=True)
     verdict.add_argument('--status', type=int)

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Spacing of wide TopMetal2 lines in a DEF.
-
-Two TopMetal2 shapes must be at least 5 um apart where one of them is wider
-than 5 um and they run side by side for more than 50 um (the kit's TM2.bR).
-Every TopMetal2 shape counts: special and signal wiring, vias, pins and the
-placed macros' own shapes.
-"""
+"""Spacing of wide TopMetal2 lines in a DEF, as the kit's rule TM2.bR asks."""
 
 import argparse
 import bisect

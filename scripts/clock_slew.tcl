@@ -1,5 +1,4 @@
-# Slew at every pin of the clock network of one level, one mode at one
-# corner, against the SDC's clock path limits
+# Clock network slew of one level, one mode at one corner
 
 set_thread_count $::env(THREADS)
 foreach lib $::env(LIBS) { read_liberty $lib }

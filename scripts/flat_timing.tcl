@@ -1,6 +1,4 @@
-# Flat timing of a level with its hardened blocks linked in, one mode at one
-# corner, with the worst slack of each long bus and the clock arrival at
-# each level
+# Flat timing of a level with its blocks linked in, one mode at one corner
 
 set_thread_count $::env(THREADS)
 foreach lib $::env(LIBS) { read_liberty $lib }

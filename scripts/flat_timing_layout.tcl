@@ -1,5 +1,4 @@
 # Utilization of one level, and its parasitics estimated from the placement
-# while no extracted SPEF exists
 
 set_thread_count $::env(THREADS)
 foreach lef $::env(LEFS) { read_lef $lef }
