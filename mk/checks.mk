@@ -89,7 +89,8 @@ xcheck:
 FLAT := $(CHECKS)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
-FLAT_THREADS ?= 4
+# Six sessions run side by side
+FLAT_THREADS ?= 2
 
 # The buses are planned for functional timing. Scan shift holds every
 # functional input of a register off, so most bus segments have no path there.

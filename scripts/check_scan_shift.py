@@ -266,6 +266,8 @@ def write_bench(arguments, design, chains):
     lines.append('  );')
     lines.append('')
 
+    # Every other input stays at 0, resets included, so the shift also shows
+    # that test_mode holds the resets off
     half = SHIFT_PERIOD_NS / 2
     lines.append('  initial begin')
     for port in top.ports:
