@@ -78,7 +78,10 @@ crossing. A frame on the ring is lost. A core access whose request had
 already crossed completes in the core (a write takes place), and its
 answer is discarded. The core side waits for the request flag to drop
 before it accepts another access, so the four-phase handshake always
-returns to idle. ``ring_out_valid`` is low while the ring is in reset.
+returns to idle. ``ring_out_valid`` is low while the ring is in reset. The node leaves
+reset 2 to 3 ``ring_clk`` edges after ``ring_rst_n`` rises, and a run of
+ring words that is already under way then is ignored up to its end, so
+a frame is never taken or passed on without its first word.
 
 Intake
 ------

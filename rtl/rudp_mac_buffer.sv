@@ -17,6 +17,7 @@ module rudp_mac_buffer (
   logic [31:0] skid_data;
   logic        skid_last;
   logic        output_free;
+  logic        output_load;
   logic        output_clk;
 
   // mac_ready selects the output load and nothing else, so the sender
@@ -25,6 +26,7 @@ module rudp_mac_buffer (
   // instead of every data bit.
   assign word_ready = !skid_valid;
   assign output_free = !mac_valid || mac_ready;
+  assign output_load = output_free && (skid_valid || word_valid);
 
   // Output register
   always_ff @(posedge clk or negedge reset_n) begin
@@ -35,16 +37,23 @@ module rudp_mac_buffer (
     end
   end
 
+  // The output word loads only with a word behind it and is reset, so
+  // mac_data and mac_last are never unknown at the pins.
   rudp_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_free),
+    .enable      (output_load),
     .test_enable (test_mode),
     .gated_clk   (output_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    mac_data <= skid_valid ? skid_data : word_data;
-    mac_last <= skid_valid ? skid_last : word_last;
+  always_ff @(posedge output_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      mac_data <= '0;
+      mac_last <= 1'b0;
+    end else begin
+      mac_data <= skid_valid ? skid_data : word_data;
+      mac_last <= skid_valid ? skid_last : word_last;
+    end
   end
 
   // Skid register

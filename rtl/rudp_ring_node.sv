@@ -51,6 +51,7 @@ module rudp_ring_node (
     DROP
   } frame_mode_t;
 
+  logic        in_armed;
   logic        in_valid_q;
   logic [15:0] in_data_q;
   logic [1:0]  position;
@@ -101,12 +102,16 @@ module rudp_ring_node (
   logic        source_clk;
   logic        read_clk;
 
-  // Ring pin registers
+  // Ring pin registers. A run of words that is already under way when the
+  // node leaves reset is ignored up to its end, so that no frame is taken or
+  // passed on without its first word.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      in_armed <= 1'b0;
       in_valid_q <= 1'b0;
     end else begin
-      in_valid_q <= ring_in_valid;
+      in_armed <= in_armed || !ring_in_valid;
+      in_valid_q <= ring_in_valid && in_armed;
     end
   end
 
