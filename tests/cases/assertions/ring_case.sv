@@ -103,7 +103,7 @@ module ring_case;
   initial begin
     repeat (4) @(posedge ring_clk);
     ring_rst_n <= 1'b1;
-    repeat (2) @(posedge ring_clk);
+    repeat (4) @(posedge ring_clk);
     send_frame(16'h2400, 16'h0101, 16'h1234, 16'h5678, 1'b1);
     send_frame(16'h1411, 16'h0101, 16'h0000, 16'h0000, 1'b1);
     send_frame(16'h1822, 16'h0042, 16'hCAFE, 16'hF00D, 1'b1);
@@ -115,6 +115,7 @@ module ring_case;
     ring_rst_n <= 1'b0;
     repeat (4) @(posedge ring_clk);
     ring_rst_n <= 1'b1;
+    repeat (4) @(posedge ring_clk);
     send_frame(16'h1466, 16'h0003, 16'h0000, 16'h0000, 1'b1);
     repeat (10) @(posedge ring_clk);
     $display("ring_case %s done", fault);
