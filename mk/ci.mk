@@ -22,3 +22,6 @@ ci-early: early
 ci-floorplan: check-floorplan
 
 ci-assertions: assertions-selftest assertions
+
+.PHONY: ci-checks
+ci-checks: checks-selftest scan-shift-rudp_channel
