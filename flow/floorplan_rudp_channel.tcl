@@ -84,6 +84,8 @@ foreach bank $bank_names {
   foreach inst [list $low $high] { $inst setPlacementStatus FIRM }
 }
 
+# The kit's cells carry their own well ties, so no tap cells are placed
+
 # Keep-outs: rows are cut a halo's width around every macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -74,6 +74,8 @@ foreach inst $fifo_macros {
   set x [expr {$x + $macro_width + $fifo_gap}]
 }
 
+# The kit's cells carry their own well ties, so no tap cells are placed
+
 # Keep-outs: rows are cut around the partitions and the macros. The channels
 # between partitions carry no bus and get no rows, because a row there
 # would be narrower than the pitch of the grid's straps.
