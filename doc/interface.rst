@@ -100,7 +100,8 @@ and the intake is not padding a fragment, and low during a core reset.
 It keeps room for two words, so it falls once the stored words and the
 pending write would pass 510. After an early ``in_last`` with n pad words
 it is low for n + 1 cycles. ``in_ready`` and ``ack_ready`` rise one edge
-after the top leaves reset, 4 edges after ``rst_n`` rises.
+after the top leaves reset: counting the first rising edge of ``clk``
+that sees ``rst_n`` high as edge 0, they are high from edge 4.
 The transfer rule is the usual one: a word moves at a rising edge where
 ``in_valid`` and ``in_ready`` are both high.
 
@@ -239,7 +240,9 @@ whenever the header builder is free: the oldest datagram queued for
 resend (counted from the base), else the oldest datagram that has never
 been sent. A datagram being sent is read from its slot until its last
 word has been handed to the output buffer. Clearing ``CTRL.enable`` lets
-the datagram under way finish and stops further picks. The timeout wheel
+the datagram under way finish and stops further picks. The new value
+acts in the cycle after the channel takes the register write, so a
+datagram picked before then is still sent. The timeout wheel
 keeps running while the channel is disabled, and resends that fall due
 wait for ``CTRL.enable``. A datagram that is acknowledged before it was
 ever picked is never sent. SENT and RESENT count at the pick.
@@ -338,7 +341,9 @@ Word  Contents
 Bitmap bit ``i`` acknowledges sequence number ``cum + 1 + i``.
 
 The receiver checks every field that the table fixes and both
-checksums. An acknowledgment is dropped whole when any check fails, and
+checksums. A checksum is good when the one's-complement sum of every
+16-bit word it covers, the checksum field included, is 0xFFFF; a UDP
+checksum field of 0x0000 (no checksum) is rejected. An acknowledgment is dropped whole when any check fails, and
 counted once in the first matching counter: ACK_BAD_FORMAT for a word
 count other than 10, a wrong fixed field, a wrong port or a channel
 above 3; ACK_BAD_CHECKSUM for a checksum mismatch or a zero UDP
@@ -414,7 +419,8 @@ Registers
 ---------
 
 Registers are 32 bits. A write to a read-only register or to an
-unmapped address is ignored; a read of an unmapped address returns 0.
+unmapped address is ignored; a read of an unmapped address returns 0,
+and so do the bits of a register that the tables below leave out.
 Counters wrap. A counter read returns the value before any increment in
 the same cycle.
 
