@@ -194,7 +194,9 @@ Word  Contents (bits 31:24, 23:16, 15:8, 7:0)
 
 The transport header is the 10 bytes from ``seq`` to the flags byte.
 Flags bit 7 marks the first datagram of a fragment, bit 6 the last, bits
-5:4 are 0 and bits 3:0 give the datagram's index in its fragment. The
+5:4 give the number of the channel that sends it (``channel_id``, which
+equals the event number's low bits) and bits 3:0 the datagram's index in
+its fragment. The
 MAC addresses, IP addresses, ports, TOS and TTL come from the channel's
 registers at the time the datagram is sent, so they may only be changed
 while the channel is disabled and idle.

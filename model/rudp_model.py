@@ -137,6 +137,7 @@ def fragment_datagrams(event, payload, slots=WINDOW_SLOTS):
             flags |= 0x80
         if index == count - 1:
             flags |= 0x40
+        flags |= (event & 3) << 4
         result.append((event, flags, payload[index * limit:(index + 1) * limit]))
     return result
 

@@ -68,6 +68,7 @@ module rudp_channel
   logic                    reg_write_q;
   logic [5:0]              reg_addr_q;
   logic [31:0]             reg_wdata_q;
+  logic [1:0]              channel_id_q;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -90,6 +91,7 @@ module rudp_channel
     reg_write_q <= reg_write;
     reg_addr_q <= reg_addr;
     reg_wdata_q <= reg_wdata;
+    channel_id_q <= channel_id;
   end
 
   // Registers
@@ -311,6 +313,7 @@ module rudp_channel
     .ttl            (ttl),
     .tos            (tos),
     .session        (session),
+    .channel_number (channel_id_q),
     .read_enable    (read_enable),
     .read_word      (read_word),
     .read_data      (read_data),

@@ -32,6 +32,7 @@ module rudp_header_builder
   input  logic [7:0]              ttl,
   input  logic [7:0]              tos,
   input  logic [7:0]              session,
+  input  logic [1:0]              channel_number,
   output logic                    read_enable,
   output logic [PAYLOAD_BITS-1:0] read_word,
   input  logic [63:0]             read_data,
@@ -140,7 +141,7 @@ module rudp_header_builder
   assign payload_words = (PAYLOAD_BITS + 1)'(last_word) + 1'b1;
   assign udp_length = 16'({payload_words, 3'b000}) + 16'd18;
   assign ip_length = udp_length + 16'd20;
-  assign flags = {datagram_index == '0, last_datagram, 2'b00, 4'(datagram_index)};
+  assign flags = {datagram_index == '0, last_datagram, channel_number, 4'(datagram_index)};
 
   // Checksums, four stages after the sequence number. They are ready six
   // cycles after the slot is loaded, a cycle before word 6 can leave.
