@@ -26,18 +26,15 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["frag_*", "ackd_*", "credit_*", "reg_*", "channel_id*", "rst_n", "scan_*", "test_mode"]
-modes = ["func"]
 input_ns = [0.0, 5.5]
 output_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = ["mac_valid", "mac_data*", "mac_last"]
-modes = ["func"]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["mac_ready"]
-modes = ["func"]
 input_ns = [0.0, 6.583]
 
 # Scan

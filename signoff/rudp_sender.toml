@@ -31,3 +31,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# Port budgets in scan shift and of the test ports. Scan has no budget in
+# the requirements; the test ports get the plan's 4 ns on clk (the tester
+# sits beside the intake) and the ring's 16 ns on ring_clk for chain 4.
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["mac*"]
+modes = ["shift"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = ["ack_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in[4]", "scan_out[4]"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
