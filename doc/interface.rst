@@ -280,7 +280,11 @@ resent                                       datagram is acknowledged, no
                                              timer is armed, and the base
                                              passes it after its last read
 acknowledgment in the cycle in which the     the pick stands and the
-scheduler picks that datagram                datagram is sent once more
+scheduler picks that datagram                datagram is sent once more;
+                                             the base stops at the picked
+                                             datagram in that cycle and
+                                             passes it only after its last
+                                             read
 timeout and acknowledgment of one datagram   the acknowledgment wins
 in one cycle
 two acknowledgments for one channel in       applied in order, each in its
