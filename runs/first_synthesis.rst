@@ -25,7 +25,7 @@ value, so the package keeps ``WINDOW_SLOTS = 16``, with 512-byte
 datagrams.
 
 With the placed cells the four partitions and the top come to about
-4 x 11,600 + 7,770 = 54,000 placed cells (run place-2), against the
+4 x 11,600 + 7,580 = 54,000 placed cells (run place-2), against the
 requirements' 77,000 as placed. The difference is the same shortfall of
 logic, not of buffering.
 
