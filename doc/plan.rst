@@ -138,3 +138,98 @@ buffer and the wire to the partition's pin, so the partition is
 constrained at 6.0 ns each way and has 2.08 ns inside. The path from
 ``mac_ready`` to the output buffer's load select is held to 1.5 ns
 inside the partition, which is an input delay of 6.58 ns.
+
+Floorplan
+---------
+
+The die is a rectangle of about 3:1. The four partitions stand in a row
+along the south edge, ``u_channel0`` at the west, all in orientation R0,
+with plain channels of 20 um between them. Their MAC pins face the south
+edge, where five rows hold the top's port buffers. Above them a strip
+across the whole width holds the top. At its west end the two FIFO
+macros lie side by side against the north edge with their pins facing
+south, with the intake logic and the distributor below them and the
+intake pins on the west edge. The acknowledgment receiver sits at the
+east end beside its pins, the ring node in the middle of the north edge,
+and the bus stations in the middle of the strip.
+
+Inside a partition the four macros form two facing pairs in a column on
+the west side, one pair per bank, so that each bank's pins and read
+capture registers share one channel between its two macros. The logic
+column on the east side runs from the north pins (segmenter, acknowledgment
+and register ingress) through the window and scheduler to the header
+builder and the MAC pins at the south.
+
+Sizes
+~~~~~
+
+The partition's height is set by its SRAM column: four macros of
+219.77 um, two pin channels of 42 um, 12 um between the pairs and a 5 um
+halo, snapped to rows. Its width follows from the starting utilization
+of 52%, taken as the synthesized, scan-inserted cell area over the core
+area less the macros and their halos::
+
+    core area = cell area / 0.52 + 4 x (695.49 x 229.77) um2
+    width     = core area / core height
+
+With 214,132 um2 of cells (run place-2 in runs/) that gives a partition
+of 1087.20 x 1009.26 um. The top takes four partitions, three 20 um
+channels and 20 um side margins, 4469.28 um in all, and a third of that
+as its height, 1493.10 um (2.99:1). The strip above the partitions is
+then 453.6 um tall.
+
+Long buses
+----------
+
+No bus passes through a partition, so the partitions need no feedthroughs
+and the four instances stay identical. The long buses run east-west in
+the strip on Metal3 and Metal5, with repeaters in the strip's rows, and
+drop to the partitions' north pins on Metal4.
+
+==================== ============================== ==================== ===========================
+Bus                  From, to                       Width                Register stages
+==================== ============================== ==================== ===========================
+fragment bus         distributor (west) to all      64 data, last,       source register, one
+                     four partitions                4 valids             station in the middle
+acknowledgment       receiver (east) to all four    8 + 32 + 16,         dispatch register, one
+dispatch             partitions                     4 valids             station in the middle
+credit returns       each partition to the          4 x 6                one station
+                     distributor
+register bus         ring node to each partition    39 out and 4 valids, one station each way
+                     and back                       4 x 33 back
+core reset           top synchronizer to each       4                    one register per partition
+                     partition
+==================== ============================== ==================== ===========================
+
+No register-to-register segment is longer than about 2.5 mm. The flat
+slack of each bus is reported by ``make flat-timing`` and kept in runs/.
+
+Power
+-----
+
+The partitions carry their grid on Metal5 (horizontal) and TopMetal1
+(vertical). Metal5 straps cross the macros to reach their Metal4 supply
+pins, and the partition's supply pins are its TopMetal1 straps. The top
+has its grid on TopMetal1 and TopMetal2, keeps TopMetal1 out of the
+partitions, and reaches their pins from TopMetal2. Where a TopMetal2
+line is wider than 5 um and runs beside another for more than 50 um the
+two are at least 5 um apart. Static IR drop is shared as 1.5% per rail
+in each level, with the top fed at the ends of its straps on the die's
+edge.
+
+Verification
+------------
+
+The specification, the Python reference model (``model/``) and the two
+protocol models (doc/protocol_models.rst) came before the RTL. The
+top-level testbench (tb/README.rst) was written from the specification
+alone and checks at the ports. Interface assertions are written once per
+boundary and bound on both sides of it (tb/assertions/README.rst),
+as reversible interface blocks in the sense of "Double the Return from
+your Property Portfolio: Reuse of Verification Assets from Formal to
+Simulation" (section "Reversible FV interface blocks"); the same run measures the acknowledgment latency at all four
+channel positions. Sign-off runs with ``signoff/rudp_channel.toml`` and
+``signoff/rudp_sender.toml``; flat timing across both levels, the scan
+shift through every chain, the four-state check after reset, the
+TopMetal2 spacing and the clock slew are the project's own scripts
+(``mk/checks.mk``).
