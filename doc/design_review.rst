@@ -84,3 +84,16 @@ read again against the plan's pin and timing budgets: the ack dispatch
 grows from 48 to 56 bits plus the valids, still one station in the
 middle of the die, and the window compares 8 more bits in the cycle
 before it applies the acknowledgment.
+
+Found by the protocol models
+----------------------------
+
+==== ======== ================================================ ============================================== ====================================
+Row  Severity Failing case                                     Fix                                            Covered by
+==== ======== ================================================ ============================================== ====================================
+M1   serious  An acknowledgment in the cycle in which the      The base also stops at the datagram picked in  ``protocol/`` window model (and its
+              scheduler picks a timed-out datagram leaves it   that cycle, and passes it only after its last  failing variant); bench case of an
+              acknowledged, unqueued and not yet read, so the  read.                                          acknowledgment swept over the pick
+              base passed it and returned its credit while the                                                cycle
+              header builder was about to read the slot.
+==== ======== ================================================ ============================================== ====================================
