@@ -31,6 +31,125 @@ proc read_timing {corner} {
   }
 }
 
+# Every stage from the clock tree on times both modes at the slow and the
+# fast corner, one scene each
+set scenes {}
+foreach mode {func shift} {
+  foreach corner {slow fast} { lappend scenes ${mode}_$corner }
+}
+
+proc read_corner_libraries {} {
+  global corner_libs
+  foreach corner {slow fast} {
+    foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+    foreach block_lef $::env(BLOCK_LEFS) { read_liberty [file rootname $block_lef].$corner.lib }
+  }
+}
+
+proc read_modes {} {
+  global sdc_func sdc_shift
+  read_sdc -mode func $sdc_func
+  read_sdc -mode shift $sdc_shift
+}
+
+proc define_scenes {} {
+  global corner_libs
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set libs [dict get $corner_libs $corner]
+      foreach block_lef $::env(BLOCK_LEFS) { lappend libs [file rootname $block_lef].$corner.lib }
+      define_scene ${mode}_$corner -mode $mode -liberty $libs
+    }
+  }
+}
+
+# Timing set-up of every stage behind the clock tree. Port budgets follow
+# the tree, and the SRAM clock pins take a wider hold uncertainty, which is
+# how the hold margin into the SRAMs is set.
+proc read_timing_behind_tree {} {
+  global sram_master hold_uncertainty sram_hold_margin
+  set ::clock_tree_built 1
+  read_modes
+  define_scenes
+  set_propagated_clock [all_clocks]
+  set_sram_hold_margin
+  set_wire_values
+}
+
+proc set_sram_hold_margin {} {
+  global sram_master hold_uncertainty sram_hold_margin
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_master" *] -filter "name =~ *_CLK"]
+  if {![llength $pins]} return
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $pins
+  }
+}
+
+proc pin_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} { return "" }
+  return $arrival
+}
+
+proc driven_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { return [$term getNet] }
+  }
+  return ""
+}
+
+# Register latency, skew and the lead of every SRAM clock, at the slow corner
+proc report_clock_tree {stage} {
+  global build sram_master
+  set latency [mean_clock_arrival clk func_slow]
+  set lines [list [format "mean register latency of clk %.3f ns (func, slow)" $latency]]
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_master" *] -filter "name =~ *A_CLK"] {
+    set arrival [pin_arrival $pin]
+    lappend lines [format "%s at %.3f ns, %.3f ns ahead of the registers" [get_full_name $pin] $arrival [expr {$latency - $arrival}]]
+  }
+  set file [open $build/reports/${stage}_clock.rpt w]
+  puts $file [join $lines \n]
+  close $file
+  puts "$stage clock tree:\n[join $lines \n]"
+  report_clock_skew >> $build/reports/${stage}_clock.rpt
+  report_clock_latency >> $build/reports/${stage}_clock.rpt
+}
+
+# Worst slack, total negative slack and failing endpoints of one scene
+proc scene_slack {scene side} {
+  with_output_to_variable text {report_checks -path_delay $side -scenes $scene -format slack_only -digits 3}
+  set worst ""
+  foreach {- slack} [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text] {
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  with_output_to_variable text {report_checks -path_delay $side -scenes $scene -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0 -format end -digits 3}
+  set total 0.0
+  set count 0
+  foreach {- slack} [regexp -all -inline -line {\s(-[0-9.]+) \(VIOLATED\)$} $text] {
+    set total [expr {$total + $slack}]
+    incr count
+  }
+  return [list $worst $total $count]
+}
+
+# Slack table of a stage, printed and kept in its report
+proc report_stage_timing {stage} {
+  global build scenes
+  set lines [list [format "%-12s %9s %9s %6s %9s %9s %6s" scene setup_wns setup_tns fails hold_wns hold_tns fails]]
+  foreach scene $scenes {
+    lassign [scene_slack $scene max] setup_wns setup_tns setup_count
+    lassign [scene_slack $scene min] hold_wns hold_tns hold_count
+    lappend lines [format "%-12s %9s %9.3f %6d %9s %9.3f %6d" $scene $setup_wns $setup_tns $setup_count \
+      $hold_wns $hold_tns $hold_count]
+  }
+  set file [open $build/reports/${stage}_timing.rpt w]
+  puts $file [join $lines \n]
+  close $file
+  puts "$stage timing:\n[join $lines \n]"
+}
+
 proc set_wire_values {} {
   global platform
   source $platform/setRC.tcl

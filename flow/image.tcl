@@ -1,4 +1,4 @@
-# Picture of a placed level from its DEF
+# Picture of a level from its DEF, about WIDTH pixels wide
 
 set platform $::env(PLATFORM_DIR)
 set sram_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -8,4 +8,6 @@ read_lef $sram_ref/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
 read_def $::env(DEF)
 
-save_image -resolution 1.0 $::env(IMAGE)
+set die [[ord::get_db_block] getDieArea]
+set microns [expr {[$die dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+save_image -resolution [expr {$microns / $::env(WIDTH)}] $::env(IMAGE)

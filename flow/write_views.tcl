@@ -8,22 +8,23 @@ read_physical
 
 if {$view eq "lef"} {
   read_timing slow
-  read_db $build/5_place.odb
+  read_db $build/final.odb
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   exit
 }
 
 read_timing $view
-read_db $build/5_place.odb
+read_db $build/final.odb
 
 # The driving cells name the slow library, and the timing model would count
 # the clock port's driver into every arc, so they are left out of the view
+set ::clock_tree_built 1
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
 read_sdc $sdc_func
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
+set_propagated_clock [all_clocks]
 
-set_wire_values
-estimate_parasitics -placement
+read_spef $build/final.spef
 write_timing_model -library_name ${level}_$view -cell_name $level $views/$level.$view.lib

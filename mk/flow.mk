@@ -15,6 +15,7 @@ SRAM_LEF := $(SRAM_REF)/lef/$(SRAM_MASTER).lef
 CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_REF)/gds/$(SRAM_MASTER).gds
 
 # The package first, then every other unit
 RTL := $(wildcard rtl/rudp_pkg.sv) $(filter-out rtl/rudp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -23,8 +24,8 @@ FLOW_COMMON := flow/common.tcl
 CORNERS := slow typical fast
 
 # Per level
-SDC_rudp_channel := constraints/rudp_channel.func.sdc constraints/rudp_channel.ports.sdc
-SDC_rudp_sender := constraints/rudp_sender.func.sdc constraints/rudp_sender.ports.sdc
+SDC_rudp_channel := constraints/rudp_channel.func.sdc constraints/rudp_channel.shift.sdc constraints/rudp_channel.ports.sdc
+SDC_rudp_sender := constraints/rudp_sender.func.sdc constraints/rudp_sender.shift.sdc constraints/rudp_sender.ports.sdc
 RESETS_rudp_channel := rst_n
 RESETS_rudp_sender := rst_n ring_rst_n
 BLACKBOXES_rudp_channel :=
@@ -33,21 +34,23 @@ CHANNEL_VIEWS := build/rudp_channel/views
 BLOCK_LEFS_rudp_channel :=
 BLOCK_LEFS_rudp_sender := $(CHANNEL_VIEWS)/rudp_channel.lef
 BLOCK_VIEWS_rudp_channel :=
+BLOCK_GDS_rudp_channel :=
+BLOCK_GDS_rudp_sender := build/rudp_channel/final.gds
 BLOCK_VIEWS_rudp_sender := $(CHANNEL_VIEWS)/rudp_channel.lef $(foreach c,$(CORNERS),$(CHANNEL_VIEWS)/rudp_channel.$(c).lib)
 
-# Level, stage name, stage script, inputs
+# Level, stage name, stage script, inputs, further outputs
 define pnr_stage
 build/$(1)/$(2).odb: $(4) FORCE
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	$$(STAMP) build/$(1)/$(2).stamp --log build/$(1)/logs/$(2).log --env THREADS \
 	  --inputs $(3) $$(FLOW_COMMON) flow/settings/$(1).tcl $$(SDC_$(1)) $(4) \
-	  --outputs build/$(1)/$(2).odb build/$(1)/$(2).def \
+	  --outputs build/$(1)/$(2).odb build/$(1)/$(2).def $(5) \
 	  -- env LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(THREADS) \
 	     BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" $$(PNR_RUN) $(3)
 endef
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) picture-$(1)
 
 synth-$(1): build/$(1)/1_synth.v
 build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
@@ -68,43 +71,75 @@ $(call pnr_stage,$(1),2_floorplan,flow/floorplan_$(1).tcl,build/$(1)/1_synth.v $
 $(call pnr_stage,$(1),3_scan,flow/scan_insert.tcl,build/$(1)/2_floorplan.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),4_pdn,flow/pdn_$(1).tcl,build/$(1)/3_scan.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stitch.tcl $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),6_cts,flow/cts.tcl,build/$(1)/5_place.odb $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),7_grt,flow/global_route.tcl,build/$(1)/6_cts.odb $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),8_route,flow/detail_route.tcl,build/$(1)/7_grt.odb $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),final,flow/final.tcl,build/$(1)/8_route.odb $$(BLOCK_VIEWS_$(1)),build/$(1)/final.v build/$(1)/final.spef)
 
 floorplan-$(1): build/$(1)/2_floorplan.odb
 place-$(1): build/$(1)/5_place.odb
 	@$$(PYTHON) scripts/count_cells.py build/$(1)/5_place.def | tee build/$(1)/reports/5_place_cells.txt
 	@grep -h "^worst slack\|^tns" build/$(1)/logs/5_place.log
 
+cts-$(1): build/$(1)/6_cts.odb
+grt-$(1): build/$(1)/7_grt.odb
+route-$(1): build/$(1)/8_route.odb
+final-$(1): build/$(1)/final.gds
+	@$$(PYTHON) scripts/count_cells.py build/$(1)/final.def | tee build/$(1)/reports/final_cells.txt
+	@cat build/$(1)/reports/9_final_timing.rpt
+
+# Routed layout with the layouts of its cells, SRAMs and partitions
+build/$(1)/final.gds: build/$(1)/final.odb $$(BLOCK_GDS_$(1)) FORCE
+	$$(STAMP) build/$(1)/final_gds.stamp --log build/$(1)/logs/final_gds.log \
+	  --inputs flow/merge_gds.py build/$(1)/final.def $$(LEFS) $$(BLOCK_LEFS_$(1)) $$(CELL_GDS) $$(BLOCK_GDS_$(1)) \
+	  --outputs $$@ \
+	  -- klayout -b -r flow/merge_gds.py -rd def=build/$(1)/final.def -rd out=$$@ -rd top=$(1) \
+	     -rd tech=$$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$$(LEFS) $$(BLOCK_LEFS_$(1))" \
+	     -rd gds="$$(CELL_GDS) $$(BLOCK_GDS_$(1))"
+
+picture-$(1): runs/$(1).png
+runs/$(1).png: build/$(1)/final.odb FORCE
+	$$(STAMP) build/$(1)/picture.stamp --log build/$(1)/logs/picture.log \
+	  --inputs flow/image.tcl build/$(1)/final.def $$(BLOCK_LEFS_$(1)) --outputs $$@ \
+	  -- env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(PLATFORM_DIR) DEF=build/$(1)/final.def \
+	     IMAGE=$$@ WIDTH=1200 BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" openroad -exit flow/image.tcl
+
 image-$(1): build/$(1)/5_place.png
 build/$(1)/5_place.png: build/$(1)/5_place.odb FORCE
 	$$(STAMP) build/$(1)/5_place_png.stamp --log build/$(1)/logs/5_place_png.log \
 	  --inputs flow/image.tcl build/$(1)/5_place.def $$(BLOCK_LEFS_$(1)) --outputs $$@ \
 	  -- env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(PLATFORM_DIR) DEF=build/$(1)/5_place.def \
-	     IMAGE=$$@ BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" openroad -exit flow/image.tcl
+	     IMAGE=$$@ WIDTH=1100 BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" openroad -exit flow/image.tcl
 endef
 
 $(foreach level,rudp_channel rudp_sender,$(eval $(call level_rules,$(level))))
 
-# Partition views for the top: abstract and one timing view per corner, each
-# corner in a session of its own
+# Partition views for the top from the routed partition: abstract and one
+# timing view per corner, each corner in a session of its own
 .PHONY: views-rudp_channel
 views-rudp_channel: $(BLOCK_VIEWS_rudp_sender)
 
-$(CHANNEL_VIEWS)/rudp_channel.lef: build/rudp_channel/5_place.odb FORCE
+$(CHANNEL_VIEWS)/rudp_channel.lef: build/rudp_channel/final.odb FORCE
 	@mkdir -p $(CHANNEL_VIEWS)
 	$(STAMP) $(CHANNEL_VIEWS)/lef.stamp --log build/rudp_channel/logs/views_lef.log \
-	  --inputs flow/write_views.tcl $(FLOW_COMMON) flow/settings/rudp_channel.tcl build/rudp_channel/5_place.odb \
+	  --inputs flow/write_views.tcl $(FLOW_COMMON) flow/settings/rudp_channel.tcl build/rudp_channel/final.odb \
 	  --outputs $@ \
 	  -- env LEVEL=rudp_channel BUILD_DIR=build/rudp_channel PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	     BLOCK_LEFS= VIEW=lef $(PNR_RUN) flow/write_views.tcl
 
-$(CHANNEL_VIEWS)/rudp_channel.%.lib: build/rudp_channel/5_place.odb FORCE
+$(CHANNEL_VIEWS)/rudp_channel.%.lib: build/rudp_channel/final.odb FORCE
 	@mkdir -p $(CHANNEL_VIEWS)
 	$(STAMP) $(CHANNEL_VIEWS)/$*.stamp --log build/rudp_channel/logs/views_$*.log \
 	  --inputs flow/write_views.tcl $(FLOW_COMMON) flow/settings/rudp_channel.tcl $(SDC_rudp_channel) \
-	     build/rudp_channel/5_place.odb \
+	     build/rudp_channel/final.odb build/rudp_channel/final.spef \
 	  --outputs $@ \
 	  -- env LEVEL=rudp_channel BUILD_DIR=build/rudp_channel PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	     BLOCK_LEFS= VIEW=$* $(PNR_RUN) flow/write_views.tcl
+
+# Both levels to GDS, and their pictures
+.PHONY: gds layout pictures
+gds layout: build/rudp_channel/final.gds build/rudp_sender/final.gds
+pictures: runs/rudp_channel.png runs/rudp_sender.png
 
 # Equivalence of the partition's placed netlist with its RTL. Scan outputs
 # are left out and scan_en held at 0. test_mode is held at 0 too, because

@@ -2,6 +2,7 @@
 
 # Constraints
 set sdc_func constraints/rudp_sender.func.sdc
+set sdc_shift constraints/rudp_sender.shift.sdc
 
 # Floorplan
 set aspect_ratio 3.0

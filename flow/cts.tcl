@@ -1,0 +1,111 @@
+# Clock tree, early SRAM clocks, then setup and hold repair in both modes at
+# the slow and fast corners
+
+source flow/common.tcl
+read_physical
+read_corner_libraries
+read_db $build/5_place.odb
+read_modes
+define_scenes
+set_wire_values
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The SRAM clock pins leave the clock net until the register tree stands,
+# because they are clocked from a tap of their own further up the tree
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  foreach name {A_CLK B_CLK} {
+    set pin [$inst findITerm $name]
+    dict set sram_clock_pins [$inst getName] $name [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+# Register tree
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_latency [mean_clock_arrival clk func_slow]
+puts [format "clock tree: mean register latency %.3f ns at the slow corner" $register_latency]
+
+# Each SRAM gets one buffer beside its clock pins, fed from the tree net
+# whose arrival, with that buffer, comes nearest the wanted lead
+set taps {}
+foreach inst [$block getInsts] {
+  set net [driven_net $inst]
+  if {$net eq "" || [$net getSigType] ne "CLOCK"} continue
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set arrival [pin_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
+  if {$arrival eq ""} continue
+  lappend taps [list $net $arrival {*}[$inst getLocation]]
+}
+
+set target [expr {$register_latency - $sram_clock_lead}]
+foreach name [lsort [dict keys $sram_clock_pins]] {
+  set inst [$block findInst $name]
+  set pin_box [[$inst findITerm A_CLK] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set cost [expr {abs($arrival + $sram_buffer_delay + $distance * $clock_wire_delay - $target)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      lassign $tap tap_net tap_arrival
+    }
+  }
+
+  set buffer_name "sram_clkbuf_[string map {. _ / _ [ _ ] _ \\ {}} $name]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $buffer_name]
+  set net [odb::dbNet_create $block ${buffer_name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm X] connect $net
+  foreach pin {A_CLK B_CLK} { [$inst findITerm $pin] connect $net }
+
+  # Into the channel in front of the pins
+  set macro_box [$inst getBBox]
+  set outward [expr {$pin_y > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? 1 : -1}]
+  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] [expr {$pin_y + $outward * 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s fed from %s at %.3f ns" $name [$tap_net getName] $tap_arrival]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets follow the tree
+read_modes
+set_propagated_clock [all_clocks]
+set_sram_hold_margin
+estimate_parasitics -placement
+report_stage_timing 6_cts_tree
+
+# Slew, load and fanout, the scan enable's buffer tree among them
+repair_design -case_ports
+
+# Setup, then hold
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Clock tree and timing at both corners
+estimate_parasitics -placement
+report_stage_timing 6_cts
+report_clock_tree 6_cts
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -format full_clock_expanded > $build/reports/6_cts_setup.rpt
+report_checks -path_delay min -scenes func_fast -group_path_count 10 -format full_clock_expanded > $build/reports/6_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_cts_electrical.rpt
+report_design_area
+
+save_stage 6_cts

@@ -1,0 +1,28 @@
+# Final database, netlist and parasitics of a routed level, with its
+# extracted timing and the router's own rule check
+
+source flow/common.tcl
+read_physical
+read_corner_libraries
+read_db $build/8_route.odb
+read_timing_behind_tree
+
+# Extracted timing at both corners in both modes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_stage_timing 9_final
+report_checks -path_delay max -scenes func_slow -group_path_count 20 -format full_clock_expanded > $build/reports/9_final_setup.rpt
+report_checks -path_delay min -scenes func_fast -group_path_count 20 -format full_clock_expanded > $build/reports/9_final_hold.rpt
+report_checks -path_delay min -scenes shift_fast -group_path_count 5 -format full_clock_expanded > $build/reports/9_final_hold_shift.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/9_final_electrical.rpt
+report_clock_tree 9_final
+report_design_area
+
+# Rule check of the routed wires
+detailed_route -check_only -output_drc $build/reports/9_final_drc.rpt
+check_antennas -report_file $build/reports/9_final_antennas.rpt
+
+write_verilog $build/final.v
+write_db $build/final.odb
+write_def $build/final.def
