@@ -33,13 +33,14 @@ estimate_parasitics -placement
 set register_latency [mean_clock_arrival clk func_slow]
 puts [format "clock tree: mean register latency %.3f ns at the slow corner" $register_latency]
 
-# Each SRAM gets one buffer beside its clock pins, fed from the tree net
-# whose arrival, with that buffer, comes nearest the wanted lead
+# Each SRAM gets one buffer beside its clock pins, fed from a net of the
+# tree. A weak tap slows down under the new load, so only strong buffers
+# serve, and taps are tried in turn until the lead comes within tolerance.
 set taps {}
 foreach inst [$block getInsts] {
   set net [driven_net $inst]
   if {$net eq "" || [$net getSigType] ne "CLOCK"} continue
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  if {![regexp {^sg13g2_buf_(4|8|16)$} [[$inst getMaster] getName]]} continue
   set arrival [pin_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
   if {$arrival eq ""} continue
   lappend taps [list $net $arrival {*}[$inst getLocation]]
@@ -52,22 +53,10 @@ foreach name [lsort [dict keys $sram_clock_pins]] {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign $tap net arrival x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set cost [expr {abs($arrival + $sram_buffer_delay + $distance * $clock_wire_delay - $target)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      lassign $tap tap_net tap_arrival
-    }
-  }
-
   set buffer_name "sram_clkbuf_[string map {. _ / _ [ _ ] _ \\ {}} $name]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $buffer_name]
   set net [odb::dbNet_create $block ${buffer_name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm X] connect $net
   foreach pin {A_CLK B_CLK} { [$inst findITerm $pin] connect $net }
 
@@ -76,7 +65,27 @@ foreach name [lsort [dict keys $sram_clock_pins]] {
   set outward [expr {$pin_y > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? 1 : -1}]
   $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] [expr {$pin_y + $outward * 2 * $dbu}]
   $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s fed from %s at %.3f ns" $name [$tap_net getName] $tap_arrival]
+
+  # Taps by how near their arrival, with the buffer and the wire, comes to the target
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap tap_net arrival x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    lappend ranked [list [expr {abs($arrival + $sram_buffer_delay + $distance * $clock_wire_delay - $target)}] $tap_net]
+  }
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_tap_tries - 1}]] {
+    set tap_net [lindex $candidate 1]
+    [$buffer findITerm A] connect $tap_net
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival [get_pins $name/A_CLK]] - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $tap_net] }
+    if {$error <= $sram_lead_tolerance} break
+    [$buffer findITerm A] disconnect
+  }
+  lassign $best error tap_net
+  [$buffer findITerm A] connect $tap_net
+  puts [format "clock tree: %s fed from %s, %.3f ns off the lead" $name [$tap_net getName] $error]
 }
 global_connect
 detailed_placement

@@ -7,6 +7,53 @@ read_db $build/6_cts.odb
 read_timing_behind_tree
 set_dont_use $dont_use_cells
 
+# Hardened blocks have abstracts with no antenna values, so a diode goes
+# beside each of their inputs and beside each gate that they drive
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set row_height [expr {round(3.78 * $dbu)}]
+set diodes 0
+
+proc add_diode {net x y} {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $sram_master} continue
+  set outline [$inst getBBox]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$term isInputSignal]} {
+      set box [$term getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[$box yMin] > ([$outline yMin] + [$outline yMax]) / 2} {
+        add_diode $net $x [expr {[$outline yMax] + $row_height}]
+      } else {
+        add_diode $net $x [expr {[$outline yMin] - 2 * $row_height}]
+      }
+    } elseif {[$term isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        add_diode $net {*}[[$load getInst] getLocation]
+      }
+    }
+  }
+}
+if {$diodes} {
+  global_connect
+  detailed_placement
+  check_placement
+  puts "antennas: $diodes diodes at the pins of hardened blocks"
+}
+
 set_routing_layers -signal $min_layer-$max_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -45,6 +45,8 @@ set sram_clock_lead 0.5
 set sram_clock_buffer sg13g2_buf_8
 set sram_buffer_delay 0.12
 set clock_wire_delay 0.0002
+set sram_tap_tries 12
+set sram_lead_tolerance 0.05
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
 

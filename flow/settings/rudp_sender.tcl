@@ -40,3 +40,27 @@ set topmetal2_pitch 60.0
 # Placement
 set place_density 0.50
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
+
+# Clock tree: the kit's fanout limit of 8 binds the tree too. SRAM clocks
+# lead the registers, and hold into the SRAMs keeps a margin.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set sram_clock_lead 0.5
+set sram_clock_buffer sg13g2_buf_8
+set sram_buffer_delay 0.12
+set clock_wire_delay 0.0002
+set sram_tap_tries 12
+set sram_lead_tolerance 0.05
+set hold_uncertainty 0.05
+set sram_hold_margin 0.1
+
+# Repair after the tree
+set setup_margin 0.05
+set hold_margin 0.03
+
+# Global route: capacity kept back on the crowded lower layers
+set layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set diode_cell sg13g2_antennanp
+
+# Detailed route and fill, no decap cells
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
