@@ -1,9 +1,14 @@
 include = "signoff/rudp_channel.limits.toml"
 design = "designs/rudp_channel.json"
 
+# The layout to judge; -D stage=5_place judges the placed database while the
+# routed one is not built yet
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rudp_channel/1_synth.v"
-def = "build/rudp_channel/final.def"
+def = "build/rudp_channel/$stage.def"
 gds = "build/rudp_channel/final.gds"
 
 # Modes
@@ -43,3 +48,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# Activity for power: the workload run, over its measurement window
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

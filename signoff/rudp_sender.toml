@@ -1,9 +1,14 @@
 include = "signoff/rudp_sender.limits.toml"
 design = "designs/rudp_sender.json"
 
+# The layout to judge; -D stage=5_place judges the placed database while the
+# routed one is not built yet
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rudp_sender/1_synth.v"
-def = "build/rudp_sender/final.def"
+def = "build/rudp_sender/$stage.def"
 gds = "build/rudp_sender/final.gds"
 
 # Modes
@@ -62,3 +67,35 @@ output_ns = [0.0, 4.0]
 name = ["scan_in[4]", "scan_out[4]"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# Ring-to-core crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_q", "u_ring_node.core_ack", "core_running"]
+reason = "request and acknowledge flags of the four-phase handshake, and the core's out-of-reset state for the ring node, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.address", "u_ring_node.command", "u_ring_node.data_high", "u_ring_node.data_low"]
+reason = "access bundle held in ring_clk registers while the request is up, taken by the core only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_read_data"]
+reason = "read data held in clk registers while the acknowledge is up, taken by the ring side only on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+reason = "ring reset, asserted asynchronously and released through its synchronizer"
+
+# Activity for power: the workload run, over its measurement window
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
