@@ -35,7 +35,8 @@ puts [format "clock tree: mean register latency %.3f ns at the slow corner" $reg
 
 # Each SRAM gets one buffer beside its clock pins, fed from a net of the
 # tree. A weak tap slows down under the new load, so only strong buffers
-# serve, and taps are tried in turn until the lead comes within tolerance.
+# serve, and only those with a load to spare under the fanout limit. Taps
+# are tried in turn until the lead comes within tolerance.
 set taps {}
 foreach inst [$block getInsts] {
   set net [driven_net $inst]
@@ -76,6 +77,7 @@ foreach name [lsort [dict keys $sram_clock_pins]] {
   set best ""
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_tap_tries - 1}]] {
     set tap_net [lindex $candidate 1]
+    if {[llength [$tap_net getITerms]] > $cts_cluster_size} continue
     [$buffer findITerm A] connect $tap_net
     estimate_parasitics -placement
     set error [expr {abs([pin_arrival [get_pins $name/A_CLK]] - $target)}]
@@ -83,6 +85,7 @@ foreach name [lsort [dict keys $sram_clock_pins]] {
     if {$error <= $sram_lead_tolerance} break
     [$buffer findITerm A] disconnect
   }
+  if {$best eq ""} { error "clock tree: no tap with a load to spare for $name" }
   lassign $best error tap_net
   [$buffer findITerm A] connect $tap_net
   puts [format "clock tree: %s fed from %s, %.3f ns off the lead" $name [$tap_net getName] $error]

@@ -23,6 +23,10 @@ report_design_area
 detailed_route -check_only -output_drc $build/reports/9_final_drc.rpt
 check_antennas -report_file $build/reports/9_final_antennas.rpt
 
+# Hand-off netlist and constraints beside the level's abstract and timing views
 write_verilog $build/final.v
+file mkdir $build/views
+file copy -force $build/final.v $build/views/$level.v
+foreach mode {func shift} { write_sdc -mode $mode $build/views/$level.$mode.sdc }
 write_db $build/final.odb
 write_def $build/final.def

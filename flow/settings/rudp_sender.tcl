@@ -56,7 +56,7 @@ set sram_hold_margin 0.1
 
 # Repair after the tree
 set setup_margin 0.05
-set hold_margin 0.03
+set hold_margin 0.1
 
 # Global route: capacity kept back on the crowded lower layers
 set layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
