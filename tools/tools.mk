@@ -2,6 +2,7 @@
 
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 EQUIV_RUN = $(PYTHON) tools/eqcheck.py
 SIM_RUN = poppy sim
 

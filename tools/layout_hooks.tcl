@@ -1,0 +1,9 @@
+# Options of the router's own beyond OpenROAD's, by command, for the layout
+# stages in flow/. Sourced by flow/common.tcl after the level's settings.
+
+# The tree builder spends skew on data paths unless a limit bounds it
+dict set tool_options clock_tree_synthesis [list -max_skew $cts_max_skew]
+
+# Ports under case analysis keep all their loads unless asked, and scan_en
+# is one of them in both modes
+dict set tool_options repair_design {-case_ports}
