@@ -8,6 +8,16 @@ set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set_thread_count $::env(THREADS)
 source flow/settings/$level.tcl
 
+# Options beyond OpenROAD's come from a hook of the tool set, if it has one
+set tool_options [dict create]
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} { source $::env(LAYOUT_HOOKS) }
+
+proc tool_options {command} {
+  global tool_options
+  if {[dict exists $tool_options $command]} { return [dict get $tool_options $command] }
+  return {}
+}
+
 # Kit names of the corners, stdcell and SRAM
 set corner_libs [dict create \
   slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_ref/lib/${sram_master}_slow_1p08V_125C.lib] \

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 # Register tree
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[tool_options clock_tree_synthesis]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -102,7 +102,7 @@ estimate_parasitics -placement
 report_stage_timing 6_cts_tree
 
 # Slew, load and fanout, the scan enable's buffer tree among them
-repair_design -case_ports
+repair_design {*}[tool_options repair_design]
 
 # Setup, then hold
 estimate_parasitics -placement

@@ -20,13 +20,19 @@ report_clock_tree 9_final
 report_design_area
 
 # Rule check of the routed wires
-detailed_route -check_only -output_drc $build/reports/9_final_drc.rpt
+drt::check_drc -output_file $build/reports/9_final_drc.rpt
 check_antennas -report_file $build/reports/9_final_antennas.rpt
 
-# Hand-off netlist and constraints beside the level's abstract and timing views
+# Hand-off netlist and constraints beside the level's abstract and timing
+# views, without the hold margin that repair kept into the SRAMs
 write_verilog $build/final.v
 file mkdir $build/views
 file copy -force $build/final.v $build/views/$level.v
-foreach mode {func shift} { write_sdc -mode $mode $build/views/$level.$mode.sdc }
+set sram_clock_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_master" *] -filter "name =~ *_CLK"]
+foreach mode {func shift} {
+  set_mode $mode
+  if {[llength $sram_clock_inputs]} { unset_clock_uncertainty -hold $sram_clock_inputs }
+  write_sdc $build/views/$level.$mode.sdc
+}
 write_db $build/final.odb
 write_def $build/final.def

@@ -43,9 +43,9 @@ define pnr_stage
 build/$(1)/$(2).odb: $(4) FORCE
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	$$(STAMP) build/$(1)/$(2).stamp --log build/$(1)/logs/$(2).log --env THREADS \
-	  --inputs $(3) $$(FLOW_COMMON) flow/settings/$(1).tcl $$(SDC_$(1)) $(4) \
+	  --inputs $(3) $$(FLOW_COMMON) flow/settings/$(1).tcl $$(SDC_$(1)) $$(LAYOUT_HOOKS) $(4) \
 	  --outputs build/$(1)/$(2).odb build/$(1)/$(2).def $(5) \
-	  -- env LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(THREADS) \
+	  -- env LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(THREADS) LAYOUT_HOOKS=$$(LAYOUT_HOOKS) \
 	     BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" $$(PNR_RUN) $(3)
 endef
 
