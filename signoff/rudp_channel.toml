@@ -44,10 +44,10 @@ input_ns = [0.0, 6.583]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement; the scan stage also ties the test enable of the clock gates that synthesis inferred to test_mode, so the functional comparison holds test_mode at 0 as functional mode does"
 
 # Activity for power: the workload run, over its measurement window
 [power]

@@ -32,10 +32,10 @@ lib = { slow = "build/rudp_channel/views/rudp_channel.slow.lib", typical = "buil
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement; the scan stage also ties the test enable of the clock gates that synthesis inferred to test_mode, so the functional comparison holds test_mode at 0 as functional mode does"
 
 # Port budgets in scan shift and of the test ports. Scan has no budget in
 # the requirements; the test ports get the plan's 4 ns on clk (the tester
