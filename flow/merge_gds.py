@@ -32,20 +32,25 @@ if top is None:
     raise MergeError(f"{def_file} has no cell {top_name}")
 
 # The DEF reader draws each master from its LEF. Those abstracts are emptied
-# so that only the real layouts remain once the GDS files are read.
+# and marked as placeholders, which a GDS file then fills. A cell that is
+# already drawn is never read again, so the cells, vias and SRAMs that a
+# partition's GDS shares with the top are not doubled.
 masters = []
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA") or cell.name.endswith("_DEF_FILL"):
         continue
     cell.clear()
+    cell.ghost_cell = True
     masters.append(cell.name)
 
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds_files:
-    layout.read(path)
+    layout.read(path, merge)
 
 # Every master of the DEF must have a layout. The kit's SRAM layouts hold
 # some empty cells of their own, which are left as they are.
-empty = sorted(name for name in masters if layout.cell(name).is_empty())
+empty = sorted(name for name in masters if layout.cell(name).is_ghost_cell() or layout.cell(name).is_empty())
 if empty:
     raise MergeError(f"no layout for {', '.join(empty)}")
 
