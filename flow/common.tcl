@@ -109,7 +109,8 @@ proc driven_net {inst} {
   return ""
 }
 
-# Register latency, skew and the lead of every SRAM clock, at the slow corner
+# Register latency, skew and the lead of every SRAM clock, at the slow
+# corner. Skew and latency count the clock tree inside hardened blocks.
 proc report_clock_tree {stage} {
   global build sram_master
   set latency [mean_clock_arrival clk func_slow]
@@ -122,8 +123,8 @@ proc report_clock_tree {stage} {
   puts $file [join $lines \n]
   close $file
   puts "$stage clock tree:\n[join $lines \n]"
-  report_clock_skew >> $build/reports/${stage}_clock.rpt
-  report_clock_latency >> $build/reports/${stage}_clock.rpt
+  report_clock_skew -include_internal_latency >> $build/reports/${stage}_clock.rpt
+  report_clock_latency -include_internal_latency >> $build/reports/${stage}_clock.rpt
 }
 
 # Worst slack, total negative slack and failing endpoints of one scene
