@@ -15,3 +15,21 @@ signoff-rudp_sender: layout signoff-rudp_channel
 
 checks-signoff: signoff-rudp_sender
 	$(MAKE) --no-print-directory checks checks-selftest assertions
+
+# Feed points of the top's straps, generated from its final DEF
+.PHONY: power-sources check-power-sources power-sources-selftest
+power-sources: build/rudp_sender/final.def
+	python3 scripts/power_sources.py $< > signoff/rudp_sender.sources.toml
+
+check-power-sources: build/rudp_sender/final.def
+	@python3 scripts/power_sources.py $< | diff -q - signoff/rudp_sender.sources.toml > /dev/null || \
+	  { echo "signoff/rudp_sender.sources.toml is not the one the final DEF gives: run make power-sources"; exit 1; }
+
+power-sources-selftest:
+	@mkdir -p build
+	@if python3 scripts/power_sources.py tests/cases/power_sources/no_supply.def > build/power_sources_bad.log 2>&1; then \
+	  echo "power_sources passed a DEF without supply pins"; exit 1; fi
+	@grep -q "no VDD and VSS supply pins" build/power_sources_bad.log && \
+	  echo "power_sources: a DEF without supply pins fails as it should"
+
+signoff-rudp_sender: check-power-sources

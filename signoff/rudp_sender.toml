@@ -1,4 +1,5 @@
-include = "signoff/rudp_sender.limits.toml"
+# Feed points come from scripts/power_sources.py (make power-sources)
+include = ["signoff/rudp_sender.limits.toml", "signoff/rudp_sender.sources.toml"]
 design = "designs/rudp_sender.json"
 
 # The layout to judge; -D stage=5_place judges the placed database while the
