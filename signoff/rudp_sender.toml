@@ -2,6 +2,9 @@
 include = ["signoff/rudp_sender.limits.toml", "signoff/rudp_sender.sources.toml"]
 design = "designs/rudp_sender.json"
 
+# The top's DRC decks take over an hour on this die
+patience = 4
+
 # The layout to judge; -D stage=5_place judges the placed database while the
 # routed one is not built yet
 [vars]

@@ -1,0 +1,20 @@
+name,figure,value
+rudp_channel,bench_intake_rate_pct,100
+rudp_channel,bench_short_15_rate_pct,100
+rudp_channel,bench_short_1_rate_pct,35.45
+rudp_channel,bench_short_8_rate_pct,82.39
+rudp_channel,bench_unbalanced_rate_pct,33.36
+rudp_channel,bench_workload_from_ns,50800
+rudp_channel,bench_workload_to_ns,251799
+rudp_channel,cell_area_um2,245710
+rudp_channel,core_area_um2,1.05367e+06
+rudp_channel,die_area_um2,1.09824e+06
+rudp_channel,excepted_endpoints,0
+rudp_channel,exceptions,4
+rudp_channel,hold_slack_ns,0.054713
+rudp_channel,period_ns,8.333
+rudp_channel,power_mw,8.60192
+rudp_channel,setup_slack_ns,0.251522
+rudp_channel,synth_cells,8785
+rudp_channel,timed_endpoints,10920
+rudp_channel,wire_length_um,893486
