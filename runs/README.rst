@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack is at the
-slow corner in ``func`` with 5% OCV and 0.25 ns setup uncertainty;
-placement figures use ideal clocks and wires estimated from placement.
+One row per run that reached a stage worth recording. Setup slack is at the
+slow corner in ``func`` with 5% OCV and 0.25 ns setup uncertainty, and
+hold slack the worst of the slow and fast corners; placement figures use
+ideal clocks and wires estimated from placement, and routed figures the
+flow's own extraction unless the run is a sign-off run.
 Area is the standard-cell area after that stage, with the die in
 parentheses. A dash marks a figure the stage doesn't give.
 
@@ -15,6 +17,13 @@ place-1 (cd5f7e3)         rudp_sender  placement +0.80    0       —         �
 place-2 (3b4de3f)         rudp_channel placement +0.49    0       —         —        —     214,132 (1,097,222)
 place-2 (3b4de3f)         rudp_sender  placement +0.86    0       —         —        —     — (6,672,932)
 flat-1 (be4383f)          flat         placement +0.25    0       −0.653    —        —     —
+route-1 (7b7161a)         rudp_channel clock tree +0.250   0       +0.032    —        —     —
+route-1 (7b7161a)         rudp_channel global rt  +0.254   0       +0.059    0        —     —
+route-1 (7b7161a)         rudp_channel final      +0.269   0       +0.055    0        0     245,710 (1,098,200)
+route-1 (7b7161a)         rudp_sender  clock tree +1.333   0       +0.100    —        —     —
+route-1 (7b7161a)         rudp_sender  global rt  +1.373   0       +0.100    0        —     —
+route-1 (7b7161a)         rudp_sender  final      +1.249   0       +0.062    0        0     — (6,672,932)
+signoff-ch-2 (1c94f7c)    rudp_channel sign-off   +0.252   0       +0.055    —        0     245,710 (1,098,200)
 ========================= ============ ========= ======== ======= ========= ======== ===== =====================
 
 Records
@@ -24,3 +33,5 @@ Records
   ``WINDOW_SLOTS``.
 * ``first_placement.rst``: placed timing of both levels and the outlines.
 * ``flat_estimate.rst``: the first flat timing across both levels.
+* ``back_end.rst``: clock trees, routing and GDS of both levels.
+* ``signoff_rudp_channel.rst``: the partition's sign-off runs.
