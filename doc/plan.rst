@@ -178,6 +178,17 @@ channels and 20 um side margins, 4469.28 um in all, and a third of that
 as its height, 1493.10 um (2.99:1). The strip above the partitions is
 then 453.6 um tall.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the first full pass to GDS (runs/back_end.rst). The
+partition's outline is fixed at 1088.16 x 1009.26 um, from 214,507 um2
+of scan-inserted cells at 52% starting utilization, and the top's at
+4473.12 x 1493.10 um (3.0:1) with 20 um channels between the partitions.
+The die area of 6,678,815 um2 is held as a goal of the top's sign-off,
+and the partition's 1,098,236 um2 as a goal of its own. A later RTL
+change needs a reason from a report, a review or a failing test.
+
 Long buses
 ----------
 
