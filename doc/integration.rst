@@ -68,8 +68,9 @@ Test
 ----
 
 ``scan_en`` and ``test_mode`` are 1 in scan shift. The top has five
-chains: ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 3 run through the
-top's own ``clk`` flops and then through chain k of the four partitions,
+chains: ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 3 run through
+chain k of the four partitions and then through the top's own ``clk``
+flops,
 and chain 4 holds the ``ring_clk`` flops. The chain lengths are in the
 placement log of each level and are checked by ``make scan-shift``.
 

@@ -73,8 +73,8 @@ a maximum delay of one ``clk`` period and no hold check.
 Every flip-flop is a scan flop, and register banks with an enable are
 clock gated through ``rudp_clock_gate`` (sg13g2_slgcp_1, test enable on
 ``test_mode``). Chains never mix clocks. The partition has four chains.
-The top has five: chains 0 to 3 run through the top's own ``clk`` flops
-and then through chain k of ``u_channel0`` to ``u_channel3``, and chain
+The top has five: chains 0 to 3 run through chain k of ``u_channel0`` to
+``u_channel3`` and then through the top's own ``clk`` flops, and chain
 4 holds the ``ring_clk`` flops.
 
 Memories

@@ -88,8 +88,10 @@ dict for {clock count} $scan_clocks {
   }
 }
 
-# Chain k runs from scan_in[k] through its flops, then through chain k of
-# every hardened block in name order, to scan_out[k]
+# Chain k runs from scan_in[k] through chain k of every hardened block in
+# name order, then through its own flops, to scan_out[k]. The blocks come
+# first so that the first block's scan inputs stay on the scan_in ports, as
+# in the RTL, and the functional netlist comparison needs no exception there.
 set blocks {}
 foreach inst [$block getInsts] {
   if {[string match $scan_block_pattern [$inst getName]] && [[$inst getMaster] isBlock]} { lappend blocks $inst }
@@ -106,12 +108,6 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
     $in_port connect $net
   }
 
-  foreach inst [lindex $chains $k] {
-    set pin [$inst findITerm SCD]
-    $pin disconnect
-    $pin connect $net
-    set net [output_net [$inst findITerm Q]]
-  }
   if {$k < $block_chains} {
     foreach sub $blocks {
       set pin [$sub findITerm "$scan_in_port\[$k\]"]
@@ -119,6 +115,12 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
       $pin connect $net
       set net [output_net [$sub findITerm "$scan_out_port\[$k\]"]]
     }
+  }
+  foreach inst [lindex $chains $k] {
+    set pin [$inst findITerm SCD]
+    $pin disconnect
+    $pin connect $net
+    set net [output_net [$inst findITerm Q]]
   }
 
   # The port was tied low until now

@@ -343,12 +343,16 @@ class Design:
                     self.drivers[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
+        # A port that the netlist joins to an inner net by an assign is
+        # driven or loaded on that net
+        port_nets = dict(self.top.assigns)
         for port in self.top.ports:
             for bit in self.top.bits(port):
+                net = port_nets.get(bit, bit)
                 if self.top.directions[port] == 'input':
-                    self.drivers[bit] = ('', bit)
+                    self.drivers[net] = ('', bit)
                 else:
-                    self.loads.setdefault(bit, []).append(('', bit))
+                    self.loads.setdefault(net, []).append(('', bit))
 
     def flatten(self, module, prefix, outer):
         aliases = dict(outer)
