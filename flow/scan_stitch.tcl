@@ -127,6 +127,9 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
   set old [$out_port getNet]
   if {$old ne "NULL"} {
     $out_port disconnect
+    # A net that keeps the port's name but not the port reads as a second
+    # driver of the port in a netlist written from the DEF
+    if {[$old getName] eq [$out_port getName]} { $old rename "scan_chain_${k}_blocks" }
     foreach term [$old getITerms] {
       set inst [$term getInst]
       if {[$term isOutputSignal] && [string match sg13g2_tie* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
