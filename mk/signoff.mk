@@ -33,3 +33,17 @@ power-sources-selftest:
 	  echo "power_sources: a DEF without supply pins fails as it should"
 
 signoff-rudp_sender: check-power-sources
+
+# Bus plan of the hand-off: routed length, layers, stations and flat slack
+.PHONY: bus-plan bus-plan-selftest
+bus-plan: flat-timing
+	python3 scripts/bus_plan.py build/rudp_sender/final.def build/checks/flat/summary.txt | tee build/checks/bus_plan.txt
+
+bus-plan-selftest:
+	@mkdir -p build
+	@if python3 scripts/bus_plan.py tests/cases/power_sources/no_supply.def /dev/null > build/bus_plan_bad.log 2>&1; then \
+	  echo "bus_plan passed a DEF without nets"; exit 1; fi
+	@grep -q "no UNITS, COMPONENTS or NETS section" build/bus_plan_bad.log && \
+	  echo "bus_plan: a DEF without nets fails as it should"
+
+checks-signoff: bus-plan
