@@ -221,6 +221,8 @@ module xcheck_tb;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     repeat (8) @(posedge clk);
+    // The ring node takes frames from its fourth ring_clk edge after reset
+    repeat (4) @(posedge ring_clk);
 
     // Ring write of CTRL.enable in channel 0, then its answer
     ring_frame('{{4'd1, 2'b10, 2'b00, 8'h5a}, 16'h0000, 16'h0000, 16'h0001});
