@@ -1,6 +1,6 @@
 # Checks that run on every landing, one target each, so that .ci/run can count them
 
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 6
 
 .PHONY: ci-cases ci-function-rudp_channel ci-function-rudp_sender ci-place ci-equiv ci-early ci-floorplan ci-assertions

@@ -10,28 +10,40 @@ is laid out once and placed four times under the top (`rudp_sender`, two
 SRAMs for the intake FIFO, the distributor, the acknowledgment receiver
 and the register ring node).
 
-![Top level, placed](runs/rudp_sender.png)
+![Top level, routed: four partitions in a row along the south edge, the top's strip above them](runs/rudp_sender.png)
 
-**Status: not signed off.** See "Results" and `signoff/pending`.
+**Status.** The partition `rudp_channel` is signed off (SIGNOFF PASS, run
+signoff-ch-2). The top `rudp_sender` is routed to GDS and its whole
+sign-off run is recorded in `runs/`; see "Open items". RTL freeze is
+declared in `doc/plan.rst` (RTL freeze): the partition's outline is
+1088.16 x 1009.26 um and the die 4473.12 x 1493.10 um (6,678,815 um2).
 
 ## Targets and results
 
-Each figure names the run in `runs/` that produced it and that run's commit.
+Each figure names the run in `runs/` that produced it; `runs/README.rst`
+gives each run's commit.
 
 | Target | Goal | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 8.333 ns, slow corner, 5% OCV | placed WNS +0.49 ns (partition), +0.86 ns (top) | place-2 (3b4de3f) |
-| Flat setup across both levels | >= 0 | +0.25 ns (placed, estimated parasitics) | flat-1 (be4383f) |
-| Flat hold | >= 0 | -0.65 ns before the clock tree (intake SRAM inputs) | flat-1 (be4383f) |
+| Core clock, partition | 8.333 ns, slow corner, 5% OCV, both modes | setup +0.252 ns, hold +0.055 ns | signoff-ch-2 |
+| Core clock, flat across both levels | non-negative slack, func and shift, slow and fast | setup +0.417 ns, hold +0.068 ns | flat-2 |
+| Every long bus, flat | non-negative slack | worst +1.136 ns setup (ack dispatch), +0.395 ns hold | flat-2, `doc/bus_plan.rst` |
 | Intake rate, workload | 100 words per 100 cycles | 100 | bench `test=workload` |
-| Short and unbalanced fragments | computed ceiling | 35.5 / 82.9 / 100 / 33.3 % against 35.6 / 82.8 / 99.2 / 33.3 % | bench `test=short` |
-| Acknowledgment latency, all four channels | <= 7 cycles | 6 at every channel | `make assertions` |
-| Partition cells | 16,000 (estimate) | 8,554 logic cells | place-2 (3b4de3f) |
-| Top cells of its own | 13,000 (estimate) | 4,644 logic cells | place-2 (3b4de3f) |
-| Outline | about 3:1 | 4469.28 x 1493.10 um (2.99:1) | place-2 (3b4de3f) |
-| Partition starting utilization | 52% | 52% by construction | place-2 (3b4de3f) |
-| Coverage | 90% lines and branches | passes at both levels | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top passes, partition 25 of 30 | sign-off `mutants` |
+| Short and unbalanced fragments | computed ceiling | 35.5 / 82.4 / 100 / 33.4 % against 35.6 / 82.8 / 99.2 / 33.3 % | bench `test=short` |
+| Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel | `make assertions` |
+| Partition cells | 16,000 (estimate) | 8,568 logic cells | signoff-ch-2 |
+| Top cells of its own | 13,000 (estimate) | 4,632 logic cells | route-1 |
+| Placed cells, whole design | about 77,000 (estimate) | 57,250 | route-1 |
+| Outline | about 3:1, channels 30 um or less | 3.0:1, 20 um channels | route-1 |
+| Partition starting utilization | 52% | 52% (by construction of the outline) | place-2 |
+| Static IR drop, partition | 1.5% per rail | 0.034% | signoff-ch-2 |
+| Coverage | 90% lines and branches | partition 100% / 99.4%, top 99.7% / 99.1% | signoff-ch-2 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30, 20 of 20 | signoff-ch-2 |
+| DRC and LVS, partition | clean | clean | signoff-ch-2 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing` |
+
+The cell counts are about half of the requirements' estimates; nothing
+was added to reach them (runs/first_synthesis.rst).
 
 ## Documents
 
@@ -41,6 +53,7 @@ Each figure names the run in `runs/` that produced it and that run's commit.
 - `doc/design_review.rst`: review findings, their fixes and the tests that cover them.
 - `doc/protocol_models.rst`: the two Murphi models of the window and the messages.
 - `tb/README.rst` and `tb/assertions/README.rst`: the testbench and the interface assertions.
+- `doc/bus_plan.rst`: length, layers, stations and flat slack of every long bus.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Building and checking
@@ -54,7 +67,7 @@ package rumur.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the landing checks (the test command): sign-off's lock, design, bench and mutants at both levels, the partition's flow through placement, equivalence, the early sign-off of both levels, the floorplan and scan targets, the own checks' bad cases, and the interface assertions |
+| `.ci/run` | the landing checks (the test command): sign-off's lock, design, bench, coverage and mutants at both levels, the partition's flow through placement, equivalence, the early sign-off of both levels, the floorplan and scan targets, the own checks' bad cases, and the interface assertions |
 | `make bench` | every testbench run in the simulator |
 | `make assertions` | the interface assertion runs and the acknowledgment latency |
 | `make place-rudp_channel` | the partition through placement |
