@@ -23,7 +23,8 @@ route-1 (7b7161a)         rudp_channel final      +0.269   0       +0.055    0  
 route-1 (7b7161a)         rudp_sender  clock tree +1.333   0       +0.100    —        —     —
 route-1 (7b7161a)         rudp_sender  global rt  +1.373   0       +0.100    0        —     —
 route-1 (7b7161a)         rudp_sender  final      +1.249   0       +0.062    0        0     — (6,672,932)
-signoff-ch-2 (1c94f7c)    rudp_channel sign-off   +0.252   0       +0.055    —        0     245,710 (1,098,200)
+signoff-ch-2 (1c94f7c)    rudp_channel sign-off   +0.252   0       +0.055    —        0     245,710 (1,098,236)
+flat-2 (9df1db9)          flat         sign-off   +0.417   0       +0.068    —        —     —
 ========================= ============ ========= ======== ======= ========= ======== ===== =====================
 
 Records
@@ -35,3 +36,5 @@ Records
 * ``flat_estimate.rst``: the first flat timing across both levels.
 * ``back_end.rst``: clock trees, routing and GDS of both levels.
 * ``signoff_rudp_channel.rst``: the partition's sign-off runs.
+* ``flat_routed.rst``: flat timing of the routed levels with their
+  sign-off parasitics.
