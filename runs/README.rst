@@ -7,7 +7,8 @@ hold slack the worst of the slow and fast corners; placement figures use
 ideal clocks and wires estimated from placement, and routed figures the
 flow's own extraction unless the run is a sign-off run.
 Area is the standard-cell area after that stage, with the die in
-parentheses. A dash marks a figure the stage doesn't give.
+parentheses. A dash marks a figure the stage doesn't give, and "open" a check that
+had not finished.
 
 ========================= ============ ========= ======== ======= ========= ======== ===== =====================
 Run                       Level        Stage     WNS ns   TNS ns  Hold ns   Overflow DRC   Area um2 (die)
@@ -24,6 +25,7 @@ route-1 (7b7161a)         rudp_sender  clock tree +1.333   0       +0.100    —
 route-1 (7b7161a)         rudp_sender  global rt  +1.373   0       +0.100    0        —     —
 route-1 (7b7161a)         rudp_sender  final      +1.249   0       +0.062    0        0     — (6,672,932)
 signoff-ch-2 (1c94f7c)    rudp_channel sign-off   +0.252   0       +0.055    —        0     245,710 (1,098,236)
+signoff-top-3 (9df1db9)   rudp_sender  sign-off   +1.139   0       +0.068    —        open  180,197 (6,678,815)
 flat-2 (9df1db9)          flat         sign-off   +0.417   0       +0.068    —        —     —
 ========================= ============ ========= ======== ======= ========= ======== ===== =====================
 
@@ -36,5 +38,6 @@ Records
 * ``flat_estimate.rst``: the first flat timing across both levels.
 * ``back_end.rst``: clock trees, routing and GDS of both levels.
 * ``signoff_rudp_channel.rst``: the partition's sign-off runs.
+* ``signoff_rudp_sender.rst``: the top's sign-off runs.
 * ``flat_routed.rst``: flat timing of the routed levels with their
   sign-off parasitics.

@@ -12,9 +12,11 @@ and the register ring node).
 
 ![Top level, routed: four partitions in a row along the south edge, the top's strip above them](runs/rudp_sender.png)
 
-**Status.** The partition `rudp_channel` is signed off (SIGNOFF PASS, run
-signoff-ch-2). The top `rudp_sender` is routed to GDS and its whole
-sign-off run is recorded in `runs/`; see "Open items". RTL freeze is
+**Status: not signed off.** The partition `rudp_channel` passes its
+sign-off (SIGNOFF PASS, run signoff-ch-2). The top `rudp_sender` is
+routed to GDS and passed every check of its whole sign-off run that
+finished, but two of the kit's extra DRC decks had not finished, so the
+top and the design as a whole are open (see "Open items"). RTL freeze is
 declared in `doc/plan.rst` (RTL freeze): the partition's outline is
 1088.16 x 1009.26 um and the die 4473.12 x 1493.10 um (6,678,815 um2).
 
@@ -40,10 +42,27 @@ gives each run's commit.
 | Coverage | 90% lines and branches | partition 100% / 99.4%, top 99.7% / 99.1% | signoff-ch-2 |
 | Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30, 20 of 20 | signoff-ch-2 |
 | DRC and LVS, partition | clean | clean | signoff-ch-2 |
+| DRC and LVS, top | clean | LVS clean; DRC 0 markers in every deck that finished, two extra decks open | signoff-top-3 |
+| Static IR drop, top | 1.5% per rail | 0.42% VDD, 0.41% VSS, fed at the strap ends | signoff-top-3 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing` |
 
 The cell counts are about half of the requirements' estimates; nothing
 was added to reach them (runs/first_synthesis.rst).
+
+## Open items
+
+`signoff/pending` lists what is not met yet, with its figure:
+
+- `rudp_sender:drc`: two of the kit's extra-rule DRC decks (NWell and
+  latch-up rules) ran for more than 80 minutes on the top without
+  finishing; every other deck gave 0 markers (runs/signoff_rudp_sender.rst).
+- `rudp_sender:record`: the top's sign-off figures are not in
+  `runs/signoff.csv` yet, because that run did not finish.
+
+Nothing else failed: flat timing across both levels, the scan shift
+through every chain, the four-state check after reset, the TopMetal2
+spacing and the clock slew check pass (`make checks`), and no SDC limits
+clock-path slew.
 
 ## Documents
 
