@@ -52,7 +52,7 @@ finished. Its verdict lines when this record was written::
   PASS  lvs          11 of 11 items passed, 568 s
 
 Two of the kit's extra-rule DRC decks, one with the NWell rules and one
-with the latch-up rules, were still running after 80 minutes, single
+with the latch-up rules, were still running after 115 minutes, single
 threaded on the 4473 x 1493 um die. The same two decks had not finished
 after 70 minutes in an earlier run on the first routed top. Every other
 DRC deck (the main rules, the front, back and well decks and four extra

@@ -54,7 +54,7 @@ was added to reach them (runs/first_synthesis.rst).
 `signoff/pending` lists what is not met yet, with its figure:
 
 - `rudp_sender:drc`: two of the kit's extra-rule DRC decks (NWell and
-  latch-up rules) ran for more than 80 minutes on the top without
+  latch-up rules) ran for more than 115 minutes on the top without
   finishing; every other deck gave 0 markers (runs/signoff_rudp_sender.rst).
 - `rudp_sender:record`: the top's sign-off figures are not in
   `runs/signoff.csv` yet, because that run did not finish.
