@@ -41,3 +41,7 @@ Records
 * ``signoff_rudp_sender.rst``: the top's sign-off runs.
 * ``flat_routed.rst``: flat timing of the routed levels with their
   sign-off parasitics.
+* ``antenna_strict.rst``: the kit's antenna deck without its diode
+  credit on both final GDS files, and on a top without its diodes.
+* ``clean_rebuild.rst``: both layouts rebuilt from a clean clone and
+  compared with the signed-off build.
