@@ -25,6 +25,22 @@ rudp_sender  top with the four  0        14 min 35 s
 ============ ================== ======== ========
 
 Every rule of the deck ran (Ant.a to Ant.i on each metal and via level),
-and none reported a marker. The strict deck is a diagnostic run, kept out
-of ``make signoff``. It was not run on a layout without the diodes, so
-the run does not show how many of the nets would fail without them.
+and none reported a marker.
+
+To see that both forms of the deck can fail, the 1,007 diodes placed in
+the top (those beside the partitions' pins and those of the router's
+antenna repair) were deleted from a copy of the top's GDS, and both decks
+were run on it:
+
+====================== ==================== ================================
+Deck                   Top GDS with diodes  Top GDS without its own diodes
+====================== ==================== ================================
+kit's antenna deck     0                    8 (TopMetal1 4, TopMetal2 4)
+strict form            0                    360 (Metal3 62, Metal4 70,
+                                            Metal5 72, TopMetal1 78,
+                                            TopMetal2 78)
+====================== ==================== ================================
+
+So most of the nets that the diodes protect would pass the kit's deck
+without them, as expected, and the diodes clear every one of them. The
+strict deck is a diagnostic run, kept out of ``make signoff``.
