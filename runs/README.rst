@@ -7,27 +7,31 @@ hold slack the worst of the slow and fast corners; placement figures use
 ideal clocks and wires estimated from placement, and routed figures the
 flow's own extraction unless the run is a sign-off run.
 Area is the standard-cell area after that stage, with the die in
-parentheses. A dash marks a figure the stage doesn't give, and "open" a check that
-had not finished.
+parentheses. A dash marks a figure the stage doesn't give, "open" a check
+that had not finished, and "pass" a slack that passed in a sign-off run
+whose report had not been written yet.
 
-========================= ============ ========= ======== ======= ========= ======== ===== =====================
-Run                       Level        Stage     WNS ns   TNS ns  Hold ns   Overflow DRC   Area um2 (die)
-========================= ============ ========= ======== ======= ========= ======== ===== =====================
-place-1 (cd5f7e3)         rudp_channel placement +0.40    0       —         —        —     —
-place-1 (cd5f7e3)         rudp_sender  placement +0.80    0       —         —        —     —
-place-2 (3b4de3f)         rudp_channel placement +0.49    0       —         —        —     214,132 (1,097,222)
-place-2 (3b4de3f)         rudp_sender  placement +0.86    0       —         —        —     — (6,672,932)
-flat-1 (be4383f)          flat         placement +0.25    0       −0.653    —        —     —
-route-1 (7b7161a)         rudp_channel clock tree +0.250   0       +0.032    —        —     —
-route-1 (7b7161a)         rudp_channel global rt  +0.254   0       +0.059    0        —     —
-route-1 (7b7161a)         rudp_channel final      +0.269   0       +0.055    0        0     245,710 (1,098,200)
-route-1 (7b7161a)         rudp_sender  clock tree +1.333   0       +0.100    —        —     —
-route-1 (7b7161a)         rudp_sender  global rt  +1.373   0       +0.100    0        —     —
-route-1 (7b7161a)         rudp_sender  final      +1.249   0       +0.062    0        0     — (6,672,932)
-signoff-ch-2 (1c94f7c)    rudp_channel sign-off   +0.252   0       +0.055    —        0     245,710 (1,098,236)
-signoff-top-3 (9df1db9)   rudp_sender  sign-off   +1.139   0       +0.068    —        open  180,197 (6,678,815)
-flat-2 (9df1db9)          flat         sign-off   +0.417   0       +0.068    —        —     —
-========================= ============ ========= ======== ======= ========= ======== ===== =====================
+======================= ============ ========== ====== ====== ======= ======== ==== ===================
+Run                     Level        Stage      WNS ns TNS ns Hold ns Overflow DRC  Area um2 (die)
+======================= ============ ========== ====== ====== ======= ======== ==== ===================
+place-1 (cd5f7e3)       rudp_channel placement  +0.40  0      —       —        —    —
+place-1 (cd5f7e3)       rudp_sender  placement  +0.80  0      —       —        —    —
+place-2 (3b4de3f)       rudp_channel placement  +0.49  0      —       —        —    214,132 (1,097,222)
+place-2 (3b4de3f)       rudp_sender  placement  +0.86  0      —       —        —    — (6,672,932)
+flat-1 (be4383f)        flat         placement  +0.25  0      −0.653  —        —    —
+route-1 (7b7161a)       rudp_channel clock tree +0.250 0      +0.032  —        —    —
+route-1 (7b7161a)       rudp_channel global rt  +0.254 0      +0.059  0        —    —
+route-1 (7b7161a)       rudp_channel final      +0.269 0      +0.055  0        0    245,710 (1,098,200)
+route-1 (7b7161a)       rudp_sender  clock tree +1.333 0      +0.100  —        —    —
+route-1 (7b7161a)       rudp_sender  global rt  +1.373 0      +0.100  0        —    —
+route-1 (7b7161a)       rudp_sender  final      +1.249 0      +0.062  0        0    — (6,672,932)
+signoff-ch-2 (1c94f7c)  rudp_channel sign-off   +0.252 0      +0.055  —        0    245,710 (1,098,236)
+signoff-top-3 (9df1db9) rudp_sender  sign-off   +1.139 0      +0.068  —        open 180,197 (6,678,815)
+signoff-top-4 (adba134) rudp_sender  sign-off   pass   0      pass    —        open 180,197 (6,678,815)
+rebuild-1 (adba134)     both         final      —      —      —       —        —    —
+antenna-1 (adba134)     both         final      —      —      —       —        —    —
+flat-2 (9df1db9)        flat         sign-off   +0.417 0      +0.068  —        —    —
+======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
 -------

@@ -68,3 +68,36 @@ TopMetal2 straps (scripts/power_sources.py), coverage
 99.7% of lines and 99.1% of branches, mutants passing with survivors 11
 and 17 (an enable that only reloads the same word, and a clock gate's
 test enable that shows only with ``test_mode`` high).
+
+Run signoff-top-4
+-----------------
+
+Run signoff-top-4 (``-j 12 --record``, commit adba134, the same layout as
+signoff-top-3, byte for byte) was started at the beginning of the next
+session to give the two decks the time they need. Every check up to LVS
+passed again with the same figures (IR drop 0.42% and 0.41%, LVS clean
+in 660 s). The DRC decks then ran as follows:
+
+======================= ================= ================================
+Deck                    Partition alone   Top (signoff-top-4)
+                        (signoff-ch-2)
+======================= ================= ================================
+extra0 (NWell rules)    412 s, 0 markers  12,609 s, 0 markers
+extra1                  127 s, 0 markers  815 s, 0 markers
+extra2                  167 s, 0 markers  475 s, 0 markers
+extra3                  169 s, 0 markers  387 s, 0 markers
+extra4 (latch-up rules) 279 s, 0 markers  not finished after 4 h 50 min
+extra5                  109 s, 0 markers  175 s, 0 markers
+======================= ================= ================================
+
+The NWell deck has now passed on the top. The latch-up deck was still
+running when the session had to land, so ``rudp_sender:drc`` stays open
+for it alone, and ``rudp_sender:record`` with it.
+
+Both slow decks run the kit's rules flat on one thread. Stack samples
+showed the NWell deck inside a width or space check and the latch-up deck
+inside an interaction between two regions. Their time grew far faster
+than the area: the top is 6.1 times the partition's area and took 31
+times as long in the NWell deck, while the other decks took 1.6 to 6.4
+times as long. The next run should start at the beginning of a session
+and be given about six hours.

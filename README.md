@@ -14,11 +14,12 @@ and the register ring node).
 
 **Status: not signed off.** The partition `rudp_channel` passes its
 sign-off (SIGNOFF PASS, run signoff-ch-2). The top `rudp_sender` is
-routed to GDS and passed every check of its whole sign-off run that
-finished, but two of the kit's extra DRC decks had not finished, so the
-top and the design as a whole are open (see "Open items"). RTL freeze is
-declared in `doc/plan.rst` (RTL freeze): the partition's outline is
-1088.16 x 1009.26 um and the die 4473.12 x 1493.10 um (6,678,815 um2).
+routed to GDS and has passed every check of its whole sign-off that has
+finished (run signoff-top-4), but the kit's latch-up DRC deck had not
+finished after almost five hours, so the top and the design as a whole
+are open (see "Open items"). RTL freeze is declared in `doc/plan.rst`
+(RTL freeze): the partition's outline is 1088.16 x 1009.26 um and the die
+4473.12 x 1493.10 um (6,678,815 um2).
 
 ## Targets and results
 
@@ -42,8 +43,10 @@ gives each run's commit.
 | Coverage | 90% lines and branches | partition 100% / 99.4%, top 99.7% / 99.1% | signoff-ch-2 |
 | Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30, 20 of 20 | signoff-ch-2 |
 | DRC and LVS, partition | clean | clean | signoff-ch-2 |
-| DRC and LVS, top | clean | LVS clean; DRC 0 markers in every deck that finished, two extra decks open | signoff-top-3 |
-| Static IR drop, top | 1.5% per rail | 0.42% VDD, 0.41% VSS, fed at the strap ends | signoff-top-3 |
+| DRC and LVS, top | clean | LVS clean; DRC 0 markers in every deck that finished, the latch-up deck open | signoff-top-4 |
+| Static IR drop, top | 1.5% per rail | 0.42% VDD, 0.41% VSS, fed at the strap ends | signoff-top-4 |
+| Antennas at the partitions' edges | none in the merged GDS | 0 markers with the kit's deck and its stricter form | antenna-1 |
+| Clean rebuild | same layout | DEF, netlists, SPEF and views equal byte for byte, GDS geometry equal | rebuild-1 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing` |
 
 The cell counts are about half of the requirements' estimates; nothing
@@ -53,11 +56,11 @@ was added to reach them (runs/first_synthesis.rst).
 
 `signoff/pending` lists what is not met yet, with its figure:
 
-- `rudp_sender:drc`: two of the kit's extra-rule DRC decks (NWell and
-  latch-up rules) ran for more than 115 minutes on the top without
-  finishing; every other deck gave 0 markers (runs/signoff_rudp_sender.rst).
+- `rudp_sender:drc`: the kit's latch-up extra-rule deck had not finished
+  after 4 h 50 min on the top; every other deck gave 0 markers, the NWell
+  extra deck included after 3.5 hours (runs/signoff_rudp_sender.rst).
 - `rudp_sender:record`: the top's sign-off figures are not in
-  `runs/signoff.csv` yet, because that run did not finish.
+  `runs/signoff.csv` yet, because its whole run has not finished.
 
 Nothing else failed: flat timing across both levels, the scan shift
 through every chain, the four-state check after reset, the TopMetal2
