@@ -86,7 +86,7 @@ extra0 (NWell rules)    412 s, 0 markers  12,609 s, 0 markers
 extra1                  127 s, 0 markers  815 s, 0 markers
 extra2                  167 s, 0 markers  475 s, 0 markers
 extra3                  169 s, 0 markers  387 s, 0 markers
-extra4 (latch-up rules) 279 s, 0 markers  not finished after 4 h 50 min
+extra4 (latch-up rules) 279 s, 0 markers  not finished after 5 h 25 min
 extra5                  109 s, 0 markers  175 s, 0 markers
 ======================= ================= ================================
 

@@ -57,7 +57,7 @@ was added to reach them (runs/first_synthesis.rst).
 `signoff/pending` lists what is not met yet, with its figure:
 
 - `rudp_sender:drc`: the kit's latch-up extra-rule deck had not finished
-  after 4 h 50 min on the top; every other deck gave 0 markers, the NWell
+  after 5 h 25 min on the top; every other deck gave 0 markers, the NWell
   extra deck included after 3.5 hours (runs/signoff_rudp_sender.rst).
 - `rudp_sender:record`: the top's sign-off figures are not in
   `runs/signoff.csv` yet, because its whole run has not finished.
