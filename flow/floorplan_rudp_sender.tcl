@@ -81,6 +81,48 @@ foreach inst $fifo_macros {
 # would be narrower than the pitch of the grid's straps.
 cut_rows -halo_width_x [expr {max($macro_halo, $partition_gap / 2)}] -halo_width_y $macro_halo
 
+# Rows are also cut every $row_cut_pitch across the whole core. An uncut
+# row of the strip is one NWell and one tie strip over the die's length,
+# and the kit's flat NWell and latch-up decks took hours on such shapes.
+set cuts {}
+set cut_end [expr {$margin_x + $core_width - $row_cut_pitch / 2}]
+for {set x [expr {$margin_x + $row_cut_pitch}]} {$x < $cut_end} {set x [expr {$x + $row_cut_pitch}]} {
+  set left [expr {round(round($x / $site_width) * $site_width * $dbu)}]
+  lappend cuts [list $left [expr {$left + round($row_cut_width * $dbu)}]]
+}
+set min_sites 10
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_left [$box xMin]
+  set row_right [$box xMax]
+  set pieces {}
+  set start $row_left
+  foreach cut $cuts {
+    lassign $cut left right
+    if {$right <= $start || $left >= $row_right} { continue }
+    lappend pieces [list $start $left]
+    set start $right
+  }
+  if {$pieces eq {}} { continue }
+  lappend pieces [list $start $row_right]
+
+  set name [$row getName]
+  set site [$row getSite]
+  set site_dbu [$site getWidth]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece left right
+    set sites [expr {($right - $left) / $site_dbu}]
+    if {$sites < $min_sites} { continue }
+    odb::dbRow_create $block ${name}_cut$index $site $left $y $orient $direction $sites $site_dbu
+    incr index
+  }
+}
+
 # Pins: intake west, acknowledgments east, each MAC stream south under its
 # partition, ring, clocks, resets and test north
 set west {}

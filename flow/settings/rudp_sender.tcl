@@ -13,6 +13,8 @@ set south_rows 5
 set side_margin 20.0
 set macro_halo 5.0
 set fifo_gap 20.0
+set row_cut_pitch 250.0
+set row_cut_width 4.8
 set min_layer Metal1
 set max_layer TopMetal2
 set pin_hor_layer Metal3
