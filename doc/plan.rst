@@ -153,6 +153,11 @@ intake pins on the west edge. The acknowledgment receiver sits at the
 east end beside its pins, the ring node in the middle of the north edge,
 and the bus stations in the middle of the strip.
 
+The top's rows are cut every 250 um with a gap of 4.8 um. The strip is
+mostly fill, and an uncut row there is one NWell and one tie strip over
+the die's length, on which the kit's flat NWell and latch-up DRC rules
+took hours (runs/row_cuts.rst).
+
 Inside a partition the four macros form two facing pairs in a column on
 the west side, one pair per bank, so that each bank's pins and read
 capture registers share one channel between its two macros. The logic

@@ -31,6 +31,11 @@ signoff-top-4 (adba134) rudp_sender  sign-off   pass   0      pass    —       
 rebuild-1 (adba134)     both         final      —      —      —       —        —    —
 antenna-1 (adba134)     both         final      —      —      —       —        —    —
 flat-2 (9df1db9)        flat         sign-off   +0.417 0      +0.068  —        —    —
+signoff-top-5 (ad10203) rudp_sender  sign-off   pass   0      pass    —        open 180,197 (6,678,815)
+rowcut-1 (7bb4305)      rudp_sender  final      +1.066 0      +0.048  0        0    — (6,678,815)
+signoff-top-6 (7bb4305) rudp_sender  sign-off   +0.925 0      +0.083  —        0    182,835 (6,678,815)
+flat-3 (7bb4305)        flat         sign-off   +0.417 0      +0.030  —        —    —
+rebuild-2 (7bb4305)     both         final      —      —      —       —        —    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -49,3 +54,5 @@ Records
   credit on both final GDS files, and on a top without its diodes.
 * ``clean_rebuild.rst``: both layouts rebuilt from a clean clone and
   compared with the signed-off build.
+* ``row_cuts.rst``: the top's rows cut every 250 um, which brought the
+  kit's NWell and latch-up decks on the top from hours to minutes.

@@ -28,3 +28,14 @@ that the GDS format keeps in each library and structure header.
 A second clean build therefore gives the same layouts, so the sign-off
 verdicts on the build folder hold for a rebuild from the committed files.
 The sign-off runs themselves were not repeated on the rebuilt folder.
+
+Rebuild after the row cuts
+--------------------------
+
+Run rebuild-2 repeated this on commit 7bb4305, whose top has its rows cut
+every 250 um (runs/row_cuts.rst). ``make layout`` took 63 s of wall time
+from an empty ``build/``. The same files were compared against the build
+that signoff-top-6 read, with the same outcome: every DEF, netlist, SPEF,
+LEF and Liberty file equal byte for byte, and both GDS files equal in
+geometry, cells and layers (``LayoutDiff``; the same comparison of the top
+against a copy with its partitions emptied reports a difference).

@@ -1,8 +1,8 @@
 Sign-off of the top
 ===================
 
-Three whole runs of ``signoff run signoff/rudp_sender.toml -j 10
---record`` were started on the routed top. The first two were stopped
+Six whole runs of ``signoff run signoff/rudp_sender.toml --record`` were
+started on the routed top, the last of them signed off. The first two were stopped
 once a check had failed, and the layout was mended before the next.
 
 =============== ================================================ ===========================================================
@@ -101,3 +101,74 @@ than the area: the top is 6.1 times the partition's area and took 31
 times as long in the NWell deck, while the other decks took 1.6 to 6.4
 times as long. The next run should start at the beginning of a session
 and be given about six hours.
+
+Run signoff-top-5
+-----------------
+
+Run signoff-top-5 (commit ad10203, the same layout again) passed every
+check up to LVS, and the NWell deck finished with 0 markers after
+11,187 s. The latch-up deck was stopped after 5 h 0 min, once run rowcut-1
+had shown the cause of the slow decks: the top's rows, each one NWell and
+one tie strip over most of the die's length (runs/row_cuts.rst).
+
+Run signoff-top-6
+-----------------
+
+Run signoff-top-6 (commit 7bb4305, rows cut every 250 um) gave SIGNOFF
+PASS in 30 min, 1,474 s of it in the DRC decks::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  size         2 of 2 items passed, 1 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  structure    6 of 6 items passed, 10 s
+  PASS  equiv        6 of 6 items passed, 18 s
+  PASS  bench        15 of 15 items passed, 30 s
+  PASS  crossings    7 of 7 items passed, 34 s
+  PASS  placement    3 of 3 items passed, 82 s
+  PASS  rtl          6 of 6 items passed, 86 s
+  PASS  parasitics   3 of 3 items passed, 87 s
+  PASS  electrical   19 of 19 items passed, 89 s
+  PASS  antenna      1 of 1 items passed, 89 s
+  PASS  slack        42 of 42 items passed, 90 s
+  PASS  corners      12 of 12 items passed, 95 s
+  PASS  grid         7 of 7 items passed, 100 s
+  PASS  gatesim      22 of 22 items passed, 100 s
+  PASS  coverage     3 of 3 items passed, 106 s
+  PASS  clocks       16 of 16 items passed, 107 s
+  PASS  constrained  19 of 19 items passed, 107 s
+  PASS  exceptions   3 of 3 items passed, 108 s
+  PASS  sdc          21 of 21 items passed, 108 s
+  PASS  macros       11 of 11 items passed, 122 s
+  PASS  power        4 of 4 items passed, 123 s
+  PASS  ir           2 of 2 items passed, 249 s
+  PASS  mutants      2 of 2 items passed, 286 s
+  PASS  routing      6 of 6 items passed, 351 s
+  PASS  lvs          11 of 11 items passed, 499 s
+  PASS  drc          3 of 3 items passed, 1474 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS rudp_sender: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its main figures: worst setup slack +0.925 ns and hold slack +0.083 ns
+over both modes and all three corners, with the partitions timed by their
+views, static IR drop 0.45% on the worst rail against 1.5%, LVS clean
+with the partitions as black boxes (they pass in signoff-ch-2), and every
+DRC deck at 0 markers. The DRC check notes that the kit's density rules
+were not checked, as in the partition's run. The mutant survivors are
+still 11 and 17, set aside by rule. The run wrote the top's figures to
+runs/signoff.csv.
+
+======================= =========================== ===============
+Deck                    signoff-top-4 (uncut rows)  signoff-top-6
+======================= =========================== ===============
+extra0 (NWell rules)    12,609 s                    1,023 s
+extra1                  815 s                       620 s
+extra2                  475 s                       225 s
+extra3                  387 s                       258 s
+extra4 (latch-up rules) not finished after 5 h 25 m 1,124 s
+extra5                  175 s                       143 s
+======================= =========================== ===============

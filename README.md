@@ -12,14 +12,16 @@ and the register ring node).
 
 ![Top level, routed: four partitions in a row along the south edge, the top's strip above them](runs/rudp_sender.png)
 
-**Status: not signed off.** The partition `rudp_channel` passes its
-sign-off (SIGNOFF PASS, run signoff-ch-2). The top `rudp_sender` is
-routed to GDS and has passed every check of its whole sign-off that has
-finished (run signoff-top-4), but the kit's latch-up DRC deck had not
-finished after almost five hours, so the top and the design as a whole
-are open (see "Open items"). RTL freeze is declared in `doc/plan.rst`
-(RTL freeze): the partition's outline is 1088.16 x 1009.26 um and the die
-4473.12 x 1493.10 um (6,678,815 um2).
+**Status: signed off.** The partition `rudp_channel` passes its sign-off
+(SIGNOFF PASS, run signoff-ch-2) and the top `rudp_sender`, with the four
+partitions placed in it, passes its own (SIGNOFF PASS, run signoff-top-6).
+Flat timing across both levels, the scan shift through every chain, the
+four-state check after reset, the TopMetal2 spacing and the clock slew
+check pass (`make checks`, run flat-3). These verdicts come from
+separate runs on one build, not from a single `make signoff`; a clean
+rebuild gives the same layouts byte for byte (run rebuild-2). RTL freeze is declared in
+`doc/plan.rst` (RTL freeze): the partition's outline is 1088.16 x 1009.26
+um and the die 4473.12 x 1493.10 um (6,678,815 um2).
 
 ## Targets and results
 
@@ -29,8 +31,9 @@ gives each run's commit.
 | Target | Goal | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, partition | 8.333 ns, slow corner, 5% OCV, both modes | setup +0.252 ns, hold +0.055 ns | signoff-ch-2 |
-| Core clock, flat across both levels | non-negative slack, func and shift, slow and fast | setup +0.417 ns, hold +0.068 ns | flat-2 |
-| Every long bus, flat | non-negative slack | worst +1.136 ns setup (ack dispatch), +0.395 ns hold | flat-2, `doc/bus_plan.rst` |
+| Core clock, top | 8.333 ns, slow corner, 5% OCV, both modes | setup +0.925 ns, hold +0.083 ns | signoff-top-6 |
+| Core clock, flat across both levels | non-negative slack, func and shift, slow and fast | setup +0.417 ns, hold +0.030 ns | flat-3 |
+| Every long bus, flat | non-negative slack | worst +0.939 ns setup (fragment bus), +0.369 ns hold | flat-3, `doc/bus_plan.rst` |
 | Intake rate, workload | 100 words per 100 cycles | 100 | bench `test=workload` |
 | Short and unbalanced fragments | computed ceiling | 35.5 / 82.4 / 100 / 33.4 % against 35.6 / 82.8 / 99.2 / 33.3 % | bench `test=short` |
 | Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel | `make assertions` |
@@ -43,10 +46,10 @@ gives each run's commit.
 | Coverage | 90% lines and branches | partition 100% / 99.4%, top 99.7% / 99.1% | signoff-ch-2 |
 | Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30, 20 of 20 | signoff-ch-2 |
 | DRC and LVS, partition | clean | clean | signoff-ch-2 |
-| DRC and LVS, top | clean | LVS clean; DRC 0 markers in every deck that finished, the latch-up deck open | signoff-top-4 |
-| Static IR drop, top | 1.5% per rail | 0.42% VDD, 0.41% VSS, fed at the strap ends | signoff-top-4 |
+| DRC and LVS, top | clean | clean | signoff-top-6 |
+| Static IR drop, top | 1.5% per rail | 0.45% worst rail, fed at the strap ends | signoff-top-6 |
 | Antennas at the partitions' edges | none in the merged GDS | 0 markers with the kit's deck and its stricter form | antenna-1 |
-| Clean rebuild | same layout | DEF, netlists, SPEF and views equal byte for byte, GDS geometry equal | rebuild-1 |
+| Clean rebuild | same layout | DEF, netlists, SPEF and views equal byte for byte, GDS geometry equal | rebuild-2 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing` |
 
 The cell counts are about half of the requirements' estimates; nothing
@@ -54,18 +57,10 @@ was added to reach them (runs/first_synthesis.rst).
 
 ## Open items
 
-`signoff/pending` lists what is not met yet, with its figure:
-
-- `rudp_sender:drc`: the kit's latch-up extra-rule deck had not finished
-  after 5 h 25 min on the top; every other deck gave 0 markers, the NWell
-  extra deck included after 3.5 hours (runs/signoff_rudp_sender.rst).
-- `rudp_sender:record`: the top's sign-off figures are not in
-  `runs/signoff.csv` yet, because its whole run has not finished.
-
-Nothing else failed: flat timing across both levels, the scan shift
-through every chain, the four-state check after reset, the TopMetal2
-spacing and the clock slew check pass (`make checks`), and no SDC limits
-clock-path slew.
+`signoff/pending` lists no open item. The DRC check of both levels notes
+that the kit's density rules were not checked. The top's NWell and
+latch-up decks needed the top's rows to be cut every 250 um before they
+finished in under 20 minutes (runs/row_cuts.rst).
 
 ## Documents
 
