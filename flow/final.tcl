@@ -1,10 +1,10 @@
-# Final database, netlist and parasitics of a routed level, with its
+# Final database, netlist and parasitics of a routed and repaired level, with its
 # extracted timing and the router's own rule check
 
 source flow/common.tcl
 read_physical
 read_corner_libraries
-read_db $build/8_route.odb
+read_db $build/9_eco.odb
 read_timing_behind_tree
 
 # Extracted timing at both corners in both modes

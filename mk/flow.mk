@@ -50,7 +50,7 @@ build/$(1)/$(2).odb: $(4) FORCE
 endef
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) picture-$(1)
 
 synth-$(1): build/$(1)/1_synth.v
 build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
@@ -74,7 +74,8 @@ $(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stit
 $(call pnr_stage,$(1),6_cts,flow/cts.tcl,build/$(1)/5_place.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),7_grt,flow/global_route.tcl,build/$(1)/6_cts.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),8_route,flow/detail_route.tcl,build/$(1)/7_grt.odb $$(BLOCK_VIEWS_$(1)))
-$(call pnr_stage,$(1),final,flow/final.tcl,build/$(1)/8_route.odb $$(BLOCK_VIEWS_$(1)),build/$(1)/final.v build/$(1)/final.spef)
+$(call pnr_stage,$(1),9_eco,flow/eco.tcl,build/$(1)/8_route.odb $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),final,flow/final.tcl,build/$(1)/9_eco.odb $$(BLOCK_VIEWS_$(1)),build/$(1)/final.v build/$(1)/final.spef)
 
 floorplan-$(1): build/$(1)/2_floorplan.odb
 place-$(1): build/$(1)/5_place.odb
@@ -84,6 +85,9 @@ place-$(1): build/$(1)/5_place.odb
 cts-$(1): build/$(1)/6_cts.odb
 grt-$(1): build/$(1)/7_grt.odb
 route-$(1): build/$(1)/8_route.odb
+eco-$(1): build/$(1)/9_eco.odb
+	@cat build/$(1)/reports/9_eco_before_timing.rpt build/$(1)/reports/9_eco_timing.rpt
+	@tail -n 1 build/$(1)/reports/9_eco_changes.rpt
 final-$(1): build/$(1)/final.gds
 	@$$(PYTHON) scripts/count_cells.py build/$(1)/final.def | tee build/$(1)/reports/final_cells.txt
 	@cat build/$(1)/reports/9_final_timing.rpt

@@ -60,3 +60,10 @@ set diode_cell sg13g2_antennanp
 
 # Detailed route and fill, no decap cells
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# Post-route repair on the extracted layout. The partition's inputs come
+# from the top's registers and stations, which the top times flat.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0
+set port_hold_inputs {}
+set port_hold_margin 0.0

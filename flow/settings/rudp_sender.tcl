@@ -66,3 +66,13 @@ set diode_cell sg13g2_antennanp
 
 # Detailed route and fill, no decap cells
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# Post-route repair on the extracted layout. Registers behind the
+# neighbours' inputs are to keep the SRAM inputs' 0.1 ns of hold margin in
+# flat timing, which reads these paths about 0.08 ns tighter than the top
+# alone because its reference is the mean arrival over every register of
+# both levels, so the top keeps 0.2 ns.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0
+set port_hold_inputs {in_valid in_data[*] in_last ack_valid ack_data[*] ack_last mac*_ready}
+set port_hold_margin 0.2

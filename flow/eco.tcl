@@ -1,0 +1,139 @@
+# Post-route repair on the extracted layout: electrical, setup and hold in
+# both modes at the slow and fast corners, then routing of what changed
+
+source flow/common.tcl
+read_physical
+read_corner_libraries
+read_db $build/8_route.odb
+read_timing_behind_tree
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# Extracted parasitics, one extraction for every scene
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_eco_before.spef
+read_spef $build/9_eco_before.spef
+report_stage_timing 9_eco_before
+
+# Worst paths from the inputs that keep a hold margin, hold and setup
+proc report_port_paths {name} {
+  global build port_hold_inputs
+  if {![llength $port_hold_inputs]} return
+  report_checks -path_delay min -scenes func_fast -from [get_ports $port_hold_inputs] -group_path_count 5 \
+    -format full_clock_expanded > $build/reports/$name.rpt
+  report_checks -path_delay max -scenes func_slow -from [get_ports $port_hold_inputs] -group_path_count 5 \
+    -format full_clock_expanded >> $build/reports/$name.rpt
+}
+report_port_paths 9_eco_ports_before
+
+# Registers that take the level's inputs get the SRAM inputs' hold margin,
+# because the neighbour's earliest output change is only bounded at the
+# mean register arrival
+set port_registers {}
+if {[llength $port_hold_inputs]} {
+  set paths [find_timing_paths -from [get_ports $port_hold_inputs] -path_delay min -scenes func_fast \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+    if {[llength $clock_pin]} { dict set port_registers [get_full_name $cell] $clock_pin }
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_margin}] [dict values $port_registers]
+  }
+  puts "eco: [dict size $port_registers] registers behind the inputs get a hold margin of $port_hold_margin ns"
+}
+report_stage_timing 9_eco_margins
+
+# Cells as routed, to tell inserted, resized and moved ones afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only new and resized cells move into place
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Changed cells and the wires of their nets
+set lines {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    lappend lines "inserted $name $master"
+  } else {
+    lassign [dict get $before $name] old_master x y
+    if {$old_master ne $master} {
+      lappend lines "resized $name $old_master -> $master"
+    } elseif {[list $x $y] ne [$inst getLocation]} {
+      lappend lines "moved $name $master"
+    } else {
+      continue
+    }
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+set current [dict create]
+foreach inst [$block getInsts] { dict set current [$inst getName] 1 }
+dict for {name data} $before {
+  if {![dict exists $current $name] && ![string match *FILLER* $name]} {
+    lappend lines "removed $name [lindex $data 0]"
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set file [open $build/reports/9_eco_changes.rpt w]
+puts $file [join [lsort $lines] \n]
+puts $file "[llength $lines] cells changed, [dict size $touched] nets rerouted"
+close $file
+puts "eco: [llength $lines] cells changed, [dict size $touched] nets rerouted"
+
+global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt
+set_routing_layers -signal $min_layer-$max_layer
+detailed_route -output_drc $build/reports/9_eco_drc.rpt -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Timing after the repair, on a new extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_eco_after.spef
+read_spef $build/9_eco_after.spef
+report_stage_timing 9_eco_with_margins
+foreach mode {func shift} {
+  set_mode $mode
+  if {[dict size $port_registers]} {
+    set_clock_uncertainty -hold $hold_uncertainty [dict values $port_registers]
+  }
+}
+report_stage_timing 9_eco
+report_port_paths 9_eco_ports_after
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/9_eco_electrical.rpt
+save_stage 9_eco
