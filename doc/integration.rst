@@ -1,10 +1,13 @@
 Integration notes
 =================
 
-These notes are for the chip integrator who places ``rudp_sender`` beside
-the aggregator, the four link MACs and the register ring. Port behaviour
-is specified in doc/interface.rst and the structure and budgets in
-doc/plan.rst.
+``rudp_sender`` is a hard block of 4473.12 x 1493.10 um. Its four
+``rudp_channel`` partitions stand in a row along the south edge, and the
+strip above them holds the top's logic and the two FIFO SRAMs. These
+notes are for the chip integrator who places it beside the aggregator, the
+four link MACs and the register ring. Port behaviour is specified in the
+Banchory-RUDP interface specification, and the structure and budgets in
+the Banchory-RUDP design plan. Each figure names the run that produced it.
 
 Hand-off views
 --------------
@@ -35,48 +38,247 @@ Pins and edges
 The intake is on the west edge, the acknowledgment stream on the east
 edge, the four MAC ports on the south edge in channel order from west to
 east, and the ring, clocks, resets and test ports on the north edge. The
-MAC sit across the serializer area: their 5.4 ns of external delay each
+MACs sit across the serializer area. Their 5.4 ns of external delay each
 way leaves the block 2.68 ns, of which the partition takes 2.08 ns and
 the top's port buffer and wire the rest.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` (120 MHz, 25 MHz in scan shift) and ``ring_clk`` (25 MHz) are
-asynchronous to each other. Both must run while either reset is low, and
-each reset must be held low for at least 160 ns (4 ``ring_clk``
-cycles). Both resets may be asserted asynchronously; each is released
-inside the block through its own synchronizer.
+``clk`` runs at 120 MHz in functional mode and at 25 MHz in scan shift,
+and ``ring_clk`` at 25 MHz in both. The two are asynchronous to each
+other, and each is distributed by a separate tree from its port on the
+north edge.
+
+The chip should balance its clock to the block's registers, not to the
+``clk`` port. The insertion delay from each port to the register clock
+pins is given below in ns, in functional mode. Scan shift uses the same
+trees and gives the same figures. An arrival is the mean of the early and
+late arrival at one pin, with 5% OCV, on the routed netlists of both
+levels with their sign-off parasitics.
+
+======= ============================== ======= ======= ======= =============
+Corner  Registers                      Min     Mean    Max     Run
+======= ============================== ======= ======= ======= =============
+slow    ``clk``, all 11,113            1.853   1.956   2.134   flat-3
+slow    ``clk``, the top's own 1,605   1.916   2.042   2.134   flat-3
+slow    ``ring_clk``, all 147          0.554   0.569   0.594   flat-3
+typical ``clk``, the top's own 1,605   1.228   1.307   1.363   signoff-top-6
+typical ``ring_clk``, all 147          0.346   0.359   0.374   signoff-top-6
+fast    ``clk``, all 11,113            0.813   0.861   0.933   flat-3
+fast    ``clk``, the top's own 1,605   0.845   0.895   0.933   flat-3
+fast    ``ring_clk``, all 147          0.225   0.235   0.246   flat-3
+======= ============================== ======= ======= ======= =============
+
+The rows for all ``clk`` registers include the 9,508 of the four
+partitions, and the partitions' internal latency is part of them. The
+top's tree reaches each partition's ``clk`` pin early, about 0.60 to
+0.65 ns after the port at the slow corner and 0.31 to 0.33 ns at the fast
+corner. The partition's tree then adds 1.327 ns (slow), 0.825 ns (typical) and
+0.537 ns (fast) on average, with a spread of 0.142 ns, 0.086 ns and
+0.061 ns (signoff-ch-2). In place, the registers of ``u_channel0`` to
+``u_channel3`` average 1.977, 1.924, 1.934 and 1.929 ns at the slow corner
+(flat-3).
+
+The flat timing check runs the slow and fast corners only. The typical
+rows come from the top's sign-off and cover the top's own registers and
+``ring_clk``. The partitions' registers were not timed in place at the
+typical corner.
+
+The 36 SRAM clock pins are not registers for balancing. Their clocks are
+planned 0.5 ns ahead of the registers around them for the SRAMs' hold,
+and arrive at 1.279 to 1.412 ns at the slow corner (flat-3).
+
+Port timing
+-----------
+
+Each port budget counts from the mean clock arrival at the block's
+registers. When the top is signed off with its partitions as views, that
+is the mean of the top's own registers. In flat timing it is the mean of
+all registers. The two means differ by 0.086 ns at the slow corner and
+0.034 ns at the fast corner (flat-3). Each input is driven by
+sg13g2_buf_4 and each output loads 10 fF.
+
+The worst slacks in functional mode, with the partitions timed by their
+views (signoff-top-6):
+
+===================== ============ ======= ========== ==========
+Interface             Clock        Outside Setup,     Hold,
+                                   ns      slow, ns   fast, ns
+===================== ============ ======= ========== ==========
+intake inputs         ``clk``      3.8     +2.035     +0.083
+``in_ready``          ``clk``      3.8     +3.473     +0.204
+acknowledgment inputs ``clk``      4.2     +2.608     +0.174
+``ack_ready``         ``clk``      4.2     +3.175     +0.209
+``mac<k>_ready``      ``clk``      5.4     +1.315     +0.186
+MAC outputs           ``clk``      5.4     +1.552     +0.297
+ring inputs           ``ring_clk`` 16.0    +23.051    +0.106
+ring outputs          ``ring_clk`` 16.0    +23.158    +0.129
+===================== ============ ======= ========== ==========
+
+All minimum delays in the constraints are 0 ns. The block therefore
+assumes that the aggregator, the MACs and the acknowledgment source change
+their outputs no earlier than the mean clock arrival at the block's
+registers. Put another way, with the chip's clock balanced to that mean,
+each source needs a minimum output delay (clock to output plus wire) of
+0 ns or more, and any clock skew on the chip between the source and the
+block counts against it. The ring master and the tester are held to the same
+rule. On the outputs, the receivers may need at most 0 ns of hold at the
+balanced clock.
+
+The intake has the least hold margin. In flat timing the worst hold slack
+of the whole design is +0.030 ns at the fast corner, at
+``u_intake.word_data[23]`` from ``in_data[23]`` (flat-3). An aggregator
+whose outputs can change before the mean clock arrival needs delay added
+on the chip.
+
+Resets
+------
+
+============== ============ =========== =========================================
+Reset          Domain       Minimum low Release
+============== ============ =========== =========================================
+``rst_n``      ``clk``      160 ns      two-flop synchronizer in the top, one
+                                        register to each partition, and the
+                                        partition's pin register (4 ``clk``
+                                        edges)
+``ring_rst_n`` ``ring_clk`` 160 ns      two-flop synchronizer in the ring
+                                        domain
+============== ============ =========== =========================================
+
+Both resets are asserted asynchronously and released inside the block,
+each through a synchronizer in its domain. They may be asserted alone and in any
+order. Both clocks must run while either reset is low, and each reset
+must be held low for at least 160 ns (4 ``ring_clk`` cycles), which covers
+the ring-to-core crossing. Counting the first rising ``clk`` edge that
+sees ``rst_n`` high as edge 0, ``in_ready`` and ``ack_ready`` rise at
+edge 4. The ring node leaves reset 2 to 3 ``ring_clk`` edges after
+``ring_rst_n`` rises.
+
+A reset acts only while ``test_mode`` is 0, because ``test_mode`` holds
+the asynchronous resets off. The reset pins have no clock relation at the
+chip level. Only the wire from each pin to its synchronizer is bounded,
+at 2.0 ns.
 
 Start-up sequence
 -----------------
 
-After a core reset, software must, through the ring node (node 1):
+After both resets are released, software sets the block up through the
+ring node (node 1). A core access that is answered with the error status
+means that the core is still in reset. Software then must:
 
-1. write each channel's addresses, ports, IP fields and TIMEOUT;
-2. write each channel's SESSION with a value that the farm has not seen
-   from that channel since its last restart;
-3. optionally write START_SEQ;
-4. set CTRL.enable.
+1. Write each channel's addresses, ports, IP fields and TIMEOUT, and
+   ACK_PORT in the top if the farm's acknowledgments go to a port other
+   than 50000 (0xC350).
+2. Write each channel's SESSION with a value that the farm has not seen
+   from that channel since its last restart.
+3. Optionally write START_SEQ, while the intake is quiet.
+4. Set CTRL.enable.
 
 The aggregator must expect its first fragment after a core reset to be
 dropped, because the intake resynchronizes on the first ``in_last``. A
-one-word dummy fragment is the usual way to start. The ring master keeps
-one frame on the ring at a time.
+short dummy fragment is the usual way to start. The ring master keeps one
+frame on the ring at a time, because a frame that reaches the node while
+it holds an access is dropped.
 
 Test
 ----
 
-``scan_en`` and ``test_mode`` are 1 in scan shift. The top has five
-chains: ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 3 run through
-chain k of the four partitions and then through the top's own ``clk``
-flops,
-and chain 4 holds the ``ring_clk`` flops. The chain lengths are in the
-placement log of each level and are checked by ``make scan-shift``.
+Scan shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at
+25 MHz. The top has five chains, and no chain mixes clocks. Chain k, for
+k = 0 to 3, runs from ``scan_in[k]`` through chain k of ``u_channel0``,
+``u_channel1``, ``u_channel2`` and ``u_channel3`` in that order, and then
+through a quarter of the top's ``clk`` flops to ``scan_out[k]``.
+Chain 4 holds the ``ring_clk`` flops.
+
+===== ============ ================= ========= ========
+Chain Clock        Partition flops   Top flops Length
+===== ============ ================= ========= ========
+0     ``clk``      4 x 595           402       2,782
+1     ``clk``      4 x 595           402       2,782
+2     ``clk``      4 x 595           402       2,782
+3     ``clk``      4 x 592           399       2,767
+4     ``ring_clk`` none              147       147
+===== ============ ================= ========= ========
+
+The lengths are from the chain reports in the placement logs of both
+levels. ``make scan-shift`` shifted a pattern through each chain of the
+routed netlists in the simulator (flat-3). A full load takes 2,782 shift
+cycles, 111.3 us at 25 MHz.
+
+The test ports are timed in scan shift (signoff-top-6):
+
+================================ ============ ======= ========== ==========
+Ports                            Clock        Outside Setup,     Hold,
+                                              ns      slow, ns   fast, ns
+================================ ============ ======= ========== ==========
+``scan_in[0]`` to ``[3]``        ``clk``      4.0     +34.282    +0.173
+``scan_out[0]`` to ``[3]``       ``clk``      4.0     +32.817    +0.485
+``scan_in[4]``                   ``ring_clk`` 16.0    +19.766    +0.976
+``scan_out[4]``                  ``ring_clk`` 16.0    +22.170    +0.424
+================================ ============ ======= ========== ==========
+
+``scan_en`` and ``test_mode`` carry a budget of 4.0 ns on ``clk`` and
+16.0 ns on ``ring_clk``, but both timed modes hold them constant and no
+path from them is timed. Their switching between shift and capture is
+not checked, and capture itself (``scan_en`` at 0 with ``test_mode`` at 1)
+is not a timed mode. The tester should switch them with both clocks
+stopped.
 
 Power
 -----
 
-The top's grid is on TopMetal1 and TopMetal2 and is fed at the ends of
-its straps on the die's edge, as the chip's ring would feed it. Static IR
-drop is shared out as 1.5% per rail in the partition and 1.5% in the top.
+The block's supply pins are its TopMetal2 straps. They run east to west
+across the whole die, 4.0 um wide, with VDD and VSS straps alternating.
+
+===== ======== ========== ==================================== =====================
+Net   Straps   Width      Centres (y)                          Ends (x)
+===== ======== ========== ==================================== =====================
+VDD   25       4.0 um     18.00 um, then 56.34 to 1436.34 um   10.08 and 4463.04 um
+                          every 60 um
+VSS   25       4.0 um     26.34 to 1466.34 um every 60 um      10.08 and 4463.04 um
+===== ======== ========== ==================================== =====================
+
+The chip's ring must feed each strap at both ends, on the west and east
+edges. The top's IR drop was analysed with ideal supplies at 2 um inside
+each end, 50 points per net (signoff-top-6). A feed at one end only, or
+at fewer straps, was not analysed. Below the straps, the top's TopMetal1
+straps (4.0 um wide, 60 um pitch) stay out of the partitions, whose
+supply pins are their TopMetal1 straps, reached from TopMetal2.
+
+Power and static IR drop on the workload at the typical corner
+(1.20 V, 25 C):
+
+==================== ======== ============ ================= ================= ===== =============
+Level                Power    Current per  IR drop, VDD      IR drop, VSS      Limit Run
+                              rail
+==================== ======== ============ ================= ================= ===== =============
+top with partitions  66.66 mW 55.6 mA      0.45% (5.40 mV)   0.41% (4.94 mV)   1.5%  signoff-top-6
+each partition       8.60 mW  7.17 mA      0.028% (0.338 mV) 0.034% (0.405 mV) 1.5%  signoff-ch-2
+==================== ======== ============ ================= ================= ===== =============
+
+The top's power includes the four partitions at 8.60 mW each and the two
+FIFO SRAMs at 9.54 mW each. It is averaged over the workload's window from
+50,800 to 251,799 ns, with activity from a simulator run without cell
+delays, so glitch power is left out. The requirements allow 3% static IR
+drop per rail across both levels and share it as 1.5% per level. The two
+levels add up to 0.48% on VDD and 0.45% on VSS. Dynamic IR drop and
+electromigration were not checked.
+
+Metal fill
+----------
+
+Neither level carries metal fill. Their rows are closed with filler cells
+only, and the DRC check of both levels notes that the kit's density rules
+were not checked (signoff-ch-2, signoff-top-6). Metal fill is added, and
+density checked, when the chip is assembled, not in this block.
+
+The top's strip is mostly empty. Its standard cells cover 9.9% of the
+core outside the partitions and SRAMs, against 54.5% in a partition
+(flat-3), and the rest of its rows are filler cells. The chip's fill will
+therefore be heavy over the strip.
+
+The parasitics behind all timing figures in these notes were extracted
+without fill, and no run has seen the capacitance that fill adds. The
+flat setup slack is +0.417 ns and the flat hold slack +0.030 ns (flat-3).
+The chip's timing with its fill in place is the check that covers this.
