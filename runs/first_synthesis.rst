@@ -29,5 +29,11 @@ With the placed cells the four partitions and the top come to about
 requirements' 77,000 as placed. The difference is the same shortfall of
 logic, not of buffering.
 
-What was not checked: the count at 8 slots comes from a synthesis with
-the partition author's settings, not from the flow's script.
+The scratch run's settings were not kept, so both sizes were synthesized
+again later with the flow's own synthesis step (``make
+synth-rudp_channel``, the partition's functional SDC, the slow corner's
+cell and SRAM libraries, registers kept as written) on commit 9e68840,
+with only ``WINDOW_SLOTS`` changed in the package. At 16 slots the
+partition came to 8,568 logic cells (2,377 flip-flops, 79 clock gates)
+and at 8 slots to 6,814 (1,810 flip-flops, 65 clock gates). The choice
+of 16 slots stands.
