@@ -2,16 +2,19 @@
 # project's own checks. One whole sign-off runs at a time.
 
 SIGNOFF_RUN_JOBS ?= 12
+# --record writes the run's figures to runs/signoff.csv in place of
+# comparing them, for a run whose layout has changed on purpose
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-rudp_channel signoff-rudp_sender checks-signoff
 
 signoff: signoff-rudp_channel signoff-rudp_sender checks-signoff
 
 signoff-rudp_channel: layout
-	signoff run signoff/rudp_channel.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/rudp_channel.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-rudp_sender: layout signoff-rudp_channel
-	signoff run signoff/rudp_sender.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/rudp_sender.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
 checks-signoff: signoff-rudp_sender
 	$(MAKE) --no-print-directory checks checks-selftest assertions
