@@ -8,9 +8,9 @@ PASS, and its figures are in ``runs/signoff.csv``. The run before it
 (signoff-ch-1, on the first routed partition) failed three checks,
 each mended before this run:
 
-======================= ============================================ ===================================================
-Check                   What failed                                  Fix
-======================= ============================================ ===================================================
+======================= ============================================= ===================================================
+Check                   What failed                                   Fix
+======================= ============================================= ===================================================
 equiv, rtl              197 registers' next states differed, all      The scan stage ties the test enable of the clock
                         behind clock gates that synthesis inferred    gates that synthesis inferred to ``test_mode``; the
                                                                       functional comparison now holds ``test_mode`` at 0,
