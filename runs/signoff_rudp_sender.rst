@@ -172,3 +172,130 @@ extra3                  387 s                       258 s
 extra4 (latch-up rules) not finished after 5 h 25 m 1,124 s
 extra5                  175 s                       143 s
 ======================= =========================== ===============
+
+Mutant survivors
+----------------
+
+Runs signoff-top-3 and signoff-top-6 set aside the same two mutants by
+the sign-off's own rules, without a proof, and drew others in their
+place. Run signoff-top-6 then caught 30 of 30 and 20 of 20. No bench run
+catches either of them.
+
+A later run of only the bench and the mutants (mutants-top-1,
+``--only bench,mutants -j 3`` on commit 9e68840, the same RTL and bench)
+drew the same mutants. Its proof of survivor 11 finished this time::
+
+  11,all,equivalent,,"rtl/rudp_ack_receiver.sv:178: u_ack_receiver.word_taken stuck at 1 in ...
+  17,all,set aside,,rtl/rudp_clock_gate.sv:9: u_channel0.u_buffer.g_bank[0].u_capture_gate.test_enable stuck at 0 at pin SCE of u_ack_receiver.u_bitmap_gate.u_cell
+  PASS  mutants      2 of 2 items passed, 154 s
+
+The run took 154 s on three threads, and its bench check 36 s. Survivor
+11 is thus proved by the sign-off as well as argued below. We give the
+reasoning for each survivor here, with the edges of the acknowledgment
+receiver counted as in the design plan (Acknowledgment latency): edge 0
+takes a word at the pins, edge 1 adds it to the running sums and fields,
+edge 2 compares the checksums and edge 3 loads the dispatch register.
+
+Survivor 11
+~~~~~~~~~~~
+
+The mutant holds ``word_taken`` at 1 in the enable of the bitmap
+register's clock gate (``rtl/rudp_ack_receiver.sv``, line 178), so
+``bitmap`` loads at every edge while ``word_index`` is 9, and not only
+when the tenth word is taken. It is equivalent at the ports in every
+mode:
+
+1. ``bitmap`` reaches the rest of the design only through the dispatch
+   register (``dispatch_bitmap``, after the rotation to slot positions).
+   That register is behind the gate ``u_dispatch_gate``, whose enable is
+   ``good``, so it loads only at edge 3 of a good acknowledgment.
+2. ``good`` needs ``count_ok``, which edge 1 sets only when the last word
+   was taken with ``word_index`` at 9. Both designs load ``bitmap`` from
+   that word at that edge, because ``word_taken`` is high there.
+3. The same edge returns ``word_index`` to 0, since the word carries
+   ``ack_last``. It is still 0 in the cycle before edge 2, so neither
+   design loads ``bitmap`` at edge 2, and edge 3 takes the value that
+   edge 1 loaded.
+4. The mutant's extra loads fall only in cycles in which ``word_index``
+   is 9 and no word is taken, that is while the tenth word of an
+   acknowledgment is awaited. Step 2 overwrites each of them before any
+   dispatch, and an acknowledgment that is not dispatched never reads
+   them.
+5. With ``test_mode`` high the gate's test enable keeps it open in both
+   designs, and the enable is not used at all.
+
+``dispatch_bitmap`` therefore holds the same value in every cycle, and
+so does everything behind it.
+
+Survivor 17
+~~~~~~~~~~~
+
+The mutant ties the test enable (pin ``SCE``) of the same gate's cell,
+``u_ack_receiver.u_bitmap_gate.u_cell``, to 0 instead of ``test_mode``.
+The sign-off's description names the net by another instance of
+``rudp_clock_gate`` (``u_channel0.u_buffer.g_bank[0].u_capture_gate``),
+but the change is at the bitmap gate's pin, as the description ends.
+
+1. With ``test_mode`` low the pin is 0 in both designs. Every bench run
+   and every functional use of the block hold ``test_mode`` low, so no
+   functional run can catch the mutant.
+2. With ``test_mode`` high and ``scan_en`` low (capture) the original
+   gate is open and ``bitmap`` loads ``ack_data[31:16]``, one edge late,
+   at every edge. The mutant loads it only when a tenth word is taken.
+   The two differ after any edge at which the pins carry another word,
+   so the mutant is not equivalent. The difference is confined to test
+   mode.
+3. A bench run would have to raise ``test_mode`` and check an outcome at
+   the ports. The interface specification (Clocks, resets and modes)
+   says only that ``test_mode`` holds the asynchronous resets off and
+   opens the clock gates, and gives no outcome for a sequence in test
+   mode. The block does not run its function then, because every
+   register behind a gate loads at every edge. A probe on the RTL of
+   commit 9e68840 (testmode-probe-1, in a scratch copy of the bench with
+   ``test_mode`` driven, not kept) raised
+   ``test_mode`` for 10 cycles on an idle block that was configured and
+   enabled, and read registers through the ring before and after:
+
+   ================== ========== =========
+   Register           Before     After
+   ================== ========== =========
+   ACK_GOOD           0x00000000 0x0000000A
+   channel 0 SENT     0x00000000 0x0000000A
+   channel 0 SESSION  0x00000010 0x000000BC
+   channel 0 DST_IP   0xC0A80264 0xAABCAABC
+   ================== ========== =========
+
+   Every counter counted each cycle, and the configuration registers
+   took whatever the register bus carried. The outcome of any sequence
+   in test mode thus follows from which registers are gated and what
+   their inputs hold, which is the RTL's structure and not the
+   interface. A rule that stated it would describe the implementation,
+   and a user of the test mode expects only what scan gives: chains that
+   shift, and a capture whose result the test patterns take from the
+   netlist. We added no rule to the specification and no bench run.
+4. The fault shows in the netlist, where the chains are. In shift
+   (``scan_en`` and ``test_mode`` at 1) the 16 bitmap flops, which are
+   on chain 3, would be clocked only when their functional enable
+   happened to be high, so the chain would stop shifting. We tied
+   ``SCE`` of ``\u_ack_receiver.u_bitmap_gate.u_cell`` to ``1'b0`` in a
+   scratch copy of the routed top netlist (the layout of run
+   signoff-top-6) and ran the scan shift check of ``make checks`` on it
+   and on the unchanged netlist, with the partitions' routed netlist
+   beside each (scan-probe-1):
+
+   ========== ===================================================== =====
+   Netlist    Chain 3                                               Time
+   ========== ===================================================== =====
+   unchanged  272 pattern bits intact after 2767 shifts             9 s
+   SCE at 0   fails, first wrong bit after shift 2767               8 s
+   ========== ===================================================== =====
+
+   The other four chains passed in both. We did not resynthesize a
+   mutated RTL. The probe edits the netlist where synthesis leaves the
+   gate's test enable, since synthesis keeps the instantiated gate
+   cells.
+
+So survivor 17 is caught by the scan shift check on the netlist, not by
+the bench. Test mode is not verified at the RTL's ports, and the
+functional comparison and the gate-level runs of the sign-off hold
+``test_mode`` at 0 as well.
