@@ -96,6 +96,8 @@ FLAT_THREADS ?= 2
 # functional input of a register off, so most bus segments have no path there.
 FLAT_BUSES_func := scripts/flat_buses.tcl
 FLAT_BUSES_shift :=
+FLAT_PORTS_func := scripts/flat_ports.tcl
+FLAT_PORTS_shift :=
 CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(KIT_REF)/sg13g2_sram/lef/$(CHECK_SRAM).lef
 CHANNEL_LEF := build/rudp_channel/views/rudp_channel.lef
@@ -124,7 +126,7 @@ env THREADS=$(FLAT_THREADS) LIBS="$(CHECK_LIBERTY_$(2))" TOP=rudp_sender \
   NETLISTS="$(call checked_netlist,rudp_channel) $(call checked_netlist,rudp_sender)" \
   SDC=constraints/rudp_sender.$(1).sdc TREE=$(flat_tree) STAGE=$(flat_stage) MODE=$(1) CORNER=$(2) \
   PARASITICS=$(call flat_parasitics,$(2)) SPEF=$(call flat_spef,rudp_sender,$(2)) \
-  BLOCK_SPEFS="rudp_channel $(call flat_spef,rudp_channel,$(2))" BUSES=$(FLAT_BUSES_$(1)) \
+  BLOCK_SPEFS="rudp_channel $(call flat_spef,rudp_channel,$(2))" BUSES=$(FLAT_BUSES_$(1)) PORTS=$(FLAT_PORTS_$(1)) \
   TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(FLAT)/$(1)_$(2).rpt \
   $(CHECKS_TIMER) scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1
 endef
@@ -135,16 +137,17 @@ env THREADS=$(FLAT_THREADS) LIBS="$(CHECK_LIBERTY_$(1))" TOP=rudp_channel \
   NETLISTS="$(call checked_netlist,rudp_channel)" SDC=constraints/rudp_channel.func.sdc \
   TREE=$(flat_tree) STAGE=$(flat_stage) MODE=func CORNER=$(1) \
   PARASITICS=$(call flat_parasitics,$(1)) SPEF=$(call flat_spef,rudp_channel,$(1)) BLOCK_SPEFS= BUSES= \
+  PORTS=$(FLAT_PORTS_func) \
   TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=1 REPORT=$(FLAT)/rudp_channel_$(1).rpt \
   $(CHECKS_TIMER) scripts/flat_timing.tcl > $(FLAT)/rudp_channel_$(1).log 2>&1
 endef
 
-# Case's SDC, buses, report
+# Case's SDC, buses, report, port groups
 define flat_case
 env THREADS=2 LIBS="$(CHECK_LIBERTY_slow)" TOP=flat_top \
   NETLISTS="$(CHECK_CASES)/flat_block.v $(CHECK_CASES)/flat_top.v" SDC=$(1) TREE=1 STAGE=case \
   MODE=case CORNER=slow PARASITICS=none SPEF= BLOCK_SPEFS= BUSES=$(2) TIE_CELLS='sg13g2_tie*' \
-  MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(3) $(CHECKS_TIMER) scripts/flat_timing.tcl
+  PORTS=$(4) MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(3) $(CHECKS_TIMER) scripts/flat_timing.tcl
 endef
 
 .PHONY: flat-timing
@@ -210,12 +213,13 @@ checks-selftest:
 	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_enable_tied.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_enable_tied),$(CHECKS)/selftest/scan_enable_tied.log,scan shift,chain 0 should pass the pattern after 3 shifts)
 	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_mixed_clocks.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_mixed_clocks),$(CHECKS)/selftest/scan_mixed_clocks.log,scan shift,chain 0 mixes clocks)
 	@$(call expect_failure,$(call xcheck_run,+define+XCHECK_DUT=xcheck_unreset_sender $(CHECK_CASES)/xcheck_unreset_sender.sv,$(CHECKS)/selftest/xcheck_unreset.sim.log),$(CHECKS)/selftest/xcheck_unreset.log,xcheck,mac1_valid unknown at)
-	@$(call flat_case,$(CHECK_CASES)/flat.sdc,$(CHECK_CASES)/flat_buses.tcl,$(CHECKS)/selftest/flat.rpt) \
+	@$(call flat_case,$(CHECK_CASES)/flat.sdc,$(CHECK_CASES)/flat_buses.tcl,$(CHECKS)/selftest/flat.rpt,$(CHECK_CASES)/flat_ports.tcl) \
 	  > $(CHECKS)/selftest/flat.log 2>&1 || { cat $(CHECKS)/selftest/flat.log; \
 	  echo "selftest: the flat timing check failed its good case"; exit 1; }
 	@echo "selftest: flat timing passes its good case"
-	@$(call expect_failure,$(call flat_case,$(CHECK_CASES)/flat_tight.sdc,$(CHECK_CASES)/flat_buses.tcl,$(CHECKS)/selftest/flat_tight.rpt),$(CHECKS)/selftest/flat_tight.log,flat timing,flat timing case slow: FAIL)
-	@$(call expect_failure,$(call flat_case,$(CHECK_CASES)/flat.sdc,$(CHECK_CASES)/flat_buses_wrong.tcl,$(CHECKS)/selftest/flat_wrong.rpt),$(CHECKS)/selftest/flat_wrong.log,flat timing,FAIL: bus case bus: query)
+	@$(call expect_failure,$(call flat_case,$(CHECK_CASES)/flat_tight.sdc,$(CHECK_CASES)/flat_buses.tcl,$(CHECKS)/selftest/flat_tight.rpt,),$(CHECKS)/selftest/flat_tight.log,flat timing,flat timing case slow: FAIL)
+	@$(call expect_failure,$(call flat_case,$(CHECK_CASES)/flat.sdc,$(CHECK_CASES)/flat_buses_wrong.tcl,$(CHECKS)/selftest/flat_wrong.rpt,),$(CHECKS)/selftest/flat_wrong.log,flat timing,FAIL: bus case bus: query)
+	@$(call expect_failure,$(call flat_case,$(CHECK_CASES)/flat.sdc,$(CHECK_CASES)/flat_buses.tcl,$(CHECKS)/selftest/flat_unheld.rpt,$(CHECK_CASES)/flat_ports_unheld.tcl),$(CHECKS)/selftest/flat_unheld.log,flat timing,FAIL: port group clock in: no setup path)
 	@$(PYTHON) scripts/check_tm2_spacing.py $(CHECK_CASES)/tm2_apart.def --lef $(CHECK_LEFS) > $(CHECKS)/selftest/tm2_apart.log 2>&1 \
 	  || { cat $(CHECKS)/selftest/tm2_apart.log; echo "selftest: the TopMetal2 spacing check failed its good case"; exit 1; }
 	@echo "selftest: TopMetal2 spacing passes its good case"

@@ -99,13 +99,17 @@ proc bus_paths {segment side} {
   find_timing_paths {*}$arguments -path_delay $side -group_path_count 1 -sort_by_slack
 }
 
+proc path_ends {path} {
+  return "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+}
+
 if {$::env(BUSES) ne ""} {
   source $::env(BUSES)
   note ""
-  note [format "%-18s %10s %10s  %s" bus "setup ns" "hold ns" "worst setup path"]
+  note [format "%-20s %-5s %9s  %s" bus side "slack ns" "worst path"]
   foreach {bus segments} $buses {
     set worst {max {} min {}}
-    set where ""
+    set where {max - min -}
     foreach segment $segments {
       foreach side {max min} {
         if {[catch {bus_paths $segment $side} paths]} {
@@ -120,16 +124,101 @@ if {$::env(BUSES) ne ""} {
         set slack [get_property $path slack]
         if {[dict get $worst $side] eq "" || $slack < [dict get $worst $side]} {
           dict set worst $side $slack
-          if {$side eq "max"} {
-            set where "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
-          }
+          dict set where $side [path_ends $path]
         }
       }
     }
-    set values [lmap side {max min} {
-      expr {[dict get $worst $side] eq "" ? "-" : [format %.3f [dict get $worst $side]]}
-    }]
-    note [format "%-18s %10s %10s  %s" $bus {*}$values $where]
+    foreach side {max min} label {setup hold} {
+      set value -
+      if {[dict get $worst $side] ne ""} { set value [format %.3f [dict get $worst $side]] }
+      note [format "%-20s %-5s %9s  %s" $bus $label $value [dict get $where $side]]
+    }
+  }
+}
+
+# Port groups of a block, on its own or on every instance of it. A group
+# without a timed path passes only where each of its pins is held constant,
+# by a tie cell in the level above or by case analysis on the block.
+proc group_pins {block patterns} {
+  set instances [get_cells -quiet -filter "ref_name==$block" *]
+  set pins {}
+  foreach pattern $patterns {
+    if {[llength $instances]} {
+      set found {}
+      foreach instance $instances {
+        lappend found {*}[get_pins -quiet [get_full_name $instance]/$pattern]
+      }
+    } elseif {$::env(TOP) eq $block} {
+      set found [get_ports -quiet $pattern]
+    } else {
+      error "no instance of $block"
+    }
+    if {![llength $found]} { error "no pin matches $pattern" }
+    lappend pins {*}$found
+  }
+  return $pins
+}
+
+proc held_by {pin} {
+  if {[get_property $pin is_port]} {
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $pin]]
+    return [expr {$value in {0 1} ? "case $value" : ""}]
+  }
+  set drivers {}
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+    if {![get_property [get_cells -of_objects $driver] is_hierarchical]} { lappend drivers $driver }
+  }
+  if {[llength $drivers] != 1} { return "" }
+  set master [get_property [get_cells -of_objects $drivers] ref_name]
+  if {[string match $::env(TIE_CELLS) $master]} { return $master }
+  set value [sta::pin_sim_logic_value $drivers]
+  return [expr {$value in {0 1} ? "case $value" : ""}]
+}
+
+if {$::env(PORTS) ne ""} {
+  source $::env(PORTS)
+  note ""
+  note [format "%-20s %-3s %-5s %9s  %s" "port group" way side "slack ns" "worst path"]
+  foreach {group way patterns} $port_groups {
+    if {[catch {group_pins $port_block $patterns} pins]} {
+      lappend faults "port group $group $way: $pins"
+      continue
+    }
+    set held {}
+    set free {}
+    foreach pin $pins {
+      set how [held_by $pin]
+      if {$how eq ""} { lappend free $pin } else { dict lappend held $how [get_full_name $pin] }
+    }
+    foreach side {max min} label {setup hold} {
+      set paths {}
+      if {[llength $free]} {
+        set paths [find_timing_paths -through $free -path_delay $side -group_path_count 1 -sort_by_slack]
+      }
+      if {[llength $paths]} {
+        set path [lindex $paths 0]
+        set text [format %9.3f [get_property $path slack]]
+        set where [path_ends $path]
+      } elseif {![llength $free]} {
+        set text held
+        set where [join [lsort [dict keys $held]] ", "]
+      } else {
+        lappend faults "port group $group $way: no $label path through [get_full_name [lindex $free 0]] and [expr {[llength $free] - 1}] more pins that are not held"
+        set text -
+        set where -
+      }
+      note [format "%-20s %-3s %-5s %9s  %s" $group $way $label $text $where]
+    }
+    set unreached {}
+    foreach pin $free {
+      if {![llength [find_timing_paths -through $pin -path_delay max -group_path_count 1]]} { lappend unreached [get_full_name $pin] }
+    }
+    if {[llength $unreached] && [llength $unreached] < [llength $free]} {
+      lappend faults "port group $group $way: no setup path through [join [lrange $unreached 0 4] {, }] ([llength $unreached] pins)"
+    }
+    if {[llength $free] && [dict size $held]} {
+      note [format "%-20s %-3s held  %9s  %s" $group $way "" [join [lmap {how names} $held {string cat "[llength $names] pins by $how"}] ", "]]
+    }
   }
 }
 
