@@ -1,7 +1,8 @@
 # Long buses of the plan, each as its segments: launching registers (from),
 # partition pins (through) and capturing pins (to). Capture is named by the
 # D pin, so that reset and scan paths into the stations are left out. The
-# partition takes its reset on the asynchronous pin of one register.
+# core reset reaches the partition registers and each partition's pin
+# register on their asynchronous pins.
 set buses {
   "fragment bus" {
     {from {u_distributor.frag_valid* u_distributor.frag_data* u_distributor.frag_last*} to u_fragment_station.*/D}
@@ -24,6 +25,7 @@ set buses {
     {from u_answer_station* to u_ring_node.*/D}
   }
   "core reset" {
+    {from u_core_reset_sync.* to channel_rst_n*/RESET_B}
     {from channel_rst_n* through u_channel*/rst_n to u_channel*/*/RESET_B}
   }
 }
