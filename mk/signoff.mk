@@ -15,6 +15,7 @@ signoff-rudp_sender: layout signoff-rudp_channel
 
 checks-signoff: signoff-rudp_sender
 	$(MAKE) --no-print-directory checks checks-selftest assertions
+	$(MAKE) --no-print-directory budgets bus-plan
 
 # Feed points of the top's straps, generated from its final DEF
 .PHONY: power-sources check-power-sources power-sources-selftest
@@ -34,16 +35,53 @@ power-sources-selftest:
 
 signoff-rudp_sender: check-power-sources
 
-# Bus plan of the hand-off: routed length, layers, stations and flat slack
+# Documents of the hand-off, generated from the layout and the flat timing.
+# RUN names the run in them and is taken only from the command line or the
+# environment, since the bench's make file gives RUN a list of its own.
+HANDOFF_RUN = $(if $(filter command line environment%,$(origin RUN)),$(RUN),unnamed)
+FLAT_REPORTS := $(foreach report,func_slow func_fast rudp_channel_slow rudp_channel_fast,build/checks/flat/$(report).rpt)
+
+.PHONY: budgets budgets-selftest
+comma := ,
+budgets:
+	python3 scripts/budgets.py --run "$(HANDOFF_RUN)" --rtl rtl/rudp_channel.sv --groups scripts/flat_ports.tcl \
+	  --clock-sdc constraints/rudp_channel.func.sdc --ports-sdc constraints/rudp_channel.ports.sdc \
+	  --block-setup build/checks/flat/rudp_channel_slow.rpt --block-hold build/checks/flat/rudp_channel_fast.rpt \
+	  --flat-setup build/checks/flat/func_slow.rpt --flat-hold build/checks/flat/func_fast.rpt --doc doc/budgets.rst
+
+# Bus plan of the hand-off: routed length, layers, repeaters, stations and flat slack
 .PHONY: bus-plan bus-plan-selftest
-bus-plan: flat-timing
-	python3 scripts/bus_plan.py build/rudp_sender/final.def build/checks/flat/summary.txt | tee build/checks/bus_plan.txt
+bus-plan:
+	python3 scripts/bus_plan.py --run "$(HANDOFF_RUN)" --def build/rudp_sender/final.def \
+	  --block-lef build/rudp_channel/views/rudp_channel.lef --block-def build/rudp_channel/final.def \
+	  --rtl rtl/rudp_channel.sv --setup-report build/checks/flat/func_slow.rpt \
+	  --hold-report build/checks/flat/func_fast.rpt --doc doc/bus_plan.rst
+
+# Bad cases of both generators. Every input that a case doesn't test is
+# /dev/null, and the case passes when its own message is among the faults.
+HANDOFF_CASES := tests/cases
+BUS_PLAN_BAD = python3 scripts/bus_plan.py --run case --def $(or $(1),/dev/null) --block-lef $(or $(2),/dev/null) \
+  --block-def $(or $(3),/dev/null) --rtl rtl/rudp_channel.sv --setup-report $(or $(4),/dev/null) \
+  --hold-report /dev/null --doc /dev/null
+BUDGETS_BAD = python3 scripts/budgets.py --run case --rtl rtl/rudp_channel.sv --groups scripts/flat_ports.tcl \
+  --clock-sdc constraints/rudp_channel.func.sdc --ports-sdc $(or $(1),constraints/rudp_channel.ports.sdc) \
+  --block-setup $(or $(2),/dev/null) --block-hold /dev/null --flat-setup /dev/null --flat-hold /dev/null --doc /dev/null
+
+# Command, log, generator, message that the failure must show
+define handoff_bad_case
+if $(1) > $(2) 2>&1; then cat $(2); echo "selftest: $(3) passed a bad case"; exit 1; fi; \
+grep -qF "$(4)" $(2) || { cat $(2); echo "selftest: $(3) failed a bad case for another reason"; exit 1; }; \
+echo "selftest: $(3) fails as it should: $(4)"
+endef
 
 bus-plan-selftest:
-	@mkdir -p build
-	@if python3 scripts/bus_plan.py tests/cases/power_sources/no_supply.def /dev/null > build/bus_plan_bad.log 2>&1; then \
-	  echo "bus_plan passed a DEF without nets"; exit 1; fi
-	@grep -q "no UNITS, COMPONENTS or NETS section" build/bus_plan_bad.log && \
-	  echo "bus_plan: a DEF without nets fails as it should"
+	@mkdir -p build/checks/selftest
+	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,tests/cases/power_sources/no_supply.def),build/checks/selftest/bus_plan_no_nets.log,bus_plan,no UNITS$(comma) COMPONENTS or NETS section)
+	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,,$(HANDOFF_CASES)/bus_plan/extra_pin.lef),build/checks/selftest/bus_plan_extra_pin.log,bus_plan,pin frag_valid_through is not a port of rudp_channel)
+	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,,,$(HANDOFF_CASES)/bus_plan/feedthrough.def),build/checks/selftest/bus_plan_feedthrough.log,bus_plan,feedthrough from pin frag_valid to pin credit_valid)
+	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,,,,$(HANDOFF_CASES)/bus_plan/garbled_bus_line.rpt),build/checks/selftest/bus_plan_garbled.log,bus_plan,bus line not read: fragment bus         both)
 
-checks-signoff: bus-plan
+budgets-selftest:
+	@mkdir -p build/checks/selftest
+	@$(call handoff_bad_case,$(call BUDGETS_BAD,$(HANDOFF_CASES)/budgets/ports_fragment_only.sdc),build/checks/selftest/budgets_uncovered.log,budgets,0 max delay lines cover credit_valid$(comma) not one)
+	@$(call handoff_bad_case,$(call BUDGETS_BAD,,$(HANDOFF_CASES)/budgets/garbled_port_group.rpt),build/checks/selftest/budgets_garbled.log,budgets,port group line not read: fragment bus         sideways)
