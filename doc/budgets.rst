@@ -1,0 +1,203 @@
+Partition port budgets
+======================
+
+The channel partition ``rudp_channel`` is signed off on its own, against
+the port constraints in ``constraints/rudp_channel.ports.sdc``, and the top
+is signed off with the partition's timing views in place. Every path that
+crosses the partition's boundary therefore has two owners. For each port
+group the constraint gives the top a share of the cycle and leaves the
+rest to the partition, and the two shares must add up to the period, or a
+path could pass both sign-offs and still fail on the chip. This document
+gives the split for each port group and the slack measured on both sides
+of the boundary, in the partition's own timing and across both levels
+flat.
+
+How the cycle is shared
+-----------------------
+
+Every budget counts from the mean clock arrival at the registers, so a
+boundary path runs from a register on one side to a register on the
+other, and the two shares plus the setup uncertainty make up the period
+of 8.333 ns. For a partition input the top's share is the input delay and
+the partition keeps the period less that delay and the 0.25 ns setup
+uncertainty. For an output the top's share is the output delay, and the
+partition keeps the same remainder from its launching register to the
+pin. The capture register's setup time comes out of the share of the
+side that captures. Every port also has a minimum delay of 0.0 ns, so the
+partition's hold is checked as if the top's side of the path took no time
+at all, with the 0.05 ns hold uncertainty on top.
+
+The requirements give budgets only for the top's own ports (Banchory-RUDP
+requirements, Targets): 3.8 ns for the intake, 5.4 ns each way for the MAC
+ports, 4.2 ns for the acknowledgments and 16 ns for the ring on its own
+clock. Of these only the MAC ports reach the partition. The other
+partition ports face the top's strip, where both ends of every path are
+our own registers, so their split is ours to choose.
+
+North ports
+~~~~~~~~~~~
+
+The fragment bus, the acknowledgment dispatch, the credit return, the
+register bus both ways, ``channel_id``, ``rst_n`` and the scan ports are on
+the partition's north edge. Inside the partition each input goes straight
+to a pin register near the pin, and each output comes straight from a
+register, so the partition needs little more than an input buffer and a
+short wire. The top's side is a bus segment from a station in the middle
+of the die to the farthest partition, a repeated wire of up to about 2.5
+mm (Banchory-RUDP design plan, Long buses). We give the top 5.5 ns on
+every north port, each way, and the partition keeps
+8.333 - 5.5 - 0.25 = 2.583 ns, as the design plan states (Port budgets).
+
+For example, the fragment bus leaves the station ``u_fragment_station`` in
+the middle of the strip and is captured by ``frag_data_q`` in each
+partition. In the partition's own sign-off the path from the pin to
+``frag_data_q`` must fit in 2.583 ns. In the flat design the whole path
+from the station to ``u_channel3``, the partition farthest east, must fit
+in the 8.083 ns left after the uncertainty, and its slack is the figure
+that counts for the chip.
+
+``channel_id`` is tied in the top. The partition still times it against
+the north budget, but in the flat design its pins are driven by tie
+cells, so no path crosses the boundary there. The flat session checks
+that each ``channel_id`` pin is driven by a tie cell and reports the group
+as tied rather than with a slack.
+
+The core reset enters the partition through one flip-flop that is
+asserted asynchronously and released on a clock edge, so ``rst_n`` is
+timed as a synchronous input. Its release is a recovery check and its
+hold a removal check, both against the north budget.
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes (0 in
+``func``, 1 in ``shift``), so their budget lines time nothing. Their change
+between shift and capture is not timed in either run, the partition's or
+the flat one. ``scan_in`` and ``scan_out`` carry the north budget and are
+timed in ``func`` at the full clock rate, which is stricter than the
+40 ns shift clock.
+
+MAC ports
+~~~~~~~~~
+
+On the south edge the MAC takes 5.4 ns of each cycle at the top's pins.
+The top keeps 0.6 ns beyond that for its port buffer and the short wire
+from the partition's pin to the die's edge, so the partition's MAC outputs
+are constrained at 6.0 ns and the partition keeps
+8.333 - 6.0 - 0.25 = 2.083 ns from its output register to the pin. Added
+to the top's 0.6 ns this is the 2.68 ns that the top has inside for its
+MAC outputs.
+
+``mac_ready`` is the one input without a pin register. It drives the
+load select of the two-entry output buffer, so its path inside the
+partition is logic, not a wire. The constraint holds that path to 1.5 ns
+with an input delay of 8.333 - 1.5 = 6.833 ns, and because the setup
+uncertainty comes out of the partition's side, the partition keeps
+1.25 ns. The top then has 6.833 - 5.4 = 1.433 ns from its ``mac<k>_ready``
+pin to the partition's pin.
+
+Note that the design plan (Port budgets) gives this input delay as
+6.58 ns, which leaves the partition 1.5 ns after the uncertainty. The
+constraint file is 0.25 ns tighter on the partition and 0.25 ns looser on
+the top than the plan. Both sign-offs passed with the constraint file's
+value, and the flat timing, which times the whole path, is in the slack
+table below. One of the two figures should be brought in line with the
+other. This document only reports the difference.
+
+Budgets by port group
+---------------------
+
+.. begin generated source
+
+Tables generated by ``make budgets`` (scripts/budgets.py) from run flat-3: budgets from constraints/rudp_channel.ports.sdc and constraints/rudp_channel.func.sdc, partition slack from the timer sessions on the partition alone with build/signoff/rudp_channel/parasitics/slow_1p08V_125C.spef (setup) and build/signoff/rudp_channel/parasitics/fast_1p32V_m40C.spef (hold), flat slack from build/checks/flat/func_slow.rpt and build/checks/flat/func_fast.rpt.
+
+.. end generated source
+
+The table gives for each port group the time the top takes (the
+``-max`` delay), the time the partition keeps after the setup uncertainty,
+the least time the top's side may take (the ``-min`` delay), and the lines
+of ``constraints/rudp_channel.ports.sdc`` that carry the ``-max`` and
+``-min`` delay, with the ``-max`` line itself.
+
+.. begin generated budgets
+
+============= === ================================================================ ============ ================== =============== ====== =============================================================================================================
+Group         Way Ports                                                            Top takes ns Partition keeps ns Top at least ns Lines  Constraint (-max)
+============= === ================================================================ ============ ================== =============== ====== =============================================================================================================
+fragment bus  in  frag_valid, frag_data[63:0], frag_last                           5.500        2.583              0.000           19, 20 ``set_input_delay {*}$clk_ref -max $north_budget [get_ports {frag_*}]``
+credit return out credit_valid, credit_count[4:0]                                  5.500        2.583              0.000           25, 26 ``set_output_delay {*}$clk_ref -max $north_budget [get_ports {credit_*}]``
+ack dispatch  in  ackd_valid, ackd_session[7:0], ackd_cum[31:0], ackd_bitmap[15:0] 5.500        2.583              0.000           21, 22 ``set_input_delay {*}$clk_ref -max $north_budget [get_ports {ackd_*}]``
+register bus  in  reg_valid, reg_write, reg_addr[5:0], reg_wdata[31:0]             5.500        2.583              0.000           29, 30 ``set_input_delay {*}$clk_ref -max $north_budget [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]``
+register bus  out reg_rvalid, reg_rdata[31:0]                                      5.500        2.583              0.000           31, 32 ``set_output_delay {*}$clk_ref -max $north_budget [get_ports {reg_rvalid reg_rdata[*]}]``
+channel_id    in  channel_id[1:0]                                                  5.500        2.583              0.000           35, 36 ``set_input_delay {*}$clk_ref -max $north_budget [get_ports {channel_id[*] rst_n}]``
+rst_n         in  rst_n                                                            5.500        2.583              0.000           35, 36 ``set_input_delay {*}$clk_ref -max $north_budget [get_ports {channel_id[*] rst_n}]``
+scan and test in  scan_en, test_mode, scan_in[3:0]                                 5.500        2.583              0.000           37, 38 ``set_input_delay {*}$clk_ref -max $north_budget [get_ports {scan_en test_mode scan_in[*]}]``
+scan and test out scan_out[3:0]                                                    5.500        2.583              0.000           39, 40 ``set_output_delay {*}$clk_ref -max $north_budget [get_ports {scan_out[*]}]``
+MAC stream    out mac_valid, mac_data[31:0], mac_last                              6.000        2.083              0.000           44, 45 ``set_output_delay {*}$clk_ref -max $mac_budget [get_ports {mac_valid mac_data[*] mac_last}]``
+mac_ready     in  mac_ready                                                        6.833        1.250              0.000           51, 52 ``set_input_delay {*}$clk_ref -max [expr {$clk_period - 1.5}] [get_ports mac_ready]``
+============= === ================================================================ ============ ================== =============== ====== =============================================================================================================
+
+.. end generated budgets
+
+Slack at the boundary
+---------------------
+
+The partition's slack comes from timer sessions on its routed netlist
+alone, with its own port constraints and the parasitics of its sign-off
+run, at the slow corner for setup and the fast corner for hold. These
+sessions read the same netlist, constraints and SPEF as the sign-off run
+but can differ from the sign-off report by a few picoseconds. The flat
+slack comes from the flat sessions across both levels in ``func``, and is
+the worst over all four partitions. A group that only tie cells or case
+analysis drive is shown as tied or constant.
+
+.. begin generated slack
+
+============= === ================== ================= ============= ============ =============================================
+Group         Way Partition setup ns Partition hold ns Flat setup ns Flat hold ns Held pins
+============= === ================== ================= ============= ============ =============================================
+fragment bus  in  +1.788             +0.050            +0.939        +0.323       -
+credit return out +1.517             +0.194            +2.715        +0.298       -
+ack dispatch  in  +1.347             +0.058            +0.953        +0.305       -
+register bus  in  +1.117             +0.056            +1.607        +0.226       -
+register bus  out +1.035             +0.098            +4.108        +0.248       -
+channel_id    in  +1.466             +0.082            tied          tied         -
+rst_n         in  +1.718             +0.145            +6.070        +0.303       -
+scan and test in  +1.686             +0.047            +2.726        +0.121       2 pins by case 0 alone, 8 pins by case 0 flat
+scan and test out +1.100             +0.288            +3.135        +0.395       -
+MAC stream    out +1.413             +0.109            +1.234        +0.272       -
+mac_ready     in  +0.243             +0.131            +1.451        +0.140       -
+============= === ================== ================= ============= ============ =============================================
+
+.. end generated slack
+
+The worst flat paths at each group, setup at the slow corner and hold at
+the fast corner, are these.
+
+.. begin generated paths
+
+============= === ===== ============================================================== ===============================================================
+Group         Way Check Start point                                                    End point
+============= === ===== ============================================================== ===============================================================
+fragment bus  in  setup ``u_fragment_station.data_out[63]$_DFF_P_/Q``                  ``u_channel3/frag_data_q[63]$_DFF_P_/D``
+fragment bus  in  hold  ``u_fragment_station.data_out[45]$_DFF_P_/Q``                  ``u_channel0/frag_data_q[45]$_DFF_P_/D``
+credit return out setup ``u_channel3/u_window.credit_count[1]$_DFF_P_/Q``              ``u_credit_station3.data_out[1]$_DFF_P_/D``
+credit return out hold  ``u_channel0/u_window.credit_valid$_DFF_PP0_/Q``               ``u_credit_station0.valid_out$_DFF_PP0_/D``
+ack dispatch  in  setup ``u_ack_station.data_out[40]$_DFF_P_/Q``                       ``u_channel0/ack_cum_q[24]$_DFF_P_/D``
+ack dispatch  in  hold  ``u_ack_station.data_out[49]$_DFF_P_/Q``                       ``u_channel3/ack_session_q[1]$_DFF_P_/D``
+register bus  in  setup ``u_register_station.data_out[32]$_DFF_P_/Q``                  ``u_channel0/reg_addr_q[0]$_DFF_P_/D``
+register bus  in  hold  ``u_register_station.valid_out[2]$_DFF_PP0_/Q``                ``u_channel2/reg_valid_q$_DFF_PP0_/D``
+register bus  out setup ``u_channel0/u_regs.reg_rdata[8]$_DFF_P_/Q``                   ``u_answer_station0.data_out[8]$_DFF_P_/D``
+register bus  out hold  ``u_channel1/u_regs.reg_rdata[3]$_DFF_P_/Q``                   ``u_answer_station1.data_out[3]$_DFF_P_/D``
+channel_id    in  setup held by sg13g2_tiehi, sg13g2_tielo                             -
+channel_id    in  hold  held by sg13g2_tiehi, sg13g2_tielo                             -
+rst_n         in  setup ``channel_rst_n[3]$_DFF_PP0_/Q``                               ``u_channel3/reset_held_n$_DFF_PP0_/RESET_B``
+rst_n         in  hold  ``channel_rst_n[2]$_DFF_PP0_/Q``                               ``u_channel2/reset_held_n$_DFF_PP0_/RESET_B``
+scan and test in  setup ``scan_in[1]``                                                 ``u_channel0/frag_data_q[30]$_DFF_P_/SCD``
+scan and test in  hold  ``scan_in[3]``                                                 ``u_channel0/u_regs.reg_rdata[2]$_DFF_P_/SCD``
+scan and test out setup ``u_channel3/u_builder.u_mac_buffer.mac_data[9]$_DFF_PP0_/Q``  ``u_intake.capture_data[15]$_DFF_P_/SCD``
+scan and test out hold  ``u_channel3/u_regs.u_resent.count[30]$_DFF_PP0_/Q``           ``u_ack_receiver.ip_low[18]$_SDFFE_PP0P_/SCD``
+MAC stream    out setup ``u_channel1/u_builder.u_mac_buffer.mac_data[31]$_DFF_PP0_/Q`` ``mac1_data[31]``
+MAC stream    out hold  ``u_channel1/u_builder.u_mac_buffer.mac_data[5]$_DFF_PP0_/Q``  ``mac1_data[5]``
+mac_ready     in  setup ``mac1_ready``                                                 ``u_channel1/u_builder.u_mac_buffer.u_output_gate.u_cell/GATE``
+mac_ready     in  hold  ``mac0_ready``                                                 ``u_channel0/u_builder.u_mac_buffer.skid_valid$_DFF_PP0_/D``
+============= === ===== ============================================================== ===============================================================
+
+.. end generated paths
