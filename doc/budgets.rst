@@ -93,13 +93,9 @@ uncertainty comes out of the partition's side, the partition keeps
 1.25 ns. The top then has 6.833 - 5.4 = 1.433 ns from its ``mac<k>_ready``
 pin to the partition's pin.
 
-Note that the design plan (Port budgets) gives this input delay as
-6.58 ns, which leaves the partition 1.5 ns after the uncertainty. The
-constraint file is 0.25 ns tighter on the partition and 0.25 ns looser on
-the top than the plan. Both sign-offs passed with the constraint file's
-value, and the flat timing, which times the whole path, is in the slack
-table below. One of the two figures should be brought in line with the
-other. This document only reports the difference.
+The design plan (Port budgets) once gave this input delay as 6.58 ns,
+which counted the setup uncertainty on the top's side. It now gives the
+constraint file's 6.833 ns, which both sign-offs and the flat timing use.
 
 Budgets by port group
 ---------------------

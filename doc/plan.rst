@@ -137,7 +137,9 @@ the MAC port the top keeps 0.6 ns beyond the MAC's 5.4 ns for its port
 buffer and the wire to the partition's pin, so the partition is
 constrained at 6.0 ns each way and has 2.08 ns inside. The path from
 ``mac_ready`` to the output buffer's load select is held to 1.5 ns
-inside the partition, which is an input delay of 6.58 ns.
+inside the partition, setup uncertainty included, which is an input delay
+of 8.333 - 1.5 = 6.833 ns and leaves 1.25 ns of logic and wire. The top
+then has 1.433 ns beyond the MAC's 5.4 ns for its port buffer and wire.
 
 Floorplan
 ---------

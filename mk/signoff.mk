@@ -39,9 +39,9 @@ power-sources-selftest:
 signoff-rudp_sender: check-power-sources
 
 # Documents of the hand-off, generated from the layout and the flat timing.
-# RUN names the run in them and is taken only from the command line or the
-# environment, since the bench's make file gives RUN a list of its own.
-HANDOFF_RUN = $(if $(filter command line environment%,$(origin RUN)),$(RUN),unnamed)
+# RUN_NAME names the run in them.
+RUN_NAME ?= unnamed
+HANDOFF_RUN = $(RUN_NAME)
 FLAT_REPORTS := $(foreach report,func_slow func_fast rudp_channel_slow rudp_channel_fast,build/checks/flat/$(report).rpt)
 
 .PHONY: budgets budgets-selftest
