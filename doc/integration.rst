@@ -9,25 +9,42 @@ doc/plan.rst.
 Hand-off views
 --------------
 
-``make layout`` builds both levels from a clean checkout, and ``make
-signoff`` runs the sign-off of both. The block is handed over as:
+``make handoff`` collects the views of both levels in ``build/handoff/``
+from their final layouts. It builds the layouts first if they are
+missing, and then reads every view back once in the tool that uses it.
+The target fails at the first read-back that fails. ``MANIFEST.rst`` in
+the same folder names the commit, each file's view, level and corner or
+mode, and how it was read back, with the logs in ``logs/``.
 
-=========================== ==================================================
-View                        Where it is built
-=========================== ==================================================
-top GDS (partitions and     ``build/rudp_sender/final.gds``
-SRAMs merged in)
-partition GDS               ``build/rudp_channel/final.gds``
-flat-linkable netlists      ``build/rudp_sender/final.v`` and
-                            ``build/rudp_channel/final.v``
-LEF and Liberty of the      ``build/rudp_channel/views/``
-partition
-parasitics                  the sign-off run's ``parasitics/`` folder of each
-                            level
-constraints                 ``constraints/rudp_sender.func.sdc`` and
-                            ``rudp_sender.shift.sdc`` (both source
-                            ``rudp_sender.ports.sdc``)
-=========================== ==================================================
+=========================== ============================================ ==========================
+View                        Contents                                     File in ``build/handoff/``
+=========================== ============================================ ==========================
+GDS of the top              the top with the four partitions and all     ``rudp_sender.gds``
+                            SRAMs merged in
+GDS of the partition        one ``rudp_channel`` with its SRAMs          ``rudp_channel.gds``
+flat netlist                the top and the ``rudp_channel`` module,     ``rudp_sender.v``
+                            which links alone with the kit's cells and
+                            SRAM
+netlist of the top          the top with the partitions as cells         ``rudp_sender.top.v``
+LEF                         abstracts of both levels, the top's with     ``rudp_sender.lef``,
+                            its supply pins on TopMetal2                 ``rudp_channel.lef``
+Liberty                     timing models of both levels at the slow,    ``rudp_sender.CORNER.lib``,
+                            typical and fast corners                     ``rudp_channel.CORNER.lib``
+SPEF                        nominal parasitics of each level, the        ``rudp_sender.spef``,
+                            partition's to be read on each instance      ``rudp_channel.spef``
+SDC                         standalone constraints of the top in         ``rudp_sender.func.sdc``,
+                            ``func`` and ``shift``                       ``rudp_sender.shift.sdc``
+=========================== ============================================ ==========================
+
+The SDC files are generated from ``constraints/`` and need no other file.
+Each port delay holds its budget plus the clock's mean register latency on
+the final layout, with the slow corner's latency in the ``-max`` delays
+and the fast corner's in the ``-min`` delays. Setup is therefore timed
+with them at the slow corner and hold at the fast corner. The file's
+header gives the latencies. The Liberty model of the top reads
+``rst_n`` and ``ring_rst_n`` looser than the netlist does, because their
+bound ignores the clock latency that the model folds into its arcs, so
+these two wires are checked on the netlist.
 
 Pins and edges
 --------------
