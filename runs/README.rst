@@ -36,6 +36,7 @@ rowcut-1 (7bb4305)      rudp_sender  final      +1.066 0      +0.048  0        0
 signoff-top-6 (7bb4305) rudp_sender  sign-off   +0.925 0      +0.083  —        0    182,835 (6,678,815)
 flat-3 (7bb4305)        flat         sign-off   +0.417 0      +0.030  —        —    —
 rebuild-2 (7bb4305)     both         final      —      —      —       —        —    —
+handoff-1 (84d6e91)     both         hand-off   —      —      —       —        —    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -56,3 +57,5 @@ Records
   compared with the signed-off build.
 * ``row_cuts.rst``: the top's rows cut every 250 um, which brought the
   kit's NWell and latch-up decks on the top from hours to minutes.
+* ``handoff_views.rst``: ``make handoff``, its views of both levels, how
+  each was read back, and the gaps that the read-backs showed.
