@@ -130,11 +130,17 @@ env THREADS=$(HANDOFF_THREADS) LEFS="$(3)" LIBS="$(4)" NETLIST=$(1) TOP=$(2) SPE
   || { tail -n 20 $(basename $(7)).log; echo "handoff: $(6) was not read"; exit 1; }
 endef
 
-# Mode, standalone SDC, latency file, folder of the tables
+# Mode, standalone SDC, latency file, folder of the tables, further options
 define sdc_compare
-$(PYTHON) scripts/handoff_sdc_compare.py --mode $(1) --sdc $(2) --latency $(3) \
+$(PYTHON) scripts/handoff_sdc_compare.py --mode $(1) --sdc $(2) --latency $(3) $(5) \
   --project-slow $(4)/project_$(1)_slow.txt --project-fast $(4)/project_$(1)_fast.txt \
   --handoff-slow $(4)/handoff_$(1)_slow.txt --handoff-fast $(4)/handoff_$(1)_fast.txt
+endef
+
+# Mode, folder of the tables, log, further options
+define sdc_verdict
+{ $(call sdc_compare,$(1),$(HANDOFF)/rudp_sender.$(1).sdc,$(HANDOFF_LOGS)/clock_latency.txt,$(2),$(4)) > $(3) 2>&1; \
+  status=$$?; cat $(3); test $$status -eq 0; }
 endef
 
 HANDOFF_TOP_LEFS = $(KIT_LEFS) $(HANDOFF)/rudp_channel.lef
@@ -145,13 +151,7 @@ handoff-constraints: handoff-sdc
 	@$(foreach mode,func shift,$(foreach corner,slow fast, \
 	  $(call sdc_table,$(HANDOFF)/rudp_sender.top.v,rudp_sender,$(HANDOFF_TOP_LEFS),$(call handoff_top_libs,$(corner)),$(HANDOFF)/rudp_sender.spef,constraints/rudp_sender.$(mode).sdc,$(HANDOFF_LOGS)/sdc/project_$(mode)_$(corner).txt) && \
 	  $(call sdc_table,$(HANDOFF)/rudp_sender.top.v,rudp_sender,$(HANDOFF_TOP_LEFS),$(call handoff_top_libs,$(corner)),$(HANDOFF)/rudp_sender.spef,$(HANDOFF)/rudp_sender.$(mode).sdc,$(HANDOFF_LOGS)/sdc/handoff_$(mode)_$(corner).txt) &&)) true
-	@for mode in func shift; do \
-	  $(PYTHON) scripts/handoff_sdc_compare.py --mode $$mode --sdc $(HANDOFF)/rudp_sender.$$mode.sdc \
-	    --latency $(HANDOFF_LOGS)/clock_latency.txt \
-	    --project-slow $(HANDOFF_LOGS)/sdc/project_$${mode}_slow.txt --project-fast $(HANDOFF_LOGS)/sdc/project_$${mode}_fast.txt \
-	    --handoff-slow $(HANDOFF_LOGS)/sdc/handoff_$${mode}_slow.txt --handoff-fast $(HANDOFF_LOGS)/sdc/handoff_$${mode}_fast.txt \
-	    > $(HANDOFF_LOGS)/sdc_$$mode.log 2>&1; status=$$?; cat $(HANDOFF_LOGS)/sdc_$$mode.log; \
-	  test $$status -eq 0 || exit 1; done
+	@$(foreach mode,func shift,$(call sdc_verdict,$(mode),$(HANDOFF_LOGS)/sdc,$(HANDOFF_LOGS)/sdc_$(mode).log,) &&) true
 
 # The top's timing model against its netlist, both under the standalone SDC.
 # The model folds the block's clock latency into its reset arcs, which the
@@ -165,13 +165,7 @@ handoff-model: handoff-views handoff-constraints
 	@$(foreach mode,func shift,$(foreach corner,slow fast, \
 	  cp $(HANDOFF_LOGS)/sdc/handoff_$(mode)_$(corner).txt $(HANDOFF_LOGS)/model/project_$(mode)_$(corner).txt && \
 	  $(call sdc_table,$(HANDOFF_LOGS)/rudp_sender_placed.v,rudp_sender_placed,$(KIT_LEFS) $(HANDOFF)/rudp_sender.lef,$(CHECK_LIBERTY_$(corner)) $(HANDOFF)/rudp_sender.$(corner).lib,,$(HANDOFF)/rudp_sender.$(mode).sdc,$(HANDOFF_LOGS)/model/handoff_$(mode)_$(corner).txt) &&)) true
-	@for mode in func shift; do \
-	  $(PYTHON) scripts/handoff_sdc_compare.py --mode $$mode --sdc $(HANDOFF)/rudp_sender.$$mode.sdc \
-	    --latency $(HANDOFF_LOGS)/clock_latency.txt --labels model netlist --allowed 0.020 --known $(HANDOFF_MODEL_GAPS) \
-	    --project-slow $(HANDOFF_LOGS)/model/project_$${mode}_slow.txt --project-fast $(HANDOFF_LOGS)/model/project_$${mode}_fast.txt \
-	    --handoff-slow $(HANDOFF_LOGS)/model/handoff_$${mode}_slow.txt --handoff-fast $(HANDOFF_LOGS)/model/handoff_$${mode}_fast.txt \
-	    > $(HANDOFF_LOGS)/model_$$mode.log 2>&1; status=$$?; cat $(HANDOFF_LOGS)/model_$$mode.log; \
-	  test $$status -eq 0 || exit 1; done
+	@$(foreach mode,func shift,$(call sdc_verdict,$(mode),$(HANDOFF_LOGS)/model,$(HANDOFF_LOGS)/model_$(mode).log,--labels model netlist --allowed 0.020 --known $(HANDOFF_MODEL_GAPS)) &&) true
 
 # Everything read back, then the manifest
 
