@@ -90,6 +90,7 @@ package rumur.
 | `make place-rudp_channel` | the partition through placement |
 | `make layout` | both levels to GDS |
 | `make signoff` | both levels to GDS, sign-off of each, and the project's own checks |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back, with a manifest |
 | `make model` | the protocol models (outside CI) |
 
 `build/` is a link to a folder outside the repository, or a plain folder
