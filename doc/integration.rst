@@ -37,14 +37,18 @@ SDC                         standalone constraints of the top in         ``rudp_
 =========================== ============================================ ==========================
 
 The SDC files are generated from ``constraints/`` and need no other file.
-Each port delay holds its budget plus the clock's mean register latency on
-the final layout, with the slow corner's latency in the ``-max`` delays
-and the fast corner's in the ``-min`` delays. Setup is therefore timed
-with them at the slow corner and hold at the fast corner. The file's
-header gives the latencies. The Liberty model of the top reads
-``rst_n`` and ``ring_rst_n`` looser than the netlist does, because their
-bound ignores the clock latency that the model folds into its arcs, so
-these two wires are checked on the netlist.
+Each port delay is its budget moved by the clock's mean register latency
+on the final layout, added on inputs and subtracted on outputs. The
+``-max`` delays take the slow corner's latency and the ``-min`` delays the
+fast corner's, so setup is timed with these files at the slow corner and
+hold at the fast corner. The file's header gives the latencies.
+
+The top's Liberty models were written from its netlist with the
+partition's models as cells and its own SPEF, so the partitions'
+parasitics reach them through those models. The model of the top reads
+``rst_n`` and ``ring_rst_n`` looser than the netlist does. Their bound
+ignores the clock latency, which the model folds into its arcs, so these
+two wires are checked on the netlist.
 
 Pins and edges
 --------------

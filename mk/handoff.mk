@@ -49,7 +49,7 @@ handoff-files: $(HANDOFF_LAYOUT) $(TOP_VIEWS)/rudp_sender.lef $(TOP_LIBS) $(BLOC
 	@for level in rudp_channel rudp_sender; do \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds && \
 	  cp build/$$level/final.spef $(HANDOFF)/$$level.spef || exit 1; done
-	@{ echo "// rudp_sender with its partition rudp_channel, joined from the final netlists of both levels"; \
+	@{ echo "// rudp_sender with its partition rudp_channel, joined by make handoff from the final netlists of both levels"; \
 	  cat build/rudp_channel/final.v build/rudp_sender/final.v; } > $(HANDOFF)/rudp_sender.v
 	@cp build/rudp_sender/final.v $(HANDOFF)/rudp_sender.top.v
 	@cp $(TOP_VIEWS)/rudp_sender.lef $(TOP_LIBS) $(BLOCK_VIEWS_rudp_sender) $(HANDOFF)/
