@@ -58,6 +58,26 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Timing repair can leave a buffer or inverter behind that drives nothing,
+# and removing one can leave its driver in the same state
+set stubs [dict create]
+set unloaded 1
+while {$unloaded} {
+  set unloaded 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    set net [driven_net $inst]
+    if {$net eq "" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} { dict set stubs [[$term getNet] getName] 1 }
+    }
+    dict unset stubs [$net getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr unloaded
+  }
+}
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -97,6 +117,11 @@ foreach inst [$block getInsts] {
     set net [$term getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
+}
+# The nets that fed a removed cell lose their wire to it
+foreach name [dict keys $stubs] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
 }
 set current [dict create]
 foreach inst [$block getInsts] { dict set current [$inst getName] 1 }
