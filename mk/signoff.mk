@@ -62,7 +62,7 @@ bus-plan:
 
 # Bad cases of both generators. Every input that a case doesn't test is
 # /dev/null, and the case passes when its own message is among the faults.
-HANDOFF_CASES := tests/cases
+DOC_CASES := tests/cases
 BUS_PLAN_BAD = python3 scripts/bus_plan.py --run case --def $(or $(1),/dev/null) --block-lef $(or $(2),/dev/null) \
   --block-def $(or $(3),/dev/null) --rtl rtl/rudp_channel.sv --setup-report $(or $(4),/dev/null) \
   --hold-report /dev/null --doc /dev/null
@@ -80,11 +80,11 @@ endef
 bus-plan-selftest:
 	@mkdir -p build/checks/selftest
 	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,tests/cases/power_sources/no_supply.def),build/checks/selftest/bus_plan_no_nets.log,bus_plan,no UNITS$(comma) COMPONENTS or NETS section)
-	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,,$(HANDOFF_CASES)/bus_plan/extra_pin.lef),build/checks/selftest/bus_plan_extra_pin.log,bus_plan,pin frag_valid_through is not a port of rudp_channel)
-	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,,,$(HANDOFF_CASES)/bus_plan/feedthrough.def),build/checks/selftest/bus_plan_feedthrough.log,bus_plan,feedthrough from pin frag_valid to pin credit_valid)
-	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,,,,$(HANDOFF_CASES)/bus_plan/garbled_bus_line.rpt),build/checks/selftest/bus_plan_garbled.log,bus_plan,bus line not read: fragment bus         both)
+	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,,$(DOC_CASES)/bus_plan/extra_pin.lef),build/checks/selftest/bus_plan_extra_pin.log,bus_plan,pin frag_valid_through is not a port of rudp_channel)
+	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,,,$(DOC_CASES)/bus_plan/feedthrough.def),build/checks/selftest/bus_plan_feedthrough.log,bus_plan,feedthrough from pin frag_valid to pin credit_valid)
+	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,,,,$(DOC_CASES)/bus_plan/garbled_bus_line.rpt),build/checks/selftest/bus_plan_garbled.log,bus_plan,bus line not read: fragment bus         both)
 
 budgets-selftest:
 	@mkdir -p build/checks/selftest
-	@$(call handoff_bad_case,$(call BUDGETS_BAD,$(HANDOFF_CASES)/budgets/ports_fragment_only.sdc),build/checks/selftest/budgets_uncovered.log,budgets,0 max delay lines cover credit_valid$(comma) not one)
-	@$(call handoff_bad_case,$(call BUDGETS_BAD,,$(HANDOFF_CASES)/budgets/garbled_port_group.rpt),build/checks/selftest/budgets_garbled.log,budgets,port group line not read: fragment bus         sideways)
+	@$(call handoff_bad_case,$(call BUDGETS_BAD,$(DOC_CASES)/budgets/ports_fragment_only.sdc),build/checks/selftest/budgets_uncovered.log,budgets,0 max delay lines cover credit_valid$(comma) not one)
+	@$(call handoff_bad_case,$(call BUDGETS_BAD,,$(DOC_CASES)/budgets/garbled_port_group.rpt),build/checks/selftest/budgets_garbled.log,budgets,port group line not read: fragment bus         sideways)
