@@ -11,6 +11,10 @@ of each net whose pins changed and routes them again. Every inserted,
 resized, moved or removed cell is listed in ``reports/9_eco_changes.rpt``.
 Its repair margins are zero, so on a clean layout it changes only what
 the extraction shows failing, and the top's input registers below.
+It also removes the buffers and inverters that timing repair before
+routing left driving nothing (13 in the top, found when the hand-off
+views were read back, see runs/handoff_views.rst), and reroutes the nets
+that fed them.
 
 Cause of the thin intake hold
 -----------------------------
@@ -52,19 +56,20 @@ with over 2 ns to spare.
 
 Run eco-1 (commit f828b4e, both levels rebuilt, eight threads) gave:
 
-============================================ ============ ============
-Figure                                       Before stage After stage
-============================================ ============ ============
-cells changed, partition                     —            4 (2 inserted, 2 resized)
-cells changed, top                           —            321 (318 inserted, 3 resized)
-top, worst hold from an input port (fast)    +0.07 ns     +0.17 ns
-top, hold ``in_data[13]`` to ``word_data[13]`` +0.07 ns   +0.27 ns
-top, worst intake hold (fast)                +0.07 ns     +0.24 ns
-top, worst intake setup (slow)               +2.08 ns     +2.08 ns
-top, worst setup / hold (flow's extraction)  +1.261 / +0.056 ns +1.261 / +0.056 ns
-flat, worst hold (fast)                      +0.030 ns (flat-3) +0.098 ns
-flat, worst setup (slow)                     +0.417 ns (flat-3) +0.520 ns
-============================================ ============ ============
+============================================== ================== ==================
+Figure                                         Before stage       After stage
+============================================== ================== ==================
+cells changed, partition                       —                  4 (2 inserted, 2 resized)
+cells changed, top                             —                  321 (318 inserted, 3 resized)
+cells removed, top (commit a0b8c66)            —                  13 buffers without a load
+top, worst hold from an input port (fast)      +0.07 ns           +0.17 ns
+top, hold from ``in_data[13]`` (fast)          +0.07 ns           +0.27 ns
+top, worst intake hold (fast)                  +0.07 ns           +0.24 ns
+top, worst intake setup (slow)                 +2.08 ns           +2.08 ns
+top, worst setup and hold (flow's extraction)  +1.261, +0.056 ns  +1.261, +0.056 ns
+flat, worst hold (fast)                        +0.030 ns (flat-3) +0.098 ns
+flat, worst setup (slow)                       +0.417 ns (flat-3) +0.520 ns
+============================================== ================== ==================
 
 The top's figures come from the stage's own reports
 (``9_eco_ports_before.rpt``, ``9_eco_ports_after.rpt``,
