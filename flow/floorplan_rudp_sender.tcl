@@ -147,4 +147,66 @@ for {set k 0} {$k < 4} {incr k} {
 }
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
 
+# Bus stations. Each station is held in a box midway across the span of
+# its bus, from the source to the farthest partition pin it serves, so
+# that no segment is much longer than half the span. The placer would
+# otherwise pull a station next to its source, which left segments of
+# over 3 mm. Sources are not placed yet, so each stands in for where its
+# logic goes: the FIFO macros' east edge for the distributor, the mean of
+# the ring pins for the ring node, and the east edge for the receiver.
+set anchors [dict create]
+set fifo_east 0
+foreach inst $fifo_macros { set fifo_east [expr {max($fifo_east, [[$inst getBBox] xMax])}] }
+dict set anchors fifo $fifo_east
+set ring_x {}
+foreach bterm [$block getBTerms] {
+  if {![string match ring_* [$bterm getName]] || [$bterm getName] in {ring_clk ring_rst_n}} continue
+  lappend ring_x [[$bterm getBBox] xMin]
+}
+dict set anchors ring [expr {round([tcl::mathop::+ {*}$ring_x] / double([llength $ring_x]))}]
+dict set anchors east [expr {round(($margin_x + $core_width) * $dbu)}]
+
+# Boxes may not overlap, since a row belongs to one region only, so a box
+# that meets one already placed moves up by a box height
+set strip_floor [expr {round(($strip_bottom + $macro_halo) * $dbu)}]
+set box_height [expr {round($station_box_height * $dbu)}]
+set boxes {}
+foreach {station anchor pin channels} $bus_stations {
+  set low [dict get $anchors $anchor]
+  set high $low
+  foreach k $channels {
+    set box [[[lindex $partitions $k] findITerm $pin] getBBox]
+    set low [expr {min($low, [$box xMin])}]
+    set high [expr {max($high, [$box xMax])}]
+  }
+  set middle [expr {($low + $high) / 2}]
+  set half [expr {round($station_box_width * $dbu / 2)}]
+  set left [expr {$middle - $half}]
+  set right [expr {$middle + $half}]
+  set band 0
+  foreach placed $boxes {
+    lassign $placed placed_band placed_left placed_right
+    if {$placed_left < $right && $left < $placed_right} { set band [expr {max($band, $placed_band + 1)}] }
+  }
+  lappend boxes [list $band $left $right]
+  set box_bottom [expr {$strip_floor + $band * $box_height}]
+  set box_top [expr {$box_bottom + $box_height}]
+  if {$box_top > round(($margin_y + $core_height) * $dbu)} { error "bus station $station finds no room in the strip" }
+  set region [odb::dbRegion_create $block ${station}_region]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $box_bottom $right $box_top
+  set group [odb::dbGroup_create $region $station]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $station.* [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} { error "bus station $station has no cells" }
+  puts [format "floorplan: %s, %d cells, at x %.1f um across %.1f to %.1f um, y %.1f to %.1f um" $station $members \
+    [expr {$middle / double($dbu)}] [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] \
+    [expr {$box_bottom / double($dbu)}] [expr {$box_top / double($dbu)}]]
+}
+
 save_stage 2_floorplan

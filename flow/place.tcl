@@ -13,6 +13,17 @@ set_dont_use $dont_use_cells
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# The scan stage replaces flip-flops, which leaves them out of the groups
+# that the floorplan gave them, so each group takes its cells again by name
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  set prefix [$group getName].
+  foreach inst [$block getInsts] {
+    if {[string match $prefix* [$inst getName]] && [$inst getGroup] eq "NULL"} { $group addInst $inst }
+  }
+  puts "placement: group [$group getName] holds [llength [$group getInsts]] cells"
+}
+
 # First placement, then chains by location
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl

@@ -13,6 +13,23 @@ set south_rows 5
 set side_margin 20.0
 set macro_halo 5.0
 set fifo_gap 20.0
+# Bus stations: cells, where the source's logic goes, the partition pin
+# that the bus reaches, and the partitions it serves
+set bus_stations {
+  u_fragment_station fifo frag_valid   {0 1 2 3}
+  u_ack_station      east ackd_valid   {0 1 2 3}
+  u_register_station ring reg_valid    {0 1 2 3}
+  u_credit_station0  fifo credit_valid {0}
+  u_credit_station1  fifo credit_valid {1}
+  u_credit_station2  fifo credit_valid {2}
+  u_credit_station3  fifo credit_valid {3}
+  u_answer_station0  ring reg_rvalid   {0}
+  u_answer_station1  ring reg_rvalid   {1}
+  u_answer_station2  ring reg_rvalid   {2}
+  u_answer_station3  ring reg_rvalid   {3}
+}
+set station_box_width 200.0
+set station_box_height 100.0
 set row_cut_pitch 250.0
 set row_cut_width 4.8
 set min_layer Metal1
