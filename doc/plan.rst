@@ -219,8 +219,27 @@ core reset           top synchronizer to each       4                    one reg
                      partition
 ==================== ============================== ==================== ===========================
 
-No register-to-register segment is longer than about 2.5 mm. The flat
-slack of each bus is reported by ``make flat-timing`` and kept in runs/.
+No register-to-register segment is longer than about 2.5 mm. Left alone,
+the placer pulls a station next to its source, which leaves the far
+segment over 3 mm long, so the top's floorplan holds each station in a
+200 x 100 um box centred on its bus's span, from where the source's logic
+goes to the farthest partition pin that the station serves. Boxes that
+would overlap stack upwards in the strip. For the fragment bus the span
+runs from the partitions' ``frag_*`` pins of ``u_channel0`` (796 um) to
+those of ``u_channel3`` (4121 um), so its station sits at x = 2458 um and
+no segment exceeds about 1.8 mm. The flat slack of each bus is reported
+by ``make flat-timing`` and the bus plan (doc/bus_plan.rst).
+
+Repair after routing
+--------------------
+
+Timing is repaired for the last time on the routed, extracted layout of
+each level (``flow/eco.tcl``), in both modes at both corners. The stage
+also gives the registers behind the top's functional inputs 0.2 ns of
+extra hold margin, so that flat timing keeps the 0.1 ns that the SRAM
+inputs have (runs/eco_stage.rst). The neighbours' earliest output change
+is bounded only at the mean register arrival, and the intake registers
+sit behind a clock gate that clocks them later than that mean.
 
 Power
 -----

@@ -37,6 +37,16 @@ signoff-top-6 (7bb4305) rudp_sender  sign-off   +0.925 0      +0.083  —       
 flat-3 (7bb4305)        flat         sign-off   +0.417 0      +0.030  —        —    —
 rebuild-2 (7bb4305)     both         final      —      —      —       —        —    —
 handoff-1 (84d6e91)     both         hand-off   —      —      —       —        —    —
+eco-1 (f828b4e)         rudp_sender  final      +1.261 0      +0.056  0        0    189,414 (6,678,815)
+signoff-ch-3 (f828b4e)  rudp_channel sign-off   +0.251 0      +0.055  —        0    245,730 (1,098,236)
+signoff-top-7 (f828b4e) rudp_sender  sign-off   +0.860 0      +0.102  —        0    189,414 (6,678,815)
+release-1 (32c457e)     rudp_channel sign-off   +0.251 0      +0.055  —        0    245,730 (1,098,236)
+release-1 (32c457e)     rudp_sender  sign-off   +0.860 0      +0.102  —        0    189,414 (6,678,815)
+release-1 (32c457e)     flat         sign-off   +0.417 0      +0.095  —        —    —
+station-1 (3f82667)     rudp_sender  final      +1.255 0      +0.074  0        0    —
+release-2 (3f82667)     rudp_channel sign-off   +0.251 0      +0.055  —        0    245,730 (1,098,236)
+release-2 (3f82667)     rudp_sender  sign-off   +1.289 0      +0.106  —        0    184,450 (6,678,815)
+release-2 (3f82667)     flat         sign-off   +0.417 0      +0.095  —        —    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -59,3 +69,9 @@ Records
   kit's NWell and latch-up decks on the top from hours to minutes.
 * ``handoff_views.rst``: ``make handoff``, its views of both levels, how
   each was read back, and the gaps that the read-backs showed.
+* ``eco_stage.rst``: the post-route repair stage and the hold margin of
+  the top's input registers (run eco-1).
+* ``bus_stations.rst``: the bus stations held midway across their buses
+  (runs release-1 and station-1).
+* ``release.rst``: the release run, one clean ``make signoff`` of both
+  levels with every project check (runs release-1 and release-2).

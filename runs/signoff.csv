@@ -25,16 +25,16 @@ rudp_sender,bench_short_8_rate_pct,82.39
 rudp_sender,bench_unbalanced_rate_pct,33.36
 rudp_sender,bench_workload_from_ns,50800
 rudp_sender,bench_workload_to_ns,251799
-rudp_sender,cell_area_um2,189414
+rudp_sender,cell_area_um2,184450
 rudp_sender,core_area_um2,6.54772e+06
 rudp_sender,die_area_um2,6.67882e+06
 rudp_sender,excepted_endpoints,340
 rudp_sender,exceptions,10
-rudp_sender,hold_slack_ns,0.102062
+rudp_sender,hold_slack_ns,0.105914
 rudp_sender,max_delays_ns,10.333
 rudp_sender,period_ns,8.333
-rudp_sender,power_mw,66.9598
-rudp_sender,setup_slack_ns,0.859881
+rudp_sender,power_mw,67.4763
+rudp_sender,setup_slack_ns,1.28934
 rudp_sender,synth_cells,4870
 rudp_sender,timed_endpoints,9360
-rudp_sender,wire_length_um,1.34496e+06
+rudp_sender,wire_length_um,1.48127e+06

@@ -67,6 +67,21 @@ wire. Mutant survivors 5 (``frag_valid_q`` without reset) and 9 (a slot
 table clock gate with its clock inverted) are beyond the ports' reach,
 as the next section explains.
 
+Runs after the repair stage
+---------------------------
+
+The post-route repair stage (runs/eco_stage.rst) changed four cells of
+the partition. Run signoff-ch-3 (commit f828b4e, ``-j 6``, 7 min) gave
+SIGNOFF PASS, and its ``record`` check found all 21 main figures within
+2% of signoff-ch-2's::
+
+  PASS  goals        1 of 1 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS rudp_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup was +0.251 ns and hold +0.055 ns. The release runs release-1 and
+release-2 gave the same figures and SIGNOFF PASS (runs/release.rst).
+
 Mutant survivors
 ----------------
 

@@ -173,6 +173,24 @@ extra4 (latch-up rules) not finished after 5 h 25 m 1,124 s
 extra5                  175 s                       143 s
 ======================= =========================== ===============
 
+Runs after the repair stage
+---------------------------
+
+Run signoff-top-7 (commit f828b4e, the first layout with the post-route
+repair stage, runs/eco_stage.rst) passed every check but ``record``::
+
+  FAIL  record       21 of 22 items passed, 0 s
+          fail cell_area_um2: 1.8941e+05, recorded as 1.8284e+05 (within 3.66e+03)
+  SIGNOFF FAIL rudp_sender (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The stage's 318 buffers had grown the cell area by 3.6%, past the 2%
+that the check allows against runs/signoff.csv. The change was on
+purpose, so the release runs write their figures with ``--record``.
+Setup was +0.860 ns and hold +0.102 ns. Runs release-1 and release-2
+then gave SIGNOFF PASS (runs/release.rst), release-2 with setup
++1.289 ns and hold +0.106 ns on the layout with the bus stations held
+midway.
+
 Mutant survivors
 ----------------
 

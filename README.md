@@ -12,55 +12,74 @@ and the register ring node).
 
 ![Top level, routed: four partitions in a row along the south edge, the top's strip above them](runs/rudp_sender.png)
 
-**Status: signed off.** The partition `rudp_channel` passes its sign-off
-(SIGNOFF PASS, run signoff-ch-2) and the top `rudp_sender`, with the four
-partitions placed in it, passes its own (SIGNOFF PASS, run signoff-top-6).
-Flat timing across both levels, the scan shift through every chain, the
-four-state check after reset, the TopMetal2 spacing and the clock slew
-check pass (`make checks`, run flat-3). These verdicts come from
-separate runs on one build, not from a single `make signoff`; a clean
-rebuild gives the same layouts byte for byte (run rebuild-2). RTL freeze is declared in
-`doc/plan.rst` (RTL freeze): the partition's outline is 1088.16 x 1009.26
-um and the die 4473.12 x 1493.10 um (6,678,815 um2).
+**Release 1.0, signed off.** One `make signoff` of commit 3f82667 from a
+clean clone and an empty build folder (run release-2, 31 min) rebuilt
+both levels to GDS and gave SIGNOFF PASS for `rudp_channel` and for
+`rudp_sender`. Every project check of that run passed: flat timing in
+both modes at the slow and fast corners, the bus plan, the scan shift
+through every chain, the four-state check after reset, the TopMetal2
+spacing, the clock slew, the power feed points and the acknowledgment
+latency at all four channels. `make handoff` then built and read back
+every hand-off view. Every figure below comes from release-2
+(runs/release.rst).
 
 ## Targets and results
 
-Each figure names the run in `runs/` that produced it; `runs/README.rst`
-gives each run's commit.
-
-| Target | Goal | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock, partition | 8.333 ns, slow corner, 5% OCV, both modes | setup +0.252 ns, hold +0.055 ns | signoff-ch-2 |
-| Core clock, top | 8.333 ns, slow corner, 5% OCV, both modes | setup +0.925 ns, hold +0.083 ns | signoff-top-6 |
-| Core clock, flat across both levels | non-negative slack, func and shift, slow and fast | setup +0.417 ns, hold +0.030 ns | flat-3 |
-| Every long bus, flat | non-negative slack | worst +0.939 ns setup (fragment bus), +0.369 ns hold | flat-3, `doc/bus_plan.rst` |
-| Intake rate, workload | 100 words per 100 cycles | 100 | bench `test=workload` |
-| Short and unbalanced fragments | computed ceiling | 35.5 / 82.4 / 100 / 33.4 % against 35.6 / 82.8 / 99.2 / 33.3 % | bench `test=short` |
-| Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel | `make assertions` |
-| Partition cells | 16,000 (estimate) | 8,568 logic cells | signoff-ch-2 |
-| Top cells of its own | 13,000 (estimate) | 4,632 logic cells | route-1 |
-| Placed cells, whole design | about 77,000 (estimate) | 57,250 | route-1 |
-| Outline | about 3:1, channels 30 um or less | 3.0:1, 20 um channels | route-1 |
-| Partition starting utilization | 52% | 52% (by construction of the outline) | place-2 |
-| Static IR drop, partition | 1.5% per rail | 0.034% | signoff-ch-2 |
-| Coverage | 90% lines and branches | partition 100% / 99.4%, top 99.7% / 99.1% | signoff-ch-2 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30, 20 of 20 | signoff-ch-2 |
-| DRC and LVS, partition | clean | clean | signoff-ch-2 |
-| DRC and LVS, top | clean | clean | signoff-top-6 |
-| Static IR drop, top | 1.5% per rail | 0.45% worst rail, fed at the strap ends | signoff-top-6 |
-| Antennas at the partitions' edges | none in the merged GDS | 0 markers with the kit's deck and its stricter form | antenna-1 |
-| Clean rebuild | same layout | DEF, netlists, SPEF and views equal byte for byte, GDS geometry equal | rebuild-2 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing` |
+| Target | Goal | Measured in release-2 |
+| --- | --- | --- |
+| Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.251 ns (slow), hold +0.055 ns (fast) |
+| Core clock, top | 8.333 ns, both modes, 5% OCV | setup +1.289 ns (slow), hold +0.106 ns (fast) |
+| Core clock, flat across both levels | non-negative slack, func and shift, slow and fast | setup +0.417 ns, hold +0.095 ns |
+| Every planned bus, flat | non-negative slack | worst +2.937 ns setup, +0.160 ns hold (acknowledgment dispatch), `doc/bus_plan.rst` |
+| Bus segments | about 2.5 mm or less | 2.24 mm at most |
+| Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel |
+| Intake rate, workload | one 64-bit word per cycle | 100% |
+| Short and unbalanced fragments | computed ceiling 35.6 / 82.8 / 99.2 / 33.3 % | 35.5 / 82.4 / 100 / 33.4 % |
+| Die area, partition | 1,098,300 um2 or less | 1,098,236 um2 (1088.16 x 1009.26 um) |
+| Die area, top | 6,679,000 um2 or less | 6,678,815 um2 (4473.12 x 1493.10 um, 3.0:1, 20 um channels) |
+| Partition cells | 16,000 (estimate) | 8,568 logic cells, 12,140 placed |
+| Top cells of its own | 13,000 (estimate) | 4,741 logic cells, 10,411 placed |
+| Whole design | about 77,000 placed (estimate) | 39,013 logic cells, 58,971 placed |
+| Static IR drop | 1.5% per level, 3% in all | partition 0.034%, top 0.571% |
+| Coverage | 90% lines and branches | partition 100% / 99.4%, top 99.7% / 99.1% |
+| Mutants | 85% caught, 70% in control | partition 28 of 30, top 30 of 30 |
+| DRC and LVS, both levels | clean | clean (density rules not checked, see below) |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide |
+| Hand-off views | every view read back by its consumer | 16 files, all read back (`make handoff`) |
 
 The cell counts are about half of the requirements' estimates; nothing
 was added to reach them (runs/first_synthesis.rst).
 
 ## Open items
 
-`signoff/pending` lists no open item. The DRC check of both levels notes
-that the kit's density rules were not checked. The top's NWell and
-latch-up decks needed the top's rows to be cut every 250 um before they
-finished in under 20 minutes (runs/row_cuts.rst).
+`signoff/pending` lists no open item. These were not checked, or hold
+with a caveat:
+
+- The kit's density rules were not checked at either level. Metal fill
+  is added when the chip is assembled, not in this block, so the block
+  is handed over without fill. The top's strip is mostly empty, so the
+  chip's fill will be heavy there (doc/integration.rst).
+- No bench run raises `test_mode`. Mutant 17 of the top, a clock gate's
+  test enable, is set aside in the sign-off and caught by the scan shift
+  check on the netlist (runs/signoff_rudp_sender.rst).
+- Neither level's SDC sets a clock-path slew limit, so the clock slew
+  check has nothing to measure.
+- Flat timing runs at the slow and fast corners, not at the typical one.
+- The top's Liberty model reads `rst_n` and `ring_rst_n` looser than its
+  netlist does (runs/handoff_views.rst).
+- The sign-off compares 14 of the partition's 8,452 points with the RTL by
+  random simulation rather than a proof.
+
+## Hand-off
+
+`make handoff` writes `build/handoff/` from the final layouts of both
+levels: GDS of the top (partitions and SRAMs merged) and of the
+partition, the flat netlist, LEF and Liberty (slow, typical, fast) of
+both levels, their SPEF, and standalone SDC files of the top for `func`
+and `shift`, with a manifest that names the commit and how each view was
+read back. `doc/integration.rst` describes them for the chip integrator,
+`doc/budgets.rst` gives the partition's port budgets and
+`doc/bus_plan.rst` the bus plan.
 
 ## Documents
 
@@ -70,7 +89,8 @@ finished in under 20 minutes (runs/row_cuts.rst).
 - `doc/design_review.rst`: review findings, their fixes and the tests that cover them.
 - `doc/protocol_models.rst`: the two Murphi models of the window and the messages.
 - `tb/README.rst` and `tb/assertions/README.rst`: the testbench and the interface assertions.
-- `doc/bus_plan.rst`: length, layers, stations and flat slack of every long bus.
+- `doc/bus_plan.rst`: length, layers, repeaters, stations and flat slack of every long bus.
+- `doc/budgets.rst`: the partition's port budgets and their slack at the boundary.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Building and checking
