@@ -67,9 +67,9 @@ fast corners. The two ports are listed as known gaps in
 the netlist.
 
 Twelve ``sg13g2_buf_1`` cells of the top (``rebuffer2208`` and others)
-drive nets with no load. Timing repair left them behind. They are
-harmless, and the SPEF has no wire for them, so the annotation check
-counts them apart from the nets with a load.
+drove nets with no load. Timing repair before routing had left them
+behind. The post-route repair stage now removes such cells (commit
+a0b8c66, runs/eco_stage.rst), and the release run's top has none.
 
 The hand-off SPEF is the flow's nominal extraction. Sign-off scales its
 capacitance by 1.12 at the slow corner and 0.88 at the fast one
@@ -86,3 +86,15 @@ netlist. The GDS files were not run through DRC or LVS again, because
 they are the build's final files, and they were not compared with the
 layouts that sign-off judged. No chip-level floorplan has used the top's
 LEF yet.
+
+In the release run
+------------------
+
+``make handoff`` ran again in the release run (release-2, runs/release.rst)
+on the signed-off layouts, in 30 s, and every read-back passed: 16 files,
+the flat netlist with 649,449 leaf cells and none unlinked, 60,248 nets
+and none with a load unannotated, the scan shift of its five chains,
+both LEF files and all six Liberty models linked with equal pins, and
+both SDC files read alone. The GDS files that it copied have the same
+sha256 as the inputs that the top's sign-off of release-2 names in its
+report.

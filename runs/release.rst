@@ -12,6 +12,15 @@ of 5.0 GB in one process, and exited 0. ``make handoff`` then built and
 read back every hand-off view in 30 s, and ``make pictures`` drew both
 levels (runs/rudp_channel.png, runs/rudp_sender.png).
 
+The hand-off's manifest names commit 3f82667 "with local changes": by
+then the run itself had rewritten the generated documents
+(doc/budgets.rst, doc/bus_plan.rst) and runs/signoff.csv in the clone,
+and those files are committed from it. The hand-off read every view back
+(GDS of both levels in KLayout, both LEF files and all six Liberty models
+in the router and timer, the flat netlist with 60,248 nets and none with
+a load unannotated, its scan shift through all five chains, and both
+standalone SDC files against the project's).
+
 ``--record`` makes each sign-off write its figures to runs/signoff.csv
 instead of comparing them with the last ones, because the top's layout
 changed on purpose since the figures were last written (the bus stations,
