@@ -76,30 +76,30 @@ The chip should balance its clock to the block's registers, not to the
 pins is given below in ns, in functional mode. Scan shift uses the same
 trees and gives the same figures. An arrival is the mean of the early and
 late arrival at one pin, with 5% OCV, on the routed netlists of both
-levels with their sign-off parasitics.
+levels with their sign-off parasitics. All rows are from run release-2.
 
-======= ============================== ======= ======= ======= =============
-Corner  Registers                      Min     Mean    Max     Run
-======= ============================== ======= ======= ======= =============
-slow    ``clk``, all 11,113            1.853   1.956   2.134   flat-3
-slow    ``clk``, the top's own 1,605   1.916   2.042   2.134   flat-3
-slow    ``ring_clk``, all 147          0.554   0.569   0.594   flat-3
-typical ``clk``, the top's own 1,605   1.228   1.307   1.363   signoff-top-6
-typical ``ring_clk``, all 147          0.346   0.359   0.374   signoff-top-6
-fast    ``clk``, all 11,113            0.813   0.861   0.933   flat-3
-fast    ``clk``, the top's own 1,605   0.845   0.895   0.933   flat-3
-fast    ``ring_clk``, all 147          0.225   0.235   0.246   flat-3
-======= ============================== ======= ======= ======= =============
+======= ============================== ======= ======= =======
+Corner  Registers                      Min     Mean    Max
+======= ============================== ======= ======= =======
+slow    ``clk``, all 11,113            1.797   1.933   2.081
+slow    ``clk``, the top's own 1,605   1.876   1.965   2.081
+slow    ``ring_clk``, all 147          0.558   0.570   0.582
+typical ``clk``, the top's own 1,605   1.164   1.227   1.311
+typical ``ring_clk``, all 147          0.345   0.356   0.363
+fast    ``clk``, all 11,113            0.761   0.836   0.904
+fast    ``clk``, the top's own 1,605   0.761   0.806   0.868
+fast    ``ring_clk``, all 147          0.227   0.234   0.241
+======= ============================== ======= ======= =======
 
 The rows for all ``clk`` registers include the 9,508 of the four
 partitions, and the partitions' internal latency is part of them. The
-top's tree reaches each partition's ``clk`` pin early, about 0.60 to
-0.65 ns after the port at the slow corner and 0.31 to 0.33 ns at the fast
-corner. The partition's tree then adds 1.327 ns (slow), 0.825 ns (typical) and
-0.537 ns (fast) on average, with a spread of 0.142 ns, 0.086 ns and
-0.061 ns (signoff-ch-2). In place, the registers of ``u_channel0`` to
-``u_channel3`` average 1.977, 1.924, 1.934 and 1.929 ns at the slow corner
-(flat-3).
+top's tree reaches each partition's ``clk`` pin early, about 0.54 to
+0.65 ns after the port at the slow corner and 0.26 to 0.34 ns at the fast
+corner. The partition's tree then adds 1.327 ns (slow), 0.824 ns (typical) and
+0.537 ns (fast) on average, with a spread of 0.143 ns, 0.087 ns and
+0.061 ns (release-2, the partition's sign-off). In place, the registers of
+``u_channel0`` to ``u_channel3`` average 1.893, 1.869, 1.976 and 1.973 ns
+at the slow corner (release-2, flat timing).
 
 The flat timing check runs the slow and fast corners only. The typical
 rows come from the top's sign-off and cover the top's own registers and
@@ -108,7 +108,7 @@ typical corner.
 
 The 36 SRAM clock pins are not registers for balancing. Their clocks are
 planned 0.5 ns ahead of the registers around them for the SRAMs' hold,
-and arrive at 1.279 to 1.412 ns at the slow corner (flat-3).
+and arrive at 1.224 to 1.510 ns at the slow corner (release-2).
 
 Port timing
 -----------
@@ -116,26 +116,36 @@ Port timing
 Each port budget counts from the mean clock arrival at the block's
 registers. When the top is signed off with its partitions as views, that
 is the mean of the top's own registers. In flat timing it is the mean of
-all registers. The two means differ by 0.086 ns at the slow corner and
-0.034 ns at the fast corner (flat-3). Each input is driven by
-sg13g2_buf_4 and each output loads 10 fF.
+all registers. The mean of all registers is 0.032 ns earlier than the
+top's own at the slow corner and 0.030 ns later at the fast corner
+(release-2). Each input is driven by sg13g2_buf_4 and each output loads
+10 fF.
 
 The worst slacks in functional mode, with the partitions timed by their
-views (signoff-top-6):
+views (release-2, the top's sign-off):
 
 ===================== ============ ======= ========== ==========
 Interface             Clock        Outside Setup,     Hold,
                                    ns      slow, ns   fast, ns
 ===================== ============ ======= ========== ==========
-intake inputs         ``clk``      3.8     +2.035     +0.083
-``in_ready``          ``clk``      3.8     +3.473     +0.204
-acknowledgment inputs ``clk``      4.2     +2.608     +0.174
-``ack_ready``         ``clk``      4.2     +3.175     +0.209
-``mac<k>_ready``      ``clk``      5.4     +1.315     +0.186
-MAC outputs           ``clk``      5.4     +1.552     +0.297
-ring inputs           ``ring_clk`` 16.0    +23.051    +0.106
-ring outputs          ``ring_clk`` 16.0    +23.158    +0.129
+intake inputs         ``clk``      3.8     +1.648     +0.179
+``in_ready``          ``clk``      3.8     +3.230     +0.317
+acknowledgment inputs ``clk``      4.2     +1.913     +0.214
+``ack_ready``         ``clk``      4.2     +2.530     +0.383
+``mac<k>_ready``      ``clk``      5.4     +1.354     +0.135
+MAC outputs           ``clk``      5.4     +1.378     +0.362
+ring inputs           ``ring_clk`` 16.0    +22.986    +0.106
+ring outputs          ``ring_clk`` 16.0    +23.131    +0.131
 ===================== ============ ======= ========== ==========
+
+The intake's setup figure is not the sign-off's. The sign-off records
+only the worst path into each register, and at the slow corner the
+register that drives ``in_ready`` has a worse path from inside the block
+(+1.431 ns) than the one from ``in_data[40]``. The +1.648 ns is the slack
+of ``in_data[40]`` in the hand-off's port timing, on the same netlist with
+the project's constraints but with the nominal parasitics, which read
+somewhat optimistic at the slow corner (release-2). With the sign-off
+parasitics that path has at least +1.431 ns.
 
 All minimum delays in the constraints are 0 ns. The block therefore
 assumes that the aggregator, the MACs and the acknowledgment source change
@@ -147,11 +157,18 @@ block counts against it. The ring master and the tester are held to the same
 rule. On the outputs, the receivers may need at most 0 ns of hold at the
 balanced clock.
 
-The intake has the least hold margin. In flat timing the worst hold slack
-of the whole design is +0.030 ns at the fast corner, at
-``u_intake.word_data[23]`` from ``in_data[23]`` (flat-3). An aggregator
-whose outputs can change before the mean clock arrival needs delay added
-on the chip.
+The intake no longer has the least hold margin. The layout flow's last
+repair, after detailed routing, fixes hold behind the top's functional
+inputs (``in_*``, ``ack_*`` and ``mac<k>_ready``) with 0.2 ns of extra
+margin on its own extraction. In the top's sign-off the intake keeps a
+hold slack of +0.179 ns at the fast corner, from ``in_data[20]`` to
+``u_intake.word_data[20]``. The least hold slack at any port, +0.106 ns,
+is now at ``ring_in_data[8]``, which gets no such margin (release-2).
+In flat timing the worst hold slack of the whole design is +0.095 ns at
+the fast corner, on the scan path from ``u_table.g_slot[8].entry[37]`` to
+``u_builder.seq_held[9]`` inside every partition, and no port takes part
+in it (release-2). An aggregator whose outputs can change before the mean
+clock arrival needs delay added on the chip.
 
 Resets
 ------
@@ -224,19 +241,19 @@ Chain Clock        Partition flops   Top flops Length
 
 The lengths are from the chain reports in the placement logs of both
 levels. ``make scan-shift`` shifted a pattern through each chain of the
-routed netlists in the simulator (flat-3). A full load takes 2,782 shift
+routed netlists in the simulator (release-2). A full load takes 2,782 shift
 cycles, 111.3 us at 25 MHz.
 
-The test ports are timed in scan shift (signoff-top-6):
+The test ports are timed in scan shift (release-2, the top's sign-off):
 
 ================================ ============ ======= ========== ==========
 Ports                            Clock        Outside Setup,     Hold,
                                               ns      slow, ns   fast, ns
 ================================ ============ ======= ========== ==========
-``scan_in[0]`` to ``[3]``        ``clk``      4.0     +34.282    +0.173
-``scan_out[0]`` to ``[3]``       ``clk``      4.0     +32.817    +0.485
-``scan_in[4]``                   ``ring_clk`` 16.0    +19.766    +0.976
-``scan_out[4]``                  ``ring_clk`` 16.0    +22.170    +0.424
+``scan_in[0]`` to ``[3]``        ``clk``      4.0     +34.332    +0.151
+``scan_out[0]`` to ``[3]``       ``clk``      4.0     +33.782    +0.469
+``scan_in[4]``                   ``ring_clk`` 16.0    +19.304    +1.089
+``scan_out[4]``                  ``ring_clk`` 16.0    +22.300    +0.387
 ================================ ============ ======= ========== ==========
 
 ``scan_en`` and ``test_mode`` carry a budget of 4.0 ns on ``clk`` and
@@ -262,44 +279,46 @@ VSS   25       4.0 um     26.34 to 1466.34 um every 60 um      10.08 and 4463.04
 
 The chip's ring must feed each strap at both ends, on the west and east
 edges. The top's IR drop was analysed with ideal supplies at 2 um inside
-each end, 50 points per net (signoff-top-6). A feed at one end only, or
+each end, 50 points per net (release-2). A feed at one end only, or
 at fewer straps, was not analysed. Below the straps, the top's TopMetal1
 straps (4.0 um wide, 60 um pitch) stay out of the partitions, whose
 supply pins are their TopMetal1 straps, reached from TopMetal2.
 
 Power and static IR drop on the workload at the typical corner
-(1.20 V, 25 C):
+(1.20 V, 25 C), from the sign-off of both levels in release-2:
 
-==================== ======== ============ ================= ================= ===== =============
-Level                Power    Current per  IR drop, VDD      IR drop, VSS      Limit Run
+==================== ======== ============ ================= ================= =====
+Level                Power    Current per  IR drop, VDD      IR drop, VSS      Limit
                               rail
-==================== ======== ============ ================= ================= ===== =============
-top with partitions  66.66 mW 55.6 mA      0.45% (5.40 mV)   0.41% (4.94 mV)   1.5%  signoff-top-6
-each partition       8.60 mW  7.17 mA      0.028% (0.338 mV) 0.034% (0.405 mV) 1.5%  signoff-ch-2
-==================== ======== ============ ================= ================= ===== =============
+==================== ======== ============ ================= ================= =====
+top with partitions  67.48 mW 56.2 mA      0.57% (6.86 mV)   0.48% (5.74 mV)   1.5%
+each partition       8.60 mW  7.17 mA      0.028% (0.338 mV) 0.034% (0.405 mV) 1.5%
+==================== ======== ============ ================= ================= =====
 
 The top's power includes the four partitions at 8.60 mW each and the two
 FIFO SRAMs at 9.54 mW each. It is averaged over the workload's window from
 50,800 to 251,799 ns, with activity from a simulator run without cell
 delays, so glitch power is left out. The requirements allow 3% static IR
 drop per rail across both levels and share it as 1.5% per level. The two
-levels add up to 0.48% on VDD and 0.45% on VSS. Dynamic IR drop and
+levels add up to 0.60% on VDD and 0.51% on VSS. Dynamic IR drop and
 electromigration were not checked.
 
 Metal fill
 ----------
 
 Neither level carries metal fill. Their rows are closed with filler cells
-only, and the DRC check of both levels notes that the kit's density rules
-were not checked (signoff-ch-2, signoff-top-6). Metal fill is added, and
-density checked, when the chip is assembled, not in this block.
+only. Sign-off's DRC check did not check the kit's density rules at
+either level, and its report of each level says so (release-2). They were
+left out because metal fill is added, and density checked, when the chip
+is assembled, not in this block.
 
-The top's strip is mostly empty. Its standard cells cover 9.9% of the
+The top's strip is mostly empty. Its standard cells cover 10.0% of the
 core outside the partitions and SRAMs, against 54.5% in a partition
-(flat-3), and the rest of its rows are filler cells. The chip's fill will
-therefore be heavy over the strip.
+(release-2), and the rest of its rows are filler cells. The integrator's
+fill will therefore be heavy over the strip.
 
 The parasitics behind all timing figures in these notes were extracted
 without fill, and no run has seen the capacitance that fill adds. The
-flat setup slack is +0.417 ns and the flat hold slack +0.030 ns (flat-3).
-The chip's timing with its fill in place is the check that covers this.
+flat setup slack is +0.417 ns and the flat hold slack +0.095 ns
+(release-2). The chip's timing with its fill in place is the check that
+covers this.
