@@ -7,7 +7,8 @@ include tools/tools.mk
 
 .PHONY: help FORCE
 help:
-	@echo "Targets: synth-LEVEL floorplan-LEVEL place-LEVEL (LEVEL = rudp_channel or rudp_sender),"
-	@echo "         views-rudp_channel equiv-rudp_channel check-floorplan early"
+	@echo "Targets: layout signoff handoff checks bench assertions pictures model"
+	@echo "         synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL eco-LEVEL final-LEVEL"
+	@echo "         (LEVEL = rudp_channel or rudp_sender), views-rudp_channel equiv-rudp_channel check-floorplan early"
 
 FORCE:

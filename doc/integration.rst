@@ -46,6 +46,11 @@ on the final layout, added on inputs and subtracted on outputs. The
 fast corner's, so setup is timed with these files at the slow corner and
 hold at the fast corner. The file's header gives the latencies.
 
+The top's LEF obstructs every routing layer, Metal1 to TopMetal2, over
+the whole block, because the block's own grid and long buses use them
+all. The chip must route around the block and reach its pins at the
+edges, and it joins the supplies on the TopMetal2 straps.
+
 The top's Liberty models were written from its netlist with the
 partition's models as cells and its own SPEF, so the partitions'
 parasitics reach them through those models. The model of the top reads
