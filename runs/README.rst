@@ -47,6 +47,7 @@ station-1 (3f82667)     rudp_sender  final      +1.255 0      +0.074  0        0
 release-2 (3f82667)     rudp_channel sign-off   +0.251 0      +0.055  —        0    245,730 (1,098,236)
 release-2 (3f82667)     rudp_sender  sign-off   +1.289 0      +0.106  —        0    184,450 (6,678,815)
 release-2 (3f82667)     flat         sign-off   +0.417 0      +0.095  —        —    —
+antenna-2 (3f82667)     both         final      —      —      —       —        0    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records

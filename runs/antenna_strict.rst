@@ -44,3 +44,19 @@ strict form            0                    360 (Metal3 62, Metal4 70,
 So most of the nets that the diodes protect would pass the kit's deck
 without them, as expected, and the diodes clear every one of them. The
 strict deck is a diagnostic run, kept out of ``make signoff``.
+
+On the release layout
+---------------------
+
+Run antenna-2 repeated the strict form on the GDS files of the release
+run (release-2, commit 3f82667), whose top has the repair stage's
+buffers and the bus stations held midway. Both came out clean:
+
+============ ======== ========
+Level        Markers  Run time
+============ ======== ========
+rudp_channel 0        2 min 34 s
+rudp_sender  0        9 min 3 s
+============ ======== ========
+
+The deck ran every rule, Ant.a to Ant.i, on both files.

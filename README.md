@@ -48,7 +48,10 @@ every hand-off view. Every figure below comes from release-2
 | Hand-off views | every view read back by its consumer | 16 files, all read back (`make handoff`) |
 
 The cell counts are about half of the requirements' estimates; nothing
-was added to reach them (runs/first_synthesis.rst).
+was added to reach them (runs/first_synthesis.rst). Outside the release
+run, the kit's antenna deck in a stricter form, which credits a diode only
+where it is already joined at the level checked, found no marker on the
+release GDS of either level (run antenna-2, runs/antenna_strict.rst).
 
 ## Open items
 
