@@ -67,7 +67,7 @@ build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
 	     SYNTH_SDC=$$(word 1,$$(SDC_$(1))) $$(SYNTH_RUN)
 	@$$(PYTHON) scripts/count_cells.py build/$(1)/1_synth.v | tee build/$(1)/reports/1_synth_cells.txt
 
-$(call pnr_stage,$(1),2_floorplan,flow/floorplan_$(1).tcl,build/$(1)/1_synth.v $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),2_floorplan,flow/floorplan_$(1).tcl,build/$(1)/1_synth.v signoff/$(1).limits.toml $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),3_scan,flow/scan_insert.tcl,build/$(1)/2_floorplan.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),4_pdn,flow/pdn_$(1).tcl,build/$(1)/3_scan.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stitch.tcl $$(BLOCK_VIEWS_$(1)))
@@ -190,3 +190,15 @@ early-rudp_channel: build/rudp_channel/5_place.odb
 
 early-rudp_sender: build/rudp_sender/1_synth.v
 	signoff run signoff/rudp_sender.toml --early build/rudp_sender/1_synth.v
+
+# Slack of the paths that decide a floorplan, after global routing
+define trial_rules
+.PHONY: trial-$(1)
+trial-$(1): build/$(1)/7_grt.odb
+	env LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(THREADS) LAYOUT_HOOKS=$$(LAYOUT_HOOKS) \
+	  BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" STAGE=7_grt $$(PNR_RUN) flow/trial_report.tcl > build/$(1)/logs/7_grt_trial.log
+	@grep -A12 "Final congestion report" build/$(1)/logs/7_grt.log | grep "^Total"
+	@grep -m1 "Tightest area" build/$(1)/logs/7_grt.log
+	@cat build/$(1)/reports/7_grt_trial.rpt
+endef
+$(foreach level,rudp_channel rudp_sender,$(eval $(call trial_rules,$(level))))
