@@ -9,6 +9,12 @@ link_design $level
 read_sdc $sdc_func
 set_wire_values
 
+# Area goal of the level, from its sign-off limits
+set limits [read [open signoff/$level.limits.toml]]
+if {![regexp {figure = "die_area_um2"[^\n]*\nmax = ([0-9.]+)} $limits -> die_area_goal]} {
+  error "signoff/$level.limits.toml has no die area goal"
+}
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -37,7 +43,7 @@ foreach inst $macros {
 set bank_names [lsort [dict keys $banks]]
 if {[llength $bank_names] != 2} { error "expected two SRAM banks, found: $bank_names" }
 
-# Column height from the macros, width from utilization
+# Column height from the macros
 set master [[lindex $macros 0] getMaster]
 set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
@@ -45,27 +51,37 @@ set column_height [expr {4 * $macro_height + 2 * $pair_channel + $pair_gap + 2 *
 set column_width [expr {$macro_width + 2 * $macro_halo}]
 set halo_area [expr {4 * ($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
 set core_area [expr {$std_area / $utilization + $halo_area}]
-set core_width [expr {$core_area / $column_height}]
 
-# The north pins must fit over the logic column, one every second Metal4 track
-set pin_pitch 0.96
-set pin_span [expr {([llength [$block getBTerms]] + 10) * $pin_pitch}]
-set core_width [expr {max($core_width, $column_width + $logic_gap + $pin_span)}]
-
-# Snap to the site grid and the rows
+# Width as set, snapped to sites. The north pins must fit over the logic
+# column, one every second Metal4 track.
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($column_height / $row_height) * $row_height}]
 set margin_x [expr {ceil($edge_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($edge_margin / $row_height) * $row_height}]
+set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+set pin_pitch 0.96
+set north_count [llength [lsearch -all -inline -not [lmap bterm [$block getBTerms] {$bterm getName}] mac_*]]
+set pin_span [expr {($north_count + 10) * $pin_pitch}]
+if {$core_width < $column_width + $logic_gap + $pin_span} {
+  error [format "a core of %.2f um leaves no room for %d north pins over the logic column" $core_width $north_count]
+}
+
+# Height from utilization, snapped to rows. Where the row above would take
+# the die over its area goal, the row below is taken, and the starting
+# utilization comes out a little above the target.
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+if {$die_width * ($core_height + 2 * $margin_y) > $die_area_goal} {
+  set core_height [expr {$core_height - $row_height}]
+}
+if {$core_height < $column_height} { error "the core is lower than the SRAM column" }
 set die_height [expr {$core_height + 2 * $margin_y}]
+set start_utilization [expr {$std_area / ($core_width * $core_height - $halo_area)}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "floorplan: cell area %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, target utilization %.2f" \
-  $std_area $die_width $die_height $core_width $core_height $utilization]
+puts [format "floorplan: cell area %.0f um2, die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um, starting utilization %.4f" \
+  $std_area $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height $start_utilization]
 
 make_level_tracks
 set_routing_layers -signal $min_layer-$max_layer

@@ -4,8 +4,10 @@
 set sdc_func constraints/rudp_channel.func.sdc
 set sdc_shift constraints/rudp_channel.shift.sdc
 
-# Floorplan
+# Floorplan: the width is chosen by placement trials, and the height
+# follows from utilization
 set utilization 0.52
+set die_width 1018.0
 set macro_halo 5.0
 set pair_channel 42.0
 set pair_gap 12.0
