@@ -28,6 +28,13 @@ foreach group [$block getGroups] {
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 
+# The regions guide global placement only. The legalizer keeps a region's
+# rows for its own group, so it would move the logic and buffers that
+# belong to no group out of the region, up to 2 mm from their loads. With
+# the regions gone every cell stays near where global placement put it.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 # Buffers at the ports, then slew, capacitance and fanout
 buffer_ports
 estimate_parasitics -placement

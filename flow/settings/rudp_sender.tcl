@@ -4,8 +4,11 @@
 set sdc_func constraints/rudp_sender.func.sdc
 set sdc_shift constraints/rudp_sender.shift.sdc
 
-# Floorplan
+# Floorplan: the strip's height and the FIFO macros' site are chosen by
+# placement and global-route trials
 set aspect_ratio 3.0
+set strip_height 300.0
+set fifo_site corner
 set partition_master rudp_channel
 set partition_gap 20.0
 set edge_margin 10.0
@@ -13,6 +16,11 @@ set south_rows 5
 set side_margin 20.0
 set macro_halo 5.0
 set fifo_gap 20.0
+set fifo_side_width 300.0
+set ack_side_width 300.0
+set ring_box_width 400.0
+set ring_box_height 120.0
+set ring_pin_span 200.0
 # Bus stations: cells, where the source's logic goes, the partition pin
 # that the bus reaches, and the partitions it serves
 set bus_stations {
@@ -28,8 +36,8 @@ set bus_stations {
   u_answer_station2  ring reg_rvalid   {2}
   u_answer_station3  ring reg_rvalid   {3}
 }
-set station_box_width 200.0
-set station_box_height 100.0
+set station_box_width 400.0
+set station_box_height 60.0
 set row_cut_pitch 250.0
 set row_cut_width 4.8
 set min_layer Metal1
