@@ -39,26 +39,42 @@ power-sources-selftest:
 signoff-rudp_sender: check-power-sources
 
 # Documents of the hand-off, generated from the layout and the flat timing.
-# RUN_NAME names the run in them.
+# make budgets and make bus-plan fill copies of them in build/docs, so that a
+# sign-off run leaves the checkout as it was. make docs-update writes them
+# into doc/. RUN_NAME names the run in them.
 RUN_NAME ?= unnamed
 HANDOFF_RUN = $(RUN_NAME)
+DOCS_BUILD := build/docs
 FLAT_REPORTS := $(foreach report,func_slow func_fast rudp_channel_slow rudp_channel_fast,build/checks/flat/$(report).rpt)
 
 .PHONY: budgets budgets-selftest
 comma := ,
 budgets:
+	@mkdir -p $(DOCS_BUILD)
+	@cp doc/budgets.rst $(DOCS_BUILD)/budgets.rst
 	python3 scripts/budgets.py --run "$(HANDOFF_RUN)" --rtl rtl/rudp_channel.sv --groups scripts/flat_ports.tcl \
 	  --clock-sdc constraints/rudp_channel.func.sdc --ports-sdc constraints/rudp_channel.ports.sdc \
 	  --block-setup build/checks/flat/rudp_channel_slow.rpt --block-hold build/checks/flat/rudp_channel_fast.rpt \
-	  --flat-setup build/checks/flat/func_slow.rpt --flat-hold build/checks/flat/func_fast.rpt --doc doc/budgets.rst
+	  --flat-setup build/checks/flat/func_slow.rpt --flat-hold build/checks/flat/func_fast.rpt --doc $(DOCS_BUILD)/budgets.rst
 
 # Bus plan of the hand-off: routed length, layers, repeaters, stations and flat slack
 .PHONY: bus-plan bus-plan-selftest
 bus-plan:
+	@mkdir -p $(DOCS_BUILD)
+	@cp doc/bus_plan.rst $(DOCS_BUILD)/bus_plan.rst
 	python3 scripts/bus_plan.py --run "$(HANDOFF_RUN)" --def build/rudp_sender/final.def \
 	  --block-lef build/rudp_channel/views/rudp_channel.lef --block-def build/rudp_channel/final.def \
 	  --rtl rtl/rudp_channel.sv --setup-report build/checks/flat/func_slow.rpt \
-	  --hold-report build/checks/flat/func_fast.rpt --doc doc/bus_plan.rst
+	  --hold-report build/checks/flat/func_fast.rpt --doc $(DOCS_BUILD)/bus_plan.rst
+
+# Both documents regenerated and copied into doc/, named after the run whose
+# layout and flat timing are in build/
+.PHONY: docs-update docs-update-selftest
+docs-update:
+	@echo "$(RUN_NAME)" | grep -qx '[A-Za-z0-9][A-Za-z0-9._-]*' && test "$(RUN_NAME)" != unnamed || \
+	  { echo "docs-update: RUN_NAME '$(RUN_NAME)' is not the name of a run; give it, as in make docs-update RUN_NAME=release-3"; exit 1; }
+	@$(MAKE) --no-print-directory budgets bus-plan
+	cp $(DOCS_BUILD)/budgets.rst $(DOCS_BUILD)/bus_plan.rst doc/
 
 # Bad cases of both generators. Every input that a case doesn't test is
 # /dev/null, and the case passes when its own message is among the faults.
@@ -83,6 +99,11 @@ bus-plan-selftest:
 	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,,$(DOC_CASES)/bus_plan/extra_pin.lef),build/checks/selftest/bus_plan_extra_pin.log,bus_plan,pin frag_valid_through is not a port of rudp_channel)
 	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,,,$(DOC_CASES)/bus_plan/feedthrough.def),build/checks/selftest/bus_plan_feedthrough.log,bus_plan,feedthrough from pin frag_valid to pin credit_valid)
 	@$(call handoff_bad_case,$(call BUS_PLAN_BAD,,,,$(DOC_CASES)/bus_plan/garbled_bus_line.rpt),build/checks/selftest/bus_plan_garbled.log,bus_plan,bus line not read: fragment bus         both)
+
+docs-update-selftest:
+	@mkdir -p build/checks/selftest
+	@$(call handoff_bad_case,$(MAKE) --no-print-directory docs-update RUN_NAME=,build/checks/selftest/docs_update_no_name.log,docs-update,RUN_NAME '' is not the name of a run)
+	@$(call handoff_bad_case,$(MAKE) --no-print-directory docs-update RUN_NAME=unnamed,build/checks/selftest/docs_update_unnamed.log,docs-update,RUN_NAME 'unnamed' is not the name of a run)
 
 budgets-selftest:
 	@mkdir -p build/checks/selftest
