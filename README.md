@@ -84,6 +84,13 @@ read back. `doc/integration.rst` describes them for the chip integrator,
 `doc/budgets.rst` gives the partition's port budgets and
 `doc/bus_plan.rst` the bus plan.
 
+The tables in the budgets and the bus plan are generated from the final
+layouts and the flat timing. `make signoff` fills copies of both
+documents in `build/docs/` and leaves `doc/` as it is. After a run whose
+figures are to be kept, `make docs-update RUN_NAME=release-3` generates
+them again from that build and writes them into `doc/` with the run's
+name in each. Without a name it stops and writes nothing.
+
 ## Documents
 
 - `doc/interface.rst`: the specification of ports, formats, registers and rules.
@@ -112,7 +119,8 @@ package rumur.
 | `make assertions` | the interface assertion runs and the acknowledgment latency |
 | `make place-rudp_channel` | the partition through placement |
 | `make layout` | both levels to GDS |
-| `make signoff` | both levels to GDS, sign-off of each, and the project's own checks |
+| `make signoff` | both levels to GDS, sign-off of each, the project's own checks, and the generated documents in `build/docs/` |
+| `make docs-update RUN_NAME=NAME` | the port budgets and the bus plan generated from the build and written into `doc/` under the run's name |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back, with a manifest |
 | `make model` | the protocol models (outside CI) |
 
