@@ -1,6 +1,8 @@
 # Physical flow of both levels, one stamped stage at a time
 
 THREADS ?= 8
+# Exported, so that a stage stamped with the default equals one run with THREADS=8 given
+export THREADS
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -167,7 +169,7 @@ check-floorplan-rudp_channel: build/rudp_channel/5_place.odb
 
 check-floorplan-rudp_sender: build/rudp_sender/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level rudp_sender --settings flow/settings/rudp_sender.tcl \
-	  --placed build/rudp_sender/5_place.def --lef $(LEFS) $(BLOCK_LEFS_rudp_sender)
+	  --placed build/rudp_sender/5_place.def --regions-def build/rudp_sender/2_floorplan.def --lef $(LEFS) $(BLOCK_LEFS_rudp_sender)
 
 check-floorplan-cases:
 	@mkdir -p build

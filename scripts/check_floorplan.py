@@ -268,7 +268,7 @@ def check_top(check, settings, design, masters):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     ratio = float(settings["aspect_ratio"])
-    check.expect(abs(width / height - ratio) <= 0.1 * ratio, f"outline {width:.0f} x {height:.0f} um is not about {ratio}:1")
+    check.expect(abs(width / height - ratio) <= 0.1, f"outline {width:.0f} x {height:.0f} um is not {ratio}:1 within 0.1")
 
     partitions = sorted((name, c) for name, c in design["components"].items() if c["master"] == PARTITION)
     check.expect(len(partitions) == 4, f"expected four partitions, found {len(partitions)}")
@@ -308,6 +308,34 @@ def check_top(check, settings, design, masters):
         else:
             wanted = "north"
         check.expect(side == wanted, f"pin {name} is on the {side} edge, the plan puts it {wanted}")
+
+
+def read_regions(path):
+    """Region boxes and the group names that each holds, from a DEF."""
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    boxes = {name: [float(value) / units for value in values] for name, *values in re.findall(
+        r"^\s*- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", re.search(
+            r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M).group(1), re.M)}
+    groups = {}
+    for words in statements(text, "GROUPS"):
+        if words[0] == "-" and "REGION" in words:
+            groups[words[1]] = words[words.index("REGION") + 1]
+    return boxes, groups
+
+
+def check_units(check, design, regions_def):
+    """Each unit's placed cells stand, for the most part, in the region that the floorplan gave it."""
+    boxes, groups = read_regions(regions_def)
+    check.expect(len(groups) > 0, "the floorplan gives no unit a region")
+    for unit, region in sorted(groups.items()):
+        x1, y1, x2, y2 = boxes[region]
+        cells = [c for name, c in design["components"].items() if name.startswith(unit + ".") and c.get("placed")]
+        inside = [c for c in cells if x1 - 1 <= c["x"] <= x2 + 1 and y1 - 4 <= c["y"] <= y2 + 1]
+        share = len(inside) / len(cells) if cells else 0.0
+        check.expect(share >= 0.9, f"{unit}: {100 * share:.0f}% of {len(cells)} cells lie in {region} "
+                     f"({x1:.0f} to {x2:.0f} um by {y1:.0f} to {y2:.0f} um)")
 
 
 def check_scan(check, settings, design, masters):
@@ -407,6 +435,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--scan-def", help="floorplan with scan flops, for the starting utilization")
+    parser.add_argument("--regions-def", help="floorplan with the regions that hold the top's units")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -427,6 +456,9 @@ def main():
     else:
         check_top(check, settings, design, masters)
         check_topmetal2_spacing(check, design)
+        if not args.regions_def:
+            sys.exit("check_floorplan: the top needs --regions-def")
+        check_units(check, design, args.regions_def)
     check_scan(check, settings, design, masters)
 
     for miss in check.misses:
