@@ -150,51 +150,96 @@ with plain channels of 20 um between them. Their MAC pins face the south
 edge, where five rows hold the top's port buffers. Above them a strip
 across the whole width holds the top. At its west end the two FIFO
 macros lie side by side against the north edge with their pins facing
-south, with the intake logic and the distributor below them and the
-intake pins on the west edge. The acknowledgment receiver sits at the
-east end beside its pins, the ring node in the middle of the north edge,
-and the bus stations in the middle of the strip.
+south, with the intake logic below them and the intake pins on the west
+edge. The distributor sits just east of the macros, the acknowledgment
+receiver at the east end beside its pins, the ring node in the middle of
+the north edge under the ring pins, and the bus stations along the
+strip's floor midway across their buses. The floorplan script holds each
+of these units in a region, which guides global placement. The regions
+are removed before legalization, because the legalizer keeps a region's
+rows for its own group and would move the unit's ungrouped logic and
+buffers out of it.
 
-The top's rows are cut every 250 um with a gap of 4.8 um. The strip is
-mostly fill, and an uncut row there is one NWell and one tie strip over
-the die's length, on which the kit's flat NWell and latch-up DRC rules
-took hours (runs/row_cuts.rst).
+The top's rows are cut every 250 um with a gap of 4.8 um. An uncut row
+of the strip is one NWell and one tie strip over the die's length, on
+which the kit's flat NWell and latch-up DRC rules took hours
+(runs/row_cuts.rst). The rows in the 20 um side margins beside the
+partitions take no cells, because they are far from every unit, but
+they stay, since their rails join the south rows' supply to the strip's.
 
 Inside a partition the four macros form two facing pairs in a column on
 the west side, one pair per bank, so that each bank's pins and read
-capture registers share one channel between its two macros. The logic
-column on the east side runs from the north pins (segmenter, acknowledgment
-and register ingress) through the window and scheduler to the header
-builder and the MAC pins at the south.
+capture registers share one channel between its two macros. The
+partition is taller than the column, and the extra height is a band of
+logic along the north edge over the column. The logic column on the east
+side runs from the north pins (segmenter, acknowledgment and register
+ingress) through the window and scheduler to the header builder and the
+MAC pins at the south. All 216 north pins stand over that column.
 
-Sizes
-~~~~~
+Compact outline
+~~~~~~~~~~~~~~~
 
-The partition's height is set by its SRAM column: four macros of
-219.77 um, two pin channels of 42 um, 12 um between the pairs and a 5 um
-halo, snapped to rows. Its width follows from the starting utilization
-of 52%, taken as the synthesized, scan-inserted cell area over the core
-area less the macros and their halos::
+Release 1.0 took the partition's height from its SRAM column (1009 um),
+and four partition widths then set the die's height at 3:1. That left a
+strip of 454 um, three quarters of it fill. Release 1.1 keeps the same
+RTL, the same 52% starting utilization and the same area goal of the
+partition, and makes the partition taller and narrower, so that the
+strip and the die shrink.
+
+The starting utilization is the synthesized, scan-inserted cell area
+over the core area less the macros and their halos::
 
     core area = cell area / 0.52 + 4 x (695.49 x 229.77) um2
-    width     = core area / core height
+              = 214,507 / 0.52 + 639,213 = 1,051,726 um2
 
-With 214,132 um2 of cells (run place-2 in runs/) that gives a partition
-of 1087.20 x 1009.26 um. The top takes four partitions, three 20 um
-channels and 20 um side margins, 4469.28 um in all, and a third of that
-as its height, 1493.10 um (2.99:1). The strip above the partitions is
-then 453.6 um tall.
+The partition's width W is set. Its core is W less two 10.08 um
+margins, and its core height is the core area over that width, rounded
+up to whole 3.78 um rows, or down by one row where the die (core plus
+two 11.34 um margins) would exceed its area goal of 1,098,300 um2. With
+the top's margins (20 um at each side, 10.08 um edges, five 3.78 um rows
+along the south edge and 11.34 um at the top and bottom) and a strip S
+from the partitions' top edge to the die's edge::
+
+    die width  = 4 W + 3 x 20 + 2 x 20 + 2 x 10.08 um
+    die height = H + S + 5 x 3.78 + 11.34 um, rounded to rows
+
+For W = 1018 um this gives a partition of 1018.08 x 1077.30 um
+(1,096,778 um2, 51.9%) and a die of 4192.80 x 1409.94 um
+(5,911,596 um2, 2.97:1) at S = 302.4 um. The top's area goal of
+5,950,000 um2 admits a strip of up to about 312 um at that width.
+
+The partition's width was chosen by placement and global-route trials
+(runs/compact_outline.rst). At 1018 um the logic band gives the ingress
+logic room beside its pins, and the window loop had +1.10 ns after
+global routing, against +0.68 ns in the 1088 um outline. At 1011 um
+the router's overflow gathered in the narrower east column. At 1025 um
+the top would keep no more than about 305 um of strip.
+
+The strip's height follows from the FIFO macros. They block Metal1 to
+Metal4, and every net to ``u_channel0``'s north pins (about 214) comes
+from the east. With the macros at the north-west corner those nets pass
+under the second macro, in the 61 um left below it at a 300 um strip,
+together with the macros' own pin wiring. The other arrangement, each
+macro over the SRAM column of one of the first two partitions, where no
+partition pin lies, spreads the intake and distributor over 1.7 mm and
+failed global routing under the second macro's pin row at the same
+strip. The corner arrangement routed, with a tightest gcell of 117% at
+global route and no violation after detailed routing. Turning the
+partition's SRAMs (R90) was not tried: a turned column with its pin
+channels is 985 um wide and leaves no room on the south edge for the 35
+MAC pins below a width of about 1030 um.
+
+Release 1.0 is kept at its commit, with its outline of
+1088.16 x 1009.26 um and 4473.12 x 1493.10 um and its top area goal of
+6,679,000 um2.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the first full pass to GDS (runs/back_end.rst). The
-partition's outline is fixed at 1088.16 x 1009.26 um, from 214,507 um2
-of scan-inserted cells at 52% starting utilization, and the top's at
-4473.12 x 1493.10 um (3.0:1) with 20 um channels between the partitions.
-The die area of 6,678,815 um2 is held as a goal of the top's sign-off,
-and the partition's 1,098,236 um2 as a goal of its own. A later RTL
-change needs a reason from a report, a review or a failing test.
+The RTL was frozen at the first full pass to GDS (runs/back_end.rst) and
+is unchanged in release 1.1. The die areas are held as goals of each
+level's sign-off. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 Long buses
 ----------
@@ -222,13 +267,15 @@ core reset           top synchronizer to each       4                    one reg
 No register-to-register segment is longer than about 2.5 mm. Left alone,
 the placer pulls a station next to its source, which leaves the far
 segment over 3 mm long, so the top's floorplan holds each station in a
-200 x 100 um box centred on its bus's span, from where the source's logic
-goes to the farthest partition pin that the station serves. Boxes that
-would overlap stack upwards in the strip. For the fragment bus the span
-runs from the partitions' ``frag_*`` pins of ``u_channel0`` (796 um) to
-those of ``u_channel3`` (4121 um), so its station sits at x = 2458 um and
-no segment exceeds about 1.8 mm. The flat slack of each bus is reported
-by ``make flat-timing`` and the bus plan (doc/bus_plan.rst).
+400 x 60 um box centred on its bus's span, from where the source's logic
+goes to the farthest partition pin that the station serves. Boxes stand
+in two bands along the strip's floor. A box that would need a third band
+shares the box that it overlaps most, and a box that falls in a unit's
+region joins that region. For the fragment bus the span runs from the
+``frag_*`` pins of ``u_channel0`` (772 um) to those of ``u_channel3``
+(3887 um), so its station sits at x = 2329 um and no segment exceeds
+about 1.6 mm. The flat slack of each bus is reported by
+``make flat-timing`` and the bus plan (doc/bus_plan.rst).
 
 Repair after routing
 --------------------
