@@ -48,6 +48,15 @@ release-2 (3f82667)     rudp_channel sign-off   +0.251 0      +0.055  —       
 release-2 (3f82667)     rudp_sender  sign-off   +1.289 0      +0.106  —        0    184,450 (6,678,815)
 release-2 (3f82667)     flat         sign-off   +0.417 0      +0.095  —        —    —
 antenna-2 (3f82667)     both         final      —      —      —       —        0    —
+ch-1018 (e55bf88)       rudp_channel global rt  +0.134 0      —       30       —    — (1,096,778)
+ch-1011 (e55bf88)       rudp_channel global rt  +0.164 0      —       37       —    — (1,096,663)
+corner-1 (e55bf88)      rudp_sender  global rt  failed —      —       32,604   —    — (5,911,596)
+columns-1 (e55bf88)     rudp_sender  global rt  failed —      —       58,859   —    — (5,911,596)
+columns-2 (e55bf88)     rudp_sender  global rt  failed —      —       24,012   —    — (5,911,596)
+corner-2 (01949b8)      rudp_sender  final      +0.565 0      +0.079  3,337    0    191,849 (5,911,596)
+trial-ch (01949b8)      rudp_channel sign-off   +0.089 0      +0.064  —        0    248,370 (1,096,778)
+trial-top (01949b8)     rudp_sender  sign-off   +0.308 0      +0.074  —        open 191,849 (5,911,596)
+trial-flat (01949b8)    flat         sign-off   +0.309 0      +0.074  —        —    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -76,3 +85,6 @@ Records
   (runs release-1 and station-1).
 * ``release.rst``: the release run, one clean ``make signoff`` of both
   levels with every project check (runs release-1 and release-2).
+* ``compact_outline.rst``: the trials that chose the partition's width and
+  the place of the FIFO macros for release 1.1 (runs ch-1018 to corner-2),
+  and the fixes to the floorplan that they showed.

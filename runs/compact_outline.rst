@@ -50,7 +50,9 @@ about 300.
 Top: where the FIFO macros go
 -----------------------------
 
-Every trial used the 1018 um partition, a strip of 300 um counted from
+The top's trials ran on the floorplan script as it stood after commit
+e55bf88, each with the fixes that the one before it showed, and commit
+01949b8 holds them all. Every trial used the 1018 um partition, a strip of 300 um counted from
 the partitions' top edge to the die's (die 4192.80 x 1409.94 um,
 5,911,596 um2, 2.97:1) and regions for the top's units.
 
