@@ -71,12 +71,12 @@ S1   serious  After a core reset alone a channel restarts at   Every datagram ca
                                                                window drops other sessions. The partition
                                                                gains ``ackd_session[7:0]``.
 S2   serious  Every fourth event at 512 words and the rest at  The full-rate conditions add channel balance;  ``short`` (unbalanced mix against its
-              16 overload channel 0; the intake falls to 33%   the workload uses consecutive events of equal   ceiling); ``workload``
-              although every fragment meets the 16-word floor. size, and mixed sizes are measured against
-                                                               their ceiling.
+              16 overload channel 0; the intake falls to 33%   the workload uses consecutive events of        ceiling); ``workload``
+              although every fragment meets the 16-word floor. equal size, and mixed sizes are measured
+                                                               against their ceiling.
 S3   serious  A read followed at once by another frame on the  The ring master keeps one frame on the ring;   ``ring`` (overrun); ring port
-              ring has its answer and the second frame meet at a frame that reaches a busy node is dropped  assertion
-              ``ring_out``.                                    and counted in RING_OVERRUN.
+              ring has its answer and the second frame meet    a frame that reaches a busy node is dropped    assertion
+              at ``ring_out``.                                 and counted in RING_OVERRUN.
 ==== ======== ================================================ ============================================== ====================================
 
 The session number changes the partition's ports, so the change was
@@ -139,8 +139,8 @@ F6   minor    The README's picture showed a bar down the       The picture is dr
               their die-wide straps.
 F7   high     ``scan_en`` was held by case analysis in both    Shift mode times ``scan_en`` as data to every  sign-off of both levels and flat
               modes, so the scan-enable network to every scan  scan flop, at both corners, with a port budget timing in shift mode, run release-3
-              flop, and its change between shift and capture, that gives the tester's timing; ``test_mode``
-              was never timed.                                 stays held.
+              flop, and its change between shift and           that gives the tester's timing; ``test_mode``
+              capture, was never timed.                        stays held.
 F8   minor    ``make signoff`` rewrote ``doc/budgets.rst`` and The sign-off writes the tables under           ``docs-update-selftest``; a clean
               ``doc/bus_plan.rst`` with "run unnamed".         ``build/docs``, and ``make docs-update          checkout after the release run
                                                                RUN_NAME=...`` alone updates ``doc/``.
