@@ -34,10 +34,20 @@ set_output_delay {*}$clk_ref -min 0.0 [get_ports {reg_rvalid reg_rdata[*]}]
 # Channel number, reset and test
 set_input_delay {*}$clk_ref -max $north_budget [get_ports {channel_id[*] rst_n}]
 set_input_delay {*}$clk_ref -min 0.0 [get_ports {channel_id[*] rst_n}]
-set_input_delay {*}$clk_ref -max $north_budget [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$clk_ref -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$clk_ref -max $north_budget [get_ports {test_mode scan_in[*]}]
+set_input_delay {*}$clk_ref -min 0.0 [get_ports {test_mode scan_in[*]}]
 set_output_delay {*}$clk_ref -max $north_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_ref -min 0.0 [get_ports {scan_out[*]}]
+
+# scan_en switches between shift and capture. It is timed in scan shift
+# only, since functional mode holds it at 0. Of the 40 ns shift cycle the
+# top takes half, for the tester's 4.0 ns at the top's port and for the
+# top's part of the enable's tree, which is far longer than the north
+# budget would leave. As little as 0 ns checks hold against a change right
+# at the clock edge.
+set scan_en_budget 20.0
+set_input_delay {*}$clk_ref -max $scan_en_budget [get_ports scan_en]
+set_input_delay {*}$clk_ref -min 0.0 [get_ports scan_en]
 
 # MAC stream, south edge
 set mac_budget 6.0

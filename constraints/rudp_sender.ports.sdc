@@ -38,18 +38,28 @@ set_output_delay {*}$ring_ref -max 16.0 [get_ports {ring_out_valid ring_out_data
 set_output_delay {*}$ring_ref -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Test, north edge. Chains 0 to 3 shift on clk and chain 4 on ring_clk.
-# scan_en and test_mode reach registers of both clocks, so they carry a
-# delay on each.
-set_input_delay {*}$clk_ref -max 4.0 [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$clk_ref -min 0.0 [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$ring_ref -max 16.0 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$ring_ref -min 0.0 -add_delay [get_ports {scan_en test_mode}]
+# test_mode reaches registers of both clocks, so it carries a delay on each.
+set_input_delay {*}$clk_ref -max 4.0 [get_ports {test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$clk_ref -min 0.0 [get_ports {test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$ring_ref -max 16.0 -add_delay [get_ports test_mode]
+set_input_delay {*}$ring_ref -min 0.0 -add_delay [get_ports test_mode]
 set_input_delay {*}$ring_ref -max 16.0 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring_ref -min 0.0 [get_ports {scan_in[4]}]
 set_output_delay {*}$clk_ref -max 4.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$clk_ref -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$ring_ref -max 16.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_ref -min 0.0 [get_ports {scan_out[4]}]
+
+# scan_en is timed in scan shift only, since functional mode holds it at 0.
+# The tester lowers it after the last shift edge for capture and raises it
+# after the capture edge. It drives both clocks from one 40 ns cycle and
+# changes scan_en at the same point of it as the scan inputs, so scan_en
+# takes their 4.0 ns after either clock, and as little as 0 ns, which checks
+# hold against a change right at the edge.
+set_input_delay {*}$clk_ref -max 4.0 [get_ports scan_en]
+set_input_delay {*}$clk_ref -min 0.0 [get_ports scan_en]
+set_input_delay {*}$ring_ref -max 4.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_ref -min 0.0 -add_delay [get_ports scan_en]
 
 # Resets are asserted asynchronously and released through a synchronizer in
 # their own domain. Only the wire to the synchronizer is bounded, at a

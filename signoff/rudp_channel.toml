@@ -30,9 +30,14 @@ driver = "sg13g2_buf_4"
 load_ff = 10.0
 
 [[timing.port]]
-name = ["frag_*", "ackd_*", "credit_*", "reg_*", "channel_id*", "rst_n", "scan_*", "test_mode"]
+name = ["frag_*", "ackd_*", "credit_*", "reg_*", "channel_id*", "rst_n", "scan_in*", "scan_out*", "test_mode"]
 input_ns = [0.0, 5.5]
 output_ns = [0.0, 5.5]
+
+# Timed in scan shift only, where the top takes half of the 40 ns shift cycle
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = ["mac_valid", "mac_data*", "mac_last"]

@@ -63,9 +63,15 @@ input_ns = [0.0, 4.2]
 output_ns = [0.0, 4.2]
 
 [[timing.port]]
-name = ["scan_en", "test_mode", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+name = ["test_mode", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# scan_en is timed in scan shift only, on both clocks, and the tester
+# changes it with the scan inputs
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["scan_in[4]", "scan_out[4]"]
