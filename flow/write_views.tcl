@@ -24,6 +24,10 @@ proc set_driving_cell {args} {}
 read_sdc $sdc_func
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
+
+# Functional mode holds the scan enable at 0, which would leave its pin
+# without arcs, so the level above could not time it in scan shift
+unset_case_analysis [get_ports $scan_enable_port]
 set_propagated_clock [all_clocks]
 
 read_spef $build/final.spef
