@@ -89,7 +89,7 @@ xcheck:
 FLAT := $(CHECKS)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
-# Six sessions run side by side
+# Eight sessions run side by side
 FLAT_THREADS ?= 2
 
 # The buses are planned for functional timing. Scan shift holds every
@@ -98,13 +98,20 @@ FLAT_BUSES_func := scripts/flat_buses.tcl
 FLAT_BUSES_shift :=
 FLAT_PORTS_func := scripts/flat_ports.tcl
 FLAT_PORTS_shift :=
+# Functional mode holds the scan enable at 0, so it is timed in scan shift only
+FLAT_SCAN_ENABLE_func :=
+FLAT_SCAN_ENABLE_shift := scan_en
+SCAN_PINS := SCE SCD
 CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(KIT_REF)/sg13g2_sram/lef/$(CHECK_SRAM).lef
 CHANNEL_LEF := build/rudp_channel/views/rudp_channel.lef
 CHANNEL_LIB := build/rudp_channel/views/rudp_channel.slow.lib
 
-# The sign-off run's extracted SPEF of a level at a corner, once the level is routed
-extracted_spef = $(if $(wildcard build/$(1)/final.v),$(firstword $(wildcard build/signoff/$(1)/parasitics/$(2)*.spef)))
+# The sign-off run's extracted SPEF of a level at a corner, once the level is
+# routed. A run of some groups alone names its own folder here.
+SIGNOFF_OUT_rudp_channel ?= build/signoff/rudp_channel
+SIGNOFF_OUT_rudp_sender ?= build/signoff/rudp_sender
+extracted_spef = $(if $(wildcard build/$(1)/final.v),$(firstword $(wildcard $(SIGNOFF_OUT_$(1))/parasitics/$(2)*.spef)))
 flat_spef = $(or $(call extracted_spef,$(1),$(2)),$(FLAT)/$(1).estimated.spef)
 flat_parasitics = $(if $(call extracted_spef,rudp_channel,$(1)),$(if $(call extracted_spef,rudp_sender,$(1)),extracted,mixed),$(if $(call extracted_spef,rudp_sender,$(1)),mixed,estimated))
 flat_tree = $(if $(and $(wildcard build/rudp_channel/final.v),$(wildcard build/rudp_sender/final.v)),1,0)
@@ -127,6 +134,7 @@ env THREADS=$(FLAT_THREADS) LIBS="$(CHECK_LIBERTY_$(2))" TOP=rudp_sender \
   SDC=constraints/rudp_sender.$(1).sdc TREE=$(flat_tree) STAGE=$(flat_stage) MODE=$(1) CORNER=$(2) \
   PARASITICS=$(call flat_parasitics,$(2)) SPEF=$(call flat_spef,rudp_sender,$(2)) \
   BLOCK_SPEFS="rudp_channel $(call flat_spef,rudp_channel,$(2))" BUSES=$(FLAT_BUSES_$(1)) PORTS=$(FLAT_PORTS_$(1)) \
+  SCAN_ENABLE=$(FLAT_SCAN_ENABLE_$(1)) SCAN_PINS="$(SCAN_PINS)" \
   TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(FLAT)/$(1)_$(2).rpt \
   $(CHECKS_TIMER) scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1
 endef
@@ -137,9 +145,20 @@ env THREADS=$(FLAT_THREADS) LIBS="$(CHECK_LIBERTY_$(1))" TOP=rudp_channel \
   NETLISTS="$(call checked_netlist,rudp_channel)" SDC=constraints/rudp_channel.func.sdc \
   TREE=$(flat_tree) STAGE=$(flat_stage) MODE=func CORNER=$(1) \
   PARASITICS=$(call flat_parasitics,$(1)) SPEF=$(call flat_spef,rudp_channel,$(1)) BLOCK_SPEFS= BUSES= \
-  PORTS=$(FLAT_PORTS_func) \
+  PORTS=$(FLAT_PORTS_func) SCAN_ENABLE= SCAN_PINS= \
   TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=1 REPORT=$(FLAT)/rudp_channel_$(1).rpt \
   $(CHECKS_TIMER) scripts/flat_timing.tcl > $(FLAT)/rudp_channel_$(1).log 2>&1
+endef
+
+# The partition alone in scan shift, for the scan enable from its own pin; corner
+define channel_shift
+env THREADS=$(FLAT_THREADS) LIBS="$(CHECK_LIBERTY_$(1))" TOP=rudp_channel \
+  NETLISTS="$(call checked_netlist,rudp_channel)" SDC=constraints/rudp_channel.shift.sdc \
+  TREE=$(flat_tree) STAGE=$(flat_stage) MODE=shift CORNER=$(1) \
+  PARASITICS=$(call flat_parasitics,$(1)) SPEF=$(call flat_spef,rudp_channel,$(1)) BLOCK_SPEFS= BUSES= PORTS= \
+  SCAN_ENABLE=$(FLAT_SCAN_ENABLE_shift) SCAN_PINS="$(SCAN_PINS)" \
+  TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(FLAT)/rudp_channel_shift_$(1).rpt \
+  $(CHECKS_TIMER) scripts/flat_timing.tcl > $(FLAT)/rudp_channel_shift_$(1).log 2>&1
 endef
 
 # Case's SDC, buses, report, port groups
@@ -147,7 +166,15 @@ define flat_case
 env THREADS=2 LIBS="$(CHECK_LIBERTY_slow)" TOP=flat_top \
   NETLISTS="$(CHECK_CASES)/flat_block.v $(CHECK_CASES)/flat_top.v" SDC=$(1) TREE=1 STAGE=case \
   MODE=case CORNER=slow PARASITICS=none SPEF= BLOCK_SPEFS= BUSES=$(2) TIE_CELLS='sg13g2_tie*' \
-  PORTS=$(4) MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(3) $(CHECKS_TIMER) scripts/flat_timing.tcl
+  PORTS=$(4) SCAN_ENABLE= SCAN_PINS= MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(3) $(CHECKS_TIMER) scripts/flat_timing.tcl
+endef
+
+# Scan enable case: top netlist, report
+define scan_enable_case
+env THREADS=2 LIBS="$(CHECK_LIBERTY_slow)" TOP=scan_top \
+  NETLISTS="$(CHECK_CASES)/scan_block.v $(1)" SDC=$(CHECK_CASES)/scan_enable.sdc TREE=1 STAGE=case \
+  MODE=shift CORNER=slow PARASITICS=none SPEF= BLOCK_SPEFS= BUSES= PORTS= SCAN_ENABLE=scan_en SCAN_PINS="$(SCAN_PINS)" \
+  TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(2) $(CHECKS_TIMER) scripts/flat_timing.tcl
 endef
 
 .PHONY: flat-timing
@@ -160,13 +187,17 @@ flat-timing:
 	@pids=""; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),{ $(call flat_session,$(mode),$(corner)); } & pids="$$pids $$!";)) \
 	$(foreach corner,$(FLAT_CORNERS),{ $(call channel_clocks,$(corner)); } & pids="$$pids $$!";) \
+	$(foreach corner,$(FLAT_CORNERS),{ $(call channel_shift,$(corner)); } & pids="$$pids $$!";) \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	{ cat $(FLAT)/rudp_channel.layout.rpt $(FLAT)/rudp_sender.layout.rpt; \
 	  for report in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).rpt)) \
-	    $(foreach corner,$(FLAT_CORNERS),$(FLAT)/rudp_channel_$(corner).rpt); do \
+	    $(foreach corner,$(FLAT_CORNERS),$(FLAT)/rudp_channel_$(corner).rpt $(FLAT)/rudp_channel_shift_$(corner).rpt); do \
 	    test -f $$report || { echo "FAIL: $$report was not written"; continue; }; \
-	    grep -h '^FAIL\|^flat timing\|^clocks of' $$report; done; \
-	  test -f $(FLAT)/func_slow.rpt && sed -n '/^bus /,/^$$/p' $(FLAT)/func_slow.rpt; } | tee $(FLAT)/summary.txt; \
+	    grep -h '^FAIL\|^flat timing\|^timing of\|^clocks of' $$report; done; \
+	  test -f $(FLAT)/func_slow.rpt && sed -n '/^bus /,/^$$/p' $(FLAT)/func_slow.rpt; \
+	  $(PYTHON) scripts/scan_enable.py $(foreach corner,$(FLAT_CORNERS),$(FLAT)/shift_$(corner).rpt) \
+	    $(foreach corner,$(FLAT_CORNERS),$(FLAT)/rudp_channel_shift_$(corner).rpt) \
+	    || echo "FAIL: the scan enable lines were not all read"; } | tee $(FLAT)/summary.txt; \
 	if [ $$failed -ne 0 ] || grep -q '^FAIL' $(FLAT)/summary.txt; then \
 	  echo "flat-timing: FAIL (reports in $(FLAT))"; exit 1; fi; \
 	echo "flat-timing: PASS (reports in $(FLAT))"
@@ -220,6 +251,12 @@ checks-selftest:
 	@$(call expect_failure,$(call flat_case,$(CHECK_CASES)/flat_tight.sdc,$(CHECK_CASES)/flat_buses.tcl,$(CHECKS)/selftest/flat_tight.rpt,),$(CHECKS)/selftest/flat_tight.log,flat timing,flat timing case slow: FAIL)
 	@$(call expect_failure,$(call flat_case,$(CHECK_CASES)/flat.sdc,$(CHECK_CASES)/flat_buses_wrong.tcl,$(CHECKS)/selftest/flat_wrong.rpt,),$(CHECKS)/selftest/flat_wrong.log,flat timing,FAIL: bus case bus: query)
 	@$(call expect_failure,$(call flat_case,$(CHECK_CASES)/flat.sdc,$(CHECK_CASES)/flat_buses.tcl,$(CHECKS)/selftest/flat_unheld.rpt,$(CHECK_CASES)/flat_ports_unheld.tcl),$(CHECKS)/selftest/flat_unheld.log,flat timing,FAIL: port group clock in: no setup path)
+	@{ $(call scan_enable_case,$(CHECK_CASES)/scan_top.v,$(CHECKS)/selftest/scan_enable.rpt) && \
+	  $(PYTHON) scripts/scan_enable.py $(CHECKS)/selftest/scan_enable.rpt; } > $(CHECKS)/selftest/scan_enable.log 2>&1 \
+	  || { cat $(CHECKS)/selftest/scan_enable.log; echo "selftest: the scan enable check failed its good case"; exit 1; }
+	@echo "selftest: scan enable passes its good case"
+	@$(call expect_failure,$(call scan_enable_case,$(CHECK_CASES)/scan_top_unreached.v,$(CHECKS)/selftest/scan_enable_unreached.rpt),$(CHECKS)/selftest/scan_enable_unreached.log,scan enable,does not reach 1 scan flops)
+	@$(call expect_failure,$(PYTHON) scripts/scan_enable.py $(CHECK_CASES)/scan_enable_garbled.rpt,$(CHECKS)/selftest/scan_enable_garbled.log,scan enable,scan enable line not read)
 	@$(PYTHON) scripts/check_tm2_spacing.py $(CHECK_CASES)/tm2_apart.def --lef $(CHECK_LEFS) > $(CHECKS)/selftest/tm2_apart.log 2>&1 \
 	  || { cat $(CHECKS)/selftest/tm2_apart.log; echo "selftest: the TopMetal2 spacing check failed its good case"; exit 1; }
 	@echo "selftest: TopMetal2 spacing passes its good case"

@@ -39,6 +39,62 @@ TABLE_ROWS = {
                              r"(?:(?P<value>-?\d+\.\d+|held|-)\s+)?(?P<where>.*)"),
 }
 
+# Tables whose rows are records, keyed by their first column
+NUMBER = r"-?\d+\.\d+"
+RECORD_ROWS = {
+    "scan enable": re.compile(rf"(?P<name>\S+)\s+(?P<pins>\d+)\s+(?P<buffers>\d+)\s+(?P<setup>{NUMBER})\s+"
+                              rf"(?P<hold>{NUMBER})\s+(?P<min>{NUMBER})\s+(?P<max>{NUMBER})"),
+    "enable pin": re.compile(rf"(?P<name>\S+)\s+(?P<min>{NUMBER})\s+(?P<max>{NUMBER})"),
+}
+ENABLE_TREE = re.compile(r"enable tree of (?P<port>\S+): (?P<buffers>\d+) buffers and inverters in "
+                         r"(?P<levels>\d+) levels, at most (?P<widest>\d+) loads a net")
+
+
+def table_lines(path, lines, table):
+    start = next((index for index, line in enumerate(lines) if line.startswith(table + " ")), None)
+    if start is None:
+        raise InputError(f"{path}: no {table} table")
+    rows = []
+    for line in lines[start + 1:]:
+        if not line.strip():
+            break
+        rows.append(line)
+    if not rows:
+        raise InputError(f"{path}: the {table} table is empty")
+    return rows
+
+
+def read_records(path, lines, table):
+    records = {}
+    for line in table_lines(path, lines, table):
+        match = RECORD_ROWS[table].fullmatch(line.strip())
+        if not match:
+            raise InputError(f"{path}: {table} line not read: {line}")
+        fields = {key: value if key == "name" else float(value) if "." in value else int(value)
+                  for key, value in match.groupdict().items()}
+        if fields["name"] in records:
+            raise InputError(f"{path}: {table} line repeats {fields['name']}")
+        records[fields["name"]] = fields
+    return records
+
+
+def read_enable_tree(path, lines):
+    found = [line for line in lines if line.startswith("enable tree ")]
+    if len(found) != 1:
+        raise InputError(f"{path}: {len(found)} enable tree lines, not one")
+    match = ENABLE_TREE.fullmatch(found[0].strip())
+    if not match:
+        raise InputError(f"{path}: enable tree line not read: {found[0]}")
+    return {key: value if key == "port" else int(value) for key, value in match.groupdict().items()}
+
+
+def read_head(path, lines, design, mode, corner):
+    head = re.fullmatch(r"design (\S+), mode (\S+), corner (\S+)", lines[0]) if lines else None
+    if not head:
+        raise InputError(f"{path}: no design line")
+    if (design and head.group(1) != design) or head.group(2) != mode or head.group(3) != corner:
+        raise InputError(f"{path}: is for {lines[0]}, not {design or 'the flat design'} {mode} {corner}")
+
 
 def check_older(path, inputs):
     stamp = os.path.getmtime(path)
@@ -51,20 +107,16 @@ def check_older(path, inputs):
 
 def read_flat_report(path, design, mode, corner, *tables):
     lines = open(path).read().splitlines()
-    head = re.fullmatch(r"design (\S+), mode (\S+), corner (\S+)", lines[0]) if lines else None
-    if not head:
-        raise InputError(f"{path}: no design line")
-    if (design and head.group(1) != design) or head.group(2) != mode or head.group(3) != corner:
-        raise InputError(f"{path}: is for {lines[0]}, not {design or 'the flat design'} {mode} {corner}")
+    read_head(path, lines, design, mode, corner)
     found = {}
     for table in tables:
-        start = next((index for index, line in enumerate(lines) if line.startswith(table + " ")), None)
-        if start is None:
-            raise InputError(f"{path}: no {table} table")
+        if table in RECORD_ROWS:
+            found[table] = read_records(path, lines, table)
+            if table == "scan enable":
+                found["enable tree"] = read_enable_tree(path, lines)
+            continue
         rows = {}
-        for line in lines[start + 1:]:
-            if not line.strip():
-                break
+        for line in table_lines(path, lines, table):
             match = TABLE_ROWS[table].fullmatch(line.strip())
             if not match:
                 raise InputError(f"{path}: {table} line not read: {line}")
@@ -74,8 +126,6 @@ def read_flat_report(path, design, mode, corner, *tables):
                 raise InputError(f"{path}: {table} line without slack: {line}")
             key = (fields["name"], fields["way"], fields["side"]) if "way" in fields else (fields["name"], fields["side"])
             rows[key] = (value if value in (None, "held") else float(value), fields["where"])
-        if not rows:
-            raise InputError(f"{path}: the {table} table is empty")
         found[table] = rows
     netlists = next((line.split()[1:] for line in lines if line.startswith("netlists ")), None)
     parasitics = next((line for line in lines if line.startswith("parasitics ")), "")
@@ -92,7 +142,7 @@ def read_flat_report(path, design, mode, corner, *tables):
     faults = [line for line in lines if line.startswith("FAIL")]
     if faults:
         raise InputError(f"{path}: {faults[0]}")
-    verdict = [line for line in lines if re.match(r"(flat timing|clocks of) .*: (PASS|DONE)\b", line)]
+    verdict = [line for line in lines if re.match(r"(flat timing|timing of|clocks of) .*: (PASS|DONE)\b", line)]
     if not verdict:
         raise InputError(f"{path}: no PASS or DONE line")
     return {"path": path, "spefs": spefs, "netlists": netlists, "tables": found}

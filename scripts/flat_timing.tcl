@@ -222,6 +222,170 @@ if {$::env(PORTS) ne ""} {
   }
 }
 
+# Scan enable, from its port through its buffer tree to the enable pin of
+# every scan flop. A net that enters a block continues on the block's net of
+# the same name as its pin, as in a netlist written by the layout tool.
+proc owner_of {name} {
+  if {[regexp {^([^/]+)/} $name -> instance] && [get_property [get_cells $instance] is_hierarchical]} {
+    return $instance
+  }
+  return $::env(TOP)
+}
+
+proc latest_arrival {pin} {
+  return [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+}
+
+proc earliest_arrival {pin} {
+  return [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+}
+
+proc enable_tree {port} {
+  set buffers {}
+  set loads {}
+  set entries {}
+  set levels 0
+  set widest 0
+  set front [get_nets -of_objects $port]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set pins [get_pins -quiet -of_objects $net -filter "direction==input"]
+      set widest [expr {max($widest, [llength $pins])}]
+      while {[llength $pins]} {
+        set pin [lindex $pins 0]
+        set pins [lrange $pins 1 end]
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_hierarchical]} {
+          set inner [get_nets -quiet [get_full_name $pin]]
+          if {![llength $inner]} { error "no net [get_full_name $pin] inside the block" }
+          set inside [get_pins -quiet -of_objects $inner -filter "direction==input"]
+          dict set entries [get_full_name $pin] $inside
+          lappend pins {*}$inside
+          continue
+        }
+        set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
+        if {![llength $outputs]} continue
+        set master [get_lib_cells -quiet */[get_property $cell ref_name]]
+        if {[llength $outputs] == 1 && [llength $master]
+            && ([get_property $master is_buffer] || [get_property $master is_inverter])} {
+          lappend buffers $cell
+          lappend next [get_nets -of_objects $outputs]
+        } else {
+          lappend loads $pin
+        }
+      }
+    }
+    if {[llength $next]} { incr levels }
+    set front $next
+  }
+  return [list $buffers $loads $entries $levels $widest]
+}
+
+proc report_scan_enable {port_name enable_name data_name} {
+  global faults
+  set port [get_ports -quiet $port_name]
+  if {![llength $port]} {
+    lappend faults "scan enable: no port $port_name"
+    return
+  }
+  set port_pin [sta::get_port_pin $port]
+  set port_early [earliest_arrival $port_pin]
+  set port_late [latest_arrival $port_pin]
+  lassign [enable_tree $port] buffers loads entries levels widest
+
+  # Every scan flop's enable must be among the loads, and each load is
+  # grouped by the level that holds it
+  set reached [dict create]
+  foreach pin $loads { dict set reached [get_full_name $pin] $pin }
+  set enables {}
+  set missing {}
+  foreach register [all_registers -edge_triggered] {
+    set names [lmap pin [get_pins -of_objects $register] { get_property $pin lib_pin_name }]
+    if {$enable_name ni $names || $data_name ni $names} continue
+    set name "[get_full_name $register]/$enable_name"
+    if {[dict exists $reached $name]} {
+      lappend enables [dict get $reached $name]
+      dict unset reached $name
+    } else {
+      lappend missing $name
+    }
+  }
+  if {![llength $enables]} { lappend faults "scan enable: no scan flop found" }
+  if {[llength $missing]} {
+    lappend faults "scan enable: $port_name does not reach [llength $missing] scan flops, e.g. [join [lrange $missing 0 2] {, }]"
+  }
+  set hierarchical [llength [get_cells -quiet -filter "is_hierarchical==1" *]]
+  set groups {}
+  foreach pin $enables {
+    dict lappend groups [owner_of [get_full_name $pin]] $pin
+    if {$hierarchical} { dict lappend groups flat $pin }
+  }
+  foreach pin [dict values $reached] {
+    dict lappend groups other $pin
+    if {$hierarchical} { dict lappend groups flat $pin }
+  }
+  set owned {}
+  foreach cell $buffers {
+    dict incr owned [owner_of [get_full_name $cell]]
+    if {$hierarchical} { dict incr owned flat }
+  }
+
+  note ""
+  note "enable tree of $port_name: [llength $buffers] buffers and inverters in $levels levels, at most $widest loads a net"
+  note [format "%-20s %6s %7s %9s %9s %9s %9s" "scan enable" pins buffers "setup ns" "hold ns" "min ns" "max ns"]
+  set order {}
+  foreach group [lsort [dict keys $groups]] { if {$group ni {other flat}} { lappend order $group } }
+  foreach group {other flat} { if {[dict exists $groups $group]} { lappend order $group } }
+  set untimed {}
+  foreach group $order {
+    set setup {}
+    set hold {}
+    set early {}
+    set late {}
+    foreach pin [dict get $groups $group] {
+      foreach side {max min} {
+        set slack [get_property $pin slack_$side]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+          lappend untimed "[get_full_name $pin] ($side)"
+        } elseif {$side eq "max"} {
+          lappend setup $slack
+        } else {
+          lappend hold $slack
+        }
+      }
+      lappend early [expr {[earliest_arrival $pin] - $port_early}]
+      lappend late [expr {[latest_arrival $pin] - $port_late}]
+    }
+    if {![llength $setup] || ![llength $hold]} continue
+    note [format "%-20s %6d %7d %9.3f %9.3f %9.3f %9.3f" $group [llength [dict get $groups $group]] \
+      [expr {[dict exists $owned $group] ? [dict get $owned $group] : 0}] [tcl::mathfunc::min {*}$setup] \
+      [tcl::mathfunc::min {*}$hold] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+  }
+  if {[llength $untimed]} {
+    lappend faults "scan enable: [llength $untimed] checks without a timed path, e.g. [join [lrange $untimed 0 2] {, }]"
+  }
+
+  # Arrival at each block's pin, taken at the first loads inside it
+  if {![dict size $entries]} return
+  note ""
+  note [format "%-20s %9s %9s" "enable pin" "min ns" "max ns"]
+  foreach name [lsort [dict keys $entries]] {
+    set inside [dict get $entries $name]
+    if {![llength $inside]} {
+      lappend faults "scan enable: nothing loads $name inside the block"
+      continue
+    }
+    note [format "%-20s %9.3f %9.3f" $name \
+      [tcl::mathfunc::min {*}[lmap pin $inside { expr {[earliest_arrival $pin] - $port_early} }]] \
+      [tcl::mathfunc::max {*}[lmap pin $inside { expr {[latest_arrival $pin] - $port_late} }]]]
+  }
+}
+
+if {$::env(SCAN_ENABLE) ne ""} {
+  report_scan_enable $::env(SCAN_ENABLE) {*}$::env(SCAN_PINS)
+}
+
 # Clock arrival at the registers of each level and of the flat design, the
 # mean of early and late at each clock pin, with macros apart
 proc arrival_groups {clock} {
@@ -291,6 +455,9 @@ if {[llength $faults]} {
 }
 if {$::env(CLOCKS_ONLY) eq "1"} {
   note "clocks of $::env(TOP) $::env(MODE) $::env(CORNER): $verdict ($label)"
+} elseif {![llength [get_cells -quiet -filter "is_hierarchical==1" *]]} {
+  note [format "timing of %s %s %s: %s, setup %.3f ns, hold %.3f ns (%s)" $::env(TOP) $::env(MODE) $::env(CORNER) \
+    $verdict $setup $hold $label]
 } else {
   note [format "flat timing %s %s: %s, setup %.3f ns, hold %.3f ns (%s)" $::env(MODE) $::env(CORNER) $verdict $setup $hold $label]
 }

@@ -1,0 +1,22 @@
+// Good case of the scan enable check: the enable reaches the top's flop and both blocks through buffers
+module scan_top (clk, scan_en, scan_in, data_in, scan_out, data_out);
+ input clk;
+ input scan_en;
+ input scan_in;
+ input data_in;
+ output scan_out;
+ output data_out;
+ wire high;
+ wire enable;
+ wire chain0;
+ wire chain1;
+ wire result0;
+ wire result1;
+
+ sg13g2_tiehi tie (.L_HI(high));
+ sg13g2_buf_4 enable_root (.A(scan_en), .X(enable));
+ scan_block u_block0 (.clk(clk), .scan_en(enable), .scan_in(scan_in), .data_in(data_in), .scan_out(chain0), .data_out(result0));
+ scan_block u_block1 (.clk(clk), .scan_en(enable), .scan_in(chain0), .data_in(result0), .scan_out(chain1), .data_out(result1));
+ sg13g2_sdfrbpq_1 sink (.CLK(clk), .D(result1), .SCD(chain1), .SCE(enable), .RESET_B(high), .Q(data_out));
+ sg13g2_buf_1 scan_out_buffer (.A(data_out), .X(scan_out));
+endmodule
