@@ -42,15 +42,20 @@ signoff-rudp_sender: check-power-sources
 # RUN_NAME names the run in them.
 RUN_NAME ?= unnamed
 HANDOFF_RUN = $(RUN_NAME)
-FLAT_REPORTS := $(foreach report,func_slow func_fast rudp_channel_slow rudp_channel_fast,build/checks/flat/$(report).rpt)
+FLAT_REPORTS := $(foreach report,func_slow func_fast rudp_channel_slow rudp_channel_fast shift_slow shift_fast \
+  rudp_channel_shift_slow rudp_channel_shift_fast,build/checks/flat/$(report).rpt)
 
 .PHONY: budgets budgets-selftest
 comma := ,
 budgets:
 	python3 scripts/budgets.py --run "$(HANDOFF_RUN)" --rtl rtl/rudp_channel.sv --groups scripts/flat_ports.tcl \
-	  --clock-sdc constraints/rudp_channel.func.sdc --ports-sdc constraints/rudp_channel.ports.sdc \
+	  --clock-sdc constraints/rudp_channel.func.sdc --shift-sdc constraints/rudp_channel.shift.sdc \
+	  --ports-sdc constraints/rudp_channel.ports.sdc \
 	  --block-setup build/checks/flat/rudp_channel_slow.rpt --block-hold build/checks/flat/rudp_channel_fast.rpt \
-	  --flat-setup build/checks/flat/func_slow.rpt --flat-hold build/checks/flat/func_fast.rpt --doc doc/budgets.rst
+	  --flat-setup build/checks/flat/func_slow.rpt --flat-hold build/checks/flat/func_fast.rpt \
+	  --block-shift-setup build/checks/flat/rudp_channel_shift_slow.rpt \
+	  --block-shift-hold build/checks/flat/rudp_channel_shift_fast.rpt \
+	  --flat-shift-setup build/checks/flat/shift_slow.rpt --flat-shift-hold build/checks/flat/shift_fast.rpt --doc doc/budgets.rst
 
 # Bus plan of the hand-off: routed length, layers, repeaters, stations and flat slack
 .PHONY: bus-plan bus-plan-selftest
@@ -67,8 +72,11 @@ BUS_PLAN_BAD = python3 scripts/bus_plan.py --run case --def $(or $(1),/dev/null)
   --block-def $(or $(3),/dev/null) --rtl rtl/rudp_channel.sv --setup-report $(or $(4),/dev/null) \
   --hold-report /dev/null --doc /dev/null
 BUDGETS_BAD = python3 scripts/budgets.py --run case --rtl rtl/rudp_channel.sv --groups scripts/flat_ports.tcl \
-  --clock-sdc constraints/rudp_channel.func.sdc --ports-sdc $(or $(1),constraints/rudp_channel.ports.sdc) \
-  --block-setup $(or $(2),/dev/null) --block-hold /dev/null --flat-setup /dev/null --flat-hold /dev/null --doc /dev/null
+  --clock-sdc constraints/rudp_channel.func.sdc --shift-sdc constraints/rudp_channel.shift.sdc \
+  --ports-sdc $(or $(1),constraints/rudp_channel.ports.sdc) \
+  --block-setup $(or $(2),/dev/null) --block-hold /dev/null --flat-setup /dev/null --flat-hold /dev/null \
+  --block-shift-setup /dev/null --block-shift-hold /dev/null --flat-shift-setup /dev/null --flat-shift-hold /dev/null \
+  --doc /dev/null
 
 # Command, log, generator, message that the failure must show
 define handoff_bad_case
