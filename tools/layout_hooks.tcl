@@ -4,6 +4,6 @@
 # The tree builder spends skew on data paths unless a limit bounds it
 dict set tool_options clock_tree_synthesis [list -max_skew $cts_max_skew]
 
-# Ports under case analysis keep all their loads unless asked, and scan_en
-# is one of them in both modes
+# Ports under case analysis keep all their loads unless asked. test_mode is
+# one of them in both modes, and scan_en in functional mode
 dict set tool_options repair_design {-case_ports}
