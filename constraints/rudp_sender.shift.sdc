@@ -23,5 +23,4 @@ source constraints/rudp_sender.ports.sdc
 # against each clock and of the crossings' core period, which the enable's
 # tree into the partitions alone exceeds. Hold is still checked against the
 # edge of each clock.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_en]
