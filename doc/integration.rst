@@ -261,12 +261,53 @@ Ports                            Clock        Outside Setup,     Hold,
 ``scan_out[4]``                  ``ring_clk`` 16.0    +22.300    +0.387
 ================================ ============ ======= ========== ==========
 
-``scan_en`` and ``test_mode`` carry a budget of 4.0 ns on ``clk`` and
-16.0 ns on ``ring_clk``, but both timed modes hold them constant and no
-path from them is timed. Their switching between shift and capture is
-not checked, and capture itself (``scan_en`` at 0 with ``test_mode`` at 1)
-is not a timed mode. The tester should switch them with both clocks
+``test_mode`` stays at 1 through shift and capture. Both timed modes hold
+it constant, so the tester should change it only with both clocks
 stopped.
+
+``scan_en`` is timed in scan shift. The tester lowers it after the last
+shift edge of a load and raises it again after the capture edge, at the
+shift rate. Because the shift mode leaves ``scan_en`` free, the same
+timing covers a capture edge at 25 MHz (``scan_en`` at 0 with
+``test_mode`` at 1). A capture at the functional clock rate is not timed.
+
+The tester may change ``scan_en`` from 0 to 4.0 ns after the mean clock
+arrival at the registers of either clock, as it does the scan inputs, and
+the change must reach every scan flop within one shift period. At the
+pins this window lies as follows after the rising edge of each clock at
+its own pin, with the mean arrival at all registers of both levels (run
+scan-1, commit 1a8174e, flat timing).
+
+============ ====== ============ ==================
+Clock        Corner Mean arrival ``scan_en`` may
+                    ns           change, ns
+============ ====== ============ ==================
+``clk``      slow   2.010        2.010 to 6.010
+``clk``      fast   0.844        0.844 to 4.844
+``ring_clk`` slow   0.523        0.523 to 4.523
+``ring_clk`` fast   0.217        0.217 to 4.217
+============ ====== ============ ==================
+
+Over both corners that is 2.0 to 4.8 ns after the rising edge of ``clk``
+at its pin, or 2.0 to 4.2 ns after it where the tester raises
+``ring_clk`` at the same time. The layout keeps some margin beyond the
+window. In the same run the worst hold slack of ``scan_en`` is +0.111 ns
+at the fast corner, at ``u_core_reset_sync.meta``, and its worst setup
+slack is +21.686 ns at the slow corner, at a flop of ``u_channel1``.
+
+The enable's tree reaches the 11,260 scan flops through 2,457 buffers and
+inverters, 337 of them in the top and 530 in each partition. Its
+insertion delay from the ``scan_en`` pin, the least at the fast corner and
+the most at the slow corner, is given below in ns (run scan-1, flat
+timing).
+
+========================== ====== ======= =======
+Enable pins of             Pins   Min     Max
+========================== ====== ======= =======
+the top's own scan flops   1,752  0.097   7.683
+the partitions' scan flops 9,508  1.299   11.713
+the partitions' pins       4      1.186   5.654
+========================== ====== ======= =======
 
 Power
 -----

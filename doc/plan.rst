@@ -54,7 +54,12 @@ Clock        Where                                 ``func``     ``shift``
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in both modes.
 Timing is signed off at the slow corner (1.08 V, 125 C) for setup and at
 the slow and fast corners for hold, with 5% OCV on cells and nets. In
-``shift`` the ports ``scan_en`` and ``test_mode`` are held at 1.
+``shift`` the port ``test_mode`` is held at 1, and ``scan_en`` is timed as
+data to the enable of every scan flop, because the tester switches it
+between shift and capture at the shift rate. At the top's port the tester
+may change it up to 4.0 ns after either clock, and it must settle at every
+flop within one shift period of that change. The partition gives the top
+half of the shift period on its own ``scan_en`` pin.
 
 The core reset is synchronized once in the top and reaches each
 partition through one register stage, so the four channels and the top

@@ -48,6 +48,12 @@ release-2 (3f82667)     rudp_channel sign-off   +0.251 0      +0.055  —       
 release-2 (3f82667)     rudp_sender  sign-off   +1.289 0      +0.106  —        0    184,450 (6,678,815)
 release-2 (3f82667)     flat         sign-off   +0.417 0      +0.095  —        —    —
 antenna-2 (3f82667)     both         final      —      —      —       —        0    —
+scan-0 (57105bd)        rudp_channel sign-off   +0.251 0      +0.055  —        —    —
+scan-0 (57105bd)        rudp_sender  sign-off   +1.289 0      +0.106  —        —    —
+scan-0 (57105bd)        flat         sign-off   +0.417 0      +0.095  —        —    —
+scan-1 (1a8174e)        rudp_channel sign-off   +0.155 0      +0.053  —        —    —
+scan-1 (1a8174e)        rudp_sender  sign-off   +0.908 0      +0.096  —        —    —
+scan-1 (1a8174e)        flat         sign-off   +1.020 0      +0.092  —        —    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -76,3 +82,6 @@ Records
   (runs release-1 and station-1).
 * ``release.rst``: the release run, one clean ``make signoff`` of both
   levels with every project check (runs release-1 and release-2).
+* ``scan_enable.rst``: ``scan_en`` timed in scan shift at both levels and
+  flat, with its budget, slack and insertion delay (runs scan-0 and
+  scan-1). Only sign-off's timing group ran in these runs.
