@@ -57,6 +57,12 @@ corner-2 (01949b8)      rudp_sender  final      +0.565 0      +0.079  3,337    0
 trial-ch (01949b8)      rudp_channel sign-off   +0.089 0      +0.064  —        0    248,370 (1,096,778)
 trial-top (01949b8)     rudp_sender  sign-off   +0.308 0      +0.074  —        open 191,849 (5,911,596)
 trial-flat (01949b8)    flat         sign-off   +0.309 0      +0.074  —        —    —
+scan-0 (57105bd)        rudp_channel sign-off   +0.251 0      +0.055  —        —    —
+scan-0 (57105bd)        rudp_sender  sign-off   +1.289 0      +0.106  —        —    —
+scan-0 (57105bd)        flat         sign-off   +0.417 0      +0.095  —        —    —
+scan-1 (1a8174e)        rudp_channel sign-off   +0.155 0      +0.053  —        —    —
+scan-1 (1a8174e)        rudp_sender  sign-off   +0.908 0      +0.096  —        —    —
+scan-1 (1a8174e)        flat         sign-off   +1.020 0      +0.092  —        —    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -88,3 +94,6 @@ Records
 * ``compact_outline.rst``: the trials that chose the partition's width and
   the place of the FIFO macros for release 1.1 (runs ch-1018 to corner-2),
   and the fixes to the floorplan that they showed.
+* ``scan_enable.rst``: ``scan_en`` timed in scan shift at both levels and
+  flat, with its budget, slack and insertion delay (runs scan-0 and
+  scan-1). Only sign-off's timing group ran in these runs.
