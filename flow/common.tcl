@@ -132,7 +132,7 @@ proc scene_slack {scene side} {
   with_output_to_variable text {report_checks -path_delay $side -scenes $scene -format slack_only -digits 3}
   set worst ""
   foreach line [split $text \n] {
-    if {[string trim $line] eq "" || [regexp {^Group\s+Slack$} $line] || [regexp {^-+$} $line]} continue
+    if {[string trim $line] eq "" || [regexp {^Group\s+Slack$|^-+$|^\[(INFO|WARNING) } $line]} continue
     # A group's name may hold spaces, as "path delay" does
     if {![regexp {^\S.*\s(-?[0-9.]+)$} $line -> slack]} { error "slack line not read: $line" }
     if {$worst eq "" || $slack < $worst} { set worst $slack }
