@@ -28,6 +28,31 @@ foreach group [$block getGroups] {
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 
+# Global placement leaves a few of the top's cells over the partitions,
+# and the legalizer would take each to the nearest free row, which can be
+# in the MAC port rows a millimetre from its loads. Such cells are moved up
+# to the strip's floor at the same x first. The MAC ports have no logic of
+# the top before their buffers go in below.
+set strip_floor 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne $sram_master} {
+    set strip_floor [expr {max($strip_floor, [[$inst getBBox] yMax])}]
+  }
+}
+if {$strip_floor > 0} {
+  set lifted 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    if {$y < $strip_floor} {
+      $inst setLocation $x $strip_floor
+      incr lifted
+    }
+  }
+  puts "placement: $lifted cells lifted from over the partitions to the strip"
+}
+
 # The regions guide global placement only. The legalizer keeps a region's
 # rows for its own group, so it would move the logic and buffers that
 # belong to no group out of the region, up to 2 mm from their loads. With
