@@ -108,6 +108,16 @@ old feed points, and its goals lacked the bench's figure because the
 bench was not run). The columns arrangement was not tried with a taller
 strip, because the area goal leaves no more than about 312 um.
 
+The picture of that layout showed a line of wires down the channel
+between ``u_channel0`` and ``u_channel1`` to the MAC port rows. Global
+placement had left 259 of the top's cells over the partitions, and the
+legalizer took them to the nearest free row, for some the MAC port rows
+a millimetre below their loads (``_03531_`` of ``u_answer_station0`` at
+y = 11 um). The placement stage now lifts such cells to the strip's floor
+at the same x before legalizing. The largest legalization move fell from
+543 to 22 um, and the flow's setup slack rose from +0.565 to +0.713 ns
+(with ``scan_en`` timed in shift, runs/scan_enable.rst).
+
 Units where the data flow puts them
 -----------------------------------
 
