@@ -115,8 +115,9 @@ legalizer took them to the nearest free row, for some the MAC port rows
 a millimetre below their loads (``_03531_`` of ``u_answer_station0`` at
 y = 11 um). The placement stage now lifts such cells to the strip's floor
 at the same x before legalizing. The largest legalization move fell from
-543 to 22 um, and the flow's setup slack rose from +0.565 to +0.713 ns
-(with ``scan_en`` timed in shift, runs/scan_enable.rst).
+543 to 22 um. The flow's own worst setup, with ``scan_en`` timed in
+shift (runs/scan_enable.rst), went from +0.992 to +0.713 ns, and its worst
+path is now the MAC output ``mac0_data[7]`` through its port buffer.
 
 Units where the data flow puts them
 -----------------------------------
