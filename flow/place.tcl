@@ -62,6 +62,17 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # Buffers at the ports, then slew, capacitance and fanout
 buffer_ports
+
+# buffer_ports leaves out the inputs that functional mode holds by case
+# analysis. scan_en is timed in shift, and test_mode is held in both modes,
+# and each gets its port buffer here. The port's own net is then kept as it
+# is, so that no later repair hangs a load on it ahead of the buffer.
+foreach port [list $scan_enable_port $test_mode_port] {
+  set net [[$block findBTerm $port] getNet]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name ${port}_port -net_name ${port}_port
+  set_dont_touch [get_nets [$net getName]]
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

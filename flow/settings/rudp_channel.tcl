@@ -36,6 +36,7 @@ set topmetal1_width 4.0
 set topmetal1_pitch 60.0
 
 # Placement
+set port_buffer_cell sg13g2_buf_4
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 

@@ -65,6 +65,7 @@ set topmetal2_width 4.0
 set topmetal2_pitch 60.0
 
 # Placement
+set port_buffer_cell sg13g2_buf_4
 set place_density 0.50
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
