@@ -48,6 +48,19 @@ if {[llength $port_hold_inputs]} {
   }
   puts "eco: [dict size $port_registers] registers behind the inputs get a hold margin of $port_hold_margin ns"
 }
+# scan_en reaches every scan flop, so a margin on their clocks would pad
+# every functional path into them as well. Its margin in shift is taken
+# instead as an earlier minimum input delay of the port, on each clock that
+# the constraints time it against.
+if {$scan_enable_hold_margin > 0} {
+  set_mode shift
+  set add {}
+  foreach clock $scan_enable_clocks {
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$scan_enable_hold_margin}] {*}$add [get_ports $scan_enable_port]
+    set add -add_delay
+  }
+  puts "eco: $scan_enable_port keeps a hold margin of $scan_enable_hold_margin ns in shift"
+}
 report_stage_timing 9_eco_margins
 
 # Cells as routed, to tell inserted, resized and moved ones afterwards

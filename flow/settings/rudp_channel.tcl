@@ -70,3 +70,5 @@ set eco_setup_margin 0.0
 set eco_hold_margin 0.0
 set port_hold_inputs {}
 set port_hold_margin 0.0
+set scan_enable_clocks {clk}
+set scan_enable_hold_margin 0.0
