@@ -154,11 +154,12 @@ handoff-constraints: handoff-sdc
 	@$(foreach mode,func shift,$(call sdc_verdict,$(mode),$(HANDOFF_LOGS)/sdc,$(HANDOFF_LOGS)/sdc_$(mode).log,) &&) true
 
 # The top's timing model against its netlist, both under the standalone SDC.
-# The model folds the block's clock latency into its reset arcs, which the
-# SDC bounds with -ignore_clock_latency, so the two reset ports read looser
-# in the model and are reported apart. Elsewhere the tables agree within
-# 6 ps, and 20 ps is allowed for their interpolation.
-HANDOFF_MODEL_GAPS := rst_n ring_rst_n
+# The model folds the block's clock latency into the arcs of the ports that
+# the SDC bounds with -ignore_clock_latency, the two resets and, in shift,
+# scan_en, so those read looser in the model and are reported apart.
+# Elsewhere the tables agree within 6 ps, and 20 ps is allowed for their
+# interpolation.
+HANDOFF_MODEL_GAPS := rst_n ring_rst_n scan_en
 
 handoff-model: handoff-views handoff-constraints
 	@mkdir -p $(HANDOFF_LOGS)/model
