@@ -278,8 +278,8 @@ in two bands along the strip's floor. A box that would need a third band
 shares the box that it overlaps most, and a box that falls in a unit's
 region joins that region. For the fragment bus the span runs from the
 ``frag_*`` pins of ``u_channel0`` (772 um) to those of ``u_channel3``
-(3887 um), so its station sits at x = 2329 um and no segment exceeds
-about 1.6 mm. The flat slack of each bus is reported by
+(3887 um), so its station sits at x = 2329 um. The longest segment of any
+bus is 1.94 mm, on the register bus out (run release-4). The flat slack of each bus is reported by
 ``make flat-timing`` and the bus plan (doc/bus_plan.rst).
 
 Repair after routing
