@@ -12,46 +12,75 @@ and the register ring node).
 
 ![Top level, routed: four partitions in a row along the south edge, the top's strip above them](runs/rudp_sender.png)
 
-**Release 1.0, signed off.** One `make signoff` of commit 3f82667 from a
-clean clone and an empty build folder (run release-2, 31 min) rebuilt
+**Release 1.1, signed off.** One `make signoff` of commit 8b30789 from a
+clean clone and an empty build folder (run release-4, 27 min) rebuilt
 both levels to GDS and gave SIGNOFF PASS for `rudp_channel` and for
-`rudp_sender`. Every project check of that run passed: flat timing in
-both modes at the slow and fast corners, the bus plan, the scan shift
-through every chain, the four-state check after reset, the TopMetal2
-spacing, the clock slew, the power feed points and the acknowledgment
-latency at all four channels. `make handoff` then built and read back
-every hand-off view. Every figure below comes from release-2
-(runs/release.rst).
+`rudp_sender`, with the top's die-area goal of 5,950,000 um2. Every
+project check of that run passed: flat timing in both modes at the slow
+and fast corners, the bus plan, the scan shift through every chain, the
+four-state check after reset, the TopMetal2 spacing, the clock slew, the
+power feed points and the acknowledgment latency at all four channels.
+`make handoff` then built and read back every hand-off view. Every figure
+below comes from release-4 (runs/release_1_1.rst).
+
+Release 1.1 keeps the RTL and the testbench of release 1.0 and changes
+the outline: the partition is taller and narrower at the same area and
+utilization, so the top's strip and die shrink by 11%
+(runs/compact_outline.rst, doc/plan.rst). It also times `scan_en` in scan
+shift at both levels and flat (runs/scan_enable.rst).
 
 ## Targets and results
 
-| Target | Goal | Measured in release-2 |
+| Target | Goal | Measured in release-4 |
 | --- | --- | --- |
-| Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.251 ns (slow), hold +0.055 ns (fast) |
-| Core clock, top | 8.333 ns, both modes, 5% OCV | setup +1.289 ns (slow), hold +0.106 ns (fast) |
-| Core clock, flat across both levels | non-negative slack, func and shift, slow and fast | setup +0.417 ns, hold +0.095 ns |
-| Every planned bus, flat | non-negative slack | worst +2.937 ns setup, +0.160 ns hold (acknowledgment dispatch), `doc/bus_plan.rst` |
-| Bus segments | about 2.5 mm or less | 2.24 mm at most |
+| Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.113 ns (slow), hold +0.064 ns (fast) |
+| Core clock, top | 8.333 ns, both modes, 5% OCV | setup +0.634 ns (slow), hold +0.067 ns (fast) |
+| Core clock, flat across both levels | non-negative slack, func and shift, slow and fast | setup +0.635 ns, hold +0.067 ns |
+| Every planned bus, flat | non-negative slack | worst +2.565 ns setup (fragment bus), +0.377 ns hold (register bus out), `doc/bus_plan.rst` |
+| Bus segments | about 2.5 mm or less | 1.94 mm at most |
 | Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel |
 | Intake rate, workload | one 64-bit word per cycle | 100% |
 | Short and unbalanced fragments | computed ceiling 35.6 / 82.8 / 99.2 / 33.3 % | 35.5 / 82.4 / 100 / 33.4 % |
-| Die area, partition | 1,098,300 um2 or less | 1,098,236 um2 (1088.16 x 1009.26 um) |
-| Die area, top | 6,679,000 um2 or less | 6,678,815 um2 (4473.12 x 1493.10 um, 3.0:1, 20 um channels) |
-| Partition cells | 16,000 (estimate) | 8,568 logic cells, 12,140 placed |
-| Top cells of its own | 13,000 (estimate) | 4,741 logic cells, 10,411 placed |
-| Whole design | about 77,000 placed (estimate) | 39,013 logic cells, 58,971 placed |
-| Static IR drop | 1.5% per level, 3% in all | partition 0.034%, top 0.571% |
+| Die area, partition | 1,098,300 um2 or less | 1,096,778 um2 (1018.08 x 1077.30 um) |
+| Die area, top | 5,950,000 um2 or less | 5,911,596 um2 (4192.80 x 1409.94 um, 2.97:1, 20 um channels) |
+| Partition cells | 16,000 (estimate) | 8,568 logic cells, 12,690 placed |
+| Top cells of its own | 13,000 (estimate) | 4,738 logic cells, 11,226 placed |
+| Whole design | about 77,000 placed (estimate) | 39,010 logic cells, 61,986 placed |
+| Static IR drop | 1.5% per level, 3% in all | partition 0.046%, top 0.809% |
 | Coverage | 90% lines and branches | partition 100% / 99.4%, top 99.7% / 99.1% |
 | Mutants | 85% caught, 70% in control | partition 28 of 30, top 30 of 30 |
 | DRC and LVS, both levels | clean | clean (density rules not checked, see below) |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide |
+| `scan_en` in scan shift, flat | non-negative slack | timed at every scan flop of both levels (doc/integration.rst) |
 | Hand-off views | every view read back by its consumer | 16 files, all read back (`make handoff`) |
 
+The outline against release 1.0 (run release-2):
+
+| Figure | Release 1.0 (release-2) | Release 1.1 (release-4) |
+| --- | --- | --- |
+| Top die | 4473.12 x 1493.10 um, 6,678,815 um2 | 4192.80 x 1409.94 um, 5,911,596 um2 |
+| Partition | 1088.16 x 1009.26 um, 1,098,236 um2 | 1018.08 x 1077.30 um, 1,096,778 um2 |
+| Strip, partitions' top edge to the die's edge | 453.6 um | 302.4 um |
+| Partition, starting utilization | 52.0% | 51.9% |
+| Partition, final cells over core less macros | 54.5% | 55.8% |
+| Top, final cells over core less macros and partitions | 10.0% | 17.5% |
+| Top's die-area goal | 6,679,000 um2 | 5,950,000 um2 |
+
 The cell counts are about half of the requirements' estimates; nothing
-was added to reach them (runs/first_synthesis.rst). Outside the release
-run, the kit's antenna deck in a stricter form, which credits a diode only
-where it is already joined at the level checked, found no marker on the
-release GDS of either level (run antenna-2, runs/antenna_strict.rst).
+was added to reach them (runs/first_synthesis.rst).
+
+## Releases
+
+| Release | Commit | Run | Top's die-area goal |
+| --- | --- | --- | --- |
+| 1.0 | 3f82667 (documents e6bed1f) | release-2 | 6,679,000 um2 |
+| 1.1 | 8b30789 (`make handoff` at 86e1371, which changes only the hand-off's model check) | release-4 | 5,950,000 um2 |
+
+Release 1.0 is rebuilt from its own commit with the same `make signoff`.
+Its `signoff/rudp_sender.limits.toml` holds the earlier goal of
+6,679,000 um2, which its outline of 6,678,815 um2 meets. That file is
+no longer the locked copy, so at that commit sign-off's `lock` check
+fails on it; this was not run again here.
 
 ## Open items
 
@@ -60,18 +89,28 @@ with a caveat:
 
 - The kit's density rules were not checked at either level. Metal fill
   is added when the chip is assembled, not in this block, so the block
-  is handed over without fill. The top's strip is mostly empty, so the
-  chip's fill will be heavy there (doc/integration.rst).
-- No bench run raises `test_mode`. Mutant 17 of the top, a clock gate's
-  test enable, is set aside in the sign-off and caught by the scan shift
-  check on the netlist (runs/signoff_rudp_sender.rst).
+  is handed over without fill. The top's strip is still mostly empty, so
+  the chip's fill will be heavy there (doc/integration.rst).
+- No bench run raises `test_mode` or switches `scan_en`. Mutant 17 of the
+  top, a clock gate's test enable, is set aside in the sign-off and
+  caught by the scan shift check on the netlist
+  (runs/signoff_rudp_sender.rst). Capture at the functional clock rate
+  is not timed; shift mode times capture at the 25 MHz shift clock.
+- `scan_en`'s buffer tree is deep (2,109 buffers and inverters in 41
+  levels from the top's port, flat timing of release-4); it meets its
+  one shift period with wide margin, but its insertion delay is long
+  (doc/integration.rst).
 - Neither level's SDC sets a clock-path slew limit, so the clock slew
   check has nothing to measure.
 - Flat timing runs at the slow and fast corners, not at the typical one.
-- The top's Liberty model reads `rst_n` and `ring_rst_n` looser than its
-  netlist does (runs/handoff_views.rst).
+- The top's Liberty model reads `rst_n`, `ring_rst_n` and, in shift,
+  `scan_en` looser than its netlist does, because the SDC bounds them
+  with `-ignore_clock_latency` (runs/handoff_views.rst,
+  runs/release_1_1.rst).
 - The sign-off compares 14 of the partition's 8,452 points with the RTL by
   random simulation rather than a proof.
+- The partition's worst setup slack is +0.113 ns, on `mac_ready` into the
+  clock gate of its output buffer, against +0.251 ns in release 1.0.
 
 ## Hand-off
 
@@ -87,7 +126,7 @@ read back. `doc/integration.rst` describes them for the chip integrator,
 The tables in the budgets and the bus plan are generated from the final
 layouts and the flat timing. `make signoff` fills copies of both
 documents in `build/docs/` and leaves `doc/` as it is. After a run whose
-figures are to be kept, `make docs-update RUN_NAME=release-3` generates
+figures are to be kept, `make docs-update RUN_NAME=release-4` generates
 them again from that build and writes them into `doc/` with the run's
 name in each. Without a name it stops and writes nothing.
 
@@ -118,6 +157,7 @@ package rumur.
 | `make bench` | every testbench run in the simulator |
 | `make assertions` | the interface assertion runs and the acknowledgment latency |
 | `make place-rudp_channel` | the partition through placement |
+| `make trial-rudp_channel`, `make trial-rudp_sender` | a level through global routing, with the slack of the paths that decide its floorplan |
 | `make layout` | both levels to GDS |
 | `make signoff` | both levels to GDS, sign-off of each, the project's own checks, and the generated documents in `build/docs/` |
 | `make docs-update RUN_NAME=NAME` | the port budgets and the bus plan generated from the build and written into `doc/` under the run's name |
