@@ -63,6 +63,13 @@ scan-0 (57105bd)        flat         sign-off   +0.417 0      +0.095  —       
 scan-1 (1a8174e)        rudp_channel sign-off   +0.155 0      +0.053  —        —    —
 scan-1 (1a8174e)        rudp_sender  sign-off   +0.908 0      +0.096  —        —    —
 scan-1 (1a8174e)        flat         sign-off   +1.020 0      +0.092  —        —    —
+scan-fix (8b30789)      rudp_sender  final      +0.999 0      +0.071  —        0    —
+release-3 (4e7055a)     rudp_channel sign-off   +0.113 0      +0.064  —        0    251,035 (1,096,778)
+release-3 (4e7055a)     rudp_sender  sign-off   +0.646 0      +0.059  —        0    192,228 (5,911,596)
+release-3 (4e7055a)     flat         sign-off   +0.635 0      −0.035  —        —    —
+release-4 (8b30789)     rudp_channel sign-off   +0.113 0      +0.064  —        0    251,035 (1,096,778)
+release-4 (8b30789)     rudp_sender  sign-off   +0.634 0      +0.067  —        0    192,345 (5,911,596)
+release-4 (8b30789)     flat         sign-off   +0.635 0      +0.067  —        —    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -91,6 +98,9 @@ Records
   (runs release-1 and station-1).
 * ``release.rst``: the release run, one clean ``make signoff`` of both
   levels with every project check (runs release-1 and release-2).
+* ``release_1_1.rst``: the release runs of release 1.1 (release-3, which
+  failed flat timing of ``scan_en``, and release-4), with a table against
+  release-2.
 * ``compact_outline.rst``: the trials that chose the partition's width and
   the place of the FIFO macros for release 1.1 (runs ch-1018 to corner-2),
   and the fixes to the floorplan that they showed.
