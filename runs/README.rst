@@ -66,7 +66,7 @@ scan-1 (1a8174e)        flat         sign-off   +1.020 0      +0.092  —       
 scan-fix (8b30789)      rudp_sender  final      +0.999 0      +0.071  —        0    —
 release-3 (4e7055a)     rudp_channel sign-off   +0.113 0      +0.064  —        0    251,035 (1,096,778)
 release-3 (4e7055a)     rudp_sender  sign-off   +0.646 0      +0.059  —        0    192,228 (5,911,596)
-release-3 (4e7055a)     flat         sign-off   +0.635 0      −0.035  —        —    —
+release-3 (4e7055a)     flat         sign-off   +0.646 0      −0.035  —        —    —
 release-4 (8b30789)     rudp_channel sign-off   +0.113 0      +0.064  —        0    251,035 (1,096,778)
 release-4 (8b30789)     rudp_sender  sign-off   +0.634 0      +0.067  —        0    192,345 (5,911,596)
 release-4 (8b30789)     flat         sign-off   +0.635 0      +0.067  —        —    —
