@@ -108,11 +108,13 @@ against the requirements and the budgets, with the same rules.
 Row  Severity Failing case                                     Fix                                            Covered by
 ==== ======== ================================================ ============================================== ====================================
 C1   high     With the FIFO macros at the north-west corner    The north pins stay over the east column, and  trials corner-2 and columns-2
-              and a 270 um strip, 40 um are left under them,   the strip is sized for the crossing: 302 um    (runs/compact_outline.rst); global
-              about 190 tracks on Metal3 and Metal5, for about to the die's edge, 61 um under the macros.     route of release-3 with no overflow
-              214 nets to ``u_channel0``'s north pins, since   The FIFO macros over the SRAM columns were     left to detailed routing, 0 router
-              the macros block Metal1 to Metal4.               tried and failed global routing.               violations
-C2   medium   The outline arithmetic left out release 1.0's    The plan derives both outlines with the real   floorplan logs of release-3; die
+              and a 270 um strip, 40 um are left under them,   the strip is sized for the crossing: 302 um    (runs/compact_outline.rst); in
+              about 190 tracks on Metal3 and Metal5, for about to the die's edge, 61 um under the macros.     release-4 the top's global route
+              214 nets to ``u_channel0``'s north pins, since   The FIFO macros over the SRAM columns were     peaks at 161% under the second
+              the macros block Metal1 to Metal4.               tried and failed global routing.               macro (0.7% of the die over 100%),
+                                                                                                              and detailed routing ends with 0
+                                                                                                              violations
+C2   medium   The outline arithmetic left out release 1.0's    The plan derives both outlines with the real   floorplan logs of release-4; die
               margins, so a 4140 x 1380 um die left a 262 um   margins, and the partition is snapped to rows  area goals in its sign-off
               strip, below the 272 um floor, and a 1010 x      within its goal (1,096,778 um2).
               1088 um partition was 580 um2 over its goal.
@@ -130,15 +132,15 @@ Row  Severity Failing case                                     Fix              
 ==== ======== ================================================ ============================================== ====================================
 F5   medium   The placer put ``u_distributor`` at x = 2056 um  The floorplan holds the intake and             ``check_floorplan`` on the top (90%
               and ``u_ack_receiver`` at x = 2880 um, while the distributor beside the FIFO macros, the        of each unit's cells in its region),
-              plan and the station anchors assumed the west    receiver at the east end and the ring node at  run release-3
+              plan and the station anchors assumed the west    receiver at the east end and the ring node at  run release-4
               and east ends.                                   the middle of the north edge, and the anchors
                                                                are those regions' edges.
-F6   minor    The README's picture showed a bar down the       The picture is drawn without the supply pins'  pictures of release-3
+F6   minor    The README's picture showed a bar down the       The picture is drawn without the supply pins'  pictures of release-4
               middle of the die: the markers of the top's      markers. The pins in the DEF and LEF match
               TopMetal2 supply pins, drawn at the centre of    their straps.
               their die-wide straps.
 F7   high     ``scan_en`` was held by case analysis in both    Shift mode times ``scan_en`` as data to every  sign-off of both levels and flat
-              modes, so the scan-enable network to every scan  scan flop, at both corners, with a port budget timing in shift mode, run release-3
+              modes, so the scan-enable network to every scan  scan flop, at both corners, with a port budget timing in shift mode, run release-4
               flop, and its change between shift and           that gives the tester's timing; ``test_mode``
               capture, was never timed.                        stays held.
 F8   minor    ``make signoff`` rewrote ``doc/budgets.rst`` and The sign-off writes the tables under           ``docs-update-selftest``; a clean

@@ -143,5 +143,12 @@ Median x of the unit, um  release-2     corner-2
 ``u_ring_node``           3,126         2,117
 ========================= ============= =============
 
+In the release run (release-4), with ``scan_en`` timed in shift and its
+tree repaired, the top's first global route peaked at 161% at
+(950, 1195) um, under ``u_sram_low``, with 0.7% of the die over capacity,
+against 117% and 0.1% in trial corner-2. Detailed routing still ended
+with no violation, but the crossing under the second macro is the top's
+tightest place and would be the first to fail with more logic there.
+
 Not tried: a strip taller than 300 um with the FIFO macros at the corner
 (305 um fits the goal with 23,000 um2 to spare) and turned FIFO macros.
