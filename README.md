@@ -109,6 +109,10 @@ with a caveat:
   runs/release_1_1.rst).
 - The sign-off compares 14 of the partition's 8,452 points with the RTL by
   random simulation rather than a proof.
+- The top's first global route peaks at 161% under the second FIFO
+  macro, where the nets to `u_channel0`'s north pins cross (0.7% of the
+  die over capacity); detailed routing ends with no violation
+  (runs/compact_outline.rst).
 - The partition's worst setup slack is +0.113 ns, on `mac_ready` into the
   clock gate of its output buffer, against +0.251 ns in release 1.0.
 
