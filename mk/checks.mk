@@ -231,6 +231,9 @@ endef
 
 .PHONY: clock-slew
 checks: clock-slew
+
+# Floorplan and scan targets of both placed levels, the top's unit regions too
+checks: check-floorplan-rudp_channel check-floorplan-rudp_sender
 $(foreach level,$(CHECK_LEVELS),$(eval $(call clock_slew_rules,$(level))))
 
 # Bad cases

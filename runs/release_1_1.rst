@@ -83,6 +83,12 @@ port budgets and bus plan                   written  build/docs, then ``make doc
 hand-off views (``make handoff``)           PASS     16 files, each read back (after 86e1371)
 =========================================== ======== ==========================================
 
+``make signoff`` did not yet run the floorplan check of the placed
+levels. It was run on the release build afterwards, with the top's unit
+regions of finding F5: ``rudp_channel`` 2,738 passed and ``rudp_sender``
+7,529 passed, 0 failed at either level. ``make checks`` runs it from
+the next commit on.
+
 N/A in both sign-offs: frozen, rebuilt, faults and record, and at the
 partition also levels. The top's sign-off took 9 minutes less than in
 release-2. Its DRC check took 809 s against 1,353 s.
