@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``rudp_sender`` is a hard block of 4473.12 x 1493.10 um. Its four
+``rudp_sender`` is a hard block of 4192.80 x 1409.94 um. Its four
 ``rudp_channel`` partitions stand in a row along the south edge, and the
 strip above them holds the top's logic and the two FIFO SRAMs. These
 notes are for the chip integrator who places it beside the aggregator, the
@@ -54,9 +54,12 @@ edges, and it joins the supplies on the TopMetal2 straps.
 The top's Liberty models were written from its netlist with the
 partition's models as cells and its own SPEF, so the partitions'
 parasitics reach them through those models. The model of the top reads
-``rst_n`` and ``ring_rst_n`` looser than the netlist does. Their bound
-ignores the clock latency, which the model folds into its arcs, so these
-two wires are checked on the netlist.
+``rst_n`` and ``ring_rst_n``, and ``scan_en`` in scan shift, looser than
+the netlist does. Their bounds ignore the clock latency, which the model
+folds into its arcs, so these three wires are checked on the netlist. In
+scan shift at the slow corner, for example, the model gives ``scan_en``
++22.740 ns of setup slack where the netlist has +22.327 ns (release-4,
+``make handoff``).
 
 Pins and edges
 --------------
@@ -67,6 +70,25 @@ east, and the ring, clocks, resets and test ports on the north edge. The
 MACs sit across the serializer area. Their 5.4 ns of external delay each
 way leaves the block 2.68 ns, of which the partition takes 2.08 ns and
 the top's port buffer and wire the rest.
+
+The pin centres below are taken from the top's final DEF (release-4). An
+edge pin's other coordinate is the die's edge.
+
+======================================= ===== ======= =====================
+Pins                                    Edge  Layer   Span, um
+======================================= ===== ======= =====================
+intake, ``in_*`` (67)                   west  Metal3  y = 1113.00 to 1168.44
+acknowledgments, ``ack_*`` (35)         east  Metal3  y = 1150.80 to 1213.80
+``mac0_*`` (35)                         south Metal4  x = 797.76 to 864.96
+``mac1_*`` (35)                         south Metal4  x = 1836.48 to 1903.68
+``mac2_*`` (35)                         south Metal4  x = 2874.24 to 2941.44
+``mac3_*`` (35)                         south Metal4  x = 3912.00 to 3979.20
+``scan_in[0]`` to ``[4]``               north Metal4  x = 1411.20 to 1415.04
+``test_mode``, ``scan_out[4]``          north Metal4  x = 2087.04, 2099.52
+ring, ``rst_n``, ``ring_rst_n``, clocks north Metal4  x = 2162.88 to 2268.48
+``scan_en``                             north Metal4  x = 2602.56
+``scan_out[0]`` to ``[3]``              north Metal4  x = 4116.48 to 4129.92
+======================================= ===== ======= =====================
 
 Clocks
 ------
@@ -81,30 +103,34 @@ The chip should balance its clock to the block's registers, not to the
 pins is given below in ns, in functional mode. Scan shift uses the same
 trees and gives the same figures. An arrival is the mean of the early and
 late arrival at one pin, with 5% OCV, on the routed netlists of both
-levels with their sign-off parasitics. All rows are from run release-2.
+levels with their sign-off parasitics. All rows are from run release-4.
 
 ======= ============================== ======= ======= =======
 Corner  Registers                      Min     Mean    Max
 ======= ============================== ======= ======= =======
-slow    ``clk``, all 11,113            1.797   1.933   2.081
-slow    ``clk``, the top's own 1,605   1.876   1.965   2.081
-slow    ``ring_clk``, all 147          0.558   0.570   0.582
-typical ``clk``, the top's own 1,605   1.164   1.227   1.311
-typical ``ring_clk``, all 147          0.345   0.356   0.363
-fast    ``clk``, all 11,113            0.761   0.836   0.904
-fast    ``clk``, the top's own 1,605   0.761   0.806   0.868
-fast    ``ring_clk``, all 147          0.227   0.234   0.241
+slow    ``clk``, all 11,113            1.525   1.678   2.111
+slow    ``clk``, the top's own 1,605   1.729   1.943   2.111
+slow    ``ring_clk``, all 147          0.580   0.590   0.605
+typical ``clk``, the top's own 1,605   1.073   1.218   1.331
+typical ``ring_clk``, all 147          0.363   0.371   0.384
+fast    ``clk``, all 11,113            0.647   0.724   0.885
+fast    ``clk``, the top's own 1,605   0.700   0.801   0.885
+fast    ``ring_clk``, all 147          0.235   0.244   0.261
 ======= ============================== ======= ======= =======
 
 The rows for all ``clk`` registers include the 9,508 of the four
 partitions, and the partitions' internal latency is part of them. The
-top's tree reaches each partition's ``clk`` pin early, about 0.54 to
-0.65 ns after the port at the slow corner and 0.26 to 0.34 ns at the fast
-corner. The partition's tree then adds 1.327 ns (slow), 0.824 ns (typical) and
-0.537 ns (fast) on average, with a spread of 0.143 ns, 0.087 ns and
-0.061 ns (release-2, the partition's sign-off). In place, the registers of
-``u_channel0`` to ``u_channel3`` average 1.893, 1.869, 1.976 and 1.973 ns
-at the slow corner (release-2, flat timing).
+partition's tree adds 1.095 ns (slow), 0.694 ns (typical) and 0.473 ns
+(fast) on average, with a spread of 0.210 ns, 0.127 ns and 0.099 ns
+(release-4, the partition's sign-off). In place, the registers of
+``u_channel0`` to ``u_channel3`` average 1.623, 1.639, 1.624 and 1.649 ns
+at the slow corner and 0.712, 0.708, 0.689 and 0.733 ns at the fast
+corner (release-4, flat timing). No report of the run gives the arrival
+at the partitions' ``clk`` pins. Taking the partition's own mean from
+each in-place mean puts it about 0.53 to 0.55 ns after the port at the
+slow corner and 0.22 to 0.26 ns at the fast corner. The partitions'
+registers therefore arrive about 0.3 ns before the top's own at the slow
+corner, and all ``clk`` registers together spread over 0.585 ns there.
 
 The flat timing check runs the slow and fast corners only. The typical
 rows come from the top's sign-off and cover the top's own registers and
@@ -113,7 +139,7 @@ typical corner.
 
 The 36 SRAM clock pins are not registers for balancing. Their clocks are
 planned 0.5 ns ahead of the registers around them for the SRAMs' hold,
-and arrive at 1.224 to 1.510 ns at the slow corner (release-2).
+and arrive at 1.159 to 1.352 ns at the slow corner (release-4).
 
 Port timing
 -----------
@@ -121,36 +147,36 @@ Port timing
 Each port budget counts from the mean clock arrival at the block's
 registers. When the top is signed off with its partitions as views, that
 is the mean of the top's own registers. In flat timing it is the mean of
-all registers. The mean of all registers is 0.032 ns earlier than the
-top's own at the slow corner and 0.030 ns later at the fast corner
-(release-2). Each input is driven by sg13g2_buf_4 and each output loads
+all registers. The mean of all registers is 0.265 ns earlier than the
+top's own at the slow corner and 0.077 ns earlier at the fast corner
+(release-4). Each input is driven by sg13g2_buf_4 and each output loads
 10 fF.
 
 The worst slacks in functional mode, with the partitions timed by their
-views (release-2, the top's sign-off):
+views (release-4, the top's sign-off):
 
 ===================== ============ ======= ========== ==========
 Interface             Clock        Outside Setup,     Hold,
                                    ns      slow, ns   fast, ns
 ===================== ============ ======= ========== ==========
-intake inputs         ``clk``      3.8     +1.648     +0.179
-``in_ready``          ``clk``      3.8     +3.230     +0.317
-acknowledgment inputs ``clk``      4.2     +1.913     +0.214
-``ack_ready``         ``clk``      4.2     +2.530     +0.383
-``mac<k>_ready``      ``clk``      5.4     +1.354     +0.135
-MAC outputs           ``clk``      5.4     +1.378     +0.362
-ring inputs           ``ring_clk`` 16.0    +22.986    +0.106
-ring outputs          ``ring_clk`` 16.0    +23.131    +0.131
+intake inputs         ``clk``      3.8     +1.465     +0.252
+``in_ready``          ``clk``      3.8     +2.563     +0.434
+acknowledgment inputs ``clk``      4.2     +2.584     +0.224
+``ack_ready``         ``clk``      4.2     +3.161     +0.187
+``mac<k>_ready``      ``clk``      5.4     +1.000     +0.273
+MAC outputs           ``clk``      5.4     +1.526     +0.181
+ring inputs           ``ring_clk`` 16.0    +22.891    +0.107
+ring outputs          ``ring_clk`` 16.0    +23.046    +0.138
 ===================== ============ ======= ========== ==========
 
 The intake's setup figure is not the sign-off's. The sign-off records
 only the worst path into each register, and at the slow corner the
 register that drives ``in_ready`` has a worse path from inside the block
-(+1.431 ns) than the one from ``in_data[40]``. The +1.648 ns is the slack
-of ``in_data[40]`` in the hand-off's port timing, on the same netlist with
+(+1.206 ns) than the one from ``in_data[32]``. The +1.465 ns is the slack
+of ``in_data[32]`` in the hand-off's port timing, on the same netlist with
 the project's constraints but with the nominal parasitics, which read
-somewhat optimistic at the slow corner (release-2). With the sign-off
-parasitics that path has at least +1.431 ns.
+somewhat optimistic at the slow corner (release-4). With the sign-off
+parasitics that path has at least +1.206 ns.
 
 All minimum delays in the constraints are 0 ns. The block therefore
 assumes that the aggregator, the MACs and the acknowledgment source change
@@ -166,14 +192,14 @@ The intake no longer has the least hold margin. The layout flow's last
 repair, after detailed routing, fixes hold behind the top's functional
 inputs (``in_*``, ``ack_*`` and ``mac<k>_ready``) with 0.2 ns of extra
 margin on its own extraction. In the top's sign-off the intake keeps a
-hold slack of +0.179 ns at the fast corner, from ``in_data[20]`` to
-``u_intake.word_data[20]``. The least hold slack at any port, +0.106 ns,
-is now at ``ring_in_data[8]``, which gets no such margin (release-2).
-In flat timing the worst hold slack of the whole design is +0.095 ns at
-the fast corner, on the scan path from ``u_table.g_slot[8].entry[37]`` to
-``u_builder.seq_held[9]`` inside every partition, and no port takes part
-in it (release-2). An aggregator whose outputs can change before the mean
-clock arrival needs delay added on the chip.
+hold slack of +0.252 ns at the fast corner, from ``in_data[17]`` to
+``u_intake.word_data[17]``. The least hold slack at any port, +0.107 ns,
+is at ``ring_in_data[6]``, which gets no such margin (release-4).
+In flat timing the worst hold slack of the whole design is +0.067 ns at
+the fast corner, on the scan path from ``u_intake.write_data_q[29]`` to
+``u_intake.g_queue[0].entry_data[45]`` in the top's intake, and no port
+takes part in it (release-4). An aggregator whose outputs can change
+before the mean clock arrival needs delay added on the chip.
 
 Resets
 ------
@@ -244,21 +270,22 @@ Chain Clock        Partition flops   Top flops Length
 4     ``ring_clk`` none              147       147
 ===== ============ ================= ========= ========
 
-The lengths are from the chain reports in the placement logs of both
-levels. ``make scan-shift`` shifted a pattern through each chain of the
-routed netlists in the simulator (release-2). A full load takes 2,782 shift
-cycles, 111.3 us at 25 MHz.
+The lengths are from the scan shift check of both levels, which traces
+each chain on the routed netlists and found the counts that placement's
+stitch reported. ``make scan-shift`` shifted a pattern through each chain
+of the routed netlists in the simulator (release-4). A full load takes
+2,782 shift cycles, 111.3 us at 25 MHz.
 
-The test ports are timed in scan shift (release-2, the top's sign-off):
+The test ports are timed in scan shift (release-4, the top's sign-off):
 
 ================================ ============ ======= ========== ==========
 Ports                            Clock        Outside Setup,     Hold,
                                               ns      slow, ns   fast, ns
 ================================ ============ ======= ========== ==========
-``scan_in[0]`` to ``[3]``        ``clk``      4.0     +34.332    +0.151
-``scan_out[0]`` to ``[3]``       ``clk``      4.0     +33.782    +0.469
-``scan_in[4]``                   ``ring_clk`` 16.0    +19.304    +1.089
-``scan_out[4]``                  ``ring_clk`` 16.0    +22.300    +0.387
+``scan_in[0]`` to ``[3]``        ``clk``      4.0     +33.356    +0.437
+``scan_out[0]`` to ``[3]``       ``clk``      4.0     +33.088    +0.264
+``scan_in[4]``                   ``ring_clk`` 16.0    +22.609    +0.216
+``scan_out[4]``                  ``ring_clk`` 16.0    +23.043    +0.196
 ================================ ============ ======= ========== ==========
 
 ``test_mode`` stays at 1 through shift and capture. Both timed modes hold
@@ -276,38 +303,49 @@ arrival at the registers of either clock, as it does the scan inputs, and
 the change must reach every scan flop within one shift period. At the
 pins this window lies as follows after the rising edge of each clock at
 its own pin, with the mean arrival at all registers of both levels (run
-scan-1, commit 1a8174e, flat timing).
+release-4, flat timing).
 
 ============ ====== ============ ==================
 Clock        Corner Mean arrival ``scan_en`` may
                     ns           change, ns
 ============ ====== ============ ==================
-``clk``      slow   2.010        2.010 to 6.010
-``clk``      fast   0.844        0.844 to 4.844
-``ring_clk`` slow   0.523        0.523 to 4.523
-``ring_clk`` fast   0.217        0.217 to 4.217
+``clk``      slow   1.678        1.678 to 5.678
+``clk``      fast   0.724        0.724 to 4.724
+``ring_clk`` slow   0.590        0.590 to 4.590
+``ring_clk`` fast   0.244        0.244 to 4.244
 ============ ====== ============ ==================
 
-Over both corners that is 2.0 to 4.8 ns after the rising edge of ``clk``
-at its pin, or 2.0 to 4.2 ns after it where the tester raises
+Over both corners that is 1.7 to 4.7 ns after the rising edge of ``clk``
+at its pin, or 1.7 to 4.2 ns after it where the tester raises
 ``ring_clk`` at the same time. The layout keeps some margin beyond the
-window. In the same run the worst hold slack of ``scan_en`` is +0.111 ns
-at the fast corner, at ``u_core_reset_sync.meta``, and its worst setup
-slack is +21.686 ns at the slow corner, at a flop of ``u_channel1``.
+window. In the same run the worst hold slack of ``scan_en`` is +0.176 ns
+at the fast corner, at one of the top's own scan flops, and its worst
+setup slack is +20.932 ns at the slow corner, at a flop of
+``u_channel0``. The flat report gives the worst hold of each group but
+does not name the flop. The top's sign-off, which counts from the later
+mean of the top's own registers, has its worst at
+``u_ack_station.data_out[31]`` with +0.280 ns.
 
-The enable's tree reaches the 11,260 scan flops through 2,457 buffers and
-inverters, 337 of them in the top and 530 in each partition. Its
-insertion delay from the ``scan_en`` pin, the least at the fast corner and
-the most at the slow corner, is given below in ns (run scan-1, flat
-timing).
+The enable's tree reaches the 11,260 scan flops through 2,109 buffers and
+inverters in 41 levels, 461 of them in the top and 412 in each partition.
+Its insertion delay from the ``scan_en`` pin, the least at the fast corner
+and the most at the slow corner, is given below in ns (run release-4,
+flat timing).
 
 ========================== ====== ======= =======
 Enable pins of             Pins   Min     Max
 ========================== ====== ======= =======
-the top's own scan flops   1,752  0.097   7.683
-the partitions' scan flops 9,508  1.299   11.713
-the partitions' pins       4      1.186   5.654
+the top's own scan flops   1,752  0.320   12.146
+the partitions' scan flops 9,508  0.551   13.047
+the partitions' pins       4      0.341   6.413
 ========================== ====== ======= =======
+
+The tree reaches ``u_channel2``'s pin first and ``u_channel0``'s last.
+Timed alone against its own budget of half the shift period, the
+partition's tree has 22 levels and takes 0.170 to 6.237 ns from its
+``scan_en`` pin, with +13.009 ns of setup slack at the slow corner and
++0.114 ns of hold slack at the fast corner (release-4, flat timing of
+the partition alone).
 
 Power
 -----
@@ -318,35 +356,35 @@ across the whole die, 4.0 um wide, with VDD and VSS straps alternating.
 ===== ======== ========== ==================================== =====================
 Net   Straps   Width      Centres (y)                          Ends (x)
 ===== ======== ========== ==================================== =====================
-VDD   25       4.0 um     18.00 um, then 56.34 to 1436.34 um   10.08 and 4463.04 um
+VDD   24       4.0 um     18.00 um, then 56.34 to 1376.34 um   10.08 and 4182.72 um
                           every 60 um
-VSS   25       4.0 um     26.34 to 1466.34 um every 60 um      10.08 and 4463.04 um
+VSS   23       4.0 um     26.34 to 1346.34 um every 60 um      10.08 and 4182.72 um
 ===== ======== ========== ==================================== =====================
 
 The chip's ring must feed each strap at both ends, on the west and east
 edges. The top's IR drop was analysed with ideal supplies at 2 um inside
-each end, 50 points per net (release-2). A feed at one end only, or
-at fewer straps, was not analysed. Below the straps, the top's TopMetal1
+each end, 48 points on VDD and 46 on VSS (release-4). A feed at one end
+only, or at fewer straps, was not analysed. Below the straps, the top's TopMetal1
 straps (4.0 um wide, 60 um pitch) stay out of the partitions, whose
 supply pins are their TopMetal1 straps, reached from TopMetal2.
 
 Power and static IR drop on the workload at the typical corner
-(1.20 V, 25 C), from the sign-off of both levels in release-2:
+(1.20 V, 25 C), from the sign-off of both levels in release-4:
 
 ==================== ======== ============ ================= ================= =====
 Level                Power    Current per  IR drop, VDD      IR drop, VSS      Limit
                               rail
 ==================== ======== ============ ================= ================= =====
-top with partitions  67.48 mW 56.2 mA      0.57% (6.86 mV)   0.48% (5.74 mV)   1.5%
-each partition       8.60 mW  7.17 mA      0.028% (0.338 mV) 0.034% (0.405 mV) 1.5%
+top with partitions  71.09 mW 59.2 mA      0.57% (6.82 mV)   0.81% (9.71 mV)   1.5%
+each partition       9.04 mW  7.53 mA      0.043% (0.512 mV) 0.046% (0.550 mV) 1.5%
 ==================== ======== ============ ================= ================= =====
 
-The top's power includes the four partitions at 8.60 mW each and the two
-FIFO SRAMs at 9.54 mW each. It is averaged over the workload's window from
-50,800 to 251,799 ns, with activity from a simulator run without cell
+The top's power includes the four partitions at 9.04 mW each and the two
+FIFO SRAMs at 9.55 and 9.54 mW. It is averaged over the workload's window
+from 50,800 to 251,799 ns, with activity from a simulator run without cell
 delays, so glitch power is left out. The requirements allow 3% static IR
 drop per rail across both levels and share it as 1.5% per level. The two
-levels add up to 0.60% on VDD and 0.51% on VSS. Dynamic IR drop and
+levels add up to 0.61% on VDD and 0.85% on VSS. Dynamic IR drop and
 electromigration were not checked.
 
 Metal fill
@@ -354,17 +392,17 @@ Metal fill
 
 Neither level carries metal fill. Their rows are closed with filler cells
 only. Sign-off's DRC check did not check the kit's density rules at
-either level, and its report of each level says so (release-2). They were
+either level, and its report of each level says so (release-4). They were
 left out because metal fill is added, and density checked, when the chip
 is assembled, not in this block.
 
-The top's strip is mostly empty. Its standard cells cover 10.0% of the
-core outside the partitions and SRAMs, against 54.5% in a partition
-(release-2), and the rest of its rows are filler cells. The integrator's
+The top's strip is mostly empty. Its standard cells cover 17.5% of the
+core outside the partitions and SRAMs, against 55.8% in a partition
+(release-4), and the rest of its rows are filler cells. The integrator's
 fill will therefore be heavy over the strip.
 
 The parasitics behind all timing figures in these notes were extracted
 without fill, and no run has seen the capacitance that fill adds. The
-flat setup slack is +0.417 ns and the flat hold slack +0.095 ns
-(release-2). The chip's timing with its fill in place is the check that
+flat setup slack is +0.635 ns and the flat hold slack +0.067 ns
+(release-4). The chip's timing with its fill in place is the check that
 covers this.
