@@ -30,8 +30,9 @@ timing in shift failed on two paths::
 Both run from the ``scan_en`` port to the scan enable of two flops of the
 acknowledgment station. The top alone had timed them with a little
 positive slack. Flat timing counts the port's minimum delay of 0 ns from
-the mean clock arrival over the registers of both levels, which is later
-than the top's own mean, so the same paths read about 0.1 ns tighter, as
+the mean clock arrival over the registers of both levels, which is
+earlier than the top's own mean (1.678 against 1.943 ns at the slow
+corner in release-4), so the same paths read about 0.1 ns tighter, as
 the functional inputs did before the repair stage gave them a margin
 (runs/eco_stage.rst). A margin on the clock pins of the flops that
 ``scan_en`` reaches would pad every functional path into all 1,752 of the

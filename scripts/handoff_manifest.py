@@ -28,7 +28,7 @@ FILES = [
 ]
 LIBERTY_READ = 'router and timer: read without a warning, linked where the level is a cell, pins equal to the LEF'
 MODEL_CHECK = ('; timer: port slack under the standalone SDC within 20 ps of the netlist\'s in both modes, '
-               'except the reset ports (see the notes)')
+               'except the reset ports and, in shift, scan_en (see the notes)')
 FILES += [(f'rudp_sender.{corner}.lib', 'Liberty timing model', 'rudp_sender', corner,
            LIBERTY_READ + (MODEL_CHECK if corner != 'typical' else ''),
            f'views_rudp_sender_{corner}.log') for corner in CORNERS]
@@ -122,14 +122,16 @@ def main():
               'the block. Under the standalone SDC its port slack at the slow and fast',
               'corners is within 20 ps of the netlist\'s in both modes',
               '(``logs/model_func.log``, ``logs/model_shift.log``), except at ``rst_n``',
-              'and ``ring_rst_n``. Their bound to the synchronizer ignores the',
+              'and ``ring_rst_n``, and in ``shift`` at ``scan_en``. Their bounds ignore the',
               'clock latency, which the model has folded into its arcs, so the model',
-              'reads those two ports looser than the netlist. Check the reset wires on',
-              'the netlist. The gaps in ``func``:', '']
-    gaps = [line.split(': ', 1)[1] for line in open(os.path.join(arguments.logs, 'model_func.log')).read().splitlines()
-            if 'known gap' in line]
+              'reads those ports looser than the netlist. Check the reset wires and',
+              'the scan enable on the netlist. The gaps:', '']
+    gaps = []
+    for mode in ('func', 'shift'):
+        gaps += [line.split(': ', 1)[1] for line in open(os.path.join(arguments.logs, f'model_{mode}.log')).read().splitlines()
+                 if 'known gap' in line]
     if not gaps:
-        print('handoff manifest: FAIL: logs/model_func.log reports no gap at the reset ports')
+        print('handoff manifest: FAIL: logs/model_func.log and logs/model_shift.log report no gap at the reset ports')
         return 1
     lines += [f'- {gap}' for gap in gaps]
     lines += ['',

@@ -113,6 +113,12 @@ with a caveat:
   macro, where the nets to `u_channel0`'s north pins cross (0.7% of the
   die over capacity); detailed routing ends with no violation
   (runs/compact_outline.rst).
+- The two levels' clock trees are no longer balanced as closely as in
+  release 1.0: in place, the partitions' registers arrive about 0.3 ns
+  before the top's own at the slow corner (about 0.1 ns in release 1.0).
+  The top's tree balances to the latency that the partition's timing
+  views give, which lies above the partition's mean. Every timing check,
+  flat included, passes with it (doc/integration.rst).
 - The partition's worst setup slack is +0.113 ns, on `mac_ready` into the
   clock gate of its output buffer, against +0.251 ns in release 1.0.
 
