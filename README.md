@@ -116,9 +116,11 @@ with a caveat:
 - The two levels' clock trees are no longer balanced as closely as in
   release 1.0: in place, the partitions' registers arrive about 0.3 ns
   before the top's own at the slow corner (about 0.1 ns in release 1.0).
-  The top's tree balances to the latency that the partition's timing
-  views give, which lies above the partition's mean. Every timing check,
-  flat included, passes with it (doc/integration.rst).
+  The top's tree was built to the partition's latency as its slow
+  timing view gives it (1.11 to 1.20 ns to the latest register, against
+  a mean of 1.095 ns), and the mean latency of the top's own registers
+  then grew from 1.76 ns after the tree to 1.94 ns at sign-off. Every
+  timing check, flat included, passes with it (doc/integration.rst).
 - The partition's worst setup slack is +0.113 ns, on `mac_ready` into the
   clock gate of its output buffer, against +0.251 ns in release 1.0.
 
