@@ -20,10 +20,10 @@ project check of that run passed: flat timing in both modes at the slow
 and fast corners, the bus plan, the scan shift through every chain, the
 four-state check after reset, the TopMetal2 spacing, the clock slew, the
 power feed points and the acknowledgment latency at all four channels.
-`make handoff` then built and read back every hand-off view, once its
-comparison of the top's timing model had learnt that `scan_en` in shift
-is bounded apart from the clock latency, like the two resets (commit
-86e1371). Since 8b30789 only make targets, the hand-off's manifest and the
+`make handoff` then built and read back every hand-off view, once
+`scan_en` in shift was listed with the two resets as a port whose bound
+ignores the clock latency, which the top's timing model cannot follow
+(commit 86e1371). Since 8b30789 only make targets, the hand-off's manifest and the
 documents have changed, not the flow, constraints or RTL. Every figure
 below comes from release-4 (runs/release_1_1.rst).
 
