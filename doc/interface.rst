@@ -353,8 +353,9 @@ checksum field of 0x0000 (no checksum) is rejected. An acknowledgment is dropped
 counted once in the first matching counter: ACK_BAD_FORMAT for a word
 count other than 10, a wrong fixed field, a wrong port or a channel
 above 3; ACK_BAD_CHECKSUM for a checksum mismatch or a zero UDP
-checksum. A good one is counted in ACK_GOOD and dispatched. The reserved flag
-bit (word 1, bit 15) is not checked. The acknowledgment stream does not
+checksum. A good one is counted in ACK_GOOD and dispatched. Whether the
+reserved flag bit (word 1, bit 15) is checked depends on the revision
+(see Revisions). The acknowledgment stream does not
 resynchronize after a core reset: the first word taken starts a
 datagram, so the rest of a datagram cut by the reset counts once in
 ACK_BAD_FORMAT.
@@ -482,11 +483,33 @@ Addr Name             Type Reset      Fields
 0x06 ACK_GOOD         ro   0          acknowledgments dispatched
 0x07 ACK_BAD_FORMAT   ro   0          acknowledgments dropped on format
 0x08 ACK_BAD_CHECKSUM ro   0          acknowledgments dropped on checksum
-0x09 CONFIG           ro   —          bits 4:0 ``WINDOW_SLOTS``
+0x09 CONFIG           ro   —          bits 15:8 ``REVISION``, bits 4:0
+                                      ``WINDOW_SLOTS``
 0x0A RING_OVERRUN     ro   0          frames dropped at a busy node; kept in
                                       the ``ring_clk`` domain, cleared only by
                                       the ring reset, read without the core
 ==== ================ ==== ========== ======================================
+
+Revisions
+---------
+
+The block changes after hand-off in metal alone where it can, and each
+such change raises ``REVISION`` (CONFIG bits 15:8), so that software can
+tell the revisions apart. Everything in this document holds for every
+revision except what the table below names.
+
+======== ======== =========================================================
+Release  REVISION Differences
+======== ======== =========================================================
+1.2      0        the base: the reserved IPv4 flag bit (word 1, bit 15) of
+                  an acknowledgment is not checked
+1.2.1    1        an acknowledgment whose reserved flag bit is set is
+                  dropped whole and counted in ACK_BAD_FORMAT, like any
+                  other wrong fixed field of word 1
+======== ======== =========================================================
+
+Releases 1.0 and 1.1 have no REVISION field, and CONFIG bits 15:8 read 0
+there.
 
 Throughput
 ----------

@@ -17,4 +17,7 @@ package rudp_pkg;
   // Datagram layout on the MAC stream
   localparam int HEADER_WORDS = 13;
 
+  // Metal revision, read in CONFIG[15:8]; every metal-only change raises it
+  localparam logic [7:0] REVISION = 8'd0;
+
 endpackage

@@ -91,6 +91,7 @@ module rudp_sender (
   logic [31:0]     source_reg_wdata;
   logic            top_valid;
   logic [31:0]     top_read_data;
+  logic [7:0]      revision;
   logic [3:0]      reg_valid;
   logic            reg_write;
   logic [5:0]      reg_addr;
@@ -285,6 +286,10 @@ module rudp_sender (
     .top_read_data  (top_read_data)
   );
 
+  rudp_revision u_revision (
+    .revision (revision)
+  );
+
   rudp_top_registers u_top_registers (
     .clk                (clk),
     .rst_n              (core_rst_n),
@@ -301,6 +306,7 @@ module rudp_sender (
     .good_count         (good_count),
     .bad_format_count   (bad_format_count),
     .bad_checksum_count (bad_checksum_count),
+    .revision           (revision),
     .ack_port           (ack_port)
   );
 

@@ -19,6 +19,7 @@ module rudp_top_registers
   input  logic [31:0] good_count,
   input  logic [31:0] bad_format_count,
   input  logic [31:0] bad_checksum_count,
+  input  logic [7:0]  revision,
 
   output logic [15:0] ack_port
 );
@@ -57,7 +58,7 @@ module rudp_top_registers
       6'h06: read_data = good_count;
       6'h07: read_data = bad_format_count;
       6'h08: read_data = bad_checksum_count;
-      6'h09: read_data = 32'(WINDOW_SLOTS);
+      6'h09: read_data = {16'd0, revision, 3'd0, 5'(WINDOW_SLOTS)};
       default: read_data = 32'd0;
     endcase
   end
