@@ -17,6 +17,7 @@
     "rtl/rudp_mac_buffer.sv",
     "rtl/rudp_reset_sync.sv",
     "rtl/rudp_retx_buffer.sv",
+    "rtl/rudp_revision.sv",
     "rtl/rudp_ring_node.sv",
     "rtl/rudp_scheduler.sv",
     "rtl/rudp_segmenter.sv",
