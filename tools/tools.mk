@@ -9,3 +9,8 @@ SIM_RUN = poppy sim
 # The equivalence target under the checker's name
 .PHONY: eqcheck-rudp_channel
 eqcheck-rudp_channel: equiv-rudp_channel
+
+# The router's rule check leaves out metal inside the wider spacing of a
+# non-default rule and only warns of it (DRT-9801), so a log with that
+# warning fails; log file
+ROUTE_LOG_CLEAN = ! grep -h 'DRT-9801' $(1) || { echo "$(1): metal inside the spacing of a non-default rule"; exit 1; }
