@@ -8,8 +8,9 @@ include tools/tools.mk
 .PHONY: help FORCE
 help:
 	@echo "Targets: layout signoff handoff checks bench assertions pictures model"
-	@echo "         synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL eco-LEVEL final-LEVEL trial-LEVEL"
+	@echo "         synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL repair-LEVEL final-LEVEL trial-LEVEL"
 	@echo "         (LEVEL = rudp_channel or rudp_sender), views-rudp_channel equiv-rudp_channel check-floorplan early"
 	@echo "         budgets bus-plan (into build/docs), docs-update RUN_NAME=NAME (into doc/)"
+	@echo "         eco-src eco-cases synth-rudp_sender_eco eco-rudp_sender checks-eco (metal-only ECO of the top)"
 
 FORCE:

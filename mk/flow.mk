@@ -52,7 +52,7 @@ build/$(1)/$(2).odb: $(4) FORCE
 endef
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) cts-$(1) grt-$(1) route-$(1) repair-$(1) final-$(1) picture-$(1)
 
 synth-$(1): build/$(1)/1_synth.v
 build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
@@ -87,7 +87,7 @@ place-$(1): build/$(1)/5_place.odb
 cts-$(1): build/$(1)/6_cts.odb
 grt-$(1): build/$(1)/7_grt.odb
 route-$(1): build/$(1)/8_route.odb
-eco-$(1): build/$(1)/9_eco.odb
+repair-$(1): build/$(1)/9_eco.odb
 	@cat build/$(1)/reports/9_eco_before_timing.rpt build/$(1)/reports/9_eco_timing.rpt
 	@tail -n 1 build/$(1)/reports/9_eco_changes.rpt
 final-$(1): build/$(1)/final.gds

@@ -1,0 +1,277 @@
+# Metal-only edit of a routed level, by the change's own scripts
+
+source flow/common.tcl
+read_physical
+read_db $::env(ECO_BASE)/final.odb
+
+set block [ord::get_db_block]
+set reroute [dict create]
+
+# Pins of a net, sorted, to tell which nets an edit changed
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] { lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]" }
+  foreach term [$net getBTerms] { lappend pins [$term getName] }
+  return [lsort $pins]
+}
+
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
+
+# Queries for the change's scripts
+
+proc eco_instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "eco: no instance $name" }
+  return $inst
+}
+
+# A register by its RTL name, which synthesis extends with the kind of flop
+proc eco_register {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [$inst getName]
+    if {$cell eq $name || [string first "$name\$" $cell] == 0} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "eco: [llength $found] registers named $name" }
+  return [lindex $found 0]
+}
+
+proc eco_pin {inst pin} {
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+  return $term
+}
+
+proc eco_pin_net {inst pin} {
+  set net [[eco_pin $inst $pin] getNet]
+  if {$net eq "NULL"} { error "eco: [$inst getName]/$pin is not connected" }
+  return $net
+}
+
+proc eco_output_net {inst} {
+  set net [driven_net $inst]
+  if {$net eq ""} { error "eco: [$inst getName] drives no net" }
+  return $net
+}
+
+proc is_tie_net {net} {
+  global tie_masters
+  if {$net eq "NULL"} { return 0 }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [[[$term getInst] getMaster] getName] in $tie_masters} { return 1 }
+  }
+  return 0
+}
+
+# A spare gate is free while every input is on a tie net and no output
+# has a load
+proc spare_is_free {inst} {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[$term isInputSignal]} {
+      if {![is_tie_net $net]} { return 0 }
+    } elseif {[$term isOutputSignal] && $net ne "NULL"} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { return 0 }
+    }
+  }
+  return 1
+}
+
+# Free spare gates of each cluster by kind, with the cluster's centre
+proc spare_clusters {} {
+  global spare_pattern
+  set clusters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $spare_pattern [$inst getName] -> cluster kind]} continue
+    dict lappend clusters $cluster all $inst
+    if {$kind ne "tie" && [spare_is_free $inst]} { dict lappend clusters $cluster $kind $inst }
+  }
+  if {![dict size $clusters]} { error "eco: the design has no spare cells" }
+  return $clusters
+}
+
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The cluster nearest to a cell that still has the free gates asked for,
+# as {kind count ...}
+proc eco_nearest_cluster {inst needs} {
+  lassign [cell_centre $inst] x y
+  set best ""
+  dict for {cluster gates} [spare_clusters] {
+    set enough 1
+    foreach {kind count} $needs {
+      if {![dict exists $gates $kind] || [llength [dict get $gates $kind]] < $count} { set enough 0 }
+    }
+    if {!$enough} continue
+    set sum_x 0
+    set sum_y 0
+    foreach cell [dict get $gates all] {
+      lassign [cell_centre $cell] cell_x cell_y
+      incr sum_x $cell_x
+      incr sum_y $cell_y
+    }
+    set count [llength [dict get $gates all]]
+    set distance [expr {abs($sum_x / $count - $x) + abs($sum_y / $count - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $cluster
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no spare cluster has $needs free" }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "eco: cluster %s, %.1f um from %s" $best [expr {$best_distance / double($dbu)}] [$inst getName]]
+  return $best
+}
+
+# Spare and tie cells are dont_touch, so each pin change lifts the mark
+# for its own moment
+proc with_touch {objects body} {
+  set marked {}
+  foreach object $objects {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend marked $object
+    }
+  }
+  set status [catch {uplevel 1 $body} result]
+  foreach object $marked { $object setDoNotTouch 1 }
+  if {$status} { error $result }
+  return $result
+}
+
+proc eco_connect {inst pin net} {
+  set term [eco_pin $inst $pin]
+  with_touch [list $inst [$term getNet] $net] {
+    if {[$term getNet] ne "NULL"} { $term disconnect }
+    $term connect $net
+  }
+}
+
+proc eco_new_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} { error "eco: net $name exists already" }
+  return [odb::dbNet_create $block $name]
+}
+
+# Takes a free gate of a cluster, joins its inputs as {pin net ...} and
+# drives a new net from its output
+proc eco_gate {cluster kind inputs output} {
+  set gates [dict get [spare_clusters] $cluster]
+  if {![dict exists $gates $kind] || ![llength [dict get $gates $kind]]} {
+    error "eco: $cluster has no free $kind left"
+  }
+  set inst [lindex [lsort [dict get $gates $kind]] 0]
+  foreach {pin net} $inputs { eco_connect $inst $pin $net }
+  set net [eco_new_net $output]
+  set driver ""
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} { set driver [[$term getMTerm] getName] }
+  }
+  eco_connect $inst $driver $net
+  puts "eco: [$inst getName] ([[$inst getMaster] getName]) drives $output"
+  return $net
+}
+
+# Every load of one net moves to another, which is created for a driver
+# whose output is open
+proc eco_move_loads {from to_inst} {
+  set to [driven_net $to_inst]
+  if {$to eq ""} {
+    set to [eco_new_net "[$to_inst getName]_out"]
+    set driver ""
+    foreach term [$to_inst getITerms] {
+      if {[$term isOutputSignal]} { set driver [[$term getMTerm] getName] }
+    }
+    eco_connect $to_inst $driver $to
+  }
+  set moved 0
+  foreach term [$from getITerms] {
+    if {![$term isInputSignal]} continue
+    eco_connect [$term getInst] [[$term getMTerm] getName] $to
+    incr moved
+  }
+  if {!$moved} { error "eco: [$from getName] has no load to move" }
+  puts "eco: $moved loads of [$from getName] moved to [$to getName]"
+  return $to
+}
+
+# A net whose pins stay as they are but whose wires are routed again
+proc eco_reroute {net} {
+  global reroute
+  dict set reroute [$net getName] 1
+}
+
+# The change
+
+if {![llength $::env(ECO_EDITS)]} { error "eco: no edit script given" }
+foreach script $::env(ECO_EDITS) {
+  puts "eco: $script"
+  source $script
+}
+
+# No cell may be added, removed, resized, moved or turned
+
+set cell_changes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend cell_changes "added $name"
+  } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+    lappend cell_changes "changed $name: [dict get $cells_before $name] -> [cell_state $inst]"
+  }
+  dict unset cells_before $name
+}
+foreach name [dict keys $cells_before] { lappend cell_changes "removed $name" }
+if {[llength $cell_changes]} {
+  error "eco: a metal-only change may not touch cells:\n[join [lrange $cell_changes 0 19] \n]"
+}
+
+# Nets whose pins changed, new nets, and those asked for
+
+set lines {}
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins [net_pins $net]
+  if {![dict exists $pins_before $name]} {
+    lappend lines "new $name: $pins"
+  } elseif {[dict get $pins_before $name] ne $pins} {
+    set before [dict get $pins_before $name]
+    set gained [lmap pin $pins { if {$pin in $before} continue; set pin }]
+    set lost [lmap pin $before { if {$pin in $pins} continue; set pin }]
+    lappend lines "changed $name: gains {$gained}, loses {$lost}"
+  } elseif {[dict exists $reroute $name]} {
+    lappend lines "rerouted $name: $pins"
+  } else {
+    continue
+  }
+  dict set touched $name $net
+}
+if {![dict size $touched]} { error "eco: the edit changed no net" }
+
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+set file [open $build/reports/eco_edit.rpt w]
+puts $file [join $lines \n]
+close $file
+set file [open $build/eco_touched_nets.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+puts "eco: [dict size $touched] nets to route:\n[join $lines \n]"
+
+save_stage eco_edit

@@ -1,0 +1,139 @@
+# Metal-only ECO of the top on release 1.2's routed top
+
+ECO_SRC := build/eco/src
+ECO_BUILD := build/rudp_sender_eco
+ECO_BASE ?= build/rudp_sender
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_EDITS ?= $(sort $(wildcard eco/*.tcl))
+ECO_CONFIG ?= signoff/rudp_sender_eco.toml
+# Everything that the bench, the model, synthesis and the project's own
+# checks of the sources read
+ECO_COPIED := Makefile mk tools scripts rtl tb model tests doc designs constraints
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_SETTINGS := flow/settings/rudp_sender.tcl flow/settings/rudp_sender_eco.tcl
+ECO_ENV = LEVEL=rudp_sender_eco BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) BLOCK_LEFS="$(BLOCK_LEFS_rudp_sender)"
+
+.PHONY: eco-src eco-cases synth-rudp_sender_eco eco-rudp_sender eco-check checks-eco check-floorplan-eco
+
+# Patched copy of the sources. The frozen sources stay as they are, so that
+# make still rebuilds the base.
+
+eco-src:
+	@test -n "$(ECO_PATCHES)" || { echo "eco-src: no patch in eco/"; exit 1; }
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch \
+	    > build/eco/$$(basename $$patch).log 2>&1 || \
+	    { cat build/eco/$$(basename $$patch).log; echo "eco-src: $$patch does not apply to the frozen sources"; exit 1; }; \
+	  echo "eco-src: $$patch applied"; done
+	@# The bench reads its expected data from tests/cases under the project's
+	@# root, so a patch can't change it there
+	@diff -r -q tests/cases $(ECO_SRC)/tests/cases > /dev/null || \
+	  { diff -r -q tests/cases $(ECO_SRC)/tests/cases; \
+	    echo "eco-src: a patch changes tests/cases, which the bench reads from the project's root"; exit 1; }
+
+# The patched reference model against its own cases
+eco-cases: eco-src
+	cd $(ECO_SRC) && $(PYTHON) -m unittest model/test_model.py && $(PYTHON) model/make_cases.py --check
+
+# Synthesis of the patched top, with the base top's script and settings
+
+synth-rudp_sender_eco: $(ECO_BUILD)/1_synth.v
+# The base top's rules build the partition's views that this one reads
+$(ECO_BUILD)/1_synth.v: eco-src $(ECO_BASE)/final.odb FORCE
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(STAMP) $(ECO_BUILD)/1_synth.stamp --log $(ECO_BUILD)/logs/1_synth.log --env THREADS \
+	  --inputs tools/synth.tcl $(ECO_RTL) $(SDC_rudp_sender) $(BLOCK_VIEWS_rudp_sender) \
+	  --outputs $@ \
+	  -- env SYNTH_TOP=rudp_sender SYNTH_OUT=$(ECO_BUILD) SYNTH_THREADS=$(THREADS) \
+	     SYNTH_CELL_LIB=$(CELL_LIB_SLOW) SYNTH_MACRO_LIBS=$(SRAM_LIB_SLOW) \
+	     SYNTH_BLOCK_LIBS="$(filter %.slow.lib,$(BLOCK_VIEWS_rudp_sender))" \
+	     SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) \
+	     SYNTH_MACRO_LEFS="$(SRAM_LEF) $(BLOCK_LEFS_rudp_sender)" \
+	     SYNTH_BLACKBOXES="$(BLACKBOXES_rudp_sender)" SYNTH_RESETS="$(RESETS_rudp_sender)" SYNTH_RTL="$(ECO_RTL)" \
+	     SYNTH_SDC=$(word 1,$(SDC_rudp_sender)) $(SYNTH_RUN)
+	@$(PYTHON) scripts/count_cells.py $@ | tee $(ECO_BUILD)/reports/1_synth_cells.txt
+
+# The edit on the base's final database, and the list of changed nets
+
+$(ECO_BUILD)/eco_edit.odb: $(ECO_BASE)/final.odb FORCE
+	@test -n "$(ECO_EDITS)" || { echo "eco: no edit script in eco/"; exit 1; }
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(STAMP) $(ECO_BUILD)/eco_edit.stamp --log $(ECO_BUILD)/logs/eco_edit.log --env THREADS \
+	  --inputs flow/metal_eco_edit.tcl $(FLOW_COMMON) $(ECO_SETTINGS) $(LAYOUT_HOOKS) $(ECO_EDITS) \
+	     $(ECO_BASE)/final.odb $(BLOCK_LEFS_rudp_sender) \
+	  --outputs $@ $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_touched_nets.txt \
+	  -- env $(ECO_ENV) ECO_BASE=$(ECO_BASE) ECO_EDITS="$(ECO_EDITS)" $(PNR_RUN) flow/metal_eco_edit.tcl
+
+# The changed nets routed with every other net held, in a session of their own
+
+$(ECO_BUILD)/eco_route.def: $(ECO_BUILD)/eco_edit.odb FORCE
+	$(STAMP) $(ECO_BUILD)/eco_route.stamp --log $(ECO_BUILD)/logs/eco_route.log --env THREADS \
+	  --inputs flow/metal_eco_route.tcl $(FLOW_COMMON) $(ECO_SETTINGS) $(LAYOUT_HOOKS) \
+	     $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_touched_nets.txt $(BLOCK_LEFS_rudp_sender) \
+	  --outputs $@ \
+	  -- env $(ECO_ENV) $(PNR_RUN) flow/metal_eco_route.tcl
+
+$(ECO_BUILD)/eco_spliced.def: $(ECO_BUILD)/eco_route.def FORCE
+	$(STAMP) $(ECO_BUILD)/eco_spliced.stamp --log $(ECO_BUILD)/logs/eco_spliced.log \
+	  --inputs scripts/eco_def.py $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_route.def $(ECO_BUILD)/eco_touched_nets.txt \
+	  --outputs $@ \
+	  -- $(PYTHON) scripts/eco_def.py splice --design $(ECO_BUILD)/eco_edit.def --routed $(ECO_BUILD)/eco_route.def \
+	     --nets $(ECO_BUILD)/eco_touched_nets.txt --out $@
+
+$(ECO_BUILD)/9_eco.odb: $(ECO_BUILD)/eco_spliced.def FORCE
+	$(STAMP) $(ECO_BUILD)/9_eco.stamp --log $(ECO_BUILD)/logs/9_eco.log --env THREADS \
+	  --inputs flow/metal_eco_load.tcl $(FLOW_COMMON) $(ECO_SETTINGS) $(LAYOUT_HOOKS) $< $(BLOCK_LEFS_rudp_sender) \
+	  --outputs $@ $(ECO_BUILD)/9_eco.def \
+	  -- env $(ECO_ENV) $(PNR_RUN) flow/metal_eco_load.tcl
+
+# Extraction, netlist, views and rule checks as for the base, then the GDS
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/9_eco.odb FORCE
+	$(STAMP) $(ECO_BUILD)/final.stamp --log $(ECO_BUILD)/logs/final.log --env THREADS \
+	  --inputs flow/final.tcl $(FLOW_COMMON) $(ECO_SETTINGS) $(SDC_rudp_sender) $(LAYOUT_HOOKS) $< $(BLOCK_VIEWS_rudp_sender) \
+	  --outputs $@ $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef \
+	  -- env $(ECO_ENV) $(PNR_RUN) flow/final.tcl
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(ECO_BASE)/final.gds FORCE
+	$(STAMP) $(ECO_BUILD)/final_gds.stamp --log $(ECO_BUILD)/logs/final_gds.log \
+	  --inputs flow/merge_gds.py $(ECO_BUILD)/final.def $(LEFS) $(BLOCK_LEFS_rudp_sender) $(CELL_GDS) $(BLOCK_GDS_rudp_sender) \
+	  --outputs $@ \
+	  -- klayout -b -r flow/merge_gds.py -rd def=$(ECO_BUILD)/final.def -rd out=$@ -rd top=rudp_sender \
+	     -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(LEFS) $(BLOCK_LEFS_rudp_sender)" \
+	     -rd gds="$(CELL_GDS) $(BLOCK_GDS_rudp_sender)"
+
+# Every net whose pins or wires differ from the base is on the touched list,
+# the list is as long as the configuration's bound on rerouted nets, and the
+# router's own checks of the whole design are clean
+eco-check: $(ECO_BUILD)/final.odb
+	@$(PYTHON) scripts/eco_def.py compare --base $(ECO_BASE)/final.def --eco $(ECO_BUILD)/final.def \
+	  --nets $(ECO_BUILD)/eco_touched_nets.txt --config $(ECO_CONFIG) > $(ECO_BUILD)/reports/eco_nets.rpt; \
+	  status=$$?; cat $(ECO_BUILD)/reports/eco_nets.rpt; exit $$status
+	@test ! -s $(ECO_BUILD)/reports/9_final_drc.rpt || { echo "eco: rule violations in $(ECO_BUILD)/reports/9_final_drc.rpt"; exit 1; }
+	@test ! -s $(ECO_BUILD)/reports/9_final_antennas.rpt || { echo "eco: antenna violations in $(ECO_BUILD)/reports/9_final_antennas.rpt"; exit 1; }
+	@$(call ROUTE_LOG_CLEAN,$(ECO_BUILD)/logs/final.log)
+
+eco-rudp_sender: $(ECO_BUILD)/final.gds synth-rudp_sender_eco eco-check
+	@cat $(ECO_BUILD)/reports/eco_edit.rpt
+	@cat $(ECO_BUILD)/reports/9_final_timing.rpt
+
+# The project's own checks on the ECO'd top: the layout checks read its
+# build folder and the sign-off run of its configuration, the checks of
+# the sources run in the patched copy
+
+ECO_CHECK_VARS = CHECK_BUILD_rudp_sender=$(ECO_BUILD) CHECKS=build/checks/eco \
+  SIGNOFF_OUT_rudp_sender=build/signoff/rudp_sender_eco DOCS_BUILD=build/docs/eco
+
+checks-eco: check-floorplan-eco
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) scan-shift-rudp_sender flat-timing tm2-spacing \
+	  clock-slew-rudp_sender check-power-sources bus-plan
+	$(MAKE) --no-print-directory -C $(ECO_SRC) xcheck assertions
+
+# The placed-design check on the ECO's final cells, in the base's regions
+check-floorplan-eco: $(ECO_BUILD)/final.odb
+	$(PYTHON) scripts/check_floorplan.py --level rudp_sender --settings flow/settings/rudp_sender.tcl \
+	  --placed $(ECO_BUILD)/final.def --regions-def $(ECO_BASE)/2_floorplan.def --lef $(LEFS) $(BLOCK_LEFS_rudp_sender)
