@@ -28,17 +28,26 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_sta
 
 # Queries for the change's scripts
 
+# Netlist names escape the brackets of RTL names, which the change's scripts
+# give as written
+proc plain_name {name} {
+  string map [list "\\\[" "\[" "\\\]" "\]"] $name
+}
+
 proc eco_instance {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} { error "eco: no instance $name" }
-  return $inst
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[plain_name [$inst getName]] eq $name} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "eco: [llength $found] instances named $name" }
+  return [lindex $found 0]
 }
 
 # A register by its RTL name, which synthesis extends with the kind of flop
 proc eco_register {name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set cell [$inst getName]
+    set cell [plain_name [$inst getName]]
     if {$cell eq $name || [string first "$name\$" $cell] == 0} { lappend found $inst }
   }
   if {[llength $found] != 1} { error "eco: [llength $found] registers named $name" }
@@ -92,8 +101,13 @@ proc spare_clusters {} {
   set clusters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp $spare_pattern [$inst getName] -> cluster kind]} continue
-    dict lappend clusters $cluster all $inst
-    if {$kind ne "tie" && [spare_is_free $inst]} { dict lappend clusters $cluster $kind $inst }
+    set keys [list all]
+    if {$kind ne "tie" && [spare_is_free $inst]} { lappend keys $kind }
+    foreach key $keys {
+      set cells {}
+      if {[dict exists $clusters $cluster $key]} { set cells [dict get $clusters $cluster $key] }
+      dict set clusters $cluster $key [linsert $cells end $inst]
+    }
   }
   if {![dict size $clusters]} { error "eco: the design has no spare cells" }
   return $clusters

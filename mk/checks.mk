@@ -26,9 +26,12 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_b
 # The checks read the layouts that the flow has left and never start a
 # layout stage themselves, so make signoff runs the flow first. A missing
 # input fails the check. The routed netlist is taken once the flow has one,
-# the placed one until then.
-checked_stage = $(if $(wildcard build/$(1)/final.v),final,5_place)
-checked_netlist = build/$(1)/$(call checked_stage,$(1)).v
+# the placed one until then. The top's folder can be another layout of it,
+# such as the ECO's (mk/eco.mk).
+CHECK_BUILD_rudp_channel := build/rudp_channel
+CHECK_BUILD_rudp_sender := build/rudp_sender
+checked_stage = $(if $(wildcard $(CHECK_BUILD_$(1))/final.v),final,5_place)
+checked_netlist = $(CHECK_BUILD_$(1))/$(call checked_stage,$(1)).v
 
 # Command, log, check's name, message that the failure must show
 define expect_failure
@@ -111,16 +114,16 @@ CHANNEL_LIB := build/rudp_channel/views/rudp_channel.slow.lib
 # routed. A run of some groups alone names its own folder here.
 SIGNOFF_OUT_rudp_channel ?= build/signoff/rudp_channel
 SIGNOFF_OUT_rudp_sender ?= build/signoff/rudp_sender
-extracted_spef = $(if $(wildcard build/$(1)/final.v),$(firstword $(wildcard $(SIGNOFF_OUT_$(1))/parasitics/$(2)*.spef)))
+extracted_spef = $(if $(wildcard $(CHECK_BUILD_$(1))/final.v),$(firstword $(wildcard $(SIGNOFF_OUT_$(1))/parasitics/$(2)*.spef)))
 flat_spef = $(or $(call extracted_spef,$(1),$(2)),$(FLAT)/$(1).estimated.spef)
 flat_parasitics = $(if $(call extracted_spef,rudp_channel,$(1)),$(if $(call extracted_spef,rudp_sender,$(1)),extracted,mixed),$(if $(call extracted_spef,rudp_sender,$(1)),mixed,estimated))
-flat_tree = $(if $(and $(wildcard build/rudp_channel/final.v),$(wildcard build/rudp_sender/final.v)),1,0)
+flat_tree = $(if $(and $(wildcard $(CHECK_BUILD_rudp_channel)/final.v),$(wildcard $(CHECK_BUILD_rudp_sender)/final.v)),1,0)
 flat_stage = $(if $(filter 1,$(flat_tree)),routed,placed)
 
 # Level, extra LEFs, extra Liberty
 define flat_layout
 env THREADS=$(FLAT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(CHECK_LEFS) $(2)" \
-  LIBS="$(CHECK_LIBERTY_slow) $(3)" DEF=build/$(1)/$(call checked_stage,$(1)).def \
+  LIBS="$(CHECK_LIBERTY_slow) $(3)" DEF=$(CHECK_BUILD_$(1))/$(call checked_stage,$(1)).def \
   REPORT=$(FLAT)/$(1).layout.rpt \
   SPEF_OUT=$(if $(call extracted_spef,$(1),slow),,$(FLAT)/$(1).estimated.spef) \
   $(CHECKS_TIMER) scripts/flat_timing_layout.tcl > $(FLAT)/$(1).layout.log 2>&1 \
@@ -204,7 +207,7 @@ flat-timing:
 
 # TopMetal2 spacing of the top, on its power grid until the final DEF exists
 
-TM2_DEF = $(if $(wildcard build/rudp_sender/final.def),build/rudp_sender/final.def,build/rudp_sender/4_pdn.def)
+TM2_DEF = $(if $(wildcard $(CHECK_BUILD_rudp_sender)/final.def),$(CHECK_BUILD_rudp_sender)/final.def,$(CHECK_BUILD_rudp_sender)/4_pdn.def)
 
 .PHONY: tm2-spacing
 checks: tm2-spacing
@@ -223,7 +226,7 @@ clock-slew: clock-slew-$(1)
 clock-slew-$(1):
 	@$(PYTHON) scripts/check_clock_slew.py --top $(1) \
 	  --sdc func=constraints/$(1).func.sdc shift=constraints/$(1).shift.sdc \
-	  --netlist $$(call checked_netlist,$(1)) --tree $$(if $$(wildcard build/$(1)/final.v),1,0) \
+	  --netlist $$(call checked_netlist,$(1)) --tree $$(if $$(wildcard $$(CHECK_BUILD_$(1))/final.v),1,0) \
 	  --liberty $$(foreach corner,$(CLOCK_SLEW_CORNERS),"$$(corner)=$$(CHECK_LIBERTY_$$(corner)) $$(call CLOCK_SLEW_VIEWS_$(1),$$(corner))") \
 	  --spef $$(foreach corner,$(CLOCK_SLEW_CORNERS),$$(if $$(call extracted_spef,$(1),$$(corner)),$$(corner)=$$(call extracted_spef,$(1),$$(corner)))) \
 	  --timer "$(CHECKS_TIMER)" --threads $(FLAT_THREADS) --work $(CHECKS)/clock_slew

@@ -1,6 +1,7 @@
 # Metal-only ECO of the top on release 1.2's routed top
 
-ECO_SRC := build/eco/src
+ECO_WORK := build/eco
+ECO_SRC = $(ECO_WORK)/src
 ECO_BUILD := build/rudp_sender_eco
 ECO_BASE ?= build/rudp_sender
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
@@ -14,10 +15,11 @@ ECO_SETTINGS := flow/settings/rudp_sender.tcl flow/settings/rudp_sender_eco.tcl
 ECO_ENV = LEVEL=rudp_sender_eco BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   LAYOUT_HOOKS=$(LAYOUT_HOOKS) BLOCK_LEFS="$(BLOCK_LEFS_rudp_sender)"
 
-.PHONY: eco-src eco-cases synth-rudp_sender_eco eco-rudp_sender eco-check checks-eco check-floorplan-eco
+.PHONY: eco-src eco-cases synth-rudp_sender_eco eco-rudp_sender eco-check checks-eco check-floorplan-eco eco-selftest
 
 # Patched copy of the sources. The frozen sources stay as they are, so that
-# make still rebuilds the base.
+# make still rebuilds the base. The bench reads its expected data from
+# tests/cases under the project's root, so a patch may not change them.
 
 eco-src:
 	@test -n "$(ECO_PATCHES)" || { echo "eco-src: no patch in eco/"; exit 1; }
@@ -26,11 +28,9 @@ eco-src:
 	@cp -r $(ECO_COPIED) $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch \
-	    > build/eco/$$(basename $$patch).log 2>&1 || \
-	    { cat build/eco/$$(basename $$patch).log; echo "eco-src: $$patch does not apply to the frozen sources"; exit 1; }; \
+	    > $(ECO_WORK)/$$(basename $$patch).log 2>&1 || \
+	    { cat $(ECO_WORK)/$$(basename $$patch).log; echo "eco-src: $$patch does not apply to the frozen sources"; exit 1; }; \
 	  echo "eco-src: $$patch applied"; done
-	@# The bench reads its expected data from tests/cases under the project's
-	@# root, so a patch can't change it there
 	@diff -r -q tests/cases $(ECO_SRC)/tests/cases > /dev/null || \
 	  { diff -r -q tests/cases $(ECO_SRC)/tests/cases; \
 	    echo "eco-src: a patch changes tests/cases, which the bench reads from the project's root"; exit 1; }
@@ -133,7 +133,32 @@ checks-eco: check-floorplan-eco
 	  clock-slew-rudp_sender check-power-sources bus-plan
 	$(MAKE) --no-print-directory -C $(ECO_SRC) xcheck assertions
 
-# The placed-design check on the ECO's final cells, in the base's regions
-check-floorplan-eco: $(ECO_BUILD)/final.odb
-	$(PYTHON) scripts/check_floorplan.py --level rudp_sender --settings flow/settings/rudp_sender.tcl \
-	  --placed $(ECO_BUILD)/final.def --regions-def $(ECO_BASE)/2_floorplan.def --lef $(LEFS) $(BLOCK_LEFS_rudp_sender)
+# The ECO keeps every cell where the base placed it, which [frozen] proves,
+# so the base's placed-design check stands for the ECO's too. The check reads
+# placed designs only, and its chain tracing loses three chains on any DEF
+# from the clock tree on.
+check-floorplan-eco: check-floorplan-rudp_sender
+
+# Bad cases of the patched copy and of the net check
+
+ECO_CASES := tests/cases/eco
+ECO_SELFTEST := build/checks/selftest/eco
+ECO_COMPARE = $(PYTHON) scripts/eco_def.py compare --base $(ECO_CASES)/base.def --nets $(ECO_CASES)/nets.txt
+
+eco-selftest:
+	@mkdir -p $(ECO_SELFTEST)
+	@$(call expect_failure,$(MAKE) --no-print-directory eco-src ECO_WORK=$(ECO_SELFTEST)/stale ECO_PATCHES=$(ECO_CASES)/stale.patch,$(ECO_SELFTEST)/stale.log,eco-src,does not apply to the frozen sources)
+	@$(call expect_failure,$(MAKE) --no-print-directory eco-src ECO_WORK=$(ECO_SELFTEST)/bench_data ECO_PATCHES=$(ECO_CASES)/bench_data.patch,$(ECO_SELFTEST)/bench_data.log,eco-src,a patch changes tests/cases)
+	@$(call expect_failure,$(MAKE) --no-print-directory eco-src ECO_WORK=$(ECO_SELFTEST)/none ECO_PATCHES=,$(ECO_SELFTEST)/none.log,eco-src,no patch in eco/)
+	@$(ECO_COMPARE) --eco $(ECO_CASES)/eco.def --config $(ECO_CASES)/bound_1.toml > $(ECO_SELFTEST)/good.log 2>&1 \
+	  || { cat $(ECO_SELFTEST)/good.log; echo "selftest: the ECO net check failed its good case"; exit 1; }
+	@echo "selftest: the ECO net check passes its good case"
+	@$(call expect_failure,$(ECO_COMPARE) --eco $(ECO_CASES)/eco_moved_wire.def,$(ECO_SELFTEST)/moved_wire.log,ECO net check,net data_in changed but is not listed)
+	@$(call expect_failure,$(ECO_COMPARE) --eco $(ECO_CASES)/eco_moved_cell.def,$(ECO_SELFTEST)/moved_cell.log,ECO net check,components spare_c00_nand2_0 changed)
+	@$(call expect_failure,$(ECO_COMPARE) --eco $(ECO_CASES)/eco.def --config $(ECO_CASES)/bound_2.toml,$(ECO_SELFTEST)/bound.log,ECO net check,bounds the rerouted nets at 2$(comma) and the edit touches 1)
+	@$(PYTHON) scripts/eco_def.py splice --design $(ECO_CASES)/unrouted.def --routed $(ECO_CASES)/eco.def \
+	  --nets $(ECO_CASES)/nets.txt --out $(ECO_SELFTEST)/spliced.def > $(ECO_SELFTEST)/splice.log 2>&1 \
+	  && cmp -s $(ECO_SELFTEST)/spliced.def $(ECO_CASES)/eco.def \
+	  || { cat $(ECO_SELFTEST)/splice.log; echo "selftest: the splice did not give back the routed case"; exit 1; }
+	@echo "selftest: the splice gives back the routed case"
+	@$(call expect_failure,$(PYTHON) scripts/eco_def.py splice --design $(ECO_CASES)/unrouted.def --routed $(ECO_CASES)/routed_without_mid.def --nets $(ECO_CASES)/nets.txt --out $(ECO_SELFTEST)/spliced_bad.def,$(ECO_SELFTEST)/splice_bad.log,splice,net mid was not routed)

@@ -1,14 +1,15 @@
-# Whole sign-off: both levels to GDS, the sign-off command on each, then the
-# project's own checks. One whole sign-off runs at a time.
+# Whole sign-off: both levels to GDS and the top's metal-only ECO, the
+# sign-off command on each, then the project's own checks on both tops. One
+# whole sign-off runs at a time.
 
 SIGNOFF_RUN_JOBS ?= 12
 # --record writes the run's figures to runs/signoff.csv in place of
 # comparing them, for a run whose layout has changed on purpose
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-rudp_channel signoff-rudp_sender checks-signoff
+.PHONY: signoff signoff-rudp_channel signoff-rudp_sender signoff-rudp_sender_eco checks-signoff
 
-signoff: signoff-rudp_channel signoff-rudp_sender checks-signoff
+signoff: signoff-rudp_channel signoff-rudp_sender signoff-rudp_sender_eco checks-signoff
 
 signoff-rudp_channel: layout
 	signoff run signoff/rudp_channel.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
@@ -16,16 +17,20 @@ signoff-rudp_channel: layout
 signoff-rudp_sender: layout signoff-rudp_channel
 	signoff run signoff/rudp_sender.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
-checks-signoff: signoff-rudp_sender
+signoff-rudp_sender_eco: eco-rudp_sender signoff-rudp_sender
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
+
+checks-signoff: signoff-rudp_sender signoff-rudp_sender_eco
 	$(MAKE) --no-print-directory checks checks-selftest assertions
 	$(MAKE) --no-print-directory budgets bus-plan
+	$(MAKE) --no-print-directory checks-eco
 
 # Feed points of the top's straps, generated from its final DEF
 .PHONY: power-sources check-power-sources power-sources-selftest
 power-sources: build/rudp_sender/final.def
 	python3 scripts/power_sources.py $< > signoff/rudp_sender.sources.toml
 
-check-power-sources: build/rudp_sender/final.def
+check-power-sources: $(CHECK_BUILD_rudp_sender)/final.def
 	@python3 scripts/power_sources.py $< | diff -q - signoff/rudp_sender.sources.toml > /dev/null || \
 	  { echo "signoff/rudp_sender.sources.toml is not the one the final DEF gives: run make power-sources"; exit 1; }
 
@@ -46,7 +51,7 @@ RUN_NAME ?= unnamed
 HANDOFF_RUN = $(RUN_NAME)
 DOCS_BUILD := build/docs
 FLAT_REPORTS := $(foreach report,func_slow func_fast rudp_channel_slow rudp_channel_fast shift_slow shift_fast \
-  rudp_channel_shift_slow rudp_channel_shift_fast,build/checks/flat/$(report).rpt)
+  rudp_channel_shift_slow rudp_channel_shift_fast,$(FLAT)/$(report).rpt)
 
 .PHONY: budgets budgets-selftest
 comma := ,
@@ -56,21 +61,21 @@ budgets:
 	python3 scripts/budgets.py --run "$(HANDOFF_RUN)" --rtl rtl/rudp_channel.sv --groups scripts/flat_ports.tcl \
 	  --clock-sdc constraints/rudp_channel.func.sdc --shift-sdc constraints/rudp_channel.shift.sdc \
 	  --ports-sdc constraints/rudp_channel.ports.sdc \
-	  --block-setup build/checks/flat/rudp_channel_slow.rpt --block-hold build/checks/flat/rudp_channel_fast.rpt \
-	  --flat-setup build/checks/flat/func_slow.rpt --flat-hold build/checks/flat/func_fast.rpt \
-	  --block-shift-setup build/checks/flat/rudp_channel_shift_slow.rpt \
-	  --block-shift-hold build/checks/flat/rudp_channel_shift_fast.rpt \
-	  --flat-shift-setup build/checks/flat/shift_slow.rpt --flat-shift-hold build/checks/flat/shift_fast.rpt --doc $(DOCS_BUILD)/budgets.rst
+	  --block-setup $(FLAT)/rudp_channel_slow.rpt --block-hold $(FLAT)/rudp_channel_fast.rpt \
+	  --flat-setup $(FLAT)/func_slow.rpt --flat-hold $(FLAT)/func_fast.rpt \
+	  --block-shift-setup $(FLAT)/rudp_channel_shift_slow.rpt \
+	  --block-shift-hold $(FLAT)/rudp_channel_shift_fast.rpt \
+	  --flat-shift-setup $(FLAT)/shift_slow.rpt --flat-shift-hold $(FLAT)/shift_fast.rpt --doc $(DOCS_BUILD)/budgets.rst
 
 # Bus plan of the hand-off: routed length, layers, repeaters, stations and flat slack
 .PHONY: bus-plan bus-plan-selftest
 bus-plan:
 	@mkdir -p $(DOCS_BUILD)
 	@cp doc/bus_plan.rst $(DOCS_BUILD)/bus_plan.rst
-	python3 scripts/bus_plan.py --run "$(HANDOFF_RUN)" --def build/rudp_sender/final.def \
+	python3 scripts/bus_plan.py --run "$(HANDOFF_RUN)" --def $(CHECK_BUILD_rudp_sender)/final.def \
 	  --block-lef build/rudp_channel/views/rudp_channel.lef --block-def build/rudp_channel/final.def \
-	  --rtl rtl/rudp_channel.sv --setup-report build/checks/flat/func_slow.rpt \
-	  --hold-report build/checks/flat/func_fast.rpt --doc $(DOCS_BUILD)/bus_plan.rst
+	  --rtl rtl/rudp_channel.sv --setup-report $(FLAT)/func_slow.rpt \
+	  --hold-report $(FLAT)/func_fast.rpt --doc $(DOCS_BUILD)/bus_plan.rst
 
 # Both documents regenerated and copied into doc/, named after the run whose
 # layout and flat timing are in build/

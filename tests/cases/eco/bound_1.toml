@@ -1,0 +1,3 @@
+[[goal]]
+figure = "nets_rerouted"
+max = 1
