@@ -196,7 +196,7 @@ def compare(args):
     if faults:
         print(f"eco nets: FAIL ({len(faults)} faults)")
         return 1
-    print(f"eco nets: PASS, {len(changed)} nets changed, all of them listed")
+    print(f"eco nets: PASS, {len(changed)} changed, all on the list")
     return 0
 
 
