@@ -14,3 +14,6 @@ eqcheck-rudp_channel: equiv-rudp_channel
 # non-default rule and only warns of it (DRT-9801), so a log with that
 # warning fails; log file
 ROUTE_LOG_CLEAN = ! grep -h 'DRT-9801' $(1) || { echo "$(1): metal inside the spacing of a non-default rule"; exit 1; }
+# Lines of the final stage's log after a trial ECO route that lost a clock
+# net's wider spacing, which ROUTE_LOG_CLEAN must fail
+ROUTE_LOG_CASE := tools/route_ndr_spacing.log
