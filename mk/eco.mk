@@ -161,4 +161,5 @@ eco-selftest:
 	  && cmp -s $(ECO_SELFTEST)/spliced.def $(ECO_CASES)/eco.def \
 	  || { cat $(ECO_SELFTEST)/splice.log; echo "selftest: the splice did not give back the routed case"; exit 1; }
 	@echo "selftest: the splice gives back the routed case"
+	@$(call expect_failure,$(call ROUTE_LOG_CLEAN,$(ROUTE_LOG_CASE)),$(ECO_SELFTEST)/route_log.log,routed log check,metal inside the spacing of a non-default rule)
 	@$(call expect_failure,$(PYTHON) scripts/eco_def.py splice --design $(ECO_CASES)/unrouted.def --routed $(ECO_CASES)/routed_without_mid.def --nets $(ECO_CASES)/nets.txt --out $(ECO_SELFTEST)/spliced_bad.def,$(ECO_SELFTEST)/splice_bad.log,splice,net mid was not routed)
