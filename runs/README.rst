@@ -70,6 +70,8 @@ release-3 (4e7055a)     flat         sign-off   +0.646 0      −0.035  —     
 release-4 (8b30789)     rudp_channel sign-off   +0.113 0      +0.064  —        0    251,035 (1,096,778)
 release-4 (8b30789)     rudp_sender  sign-off   +0.634 0      +0.067  —        0    192,345 (5,911,596)
 release-4 (8b30789)     flat         sign-off   +0.635 0      +0.067  —        —    —
+eco-standin-1 (bff1d88) rudp_sender  ECO final  +0.999 0      +0.071  —        0    —
+eco-mock-1 (bff1d88)    rudp_sender  ECO final  +0.705 0      +0.066  —        0    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -107,3 +109,7 @@ Records
 * ``scan_enable.rst``: ``scan_en`` timed in scan shift at both levels and
   flat, with its budget, slack and insertion delay (runs scan-0 and
   scan-1). Only sign-off's timing group ran in these runs.
+* ``metal_eco_standin.rst``: the metal-only ECO stage on release-4's top
+  and on a mock base with spare cells, the release 1.2.1 edit on the mock,
+  and the router left to itself against every other net held (runs
+  eco-standin-1, eco-mock-1 and eco-free-1).
