@@ -275,6 +275,9 @@ foreach net [$block getNets] {
   dict set touched $name $net
 }
 if {![dict size $touched]} { error "eco: the edit changed no net" }
+foreach name [dict keys $pins_before] {
+  if {[$block findNet $name] eq "NULL"} { error "eco: the edit removed net $name" }
+}
 
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
