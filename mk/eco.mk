@@ -113,8 +113,10 @@ eco-check: $(ECO_BUILD)/final.odb
 	@$(PYTHON) scripts/eco_def.py compare --base $(ECO_BASE)/final.def --eco $(ECO_BUILD)/final.def \
 	  --nets $(ECO_BUILD)/eco_touched_nets.txt --config $(ECO_CONFIG) > $(ECO_BUILD)/reports/eco_nets.rpt; \
 	  status=$$?; cat $(ECO_BUILD)/reports/eco_nets.rpt; exit $$status
-	@test ! -s $(ECO_BUILD)/reports/9_final_drc.rpt || { echo "eco: rule violations in $(ECO_BUILD)/reports/9_final_drc.rpt"; exit 1; }
-	@test ! -s $(ECO_BUILD)/reports/9_final_antennas.rpt || { echo "eco: antenna violations in $(ECO_BUILD)/reports/9_final_antennas.rpt"; exit 1; }
+	@for report in drc antennas; do \
+	  test -f $(ECO_BUILD)/reports/9_final_$$report.rpt || { echo "eco: no $$report report of the final stage"; exit 1; }; \
+	  test ! -s $(ECO_BUILD)/reports/9_final_$$report.rpt || \
+	    { echo "eco: faults in $(ECO_BUILD)/reports/9_final_$$report.rpt"; exit 1; }; done
 	@$(call ROUTE_LOG_CLEAN,$(ECO_BUILD)/logs/final.log)
 
 eco-rudp_sender: $(ECO_BUILD)/final.gds synth-rudp_sender_eco eco-check
