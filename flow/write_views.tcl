@@ -32,3 +32,9 @@ set_propagated_clock [all_clocks]
 
 read_spef $build/final.spef
 write_timing_model -library_name ${level}_$view -cell_name $level $views/$level.$view.lib
+
+# Mean register latency inside the level at this corner, which the level
+# above balances its own registers to
+set latency_file [open $views/$level.$view.latency w]
+puts $latency_file [format "%.4f" [mean_clock_arrival clk]]
+close $latency_file

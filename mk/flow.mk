@@ -39,6 +39,8 @@ BLOCK_VIEWS_rudp_channel :=
 BLOCK_GDS_rudp_channel :=
 BLOCK_GDS_rudp_sender := build/rudp_channel/final.gds
 BLOCK_VIEWS_rudp_sender := $(CHANNEL_VIEWS)/rudp_channel.lef $(foreach c,$(CORNERS),$(CHANNEL_VIEWS)/rudp_channel.$(c).lib)
+BLOCK_LATENCY_rudp_channel :=
+BLOCK_LATENCY_rudp_sender := $(CHANNEL_VIEWS)/rudp_channel.slow.latency
 
 # Level, stage name, stage script, inputs, further outputs
 define pnr_stage
@@ -76,7 +78,7 @@ $(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stit
 $(call pnr_stage,$(1),6_cts,flow/cts.tcl,build/$(1)/5_place.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),7_grt,flow/global_route.tcl,build/$(1)/6_cts.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),8_route,flow/detail_route.tcl,build/$(1)/7_grt.odb $$(BLOCK_VIEWS_$(1)))
-$(call pnr_stage,$(1),9_eco,flow/eco.tcl,build/$(1)/8_route.odb $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),9_eco,flow/eco.tcl,build/$(1)/8_route.odb $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LATENCY_$(1)))
 $(call pnr_stage,$(1),final,flow/final.tcl,build/$(1)/9_eco.odb $$(BLOCK_VIEWS_$(1)),build/$(1)/final.v build/$(1)/final.spef)
 
 floorplan-$(1): build/$(1)/2_floorplan.odb
@@ -138,9 +140,12 @@ $(CHANNEL_VIEWS)/rudp_channel.%.lib: build/rudp_channel/final.odb FORCE
 	$(STAMP) $(CHANNEL_VIEWS)/$*.stamp --log build/rudp_channel/logs/views_$*.log \
 	  --inputs flow/write_views.tcl $(FLOW_COMMON) flow/settings/rudp_channel.tcl $(SDC_rudp_channel) \
 	     build/rudp_channel/final.odb build/rudp_channel/final.spef \
-	  --outputs $@ \
+	  --outputs $@ $(CHANNEL_VIEWS)/rudp_channel.$*.latency \
 	  -- env LEVEL=rudp_channel BUILD_DIR=build/rudp_channel PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	     BLOCK_LEFS= VIEW=$* $(PNR_RUN) flow/write_views.tcl
+
+# The mean register latency comes with each timing view
+$(CHANNEL_VIEWS)/rudp_channel.%.latency: $(CHANNEL_VIEWS)/rudp_channel.%.lib ;
 
 # Both levels to GDS, and their pictures
 .PHONY: gds layout pictures

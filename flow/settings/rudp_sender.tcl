@@ -106,3 +106,10 @@ set port_hold_margin 0.2
 # at the top alone, for the same reason, so the top keeps 0.2 ns on them
 set scan_enable_clocks {clk ring_clk}
 set scan_enable_hold_margin 0.2
+
+# Clock balance of the partitions' registers to the top's own after
+# routing: buffers in front of each partition's clock pin until the two
+# means agree within half a buffer's delay
+set clock_balance_buffer sg13g2_buf_4
+set clock_balance_limit 6
+set clock_balance_tolerance 0.03
