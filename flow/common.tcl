@@ -96,6 +96,53 @@ proc set_sram_hold_margin {} {
   }
 }
 
+# Clock balance between the levels. The tree builder balances a hardened
+# block's clock pin by the latest path inside its timing view, while the
+# block's registers sit at the view's mean, so they come in early. Buffers
+# in front of the pin, beside it, bring the mean of the block's registers
+# (pin arrival plus the mean latency that each timing view records) to the
+# level's own at the slow corner, until one more buffer would overshoot.
+proc balance_block_clocks {stage} {
+  global clock_balance_buffer clock_balance_limit clock_balance_tolerance
+  set block [ord::get_db_block]
+  foreach block_lef $::env(BLOCK_LEFS) {
+    set latency_file [open [file rootname $block_lef].slow.latency]
+    set internal [string trim [read $latency_file]]
+    close $latency_file
+    set master_name [file rootname [file tail $block_lef]]
+    set own_mean [mean_clock_arrival clk func_slow]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} continue
+      set name [$inst getName]
+      set pin [get_pins $name/clk]
+      set pin_box [[$inst findITerm clk] getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set early [expr {$own_mean - $internal - [pin_arrival $pin]}]
+      set start $early
+      set step 0
+      set count 0
+      while {$count < $clock_balance_limit && $early > $step / 2 && $early > $clock_balance_tolerance} {
+        insert_buffer -load_pins $pin -buffer_cell $clock_balance_buffer \
+          -buffer_name clock_balance_${stage}_${name}_$count -net_name clock_balance_${stage}_${name}_$count
+        # The names given get a number appended, so the buffer is found as the pin's new driver
+        set net [[$inst findITerm clk] getNet]
+        $net setSigType CLOCK
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} { set buffer [$term getInst] }
+        }
+        $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [[$inst getBBox] yMax]
+        $buffer setPlacementStatus PLACED
+        set previous $early
+        set early [expr {$own_mean - $internal - [pin_arrival $pin]}]
+        set step [expr {$previous - $early}]
+        incr count
+      }
+      puts [format "clock balance: %s registers %.3f ns early against the level's own, %d buffers, %.3f ns after" \
+        $name $start $count $early]
+    }
+  }
+}
+
 proc pin_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF"} { return "" }

@@ -91,6 +91,11 @@ foreach name [lsort [dict keys $sram_clock_pins]] {
   puts [format "clock tree: %s fed from %s, %.3f ns off the lead" $name [$tap_net getName] $error]
 }
 global_connect
+estimate_parasitics -placement
+
+# Hardened blocks' registers to the level's own, on the placement estimate.
+# The post-route repair stage trims what routing changes.
+balance_block_clocks 6_cts
 detailed_placement
 estimate_parasitics -placement
 

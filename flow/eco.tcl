@@ -72,49 +72,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock balance between the levels. The tree builder balances a partition's
-# clock pin by the latest path inside its timing view, while its registers
-# sit at the view's mean, and the placement estimate of the long wires to
-# the partitions reads slower than they route. Each partition's registers
-# therefore come in early, and buffers in front of its clock pin, beside
-# the pin, bring their mean to the top's own on the extracted layout.
-foreach block_lef $::env(BLOCK_LEFS) {
-  set latency_file [open [file rootname $block_lef].slow.latency]
-  set internal [string trim [read $latency_file]]
-  close $latency_file
-  set master_name [file rootname [file tail $block_lef]]
-  set top_mean [mean_clock_arrival clk func_slow]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} continue
-    set name [$inst getName]
-    set pin [get_pins $name/clk]
-    set pin_box [[$inst findITerm clk] getBBox]
-    set inst_box [$inst getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set early [expr {$top_mean - $internal - [pin_arrival $pin]}]
-    set start $early
-    set step 0
-    set count 0
-    while {$count < $clock_balance_limit && $early > $step / 2 && $early > $clock_balance_tolerance} {
-      set buffer_name clock_balance_${name}_$count
-      insert_buffer -load_pins $pin -buffer_cell $clock_balance_buffer -buffer_name $buffer_name -net_name ${buffer_name}_net
-      # The names given get a number appended, so the buffer is found as the pin's new driver
-      set net [[$inst findITerm clk] getNet]
-      $net setSigType CLOCK
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { set buffer [$term getInst] }
-      }
-      $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [$inst_box yMax]
-      $buffer setPlacementStatus PLACED
-      set previous $early
-      set early [expr {$top_mean - $internal - [pin_arrival $pin]}]
-      set step [expr {$previous - $early}]
-      incr count
-    }
-    puts [format "eco: %s clock pin %.3f ns early against the top's registers, %d buffers, %.3f ns after" \
-      $name $start $count $early]
-  }
-}
+# Clock balance between the levels, measured again on the extracted layout
+balance_block_clocks 9_eco
 
 # Timing repair can leave a buffer or inverter behind that drives nothing,
 # and removing one can leave its driver in the same state

@@ -89,6 +89,8 @@ set hold_margin 0.1
 # Global route: capacity kept back on the crowded lower layers
 set layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 set diode_cell sg13g2_antennanp
+# The layer above the partitions' own, kept free of the top's signals there
+set partition_cover_layer TopMetal2
 
 # Detailed route and fill, no decap cells
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
