@@ -82,6 +82,20 @@ The top has five: chains 0 to 3 run through chain k of ``u_channel0`` to
 ``u_channel3`` and then through the top's own ``clk`` flops, and chain
 4 holds the ``ring_clk`` flops.
 
+The top's tree balances its own registers to the partitions' registers,
+not to the partitions' clock pins. Each timing view of the partition
+comes with the mean latency of its registers at that corner (0.99 ns at
+the slow corner in release-4's view). The tree builder balances a
+partition's pin by the latest path in the view instead, about 0.2 ns
+longer, and the placement estimate reads the long wires to the four
+pins about 0.09 ns slower than they route, so left alone the partitions'
+registers come in about 0.3 ns early. The top's clock tree stage
+therefore puts buffers in front of each partition's clock pin until the
+mean of its registers is within half a buffer's delay (about 0.07 ns) of
+the top's own mean at the slow corner, and the repair stage after
+routing measures again on the extracted layout and trims
+(runs/clock_balance.rst).
+
 Memories
 --------
 
@@ -252,7 +266,11 @@ Long buses
 No bus passes through a partition, so the partitions need no feedthroughs
 and the four instances stay identical. The long buses run east-west in
 the strip on Metal3 and Metal5, with repeaters in the strip's rows, and
-drop to the partitions' north pins on Metal4.
+drop to the partitions' north pins on Metal4. No signal wire of the top
+crosses a partition: the top's global route has no TopMetal2 capacity
+over them, because a wire there would couple into the partition's own
+TopMetal1 wires, which neither level's extraction sees, and would make
+one instance's surroundings differ from the others'.
 
 ==================== ============================== ==================== ===========================
 Bus                  From, to                       Width                Register stages
