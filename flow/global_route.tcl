@@ -15,10 +15,14 @@ set diode_master [[ord::get_db] findMaster $diode_cell]
 set row_height [expr {round(3.78 * $dbu)}]
 set diodes 0
 
+# A diode changes no logic, so it joins a net that is kept as built too
 proc add_diode {net x y} {
   global block diode_master diodes
   set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   incr diodes

@@ -72,6 +72,7 @@ foreach port [list $scan_enable_port $test_mode_port] {
   insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name ${port}_port -net_name ${port}_port
   set_dont_touch [get_nets [$net getName]]
 }
+source flow/scan_enable_tree.tcl
 
 estimate_parasitics -placement
 repair_design

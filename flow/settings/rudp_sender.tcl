@@ -69,6 +69,14 @@ set port_buffer_cell sg13g2_buf_4
 set place_density 0.50
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
+# scan_en's tree as in the partition, but for 0.7 ns of slew. Its first
+# net runs about 1.3 mm along the strip to each side of the port, and that
+# wire alone gives 0.65 ns at the placement estimate.
+set scan_enable_fanout 8
+set scan_enable_reach 2000.0
+set scan_enable_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_slew 0.7
+
 # Clock tree: the kit's fanout limit of 8 binds the tree too. SRAM clocks
 # lead the registers, and hold into the SRAMs keeps a margin.
 set cts_cluster_size 8
