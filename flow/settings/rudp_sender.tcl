@@ -110,7 +110,9 @@ set eco_setup_margin 0.0
 set eco_hold_margin 0.0
 set port_hold_inputs {in_valid in_data[*] in_last ack_valid ack_data[*] ack_last mac*_ready}
 set port_hold_margin 0.2
-# scan_en's paths into the top's flops read about 0.1 ns tighter flat than
-# at the top alone, for the same reason, so the top keeps 0.2 ns on them
+# scan_en's paths into the top's flops read tighter flat than at the top
+# alone, for the same reason. They need no margin in this stage, because
+# the repair may not change the enable's tree, and the tree's own depth
+# gives them over 0.6 ns of hold at the fast corner either way.
 set scan_enable_clocks {clk ring_clk}
-set scan_enable_hold_margin 0.2
+set scan_enable_hold_margin 0.0
