@@ -270,3 +270,30 @@ checks-selftest:
 	  || { cat $(CHECKS)/selftest/clock_slew_loose.log; echo "selftest: the clock slew check failed its good case"; exit 1; }
 	@echo "selftest: clock slew passes its good case"
 	@$(call expect_failure,$(PYTHON) scripts/check_clock_slew.py --top flat_block --sdc case=$(CHECK_CASES)/clock_slew_tight.sdc --netlist $(CHECK_CASES)/flat_block.v --liberty "slow=$(CHECK_LIBERTY_slow)" "fast=$(CHECK_LIBERTY_fast)" --timer "$(CHECKS_TIMER)" --threads 2 --work $(CHECKS)/selftest/clock_slew_tight,$(CHECKS)/selftest/clock_slew_tight.log,clock slew,OVER capture/CLK slew)
+
+# The placement stage's scan enable tree on a case netlist: the good case
+# and two that must fail, an inverted enable pin and a slew target no size
+# can meet
+
+TREE_CASES := tests/cases/scan_enable_tree
+TREE_WORK := $(CHECKS)/selftest/scan_enable_tree
+
+# Netlist, extra settings
+define tree_case
+env LEVEL=rudp_channel BUILD_DIR=$(TREE_WORK) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=2 BLOCK_LEFS= \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) CASE_NETLIST=$(1) $(2) $(PNR_RUN) $(TREE_CASES)/run.tcl
+endef
+
+.PHONY: scan-enable-tree-selftest
+checks-selftest: scan-enable-tree-selftest
+scan-enable-tree-selftest:
+	@mkdir -p $(TREE_WORK)/reports
+	@$(PYTHON) $(TREE_CASES)/netlist.py > $(TREE_WORK)/good.v
+	@$(PYTHON) $(TREE_CASES)/netlist.py --inverted > $(TREE_WORK)/inverted.v
+	@$(call tree_case,$(TREE_WORK)/good.v,) > $(TREE_WORK)/good.log 2>&1 || { tail -n 20 $(TREE_WORK)/good.log; \
+	  echo "selftest: the scan enable tree failed its good case"; exit 1; }
+	@grep -q "scan enable tree: 40 loads, 5 buffers (0 repeaters) in 1 levels, at most 8 loads a net" $(TREE_WORK)/good.log || \
+	  { tail -n 20 $(TREE_WORK)/good.log; echo "selftest: the scan enable tree's good case is not 5 buffers over 40 flops"; exit 1; }
+	@echo "selftest: scan enable tree passes its good case"
+	@$(call expect_failure,$(call tree_case,$(TREE_WORK)/inverted.v,),$(TREE_WORK)/inverted.log,scan enable tree,flop40/SCE takes scan_en inverted)
+	@$(call expect_failure,$(call tree_case,$(TREE_WORK)/good.v,CASE_SLEW=0.1),$(TREE_WORK)/slew.log,scan enable tree,over the target of 0.100 ns)
