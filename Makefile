@@ -10,6 +10,7 @@ help:
 	@echo "Targets: layout signoff handoff checks bench assertions pictures model"
 	@echo "         synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL eco-LEVEL final-LEVEL trial-LEVEL"
 	@echo "         (LEVEL = rudp_channel or rudp_sender), views-rudp_channel equiv-rudp_channel check-floorplan early"
+	@echo "         enable-tree-LEVEL scan-enable-slack-LEVEL (scan_en's tree and its slack at a level alone)"
 	@echo "         budgets bus-plan (into build/docs), docs-update RUN_NAME=NAME (into doc/)"
 
 FORCE:

@@ -204,3 +204,35 @@ trial-$(1): build/$(1)/7_grt.odb
 	@cat build/$(1)/reports/7_grt_trial.rpt
 endef
 $(foreach level,rudp_channel rudp_sender,$(eval $(call trial_rules,$(level))))
+
+# scan_en's buffer tree at each stage of a level: depth, loads a net and the
+# step that made each cell, in build/enable_tree/TREE_RUN. TREE_BUILD may
+# name the build folder of another run.
+TREE_BUILD ?= build
+TREE_RUN ?= current
+TREE_STAGES := 5_place 6_cts 7_grt 9_eco final
+define enable_tree_rules
+.PHONY: enable-tree-$(1)
+enable-tree-$(1):
+	@mkdir -p build/enable_tree/$$(TREE_RUN)/$(1)
+	@$$(foreach stage,$$(TREE_STAGES),env DB=$$(TREE_BUILD)/$(1)/$$(stage).odb PORT=scan_en \
+	  OUT=build/enable_tree/$$(TREE_RUN)/$(1)/$$(stage).txt $$(PNR_RUN) scripts/enable_tree.tcl > build/enable_tree/$$(TREE_RUN)/$(1)/$$(stage).log 2>&1 \
+	  || { tail -n 5 build/enable_tree/$$(TREE_RUN)/$(1)/$$(stage).log; echo "enable tree: $$(stage) of $(1) was not read"; exit 1; };)
+	@$$(PYTHON) scripts/enable_tree.py --level $(1) \
+	  $$(foreach stage,$$(TREE_STAGES),$$(stage)=build/enable_tree/$$(TREE_RUN)/$(1)/$$(stage).txt) > build/enable_tree/$$(TREE_RUN)/$(1).txt \
+	  || { cat build/enable_tree/$$(TREE_RUN)/$(1).txt; exit 1; }
+	@cat build/enable_tree/$$(TREE_RUN)/$(1).txt
+endef
+$(foreach level,rudp_channel rudp_sender,$(eval $(call enable_tree_rules,$(level))))
+
+# Worst shift-mode slack from scan_en at each level alone, on the flow's
+# final database and extraction
+define scan_enable_slack_rules
+.PHONY: scan-enable-slack-$(1)
+scan-enable-slack-$(1): build/$(1)/final.odb
+	@env LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(THREADS) LAYOUT_HOOKS=$$(LAYOUT_HOOKS) \
+	  BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" $$(PNR_RUN) scripts/scan_enable_slack.tcl > build/$(1)/logs/scan_enable_slack.log 2>&1 \
+	  || { tail -n 5 build/$(1)/logs/scan_enable_slack.log; echo "scan enable slack of $(1) was not read"; exit 1; }
+	@grep "^$(1) shift" build/$(1)/logs/scan_enable_slack.log
+endef
+$(foreach level,rudp_channel rudp_sender,$(eval $(call scan_enable_slack_rules,$(level))))
