@@ -40,9 +40,9 @@ set port_buffer_cell sg13g2_buf_4
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
-# scan_en's tree: groups of the kit's fanout limit, no net spanning more
-# than 2 mm, and sizes for 0.6 ns of slew at the slow corner, well inside
-# the kit's limit of 2.5 ns
+# scan_en's tree: groups of the kit's fanout limit, no load more than 2 mm
+# from its driver, and sizes for 0.6 ns of slew at the slow corner, well
+# inside the kit's limit of 2.5 ns
 set scan_enable_fanout 8
 set scan_enable_reach 2000.0
 set scan_enable_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
