@@ -293,6 +293,56 @@ inputs have (runs/eco_stage.rst). The neighbours' earliest output change
 is bounded only at the mean register arrival, and the intake registers
 sit behind a clock gate that clocks them later than that mean.
 
+Scan enable tree
+----------------
+
+``scan_en`` reaches every scan flop of both levels, 2,377 in each
+partition and 1,752 in the top, and the kit's fanout limit of 8 binds it
+as it binds the clock tree. The placement stage builds the tree by plan
+and no later repair changes it (runs/scan_enable_tree.rst). Each level of
+the tree groups the loads below it into eights by location, with a buffer
+at each group's centre:
+
+===================== ================== ==================
+Level of the tree     Partition          Top
+===================== ================== ==================
+Leaf buffers          2,377 / 8 -> 298   1,752 / 8 -> 219
+Second level          298 / 8 -> 38      219 / 8 -> 28
+Third level           38 / 8 -> 5        28 / 8 -> 4
+Trunk buffers         none               2
+Port buffer           1                  1
+Cells                 342                254
+===================== ================== ==================
+
+The partition's port buffer drives its five third-level buffers. In the
+top, the four third-level buffers and the four partitions' pins would be
+eight loads on one net across the 4.2 mm strip, so a trunk buffer on each
+side of the port takes those on its side, and no load lies more than 2 mm
+from its driver. The whole design then has 4 x 342 + 254 = 1,622 buffers. An
+enable pin in a partition is six levels from the top's port (port buffer,
+trunk buffer and the partition's four), and one in the top five.
+
+The shift period is 40 ns. The tester changes ``scan_en`` up to 4.0 ns
+after the clock at the top's port, and every pin must settle within one
+period of that change, so the tree may take about 35 ns once the flop's
+setup time and the 0.25 ns uncertainty are paid. The partition's pin may
+change 20 ns after the partition's clock, which leaves its own tree about
+19 ns. At the slow corner a level of the tree costs about 0.5 ns, so the
+partition's four levels take about 2 ns and the top's trunk about 1 ns
+more. Run scanen-1 gave 1.15 to 2.05 ns in the partition alone, 0.87 to
+1.19 ns from the top's port to the partitions' pins and 1.95 to 3.43 ns
+from the port to every pin, a tenth of the budget, with +30.1 ns of flat
+setup slack.
+
+For hold the tester may change ``scan_en`` right at the mean clock
+arrival of the registers, so the tree's delay to a pin must cover how
+late that flop's clock comes, the hold time and the 0.05 ns uncertainty.
+Since every pin sits at the same depth, the shortest delay at the fast
+corner is 0.43 ns in the partition alone and 0.76 ns flat, which leaves
++0.41 and +0.62 ns of hold (run scanen-1). No delay cell is needed. Should
+one be, it goes right after the port buffer, where one cell delays every
+pin alike.
+
 Power
 -----
 

@@ -70,6 +70,12 @@ release-3 (4e7055a)     flat         sign-off   +0.646 0      −0.035  —     
 release-4 (8b30789)     rudp_channel sign-off   +0.113 0      +0.064  —        0    251,035 (1,096,778)
 release-4 (8b30789)     rudp_sender  sign-off   +0.634 0      +0.067  —        0    192,345 (5,911,596)
 release-4 (8b30789)     flat         sign-off   +0.635 0      +0.067  —        —    —
+scanen-0 (4871ed0)      rudp_channel sign-off   +0.113 0      +0.064  —        —    251,035 (1,096,778)
+scanen-0 (4871ed0)      rudp_sender  sign-off   +0.518 0      +0.106  —        —    202,257 (5,911,596)
+scanen-0 (4871ed0)      flat         sign-off   +0.517 0      +0.082  —        —    —
+scanen-1 (ae16b9d)      rudp_channel sign-off   +0.181 0      +0.056  —        —    247,887 (1,096,778)
+scanen-1 (ae16b9d)      rudp_sender  sign-off   −0.123 −0.123 +0.102  —        —    191,441 (5,911,596)
+scanen-1 (ae16b9d)      flat         sign-off   −0.026 −0.026 +0.096  —        —    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -107,3 +113,8 @@ Records
 * ``scan_enable.rst``: ``scan_en`` timed in scan shift at both levels and
   flat, with its budget, slack and insertion delay (runs scan-0 and
   scan-1). Only sign-off's timing group ran in these runs.
+* ``scan_enable_tree.rst``: ``scan_en``'s buffer tree planned at
+  placement and kept as built, with the cause of release-4's 41 levels
+  (runs scanen-0 and scanen-1). Only sign-off's slack, electrical and
+  clocks checks ran, and the top failed setup and capacitance on
+  functional paths.
