@@ -69,6 +69,14 @@ set port_buffer_cell sg13g2_buf_4
 set place_density 0.50
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
+# scan_en's tree as in the partition, but for 0.7 ns of slew. Its first
+# net runs about 1.3 mm along the strip to each side of the port, and that
+# wire alone gives 0.65 ns at the placement estimate.
+set scan_enable_fanout 8
+set scan_enable_reach 2000.0
+set scan_enable_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_slew 0.7
+
 # Clock tree: the kit's fanout limit of 8 binds the tree too. SRAM clocks
 # lead the registers, and hold into the SRAMs keeps a margin.
 set cts_cluster_size 8
@@ -104,14 +112,16 @@ set eco_setup_margin 0.0
 set eco_hold_margin 0.0
 set port_hold_inputs {in_valid in_data[*] in_last ack_valid ack_data[*] ack_last mac*_ready}
 set port_hold_margin 0.2
-# scan_en's paths into the top's flops read about 0.1 ns tighter flat than
-# at the top alone, for the same reason, so the top keeps 0.2 ns on them
+# scan_en's paths into the top's flops read tighter flat than at the top
+# alone, for the same reason. They need no margin in this stage, because
+# the repair may not change the enable's tree, and the tree's own depth
+# gives them over 0.6 ns of hold at the fast corner either way.
 set scan_enable_clocks {clk ring_clk}
-set scan_enable_hold_margin 0.2
+set scan_enable_hold_margin 0.0
 
-# Clock balance of the partitions' registers to the top's own after
-# routing: buffers in front of each partition's clock pin until the two
-# means agree within half a buffer's delay
+# Clock balance of the partitions' registers to the top's own, at the tree
+# and after routing: buffers in front of each partition's clock pin until
+# the two means agree within half a buffer's delay
 set clock_balance_buffer sg13g2_buf_4
 set clock_balance_limit 6
 set clock_balance_tolerance 0.03
