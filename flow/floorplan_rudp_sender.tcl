@@ -19,6 +19,21 @@ if {![regexp {figure = "die_area_um2"[^\n]*\nmax = ([0-9.]+)} $limits -> die_are
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# The revision cells and their nets are kept from here on. The scan stage
+# removes tie cells that drive nothing and tie repair replaces connected
+# ones, and either would take away a cell that a metal-only change needs.
+set kept 0
+foreach inst [$block getInsts] {
+  if {![string match $revision_unit.* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { [$term getNet] setDoNotTouch 1 }
+  }
+  incr kept
+}
+if {!$kept} { error "$revision_unit has no cells" }
+puts "floorplan: $kept cells of $revision_unit kept"
+
 # Partitions in channel order, and the FIFO macros
 set partitions {}
 set fifo_macros {}
@@ -248,7 +263,7 @@ set fifo_box [list $core_left $strip_low [expr {min($fifo_east_um + $fifo_side_w
 set ack_box [list [expr {$core_right - $ack_side_width}] $strip_low $core_right $core_top]
 set unit_boxes {}
 foreach {name box units} [list fifo_side $fifo_box {u_intake u_distributor} ack_side $ack_box {u_ack_receiver} \
-    ring_side $ring_box {u_ring_node}] {
+    ring_side $ring_box [list u_ring_node $revision_unit]] {
   lappend unit_boxes [list [hold_units $name $box $units] {*}[lmap value $box {expr {round($value * $dbu)}}]]
 }
 

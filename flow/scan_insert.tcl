@@ -48,9 +48,9 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $retied clock gates moved to $test_mode_port"
 
-# Tie cells left without loads
+# Tie cells left without loads, but for the kept ones
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set net [[lindex [$inst getITerms] 0] getNet]
   foreach term [$inst getITerms] { if {[$term isOutputSignal]} { set net [$term getNet] } }
   if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {

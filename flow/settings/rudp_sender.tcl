@@ -21,6 +21,8 @@ set ack_side_width 300.0
 set ring_box_width 400.0
 set ring_box_height 120.0
 set ring_pin_span 200.0
+# The revision number's tie cells, two a bit, kept and held with the ring node
+set revision_unit u_revision
 # Bus stations: cells, where the source's logic goes, the partition pin
 # that the bus reaches, and the partitions it serves
 set bus_stations {
