@@ -111,6 +111,16 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
+# The spare flops are sinks of the tree now, and stay as they are from here on
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_c*_flop_* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  $inst setPlacementStatus FIRM
+  incr spare_flops
+}
+puts "clock tree: $spare_flops spare flops kept and fixed"
+
 # Clock tree and timing at both corners
 estimate_parasitics -placement
 report_stage_timing 6_cts

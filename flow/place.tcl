@@ -27,6 +27,7 @@ foreach group [$block getGroups] {
 # First placement, then chains by location
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
+source flow/spare_cells.tcl
 
 # Global placement leaves a few of the top's cells over the partitions,
 # and the legalizer would take each to the nearest free row, which can be
@@ -88,5 +89,6 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded >
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_place_electrical.rpt
 report_design_area
 
+fix_kept_cells
 write_verilog $build/5_place.v
 save_stage 5_place

@@ -72,7 +72,7 @@ build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
 $(call pnr_stage,$(1),2_floorplan,flow/floorplan_$(1).tcl,build/$(1)/1_synth.v signoff/$(1).limits.toml $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),3_scan,flow/scan_insert.tcl,build/$(1)/2_floorplan.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),4_pdn,flow/pdn_$(1).tcl,build/$(1)/3_scan.odb $$(BLOCK_VIEWS_$(1)))
-$(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stitch.tcl $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stitch.tcl flow/spare_cells.tcl $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),6_cts,flow/cts.tcl,build/$(1)/5_place.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),7_grt,flow/global_route.tcl,build/$(1)/6_cts.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),8_route,flow/detail_route.tcl,build/$(1)/7_grt.odb $$(BLOCK_VIEWS_$(1)))

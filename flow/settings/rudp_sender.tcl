@@ -71,6 +71,30 @@ set port_buffer_cell sg13g2_buf_4
 set place_density 0.50
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
+# Spare cells, created after global placement: the mix of one cluster
+# (name, cell, count), its tie cell and the tie's fanout limit. Inputs are
+# tied low and the flop sits on the core clock, held in reset.
+set spare_mix {
+  nand2 sg13g2_nand2_2 2
+  nor2  sg13g2_nor2_2  2
+  inv   sg13g2_inv_2   2
+  and2  sg13g2_and2_2  1
+  or2   sg13g2_or2_2   1
+  xor2  sg13g2_xor2_1  1
+  mux2  sg13g2_mux2_1  1
+  a21oi sg13g2_a21oi_1 1
+  o21ai sg13g2_o21ai_1 1
+  buf   sg13g2_buf_4   1
+  flop  sg13g2_sdfrbpq_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_clock clk
+
+# Two clusters in each unit's region and one in each band of bus stations
+set spare_region_clusters {fifo_side_region 2 ack_side_region 2 ring_side_region 2}
+set spare_band_clusters 1
+
 # Clock tree: the kit's fanout limit of 8 binds the tree too. SRAM clocks
 # lead the registers, and hold into the SRAMs keeps a margin.
 set cts_cluster_size 8
