@@ -153,9 +153,11 @@ dict for {area count} $wanted {
             $term connect $clock_net
             continue
           }
+          # A tie net is named after its cell with _net, since a Verilog module
+          # holds wires and instances in one name space
           if {$tie_net eq "" || $tie_loads >= $spare_tie_fanout} {
             set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$ties]
-            set tie_net [odb::dbNet_create $block ${prefix}_tie_$ties]
+            set tie_net [odb::dbNet_create $block ${prefix}_tie_${ties}_net]
             foreach tie_term [$tie getITerms] {
               if {[$tie_term isOutputSignal]} { $tie_term connect $tie_net }
             }
