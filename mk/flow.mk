@@ -157,31 +157,44 @@ equiv-rudp_channel: build/rudp_channel/5_place.odb
 	  --rtl $(RTL) --remove-port scan_out --hold scan_en test_mode --clock clk \
 	  --threads $(THREADS) --work build/rudp_channel/equiv
 
-# Floorplan and scan targets of the placed levels, and the check's own cases
+# Floorplan, scan, spare and revision targets of the placed levels, and of
+# the routed ones once they are newer than their placement, with the
+# check's own cases
 LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 FLOORPLAN_CASES := tests/cases/check_floorplan
+FLOORPLAN_ARGS_rudp_channel = --scan-def build/rudp_channel/3_scan.def --lef $(LEFS)
+FLOORPLAN_ARGS_rudp_sender = --regions-def build/rudp_sender/2_floorplan.def --lef $(LEFS) $(BLOCK_LEFS_rudp_sender)
 .PHONY: check-floorplan check-floorplan-cases check-floorplan-rudp_channel check-floorplan-rudp_sender
 check-floorplan: check-floorplan-cases check-floorplan-rudp_channel
 
-check-floorplan-rudp_channel: build/rudp_channel/5_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings flow/settings/rudp_channel.tcl \
-	  --placed build/rudp_channel/5_place.def --scan-def build/rudp_channel/3_scan.def --lef $(LEFS)
+define floorplan_rules
+check-floorplan-$(1): build/$(1)/5_place.odb
+	$$(PYTHON) scripts/check_floorplan.py --level $(1) --settings flow/settings/$(1).tcl \
+	  --placed build/$(1)/5_place.def $$(FLOORPLAN_ARGS_$(1))
+	@if [ build/$(1)/final.def -nt build/$(1)/5_place.def ]; then \
+	  echo "$$(PYTHON) scripts/check_floorplan.py --level $(1) ... --placed build/$(1)/final.def --routed"; \
+	  $$(PYTHON) scripts/check_floorplan.py --level $(1) --settings flow/settings/$(1).tcl \
+	    --placed build/$(1)/final.def --routed $$(FLOORPLAN_ARGS_$(1)); \
+	else echo "check_floorplan: $(1) has no routed DEF newer than its placement, so only the placed one is checked"; fi
+endef
+$(foreach level,rudp_channel rudp_sender,$(eval $(call floorplan_rules,$(level))))
 
-check-floorplan-rudp_sender: build/rudp_sender/5_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level rudp_sender --settings flow/settings/rudp_sender.tcl \
-	  --placed build/rudp_sender/5_place.def --regions-def build/rudp_sender/2_floorplan.def --lef $(LEFS) $(BLOCK_LEFS_rudp_sender)
+# Case, log, message that the failure must show
+define floorplan_case
+$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings $(FLOORPLAN_CASES)/settings.tcl \
+  --placed $(FLOORPLAN_CASES)/$(1).def --scan-def $(FLOORPLAN_CASES)/$(1).def --regions-def $(FLOORPLAN_CASES)/$(1).def \
+  --lef $(LEFS),build/check_floorplan_$(1).log,check_floorplan,$(2))
+endef
 
 check-floorplan-cases:
 	@mkdir -p build
 	$(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings $(FLOORPLAN_CASES)/settings.tcl \
-	  --placed $(FLOORPLAN_CASES)/good.def --scan-def $(FLOORPLAN_CASES)/good.def --lef $(LEFS)
-	@if $(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings $(FLOORPLAN_CASES)/settings.tcl \
-	  --placed $(FLOORPLAN_CASES)/bad_pin_side.def --scan-def $(FLOORPLAN_CASES)/bad_pin_side.def \
-	  --lef $(LEFS) > build/check_floorplan_bad.log; then \
-	  echo "check_floorplan passed a MAC pin on the north edge"; exit 1; fi
-	@grep -q "pin mac_valid is on the north edge" build/check_floorplan_bad.log || \
-	  { cat build/check_floorplan_bad.log; echo "check_floorplan failed the bad case for another reason"; exit 1; }
-	@echo "check_floorplan: the case with a MAC pin on the north edge fails as it should"
+	  --placed $(FLOORPLAN_CASES)/good.def --scan-def $(FLOORPLAN_CASES)/good.def \
+	  --regions-def $(FLOORPLAN_CASES)/good.def --lef $(LEFS)
+	@$(call floorplan_case,bad_pin_side,pin mac_valid is on the north edge)
+	@$(call floorplan_case,bad_spare_cell,spare cluster 00 lacks spare_c00_xor2_0)
+	@$(call floorplan_case,bad_spare_cluster,spare cluster 00 is missing)
+	@$(call floorplan_case,bad_revision_cell,revision cell u_revision.g_bit\[3\].u_high (sg13g2_tiehi) is missing)
 
 # Constraints and taps of each level before routing, by sign-off's early run
 .PHONY: early early-rudp_channel early-rudp_sender

@@ -9,19 +9,29 @@ PLAN_LAYERS = {"rudp_channel": ("Metal1", "TopMetal1"), "rudp_sender": ("Metal1"
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 PARTITION = "rudp_channel"
-PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate")
+PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
+SPARE = re.compile(r"^spare_c(\d\d)_([a-z0-9]+)_(\d+)$")
+SPARE_TIE_NET = re.compile(r"^(spare_c(\d\d)_tie_\d+)_net$")
+SPARE_SPAN_UM = 50.0
+REVISION_BITS = 8
+RING_UNIT = "u_ring_node"
 
 
 def read_settings(path):
+    """Values of the 'set' lines, a braced list as a list of words even over several lines."""
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
-            if match:
-                value = match.group(2)
-                if value.startswith("{") and value.endswith("}"):
-                    value = value[1:-1].split()
-                settings[match.group(1)] = value
+        lines = iter(handle.read().splitlines())
+    for line in lines:
+        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+        if not match:
+            continue
+        value = match.group(2)
+        if value.startswith("{"):
+            while value.count("{") > value.count("}"):
+                value += " " + next(lines).split("#")[0].strip()
+            value = value[1:-1].split()
+        settings[match.group(1)] = value
     return settings
 
 
@@ -79,10 +89,11 @@ def read_def(path):
     for words in statements(text, "COMPONENTS"):
         if words[0] != "-":
             continue
-        entry = {"master": words[2], "placed": False}
+        entry = {"master": words[2], "placed": False, "status": None}
         for index, word in enumerate(words):
             if word in ("PLACED", "FIXED", "FIRM", "COVER"):
                 entry["placed"] = True
+                entry["status"] = word
                 entry["x"] = float(words[index + 2]) / units
                 entry["y"] = float(words[index + 3]) / units
                 entry["orient"] = words[index + 5]
@@ -109,8 +120,10 @@ def read_def(path):
     for words in statements(text, "NETS"):
         if words[0] != "-":
             continue
-        terms = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
-        nets[words[1]] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in terms]
+        # Terms come before the first option, and routed points after it
+        head = words[:words.index("+")] if "+" in words else words
+        terms = re.findall(r"\( (\S+) (\S+) \)", " ".join(head))
+        nets[words[1].replace("\\", "")] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in terms]
     design["nets"] = nets
 
     wires = []
@@ -338,7 +351,172 @@ def check_units(check, design, regions_def):
                      f"({x1:.0f} to {x2:.0f} um by {y1:.0f} to {y2:.0f} um)")
 
 
-def check_scan(check, settings, design, masters):
+def net_of_pins(design):
+    pin_net = {}
+    for net, terms in design["nets"].items():
+        for term in terms:
+            pin_net[term] = net
+    return pin_net
+
+
+def centre(component, masters):
+    x1, y1, x2, y2 = box(component, masters)
+    return ((x1 + x2) / 2, (y1 + y2) / 2)
+
+
+def station_bands(boxes, groups, unit_regions):
+    """Regions of the bus stations, the unit regions aside, by band from the floor up."""
+    held = set(groups.values())
+    bottoms = sorted({boxes[region][1] for region in held if region not in unit_regions})
+    return [[region for region in sorted(held) if region not in unit_regions and boxes[region][1] == bottom]
+            for bottom in bottoms]
+
+
+def inside(point, area, tolerance=4.0):
+    x, y = point
+    return area[0] - tolerance <= x <= area[2] + tolerance and area[1] - tolerance <= y <= area[3] + tolerance
+
+
+def check_spares(check, settings, design, masters, regions, routed):
+    """Spare clusters: their count and places, every cell present and fixed,
+    inputs on the cluster's own tie nets and outputs open."""
+    components = design["components"]
+    nets = design["nets"]
+    pin_net = net_of_pins(design)
+    mix = settings.get("spare_mix", [])
+    kinds = [(mix[i], mix[i + 1], int(mix[i + 2])) for i in range(0, len(mix) - 2, 3)]
+    check.expect(bool(kinds), "the settings give no spare mix")
+    tie_master = settings.get("spare_tie")
+    fanout = int(settings.get("spare_tie_fanout", 0))
+
+    clusters = {}
+    for name in components:
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault(match.group(1), []).append(name)
+    if "spare_clusters" in settings:
+        wanted = int(settings["spare_clusters"])
+    else:
+        per_region = settings.get("spare_region_clusters", [])
+        per_region = {per_region[i]: int(per_region[i + 1]) for i in range(0, len(per_region) - 1, 2)}
+        check.expect(bool(per_region), "the settings give no spare clusters")
+        bands = station_bands(*regions, per_region) if regions else []
+        wanted = sum(per_region.values()) + len(bands) * int(settings.get("spare_band_clusters", 0))
+    check.expect(len(clusters) == wanted, f"found {len(clusters)} spare clusters, the settings ask for {wanted}")
+    for index in range(wanted):
+        check.expect(f"{index:02d}" in clusters, f"spare cluster {index:02d} is missing")
+
+    centres = {}
+    for number, names in sorted(clusters.items()):
+        prefix = f"spare_c{number}"
+        present = set(names)
+        for kind, master, count in kinds:
+            for index in range(count):
+                name = f"{prefix}_{kind}_{index}"
+                check.expect(name in present and components.get(name, {}).get("master") == master,
+                             f"spare cluster {number} lacks {name} ({master})")
+        placed = [components[name] for name in names if components[name]["placed"]]
+        check.expect(len(placed) == len(names), f"spare cluster {number} has unplaced cells")
+        points = [centre(component, masters) for component in placed]
+        span = max((((a[0] - b[0]) ** 2 + (a[1] - b[1]) ** 2) ** 0.5 for a in points for b in points), default=0.0)
+        check.expect(span <= SPARE_SPAN_UM, f"spare cluster {number} spans {span:.1f} um, over {SPARE_SPAN_UM:.0f} um")
+        if points:
+            centres[number] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+        for name in sorted(names):
+            component = components[name]
+            pins = masters[component["master"]]["pins"]
+            sequential = "CLK" in pins
+            if sequential and not routed:
+                check.expect(component["status"] != "FIXED",
+                             f"spare flop {name} is fixed before the clock tree, which must take it as a sink")
+            else:
+                check.expect(component["status"] == "FIXED", f"spare cell {name} is not fixed")
+            if SPARE.match(name).group(2) == "tie":
+                check.expect(component["master"] == tie_master, f"{name} is a {component['master']}, not a {tie_master}")
+                net = f"{name}_net"
+                loads = [term for term in nets.get(net, []) if term[0] != name]
+                check.expect(any(pin_net.get((name, pin)) == net for pin, way in pins.items() if way == "OUTPUT"),
+                             f"tie cell {name} does not drive the net {net}")
+                check.expect(0 < len(loads) <= fanout, f"tie net {net} has {len(loads)} loads, the limit is {fanout}")
+                continue
+            for pin, way in sorted(pins.items()):
+                net = pin_net.get((name, pin))
+                if way == "OUTPUT":
+                    others = [term for term in nets.get(net, []) if term[0] != name] if net else []
+                    check.expect(not others, f"spare output {name}/{pin} drives {others[:2]}")
+                elif way == "INPUT" and pin == "CLK":
+                    check.expect(net is not None and not SPARE_TIE_NET.match(net), f"spare flop {name} has no clock")
+                elif way == "INPUT":
+                    tie = SPARE_TIE_NET.match(net or "")
+                    check.expect(bool(tie) and tie.group(2) == number
+                                 and components.get(tie.group(1), {}).get("master") == tie_master,
+                                 f"spare input {name}/{pin} is on {net}, not on a tie net of cluster {number}")
+
+    if regions and "spare_region_clusters" in settings:
+        boxes, groups = regions
+        counts = {}
+        for number, point in sorted(centres.items()):
+            homes = [region for region in per_region if inside(point, boxes[region])]
+            homes += [f"band {index}" for index, band in enumerate(bands)
+                      if any(inside(point, boxes[region]) for region in band)]
+            check.expect(len(homes) == 1, f"spare cluster {number} at ({point[0]:.0f}, {point[1]:.0f}) um "
+                         f"lies in {homes or 'no unit region or station band'}")
+            for home in homes:
+                counts[home] = counts.get(home, 0) + 1
+        for region, count in per_region.items():
+            check.expect(counts.get(region, 0) >= count,
+                         f"{region} holds {counts.get(region, 0)} spare clusters, the settings ask for {count}")
+        for index in range(len(bands)):
+            count = int(settings.get("spare_band_clusters", 0))
+            check.expect(counts.get(f"band {index}", 0) >= count,
+                         f"station band {index} holds {counts.get(f'band {index}', 0)} spare clusters, "
+                         f"the settings ask for {count}")
+    return {name for names in clusters.values() for name in names if "CLK" in masters[components[name]["master"]]["pins"]}
+
+
+def check_revision(check, settings, design, masters, regions):
+    """Both tie cells of every revision bit, placed and fixed in the ring
+    node's region, with exactly one of each pair connected."""
+    unit = settings["revision_unit"]
+    components = design["components"]
+    nets = design["nets"]
+    pin_net = net_of_pins(design)
+    found = [name for name in components if name.startswith(unit + ".")]
+    check.expect(len(found) == 2 * REVISION_BITS,
+                 f"{unit} holds {len(found)} cells, {2 * REVISION_BITS} revision cells are expected")
+    area = None
+    if regions:
+        boxes, groups = regions
+        region = groups.get(unit)
+        check.expect(region is not None and groups.get(RING_UNIT) == region,
+                     f"{unit} is not held in the region of {RING_UNIT}")
+        area = boxes.get(groups.get(RING_UNIT))
+    else:
+        check.expect(False, "the revision cells need the floorplan's regions")
+    for bit in range(REVISION_BITS):
+        connected = []
+        for half, master, pin in (("high", "sg13g2_tiehi", "L_HI"), ("low", "sg13g2_tielo", "L_LO")):
+            name = f"{unit}.g_bit[{bit}].u_{half}"
+            component = components.get(name)
+            check.expect(component is not None and component["master"] == master,
+                         f"revision cell {name} ({master}) is missing")
+            if component is None:
+                continue
+            check.expect(component["status"] == "FIXED", f"revision cell {name} is not placed and fixed")
+            # The legalizer runs once the regions are gone, and may leave a
+            # cell up to a row beyond the box
+            if area and component["placed"]:
+                check.expect(inside(centre(component, masters), area),
+                             f"revision cell {name} lies outside the region of {RING_UNIT}")
+            net = pin_net.get((name, pin))
+            if net and any(term[0] != name for term in nets.get(net, [])):
+                connected.append(half)
+        check.expect(len(connected) == 1, f"revision bit {bit} has {len(connected) or 'neither'} of its "
+                     f"tie cells connected{' (' + ', '.join(connected) + ')' if connected else ''}, exactly one must be")
+
+
+def check_scan(check, settings, design, masters, spare_flops=frozenset()):
     components = design["components"]
     pin_net = {}
     loads = {}
@@ -368,7 +546,9 @@ def check_scan(check, settings, design, masters):
                 return None
         return None
 
-    flops = {name for name, c in components.items() if "SCD" in masters[c["master"]]["pins"]}
+    # Spare flops are held in reset with the scan enable tied low, outside
+    # the chains by design, and are counted apart
+    flops = {name for name, c in components.items() if "SCD" in masters[c["master"]]["pins"]} - spare_flops
     counts = settings["scan_clocks"]
     wanted = {counts[i]: int(counts[i + 1]) for i in range(0, len(counts), 2)}
     patterns = settings.get("sync_first_stages", [])
@@ -378,7 +558,7 @@ def check_scan(check, settings, design, masters):
     chain = 0
     per_clock = {}
     def scan_loads(net):
-        """Scan inputs that a net reaches, also through buffers that repair put in."""
+        """Scan inputs that a net reaches, also through buffers and inverters that repair put in."""
         found = []
         queue = [net]
         visited = set()
@@ -394,7 +574,8 @@ def check_scan(check, settings, design, masters):
                 elif pin == "SCD" or (pin == f"scan_in[{chain}]" and components[inst]["master"] == PARTITION):
                     found.append((inst, pin))
                 elif components[inst]["master"].startswith(PASS_THROUGH):
-                    queue.append(pin_net.get((inst, "X")))
+                    # Repair after the tree puts inverter pairs on some chain nets
+                    queue.append(pin_net.get((inst, "X" if (inst, "X") in pin_net else "Y")))
         return found
 
     while f"scan_in[{chain}]" in design["pins"]:
@@ -427,6 +608,9 @@ def check_scan(check, settings, design, masters):
         chain += 1
     check.expect(per_clock == wanted, f"chains per clock are {per_clock}, the settings ask for {wanted}")
     check.expect(seen == flops, f"{len(flops - seen)} scan flops are on no chain")
+    check.expect(not seen & spare_flops, f"spare flops on a chain: {sorted(seen & spare_flops)[:3]}")
+    if spare_flops:
+        print(f"note: {len(spare_flops)} spare flops stand outside the chains, held in reset with their scan enable tied low")
 
 
 def main():
@@ -436,6 +620,7 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--scan-def", help="floorplan with scan flops, for the starting utilization")
     parser.add_argument("--regions-def", help="floorplan with the regions that hold the top's units")
+    parser.add_argument("--routed", action="store_true", help="the DEF is past the clock tree, so spare flops are fixed")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -458,8 +643,15 @@ def main():
         check_topmetal2_spacing(check, design)
         if not args.regions_def:
             sys.exit("check_floorplan: the top needs --regions-def")
+    regions = read_regions(args.regions_def) if args.regions_def else None
+    if regions:
         check_units(check, design, args.regions_def)
-    check_scan(check, settings, design, masters)
+    spare_flops = check_spares(check, settings, design, masters, regions, args.routed)
+    if args.level == "rudp_sender" or "revision_unit" in settings:
+        check.expect("revision_unit" in settings, "the top's settings name no revision unit")
+        if "revision_unit" in settings:
+            check_revision(check, settings, design, masters, regions)
+    check_scan(check, settings, design, masters, spare_flops)
 
     for miss in check.misses:
         print(f"MISS {miss}")
