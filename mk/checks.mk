@@ -246,6 +246,7 @@ checks-selftest:
 	@echo "selftest: scan shift passes its good case"
 	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_enable_tied.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_enable_tied),$(CHECKS)/selftest/scan_enable_tied.log,scan shift,chain 0 should pass the pattern after 3 shifts)
 	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_mixed_clocks.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_mixed_clocks),$(CHECKS)/selftest/scan_mixed_clocks.log,scan shift,chain 0 mixes clocks)
+	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_spare_loose.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_spare_loose),$(CHECKS)/selftest/scan_spare_loose.log,scan shift,spare flop spare_c00_flop_0 has SCE not tied low)
 	@$(call expect_failure,$(call xcheck_run,+define+XCHECK_DUT=xcheck_unreset_sender $(CHECK_CASES)/xcheck_unreset_sender.sv,$(CHECKS)/selftest/xcheck_unreset.sim.log),$(CHECKS)/selftest/xcheck_unreset.log,xcheck,mac1_valid unknown at)
 	@$(call flat_case,$(CHECK_CASES)/flat.sdc,$(CHECK_CASES)/flat_buses.tcl,$(CHECKS)/selftest/flat.rpt,$(CHECK_CASES)/flat_ports.tcl) \
 	  > $(CHECKS)/selftest/flat.log 2>&1 || { cat $(CHECKS)/selftest/flat.log; \

@@ -14,6 +14,8 @@ from check_netlist import CheckError, Design, read_liberty, read_netlists  # noq
 SHIFT_PERIOD_NS = 40.0
 EXTRA_CYCLES = 256
 CHAIN_LINE = re.compile(r'^scan: chain (\d+) has (\d+) flops$')
+SPARE_FLOP = re.compile(r'(^|/)spare_c\d\d_flop_\d+$')
+HELD_PINS = ('D', 'SCD', 'SCE', 'RESET_B')
 
 
 def chain_report(path):
@@ -147,6 +149,31 @@ def scan_flops(design):
                   if design.cells[master].kind() == 'sequential' and 'SCD' in pins)
 
 
+def tied_low(design, net):
+    if net == "1'b0":
+        return True
+    driver = design.drivers.get(net)
+    if not driver or not driver[0]:
+        return False
+    cell = design.cell(driver[0])
+    return cell.functions.get(driver[1], '').strip() == '0'
+
+
+def spare_flops(design, faults):
+    """Spare flops stand outside the chains by design, held in reset with
+    their data, scan input and scan enable tied low."""
+    spares = set()
+    for name in scan_flops(design):
+        if not SPARE_FLOP.search(name):
+            continue
+        pins = design.leaves[name][1]
+        loose = [pin for pin in HELD_PINS if not tied_low(design, pins.get(pin))]
+        if loose:
+            faults.append(f'spare flop {name} has {", ".join(loose)} not tied low')
+        spares.add(name)
+    return spares
+
+
 def segments(flops):
     """Runs of consecutive flops by the instance that holds them."""
     runs = []
@@ -223,9 +250,14 @@ def prepare(arguments):
         chain['expected'] = total
         chain['blocks'] = through
 
-    missing = [flop for flop in scan_flops(design) if flop not in on_chain]
+    spares = spare_flops(design, faults)
+    missing = [flop for flop in scan_flops(design) if flop not in on_chain and flop not in spares]
     if missing:
         faults.append(f'{len(missing)} scan flops are on no chain, e.g. {", ".join(missing[:3])}')
+    if spares & on_chain:
+        faults.append(f'spare flops on a chain: {", ".join(sorted(spares & on_chain)[:3])}')
+    if spares:
+        print(f'{len(spares)} spare flops stand outside the chains, held in reset with D, SCD and SCE tied low')
 
     for chain in chains:
         print(f'chain {chain["index"]}: {chain["scan_in"]} to {chain["scan_out"]}, '

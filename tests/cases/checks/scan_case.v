@@ -1,4 +1,5 @@
-// Good case for the scan shift check: two chains on two clocks, a clock gate, and a buffer and inverter on a chain
+// Good case for the scan shift check: two chains on two clocks, a clock gate, a buffer and inverter on a chain,
+// and a spare flop held in reset outside the chains
 module scan_case (clk, ring_clk, rst_n, scan_en, test_mode, enable, scan_in, scan_out);
  input clk;
  input ring_clk;
@@ -17,6 +18,8 @@ module scan_case (clk, ring_clk, rst_n, scan_en, test_mode, enable, scan_in, sca
  wire q2;
  wire q3;
  wire q4;
+ wire spare_low;
+ wire spare_q;
 
  sg13g2_or2_1 reset_hold (.A(rst_n), .B(test_mode), .X(reset_n));
  sg13g2_slgcp_1 gate (.CLK(clk), .GATE(enable), .SCE(test_mode), .GCLK(gated_clk));
@@ -29,4 +32,6 @@ module scan_case (clk, ring_clk, rst_n, scan_en, test_mode, enable, scan_in, sca
  sg13g2_sdfrbpq_1 flop3 (.CLK(ring_clk), .D(q4), .RESET_B(reset_n), .SCD(scan_in[1]), .SCE(scan_en), .Q(q3));
  sg13g2_sdfrbpq_1 flop4 (.CLK(ring_clk), .D(q3), .RESET_B(reset_n), .SCD(q3), .SCE(scan_en), .Q(q4));
  sg13g2_buf_1 out1 (.A(q4), .X(scan_out[1]));
+ sg13g2_tielo spare_c00_tie_0 (.L_LO(spare_low));
+ sg13g2_sdfrbpq_1 spare_c00_flop_0 (.CLK(clk), .D(spare_low), .RESET_B(spare_low), .SCD(spare_low), .SCE(spare_low), .Q(spare_q));
 endmodule
