@@ -260,6 +260,7 @@ checks-selftest:
 	  || { cat $(CHECKS)/selftest/scan_enable.log; echo "selftest: the scan enable check failed its good case"; exit 1; }
 	@echo "selftest: scan enable passes its good case"
 	@$(call expect_failure,$(call scan_enable_case,$(CHECK_CASES)/scan_top_unreached.v,$(CHECKS)/selftest/scan_enable_unreached.rpt),$(CHECKS)/selftest/scan_enable_unreached.log,scan enable,does not reach 1 scan flops)
+	@$(call expect_failure,$(call scan_enable_case,$(CHECK_CASES)/scan_top_spare_loose.v,$(CHECKS)/selftest/scan_enable_spare_loose.rpt),$(CHECKS)/selftest/scan_enable_spare_loose.log,scan enable,does not reach 1 scan flops. e.g. spare_c00_flop_0/SCE)
 	@$(call expect_failure,$(PYTHON) scripts/scan_enable.py $(CHECK_CASES)/scan_enable_garbled.rpt,$(CHECKS)/selftest/scan_enable_garbled.log,scan enable,scan enable line not read)
 	@$(PYTHON) scripts/check_tm2_spacing.py $(CHECK_CASES)/tm2_apart.def --lef $(CHECK_LEFS) > $(CHECKS)/selftest/tm2_apart.log 2>&1 \
 	  || { cat $(CHECKS)/selftest/tm2_apart.log; echo "selftest: the TopMetal2 spacing check failed its good case"; exit 1; }

@@ -300,10 +300,20 @@ proc report_scan_enable {port_name enable_name data_name} {
   foreach pin $loads { dict set reached [get_full_name $pin] $pin }
   set enables {}
   set missing {}
+  set spares 0
   foreach register [all_registers -edge_triggered] {
     set names [lmap pin [get_pins -of_objects $register] { get_property $pin lib_pin_name }]
     if {$enable_name ni $names || $data_name ni $names} continue
     set name "[get_full_name $register]/$enable_name"
+
+    # Spare flops stand outside the chains with the enable tied low
+    if {[string match spare_c??_flop_* [get_property $register name]]} {
+      set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name]] -filter "direction == output"]
+      if {[llength $driver] && [string match $::env(TIE_CELLS) [get_property [get_cells -of_objects $driver] ref_name]]} {
+        incr spares
+        continue
+      }
+    }
     if {[dict exists $reached $name]} {
       lappend enables [dict get $reached $name]
       dict unset reached $name
@@ -312,6 +322,7 @@ proc report_scan_enable {port_name enable_name data_name} {
     }
   }
   if {![llength $enables]} { lappend faults "scan enable: no scan flop found" }
+  if {$spares} { note "spare flops: $spares held out of the scan enable, their enables tied low" }
   if {[llength $missing]} {
     lappend faults "scan enable: $port_name does not reach [llength $missing] scan flops, e.g. [join [lrange $missing 0 2] {, }]"
   }

@@ -1,4 +1,5 @@
-// Good case of the scan enable check: the enable reaches the top's flop and both blocks through buffers
+// Good case of the scan enable check: the enable reaches the top's flop and both blocks through buffers,
+// and a spare flop has its enable tied low
 module scan_top (clk, scan_en, scan_in, data_in, scan_out, data_out);
  input clk;
  input scan_en;
@@ -12,6 +13,8 @@ module scan_top (clk, scan_en, scan_in, data_in, scan_out, data_out);
  wire chain1;
  wire result0;
  wire result1;
+ wire low;
+ wire spare_q;
 
  sg13g2_tiehi tie (.L_HI(high));
  sg13g2_buf_4 enable_root (.A(scan_en), .X(enable));
@@ -19,4 +22,6 @@ module scan_top (clk, scan_en, scan_in, data_in, scan_out, data_out);
  scan_block u_block1 (.clk(clk), .scan_en(enable), .scan_in(chain0), .data_in(result0), .scan_out(chain1), .data_out(result1));
  sg13g2_sdfrbpq_1 sink (.CLK(clk), .D(result1), .SCD(chain1), .SCE(enable), .RESET_B(high), .Q(data_out));
  sg13g2_buf_1 scan_out_buffer (.A(data_out), .X(scan_out));
+ sg13g2_tielo spare_c00_tie_0 (.L_LO(low));
+ sg13g2_sdfrbpq_1 spare_c00_flop_0 (.CLK(clk), .D(low), .SCD(low), .SCE(low), .RESET_B(low), .Q(spare_q));
 endmodule
