@@ -293,6 +293,125 @@ inputs have (runs/eco_stage.rst). The neighbours' earliest output change
 is bounded only at the mean register arrival, and the intake registers
 sit behind a clock gate that clocks them later than that mean.
 
+Spare cells and the revision number
+-----------------------------------
+
+Release 1.2 leaves room for metal-only changes at both levels. Spare
+cells are made after global placement, among the logic that a change
+would touch, and are kept unchanged through every later stage. The top
+also holds the revision number in metal (``CONFIG[15:8]``).
+
+A cluster holds 14 cells and the tie cells that feed them:
+
+==================== ===== ===========================================
+Cell                 Count Inputs tied low
+==================== ===== ===========================================
+sg13g2_nand2_2       2     A, B
+sg13g2_nor2_2        2     A, B
+sg13g2_inv_2         2     A
+sg13g2_and2_2        1     A, B
+sg13g2_or2_2         1     A, B
+sg13g2_xor2_1        1     A, B
+sg13g2_mux2_1        1     A0, A1, S
+sg13g2_a21oi_1       1     A1, A2, B1
+sg13g2_o21ai_1       1     A1, A2, B1
+sg13g2_buf_4         1     A
+sg13g2_sdfrbpq_1     1     D, SCD, SCE, RESET_B (CLK on ``clk``)
+==================== ===== ===========================================
+
+That makes 30 tied inputs. The kit's fanout limit is 8, so each cluster
+has four sg13g2_tielo cells, with 8, 8, 8 and 6 loads, and each tie cell
+sits next to the gates it feeds. Every output is left open. A change in
+metal lifts an input off its tie and joins it to the new logic. The
+cells start in rows about 24 um long around the cluster's anchor, and
+after legalization every cluster lies within 35 um (the limit is 50 um).
+
+Instances are named ``spare_cKK_KIND_N`` (``spare_c03_nand2_1``,
+``spare_c03_flop_0``), tie cells ``spare_cKK_tie_N`` and their nets
+``spare_cKK_tie_N_net``. A tie net can't take its cell's name, because
+a Verilog module holds wires and instances in one name space and a
+netlist reader refuses the pair.
+
+How many
+~~~~~~~~
+
+We aim at about 2% of each level's logic cells after synthesis:
+
+============ =========== ==== ======== ============ =================
+Level        Logic cells 2%   Clusters Spare cells  With tie cells
+============ =========== ==== ======== ============ =================
+rudp_channel 8,568       171  14       196 (2.3%)   252 (2.9%)
+rudp_sender  4,722       94   8        112 (2.4%)   144 (3.0%)
+============ =========== ==== ======== ============ =================
+
+In the partition 2% is 12.2 clusters, and we take 14. The top's count
+follows from where its clusters must stand: two in each of the three
+unit regions and one in each of the two bands of bus stations. The
+settings give these counts (``spare_clusters``,
+``spare_region_clusters``, ``spare_band_clusters``) and the mix
+(``spare_mix``). No coordinate is typed in.
+
+Where
+~~~~~
+
+A spare gate is useful only near the logic that a change touches, so the
+clusters follow the logic. In the partition the placed logic cells are
+split into the band over the SRAM column and the east column, and the
+clusters are shared in proportion to the cells of each (866 and 7,699
+in run spares-1, which gives 1 and 13). The cells in the channels
+between the SRAMs serve the macro pins and get no cluster. In the top
+each unit region counts the cells of the units it holds (fifo_side,
+ack_side, ring_side), and the station regions are grouped into bands by
+their floor. Within an area the cells are cut in two across the longer
+side of their box, in proportion to the clusters on each side, until
+each part has one cluster. The cluster's anchor is the logic cell
+nearest the median of its part, so that it starts on rows that the logic
+uses. The first metal-only change (release 1.2.1) needs about 8 gates
+in the acknowledgment receiver, which the two ack_side clusters hold.
+
+The spare flop
+~~~~~~~~~~~~~~
+
+The tree's leaves are at the fanout limit of 8, so a flop can't be hung
+on the tree later without changing it. The spare flop's ``CLK`` is
+therefore on the core clock net ``clk`` when the tree is built, and the
+tree builder takes it as a sink like any other register. A flop that is
+marked untouchable stops the tree builder, so the spare flops stay free
+through the tree and its repair, and the clock tree stage makes them
+untouchable and fixes them afterwards. The gates and tie cells are
+untouchable from the moment they are made and are fixed once legalized.
+
+We hold the flop still by tying ``D``, ``SCD``, ``SCE`` and ``RESET_B``
+low. It then sits in reset from power-up, needs no clock edge or reset
+pulse to reach a known state, and only its clock pin toggles. It is left
+out of the scan chains. A chained flop has its ``SCD`` and ``Q`` on the
+chain, so a change that takes it into use would have to restitch the
+chain in metal and change a chain length that the test patterns assume.
+Outside the chains a change lifts ``D`` and ``RESET_B`` off the tie, and
+the new register is a plain flop with ``SCE`` low, which loses a little
+coverage that the change must state. The floorplan check, the scan shift
+check and the flat scan enable check count the spare flops apart by
+name, and fail a spare flop whose pins are not tied low.
+
+The revision cells
+~~~~~~~~~~~~~~~~~~
+
+``rudp_revision`` puts a tie-high and a tie-low cell under ``u_revision``
+for each bit of ``REVISION`` (``u_revision.g_bit[3].u_high`` and
+``u_revision.g_bit[3].u_low``). At revision 0 each tie-low is connected
+and each tie-high is open. Synthesis keeps all 16. The layout would
+lose them twice: the scan stage removes tie cells that drive nothing (the
+eight tie-highs) and tie repair in placement replaces every connected
+tie cell with a new one next to its load (the eight tie-lows). The top's
+floorplan therefore makes the 16 cells and their nets untouchable as soon
+as the netlist is read, and both steps leave untouchable cells alone.
+``u_revision`` is held in the ring node's region with ``u_ring_node``,
+and its cells are fixed after placement. The floorplan check requires,
+in the placed and the routed DEF, all 16 cells placed and fixed in that
+region, with exactly one cell of each pair connected. Because the
+legalizer runs after the regions are removed, a cell may stand up to a
+row beyond the region's box, and the check allows 4 um.
+
 Power
 -----
 

@@ -70,6 +70,10 @@ release-3 (4e7055a)     flat         sign-off   +0.646 0      −0.035  —     
 release-4 (8b30789)     rudp_channel sign-off   +0.113 0      +0.064  —        0    251,035 (1,096,778)
 release-4 (8b30789)     rudp_sender  sign-off   +0.634 0      +0.067  —        0    192,345 (5,911,596)
 release-4 (8b30789)     flat         sign-off   +0.635 0      +0.067  —        —    —
+spares-0 (4871ed0)      rudp_channel final      +0.184 0      +0.053  21       0    251,035 (1,096,778)
+spares-0 (4871ed0)      rudp_sender  final      +0.962 0      +0.107  4,652    0    202,257 (5,911,596)
+spares-1 (2165b32)      rudp_channel final      +0.133 0      +0.051  23       0    254,664 (1,096,778)
+spares-1 (2165b32)      rudp_sender  final      +0.801 0      +0.100  7,795    0    195,395 (5,911,596)
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -107,3 +111,7 @@ Records
 * ``scan_enable.rst``: ``scan_en`` timed in scan shift at both levels and
   flat, with its budget, slack and insertion delay (runs scan-0 and
   scan-1). Only sign-off's timing group ran in these runs.
+* ``spare_cells.rst``: the spare clusters of both levels and the 16 kept
+  revision cells, against the same RTL built without them (runs spares-0
+  and spares-1), with sign-off's logic, placement, electrical, clock and
+  gate simulation groups.
