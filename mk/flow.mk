@@ -179,11 +179,11 @@ check-floorplan-$(1): build/$(1)/5_place.odb
 endef
 $(foreach level,rudp_channel rudp_sender,$(eval $(call floorplan_rules,$(level))))
 
-# Case, log, message that the failure must show
+# Case, message that the failure must show, settings other than the cases' own
 define floorplan_case
-$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings $(FLOORPLAN_CASES)/settings.tcl \
+$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings $(FLOORPLAN_CASES)/$(or $(3),settings).tcl \
   --placed $(FLOORPLAN_CASES)/$(1).def --scan-def $(FLOORPLAN_CASES)/$(1).def --regions-def $(FLOORPLAN_CASES)/$(1).def \
-  --lef $(LEFS),build/check_floorplan_$(1).log,check_floorplan,$(2))
+  --lef $(LEFS),build/check_floorplan_$(1)$(if $(3),_$(3)).log,check_floorplan,$(2))
 endef
 
 check-floorplan-cases:
@@ -195,6 +195,7 @@ check-floorplan-cases:
 	@$(call floorplan_case,bad_spare_cell,spare cluster 00 lacks spare_c00_xor2_0)
 	@$(call floorplan_case,bad_spare_cluster,spare cluster 00 is missing)
 	@$(call floorplan_case,bad_revision_cell,revision cell u_revision.g_bit\[3\].u_high (sg13g2_tiehi) is missing)
+	@$(call floorplan_case,good,ring_side_region holds 0 spare clusters,settings_ring_cluster)
 
 # Constraints and taps of each level before routing, by sign-off's early run
 .PHONY: early early-rudp_channel early-rudp_sender

@@ -394,13 +394,13 @@ def check_spares(check, settings, design, masters, regions, routed):
         match = SPARE.match(name)
         if match:
             clusters.setdefault(match.group(1), []).append(name)
+    per_region = settings.get("spare_region_clusters", [])
+    per_region = {per_region[i]: int(per_region[i + 1]) for i in range(0, len(per_region) - 1, 2)}
+    bands = station_bands(*regions, per_region) if regions and per_region else []
     if "spare_clusters" in settings:
         wanted = int(settings["spare_clusters"])
     else:
-        per_region = settings.get("spare_region_clusters", [])
-        per_region = {per_region[i]: int(per_region[i + 1]) for i in range(0, len(per_region) - 1, 2)}
         check.expect(bool(per_region), "the settings give no spare clusters")
-        bands = station_bands(*regions, per_region) if regions else []
         wanted = sum(per_region.values()) + len(bands) * int(settings.get("spare_band_clusters", 0))
     check.expect(len(clusters) == wanted, f"found {len(clusters)} spare clusters, the settings ask for {wanted}")
     for index in range(wanted):
@@ -453,7 +453,7 @@ def check_spares(check, settings, design, masters, regions, routed):
                                  and components.get(tie.group(1), {}).get("master") == tie_master,
                                  f"spare input {name}/{pin} is on {net}, not on a tie net of cluster {number}")
 
-    if regions and "spare_region_clusters" in settings:
+    if regions and per_region:
         boxes, groups = regions
         counts = {}
         for number, point in sorted(centres.items()):
