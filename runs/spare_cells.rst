@@ -160,12 +160,14 @@ Project checks
 
 ``make check-floorplan-cases``, ``make check-floorplan-rudp_channel``
 and ``make check-floorplan-rudp_sender`` (placed and routed DEF) passed,
-4,029 and 8,342 checks, and the three new bad cases failed with their
-messages. ``make scan-shift-rudp_channel`` and ``scan-shift-rudp_sender``
-passed, with 14 and 64 spare flops counted outside the chains. ``make
+4,029 and 8,342 checks. The three new bad cases failed with their
+messages, and so did the good case held to a cluster in the ring region.
+``make scan-shift-rudp_channel`` and ``scan-shift-rudp_sender`` passed,
+with 14 and 64 spare flops counted outside the chains. ``make
 equiv-rudp_channel`` proved the placed partition equal to its RTL
 (exit 0). ``make checks-selftest`` passed, with the new bad cases of the
-scan shift and scan enable checks.
+scan shift and scan enable checks, and so did the landing targets
+``ci-cases``, ``ci-floorplan``, ``ci-checks`` and ``ci-early``.
 
 What failed or was not checked
 ------------------------------
