@@ -76,6 +76,10 @@ scanen-0 (4871ed0)      flat         sign-off   +0.517 0      +0.082  —       
 scanen-1 (ae16b9d)      rudp_channel sign-off   +0.181 0      +0.056  —        —    247,887 (1,096,778)
 scanen-1 (ae16b9d)      rudp_sender  sign-off   −0.123 −0.123 +0.102  —        —    191,441 (5,911,596)
 scanen-1 (ae16b9d)      flat         sign-off   −0.026 −0.026 +0.096  —        —    —
+spares-0 (4871ed0)      rudp_channel final      +0.184 0      +0.053  21       0    251,035 (1,096,778)
+spares-0 (4871ed0)      rudp_sender  final      +0.962 0      +0.107  4,652    0    202,257 (5,911,596)
+spares-1 (2165b32)      rudp_channel final      +0.133 0      +0.051  23       0    254,664 (1,096,778)
+spares-1 (2165b32)      rudp_sender  final      +0.801 0      +0.100  7,795    0    195,395 (5,911,596)
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -118,3 +122,7 @@ Records
   (runs scanen-0 and scanen-1). Only sign-off's slack, electrical and
   clocks checks ran, and the top failed setup and capacitance on
   functional paths.
+* ``spare_cells.rst``: the spare clusters of both levels and the 16 kept
+  revision cells, against the same RTL built without them (runs spares-0
+  and spares-1), with sign-off's logic, placement, electrical, clock and
+  gate simulation groups.

@@ -21,6 +21,8 @@ set ack_side_width 300.0
 set ring_box_width 400.0
 set ring_box_height 120.0
 set ring_pin_span 200.0
+# The revision number's tie cells, two a bit, kept and held with the ring node
+set revision_unit u_revision
 # Bus stations: cells, where the source's logic goes, the partition pin
 # that the bus reaches, and the partitions it serves
 set bus_stations {
@@ -76,6 +78,30 @@ set scan_enable_fanout 8
 set scan_enable_reach 2000.0
 set scan_enable_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set scan_enable_slew 0.7
+
+# Spare cells, created after global placement: the mix of one cluster
+# (name, cell, count), its tie cell and the tie's fanout limit. Inputs are
+# tied low and the flop sits on the core clock, held in reset.
+set spare_mix {
+  nand2 sg13g2_nand2_2 2
+  nor2  sg13g2_nor2_2  2
+  inv   sg13g2_inv_2   2
+  and2  sg13g2_and2_2  1
+  or2   sg13g2_or2_2   1
+  xor2  sg13g2_xor2_1  1
+  mux2  sg13g2_mux2_1  1
+  a21oi sg13g2_a21oi_1 1
+  o21ai sg13g2_o21ai_1 1
+  buf   sg13g2_buf_4   1
+  flop  sg13g2_sdfrbpq_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_clock clk
+
+# Two clusters in each unit's region and one in each band of bus stations
+set spare_region_clusters {fifo_side_region 2 ack_side_region 2 ring_side_region 2}
+set spare_band_clusters 1
 
 # Clock tree: the kit's fanout limit of 8 binds the tree too. SRAM clocks
 # lead the registers, and hold into the SRAMs keeps a margin.
