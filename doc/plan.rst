@@ -321,7 +321,7 @@ and no later repair changes it (runs/scan_enable_tree.rst). Each level of
 the tree groups the loads below it into eights by location, with a buffer
 at each group's centre:
 
-===================== ================== ===========
+===================== ================== ==================
 Level of the tree     Partition          Top
 ===================== ================== ==================
 Leaf buffers          2,377 / 8 -> 298   1,752 / 8 -> 219
@@ -360,7 +360,7 @@ corner is 0.43 ns in the partition alone and 0.76 ns flat, which leaves
 +0.41 and +0.62 ns of hold (run scanen-1). No delay cell is needed. Should
 one be, it goes right after the port buffer, where one cell delays every
 pin alike.
-=======
+
 Spare cells and the revision number
 -----------------------------------
 

@@ -80,6 +80,9 @@ spares-0 (4871ed0)      rudp_channel final      +0.184 0      +0.053  21       0
 spares-0 (4871ed0)      rudp_sender  final      +0.962 0      +0.107  4,652    0    202,257 (5,911,596)
 spares-1 (2165b32)      rudp_channel final      +0.133 0      +0.051  23       0    254,664 (1,096,778)
 spares-1 (2165b32)      rudp_sender  final      +0.801 0      +0.100  7,795    0    195,395 (5,911,596)
+balance-eco (41b54b0)   rudp_sender  final      +0.996 0      +0.085  —        0    — (5,911,596)
+cover-1 (d9d30e2)       rudp_sender  final      +0.524 0      +0.090  —        0    — (5,911,596)
+balance-cts (d9d30e2)   rudp_sender  final      +0.749 0      +0.105  —        0    — (5,911,596)
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -126,3 +129,7 @@ Records
   revision cells, against the same RTL built without them (runs spares-0
   and spares-1), with sign-off's logic, placement, electrical, clock and
   gate simulation groups.
+* ``clock_balance.rst``: where the partitions' registers fall behind the
+  top's, the buffers that balance them at the tree and after routing,
+  and the top's TopMetal2 wires over ``u_channel1`` (runs balance-eco,
+  cover-1 and balance-cts, on release-4's top; not signed off).
