@@ -100,6 +100,10 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 # from the top's registers and stations, which the top times flat.
 set eco_setup_margin 0.0
 set eco_hold_margin 0.0
+# The flow extracts at nominal RC, and sign-off's slow corner at its
+# maximum, about 11% more, so slew and load keep that much in hand
+set eco_slew_margin 15
+set eco_cap_margin 15
 set port_hold_inputs {}
 set port_hold_margin 0.0
 set scan_enable_clocks {clk}

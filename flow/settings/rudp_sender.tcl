@@ -133,9 +133,14 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 # neighbours' inputs are to keep the SRAM inputs' 0.1 ns of hold margin in
 # flat timing, which reads these paths about 0.08 ns tighter than the top
 # alone because its reference is the mean arrival over every register of
-# both levels, so the top keeps 0.2 ns.
-set eco_setup_margin 0.0
+# both levels, so the top keeps 0.2 ns. The flow extracts at nominal RC,
+# and sign-off's slow corner at its maximum, about 11% more, which on the
+# top's long wires reads setup 0.34 to 0.44 ns worse (runs scanen-0 and
+# spares-1), so setup, slew and load keep a margin here.
+set eco_setup_margin 0.3
 set eco_hold_margin 0.0
+set eco_slew_margin 15
+set eco_cap_margin 15
 set port_hold_inputs {in_valid in_data[*] in_last ack_valid ack_data[*] ack_last mac*_ready}
 set port_hold_margin 0.2
 # scan_en's paths into the top's flops read tighter flat than at the top
