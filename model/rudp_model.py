@@ -212,9 +212,9 @@ class Intake:
 
 def ack_words(channel, session, cum, bitmap, ack_port=DEFAULT_ACK_PORT,
               src_ip=0x0A000001, dst_ip=0x0A000002, src_port=0x1234,
-              identification=0, tos=0, ttl=64, ignored=0):
+              identification=0, tos=0, ttl=64, ignored=0, flags=0x4000):
     """The 10 words of an acknowledgment with both checksums right."""
-    ip_header = [0x4500 | tos, 40, identification, 0x4000, (ttl << 8) | 17, 0]
+    ip_header = [0x4500 | tos, 40, identification, flags, (ttl << 8) | 17, 0]
     ip_header += halves(src_ip) + halves(dst_ip)
     ip_checksum = internet_checksum(ip_header)
     body = [
@@ -228,7 +228,7 @@ def ack_words(channel, session, cum, bitmap, ack_port=DEFAULT_ACK_PORT,
         udp_checksum = 0xFFFF
     return [
         (0x4500 | tos) << 16 | 40,
-        (identification << 16) | 0x4000,
+        (identification << 16) | flags,
         ((ttl << 8) | 17) << 16 | ip_checksum,
         src_ip,
         dst_ip,

@@ -64,6 +64,12 @@ class AckTest(unittest.TestCase):
         zero[6] &= 0xFFFF0000
         self.assertEqual(model.classify_ack(zero), model.ACK_BAD_CHECKSUM)
 
+    def test_reserved_flag(self):
+        words = model.ack_words(1, 2, 3, 4, flags=0xC000)
+        self.assertEqual(words[1] & 0xFFFF, 0xC000)
+        self.assertEqual(model.ones_sum(model.halfwords_of(words[0:5])), 0xFFFF)
+        self.assertEqual(model.classify_ack(words), model.ACK_GOOD)
+
     def test_zero_checksum_sent_as_ones(self):
         for ignored in range(0x10000):
             words = model.ack_words(0, 0, 0, 0, ignored=ignored)
