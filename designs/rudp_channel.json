@@ -40,6 +40,7 @@
       "rtl/rudp_event_counter.sv",
       "rtl/rudp_intake_fifo.sv",
       "rtl/rudp_reset_sync.sv",
+      "rtl/rudp_revision.sv",
       "rtl/rudp_ring_node.sv",
       "rtl/rudp_sender.sv",
       "rtl/rudp_sync.sv",
