@@ -135,6 +135,17 @@ proc balance_block_clocks {stage} {
         set previous $early
         set early [expr {$own_mean - $internal - [pin_arrival $pin]}]
         set step [expr {$previous - $early}]
+
+        # A buffer that overshoots by more than the lead it removed is taken out again
+        if {abs($early) >= abs($previous)} {
+          set input_net [[$buffer findITerm A] getNet]
+          [$inst findITerm clk] disconnect
+          [$inst findITerm clk] connect $input_net
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $net
+          set early $previous
+          break
+        }
         incr count
       }
       puts [format "clock balance: %s registers %.3f ns early against the level's own, %d buffers, %.3f ns after" \
