@@ -147,3 +147,48 @@ F8   minor    ``make signoff`` rewrote ``doc/budgets.rst`` and The sign-off writ
               ``doc/bus_plan.rst`` with "run unnamed".         ``build/docs``, and ``make docs-update          checkout after the release run
                                                                RUN_NAME=...`` alone updates ``doc/``.
 ==== ======== ================================================ ============================================== ====================================
+
+Spare cells and the first metal-only change (release 1.2)
+---------------------------------------------------------
+
+One reader reviewed the plan's section on spare cells and metal-only
+changes against the requirements, looking for cases in which the base
+or the change could not pass sign-off or could not be made in metal
+alone. The last three rows are faults that release 1.1's own results
+showed.
+
+==== ======== ================================================ ============================================== ====================================
+Row  Severity Failing case                                     Fix                                            Covered by
+==== ======== ================================================ ============================================== ====================================
+E1   medium   Spare flops made untouchable at placement stop   Spare gates and tie cells are untouchable from clock tree stage of both levels with
+              the tree builder, and hanging one on the tree    creation. The spare flops are clock sinks      the spares, sign-off's fanout check
+              later puts a ninth sink on a leaf at the fanout  from creation and are fixed only after the     (run release-5); the floorplan check
+              limit of 8.                                      tree and its repair.                           (every cluster fixed, inputs tied)
+E2   medium   The change's detailed route, left alone, moves   Every other net is held as special wiring in   the change's sign-off: ``frozen``,
+              neighbouring wires and the clock trunk; a moved  a scratch session while the changed nets are   antenna and the nets-rerouted goal;
+              trunk shifts arrivals where top hold is under    routed; antennas are met by layer changes,     flat timing of the changed top at
+              0.1 ns, and a diode is a new cell.               never diodes; flat timing runs again.          slow and fast (run release-5)
+E3   medium   A revision bit of a tie-high and a tie-low with  All 16 revision cells are kept from synthesis  the floorplan check of both
+              only one connected loses the open one in         on, untouchable in layout from the floorplan,  releases (16 cells, one of each pair
+              synthesis, and tie repair replaces the           held in the ring node's region and counted.    connected); the change's ``frozen``
+              connected one, so the change has no cell.                                                       check
+E4   low      The base's ``REVISION`` changes the ring         The plan names the register read and the       every bench run reads CONFIG whole
+              node's read and the specification, and release   ``REVISION`` check as the only RTL and bench   (0 in release 1.2, 1 under the
+              1.1's bench never reads CONFIG[15:8], so a base  changes of the base.                           change's patch); a base built at
+              built at revision 1 would pass every run.                                                       revision 1 fails all 11 runs
+F9   medium   ``scan_en`` had 2,109 buffers in 41 levels and   The placement stage builds the tree by plan    sign-off of both levels and flat
+              up to 13 ns of insertion at the slow corner:     (groups of eight by location, trunk buffers    timing in shift, the tree report of
+              chains from timing-driven placement and hold     along the strip) and no later repair may       each stage (runs scanen-1 and
+              buffers from the top's 0.2 ns margin.            change it; the margin is dropped.              release-5)
+F10  medium   The partitions' registers arrived about 0.3 ns   Buffers in front of each partition's clock     the clock balance lines of the tree
+              before the top's own: the tree builder balances  pin at the tree, trimmed after routing, bring  and repair stages; flat clock
+              a partition's pin by the view's latest path, and the partitions' mean to the top's own.         arrivals in the hand-off (run
+              the placement estimate reads the long wires to                                                  release-5)
+              the four pins slower than they route.
+F11  minor    The top's picture shows 21 signal nets on        The top's global route keeps no TopMetal2      trial cover-1 and the pictures of
+              TopMetal2 across ``u_channel1``. They couple     capacity over the partitions.                  run release-5
+              into the partition's TopMetal1 wires, which
+              neither extraction sees, and make one instance
+              differ from the other three.
+==== ======== ================================================ ============================================== ====================================
+
