@@ -91,6 +91,11 @@ foreach name [lsort [dict keys $sram_clock_pins]] {
   puts [format "clock tree: %s fed from %s, %.3f ns off the lead" $name [$tap_net getName] $error]
 }
 global_connect
+estimate_parasitics -placement
+
+# Hardened blocks' registers to the level's own, on the placement estimate.
+# The post-route repair stage trims what routing changes.
+balance_block_clocks 6_cts
 detailed_placement
 estimate_parasitics -placement
 
@@ -110,6 +115,16 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+
+# The spare flops are sinks of the tree now, and stay as they are from here on
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_c*_flop_* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  $inst setPlacementStatus FIRM
+  incr spare_flops
+}
+puts "clock tree: $spare_flops spare flops kept and fixed"
 
 # Clock tree and timing at both corners
 estimate_parasitics -placement

@@ -72,6 +72,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock balance between the levels, measured again on the extracted layout
+balance_block_clocks 9_eco
+
 # Timing repair can leave a buffer or inverter behind that drives nothing,
 # and removing one can leave its driver in the same state
 set stubs [dict create]
@@ -91,7 +94,7 @@ while {$unloaded} {
     incr unloaded
   }
 }
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -15,10 +15,14 @@ set diode_master [[ord::get_db] findMaster $diode_cell]
 set row_height [expr {round(3.78 * $dbu)}]
 set diodes 0
 
+# A diode changes no logic, so it joins a net that is kept as built too
 proc add_diode {net x y} {
   global block diode_master diodes
   set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   incr diodes
@@ -57,6 +61,18 @@ if {$diodes} {
 set_routing_layers -signal $min_layer-$max_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The top's signal wires stay off the partitions. TopMetal2 over a
+# partition belongs to the top, but a signal there couples into the
+# partition's own TopMetal1 wires, which neither level's extraction sees,
+# and makes one instance's surroundings differ from the other three.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $sram_master} continue
+  set box [$inst getBBox]
+  set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  set_global_routing_region_adjustment $area -layer $partition_cover_layer -adjustment 1.0
 }
 global_route -congestion_report_file $build/reports/7_grt_congestion.rpt -verbose
 

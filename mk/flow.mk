@@ -39,6 +39,8 @@ BLOCK_VIEWS_rudp_channel :=
 BLOCK_GDS_rudp_channel :=
 BLOCK_GDS_rudp_sender := build/rudp_channel/final.gds
 BLOCK_VIEWS_rudp_sender := $(CHANNEL_VIEWS)/rudp_channel.lef $(foreach c,$(CORNERS),$(CHANNEL_VIEWS)/rudp_channel.$(c).lib)
+BLOCK_LATENCY_rudp_channel :=
+BLOCK_LATENCY_rudp_sender := $(CHANNEL_VIEWS)/rudp_channel.slow.latency
 
 # Level, stage name, stage script, inputs, further outputs
 define pnr_stage
@@ -72,11 +74,11 @@ build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
 $(call pnr_stage,$(1),2_floorplan,flow/floorplan_$(1).tcl,build/$(1)/1_synth.v signoff/$(1).limits.toml $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),3_scan,flow/scan_insert.tcl,build/$(1)/2_floorplan.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),4_pdn,flow/pdn_$(1).tcl,build/$(1)/3_scan.odb $$(BLOCK_VIEWS_$(1)))
-$(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stitch.tcl $$(BLOCK_VIEWS_$(1)))
-$(call pnr_stage,$(1),6_cts,flow/cts.tcl,build/$(1)/5_place.odb $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stitch.tcl flow/spare_cells.tcl flow/scan_enable_tree.tcl $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),6_cts,flow/cts.tcl,build/$(1)/5_place.odb $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LATENCY_$(1)))
 $(call pnr_stage,$(1),7_grt,flow/global_route.tcl,build/$(1)/6_cts.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),8_route,flow/detail_route.tcl,build/$(1)/7_grt.odb $$(BLOCK_VIEWS_$(1)))
-$(call pnr_stage,$(1),9_eco,flow/eco.tcl,build/$(1)/8_route.odb $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),9_eco,flow/eco.tcl,build/$(1)/8_route.odb $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LATENCY_$(1)))
 $(call pnr_stage,$(1),final,flow/final.tcl,build/$(1)/9_eco.odb $$(BLOCK_VIEWS_$(1)),build/$(1)/final.v build/$(1)/final.spef)
 
 floorplan-$(1): build/$(1)/2_floorplan.odb
@@ -138,9 +140,12 @@ $(CHANNEL_VIEWS)/rudp_channel.%.lib: build/rudp_channel/final.odb FORCE
 	$(STAMP) $(CHANNEL_VIEWS)/$*.stamp --log build/rudp_channel/logs/views_$*.log \
 	  --inputs flow/write_views.tcl $(FLOW_COMMON) flow/settings/rudp_channel.tcl $(SDC_rudp_channel) \
 	     build/rudp_channel/final.odb build/rudp_channel/final.spef \
-	  --outputs $@ \
+	  --outputs $@ $(CHANNEL_VIEWS)/rudp_channel.$*.latency \
 	  -- env LEVEL=rudp_channel BUILD_DIR=build/rudp_channel PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	     BLOCK_LEFS= VIEW=$* $(PNR_RUN) flow/write_views.tcl
+
+# The mean register latency comes with each timing view
+$(CHANNEL_VIEWS)/rudp_channel.%.latency: $(CHANNEL_VIEWS)/rudp_channel.%.lib ;
 
 # Both levels to GDS, and their pictures
 .PHONY: gds layout pictures
@@ -157,31 +162,45 @@ equiv-rudp_channel: build/rudp_channel/5_place.odb
 	  --rtl $(RTL) --remove-port scan_out --hold scan_en test_mode --clock clk \
 	  --threads $(THREADS) --work build/rudp_channel/equiv
 
-# Floorplan and scan targets of the placed levels, and the check's own cases
+# Floorplan, scan, spare and revision targets of the placed levels, and of
+# the routed ones once they are newer than their placement, with the
+# check's own cases
 LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 FLOORPLAN_CASES := tests/cases/check_floorplan
+FLOORPLAN_ARGS_rudp_channel = --scan-def build/rudp_channel/3_scan.def --lef $(LEFS)
+FLOORPLAN_ARGS_rudp_sender = --regions-def build/rudp_sender/2_floorplan.def --lef $(LEFS) $(BLOCK_LEFS_rudp_sender)
 .PHONY: check-floorplan check-floorplan-cases check-floorplan-rudp_channel check-floorplan-rudp_sender
 check-floorplan: check-floorplan-cases check-floorplan-rudp_channel
 
-check-floorplan-rudp_channel: build/rudp_channel/5_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings flow/settings/rudp_channel.tcl \
-	  --placed build/rudp_channel/5_place.def --scan-def build/rudp_channel/3_scan.def --lef $(LEFS)
+define floorplan_rules
+check-floorplan-$(1): build/$(1)/5_place.odb
+	$$(PYTHON) scripts/check_floorplan.py --level $(1) --settings flow/settings/$(1).tcl \
+	  --placed build/$(1)/5_place.def $$(FLOORPLAN_ARGS_$(1))
+	@if [ build/$(1)/final.def -nt build/$(1)/5_place.def ]; then \
+	  echo "$$(PYTHON) scripts/check_floorplan.py --level $(1) ... --placed build/$(1)/final.def --routed"; \
+	  $$(PYTHON) scripts/check_floorplan.py --level $(1) --settings flow/settings/$(1).tcl \
+	    --placed build/$(1)/final.def --routed $$(FLOORPLAN_ARGS_$(1)); \
+	else echo "check_floorplan: $(1) has no routed DEF newer than its placement, so only the placed one is checked"; fi
+endef
+$(foreach level,rudp_channel rudp_sender,$(eval $(call floorplan_rules,$(level))))
 
-check-floorplan-rudp_sender: build/rudp_sender/5_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level rudp_sender --settings flow/settings/rudp_sender.tcl \
-	  --placed build/rudp_sender/5_place.def --regions-def build/rudp_sender/2_floorplan.def --lef $(LEFS) $(BLOCK_LEFS_rudp_sender)
+# Case, message that the failure must show, settings other than the cases' own
+define floorplan_case
+$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings $(FLOORPLAN_CASES)/$(or $(3),settings).tcl \
+  --placed $(FLOORPLAN_CASES)/$(1).def --scan-def $(FLOORPLAN_CASES)/$(1).def --regions-def $(FLOORPLAN_CASES)/$(1).def \
+  --lef $(LEFS),build/check_floorplan_$(1)$(if $(3),_$(3)).log,check_floorplan,$(2))
+endef
 
 check-floorplan-cases:
 	@mkdir -p build
 	$(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings $(FLOORPLAN_CASES)/settings.tcl \
-	  --placed $(FLOORPLAN_CASES)/good.def --scan-def $(FLOORPLAN_CASES)/good.def --lef $(LEFS)
-	@if $(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings $(FLOORPLAN_CASES)/settings.tcl \
-	  --placed $(FLOORPLAN_CASES)/bad_pin_side.def --scan-def $(FLOORPLAN_CASES)/bad_pin_side.def \
-	  --lef $(LEFS) > build/check_floorplan_bad.log; then \
-	  echo "check_floorplan passed a MAC pin on the north edge"; exit 1; fi
-	@grep -q "pin mac_valid is on the north edge" build/check_floorplan_bad.log || \
-	  { cat build/check_floorplan_bad.log; echo "check_floorplan failed the bad case for another reason"; exit 1; }
-	@echo "check_floorplan: the case with a MAC pin on the north edge fails as it should"
+	  --placed $(FLOORPLAN_CASES)/good.def --scan-def $(FLOORPLAN_CASES)/good.def \
+	  --regions-def $(FLOORPLAN_CASES)/good.def --lef $(LEFS)
+	@$(call floorplan_case,bad_pin_side,pin mac_valid is on the north edge)
+	@$(call floorplan_case,bad_spare_cell,spare cluster 00 lacks spare_c00_xor2_0)
+	@$(call floorplan_case,bad_spare_cluster,spare cluster 00 is missing)
+	@$(call floorplan_case,bad_revision_cell,revision cell u_revision.g_bit\[3\].u_high (sg13g2_tiehi) is missing)
+	@$(call floorplan_case,good,ring_side_region holds 0 spare clusters,settings_ring_cluster)
 
 # Constraints and taps of each level before routing, by sign-off's early run
 .PHONY: early early-rudp_channel early-rudp_sender
@@ -204,3 +223,35 @@ trial-$(1): build/$(1)/7_grt.odb
 	@cat build/$(1)/reports/7_grt_trial.rpt
 endef
 $(foreach level,rudp_channel rudp_sender,$(eval $(call trial_rules,$(level))))
+
+# scan_en's buffer tree at each stage of a level: depth, loads a net and the
+# step that made each cell, in build/enable_tree/TREE_RUN. TREE_BUILD may
+# name the build folder of another run.
+TREE_BUILD ?= build
+TREE_RUN ?= current
+TREE_STAGES := 5_place 6_cts 7_grt 9_eco final
+define enable_tree_rules
+.PHONY: enable-tree-$(1)
+enable-tree-$(1):
+	@mkdir -p build/enable_tree/$$(TREE_RUN)/$(1)
+	@$$(foreach stage,$$(TREE_STAGES),env DB=$$(TREE_BUILD)/$(1)/$$(stage).odb PORT=scan_en \
+	  OUT=build/enable_tree/$$(TREE_RUN)/$(1)/$$(stage).txt $$(PNR_RUN) scripts/enable_tree.tcl > build/enable_tree/$$(TREE_RUN)/$(1)/$$(stage).log 2>&1 \
+	  || { tail -n 5 build/enable_tree/$$(TREE_RUN)/$(1)/$$(stage).log; echo "enable tree: $$(stage) of $(1) was not read"; exit 1; };)
+	@$$(PYTHON) scripts/enable_tree.py --level $(1) \
+	  $$(foreach stage,$$(TREE_STAGES),$$(stage)=build/enable_tree/$$(TREE_RUN)/$(1)/$$(stage).txt) > build/enable_tree/$$(TREE_RUN)/$(1).txt \
+	  || { cat build/enable_tree/$$(TREE_RUN)/$(1).txt; exit 1; }
+	@cat build/enable_tree/$$(TREE_RUN)/$(1).txt
+endef
+$(foreach level,rudp_channel rudp_sender,$(eval $(call enable_tree_rules,$(level))))
+
+# Worst shift-mode slack from scan_en at each level alone, on the flow's
+# final database and extraction
+define scan_enable_slack_rules
+.PHONY: scan-enable-slack-$(1)
+scan-enable-slack-$(1): build/$(1)/final.odb
+	@env LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(THREADS) LAYOUT_HOOKS=$$(LAYOUT_HOOKS) \
+	  BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" $$(PNR_RUN) scripts/scan_enable_slack.tcl > build/$(1)/logs/scan_enable_slack.log 2>&1 \
+	  || { tail -n 5 build/$(1)/logs/scan_enable_slack.log; echo "scan enable slack of $(1) was not read"; exit 1; }
+	@grep "^$(1) shift" build/$(1)/logs/scan_enable_slack.log
+endef
+$(foreach level,rudp_channel rudp_sender,$(eval $(call scan_enable_slack_rules,$(level))))

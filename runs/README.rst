@@ -70,6 +70,19 @@ release-3 (4e7055a)     flat         sign-off   +0.646 0      −0.035  —     
 release-4 (8b30789)     rudp_channel sign-off   +0.113 0      +0.064  —        0    251,035 (1,096,778)
 release-4 (8b30789)     rudp_sender  sign-off   +0.634 0      +0.067  —        0    192,345 (5,911,596)
 release-4 (8b30789)     flat         sign-off   +0.635 0      +0.067  —        —    —
+scanen-0 (4871ed0)      rudp_channel sign-off   +0.113 0      +0.064  —        —    251,035 (1,096,778)
+scanen-0 (4871ed0)      rudp_sender  sign-off   +0.518 0      +0.106  —        —    202,257 (5,911,596)
+scanen-0 (4871ed0)      flat         sign-off   +0.517 0      +0.082  —        —    —
+scanen-1 (ae16b9d)      rudp_channel sign-off   +0.181 0      +0.056  —        —    247,887 (1,096,778)
+scanen-1 (ae16b9d)      rudp_sender  sign-off   −0.123 −0.123 +0.102  —        —    191,441 (5,911,596)
+scanen-1 (ae16b9d)      flat         sign-off   −0.026 −0.026 +0.096  —        —    —
+spares-0 (4871ed0)      rudp_channel final      +0.184 0      +0.053  21       0    251,035 (1,096,778)
+spares-0 (4871ed0)      rudp_sender  final      +0.962 0      +0.107  4,652    0    202,257 (5,911,596)
+spares-1 (2165b32)      rudp_channel final      +0.133 0      +0.051  23       0    254,664 (1,096,778)
+spares-1 (2165b32)      rudp_sender  final      +0.801 0      +0.100  7,795    0    195,395 (5,911,596)
+balance-eco (41b54b0)   rudp_sender  final      +0.996 0      +0.085  —        0    — (5,911,596)
+cover-1 (d9d30e2)       rudp_sender  final      +0.524 0      +0.090  —        0    — (5,911,596)
+balance-cts (d9d30e2)   rudp_sender  final      +0.749 0      +0.105  —        0    — (5,911,596)
 eco-standin-1 (bff1d88) rudp_sender  ECO final  +0.999 0      +0.071  —        0    —
 eco-mock-1 (bff1d88)    rudp_sender  ECO final  +0.705 0      +0.066  —        0    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
@@ -109,6 +122,19 @@ Records
 * ``scan_enable.rst``: ``scan_en`` timed in scan shift at both levels and
   flat, with its budget, slack and insertion delay (runs scan-0 and
   scan-1). Only sign-off's timing group ran in these runs.
+* ``scan_enable_tree.rst``: ``scan_en``'s buffer tree planned at
+  placement and kept as built, with the cause of release-4's 41 levels
+  (runs scanen-0 and scanen-1). Only sign-off's slack, electrical and
+  clocks checks ran, and the top failed setup and capacitance on
+  functional paths.
+* ``spare_cells.rst``: the spare clusters of both levels and the 16 kept
+  revision cells, against the same RTL built without them (runs spares-0
+  and spares-1), with sign-off's logic, placement, electrical, clock and
+  gate simulation groups.
+* ``clock_balance.rst``: where the partitions' registers fall behind the
+  top's, the buffers that balance them at the tree and after routing,
+  and the top's TopMetal2 wires over ``u_channel1`` (runs balance-eco,
+  cover-1 and balance-cts, on release-4's top; not signed off).
 * ``metal_eco_standin.rst``: the metal-only ECO stage on release-4's top
   and on a mock base with spare cells, the release 1.2.1 edit on the mock,
   and the router left to itself against every other net held (runs

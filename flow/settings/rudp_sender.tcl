@@ -21,6 +21,8 @@ set ack_side_width 300.0
 set ring_box_width 400.0
 set ring_box_height 120.0
 set ring_pin_span 200.0
+# The revision number's tie cells, two a bit, kept and held with the ring node
+set revision_unit u_revision
 # Bus stations: cells, where the source's logic goes, the partition pin
 # that the bus reaches, and the partitions it serves
 set bus_stations {
@@ -69,6 +71,38 @@ set port_buffer_cell sg13g2_buf_4
 set place_density 0.50
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
+# scan_en's tree as in the partition, but for 0.7 ns of slew. Its first
+# net runs about 1.3 mm along the strip to each side of the port, and that
+# wire alone gives 0.65 ns at the placement estimate.
+set scan_enable_fanout 8
+set scan_enable_reach 2000.0
+set scan_enable_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_slew 0.7
+
+# Spare cells, created after global placement: the mix of one cluster
+# (name, cell, count), its tie cell and the tie's fanout limit. Inputs are
+# tied low and the flop sits on the core clock, held in reset.
+set spare_mix {
+  nand2 sg13g2_nand2_2 2
+  nor2  sg13g2_nor2_2  2
+  inv   sg13g2_inv_2   2
+  and2  sg13g2_and2_2  1
+  or2   sg13g2_or2_2   1
+  xor2  sg13g2_xor2_1  1
+  mux2  sg13g2_mux2_1  1
+  a21oi sg13g2_a21oi_1 1
+  o21ai sg13g2_o21ai_1 1
+  buf   sg13g2_buf_4   1
+  flop  sg13g2_sdfrbpq_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_clock clk
+
+# Two clusters in each unit's region and one in each band of bus stations
+set spare_region_clusters {fifo_side_region 2 ack_side_region 2 ring_side_region 2}
+set spare_band_clusters 1
+
 # Clock tree: the kit's fanout limit of 8 binds the tree too. SRAM clocks
 # lead the registers, and hold into the SRAMs keeps a margin.
 set cts_cluster_size 8
@@ -89,6 +123,8 @@ set hold_margin 0.1
 # Global route: capacity kept back on the crowded lower layers
 set layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 set diode_cell sg13g2_antennanp
+# The layer above the partitions' own, kept free of the top's signals there
+set partition_cover_layer TopMetal2
 
 # Detailed route and fill, no decap cells
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
@@ -97,12 +133,26 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 # neighbours' inputs are to keep the SRAM inputs' 0.1 ns of hold margin in
 # flat timing, which reads these paths about 0.08 ns tighter than the top
 # alone because its reference is the mean arrival over every register of
-# both levels, so the top keeps 0.2 ns.
-set eco_setup_margin 0.0
+# both levels, so the top keeps 0.2 ns. The flow extracts at nominal RC,
+# and sign-off's slow corner at its maximum, about 11% more, which on the
+# top's long wires reads setup 0.34 to 0.44 ns worse (runs scanen-0 and
+# spares-1), so setup, slew and load keep a margin here.
+set eco_setup_margin 0.3
 set eco_hold_margin 0.0
+set eco_slew_margin 15
+set eco_cap_margin 15
 set port_hold_inputs {in_valid in_data[*] in_last ack_valid ack_data[*] ack_last mac*_ready}
 set port_hold_margin 0.2
-# scan_en's paths into the top's flops read about 0.1 ns tighter flat than
-# at the top alone, for the same reason, so the top keeps 0.2 ns on them
+# scan_en's paths into the top's flops read tighter flat than at the top
+# alone, for the same reason. They need no margin in this stage, because
+# the repair may not change the enable's tree, and the tree's own depth
+# gives them over 0.6 ns of hold at the fast corner either way.
 set scan_enable_clocks {clk ring_clk}
-set scan_enable_hold_margin 0.2
+set scan_enable_hold_margin 0.0
+
+# Clock balance of the partitions' registers to the top's own, at the tree
+# and after routing: buffers in front of each partition's clock pin until
+# the two means agree within half a buffer's delay
+set clock_balance_buffer sg13g2_buf_4
+set clock_balance_limit 6
+set clock_balance_tolerance 0.03
