@@ -81,9 +81,67 @@ proc is_tie_net {net} {
   return 0
 }
 
-# A spare gate is free while every input is on a tie net and no output
-# has a load
+# Spare gates with a pin under another net's Metal2. Such a pin can only be
+# reached on Metal1 beside wires that stay, and gates of this kind did not
+# route (an input under a gated clock's trunk, an output under a signal), so
+# they are not taken. The cluster's own tie nets don't count, because they
+# are routed again once a pin leaves them. Counted once for the base.
+proc covered_spares {} {
+  global covered spare_pattern
+  if {[info exists covered]} { return $covered }
+  set covered [dict create]
+  set bin 20000
+  set pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $spare_pattern [$inst getName]]} continue
+    foreach term [$inst getITerms] {
+      if {!([$term isInputSignal] || [$term isOutputSignal])} continue
+      set box [$term getBBox]
+      set pin [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      dict lappend pins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $pin
+    }
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set name [$net getName]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [[$shape getVia] getTechVia] }
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal2"} continue
+      } elseif {[[$shape getTechLayer] getName] ne "Metal2"} {
+        continue
+      }
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set bx [expr {$x1 / $bin - 1}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin - 1}]} {$by <= $y2 / $bin} {incr by} {
+          if {![dict exists $pins "$bx $by"]} continue
+          foreach pin [dict get $pins "$bx $by"] {
+            lassign $pin inst px1 py1 px2 py2
+            if {$x2 <= $px1 || $x1 >= $px2 || $y2 <= $py1 || $y1 >= $py2} continue
+            regexp $spare_pattern $inst -> cluster
+            if {[string match ${cluster}_tie_* $name]} continue
+            dict set covered $inst $name
+          }
+        }
+      }
+    }
+  }
+  dict for {inst name} $covered { puts "eco: $inst has a pin under $name, and is not taken" }
+  return $covered
+}
+
+# A spare gate is free while every input is on a tie net, no output has a
+# load and no other net's wire covers a pin
 proc spare_is_free {inst} {
+  if {[dict exists [covered_spares] [$inst getName]]} { return 0 }
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {[$term isInputSignal]} {

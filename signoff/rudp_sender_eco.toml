@@ -36,15 +36,15 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The touched list of the edit: 7 new nets out of the spare gates, 6 nets
+# The touched list of the edit: 5 new nets out of the spare gates, 6 nets
 # that gain a spare input (word_index[3:0], word_data[15] and format_bad's
-# old D net, which also loses the flop), each tie net of the cluster that
-# loses an input, and the two tie nets of REVISION bit 0. With T tie nets
-# that is 15 + T. T = 2 stands until the base of release 1.2 is built, and
-# make eco-rudp_sender fails while this bound and the touched list differ.
+# old D net, which also loses the flop), the 3 tie nets of the cluster that
+# lose an input (nor2 on the first, and2 and inv on the second, a21oi and
+# mux2 on the third, at 8 pins a tie) and the 2 nets of REVISION bit 0:
+# 16 in all. make eco-rudp_sender fails while this bound and the list differ.
 [[goal]]
 figure = "nets_rerouted"
-max = 17
+max = 16
 
 # Modes
 [[mode]]
