@@ -223,8 +223,15 @@ proc with_touch {objects body} {
   return $result
 }
 
+# A new load may not take a net past the kit's fanout limit
 proc eco_connect {inst pin net} {
+  global eco_max_fanout
   set term [eco_pin $inst $pin]
+  if {[$term isInputSignal]} {
+    set loads 0
+    foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
+    if {$loads >= $eco_max_fanout} { error "eco: [$net getName] has $loads loads, and [$inst getName]/$pin would pass the limit" }
+  }
   with_touch [list $inst [$term getNet] $net] {
     if {[$term getNet] ne "NULL"} { $term disconnect }
     $term connect $net
@@ -235,6 +242,26 @@ proc eco_new_net {name} {
   set block [ord::get_db_block]
   if {[$block findNet $name] ne "NULL"} { error "eco: net $name exists already" }
   return [odb::dbNet_create $block $name]
+}
+
+# The output net of a cell in the design of the given masters whose inputs
+# are exactly the given nets, or nothing
+proc eco_existing_gate {masters inputs} {
+  foreach load [[lindex $inputs 0] getITerms] {
+    set inst [$load getInst]
+    if {![string match $masters [[$inst getMaster] getName]]} continue
+    set nets {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} { lappend nets [$term getNet] }
+    }
+    if {[lsort $nets] ne [lsort $inputs]} continue
+    set net [driven_net $inst]
+    if {$net ne ""} {
+      puts "eco: [$inst getName] ([[$inst getMaster] getName]) already gives [$net getName]"
+      return $net
+    }
+  }
+  return ""
 }
 
 # Takes a free gate of a cluster, joins its inputs as {pin net ...} and
