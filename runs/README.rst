@@ -85,6 +85,8 @@ cover-1 (d9d30e2)       rudp_sender  final      +0.524 0      +0.090  —       
 balance-cts (d9d30e2)   rudp_sender  final      +0.749 0      +0.105  —        0    — (5,911,596)
 eco-standin-1 (bff1d88) rudp_sender  ECO final  +0.999 0      +0.071  —        0    —
 eco-mock-1 (bff1d88)    rudp_sender  ECO final  +0.705 0      +0.066  —        0    —
+eco-base-1 (6107416)    rudp_sender  ECO final  +0.666 0      +0.056  —        0    —
+eco-base-1 (6107416)    rudp_sender  sign-off   +0.817 0      +0.017  —        —    195,350 (5,911,596)
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -135,7 +137,8 @@ Records
   top's, the buffers that balance them at the tree and after routing,
   and the top's TopMetal2 wires over ``u_channel1`` (runs balance-eco,
   cover-1 and balance-cts, on release-4's top; not signed off).
-* ``metal_eco_standin.rst``: the metal-only ECO stage on release-4's top
-  and on a mock base with spare cells, the release 1.2.1 edit on the mock,
-  and the router left to itself against every other net held (runs
-  eco-standin-1, eco-mock-1 and eco-free-1).
+* ``metal_eco.rst``: the metal-only ECO of the top, on release-4's top
+  and a mock base with spare cells, then the release 1.2.1 edit on
+  release 1.2's base with sign-off's logic, layout and timing groups, and
+  the router left to itself against every other net held (runs
+  eco-standin-1, eco-mock-1, eco-base-1 and eco-free-1).
