@@ -123,7 +123,7 @@ proc balance_block_clocks {stage} {
       set count 0
       while {$count < $clock_balance_limit && $early > $step / 2 && $early > $clock_balance_tolerance} {
         insert_buffer -load_pins $pin -buffer_cell $clock_balance_buffer \
-          -buffer_name clock_balance_${stage}_${name}_$count -net_name clock_balance_${stage}_${name}_$count
+          -buffer_name clock_balance_${stage}_${name}_$count -net_name clock_balance_${stage}_${name}_${count}_net
         # The names given get a number appended, so the buffer is found as the pin's new driver
         set net [[$inst findITerm clk] getNet]
         $net setSigType CLOCK

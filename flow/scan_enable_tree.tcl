@@ -93,7 +93,7 @@ proc enable_buffer {items x y depth} {
   global block first_cell tree_cells tree_nets
   set index [llength $tree_cells]
   set inst [odb::dbInst_create $block $first_cell "scan_enable_tree_${depth}_$index"]
-  set net [odb::dbNet_create $block "scan_enable_tree_${depth}_$index"]
+  set net [odb::dbNet_create $block "scan_enable_tree_${depth}_${index}_net"]
   [$inst findITerm X] connect $net
   foreach item $items {
     set term [lindex $item 0]
