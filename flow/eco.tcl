@@ -31,6 +31,7 @@ report_port_paths 9_eco_ports_before
 # because the neighbour's earliest output change is only bounded at the
 # mean register arrival
 set port_registers {}
+set block_ports {}
 if {[llength $port_hold_inputs]} {
   set paths [find_timing_paths -from [get_ports $port_hold_inputs] -path_delay min -scenes func_fast \
     -group_path_count 100000 -endpoint_path_count 1]
@@ -38,7 +39,10 @@ if {[llength $port_hold_inputs]} {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} continue
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
+    if {[get_property $cell is_macro]} {
+      dict set block_ports [get_full_name [get_property $path startpoint]] 1
+      continue
+    }
     set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
     if {[llength $clock_pin]} { dict set port_registers [get_full_name $cell] $clock_pin }
   }
@@ -47,6 +51,22 @@ if {[llength $port_hold_inputs]} {
     set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_margin}] [dict values $port_registers]
   }
   puts "eco: [dict size $port_registers] registers behind the inputs get a hold margin of $port_hold_margin ns"
+}
+# Inputs that go straight to a partition's pin (mac*_ready) keep the margin
+# too. On the partition's clock pin it would pad every bus into the
+# partition as well, so these ports take it as an earlier minimum input
+# delay in this stage alone.
+proc set_block_port_hold {margin} {
+  global block_ports
+  if {![dict size $block_ports]} return
+  foreach mode {func shift} {
+    set_mode $mode
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports [dict keys $block_ports]]
+  }
+}
+set_block_port_hold $port_hold_margin
+if {[dict size $block_ports]} {
+  puts "eco: [dict size $block_ports] inputs into the partitions keep a hold margin of $port_hold_margin ns"
 }
 # scan_en reaches every scan flop, so a margin on their clocks would pad
 # every functional path into them as well. Its margin in shift is taken
@@ -174,6 +194,7 @@ foreach mode {func shift} {
     set_clock_uncertainty -hold $hold_uncertainty [dict values $port_registers]
   }
 }
+set_block_port_hold 0.0
 report_stage_timing 9_eco
 report_port_paths 9_eco_ports_after
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/9_eco_electrical.rpt
