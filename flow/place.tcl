@@ -29,6 +29,24 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 source flow/spare_cells.tcl
 
+# The revision cells have one load or none, so global placement can leave
+# them on their region's edge, from where legalization takes some out.
+# Each is drawn 5 um inside the region first.
+if {[info exists revision_unit]} {
+  set margin [expr {round(5.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![string match $revision_unit.* [$inst getName]]} continue
+    set region [[$inst getGroup] getRegion]
+    set box [lindex [$region getBoundaries] 0]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $margin - $width)}]
+    set y [expr {min(max($y, [$box yMin] + $margin), [$box yMax] - $margin - $height)}]
+    $inst setLocation $x $y
+  }
+}
+
 # Global placement leaves a few of the top's cells over the partitions,
 # and the legalizer would take each to the nearest free row, which can be
 # in the MAC port rows a millimetre from its loads. Such cells are moved up
