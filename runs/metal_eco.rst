@@ -99,10 +99,11 @@ and the two nets of REVISION bit 0. On the ECO's final database the new
 path into ``format_bad``'s D pin has +2.882 ns of setup slack (func, slow)
 and +0.318 ns of hold slack (func, fast).
 
-Sign-off's netlist reader refuses both the base and the ECO, because the
-planned scan-enable tree names each buffer and its net alike
-(``scan_enable_tree_1_0``). For the sign-off figures below, a scratch copy
-of each final DEF had those 253 nets renamed with ``_net``, and a scratch
+Sign-off's netlist reader refused both the base and the ECO, because that
+build of the base named each buffer of the scan-enable tree and its net
+alike (``scan_enable_tree_1_0``); the flow has named them apart since
+commit ddc7309. For the sign-off figures below, a scratch copy of each
+final DEF had those 253 nets renamed with ``_net``, and a scratch
 configuration pointed at the copies. Nothing else differed from
 ``signoff/rudp_sender_eco.toml``.
 
@@ -167,10 +168,13 @@ What failed or was not checked
 * Flat timing failed on the base and on eco-base-1 alike: the top's
   extracted SPEF gives ``scan_enable_tree_4_252/X`` only partial
   parasitics, and sign-off's extraction of the partition leaves 341
-  ``scan_enable_tree_*`` nets without any. The slack figures above were
-  read from those failing reports, and the bus plan refuses them.
-* The placed-design check fails on the base's own DEFs (``u_revision``:
-  88% of its 16 cells in the ring node's region). Its routed mode also
+  ``scan_enable_tree_*`` nets without any, likely the same clash of names.
+  The slack figures above were read from those failing reports, and the
+  bus plan refuses them. The base with the later commits was not built
+  here, so the ECO has not run on it.
+* The placed-design check failed on that base's own DEFs (``u_revision``:
+  88% of its 16 cells in the ring node's region), which commit aacb8ed
+  has mended in the flow since. Its routed mode also
   fails the ECO's DEF on the used spare gates, whose inputs are no longer
   tied, so ``make checks-eco`` runs the base's check, and ``[frozen]``
   covers the ECO's placement.
