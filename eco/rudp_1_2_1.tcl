@@ -4,9 +4,9 @@
 # gets the OR of the old D and (word_index == 1) & word_data[15]:
 #   upper_zero = !(word_index[3] | word_index[2])
 #   word1_even = upper_zero & word_index[0]
-#   either_low = !((word1_even & word_data[15]) | old D)
-#   either     = !either_low
-#   D          = word_index[1] ? old D : either
+#   flag_low   = !(word1_even & word_data[15])   a21oi, B1 left on its tie
+#   old_low    = !old D
+#   D          = !((flag_low | word_index[1]) & old_low)
 # The design's own NOR of word_index[3:2] gives upper_zero where it has one,
 # because word_index[2] is at the fanout limit. The other gates come from
 # the spare cluster nearest the flop.
@@ -17,7 +17,7 @@ foreach bit {0 1 2 3} {
 }
 set flag [eco_output_net [eco_register {u_ack_receiver.word_data[15]}]]
 set upper_zero [eco_existing_gate sg13g2_nor2_* [list $index(3) $index(2)]]
-set needs {and2 1 a21oi 1 inv 1 mux2 1}
+set needs {and2 1 a21oi 1 inv 1 o21ai 1}
 if {$upper_zero eq ""} { lappend needs nor2 1 }
 set cluster [eco_nearest_cluster $format_bad $needs]
 
@@ -25,9 +25,9 @@ if {$upper_zero eq ""} {
   set upper_zero [eco_gate $cluster nor2 [list A $index(3) B $index(2)] eco_word_index_upper_zero]
 }
 set word1_even [eco_gate $cluster and2 [list A $upper_zero B $index(0)] eco_word_index_one_or_zero]
-set either_low [eco_gate $cluster a21oi [list A1 $word1_even A2 $flag B1 $old_d] eco_format_bad_next_low]
-set either [eco_gate $cluster inv [list A $either_low] eco_format_bad_either]
-set new_d [eco_gate $cluster mux2 [list A0 $either A1 $old_d S $index(1)] eco_format_bad_next]
+set flag_low [eco_gate $cluster a21oi [list A1 $word1_even A2 $flag] eco_reserved_flag_low]
+set old_low [eco_gate $cluster inv [list A $old_d] eco_format_bad_next_low]
+set new_d [eco_gate $cluster o21ai [list A1 $flag_low A2 $index(1) B1 $old_low] eco_format_bad_next]
 eco_connect $format_bad D $new_d
 
 # REVISION bit 0 moves from its tie-low cell to its tie-high cell

@@ -138,14 +138,103 @@ proc covered_spares {} {
   return $covered
 }
 
-# A spare gate is free while every input is on a tie net, no output has a
-# load and no other net's wire covers a pin
+# Pieces of a net's wiring, each a list of boxes {layer xmin ymin xmax ymax}:
+# a wire or patch has one, a via one on each metal layer that it joins
+proc wire_pieces {net} {
+  set pieces {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $pieces }
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      lassign [$shape getViaXY] x y
+      set boxes {}
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "ROUTING"} continue
+        lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+      lappend pieces $boxes
+    } else {
+      lappend pieces [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+  }
+  return $pieces
+}
+
+proc pieces_touch {first second} {
+  foreach a $first {
+    lassign $a layer1 ax1 ay1 ax2 ay2
+    foreach b $second {
+      lassign $b layer2 bx1 by1 bx2 by2
+      if {$layer1 eq $layer2 && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2} { return 1 }
+    }
+  }
+  return 0
+}
+
+proc pin_piece {term} {
+  set boxes {}
+  foreach geometry [$term getGeometries] {
+    lassign $geometry layer box
+    lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# Whether a pin lies on the way of its net's wiring between the other pins:
+# without the wiring on it, they no longer meet. Lifting such a pin off a
+# tie net cuts the tie net, and routed anew beside held wires a tie net was
+# seen to break the spacing to the supply rail at its tie cell.
+proc on_the_way {term} {
+  set net [$term getNet]
+  set own [pin_piece $term]
+  set rest {}
+  foreach piece [wire_pieces $net] {
+    if {![pieces_touch $piece $own]} { lappend rest $piece }
+  }
+  set others {}
+  foreach other [$net getITerms] {
+    if {$other ne $term} { lappend others [pin_piece $other] }
+  }
+  if {[llength $others] < 2} { return 0 }
+  set reached {}
+  set queue {}
+  foreach piece $rest {
+    if {[pieces_touch $piece [lindex $others 0]]} { lappend queue $piece }
+  }
+  while {[llength $queue]} {
+    set piece [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$piece in $reached} continue
+    lappend reached $piece
+    foreach next $rest {
+      if {$next ni $reached && [pieces_touch $piece $next]} { lappend queue $next }
+    }
+  }
+  foreach pin [lrange $others 1 end] {
+    set met 0
+    foreach piece $reached {
+      if {[pieces_touch $piece $pin]} { set met 1; break }
+    }
+    if {!$met} { return 1 }
+  }
+  return 0
+}
+
+# A spare gate is free while every input is on a tie net and off the way of
+# its wiring, no output has a load and no other net's wire covers a pin
 proc spare_is_free {inst} {
   if {[dict exists [covered_spares] [$inst getName]]} { return 0 }
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {[$term isInputSignal]} {
-      if {![is_tie_net $net]} { return 0 }
+      if {![is_tie_net $net] || [on_the_way $term]} { return 0 }
     } elseif {[$term isOutputSignal] && $net ne "NULL"} {
       if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { return 0 }
     }
@@ -364,9 +453,56 @@ foreach name [dict keys $pins_before] {
   if {[$block findNet $name] eq "NULL"} { error "eco: the edit removed net $name" }
 }
 
+# A net that only lost pins keeps its wiring less the branches to those pins
+# (scripts/eco_def.py trim). Routed anew beside held wires, a spare tie net
+# broke the spacing to the supply rail at its tie cell's pin. Every other
+# changed net loses its wires here and is routed again.
+set trimmed {}
 foreach net [dict values $touched] {
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [$net getWire] ne "NULL" && ![llength [$net getBTerms]]} {
+    set before [dict get $pins_before $name]
+    set now [net_pins $net]
+    set gained [lmap pin $now { if {$pin in $before} continue; set pin }]
+    if {![llength $gained] && [llength $now] >= 2} {
+      lappend trimmed $net [lmap pin $before { if {$pin in $now} continue; set pin }]
+      continue
+    }
+  }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+
+# Pin shapes, layer widths and via layers for the trim
+proc pin_lines {kind term} {
+  set lines {}
+  foreach shape [$term getGeometries] {
+    lassign $shape layer box
+    lappend lines "$kind [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  return $lines
+}
+set lines {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} { lappend lines "width [$layer getName] [$layer getWidth]" }
+}
+foreach via [[ord::get_db_tech] getVias] {
+  lappend lines "via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+}
+foreach via [$block getVias] {
+  lappend lines "via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+}
+foreach {net lost} $trimmed {
+  lappend lines "net [$net getName]"
+  foreach term [$net getITerms] { lappend lines {*}[pin_lines keep $term] }
+  foreach pin $lost {
+    set slash [string last / $pin]
+    set term [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    lappend lines {*}[pin_lines lift $term]
+  }
+}
+set file [open $build/eco_trim.txt w]
+puts $file [join $lines \n]
+close $file
 
 set file [open $build/reports/eco_edit.rpt w]
 puts $file [join $lines \n]

@@ -2,17 +2,22 @@
 
 source flow/common.tcl
 read_physical
-read_def $build/eco_edit.def
+read_def $build/eco_trimmed.def
 
+# Every changed net is open to the router. Those that the trim left whole
+# or cut keep what is left of their wiring, which the router joins and may
+# move aside for the new wires at the lifted pins.
 set block [ord::get_db_block]
 set touched [dict create]
 set file [open $build/eco_touched_nets.txt]
 foreach name [split [string trim [read $file]] \n] {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco: net $name of the touched list is not in the design" }
-  if {[$net getWire] ne "NULL"} { error "eco: net $name still has its old wires" }
   dict set touched $name $net
 }
+close $file
+set file [open $build/eco_routed_nets.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
 close $file
 
 # Shapes of held nets with a non-default rule, as {layer xmin ymin xmax ymax

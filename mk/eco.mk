@@ -65,24 +65,33 @@ $(ECO_BUILD)/eco_edit.odb: $(ECO_BASE)/final.odb FORCE
 	$(STAMP) $(ECO_BUILD)/eco_edit.stamp --log $(ECO_BUILD)/logs/eco_edit.log --env THREADS \
 	  --inputs flow/metal_eco_edit.tcl $(FLOW_COMMON) $(ECO_SETTINGS) $(LAYOUT_HOOKS) $(ECO_EDITS) \
 	     $(ECO_BASE)/final.odb $(BLOCK_LEFS_rudp_sender) \
-	  --outputs $@ $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_touched_nets.txt \
+	  --outputs $@ $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_touched_nets.txt $(ECO_BUILD)/eco_trim.txt \
 	  -- env $(ECO_ENV) ECO_BASE=$(ECO_BASE) ECO_EDITS="$(ECO_EDITS)" $(PNR_RUN) flow/metal_eco_edit.tcl
 
-# The changed nets routed with every other net held, in a session of their own
+# Nets that only lost pins lose the branches to them
 
-$(ECO_BUILD)/eco_route.def: $(ECO_BUILD)/eco_edit.odb FORCE
+$(ECO_BUILD)/eco_trimmed.def: $(ECO_BUILD)/eco_edit.odb FORCE
+	$(STAMP) $(ECO_BUILD)/eco_trimmed.stamp --log $(ECO_BUILD)/logs/eco_trimmed.log \
+	  --inputs scripts/eco_def.py $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_trim.txt \
+	  --outputs $@ \
+	  -- $(PYTHON) scripts/eco_def.py trim --design $(ECO_BUILD)/eco_edit.def --pins $(ECO_BUILD)/eco_trim.txt --out $@
+
+# The changed nets routed with every other net held, in a session of their
+# own
+
+$(ECO_BUILD)/eco_route.def: $(ECO_BUILD)/eco_trimmed.def FORCE
 	$(STAMP) $(ECO_BUILD)/eco_route.stamp --log $(ECO_BUILD)/logs/eco_route.log --env THREADS \
 	  --inputs flow/metal_eco_route.tcl $(FLOW_COMMON) $(ECO_SETTINGS) $(LAYOUT_HOOKS) \
-	     $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_touched_nets.txt $(BLOCK_LEFS_rudp_sender) \
-	  --outputs $@ \
+	     $(ECO_BUILD)/eco_trimmed.def $(ECO_BUILD)/eco_touched_nets.txt $(BLOCK_LEFS_rudp_sender) \
+	  --outputs $@ $(ECO_BUILD)/eco_routed_nets.txt \
 	  -- env $(ECO_ENV) $(PNR_RUN) flow/metal_eco_route.tcl
 
 $(ECO_BUILD)/eco_spliced.def: $(ECO_BUILD)/eco_route.def FORCE
 	$(STAMP) $(ECO_BUILD)/eco_spliced.stamp --log $(ECO_BUILD)/logs/eco_spliced.log \
-	  --inputs scripts/eco_def.py $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_route.def $(ECO_BUILD)/eco_touched_nets.txt \
+	  --inputs scripts/eco_def.py $(ECO_BUILD)/eco_trimmed.def $(ECO_BUILD)/eco_route.def $(ECO_BUILD)/eco_routed_nets.txt \
 	  --outputs $@ \
-	  -- $(PYTHON) scripts/eco_def.py splice --design $(ECO_BUILD)/eco_edit.def --routed $(ECO_BUILD)/eco_route.def \
-	     --nets $(ECO_BUILD)/eco_touched_nets.txt --out $@
+	  -- $(PYTHON) scripts/eco_def.py splice --design $(ECO_BUILD)/eco_trimmed.def --routed $(ECO_BUILD)/eco_route.def \
+	     --nets $(ECO_BUILD)/eco_routed_nets.txt --out $@
 
 $(ECO_BUILD)/9_eco.odb: $(ECO_BUILD)/eco_spliced.def FORCE
 	$(STAMP) $(ECO_BUILD)/9_eco.stamp --log $(ECO_BUILD)/logs/9_eco.log --env THREADS \

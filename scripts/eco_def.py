@@ -114,6 +114,168 @@ def rerouted_bound(path):
     return bounds[0]
 
 
+def parse_element(text):
+    """One path of a net's wiring: its layer, points, via and patch."""
+    tokens = text.split()
+    element = {"text": text, "layer": tokens[0], "points": [], "via": None, "rect": None}
+    position = 1
+    while position < len(tokens) and tokens[position] in ("TAPER", "TAPERRULE"):
+        position += 2 if tokens[position] == "TAPERRULE" else 1
+    x = y = None
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "(":
+            close = tokens.index(")", position)
+            values = tokens[position + 1:close]
+            x = x if values[0] == "*" else int(values[0])
+            y = y if values[1] == "*" else int(values[1])
+            element["points"].append((x, y))
+            position = close + 1
+        elif token == "RECT":
+            close = tokens.index(")", position)
+            element["rect"] = [int(value) for value in tokens[position + 2:close]]
+            position = close + 1
+        else:
+            element["via"] = token
+            position += 1
+    if not element["points"]:
+        raise DefError(f"path without a point: {text}")
+    return element
+
+
+def element_boxes(element, widths, vias):
+    """(layer, box) pairs of an element's metal; a via counts as a point on
+    both of its layers, which the wires that it joins pass through."""
+    boxes = []
+    layer = element["layer"]
+    half = widths.get(layer, 0) // 2
+    points = element["points"]
+    for (x1, y1), (x2, y2) in zip(points, points[1:]):
+        boxes.append((layer, (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)))
+    x, y = points[-1]
+    if element["rect"]:
+        a, b, c, d = element["rect"]
+        boxes.append((layer, (x + a, y + b, x + c, y + d)))
+    if element["via"]:
+        if element["via"] not in vias:
+            raise DefError(f"via {element['via']} has no layers in the trim file")
+        for via_layer in vias[element["via"]]:
+            boxes.append((via_layer, (x - 1, y - 1, x + 1, y + 1)))
+    if len(points) == 1 and not element["rect"] and not element["via"]:
+        boxes.append((layer, (x - half, y - half, x + half, y + half)))
+    return boxes
+
+
+def touch(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def read_trim_file(path):
+    widths, vias, nets = {}, {}, {}
+    current = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "width" and len(words) == 3:
+                widths[words[1]] = int(words[2])
+            elif words[0] == "via" and len(words) == 4:
+                vias[words[1]] = (words[2], words[3])
+            elif words[0] == "net" and len(words) == 2:
+                current = nets.setdefault(words[1], {"keep": [], "lift": []})
+            elif words[0] in ("keep", "lift") and len(words) == 6 and current is not None:
+                current[words[0]].append((words[1], tuple(int(value) for value in words[2:])))
+            else:
+                raise DefError(f"{path} line {number} not read: {line.strip()}")
+    return widths, vias, nets
+
+
+def trim_wiring(elements, pins, widths, vias):
+    """Elements that still join the kept pins, or None where a kept one
+    touches a pin that left the net."""
+    boxes = [element_boxes(element, widths, vias) for element in elements]
+
+    def meets(index, shapes):
+        return any(layer == pin_layer and touch(box, pin_box)
+                   for layer, box in boxes[index] for pin_layer, pin_box in shapes)
+
+    anchored = {index for index in range(len(elements)) if meets(index, pins["keep"])}
+    neighbours = {index: set() for index in range(len(elements))}
+    for first in range(len(elements)):
+        for second in range(first + 1, len(elements)):
+            if meets(first, boxes[second]):
+                neighbours[first].add(second)
+                neighbours[second].add(first)
+    def prune(alive):
+        changed = True
+        while changed:
+            changed = False
+            for index in sorted(alive):
+                if index in anchored or len(neighbours[index] & alive) > 1:
+                    continue
+                alive.discard(index)
+                changed = True
+        return alive
+
+    alive = prune(set(range(len(elements))))
+    if not any(meets(index, pins["lift"]) for index in alive):
+        return [elements[index] for index in sorted(alive)], True
+    # A pin that left lies on the way between pins that stay. The paths on
+    # it go, and the router joins what is left.
+    alive = prune({index for index in alive if not meets(index, pins["lift"])})
+    return [elements[index] for index in sorted(alive)], False
+
+
+def trim(args):
+    lines = read_lines(args.design)
+    widths, vias, nets = read_trim_file(args.pins)
+    found = entries(lines, "NETS")
+    replace = {}
+    report = []
+    partial = []
+    for name, pins in nets.items():
+        if name not in found:
+            raise DefError(f"net {name} is not in {args.design}")
+        first, last, _ = found[name]
+        statement = lines[first:last + 1]
+        start = next((index for index, line in enumerate(statement) if line.strip().startswith("+ ROUTED")), None)
+        if start is None:
+            raise DefError(f"net {name} has no wiring in {args.design}")
+        wiring = " ".join(line.strip() for line in statement[start:]).rstrip(";").strip()
+        elements = [parse_element(part) for part in re.split(r"\s+NEW\s+", wiring[len("+ ROUTED"):].strip())]
+        kept, whole = trim_wiring(elements, pins, widths, vias)
+        head = statement[:start]
+        if head[-1].rstrip().endswith(";"):
+            raise DefError(f"net {name} ends before its wiring")
+        if not whole:
+            partial.append(name)
+        if kept:
+            body = [f"      + ROUTED {kept[0]['text']}"] + [f"      NEW {element['text']}" for element in kept[1:]]
+            body[-1] += " ;"
+        else:
+            head = head[:-1] + [head[-1].rstrip() + " ;"]
+            body = []
+        report.append(f"{'trimmed' if whole else 'cut, to be joined'} {name}: "
+                      f"{len(elements) - len(kept)} of {len(elements)} paths removed")
+        replace[first] = (last, head + body)
+    out = []
+    index = 0
+    while index < len(lines):
+        if index in replace:
+            last, text = replace[index]
+            out.extend(text)
+            index = last + 1
+        else:
+            out.append(lines[index])
+            index += 1
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(out))
+    for line in report:
+        print(line)
+    print(f"trim: {len(nets)} nets in {args.out}, {len(partial)} of them left for the router to join")
+
+
 def splice(args):
     base = read_lines(args.design)
     routed = read_lines(args.routed)
@@ -208,6 +370,10 @@ def main():
     command.add_argument("--routed", required=True, help="DEF of the session that routed them")
     command.add_argument("--nets", required=True, help="file of the changed nets, one a line")
     command.add_argument("--out", required=True)
+    command = commands.add_parser("trim", help="cut the branches to pins that left a net")
+    command.add_argument("--design", required=True, help="DEF with the edit")
+    command.add_argument("--pins", required=True, help="file of layer widths, via layers and each net's pins")
+    command.add_argument("--out", required=True)
     command = commands.add_parser("compare", help="every changed net is listed, and nothing else changed")
     command.add_argument("--base", required=True)
     command.add_argument("--eco", required=True)
@@ -217,6 +383,9 @@ def main():
     try:
         if args.command == "splice":
             splice(args)
+            return 0
+        if args.command == "trim":
+            trim(args)
             return 0
         return compare(args)
     except (DefError, OSError, tomllib.TOMLDecodeError) as error:

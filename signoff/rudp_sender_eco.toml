@@ -39,13 +39,13 @@ max = 0
 # The touched list of the edit: 4 new nets out of the spare gates, 5 nets
 # that gain a spare input (the design's NOR of word_index[3:2],
 # word_index[1:0], word_data[15] and format_bad's old D net, which also
-# loses the flop), the 2 tie nets of the cluster that lose an input (and2
-# and inv on the second, a21oi and mux2 on the third, at 8 pins a tie) and
-# the 2 nets of REVISION bit 0: 13 in all. make eco-rudp_sender fails while
-# this bound and the list differ.
+# loses the flop), the 3 tie nets of the cluster that lose an input (and2
+# and inv on the second, a21oi on the third, o21ai on the fourth, at 8 pins
+# a tie) and the 2 nets of REVISION bit 0: 14 in all. make eco-rudp_sender
+# fails while this bound and the list differ.
 [[goal]]
 figure = "nets_rerouted"
-max = 13
+max = 14
 
 # Modes
 [[mode]]
