@@ -87,6 +87,9 @@ eco-standin-1 (bff1d88) rudp_sender  ECO final  +0.999 0      +0.071  —       
 eco-mock-1 (bff1d88)    rudp_sender  ECO final  +0.705 0      +0.066  —        0    —
 eco-base-1 (6107416)    rudp_sender  ECO final  +0.666 0      +0.056  —        0    —
 eco-base-1 (6107416)    rudp_sender  sign-off   +0.817 0      +0.017  —        —    195,350 (5,911,596)
+eco-base-2 (52a18a6)    rudp_sender  ECO final  +0.420 0      +0.095  —        0    —
+eco-base-2 (52a18a6)    rudp_sender  sign-off   +0.512 0      +0.095  —        —    199,040 (5,911,596)
+eco-base-2 (52a18a6)    flat         ECO final  +0.306 0      +0.095  —        —    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -138,7 +141,8 @@ Records
   and the top's TopMetal2 wires over ``u_channel1`` (runs balance-eco,
   cover-1 and balance-cts, on release-4's top; not signed off).
 * ``metal_eco.rst``: the metal-only ECO of the top, on release-4's top
-  and a mock base with spare cells, then the release 1.2.1 edit on
-  release 1.2's base with sign-off's logic, layout and timing groups, and
-  the router left to itself against every other net held (runs
-  eco-standin-1, eco-mock-1, eco-base-1 and eco-free-1).
+  and a mock base with spare cells, then the release 1.2.1 edit on two
+  builds of release 1.2's base with sign-off's logic, layout and timing
+  groups and the project's checks, and the router left to itself against
+  every other net held (runs eco-standin-1, eco-mock-1, eco-base-1,
+  eco-base-2 and eco-free-1).
