@@ -144,11 +144,11 @@ checks-eco: check-floorplan-eco
 	  clock-slew-rudp_sender check-power-sources bus-plan
 	$(MAKE) --no-print-directory -C $(ECO_SRC) xcheck assertions
 
-# The ECO keeps every cell where the base placed it, which [frozen] proves,
-# so the base's placed-design check stands for the ECO's too. The check reads
-# placed designs only, and its chain tracing loses three chains on any DEF
-# from the clock tree on.
-check-floorplan-eco: check-floorplan-rudp_sender
+# The placed-design check on the ECO'd top, where a spare pin may sit on a
+# net that the change touched, and on no other
+check-floorplan-eco: $(ECO_BUILD)/final.odb
+	$(PYTHON) scripts/check_floorplan.py --level rudp_sender --settings flow/settings/rudp_sender.tcl \
+	  --placed $(ECO_BUILD)/final.def --routed --touched $(ECO_BUILD)/eco_touched_nets.txt $(FLOORPLAN_ARGS_rudp_sender)
 
 # Bad cases of the patched copy and of the net check
 

@@ -201,6 +201,10 @@ check-floorplan-cases:
 	@$(call floorplan_case,bad_spare_cluster,spare cluster 00 is missing)
 	@$(call floorplan_case,bad_revision_cell,revision cell u_revision.g_bit\[3\].u_high (sg13g2_tiehi) is missing)
 	@$(call floorplan_case,good,ring_side_region holds 0 spare clusters,settings_ring_cluster)
+	$(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings $(FLOORPLAN_CASES)/settings.tcl \
+	  --placed $(FLOORPLAN_CASES)/spare_used.def --scan-def $(FLOORPLAN_CASES)/spare_used.def \
+	  --regions-def $(FLOORPLAN_CASES)/spare_used.def --lef $(LEFS) --touched $(FLOORPLAN_CASES)/spare_used_touched.txt
+	@$(call floorplan_case,spare_used,spare input spare_c00_nand2_0/A is on mac_valid$(comma) not on a tie net of cluster 00)
 
 # Constraints and taps of each level before routing, by sign-off's early run
 .PHONY: early early-rudp_channel early-rudp_sender

@@ -377,9 +377,10 @@ def inside(point, area, tolerance=4.0):
     return area[0] - tolerance <= x <= area[2] + tolerance and area[1] - tolerance <= y <= area[3] + tolerance
 
 
-def check_spares(check, settings, design, masters, regions, routed):
+def check_spares(check, settings, design, masters, regions, routed, touched=frozenset()):
     """Spare clusters: their count and places, every cell present and fixed,
-    inputs on the cluster's own tie nets and outputs open."""
+    inputs on the cluster's own tie nets and outputs open. After a metal-only
+    change a spare pin may be on a net that the change touched."""
     components = design["components"]
     nets = design["nets"]
     pin_net = net_of_pins(design)
@@ -407,6 +408,7 @@ def check_spares(check, settings, design, masters, regions, routed):
         check.expect(f"{index:02d}" in clusters, f"spare cluster {index:02d} is missing")
 
     centres = {}
+    used = set()
     for number, names in sorted(clusters.items()):
         prefix = f"spare_c{number}"
         present = set(names)
@@ -438,17 +440,21 @@ def check_spares(check, settings, design, masters, regions, routed):
                 loads = [term for term in nets.get(net, []) if term[0] != name]
                 check.expect(any(pin_net.get((name, pin)) == net for pin, way in pins.items() if way == "OUTPUT"),
                              f"tie cell {name} does not drive the net {net}")
-                check.expect(0 < len(loads) <= fanout, f"tie net {net} has {len(loads)} loads, the limit is {fanout}")
+                check.expect((0 < len(loads) or net in touched) and len(loads) <= fanout,
+                             f"tie net {net} has {len(loads)} loads, the limit is {fanout}")
                 continue
             for pin, way in sorted(pins.items()):
                 net = pin_net.get((name, pin))
                 if way == "OUTPUT":
                     others = [term for term in nets.get(net, []) if term[0] != name] if net else []
-                    check.expect(not others, f"spare output {name}/{pin} drives {others[:2]}")
+                    check.expect(not others or net in touched, f"spare output {name}/{pin} drives {others[:2]}")
                 elif way == "INPUT" and pin == "CLK":
                     check.expect(net is not None and not SPARE_TIE_NET.match(net), f"spare flop {name} has no clock")
                 elif way == "INPUT":
                     tie = SPARE_TIE_NET.match(net or "")
+                    if net in touched and not tie:
+                        used.add(name)
+                        continue
                     check.expect(bool(tie) and tie.group(2) == number
                                  and components.get(tie.group(1), {}).get("master") == tie_master,
                                  f"spare input {name}/{pin} is on {net}, not on a tie net of cluster {number}")
@@ -472,6 +478,8 @@ def check_spares(check, settings, design, masters, regions, routed):
             check.expect(counts.get(f"band {index}", 0) >= count,
                          f"station band {index} holds {counts.get(f'band {index}', 0)} spare clusters, "
                          f"the settings ask for {count}")
+    if touched:
+        print(f"note: {len(used)} spare cells are used by the change: {' '.join(sorted(used))}")
     return {name for names in clusters.values() for name in names if "CLK" in masters[components[name]["master"]]["pins"]}
 
 
@@ -622,6 +630,7 @@ def main():
     parser.add_argument("--regions-def", help="floorplan with the regions that hold the top's units")
     parser.add_argument("--routed", action="store_true", help="the DEF is past the clock tree, so spare flops are fixed")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--touched", help="nets that a metal-only change touched, one a line; spare pins may be on them")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -646,7 +655,9 @@ def main():
     regions = read_regions(args.regions_def) if args.regions_def else None
     if regions:
         check_units(check, design, args.regions_def)
-    spare_flops = check_spares(check, settings, design, masters, regions, args.routed)
+    # Names as DEF escapes them, read without the escapes
+    touched = frozenset(name.replace("\\", "") for name in open(args.touched).read().split()) if args.touched else frozenset()
+    spare_flops = check_spares(check, settings, design, masters, regions, args.routed, touched)
     if args.level == "rudp_sender" or "revision_unit" in settings:
         check.expect("revision_unit" in settings, "the top's settings name no revision unit")
         if "revision_unit" in settings:
