@@ -4,16 +4,19 @@
 # final needs no change here.
 
 HANDOFF := build/handoff
+# The hand-off is release 1.2.1: the top after its metal-only change, with
+# the partition of release 1.2
+HANDOFF_TOP ?= $(ECO_BUILD)
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_THREADS ?= 3
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-TOP_VIEWS := build/rudp_sender/views
+TOP_VIEWS := $(HANDOFF_TOP)/views
 TOP_LIBS := $(foreach corner,$(CORNERS),$(TOP_VIEWS)/rudp_sender.$(corner).lib)
 KIT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 HANDOFF_LAYOUT := build/rudp_channel/final.odb build/rudp_channel/final.gds \
-  build/rudp_sender/final.odb build/rudp_sender/final.gds
+  $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.gds
 
 .PHONY: handoff handoff-files handoff-sdc handoff-gds handoff-lef handoff-netlist handoff-views \
   handoff-constraints handoff-model handoff-selftest
@@ -21,22 +24,22 @@ HANDOFF_LAYOUT := build/rudp_channel/final.odb build/rudp_channel/final.gds \
 # The top's abstract and one timing view per corner, each in a session of
 # its own, with the partitions as cells
 
-$(TOP_VIEWS)/rudp_sender.lef: build/rudp_sender/final.odb $(BLOCK_VIEWS_rudp_sender) FORCE
+$(TOP_VIEWS)/rudp_sender.lef: $(HANDOFF_TOP)/final.odb $(BLOCK_VIEWS_rudp_sender) FORCE
 	@mkdir -p $(TOP_VIEWS)
-	$(STAMP) $(TOP_VIEWS)/lef.stamp --log build/rudp_sender/logs/views_lef.log \
-	  --inputs flow/write_views.tcl $(FLOW_COMMON) flow/settings/rudp_sender.tcl build/rudp_sender/final.odb \
+	$(STAMP) $(TOP_VIEWS)/lef.stamp --log $(HANDOFF_TOP)/logs/views_lef.log \
+	  --inputs flow/write_views.tcl $(FLOW_COMMON) flow/settings/rudp_sender.tcl $(HANDOFF_TOP)/final.odb \
 	     $(BLOCK_VIEWS_rudp_sender) \
 	  --outputs $@ \
-	  -- env LEVEL=rudp_sender BUILD_DIR=build/rudp_sender PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) \
+	  -- env LEVEL=rudp_sender BUILD_DIR=$(HANDOFF_TOP) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) \
 	     BLOCK_LEFS=$(CHANNEL_VIEWS)/rudp_channel.lef VIEW=lef $(PNR_RUN) flow/write_views.tcl
 
-$(TOP_VIEWS)/rudp_sender.%.lib: build/rudp_sender/final.odb $(BLOCK_VIEWS_rudp_sender) FORCE
+$(TOP_VIEWS)/rudp_sender.%.lib: $(HANDOFF_TOP)/final.odb $(BLOCK_VIEWS_rudp_sender) FORCE
 	@mkdir -p $(TOP_VIEWS)
-	$(STAMP) $(TOP_VIEWS)/$*.stamp --log build/rudp_sender/logs/views_$*.log \
+	$(STAMP) $(TOP_VIEWS)/$*.stamp --log $(HANDOFF_TOP)/logs/views_$*.log \
 	  --inputs flow/write_views.tcl $(FLOW_COMMON) flow/settings/rudp_sender.tcl $(SDC_rudp_sender) \
-	     build/rudp_sender/final.odb build/rudp_sender/final.spef $(BLOCK_VIEWS_rudp_sender) \
+	     $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(BLOCK_VIEWS_rudp_sender) \
 	  --outputs $@ \
-	  -- env LEVEL=rudp_sender BUILD_DIR=build/rudp_sender PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) \
+	  -- env LEVEL=rudp_sender BUILD_DIR=$(HANDOFF_TOP) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) \
 	     BLOCK_LEFS=$(CHANNEL_VIEWS)/rudp_channel.lef VIEW=$* $(PNR_RUN) flow/write_views.tcl
 
 # Copies of the final files, and the flat netlist with the partition's
@@ -46,19 +49,20 @@ handoff-files: $(HANDOFF_LAYOUT) $(TOP_VIEWS)/rudp_sender.lef $(TOP_LIBS) $(BLOC
 	@rm -rf $(HANDOFF)/*.gds $(HANDOFF)/*.v $(HANDOFF)/*.lef $(HANDOFF)/*.lib $(HANDOFF)/*.spef \
 	  $(HANDOFF)/*.sdc $(HANDOFF)/MANIFEST.rst $(HANDOFF_LOGS)
 	@mkdir -p $(HANDOFF_LOGS)
-	@for level in rudp_channel rudp_sender; do \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds && \
-	  cp build/$$level/final.spef $(HANDOFF)/$$level.spef || exit 1; done
+	@cp build/rudp_channel/final.gds $(HANDOFF)/rudp_channel.gds
+	@cp build/rudp_channel/final.spef $(HANDOFF)/rudp_channel.spef
+	@cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/rudp_sender.gds
+	@cp $(HANDOFF_TOP)/final.spef $(HANDOFF)/rudp_sender.spef
 	@{ echo "// rudp_sender with its partition rudp_channel, joined by make handoff from the final netlists of both levels"; \
-	  cat build/rudp_channel/final.v build/rudp_sender/final.v; } > $(HANDOFF)/rudp_sender.v
-	@cp build/rudp_sender/final.v $(HANDOFF)/rudp_sender.top.v
+	  cat build/rudp_channel/final.v $(HANDOFF_TOP)/final.v; } > $(HANDOFF)/rudp_sender.v
+	@cp $(HANDOFF_TOP)/final.v $(HANDOFF)/rudp_sender.top.v
 	@cp $(TOP_VIEWS)/rudp_sender.lef $(TOP_LIBS) $(BLOCK_VIEWS_rudp_sender) $(HANDOFF)/
 	@echo "handoff: files copied to $(HANDOFF)"
 
 # Standalone SDC of each mode, with the latency of the final layout
 
 handoff-sdc: handoff-files
-	@env LEVEL=rudp_sender BUILD_DIR=build/rudp_sender PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) \
+	@env LEVEL=rudp_sender BUILD_DIR=$(HANDOFF_TOP) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) \
 	  BLOCK_LEFS=$(CHANNEL_VIEWS)/rudp_channel.lef LATENCY_OUT=$(HANDOFF_LOGS)/clock_latency.txt \
 	  $(PNR_RUN) flow/clock_latency.tcl > $(HANDOFF_LOGS)/clock_latency.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/clock_latency.log; echo "handoff: the clock latency was not measured"; exit 1; }
@@ -73,7 +77,7 @@ HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain 
 
 handoff-gds: handoff-files
 	@$(KLAYOUT_PYTHON) scripts/check_gds.py $(HANDOFF)/rudp_sender.gds --top rudp_sender \
-	  --def build/rudp_sender/final.def --instances rudp_channel=4 $(SRAM_MASTER)=2 \
+	  --def $(HANDOFF_TOP)/final.def --instances rudp_channel=4 $(SRAM_MASTER)=2 \
 	  --flat rudp_channel=4 $(SRAM_MASTER)=18 > $(HANDOFF_LOGS)/gds_rudp_sender.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_LOGS)/gds_rudp_sender.log; exit $$status
 	@$(KLAYOUT_PYTHON) scripts/check_gds.py $(HANDOFF)/rudp_channel.gds --top rudp_channel \
@@ -84,7 +88,7 @@ handoff-gds: handoff-files
 
 handoff-lef: handoff-files
 	@$(PYTHON) scripts/check_lef_view.py $(HANDOFF)/rudp_sender.lef --macro rudp_sender --supply-layer TopMetal2 \
-	  --def build/rudp_sender/final.def --netlist $(HANDOFF)/rudp_sender.top.v > $(HANDOFF_LOGS)/lef_rudp_sender.log 2>&1; \
+	  --def $(HANDOFF_TOP)/final.def --netlist $(HANDOFF)/rudp_sender.top.v > $(HANDOFF_LOGS)/lef_rudp_sender.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_LOGS)/lef_rudp_sender.log; exit $$status
 	@$(PYTHON) scripts/check_lef_view.py $(HANDOFF)/rudp_channel.lef --macro rudp_channel --supply-layer TopMetal1 \
 	  --def build/rudp_channel/final.def --netlist build/rudp_channel/final.v > $(HANDOFF_LOGS)/lef_rudp_channel.log 2>&1; \

@@ -95,9 +95,10 @@ def main():
     latency_rows = [(f'``{words[2]}``', words[3], f'{float(words[4]):.3f}') for words in latency]
 
     lines = ['Hand-off views of rudp_sender', '=============================', '',
-             f'Built by ``make handoff`` from commit {arguments.commit}, from the final',
-             'databases of both levels (``build/rudp_channel/final.*`` and',
-             '``build/rudp_sender/final.*``). Every view below was read back once by the',
+             f'Release 1.2.1, built by ``make handoff`` from commit {arguments.commit}: the',
+             'top after its metal-only change (``build/rudp_sender_eco/final.*``,',
+             'REVISION 1) with the partition of release 1.2',
+             '(``build/rudp_channel/final.*``). Every view below was read back once by the',
              'tool that uses it, and the make target stops at the first read-back that',
              'fails. The logs are in ``logs/``.', '',
              'Files', '-----', '']
