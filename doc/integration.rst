@@ -61,6 +61,52 @@ scan shift at the slow corner, for example, the model gives ``scan_en``
 +22.740 ns of setup slack where the netlist has +22.327 ns (release-4,
 ``make handoff``).
 
+Revisions and metal-only changes
+--------------------------------
+
+The hand-off is release 1.2.1, ``REVISION`` 1 in ``CONFIG[15:8]``: the top
+of release 1.2 after one metal-only change, with the partition of release
+1.2 unchanged. The change drops an acknowledgment whose reserved IPv4 flag
+is set and counts it in ACK_BAD_FORMAT (the interface specification,
+section Revisions). Release 1.2 has the same cells in the same places and
+differs only in the wiring of 14 nets on Metal1 to Metal5, so a chip that
+was floorplanned and powered with release 1.2 takes release 1.2.1 with no
+other change.
+
+Later changes in metal follow the same path, and every one raises
+``REVISION``:
+
+* Spare cells. Each level holds clusters of spare gates, a spare scan flop
+  and their own tie cells (14 clusters in the partition, 8 in the top, at
+  least two in each of the top's unit regions). Their inputs are tied low
+  and their outputs open, and their places are fixed. The spare flops are
+  clocked by ``clk``, held in reset and kept out of the scan chains. The
+  plan lists the cells of a cluster and where the clusters stand.
+* The revision number. ``u_revision`` holds a tie-high and a tie-low cell
+  for each of the 8 bits, both placed and one connected. A change moves a
+  bit's load from one to the other.
+* The script. The change's RTL, reference model and testbench changes are
+  a patch in ``eco/``, and its netlist edit a script beside it that finds
+  registers, nets and the nearest free spare gates by query. ``make
+  eco-rudp_sender`` applies the edit to release 1.2's routed top, routes
+  only the changed nets with every other net held as fixed wiring, and
+  writes the database, GDS and views of the changed top. A net that only
+  loses pins keeps its wiring less the dead branches. Antenna rules are met
+  by the router's layer changes, since a diode would be a new cell.
+* The checks. The change has its own sign-off configuration, with the same
+  limits as the top, a ``[frozen]`` table that holds the base layers,
+  placement, clock tree, ports, pins, outline and the two top metals to
+  release 1.2's routed top, and goals of no cell added, removed, moved or
+  resized and no more rerouted nets than the edit's list. Equivalence is
+  proved against the patched RTL synthesized again, and every project
+  check (flat timing, scan shift, the bus plan and the rest) runs on the
+  changed top as on the base.
+
+A change that needs more gates than the nearest cluster has free, a spare
+pin that another net's Metal2 covers, or a net past the fanout limit of 8
+stops the edit stage before routing, with a message that names the cell
+or net (runs/metal_eco.rst).
+
 Pins and edges
 --------------
 
