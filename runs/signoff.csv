@@ -6,18 +6,18 @@ rudp_channel,bench_short_8_rate_pct,82.39
 rudp_channel,bench_unbalanced_rate_pct,33.36
 rudp_channel,bench_workload_from_ns,50800
 rudp_channel,bench_workload_to_ns,251799
-rudp_channel,cell_area_um2,251035
+rudp_channel,cell_area_um2,250779
 rudp_channel,core_area_um2,1.05243e+06
 rudp_channel,die_area_um2,1.09678e+06
 rudp_channel,excepted_endpoints,0
 rudp_channel,exceptions,3
-rudp_channel,hold_slack_ns,0.064483
+rudp_channel,hold_slack_ns,0.05434
 rudp_channel,period_ns,8.333
-rudp_channel,power_mw,9.03925
-rudp_channel,setup_slack_ns,0.112564
+rudp_channel,power_mw,8.99647
+rudp_channel,setup_slack_ns,0.179614
 rudp_channel,synth_cells,8785
 rudp_channel,timed_endpoints,13297
-rudp_channel,wire_length_um,960585
+rudp_channel,wire_length_um,976181
 rudp_sender,bench_intake_rate_pct,100
 rudp_sender,bench_short_15_rate_pct,100
 rudp_sender,bench_short_1_rate_pct,35.45
@@ -25,16 +25,36 @@ rudp_sender,bench_short_8_rate_pct,82.39
 rudp_sender,bench_unbalanced_rate_pct,33.36
 rudp_sender,bench_workload_from_ns,50800
 rudp_sender,bench_workload_to_ns,251799
-rudp_sender,cell_area_um2,192345
+rudp_sender,cell_area_um2,199038
 rudp_sender,core_area_um2,5.78854e+06
 rudp_sender,die_area_um2,5.9116e+06
 rudp_sender,excepted_endpoints,5612
 rudp_sender,exceptions,10
-rudp_sender,hold_slack_ns,0.067021
+rudp_sender,hold_slack_ns,0.094979
 rudp_sender,max_delays_ns,50.333
 rudp_sender,period_ns,8.333
-rudp_sender,power_mw,71.0937
-rudp_sender,setup_slack_ns,0.634182
-rudp_sender,synth_cells,4858
+rudp_sender,power_mw,70.2491
+rudp_sender,setup_slack_ns,0.51181
+rudp_sender,synth_cells,4896
 rudp_sender,timed_endpoints,11120
-rudp_sender,wire_length_um,2.27502e+06
+rudp_sender,wire_length_um,2.03766e+06
+rudp_sender_eco,bench_intake_rate_pct,100
+rudp_sender_eco,bench_short_15_rate_pct,100
+rudp_sender_eco,bench_short_1_rate_pct,35.45
+rudp_sender_eco,bench_short_8_rate_pct,82.39
+rudp_sender_eco,bench_unbalanced_rate_pct,33.36
+rudp_sender_eco,bench_workload_from_ns,50800
+rudp_sender_eco,bench_workload_to_ns,251799
+rudp_sender_eco,cell_area_um2,199038
+rudp_sender_eco,core_area_um2,5.78854e+06
+rudp_sender_eco,die_area_um2,5.9116e+06
+rudp_sender_eco,excepted_endpoints,5612
+rudp_sender_eco,exceptions,10
+rudp_sender_eco,hold_slack_ns,0.094979
+rudp_sender_eco,max_delays_ns,50.333
+rudp_sender_eco,period_ns,8.333
+rudp_sender_eco,power_mw,70.2523
+rudp_sender_eco,setup_slack_ns,0.512395
+rudp_sender_eco,synth_cells,4819
+rudp_sender_eco,timed_endpoints,11120
+rudp_sender_eco,wire_length_um,2.03854e+06
