@@ -83,6 +83,10 @@ spares-1 (2165b32)      rudp_sender  final      +0.801 0      +0.100  7,795    0
 balance-eco (41b54b0)   rudp_sender  final      +0.996 0      +0.085  —        0    — (5,911,596)
 cover-1 (d9d30e2)       rudp_sender  final      +0.524 0      +0.090  —        0    — (5,911,596)
 balance-cts (d9d30e2)   rudp_sender  final      +0.749 0      +0.105  —        0    — (5,911,596)
+release-5 (7761e10)     rudp_channel sign-off   +0.180 0      +0.054  —        0    250,779 (1,096,778)
+release-5 (7761e10)     rudp_sender  sign-off   +0.512 0      +0.095  —        0    199,038 (5,911,596)
+release-5 (7761e10)     ECO'd top    sign-off   +0.512 0      +0.095  —        0    199,038 (5,911,596)
+release-5 (7761e10)     flat         sign-off   +0.306 0      +0.095  —        —    —
 eco-standin-1 (bff1d88) rudp_sender  ECO final  +0.999 0      +0.071  —        0    —
 eco-mock-1 (bff1d88)    rudp_sender  ECO final  +0.705 0      +0.066  —        0    —
 eco-base-1 (6107416)    rudp_sender  ECO final  +0.666 0      +0.056  —        0    —
@@ -146,3 +150,6 @@ Records
   groups and the project's checks, and the router left to itself against
   every other net held (runs eco-standin-1, eco-mock-1, eco-base-1,
   eco-base-2 and eco-free-1).
+* ``release_1_2.rst``: run release-5, which signed off release 1.2 at
+  both levels and the metal-only change of release 1.2.1, against
+  release-4.
