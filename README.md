@@ -12,53 +12,60 @@ and the register ring node).
 
 ![Top level, routed: four partitions in a row along the south edge, the top's strip above them](runs/rudp_sender.png)
 
-**Release 1.1, signed off.** One `make signoff` of commit 8b30789 from a
-clean clone and an empty build folder (run release-4, 27 min) rebuilt
-both levels to GDS and gave SIGNOFF PASS for `rudp_channel` and for
-`rudp_sender`, with the top's die-area goal of 5,950,000 um2. Every
-project check of that run passed: flat timing in both modes at the slow
-and fast corners, the bus plan, the scan shift through every chain, the
-four-state check after reset, the TopMetal2 spacing, the clock slew, the
-power feed points and the acknowledgment latency at all four channels.
-`make handoff` then built and read back every hand-off view, once
-`scan_en` in shift was listed with the two resets as a port whose bound
-ignores the clock latency, which the top's timing model cannot follow
-(commit 86e1371). Since 8b30789 only make targets, the hand-off's manifest and the
-documents have changed, not the flow, constraints or RTL. Every figure
-below comes from release-4 (runs/release_1_1.rst).
+**Releases 1.2 and 1.2.1, signed off.** One `make signoff` of commit
+7761e10 from a clean clone and an empty build folder (run release-5,
+36 min) rebuilt both levels of release 1.2 to GDS, made the metal-only
+change of release 1.2.1 on release 1.2's routed top, and gave SIGNOFF PASS
+for `rudp_channel`, for `rudp_sender` and for the changed top
+(`signoff/rudp_sender_eco.toml`). Every project check of that run passed on
+both tops: flat timing in both modes at the slow and fast corners, the bus
+plan, the scan shift through every chain, the four-state check after
+reset, the TopMetal2 spacing, the clock slew, the power feed points, the
+placed-design check and the acknowledgment latency at all four channels.
+`make handoff` then built and read back every view of release 1.2.1. Every
+figure below comes from release-5 (runs/release_1_2.rst).
 
-Release 1.1 keeps the RTL and the testbench of release 1.0 and changes
-the outline: the partition is taller and narrower at the same area and
-utilization, so the top's strip and die shrink by 11%
-(runs/compact_outline.rst, doc/plan.rst). It also times `scan_en` in scan
-shift at both levels and flat (runs/scan_enable.rst).
+Release 1.2 makes the block changeable in metal: spare cell clusters at
+both levels, and `REVISION` in `CONFIG[15:8]` from 16 kept tie cells. It
+also builds the scan-enable tree by plan, balances the two levels' clocks
+and keeps the top's signal wires off the partitions. Release 1.2.1 is the
+first metal-only change on it: an acknowledgment with the reserved IPv4
+flag set is dropped and counted in ACK_BAD_FORMAT, and `REVISION` reads 1
+(doc/interface.rst, section Revisions). The change is a patch in `eco/`
+and a scripted stage on release 1.2's routed top (runs/metal_eco.rst,
+doc/integration.rst). The hand-off is release 1.2.1.
 
 ## Targets and results
 
-| Target | Goal | Measured in release-4 |
+| Target | Goal | Measured in release-5 |
 | --- | --- | --- |
-| Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.113 ns (slow), hold +0.064 ns (fast) |
-| Core clock, top | 8.333 ns, both modes, 5% OCV | setup +0.634 ns (slow), hold +0.067 ns (fast) |
-| Core clock, flat across both levels | non-negative slack, func and shift, slow and fast | setup +0.635 ns, hold +0.067 ns |
-| Every planned bus, flat | non-negative slack | worst +2.565 ns setup (fragment bus), +0.377 ns hold (register bus out), `doc/bus_plan.rst` |
-| Bus segments | about 2.5 mm or less | 1.94 mm at most |
-| Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel |
+| Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.180 ns (slow), hold +0.054 ns (fast) |
+| Core clock, top (1.2 and 1.2.1) | 8.333 ns, both modes, 5% OCV | setup +0.512 ns (slow), hold +0.095 ns (fast), both tops |
+| Core clock, flat across both levels | non-negative slack, func and shift, slow and fast | setup +0.306 ns, hold +0.095 ns, both tops |
+| Every planned bus, flat | non-negative slack | worst +2.396 ns setup (register bus back), +0.562 ns hold (register bus out), `doc/bus_plan.rst` |
+| Bus segments | about 2.5 mm or less | 1.93 mm at most |
+| Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel, in 1.2 and 1.2.1 |
 | Intake rate, workload | one 64-bit word per cycle | 100% |
 | Short and unbalanced fragments | computed ceiling 35.6 / 82.8 / 99.2 / 33.3 % | 35.5 / 82.4 / 100 / 33.4 % |
 | Die area, partition | 1,098,300 um2 or less | 1,096,778 um2 (1018.08 x 1077.30 um) |
 | Die area, top | 5,950,000 um2 or less | 5,911,596 um2 (4192.80 x 1409.94 um, 2.97:1, 20 um channels) |
-| Partition cells | 16,000 (estimate) | 8,568 logic cells, 12,690 placed |
-| Top cells of its own | 13,000 (estimate) | 4,738 logic cells, 11,226 placed |
-| Whole design | about 77,000 placed (estimate) | 39,010 logic cells, 61,986 placed |
-| Static IR drop | 1.5% per level, 3% in all | partition 0.046%, top 0.809% |
+| Partition cells | 16,000 (estimate) | 8,568 logic cells, 12,416 placed |
+| Top cells of its own | 13,000 (estimate) | 4,715 logic cells, 12,036 placed |
+| Whole design | about 77,000 placed (estimate) | 38,987 logic cells, 61,700 placed |
+| Static IR drop | 1.5% per level, 3% in all | partition 0.065%, top 0.751% |
 | Coverage | 90% lines and branches | partition 100% / 99.4%, top 99.7% / 99.1% |
-| Mutants | 85% caught, 70% in control | partition 28 of 30, top 30 of 30 |
-| DRC and LVS, both levels | clean | clean (density rules not checked, see below) |
+| Mutants | 85% caught, 70% in control | partition 28 of 30, top 30 of 30, changed top 30 of 30 |
+| DRC and LVS, both levels and the changed top | clean | clean (density rules not checked, see below) |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide |
-| `scan_en` in scan shift, flat | non-negative slack | timed at every scan flop of both levels (doc/integration.rst) |
-| Hand-off views | every view read back by its consumer | 16 files, all read back (`make handoff`) |
+| Spare cells | about 2% of the logic, 14 clusters in the partition, 8 in the top | 14 and 8 clusters of 13 gates and a spare flop, 196 and 112 cells, fixed, inputs tied |
+| `scan_en` tree | planned, about 1,600 buffers in five or six levels | 1,622 buffers in 6 levels, 1.76 to 3.38 ns at the slow corner |
+| Clock balance between the levels | about 0.1 ns | partitions' mean within 0.035 ns of the top's at the slow corner, 0.045 ns at the fast |
+| Metal-only change (1.2.1): cells added, removed, moved, resized | none | 0, 0, 0, 0 |
+| Metal-only change: nets rerouted | the edit's list | 14, all on the list of 14 |
+| `REVISION` | 0 in 1.2, 1 in 1.2.1 | read by every bench run: 0 and 1 |
+| Hand-off views | every view read back by its consumer | 16 files of release 1.2.1, all read back (`make handoff`) |
 
-The outline against release 1.0 (run release-2):
+The outline of releases 1.1 and 1.2 against release 1.0 (run release-2):
 
 | Figure | Release 1.0 (release-2) | Release 1.1 (release-4) |
 | --- | --- | --- |
@@ -79,6 +86,16 @@ was added to reach them (runs/first_synthesis.rst).
 | --- | --- | --- | --- |
 | 1.0 | 3f82667 (documents e6bed1f) | release-2 | 6,679,000 um2 |
 | 1.1 | 8b30789 (`make handoff` at 86e1371, which changes only the hand-off's model check) | release-4 | 5,950,000 um2 |
+| 1.2 | 7761e10 | release-5 | 5,950,000 um2 |
+| 1.2.1 | 7761e10, metal-only change of 1.2 | release-5 | 5,950,000 um2 |
+
+`make signoff` at 7761e10 or later builds releases 1.2 and 1.2.1 together:
+release 1.2 from the sources as they are (`make layout`), and release
+1.2.1 from release 1.2's routed top by `make eco-rudp_sender`, which applies
+`eco/rudp_1_2_1.patch` to a copy of the sources in `build/eco/src`, runs
+`eco/rudp_1_2_1.tcl` on `build/rudp_sender/final.odb` and writes
+`build/rudp_sender_eco/`. `make handoff` hands off release 1.2.1. Since
+7761e10 only the documents and the records under `runs/` have changed.
 
 Release 1.0 is rebuilt from its own commit with the same `make signoff`.
 Its `signoff/rudp_sender.limits.toml` holds the earlier goal of
@@ -100,10 +117,19 @@ with a caveat:
   caught by the scan shift check on the netlist
   (runs/signoff_rudp_sender.rst). Capture at the functional clock rate
   is not timed; shift mode times capture at the 25 MHz shift clock.
-- `scan_en`'s buffer tree is deep (2,109 buffers and inverters in 41
-  levels from the top's port, flat timing of release-4); it meets its
-  one shift period with wide margin, but its insertion delay is long
-  (doc/integration.rst).
+- The spare gates' pins are partly covered by other nets' Metal2 in the
+  routed base. The edit stage takes no such gate, and in release-5 it
+  found 50 of the top's 144 spare and spare tie cells covered
+  (runs/metal_eco.rst), so a
+  larger change may find fewer free gates near its logic than the
+  clusters hold. The base's routing does not keep the spares' pins clear.
+- All spare flops are on `clk`. A change that needs a `ring_clk` register
+  has no spare for it.
+- The mean insertion delay of `clk` grew from 1.94 ns (release-4) to
+  2.38 ns at the slow corner, because the spare flops changed the
+  partition's tree and the top's tree follows it (runs/release_1_2.rst).
+- The antenna fix by changing layers was not exercised: no net of the
+  metal-only change broke an antenna rule.
 - Neither level's SDC sets a clock-path slew limit, so the clock slew
   check has nothing to measure.
 - Flat timing runs at the slow and fast corners, not at the typical one.
@@ -113,20 +139,15 @@ with a caveat:
   runs/release_1_1.rst).
 - The sign-off compares 14 of the partition's 8,452 points with the RTL by
   random simulation rather than a proof.
-- The top's first global route peaks at 161% under the second FIFO
-  macro, where the nets to `u_channel0`'s north pins cross (0.7% of the
-  die over capacity); detailed routing ends with no violation
-  (runs/compact_outline.rst).
-- The two levels' clock trees are no longer balanced as closely as in
-  release 1.0: in place, the partitions' registers arrive about 0.3 ns
-  before the top's own at the slow corner (about 0.1 ns in release 1.0).
-  The top's tree was built to the partition's latency as its slow
-  timing view gives it (1.11 to 1.20 ns to the latest register, against
-  a mean of 1.095 ns), and the mean latency of the top's own registers
-  then grew from 1.76 ns after the tree to 1.94 ns at sign-off. Every
-  timing check, flat included, passes with it (doc/integration.rst).
-- The partition's worst setup slack is +0.113 ns, on `mac_ready` into the
-  clock gate of its output buffer, against +0.251 ns in release 1.0.
+- The top's first global route overflows in 1,395 gcells, in the strip
+  under the FIFO macros, where the nets to `u_channel0`'s north pins
+  cross, and by the acknowledgment receiver (2,173 in release-4, which
+  peaked at 161%); detailed routing ends with no violation
+  (runs/compact_outline.rst, `scripts/congestion_map.py`).
+- The partition's worst hold slack at its own sign-off is +0.054 ns and
+  the flat hold margin +0.095 ns. The flat setup margin fell from +0.635
+  ns to +0.306 ns with the clock balance, on a MAC output from a
+  partition through the top's output buffer.
 
 ## Hand-off
 
