@@ -151,8 +151,8 @@ with a caveat:
 
 ## Hand-off
 
-`make handoff` writes `build/handoff/` from the final layouts of both
-levels: GDS of the top (partitions and SRAMs merged) and of the
+`make handoff` writes `build/handoff/` from the final layouts of release
+1.2.1, the changed top with the partition of release 1.2: GDS of the top (partitions and SRAMs merged) and of the
 partition, the flat netlist, LEF and Liberty (slow, typical, fast) of
 both levels, their SPEF, and standalone SDC files of the top for `func`
 and `shift`, with a manifest that names the commit and how each view was
@@ -163,7 +163,7 @@ read back. `doc/integration.rst` describes them for the chip integrator,
 The tables in the budgets and the bus plan are generated from the final
 layouts and the flat timing. `make signoff` fills copies of both
 documents in `build/docs/` and leaves `doc/` as it is. After a run whose
-figures are to be kept, `make docs-update RUN_NAME=release-4` generates
+figures are to be kept, `make docs-update RUN_NAME=release-5` generates
 them again from that build and writes them into `doc/` with the run's
 name in each. Without a name it stops and writes nothing.
 
@@ -190,15 +190,16 @@ package rumur.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the landing checks (the test command): sign-off's lock, design, bench, coverage and mutants at both levels, the partition's flow through placement, equivalence, the early sign-off of both levels, the floorplan and scan targets, the own checks' bad cases, and the interface assertions |
+| `.ci/run` | the landing checks (the test command): sign-off's lock, design, bench, coverage and mutants at both levels, the partition's flow through placement, equivalence, the early sign-off of both levels, the floorplan and scan targets, the own checks' bad cases, the interface assertions, and for release 1.2.1 the patch applied to a copy of the sources with sign-off's lock, design and bench on it |
 | `make bench` | every testbench run in the simulator |
 | `make assertions` | the interface assertion runs and the acknowledgment latency |
 | `make place-rudp_channel` | the partition through placement |
 | `make trial-rudp_channel`, `make trial-rudp_sender` | a level through global routing, with the slack of the paths that decide its floorplan |
-| `make layout` | both levels to GDS |
-| `make signoff` | both levels to GDS, sign-off of each, the project's own checks, and the generated documents in `build/docs/` |
+| `make layout` | both levels of release 1.2 to GDS |
+| `make eco-rudp_sender` | release 1.2.1: the patched copy of the sources and its synthesis, the metal-only change on release 1.2's routed top, its GDS and the check of its changed nets |
+| `make signoff` | both levels to GDS, the metal-only change, sign-off of the partition, the top and the changed top, the project's own checks on both tops, and the generated documents in `build/docs/` |
 | `make docs-update RUN_NAME=NAME` | the port budgets and the bus plan generated from the build and written into `doc/` under the run's name |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back, with a manifest |
+| `make handoff` | the hand-off views of release 1.2.1 in `build/handoff/`, each read back, with a manifest |
 | `make model` | the protocol models (outside CI) |
 
 `build/` is a link to a folder outside the repository, or a plain folder
