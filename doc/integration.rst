@@ -58,7 +58,7 @@ parasitics reach them through those models. The model of the top reads
 the netlist does. Their bounds ignore the clock latency, which the model
 folds into its arcs, so these three wires are checked on the netlist. In
 scan shift at the slow corner, for example, the model gives ``scan_en``
-+22.740 ns of setup slack where the netlist has +22.327 ns (release-4,
++31.398 ns of setup slack where the netlist has +30.830 ns (release-5,
 ``make handoff``).
 
 Revisions and metal-only changes
@@ -117,21 +117,26 @@ MACs sit across the serializer area. Their 5.4 ns of external delay each
 way leaves the block 2.68 ns, of which the partition takes 2.08 ns and
 the top's port buffer and wire the rest.
 
-The pin centres below are taken from the top's final DEF (release-4). An
-edge pin's other coordinate is the die's edge.
+The pin centres below are taken from the top's final DEF (release-5, the
+same in release 1.2 and 1.2.1). An edge pin's other coordinate is the
+die's edge. The pins are placed by the floorplan from the placement of
+their logic, so they moved by up to 30 um against release 1.1.
 
 ======================================= ===== ======= =====================
 Pins                                    Edge  Layer   Span, um
 ======================================= ===== ======= =====================
 intake, ``in_*`` (67)                   west  Metal3  y = 1113.00 to 1168.44
-acknowledgments, ``ack_*`` (35)         east  Metal3  y = 1150.80 to 1213.80
+acknowledgments, ``ack_*`` (35)         east  Metal3  y = 1160.88 to 1232.28
 ``mac0_*`` (35)                         south Metal4  x = 797.76 to 864.96
 ``mac1_*`` (35)                         south Metal4  x = 1836.48 to 1903.68
 ``mac2_*`` (35)                         south Metal4  x = 2874.24 to 2941.44
 ``mac3_*`` (35)                         south Metal4  x = 3912.00 to 3979.20
 ``scan_in[0]`` to ``[4]``               north Metal4  x = 1411.20 to 1415.04
-``test_mode``, ``scan_out[4]``          north Metal4  x = 2087.04, 2099.52
-ring, ``rst_n``, ``ring_rst_n``, clocks north Metal4  x = 2162.88 to 2268.48
+``rst_n``                               north Metal4  x = 1944.00
+``scan_out[4]``, ``test_mode``          north Metal4  x = 2095.68, 2162.88
+ring (``ring_in_*``, ``ring_out_*``)    north Metal4  x = 2163.84 to 2195.52
+``ring_clk``, ``clk``, ``ring_rst_n``   north Metal4  x = 2258.88, 2307.84,
+                                                      2314.56
 ``scan_en``                             north Metal4  x = 2602.56
 ``scan_out[0]`` to ``[3]``              north Metal4  x = 4116.48 to 4129.92
 ======================================= ===== ======= =====================
@@ -149,43 +154,40 @@ The chip should balance its clock to the block's registers, not to the
 pins is given below in ns, in functional mode. Scan shift uses the same
 trees and gives the same figures. An arrival is the mean of the early and
 late arrival at one pin, with 5% OCV, on the routed netlists of both
-levels with their sign-off parasitics. All rows are from run release-4.
+levels with their sign-off parasitics (run release-5, flat timing; the
+typical rows from the top's sign-off, which gives the mean alone).
 
 ======= ============================== ======= ======= =======
 Corner  Registers                      Min     Mean    Max
 ======= ============================== ======= ======= =======
-slow    ``clk``, all 11,113            1.525   1.678   2.111
-slow    ``clk``, the top's own 1,605   1.729   1.943   2.111
-slow    ``ring_clk``, all 147          0.580   0.590   0.605
-typical ``clk``, the top's own 1,605   1.073   1.218   1.331
-typical ``ring_clk``, all 147          0.363   0.371   0.384
-fast    ``clk``, all 11,113            0.647   0.724   0.885
-fast    ``clk``, the top's own 1,605   0.700   0.801   0.885
-fast    ``ring_clk``, all 147          0.235   0.244   0.261
+slow    ``clk``, all 11,177            2.218   2.376   2.571
+slow    ``clk``, the top's own 1,613   2.218   2.376   2.571
+slow    ``ring_clk``, all 147          0.591   0.607   0.619
+typical ``clk``, the top's own         —       1.467   —
+typical ``ring_clk``, all 147          —       0.380   —
+fast    ``clk``, all 11,177            0.894   0.973   1.042
+fast    ``clk``, the top's own 1,613   0.894   0.951   1.042
+fast    ``ring_clk``, all 147          0.242   0.248   0.259
 ======= ============================== ======= ======= =======
 
-The rows for all ``clk`` registers include the 9,508 of the four
-partitions, and the partitions' internal latency is part of them. The
-partition's tree adds 1.095 ns (slow), 0.694 ns (typical) and 0.473 ns
-(fast) on average, with a spread of 0.210 ns, 0.127 ns and 0.099 ns
-(release-4, the partition's sign-off). In place, the registers of
-``u_channel0`` to ``u_channel3`` average 1.623, 1.639, 1.624 and 1.649 ns
-at the slow corner and 0.712, 0.708, 0.689 and 0.733 ns at the fast
-corner (release-4, flat timing). No report of the run gives the arrival
-at the partitions' ``clk`` pins. Taking the partition's own mean from
-each in-place mean puts it about 0.53 to 0.55 ns after the port at the
-slow corner and 0.22 to 0.26 ns at the fast corner. The partitions'
-registers therefore arrive about 0.3 ns before the top's own at the slow
-corner, and all ``clk`` registers together spread over 0.585 ns there.
+The rows for all ``clk`` registers include the 9,564 of the four
+partitions (the 56 spare flops among them), with the partitions'
+internal latency. The partition's tree adds 1.353 ns (slow), 0.840 ns
+(typical) and 0.545 ns (fast) on average at its own sign-off, with a
+spread of 0.149 ns at the slow corner. The top's tree balances the
+partitions' registers to its own (the design plan, section Clocks,
+resets and modes): in place, the registers of ``u_channel0`` to
+``u_channel3`` average 2.386, 2.341, 2.396 and 2.379 ns at the slow
+corner and 0.988, 0.949, 0.996 and 0.975 ns at the fast corner, within
+0.035 and 0.045 ns of the top's own, and all ``clk`` registers together
+spread over 0.353 ns at the slow corner.
 
-The flat timing check runs the slow and fast corners only. The typical
-rows come from the top's sign-off and cover the top's own registers and
-``ring_clk``. The partitions' registers were not timed in place at the
-typical corner.
+The flat timing check runs the slow and fast corners only, so the
+partitions' registers were not timed in place at the typical corner.
 
 The 36 SRAM clock pins are not registers for balancing. Their clocks are
 planned 0.5 ns ahead of the registers around them for the SRAMs' hold,
-and arrive at 1.159 to 1.352 ns at the slow corner (release-4).
+and arrive at 1.696 to 1.798 ns at the slow corner (release-5).
 
 Port timing
 -----------
@@ -193,36 +195,33 @@ Port timing
 Each port budget counts from the mean clock arrival at the block's
 registers. When the top is signed off with its partitions as views, that
 is the mean of the top's own registers. In flat timing it is the mean of
-all registers. The mean of all registers is 0.265 ns earlier than the
-top's own at the slow corner and 0.077 ns earlier at the fast corner
-(release-4). Each input is driven by sg13g2_buf_4 and each output loads
-10 fF.
+all registers, which the clock balance brings to the top's own at the
+slow corner and within 0.022 ns of it at the fast corner (release-5).
+Each input is driven by sg13g2_buf_4 and each output loads 10 fF.
 
-The worst slacks in functional mode, with the partitions timed by their
-views (release-4, the top's sign-off):
+The worst slack of each interface in functional mode, from the hand-off's
+port timing of the changed top (release-5, ``make handoff``), which times
+the netlist with the partitions as views and the flow's nominal
+parasitics:
 
 ===================== ============ ======= ========== ==========
 Interface             Clock        Outside Setup,     Hold,
                                    ns      slow, ns   fast, ns
 ===================== ============ ======= ========== ==========
-intake inputs         ``clk``      3.8     +1.465     +0.252
-``in_ready``          ``clk``      3.8     +2.563     +0.434
-acknowledgment inputs ``clk``      4.2     +2.584     +0.224
-``ack_ready``         ``clk``      4.2     +3.161     +0.187
-``mac<k>_ready``      ``clk``      5.4     +1.000     +0.273
-MAC outputs           ``clk``      5.4     +1.526     +0.181
-ring inputs           ``ring_clk`` 16.0    +22.891    +0.107
-ring outputs          ``ring_clk`` 16.0    +23.046    +0.138
+intake inputs         ``clk``      3.8     +1.374     +0.263
+``in_ready``          ``clk``      3.8     +3.209     +0.255
+acknowledgment inputs ``clk``      4.2     +2.474     +0.218
+``ack_ready``         ``clk``      4.2     +2.768     +0.214
+``mac<k>_ready``      ``clk``      5.4     +0.958     +0.240
+MAC outputs           ``clk``      5.4     +0.346     +0.300
+ring inputs           ``ring_clk`` 16.0    +22.848    +0.106
+ring outputs          ``ring_clk`` 16.0    +22.902    +0.130
 ===================== ============ ======= ========== ==========
 
-The intake's setup figure is not the sign-off's. The sign-off records
-only the worst path into each register, and at the slow corner the
-register that drives ``in_ready`` has a worse path from inside the block
-(+1.206 ns) than the one from ``in_data[32]``. The +1.465 ns is the slack
-of ``in_data[32]`` in the hand-off's port timing, on the same netlist with
-the project's constraints but with the nominal parasitics, which read
-somewhat optimistic at the slow corner (release-4). With the sign-off
-parasitics that path has at least +1.206 ns.
+The MAC outputs have the least setup margin, at ``mac1_data[12]``: each
+leaves a partition's output register, 2.08 ns inside the partition's
+budget, and then the top's output buffer. The top's sign-off reads the
+worst of them at +0.512 ns with its own parasitics.
 
 All minimum delays in the constraints are 0 ns. The block therefore
 assumes that the aggregator, the MACs and the acknowledgment source change
@@ -234,18 +233,14 @@ block counts against it. The ring master and the tester are held to the same
 rule. On the outputs, the receivers may need at most 0 ns of hold at the
 balanced clock.
 
-The intake no longer has the least hold margin. The layout flow's last
-repair, after detailed routing, fixes hold behind the top's functional
-inputs (``in_*``, ``ack_*`` and ``mac<k>_ready``) with 0.2 ns of extra
-margin on its own extraction. In the top's sign-off the intake keeps a
-hold slack of +0.252 ns at the fast corner, from ``in_data[17]`` to
-``u_intake.word_data[17]``. The least hold slack at any port, +0.107 ns,
-is at ``ring_in_data[6]``, which gets no such margin (release-4).
-In flat timing the worst hold slack of the whole design is +0.067 ns at
-the fast corner, on the scan path from ``u_intake.write_data_q[29]`` to
-``u_intake.g_queue[0].entry_data[45]`` in the top's intake, and no port
-takes part in it (release-4). An aggregator whose outputs can change
-before the mean clock arrival needs delay added on the chip.
+The layout flow's last repair, after detailed routing, fixes hold behind
+the top's functional inputs (``in_*``, ``ack_*`` and ``mac<k>_ready``,
+the last straight into the partitions' pins) with 0.2 ns of extra margin
+on its own extraction. The least hold slack at any port, +0.106 ns, is at
+``ring_in_data[1]``, which gets no such margin. In flat timing the worst
+hold slack of the whole design is +0.095 ns at the fast corner, and no
+port takes part in it (release-5). An aggregator whose outputs can
+change before the mean clock arrival needs delay added on the chip.
 
 Resets
 ------
@@ -319,19 +314,22 @@ Chain Clock        Partition flops   Top flops Length
 The lengths are from the scan shift check of both levels, which traces
 each chain on the routed netlists and found the counts that placement's
 stitch reported. ``make scan-shift`` shifted a pattern through each chain
-of the routed netlists in the simulator (release-4). A full load takes
-2,782 shift cycles, 111.3 us at 25 MHz.
+of the routed netlists in the simulator (release-5, both tops). A full
+load takes 2,782 shift cycles, 111.3 us at 25 MHz. The 64 spare flops
+(14 in each partition, 8 in the top) are outside the chains, held in
+reset with their data and scan inputs tied low.
 
-The test ports are timed in scan shift (release-4, the top's sign-off):
+The test ports are timed in scan shift (release-5, the hand-off's port
+timing of the changed top, with nominal parasitics):
 
 ================================ ============ ======= ========== ==========
 Ports                            Clock        Outside Setup,     Hold,
                                               ns      slow, ns   fast, ns
 ================================ ============ ======= ========== ==========
-``scan_in[0]`` to ``[3]``        ``clk``      4.0     +33.356    +0.437
-``scan_out[0]`` to ``[3]``       ``clk``      4.0     +33.088    +0.264
-``scan_in[4]``                   ``ring_clk`` 16.0    +22.609    +0.216
-``scan_out[4]``                  ``ring_clk`` 16.0    +23.043    +0.196
+``scan_in[0]`` to ``[3]``        ``clk``      4.0     +33.641    +0.228
+``scan_out[0]`` to ``[3]``       ``clk``      4.0     +33.638    +0.386
+``scan_in[4]``                   ``ring_clk`` 16.0    +22.596    +0.257
+``scan_out[4]``                  ``ring_clk`` 16.0    +22.937    +0.196
 ================================ ============ ======= ========== ==========
 
 ``test_mode`` stays at 1 through shift and capture. Both timed modes hold
@@ -349,49 +347,47 @@ arrival at the registers of either clock, as it does the scan inputs, and
 the change must reach every scan flop within one shift period. At the
 pins this window lies as follows after the rising edge of each clock at
 its own pin, with the mean arrival at all registers of both levels (run
-release-4, flat timing).
+release-5, flat timing).
 
 ============ ====== ============ ==================
 Clock        Corner Mean arrival ``scan_en`` may
                     ns           change, ns
 ============ ====== ============ ==================
-``clk``      slow   1.678        1.678 to 5.678
-``clk``      fast   0.724        0.724 to 4.724
-``ring_clk`` slow   0.590        0.590 to 4.590
-``ring_clk`` fast   0.244        0.244 to 4.244
+``clk``      slow   2.376        2.376 to 6.376
+``clk``      fast   0.973        0.973 to 4.973
+``ring_clk`` slow   0.607        0.607 to 4.607
+``ring_clk`` fast   0.248        0.248 to 4.248
 ============ ====== ============ ==================
 
-Over both corners that is 1.7 to 4.7 ns after the rising edge of ``clk``
-at its pin, or 1.7 to 4.2 ns after it where the tester raises
+Over both corners that is 2.4 to 5.0 ns after the rising edge of ``clk``
+at its pin, or 2.4 to 4.2 ns after it where the tester raises
 ``ring_clk`` at the same time. The layout keeps some margin beyond the
-window. In the same run the worst hold slack of ``scan_en`` is +0.176 ns
+window. In the same run the worst hold slack of ``scan_en`` is +0.619 ns
 at the fast corner, at one of the top's own scan flops, and its worst
-setup slack is +20.932 ns at the slow corner, at a flop of
-``u_channel0``. The flat report gives the worst hold of each group but
-does not name the flop. The top's sign-off, which counts from the later
-mean of the top's own registers, has its worst at
-``u_ack_station.data_out[31]`` with +0.280 ns.
+setup slack is +29.682 ns at the slow corner, at a flop of
+``u_channel0``.
 
-The enable's tree reaches the 11,260 scan flops through 2,109 buffers and
-inverters in 41 levels, 461 of them in the top and 412 in each partition.
-Its insertion delay from the ``scan_en`` pin, the least at the fast corner
-and the most at the slow corner, is given below in ns (run release-4,
-flat timing).
+The enable's tree is built by plan at placement and kept as built (the
+design plan, section Scan enable tree). It reaches the 11,260 scan flops
+through 1,622 buffers in 6 levels, 254 of them in the top and 342 in each
+partition. Its insertion delay from the ``scan_en`` pin, the least at the
+fast corner and the most at the slow corner, is given below in ns (run
+release-5, flat timing).
 
 ========================== ====== ======= =======
 Enable pins of             Pins   Min     Max
 ========================== ====== ======= =======
-the top's own scan flops   1,752  0.320   12.146
-the partitions' scan flops 9,508  0.551   13.047
-the partitions' pins       4      0.341   6.413
+the top's own scan flops   1,752  0.702   2.816
+the partitions' scan flops 9,508  0.840   3.379
+the partitions' pins       4      0.354   1.145
 ========================== ====== ======= =======
 
-The tree reaches ``u_channel2``'s pin first and ``u_channel0``'s last.
-Timed alone against its own budget of half the shift period, the
-partition's tree has 22 levels and takes 0.170 to 6.237 ns from its
-``scan_en`` pin, with +13.009 ns of setup slack at the slow corner and
-+0.114 ns of hold slack at the fast corner (release-4, flat timing of
-the partition alone).
+The tree reaches ``u_channel2``'s and ``u_channel3``'s pins first and
+``u_channel0``'s last. Timed alone against its own budget of half the
+shift period, the partition's tree has 4 levels and takes 0.446 to
+2.028 ns from its ``scan_en`` pin, with +17.151 ns of setup slack at the
+slow corner and +0.431 ns of hold slack at the fast corner (release-5,
+flat timing of the partition alone).
 
 Power
 -----
@@ -409,28 +405,29 @@ VSS   23       4.0 um     26.34 to 1346.34 um every 60 um      10.08 and 4182.72
 
 The chip's ring must feed each strap at both ends, on the west and east
 edges. The top's IR drop was analysed with ideal supplies at 2 um inside
-each end, 48 points on VDD and 46 on VSS (release-4). A feed at one end
+each end, 48 points on VDD and 46 on VSS (release-5). A feed at one end
 only, or at fewer straps, was not analysed. Below the straps, the top's TopMetal1
 straps (4.0 um wide, 60 um pitch) stay out of the partitions, whose
 supply pins are their TopMetal1 straps, reached from TopMetal2.
 
 Power and static IR drop on the workload at the typical corner
-(1.20 V, 25 C), from the sign-off of both levels in release-4:
+(1.20 V, 25 C), from the sign-off of both levels in release-5 (the
+changed top of release 1.2.1 reads 70.25 mW and the same drop):
 
 ==================== ======== ============ ================= ================= =====
 Level                Power    Current per  IR drop, VDD      IR drop, VSS      Limit
                               rail
 ==================== ======== ============ ================= ================= =====
-top with partitions  71.09 mW 59.2 mA      0.57% (6.82 mV)   0.81% (9.71 mV)   1.5%
-each partition       9.04 mW  7.53 mA      0.043% (0.512 mV) 0.046% (0.550 mV) 1.5%
+top with partitions  70.25 mW 58.5 mA      0.57% (6.88 mV)   0.75% (9.01 mV)   1.5%
+each partition       9.00 mW  7.50 mA      0.065% (0.774 mV) 0.039% (0.468 mV) 1.5%
 ==================== ======== ============ ================= ================= =====
 
-The top's power includes the four partitions at 9.04 mW each and the two
-FIFO SRAMs at 9.55 and 9.54 mW. It is averaged over the workload's window
+The top's power includes the four partitions at 9.00 mW each and the two
+FIFO SRAMs at about 9.5 mW each. It is averaged over the workload's window
 from 50,800 to 251,799 ns, with activity from a simulator run without cell
 delays, so glitch power is left out. The requirements allow 3% static IR
 drop per rail across both levels and share it as 1.5% per level. The two
-levels add up to 0.61% on VDD and 0.85% on VSS. Dynamic IR drop and
+levels add up to 0.64% on VDD and 0.79% on VSS. Dynamic IR drop and
 electromigration were not checked.
 
 Metal fill
@@ -438,17 +435,17 @@ Metal fill
 
 Neither level carries metal fill. Their rows are closed with filler cells
 only. Sign-off's DRC check did not check the kit's density rules at
-either level, and its report of each level says so (release-4). They were
+either level, and its report of each level says so (release-5). They were
 left out because metal fill is added, and density checked, when the chip
 is assembled, not in this block.
 
-The top's strip is mostly empty. Its standard cells cover 17.5% of the
+The top's strip is mostly empty. Its standard cells cover 18.1% of the
 core outside the partitions and SRAMs, against 55.8% in a partition
-(release-4), and the rest of its rows are filler cells. The integrator's
+(release-5), and the rest of its rows are filler cells. The integrator's
 fill will therefore be heavy over the strip.
 
 The parasitics behind all timing figures in these notes were extracted
 without fill, and no run has seen the capacitance that fill adds. The
-flat setup slack is +0.635 ns and the flat hold slack +0.067 ns
-(release-4). The chip's timing with its fill in place is the check that
+flat setup slack is +0.306 ns and the flat hold slack +0.095 ns
+(release-5). The chip's timing with its fill in place is the check that
 covers this.
