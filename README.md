@@ -23,7 +23,7 @@ plan, the scan shift through every chain, the four-state check after
 reset, the TopMetal2 spacing, the clock slew, the power feed points, the
 placed-design check and the acknowledgment latency at all four channels.
 `make handoff` then built and read back every view of release 1.2.1. Every
-figure below comes from release-5 (runs/release_1_2.rst).
+figure below comes from release-5 (runs/release_1_2.rst) unless its table names another run.
 
 Release 1.2 makes the block changeable in metal: spare cell clusters at
 both levels, and `REVISION` in `CONFIG[15:8]` from 16 kept tie cells. It
@@ -65,7 +65,7 @@ doc/integration.rst). The hand-off is release 1.2.1.
 | `REVISION` | 0 in 1.2, 1 in 1.2.1 | read by every bench run: 0 and 1 |
 | Hand-off views | every view read back by its consumer | 16 files of release 1.2.1, all read back (`make handoff`) |
 
-The outline of releases 1.1 and 1.2 against release 1.0 (run release-2):
+The outline of release 1.1, which release 1.2 keeps, against release 1.0 (runs release-2 and release-4):
 
 | Figure | Release 1.0 (release-2) | Release 1.1 (release-4) |
 | --- | --- | --- |
