@@ -82,12 +82,12 @@ was added to reach them (runs/first_synthesis.rst).
 
 ## Releases
 
-| Release | Commit | Run | Top's die-area goal |
-| --- | --- | --- | --- |
-| 1.0 | 3f82667 (documents e6bed1f) | release-2 | 6,679,000 um2 |
-| 1.1 | 8b30789 (`make handoff` at 86e1371, which changes only the hand-off's model check) | release-4 | 5,950,000 um2 |
-| 1.2 | 7761e10 | release-5 | 5,950,000 um2 |
-| 1.2.1 | 7761e10, metal-only change of 1.2 | release-5 | 5,950,000 um2 |
+| Release | Commit | Run | Top's die-area goal | Rebuilt by |
+| --- | --- | --- | --- | --- |
+| 1.0 | 3f82667 (documents e6bed1f) | release-2 | 6,679,000 um2 | `make signoff` at its commit (see below) |
+| 1.1 | 8b30789 (`make handoff` at 86e1371, which changes only the hand-off's model check) | release-4 | 5,950,000 um2 | `make signoff` at its commit, `make handoff` at 86e1371 |
+| 1.2 | 7761e10 | release-5 | 5,950,000 um2 | `make layout` (or `make signoff`) at 7761e10 or later |
+| 1.2.1 | 7761e10, metal-only change of 1.2 | release-5 | 5,950,000 um2 | `make eco-rudp_sender` (or `make signoff`) at 7761e10 or later, on 1.2's build; `make handoff` |
 
 `make signoff` at 7761e10 or later builds releases 1.2 and 1.2.1 together:
 release 1.2 from the sources as they are (`make layout`), and release
