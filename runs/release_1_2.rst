@@ -23,7 +23,9 @@ handoff`` afterwards built the views of release 1.2.1 and read back all
 
 ``--record`` was given because the layouts changed on purpose, so the
 ``record`` check wrote the figures to ``runs/signoff.csv`` and compared
-nothing.
+nothing. That file, rewritten in the clone by the run, is why the
+hand-off's manifest names commit 7761e10 "with local changes"; it was
+committed afterwards with the run's pictures and generated documents.
 
 The metal-only change
 ---------------------
