@@ -12,6 +12,6 @@ help:
 	@echo "         (LEVEL = rudp_channel or rudp_sender), views-rudp_channel equiv-rudp_channel check-floorplan early"
 	@echo "         enable-tree-LEVEL scan-enable-slack-LEVEL (scan_en's tree and its slack at a level alone)"
 	@echo "         budgets bus-plan (into build/docs), docs-update RUN_NAME=NAME (into doc/)"
-	@echo "         eco-src eco-cases synth-rudp_sender_eco eco-rudp_sender checks-eco (metal-only ECO of the top)"
+	@echo "         eco-src eco-cases synth-rudp_sender_eco eco-rudp_sender checks-eco (a metal-only change of the top, with its files in eco/)"
 
 FORCE:

@@ -506,10 +506,19 @@ Release  REVISION Differences
 1.2.1    1        an acknowledgment whose reserved flag bit is set is
                   dropped whole and counted in ACK_BAD_FORMAT, like any
                   other wrong fixed field of word 1
+1.3      1        identical to 1.2.1 in behaviour, on new base layers
+                  (release 1.2.1's change is in the RTL); it draws less
+                  power
 ======== ======== =========================================================
 
 Releases 1.0 and 1.1 have no REVISION field, and CONFIG bits 15:8 read 0
 there.
+
+A revision number is given out once, across every base: it names a
+behaviour, not a mask set. Release 1.3 reads 1 because it behaves as
+release 1.2.1, and the next metal-only change of either base takes the
+next number that no release has used (2), never a number that the other
+base already gives.
 
 Throughput
 ----------

@@ -3,7 +3,7 @@
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci-cases ci-function-rudp_channel ci-function-rudp_sender ci-place ci-equiv ci-early ci-floorplan ci-assertions ci-eco
+.PHONY: ci-cases ci-function-rudp_channel ci-function-rudp_sender ci-place ci-equiv ci-early ci-floorplan ci-assertions
 
 ci-cases: check-cases model-test
 
@@ -22,10 +22,6 @@ ci-early: early
 ci-floorplan: check-floorplan
 
 ci-assertions: assertions-selftest assertions
-
-# The ECO's patches still apply to the frozen sources, and its bench passes on them
-ci-eco: eco-src eco-cases
-	signoff run signoff/rudp_sender_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_rudp_sender_eco
 
 .PHONY: ci-checks
 ci-checks: checks-selftest scan-shift-rudp_channel power-sources-selftest bus-plan-selftest budgets-selftest docs-update-selftest handoff-selftest eco-selftest

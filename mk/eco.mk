@@ -1,4 +1,6 @@
-# Metal-only ECO of the top on release 1.2's routed top
+# Metal-only ECO of the top on a base release's routed top. The change's
+# patch, edit and configuration are its own (eco/README.rst); a base
+# release has none, and then eco-src stops.
 
 ECO_WORK := build/eco
 ECO_SRC = $(ECO_WORK)/src

@@ -4,9 +4,9 @@
 # final needs no change here.
 
 HANDOFF := build/handoff
-# The hand-off is release 1.2.1: the top after its metal-only change, with
-# the partition of release 1.2
-HANDOFF_TOP ?= $(ECO_BUILD)
+# The hand-off is the base release's top with its partition; a metal-only
+# change hands off its own top with HANDOFF_TOP=$(ECO_BUILD)
+HANDOFF_TOP ?= build/rudp_sender
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_THREADS ?= 3
 HANDOFF_CASES := tests/cases/handoff

@@ -1,6 +1,8 @@
-# Whole sign-off: both levels to GDS and the top's metal-only ECO, the
-# sign-off command on each, then the project's own checks on both tops. One
-# whole sign-off runs at a time.
+# Whole sign-off: both levels to GDS, the sign-off command on each, then
+# the project's own checks on the top. One whole sign-off runs at a time.
+# A metal-only change of the top (mk/eco.mk) is signed off by
+# signoff-rudp_sender_eco, with a patch and an edit in eco/ and a
+# configuration of its own; none is in make signoff of a base release.
 
 SIGNOFF_RUN_JOBS ?= 12
 # --record writes the run's figures to runs/signoff.csv in place of
@@ -9,7 +11,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-rudp_channel signoff-rudp_sender signoff-rudp_sender_eco checks-signoff
 
-signoff: signoff-rudp_channel signoff-rudp_sender signoff-rudp_sender_eco checks-signoff
+signoff: signoff-rudp_channel signoff-rudp_sender checks-signoff
 
 signoff-rudp_channel: layout
 	signoff run signoff/rudp_channel.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
@@ -20,10 +22,9 @@ signoff-rudp_sender: layout signoff-rudp_channel
 signoff-rudp_sender_eco: eco-rudp_sender signoff-rudp_sender
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
-checks-signoff: signoff-rudp_sender signoff-rudp_sender_eco
+checks-signoff: signoff-rudp_sender
 	$(MAKE) --no-print-directory checks checks-selftest assertions
 	$(MAKE) --no-print-directory budgets bus-plan
-	$(MAKE) --no-print-directory checks-eco
 
 # Feed points of the top's straps, generated from its final DEF
 .PHONY: power-sources check-power-sources power-sources-selftest

@@ -247,7 +247,7 @@ def classify_ack(words, ack_port=DEFAULT_ACK_PORT):
     fixed = [
         words[0] >> 24 == 0x45,
         words[0] & 0xFFFF == 40,
-        words[1] & 0x3FFF == 0,
+        words[1] & 0xBFFF == 0,
         (words[2] >> 16) & 0xFF == 17,
         words[5] & 0xFFFF == ack_port,
         words[6] >> 16 == 20,

@@ -68,7 +68,7 @@ class AckTest(unittest.TestCase):
         words = model.ack_words(1, 2, 3, 4, flags=0xC000)
         self.assertEqual(words[1] & 0xFFFF, 0xC000)
         self.assertEqual(model.ones_sum(model.halfwords_of(words[0:5])), 0xFFFF)
-        self.assertEqual(model.classify_ack(words), model.ACK_GOOD)
+        self.assertEqual(model.classify_ack(words), model.ACK_BAD_FORMAT)
 
     def test_zero_checksum_sent_as_ones(self):
         for ignored in range(0x10000):
