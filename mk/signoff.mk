@@ -24,7 +24,7 @@ signoff-rudp_sender_eco: eco-rudp_sender signoff-rudp_sender
 
 checks-signoff: signoff-rudp_sender
 	$(MAKE) --no-print-directory checks checks-selftest assertions
-	$(MAKE) --no-print-directory budgets bus-plan
+	$(MAKE) --no-print-directory budgets bus-plan power-report
 
 # Feed points of the top's straps, generated from its final DEF
 .PHONY: power-sources check-power-sources power-sources-selftest
@@ -123,3 +123,17 @@ budgets-selftest:
 	@mkdir -p build/checks/selftest
 	@$(call handoff_bad_case,$(call BUDGETS_BAD,$(DOC_CASES)/budgets/ports_fragment_only.sdc),build/checks/selftest/budgets_uncovered.log,budgets,0 max delay lines cover credit_valid$(comma) not one)
 	@$(call handoff_bad_case,$(call BUDGETS_BAD,,$(DOC_CASES)/budgets/garbled_port_group.rpt),build/checks/selftest/budgets_garbled.log,budgets,port group line not read: fragment bus         sideways)
+
+# Workload power by class, unit and register group, from a level's sign-off
+# run and final netlist
+.PHONY: power-report power-report-selftest
+power-report: power-report-rudp_channel power-report-rudp_sender
+power-report-%:
+	@mkdir -p build/reports
+	python3 scripts/power_report.py --signoff build/signoff/$* --netlist build/$*/final.v > build/reports/power_$*.rst
+	@cat build/reports/power_$*.rst
+
+power-report-selftest:
+	@mkdir -p build/checks/selftest
+	@$(call expect_failure,python3 scripts/power_report.py --signoff tests/cases/power_report/cut_short \
+	  --netlist tests/cases/power_report/cut_short/netlist.v,build/checks/selftest/power_report_cut.log,power_report,cut short)

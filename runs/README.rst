@@ -153,3 +153,7 @@ Records
 * ``release_1_2.rst``: run release-5, which signed off release 1.2 at
   both levels and the metal-only change of release 1.2.1, against
   release-4.
+* ``power_analysis.rst``: release-5's workload power by class, unit and
+  register group at both levels, the groups that hold on most cycles, the
+  SRAM ports' enables, insertion delay and clock power, the starting
+  point of release 1.3.
