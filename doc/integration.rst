@@ -185,6 +185,11 @@ spread over 0.353 ns at the slow corner.
 The flat timing check runs the slow and fast corners only, so the
 partitions' registers were not timed in place at the typical corner.
 
+The block is built for 120 MHz and must not be clocked faster. At the
+slow corner its worst path leaves +0.180 ns (about 122 MHz), and the
+SRAM read caps any re-timed version of this architecture at about
+130 MHz (the design plan, section Speed ceiling).
+
 The 36 SRAM clock pins are not registers for balancing. Their clocks are
 planned 0.5 ns ahead of the registers around them for the SRAMs' hold,
 and arrive at 1.696 to 1.798 ns at the slow corner (release-5).

@@ -114,6 +114,40 @@ that drive and capture them. The macro has no read-write conflict
 handling, and the design never reads the word that it writes in the same
 cycle.
 
+Speed ceiling
+~~~~~~~~~~~~~
+
+The SRAM read sets the highest clock that this architecture can reach.
+The kit's SRAMs take 4.96 ns (1P 512x8) to 9.37 ns (1P 8192x32) from
+clock to read data at the slow corner, at the smallest slew and load of
+their Liberty tables, and the 2P 512x32 used here takes 6.56 ns. In the
+routed partition of release-5 the path reads as follows at the slow
+corner (sign-off's derates, the flow's extraction):
+
+======================================= ========
+Part of the read path                   ns
+======================================= ========
+clock to ``B_DOUT``, 5% late derate     6.911
+capture flop's setup                    0.323
+clock uncertainty                       0.250
+sum, with the SRAM and its capture      7.484
+registers on one clock arrival
+======================================= ========
+
+With the clocks balanced this is a ceiling of 134 MHz, and about
+130 MHz once a layout's skew and wire are allowed for. The SRAM clock
+pins run 0.5 to 0.8 ns ahead of their capture registers for the macro
+inputs' hold, which gives the read path +1.40 ns at 120 MHz, but that
+lead is taken from the address and write-data paths and cannot grow
+without limit. The logic paths are not the bound. The partition's worst
+path has +0.180 ns at 120 MHz today (about 122 MHz), and it and the
+other deep paths could be pipelined again, except the one-cycle window
+loop, which would need to be redesigned for depth. A faster grade would
+therefore have to spread every SRAM read over two cycles, with two
+interleaved banks read on alternate cycles in the retransmit buffer and
+the intake FIFO. That doubles the SRAMs, adds a cycle to each read and
+does not fit the present outline, so no faster grade is planned.
+
 Acknowledgment latency
 ----------------------
 
