@@ -32,9 +32,11 @@ module rudp_ack_receiver
   localparam logic [18:0] PSEUDO_HEADER_CONSTANT = 19'h00025;
 
   logic        ack_ready_q;
+  logic        word_load;
   logic        word_taken;
   logic [31:0] word_data;
   logic        word_last;
+  logic        word_clk;
 
   logic [3:0]  word_index;
   logic        field_bad;
@@ -72,19 +74,30 @@ module rudp_ack_receiver
   endfunction
 
   // Pin registers, edge 0
+  assign word_load = ack_valid && ack_ready_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_ready_q <= 1'b0;
       word_taken <= 1'b0;
     end else begin
       ack_ready_q <= 1'b1;
-      word_taken <= ack_valid && ack_ready_q;
+      word_taken <= word_load;
     end
   end
 
   assign ack_ready = ack_ready_q;
 
-  always_ff @(posedge clk) begin
+  // Every use of the word is qualified by word_taken, so the word register
+  // loads only with it and holds between acknowledgments
+  rudp_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (test_mode),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     word_data <= ack_data;
     word_last <= ack_last;
   end

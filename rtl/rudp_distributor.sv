@@ -88,13 +88,25 @@ module rudp_distributor
 
   // Credits, with a return in the start cycle counted at once
   for (genvar k = 0; k < 4; k++) begin : g_credit
+    logic       take;
     logic [4:0] taken;
     logic [4:0] returned;
+    logic       credit_clk;
 
-    assign taken = fragment_start && head_channel == 2'(k) ? 5'(head_datagrams) : 5'd0;
+    assign take = fragment_start && head_channel == 2'(k);
+    assign taken = take ? 5'(head_datagrams) : 5'd0;
     assign returned = credit_valid[k] ? credit_count[k] : 5'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The gate opens in reset as well, because a reset that is low from the
+    // start has no edge in simulation and only a clock edge applies it
+    rudp_clock_gate u_credit_gate (
+      .clk         (clk),
+      .enable      (take || credit_valid[k] || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (credit_clk)
+    );
+
+    always_ff @(posedge credit_clk or negedge rst_n) begin
       if (!rst_n) begin
         credits[k] <= 5'(WINDOW_SLOTS);
       end else begin

@@ -73,6 +73,7 @@ module rudp_intake_fifo
 
   logic [9:0]   stored;
   logic [9:0]   stored_next;
+  logic         stored_clk;
   logic [8:0]   read_address_q;
   logic         read_issue;
   logic         read_pending;
@@ -92,6 +93,7 @@ module rudp_intake_fifo
   logic [COUNT_BITS-1:0] queue_count;
   logic [COUNT_BITS-1:0] queue_supply;
   logic [9:0]   complete_count;
+  logic         complete_clk;
 
   function automatic logic legal_length(input logic [9:0] length);
     return length != 10'd0 && length <= 10'(MAX_FRAGMENT_WORDS);
@@ -234,14 +236,31 @@ module rudp_intake_fifo
   assign read_issue = stored != 10'd0 && queue_supply < COUNT_BITS'(QUEUE_DEPTH);
   assign stored_next = stored + 10'(write_enable_q) - 10'(read_issue);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A write and a read in one cycle leave the count as it is, which at full
+  // intake is every cycle. This gate and the one on complete_count open in
+  // reset as well, because a reset that is low from the start has no edge in
+  // simulation and only a clock edge applies it.
+  rudp_clock_gate u_stored_gate (
+    .clk         (clk),
+    .enable      (write_enable_q != read_issue || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (stored_clk)
+  );
+
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       stored <= '0;
+    end else begin
+      stored <= stored_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_address_q <= '0;
       read_pending <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
-      stored <= stored_next;
       read_address_q <= read_address_q + 9'(read_issue);
       read_pending <= read_issue;
       capture_valid <= read_pending;
@@ -335,7 +354,14 @@ module rudp_intake_fifo
   assign head_datagrams = queue_datagrams[queue_read];
 
   // Fragments written in full and not yet started
-  always_ff @(posedge clk or negedge rst_n) begin
+  rudp_clock_gate u_complete_gate (
+    .clk         (clk),
+    .enable      ((write_enable_q && write_last_q) || fragment_start || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (complete_clk)
+  );
+
+  always_ff @(posedge complete_clk or negedge rst_n) begin
     if (!rst_n) begin
       complete_count <= '0;
     end else begin

@@ -178,6 +178,7 @@ module rudp_sender (
   ) u_fragment_station (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .valid_in  (source_frag_valid),
     .data_in   ({source_frag_last, source_frag_data}),
     .valid_out (frag_valid),
@@ -191,6 +192,7 @@ module rudp_sender (
   ) u_credit_station0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .valid_in  (channel_credit_valid[0]),
     .data_in   (channel_credit_count[0]),
     .valid_out (credit_valid[0]),
@@ -203,6 +205,7 @@ module rudp_sender (
   ) u_credit_station1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .valid_in  (channel_credit_valid[1]),
     .data_in   (channel_credit_count[1]),
     .valid_out (credit_valid[1]),
@@ -215,6 +218,7 @@ module rudp_sender (
   ) u_credit_station2 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .valid_in  (channel_credit_valid[2]),
     .data_in   (channel_credit_count[2]),
     .valid_out (credit_valid[2]),
@@ -227,6 +231,7 @@ module rudp_sender (
   ) u_credit_station3 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .valid_in  (channel_credit_valid[3]),
     .data_in   (channel_credit_count[3]),
     .valid_out (credit_valid[3]),
@@ -258,6 +263,7 @@ module rudp_sender (
   ) u_ack_station (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .valid_in  (dispatch_valid),
     .data_in   ({dispatch_session, dispatch_cum, dispatch_bitmap}),
     .valid_out (ackd_valid),
@@ -316,6 +322,7 @@ module rudp_sender (
   ) u_register_station (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .valid_in  (source_reg_valid),
     .data_in   ({source_reg_write, source_reg_addr, source_reg_wdata}),
     .valid_out (reg_valid),
@@ -328,6 +335,7 @@ module rudp_sender (
   ) u_answer_station0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .valid_in  (channel_reg_rvalid[0]),
     .data_in   (channel_reg_rdata[0]),
     .valid_out (answer_valid[0]),
@@ -340,6 +348,7 @@ module rudp_sender (
   ) u_answer_station1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .valid_in  (channel_reg_rvalid[1]),
     .data_in   (channel_reg_rdata[1]),
     .valid_out (answer_valid[1]),
@@ -352,6 +361,7 @@ module rudp_sender (
   ) u_answer_station2 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .valid_in  (channel_reg_rvalid[2]),
     .data_in   (channel_reg_rdata[2]),
     .valid_out (answer_valid[2]),
@@ -364,6 +374,7 @@ module rudp_sender (
   ) u_answer_station3 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .valid_in  (channel_reg_rvalid[3]),
     .data_in   (channel_reg_rdata[3]),
     .valid_out (answer_valid[3]),
