@@ -114,7 +114,7 @@ while {$unloaded} {
     incr unloaded
   }
 }
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}[tool_options repair_design]
+repair_design_with_test_mode -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
