@@ -239,11 +239,16 @@ Not done or not checked
 
 * ``power_mw`` of the top with its partitions was not produced by
   sign-off (see above).
-* gatesim, the netlist checks (size, equiv, rtl, structure, crossings)
-  and the layout, DRC and LVS checks were not run on pw-top.
+* DRC and LVS were not run on pw-top. Its other sign-off checks were run
+  group by group: gatesim, size, equiv, rtl, structure, crossings,
+  placement, macros, grid, routing, antenna, corners, parasitics,
+  constrained, exceptions and ir pass (static drop 0.73%), as does the
+  project's scan shift through all five chains. The sdc check fails, as
+  below.
 * The per-gate report of enable slack against the gate's clock lead and
   of each gate's skew against the mean was not written. The figures
   above come from a timing session on the final database.
-* ``make ci-early`` fails on the partition, with or without this branch,
-  because neither level's SDC sets the 1.0 ns ``set_max_transition``
-  that the limits now ask for.
+* Sign-off's sdc check fails at both levels, and so does ``make
+  ci-early`` on the partition, with or without this branch, because
+  neither level's SDC sets the 1.0 ns ``set_max_transition`` that the
+  limits now ask for.
