@@ -4,8 +4,8 @@ Power recovery in the top's own units (release 1.3)
 Release 1.3 must bring the top with its partitions from 70.25 mW to
 60.0 mW on the workload, the power goal of the top's sign-off limits.
 With every partition at its own 6.9 mW goal, the top's own cells and
-FIFO must lose about 1.85 mW. This record covers the top's side: rtl/rudp_sender.sv and
-the units that the top holds outside the partitions.
+FIFO must lose about 1.85 mW. This record covers the top's side, that
+is ``rudp_sender`` and the units that it holds outside the partitions.
 
 Where the power went
 --------------------
@@ -148,7 +148,7 @@ switching_power_mw           6.59       7.39       5.95
 clock gates                  29         29         47
 ============================ ========== ========== ==========
 
-The gated groups fell from 2.48 mW to 0.86 mW. After the change their
+The gated groups fell from release-5's 2.48 mW to 0.86 mW. After the change their
 clocks run on 0.4% of cycles or less, except the fragment station
 (99.7%) and the acknowledgment word (16.4%, its real traffic):
 
@@ -169,10 +169,11 @@ Register                        Before (mW) After (mW)
 The rest of the saving is in the clock tree behind the new gates and in
 the receiver's checks and sums, which no longer follow idle data.
 
-Sign-off could not give ``power_mw`` with the partitions, because it
-takes a partition's power only from a whole passing run of it, and the
-partition (still release 1.2's here, 9.00 mW in pw-top's ``--only
-power`` run) fails its new 6.9 mW goal. By hand, the top comes to
+Sign-off gave ``power_mw`` without the partitions, noting that it had
+only their Liberty views. A partition counts with its own run, which
+must be a whole passing one, and the partition here is still release
+1.2's (9.00 mW in pw-top's ``--only power`` run), which would fail its
+new 6.9 mW goal. By hand, the top comes to
 31.38 + 4 x 9.00 = 67.40 mW with release 1.2's partition, and to
 31.38 + 4 x 6.9 = 58.98 mW with partitions at their goal, under the
 60.0 mW goal.
@@ -199,7 +200,7 @@ of setup at the slow corner and +0.094 ns of hold at the fast one, and
 the planned buses keep at least +2.943 ns of setup (register bus back)
 and +0.505 ns of hold. The worst flat path is inside the partition, from
 the builder's ``slot`` register to ``udp_transport_sum``, and comes from
-the partition's rebuild under the repair change below, not from the
+the partition's rebuild under the repair change above, not from the
 top's gates. The same check on ref-main gives +0.534 ns, with that path
 at +0.61 ns. Its data path takes 7.15 ns in pw-top's partition against
 6.63 ns in ref-main's, with a different set of repair buffers on it.
@@ -222,9 +223,9 @@ Fifteen of the eighteen fail the bench as they should. Three survive:
 ======= ================================================ ==========================
 Case    Change                                           Why it survives
 ======= ================================================ ==========================
-10      credit gates without ``!rst_n``                  the bench's reset acts
-14      ``stored`` gate without ``!rst_n``               without a clock edge, so
-18      ``complete_count`` gate without ``!rst_n``       the term is never needed
+10      credit gates without ``!rst_n``                  the reset reaches these
+14      ``stored`` gate without ``!rst_n``               registers asynchronously
+18      ``complete_count`` gate without ``!rst_n``       in every bench run
 ======= ================================================ ==========================
 
 ``make xcheck`` also passes on all three. Sign-off's mutant proof found
