@@ -250,8 +250,9 @@ proc make_level_tracks {} {
 }
 
 # Both modes hold test_mode by case analysis, which leaves its buffer tree
-# without slews, so repair would not see a slow leaf of it. Repair runs with
-# the case lifted, and each mode then gets its value back.
+# without slews, so repair would not see a slow leaf of it. The post-route
+# repair runs with the case lifted, and each mode then gets its value back.
+# Earlier stages keep the case, so a level whose tree is fine is not moved.
 proc repair_design_with_test_mode {args} {
   global test_mode_port
   foreach mode {func shift} {

@@ -107,7 +107,7 @@ estimate_parasitics -placement
 report_stage_timing 6_cts_tree
 
 # Slew, load and fanout, the scan enable's buffer tree among them
-repair_design_with_test_mode {*}[tool_options repair_design]
+repair_design {*}[tool_options repair_design]
 
 # Setup, then hold
 estimate_parasitics -placement
