@@ -248,20 +248,3 @@ proc make_level_tracks {} {
   make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
-
-# Both modes hold test_mode by case analysis, which leaves its buffer tree
-# without slews, so repair would not see a slow leaf of it. The post-route
-# repair runs with the case lifted, and each mode then gets its value back.
-# Earlier stages keep the case, so a level whose tree is fine is not moved.
-proc repair_design_with_test_mode {args} {
-  global test_mode_port
-  foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports $test_mode_port]
-  }
-  repair_design {*}$args
-  set_mode func
-  set_case_analysis 0 [get_ports $test_mode_port]
-  set_mode shift
-  set_case_analysis 1 [get_ports $test_mode_port]
-}

@@ -114,7 +114,21 @@ while {$unloaded} {
     incr unloaded
   }
 }
-repair_design_with_test_mode -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}[tool_options repair_design]
+
+# Both modes hold test_mode by case analysis, which leaves its buffer tree
+# without slews, so repair would not see a slow leaf of it. This repair runs
+# with the case lifted, and each mode then gets its value back. Earlier
+# stages keep the case, so a level whose tree is fine is not moved.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $test_mode_port]
+}
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}[tool_options repair_design]
+set_mode func
+set_case_analysis 0 [get_ports $test_mode_port]
+set_mode shift
+set_case_analysis 1 [get_ports $test_mode_port]
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
