@@ -116,14 +116,15 @@ Both modes hold ``test_mode`` by case analysis, so the repair stages saw
 no slew on its tree at all; the flow's own timer showed 2.66 ns on the
 same pin once the case was lifted. A trial with a 1.0 ns transition limit
 in the top's SDC did not help (2.604 ns, now against 1 ns), for the same
-reason. The clock tree and post-route stages now run their design repair
-with the case analysis lifted and put it back after
-(``repair_design_with_test_mode`` in ``flow/common.tcl``). This changes
-the partition's build as well, though its own tree had passed. Its
-sign-off slack moved from +0.180 to +0.173 ns (setup) and from +0.054 to
-+0.056 ns (hold), its electrical check passes, and its power on the
-workload went from 8.997 to 9.003 mW. Its builder path lost 0.44 ns in
-flat timing (see Results).
+reason.
+
+We first lifted the case for the design repair of both the clock tree
+stage and the post-route stage. That mended the top, but it also rebuilt
+the partition differently, though the partition's own tree had passed,
+and its builder path from ``slot`` to ``udp_transport_sum`` lost 0.44 ns
+in flat timing (+0.61 to +0.17 ns). The post-route repair (``flow/eco.tcl``)
+now lifts the case alone and puts it back after. The partition's netlist
+is then the same as on main, and the top's electrical check passes.
 
 Results
 -------
@@ -132,38 +133,40 @@ All figures come from sign-off runs at the typical corner over the
 workload window (50.8 to 251.8 us). Release-5 is the last clean run of
 release 1.2. Build ref-main is commit b5f1d06 built and judged the same
 way as ours, so it shows what the base gives with today's flow. Build
-pw-top is this branch at b5fba3a (``make layout THREADS=4``, then
-``signoff run ... --only power``).
+pw-top is this branch at a35d718 (``make layout THREADS=4`` from an empty
+build folder, then ``signoff run ... --only power``).
 
 ============================ ========== ========== ==========
 Top's own cells and FIFO     release-5  ref-main   pw-top
 ============================ ========== ========== ==========
-power_mw                     34.26      35.11      31.38
-sequential_power_mw          7.70       7.80       5.82
-clock_power_mw               2.93       2.76       2.36
-combinational_power_mw       4.55       5.45       4.11
+power_mw                     34.26      35.11      31.86
+sequential_power_mw          7.70       7.80       5.86
+clock_power_mw               2.93       2.76       2.54
+combinational_power_mw       4.55       5.45       4.38
 macro_power_mw (FIFO SRAMs)  19.08      19.10      19.09
-internal_power_mw            27.67      27.71      25.43
-switching_power_mw           6.59       7.39       5.95
+internal_power_mw            27.67      27.71      25.60
+switching_power_mw           6.59       7.39       6.25
 clock gates                  29         29         47
 ============================ ========== ========== ==========
 
-The gated groups fell from release-5's 2.48 mW to 0.86 mW. After the change their
-clocks run on 0.4% of cycles or less, except the fragment station
-(99.7%) and the acknowledgment word (16.4%, its real traffic):
+The gated groups fell from release-5's 2.48 mW to 0.86 mW. After the
+change their clocks run on 0.5% of cycles or less, except the
+acknowledgment station (1.6%, one cycle for each acknowledgment), the
+acknowledgment word (16.4%, its real traffic) and the fragment station
+(99.7%):
 
 =============================== =========== ===========
 Register                        Before (mW) After (mW)
 =============================== =========== ===========
-``u_answer_station0..3`` data   0.677       0.019
+``u_answer_station0..3`` data   0.677       0.011
 ``u_ack_station`` data          0.278       0.006
 ``u_register_station`` data     0.201       0.000
-``u_credit_station0..3`` data   0.104       0.004
-``u_fragment_station`` data     0.730       0.720
-``word_data``, ``word_last``    0.308       0.103
-``u_distributor.credits``       0.087       0.008
-``u_intake.complete_count``     0.053       0.000
-``u_intake.stored``             0.046       0.002
+``u_credit_station0..3`` data   0.104       0.006
+``u_fragment_station`` data     0.730       0.728
+``word_data``, ``word_last``    0.308       0.104
+``u_distributor.credits``       0.087       0.004
+``u_intake.complete_count``     0.053       0.005
+``u_intake.stored``             0.046       0.000
 =============================== =========== ===========
 
 The rest of the saving is in the clock tree behind the new gates and in
@@ -173,10 +176,9 @@ Sign-off gave ``power_mw`` without the partitions, noting that it had
 only their Liberty views. A partition counts with its own run, which
 must be a whole passing one, and the partition here is still release
 1.2's (9.00 mW in pw-top's ``--only power`` run), which would fail its
-new 6.9 mW goal. By hand, the top comes to
-31.38 + 4 x 9.00 = 67.40 mW with release 1.2's partition, and to
-31.38 + 4 x 6.9 = 58.98 mW with partitions at their goal, under the
-60.0 mW goal.
+new 6.9 mW goal. By hand, the top comes to 31.86 + 4 x 9.00 = 67.85 mW
+with release 1.2's partition, and to 31.86 + 4 x 6.9 = 59.46 mW with
+partitions at their goal, under the 60.0 mW goal.
 
 Timing of the top at sign-off (slack check, Liberty views of the
 partition):
@@ -184,26 +186,24 @@ partition):
 ============ ========== ========== ==========
 Slack        release-5  ref-main   pw-top
 ============ ========== ========== ==========
-setup        +0.512 ns  +0.533 ns  +0.911 ns
-hold         +0.095 ns  +0.105 ns  +0.102 ns
+setup        +0.512 ns  +0.533 ns  +0.470 ns
+hold         +0.095 ns  +0.105 ns  +0.095 ns
 ============ ========== ========== ==========
 
 On pw-top's final database (flow extraction, slow corner for setup, fast
-for hold) every gated register has at least 1.44 ns of setup slack
-(``word_data`` launching into the field checks), and every new gate's
-enable at least 2.59 ns of setup and 0.28 ns of hold. None of the gated
-registers lies on a path under 0.5 ns.
+for hold) every gated register has at least 1.56 ns of setup slack
+(into ``complete_count``, and 1.70 ns from ``word_data`` into the
+field checks), and every new gate's enable at
+least 2.71 ns of setup and 0.25 ns of hold. None of the gated registers
+lies on a path under 0.5 ns.
 
 The project's flat timing (``make flat-timing`` on pw-top's layouts and
-sign-off parasitics) passes in both modes. In ``func`` it gives +0.171 ns
-of setup at the slow corner and +0.094 ns of hold at the fast one, and
-the planned buses keep at least +2.943 ns of setup (register bus back)
-and +0.505 ns of hold. The worst flat path is inside the partition, from
-the builder's ``slot`` register to ``udp_transport_sum``, and comes from
-the partition's rebuild under the repair change above, not from the
-top's gates. The same check on ref-main gives +0.534 ns, with that path
-at +0.61 ns. Its data path takes 7.15 ns in pw-top's partition against
-6.63 ns in ref-main's, with a different set of repair buffers on it.
+sign-off parasitics) passes in both modes. In ``func`` it gives +0.471 ns
+of setup at the slow corner and +0.089 ns of hold at the fast one
+(ref-main: +0.534 and +0.099 ns). The worst hold path runs from the ring
+input port into ``in_data_q``, which this branch does not touch. The
+planned buses keep at least +2.395 ns of setup (register bus back) and
++0.574 ns of hold (register bus out).
 
 Function
 --------
@@ -243,7 +243,7 @@ Not done or not checked
 * DRC and LVS were not run on pw-top. Its other sign-off checks were run
   group by group: gatesim, size, equiv, rtl, structure, crossings,
   placement, macros, grid, routing, antenna, corners, parasitics,
-  constrained, exceptions and ir pass (static drop 0.73%), as does the
+  constrained, exceptions and ir pass (static drop 0.64%), as does the
   project's scan shift through all five chains. The sdc check fails, as
   below.
 * The per-gate report of enable slack against the gate's clock lead and
