@@ -274,6 +274,7 @@ checks-selftest:
 	  --timer "$(CHECKS_TIMER)" --threads 2 --work $(CHECKS)/selftest/clock_slew_loose > $(CHECKS)/selftest/clock_slew_loose.log 2>&1 \
 	  || { cat $(CHECKS)/selftest/clock_slew_loose.log; echo "selftest: the clock slew check failed its good case"; exit 1; }
 	@echo "selftest: clock slew passes its good case"
+	@$(call expect_failure,$(PYTHON) scripts/check_clock_slew.py --top flat_block --sdc case=$(CHECK_CASES)/clock_slew_unset.sdc --netlist $(CHECK_CASES)/flat_block.v --liberty "slow=$(CHECK_LIBERTY_slow)" --timer "$(CHECKS_TIMER)" --threads 2 --work $(CHECKS)/selftest/clock_slew_unset,$(CHECKS)/selftest/clock_slew_unset.log,clock slew,mode case ($(CHECK_CASES)/clock_slew_unset.sdc) sets no set_max_transition -clock_path)
 	@$(call expect_failure,$(PYTHON) scripts/check_clock_slew.py --top flat_block --sdc case=$(CHECK_CASES)/clock_slew_tight.sdc --netlist $(CHECK_CASES)/flat_block.v --liberty "slow=$(CHECK_LIBERTY_slow)" "fast=$(CHECK_LIBERTY_fast)" --timer "$(CHECKS_TIMER)" --threads 2 --work $(CHECKS)/selftest/clock_slew_tight,$(CHECKS)/selftest/clock_slew_tight.log,clock slew,OVER capture/CLK slew)
 
 # The placement stage's scan enable tree on a case netlist: the good case

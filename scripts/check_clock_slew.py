@@ -86,11 +86,12 @@ def main():
     except (CheckError, ValueError) as error:
         print(f'FAIL: {error}')
         sys.exit(1)
-    if not any(limits.values()):
-        files = ', '.join(modes.values())
-        print(f'clock-slew {arguments.top}: PASS, no SDC sets set_max_transition -clock_path ({files}), '
-              f'so there is no clock slew limit to measure')
-        return
+    unset = [f'{mode} ({sdc})' for mode, sdc in modes.items() if not limits[mode]]
+    if unset:
+        for item in unset:
+            print(f'FAIL: mode {item} sets no set_max_transition -clock_path, so its clock slew has no limit')
+        print(f'clock-slew {arguments.top}: FAIL')
+        sys.exit(1)
 
     corners = dict(item.split('=', 1) for item in arguments.liberty)
     spefs = dict(item.split('=', 1) for item in arguments.spef)
@@ -101,9 +102,6 @@ def main():
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'clock_slew.tcl')
     failed = 0
     for mode, sdc in modes.items():
-        if not limits[mode]:
-            print(f'clock-slew {arguments.top} {mode}: no clock path limit in {sdc}')
-            continue
         for corner, libraries in corners.items():
             log = os.path.join(arguments.work, f'{arguments.top}_{mode}_{corner}.log')
             environment = dict(os.environ, THREADS=arguments.threads, LIBS=libraries,
