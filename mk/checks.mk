@@ -91,9 +91,9 @@ xcheck:
 
 FLAT := $(CHECKS)/flat
 FLAT_MODES := func shift
-FLAT_CORNERS := slow fast
-# Eight sessions run side by side
-FLAT_THREADS ?= 2
+FLAT_CORNERS := slow typical fast
+# Twelve sessions run side by side
+FLAT_THREADS ?= 1
 
 # The buses are planned for functional timing. Scan shift holds every
 # functional input of a register off, so most bus segments have no path there.
@@ -114,7 +114,9 @@ CHANNEL_LIB := build/rudp_channel/views/rudp_channel.slow.lib
 # routed. A run of some groups alone names its own folder here.
 SIGNOFF_OUT_rudp_channel ?= build/signoff/rudp_channel
 SIGNOFF_OUT_rudp_sender ?= build/signoff/rudp_sender
-extracted_spef = $(if $(wildcard $(CHECK_BUILD_$(1))/final.v),$(firstword $(wildcard $(SIGNOFF_OUT_$(1))/parasitics/$(2)*.spef)))
+# Sign-off names its typical corner typ_*.
+signoff_corner = $(if $(filter typical,$(1)),typ,$(1))
+extracted_spef = $(if $(wildcard $(CHECK_BUILD_$(1))/final.v),$(firstword $(wildcard $(SIGNOFF_OUT_$(1))/parasitics/$(call signoff_corner,$(2))_*.spef)))
 flat_spef = $(or $(call extracted_spef,$(1),$(2)),$(FLAT)/$(1).estimated.spef)
 flat_parasitics = $(if $(call extracted_spef,rudp_channel,$(1)),$(if $(call extracted_spef,rudp_sender,$(1)),extracted,mixed),$(if $(call extracted_spef,rudp_sender,$(1)),mixed,estimated))
 flat_tree = $(if $(and $(wildcard $(CHECK_BUILD_rudp_channel)/final.v),$(wildcard $(CHECK_BUILD_rudp_sender)/final.v)),1,0)
