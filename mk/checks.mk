@@ -237,6 +237,28 @@ endef
 .PHONY: clock-slew
 checks: clock-slew
 
+# Worst transition on scan_en's tree in scan shift, at every corner, against
+# the SDC's data limit. Sign-off's extraction of a corner is read where the
+# run has one, and the flow's final SPEF otherwise.
+
+SCAN_SLEW_CORNERS := slow typical fast
+scan_slew_spef = $(or $(call extracted_spef,$(1),$(2)),$(CHECK_BUILD_$(1))/final.spef)
+
+define scan_enable_slew_rules
+.PHONY: scan-enable-slew-$(1)
+scan-enable-slew: scan-enable-slew-$(1)
+scan-enable-slew-$(1):
+	@$(PYTHON) scripts/check_scan_enable_slew.py --top $(1) --sdc constraints/$(1).shift.sdc \
+	  --netlist $$(CHECK_BUILD_$(1))/final.v \
+	  --liberty $$(foreach corner,$(SCAN_SLEW_CORNERS),"$$(corner)=$$(CHECK_LIBERTY_$$(corner)) $$(call CLOCK_SLEW_VIEWS_$(1),$$(corner))") \
+	  --spef $$(foreach corner,$(SCAN_SLEW_CORNERS),$$(corner)=$$(call scan_slew_spef,$(1),$$(corner))) \
+	  --timer "$(CHECKS_TIMER)" --threads $(FLAT_THREADS) --work $(CHECKS)/scan_enable_slew
+endef
+
+.PHONY: scan-enable-slew
+checks: scan-enable-slew
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_enable_slew_rules,$(level))))
+
 # Floorplan and scan targets of both placed levels, the top's unit regions too
 checks: check-floorplan-rudp_channel check-floorplan-rudp_sender
 $(foreach level,$(CHECK_LEVELS),$(eval $(call clock_slew_rules,$(level))))
@@ -278,6 +300,20 @@ checks-selftest:
 	@echo "selftest: clock slew passes its good case"
 	@$(call expect_failure,$(PYTHON) scripts/check_clock_slew.py --top flat_block --sdc case=$(CHECK_CASES)/clock_slew_unset.sdc --netlist $(CHECK_CASES)/flat_block.v --liberty "slow=$(CHECK_LIBERTY_slow)" --timer "$(CHECKS_TIMER)" --threads 2 --work $(CHECKS)/selftest/clock_slew_unset,$(CHECKS)/selftest/clock_slew_unset.log,clock slew,mode case ($(CHECK_CASES)/clock_slew_unset.sdc) sets no set_max_transition -clock_path)
 	@$(call expect_failure,$(PYTHON) scripts/check_clock_slew.py --top flat_block --sdc case=$(CHECK_CASES)/clock_slew_tight.sdc --netlist $(CHECK_CASES)/flat_block.v --liberty "slow=$(CHECK_LIBERTY_slow)" "fast=$(CHECK_LIBERTY_fast)" --timer "$(CHECKS_TIMER)" --threads 2 --work $(CHECKS)/selftest/clock_slew_tight,$(CHECKS)/selftest/clock_slew_tight.log,clock slew,OVER capture/CLK slew)
+
+SCAN_SLEW_CASE = $(PYTHON) scripts/check_scan_enable_slew.py --top scan_top --sdc $(1) \
+  --netlist $(CHECK_CASES)/scan_block.v $(CHECK_CASES)/scan_top.v --liberty "slow=$(CHECK_LIBERTY_slow)" \
+  --spef slow=none --timer "$(CHECKS_TIMER)" --work $(CHECKS)/selftest/$(2)
+
+checks-selftest: scan-enable-slew-selftest
+.PHONY: scan-enable-slew-selftest
+scan-enable-slew-selftest:
+	@mkdir -p $(CHECKS)/selftest
+	@$(call SCAN_SLEW_CASE,$(CHECK_CASES)/scan_enable_slew.sdc,scan_slew_good) > $(CHECKS)/selftest/scan_slew_good.log 2>&1 \
+	  || { cat $(CHECKS)/selftest/scan_slew_good.log; echo "selftest: the scan enable slew check failed its good case"; exit 1; }
+	@echo "selftest: scan enable slew passes its good case"
+	@$(call expect_failure,$(call SCAN_SLEW_CASE,$(CHECK_CASES)/scan_enable_slew_tight.sdc,scan_slew_tight),$(CHECKS)/selftest/scan_slew_tight.log,scan enable slew,OVER u_block0/capture/SCE slew)
+	@$(call expect_failure,$(call SCAN_SLEW_CASE,$(CHECK_CASES)/scan_enable.sdc,scan_slew_unset),$(CHECKS)/selftest/scan_slew_unset.log,scan enable slew,sets no set_max_transition on the design)
 
 # The placement stage's scan enable tree on a case netlist: the good case
 # and two that must fail, an inverted enable pin and a slew target no size
