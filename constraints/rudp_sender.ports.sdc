@@ -8,6 +8,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Transition limits. The clock path's is the 150 ps that sign-off allows
+# clock pins at the typical corner, scaled to the slow corner.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.23 [all_clocks]
+
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set clk_ref [at_mean_arrival clk]

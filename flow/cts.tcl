@@ -81,8 +81,12 @@ foreach name [lsort [dict keys $sram_clock_pins]] {
     [$buffer findITerm A] connect $tap_net
     estimate_parasitics -placement
     set error [expr {abs([pin_arrival [get_pins $name/A_CLK]] - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $tap_net] }
-    if {$error <= $sram_lead_tolerance} break
+    # A tap whose net the new load slows past the clock limit is kept only if no other serves
+    set slow [expr {[get_property [get_pins $buffer_name/A] slew_max] > $sram_tap_slew}]
+    if {$best eq "" || $slow < [lindex $best 2] || ($slow == [lindex $best 2] && $error < [lindex $best 0])} {
+      set best [list $error $tap_net $slow]
+    }
+    if {!$slow && $error <= $sram_lead_tolerance} break
     [$buffer findITerm A] disconnect
   }
   if {$best eq ""} { error "clock tree: no tap with a load to spare for $name" }

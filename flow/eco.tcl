@@ -84,13 +84,159 @@ if {$scan_enable_hold_margin > 0} {
 report_stage_timing 9_eco_margins
 
 # Cells as routed, to tell inserted, resized and moved ones afterwards
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc cell_snapshot {} {
+  global block
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
 }
+
+# Changed cells into place, a report of them, and their nets routed again.
+# Only new and resized cells move.
+proc reroute_changes {before stubs stage} {
+  global block build min_layer max_layer
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # Changed cells and the wires of their nets
+  set lines {}
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      lappend lines "inserted $name $master"
+    } else {
+      lassign [dict get $before $name] old_master x y
+      if {$old_master ne $master} {
+        lappend lines "resized $name $old_master -> $master"
+      } elseif {[list $x $y] ne [$inst getLocation]} {
+        lappend lines "moved $name $master"
+      } else {
+        continue
+      }
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  # The nets that fed a removed cell lose their wire to it
+  foreach stub [dict keys $stubs] {
+    set net [$block findNet $stub]
+    if {$net ne "NULL"} { dict set touched $stub $net }
+  }
+  set current [dict create]
+  foreach inst [$block getInsts] { dict set current [$inst getName] 1 }
+  dict for {cell data} $before {
+    if {![dict exists $current $cell] && ![string match *FILLER* $cell]} {
+      lappend lines "removed $cell [lindex $data 0]"
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set file [open $build/reports/${stage}_changes.rpt w]
+  puts $file [join [lsort $lines] \n]
+  puts $file "[llength $lines] cells changed, [dict size $touched] nets rerouted"
+  close $file
+  puts "eco: [llength $lines] cells changed, [dict size $touched] nets rerouted"
+
+  global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt
+  set_routing_layers -signal $min_layer-$max_layer
+  detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1
+}
+
+set before [cell_snapshot]
 
 remove_fillers
 global_route -start_incremental
+
+# Worst slew at the loads of a net, over every scene
+proc load_slew {net} {
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set worst [expr {max($worst, [get_property [get_pins [$term getName]] slew_max])}]
+  }
+  return $worst
+}
+
+proc worst_driven_slew {drivers} {
+  set worst 0.0
+  foreach inst $drivers { set worst [expr {max($worst, [load_slew [driven_net $inst]])}] }
+  return $worst
+}
+
+# Each driver steps up one size of its own kind a pass, up to the largest
+# given, while a load of its net is over the target; returns the count
+proc grow_drivers {drivers target largest} {
+  regexp {_(\d+)$} $largest -> limit
+  set resized 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set grown 0
+    foreach inst $drivers {
+      if {[load_slew [driven_net $inst]] <= $target} continue
+      if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> kind size]} continue
+      if {$size >= $limit} continue
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster ${kind}_[expr {$size * 2}]]
+      $inst setDoNotTouch $touch
+      incr grown
+    }
+    incr resized $grown
+    if {!$grown} break
+  }
+  return $resized
+}
+
+# Buffers and inverters that a port reaches through buffers and inverters alone
+proc port_tree_drivers {port} {
+  global block
+  set drivers {}
+  set front [list [[$block findBTerm $port] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
+        lappend drivers $inst
+        set output [driven_net $inst]
+        if {$output ne ""} { lappend next $output }
+      }
+    }
+    set front $next
+  }
+  return $drivers
+}
+
+# The tree builder aims its slew limit at the register pins alone, so a
+# trunk net can end over the constraints' clock path limit. Its buffers and
+# inverters are resized here, ahead of the clock balance, which then
+# measures the tree as it stays.
+set clock_drivers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
+  set net [driven_net $inst]
+  if {$net ne "" && [$net getSigType] eq "CLOCK"} { lappend clock_drivers $inst }
+}
+set resized [grow_drivers $clock_drivers $clock_eco_slew sg13g2_buf_16]
+puts [format "eco: clock trees of %d buffers and inverters, %d resizes, slew up to %.3f ns at the slow corner" \
+  [llength $clock_drivers] $resized [worst_driven_slew $clock_drivers]]
 
 # Clock balance between the levels, measured again on the extracted layout
 balance_block_clocks 9_eco
@@ -115,69 +261,39 @@ while {$unloaded} {
   }
 }
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}[tool_options repair_design]
+
+# The tree is dont_touch from placement on, so repair leaves it alone. Its
+# own cells are only resized here, and no buffer is added or removed.
+set enable_drivers [port_tree_drivers $scan_enable_port]
+set resized [grow_drivers $enable_drivers $scan_enable_eco_slew [lindex $scan_enable_cells end]]
+puts [format "eco: scan enable tree of %d buffers, %d resizes, slew up to %.3f ns at the slow corner" \
+  [llength $enable_drivers] $resized [worst_driven_slew $enable_drivers]]
+
+# Both modes hold test_mode, so no scene computes the slew on its tree,
+# while sign-off's electrical check does. Its cells are sized the same way
+# with the case analysis lifted, and held again afterwards.
+set held [dict create]
+foreach mode {func shift} {
+  set_mode $mode
+  dict set held $mode [sta::pin_sim_logic_value [sta::get_port_pin [get_ports $test_mode_port]]]
+  unset_case_analysis [get_ports $test_mode_port]
+}
+set test_drivers [port_tree_drivers $test_mode_port]
+set resized [grow_drivers $test_drivers $test_mode_eco_slew sg13g2_buf_16]
+puts [format "eco: test mode tree of %d buffers and inverters, %d resizes, slew up to %.3f ns at the slow corner" \
+  [llength $test_drivers] $resized [worst_driven_slew $test_drivers]]
+dict for {mode value} $held {
+  set_mode $mode
+  set_case_analysis $value [get_ports $test_mode_port]
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+if {[llength [port_tree_drivers $scan_enable_port]] != [llength $enable_drivers]} {
+  error "eco: scan enable tree went from [llength $enable_drivers] to [llength [port_tree_drivers $scan_enable_port]] buffers"
+}
 
-# Only new and resized cells move into place
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# Changed cells and the wires of their nets
-set lines {}
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $before $name]} {
-    lappend lines "inserted $name $master"
-  } else {
-    lassign [dict get $before $name] old_master x y
-    if {$old_master ne $master} {
-      lappend lines "resized $name $old_master -> $master"
-    } elseif {[list $x $y] ne [$inst getLocation]} {
-      lappend lines "moved $name $master"
-    } else {
-      continue
-    }
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-# The nets that fed a removed cell lose their wire to it
-foreach name [dict keys $stubs] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} { dict set touched $name $net }
-}
-set current [dict create]
-foreach inst [$block getInsts] { dict set current [$inst getName] 1 }
-dict for {name data} $before {
-  if {![dict exists $current $name] && ![string match *FILLER* $name]} {
-    lappend lines "removed $name [lindex $data 0]"
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-set file [open $build/reports/9_eco_changes.rpt w]
-puts $file [join [lsort $lines] \n]
-puts $file "[llength $lines] cells changed, [dict size $touched] nets rerouted"
-close $file
-puts "eco: [llength $lines] cells changed, [dict size $touched] nets rerouted"
-
-global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt
-set_routing_layers -signal $min_layer-$max_layer
-detailed_route -output_drc $build/reports/9_eco_drc.rpt -verbose 1
+reroute_changes $before $stubs 9_eco
 
 filler_placement $fill_cells
 global_connect
@@ -187,6 +303,39 @@ check_placement
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_eco_after.spef
 read_spef $build/9_eco_after.spef
+
+# A net that repair added is sized on an estimate, and its routed wire can
+# end over the slew limit (seen at the top: an inverter resized down to
+# drive a new buffer 330 um away, 1.18 ns). Repair runs again on the
+# extracted wires, with its margins, until it changes no cell or three
+# rounds have passed.
+for {set round 2} {$round <= 4} {incr round} {
+  set before [cell_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}[tool_options repair_design]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match *FILLER* $name]} continue
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} { incr changed }
+  }
+  if {!$changed} {
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    puts "eco: round $round of repair on the extracted wires changes nothing"
+    break
+  }
+  puts "eco: round $round of repair on the extracted wires changes $changed cells"
+  reroute_changes $before {} 9_eco_round$round
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/9_eco_after.spef
+  read_spef $build/9_eco_after.spef
+}
 report_stage_timing 9_eco_with_margins
 foreach mode {func shift} {
   set_mode $mode

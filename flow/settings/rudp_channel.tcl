@@ -40,13 +40,16 @@ set port_buffer_cell sg13g2_buf_4
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
-# scan_en's tree: groups of the kit's fanout limit, no load more than 2 mm
-# from its driver, and sizes for 0.6 ns of slew at the slow corner, well
-# inside the kit's limit of 2.5 ns
+# scan_en's tree: groups of the kit's fanout limit, no load more than 1 mm
+# from its driver, and sizes for 0.5 ns of slew at the slow corner on the
+# placement estimate. Sign-off's extraction at that corner reads the
+# routed tree's slowest nets up to 1.2 times higher, which leaves about
+# 0.6 ns against the 1.0 ns limit. At 2 mm the port buffer's own net,
+# over 1.1 mm long, stays above 0.5 ns at the largest buffer.
 set scan_enable_fanout 8
-set scan_enable_reach 2000.0
+set scan_enable_reach 1000.0
 set scan_enable_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set scan_enable_slew 0.6
+set scan_enable_slew 0.5
 
 # Spare cells, created after global placement: the mix of one cluster
 # (name, cell, count), its tie cell and the tie's fanout limit. Inputs are
@@ -76,12 +79,17 @@ set spare_clusters 14
 # lead the registers, and hold into the SRAMs keeps a margin.
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# The tree's slew target, a little under the constraints' clock path
+# limit of 0.23 ns, for sign-off's higher RC on the trunk
+set cts_max_slew 0.22
 set sram_clock_lead 0.5
 set sram_clock_buffer sg13g2_buf_8
 set sram_buffer_delay 0.12
 set clock_wire_delay 0.0002
 set sram_tap_tries 12
 set sram_lead_tolerance 0.05
+# SRAM clock taps at most 0.18 ns of slew on the placement estimate
+set sram_tap_slew 0.18
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
 
@@ -104,7 +112,15 @@ set eco_hold_margin 0.0
 # maximum, about 11% more, so slew and load keep that much in hand
 set eco_slew_margin 15
 set eco_cap_margin 15
+# Clock trees to 0.19 ns at the flow's extraction, which sign-off's slow
+# corner reads up to 1.22 times higher
+set clock_eco_slew 0.19
+# test_mode's tree to 0.8 ns there, against the 1.0 ns data limit
+set test_mode_eco_slew 0.8
 set port_hold_inputs {}
 set port_hold_margin 0.0
 set scan_enable_clocks {clk}
 set scan_enable_hold_margin 0.0
+# Sign-off's slow corner reads the tree's slowest nets up to 1.16 times
+# higher than the flow's extraction
+set scan_enable_eco_slew 0.52

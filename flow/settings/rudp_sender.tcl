@@ -71,13 +71,14 @@ set port_buffer_cell sg13g2_buf_4
 set place_density 0.50
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
-# scan_en's tree as in the partition, but for 0.7 ns of slew. Its first
-# net runs about 1.3 mm along the strip to each side of the port, and that
-# wire alone gives 0.65 ns at the placement estimate.
+# scan_en's tree as in the partition, but with repeaters every 1 mm. Its
+# first net runs about 1.3 mm along the strip to each side of the port,
+# and that wire alone gives 0.65 ns at the placement estimate, more than
+# the 0.5 ns target.
 set scan_enable_fanout 8
-set scan_enable_reach 2000.0
+set scan_enable_reach 1000.0
 set scan_enable_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set scan_enable_slew 0.7
+set scan_enable_slew 0.5
 
 # Spare cells, created after global placement: the mix of one cluster
 # (name, cell, count), its tie cell and the tie's fanout limit. Inputs are
@@ -107,12 +108,17 @@ set spare_band_clusters 1
 # lead the registers, and hold into the SRAMs keeps a margin.
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# The tree's slew target, a little under the constraints' clock path
+# limit of 0.23 ns, for sign-off's higher RC on the trunk
+set cts_max_slew 0.22
 set sram_clock_lead 0.5
 set sram_clock_buffer sg13g2_buf_8
 set sram_buffer_delay 0.12
 set clock_wire_delay 0.0002
 set sram_tap_tries 12
 set sram_lead_tolerance 0.05
+# SRAM clock taps at most 0.18 ns of slew on the placement estimate
+set sram_tap_slew 0.18
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
 
@@ -136,19 +142,26 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 # both levels, so the top keeps 0.2 ns. The flow extracts at nominal RC,
 # and sign-off's slow corner at its maximum, about 11% more, which on the
 # top's long wires reads setup 0.34 to 0.44 ns worse (runs scanen-0 and
-# spares-1), so setup, slew and load keep a margin here.
-set eco_setup_margin 0.3
+# spares-1, and 0.42 ns on the intake's in_ready path in run g1-limits-3),
+# so setup, slew and load keep a margin here.
+set eco_setup_margin 0.5
 set eco_hold_margin 0.0
 set eco_slew_margin 15
 set eco_cap_margin 15
+# Clock trees to 0.19 ns at the flow's extraction, which sign-off's slow
+# corner reads up to 1.22 times higher
+set clock_eco_slew 0.19
+# test_mode's tree to 0.8 ns there, against the 1.0 ns data limit
+set test_mode_eco_slew 0.8
 set port_hold_inputs {in_valid in_data[*] in_last ack_valid ack_data[*] ack_last mac*_ready}
 set port_hold_margin 0.2
 # scan_en's paths into the top's flops read tighter flat than at the top
 # alone, for the same reason. They need no margin in this stage, because
-# the repair may not change the enable's tree, and the tree's own depth
+# the repair only resizes the enable's tree, and the tree's own depth
 # gives them over 0.6 ns of hold at the fast corner either way.
 set scan_enable_clocks {clk ring_clk}
 set scan_enable_hold_margin 0.0
+set scan_enable_eco_slew 0.52
 
 # Clock balance of the partitions' registers to the top's own, at the tree
 # and after routing: buffers in front of each partition's clock pin until
