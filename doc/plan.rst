@@ -160,6 +160,54 @@ inside the partition, setup uncertainty included, which is an input delay
 of 8.333 - 1.5 = 6.833 ns and leaves 1.25 ns of logic and wire. The top
 then has 1.433 ns beyond the MAC's 5.4 ns for its port buffer and wire.
 
+Transition limits
+-----------------
+
+Both levels set two transition limits in every mode, in their
+``*.ports.sdc``: 1.0 ns on data, about 12% of the 8.333 ns period, and
+0.23 ns on clock paths. The library alone would allow 2.5 ns. Both limits
+hold at every corner, so the slow corner decides them.
+
+The clock path limit comes from sign-off's clock check, which holds the
+register clock pins to 150 ps at the typical corner. The kit's clock
+buffers switch about 1.5 times slower at the slow corner than at the
+typical one. For example, sg13g2_buf_8 with a 0.17 ns input and 0.31 pF
+gives 0.258 ns at slow, 0.168 ns at typical and 0.109 ns at fast, so
+150 ps at typical is 0.23 ns at slow. A clock pin that meets the limit at
+the slow corner then meets sign-off's check. The tree builder would take
+the limit as its own target. It gets 0.22 ns instead, because sign-off's
+slow corner reads the long nets of the top's trunk up to 1.22 times
+higher than the flow does. The routed trees of release 1.2 (run
+release-5, sign-off's extraction, worst pin of the clock network) show
+what the limit asks for:
+
+============== ========= =========== ======== ==================================
+Level          slow      typical     fast     Worst pin
+============== ========= =========== ======== ==================================
+partition      0.172 ns  0.109 ns    0.076 ns a leaf buffer's input
+top            0.560 ns  0.408 ns    0.316 ns the FIFO SRAM's clock buffer input
+============== ========= =========== ======== ==================================
+
+The partition's tree already met the limit. The top's did not, because
+its SRAM clock buffers were hung on tree nets after the tree was built,
+and one of them on a 0.52 pF net behind an sg13g2_buf_8. The clock tree
+stage now refuses a tap whose net would exceed 0.18 ns on the placement
+estimate, and post-route repair resizes the tree's own buffers and
+inverters until their loads see 0.19 ns on the flow's extraction.
+
+In ``shift`` the 1.0 ns data limit also covers ``scan_en``. The placement
+stage sizes its tree for 0.5 ns on the placement estimate, with no load
+more than 1 mm from its driver, because at 2 mm the port buffer's own
+net stays above 0.5 ns at the largest buffer. On the routed trees of
+release 1.2, sign-off's slow corner read the slowest enable nets up to
+1.22 times higher than the placement estimate and 1.16 times higher than
+the flow's extraction, so 0.5 ns becomes about 0.6 ns at sign-off.
+Post-route repair only resizes the tree's cells, to 0.52 ns on the flow's
+extraction, and never adds or removes one. ``test_mode`` is held in both
+modes, so no repair computes its slew, while sign-off's electrical check
+does. Post-route repair resizes its buffers to 0.8 ns with the case
+analysis lifted.
+
 Floorplan
 ---------
 
