@@ -177,7 +177,7 @@ gives 0.258 ns at slow, 0.168 ns at typical and 0.109 ns at fast, so
 the slow corner then meets sign-off's check. The tree builder would take
 the limit as its own target. It gets 0.22 ns instead, because sign-off's
 slow corner reads the long nets of the top's trunk up to 1.22 times
-higher than the flow does. The routed trees of release 1.2 (run
+higher than the flow does (run g1-limits-5). The routed trees of release 1.2 (run
 release-5, sign-off's extraction, worst pin of the clock network) show
 what the limit asks for:
 
@@ -191,9 +191,12 @@ top            0.560 ns  0.408 ns    0.316 ns the FIFO SRAM's clock buffer input
 The partition's tree already met the limit. The top's did not, because
 its SRAM clock buffers were hung on tree nets after the tree was built,
 and one of them on a 0.52 pF net behind an sg13g2_buf_8. The clock tree
-stage now refuses a tap whose net would exceed 0.18 ns on the placement
-estimate, and post-route repair resizes the tree's own buffers and
-inverters until their loads see 0.19 ns on the flow's extraction.
+stage now takes a tap whose net would then exceed 0.18 ns on the
+placement estimate only when no other tap serves, and post-route repair
+resizes the tree's own buffers and inverters until their loads see
+0.19 ns on the flow's extraction. In run g1-limits-9 the worst clock
+network pins read 0.195 ns (partition) and 0.207 ns (top) at slow, and
+sign-off's register clock pins 122 and 129 ps at typical.
 
 In ``shift`` the 1.0 ns data limit also covers ``scan_en``. The placement
 stage sizes its tree for 0.5 ns on the placement estimate, with no load
