@@ -86,7 +86,10 @@ Open points
 - Clock pins at the typical corner went from 68 and 78 ps to 122 and
   129 ps, because the tree builder now works to a target and spends fewer
   buffers. That is within sign-off's 150 ps, but slower edges cost the
-  flops' internal power. Workload power was not run.
+  flops' internal power. Sign-off's power check on the partition alone
+  (``--only power``) gave 8.662 mW against release-5's 8.996 mW, with
+  none of release 1.3's power work in this branch. The top's power was
+  not run.
 - The partition's SRAM clocks lead its registers by 0.315 ns against the
   planned 0.5 ns. No tap with an early arrival has a load to spare under
   the fanout limit, with or without the new tap slew rule.
