@@ -89,9 +89,11 @@ Open points
   flops' internal power. Sign-off's power check on the partition alone
   (``--only power``) gave 8.662 mW against release-5's 8.996 mW, with
   none of release 1.3's power work in this branch. The top's power check
-  gave 34.579 mW, but it found no power figure of the partition in the
-  build, which held an early sign-off run, so that figure leaves the four
-  partitions out and cannot be compared with release-5's 70.25 mW.
+  gave 34.579 mW and noted that it had only Liberty's power for
+  ``rudp_channel``, even after a power-only run of the partition. Its
+  macro power is 19.1 mW against release-5's 55.1 mW, about four times
+  the partition's 9.0 mW less, so the figure leaves the partitions out
+  and cannot be compared with release-5's 70.25 mW.
 - The partition's SRAM clocks lead its registers by 0.315 ns against the
   planned 0.5 ns. No tap with an early arrival has a load to spare under
   the fanout limit, with or without the new tap slew rule.
