@@ -19,7 +19,10 @@ Results
 
 Slews are the worst pin at each corner, slow / typical / fast, on
 sign-off's extraction. Data counts every pin outside the clock network,
-and the clock column every pin inside it, trunk nets included.
+and the clock column every pin inside it, trunk nets included. Both were
+read in a timer session of its own over every pin of the final netlists,
+which is not a script of the project. The ``scan_en`` rows come from the
+project's check, and the register clock pins from sign-off.
 
 =================================== ========================= =========================
 Figure                              release-5                 g1-limits-9
@@ -81,8 +84,9 @@ Open points
 - The partition's sign-off setup slack fell from +0.180 to +0.040 ns, on
   the same path as before, ``mac_ready`` into the output buffer's clock
   gate. The gate's clock now leads the mean register arrival, which the
-  budget counts from, by 0.654 ns instead of 0.541 ns. The partition alone in
-  ``shift`` has +0.057 ns of setup and +0.020 ns of hold at the fast corner.
+  budget counts from, by 0.654 ns instead of 0.541 ns. The partition
+  alone in ``shift`` has +0.057 ns of setup, and +0.020 ns of hold at the
+  fast corner.
 - Clock pins at the typical corner went from 68 and 78 ps to 122 and
   129 ps, because the tree builder now works to a target and spends fewer
   buffers. That is within sign-off's 150 ps, but slower edges cost the
