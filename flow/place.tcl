@@ -28,6 +28,7 @@ foreach group [$block getGroups] {
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 source flow/spare_cells.tcl
+source flow/clone_gates.tcl
 
 # The revision cells have one load or none, so global placement can leave
 # them on their region's edge, from where legalization takes some out.

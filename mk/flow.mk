@@ -74,7 +74,7 @@ build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
 $(call pnr_stage,$(1),2_floorplan,flow/floorplan_$(1).tcl,build/$(1)/1_synth.v signoff/$(1).limits.toml $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),3_scan,flow/scan_insert.tcl,build/$(1)/2_floorplan.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),4_pdn,flow/pdn_$(1).tcl,build/$(1)/3_scan.odb $$(BLOCK_VIEWS_$(1)))
-$(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stitch.tcl flow/spare_cells.tcl flow/scan_enable_tree.tcl $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stitch.tcl flow/spare_cells.tcl flow/clone_gates.tcl flow/scan_enable_tree.tcl $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),6_cts,flow/cts.tcl,build/$(1)/5_place.odb $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LATENCY_$(1)))
 $(call pnr_stage,$(1),7_grt,flow/global_route.tcl,build/$(1)/6_cts.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),8_route,flow/detail_route.tcl,build/$(1)/7_grt.odb $$(BLOCK_VIEWS_$(1)))
@@ -155,9 +155,13 @@ pictures: runs/rudp_channel.png runs/rudp_sender.png
 # Equivalence of the partition's placed netlist with its RTL. Scan outputs
 # are left out and scan_en held at 0. test_mode is held at 0 too, because
 # it forces open the clock gates that synthesis put in place of enables.
+# The checker finds no partner for the placement's gate clones and gives
+# no answer, so each clone is merged into its gate first, once its inputs
+# are shown to be the gate's own through buffers.
 .PHONY: equiv-rudp_channel
 equiv-rudp_channel: build/rudp_channel/5_place.odb
-	$(EQUIV_RUN) --top rudp_channel --netlist build/rudp_channel/5_place.v \
+	$(PYTHON) scripts/merge_gate_clones.py build/rudp_channel/5_place.v build/rudp_channel/5_place_merged.v
+	$(EQUIV_RUN) --top rudp_channel --netlist build/rudp_channel/5_place_merged.v \
 	  --hints build/rudp_channel/synth_hints --lib $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) \
 	  --rtl $(RTL) --remove-port scan_out --hold scan_en test_mode --clock clk \
 	  --threads $(THREADS) --work build/rudp_channel/equiv

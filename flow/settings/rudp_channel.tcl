@@ -40,6 +40,17 @@ set port_buffer_cell sg13g2_buf_4
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
+# Clock gates are cloned after global placement, so that none drives more
+# registers than one leaf of the tree and the tree behind a gate stays one
+# buffer deep
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_output GCLK
+set gate_cluster_size 8
+# The MAC output gate takes its enable from mac_ready, which arrives 1.5 ns
+# before the edge. Each clone would be one more load on that net, so the
+# gate drives its 33 registers alone as the RTL intends.
+set clock_gates_whole {u_builder.u_mac_buffer.u_output_gate.u_cell}
+
 # scan_en's tree: groups of the kit's fanout limit, no load more than 2 mm
 # from its driver, and sizes for 0.6 ns of slew at the slow corner, well
 # inside the kit's limit of 2.5 ns

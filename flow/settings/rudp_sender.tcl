@@ -71,6 +71,14 @@ set port_buffer_cell sg13g2_buf_4
 set place_density 0.50
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
+# Clock gates are cloned after global placement, so that none drives more
+# registers than one leaf of the tree and the tree behind a gate stays one
+# buffer deep
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_output GCLK
+set gate_cluster_size 8
+set clock_gates_whole {}
+
 # scan_en's tree as in the partition, but for 0.7 ns of slew. Its first
 # net runs about 1.3 mm along the strip to each side of the port, and that
 # wire alone gives 0.65 ns at the placement estimate.
