@@ -248,3 +248,156 @@ proc make_level_tracks {} {
   make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
+
+# Rising arrival of a clock pin in each scene, in ns, midway between the
+# early and the late path as sign-off counts latency
+proc scene_arrivals {pin} {
+  set times {}
+  set found {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> scene]} continue
+      dict set times $scene $side [expr {[$path arrival] * 1e9}]
+    }
+    $paths finish
+  }
+  foreach scene [dict keys $times] {
+    dict set found $scene [expr {([dict get $times $scene min] + [dict get $times $scene max]) / 2}]
+  }
+  return $found
+}
+
+proc mean_of {values} {
+  if {![llength $values]} { return "" }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Register clock pins behind a clock net, through the tree's buffers and
+# inverters, which are counted in a variable if one is named; another
+# clock gate ends the walk
+proc clock_sinks {pin {buffer_count ""}} {
+  global clock_gate_cell
+  if {$buffer_count ne ""} { upvar $buffer_count buffers }
+  set sinks {}
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set master [get_property $cell ref_name]
+    if {$master eq $clock_gate_cell} continue
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      if {$buffer_count ne ""} { incr buffers }
+      lappend sinks {*}[clock_sinks [get_pins -of_objects $cell -filter "direction == output"] buffers]
+    } elseif {[get_property $load is_clock]} {
+      lappend sinks $load
+    }
+  }
+  return $sinks
+}
+
+# Clock gates of the level, each with the register clock pins behind it
+proc clock_gate_groups {} {
+  global clock_gate_cell
+  set groups {}
+  foreach gate [get_cells -quiet -filter "ref_name == $clock_gate_cell" *] {
+    set buffers 0
+    set sinks [clock_sinks [get_pins -of_objects $gate -filter "direction == output"] buffers]
+    lappend groups [list $gate $sinks $buffers]
+  }
+  return $groups
+}
+
+# How much earlier the gate's clock pin sees the edge than the mean of its registers
+proc gate_lead {gate sinks scene} {
+  set times {}
+  foreach pin $sinks { lappend times [dict get [scene_arrivals $pin] $scene] }
+  if {![llength $times]} { error "clock gates: [get_full_name $gate] drives no register" }
+  set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
+  return [expr {[mean_of $times] - [dict get [scene_arrivals $clock_pin] $scene]}]
+}
+
+# Each gate's enable keeps the gate's lead in hand through setup repair,
+# as extra setup uncertainty on the gate's clock pin. Without it repair
+# stops at zero slack, and the report then flags the gate.
+proc set_gate_enable_margins {on} {
+  global setup_uncertainty
+  set margins {}
+  foreach group [clock_gate_groups] {
+    lassign $group gate sinks
+    set margin [expr {$on ? max(0.0, [gate_lead $gate $sinks func_slow]) : 0.0}]
+    lappend margins [get_pins -of_objects $gate -filter "name == CLK"] $margin
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach {pin margin} $margins { set_clock_uncertainty -setup [expr {$setup_uncertainty + $margin}] $pin }
+  }
+}
+
+# Enable setup slack at every clock gate in one scene, by gate name
+proc gate_enable_slacks {gates scene} {
+  global clock_gate_cell
+  set pins [get_pins -of_objects $gates -filter "name == GATE"]
+  with_output_to_variable text {report_checks -path_delay max -to $pins -scenes $scene -group_path_count 1000000 \
+    -endpoint_path_count 1 -format end -digits 3 -no_line_splits}
+  set slacks {}
+  foreach line [split $text \n] {
+    if {![regexp "^(\\S+)/GATE \\($clock_gate_cell\\)\\s+\\S+\\s+\\S+\\s+(-?\[0-9.\]+) " $line -> name slack]} continue
+    dict set slacks $name $slack
+  }
+  return $slacks
+}
+
+# Clock gates of a level: registers behind each gate, enable slack at the
+# gate, the gate's lead over its registers and their skew against the mean
+# of every register, at the slow and fast corners of func; with the count
+# of clock buffers and the mean insertion delay. The table goes to
+# reports/STAGE_gates.tsv for scripts/clock_gates.py.
+proc report_clock_gates {stage} {
+  global build level
+  set corners {slow fast}
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    lappend registers $pin
+  }
+  set all {}
+  foreach pin $registers {
+    dict for {scene time} [scene_arrivals $pin] { dict lappend all $scene $time }
+  }
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    set net [driven_net $inst]
+    if {$net ne "" && [$net getSigType] eq "CLOCK"} { incr buffers }
+  }
+
+  set groups [clock_gate_groups]
+  set gates [lmap group $groups { lindex $group 0 }]
+  set gated_buffers [tcl::mathop::+ 0 {*}[lmap group $groups { lindex $group 2 }]]
+  set slacks {}
+  foreach corner $corners { dict set slacks $corner [gate_enable_slacks $gates func_$corner] }
+  set file [open $build/reports/${stage}_gates.tsv w]
+  puts $file "# level $level stage $stage"
+  puts $file "# registers [llength $registers] clock_buffers $buffers gated_buffers $gated_buffers clock_gates [llength $groups]"
+  foreach corner $corners {
+    puts $file [format "# mean_insertion_%s %.3f" $corner [mean_of [dict get $all func_$corner]]]
+  }
+  puts $file [join {gate registers slack_slow slack_fast lead_slow lead_fast skew_slow skew_fast} \t]
+  foreach group $groups {
+    lassign $group gate sinks
+    set name [get_full_name $gate]
+    set row [list $name [llength $sinks]]
+    foreach corner $corners {
+      if {![dict exists [dict get $slacks $corner] $name]} { error "clock gates: no enable slack for $name at $corner" }
+      lappend row [dict get $slacks $corner $name]
+    }
+    foreach corner $corners { lappend row [format %.3f [gate_lead $gate $sinks func_$corner]] }
+    foreach corner $corners {
+      set times [lmap pin $sinks { dict get [scene_arrivals $pin] func_$corner }]
+      lappend row [format %.3f [expr {[mean_of $times] - [mean_of [dict get $all func_$corner]]}]]
+    }
+    puts $file [join $row \t]
+  }
+  close $file
+  puts "$stage clock gates: [llength $groups] gates, $buffers clock buffers, table in $build/reports/${stage}_gates.tsv"
+}

@@ -111,7 +111,9 @@ repair_design {*}[tool_options repair_design]
 
 # Setup, then hold
 estimate_parasitics -placement
+set_gate_enable_margins 1
 repair_timing -setup -setup_margin $setup_margin
+set_gate_enable_margins 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -130,6 +132,7 @@ puts "clock tree: $spare_flops spare flops kept and fixed"
 estimate_parasitics -placement
 report_stage_timing 6_cts
 report_clock_tree 6_cts
+report_clock_gates 6_cts
 report_checks -path_delay max -scenes func_slow -group_path_count 10 -format full_clock_expanded > $build/reports/6_cts_setup.rpt
 report_checks -path_delay min -scenes func_fast -group_path_count 10 -format full_clock_expanded > $build/reports/6_cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_cts_electrical.rpt

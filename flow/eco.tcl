@@ -115,7 +115,9 @@ while {$unloaded} {
   }
 }
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}[tool_options repair_design]
+set_gate_enable_margins 1
 repair_timing -setup -setup_margin $eco_setup_margin
+set_gate_enable_margins 0
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells move into place
@@ -197,5 +199,6 @@ foreach mode {func shift} {
 set_block_port_hold 0.0
 report_stage_timing 9_eco
 report_port_paths 9_eco_ports_after
+report_clock_gates 9_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/9_eco_electrical.rpt
 save_stage 9_eco

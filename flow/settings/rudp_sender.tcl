@@ -121,6 +121,7 @@ set sram_buffer_delay 0.12
 set clock_wire_delay 0.0002
 set sram_tap_tries 12
 set sram_lead_tolerance 0.05
+set setup_uncertainty 0.25
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
 
