@@ -250,15 +250,17 @@ proc make_level_tracks {} {
 }
 
 # Rising arrival of a clock pin in each scene, in ns, midway between the
-# early and the late path as sign-off counts latency
-proc scene_arrivals {pin} {
+# early and the late path as sign-off counts latency; the clock's name goes
+# to a variable if one is named
+proc scene_arrivals {pin {clock_name ""}} {
+  if {$clock_name ne ""} { upvar $clock_name clock }
   set times {}
   set found {}
   foreach side {min max} {
     set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> scene]} continue
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene clock]} continue
       dict set times $scene $side [expr {[$path arrival] * 1e9}]
     }
     $paths finish
@@ -349,10 +351,11 @@ proc gate_enable_slacks {gates scene} {
 
 # Clock gates of a level: registers behind each gate, enable slack at the
 # gate, the gate's lead over its registers and their skew against the mean
-# of every register, at the slow and fast corners of func; with the count
-# of clock buffers and the mean insertion delay. The table goes to
-# reports/STAGE_gates.tsv for scripts/clock_gates.py.
-proc report_clock_gates {stage} {
+# of every register on the same clock, at the slow and fast corners of
+# func; with the count of clock buffers and the mean insertion delay of the
+# main clock. The table goes to reports/STAGE_gates.tsv for
+# scripts/clock_gates.py.
+proc report_clock_gates {stage {main_clock clk}} {
   global build level
   set corners {slow fast}
   set registers {}
@@ -362,7 +365,11 @@ proc report_clock_gates {stage} {
   }
   set all {}
   foreach pin $registers {
-    dict for {scene time} [scene_arrivals $pin] { dict lappend all $scene $time }
+    dict for {scene time} [scene_arrivals $pin clock] { dict lappend all $clock,$scene $time }
+  }
+  foreach key [dict keys $all] {
+    if {![string match $main_clock,* $key]} continue
+    set main_registers [llength [dict get $all $key]]
   }
   set buffers 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -379,8 +386,9 @@ proc report_clock_gates {stage} {
   set file [open $build/reports/${stage}_gates.tsv w]
   puts $file "# level $level stage $stage"
   puts $file "# registers [llength $registers] clock_buffers $buffers gated_buffers $gated_buffers clock_gates [llength $groups]"
+  puts $file "# main_clock $main_clock main_registers $main_registers"
   foreach corner $corners {
-    puts $file [format "# mean_insertion_%s %.3f" $corner [mean_of [dict get $all func_$corner]]]
+    puts $file [format "# mean_insertion_%s %.3f" $corner [mean_of [dict get $all $main_clock,func_$corner]]]
   }
   puts $file [join {gate registers slack_slow slack_fast lead_slow lead_fast skew_slow skew_fast} \t]
   foreach group $groups {
@@ -392,9 +400,10 @@ proc report_clock_gates {stage} {
       lappend row [dict get $slacks $corner $name]
     }
     foreach corner $corners { lappend row [format %.3f [gate_lead $gate $sinks func_$corner]] }
+    scene_arrivals [get_pins -of_objects $gate -filter "name == CLK"] clock
     foreach corner $corners {
       set times [lmap pin $sinks { dict get [scene_arrivals $pin] func_$corner }]
-      lappend row [format %.3f [expr {[mean_of $times] - [mean_of [dict get $all func_$corner]]}]]
+      lappend row [format %.3f [expr {[mean_of $times] - [mean_of [dict get $all $clock,func_$corner]]}]]
     }
     puts $file [join $row \t]
   }

@@ -45,7 +45,7 @@ def read_table(path):
             rows.append(row)
     if header is None:
         raise TableError(f"{path}: no column line")
-    for name in ("level", "stage", "clock_gates", "clock_buffers", "gated_buffers", "registers", "mean_insertion_slow", "mean_insertion_fast"):
+    for name in ("level", "stage", "clock_gates", "clock_buffers", "gated_buffers", "registers", "main_clock", "mean_insertion_slow", "mean_insertion_fast"):
         if name not in figures:
             raise TableError(f"{path}: figure {name} is missing")
     if int(figures["clock_gates"]) != len(rows):
@@ -54,7 +54,8 @@ def read_table(path):
 
 
 def margin(row):
-    """Least of enable slack less the gate's lead, over both corners."""
+    """Least of enable slack less the gate's lead, over both corners. The slack is taken with
+    propagated clocks, so it already pays the lead once, and a gate must keep that much again."""
     return min(row[f"slack_{corner}"] - row[f"lead_{corner}"] for corner in CORNERS)
 
 
@@ -69,7 +70,7 @@ def report(figures, rows, count):
         f"{figures['level']} after {figures['stage']}: {len(rows)} clock gates, "
         f"{sum(row['registers'] for row in rows)} of {figures['registers']} registers gated, "
         f"{figures['clock_buffers']} clock buffers ({figures['gated_buffers']} of them behind gates)",
-        f"  mean insertion delay {float(figures['mean_insertion_slow']):.3f} ns slow, "
+        f"  mean insertion delay of {figures['main_clock']} {float(figures['mean_insertion_slow']):.3f} ns slow, "
         f"{float(figures['mean_insertion_fast']):.3f} ns fast",
     ]
     if rows:
