@@ -48,7 +48,7 @@ synth-rudp_sender_eco: $(ECO_BUILD)/1_synth.v
 $(ECO_BUILD)/1_synth.v: eco-src $(ECO_BASE)/final.odb FORCE
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(STAMP) $(ECO_BUILD)/1_synth.stamp --log $(ECO_BUILD)/logs/1_synth.log --env THREADS \
-	  --inputs tools/synth.tcl $(ECO_RTL) $(SDC_rudp_sender) $(BLOCK_VIEWS_rudp_sender) \
+	  --inputs tools/synth.tcl flow/settings/rudp_sender.tcl $(ECO_RTL) $(SDC_rudp_sender) $(BLOCK_VIEWS_rudp_sender) \
 	  --outputs $@ \
 	  -- env SYNTH_TOP=rudp_sender SYNTH_OUT=$(ECO_BUILD) SYNTH_THREADS=$(THREADS) \
 	     SYNTH_CELL_LIB=$(CELL_LIB_SLOW) SYNTH_MACRO_LIBS=$(SRAM_LIB_SLOW) \
@@ -56,7 +56,7 @@ $(ECO_BUILD)/1_synth.v: eco-src $(ECO_BASE)/final.odb FORCE
 	     SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) \
 	     SYNTH_MACRO_LEFS="$(SRAM_LEF) $(BLOCK_LEFS_rudp_sender)" \
 	     SYNTH_BLACKBOXES="$(BLACKBOXES_rudp_sender)" SYNTH_RESETS="$(RESETS_rudp_sender)" SYNTH_RTL="$(ECO_RTL)" \
-	     SYNTH_SDC=$(word 1,$(SDC_rudp_sender)) $(SYNTH_RUN)
+	     SYNTH_SDC=$(word 1,$(SDC_rudp_sender)) SYNTH_SETTINGS=flow/settings/rudp_sender.tcl $(SYNTH_RUN)
 	@$(PYTHON) scripts/count_cells.py $@ | tee $(ECO_BUILD)/reports/1_synth_cells.txt
 
 # The edit on the base's final database, and the list of changed nets

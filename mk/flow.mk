@@ -60,7 +60,7 @@ synth-$(1): build/$(1)/1_synth.v
 build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	$$(STAMP) build/$(1)/1_synth.stamp --log build/$(1)/logs/1_synth.log --env THREADS \
-	  --inputs tools/synth.tcl $$(RTL) $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) \
+	  --inputs tools/synth.tcl flow/settings/$(1).tcl $$(RTL) $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) \
 	  --outputs build/$(1)/1_synth.v \
 	  -- env SYNTH_TOP=$(1) SYNTH_OUT=build/$(1) SYNTH_THREADS=$$(THREADS) \
 	     SYNTH_CELL_LIB=$$(CELL_LIB_SLOW) SYNTH_MACRO_LIBS=$$(SRAM_LIB_SLOW) \
@@ -68,7 +68,7 @@ build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
 	     SYNTH_TECH_LEF=$$(TECH_LEF) SYNTH_CELL_LEF=$$(CELL_LEF) \
 	     SYNTH_MACRO_LEFS="$$(SRAM_LEF) $$(BLOCK_LEFS_$(1))" \
 	     SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_RESETS="$$(RESETS_$(1))" SYNTH_RTL="$$(RTL)" \
-	     SYNTH_SDC=$$(word 1,$$(SDC_$(1))) $$(SYNTH_RUN)
+	     SYNTH_SDC=$$(word 1,$$(SDC_$(1))) SYNTH_SETTINGS=flow/settings/$(1).tcl $$(SYNTH_RUN)
 	@$$(PYTHON) scripts/count_cells.py build/$(1)/1_synth.v | tee build/$(1)/reports/1_synth_cells.txt
 
 $(call pnr_stage,$(1),2_floorplan,flow/floorplan_$(1).tcl,build/$(1)/1_synth.v signoff/$(1).limits.toml $$(BLOCK_VIEWS_$(1)))

@@ -50,6 +50,11 @@ set gate_cluster_size 8
 # before the edge. Each clone would be one more load on that net, so the
 # gate drives its 33 registers alone as the RTL intends.
 set clock_gates_whole {u_builder.u_mac_buffer.u_output_gate.u_cell}
+# Registers that synthesis leaves ungated, as patterns of their names
+# (u_unit.register*). They keep their enable multiplexer and the tree's
+# mean clock, for the launch registers of paths where a gate's skew would
+# cost more slack than the path has.
+set ungated_registers {}
 
 # scan_en's tree: groups of the kit's fanout limit, no load more than 2 mm
 # from its driver, and sizes for 0.6 ns of slew at the slow corner, well

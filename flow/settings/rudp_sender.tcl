@@ -78,6 +78,11 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_output GCLK
 set gate_cluster_size 8
 set clock_gates_whole {}
+# Registers that synthesis leaves ungated, as patterns of their names
+# (u_unit.register*). They keep their enable multiplexer and the tree's
+# mean clock, for the launch registers of paths where a gate's skew would
+# cost more slack than the path has.
+set ungated_registers {}
 
 # scan_en's tree as in the partition, but for 0.7 ns of slew. Its first
 # net runs about 1.3 mm along the strip to each side of the port, and that
