@@ -27,8 +27,20 @@ foreach block $::env(SYNTH_BLACKBOXES) { read_rtl -blackbox $block }
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 set_reset_inputs $::env(SYNTH_RESETS)
 
-# Instantiated gates stay, enables of four bits or more get one of their own
+# Instantiated gates stay, enables of four bits or more get one of their own.
+# Registers that the level's layout settings list as ungated keep their
+# enable multiplexer. Only that one braced list is taken from the file.
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+if {[info exists ::env(SYNTH_SETTINGS)]} {
+  set settings_file [open $::env(SYNTH_SETTINGS)]
+  set settings_text [read $settings_file]
+  close $settings_file
+  if {![regexp -lineanchor {^set ungated_registers \{([^\}]*)\}} $settings_text -> ungated]} {
+    error "synthesis: no list of ungated registers in $::env(SYNTH_SETTINGS)"
+  }
+  if {[llength $ungated]} { set_clock_gating -except $ungated }
+  puts "synthesis: [llength $ungated] patterns of registers left ungated"
+}
 
 read_sdc -read_dir /opt/signoff [lindex $::env(SYNTH_SDC) 0]
 synthesize -effort high -stages $out/synth_stages
