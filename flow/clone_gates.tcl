@@ -1,5 +1,5 @@
 # Clock gate clones, one for each leaf cluster of registers. Sourced by the
-# placement stage after global placement, before legalization.
+# placement stage after global placement and repair, before legalization.
 
 set block [ord::get_db_block]
 
@@ -29,8 +29,20 @@ proc cluster_centre {sinks} {
   return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
+# Enable slack of each gate on the placement estimate
+estimate_parasitics -placement
+proc enable_slack {gate} {
+  global clock_gate_cell
+  set pin [get_pins -quiet [$gate getName]/GATE]
+  if {![llength $pin]} { error "clock gates: no enable pin on [$gate getName]" }
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF"} { return 1e9 }
+  return $slack
+}
+
 set gates_before 0
 set clones 0
+set kept 0
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_cell} { lappend gates [list [$inst getName] $inst] }
@@ -49,9 +61,15 @@ foreach entry [lsort -index 0 $gates] {
   }
   if {[llength $sinks] <= $gate_cluster_size || [llength [$net getBTerms]]} continue
   if {[lsearch -exact $clock_gates_whole [$gate getName]] >= 0} {
-    puts "clock gates: [$gate getName] kept whole with [llength $sinks] registers"
+    puts "clock gates: [$gate getName] kept whole with [llength $sinks] registers, as the settings ask"
     continue
   }
+  set slack [enable_slack $gate]
+  if {$slack >= $gate_clone_slack} {
+    incr kept
+    continue
+  }
+  puts [format "clock gates: %s cloned, %d registers, enable slack %.3f ns" [$gate getName] [llength $sinks] $slack]
 
   # The gate keeps the cluster nearest to it and moves to its centre
   set leaves [expr {([llength $sinks] + $gate_cluster_size - 1) / $gate_cluster_size}]
@@ -100,4 +118,5 @@ foreach entry [lsort -index 0 $gates] {
     incr clones
   }
 }
-puts "clock gates: $gates_before before cloning, $clones clones added, [expr {$gates_before + $clones}] after"
+puts "clock gates: $gates_before before cloning, $kept kept whole with enable slack to spare,\
+  $clones clones added, [expr {$gates_before + $clones}] after"

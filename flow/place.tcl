@@ -28,7 +28,6 @@ foreach group [$block getGroups] {
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 source flow/spare_cells.tcl
-source flow/clone_gates.tcl
 
 # The revision cells have one load or none, so global placement can leave
 # them on their region's edge, from where legalization takes some out.
@@ -94,6 +93,13 @@ foreach port [list $scan_enable_port $test_mode_port] {
 }
 source flow/scan_enable_tree.tcl
 
+estimate_parasitics -placement
+repair_design
+
+# Gates are cloned on repaired nets, since the slack of an enable before
+# repair can be off by several ns at the top. The clones' loads on enable
+# and test_mode nets then need a second repair.
+source flow/clone_gates.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -40,12 +40,18 @@ set port_buffer_cell sg13g2_buf_4
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
-# Clock gates are cloned after global placement, so that none drives more
-# registers than one leaf of the tree and the tree behind a gate stays one
-# buffer deep
+# A clock gate whose enable has under gate_clone_slack of setup slack after
+# global placement is cloned, one clone for each leaf cluster of registers
+# placed beside it, so that its lead over its registers is that of one
+# buffer. Other gates keep a deeper subtree, up to 0.75 ns of lead at the
+# slow corner, because each clone puts one more sink on the free-running
+# tree and clocks its own latch every cycle. The limit is twice that lead,
+# since the tree takes the lead off the placed slack and the report asks
+# for as much again.
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_output GCLK
 set gate_cluster_size 8
+set gate_clone_slack 1.5
 # The MAC output gate takes its enable from mac_ready, which arrives 1.5 ns
 # before the edge. Each clone would be one more load on that net, so the
 # gate drives its 33 registers alone as the RTL intends.
