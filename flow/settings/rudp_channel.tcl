@@ -59,8 +59,11 @@ set clock_gates_whole {u_builder.u_mac_buffer.u_output_gate.u_cell}
 # Registers that synthesis leaves ungated, as patterns of their names
 # (u_unit.register*). They keep their enable multiplexer and the tree's
 # mean clock, for the launch registers of paths where a gate's skew would
-# cost more slack than the path has.
-set ungated_registers {}
+# cost more slack than the path has. The builder's slot register loads once
+# a datagram and launches the partition's hardest path, into the checksum
+# registers that load every word. Behind its gate it reached the clock
+# about 0.11 ns after them at the slow corner.
+set ungated_registers {u_builder.slot*}
 
 # scan_en's tree: groups of the kit's fanout limit, no load more than 2 mm
 # from its driver, and sizes for 0.6 ns of slew at the slow corner, well
