@@ -153,3 +153,8 @@ Records
 * ``release_1_2.rst``: run release-5, which signed off release 1.2 at
   both levels and the metal-only change of release 1.2.1, against
   release-4.
+* ``clock_gating.rst``: clock gate clones after placement, the per-gate
+  report, the ungated registers and the insertion delay of both levels,
+  with every gate cloned and with clones only where an enable is short of
+  time (runs p6-base, p6-clone-all, p6-slack and p6-gating; sign-off's
+  timing, clock and power groups only).
