@@ -32,7 +32,6 @@ proc cluster_centre {sinks} {
 # Enable slack of each gate on the placement estimate
 estimate_parasitics -placement
 proc enable_slack {gate} {
-  global clock_gate_cell
   set pin [get_pins -quiet [$gate getName]/GATE]
   if {![llength $pin]} { error "clock gates: no enable pin on [$gate getName]" }
   set slack [get_property $pin slack_max]
