@@ -1,7 +1,7 @@
 Clock gating in the flow: gate clones, the per-gate report and insertion delay
 ==============================================================================
 
-Four runs of ``make layout THREADS=4`` on the current RTL (release 1.3's
+Five runs of ``make layout THREADS=4`` on the current RTL (release 1.3's
 base, 79 gates in the partition and 29 in the top), with the per-gate
 report and some of sign-off's groups on their layouts, each sign-off run
 with its own ``--out``:
@@ -15,6 +15,10 @@ with its own ``--out``:
   setup slack after the placement's repair are cloned.
 * p6-gating: commit c04d5cb. As p6-slack, with the header builder's
   ``slot`` register left ungated.
+* p6-clone-all-2: commit c04d5cb with ``gate_clone_slack`` raised to 100 ns
+  in the partition's settings for this run alone, so that every gate of
+  more than eight registers but the MAC output gate is cloned (173
+  clones, 251 gates). Partition only, by ``make final-rudp_channel``.
 
 How the flow handles gates now
 ------------------------------
@@ -49,10 +53,10 @@ works towards that margin.
 Why only some gates are cloned
 ------------------------------
 
-Cloning every gate did what the review asked of it: the largest lead in
-the partition fell from 0.776 to 0.507 ns at the slow corner, and the mean
-insertion from 1.335 to 1.159 ns. It also raised the partition's workload
-power from 8.997 to 9.864 mW at sign-off. By instance, the 173 clones'
+Cloning every gate did what it was meant to: the largest lead in
+the partition fell from 0.776 to 0.507 ns at the slow corner. It also
+raised the partition's workload power from 8.997 to 9.864 mW at sign-off
+(10.002 mW in p6-clone-all-2). By instance, the 173 clones'
 latches took 0.34 mW (every clone clocks its latch each cycle) and the
 free-running part of the tree grew from 135 buffers and 1.97 mW to 160
 buffers and 2.48 mW, because each clone is one more sink there. The
@@ -66,10 +70,10 @@ level, so p6-gating has no clones. The new enables will decide how many
 there are.
 
 The MAC output gate is kept whole in any case. Its enable comes from
-``mac_ready`` 1.5 ns before the edge, and in p6-clone-all its five clones
-loaded that net enough to cost more slack than their shorter lead gave
-back (enable slack +0.136 ns with clones against +0.230 ns whole, after
-the tree).
+``mac_ready`` 1.5 ns before the edge. In a trial of the tree stage with
+the gate cut into five, the clones loaded that net enough to cost more
+slack than their shorter lead gave back (enable slack +0.136 ns, against
++0.230 ns for the whole gate in p6-base, after the tree).
 
 The flagged gate
 ----------------
@@ -82,7 +86,7 @@ after the tree and after routing. From p6-gating's routed report::
 
 This path, ``mac_ready`` to the gate's enable, is the partition's worst
 setup path at sign-off: +0.180 ns in release-5 and p6-base, +0.134 ns in
-p6-gating. The path that the review names for that figure, the builder's
+p6-gating. The path that had been taken for that figure, the builder's
 ``slot`` register into ``udp_transport_sum``, had +0.619 ns at release-5's
 sign-off. Under the rule the MAC output registers should stay ungated, but
 the gate is instantiated in ``rudp_mac_buffer`` so that ``mac_ready`` drives
@@ -102,11 +106,12 @@ the tree with them, and the same path has +1.00 ns. Four flops now run
 every cycle, a few microwatts each.
 
 At the top, p6-base had the distributor's bus registers 0.156 ns after
-the mean at the tree, which is the gated-intake lateness of the review.
+the mean at the tree, the lateness of gated intake registers that had
+been expected there.
 After routing the largest skews in p6-gating are the acknowledgment
 receiver's early ones (``u_channel_gate`` −0.190 ns, ``u_bitmap_gate``
-−0.182 ns), whose enables have over 5.9 ns of slack. Neither level lists a
-top register as ungated.
+−0.182 ns), whose enables have over 5.9 ns of slack. The top lists no
+register as ungated.
 
 Insertion delay
 ---------------
@@ -117,14 +122,17 @@ flip it. In the partition, 14 spare flops took the mean from 1.095 ns
 and 461 in 7 after (runs/spare_cells.rst). Here, one gate less and four
 ungated registers more gave 468 tree buffers in 7 levels and 1.219 ns at
 sign-off, and cloning every gate gave 688 in 9 levels and 1.159 ns in the
-flow. The drop in p6-gating is the builder's choice, not a property of
-the gating, and a later netlist can take it back. The top's mean fell by
-0.034 ns only, against the partition's 0.134 ns, and we have not traced
-why it follows the partition so little.
+flow, while p6-clone-all-2, with the same clones and four registers
+ungated, came back to 1.359 ns at sign-off. The drop in p6-gating is the
+builder's choice, not a property of the gating, and a later netlist can
+take it back. The top's mean fell by 0.034 ns only, against the
+partition's 0.134 ns, and we have not traced why it follows the partition
+so little.
 
-Sign-off's ``--only`` runs time the top with the partition's views and
-give 1.883 ns for p6-base's top, against 2.376 ns in release-5's whole
-run. The two counts differ, so the table compares ``--only`` runs alone.
+Sign-off's ``--only`` run gives 1.883 ns for p6-base's top, against
+2.376 ns in release-5's whole run of release 1.2's top. We did not find
+what accounts for the gap, so the table compares ``--only`` runs alone,
+and release-5's 2.38 ns is not reproduced here.
 
 Results
 -------
@@ -170,8 +178,8 @@ sign-off power, top's own cells    —             —             34.20 mW
 ================================== ============= ============= =============
 
 p6-base's per-gate figures come from the same report run on its saved
-databases. Lead and insertion are in ns. Clock buffers count every buffer and
-inverter on a clock net, the SRAM taps and the partitions' balance
+databases. Lead and insertion are in ns. Clock buffers count every buffer
+and inverter on a clock net, the SRAM taps and the partitions' balance
 buffers included. p6-clone-all's top counts are from the tree; its routed
 table was written before the report measured skew per clock and is not
 given.
@@ -179,20 +187,27 @@ given.
 Checks
 ------
 
-``make equiv-rudp_channel`` passed on p6-clone-all's placed netlist and
-on p6-gating's. On the clones as they stand the checker gave no answer
-(exit 2): it pairs no clone with the RTL's enable. The target now merges
-each clone into its gate first, after checking that the clone's inputs
-are the gate's own through buffers, and proves the merged netlist. The
-proof therefore rests on that structural check for the clones.
+Sign-off's ``equiv``, ``rtl``, ``structure``, ``clocks`` and ``slack``
+passed on p6-clone-all-2's routed partition with its 173 clones (setup
++0.207 ns, hold +0.075 ns, ``--out build/signoff/p6_clone_all_logic``), so
+sign-off proves the clones unaided. ``make equiv-rudp_channel`` passed on
+p6-clone-all's placed netlist and on p6-gating's. On the clones as they
+stand the checker gave no answer (exit 2), because it pairs no clone with
+the RTL's enable. The target now merges each clone into its gate first,
+after checking that the clone's inputs are the gate's own through
+buffers, and proves the merged netlist. For the clones that proof rests
+on the structural check.
 ``make clock-gates-selftest`` (in ``ci-checks``) passes a good table and
 fails a flagged gate, a short row and a missing figure, and the merge
 fails a clone on another enable and a clone without its gate.
 ``make check-floorplan`` and ``make scan-shift-rudp_channel`` passed on
 p6-clone-all's placement.
 
-Not run: sign-off's ``equiv`` and ``rtl`` on a routed netlist with
-clones, a whole sign-off of either level, the top's power with its
-partitions, and the flat timing check. The tree's SRAM taps and the
-clock balance ran unchanged; the balance put one buffer in front of each
-partition at the tree in p6-gating and none after routing.
+Not run: a whole sign-off of either level, the top's power with its
+partitions, and the flat timing check. Sign-off's early run of the
+partition (``make early``) fails its ``sdc`` check on p6-gating's
+placement, because neither SDC sets the ``set_max_transition`` that
+release 1.3's limits ask for. That belongs to the constraints. The tree's
+SRAM taps and the clock balance ran unchanged. The balance put one
+buffer in front of each partition at the tree in p6-gating and none
+after routing.
