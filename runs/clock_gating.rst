@@ -1,7 +1,7 @@
-Clock gating in the flow: gate clones, the per-gate report and insertion delay
-==============================================================================
+Clock gating in the flow, gate clones, the per-gate report and insertion
+========================================================================
 
-Five runs of ``make layout THREADS=4`` on the current RTL (release 1.3's
+Five builds with ``THREADS=4`` on the current RTL (release 1.3's
 base, 79 gates in the partition and 29 in the top), with the per-gate
 report and some of sign-off's groups on their layouts, each sign-off run
 with its own ``--out``:
@@ -12,7 +12,8 @@ with its own ``--out``:
 * p6-clone-all: commit 1cac698. Every gate of more than eight registers
   is cloned, one clone per leaf cluster, except the MAC output gate.
 * p6-slack: commit 0e9284f. Only gates whose enable has under 1.5 ns of
-  setup slack after the placement's repair are cloned.
+  setup slack after the placement's repair are cloned. Its partition was
+  built again at c04d5cb with the ungated list emptied, for sign-off.
 * p6-gating: commit c04d5cb. As p6-slack, with the header builder's
   ``slot`` register left ungated.
 * p6-clone-all-2: commit c04d5cb with ``gate_clone_slack`` raised to 100 ns
@@ -25,7 +26,7 @@ How the flow handles gates now
 
 After global placement and the first repair, ``flow/clone_gates.tcl``
 reads each gate's enable slack. A gate below ``gate_clone_slack`` with
-more than ``gate_cluster_size`` (8) registers is split: its registers are
+more than ``gate_cluster_size`` (8) registers is split. Its registers are
 halved along the wider side of their box until each part fits one leaf,
 the gate keeps the part nearest to it and moves to its centre, and each
 other part gets a clone (``NAME_cloneN``, net ``NAME_cloneN_clk``) at its
@@ -53,8 +54,8 @@ works towards that margin.
 Why only some gates are cloned
 ------------------------------
 
-Cloning every gate did what it was meant to: the largest lead in
-the partition fell from 0.776 to 0.507 ns at the slow corner. It also
+Cloning every gate did what it was meant to do. The largest lead in the
+partition fell from 0.776 to 0.507 ns at the slow corner. It also
 raised the partition's workload power from 8.997 to 9.864 mW at sign-off
 (10.002 mW in p6-clone-all-2). By instance, the 173 clones'
 latches took 0.34 mW (every clone clocks its latch each cycle) and the
@@ -85,8 +86,8 @@ after the tree and after routing. From p6-gating's routed report::
   rudp_channel 9_eco: 1 flagged of 78 gates
 
 This path, ``mac_ready`` to the gate's enable, is the partition's worst
-setup path at sign-off: +0.180 ns in release-5 and p6-base, +0.134 ns in
-p6-gating. The path that had been taken for that figure, the builder's
+setup path at sign-off: +0.180 ns in release-5 and p6-base, +0.285 ns in
+p6-slack and +0.134 ns in p6-gating. The path that had been taken for that figure, the builder's
 ``slot`` register into ``udp_transport_sum``, had +0.619 ns at release-5's
 sign-off. Under the rule the MAC output registers should stay ungated, but
 the gate is instantiated in ``rudp_mac_buffer`` so that ``mac_ready`` drives
@@ -99,11 +100,19 @@ Gated launch registers
 
 In p6-slack the ``slot`` register sat behind ``clockgate$_1`` and reached
 the clock at 1.38 ns, 0.11 ns after the checksum registers that it feeds
-(1.27 ns), and the flow's routed slack of ``slot[0]`` to
-``udp_transport_sum[17]`` was +0.45 ns (+0.70 ns in p6-base, where repair
-had no margin on the MAC gate's enable). Ungated in p6-gating, it sits on
-the tree with them, and the same path has +1.00 ns. Four flops now run
-every cycle, a few microwatts each.
+(1.27 ns). Its path from ``slot[0]`` to ``udp_transport_sum[17]`` had
++0.365 ns at sign-off, second only to the MAC gate's enable (+0.285 ns),
+against +0.619 ns in release-5. The repair margin on the MAC gate's
+enable had taken slack from it. Ungated in p6-gating, it sits on the tree
+with the checksum registers, and the same path has +0.938 ns. Four flops
+now run every cycle, a few microwatts each.
+
+The tree of p6-gating came out differently, though, and gave the MAC
+gate 0.07 ns more lead, so its enable fell to +0.134 ns, below p6-slack's
++0.285 ns. The two builds differ only in the four ``slot`` flops, and the
+gain on the ``slot`` path is the one that follows from the change. We
+kept the entry, but if the new enables leave the MAC gate the worst path
+again, the list is the first thing to try without it.
 
 At the top, p6-base had the distributor's bus registers 0.156 ns after
 the mean at the tree, the lateness of gated intake registers that had
@@ -119,15 +128,16 @@ Insertion delay
 The tree builder picks its trunk from the set of sinks, and small changes
 flip it. In the partition, 14 spare flops took the mean from 1.095 ns
 (release-4) to 1.353 ns (release-5), with 675 buffers in 10 levels before
-and 461 in 7 after (runs/spare_cells.rst). Here, one gate less and four
-ungated registers more gave 468 tree buffers in 7 levels and 1.219 ns at
-sign-off, and cloning every gate gave 688 in 9 levels and 1.159 ns in the
-flow, while p6-clone-all-2, with the same clones and four registers
-ungated, came back to 1.359 ns at sign-off. The drop in p6-gating is the
-builder's choice, not a property of the gating, and a later netlist can
-take it back. The top's mean fell by 0.034 ns only, against the
-partition's 0.134 ns, and we have not traced why it follows the partition
-so little.
+and 461 in 7 after (runs/spare_cells.rst). Here the four ungated ``slot``
+flops gave 468 tree buffers in 7 levels and 1.219 ns at sign-off
+(p6-gating), where p6-slack without them has 1.373 ns. Cloning every gate
+gave 688 buffers in 9 levels and 1.159 ns in the flow (p6-clone-all),
+while p6-clone-all-2, with the same clones and the four flops ungated,
+came back to 1.359 ns at sign-off. So gating brings the insertion down
+only by the builder's draw, not by a property of the gated trees, and a
+later netlist can take it back. The top's mean fell by 0.034 ns only,
+against the partition's 0.134 ns, and we have not traced why it follows
+the partition so little.
 
 Sign-off's ``--only`` run gives 1.883 ns for p6-base's top, against
 2.376 ns in release-5's whole run of release 1.2's top. We did not find
@@ -137,10 +147,11 @@ and release-5's 2.38 ns is not reproduced here.
 Results
 -------
 
-Flow figures are from ``reports/*_gates.tsv`` and ``*_timing.rpt`` (tree:
-placement estimate; routed: the flow's extraction), sign-off figures from
-``--only clocks,slack,power`` (partition also ``equiv,rtl,structure,
-electrical,placement`` in p6-gating, all passed).
+Flow figures are from ``reports/*_gates.tsv`` and ``*_timing.rpt``, with
+the placement estimate after the tree and the flow's extraction after
+routing. Sign-off figures are from ``--only clocks,slack,power``, and in
+p6-gating the partition's run also took ``equiv``, ``rtl``,
+``structure``, ``electrical`` and ``placement``, all passed.
 
 ================================== ============= ============= =============
 Partition                          p6-base       p6-clone-all  p6-gating
@@ -180,12 +191,16 @@ sign-off power, top's own cells    —             —             34.20 mW
 p6-base's per-gate figures come from the same report run on its saved
 databases. Lead and insertion are in ns. Clock buffers count every buffer
 and inverter on a clock net, the SRAM taps and the partitions' balance
-buffers included. p6-clone-all's top counts are from the tree; its routed
+buffers included. p6-clone-all's top counts are from the tree. Its routed
 table was written before the report measured skew per clock and is not
 given.
 
 Checks
 ------
+
+p6-slack's partition at sign-off (``--only slack,clocks,power``): setup
++0.285 ns, hold +0.057 ns, latency 1.373 ns at the slow corner, power
+8.963 mW, clock power 2.310 mW.
 
 Sign-off's ``equiv``, ``rtl``, ``structure``, ``clocks`` and ``slack``
 passed on p6-clone-all-2's routed partition with its 173 clones (setup
