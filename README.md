@@ -196,6 +196,7 @@ package rumur.
 | `make place-rudp_channel` | the partition through placement |
 | `make trial-rudp_channel`, `make trial-rudp_sender` | a level through global routing, with the slack of the paths that decide its floorplan |
 | `make layout` | both levels of release 1.2 to GDS |
+| `make clock-gates` | each clock gate's registers, enable slack, lead and skew at both levels after the tree and after routing, failing on a gate whose enable slack is below its lead (runs/clock_gating.rst) |
 | `make eco-rudp_sender` | release 1.2.1: the patched copy of the sources and its synthesis, the metal-only change on release 1.2's routed top, its GDS and the check of its changed nets |
 | `make signoff` | both levels to GDS, the metal-only change, sign-off of the partition, the top and the changed top, the project's own checks on both tops, and the generated documents in `build/docs/` |
 | `make docs-update RUN_NAME=NAME` | the port budgets and the bus plan generated from the build and written into `doc/` under the run's name |
