@@ -160,5 +160,6 @@ Records
 * ``clock_gating.rst``: clock gate clones after placement, the per-gate
   report, the ungated registers and the insertion delay of both levels,
   with every gate cloned and with clones only where an enable is short of
-  time (runs p6-base, p6-clone-all, p6-slack and p6-gating; sign-off's
-  timing, clock and power groups only).
+  time (runs p6-base, p6-clone-all, p6-slack, p6-gating, p6-clone-all-2
+  and p6-clone-all-top, with sign-off's timing, clock and power groups and
+  its logic groups on a partition with clones).

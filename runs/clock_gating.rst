@@ -1,7 +1,7 @@
 Clock gating in the flow, gate clones, the per-gate report and insertion
 ========================================================================
 
-Five builds with ``THREADS=4`` on the current RTL (release 1.3's
+Six builds with ``THREADS=4`` on the current RTL (release 1.3's
 base, 79 gates in the partition and 29 in the top), with the per-gate
 report and some of sign-off's groups on their layouts, each sign-off run
 with its own ``--out``:
@@ -20,6 +20,8 @@ with its own ``--out``:
   in the partition's settings for this run alone, so that every gate of
   more than eight registers but the MAC output gate is cloned (173
   clones, 251 gates). Partition only, by ``make final-rudp_channel``.
+* p6-clone-all-top: the same at the top, commit 8ba0e16, through the
+  post-route repair stage (129 clones, 158 gates).
 
 How the flow handles gates now
 ------------------------------
@@ -197,6 +199,11 @@ given.
 
 Checks
 ------
+
+p6-clone-all-top, the current cloning after repair at the top, routed
+with setup +0.574 ns and hold +0.108 ns in the flow and no flagged gate.
+Its largest lead fell from 0.606 to 0.373 ns, and its mean insertion rose
+from 1.775 to 1.861 ns, with 469 clock buffers (316 behind gates).
 
 p6-slack's partition at sign-off (``--only slack,clocks,power``): setup
 +0.285 ns, hold +0.057 ns, latency 1.373 ns at the slow corner, power
