@@ -57,14 +57,13 @@ Why only some gates are cloned
 ------------------------------
 
 Cloning every gate did what it was meant to do. The largest lead in the
-partition fell from 0.776 to 0.507 ns at the slow corner. It also
-raised the partition's workload power from 8.997 to 9.864 mW at sign-off
-(10.002 mW in p6-clone-all-2). By instance, the 173 clones'
-latches took 0.34 mW (every clone clocks its latch each cycle) and the
-free-running part of the tree grew from 135 buffers and 1.97 mW to 160
-buffers and 2.48 mW, because each clone is one more sink there. The
-buffers behind the gates, which the clones were meant to save, only took
-0.15 mW before. For a power release that trade is wrong wherever the
+partition fell from 0.776 to 0.507 ns at the slow corner. It also raised
+the partition's workload power from 8.997 to 9.864 mW at sign-off
+(10.002 mW in p6-clone-all-2). By instance, the 173 clones' latches took
+0.34 mW (every clone clocks its latch each cycle) and the free-running
+part of the tree grew from 135 buffers and 1.97 mW to 160 buffers and
+2.48 mW, because each clone is one more sink there. The buffers behind
+the gates took only 0.15 mW before and 0.11 mW after. For a power release that trade is wrong wherever the
 enable has room, so a gate is only cloned where its enable is short of
 time. The limit of 1.5 ns is twice the lead of a deep subtree (0.75 ns),
 since the tree takes the lead off the placed slack and the report asks
@@ -88,10 +87,10 @@ after the tree and after routing. From p6-gating's routed report::
   rudp_channel 9_eco: 1 flagged of 78 gates
 
 This path, ``mac_ready`` to the gate's enable, is the partition's worst
-setup path at sign-off: +0.180 ns in release-5 and p6-base, +0.285 ns in
-p6-slack and +0.134 ns in p6-gating. The path that had been taken for that figure, the builder's
-``slot`` register into ``udp_transport_sum``, had +0.619 ns at release-5's
-sign-off. Under the rule the MAC output registers should stay ungated, but
+setup path at sign-off, with +0.180 ns in release-5 and p6-base, +0.285 ns
+in p6-slack and +0.134 ns in p6-gating. The path that had been taken for
+that figure, the builder's ``slot`` register into ``udp_transport_sum``,
+had +0.619 ns at release-5's sign-off. Under the rule the MAC output registers should stay ungated, but
 the gate is instantiated in ``rudp_mac_buffer`` so that ``mac_ready`` drives
 one gate rather than 33 multiplexers. Leaving it ungated is an RTL
 decision, and it stays open. ``make clock-gates-rudp_channel`` fails
@@ -110,16 +109,15 @@ with the checksum registers, and the same path has +0.938 ns. Four flops
 now run every cycle, a few microwatts each.
 
 The tree of p6-gating came out differently, though, and gave the MAC
-gate 0.07 ns more lead, so its enable fell to +0.134 ns, below p6-slack's
-+0.285 ns. The two builds differ only in the four ``slot`` flops, and the
+gate more lead (0.523 ns after routing, against 0.449 ns in p6-base), so
+its enable fell to +0.134 ns, below p6-slack's +0.285 ns. The two builds differ only in the four ``slot`` flops, and the
 gain on the ``slot`` path is the one that follows from the change. We
 kept the entry, but if the new enables leave the MAC gate the worst path
 again, the list is the first thing to try without it.
 
 At the top, p6-base had the distributor's bus registers 0.156 ns after
 the mean at the tree, the lateness of gated intake registers that had
-been expected there.
-After routing the largest skews in p6-gating are the acknowledgment
+been expected there. After routing the largest skews in p6-gating are the acknowledgment
 receiver's early ones (``u_channel_gate`` −0.190 ns, ``u_bitmap_gate``
 −0.182 ns), whose enables have over 5.9 ns of slack. The top lists no
 register as ungated.
