@@ -288,7 +288,9 @@ dict for {mode value} $held {
   set_case_analysis $value [get_ports $test_mode_port]
 }
 
+set_gate_enable_margins 1
 repair_timing -setup -setup_margin $eco_setup_margin
+set_gate_enable_margins 0
 repair_timing -hold -hold_margin $eco_hold_margin
 if {[llength [port_tree_drivers $scan_enable_port]] != [llength $enable_drivers]} {
   error "eco: scan enable tree went from [llength $enable_drivers] to [llength [port_tree_drivers $scan_enable_port]] buffers"
@@ -347,5 +349,6 @@ foreach mode {func shift} {
 set_block_port_hold 0.0
 report_stage_timing 9_eco
 report_port_paths 9_eco_ports_after
+report_clock_gates 9_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/9_eco_electrical.rpt
 save_stage 9_eco

@@ -95,6 +95,13 @@ source flow/scan_enable_tree.tcl
 
 estimate_parasitics -placement
 repair_design
+
+# Gates are cloned on repaired nets, since the slack of an enable before
+# repair can be off by several ns at the top. The clones' loads on enable
+# and test_mode nets then need a second repair.
+source flow/clone_gates.tcl
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement
 

@@ -60,7 +60,7 @@ synth-$(1): build/$(1)/1_synth.v
 build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	$$(STAMP) build/$(1)/1_synth.stamp --log build/$(1)/logs/1_synth.log --env THREADS \
-	  --inputs tools/synth.tcl $$(RTL) $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) \
+	  --inputs tools/synth.tcl flow/settings/$(1).tcl $$(RTL) $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) \
 	  --outputs build/$(1)/1_synth.v \
 	  -- env SYNTH_TOP=$(1) SYNTH_OUT=build/$(1) SYNTH_THREADS=$$(THREADS) \
 	     SYNTH_CELL_LIB=$$(CELL_LIB_SLOW) SYNTH_MACRO_LIBS=$$(SRAM_LIB_SLOW) \
@@ -68,13 +68,13 @@ build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
 	     SYNTH_TECH_LEF=$$(TECH_LEF) SYNTH_CELL_LEF=$$(CELL_LEF) \
 	     SYNTH_MACRO_LEFS="$$(SRAM_LEF) $$(BLOCK_LEFS_$(1))" \
 	     SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_RESETS="$$(RESETS_$(1))" SYNTH_RTL="$$(RTL)" \
-	     SYNTH_SDC=$$(word 1,$$(SDC_$(1))) $$(SYNTH_RUN)
+	     SYNTH_SDC=$$(word 1,$$(SDC_$(1))) SYNTH_SETTINGS=flow/settings/$(1).tcl $$(SYNTH_RUN)
 	@$$(PYTHON) scripts/count_cells.py build/$(1)/1_synth.v | tee build/$(1)/reports/1_synth_cells.txt
 
 $(call pnr_stage,$(1),2_floorplan,flow/floorplan_$(1).tcl,build/$(1)/1_synth.v signoff/$(1).limits.toml $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),3_scan,flow/scan_insert.tcl,build/$(1)/2_floorplan.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),4_pdn,flow/pdn_$(1).tcl,build/$(1)/3_scan.odb $$(BLOCK_VIEWS_$(1)))
-$(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stitch.tcl flow/spare_cells.tcl flow/scan_enable_tree.tcl $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stitch.tcl flow/spare_cells.tcl flow/clone_gates.tcl flow/scan_enable_tree.tcl $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),6_cts,flow/cts.tcl,build/$(1)/5_place.odb $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LATENCY_$(1)))
 $(call pnr_stage,$(1),7_grt,flow/global_route.tcl,build/$(1)/6_cts.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),8_route,flow/detail_route.tcl,build/$(1)/7_grt.odb $$(BLOCK_VIEWS_$(1)))
@@ -155,9 +155,13 @@ pictures: runs/rudp_channel.png runs/rudp_sender.png
 # Equivalence of the partition's placed netlist with its RTL. Scan outputs
 # are left out and scan_en held at 0. test_mode is held at 0 too, because
 # it forces open the clock gates that synthesis put in place of enables.
+# The checker finds no partner for the placement's gate clones and gives
+# no answer, so each clone is merged into its gate first, once its inputs
+# are shown to be the gate's own through buffers.
 .PHONY: equiv-rudp_channel
 equiv-rudp_channel: build/rudp_channel/5_place.odb
-	$(EQUIV_RUN) --top rudp_channel --netlist build/rudp_channel/5_place.v \
+	$(PYTHON) scripts/merge_gate_clones.py build/rudp_channel/5_place.v build/rudp_channel/5_place_merged.v
+	$(EQUIV_RUN) --top rudp_channel --netlist build/rudp_channel/5_place_merged.v \
 	  --hints build/rudp_channel/synth_hints --lib $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) \
 	  --rtl $(RTL) --remove-port scan_out --hold scan_en test_mode --clock clk \
 	  --threads $(THREADS) --work build/rudp_channel/equiv

@@ -157,3 +157,9 @@ Records
   register group at both levels, the groups that hold on most cycles, the
   SRAM ports' enables, insertion delay and clock power, the starting
   point of release 1.3.
+* ``clock_gating.rst``: clock gate clones after placement, the per-gate
+  report, the ungated registers and the insertion delay of both levels,
+  with every gate cloned and with clones only where an enable is short of
+  time (runs p6-base, p6-clone-all, p6-slack, p6-gating, p6-clone-all-2
+  and p6-clone-all-top, with sign-off's timing, clock and power groups and
+  its logic groups on a partition with clones).

@@ -40,6 +40,31 @@ set port_buffer_cell sg13g2_buf_4
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
+# A clock gate whose enable has under gate_clone_slack of setup slack after
+# global placement is cloned, one clone for each leaf cluster of registers
+# placed beside it, so that its lead over its registers is that of one
+# buffer. Other gates keep a deeper subtree, up to 0.75 ns of lead at the
+# slow corner, because each clone puts one more sink on the free-running
+# tree and clocks its own latch every cycle. The limit is twice that lead,
+# since the tree takes the lead off the placed slack and the report asks
+# for as much again.
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_output GCLK
+set gate_cluster_size 8
+set gate_clone_slack 1.5
+# The MAC output gate takes its enable from mac_ready, which arrives 1.5 ns
+# before the edge. Each clone would be one more load on that net, so the
+# gate drives its 33 registers alone as the RTL intends.
+set clock_gates_whole {u_builder.u_mac_buffer.u_output_gate.u_cell}
+# Registers that synthesis leaves ungated, as patterns of their names
+# (u_unit.register*). They keep their enable multiplexer and the tree's
+# mean clock, for the launch registers of paths where a gate's skew would
+# cost more slack than the path has. The builder's slot register loads once
+# a datagram and launches the partition's hardest path, into the checksum
+# registers that load every word. Behind its gate it reached the clock
+# about 0.11 ns after them at the slow corner.
+set ungated_registers {u_builder.slot*}
+
 # scan_en's tree: groups of the kit's fanout limit, no load more than 1 mm
 # from its driver, and sizes for 0.5 ns of slew at the slow corner on the
 # placement estimate. Sign-off's extraction at that corner reads the
@@ -90,6 +115,7 @@ set sram_tap_tries 12
 set sram_lead_tolerance 0.05
 # SRAM clock taps at most 0.18 ns of slew on the placement estimate
 set sram_tap_slew 0.18
+set setup_uncertainty 0.25
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
 

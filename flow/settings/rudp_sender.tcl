@@ -71,6 +71,25 @@ set port_buffer_cell sg13g2_buf_4
 set place_density 0.50
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
+# A clock gate whose enable has under gate_clone_slack of setup slack after
+# global placement is cloned, one clone for each leaf cluster of registers
+# placed beside it, so that its lead over its registers is that of one
+# buffer. Other gates keep a deeper subtree, up to 0.75 ns of lead at the
+# slow corner, because each clone puts one more sink on the free-running
+# tree and clocks its own latch every cycle. The limit is twice that lead,
+# since the tree takes the lead off the placed slack and the report asks
+# for as much again.
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_output GCLK
+set gate_cluster_size 8
+set gate_clone_slack 1.5
+set clock_gates_whole {}
+# Registers that synthesis leaves ungated, as patterns of their names
+# (u_unit.register*). They keep their enable multiplexer and the tree's
+# mean clock, for the launch registers of paths where a gate's skew would
+# cost more slack than the path has.
+set ungated_registers {}
+
 # scan_en's tree as in the partition, but with repeaters every 1 mm. Its
 # first net runs about 1.3 mm along the strip to each side of the port,
 # and that wire alone gives 0.65 ns at the placement estimate, more than
@@ -119,6 +138,7 @@ set sram_tap_tries 12
 set sram_lead_tolerance 0.05
 # SRAM clock taps at most 0.18 ns of slew on the placement estimate
 set sram_tap_slew 0.18
+set setup_uncertainty 0.25
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
 
