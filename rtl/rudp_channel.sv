@@ -82,15 +82,32 @@ module rudp_channel
     end
   end
 
+  // Every reader of these words also checks its valid, so they load only
+  // with it
   always_ff @(posedge clk) begin
-    frag_data_q <= frag_data;
-    frag_last_q <= frag_last;
-    ack_session_q <= ackd_session;
-    ack_cum_q <= ackd_cum;
-    ack_bitmap_q <= ackd_bitmap[WINDOW_SLOTS-1:0];
-    reg_write_q <= reg_write;
-    reg_addr_q <= reg_addr;
-    reg_wdata_q <= reg_wdata;
+    if (frag_valid) begin
+      frag_data_q <= frag_data;
+      frag_last_q <= frag_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ackd_valid) begin
+      ack_session_q <= ackd_session;
+      ack_cum_q <= ackd_cum;
+      ack_bitmap_q <= ackd_bitmap[WINDOW_SLOTS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_valid) begin
+      reg_write_q <= reg_write;
+      reg_addr_q <= reg_addr;
+      reg_wdata_q <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     channel_id_q <= channel_id;
   end
 

@@ -255,8 +255,12 @@ module rudp_channel_regs (
     end
   end
 
+  // The answer is cleared in the cycle after it is driven, and during reset
+  // so that it is 0 from the start. Other cycles would only load 0 again.
   always_ff @(posedge clk) begin
-    reg_rdata <= reg_valid && !reg_write ? read_value : '0;
+    if (reg_valid || reg_rvalid || !reset_n) begin
+      reg_rdata <= reg_valid && !reg_write ? read_value : '0;
+    end
   end
 
 endmodule

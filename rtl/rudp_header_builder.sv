@@ -160,18 +160,54 @@ module rudp_header_builder
 
   assign udp_folded = fold_carry(udp_partial);
 
+  // Stage loads. Each stage loads once a datagram, in the cycle that the
+  // one before it has its result, starting with the first cycle of the new
+  // slot (fetch_first). A pick comes at most once in 14 cycles, so the
+  // stages of two datagrams never overlap.
+  logic [3:0] checksum_stage;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      checksum_stage <= '0;
+    end else begin
+      checksum_stage <= {checksum_stage[2:0], fetch_first};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    seq_held <= seq;
-    address_sum <= 18'(src_ip[31:16]) + 18'(src_ip[15:0]) + 18'(dst_ip[31:16]) + 18'(dst_ip[15:0]);
-    ip_fields_sum <= 18'({8'h45, tos}) + 18'(ip_length) + 18'(seq_held[15:0]) + 18'h04000 + 18'({ttl, 8'd17});
-    udp_fields_sum <= 18'd17 + 18'(udp_length) + 18'(udp_length) + 18'(src_port) + 18'(dst_port);
-    udp_transport_sum <= 19'(seq_held[31:16]) + 19'(seq_held[15:0]) + 19'(event_number[31:16]) + 19'(event_number[15:0]) + 19'({session, flags}) + 19'(payload_sum);
-    ip_sum <= 19'(address_sum) + 19'(ip_fields_sum);
-    udp_sum <= 20'(address_sum) + 20'(udp_fields_sum) + 20'(udp_transport_sum);
-    ip_partial <= fold_upper(20'(ip_sum));
-    udp_partial <= fold_upper(udp_sum);
-    ip_checksum <= ~fold_carry(ip_partial);
-    udp_checksum <= udp_folded == 16'hFFFF ? 16'hFFFF : ~udp_folded;
+    if (fetch_first) begin
+      seq_held <= seq;
+      address_sum <= 18'(src_ip[31:16]) + 18'(src_ip[15:0]) + 18'(dst_ip[31:16]) + 18'(dst_ip[15:0]);
+      udp_fields_sum <= 18'd17 + 18'(udp_length) + 18'(udp_length) + 18'(src_port) + 18'(dst_port);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checksum_stage[0]) begin
+      ip_fields_sum <= 18'({8'h45, tos}) + 18'(ip_length) + 18'(seq_held[15:0]) + 18'h04000 + 18'({ttl, 8'd17});
+      udp_transport_sum <= 19'(seq_held[31:16]) + 19'(seq_held[15:0]) + 19'(event_number[31:16]) + 19'(event_number[15:0]) + 19'({session, flags}) + 19'(payload_sum);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checksum_stage[1]) begin
+      ip_sum <= 19'(address_sum) + 19'(ip_fields_sum);
+      udp_sum <= 20'(address_sum) + 20'(udp_fields_sum) + 20'(udp_transport_sum);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checksum_stage[2]) begin
+      ip_partial <= fold_upper(20'(ip_sum));
+      udp_partial <= fold_upper(udp_sum);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checksum_stage[3]) begin
+      ip_checksum <= ~fold_carry(ip_partial);
+      udp_checksum <= udp_folded == 16'hFFFF ? 16'hFFFF : ~udp_folded;
+    end
   end
 
   // Word select

@@ -150,10 +150,14 @@ module rudp_window
   // that no decode stands at the start of the loop
   logic [WINDOW_SLOTS-1:0] reading_slots;
 
+  logic picked;
+
+  assign picked = |pick_slots;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       reading_slots <= '0;
-    end else begin
+    end else if (picked || read_end) begin
       reading_slots <= pick_slots | (read_end ? '0 : reading_slots);
     end
   end
@@ -263,18 +267,49 @@ module rudp_window
     end
   end
 
+  // Each state word loads only on the events in its own next state. Some
+  // slot is passed exactly when base_passed is set (below), which is known
+  // well before passed itself. A queued or armed slot is never acknowledged,
+  // so acked_now changes them only through an applied acknowledgment, which
+  // ack_valid covers.
+  logic base_passed;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       occupied <= '0;
-      acked <= '0;
-      sent <= '0;
-      queued <= '0;
-      armed <= '0;
-    end else begin
+    end else if (done_valid || base_passed) begin
       occupied <= (occupied & ~passed) | done_slots;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      acked <= '0;
+    end else if (ack_valid || base_passed) begin
       acked <= acked_now & ~passed;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sent <= '0;
+    end else if (picked || base_passed) begin
       sent <= (sent | pick_slots) & ~passed;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      queued <= '0;
+    end else if (tick || ack_valid || picked) begin
       queued <= (queued | fire) & ~acked_now & ~pick_slots;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      armed <= '0;
+    end else if (tick || read_end || ack_valid) begin
       armed <= ((armed & ~fire) | arm) & ~acked_now;
     end
   end
@@ -301,7 +336,7 @@ module rudp_window
       from_base <= '1;
     end else if (start_load) begin
       from_base <= start_from;
-    end else begin
+    end else if (base_passed) begin
       from_base <= passed[WINDOW_SLOTS-1] ? from_base | ~passed : from_base & ~passed;
     end
   end
@@ -334,8 +369,6 @@ module rudp_window
 
   // Credit return at the pins. Some slot is passed exactly when the base
   // slot itself is no stop, which is known well before the advance.
-  logic base_passed;
-
   assign base_passed = (apply ? |(base_slots & ~stop_applied) : |(base_slots & ~stop_held)) && !(|(base_slots & pick_slots));
 
   always_ff @(posedge clk or negedge reset_n) begin
