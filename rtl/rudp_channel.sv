@@ -1,7 +1,8 @@
 // Channel partition: segmenter, retransmit buffer, window, scheduler,
 // header builder and registers of one link.
 // Every input is registered at its pin before use, except mac_ready, which
-// goes only to the output buffer. The reset passes one flip-flop at the pin,
+// goes only to the output buffer. The three valids also open the clock gates
+// of their own pin registers. The reset passes one flip-flop at the pin,
 // which clears at once and releases on the next edge.
 module rudp_channel
   import rudp_pkg::*;

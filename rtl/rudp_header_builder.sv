@@ -149,6 +149,7 @@ module rudp_header_builder
   logic [17:0] address_sum;
   logic [17:0] ip_fields_sum;
   logic [17:0] udp_fields_sum;
+  logic [17:0] udp_slot_sum;
   logic [18:0] udp_transport_sum;
   logic [18:0] ip_sum;
   logic [19:0] udp_sum;
@@ -163,7 +164,9 @@ module rudp_header_builder
   // Stage loads. Each stage loads once a datagram, in the cycle that the
   // one before it has its result, starting with the first cycle of the new
   // slot (fetch_first). A pick comes at most once in 14 cycles, so the
-  // stages of two datagrams never overlap.
+  // stages of two datagrams never overlap. The slot's own fields are summed
+  // in the first stage, apart from the sequence number, because the path
+  // from the slot register through the table is the partition's longest.
   logic [3:0] checksum_stage;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -179,13 +182,14 @@ module rudp_header_builder
       seq_held <= seq;
       address_sum <= 18'(src_ip[31:16]) + 18'(src_ip[15:0]) + 18'(dst_ip[31:16]) + 18'(dst_ip[15:0]);
       udp_fields_sum <= 18'd17 + 18'(udp_length) + 18'(udp_length) + 18'(src_port) + 18'(dst_port);
+      udp_slot_sum <= 18'(event_number[31:16]) + 18'(event_number[15:0]) + 18'({session, flags}) + 18'(payload_sum);
     end
   end
 
   always_ff @(posedge clk) begin
     if (checksum_stage[0]) begin
       ip_fields_sum <= 18'({8'h45, tos}) + 18'(ip_length) + 18'(seq_held[15:0]) + 18'h04000 + 18'({ttl, 8'd17});
-      udp_transport_sum <= 19'(seq_held[31:16]) + 19'(seq_held[15:0]) + 19'(event_number[31:16]) + 19'(event_number[15:0]) + 19'({session, flags}) + 19'(payload_sum);
+      udp_transport_sum <= 19'(seq_held[31:16]) + 19'(seq_held[15:0]) + 19'(udp_slot_sum);
     end
   end
 
