@@ -24,4 +24,4 @@ ci-floorplan: check-floorplan
 ci-assertions: assertions-selftest assertions
 
 .PHONY: ci-checks
-ci-checks: checks-selftest scan-shift-rudp_channel power-sources-selftest bus-plan-selftest budgets-selftest docs-update-selftest handoff-selftest eco-selftest
+ci-checks: checks-selftest scan-shift-rudp_channel power-sources-selftest bus-plan-selftest budgets-selftest docs-update-selftest handoff-selftest eco-selftest enable-mutants-selftest
