@@ -84,7 +84,7 @@ module rudp_channel
   end
 
   // Every reader of these words also checks its valid, so they load only
-  // with it
+  // with it.
   always_ff @(posedge clk) begin
     if (frag_valid) begin
       frag_data_q <= frag_data;
