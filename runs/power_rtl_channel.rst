@@ -1,0 +1,218 @@
+Power recovery in the channel partition's RTL (release 1.3)
+===========================================================
+
+Release 1.3 must take the partition's workload power from 9.00 mW to
+6.9 mW or less (the partition's locked sign-off goal) and still behave
+exactly as release 1.2.1. We did it in the RTL alone, by giving every
+register that mostly holds its value an enable, which synthesis turns into
+a clock gate. Nothing in the flow, the constraints or the testbench
+changed.
+
+Two layouts of the partition were built in this branch, each with
+``make final-rudp_channel THREADS=4`` and measured with
+``signoff run signoff/rudp_channel.toml --only power`` and ``--only slack``:
+
+* pw-channel-1 (commit 1ccce2a): the first set of enables.
+* pw-channel-2 (commit 8e6ad77): the same, with the slot fields summed a
+  stage earlier in the header builder. This is the run that counts.
+
+Where the power went
+--------------------
+
+We read release-5's per-instance power and its workload activity
+(``power/instances.tsv`` and ``activity/activity.tcl`` of its partition
+sign-off) and grouped the flip-flops by register, with the toggle rate of
+each Q pin against the clock's. The ungated registers below were clocked
+on every cycle, while their outputs changed on a few cycles in ten
+thousand, except the fragment capture. Its bits toggled on a quarter of
+the cycles, because the fragment bus carries the words of every channel,
+while this channel takes a word on 24% of the cycles.
+
+Each enable was taken from the register's own next-state logic:
+
+``rudp_channel``
+   ``frag_data_q`` and ``frag_last_q`` load only with ``frag_valid``,
+   the acknowledgment words with ``ackd_valid``, and the register access
+   words with ``reg_valid``. Every reader of these words also checks the
+   registered valid.
+
+``rudp_channel_regs``
+   ``reg_rdata`` loads on an access, in the cycle after one (to clear the
+   answer) and during reset. In every other cycle it would load 0 over 0.
+
+``rudp_window``
+   ``occupied`` loads on ``done_valid`` or a base advance, ``acked`` on an
+   acknowledgment or a base advance, ``sent`` on a pick or a base
+   advance, ``queued`` on a wheel tick, an acknowledgment or a pick,
+   ``armed`` on a wheel tick, ``read_end`` or an acknowledgment,
+   ``reading_slots`` on a pick or ``read_end``, and ``from_base`` on
+   ``start_load`` or a base advance. A base advance is ``base_passed``,
+   which is set exactly when some slot is passed and comes well before
+   ``passed`` in the loop. An acknowledgment enable uses ``ack_valid``
+   rather than the later ``apply``. The ``acked`` term in the next state
+   of ``queued`` and ``armed`` needs no enable of its own, because a slot
+   is never queued or armed while it is acknowledged.
+
+``rudp_header_builder``
+   The checksum pipeline loads once a datagram. The first stage
+   (``seq_held``, ``address_sum``, ``udp_fields_sum`` and the new
+   ``udp_slot_sum``) loads with ``fetch_first``, the first cycle in which
+   the new slot's fields are read, and each later stage one cycle after the
+   one before it, from a 4-bit shift register (``checksum_stage``). The
+   checksums are ready six cycles after the slot is loaded, as before.
+
+The segmenter, scheduler, retransmit buffer, datagram table and SRAM
+banks are unchanged. Each SRAM port was already enabled only for an
+access. In release-5's workload the write ports' ``A_MEN`` is high in
+23.7% of the cycles, the same share as ``frag_valid``, and the read
+ports' ``B_MEN`` in 24.8%, which matches one 64-bit read per two output
+words. The SRAMs still take 0.49 mW less, because their data inputs
+(``frag_data_q``) now change only with this channel's own words.
+
+======================== ======= ================ ============ ============
+Register group            Flops  Release-5 toggle Release-5    pw-channel-2
+                                 rate (per clock) power (mW)   power (mW)
+======================== ======= ================ ============ ============
+Fragment capture              65 0.2456           0.627        0.281
+Acknowledgment capture        56 0.0005           0.282        0.001
+Register access capture       39 0.0000           0.201        0.000
+Register answer               32 0.0000           0.165        0.000
+Window slot state            112 0.0002           0.540        0.004
+Checksum stages          210/228 0.0006           0.943        0.009
+======================== ======= ================ ============ ============
+
+The checksum stages gained the 18 flops of ``udp_slot_sum``. Power here is
+the sum over the group's flip-flops in the sign-off's per-instance report
+at the typical corner. Their gates and the buffers behind them are counted
+with the clock below.
+
+Results
+-------
+
+================================ ============= ============= =============
+Figure (typical corner,          Release-5     pw-channel-1  pw-channel-2
+workload)
+================================ ============= ============= =============
+``power_mw``                     8.997         4.904         5.147
+Registers                        4.04 (2,391)  1.51 (2,395)  1.50 (2,413)
+Clock buffers                    2.12 (472)    1.65 (867)    1.70 (549)
+Clock gates                      0.19 (79)     0.40 (191)    0.41 (195)
+SRAMs                            1.25          0.76          0.76
+Other cells                      1.41          0.59          0.79
+``clock_power_mw``               2.308         2.049         2.106
+``switching_power_mw``           2.359         1.455         1.586
+Mean register clock latency      1.335 ns      —             1.241 ns
+(flow, slow)
+Setup slack, flow (slow)         +0.218 ns     +0.120 ns     +0.202 ns
+Hold slack, flow (fast)          +0.050 ns     +0.058 ns     +0.053 ns
+Setup slack, sign-off            +0.180 ns     −0.047 ns     +0.148 ns
+Hold slack, sign-off             +0.054 ns     +0.042 ns     +0.074 ns
+================================ ============= ============= =============
+
+Powers are in mW with the cell count in parentheses. The split into
+registers, clock buffers, gates, SRAMs and other cells comes from each
+run's ``power/instances.tsv``. pw-channel-2 ends 1.75 mW under the goal of
+6.9 mW. The 0.24 mW between the two layouts is mostly in the clock tree
+and in other cells, and we did not look further into it.
+
+Timing
+------
+
+In pw-channel-1 the sign-off's slack check failed by 0.047 ns at the slow
+corner::
+
+   fail setup/func/slow_1p08V_125C: -0.046531 ns (at least 0),
+   u_builder.slot[2]$_DFFE_PP_/Q to u_builder.udp_transport_sum[17]$_DFFE_PP_/D
+
+This is the partition's longest register path, from the builder's slot
+register through the datagram table's read multiplexer into a six-term
+sum. Against release-5 the data path was 0.63 ns longer, and the gated
+``udp_transport_sum`` took its clock 0.12 ns earlier than the ungated one
+had. The launch register ``slot`` was already gated in release 1.2. We
+moved the slot's own fields (event number, session, flags and payload sum)
+into ``udp_slot_sum`` in the first stage, so ``udp_transport_sum`` adds
+only the two halves of the sequence number to it. The stage count and the
+checksums' ready time stay as they were. In pw-channel-2 the paths from
+``slot`` end at ``udp_fields_sum``, ``ip_fields_sum`` and ``udp_slot_sum``
+with +0.62 ns or more at sign-off.
+
+The worst setup path in both release-5 and pw-channel-2 is not a register
+path. It runs from the ``mac_ready`` input to the enable of the MAC output
+buffer's clock gate (+0.180 ns in release-5, +0.148 ns in pw-channel-2).
+The worst hold path in pw-channel-2 runs from ``frag_valid`` to the
+enables of the fragment capture's gates (+0.074 ns), because the three
+valids now also drive gate enables at the pins.
+
+``slot`` and ``udp_transport_sum`` are both gated now. Either can be left
+free-running without a change of function if the clock tree cannot hold
+the skew between them. That would cost about 0.1 mW for
+``udp_transport_sum`` and 0.02 mW for ``slot``.
+
+Checks
+------
+
+All ran on commit 8e6ad77 or later (later commits change no logic) in
+this branch's build folder.
+
+================================================ ==========================================
+Check                                             Result
+================================================ ==========================================
+``make ci-cases``                                 pass
+Sign-off lock, design, bench, coverage and        pass: lines 100%, branches 99.5%, mutants
+mutants, partition                                28 of 30 and 20 of 20 in control
+Sign-off lock, design, bench, coverage and        pass: lines 99.7%, branches 99.2%, mutants
+mutants, top                                      30 of 30 and 20 of 20 in control
+``make equiv-rudp_channel THREADS=4``             equivalent (exit 0)
+``make enable-mutants``                           fails: 35 of 38 caught, 3 survivors
+``make enable-mutants-selftest``                  every bad case fails as it should
+================================================ ==========================================
+
+The partition's two surviving sign-off mutants are those of release-5: the
+missing reset of ``frag_valid_q`` and an inverted clock at one of the
+datagram table's gates. At the top, sign-off set aside a mutant that holds
+the wheel tick term of the ``armed`` enable at 1, which only restores the
+load on every cycle.
+
+The enable mutants that survive are listed here as misses. The design and
+the testbench were left as they are.
+
+* Mutant 6, the answer's enable without ``reg_rvalid``: ``reg_rdata``
+  keeps its answer after ``reg_rvalid`` falls instead of returning to 0.
+  Mutant 7, the same enable without the reset term: ``reg_rdata`` holds
+  its start value until the first read. The top's ring node loads a
+  channel's answer only while its valid is set, so no bench of the top
+  can see ``reg_rdata`` outside ``reg_rvalid``. Both change the
+  partition's own pins against release 1.2.1, so the terms stay.
+* Mutant 25, the ``armed`` enable without the wheel tick: a slot that
+  fires stays armed until its resend ends, and fires again if the wheel
+  comes round to its bucket first. That needs the resend to wait a whole
+  turn of the wheel (32 ticks), for example behind a long stall of
+  ``mac_ready`` or a disabled channel, and no bench run does that.
+  This is a real fault that the bench cannot see.
+
+What was not checked
+--------------------
+
+* Sign-off power of the top. We built both levels (``make layout
+  THREADS=4``) and ran ``signoff run signoff/rudp_sender.toml --only
+  power``. It could not run, because the workload fails on the top's
+  final netlist::
+
+     error run: the workload test=workload fails on the final netlist: BENCH FAIL,
+     after: ERROR at 37623.8 ns, cycle 4514: channel 0 sent datagram 00000000
+     with no fragment waiting
+
+  The same run with release 1.2.1's partition RTL in a copy of the sources
+  fails at the same cycle with the same message, so the cause lies in the
+  top's netlist or its simulation and not in this change. It was not
+  looked into further. The top's power, the flat timing and the clock
+  balance between the levels are therefore not measured. The partition's
+  mean register latency fell by 0.09 ns, which moves the balance.
+* The three valids now drive clock gate enables inside the partition, so
+  the port budgets of ``frag_valid``, ``ackd_valid`` and ``reg_valid``
+  were not measured again.
+* No full sign-off of the partition was run, only the checks above and
+  power and slack.
+* ``make enable-mutants`` is not part of CI because it runs the bench once
+  for each mutant (about 30 min with one mutant at a time). Its bad cases
+  run in CI with the other self-tests.
