@@ -66,12 +66,13 @@ if {$core_width < $column_width + $logic_gap + $pin_span} {
   error [format "a core of %.2f um leaves no room for %d north pins over the logic column" $core_width $north_count]
 }
 
-# Height from utilization, snapped to rows. Where the row above would take
-# the die over its area goal, the row below is taken, and the starting
-# utilization comes out a little above the target.
+# Height from utilization, snapped to rows. Rows are taken off while the
+# die is over its area goal, and the starting utilization then comes out
+# above the target. Release 1.3's clock gates take two rows more than
+# release 1.2's logic did, and the outline must stay as it was.
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-if {$die_width * ($core_height + 2 * $margin_y) > $die_area_goal} {
+while {$die_width * ($core_height + 2 * $margin_y) > $die_area_goal} {
   set core_height [expr {$core_height - $row_height}]
 }
 if {$core_height < $column_height} { error "the core is lower than the SRAM column" }
