@@ -5,16 +5,19 @@ Release 1.3 must take the partition's workload power from 9.00 mW to
 6.9 mW or less (the partition's locked sign-off goal) and still behave
 exactly as release 1.2.1. We did it in the RTL alone, by giving every
 register that mostly holds its value an enable, which synthesis turns into
-a clock gate. Nothing in the flow, the constraints or the testbench
-changed.
+a clock gate. The testbench and the constraints did not change, and the
+flow changed in one place, the partition's floorplan (see Outline).
 
-Two layouts of the partition were built in this branch, each with
+Three layouts of the partition were built in this branch, each with
 ``make final-rudp_channel THREADS=4`` and measured with
 ``signoff run signoff/rudp_channel.toml --only power`` and ``--only slack``:
 
 * pw-channel-1 (commit 1ccce2a): the first set of enables.
 * pw-channel-2 (commit 8e6ad77): the same, with the slot fields summed a
-  stage earlier in the header builder. This is the run that counts.
+  stage earlier in the header builder.
+* pw-channel-3 (commit 32f374f): the same RTL on release 1.2's outline.
+  This is the run that counts, and the full sign-off of the partition ran
+  on it.
 
 Where the power went
 --------------------
@@ -70,15 +73,15 @@ words. The SRAMs still take 0.49 mW less, because their data inputs
 (``frag_data_q``) now change only with this channel's own words.
 
 ======================== ======= ================ ============ ============
-Register group            Flops  Release-5 toggle Release-5    pw-channel-2
+Register group            Flops  Release-5 toggle Release-5    pw-channel-3
                                  rate (per clock) power (mW)   power (mW)
 ======================== ======= ================ ============ ============
-Fragment capture              65 0.2456           0.627        0.281
+Fragment capture              65 0.2456           0.627        0.277
 Acknowledgment capture        56 0.0005           0.282        0.001
 Register access capture       39 0.0000           0.201        0.000
 Register answer               32 0.0000           0.165        0.000
 Window slot state            112 0.0002           0.540        0.004
-Checksum stages          210/228 0.0006           0.943        0.009
+Checksum stages          210/228 0.0006           0.943        0.010
 ======================== ======= ================ ============ ============
 
 The checksum stages gained the 18 flops of ``udp_slot_sum``. Power here is
@@ -89,31 +92,50 @@ with the clock below.
 Results
 -------
 
-================================ ============= ============= =============
-Figure (typical corner,          Release-5     pw-channel-1  pw-channel-2
+========================= ============ ============ ============ ============
+Figure (typical corner,   Release-5    pw-channel-1 pw-channel-2 pw-channel-3
 workload)
-================================ ============= ============= =============
-``power_mw``                     8.997         4.904         5.147
-Registers                        4.04 (2,391)  1.51 (2,395)  1.50 (2,413)
-Clock buffers                    2.12 (472)    1.65 (867)    1.70 (549)
-Clock gates                      0.19 (79)     0.40 (191)    0.41 (195)
-SRAMs                            1.25          0.76          0.76
-Other cells                      1.41          0.59          0.79
-``clock_power_mw``               2.308         2.049         2.106
-``switching_power_mw``           2.359         1.455         1.586
-Mean register clock latency      1.335 ns      —             1.241 ns
-(flow, slow)
-Setup slack, flow (slow)         +0.218 ns     +0.120 ns     +0.202 ns
-Hold slack, flow (fast)          +0.050 ns     +0.058 ns     +0.053 ns
-Setup slack, sign-off            +0.180 ns     −0.047 ns     +0.148 ns
-Hold slack, sign-off             +0.054 ns     +0.042 ns     +0.074 ns
-================================ ============= ============= =============
+========================= ============ ============ ============ ============
+``power_mw``              8.997        4.904        5.147        5.130
+Registers                 4.04 (2,391) 1.51 (2,395) 1.50 (2,413) 1.50 (2,413)
+Clock buffers             2.12 (472)   1.65 (867)   1.70 (549)   1.67 (584)
+Clock gates               0.19 (79)    0.40 (191)   0.41 (195)   0.41 (195)
+SRAMs                     1.25         0.76         0.76         0.76
+Other cells               1.41         0.59         0.79         0.80
+``clock_power_mw``        2.308        2.049        2.106        2.073
+``switching_power_mw``    2.359        1.455        1.586        1.581
+Mean register clock       1.335 ns     —            1.241 ns     1.225 ns
+latency (flow, slow)
+Die (um)                  1018.08 x    1018.08 x    1018.08 x    1018.08 x
+                          1077.30      1084.86      1084.86      1077.30
+Setup slack, flow (slow)  +0.218 ns    +0.120 ns    +0.202 ns    +0.233 ns
+Hold slack, flow (fast)   +0.050 ns    +0.058 ns    +0.053 ns    +0.046 ns
+Setup slack, sign-off     +0.180 ns    −0.047 ns    +0.148 ns    +0.195 ns
+Hold slack, sign-off      +0.054 ns    +0.042 ns    +0.074 ns    +0.052 ns
+========================= ============ ============ ============ ============
 
 Powers are in mW with the cell count in parentheses. The split into
 registers, clock buffers, gates, SRAMs and other cells comes from each
-run's ``power/instances.tsv``. pw-channel-2 ends 1.75 mW under the goal of
-6.9 mW. The 0.24 mW between the two layouts is mostly in the clock tree
-and in other cells, and we did not look further into it.
+run's ``power/instances.tsv``. pw-channel-3 ends 1.77 mW under the goal of
+6.9 mW. The differences between the last three layouts are mostly in the
+clock tree and in other cells, and we did not look further into them.
+
+Outline
+-------
+
+The floorplan sizes the partition's height from its cell area at 52%
+utilization and takes a row off where the die would pass its area goal.
+The gates and enables added 5,800 um2 of cells (220,281 against
+214,507 um2), so pw-channel-1 and pw-channel-2 came out two rows higher
+than release 1.2, and the first full sign-off failed its goal::
+
+   fail die_area_um2: 1.1045e+06 (at most 1.0983e+06)
+
+The floorplan now takes rows off until the die meets the goal, which
+gives release 1.2's outline (1018.08 x 1077.30 um) at a starting
+utilization of 53.3%. The partition's global route ends with an overflow
+of 16 before its last reroute (2 in release-5), and detailed routing and
+the final rule check are clean.
 
 Timing
 ------
@@ -132,16 +154,17 @@ had. The launch register ``slot`` was already gated in release 1.2. We
 moved the slot's own fields (event number, session, flags and payload sum)
 into ``udp_slot_sum`` in the first stage, so ``udp_transport_sum`` adds
 only the two halves of the sequence number to it. The stage count and the
-checksums' ready time stay as they were. In pw-channel-2 the paths from
-``slot`` end at ``udp_fields_sum``, ``ip_fields_sum`` and ``udp_slot_sum``
-with +0.62 ns or more at sign-off.
+checksums' ready time stay as they were. In pw-channel-3 the worst path
+from ``slot`` ends at ``udp_slot_sum`` with +0.70 ns at sign-off.
 
-The worst setup path in both release-5 and pw-channel-2 is not a register
-path. It runs from the ``mac_ready`` input to the enable of the MAC output
-buffer's clock gate (+0.180 ns in release-5, +0.148 ns in pw-channel-2).
-The worst hold path in pw-channel-2 runs from ``frag_valid`` to the
-enables of the fragment capture's gates (+0.074 ns), because the three
-valids now also drive gate enables at the pins.
+The worst setup path in release-5, pw-channel-2 and pw-channel-3 is not a
+register path. It runs from the ``mac_ready`` input to the enable of the
+MAC output buffer's clock gate (+0.180, +0.148 and +0.195 ns). The worst
+hold paths of pw-channel-3 run from input pins to their pin registers
+(``channel_id`` +0.052 ns, ``frag_data`` +0.054 ns). In pw-channel-2 the
+worst was from ``frag_valid`` to the fragment capture's gates
+(+0.074 ns), because the three valids now also drive gate enables at the
+pins.
 
 ``slot`` and ``udp_transport_sum`` are both gated now. Either can be left
 free-running without a change of function if the clock tree cannot hold
@@ -151,8 +174,9 @@ the skew between them. That would cost about 0.1 mW for
 Checks
 ------
 
-All ran on commit 8e6ad77 or later (later commits change no logic) in
-this branch's build folder.
+The function checks and the enable mutants ran on commit 8e6ad77 (later
+commits change no logic), the equivalence check and the full sign-off on
+pw-channel-3, all in this branch's build folder.
 
 ================================================ ==========================================
 Check                                             Result
@@ -165,7 +189,22 @@ mutants, top                                      30 of 30 and 20 of 20 in contr
 ``make equiv-rudp_channel THREADS=4``             equivalent (exit 0)
 ``make enable-mutants``                           fails: 35 of 38 caught, 3 survivors
 ``make enable-mutants-selftest``                  every bad case fails as it should
+Full sign-off of the partition, pw-channel-3      28 checks pass, ``sdc`` and ``record`` fail
+(``signoff run signoff/rudp_channel.toml``)
 ================================================ ==========================================
+
+In the full sign-off both goals hold (``power_mw`` 5.130 of at most 6.9,
+``die_area_um2`` 1,096,778 of at most 1,098,300), and the RTL comparison
+leaves 1 of 8,518 points to random simulation (``u_regs.reg_rdata[1]``)
+where release-5 left 14. Two checks fail for reasons outside this change:
+
+* ``sdc``: neither mode sets ``set_max_transition``, which release 1.3's
+  limits now ask for (at most 1 ns). This is the constraint gap of
+  release 1.3 and is not touched here.
+* ``record``: ``runs/signoff.csv`` still holds release-5's figures, so
+  ``power_mw`` (5.130 against 8.9965), cell area, synthesized cells, timed
+  endpoints and wire length are out of their 2% band. The file was not
+  written again here.
 
 The partition's two surviving sign-off mutants are those of release-5: the
 missing reset of ``frag_valid_q`` and an inverted clock at one of the
@@ -193,8 +232,8 @@ the testbench were left as they are.
 What was not checked
 --------------------
 
-* Sign-off power of the top. We built both levels (``make layout
-  THREADS=4``) and ran ``signoff run signoff/rudp_sender.toml --only
+* Sign-off power of the top. We built both levels on pw-channel-2
+  (``make layout THREADS=4``) and ran ``signoff run signoff/rudp_sender.toml --only
   power``. It could not run, because the workload fails on the top's
   final netlist::
 
@@ -207,12 +246,10 @@ What was not checked
   top's netlist or its simulation and not in this change. It was not
   looked into further. The top's power, the flat timing and the clock
   balance between the levels are therefore not measured. The partition's
-  mean register latency fell by 0.09 ns, which moves the balance.
+  mean register latency fell by 0.11 ns, which moves the balance.
 * The three valids now drive clock gate enables inside the partition, so
   the port budgets of ``frag_valid``, ``ackd_valid`` and ``reg_valid``
   were not measured again.
-* No full sign-off of the partition was run, only the checks above and
-  power and slack.
 * ``make enable-mutants`` is not part of CI because it runs the bench once
   for each mutant (about 30 min with one mutant at a time). Its bad cases
   run in CI with the other self-tests.
