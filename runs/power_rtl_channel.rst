@@ -242,10 +242,18 @@ What was not checked
      with no fragment waiting
 
   The same run with release 1.2.1's partition RTL in a copy of the sources
-  fails at the same cycle with the same message, so the cause lies in the
-  top's netlist or its simulation and not in this change. It was not
-  looked into further. The top's power, the flat timing and the clock
-  balance between the levels are therefore not measured. The partition's
+  fails at the same cycle with the same message. Sign-off's ``gatesim`` of
+  the top fails the same way on the final netlist in every run and from
+  every start (the first error is a wrong UDP checksum in word 10 of
+  channel 1), and passes on the synthesized netlist. A second top, built
+  in a scratch copy from the same sources but with release-5's partition
+  views, passes ``gatesim`` in all 22 items with the new partition RTL.
+  So the top's final netlist, laid out against the new partition's views,
+  no longer simulates correctly. The tie cells of ``channel_id`` are
+  correct in both netlists, and the cause was not found. This blocks the
+  top's sign-off and must be settled at the top. The top's power, the
+  flat timing and the clock balance between the levels are therefore not
+  measured. The partition's
   mean register latency fell by 0.11 ns, which moves the balance.
 * The three valids now drive clock gate enables inside the partition, so
   the port budgets of ``frag_valid``, ``ackd_valid`` and ``reg_valid``
