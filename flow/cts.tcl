@@ -33,10 +33,33 @@ estimate_parasitics -placement
 set register_latency [mean_clock_arrival clk func_slow]
 puts [format "clock tree: mean register latency %.3f ns at the slow corner" $register_latency]
 
+# Port that a net of the tree comes from, back through its buffers and
+# the clock pins of its gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} { return [[lindex $ports 0] getName] }
+    set source ""
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} continue
+      foreach input [[$term getInst] getITerms] {
+        if {[lsearch {A CLK} [[$input getMTerm] getName]] >= 0 && [$input getNet] ne "NULL"} {
+          set source [$input getNet]
+        }
+      }
+    }
+    if {$source eq ""} { return "" }
+    set net $source
+  }
+  return ""
+}
+
 # Each SRAM gets one buffer beside its clock pins, fed from a net of the
 # tree. A weak tap slows down under the new load, so only strong buffers
 # serve, and only those with a load to spare under the fanout limit. Taps
-# are tried in turn until the lead comes within tolerance.
+# are tried in turn until the lead comes within tolerance. A tap must come
+# from the SRAM's own clock port, because a ring_clk net can otherwise
+# arrive closest to the target and win.
 set taps {}
 foreach inst [$block getInsts] {
   set net [driven_net $inst]
@@ -44,7 +67,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_buf_(4|8|16)$} [[$inst getMaster] getName]]} continue
   set arrival [pin_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
   if {$arrival eq ""} continue
-  lappend taps [list $net $arrival {*}[$inst getLocation]]
+  lappend taps [list $net $arrival {*}[$inst getLocation] [clock_root $net]]
 }
 
 set target [expr {$register_latency - $sram_clock_lead}]
@@ -68,9 +91,11 @@ foreach name [lsort [dict keys $sram_clock_pins]] {
   $buffer setPlacementStatus PLACED
 
   # Taps by how near their arrival, with the buffer and the wire, comes to the target
+  set sram_clock [clock_root [$block findNet [dict get $sram_clock_pins $name A_CLK]]]
   set ranked {}
   foreach tap $taps {
-    lassign $tap tap_net arrival x y
+    lassign $tap tap_net arrival x y root
+    if {$root ne $sram_clock} continue
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     lappend ranked [list [expr {abs($arrival + $sram_buffer_delay + $distance * $clock_wire_delay - $target)}] $tap_net]
   }
