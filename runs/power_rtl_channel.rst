@@ -5,8 +5,9 @@ Release 1.3 must take the partition's workload power from 9.00 mW to
 6.9 mW or less (the partition's locked sign-off goal) and still behave
 exactly as release 1.2.1. We did it in the RTL alone, by giving every
 register that mostly holds its value an enable, which synthesis turns into
-a clock gate. The testbench and the constraints did not change, and the
-flow changed in one place, the partition's floorplan (see Outline).
+a clock gate. The testbench and the constraints did not change. The flow
+changed in two places, the partition's floorplan (see Outline) and the
+choice of SRAM clock taps in the clock tree stage (see Top).
 
 Three layouts of the partition were built in this branch, each with
 ``make final-rudp_channel THREADS=4`` and measured with
@@ -229,32 +230,56 @@ the testbench were left as they are.
   ``mac_ready`` or a disabled channel, and no bench run does that.
   This is a real fault that the bench cannot see.
 
+Top
+---
+
+Both levels were built with ``make layout THREADS=4`` twice. The first
+top (pw-channel-top-1, on pw-channel-2's partition views) failed
+sign-off's ``rtl``, ``equiv`` and ``gatesim`` checks, and so its power
+could not be measured::
+
+   fail macros: 2 of 1320 macro inputs differ from the RTL:
+   u_intake.u_bank.u_sram_low/A_CLK, u_intake.u_bank.u_sram_low/B_CLK
+
+The clock tree stage feeds each SRAM from a buffer of the tree whose
+arrival comes nearest its target, and it took the buffers of every clock.
+With the placement that the new views gave, ``u_sram_low`` of the intake
+was fed from ``clknet_leaf_10_ring_clk``. The same top laid out in a
+scratch copy against release-5's partition views took a ``clk`` tap and
+passed, so the fault was in the flow and only showed with this placement.
+The stage now traces each tap back to its clock port and takes only taps
+of the port that the SRAM was on (commit a671ece). The partition, which
+has one clock, came out the same as pw-channel-3.
+
+The second top (pw-channel-top-2, commit a671ece, on pw-channel-3's
+views) gave these results:
+
+======================================== ===================== =====================
+Figure                                   Release-5             pw-channel-top-2
+======================================== ===================== =====================
+``power_mw``, top with its partitions    70.249                54.484
+Partition power counted for each copy    8.996                 5.130
+Sign-off setup slack (slow)              +0.512 ns             +0.834 ns
+Sign-off hold slack (fast)               +0.095 ns             +0.043 ns
+``rtl``, ``equiv``, ``gatesim``          pass                  pass
+======================================== ===================== =====================
+
+The top's own units are those of release 1.2.1 here. The project's flat
+timing (``make flat-timing``) ran with the partition's sign-off parasitics
+and the top's estimated ones, since no full sign-off of the top ran, and
+it fails. Its worst hold path is the top's own input
+``u_intake.in_ready_q`` (−0.281 ns at the fast corner). Two paths from
+``u_channel0`` into the top's stations miss hold as well, the credit
+return (−0.090 ns) and the register answer (−0.089 ns), while the
+partitions' registers take their clock at 1.150 to 1.317 ns against the
+top's 1.489 ns mean. The estimated parasitics also miss two tie drivers of
+``u_channel3``. None of this was looked into further.
+
 What was not checked
 --------------------
 
-* Sign-off power of the top. We built both levels on pw-channel-2
-  (``make layout THREADS=4``) and ran ``signoff run signoff/rudp_sender.toml --only
-  power``. It could not run, because the workload fails on the top's
-  final netlist::
-
-     error run: the workload test=workload fails on the final netlist: BENCH FAIL,
-     after: ERROR at 37623.8 ns, cycle 4514: channel 0 sent datagram 00000000
-     with no fragment waiting
-
-  The same run with release 1.2.1's partition RTL in a copy of the sources
-  fails at the same cycle with the same message. Sign-off's ``gatesim`` of
-  the top fails the same way on the final netlist in every run and from
-  every start (the first error is a wrong UDP checksum in word 10 of
-  channel 1), and passes on the synthesized netlist. A second top, built
-  in a scratch copy from the same sources but with release-5's partition
-  views, passes ``gatesim`` in all 22 items with the new partition RTL.
-  So the top's final netlist, laid out against the new partition's views,
-  no longer simulates correctly. The tie cells of ``channel_id`` are
-  correct in both netlists, and the cause was not found. This blocks the
-  top's sign-off and must be settled at the top. The top's power, the
-  flat timing and the clock balance between the levels are therefore not
-  measured. The partition's
-  mean register latency fell by 0.11 ns, which moves the balance.
+* A full sign-off of the top, and its flat timing on extracted
+  parasitics (see Top).
 * The three valids now drive clock gate enables inside the partition, so
   the port budgets of ``frag_valid``, ``ackd_valid`` and ``reg_valid``
   were not measured again.
