@@ -6,7 +6,7 @@ set sdc_shift constraints/rudp_channel.shift.sdc
 
 # Floorplan: the width is chosen by placement trials, and the height
 # follows from utilization
-set utilization 0.52
+set utilization 0.53
 set die_width 1018.0
 set macro_halo 5.0
 set pair_channel 42.0
