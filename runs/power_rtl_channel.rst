@@ -134,7 +134,10 @@ than release 1.2, and the first full sign-off failed its goal::
 
 The floorplan now takes rows off until the die meets the goal, which
 gives release 1.2's outline (1018.08 x 1077.30 um) at a starting
-utilization of 53.3%. The partition's global route ends with an overflow
+utilization of 53.3%. The placed-design check allows 1% over the target,
+so the partition's target is now 0.53 (commit 603add0). The floorplan
+gives the same outline from it, and the layout came out the same as
+pw-channel-3, with the same slack and power. The partition's global route ends with an overflow
 of 16 before its last reroute (2 in release-5), and detailed routing and
 the final rule check are clean.
 
