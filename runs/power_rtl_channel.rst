@@ -195,6 +195,8 @@ mutants, top                                      30 of 30 and 20 of 20 in contr
 ``make enable-mutants-selftest``                  every bad case fails as it should
 Full sign-off of the partition, pw-channel-3      28 checks pass, ``sdc`` and ``record`` fail
 (``signoff run signoff/rudp_channel.toml``)
+``.ci/run``                                       8 of 9 steps pass, ``ci-early`` fails on
+                                                  ``sdc`` as below
 ================================================ ==========================================
 
 In the full sign-off both goals hold (``power_mw`` 5.130 of at most 6.9,
