@@ -1,7 +1,8 @@
 // Channel partition: segmenter, retransmit buffer, window, scheduler,
 // header builder and registers of one link.
 // Every input is registered at its pin before use, except mac_ready, which
-// goes only to the output buffer. The reset passes one flip-flop at the pin,
+// goes only to the output buffer. The three valids also open the clock gates
+// of their own pin registers. The reset passes one flip-flop at the pin,
 // which clears at once and releases on the next edge.
 module rudp_channel
   import rudp_pkg::*;
@@ -82,15 +83,32 @@ module rudp_channel
     end
   end
 
+  // Every reader of these words also checks its valid, so they load only
+  // with it.
   always_ff @(posedge clk) begin
-    frag_data_q <= frag_data;
-    frag_last_q <= frag_last;
-    ack_session_q <= ackd_session;
-    ack_cum_q <= ackd_cum;
-    ack_bitmap_q <= ackd_bitmap[WINDOW_SLOTS-1:0];
-    reg_write_q <= reg_write;
-    reg_addr_q <= reg_addr;
-    reg_wdata_q <= reg_wdata;
+    if (frag_valid) begin
+      frag_data_q <= frag_data;
+      frag_last_q <= frag_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ackd_valid) begin
+      ack_session_q <= ackd_session;
+      ack_cum_q <= ackd_cum;
+      ack_bitmap_q <= ackd_bitmap[WINDOW_SLOTS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_valid) begin
+      reg_write_q <= reg_write;
+      reg_addr_q <= reg_addr;
+      reg_wdata_q <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     channel_id_q <= channel_id;
   end
 
