@@ -14,11 +14,14 @@ ENABLE_MUTANTS = $(PYTHON) scripts/enable_mutants.py --config $(ENABLE_MUTANTS_C
 
 .PHONY: enable-mutants enable-mutants-selftest
 
-enable-mutants:
-	$(ENABLE_MUTANTS) --work $(ENABLE_MUTANTS_WORK) --cases $(ENABLE_MUTANTS_CASES)
+# Known survivors, each with its reason, pass as listed misses
+ENABLE_MUTANTS_PENDING := tests/cases/enable_mutants/pending
 
-# Bad cases: text that is missing, text found twice, a short row, and a
-# mutant that no bench can catch
+enable-mutants:
+	$(ENABLE_MUTANTS) --work $(ENABLE_MUTANTS_WORK) --cases $(ENABLE_MUTANTS_CASES) --pending $(ENABLE_MUTANTS_PENDING)
+
+# Bad cases: text that is missing, text found twice, a short row, a
+# survivor row that names no mutant, and a mutant that no bench can catch
 
 ENABLE_MUTANTS_BAD := tests/cases/enable_mutants_bad
 ENABLE_MUTANTS_SELFTEST := build/checks/selftest/enable_mutants
@@ -28,5 +31,6 @@ enable-mutants-selftest:
 	@$(call expect_failure,$(ENABLE_MUTANTS) --work $(ENABLE_MUTANTS_SELFTEST)/missing --cases $(ENABLE_MUTANTS_BAD)/missing.tsv,$(ENABLE_MUTANTS_SELFTEST)/missing.log,enable mutants,occurs 0 times)
 	@$(call expect_failure,$(ENABLE_MUTANTS) --work $(ENABLE_MUTANTS_SELFTEST)/twice --cases $(ENABLE_MUTANTS_BAD)/twice.tsv,$(ENABLE_MUTANTS_SELFTEST)/twice.log,enable mutants,occurs 10 times)
 	@$(call expect_failure,$(ENABLE_MUTANTS) --work $(ENABLE_MUTANTS_SELFTEST)/columns --cases $(ENABLE_MUTANTS_BAD)/columns.tsv,$(ENABLE_MUTANTS_SELFTEST)/columns.log,enable mutants,3 columns)
+	@$(call expect_failure,$(ENABLE_MUTANTS) --work $(ENABLE_MUTANTS_SELFTEST)/pending --cases $(ENABLE_MUTANTS_CASES) --pending $(ENABLE_MUTANTS_BAD)/pending_unknown,$(ENABLE_MUTANTS_SELFTEST)/pending.log,enable mutants,matches 0 mutants)
 	@$(call expect_failure,$(ENABLE_MUTANTS) --work $(ENABLE_MUTANTS_SELFTEST)/none --cases,$(ENABLE_MUTANTS_SELFTEST)/none.log,enable mutants,no mutant file given)
 	@$(call expect_failure,$(ENABLE_MUTANTS) --work $(ENABLE_MUTANTS_SELFTEST)/uncaught --cases $(ENABLE_MUTANTS_BAD)/uncaught.tsv,$(ENABLE_MUTANTS_SELFTEST)/uncaught.log,enable mutants,mutant 1 survived)

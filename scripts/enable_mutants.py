@@ -54,6 +54,27 @@ def read_cases(paths, root):
     return mutants, errors
 
 
+def read_pending(path, mutants):
+    """Known survivors: case file, description and reason, tab-separated"""
+    listed = {}
+    errors = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        where = f"{path}:{number}"
+        if len(fields) != 3 or not fields[2].strip():
+            errors.append(f"{where}: a row needs the case file, the description and a reason")
+            continue
+        matches = [index for index, mutant in enumerate(mutants, start=1)
+                   if mutant["where"].rsplit(":", 1)[0] == fields[0] and mutant["description"] == fields[1]]
+        if len(matches) != 1:
+            errors.append(f"{where}: the row matches {len(matches)} mutants, it must match one")
+            continue
+        listed[matches[0]] = fields[2]
+    return listed, errors
+
+
 def prepare(root, folder, copied, mutant):
     if folder.exists():
         shutil.rmtree(folder)
@@ -102,6 +123,7 @@ def main():
     parser.add_argument("--copy", nargs="+", required=True, help="files and folders that the bench needs")
     parser.add_argument("--jobs", type=int, default=1, help="mutants run side by side")
     parser.add_argument("--signoff-jobs", type=int, default=4)
+    parser.add_argument("--pending", help="known survivors, each with its reason")
     args = parser.parse_args()
 
     root = Path.cwd()
@@ -117,6 +139,13 @@ def main():
     if not mutants:
         print("enable mutants: the files hold no mutant")
         return 1
+    listed = {}
+    if args.pending:
+        listed, errors = read_pending(args.pending, mutants)
+        if errors:
+            for error in errors:
+                print(f"enable mutants: {error}")
+            return 1
 
     # Run 0 is the unchanged copy, which must pass, so that a broken copy
     # or bench is not counted as a caught mutant
@@ -143,17 +172,25 @@ def main():
         else:
             mutant = mutants[number - 1]
             label = f"{mutant['where']} {mutant['description']}"
-            good = verdict == "failed"
+            good = verdict == "failed" or (verdict == "passed" and number in listed)
         names = MUTANT_STATES if number else BASE_STATES
         state = names[verdict]
+        if number in listed:
+            if verdict == "passed":
+                state = "listed"
+                label += f" [listed survivor: {listed[number]}]"
+            elif verdict == "failed":
+                good = False
+                label += " [listed as a survivor, but caught: take its row out]"
         print(f"{number:3d}  {state:9s} {label}  ({detail}; {work / str(number) / 'signoff.log'})")
         if not good:
             bad += 1
 
     caught = sum(1 for number, verdict, _ in results if number and verdict == "failed")
-    print(f"enable mutants: {caught} of {len(mutants)} caught")
+    print(f"enable mutants: {caught} of {len(mutants)} caught, {len(listed)} listed as known survivors")
     if bad:
-        survivors = [number for number, verdict, _ in results if number and verdict == "passed"]
+        survivors = [number for number, verdict, _ in results
+                     if number and verdict == "passed" and number not in listed]
         if survivors:
             print("enable mutants: mutant " + ", ".join(str(number) for number in survivors) + " survived")
         if results[0][1] != "passed":
