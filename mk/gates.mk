@@ -18,7 +18,7 @@ clock-gates: clock-gates-rudp_channel clock-gates-rudp_sender
 clock-gates-selftest:
 	@mkdir -p build/clock_gates_selftest
 	$(PYTHON) scripts/clock_gates.py $(GATE_CASES)/good.tsv > build/clock_gates_selftest/good.log
-	@$(call expect_failure,$(PYTHON) scripts/clock_gates.py $(GATE_CASES)/flagged.tsv,build/clock_gates_selftest/flagged.log,clock_gates,FLAGGED clockgate\$$_9: enable slack 0.250)
+	@$(call expect_failure,$(PYTHON) scripts/clock_gates.py $(GATE_CASES)/flagged.tsv,build/clock_gates_selftest/flagged.log,clock_gates,FLAGGED clockgate\$$_9: enable slack -0.050)
 	@$(call expect_failure,$(PYTHON) scripts/clock_gates.py $(GATE_CASES)/short_row.tsv,build/clock_gates_selftest/short_row.log,clock_gates,7 fields$(comma) not 8)
 	@$(call expect_failure,$(PYTHON) scripts/clock_gates.py $(GATE_CASES)/missing_figure.tsv,build/clock_gates_selftest/missing_figure.log,clock_gates,figure mean_insertion_fast is missing)
 	$(PYTHON) scripts/merge_gate_clones.py $(GATE_CASES)/clones.v build/clock_gates_selftest/clones.v

@@ -48,10 +48,13 @@ at the slow and fast corners, the gate's lead (mean arrival of its
 registers less the arrival at its clock pin) and the skew of its
 registers against the mean of every register on the same clock. The
 slack is taken with propagated clocks, so it has already paid the lead
-once. A gate whose slack is below its lead at either corner is flagged,
-and the target fails. Setup repair after the tree and after routing adds
-each gate's lead to the setup uncertainty of its clock pin, so that it
-works towards that margin.
+once. In the runs below a gate was flagged when its slack was below its
+lead at either corner, which asked for the lead twice. At integration
+the rule became the design review's own: a gate is flagged, and the
+target fails, when its enable slack with the tree's clocks is negative,
+that is when its slack before the tree was below its lead. Setup repair
+after the tree and after routing still adds each gate's lead to the
+setup uncertainty of its clock pin, so that it keeps that much in hand.
 
 Why only some gates are cloned
 ------------------------------
@@ -66,8 +69,8 @@ part of the tree grew from 135 buffers and 1.97 mW to 160 buffers and
 the gates took only 0.15 mW before and 0.11 mW after. For a power release that trade is wrong wherever the
 enable has room, so a gate is only cloned where its enable is short of
 time. The limit of 1.5 ns is twice the lead of a deep subtree (0.75 ns),
-since the tree takes the lead off the placed slack and the report asks
-for as much again. No gate of the current RTL is under it at either
+since the tree takes the lead off the placed slack and the first rule
+of the report asked for as much again. No gate of the current RTL is under it at either
 level, so p6-gating has no clones. The new enables will decide how many
 there are.
 

@@ -54,9 +54,10 @@ def read_table(path):
 
 
 def margin(row):
-    """Least of enable slack less the gate's lead, over both corners. The slack is taken with
-    propagated clocks, so it already pays the lead once, and a gate must keep that much again."""
-    return min(row[f"slack_{corner}"] - row[f"lead_{corner}"] for corner in CORNERS)
+    """Least enable slack over both corners. The slack is taken with the tree's own clocks, so
+    the gate's lead over its registers is already paid: a negative slack means that the slack
+    before the tree was below the lead, and the group should have stayed ungated."""
+    return min(row[f"slack_{corner}"] for corner in CORNERS)
 
 
 def gate_line(row):
@@ -81,7 +82,7 @@ def report(figures, rows, count):
                      f" ({lead['gate']}), largest skew {skew['skew_slow']:+.3f} ns slow ({skew['gate']})")
     title = (f"  {'gate':<48} {'regs':>4} {'slack':>7} {'slack':>7} {'lead':>6} {'lead':>6} {'skew':>7} {'skew':>7}\n"
              f"  {'':<48} {'':>4} {'slow':>7} {'fast':>7} {'slow':>6} {'fast':>6} {'slow':>7} {'fast':>7}")
-    lines += ["", "Least enable slack over lead:", title]
+    lines += ["", "Least enable slack:", title]
     lines += [gate_line(row) for row in sorted(rows, key=margin)[:count]]
     lines += ["", "Largest skew against the mean, slow:", title]
     lines += [gate_line(row) for row in sorted(rows, key=lambda row: -abs(row["skew_slow"]))[:count]]
@@ -89,7 +90,8 @@ def report(figures, rows, count):
     lines.append("")
     for row in flagged:
         lines.append(f"FLAGGED {row['gate']}: enable slack {row['slack_slow']:.3f} / {row['slack_fast']:.3f} ns"
-                     f" below the gate's lead {row['lead_slow']:.3f} / {row['lead_fast']:.3f} ns (slow / fast)")
+                     f" with the tree's clocks, so below the gate's lead {row['lead_slow']:.3f} /"
+                     f" {row['lead_fast']:.3f} ns before it (slow / fast)")
     lines.append(f"{figures['level']} {figures['stage']}: {len(flagged)} flagged of {len(rows)} gates")
     return "\n".join(lines), flagged
 

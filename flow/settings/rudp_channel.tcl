@@ -46,8 +46,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 # buffer. Other gates keep a deeper subtree, up to 0.75 ns of lead at the
 # slow corner, because each clone puts one more sink on the free-running
 # tree and clocks its own latch every cycle. The limit is twice that lead,
-# since the tree takes the lead off the placed slack and the report asks
-# for as much again.
+# so that as much again stays in hand once the tree has taken its lead.
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_output GCLK
 set gate_cluster_size 8
