@@ -14,6 +14,7 @@ $(foreach level,rudp_channel rudp_sender,$(eval $(call clock_gate_rules,$(level)
 
 .PHONY: clock-gates clock-gates-selftest
 clock-gates: clock-gates-rudp_channel clock-gates-rudp_sender
+checks: clock-gates
 
 clock-gates-selftest:
 	@mkdir -p build/clock_gates_selftest
