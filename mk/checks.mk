@@ -237,6 +237,29 @@ checks: clock-slew
 
 # Floorplan and scan targets of both placed levels, the top's unit regions too
 checks: check-floorplan-rudp_channel check-floorplan-rudp_sender
+
+# Other nets' Metal2 over the spare and revision pins of each routed level
+
+SPARE_ACCESS_CASES := tests/cases/spare_access
+SPARE_ACCESS_LEFS_rudp_channel = $(CHECK_LEFS)
+SPARE_ACCESS_LEFS_rudp_sender = $(CHECK_LEFS) $(CHANNEL_LEF)
+
+define spare_access_rules
+.PHONY: spare-access-$(1)
+spare-access: spare-access-$(1)
+spare-access-$(1):
+	@$(PYTHON) scripts/check_spare_access.py $(CHECK_BUILD_$(1))/final.def --level $(1) \
+	  --settings flow/settings/$(1).tcl --lef $$(SPARE_ACCESS_LEFS_$(1))
+endef
+
+.PHONY: spare-access
+checks: spare-access
+$(foreach level,$(CHECK_LEVELS),$(eval $(call spare_access_rules,$(level))))
+
+# Case of the spare access check, whose settings name the top's revision unit
+spare_access_case = $(PYTHON) scripts/check_spare_access.py $(SPARE_ACCESS_CASES)/$(1).def \
+  --settings $(SPARE_ACCESS_CASES)/settings.tcl --lef $(CHECK_LEFS)
+
 $(foreach level,$(CHECK_LEVELS),$(eval $(call clock_slew_rules,$(level))))
 
 # Bad cases
@@ -269,6 +292,12 @@ checks-selftest:
 	  || { cat $(CHECKS)/selftest/tm2_apart.log; echo "selftest: the TopMetal2 spacing check failed its good case"; exit 1; }
 	@echo "selftest: TopMetal2 spacing passes its good case"
 	@$(call expect_failure,$(PYTHON) scripts/check_tm2_spacing.py $(CHECK_CASES)/tm2_close.def --lef $(CHECK_LEFS),$(CHECKS)/selftest/tm2_close.log,TopMetal2 spacing,FAIL: 3.000 um between)
+	@$(call spare_access_case,good) > $(CHECKS)/selftest/spare_access_good.log 2>&1 \
+	  || { cat $(CHECKS)/selftest/spare_access_good.log; echo "selftest: the spare access check failed its good case"; exit 1; }
+	@echo "selftest: spare access passes its good case"
+	@$(call expect_failure,$(call spare_access_case,bad_covered),$(CHECKS)/selftest/spare_access_covered.log,spare access,COVERED spare pin spare_c00_nand2_0/B (spare_c00_tie_0_net) under Metal2 of u_logic.data)
+	@$(call expect_failure,$(call spare_access_case,bad_revision),$(CHECKS)/selftest/spare_access_revision.log,spare access,COVERED revision pin u_revision.g_bit\[0\].u_high/L_HI)
+	@$(call expect_failure,$(call spare_access_case,bad_obstruction),$(CHECKS)/selftest/spare_access_obstruction.log,spare access,OBSTRUCTION on Metal2 left in the layout)
 	@$(PYTHON) scripts/check_clock_slew.py --top flat_block --sdc case=$(CHECK_CASES)/clock_slew_loose.sdc \
 	  --netlist $(CHECK_CASES)/flat_block.v --liberty "slow=$(CHECK_LIBERTY_slow)" "fast=$(CHECK_LIBERTY_fast)" \
 	  --timer "$(CHECKS_TIMER)" --threads 2 --work $(CHECKS)/selftest/clock_slew_loose > $(CHECKS)/selftest/clock_slew_loose.log 2>&1 \
