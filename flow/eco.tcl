@@ -177,7 +177,10 @@ puts "eco: [llength $lines] cells changed, [dict size $touched] nets rerouted"
 
 global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt
 set_routing_layers -signal $min_layer-$max_layer
+source flow/spare_access.tcl
+spare_access_keep_out {}
 detailed_route -output_drc $build/reports/9_eco_drc.rpt -verbose 1
+spare_access_clear
 
 filler_placement $fill_cells
 global_connect
