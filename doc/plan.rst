@@ -480,6 +480,20 @@ region, with exactly one cell of each pair connected. Because the
 legalizer runs after the regions are removed, a cell may stand up to a
 row beyond the region's box, and the check allows 4 um.
 
+Reaching the pins
+~~~~~~~~~~~~~~~~~
+
+A change in metal lands on a spare or revision pin through a Via1 and
+Metal2, so no other net's Metal2 may lie over those pins. The detailed
+route first routes the nets on them alone: the tie nets, the clock leaf
+nets of the spare flops and the nets of the revision cells. Every later
+routing pass, the post-route repair's included, has a Metal2 obstruction
+over each Metal1 rectangle of those pins, with the pin's own wiring and
+0.24 um around it cut out, and the obstructions are removed before the
+stage saves its database. ``make spare-access`` checks the final DEF of
+each level and fails on any other net's Metal2 over such a pin or on an
+obstruction left behind (runs/spare_access.rst).
+
 Power
 -----
 

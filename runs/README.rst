@@ -94,6 +94,12 @@ eco-base-1 (6107416)    rudp_sender  sign-off   +0.817 0      +0.017  —       
 eco-base-2 (52a18a6)    rudp_sender  ECO final  +0.420 0      +0.095  —        0    —
 eco-base-2 (52a18a6)    rudp_sender  sign-off   +0.512 0      +0.095  —        —    199,040 (5,911,596)
 eco-base-2 (52a18a6)    flat         ECO final  +0.306 0      +0.095  —        —    —
+base-13 (b5f1d06)       rudp_sender  sign-off   +0.533 0      +0.105  —        —    —
+access-1 (da5333c)      rudp_channel sign-off   +0.177 0      +0.053  —        —    —
+access-1 (da5333c)      rudp_sender  sign-off   −0.177 −0.177 +0.104  —        —    —
+access-iso (da5333c)    rudp_sender  final      +0.812 0      +0.076  —        0    —
+access-2 (9b87fe0)      rudp_channel sign-off   +0.177 0      +0.053  —        0    250,779 (1,096,778)
+access-2 (9b87fe0)      rudp_sender  sign-off   +0.694 0      +0.104  —        open —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -153,3 +159,7 @@ Records
 * ``release_1_2.rst``: run release-5, which signed off release 1.2 at
   both levels and the metal-only change of release 1.2.1, against
   release-4.
+* ``spare_access.rst``: the spare and revision pins kept clear of other
+  nets' Metal2 at both levels, the check that counts them on release-5
+  and on the new builds, and the top's setup margin in the post-route
+  repair (runs base-13, access-1, access-iso and access-2).

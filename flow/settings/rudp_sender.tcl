@@ -137,7 +137,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 # and sign-off's slow corner at its maximum, about 11% more, which on the
 # top's long wires reads setup 0.34 to 0.44 ns worse (runs scanen-0 and
 # spares-1), so setup, slew and load keep a margin here. On run
-# spare-access-1 the intake's in_ready path read 0.55 ns worse (+0.37 ns
+# access-1 the intake's in_ready path read 0.55 ns worse (+0.37 ns
 # here, -0.18 ns at sign-off), which a margin of 0.3 ns left failing.
 set eco_setup_margin 0.5
 set eco_hold_margin 0.0

@@ -117,12 +117,12 @@ with a caveat:
   caught by the scan shift check on the netlist
   (runs/signoff_rudp_sender.rst). Capture at the functional clock rate
   is not timed; shift mode times capture at the 25 MHz shift clock.
-- The spare gates' pins are partly covered by other nets' Metal2 in the
-  routed base. The edit stage takes no such gate, and in release-5 it
-  found 50 of the top's 144 spare and spare tie cells covered
-  (runs/metal_eco.rst), so a
-  larger change may find fewer free gates near its logic than the
-  clusters hold. The base's routing does not keep the spares' pins clear.
+- In release 1.2's routed base the spare gates' pins are partly covered
+  by other nets' Metal2, and the edit stage found 50 of the top's 144
+  spare and spare tie cells covered in release-5 (runs/metal_eco.rst).
+  The routing now keeps every spare and revision pin clear at both
+  levels, and `make spare-access` checks it (runs/spare_access.rst), but
+  no edit has yet run on a base routed that way.
 - All spare flops are on `clk`. A change that needs a `ring_clk` register
   has no spare for it.
 - The mean insertion delay of `clk` grew from 1.94 ns (release-4) to
