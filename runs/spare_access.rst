@@ -175,7 +175,10 @@ exceptions, power, macros and IR drop, and failed ``electrical`` and
 ``sdc``. The placed-design check in its routed mode passed on both final
 DEFs (4,029 and 8,342 items), with every spare and revision cell still
 fixed, tied and open as placed. The top's DRC and LVS had not finished when this record was
-written, after 40 minutes on a machine that other runs shared.
+written, after 90 minutes on a machine that other runs shared. By then
+five of the DRC deck's eight parts (``extra1``, ``extra2``, ``extra4``,
+``extra5`` and ``wells``) had ended with no violation, and the LVS
+extraction had ended.
 
 What failed or was not checked
 ------------------------------
