@@ -2,6 +2,7 @@
 # both modes at the slow and fast corners, then routing of what changed
 
 source flow/common.tcl
+source flow/spare_access.tcl
 read_physical
 read_corner_libraries
 read_db $build/8_route.odb
@@ -155,7 +156,9 @@ proc reroute_changes {before stubs stage} {
 
   global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt
   set_routing_layers -signal $min_layer-$max_layer
+  spare_access_keep_out {}
   detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1
+  spare_access_clear
 }
 
 set before [cell_snapshot]

@@ -161,8 +161,9 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 # both levels, so the top keeps 0.2 ns. The flow extracts at nominal RC,
 # and sign-off's slow corner at its maximum, about 11% more, which on the
 # top's long wires reads setup 0.34 to 0.44 ns worse (runs scanen-0 and
-# spares-1, and 0.42 ns on the intake's in_ready path in run g1-limits-3),
-# so setup, slew and load keep a margin here.
+# spares-1), so setup, slew and load keep a margin here. The intake's
+# in_ready path read 0.42 to 0.55 ns worse (runs g1-limits-3 and
+# access-1), which a margin of 0.3 ns left failing.
 set eco_setup_margin 0.5
 set eco_hold_margin 0.0
 set eco_slew_margin 15
