@@ -291,7 +291,10 @@ partition, and makes the partition taller and narrower, so that the
 strip and the die shrink.
 
 The starting utilization is the synthesized, scan-inserted cell area
-over the core area less the macros and their halos::
+over the core area less the macros and their halos. Release 1.3's enables
+add gates and one checksum register, so the partition's cells take
+220,108 um2 on the same outline, a starting utilization of 53.3%, and
+the floorplan aims at 0.53. For release 1.1::
 
     core area = cell area / 0.52 + 4 x (695.49 x 229.77) um2
               = 214,507 / 0.52 + 639,213 = 1,051,726 um2
@@ -446,6 +449,16 @@ corner is 0.43 ns in the partition alone and 0.76 ns flat, which leaves
 one be, it goes right after the port buffer, where one cell delays every
 pin alike.
 
+Release 1.3 holds ``scan_en`` to the 1.0 ns data limit in shift (see
+Transition limits), so each net of the tree is sized for 0.5 ns on the
+placement estimate and no load lies more than 1 mm from its driver. The
+tree grows to about 350 buffers in six levels in each partition and about
+265 in eight levels in the top, and its insertion at the slow corner to
+about 3.6 ns in the partition and 4.2 ns from the top's port, still a
+tenth of the shift budget. The port-to-pin depth is no longer the same
+for every pin, so hold in shift is read from flat timing rather than
+from the depth.
+
 Spare cells and the revision number
 -----------------------------------
 
@@ -578,6 +591,96 @@ over each Metal1 rectangle of those pins, with the pin's own wiring and
 stage saves its database. ``make spare-access`` checks the final DEF of
 each level and fails on any other net's Metal2 over such a pin or on an
 obstruction left behind (runs/spare_access.rst).
+
+Power recovery
+--------------
+
+Release 1.3 spends a new mask set on workload power. It behaves exactly
+as release 1.2.1, whose reserved-flag check is now in the RTL, and it
+keeps the outline, the clock and every limit of release 1.2. The goals
+are sign-off's workload power at the typical corner: 6.9 mW for the
+partition and 60.0 mW for the top with its four partitions.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+Release-5 drew 9.00 mW in each partition and 70.25 mW in the top with
+its partitions (runs/power_analysis.rst):
+
+============================ ============ ============= ============ =========== ==========
+Part                         Registers    Clock buffers Clock gates  SRAMs       Other
+============================ ============ ============= ============ =========== ==========
+partition, 9.00 mW           4.04 mW      2.12 mW       0.19 mW      1.25 mW     1.41 mW
+top's own cells, 34.26 mW    7.70 mW      2.83 mW       0.07 mW      19.08 mW    4.59 mW
+============================ ============ ============= ============ =========== ==========
+
+A flop whose clock runs every cycle takes about 5.2 uW, and a gated one
+that seldom loads well under 1 uW. The partition had 588 flops without a
+gate, 3.14 mW, and 504 of them (2.40 mW) held their value on more than
+nine cycles in ten: the header builder's checksum stages, the window's
+slot vectors and the pin registers of the register bus and the
+acknowledgment dispatch. The fragment capture loaded every word of the
+shared bus, though only one channel in four takes it. In the top, 505 of
+637 ungated flops (1.90 mW) held: the data registers of the bus
+stations, the credit counters and the FIFO's counts. The FIFO's two
+SRAMs are written and read on every cycle at full intake, so their
+19 mW is the workload's floor.
+
+The goals
+~~~~~~~~~
+
+Gating about 70% of the partition's ungated register power and a third
+of its clock buffers' power saves about 3.2 mW, to about 5.8 mW. The
+same at the top's idle units saves about 2 mW, and the top with its
+partitions then comes to about 4 x 5.8 + 19.08 + 13.2 = 55.5 mW. The
+goals keep a margin over that estimate: 6.9 mW for the partition (23%
+under release 1.2.1) and 60.0 mW for the top with its partitions (15%
+under). With every partition at its goal, the top's own cells must come
+down by 1.85 mW, which the estimate covers.
+
+Enables
+~~~~~~~
+
+Synthesis turns a register enable of four bits or more into an
+``sg13g2_slgcp_1`` clock gate, so the work is in the RTL. Each enable is
+the OR of every event that writes the register, read from the
+register's own next-state logic. The window's ``armed`` vector, for
+example, loads on a wheel tick, on ``read_end`` and on an
+acknowledgment, because its next state names all three; an enable on
+the acknowledgment alone would never queue a resend. The header
+builder's checksum stages load once a datagram: the first on the cycle
+that fetches the slot's fields, and each later one a cycle after the
+one before, from a 4-bit shift register, so that the checksums are ready
+exactly as before, one cycle ahead of word 6. Pin registers that carry
+data only with a valid (fragments, acknowledgments, register writes)
+load only with it. At the top the bus stations' data loads only with a
+valid bit, the acknowledgment word only when taken, and the credit
+counters and FIFO counts only on their events. Every SRAM port was
+already enabled only for an access. The enables' mutants are run through
+the testbench by ``make enable-mutants`` (runs/power_rtl_channel.rst and
+runs/power_rtl_top.rst).
+
+Clock gates in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate sees its clock ahead of its registers by the depth of the
+subtree below it: about 0.23 ns at the fast corner for four levels, and
+twice that at the slow one. That lead comes off the enable's slack once
+the tree is built. We therefore time enables with each gate's lead added
+to its setup uncertainty from placement on, clone a gate whose enable
+has under 1.5 ns of slack after placement repair (one clone a leaf
+cluster of eight, placed at its registers), and leave a group ungated by
+listing it in the level's settings where the lead would cost more than
+its path has. Cloning every gate would cut the largest lead from 0.78
+to 0.51 ns, but each clone's latch clocks every cycle and adds a sink to
+the free-running tree, which cost the partition 0.87 mW in a trial
+(runs/clock_gating.rst). The builder's ``slot`` register stays ungated:
+it launches the paths into the checksum registers, which load every
+word, and behind its gate it reached the clock about 0.11 ns after them.
+``make clock-gates`` reports each gate's registers, enable slack, lead
+and the skew of its registers against the mean after the tree and after
+routing, and fails on a gate whose enable slack is negative with the
+tree's clocks, that is whose slack before the tree was below its lead.
 
 Power
 -----

@@ -1,5 +1,5 @@
 Power analysis of release 1.2 (run release-5)
-============================================
+=============================================
 
 Before changing anything for release 1.3 we split release-5's workload
 power (sign-off's power check at the typical corner, commit 7761e10) by
