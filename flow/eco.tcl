@@ -276,20 +276,24 @@ puts [format "eco: scan enable tree of %d buffers, %d resizes, slew up to %.3f n
 # Both modes hold test_mode, so no scene computes the slew on its tree,
 # while sign-off's electrical check does. Its cells are sized the same way
 # with the case analysis lifted, and held again afterwards.
-set held [dict create]
-foreach mode {func shift} {
-  set_mode $mode
-  dict set held $mode [sta::pin_sim_logic_value [sta::get_port_pin [get_ports $test_mode_port]]]
-  unset_case_analysis [get_ports $test_mode_port]
+proc grow_test_mode_tree {} {
+  global test_mode_port test_mode_eco_slew
+  set held [dict create]
+  foreach mode {func shift} {
+    set_mode $mode
+    dict set held $mode [sta::pin_sim_logic_value [sta::get_port_pin [get_ports $test_mode_port]]]
+    unset_case_analysis [get_ports $test_mode_port]
+  }
+  set test_drivers [port_tree_drivers $test_mode_port]
+  set resized [grow_drivers $test_drivers $test_mode_eco_slew sg13g2_buf_16]
+  puts [format "eco: test mode tree of %d buffers and inverters, %d resizes, slew up to %.3f ns at the slow corner" \
+    [llength $test_drivers] $resized [worst_driven_slew $test_drivers]]
+  dict for {mode value} $held {
+    set_mode $mode
+    set_case_analysis $value [get_ports $test_mode_port]
+  }
 }
-set test_drivers [port_tree_drivers $test_mode_port]
-set resized [grow_drivers $test_drivers $test_mode_eco_slew sg13g2_buf_16]
-puts [format "eco: test mode tree of %d buffers and inverters, %d resizes, slew up to %.3f ns at the slow corner" \
-  [llength $test_drivers] $resized [worst_driven_slew $test_drivers]]
-dict for {mode value} $held {
-  set_mode $mode
-  set_case_analysis $value [get_ports $test_mode_port]
-}
+grow_test_mode_tree
 
 set_gate_enable_margins 1
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -320,6 +324,8 @@ for {set round 2} {$round <= 4} {incr round} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}[tool_options repair_design]
+  # Setup repair and routing can add or move cells on test_mode's tree
+  grow_test_mode_tree
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -171,8 +171,11 @@ set eco_cap_margin 15
 # Clock trees to 0.19 ns at the flow's extraction, which sign-off's slow
 # corner reads up to 1.22 times higher
 set clock_eco_slew 0.19
-# test_mode's tree to 0.8 ns there, against the 1.0 ns data limit
-set test_mode_eco_slew 0.8
+# test_mode's tree to 0.6 ns there, against the 1.0 ns data limit. Its
+# long nets read up to 1.3 times higher at sign-off's slow corner than on
+# the flow's extraction (u_channel0/test_mode: 0.84 against 1.095 ns in
+# run release-6, which failed the limit at 0.8 here).
+set test_mode_eco_slew 0.6
 set port_hold_inputs {in_valid in_data[*] in_last ack_valid ack_data[*] ack_last mac*_ready}
 set port_hold_margin 0.2
 # scan_en's paths into the top's flops read tighter flat than at the top
