@@ -166,7 +166,10 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 # access-1), which a margin of 0.3 ns left failing.
 set eco_setup_margin 0.5
 set eco_hold_margin 0.0
-set eco_slew_margin 15
+# Slew keeps 25% of the limit, because the top's long nets read up to 1.3
+# times higher at sign-off's slow corner (a repair buffer's input at
+# 1.002 ns against the 1.0 ns data limit with 15%, run int-3)
+set eco_slew_margin 25
 set eco_cap_margin 15
 # Clock trees to 0.19 ns at the flow's extraction, which sign-off's slow
 # corner reads up to 1.22 times higher
