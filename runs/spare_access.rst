@@ -174,11 +174,13 @@ grid, antenna, parasitics, slack, corners, routing, constrained, clocks,
 exceptions, power, macros and IR drop, and failed ``electrical`` and
 ``sdc``. The placed-design check in its routed mode passed on both final
 DEFs (4,029 and 8,342 items), with every spare and revision cell still
-fixed, tied and open as placed. The top's DRC and LVS had not finished when this record was
-written, after 90 minutes on a machine that other runs shared. By then
-five of the DRC deck's eight parts (``extra1``, ``extra2``, ``extra4``,
-``extra5`` and ``wells``) had ended with no violation, and the LVS
-extraction had ended.
+fixed, tied and open as placed.
+
+The top's DRC and LVS had not finished when this record was written,
+after two hours on a machine that other runs shared. By then eight of
+the DRC deck's parts (``extra0`` to ``extra5``, ``front`` and ``wells``)
+had ended with no violation, the tiled part was still running, and LVS
+had extracted the GDS but not yet compared it.
 
 What failed or was not checked
 ------------------------------
@@ -202,7 +204,8 @@ What failed or was not checked
   ``set_max_transition``. base-13 fails it the same way.
 * access-1's sign-off ran routing, antenna and slack only. base-13's
   partition was not signed off, because its final DEF is release-5's.
-* The top's DRC and LVS of access-2 had not finished (see above). The
+* The top's DRC (its tiled part) and LVS of access-2 had not finished
+  (see above), so the top is not shown free of DRC and LVS faults. The
   flow's rule and antenna checks of its final stage found nothing.
 * On access-2 sign-off's function, logic and project groups did not run
   (bench, coverage, mutants, gate simulation, equivalence, ``rtl``,
