@@ -99,7 +99,7 @@ access-1 (da5333c)      rudp_channel sign-off   +0.177 0      +0.053  —       
 access-1 (da5333c)      rudp_sender  sign-off   −0.177 −0.177 +0.104  —        —    —
 access-iso (da5333c)    rudp_sender  final      +0.812 0      +0.076  —        0    —
 access-2 (9b87fe0)      rudp_channel sign-off   +0.177 0      +0.053  —        0    250,779 (1,096,778)
-access-2 (9b87fe0)      rudp_sender  sign-off   +0.694 0      +0.104  —        open —
+access-2 (9b87fe0)      rudp_sender  sign-off   +0.694 0      +0.104  —        0    197,483 (5,911,596)
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records

@@ -176,11 +176,14 @@ exceptions, power, macros and IR drop, and failed ``electrical`` and
 DEFs (4,029 and 8,342 items), with every spare and revision cell still
 fixed, tied and open as placed.
 
-The top's DRC and LVS had not finished when this record was written,
-after two hours on a machine that other runs shared. By then eight of
-the DRC deck's parts (``extra0`` to ``extra5``, ``front`` and ``wells``)
-had ended with no violation, the tiled part was still running, and LVS
-had extracted the GDS but not yet compared it.
+The top's DRC passed after two hours on a machine that other runs
+shared. Its LVS passed 11 of 12 items and stopped at the partition::
+
+  error inside/rudp_channel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The partition's run here had its own ``--out`` and left out the
+function, logic and project groups, so no whole run of the partition
+stands behind the top's LVS.
 
 What failed or was not checked
 ------------------------------
@@ -204,9 +207,8 @@ What failed or was not checked
   ``set_max_transition``. base-13 fails it the same way.
 * access-1's sign-off ran routing, antenna and slack only. base-13's
   partition was not signed off, because its final DEF is release-5's.
-* The top's DRC (its tiled part) and LVS of access-2 had not finished
-  (see above), so the top is not shown free of DRC and LVS faults. The
-  flow's rule and antenna checks of its final stage found nothing.
+* The top's LVS stopped at the partition, for want of a whole sign-off
+  run of it (see above).
 * On access-2 sign-off's function, logic and project groups did not run
   (bench, coverage, mutants, gate simulation, equivalence, ``rtl``,
   ``structure``, ``levels``, goals and the rest), nor ``make signoff`` as
