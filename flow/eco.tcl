@@ -231,15 +231,19 @@ proc port_tree_drivers {port} {
 # trunk net can end over the constraints' clock path limit. Its buffers and
 # inverters are resized here, ahead of the clock balance, which then
 # measures the tree as it stays.
-set clock_drivers {}
-foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
-  set net [driven_net $inst]
-  if {$net ne "" && [$net getSigType] eq "CLOCK"} { lappend clock_drivers $inst }
+proc grow_clock_trees {} {
+  global block clock_eco_slew
+  set clock_drivers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
+    set net [driven_net $inst]
+    if {$net ne "" && [$net getSigType] eq "CLOCK"} { lappend clock_drivers $inst }
+  }
+  set resized [grow_drivers $clock_drivers $clock_eco_slew sg13g2_buf_16]
+  puts [format "eco: clock trees of %d buffers and inverters, %d resizes, slew up to %.3f ns at the slow corner" \
+    [llength $clock_drivers] $resized [worst_driven_slew $clock_drivers]]
 }
-set resized [grow_drivers $clock_drivers $clock_eco_slew sg13g2_buf_16]
-puts [format "eco: clock trees of %d buffers and inverters, %d resizes, slew up to %.3f ns at the slow corner" \
-  [llength $clock_drivers] $resized [worst_driven_slew $clock_drivers]]
+grow_clock_trees
 
 # Clock balance between the levels, measured again on the extracted layout
 balance_block_clocks 9_eco
@@ -324,8 +328,11 @@ for {set round 2} {$round <= 4} {incr round} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}[tool_options repair_design]
-  # Setup repair and routing can add or move cells on test_mode's tree
+  # Setup repair and routing can add or move cells on test_mode's tree, and
+  # a resized clock buffer's nets are routed again, which can lengthen them
+  # (a gated leaf net of the top went from 0.16 to 0.30 ns in release-7)
   grow_test_mode_tree
+  grow_clock_trees
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
