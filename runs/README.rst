@@ -100,6 +100,16 @@ access-1 (da5333c)      rudp_sender  sign-off   −0.177 −0.177 +0.104  —   
 access-iso (da5333c)    rudp_sender  final      +0.812 0      +0.076  —        0    —
 access-2 (9b87fe0)      rudp_channel sign-off   +0.177 0      +0.053  —        0    250,779 (1,096,778)
 access-2 (9b87fe0)      rudp_sender  sign-off   +0.694 0      +0.104  —        0    197,483 (5,911,596)
+release-6 (c251acc)     rudp_channel sign-off   +0.260 0      +0.070  —        0    257,605 (1,096,778)
+release-6 (c251acc)     rudp_sender  sign-off   +0.978 0      +0.075  —        0    203,062 (5,911,596)
+int-3 (528105e)         rudp_sender  final      +0.992 0      +0.057  —        0    —
+int-4 (2bb7e7a)         rudp_sender  final      +0.997 0      +0.029  —        0    —
+int-4 (2bb7e7a)         rudp_sender  sign-off   +0.915 0      +0.046  —        —    —
+int-4 (2bb7e7a)         flat         sign-off   +0.578 0      +0.046  —        —    —
+release-7 (2bb7e7a)     rudp_channel sign-off   +0.260 0      +0.070  —        0    257,605 (1,096,778)
+release-7 (2bb7e7a)     rudp_sender  sign-off   +0.915 0      +0.046  —        0    203,603 (5,911,596)
+int-5 (596f4c4)         rudp_sender  sign-off   +0.904 0      +0.077  —        —    —
+int-5 (596f4c4)         flat         sign-off   +0.578 0      +0.077  —        —    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
