@@ -200,7 +200,7 @@ Two readers reviewed the plan's section on power recovery against the
 requirements, one across function, modes and budgets, and one at the
 clock gating, the transition limits and the spare pins (rows P1 to P8).
 Rows G1 to G5 are gaps that the review of release 1.2.1 found in its
-constraints and layout. Release-6 is the sign-off run of release 1.3.
+constraints and layout. Release-8 is the sign-off run of release 1.3.
 
 ==== ======== ================================================ ============================================== ====================================
 Row  Severity Failing case                                     Fix                                            Covered by
@@ -218,37 +218,37 @@ P2   high     Enables as first worded change the function:     Each enable is th
 P3   high     A Metal2 obstruction over the spares blocks      Spare and revision nets are routed first,      ``make spare-access`` on the final
               their own tie and clock wires, stays in the      other nets' Metal2 is kept off their pins for  DEF of both levels, with bad cases
               frozen database and leaves open outputs and      the rest of routing, and the obstructions are  in ``checks-selftest``
-              open tie cells exposed.                          removed before each stage saves.               (runs/spare_access.rst, release-6)
+              open tie cells exposed.                          removed before each stage saves.               (runs/spare_access.rst, release-8)
 P4   medium   Release 1.3 and release 1.2.1 both read          1.3 keeps 1 (same behaviour) and joins the     the locked testbench's CONFIG read;
               ``REVISION`` 1 on different masks, and the next  specification's revision table; a number is    doc/interface.rst, section Revisions
               change of either would take 2.                   given out once across both bases.
 P5   medium   The top's goal did not follow from the           The partition's goal is 6.9 mW, so the top's   sign-off's power goals at both
-              partition's: 4 x 7.2 + 19.08 + 13.2 = 61.05 mW   own cells must come down by 1.85 mW.           levels (release-6)
+              partition's: 4 x 7.2 + 19.08 + 13.2 = 61.05 mW   own cells must come down by 1.85 mW.           levels (release-8)
               is over 60.0 mW.
 P6   medium   A gate at the top of a deep subtree sees its     Enables timed with each gate's lead from       ``make clock-gates`` after the tree
               clock ahead of its registers (0.23 ns fast,      placement on; gates cloned per leaf cluster    and after routing at both levels;
-              twice that slow), so an enable that synthesis    where the enable is short of time; a group     sign-off's gating check (release-6)
+              twice that slow), so an enable that synthesis    where the enable is short of time; a group     sign-off's gating check (release-8)
               accepted fails after the tree.                   can be left ungated in the settings.
 P7   medium   Gated launch registers arrive after ungated      The tree is balanced through the gates; each   the per-gate skew in ``make
               capture registers, which takes the partition's   gate's skew against the mean is reported; the  clock-gates``; partition sign-off
-              builder-to-checksum margin.                      builder's ``slot`` register stays ungated.     setup (release-6)
+              builder-to-checksum margin.                      builder's ``slot`` register stays ungated.     setup (release-8)
 P8   medium   In shift ``scan_en`` is held to 1.0 ns, but its  The tree is sized for 0.5 ns on the placement  ``make scan-enable-slew`` on the
               tree, fixed from placement and sized to 0.664 ns estimate (about 0.6 ns at sign-off) with a     final layout; sign-off's electrical
               on the estimate, gains from routing and          1 mm reach, and post-route repair only resizes check in shift at both levels
-              sign-off's RC.                                   its cells.                                     (release-6)
+              sign-off's RC.                                   its cells.                                     (release-8)
 G1   high     Neither SDC set a transition limit, so repair    Both levels set 1.0 ns on data and 0.23 ns on  sign-off's sdc and electrical
               worked to the library's 2.5 ns, and the clock    clock paths in every mode, derived in the      checks; ``make clock-slew`` with a
               slew check passed with no limit to measure.      plan; the clock slew check fails on an SDC     bad case without the limit;
-                                                               without a clock path limit.                    hand-off SDCs (release-6)
+                                                               without a clock path limit.                    hand-off SDCs (release-8)
 G2   high     50 of the top's 144 spare and tie cells had a    As P3.                                         as P3
               pin under another net's Metal2 (a later count
               of every pin: 174 pins in the partition, 81 in
               the top).
 G3   medium   The mean ``clk`` insertion grew from 1.94 to     The cause is the tree builder's choice of      the insertion delay per level in
               2.38 ns at the slow corner when 14 spare flops   trunk when its sinks change; it moved by up    ``make clock-gates`` and in the
-              joined the partition's tree.                     to 0.15 ns between related builds. It is       release record (release-6)
+              joined the partition's tree.                     to 0.15 ns between related builds. It is       release record (release-8)
                                                                reported per level, not bounded.
-G4   medium   Flat timing ran at the slow and fast corners     The typical corner joins flat timing in both   ``make flat-timing`` (release-6)
+G4   medium   Flat timing ran at the slow and fast corners     The typical corner joins flat timing in both   ``make flat-timing`` (release-8)
               only.                                            modes.
 G5   low      The block's speed ceiling was not stated.        The plan derives it from the SRAM read at the  doc/plan.rst, section Speed
                                                                slow corner (about 130 MHz), and the           ceiling; doc/integration.rst,

@@ -8,6 +8,11 @@ notes are for the chip integrator who places it beside the aggregator, the
 four link MACs and the register ring. Port behaviour is specified in the
 Banchory-RUDP interface specification, and the structure and budgets in
 the Banchory-RUDP design plan. Each figure names the run that produced it.
+Figures from run release-8 are those of release 1.3, the hand-off.
+Figures that name release-5 were measured on release 1.2 or 1.2.1 and
+were not measured again for release 1.3; its outline, pin edges, supply
+grid and port budgets are the same, but its netlist and pin places are
+not.
 
 Hand-off views
 --------------
@@ -64,14 +69,17 @@ scan shift at the slow corner, for example, the model gives ``scan_en``
 Revisions and metal-only changes
 --------------------------------
 
-The hand-off is release 1.2.1, ``REVISION`` 1 in ``CONFIG[15:8]``: the top
-of release 1.2 after one metal-only change, with the partition of release
-1.2 unchanged. The change drops an acknowledgment whose reserved IPv4 flag
-is set and counts it in ACK_BAD_FORMAT (the interface specification,
-section Revisions). Release 1.2 has the same cells in the same places and
-differs only in the wiring of 14 nets on Metal1 to Metal5, so a chip that
-was floorplanned and powered with release 1.2 takes release 1.2.1 with no
-other change.
+The hand-off is release 1.3, ``REVISION`` 1 in ``CONFIG[15:8]``. It is a
+new base on every mask, whose RTL holds the change of release 1.2.1: an
+acknowledgment whose reserved IPv4 flag is set is dropped and counted in
+ACK_BAD_FORMAT (the interface specification, section Revisions). It
+behaves exactly as release 1.2.1 and therefore reads the same
+``REVISION``, and it draws less power. The outline, the supply straps and
+the edge and region of every pin are those of release 1.2, but the pins'
+places within their regions moved (see Pins and edges), so the chip's
+wiring to the block must follow the new LEF.
+A revision number is given out once across both bases: the next
+metal-only change of either takes 2.
 
 Later changes in metal follow the same path, and every one raises
 ``REVISION``:
@@ -88,7 +96,7 @@ Later changes in metal follow the same path, and every one raises
 * The script. The change's RTL, reference model and testbench changes are
   a patch in ``eco/``, and its netlist edit a script beside it that finds
   registers, nets and the nearest free spare gates by query. ``make
-  eco-rudp_sender`` applies the edit to release 1.2's routed top, routes
+  eco-rudp_sender`` applies the edit to the base release's routed top, routes
   only the changed nets with every other net held as fixed wiring, and
   writes the database, GDS and views of the changed top. A net that only
   loses pins keeps its wiring less the dead branches. Antenna rules are met
@@ -96,7 +104,7 @@ Later changes in metal follow the same path, and every one raises
 * The checks. The change has its own sign-off configuration, with the same
   limits as the top, a ``[frozen]`` table that holds the base layers,
   placement, clock tree, ports, pins, outline and the two top metals to
-  release 1.2's routed top, and goals of no cell added, removed, moved or
+  the base's routed top, and goals of no cell added, removed, moved or
   resized and no more rerouted nets than the edit's list. Equivalence is
   proved against the patched RTL synthesized again, and every project
   check (flat timing, scan shift, the bus plan and the rest) runs on the
@@ -105,7 +113,9 @@ Later changes in metal follow the same path, and every one raises
 A change that needs more gates than the nearest cluster has free, a spare
 pin that another net's Metal2 covers, or a net past the fanout limit of 8
 stops the edit stage before routing, with a message that names the cell
-or net (runs/metal_eco.rst).
+or net (runs/metal_eco.rst). From release 1.3 on, the routing keeps every
+spare and revision pin clear of other nets' Metal2 at both levels
+(runs/spare_access.rst).
 
 Pins and edges
 --------------
@@ -117,28 +127,30 @@ MACs sit across the serializer area. Their 5.4 ns of external delay each
 way leaves the block 2.68 ns, of which the partition takes 2.08 ns and
 the top's port buffer and wire the rest.
 
-The pin centres below are taken from the top's final DEF (release-5, the
-same in release 1.2 and 1.2.1). An edge pin's other coordinate is the
-die's edge. The pins are placed by the floorplan from the placement of
-their logic, so they moved by up to 30 um against release 1.1.
+The pin centres below are taken from the top's final DEF (release-8). An
+edge pin's other coordinate is the die's edge. The pins are placed by the
+floorplan from the placement of their logic, within fixed regions of
+their edges, so a new base moves them: against release 1.2 the MAC ports
+moved 5 to 11 um east, ``clk`` 450 um west, and a few north pins by up
+to 95 um.
 
 ======================================= ===== ======= =====================
 Pins                                    Edge  Layer   Span, um
 ======================================= ===== ======= =====================
 intake, ``in_*`` (67)                   west  Metal3  y = 1113.00 to 1168.44
-acknowledgments, ``ack_*`` (35)         east  Metal3  y = 1160.88 to 1232.28
-``mac0_*`` (35)                         south Metal4  x = 797.76 to 864.96
-``mac1_*`` (35)                         south Metal4  x = 1836.48 to 1903.68
-``mac2_*`` (35)                         south Metal4  x = 2874.24 to 2941.44
-``mac3_*`` (35)                         south Metal4  x = 3912.00 to 3979.20
+acknowledgments, ``ack_*`` (35)         east  Metal3  y = 1160.88 to 1221.36
+``mac0_*`` (35)                         south Metal4  x = 808.32 to 870.72
+``mac1_*`` (35)                         south Metal4  x = 1847.04 to 1909.44
+``mac2_*`` (35)                         south Metal4  x = 2884.80 to 2947.20
+``mac3_*`` (35)                         south Metal4  x = 3922.56 to 3984.96
 ``scan_in[0]`` to ``[4]``               north Metal4  x = 1411.20 to 1415.04
-``rst_n``                               north Metal4  x = 1944.00
-``scan_out[4]``, ``test_mode``          north Metal4  x = 2095.68, 2162.88
+``clk``                                 north Metal4  x = 1857.60
+``rst_n``                               north Metal4  x = 2039.04
+``scan_out[4]``, ``test_mode``          north Metal4  x = 2095.68, 2151.36
 ring (``ring_in_*``, ``ring_out_*``)    north Metal4  x = 2163.84 to 2195.52
-``ring_clk``, ``clk``, ``ring_rst_n``   north Metal4  x = 2258.88, 2307.84,
-                                                      2314.56
+``ring_clk``, ``ring_rst_n``            north Metal4  x = 2206.08, 2234.88
 ``scan_en``                             north Metal4  x = 2602.56
-``scan_out[0]`` to ``[3]``              north Metal4  x = 4116.48 to 4129.92
+``scan_out[0]`` to ``[3]``              north Metal4  x = 4121.28 to 4124.16
 ======================================= ===== ======= =====================
 
 Clocks
@@ -154,45 +166,47 @@ The chip should balance its clock to the block's registers, not to the
 pins is given below in ns, in functional mode. Scan shift uses the same
 trees and gives the same figures. An arrival is the mean of the early and
 late arrival at one pin, with 5% OCV, on the routed netlists of both
-levels with their sign-off parasitics (run release-5, flat timing; the
-typical rows from the top's sign-off, which gives the mean alone).
+levels with their sign-off parasitics (run release-8, flat timing).
 
 ======= ============================== ======= ======= =======
 Corner  Registers                      Min     Mean    Max
 ======= ============================== ======= ======= =======
-slow    ``clk``, all 11,177            2.218   2.376   2.571
-slow    ``clk``, the top's own 1,613   2.218   2.376   2.571
-slow    ``ring_clk``, all 147          0.591   0.607   0.619
-typical ``clk``, the top's own         —       1.467   —
-typical ``ring_clk``, all 147          —       0.380   —
-fast    ``clk``, all 11,177            0.894   0.973   1.042
-fast    ``clk``, the top's own 1,613   0.894   0.951   1.042
-fast    ``ring_clk``, all 147          0.242   0.248   0.259
+slow    ``clk``, all 11,265            2.109   2.288   2.616
+slow    ``clk``, the top's own 1,613   2.143   2.365   2.616
+slow    ``ring_clk``, all 147          0.480   0.584   0.654
+typical ``clk``, all 11,265            1.281   1.409   1.618
+typical ``clk``, the top's own 1,613   1.325   1.459   1.618
+typical ``ring_clk``, all 147          0.297   0.364   0.410
+fast    ``clk``, all 11,265            0.819   0.916   1.047
+fast    ``clk``, the top's own 1,613   0.860   0.942   1.047
+fast    ``ring_clk``, all 147          0.189   0.235   0.268
 ======= ============================== ======= ======= =======
 
-The rows for all ``clk`` registers include the 9,564 of the four
+The rows for all ``clk`` registers include the 9,652 of the four
 partitions (the 56 spare flops among them), with the partitions'
-internal latency. The partition's tree adds 1.353 ns (slow), 0.840 ns
-(typical) and 0.545 ns (fast) on average at its own sign-off, with a
-spread of 0.149 ns at the slow corner. The top's tree balances the
+internal latency. The partition's tree adds 1.258 ns (slow), 0.778 ns
+(typical) and 0.508 ns (fast) on average at its own sign-off, with a
+spread of 0.201 ns at the slow corner. The top's tree balances the
 partitions' registers to its own (the design plan, section Clocks,
-resets and modes): in place, the registers of ``u_channel0`` to
-``u_channel3`` average 2.386, 2.341, 2.396 and 2.379 ns at the slow
-corner and 0.988, 0.949, 0.996 and 0.975 ns at the fast corner, within
-0.035 and 0.045 ns of the top's own, and all ``clk`` registers together
-spread over 0.353 ns at the slow corner.
-
-The flat timing check runs the slow and fast corners only, so the
-partitions' registers were not timed in place at the typical corner.
-
-The block is built for 120 MHz and must not be clocked faster. At the
-slow corner its worst path leaves +0.180 ns (about 122 MHz), and the
-SRAM read caps any re-timed version of this architecture at about
-130 MHz (the design plan, section Speed ceiling).
+resets and modes). In place, the registers of ``u_channel0`` to
+``u_channel3`` average 2.387, 2.206, 2.258 and 2.251 ns at the slow
+corner, within 0.16 ns of the top's own mean, and all ``clk`` registers
+together spread over 0.507 ns. In release 1.2 the partitions came within
+0.035 ns and the spread was 0.353 ns. The top's own registers now reach
+up to 0.25 ns past their mean, most of them behind the new clock gates,
+and ``u_channel1`` comes in earliest; the cause of that partition's
+offset was not traced. Every path passes flat timing in both modes at
+all three corners (+0.578 ns setup, +0.077 ns hold).
 
 The 36 SRAM clock pins are not registers for balancing. Their clocks are
 planned 0.5 ns ahead of the registers around them for the SRAMs' hold,
-and arrive at 1.696 to 1.798 ns at the slow corner (release-5).
+and arrive at 1.640 to 1.984 ns at the slow corner (release-8).
+
+The block is built for 120 MHz and must not be clocked faster. At the
+slow corner its worst path leaves +0.260 ns in the partition (release-8,
+about 124 MHz), and the
+SRAM read caps any re-timed version of this architecture at about
+130 MHz (the design plan, section Speed ceiling).
 
 Port timing
 -----------
@@ -205,7 +219,7 @@ slow corner and within 0.022 ns of it at the fast corner (release-5).
 Each input is driven by sg13g2_buf_4 and each output loads 10 fF.
 
 The worst slack of each interface in functional mode, from the hand-off's
-port timing of the changed top (release-5, ``make handoff``), which times
+port timing of release 1.2.1's top (release-5, ``make handoff``), which times
 the netlist with the partitions as views and the flow's nominal
 parasitics:
 
@@ -325,7 +339,7 @@ load takes 2,782 shift cycles, 111.3 us at 25 MHz. The 64 spare flops
 reset with their data and scan inputs tied low.
 
 The test ports are timed in scan shift (release-5, the hand-off's port
-timing of the changed top, with nominal parasitics):
+timing of release 1.2.1's top, with nominal parasitics):
 
 ================================ ============ ======= ========== ==========
 Ports                            Clock        Outside Setup,     Hold,
@@ -410,29 +424,33 @@ VSS   23       4.0 um     26.34 to 1346.34 um every 60 um      10.08 and 4182.72
 
 The chip's ring must feed each strap at both ends, on the west and east
 edges. The top's IR drop was analysed with ideal supplies at 2 um inside
-each end, 48 points on VDD and 46 on VSS (release-5). A feed at one end
+each end, 48 points on VDD and 46 on VSS (release-8). A feed at one end
 only, or at fewer straps, was not analysed. Below the straps, the top's TopMetal1
 straps (4.0 um wide, 60 um pitch) stay out of the partitions, whose
 supply pins are their TopMetal1 straps, reached from TopMetal2.
 
 Power and static IR drop on the workload at the typical corner
-(1.20 V, 25 C), from the sign-off of both levels in release-5 (the
-changed top of release 1.2.1 reads 70.25 mW and the same drop):
+(1.20 V, 25 C), from the sign-off of both levels in release-8. Release
+1.2.1 drew 70.25 mW and 9.00 mW:
 
 ==================== ======== ============ ================= ================= =====
 Level                Power    Current per  IR drop, VDD      IR drop, VSS      Limit
                               rail
 ==================== ======== ============ ================= ================= =====
-top with partitions  70.25 mW 58.5 mA      0.57% (6.88 mV)   0.75% (9.01 mV)   1.5%
-each partition       9.00 mW  7.50 mA      0.065% (0.774 mV) 0.039% (0.468 mV) 1.5%
+top with partitions  51.40 mW 42.8 mA      0.52% (6.29 mV)   0.66% (7.96 mV)   1.5%
+each partition       4.93 mW  4.11 mA      0.051% (0.610 mV) 0.035% (0.415 mV) 1.5%
 ==================== ======== ============ ================= ================= =====
 
-The top's power includes the four partitions at 9.00 mW each and the two
-FIFO SRAMs at about 9.5 mW each. It is averaged over the workload's window
+The top's power includes the four partitions at 4.93 mW each and the two
+FIFO SRAMs at about 9.5 mW each, which are written and read on nearly
+every cycle at full intake. It is averaged over the workload's window
 from 50,800 to 251,799 ns, with activity from a simulator run without cell
-delays, so glitch power is left out. The requirements allow 3% static IR
-drop per rail across both levels and share it as 1.5% per level. The two
-levels add up to 0.64% on VDD and 0.79% on VSS. Dynamic IR drop and
+delays, so glitch power is left out. A workload with idle periods draws
+less, because most registers now load only when their value changes and
+their clocks stop behind 194 clock gates in each partition and 47 in the
+top. The requirements allow 3% static IR drop per rail across both
+levels and share it as 1.5% per level. The two levels add up to 0.58% on
+VDD and 0.70% on VSS. Dynamic IR drop and
 electromigration were not checked.
 
 Metal fill

@@ -452,12 +452,13 @@ pin alike.
 Release 1.3 holds ``scan_en`` to the 1.0 ns data limit in shift (see
 Transition limits), so each net of the tree is sized for 0.5 ns on the
 placement estimate and no load lies more than 1 mm from its driver. The
-tree grows to about 350 buffers in six levels in each partition and about
-265 in eight levels in the top, and its insertion at the slow corner to
-about 3.6 ns in the partition and 4.2 ns from the top's port, still a
-tenth of the shift budget. The port-to-pin depth is no longer the same
-for every pin, so hold in shift is read from flat timing rather than
-from the depth.
+tree grows to 350 buffers in each partition and 266 in the top, 1,666 in
+all (release-8), and its insertion at the slow corner to 1.83 to 3.45 ns
+in the partition alone and 1.98 to 6.00 ns from the top's port to every
+pin, a sixth of the shift budget (+27.2 ns of flat setup slack). The
+port-to-pin depth is no longer the same for every pin, so hold in shift
+is read from flat timing rather than from the depth (+1.91 ns at the
+slow corner).
 
 Spare cells and the revision number
 -----------------------------------

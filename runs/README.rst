@@ -110,6 +110,9 @@ release-7 (2bb7e7a)     rudp_channel sign-off   +0.260 0      +0.070  —       
 release-7 (2bb7e7a)     rudp_sender  sign-off   +0.915 0      +0.046  —        0    203,603 (5,911,596)
 int-5 (596f4c4)         rudp_sender  sign-off   +0.904 0      +0.077  —        —    —
 int-5 (596f4c4)         flat         sign-off   +0.578 0      +0.077  —        —    —
+release-8 (8adab86)     rudp_channel sign-off   +0.260 0      +0.070  —        0    257,605 (1,096,778)
+release-8 (8adab86)     rudp_sender  sign-off   +0.904 0      +0.077  —        0    203,643 (5,911,596)
+release-8 (8adab86)     flat         sign-off   +0.578 0      +0.077  —        —    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -183,3 +186,14 @@ Records
   nets' Metal2 at both levels, the check that counts them on release-5
   and on the new builds, and the top's setup margin in the post-route
   repair (runs base-13, access-1, access-iso and access-2).
+* ``power_rtl_channel.rst`` and ``power_rtl_top.rst``: the register
+  enables of the partition and of the top's own units, per register
+  group, with their power, slack and enable mutants (runs pw-channel-1
+  to pw-channel-3, ref-main and pw-top).
+* ``transition_limits.rst``: the data and clock path transition limits,
+  the ``scan_en`` tree under the data limit, flat timing at the typical
+  corner and the clock slew check's new bad case (runs g1-limits-1 to
+  g1-limits-10).
+* ``release_1_3.rst``: runs release-6 and release-7, which failed on
+  ``test_mode``'s slew and on a clock net routed again, and release-8,
+  which signed off release 1.3, against release-5.

@@ -49,8 +49,8 @@ registers less the arrival at its clock pin) and the skew of its
 registers against the mean of every register on the same clock. The
 slack is taken with propagated clocks, so it has already paid the lead
 once. In the runs below a gate was flagged when its slack was below its
-lead at either corner, which asked for the lead twice. At integration
-the rule became the design review's own: a gate is flagged, and the
+lead at either corner, which asked for the lead twice. Since release 1.3
+the rule is the design review's own: a gate is flagged, and the
 target fails, when its enable slack with the tree's clocks is negative,
 that is when its slack before the tree was below its lead. Setup repair
 after the tree and after routing still adds each gate's lead to the

@@ -9,7 +9,7 @@ a clock gate. The testbench and the constraints did not change. The flow
 changed in two places, the partition's floorplan (see Outline) and the
 choice of SRAM clock taps in the clock tree stage (see Top).
 
-Three layouts of the partition were built in this branch, each with
+Three layouts of the partition were built, each with
 ``make final-rudp_channel THREADS=4`` and measured with
 ``signoff run signoff/rudp_channel.toml --only power`` and ``--only slack``:
 
@@ -180,7 +180,7 @@ Checks
 
 The function checks and the enable mutants ran on commit 8e6ad77 (later
 commits change no logic), the equivalence check and the full sign-off on
-pw-channel-3, all in this branch's build folder.
+pw-channel-3, all in one build folder.
 
 ================================================ ==========================================
 Check                                             Result

@@ -123,8 +123,9 @@ stage and the post-route stage. That mended the top, but it also rebuilt
 the partition differently, though the partition's own tree had passed,
 and its builder path from ``slot`` to ``udp_transport_sum`` lost 0.44 ns
 in flat timing (+0.61 to +0.17 ns). The post-route repair (``flow/eco.tcl``)
-now lifts the case alone and puts it back after. The partition's netlist
-is then the same as on main, and the top's electrical check passes.
+now sizes test_mode's tree with the case lifted and puts it back after,
+and the top's electrical check passes. Release 1.3 keeps that sizing and
+repeats it after each round on the extracted wires (runs/release_1_3.rst).
 
 Results
 -------
@@ -132,8 +133,8 @@ Results
 All figures come from sign-off runs at the typical corner over the
 workload window (50.8 to 251.8 us). Release-5 is the last clean run of
 release 1.2. Build ref-main is commit b5f1d06 built and judged the same
-way as ours, so it shows what the base gives with today's flow. Build
-pw-top is this branch at a35d718 (``make layout THREADS=4`` from an empty
+way, so it shows what the base gives with today's flow. Build
+pw-top is commit a35d718 (``make layout THREADS=4`` from an empty
 build folder, then ``signoff run ... --only power``).
 
 ============================ ========== ========== ==========
@@ -201,7 +202,7 @@ The project's flat timing (``make flat-timing`` on pw-top's layouts and
 sign-off parasitics) passes in both modes. In ``func`` it gives +0.471 ns
 of setup at the slow corner and +0.089 ns of hold at the fast one
 (ref-main: +0.534 and +0.099 ns). The worst hold path runs from the ring
-input port into ``in_data_q``, which this branch does not touch. The
+input port into ``in_data_q``, which this change does not touch. The
 planned buses keep at least +2.395 ns of setup (register bus back) and
 +0.574 ns of hold (register bus out).
 
@@ -250,6 +251,6 @@ Not done or not checked
   of each gate's skew against the mean was not written. The figures
   above come from a timing session on the final database.
 * Sign-off's sdc check fails at both levels, and so does ``make
-  ci-early`` on the partition, with or without this branch, because
+  ci-early`` on the partition, with or without these enables, because
   neither level's SDC sets the 1.0 ns ``set_max_transition`` that the
   limits now ask for.

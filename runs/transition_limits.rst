@@ -5,7 +5,7 @@ Release 1.3's locked limits ask every mode's SDC for a data transition
 limit of 1.0 ns, where both levels had left repair at the library's
 2.5 ns. Both ``*.ports.sdc`` now set 1.0 ns on data and 0.23 ns on clock
 paths (doc/plan.rst, section Transition limits). The final run of this
-record is g1-limits-9, built in the worktree of branch g1-limits with
+record is g1-limits-9, built from an empty build folder with
 ``make layout THREADS=4`` and checked with
 ``signoff run signoff/LEVEL.toml --only sdc,electrical,slack,clocks -j 4``
 into ``build/signoff/so_LEVEL``, then with ``make flat-timing clock-slew
@@ -92,7 +92,7 @@ Open points
   buffers. That is within sign-off's 150 ps, but slower edges cost the
   flops' internal power. Sign-off's power check on the partition alone
   (``--only power``) gave 8.662 mW against release-5's 8.996 mW, with
-  none of release 1.3's power work in this branch. The top's power check
+  none of release 1.3's power work in that build. The top's power check
   gave 34.579 mW and noted that it had only Liberty's power for
   ``rudp_channel``, even after a power-only run of the partition. Its
   macro power is 19.1 mW against release-5's 55.1 mW, about four times
