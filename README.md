@@ -46,12 +46,14 @@ the typical corner.
 | Every planned bus, flat | non-negative slack | worst +3.487 ns setup (register bus back), +0.182 ns hold (register bus out), `doc/bus_plan.rst`; longest segment 1.92 mm |
 | Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel |
 | Intake rate, workload | one 64-bit word per cycle | 100% |
+| Short and unbalanced fragments | computed ceiling 35.6 / 82.8 / 99.2 / 33.3 % | 35.5 / 82.4 / 100 / 33.4 % |
 | Workload power, partition | 6.9 mW or less | 4.93 mW (9.00 in release-5) |
 | Workload power, top with its partitions | 60.0 mW or less | 51.40 mW (70.25 in release-5) |
 | Data transition | 1.0 ns in every mode | every pin within its limit at every corner; closest at the top 0.884 ns at the slow corner (sign-off electrical) |
 | Clock path transition | 0.23 ns in every mode (doc/plan.rst, section Transition limits) | 0.201 ns (partition) and 0.215 ns (top) at the slow corner; register clock pins 125 and 132 ps at typical, against sign-off's 150 ps |
 | `scan_en` transition in shift | 1.0 ns, sized for about 0.6 ns | 0.479 ns (partition) and 0.494 ns (top) at the slow corner, on the routed layout with sign-off's extraction |
 | Clock gates | no enable short of its gate's lead | 194 gates in the partition and 47 in the top, none flagged after the tree or after routing; least enable slack +0.306 ns (the MAC output gate, lead 0.385 ns) |
+| Clock balance between the levels | about 0.1 ns (release 1.2's plan) | partitions' mean within 0.16 ns of the top's own at the slow corner, `u_channel1` earliest (0.035 ns in release-5; see Open items) |
 | Die area, partition | 1,098,300 um2 or less | 1,096,778 um2 (1018.08 x 1077.30 um, the outline of release 1.1) |
 | Die area, top | 5,950,000 um2 or less | 5,911,596 um2 (4192.80 x 1409.94 um) |
 | Partition cells | 16,000 (estimate) | 8,763 logic cells, 13,204 placed |
@@ -185,6 +187,13 @@ with a caveat:
 - The sign-off compares some of the partition's points with the RTL by
   random simulation rather than a proof (3 of the partition's 8,518 points in release-8, bits of the answer register `u_regs.reg_rdata`).
 - The partition's worst hold slack at its own sign-off is +0.070 ns.
+- The clock balance between the levels slipped: the four partitions'
+  registers average 2.387, 2.206, 2.258 and 2.251 ns at the slow corner
+  against the top's own 2.365 ns, so `u_channel1` comes in 0.16 ns early,
+  and all `clk` registers spread over 0.507 ns (0.353 ns in release-5).
+  Flat timing passes in both modes at every corner, and sign-off's port
+  skew check passes, but the cause of `u_channel1`'s offset was not traced
+  (doc/integration.rst, section Clocks).
 
 ## Hand-off
 
