@@ -9,10 +9,8 @@ four link MACs and the register ring. Port behaviour is specified in the
 Banchory-RUDP interface specification, and the structure and budgets in
 the Banchory-RUDP design plan. Each figure names the run that produced it.
 Figures from run release-8 are those of release 1.3, the hand-off.
-Figures that name release-5 were measured on release 1.2 or 1.2.1 and
-were not measured again for release 1.3; its outline, pin edges, supply
-grid and port budgets are the same, but its netlist and pin places are
-not.
+Release 1.2's figures (run release-5) are quoted only where they are
+compared.
 
 Hand-off views
 --------------
@@ -63,7 +61,7 @@ parasitics reach them through those models. The model of the top reads
 the netlist does. Their bounds ignore the clock latency, which the model
 folds into its arcs, so these three wires are checked on the netlist. In
 scan shift at the slow corner, for example, the model gives ``scan_en``
-+31.398 ns of setup slack where the netlist has +30.830 ns (release-5,
++29.655 ns of setup slack where the netlist has +28.867 ns (release-8,
 ``make handoff``).
 
 Revisions and metal-only changes
@@ -214,33 +212,33 @@ Port timing
 Each port budget counts from the mean clock arrival at the block's
 registers. When the top is signed off with its partitions as views, that
 is the mean of the top's own registers. In flat timing it is the mean of
-all registers, which the clock balance brings to the top's own at the
-slow corner and within 0.022 ns of it at the fast corner (release-5).
+all registers, 0.077 ns before the top's own at the slow corner and
+0.026 ns before it at the fast corner (release-8).
 Each input is driven by sg13g2_buf_4 and each output loads 10 fF.
 
 The worst slack of each interface in functional mode, from the hand-off's
-port timing of release 1.2.1's top (release-5, ``make handoff``), which times
-the netlist with the partitions as views and the flow's nominal
-parasitics:
+port timing (release-8, ``make handoff``), which times the netlist with
+the partitions as views and the flow's nominal parasitics:
 
 ===================== ============ ======= ========== ==========
 Interface             Clock        Outside Setup,     Hold,
                                    ns      slow, ns   fast, ns
 ===================== ============ ======= ========== ==========
-intake inputs         ``clk``      3.8     +1.374     +0.263
-``in_ready``          ``clk``      3.8     +3.209     +0.255
-acknowledgment inputs ``clk``      4.2     +2.474     +0.218
-``ack_ready``         ``clk``      4.2     +2.768     +0.214
-``mac<k>_ready``      ``clk``      5.4     +0.958     +0.240
-MAC outputs           ``clk``      5.4     +0.346     +0.300
-ring inputs           ``ring_clk`` 16.0    +22.848    +0.106
-ring outputs          ``ring_clk`` 16.0    +22.902    +0.130
+intake inputs         ``clk``      3.8     +1.207     +0.211
+``in_ready``          ``clk``      3.8     +2.801     +0.389
+acknowledgment inputs ``clk``      4.2     +2.513     +0.213
+``ack_ready``         ``clk``      4.2     +2.988     +0.169
+``mac<k>_ready``      ``clk``      5.4     +1.172     +0.254
+MAC outputs           ``clk``      5.4     +0.892     +0.333
+ring inputs           ``ring_clk`` 16.0    +22.874    +0.098
+ring outputs          ``ring_clk`` 16.0    +22.952    +0.102
 ===================== ============ ======= ========== ==========
 
-The MAC outputs have the least setup margin, at ``mac1_data[12]``: each
+The MAC outputs have the least setup margin, at ``mac1_data[15]``: each
 leaves a partition's output register, 2.08 ns inside the partition's
-budget, and then the top's output buffer. The top's sign-off reads the
-worst of them at +0.512 ns with its own parasitics.
+budget, and then the top's output buffer. The top's sign-off, with its
+own parasitics, reads its worst setup path at +0.904 ns inside the top
+(``core_running`` to an answer station).
 
 All minimum delays in the constraints are 0 ns. The block therefore
 assumes that the aggregator, the MACs and the acknowledgment source change
@@ -255,10 +253,10 @@ balanced clock.
 The layout flow's last repair, after detailed routing, fixes hold behind
 the top's functional inputs (``in_*``, ``ack_*`` and ``mac<k>_ready``,
 the last straight into the partitions' pins) with 0.2 ns of extra margin
-on its own extraction. The least hold slack at any port, +0.106 ns, is at
-``ring_in_data[1]``, which gets no such margin. In flat timing the worst
-hold slack of the whole design is +0.095 ns at the fast corner, and no
-port takes part in it (release-5). An aggregator whose outputs can
+on its own extraction. The least hold slack at any port, +0.098 ns, is at
+``ring_in_data[0]``, which gets no such margin. In flat timing the worst
+hold slack of the whole design is +0.077 ns at the fast corner
+(release-8). An aggregator whose outputs can
 change before the mean clock arrival needs delay added on the chip.
 
 Resets
@@ -323,32 +321,32 @@ Chain 4 holds the ``ring_clk`` flops.
 ===== ============ ================= ========= ========
 Chain Clock        Partition flops   Top flops Length
 ===== ============ ================= ========= ========
-0     ``clk``      4 x 595           402       2,782
-1     ``clk``      4 x 595           402       2,782
-2     ``clk``      4 x 595           402       2,782
-3     ``clk``      4 x 592           399       2,767
+0     ``clk``      4 x 600           402       2,802
+1     ``clk``      4 x 600           402       2,802
+2     ``clk``      4 x 600           402       2,802
+3     ``clk``      4 x 599           399       2,795
 4     ``ring_clk`` none              147       147
 ===== ============ ================= ========= ========
 
 The lengths are from the scan shift check of both levels, which traces
 each chain on the routed netlists and found the counts that placement's
 stitch reported. ``make scan-shift`` shifted a pattern through each chain
-of the routed netlists in the simulator (release-5, both tops). A full
-load takes 2,782 shift cycles, 111.3 us at 25 MHz. The 64 spare flops
+of the routed netlists in the simulator (release-8). A full
+load takes 2,802 shift cycles, 112.1 us at 25 MHz. The 64 spare flops
 (14 in each partition, 8 in the top) are outside the chains, held in
 reset with their data and scan inputs tied low.
 
-The test ports are timed in scan shift (release-5, the hand-off's port
-timing of release 1.2.1's top, with nominal parasitics):
+The test ports are timed in scan shift (release-8, the hand-off's port
+timing, with nominal parasitics):
 
 ================================ ============ ======= ========== ==========
 Ports                            Clock        Outside Setup,     Hold,
                                               ns      slow, ns   fast, ns
 ================================ ============ ======= ========== ==========
-``scan_in[0]`` to ``[3]``        ``clk``      4.0     +33.641    +0.228
-``scan_out[0]`` to ``[3]``       ``clk``      4.0     +33.638    +0.386
-``scan_in[4]``                   ``ring_clk`` 16.0    +22.596    +0.257
-``scan_out[4]``                  ``ring_clk`` 16.0    +22.937    +0.196
+``scan_in[0]`` to ``[3]``        ``clk``      4.0     +34.050    +0.187
+``scan_out[0]`` to ``[3]``       ``clk``      4.0     +33.509    +0.276
+``scan_in[4]``                   ``ring_clk`` 16.0    +22.812    +0.210
+``scan_out[4]``                  ``ring_clk`` 16.0    +22.947    +0.231
 ================================ ============ ======= ========== ==========
 
 ``test_mode`` stays at 1 through shift and capture. Both timed modes hold
@@ -366,47 +364,48 @@ arrival at the registers of either clock, as it does the scan inputs, and
 the change must reach every scan flop within one shift period. At the
 pins this window lies as follows after the rising edge of each clock at
 its own pin, with the mean arrival at all registers of both levels (run
-release-5, flat timing).
+release-8, flat timing).
 
 ============ ====== ============ ==================
 Clock        Corner Mean arrival ``scan_en`` may
                     ns           change, ns
 ============ ====== ============ ==================
-``clk``      slow   2.376        2.376 to 6.376
-``clk``      fast   0.973        0.973 to 4.973
-``ring_clk`` slow   0.607        0.607 to 4.607
-``ring_clk`` fast   0.248        0.248 to 4.248
+``clk``      slow   2.288        2.288 to 6.288
+``clk``      fast   0.916        0.916 to 4.916
+``ring_clk`` slow   0.584        0.584 to 4.584
+``ring_clk`` fast   0.235        0.235 to 4.235
 ============ ====== ============ ==================
 
-Over both corners that is 2.4 to 5.0 ns after the rising edge of ``clk``
-at its pin, or 2.4 to 4.2 ns after it where the tester raises
+Over both corners that is 2.3 to 4.9 ns after the rising edge of ``clk``
+at its pin, or 2.3 to 4.2 ns after it where the tester raises
 ``ring_clk`` at the same time. The layout keeps some margin beyond the
-window. In the same run the worst hold slack of ``scan_en`` is +0.619 ns
+window. In the same run the worst hold slack of ``scan_en`` is +0.635 ns
 at the fast corner, at one of the top's own scan flops, and its worst
-setup slack is +29.682 ns at the slow corner, at a flop of
+setup slack is +27.166 ns at the slow corner, at a flop of
 ``u_channel0``.
 
 The enable's tree is built by plan at placement and kept as built (the
-design plan, section Scan enable tree). It reaches the 11,260 scan flops
-through 1,622 buffers in 6 levels, 254 of them in the top and 342 in each
-partition. Its insertion delay from the ``scan_en`` pin, the least at the
-fast corner and the most at the slow corner, is given below in ns (run
-release-5, flat timing).
+design plan, section Scan enable tree). It reaches 11,348 enable pins
+through 1,666 buffers, 266 of them in the top and 350 in each partition,
+and no net of it exceeds 0.5 ns of transition at the slow corner
+(release-8, ``make scan-enable-slew``). Its insertion delay from the
+``scan_en`` pin, the least at the fast corner and the most at the slow
+corner, is given below in ns (run release-8, flat timing).
 
 ========================== ====== ======= =======
 Enable pins of             Pins   Min     Max
 ========================== ====== ======= =======
-the top's own scan flops   1,752  0.702   2.816
-the partitions' scan flops 9,508  0.840   3.379
-the partitions' pins       4      0.354   1.145
+the top's own scan flops   1,752  0.745   4.422
+the partitions' scan flops 9,596  0.940   5.996
+the partitions' pins       4      0.229   2.366
 ========================== ====== ======= =======
 
-The tree reaches ``u_channel2``'s and ``u_channel3``'s pins first and
+The tree reaches ``u_channel2``'s pin first and
 ``u_channel0``'s last. Timed alone against its own budget of half the
-shift period, the partition's tree has 4 levels and takes 0.446 to
-2.028 ns from its ``scan_en`` pin, with +17.151 ns of setup slack at the
-slow corner and +0.431 ns of hold slack at the fast corner (release-5,
-flat timing of the partition alone).
+shift period, the partition's tree takes 0.679 to 3.452 ns from its
+``scan_en`` pin, with +15.595 ns of setup slack at the slow corner and
++0.624 ns of hold slack at the fast corner (release-8, flat timing of the
+partition alone).
 
 Power
 -----
@@ -458,17 +457,17 @@ Metal fill
 
 Neither level carries metal fill. Their rows are closed with filler cells
 only. Sign-off's DRC check did not check the kit's density rules at
-either level, and its report of each level says so (release-5). They were
+either level, and its report of each level says so (release-8). They were
 left out because metal fill is added, and density checked, when the chip
 is assembled, not in this block.
 
-The top's strip is mostly empty. Its standard cells cover 18.1% of the
-core outside the partitions and SRAMs, against 55.8% in a partition
-(release-5), and the rest of its rows are filler cells. The integrator's
+The top's strip is mostly empty. Its standard cells cover 18.5% of the
+core outside the partitions and SRAMs, against 57.3% in a partition
+(release-8), and the rest of its rows are filler cells. The integrator's
 fill will therefore be heavy over the strip.
 
 The parasitics behind all timing figures in these notes were extracted
 without fill, and no run has seen the capacitance that fill adds. The
-flat setup slack is +0.306 ns and the flat hold slack +0.095 ns
-(release-5). The chip's timing with its fill in place is the check that
+flat setup slack is +0.578 ns and the flat hold slack +0.077 ns
+(release-8). The chip's timing with its fill in place is the check that
 covers this.
