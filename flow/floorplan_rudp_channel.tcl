@@ -1,7 +1,8 @@
 # Partition floorplan: outline from utilization, SRAM column on the west side,
-# logic column to the east, MAC pins south and every other pin north
+# logic column to the east, and the pins as assigned
 
 source flow/common.tcl
+source flow/pin_assignment.tcl
 read_physical
 read_timing slow
 read_verilog $build/1_synth.v
@@ -106,15 +107,14 @@ foreach bank $bank_names {
 # Keep-outs: rows are cut a halo's width around every macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins over the logic column, MAC stream south and the rest north
+# Pins as assigned, every one over the logic column
+place_assigned_pins constraints/$level.pins
 set logic_left [expr {$margin_x + $column_width + $logic_gap}]
-set south_pins [get_ports mac_*]
-set north_pins {}
-foreach port [get_ports *] {
-  if {[lsearch -exact $south_pins $port] < 0} { lappend north_pins $port }
+foreach bterm [$block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] < round($logic_left * $dbu)} {
+    error [format "pin %s stands west of the logic column (x %.2f um)" [$bterm getName] $logic_left]
+  }
 }
-set_io_pin_constraint -pin_names $south_pins -region bottom:$logic_left-$die_width
-set_io_pin_constraint -pin_names $north_pins -region top:$logic_left-$die_width
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
 
 save_stage 2_floorplan

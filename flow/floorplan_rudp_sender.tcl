@@ -3,6 +3,7 @@
 # the data flow puts them, and an outline of about 3:1
 
 source flow/common.tcl
+source flow/pin_assignment.tcl
 read_physical
 read_timing slow
 read_verilog $build/1_synth.v
@@ -195,38 +196,33 @@ foreach row [$block getRows] {
   }
 }
 
-# Pins: intake west below the FIFO macros, acknowledgments east, each MAC
-# stream south under its partition, the ring in the middle of the north
-# edge, and clocks, resets and test north, clear of the FIFO macros
-set west {}
-set east {}
-set ring {}
-set north {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[string match in_* $name]} {
-    lappend west $name
-  } elseif {[string match ack_* $name]} {
-    lappend east $name
-  } elseif {[string match ring_* $name] && $name ni {ring_clk ring_rst_n}} {
-    lappend ring $name
-  } elseif {![string match mac* $name]} {
-    lappend north $name
-  }
-}
+# Pins as assigned, each within its stretch of edge: intake west below the
+# FIFO macros, acknowledgments east, each MAC stream under its partition,
+# the ring in the middle of the north edge, and clocks, resets and test
+# north, clear of the FIFO macros
+place_assigned_pins constraints/$level.pins
 set strip_low [expr {$strip_bottom + $macro_halo}]
 set middle [expr {$die_width / 2}]
-set fifo_bottom_um $fifo_bottom
 set fifo_east_um [expr {$fifo_east / double($dbu)}]
-set_io_pin_constraint -pin_names $west -region left:$strip_low-$fifo_bottom_um
-set_io_pin_constraint -pin_names $east -region right:$strip_low-$core_top
-set_io_pin_constraint -pin_names $ring -region top:[expr {$middle - $ring_pin_span / 2}]-[expr {$middle + $ring_pin_span / 2}]
-set_io_pin_constraint -pin_names $north -region top:[expr {$fifo_east_um + $macro_halo}]-$die_width
-for {set k 0} {$k < 4} {incr k} {
-  lassign [lindex $mac_regions $k] low high
-  set_io_pin_constraint -pin_names [get_ports "mac${k}_*"] -region bottom:$low-$high
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[string match in_* $name]} {
+    set inside [expr {$y >= $strip_low && $y <= $fifo_bottom}]
+  } elseif {[string match ack_* $name]} {
+    set inside [expr {$y >= $strip_low && $y <= $core_top}]
+  } elseif {[regexp {^mac(\d)_} $name -> k]} {
+    lassign [lindex $mac_regions $k] low high
+    set inside [expr {$x >= $low && $x <= $high}]
+  } elseif {[string match ring_* $name] && $name ni {ring_clk ring_rst_n}} {
+    set inside [expr {abs($x - $middle) <= $ring_pin_span / 2}]
+  } else {
+    set inside [expr {$x >= $fifo_east_um + $macro_halo}]
+  }
+  if {!$inside} { error [format "pin %s at (%.2f, %.2f) um lies outside its stretch of edge" $name $x $y] }
 }
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
 
 # Units where the data flow puts them, each held by a region: intake and
 # distributor beside the FIFO macros, the acknowledgment receiver at the

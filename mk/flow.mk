@@ -71,7 +71,7 @@ build/$(1)/1_synth.v: $$(BLOCK_VIEWS_$(1)) FORCE
 	     SYNTH_SDC=$$(word 1,$$(SDC_$(1))) SYNTH_SETTINGS=flow/settings/$(1).tcl $$(SYNTH_RUN)
 	@$$(PYTHON) scripts/count_cells.py build/$(1)/1_synth.v | tee build/$(1)/reports/1_synth_cells.txt
 
-$(call pnr_stage,$(1),2_floorplan,flow/floorplan_$(1).tcl,build/$(1)/1_synth.v signoff/$(1).limits.toml $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),2_floorplan,flow/floorplan_$(1).tcl,build/$(1)/1_synth.v signoff/$(1).limits.toml flow/pin_assignment.tcl constraints/$(1).pins $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),3_scan,flow/scan_insert.tcl,build/$(1)/2_floorplan.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),4_pdn,flow/pdn_$(1).tcl,build/$(1)/3_scan.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stitch.tcl flow/spare_cells.tcl flow/clone_gates.tcl flow/scan_enable_tree.tcl $$(BLOCK_VIEWS_$(1)))

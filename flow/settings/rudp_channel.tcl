@@ -15,8 +15,6 @@ set edge_margin 10.0
 set logic_gap 20.0
 set min_layer Metal1
 set max_layer TopMetal1
-set pin_hor_layer Metal3
-set pin_ver_layer Metal4
 
 # Scan: four chains on clk, none through hardened blocks
 set scan_clocks {clk 4}

@@ -44,8 +44,6 @@ set row_cut_pitch 250.0
 set row_cut_width 4.8
 set min_layer Metal1
 set max_layer TopMetal2
-set pin_hor_layer Metal3
-set pin_ver_layer Metal4
 
 # Scan: four chains on clk through the partitions, one on ring_clk
 set scan_clocks {clk 4 ring_clk 1}
