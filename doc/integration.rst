@@ -125,31 +125,73 @@ MACs sit across the serializer area. Their 5.4 ns of external delay each
 way leaves the block 2.68 ns, of which the partition takes 2.08 ns and
 the top's port buffer and wire the rest.
 
-The pin centres below are taken from the top's final DEF (release-8). An
-edge pin's other coordinate is the die's edge. The pins are placed by the
-floorplan from the placement of their logic, within fixed regions of
-their edges, so a new base moves them: against release 1.2 the MAC ports
-moved 5 to 11 um east, ``clk`` 450 um west, and a few north pins by up
-to 95 um.
+Every pin has a fixed place. Its layer, edge, centre and size stand in
+``constraints/rudp_sender.pins``, one row a pin, and the floorplan places
+each pin exactly there and no pin by itself. The partition's pins are
+fixed the same way in ``constraints/rudp_channel.pins``, so that the
+top's bus stations and wiring meet them at the same place in all four
+instances. A pin moves only by a change to its assignment, with the
+reason, and these notes then name every pin that moved against the last
+hand-off. ``make check-pins`` compares every pin of both built levels
+with their assignments and fails on a pin that is missing, extra, moved,
+on another layer, of another size or not fixed.
 
-======================================= ===== ======= =====================
-Pins                                    Edge  Layer   Span, um
-======================================= ===== ======= =====================
-intake, ``in_*`` (67)                   west  Metal3  y = 1113.00 to 1168.44
-acknowledgments, ``ack_*`` (35)         east  Metal3  y = 1160.88 to 1221.36
-``mac0_*`` (35)                         south Metal4  x = 808.32 to 870.72
-``mac1_*`` (35)                         south Metal4  x = 1847.04 to 1909.44
-``mac2_*`` (35)                         south Metal4  x = 2884.80 to 2947.20
-``mac3_*`` (35)                         south Metal4  x = 3922.56 to 3984.96
-``scan_in[0]`` to ``[4]``               north Metal4  x = 1411.20 to 1415.04
-``clk``                                 north Metal4  x = 1857.60
-``rst_n``                               north Metal4  x = 2039.04
-``scan_out[4]``, ``test_mode``          north Metal4  x = 2095.68, 2151.36
-ring (``ring_in_*``, ``ring_out_*``)    north Metal4  x = 2163.84 to 2195.52
-``ring_clk``, ``ring_rst_n``            north Metal4  x = 2206.08, 2234.88
-``scan_en``                             north Metal4  x = 2602.56
-``scan_out[0]`` to ``[3]``              north Metal4  x = 4121.28 to 4124.16
-======================================= ===== ======= =====================
+Both assignments were written from release 1.3's final layouts (run
+release-8), so release 1.4's pins are release 1.3's and no pin moved.
+Release 1.3 itself had placed its pins from the placement of their
+logic, and against release 1.2 its MAC ports had moved 5 to 11 um east,
+``clk`` 450 um west and a few north pins by up to 95 um.
+
+The table gives the pin centres of each port. Every pin is 0.2 um wide
+and 0.72 um long and reaches the die's edge, so the other coordinate of
+a centre lies 0.36 um inside that edge. The table is written from the
+assignment by ``make pin-table``, and ``make check-pins`` fails when it
+differs.
+
+.. begin generated pins
+
+======================= ===== ====== ========================
+Port                    Edge  Layer  Pin centres, um
+======================= ===== ====== ========================
+``scan_in[4:0]``        north Metal4 x = 1411.200 to 1415.040
+``clk``                 north Metal4 x = 1857.600
+``rst_n``               north Metal4 x = 2039.040
+``scan_out[4:0]``       north Metal4 x = 2095.680 to 4124.160
+``test_mode``           north Metal4 x = 2151.360
+``ring_out_data[15:0]`` north Metal4 x = 2163.840 to 2195.520
+``ring_in_data[15:0]``  north Metal4 x = 2177.280 to 2193.600
+``ring_in_valid``       north Metal4 x = 2178.240
+``ring_out_valid``      north Metal4 x = 2184.000
+``ring_clk``            north Metal4 x = 2206.080
+``ring_rst_n``          north Metal4 x = 2234.880
+``scan_en``             north Metal4 x = 2602.560
+``mac0_ready``          south Metal4 x = 808.320
+``mac0_valid``          south Metal4 x = 809.280
+``mac0_data[31:0]``     south Metal4 x = 810.240 to 870.720
+``mac0_last``           south Metal4 x = 827.520
+``mac1_ready``          south Metal4 x = 1847.040
+``mac1_valid``          south Metal4 x = 1848.000
+``mac1_data[31:0]``     south Metal4 x = 1848.960 to 1909.440
+``mac1_last``           south Metal4 x = 1866.240
+``mac2_ready``          south Metal4 x = 2884.800
+``mac2_valid``          south Metal4 x = 2885.760
+``mac2_data[31:0]``     south Metal4 x = 2886.720 to 2947.200
+``mac2_last``           south Metal4 x = 2904.000
+``mac3_ready``          south Metal4 x = 3922.560
+``mac3_valid``          south Metal4 x = 3923.520
+``mac3_data[31:0]``     south Metal4 x = 3924.480 to 3984.960
+``mac3_last``           south Metal4 x = 3941.760
+``ack_data[31:0]``      east  Metal3 y = 1160.880 to 1221.360
+``ack_last``            east  Metal3 y = 1207.920
+``ack_valid``           east  Metal3 y = 1212.120
+``ack_ready``           east  Metal3 y = 1213.800
+``in_valid``            west  Metal3 y = 1113.000
+``in_ready``            west  Metal3 y = 1113.840
+``in_last``             west  Metal3 y = 1114.680
+``in_data[63:0]``       west  Metal3 y = 1115.520 to 1168.440
+======================= ===== ====== ========================
+
+.. end generated pins
 
 Clocks
 ------

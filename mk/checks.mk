@@ -262,6 +262,9 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_enable_slew_rules,$(level))))
 # Floorplan and scan targets of both placed levels, the top's unit regions too
 checks: check-floorplan-rudp_channel check-floorplan-rudp_sender
 
+# Every pin of both levels where its assignment puts it
+checks: check-pins
+
 # Other nets' Metal2 over the spare and revision pins of each routed level
 
 SPARE_ACCESS_CASES := tests/cases/spare_access

@@ -174,7 +174,7 @@ FLOORPLAN_CASES := tests/cases/check_floorplan
 FLOORPLAN_ARGS_rudp_channel = --scan-def build/rudp_channel/3_scan.def --lef $(LEFS)
 FLOORPLAN_ARGS_rudp_sender = --regions-def build/rudp_sender/2_floorplan.def --lef $(LEFS) $(BLOCK_LEFS_rudp_sender)
 .PHONY: check-floorplan check-floorplan-cases check-floorplan-rudp_channel check-floorplan-rudp_sender
-check-floorplan: check-floorplan-cases check-floorplan-rudp_channel
+check-floorplan: check-floorplan-cases check-floorplan-rudp_channel check-pins-rudp_channel
 
 define floorplan_rules
 check-floorplan-$(1): build/$(1)/5_place.odb
@@ -195,7 +195,7 @@ $(call expect_failure,$(PYTHON) scripts/check_floorplan.py --level rudp_channel 
   --lef $(LEFS),build/check_floorplan_$(1)$(if $(3),_$(3)).log,check_floorplan,$(2))
 endef
 
-check-floorplan-cases:
+check-floorplan-cases: check-pins-cases check-pin-table
 	@mkdir -p build
 	$(PYTHON) scripts/check_floorplan.py --level rudp_channel --settings $(FLOORPLAN_CASES)/settings.tcl \
 	  --placed $(FLOORPLAN_CASES)/good.def --scan-def $(FLOORPLAN_CASES)/good.def \
@@ -209,6 +209,44 @@ check-floorplan-cases:
 	  --placed $(FLOORPLAN_CASES)/spare_used.def --scan-def $(FLOORPLAN_CASES)/spare_used.def \
 	  --regions-def $(FLOORPLAN_CASES)/spare_used.def --lef $(LEFS) --touched $(FLOORPLAN_CASES)/spare_used_touched.txt
 	@$(call floorplan_case,spare_used,spare input spare_c00_nand2_0/A is on mac_valid$(comma) not on a tie net of cluster 00)
+
+# Pins of each level against their assignment, on the routed DEF once it is
+# newer than the placement, and the integration notes' table of the top's
+.PHONY: check-pins check-pins-cases check-pin-table pin-table
+check-pins: check-pins-rudp_channel check-pins-rudp_sender
+
+define pins_rules
+.PHONY: check-pins-$(1)
+check-pins-$(1): build/$(1)/5_place.odb
+	@def=build/$(1)/5_place.def; if [ build/$(1)/final.def -nt $$$$def ]; then def=build/$(1)/final.def; fi; \
+	  echo "$$(PYTHON) scripts/check_pins.py --pins constraints/$(1).pins --def $$$$def"; \
+	  $$(PYTHON) scripts/check_pins.py --pins constraints/$(1).pins --def $$$$def
+endef
+$(foreach level,rudp_channel rudp_sender,$(eval $(call pins_rules,$(level))))
+
+check-pins: check-pin-table
+check-pin-table:
+	$(PYTHON) scripts/pin_assignment.py doc --pins constraints/rudp_sender.pins --doc doc/integration.rst --check
+
+pin-table:
+	$(PYTHON) scripts/pin_assignment.py doc --pins constraints/rudp_sender.pins --doc doc/integration.rst
+
+# Case, message that the failure must show
+PIN_CASES := tests/cases/check_pins
+define pins_case
+$(call expect_failure,$(PYTHON) scripts/check_pins.py --pins $(PIN_CASES)/assigned.pins --def $(PIN_CASES)/$(1).def,build/check_pins_$(1).log,check_pins,$(2))
+endef
+
+check-pins-cases:
+	@mkdir -p build
+	$(PYTHON) scripts/check_pins.py --pins $(PIN_CASES)/assigned.pins --def $(PIN_CASES)/good.def
+	@$(call pins_case,missing_pin,FAULT pin in_data\[1\] is missing from the layout)
+	@$(call pins_case,extra_pin,FAULT pin spare_out has no row in the assignment)
+	@$(call pins_case,moved_pin,FAULT pin clk moved from (25.440$(comma) 59.640) to (26.400$(comma) 59.640))
+	@$(call pins_case,changed_layer,FAULT pin in_valid is on Metal2$(comma) not Metal3)
+	@$(call pins_case,placed_pin,FAULT pin out_valid is PLACED$(comma) not FIXED)
+	@$(call expect_failure,$(PYTHON) scripts/pin_assignment.py doc --pins $(PIN_CASES)/assigned.pins \
+	  --doc $(PIN_CASES)/stale_table.rst --check,build/check_pins_stale_table.log,pin_assignment,stale_table.rst: the pin table is not the one that)
 
 # Constraints and taps of each level before routing, by sign-off's early run
 .PHONY: early early-rudp_channel early-rudp_sender
