@@ -348,6 +348,51 @@ is unchanged in release 1.1. The die areas are held as goals of each
 level's sign-off. A later RTL change needs a reason from a report, a
 review or a failing test.
 
+Pin assignment
+~~~~~~~~~~~~~~
+
+Up to release 1.3 the floorplan placed each pin from the placement of
+its logic, within a fixed stretch of its edge, so every new base moved
+pins. Release 1.3 moved ``clk`` 450 um and the MAC ports by up to 11 um,
+and the chip's wiring to the block would have had to follow. From
+release 1.4 the pins of both levels are a fixed assignment, one file a
+level (``constraints/rudp_sender.pins`` and
+``constraints/rudp_channel.pins``). Each row gives a pin's name, layer,
+edge, centre and size in um, exact to the DEF's grid of 0.001 um::
+
+    clk                Metal4  north  1857.600  1409.580  0.200  0.720
+
+``scripts/pin_assignment.py`` wrote both files once from release 1.3's
+final DEFs (run release-8). The floorplan places every pin where its row
+says, fixed, and places no pin by itself. It stops when a port of the
+netlist has no row or a row names no port, and when a pin lies outside
+its stretch of edge. In the partition every pin must stand over the
+logic column. In the top the intake must stay below the FIFO macros,
+each MAC stream under its partition, the ring in the middle of the north
+edge and the other north pins east of the FIFO macros. The partition's
+pins are fixed the same way, because the top's bus stations are placed
+against them from the partition's abstract and all four instances must
+keep them at the same place. Supply pins have no rows. They are the
+power grid's straps, which the grid scripts place on their own pitch.
+
+A pin moves only by a change to its row, with the reason in the same
+commit, and the integration notes then name every pin that moved against
+the last hand-off. Moving ``clk`` one Metal4 track east, for example,
+changes its x from 1857.600 to 1858.080 um, and the notes give its old
+and new centre and why it moved.
+
+``make check-pins`` compares every signal pin of both built levels with
+their assignments, on the routed DEF once a level is routed and on the
+placed one before that. It prints each pin that is missing, has no row,
+moved, changed its layer, size or edge, or is not fixed, and ends with
+one verdict line a level. It also fails when the integration notes' pin
+table is not the one that the top's assignment gives (``make pin-table``
+writes it). The check is one of the project's checks in a sign-off run,
+and CI runs it on the placed partition with the floorplan checks. Its
+cases in ``tests/cases/check_pins`` fail on a missing, an extra, a
+moved, a relayered and an unfixed pin and on a stale table, and pass a
+good layout.
+
 Long buses
 ----------
 
