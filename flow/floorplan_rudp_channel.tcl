@@ -113,7 +113,7 @@ set logic_left [expr {$margin_x + $column_width + $logic_gap}]
 foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   if {[$box xMin] < round($logic_left * $dbu)} {
-    error [format "pin %s stands west of the logic column (x %.2f um)" [$bterm getName] $logic_left]
+    error [format "pin %s stands west of the logic column, which begins at x = %.2f um" [$bterm getName] $logic_left]
   }
 }
 
