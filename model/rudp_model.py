@@ -7,6 +7,7 @@ BUFFER_WORDS = 1024
 MAX_FRAGMENT_WORDS = 512
 HEADER_WORDS = 13
 ACK_WORDS = 10
+WHEEL_BUCKETS = 32
 DEFAULT_ACK_PORT = 0xC350
 MASK32 = 0xFFFFFFFF
 
@@ -315,3 +316,40 @@ def align_bitmap(cum, bitmap, slots=WINDOW_SLOTS):
         if bitmap >> ((slot - cum - 1) % slots) & 1:
             aligned |= 1 << slot
     return aligned
+
+
+# Timeout wheel
+
+class TimeoutWheel:
+    """Timers of one channel, one call of edge() per clock edge."""
+
+    def __init__(self, buckets, tick):
+        self.buckets = buckets or 1
+        self.tick = tick or 1
+        self.pointer = 0
+        self.since_step = 0
+        self.timers = {}
+        self.queued = set()
+
+    def edge(self, read_end=None, acknowledged=()):
+        """read_end is the datagram whose last word is handed over at this edge."""
+        self.since_step += 1
+        if self.since_step == self.tick:
+            self.since_step = 0
+            self.pointer = (self.pointer + 1) % WHEEL_BUCKETS
+            self.fall_due(self.pointer)
+        for seq in acknowledged:
+            self.timers.pop(seq, None)
+            self.queued.discard(seq)
+        if read_end is not None and read_end not in acknowledged:
+            self.timers[read_end] = (self.pointer + self.buckets) % WHEEL_BUCKETS
+
+    # A timer that falls due is spent. Only the end of the resend's read arms the datagram again, so a
+    # resend held for a whole turn is not queued a second time.
+    def fall_due(self, bucket):
+        for seq in [seq for seq, timer in self.timers.items() if timer == bucket]:
+            del self.timers[seq]
+            self.queued.add(seq)
+
+    def pick(self, seq):
+        self.queued.discard(seq)

@@ -134,5 +134,110 @@ class IntakeTest(unittest.TestCase):
         self.assertEqual(intake.counters.dropped, 1)
 
 
+class WheelKeepingSpentTimers(model.TimeoutWheel):
+    """The window's armed enable without the wheel tick: a timer that falls due stays armed."""
+
+    def fall_due(self, bucket):
+        for seq, timer in self.timers.items():
+            if timer == bucket:
+                self.queued.add(seq)
+
+
+class WheelTest(unittest.TestCase):
+    BUCKETS = 3
+    TICK = 16
+    WORDS = 141
+    STALL = 36 * 16
+
+    def test_timeout_length(self):
+        for buckets, tick in [(3, 16), (1, 5), (0, 4), (2, 0)]:
+            low = max(buckets - 1, 0) * max(tick, 1)
+            high = max(buckets, 1) * max(tick, 1)
+            for phase in range(max(tick, 1)):
+                wheel = model.TimeoutWheel(buckets, tick)
+                for _ in range(phase):
+                    wheel.edge()
+                wheel.edge(read_end=7)
+                edges = 0
+                while not wheel.queued and edges <= high:
+                    wheel.edge()
+                    edges += 1
+                self.assertTrue(low <= edges <= high, (buckets, tick, phase, edges))
+                self.assertEqual(wheel.timers, {})
+
+    def test_acknowledgment_wins(self):
+        wheels = [model.TimeoutWheel(2, 4), model.TimeoutWheel(2, 4)]
+        for wheel in wheels:
+            wheel.edge(read_end=1)
+            for _ in range(6):
+                wheel.edge()
+            self.assertEqual(wheel.queued, set())
+        wheels[0].edge()
+        wheels[1].edge(acknowledged=[1])
+        self.assertEqual(wheels[0].queued, {1})
+        self.assertEqual((wheels[1].queued, wheels[1].timers), (set(), {}))
+        wheels[1].edge(read_end=2, acknowledged=[2])
+        self.assertEqual(wheels[1].timers, {})
+
+    def resend_picks(self, wheel, stall_in_resend):
+        """Edges at which datagram 0, never acknowledged, is picked, and the edge at which its resend's read ends.
+
+        The model has no MAC, so a stall shows only as a read that ends late. Either the resend itself is
+        held, or datagram 1, acknowledged as its read ends, is held while the resend waits behind it."""
+        picks = []
+        resend_end = None
+        unsent = [0] if stall_in_resend else [0, 1]
+        reading = None
+        end = 0
+        for edge in range(1, 4000):
+            if reading is not None and edge == end:
+                wheel.edge(read_end=reading, acknowledged=[1] if reading == 1 else [])
+                if reading == 0 and len(picks) == 2:
+                    resend_end = edge
+                reading = None
+                continue
+
+            picked = None
+            if reading is None and 0 in wheel.queued:
+                picked = 0
+            elif reading is None and unsent:
+                picked = unsent.pop(0)
+            wheel.edge()
+            if picked is None:
+                continue
+
+            wheel.pick(picked)
+            reading = picked
+            end = edge + self.WORDS
+            if picked == 0:
+                picks.append(edge)
+            if (stall_in_resend and picked == 0 and len(picks) == 2) or picked == 1:
+                end += self.STALL
+            if len(picks) == 3:
+                break
+        return picks, resend_end
+
+    def test_resend_held_over_a_turn(self):
+        self.assertGreater(self.STALL, model.WHEEL_BUCKETS * self.TICK)
+        picks, resend_end = self.resend_picks(model.TimeoutWheel(self.BUCKETS, self.TICK), True)
+        self.assertEqual(len(picks), 3)
+        self.assertGreater(resend_end - picks[1], model.WHEEL_BUCKETS * self.TICK)
+        gap = picks[2] - resend_end
+        self.assertGreater(gap, (self.BUCKETS - 1) * self.TICK)
+        self.assertLessEqual(gap, self.BUCKETS * self.TICK + 1)
+
+    def test_spent_timer_kept_sends_twice(self):
+        picks, resend_end = self.resend_picks(WheelKeepingSpentTimers(self.BUCKETS, self.TICK), True)
+        self.assertEqual(len(picks), 3)
+        self.assertEqual(picks[2] - resend_end, 1)
+
+    # A second pass of the pointer over a datagram that is only queued changes nothing
+    def test_stall_before_the_pick_hides_the_fault(self):
+        for wheel in [model.TimeoutWheel(self.BUCKETS, self.TICK), WheelKeepingSpentTimers(self.BUCKETS, self.TICK)]:
+            picks, resend_end = self.resend_picks(wheel, False)
+            self.assertEqual(len(picks), 3)
+            self.assertGreater(picks[1] - picks[0], self.WORDS + model.WHEEL_BUCKETS * self.TICK)
+            self.assertGreater(picks[2] - resend_end, (self.BUCKETS - 1) * self.TICK)
+
 if __name__ == "__main__":
     unittest.main()
