@@ -207,6 +207,50 @@ flat-timing:
 	  echo "flat-timing: FAIL (reports in $(FLAT))"; exit 1; fi; \
 	echo "flat-timing: PASS (reports in $(FLAT))"
 
+# Clock balance of the flat design: each partition's registers within 0.10 ns
+# of the top's own mean at every corner, all clk registers within 0.40 ns at
+# the slow corner, and the top's own mean within 0.05 ns of release 1.3's
+# hand-off (run release-8), which the chip balances to
+
+CLOCK_BALANCE = $(PYTHON) scripts/check_clock_balance.py --top rudp_sender \
+  --partitions u_channel0 u_channel1 u_channel2 u_channel3 \
+  --top-mean slow=2.365 --top-mean typical=1.459 --top-mean fast=0.942 \
+  --mean-tolerance 0.05 --offset-limit 0.10 --spread-limit 0.40
+CLOCK_BALANCE_CASES := $(CHECK_CASES)/clock_balance
+clock_balance_reports = $(foreach corner,slow typical fast,--report $(corner)=$(1)_$(corner).rpt)
+
+.PHONY: clock-balance clock-balance-selftest
+checks: clock-balance
+clock-balance: flat-timing
+	@$(CLOCK_BALANCE) $(call clock_balance_reports,$(FLAT)/func) > $(CHECKS)/clock_balance.txt; \
+	status=$$?; cat $(CHECKS)/clock_balance.txt; exit $$status
+
+checks-selftest: clock-balance-selftest
+clock-balance-selftest:
+	@mkdir -p $(CHECKS)/selftest
+	@$(CLOCK_BALANCE) $(call clock_balance_reports,$(CLOCK_BALANCE_CASES)/balanced) > $(CHECKS)/selftest/clock_balance_good.log 2>&1 \
+	  || { cat $(CHECKS)/selftest/clock_balance_good.log; echo "selftest: the clock balance check failed its good case"; exit 1; }
+	@echo "selftest: clock balance passes its good case"
+	@$(call expect_failure,$(CLOCK_BALANCE) $(call clock_balance_reports,$(CLOCK_BALANCE_CASES)/release_1_3),$(CHECKS)/selftest/clock_balance_release_1_3.log,clock balance,slow: u_channel1 registers -0.159 ns)
+	@$(call expect_failure,$(CLOCK_BALANCE) $(call clock_balance_reports,$(CLOCK_BALANCE_CASES)/release_1_3),$(CHECKS)/selftest/clock_balance_spread.log,clock balance,slow: clk registers spread over 0.507 ns)
+	@$(call expect_failure,$(CLOCK_BALANCE) $(call clock_balance_reports,$(CLOCK_BALANCE_CASES)/moved),$(CHECKS)/selftest/clock_balance_moved.log,clock balance,fast: the top's own mean)
+	@$(call expect_failure,$(CLOCK_BALANCE) $(call clock_balance_reports,$(CLOCK_BALANCE_CASES)/missing),$(CHECKS)/selftest/clock_balance_missing.log,clock balance,no clk register row of u_channel3)
+
+# Clock arrival from the clk port to each partition's registers and to the
+# top's gated groups, on the flat netlists with sign-off's parasitics, one
+# report per corner for the run records
+
+.PHONY: clock-trace
+clock-trace:
+	@mkdir -p $(CHECKS)/clock_trace
+	@$(foreach corner,$(FLAT_CORNERS),env THREADS=$(FLAT_THREADS) LIBS="$(CHECK_LIBERTY_$(corner))" TOP=rudp_sender \
+	  NETLISTS="$(call checked_netlist,rudp_channel) $(call checked_netlist,rudp_sender)" \
+	  SDC=constraints/rudp_sender.func.sdc SPEF=$(call extracted_spef,rudp_sender,$(corner)) \
+	  BLOCK_SPEFS="rudp_channel $(call extracted_spef,rudp_channel,$(corner))" CORNER=$(corner) \
+	  REPORT=$(CHECKS)/clock_trace/$(corner).rpt $(CHECKS_TIMER) scripts/clock_trace.tcl \
+	  > $(CHECKS)/clock_trace/$(corner).log 2>&1 || { tail -n 5 $(CHECKS)/clock_trace/$(corner).log; exit 1; }; )
+	@head -n 9 $(foreach corner,$(FLAT_CORNERS),$(CHECKS)/clock_trace/$(corner).rpt)
+
 # TopMetal2 spacing of the top, on its power grid until the final DEF exists
 
 TM2_DEF = $(if $(wildcard $(CHECK_BUILD_rudp_sender)/final.def),$(CHECK_BUILD_rudp_sender)/final.def,$(CHECK_BUILD_rudp_sender)/4_pdn.def)
