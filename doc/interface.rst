@@ -305,7 +305,10 @@ The wheel has 32 buckets and a pointer that advances one bucket every
 ``TIMEOUT.tick`` cycles. When a datagram's last word is handed to the
 output buffer and it is not acknowledged, its timer is armed in bucket
 ``(pointer + TIMEOUT.buckets) mod 32``. When the pointer moves onto a
-bucket, every datagram armed there is queued for resend. A timer armed on
+bucket, every datagram armed there is queued for resend, and its timer is
+spent: a datagram is queued once for each timeout, however long its resend
+then waits for the MAC, and is armed again only when its resend's last
+word is handed over. A timer armed on
 the edge that moves the pointer uses the new pointer. The timeout is
 therefore between ``(buckets - 1) * tick`` and ``buckets * tick``
 cycles. A new ``TIMEOUT.tick`` takes effect at the next step of the
@@ -509,6 +512,8 @@ Release  REVISION Differences
 1.3      1        identical to 1.2.1 in behaviour, on new base layers
                   (release 1.2.1's change is in the RTL); it draws less
                   power
+1.4      1        identical to 1.3 in behaviour, on new base layers with
+                  release 1.3's pins and clock latency
 ======== ======== =========================================================
 
 Releases 1.0 and 1.1 have no REVISION field, and CONFIG bits 15:8 read 0
