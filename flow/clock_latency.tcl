@@ -5,7 +5,7 @@ read_physical
 read_corner_libraries
 read_db $build/final.odb
 read_timing_behind_tree
-read_spef $build/final.spef
+read_extraction $build/final.spef
 
 set out [open $::env(LATENCY_OUT) w]
 foreach mode {func shift} {

@@ -96,62 +96,284 @@ proc set_sram_hold_margin {} {
   }
 }
 
-# Clock balance between the levels. The tree builder balances a hardened
-# block's clock pin by the latest path inside its timing view, while the
-# block's registers sit at the view's mean, so they come in early. Buffers
-# in front of the pin, beside it, bring the mean of the block's registers
-# (pin arrival plus the mean latency that each timing view records) to the
-# level's own at the slow corner, until one more buffer would overshoot.
+# Extracted parasitics as sign-off reads them: its slow corner takes the
+# rules' capacitance 12% up (max RC) and its fast corner 12% down (min RC).
+# The flow extracted at nominal until release 1.3, so its clock balance
+# read the top's registers 0.12 ns earlier than sign-off did.
+set extraction_scale [dict create slow 1.12 typical 1.0 fast 0.88]
+
+# Copy of a SPEF with its capacitance unit scaled for one corner
+proc corner_spef {spef corner} {
+  global extraction_scale
+  set scale [dict get $extraction_scale $corner]
+  set copy [file rootname $spef].$corner.spef
+  set in [open $spef]
+  set out [open $copy w]
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+      break
+    }
+    puts $out $line
+  }
+  if {!$found} { error "$spef has no *C_UNIT line" }
+  fcopy $in $out
+  close $in
+  close $out
+  return $copy
+}
+
+# Nets whose wires a clock balance pass changed, for rerouting
+set ::balance_touched [dict create]
+
+# One extraction, read by every scene at its own corner's scale
+proc read_extraction {spef} {
+  global scenes
+  foreach corner {slow fast} {
+    set copy [corner_spef $spef $corner]
+    foreach scene [lsearch -all -inline $scenes *_$corner] { read_spef -corner $scene $copy }
+  }
+}
+
+# Clock balance between the levels and through the clock gates. Arrivals
+# are the midpoint of early and late at the slow corner, as sign-off counts
+# latency. A hardened block's registers sit at its pin's arrival plus the
+# mean latency that its timing view records, and a gated group's at the
+# mean of its registers; both are brought to the level's own mean.
+proc slow_arrival {pin} {
+  set times [scene_arrivals $pin]
+  if {![dict exists $times func_slow]} { return "" }
+  return [dict get $times func_slow]
+}
+
+# Driver instance of a net, or empty
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
+  }
+  return ""
+}
+
+# Balance buffers of an earlier pass in front of a load pin come out, and
+# the pin goes back on the tree's net. The nets whose wires change are
+# kept for rerouting.
+proc remove_balance_buffers {inst term_name} {
+  set removed 0
+  while 1 {
+    set net [[$inst findITerm $term_name] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clock_balance_* [$driver getName]]} break
+    if {[llength [$net getITerms]] != 2} break
+    set input_net [[$driver findITerm A] getNet]
+    [$inst findITerm $term_name] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    [$inst findITerm $term_name] connect $input_net
+    dict set ::balance_touched [$input_net getName] 1
+    incr removed
+  }
+  return $removed
+}
+
+# Buffers in front of a clock load pin while its group is early. Each step
+# tries every size in clock_balance_buffers and keeps the one that lands
+# closest, and stops when no size brings the group closer. The script
+# measure gives the group's lead in ns (positive while early).
+proc delay_clock_pin {inst term_name name measure} {
+  global clock_balance_buffers clock_balance_limit clock_balance_tolerance
+  set early [uplevel #0 $measure]
+  set count 0
+  set sizes {}
+  while {$count < $clock_balance_limit && $early > $clock_balance_tolerance} {
+    set pin [get_pins [$inst getName]/$term_name]
+    insert_buffer -load_pins $pin -buffer_cell [lindex $clock_balance_buffers 0] \
+      -buffer_name clock_balance_${name}_$count -net_name clock_balance_${name}_${count}_net
+    # The names given get a number appended, so the buffer is found as the pin's new driver
+    set net [[$inst findITerm $term_name] getNet]
+    $net setSigType CLOCK
+    set buffer [net_driver $net]
+    set box [[$inst findITerm $term_name] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax] - [[$buffer getMaster] getWidth]) / 2}] [$box yMax]
+    $buffer setPlacementStatus PLACED
+    set best ""
+    foreach master $clock_balance_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      set after [uplevel #0 $measure]
+      if {$best eq "" || abs($after) < abs([lindex $best 1])} { set best [list $master $after] }
+    }
+    lassign $best master after
+    if {abs($after) >= abs($early)} {
+      set input_net [[$buffer findITerm A] getNet]
+      [$inst findITerm $term_name] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      [$inst findITerm $term_name] connect $input_net
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    dict set ::balance_touched [[[$buffer findITerm A] getNet] getName] 1
+    lappend sizes [regsub {^sg13g2_} $master {}]
+    set early $after
+    incr count
+  }
+  return [list $early $sizes]
+}
+
+# Hardened blocks' registers to the level's own mean: earlier balance
+# buffers out, then new ones sized to the remaining lead
 proc balance_block_clocks {stage} {
-  global clock_balance_buffer clock_balance_limit clock_balance_tolerance
+  global clock_balance_tolerance
   set block [ord::get_db_block]
+  set changes 0
   foreach block_lef $::env(BLOCK_LEFS) {
     set latency_file [open [file rootname $block_lef].slow.latency]
-    set internal [string trim [read $latency_file]]
+    set ::balance_internal [string trim [read $latency_file]]
     close $latency_file
     set master_name [file rootname [file tail $block_lef]]
-    set own_mean [mean_clock_arrival clk func_slow]
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $master_name} continue
+    set ::balance_own [mean_clock_arrival clk func_slow]
+    set instances [lsearch -all -inline -not [lmap inst [$block getInsts] {
+      expr {[[$inst getMaster] getName] eq $master_name ? $inst : ""}
+    }] {}]
+    foreach inst $instances {
       set name [$inst getName]
-      set pin [get_pins $name/clk]
-      set pin_box [[$inst findITerm clk] getBBox]
-      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-      set early [expr {$own_mean - $internal - [pin_arrival $pin]}]
-      set start $early
-      set step 0
-      set count 0
-      while {$count < $clock_balance_limit && $early > $step / 2 && $early > $clock_balance_tolerance} {
-        insert_buffer -load_pins $pin -buffer_cell $clock_balance_buffer \
-          -buffer_name clock_balance_${stage}_${name}_$count -net_name clock_balance_${stage}_${name}_${count}_net
-        # The names given get a number appended, so the buffer is found as the pin's new driver
-        set net [[$inst findITerm clk] getNet]
-        $net setSigType CLOCK
-        foreach term [$net getITerms] {
-          if {[$term isOutputSignal]} { set buffer [$term getInst] }
-        }
-        $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [[$inst getBBox] yMax]
-        $buffer setPlacementStatus PLACED
-        set previous $early
-        set early [expr {$own_mean - $internal - [pin_arrival $pin]}]
-        set step [expr {$previous - $early}]
-
-        # A buffer that overshoots by more than the lead it removed is taken out again
-        if {abs($early) >= abs($previous)} {
-          set input_net [[$buffer findITerm A] getNet]
-          [$inst findITerm clk] disconnect
-          [$inst findITerm clk] connect $input_net
-          odb::dbInst_destroy $buffer
-          odb::dbNet_destroy $net
-          set early $previous
-          break
-        }
-        incr count
+      set ::balance_pin [get_pins $name/clk]
+      set measure {expr {$::balance_own - $::balance_internal - [slow_arrival $::balance_pin]}}
+      set start [uplevel #0 $measure]
+      set removed 0
+      set early $start
+      set sizes {}
+      if {abs($start) > $clock_balance_tolerance} {
+        set removed [remove_balance_buffers $inst clk]
+        set ::balance_pin [get_pins $name/clk]
+        lassign [delay_clock_pin $inst clk ${stage}_$name $measure] early sizes
       }
-      puts [format "clock balance: %s registers %.3f ns early against the level's own, %d buffers, %.3f ns after" \
-        $name $start $count $early]
+      incr changes [expr {$removed + [llength $sizes]}]
+      puts [format "clock balance: %s registers %.3f ns early against the level's own, %d buffers out, %s in, %.3f ns after" \
+        $name $start $removed [expr {[llength $sizes] ? [join $sizes { }] : {none}}] $early]
     }
   }
+  return $changes
+}
+
+# True-phase nets of a clock's tree, reached from its port through buffers
+# and inverters alone, each with its driver's slow arrival, place and loads
+proc clock_tree_taps {port} {
+  set block [ord::get_db_block]
+  set taps {}
+  set front [list [[$block findBTerm $port] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
+        set output [driven_net $inst]
+        if {$output eq ""} continue
+        lappend next $output
+        # A net into a macro or a balance buffer's net keeps the load that
+        # its own balance counted
+        if {[string match clock_balance_* [$inst getName]]} continue
+        set macro 0
+        foreach load [$output getITerms] {
+          if {[[[$load getInst] getMaster] isBlock]} { set macro 1 }
+        }
+        if {$macro} continue
+        set arrival [slow_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
+        if {$arrival eq ""} continue
+        lappend taps [list $output $arrival {*}[$inst getLocation] [expr {[llength [$output getITerms]] - 1}]]
+      }
+    }
+    set front $next
+  }
+  return $taps
+}
+
+# Gated groups of the main clock to the level's own mean. A late group's
+# gate moves to an earlier net of the tree near it; an early group's gate
+# gets balance buffers in front of its clock pin. The wire to a new tap is
+# estimated, and the next extraction measures it.
+proc balance_gate_clocks {stage} {
+  global gate_balance_tolerance gate_balance_reach gate_balance_lead clock_wire_delay cts_cluster_size clock_gate_cell
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set ::balance_own [mean_clock_arrival clk func_slow]
+  set taps [clock_tree_taps clk]
+  set changes 0
+  set lines {}
+  foreach group [clock_gate_groups] {
+    lassign $group gate sinks
+    if {![llength $sinks]} continue
+    set ::balance_sinks $sinks
+    set measure {expr {$::balance_own - [mean_of [lmap pin $::balance_sinks {slow_arrival $pin}]]}}
+    set early [uplevel #0 $measure]
+    if {$early eq ""} continue
+    set name [get_full_name $gate]
+    set inst [$block findInst $name]
+    if {[tree_port [[$inst findITerm CLK] getNet]] ne "clk"} continue
+    set action "kept"
+    set removed 0
+    if {abs($early) > $gate_balance_tolerance} {
+      set removed [remove_balance_buffers $inst CLK]
+      if {$removed} { set early [uplevel #0 $measure] }
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$early < -$gate_balance_tolerance} {
+      # Late: the latest tap of the tree near the gate that comes no later
+      # than the target with its estimated wire, then balance buffers for
+      # what remains
+      set arrival [slow_arrival [get_pins $name/CLK]]
+      set target [expr {$arrival + $early}]
+      lassign [$inst getLocation] x y
+      set best ""
+      foreach tap $taps {
+        lassign $tap net tap_arrival tap_x tap_y loads
+        if {$net eq $clock_net || [llength [$net getITerms]] > $cts_cluster_size} continue
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        if {$distance > $gate_balance_reach} continue
+        set estimate [expr {$tap_arrival + $distance * $clock_wire_delay}]
+        if {$estimate > $target + $gate_balance_tolerance / 2 || $estimate < $target - $gate_balance_lead} continue
+        if {$best eq "" || $estimate > [lindex $best 0]} { set best [list $estimate $net $distance] }
+      }
+      if {$best ne ""} {
+        lassign $best estimate net distance
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $net
+        dict set ::balance_touched [$clock_net getName] 1
+        dict set ::balance_touched [$net getName] 1
+        incr changes
+        lassign [delay_clock_pin $inst CLK ${stage}_[regsub -all {[^A-Za-z0-9]} $name _] $measure] after sizes
+        incr changes [llength $sizes]
+        set action [format "moved to %s, %.0f um, %.3f ns ahead of its target, %s in front, %.3f ns after" \
+          [$net getName] $distance [expr {$target - $estimate}] [expr {[llength $sizes] ? [join $sizes { }] : {none}}] $after]
+      }
+    } elseif {$early > $gate_balance_tolerance} {
+      lassign [delay_clock_pin $inst CLK ${stage}_[regsub -all {[^A-Za-z0-9]} $name _] $measure] after sizes
+      if {[llength $sizes]} {
+        incr changes [llength $sizes]
+        set action [format "%s in front, %.3f ns after" [join $sizes { }] $after]
+      }
+    }
+    incr changes $removed
+    lappend lines [format "clock balance: gate %s, %d registers, %+.3f ns against the level's own, %s" \
+      $name [llength $sinks] [expr {-$early}] $action]
+  }
+  puts [join $lines \n]
+  return $changes
+}
+
+# Port that a net of the tree comes from through buffers and inverters alone
+proc tree_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
 }
 
 proc pin_arrival {pin} {

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 # Extracted parasitics, one extraction for every scene
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_eco_before.spef
-read_spef $build/9_eco_before.spef
+read_extraction $build/9_eco_before.spef
 report_stage_timing 9_eco_before
 
 # Worst paths from the inputs that keep a hold margin, hold and setup
@@ -109,6 +109,8 @@ proc reroute_changes {before stubs stage} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst $::grown_fixed { $inst setPlacementStatus FIRM }
+  set ::grown_fixed {}
 
   # Changed cells and the wires of their nets
   set lines {}
@@ -162,6 +164,7 @@ proc reroute_changes {before stubs stage} {
 }
 
 set before [cell_snapshot]
+set ::grown_fixed {}
 
 remove_fillers
 global_route -start_incremental
@@ -197,6 +200,12 @@ proc grow_drivers {drivers target largest} {
       $inst setDoNotTouch 0
       $inst swapMaster [[ord::get_db] findMaster ${kind}_[expr {$size * 2}]]
       $inst setDoNotTouch $touch
+      # A fixed cell that grows would overlap its neighbour, so it may move
+      # once to a legal place and is fixed again there
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend ::grown_fixed $inst
+      }
       incr grown
     }
     incr resized $grown
@@ -245,8 +254,28 @@ proc grow_clock_trees {} {
 }
 grow_clock_trees
 
-# Clock balance between the levels, measured again on the extracted layout
+# Clock balance between the levels and through the gates, measured again
+# on the extracted layout
 balance_block_clocks 9_eco
+if {$gate_balance} { balance_gate_clocks 9_eco }
+
+# Hold buffers of the earlier stages were placed on estimates, which read
+# the top's registers up to 0.24 ns late at the fast corner against the
+# extracted wires. Once the clocks are balanced on extraction they come
+# out, and hold repair below puts back what the extracted paths need.
+if {$eco_hold_rebuild} {
+  set hold_buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+    if {[$inst isDoNotTouch]} continue
+    lappend hold_buffers [$inst getName]
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} { dict set ::balance_touched [[$term getNet] getName] 1 }
+    }
+  }
+  if {[llength $hold_buffers]} { remove_buffers {*}$hold_buffers }
+  puts "eco: [llength $hold_buffers] hold buffers taken out"
+}
 
 # Timing repair can leave a buffer or inverter behind that drives nothing,
 # and removing one can leave its driver in the same state
@@ -307,7 +336,8 @@ if {[llength [port_tree_drivers $scan_enable_port]] != [llength $enable_drivers]
   error "eco: scan enable tree went from [llength $enable_drivers] to [llength [port_tree_drivers $scan_enable_port]] buffers"
 }
 
-reroute_changes $before $stubs 9_eco
+reroute_changes $before [dict merge $stubs $::balance_touched] 9_eco
+set ::balance_touched [dict create]
 
 filler_placement $fill_cells
 global_connect
@@ -316,14 +346,14 @@ check_placement
 # Timing after the repair, on a new extraction
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_eco_after.spef
-read_spef $build/9_eco_after.spef
+read_extraction $build/9_eco_after.spef
 
 # A net that repair added is sized on an estimate, and its routed wire can
 # end over the slew limit (seen at the top: an inverter resized down to
 # drive a new buffer 330 um away, 1.18 ns). Repair runs again on the
-# extracted wires, with its margins, until it changes no cell or three
+# extracted wires, with its margins, until it changes no cell or four
 # rounds have passed.
-for {set round 2} {$round <= 4} {incr round} {
+for {set round 2} {$round <= 5} {incr round} {
   set before [cell_snapshot]
   remove_fillers
   global_route -start_incremental
@@ -333,7 +363,15 @@ for {set round 2} {$round <= 4} {incr round} {
   # (a gated leaf net of the top went from 0.16 to 0.30 ns in release-7)
   grow_test_mode_tree
   grow_clock_trees
+  # The clocks are balanced again on each new extraction, and hold that the
+  # balance leaves short is repaired, for two rounds. Later rounds only
+  # repair slew, so that the last routing changes no clock.
   set changed 0
+  if {$round <= 3} {
+    incr changed [balance_block_clocks 9_eco_round$round]
+    if {$gate_balance} { incr changed [balance_gate_clocks 9_eco_round$round] }
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match *FILLER* $name]} continue
@@ -347,13 +385,14 @@ for {set round 2} {$round <= 4} {incr round} {
     break
   }
   puts "eco: round $round of repair on the extracted wires changes $changed cells"
-  reroute_changes $before {} 9_eco_round$round
+  reroute_changes $before $::balance_touched 9_eco_round$round
+  set ::balance_touched [dict create]
   filler_placement $fill_cells
   global_connect
   check_placement
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/9_eco_after.spef
-  read_spef $build/9_eco_after.spef
+  read_extraction $build/9_eco_after.spef
 }
 report_stage_timing 9_eco_with_margins
 foreach mode {func shift} {

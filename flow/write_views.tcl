@@ -20,7 +20,8 @@ read_db $build/final.odb
 # the clock port's driver into every arc, so they are left out of the view
 set ::clock_tree_built 1
 rename set_driving_cell set_driving_cell_of_sdc
-proc set_driving_cell {args} {}
+set sdc_drivers {}
+proc set_driving_cell {args} { lappend ::sdc_drivers $args }
 read_sdc $sdc_func
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
@@ -30,11 +31,15 @@ rename set_driving_cell_of_sdc set_driving_cell
 unset_case_analysis [get_ports $scan_enable_port]
 set_propagated_clock [all_clocks]
 
-read_spef $build/final.spef
+read_spef [corner_spef $build/final.spef $view]
 write_timing_model -library_name ${level}_$view -cell_name $level $views/$level.$view.lib
 
 # Mean register latency inside the level at this corner, which the level
-# above balances its own registers to
+# above balances its own registers to. It is taken with the SDC's driver on
+# the clock port, whose slew is close to that of the balance buffer in
+# front of each instance's pin. With an ideal edge the registers read 0.05
+# ns earlier than the flat design has them at the slow corner.
+foreach arguments $sdc_drivers { set_driving_cell {*}$arguments }
 set latency_file [open $views/$level.$view.latency w]
 puts $latency_file [format "%.4f" [mean_clock_arrival clk]]
 close $latency_file

@@ -131,6 +131,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 # from the top's registers and stations, which the top times flat.
 set eco_setup_margin 0.0
 set eco_hold_margin 0.0
+set eco_hold_rebuild 0
 # The flow extracts at nominal RC, and sign-off's slow corner at its
 # maximum, about 11% more, so slew and load keep that much in hand
 set eco_slew_margin 15
@@ -138,6 +139,10 @@ set eco_cap_margin 15
 # Clock trees to 0.19 ns at the flow's extraction, which sign-off's slow
 # corner reads up to 1.22 times higher
 set clock_eco_slew 0.19
+
+# The partition's gated groups stay as the tree builds them
+set gate_balance 0
+
 # test_mode's tree to 0.6 ns there, against the 1.0 ns data limit. Its
 # long nets read up to 1.3 times higher at sign-off's slow corner than on
 # the flow's extraction (u_channel0/test_mode: 0.84 against 1.095 ns in

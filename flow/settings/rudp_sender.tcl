@@ -164,6 +164,9 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 # access-1), which a margin of 0.3 ns left failing.
 set eco_setup_margin 0.5
 set eco_hold_margin 0.0
+# Hold buffers of the tree and global routing stages are taken out after
+# the clock balance on the extracted wires, and hold is repaired afresh
+set eco_hold_rebuild 1
 # Slew keeps 25% of the limit, because the top's long nets read up to 1.3
 # times higher at sign-off's slow corner (a repair buffer's input at
 # 1.002 ns against the 1.0 ns data limit with 15%, run int-3)
@@ -188,8 +191,18 @@ set scan_enable_hold_margin 0.0
 set scan_enable_eco_slew 0.52
 
 # Clock balance of the partitions' registers to the top's own, at the tree
-# and after routing: buffers in front of each partition's clock pin until
-# the two means agree within half a buffer's delay
-set clock_balance_buffer sg13g2_buf_4
+# and after routing. Each buffer in front of a partition's clock pin takes
+# the size that lands closest. Sizes under 4 are left out, because their
+# slower edge at the pin adds up to 0.03 ns inside the partition, which the
+# latency of its timing view does not show.
+set clock_balance_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_balance_limit 6
-set clock_balance_tolerance 0.03
+set clock_balance_tolerance 0.04
+# Gated groups more than gate_balance_tolerance off the top's mean after
+# routing are moved: a late gate to a net of the tree within
+# gate_balance_reach that comes up to gate_balance_lead too early, with
+# balance buffers for the rest, and an early one behind balance buffers
+set gate_balance 1
+set gate_balance_tolerance 0.04
+set gate_balance_reach 250
+set gate_balance_lead 0.2
