@@ -128,6 +128,22 @@ proc corner_spef {spef corner} {
 # Nets whose wires a clock balance pass changed, for rerouting
 set ::balance_touched [dict create]
 
+# Extraction of the routed layout in OpenROAD, as sign-off extracts. The
+# router's own extraction read the top's clock trunk 0.025 to 0.08 ns
+# faster than sign-off at the typical corner (release-8 and a trial of
+# release 1.4), which is more than the clock balance may be off. The
+# layout goes across as DEF.
+proc extract_layout {spef} {
+  global build platform sram_ref sram_master
+  write_def $build/extract.def
+  set ::env(EXTRACT_DEF) $build/extract.def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_LEFS) [concat $sram_ref/lef/$sram_master.lef $::env(BLOCK_LEFS)]
+  exec openroad -no_splash -no_init -threads $::env(THREADS) -exit flow/extract.tcl > $build/extract.log 2>@1
+  file delete $build/extract.def
+  read_extraction $spef
+}
+
 # One extraction, read by every scene at its own corner's scale
 proc read_extraction {spef} {
   global scenes
@@ -296,10 +312,16 @@ proc clock_tree_taps {port} {
 # gets balance buffers in front of its clock pin. The wire to a new tap is
 # estimated, and the next extraction measures it.
 proc balance_gate_clocks {stage} {
-  global gate_balance_tolerance gate_balance_reach gate_balance_lead clock_wire_delay cts_cluster_size clock_gate_cell
+  global gate_balance_tolerance gate_balance_reach gate_balance_lead gate_balance_target clock_wire_delay \
+    cts_cluster_size clock_gate_cell
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set ::balance_own [mean_clock_arrival clk func_slow]
+  if {$gate_balance_target ne ""} {
+    puts [format "clock balance: the level's own mean is %.3f ns, the gated groups aim at %.3f ns" \
+      $::balance_own $gate_balance_target]
+    set ::balance_own $gate_balance_target
+  }
   set taps [clock_tree_taps clk]
   set changes 0
   set lines {}

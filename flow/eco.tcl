@@ -12,9 +12,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # Extracted parasitics, one extraction for every scene
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_eco_before.spef
-read_extraction $build/9_eco_before.spef
+extract_layout $build/9_eco_before.spef
 report_stage_timing 9_eco_before
 
 # Worst paths from the inputs that keep a hold margin, hold and setup
@@ -256,8 +254,8 @@ grow_clock_trees
 
 # Clock balance between the levels and through the gates, measured again
 # on the extracted layout
-balance_block_clocks 9_eco
 if {$gate_balance} { balance_gate_clocks 9_eco }
+balance_block_clocks 9_eco
 
 # Hold buffers of the earlier stages were placed on estimates, which read
 # the top's registers up to 0.24 ns late at the fast corner against the
@@ -344,9 +342,7 @@ global_connect
 check_placement
 
 # Timing after the repair, on a new extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_eco_after.spef
-read_extraction $build/9_eco_after.spef
+extract_layout $build/9_eco_after.spef
 
 # A net that repair added is sized on an estimate, and its routed wire can
 # end over the slew limit (seen at the top: an inverter resized down to
@@ -368,8 +364,8 @@ for {set round 2} {$round <= 5} {incr round} {
   # repair slew, so that the last routing changes no clock.
   set changed 0
   if {$round <= 3} {
-    incr changed [balance_block_clocks 9_eco_round$round]
     if {$gate_balance} { incr changed [balance_gate_clocks 9_eco_round$round] }
+    incr changed [balance_block_clocks 9_eco_round$round]
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   foreach inst [$block getInsts] {
@@ -390,9 +386,7 @@ for {set round 2} {$round <= 5} {incr round} {
   filler_placement $fill_cells
   global_connect
   check_placement
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/9_eco_after.spef
-  read_extraction $build/9_eco_after.spef
+  extract_layout $build/9_eco_after.spef
 }
 report_stage_timing 9_eco_with_margins
 foreach mode {func shift} {

@@ -8,9 +8,7 @@ read_db $build/9_eco.odb
 read_timing_behind_tree
 
 # Extracted timing at both corners in both modes
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_extraction $build/final.spef
+extract_layout $build/final.spef
 report_stage_timing 9_final
 report_checks -path_delay max -scenes func_slow -group_path_count 20 -format full_clock_expanded > $build/reports/9_final_setup.rpt
 report_checks -path_delay min -scenes func_fast -group_path_count 20 -format full_clock_expanded > $build/reports/9_final_hold.rpt

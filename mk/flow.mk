@@ -22,7 +22,7 @@ CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_REF)/gds/$(SRAM_MASTER
 # The package first, then every other unit
 RTL := $(wildcard rtl/rudp_pkg.sv) $(filter-out rtl/rudp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl flow/extract.tcl
 CORNERS := slow typical fast
 
 # Per level

@@ -132,12 +132,12 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set eco_setup_margin 0.0
 set eco_hold_margin 0.0
 set eco_hold_rebuild 0
-# The flow extracts at nominal RC, and sign-off's slow corner at its
-# maximum, about 11% more, so slew and load keep that much in hand
+# Slew and load keep 15% in hand, set while the flow still extracted at
+# nominal RC against sign-off's 12% more at the slow corner
 set eco_slew_margin 15
 set eco_cap_margin 15
 # Clock trees to 0.19 ns at the flow's extraction, which sign-off's slow
-# corner reads up to 1.22 times higher
+# corner read up to 1.22 times higher while the flow extracted at nominal
 set clock_eco_slew 0.19
 
 # The partition's gated groups stay as the tree builds them

@@ -156,14 +156,18 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 # neighbours' inputs are to keep the SRAM inputs' 0.1 ns of hold margin in
 # flat timing, which reads these paths about 0.08 ns tighter than the top
 # alone because its reference is the mean arrival over every register of
-# both levels, so the top keeps 0.2 ns. The flow extracts at nominal RC,
-# and sign-off's slow corner at its maximum, about 11% more, which on the
-# top's long wires reads setup 0.34 to 0.44 ns worse (runs scanen-0 and
-# spares-1), so setup, slew and load keep a margin here. The intake's
+# both levels, so the top keeps 0.2 ns. Until release 1.3 the flow
+# extracted at nominal RC, and sign-off's slow corner reads 12% more
+# capacitance, which on the top's long wires read setup 0.34 to 0.44 ns
+# worse (runs scanen-0 and spares-1), so setup, slew and load keep a
+# margin here, kept as it was now that the flow reads sign-off's RC. The intake's
 # in_ready path read 0.42 to 0.55 ns worse (runs g1-limits-3 and
 # access-1), which a margin of 0.3 ns left failing.
 set eco_setup_margin 0.5
-set eco_hold_margin 0.0
+# Hold is rebuilt after routing with a margin, because flat timing reads
+# the top's output holds up to 0.05 ns tighter than the top alone
+# (ack_ready at -0.001 ns in a trial of release 1.4 with none)
+set eco_hold_margin 0.05
 # Hold buffers of the tree and global routing stages are taken out after
 # the clock balance on the extracted wires, and hold is repaired afresh
 set eco_hold_rebuild 1
@@ -173,7 +177,7 @@ set eco_hold_rebuild 1
 set eco_slew_margin 25
 set eco_cap_margin 15
 # Clock trees to 0.19 ns at the flow's extraction, which sign-off's slow
-# corner reads up to 1.22 times higher
+# corner read up to 1.22 times higher while the flow extracted at nominal
 set clock_eco_slew 0.19
 # test_mode's tree to 0.6 ns there, against the 1.0 ns data limit. Its
 # long nets read up to 1.3 times higher at sign-off's slow corner than on
@@ -206,3 +210,12 @@ set gate_balance 1
 set gate_balance_tolerance 0.04
 set gate_balance_reach 250
 set gate_balance_lead 0.2
+# The gated groups, 1,504 of the top's 1,613 registers, aim at a fixed
+# mean at the slow corner, because the tree as built moves the top's own
+# mean by up to 0.17 ns between close builds, and the chip balances to
+# release 1.3's (2.365, 1.459 and 0.942 ns at slow, typical and fast,
+# within 0.05 ns). The aim sits 0.035 ns under release 1.3's slow figure:
+# balance buffers add about 2.4 times as much delay at the slow corner as
+# at the fast one, where release 1.3's tree had 2.51, so a tree that comes
+# out early would otherwise end late at the fast corner.
+set gate_balance_target 2.33
