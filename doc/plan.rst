@@ -85,10 +85,10 @@ The top has five: chains 0 to 3 run through chain k of ``u_channel0`` to
 The top's tree balances its own registers to the partitions' registers,
 not to the partitions' clock pins. Each timing view of the partition
 comes with the mean latency of its registers at that corner, taken with
-the SDC's driver on the clock port (1.30 ns at the slow corner). The
+the SDC's driver on the clock port (1.34 ns at the slow corner). The
 tree builder balances a partition's pin by the latest path in the view
-instead, about 0.2 ns longer, so left alone the partitions' registers
-come in early. The top's clock tree stage therefore puts buffers in
+instead, which is longer, so left alone the partitions' registers come
+in early. The top's clock tree stage therefore puts buffers in
 front of each partition's clock pin, and the repair stage after routing
 takes them out and builds the chain again on the extracted layout. Each
 buffer takes the size of ``sg13g2_buf_4``, ``_8`` or ``_16`` that brings
@@ -96,21 +96,24 @@ the partition's mean closest to the top's own mean at the slow corner,
 and the chain stops once the two agree within 0.04 ns. Arrivals count
 as sign-off counts latency, midway between early and late.
 
-The flow reads its extraction as sign-off does: capacitance 12% over the
-rules' nominal at the slow corner and 12% under it at the fast one. Until
-release 1.3 it extracted at nominal, which read the top's registers
-0.12 ns earlier than sign-off and the partitions' 0.06 ns earlier, and
-its balance used the late arrival at the pin, about 0.05 ns after the
-midpoint. Together these left ``u_channel1`` 0.16 ns early in release
-1.3 (runs/clock_balance_1_4.rst).
+The flow extracts the routed layout as sign-off does, in OpenROAD with
+the kit's rules, and reads it with the capacitance 12% over nominal at
+the slow corner and 12% under it at the fast one. Until release 1.3 the
+router extracted at nominal, which read the top's registers 0.12 ns
+earlier than sign-off, the partition's latency was taken with an ideal
+edge at its clock port, and the balance used the late arrival at the
+pin, about 0.05 ns after the midpoint. Together these left
+``u_channel1`` 0.16 ns early in release 1.3 (runs/clock_balance_1_4.rst).
 
-The top's gated registers are balanced the same way after routing. A
-group of registers behind a clock gate whose mean is more than 0.04 ns
-late against the top's own moves its gate to another net of the tree
+The top's gated registers, 1,504 of its 1,613, are balanced after
+routing too, ahead of the partitions. A group behind a clock gate whose
+mean is more than 0.04 ns late moves its gate to another net of the tree
 within 250 um that comes at most 0.2 ns earlier than needed, with
 balance buffers for the rest, and an early group gets balance buffers in
-front of its gate. The stage measures again on each new extraction for
-two more rounds. Hold buffers of the earlier stages, which were sized on
+front of its gate. The groups aim at 2.33 ns at the slow corner rather
+than at the mean as built, because the tree builder's own mean moved by
+up to 0.17 ns between close builds. The stage measures again on each new
+extraction for two more rounds. Hold buffers of the earlier stages, which were sized on
 placement and global-route estimates that read the top's registers up to
 0.24 ns late at the fast corner, come out before the first round, and
 hold is repaired afresh on the extracted layout.
