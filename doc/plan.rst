@@ -110,10 +110,18 @@ routing too, ahead of the partitions. A group behind a clock gate whose
 mean is more than 0.04 ns late moves its gate to another net of the tree
 within 250 um that comes at most 0.2 ns earlier than needed, with
 balance buffers for the rest, and an early group gets balance buffers in
-front of its gate. The groups aim at 2.33 ns at the slow corner rather
-than at the mean as built, because the tree builder's own mean moved by
-up to 0.17 ns between close builds. The stage measures again on each new
-extraction for two more rounds. Hold buffers of the earlier stages, which were sized on
+front of its gate. The groups do not aim at the mean as built, because
+the tree builder's own mean moved by up to 0.17 ns between close builds.
+They aim where the top's own mean sits as far inside release 1.3's window
+(below) at the slow corner as at the fast one. A balance buffer adds about
+2.4 times as much delay at the slow corner as at the fast one, while the
+trees built so far scale by 2.37 to 2.51, so one aim can be off by a few
+hundredths of a nanosecond at both corners but not at one alone. Each
+pass counts a buffer by its own delay, because a net whose pins changed
+has lost its extracted wire until the next extraction, and the stage
+measures again on each new extraction for two more rounds. A trunk wire
+that the largest driver cannot take under 0.21 ns gets a repeater halfway
+along it. Hold buffers of the earlier stages, which were sized on
 placement and global-route estimates that read the top's registers up to
 0.24 ns late at the fast corner, come out before the first round, and
 hold is repaired afresh on the extracted layout.

@@ -172,16 +172,24 @@ proc net_driver {net} {
   return ""
 }
 
+# Delay of a buffer of the tree in place, input to output
+proc buffer_delay {buffer} {
+  set name [$buffer getName]
+  expr {[slow_arrival [get_pins $name/X]] - [slow_arrival [get_pins $name/A]]}
+}
+
 # Balance buffers of an earlier pass in front of a load pin come out, and
-# the pin goes back on the tree's net. The nets whose wires change are
-# kept for rerouting.
+# the pin goes back on the tree's net. Returns their count and delay. The
+# nets whose wires change are kept for rerouting.
 proc remove_balance_buffers {inst term_name} {
   set removed 0
+  set delay 0.0
   while 1 {
     set net [[$inst findITerm $term_name] getNet]
     set driver [net_driver $net]
     if {$driver eq "" || ![string match clock_balance_* [$driver getName]]} break
     if {[llength [$net getITerms]] != 2} break
+    set delay [expr {$delay + [buffer_delay $driver]}]
     set input_net [[$driver findITerm A] getNet]
     [$inst findITerm $term_name] disconnect
     odb::dbInst_destroy $driver
@@ -190,16 +198,17 @@ proc remove_balance_buffers {inst term_name} {
     dict set ::balance_touched [$input_net getName] 1
     incr removed
   }
-  return $removed
+  return [list $removed $delay]
 }
 
-# Buffers in front of a clock load pin while its group is early. Each step
-# tries every size in clock_balance_buffers and keeps the one that lands
-# closest, and stops when no size brings the group closer. The script
-# measure gives the group's lead in ns (positive while early).
-proc delay_clock_pin {inst term_name name measure} {
+# Buffers in front of a clock load pin while its group is early by more
+# than the tolerance; early is the group's lead in ns. Each step tries
+# every size in clock_balance_buffers and keeps the one whose delay lands
+# closest, and stops when no size brings the group closer. A buffer's own
+# delay is what counts, because a net whose pins changed has lost its
+# extracted wire until the next extraction.
+proc delay_clock_pin {inst term_name name early} {
   global clock_balance_buffers clock_balance_limit clock_balance_tolerance
-  set early [uplevel #0 $measure]
   set count 0
   set sizes {}
   while {$count < $clock_balance_limit && $early > $clock_balance_tolerance} {
@@ -216,7 +225,7 @@ proc delay_clock_pin {inst term_name name measure} {
     set best ""
     foreach master $clock_balance_buffers {
       $buffer swapMaster [[ord::get_db] findMaster $master]
-      set after [uplevel #0 $measure]
+      set after [expr {$early - [buffer_delay $buffer]}]
       if {$best eq "" || abs($after) < abs([lindex $best 1])} { set best [list $master $after] }
     }
     lassign $best master after
@@ -248,7 +257,14 @@ proc balance_block_clocks {stage} {
     set ::balance_internal [string trim [read $latency_file]]
     close $latency_file
     set master_name [file rootname [file tail $block_lef]]
-    set ::balance_own [mean_clock_arrival clk func_slow]
+    # Where the gated groups were just aimed, the level's mean is their aim,
+    # because nets that the gate pass changed have lost their wires until
+    # the next extraction
+    if {[info exists ::clock_aim]} {
+      set ::balance_own $::clock_aim
+    } else {
+      set ::balance_own [mean_clock_arrival clk func_slow]
+    }
     set instances [lsearch -all -inline -not [lmap inst [$block getInsts] {
       expr {[[$inst getMaster] getName] eq $master_name ? $inst : ""}
     }] {}]
@@ -261,9 +277,8 @@ proc balance_block_clocks {stage} {
       set early $start
       set sizes {}
       if {abs($start) > $clock_balance_tolerance} {
-        set removed [remove_balance_buffers $inst clk]
-        set ::balance_pin [get_pins $name/clk]
-        lassign [delay_clock_pin $inst clk ${stage}_$name $measure] early sizes
+        lassign [remove_balance_buffers $inst clk] removed removed_delay
+        lassign [delay_clock_pin $inst clk ${stage}_$name [expr {$start + $removed_delay}]] early sizes
       }
       incr changes [expr {$removed + [llength $sizes]}]
       puts [format "clock balance: %s registers %.3f ns early against the level's own, %d buffers out, %s in, %.3f ns after" \
@@ -312,15 +327,32 @@ proc clock_tree_taps {port} {
 # gets balance buffers in front of its clock pin. The wire to a new tap is
 # estimated, and the next extraction measures it.
 proc balance_gate_clocks {stage} {
-  global gate_balance_tolerance gate_balance_reach gate_balance_lead gate_balance_target clock_wire_delay \
-    cts_cluster_size clock_gate_cell
+  global gate_balance_tolerance gate_balance_reach gate_balance_lead gate_balance_handoff gate_balance_ratio \
+    clock_wire_delay cts_cluster_size clock_gate_cell clock_eco_slew
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set ::balance_own [mean_clock_arrival clk func_slow]
-  if {$gate_balance_target ne ""} {
-    puts [format "clock balance: the level's own mean is %.3f ns, the gated groups aim at %.3f ns" \
-      $::balance_own $gate_balance_target]
-    set ::balance_own $gate_balance_target
+
+  # The gated groups aim where the level's own mean would sit as far inside
+  # the hand-off's window at the slow corner as at the fast one, given that
+  # a balance buffer's delay at the slow corner is gate_balance_ratio times
+  # that at the fast one
+  if {[llength $gate_balance_handoff]} {
+    lassign $gate_balance_handoff slow_handed fast_handed
+    set own_fast [mean_clock_arrival clk func_fast]
+    set aim [expr {($slow_handed + $fast_handed - $own_fast + $::balance_own / $gate_balance_ratio) \
+      / (1.0 + 1.0 / $gate_balance_ratio)}]
+    # The ungated registers and the groups kept within tolerance leave the
+    # mean short of the groups' aim, by as much as the last pass left it
+    set gated_aim $aim
+    if {[info exists ::clock_gated_aim]} {
+      set gated_aim [expr {$aim + $::clock_gated_aim - $::balance_own}]
+    }
+    puts [format "clock balance: the level's own mean is %.3f ns slow and %.3f ns fast, aimed at %.3f ns, the gated groups at %.3f ns" \
+      $::balance_own $own_fast $aim $gated_aim]
+    set ::balance_own $gated_aim
+    set ::clock_gated_aim $gated_aim
+    set ::clock_aim $aim
   }
   set taps [clock_tree_taps clk]
   set changes 0
@@ -338,15 +370,16 @@ proc balance_gate_clocks {stage} {
     set action "kept"
     set removed 0
     if {abs($early) > $gate_balance_tolerance} {
-      set removed [remove_balance_buffers $inst CLK]
-      if {$removed} { set early [uplevel #0 $measure] }
+      set arrival [slow_arrival [get_pins $name/CLK]]
+      lassign [remove_balance_buffers $inst CLK] removed removed_delay
+      set early [expr {$early + $removed_delay}]
+      set arrival [expr {$arrival - $removed_delay}]
     }
     set clock_net [[$inst findITerm CLK] getNet]
     if {$early < -$gate_balance_tolerance} {
       # Late: the latest tap of the tree near the gate that comes no later
       # than the target with its estimated wire, then balance buffers for
       # what remains
-      set arrival [slow_arrival [get_pins $name/CLK]]
       set target [expr {$arrival + $early}]
       lassign [$inst getLocation] x y
       set best ""
@@ -357,6 +390,12 @@ proc balance_gate_clocks {stage} {
         if {$distance > $gate_balance_reach} continue
         set estimate [expr {$tap_arrival + $distance * $clock_wire_delay}]
         if {$estimate > $target + $gate_balance_tolerance / 2 || $estimate < $target - $gate_balance_lead} continue
+        # A tap whose edge is already slow would pass the clock path limit with another load
+        set tap_slew 0.0
+        foreach term [$net getITerms] {
+          if {[$term isInputSignal]} { set tap_slew [expr {max($tap_slew, [get_property [get_pins [$term getName]] slew_max])}] }
+        }
+        if {$tap_slew > $clock_eco_slew} continue
         if {$best eq "" || $estimate > [lindex $best 0]} { set best [list $estimate $net $distance] }
       }
       if {$best ne ""} {
@@ -366,17 +405,22 @@ proc balance_gate_clocks {stage} {
         dict set ::balance_touched [$clock_net getName] 1
         dict set ::balance_touched [$net getName] 1
         incr changes
-        lassign [delay_clock_pin $inst CLK ${stage}_[regsub -all {[^A-Za-z0-9]} $name _] $measure] after sizes
+        lassign [delay_clock_pin $inst CLK ${stage}_[regsub -all {[^A-Za-z0-9]} $name _] \
+          [expr {$early + $arrival - $estimate}]] after sizes
         incr changes [llength $sizes]
         set action [format "moved to %s, %.0f um, %.3f ns ahead of its target, %s in front, %.3f ns after" \
           [$net getName] $distance [expr {$target - $estimate}] [expr {[llength $sizes] ? [join $sizes { }] : {none}}] $after]
+      } elseif {$removed} {
+        set action [format "%d buffers out, %.3f ns after" $removed [expr {-$early}]]
       }
     } elseif {$early > $gate_balance_tolerance} {
-      lassign [delay_clock_pin $inst CLK ${stage}_[regsub -all {[^A-Za-z0-9]} $name _] $measure] after sizes
+      lassign [delay_clock_pin $inst CLK ${stage}_[regsub -all {[^A-Za-z0-9]} $name _] $early] after sizes
       if {[llength $sizes]} {
         incr changes [llength $sizes]
         set action [format "%s in front, %.3f ns after" [join $sizes { }] $after]
       }
+    } elseif {$removed} {
+      set action [format "%d buffers out, %.3f ns after" $removed [expr {-$early}]]
     }
     incr changes $removed
     lappend lines [format "clock balance: gate %s, %d registers, %+.3f ns against the level's own, %s" \

@@ -239,7 +239,7 @@ proc port_tree_drivers {port} {
 # inverters are resized here, ahead of the clock balance, which then
 # measures the tree as it stays.
 proc grow_clock_trees {} {
-  global block clock_eco_slew
+  global block clock_eco_slew clock_repeat_slew
   set clock_drivers {}
   foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
@@ -247,9 +247,35 @@ proc grow_clock_trees {} {
     if {$net ne "" && [$net getSigType] eq "CLOCK"} { lappend clock_drivers $inst }
   }
   set resized [grow_drivers $clock_drivers $clock_eco_slew sg13g2_buf_16]
-  puts [format "eco: clock trees of %d buffers and inverters, %d resizes, slew up to %.3f ns at the slow corner" \
-    [llength $clock_drivers] $resized [worst_driven_slew $clock_drivers]]
+
+  # A trunk wire can be too long for the largest driver (a 2.3 mm net at
+  # 0.25 ns in a trial of release 1.4). Each load still over
+  # clock_repeat_slew gets a buffer halfway along its wire.
+  set repeaters 0
+  foreach inst $clock_drivers {
+    if {![regexp {_16$} [[$inst getMaster] getName]]} continue
+    set net [driven_net $inst]
+    lassign [$inst getLocation] x y
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set pin [get_pins [$term getName]]
+      if {[get_property $pin slew_max] <= $clock_repeat_slew} continue
+      set load [$term getInst]
+      lassign [$load getLocation] load_x load_y
+      set name clock_repeater_[incr ::clock_repeaters]
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_16 -buffer_name $name -net_name ${name}_net
+      set buffer [net_driver [$term getNet]]
+      [$term getNet] setSigType CLOCK
+      $buffer setLocation [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr repeaters
+    }
+  }
+  puts [format "eco: clock trees of %d buffers and inverters, %d resizes, %d repeaters, slew up to %.3f ns at the slow corner" \
+    [llength $clock_drivers] $resized $repeaters [worst_driven_slew $clock_drivers]]
+  return [expr {$resized + $repeaters}]
 }
+set ::clock_repeaters 0
 grow_clock_trees
 
 # Clock balance between the levels and through the gates, measured again

@@ -139,6 +139,9 @@ set eco_cap_margin 15
 # Clock trees to 0.19 ns at the flow's extraction, which sign-off's slow
 # corner read up to 1.22 times higher while the flow extracted at nominal
 set clock_eco_slew 0.19
+# A clock load still over this after the driver's largest size gets a
+# repeater halfway along its wire, under the 0.23 ns clock path limit
+set clock_repeat_slew 0.21
 
 # The partition's gated groups stay as the tree builds them
 set gate_balance 0

@@ -179,6 +179,9 @@ set eco_cap_margin 15
 # Clock trees to 0.19 ns at the flow's extraction, which sign-off's slow
 # corner read up to 1.22 times higher while the flow extracted at nominal
 set clock_eco_slew 0.19
+# A clock load still over this after the driver's largest size gets a
+# repeater halfway along its wire, under the 0.23 ns clock path limit
+set clock_repeat_slew 0.21
 # test_mode's tree to 0.6 ns there, against the 1.0 ns data limit. Its
 # long nets read up to 1.3 times higher at sign-off's slow corner than on
 # the flow's extraction (u_channel0/test_mode: 0.84 against 1.095 ns in
@@ -210,12 +213,12 @@ set gate_balance 1
 set gate_balance_tolerance 0.04
 set gate_balance_reach 250
 set gate_balance_lead 0.2
-# The gated groups, 1,504 of the top's 1,613 registers, aim at a fixed
-# mean at the slow corner, because the tree as built moves the top's own
-# mean by up to 0.17 ns between close builds, and the chip balances to
-# release 1.3's (2.365, 1.459 and 0.942 ns at slow, typical and fast,
-# within 0.05 ns). The aim sits 0.035 ns under release 1.3's slow figure:
-# balance buffers add about 2.4 times as much delay at the slow corner as
-# at the fast one, where release 1.3's tree had 2.51, so a tree that comes
-# out early would otherwise end late at the fast corner.
-set gate_balance_target 2.33
+# The gated groups, 1,504 of the top's 1,613 registers, aim at the top's
+# own mean of release 1.3 at the slow and fast corners, which the chip
+# balances to (and 1.459 ns at typical), within 0.05 ns. The tree as built
+# moves that mean by up to 0.17 ns between close builds, and scales by 2.37
+# to 2.51 from the fast corner to the slow one, where balance buffers scale
+# by about 2.4, so the aim sits as far inside the window at both corners.
+# An empty hand-off aims them at the mean as built.
+set gate_balance_handoff {2.365 0.942}
+set gate_balance_ratio 2.4
