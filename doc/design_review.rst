@@ -262,7 +262,7 @@ Hand-off hardening (release 1.4)
 One reader reviewed the plan's section on release 1.4 for cases in which
 it fails in operation, at mode changes and corners, or against the
 budgets (rows H1 to H3), and found no failing case in the pin freeze.
-Release-9 is the sign-off run of release 1.4.
+Release-10 is the sign-off run of release 1.4.
 
 ==== ======== ================================================ ============================================== ====================================
 Row  Severity Failing case                                     Fix                                            Covered by
@@ -271,7 +271,7 @@ H1   high     The balance step put whole buffers in front of   Each balance buff
               each partition's ``clk`` pin and stopped within  closest (0.04 ns or finer); the flow reads its timing at slow, typical and fast,
               half a buffer (about 0.07 ns), and sign-off's    extraction at sign-off's max and min RC and    with bad cases in
               RC reads the top's trunk nets up to 1.22 times   balances again after routing, through the      ``checks-selftest``; the goal is
-              the flow's figure, so a 0.05 ns goal would fail  gates as well; the goal is 0.10 ns at every    met in release-9
+              the flow's figure, so a 0.05 ns goal would fail  gates as well; the goal is 0.10 ns at every    met in release-10
               one partition in most builds.                    corner and 0.40 ns of spread at slow.
 H2   high     A MAC held not ready before a timed-out slot's   The stall starts after the resend is picked    the last phase of the ``timeouts``
               resend is picked does not reach the ``armed``    and has started to go out, and lasts more      run; ``make enable-mutants`` (51 of
@@ -279,6 +279,6 @@ H2   high     A MAC held not ready before a timed-out slot's   The stall starts 
               changes nothing.                                 resend until the new timer falls due.          among them)
 H3   medium   The pins were frozen but not the clock latency   The top's own mean stays within 0.05 ns of     ``make clock-balance``; the
               that the chip balances to and the port budgets   release 1.3's at each corner (2.365, 1.459,    integration notes' clock table
-              count from; rebuilding the tree moves the top's  0.942 ns), reported and bounded by the same    against release 1.3's (release-9)
+              count from; rebuilding the tree moves the top's  0.942 ns), reported and bounded by the same    against release 1.3's (release-10)
               own mean by up to 0.15 ns between close builds.  clock check.
 ==== ======== ================================================ ============================================== ====================================

@@ -6,8 +6,9 @@ In release 1.3 (run release-8) the partitions' registers came in up to
 0.507 ns at the slow corner. We traced both on release-8's routed
 layouts with ``make clock-trace`` (scripts/clock_trace.tcl: flat
 netlists, sign-off's SPEF of each level, the functional SDC), fixed the
-balance step, and tried it in eight builds of both levels (balance-1 to
-balance-8) before the release run.
+balance step, and tried it in twelve builds of both levels (balance-1 to
+balance-12) and one failed release run (release-9) before the release
+run, release-10.
 
 Where the offsets came from
 ---------------------------
@@ -74,18 +75,28 @@ The fix
 
 The post-route stage now takes the balance buffers of earlier passes
 out, and builds each chain again on the extraction: every buffer is
-tried as ``buf_4``, ``buf_8`` and ``buf_16``, the size that lands
-closest stays, and the chain stops within 0.04 ns. The top's gated
-groups are balanced in the same pass, first: a late group's gate moves
-to a net of the tree within 250 um that comes at most 0.2 ns too early,
-with balance buffers for the rest, and an early group gets buffers in
-front of its gate. Groups aim at 2.33 ns, because the tree builder's own
-mean moved by up to 0.17 ns between builds (balance-6: 2.425 ns on the
-estimate, balance-7: 2.095 ns, release-8: 2.235 ns). The stage measures
-and trims again after each of the next two extractions. Hold buffers of
-the tree and global-route stages are taken out before the first pass
-and hold is repaired again with 0.05 ns, because those stages had read
-the top's registers up to 0.24 ns late at the fast corner.
+tried as ``buf_4``, ``buf_8`` and ``buf_16``, the size whose own delay
+lands closest stays, and the chain stops within 0.04 ns. A buffer counts
+by its own delay because a net whose pins changed loses its extracted
+wire until the next extraction, which in balance-10 made the last pass
+read its buffers about 0.05 ns short. The top's gated groups are
+balanced in the same pass, first: a late group's gate moves to a net of
+the tree within 250 um that comes at most 0.2 ns too early and has a
+sharp edge, with balance buffers for the rest, and an early group gets
+buffers in front of its gate. The partitions then aim at the same mean.
+
+The groups do not aim at the mean as built, because the tree builder's
+own mean moved by up to 0.17 ns between builds (balance-6: 2.425 ns on
+the estimate, balance-7: 2.095 ns, release-8: 2.235 ns). They aim where
+the top's own mean sits as far inside release 1.3's window at the slow
+corner as at the fast one, with the gap that the previous pass left
+between the groups' aim and the mean added back. The stage measures and
+trims again after each of the next two extractions. Hold buffers of the
+tree and global-route stages are taken out before the first pass and
+hold is repaired again with 0.05 ns, because those stages had read the
+top's registers up to 0.24 ns late at the fast corner. A trunk wire that
+the largest driver cannot take under 0.21 ns gets a repeater halfway
+along it.
 
 Trials
 ------
@@ -101,7 +112,7 @@ Trial       Change                                       Result                 
 =========== ============================================ =============================================== ==========================================
 balance-1   corner RC, sizes 1 to 16, gates moved or     post-route stage stopped: a grown fixed         a grown fixed cell may move once
             buffered                                     ``scan_en`` buffer overlapped its neighbour
-balance-2   as balance-1                                 stopped on a destroyed balance buffer; one gate  instances listed first; no taps on macro
+balance-2   as balance-1                                 stopped on a destroyed balance buffer; a gate   instances listed first; no taps on macro
                                                          taken onto an SRAM's clock net; queue gates     or balance nets; taps at most 0.2 ns early
                                                          moved to taps 0.8 ns early
 balance-3   as balance-2                                 mean 2.372 ns, offsets -0.001 to +0.041 ns,     hold buffers rebuilt after the balance
@@ -125,13 +136,34 @@ balance-8   gated groups aim at 2.33 ns and go first     sign-off SPEFs: the top
                                                          corner, spread 0.288 ns; sign-off timing top
                                                          +0.860 / +0.065 ns, partition +0.251 / +0.073
                                                          ns; flat +0.578 / +0.069 ns
+release-9   balance-8 from a clean clone (6f80d5f)       SIGNOFF PASS at both levels and every other     repeaters on trunk wires, no taps with a
+                                                         project check passed, but the clock slew check  slow edge
+                                                         failed: ``clkbuf_7_0__f_clk/A`` at 0.250 ns
+                                                         against 0.23, on a 2.3 mm trunk net that the
+                                                         tree had built on the estimate
+balance-9   repeaters over 0.21 ns                       four repeaters, clock path slew 0.202 ns; the   aim from both corners
+                                                         top's mean 2.349 / 1.486 / 0.993 ns, fast
+                                                         +0.051 ns over the window
+balance-10  aim from the slow and fast means             2.352 / 1.484 / 0.989 ns: the last pass had     buffers counted by their own delay
+                                                         read 2.321 ns and aimed 2.329
+balance-11  buffers by their own delay, partitions aim   a new tree (the tree stage's balance changed);  the gap between aim and mean added back
+            with the groups                              passes agree with the next extraction (2.313,
+                                                         2.317, final 2.316 ns), but slow -0.049 ns
+balance-12  gap added back                               2.328 / 1.469 / 0.980 ns (-0.037 / +0.010 /     release run
+                                                         +0.038), offsets -0.052 to -0.001 ns, spread
+                                                         0.296 ns, clock path slew 0.200 ns, flat
+                                                         +0.578 / +0.078 ns
 =========== ============================================ =============================================== ==========================================
 
-The fixed aim leaves balance-8 0.042 ns under release 1.3's mean at the
-slow corner and 0.043 ns over it at the fast one, close to the 0.05 ns
-allowed at both. Balance buffers add about 2.4 times as much delay at
-the slow corner as at the fast one, and release 1.3's tree scaled by
-2.51, so a tree that comes out early cannot be moved to release 1.3's
-figures at all three corners with buffers alone. A tree whose natural
-mean differs by more than about 0.15 ns from 2.33 ns would fail one of
-the corners.
+A tree's own mean scales by 2.37 to 2.51 from the fast corner to the
+slow one (balance-12 and release-8), and balance buffers by about 2.4, so
+buffers can move the top's mean to release 1.3's at one corner but not at
+all three when the tree comes out with a different scale. Balance-12
+sits 0.037 ns under release 1.3 at the slow corner and 0.038 ns over it at
+the fast one, with 0.05 ns allowed. A tree that scales further from 2.51
+would leave less.
+
+Figures of balance-1 to balance-5 come from the router's extraction
+scaled to the corner, and of balance-7 on from OpenROAD's, which equals
+sign-off's; balance-6's sign-off figures are from sign-off's own
+parasitics.
