@@ -150,11 +150,21 @@ endef
 HANDOFF_TOP_LEFS = $(KIT_LEFS) $(HANDOFF)/rudp_channel.lef
 handoff_top_libs = $(CHECK_LIBERTY_$(1)) $(HANDOFF)/rudp_channel.$(1).lib
 
+# The SPEF is handed over at the rules' nominal. Sign-off's slow corner
+# reads its capacitance 12% up and its fast corner 12% down, and so do the
+# latency in the standalone SDC and the top's timing models, so the tables
+# read a copy scaled to the corner.
+HANDOFF_C_SCALE_slow := 1.12
+HANDOFF_C_SCALE_fast := 0.88
+
 handoff-constraints: handoff-sdc
 	@mkdir -p $(HANDOFF_LOGS)/sdc
+	@$(foreach corner,slow fast,sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(HANDOFF_C_SCALE_$(corner)) PF/' $(HANDOFF)/rudp_sender.spef \
+	  > $(HANDOFF_LOGS)/sdc/rudp_sender.$(corner).spef && grep -q '^\*C_UNIT $(HANDOFF_C_SCALE_$(corner)) PF$$' $(HANDOFF_LOGS)/sdc/rudp_sender.$(corner).spef \
+	  || { echo "handoff: $(HANDOFF)/rudp_sender.spef has no *C_UNIT 1 PF line to scale"; exit 1; };)
 	@$(foreach mode,func shift,$(foreach corner,slow fast, \
-	  $(call sdc_table,$(HANDOFF)/rudp_sender.top.v,rudp_sender,$(HANDOFF_TOP_LEFS),$(call handoff_top_libs,$(corner)),$(HANDOFF)/rudp_sender.spef,constraints/rudp_sender.$(mode).sdc,$(HANDOFF_LOGS)/sdc/project_$(mode)_$(corner).txt) && \
-	  $(call sdc_table,$(HANDOFF)/rudp_sender.top.v,rudp_sender,$(HANDOFF_TOP_LEFS),$(call handoff_top_libs,$(corner)),$(HANDOFF)/rudp_sender.spef,$(HANDOFF)/rudp_sender.$(mode).sdc,$(HANDOFF_LOGS)/sdc/handoff_$(mode)_$(corner).txt) &&)) true
+	  $(call sdc_table,$(HANDOFF)/rudp_sender.top.v,rudp_sender,$(HANDOFF_TOP_LEFS),$(call handoff_top_libs,$(corner)),$(HANDOFF_LOGS)/sdc/rudp_sender.$(corner).spef,constraints/rudp_sender.$(mode).sdc,$(HANDOFF_LOGS)/sdc/project_$(mode)_$(corner).txt) && \
+	  $(call sdc_table,$(HANDOFF)/rudp_sender.top.v,rudp_sender,$(HANDOFF_TOP_LEFS),$(call handoff_top_libs,$(corner)),$(HANDOFF_LOGS)/sdc/rudp_sender.$(corner).spef,$(HANDOFF)/rudp_sender.$(mode).sdc,$(HANDOFF_LOGS)/sdc/handoff_$(mode)_$(corner).txt) &&)) true
 	@$(foreach mode,func shift,$(call sdc_verdict,$(mode),$(HANDOFF_LOGS)/sdc,$(HANDOFF_LOGS)/sdc_$(mode).log,) &&) true
 
 # The top's timing model against its netlist, both under the standalone SDC.

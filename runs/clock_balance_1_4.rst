@@ -37,10 +37,12 @@ errors lay between its figures and sign-off's:
 - The balance used the late arrival at the partition's pin, which is
   0.05 ns after the midpoint of early and late that sign-off counts.
 - The partition's timing view gave a latency of 1.183 ns, taken on the
-  flow's nominal extraction with an ideal edge at the clock port. With
-  the 12% and the SDC's driver on the port it reads 1.298 ns, and with
-  OpenROAD's extraction 1.342 ns, the figure that sign-off's parasitics
-  give the partition alone.
+  flow's nominal extraction with an ideal edge at the clock port, where
+  sign-off's parasitics and the SDC's driver on the port give the
+  partition alone 1.259 ns. Release 1.4 takes the view on OpenROAD's
+  extraction with that driver, 1.343 ns (release-10). Its root inverter
+  now stays ``inv_2``, which release 1.3's repair had grown to ``inv_4``
+  on the router's extraction.
 - The step added only ``buf_4`` (0.14 ns) and kept a buffer only if it
   did not overshoot, and it never took one out: u_channel0's two buffers
   from the tree stage were one too many once routed.
