@@ -6,18 +6,18 @@ rudp_channel,bench_short_8_rate_pct,82.39
 rudp_channel,bench_unbalanced_rate_pct,33.36
 rudp_channel,bench_workload_from_ns,50800
 rudp_channel,bench_workload_to_ns,251799
-rudp_channel,cell_area_um2,257605
+rudp_channel,cell_area_um2,257810
 rudp_channel,core_area_um2,1.05243e+06
 rudp_channel,die_area_um2,1.09678e+06
 rudp_channel,excepted_endpoints,0
 rudp_channel,exceptions,3
-rudp_channel,hold_slack_ns,0.070326
+rudp_channel,hold_slack_ns,0.072975
 rudp_channel,period_ns,8.333
-rudp_channel,power_mw,4.93499
-rudp_channel,setup_slack_ns,0.260012
+rudp_channel,power_mw,4.93769
+rudp_channel,setup_slack_ns,0.251458
 rudp_channel,synth_cells,9001
 rudp_channel,timed_endpoints,13641
-rudp_channel,wire_length_um,999977
+rudp_channel,wire_length_um,1.00021e+06
 rudp_sender,bench_intake_rate_pct,100
 rudp_sender,bench_short_15_rate_pct,100
 rudp_sender,bench_short_1_rate_pct,35.45
@@ -25,19 +25,19 @@ rudp_sender,bench_short_8_rate_pct,82.39
 rudp_sender,bench_unbalanced_rate_pct,33.36
 rudp_sender,bench_workload_from_ns,50800
 rudp_sender,bench_workload_to_ns,251799
-rudp_sender,cell_area_um2,203643
+rudp_sender,cell_area_um2,204222
 rudp_sender,core_area_um2,5.78854e+06
 rudp_sender,die_area_um2,5.9116e+06
 rudp_sender,excepted_endpoints,5612
 rudp_sender,exceptions,10
-rudp_sender,hold_slack_ns,0.077073
+rudp_sender,hold_slack_ns,0.068574
 rudp_sender,max_delays_ns,50.333
 rudp_sender,period_ns,8.333
-rudp_sender,power_mw,51.3959
-rudp_sender,setup_slack_ns,0.904297
-rudp_sender,synth_cells,4907
+rudp_sender,power_mw,51.7161
+rudp_sender,setup_slack_ns,1.06995
+rudp_sender,synth_cells,4960
 rudp_sender,timed_endpoints,11156
-rudp_sender,wire_length_um,2.11099e+06
+rudp_sender,wire_length_um,2.06249e+06
 rudp_sender_eco,bench_intake_rate_pct,100
 rudp_sender_eco,bench_short_15_rate_pct,100
 rudp_sender_eco,bench_short_1_rate_pct,35.45
