@@ -113,6 +113,12 @@ int-5 (596f4c4)         flat         sign-off   +0.578 0      +0.077  —       
 release-8 (8adab86)     rudp_channel sign-off   +0.260 0      +0.070  —        0    257,605 (1,096,778)
 release-8 (8adab86)     rudp_sender  sign-off   +0.904 0      +0.077  —        0    203,643 (5,911,596)
 release-8 (8adab86)     flat         sign-off   +0.578 0      +0.077  —        —    —
+release-9 (6f80d5f)     rudp_channel sign-off   +0.251 0      +0.073  —        0    257,810 (1,096,778)
+release-9 (6f80d5f)     rudp_sender  sign-off   +0.860 0      +0.065  —        0    206,377 (5,911,596)
+release-9 (6f80d5f)     flat         sign-off   +0.578 0      +0.069  —        —    —
+release-10 (32af997)    rudp_channel sign-off   +0.251 0      +0.073  —        0    257,810 (1,096,778)
+release-10 (32af997)    rudp_sender  sign-off   +1.070 0      +0.069  —        0    204,222 (5,911,596)
+release-10 (32af997)    flat         sign-off   +0.578 0      +0.078  —        —    —
 ======================= ============ ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -197,3 +203,10 @@ Records
 * ``release_1_3.rst``: runs release-6 and release-7, which failed on
   ``test_mode``'s slew and on a clock net routed again, and release-8,
   which signed off release 1.3, against release-5.
+* ``clock_balance_1_4.rst``: the trace of release 1.3's clock offsets
+  between the levels and through the top's gates, their causes, and the
+  balance step of release 1.4 (trials balance-1 to balance-12, on the
+  work tree; balance-6 and balance-8 with sign-off's timing group).
+* ``release_1_4.rst``: run release-9, which failed the clock slew check
+  on a trunk wire, and release-10, which signed off release 1.4, against
+  release-8.
