@@ -85,7 +85,8 @@ The top has five: chains 0 to 3 run through chain k of ``u_channel0`` to
 The top's tree balances its own registers to the partitions' registers,
 not to the partitions' clock pins. Each timing view of the partition
 comes with the mean latency of its registers at that corner, taken with
-the SDC's driver on the clock port (1.34 ns at the slow corner). The
+the SDC's driver on the clock port (1.34 ns at the slow corner in
+release-10). The
 tree builder balances a partition's pin by the latest path in the view
 instead, which is longer, so left alone the partitions' registers come
 in early. The top's clock tree stage therefore puts buffers in
@@ -115,8 +116,9 @@ the tree builder's own mean moved by up to 0.17 ns between close builds.
 They aim where the top's own mean sits as far inside release 1.3's window
 (below) at the slow corner as at the fast one. A balance buffer adds about
 2.4 times as much delay at the slow corner as at the fast one, while the
-trees built so far scale by 2.37 to 2.51, so one aim can be off by a few
-hundredths of a nanosecond at both corners but not at one alone. Each
+trees built so far scale by 2.37 to 2.51, so the aim splits the
+difference. With release-10's tree it leaves the mean 0.037 ns under
+release 1.3's at the slow corner and 0.038 ns over it at the fast one. Each
 pass counts a buffer by its own delay, because a net whose pins changed
 has lost its extracted wire until the next extraction, and the stage
 measures again on each new extraction for two more rounds. A trunk wire
