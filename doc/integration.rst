@@ -8,8 +8,8 @@ notes are for the chip integrator who places it beside the aggregator, the
 four link MACs and the register ring. Port behaviour is specified in the
 Banchory-RUDP interface specification, and the structure and budgets in
 the Banchory-RUDP design plan. Each figure names the run that produced it.
-Figures from run release-8 are those of release 1.3, the hand-off.
-Release 1.2's figures (run release-5) are quoted only where they are
+Figures from run release-10 are those of release 1.4, the hand-off.
+Release 1.3's figures (run release-8) are quoted only where they are
 compared.
 
 Hand-off views
@@ -49,35 +49,45 @@ on the final layout, added on inputs and subtracted on outputs. The
 fast corner's, so setup is timed with these files at the slow corner and
 hold at the fast corner. The file's header gives the latencies.
 
+The latencies are measured on the extraction with its capacitance scaled
+to each corner as sign-off scales it (1.12 of nominal at the slow corner
+and 0.88 at the fast one). The read-back times the top's netlist under
+each SDC file and under the project's constraints, with the SPEF scaled
+the same way, and compares the slack at every port. In release-10 the
+standalone files gave from 0.064 ns less to 0.117 ns more setup slack
+than the project's constraints, and from 0.020 ns less to 0.050 ns more
+hold slack. All 16 files of the hand-off were read back.
+
 The top's LEF obstructs every routing layer, Metal1 to TopMetal2, over
 the whole block, because the block's own grid and long buses use them
 all. The chip must route around the block and reach its pins at the
 edges, and it joins the supplies on the TopMetal2 straps.
 
 The top's Liberty models were written from its netlist with the
-partition's models as cells and its own SPEF, so the partitions'
-parasitics reach them through those models. The model of the top reads
-``rst_n`` and ``ring_rst_n``, and ``scan_en`` in scan shift, looser than
-the netlist does. Their bounds ignore the clock latency, which the model
-folds into its arcs, so these three wires are checked on the netlist. In
-scan shift at the slow corner, for example, the model gives ``scan_en``
-+29.655 ns of setup slack where the netlist has +28.867 ns (release-8,
-``make handoff``).
+partition's models as cells and its own SPEF scaled to each corner's RC,
+so the partitions' parasitics reach them through those models. The model
+of the top reads ``rst_n`` and ``ring_rst_n``, and ``scan_en`` in scan
+shift, looser than the netlist does. Their bounds ignore the clock
+latency, which the model folds into its arcs, so these three wires are
+checked on the netlist. In scan shift at the slow corner, for example,
+the model gives ``scan_en`` +29.412 ns of setup slack where the netlist
+has +28.535 ns (release-10, ``make handoff``). At every other port the
+model's slack lies within 0.011 ns of the netlist's.
 
 Revisions and metal-only changes
 --------------------------------
 
-The hand-off is release 1.3, ``REVISION`` 1 in ``CONFIG[15:8]``. It is a
-new base on every mask, whose RTL holds the change of release 1.2.1: an
-acknowledgment whose reserved IPv4 flag is set is dropped and counted in
-ACK_BAD_FORMAT (the interface specification, section Revisions). It
-behaves exactly as release 1.2.1 and therefore reads the same
-``REVISION``, and it draws less power. The outline, the supply straps and
-the edge and region of every pin are those of release 1.2, but the pins'
-places within their regions moved (see Pins and edges), so the chip's
-wiring to the block must follow the new LEF.
-A revision number is given out once across both bases: the next
-metal-only change of either takes 2.
+The hand-off is release 1.4, ``REVISION`` 1 in ``CONFIG[15:8]``. It is a
+new base on every mask with the RTL of release 1.3, which holds the
+change of release 1.2.1: an acknowledgment whose reserved IPv4 flag is
+set is dropped and counted in ACK_BAD_FORMAT (the interface
+specification, section Revisions). It behaves exactly as releases 1.3
+and 1.2.1 and therefore reads the same ``REVISION``. The outline, the
+supply straps and every signal pin are those of release 1.3, so the
+chip's wiring to the block stays as it is, but every view is new (see
+Changes against release 1.3's hand-off).
+A revision number is given out once across every base: the next
+metal-only change of any base takes 2.
 
 Later changes in metal follow the same path, and every one raises
 ``REVISION``:
@@ -114,6 +124,135 @@ stops the edit stage before routing, with a message that names the cell
 or net (runs/metal_eco.rst). From release 1.3 on, the routing keeps every
 spare and revision pin clear of other nets' Metal2 at both levels
 (runs/spare_access.rst).
+
+Changes against release 1.3's hand-off
+--------------------------------------
+
+Release 1.4 has release 1.3's RTL, constraints and pins on new layouts of
+both levels. Its clock trees were rebuilt so that the partitions'
+registers come in with the top's own (the design plan, section Clocks,
+resets and modes). Every view of the hand-off is new and replaces
+release 1.3's, while the wiring to the pins and the supply feeds stay as
+they are.
+
+No pin moved. The pins of both levels are placed from their assignment,
+which was written from release 1.3's final layouts, and ``make
+check-pins`` found all 292 pins of the top and all 251 of the partition
+as assigned (release-10). Release-10's LEF files equal release-8's
+except for the antenna figures on the pins, so the chip's antenna check
+must read the new LEF. The pin table under Pins and edges
+is written from the assignment by ``make pin-table`` and must not be
+edited by hand.
+
+The chip balances its clock to the mean arrival at the top's own
+registers, and the port budgets count from it. Release 1.4 keeps that
+mean within 0.05 ns of release 1.3's at each corner. The mean insertion
+delay from each clock port in ns, from flat timing of both runs:
+
+======= ============================== =========== =========== =======
+Corner  Registers                      release-8   release-10  Change
+======= ============================== =========== =========== =======
+slow    ``clk``, the top's own 1,613   2.365       2.328       -0.037
+typical ``clk``, the top's own 1,613   1.459       1.469       +0.010
+fast    ``clk``, the top's own 1,613   0.942       0.980       +0.038
+slow    ``clk``, all 11,265            2.288       2.304       +0.016
+typical ``clk``, all 11,265            1.409       1.436       +0.027
+fast    ``clk``, all 11,265            0.916       0.955       +0.039
+slow    ``ring_clk``, all 147          0.584       0.723       +0.139
+typical ``ring_clk``, all 147          0.364       0.454       +0.090
+fast    ``ring_clk``, all 147          0.235       0.299       +0.064
+======= ============================== =========== =========== =======
+
+No check holds the ``ring_clk`` tree to release 1.3's, and its mean now
+comes 0.139 ns later at the slow corner. A ring master whose clock was
+balanced to release 1.3's ``ring_clk`` latency must be balanced again.
+
+The partitions' registers now come in within 0.052 ns of the top's own
+mean at every corner, where ``u_channel1`` was 0.159 ns early in
+release 1.3 (release-8). Each partition's mean register arrival against the top's
+own, and the spread of all ``clk`` registers, in ns from flat timing:
+
+======= ========== ============ ============ ============ ============ ======
+Corner  Run        u_channel0   u_channel1   u_channel2   u_channel3   Spread
+======= ========== ============ ============ ============ ============ ======
+slow    release-8  +0.022       -0.159       -0.107       -0.114       0.507
+slow    release-10 -0.043       -0.001       -0.042       -0.029       0.296
+typical release-8  +0.007       -0.114       -0.061       -0.066       0.337
+typical release-10 -0.052       -0.025       -0.050       -0.026       0.193
+fast    release-8  +0.010       -0.075       -0.026       -0.029       0.228
+fast    release-10 -0.046       -0.023       -0.038       -0.010       0.142
+======= ========== ============ ============ ============ ============ ======
+
+The timing views are now taken the way sign-off times the layouts. The
+partition's and the top's Liberty models read OpenROAD's extraction with
+the capacitance scaled to each corner, and the partition's register
+latency is taken with the SDC's driver on its clock port. At the slow
+corner that latency is 1.342 ns in release-10's view, against 1.183 ns
+in release-8's, and the partition's own sign-off gives 1.343 ns
+(release-10). The SPEF files are OpenROAD's nominal extraction, where
+release 1.3's came from the router's own. The latencies in the
+standalone SDC files moved with the trees, and every port delay in them
+moved by the same amount:
+
+============ ====== =========== ===========
+Clock        Corner release-8   release-10
+                    ns          ns
+============ ====== =========== ===========
+``clk``      slow   2.245       2.327
+``clk``      fast   0.949       0.980
+``ring_clk`` slow   0.573       0.723
+``ring_clk`` fast   0.241       0.299
+============ ====== =========== ===========
+
+The worst port slack of each interface in functional mode, from the
+hand-off's port timing of both runs (setup at the slow corner, hold at
+the fast corner, in ns). Release-8's tables timed the top on its nominal
+SPEF and release-10's on the SPEF scaled to each corner, so part of each
+difference comes from the parasitics, which now read the slow corner
+slower and the fast corner faster:
+
+===================== ========== ========== ========== ==========
+Interface             Setup,     Setup,     Hold,      Hold,
+                      release-8  release-10 release-8  release-10
+===================== ========== ========== ========== ==========
+intake inputs         +1.207     +1.309     +0.211     +0.321
+``in_ready``          +2.801     +2.240     +0.389     +0.549
+acknowledgment inputs +2.513     +2.039     +0.213     +0.312
+``ack_ready``         +2.988     +3.016     +0.169     +0.129
+``mac<k>_ready``      +1.172     +1.071     +0.254     +0.287
+MAC outputs           +0.892     +1.204     +0.333     +0.192
+ring inputs           +22.874    +22.917    +0.098     +0.069
+ring outputs          +22.952    +22.970    +0.102     +0.102
+===================== ========== ========== ========== ==========
+
+The least setup margin moved from the MAC outputs to ``mac<k>_ready``.
+The least hold margin of any port fell from +0.098 ns to +0.069 ns and is
+still at the ring inputs, and the MAC outputs lost 0.141 ns of hold.
+
+===================================== =========== ===========
+Figure                                release-8   release-10
+===================================== =========== ===========
+flat timing, worst setup, slow        +0.578 ns   +0.578 ns
+flat timing, worst hold, fast         +0.077 ns   +0.078 ns
+partition's sign-off, worst setup     +0.260 ns   +0.251 ns
+partition's sign-off, worst hold      +0.070 ns   +0.073 ns
+top's sign-off, worst setup           +0.904 ns   +1.070 ns
+top's sign-off, worst hold            +0.077 ns   +0.069 ns
+power, top with partitions            51.40 mW    51.72 mW
+power, each partition                 4.93 mW     4.94 mW
+static IR drop of both levels, VDD    0.58%       0.58%
+static IR drop of both levels, VSS    0.70%       0.71%
+top's standard cells in its strip     18.5%       18.6%
+===================================== =========== ===========
+
+The chip integrator therefore needs to:
+
+* replace every view of the block and run the chip's timing, DRC, LVS and
+  antenna checks again,
+* balance ``clk`` to the new mean and ``ring_clk`` again,
+* check hold at the ring inputs and the MAC outputs with the new views,
+* move the tester's ``scan_en`` window to the new mean arrivals (section
+  Test).
 
 Pins and edges
 --------------
@@ -206,44 +345,46 @@ The chip should balance its clock to the block's registers, not to the
 pins is given below in ns, in functional mode. Scan shift uses the same
 trees and gives the same figures. An arrival is the mean of the early and
 late arrival at one pin, with 5% OCV, on the routed netlists of both
-levels with their sign-off parasitics (run release-8, flat timing).
+levels with their sign-off parasitics (run release-10, flat timing).
 
 ======= ============================== ======= ======= =======
 Corner  Registers                      Min     Mean    Max
 ======= ============================== ======= ======= =======
-slow    ``clk``, all 11,265            2.109   2.288   2.616
-slow    ``clk``, the top's own 1,613   2.143   2.365   2.616
-slow    ``ring_clk``, all 147          0.480   0.584   0.654
-typical ``clk``, all 11,265            1.281   1.409   1.618
-typical ``clk``, the top's own 1,613   1.325   1.459   1.618
-typical ``ring_clk``, all 147          0.297   0.364   0.410
-fast    ``clk``, all 11,265            0.819   0.916   1.047
-fast    ``clk``, the top's own 1,613   0.860   0.942   1.047
-fast    ``ring_clk``, all 147          0.189   0.235   0.268
+slow    ``clk``, all 11,265            2.135   2.304   2.431
+slow    ``clk``, the top's own 1,613   2.135   2.328   2.425
+slow    ``ring_clk``, all 147          0.672   0.723   0.738
+typical ``clk``, all 11,265            1.342   1.436   1.535
+typical ``clk``, the top's own 1,613   1.342   1.469   1.535
+typical ``ring_clk``, all 147          0.422   0.454   0.466
+fast    ``clk``, all 11,265            0.886   0.955   1.028
+fast    ``clk``, the top's own 1,613   0.888   0.980   1.028
+fast    ``ring_clk``, all 147          0.274   0.299   0.309
 ======= ============================== ======= ======= =======
 
 The rows for all ``clk`` registers include the 9,652 of the four
 partitions (the 56 spare flops among them), with the partitions'
-internal latency. The partition's tree adds 1.258 ns (slow), 0.778 ns
-(typical) and 0.508 ns (fast) on average at its own sign-off, with a
+internal latency. The partition's tree adds 1.343 ns (slow), 0.822 ns
+(typical) and 0.532 ns (fast) on average at its own sign-off, with a
 spread of 0.201 ns at the slow corner. The top's tree balances the
 partitions' registers to its own (the design plan, section Clocks,
 resets and modes). In place, the registers of ``u_channel0`` to
-``u_channel3`` average 2.387, 2.206, 2.258 and 2.251 ns at the slow
-corner, within 0.16 ns of the top's own mean, and all ``clk`` registers
-together spread over 0.507 ns. In release 1.2 the partitions came within
-0.035 ns and the spread was 0.353 ns. The top's own registers now reach
-up to 0.25 ns past their mean, most of them behind the new clock gates,
-and ``u_channel1`` comes in earliest; the cause of that partition's
-offset was not traced. Every path passes flat timing in both modes at
-all three corners (+0.578 ns setup, +0.077 ns hold).
+``u_channel3`` average 2.285, 2.327, 2.286 and 2.299 ns at the slow
+corner, 0.001 to 0.043 ns before the top's own mean, and all ``clk``
+registers together spread over 0.296 ns. At the typical and fast corners
+the partitions come 0.010 to 0.052 ns before it. ``make clock-balance``
+fails when a partition's mean lies more than 0.10 ns from the top's own
+at any corner, when all ``clk`` registers spread over more than 0.40 ns
+at the slow corner, or when the top's own mean moves more than 0.05 ns
+from release 1.3's. The top's own registers reach from 0.193 ns before
+their mean to 0.097 ns after it. Every path passes flat timing in both
+modes at all three corners (+0.578 ns setup, +0.078 ns hold).
 
 The 36 SRAM clock pins are not registers for balancing. Their clocks are
 planned 0.5 ns ahead of the registers around them for the SRAMs' hold,
-and arrive at 1.640 to 1.984 ns at the slow corner (release-8).
+and arrive at 1.630 to 1.924 ns at the slow corner (release-10).
 
 The block is built for 120 MHz and must not be clocked faster. At the
-slow corner its worst path leaves +0.260 ns in the partition (release-8,
+slow corner its worst path leaves +0.251 ns in the partition (release-10,
 about 124 MHz), and the
 SRAM read caps any re-timed version of this architecture at about
 130 MHz (the design plan, section Speed ceiling).
@@ -254,33 +395,38 @@ Port timing
 Each port budget counts from the mean clock arrival at the block's
 registers. When the top is signed off with its partitions as views, that
 is the mean of the top's own registers. In flat timing it is the mean of
-all registers, 0.077 ns before the top's own at the slow corner and
-0.026 ns before it at the fast corner (release-8).
+all registers, 0.024 ns before the top's own at the slow corner and
+0.025 ns before it at the fast corner (release-10).
 Each input is driven by sg13g2_buf_4 and each output loads 10 fF.
 
 The worst slack of each interface in functional mode, from the hand-off's
-port timing (release-8, ``make handoff``), which times the netlist with
-the partitions as views and the flow's nominal parasitics:
+port timing (release-10, ``make handoff``), which times the top's netlist
+under the project's constraints, with the partitions as their timing
+views and the top's SPEF scaled to each corner:
 
 ===================== ============ ======= ========== ==========
 Interface             Clock        Outside Setup,     Hold,
                                    ns      slow, ns   fast, ns
 ===================== ============ ======= ========== ==========
-intake inputs         ``clk``      3.8     +1.207     +0.211
-``in_ready``          ``clk``      3.8     +2.801     +0.389
-acknowledgment inputs ``clk``      4.2     +2.513     +0.213
-``ack_ready``         ``clk``      4.2     +2.988     +0.169
-``mac<k>_ready``      ``clk``      5.4     +1.172     +0.254
-MAC outputs           ``clk``      5.4     +0.892     +0.333
-ring inputs           ``ring_clk`` 16.0    +22.874    +0.098
-ring outputs          ``ring_clk`` 16.0    +22.952    +0.102
+intake inputs         ``clk``      3.8     +1.309     +0.321
+``in_ready``          ``clk``      3.8     +2.240     +0.549
+acknowledgment inputs ``clk``      4.2     +2.039     +0.312
+``ack_ready``         ``clk``      4.2     +3.016     +0.129
+``mac<k>_ready``      ``clk``      5.4     +1.071     +0.287
+MAC outputs           ``clk``      5.4     +1.204     +0.192
+ring inputs           ``ring_clk`` 16.0    +22.917    +0.069
+ring outputs          ``ring_clk`` 16.0    +22.970    +0.102
 ===================== ============ ======= ========== ==========
 
-The MAC outputs have the least setup margin, at ``mac1_data[15]``: each
+The MAC ports have the least setup margin. ``mac2_ready`` has +1.071 ns
+and runs through the top's port buffer straight into the partition's pin.
+The MAC outputs follow with +1.204 ns at ``mac1_data[5]``. Each of them
 leaves a partition's output register, 2.08 ns inside the partition's
-budget, and then the top's output buffer. The top's sign-off, with its
-own parasitics, reads its worst setup path at +0.904 ns inside the top
-(``core_running`` to an answer station).
+budget, and then passes the top's output buffer. The top's sign-off,
+with its own parasitics, reads its worst setup path at +1.070 ns, from
+``mac2_ready`` into ``u_channel2``'s pin, and its worst path between its
+own registers at +1.085 ns (``u_intake.write_enable_q`` to
+``u_intake.in_ready_q``).
 
 All minimum delays in the constraints are 0 ns. The block therefore
 assumes that the aggregator, the MACs and the acknowledgment source change
@@ -295,10 +441,10 @@ balanced clock.
 The layout flow's last repair, after detailed routing, fixes hold behind
 the top's functional inputs (``in_*``, ``ack_*`` and ``mac<k>_ready``,
 the last straight into the partitions' pins) with 0.2 ns of extra margin
-on its own extraction. The least hold slack at any port, +0.098 ns, is at
-``ring_in_data[0]``, which gets no such margin. In flat timing the worst
-hold slack of the whole design is +0.077 ns at the fast corner
-(release-8). An aggregator whose outputs can
+on its own extraction. The least hold slack at any port, +0.069 ns, is at
+``ring_in_data[11]``, which gets no such margin. In flat timing the worst
+hold slack of the whole design is +0.078 ns at the fast corner, at the
+same input (release-10). An aggregator whose outputs can
 change before the mean clock arrival needs delay added on the chip.
 
 Resets
@@ -373,22 +519,23 @@ Chain Clock        Partition flops   Top flops Length
 The lengths are from the scan shift check of both levels, which traces
 each chain on the routed netlists and found the counts that placement's
 stitch reported. ``make scan-shift`` shifted a pattern through each chain
-of the routed netlists in the simulator (release-8). A full
+of the routed netlists in the simulator (release-10), and the hand-off's
+read-back did the same on the flat netlist. A full
 load takes 2,802 shift cycles, 112.1 us at 25 MHz. The 64 spare flops
 (14 in each partition, 8 in the top) are outside the chains, held in
 reset with their data and scan inputs tied low.
 
-The test ports are timed in scan shift (release-8, the hand-off's port
-timing, with nominal parasitics):
+The test ports are timed in scan shift (release-10, the hand-off's port
+timing, with the top's SPEF scaled to each corner):
 
 ================================ ============ ======= ========== ==========
 Ports                            Clock        Outside Setup,     Hold,
                                               ns      slow, ns   fast, ns
 ================================ ============ ======= ========== ==========
-``scan_in[0]`` to ``[3]``        ``clk``      4.0     +34.050    +0.187
-``scan_out[0]`` to ``[3]``       ``clk``      4.0     +33.509    +0.276
-``scan_in[4]``                   ``ring_clk`` 16.0    +22.812    +0.210
-``scan_out[4]``                  ``ring_clk`` 16.0    +22.947    +0.231
+``scan_in[0]`` to ``[3]``        ``clk``      4.0     +33.735    +0.253
+``scan_out[0]`` to ``[3]``       ``clk``      4.0     +32.826    +0.269
+``scan_in[4]``                   ``ring_clk`` 16.0    +22.874    +0.157
+``scan_out[4]``                  ``ring_clk`` 16.0    +22.990    +0.203
 ================================ ============ ======= ========== ==========
 
 ``test_mode`` stays at 1 through shift and capture. Both timed modes hold
@@ -406,47 +553,48 @@ arrival at the registers of either clock, as it does the scan inputs, and
 the change must reach every scan flop within one shift period. At the
 pins this window lies as follows after the rising edge of each clock at
 its own pin, with the mean arrival at all registers of both levels (run
-release-8, flat timing).
+release-10, flat timing).
 
 ============ ====== ============ ==================
 Clock        Corner Mean arrival ``scan_en`` may
                     ns           change, ns
 ============ ====== ============ ==================
-``clk``      slow   2.288        2.288 to 6.288
-``clk``      fast   0.916        0.916 to 4.916
-``ring_clk`` slow   0.584        0.584 to 4.584
-``ring_clk`` fast   0.235        0.235 to 4.235
+``clk``      slow   2.304        2.304 to 6.304
+``clk``      fast   0.955        0.955 to 4.955
+``ring_clk`` slow   0.723        0.723 to 4.723
+``ring_clk`` fast   0.299        0.299 to 4.299
 ============ ====== ============ ==================
 
-Over both corners that is 2.3 to 4.9 ns after the rising edge of ``clk``
-at its pin, or 2.3 to 4.2 ns after it where the tester raises
-``ring_clk`` at the same time. The layout keeps some margin beyond the
-window. In the same run the worst hold slack of ``scan_en`` is +0.635 ns
-at the fast corner, at one of the top's own scan flops, and its worst
-setup slack is +27.166 ns at the slow corner, at a flop of
-``u_channel0``.
+Over both corners that is 2.304 to 4.955 ns after the rising edge of
+``clk`` at its pin, or 2.304 to 4.299 ns after it where the tester raises
+``ring_clk`` at the same time. In release 1.3 the same window ran from
+2.288 to 4.916 ns, or to 4.235 ns with ``ring_clk`` (release-8). The
+layout keeps some margin beyond the window. In the same run the worst
+hold slack of ``scan_en`` is +0.581 ns at the fast corner, at one of the
+top's own scan flops, and its worst setup slack is +27.213 ns at the slow
+corner, at a flop of ``u_channel0``.
 
 The enable's tree is built by plan at placement and kept as built (the
 design plan, section Scan enable tree). It reaches 11,348 enable pins
 through 1,666 buffers, 266 of them in the top and 350 in each partition,
 and no net of it exceeds 0.5 ns of transition at the slow corner
-(release-8, ``make scan-enable-slew``). Its insertion delay from the
+(release-10, ``make scan-enable-slew``). Its insertion delay from the
 ``scan_en`` pin, the least at the fast corner and the most at the slow
-corner, is given below in ns (run release-8, flat timing).
+corner, is given below in ns (run release-10, flat timing).
 
 ========================== ====== ======= =======
 Enable pins of             Pins   Min     Max
 ========================== ====== ======= =======
-the top's own scan flops   1,752  0.745   4.422
-the partitions' scan flops 9,596  0.940   5.996
-the partitions' pins       4      0.229   2.366
+the top's own scan flops   1,752  0.686   4.355
+the partitions' scan flops 9,596  0.926   5.935
+the partitions' pins       4      0.218   2.324
 ========================== ====== ======= =======
 
 The tree reaches ``u_channel2``'s pin first and
 ``u_channel0``'s last. Timed alone against its own budget of half the
-shift period, the partition's tree takes 0.679 to 3.452 ns from its
-``scan_en`` pin, with +15.595 ns of setup slack at the slow corner and
-+0.624 ns of hold slack at the fast corner (release-8, flat timing of the
+shift period, the partition's tree takes 0.679 to 3.447 ns from its
+``scan_en`` pin, with +15.592 ns of setup slack at the slow corner and
++0.622 ns of hold slack at the fast corner (release-10, flat timing of the
 partition alone).
 
 Power
@@ -465,24 +613,24 @@ VSS   23       4.0 um     26.34 to 1346.34 um every 60 um      10.08 and 4182.72
 
 The chip's ring must feed each strap at both ends, on the west and east
 edges. The top's IR drop was analysed with ideal supplies at 2 um inside
-each end, 48 points on VDD and 46 on VSS (release-8). A feed at one end
+each end, 48 points on VDD and 46 on VSS (release-10). A feed at one end
 only, or at fewer straps, was not analysed. Below the straps, the top's TopMetal1
 straps (4.0 um wide, 60 um pitch) stay out of the partitions, whose
 supply pins are their TopMetal1 straps, reached from TopMetal2.
 
 Power and static IR drop on the workload at the typical corner
-(1.20 V, 25 C), from the sign-off of both levels in release-8. Release
-1.2.1 drew 70.25 mW and 9.00 mW:
+(1.20 V, 25 C), from the sign-off of both levels in release-10. Release
+1.3 drew 51.40 mW and 4.93 mW (release-8):
 
 ==================== ======== ============ ================= ================= =====
 Level                Power    Current per  IR drop, VDD      IR drop, VSS      Limit
                               rail
 ==================== ======== ============ ================= ================= =====
-top with partitions  51.40 mW 42.8 mA      0.52% (6.29 mV)   0.66% (7.96 mV)   1.5%
-each partition       4.93 mW  4.11 mA      0.051% (0.610 mV) 0.035% (0.415 mV) 1.5%
+top with partitions  51.72 mW 43.1 mA      0.53% (6.32 mV)   0.68% (8.10 mV)   1.5%
+each partition       4.94 mW  4.11 mA      0.051% (0.611 mV) 0.035% (0.415 mV) 1.5%
 ==================== ======== ============ ================= ================= =====
 
-The top's power includes the four partitions at 4.93 mW each and the two
+The top's power includes the four partitions at 4.94 mW each and the two
 FIFO SRAMs at about 9.5 mW each, which are written and read on nearly
 every cycle at full intake. It is averaged over the workload's window
 from 50,800 to 251,799 ns, with activity from a simulator run without cell
@@ -491,7 +639,7 @@ less, because most registers now load only when their value changes and
 their clocks stop behind 194 clock gates in each partition and 47 in the
 top. The requirements allow 3% static IR drop per rail across both
 levels and share it as 1.5% per level. The two levels add up to 0.58% on
-VDD and 0.70% on VSS. Dynamic IR drop and
+VDD and 0.71% on VSS. Dynamic IR drop and
 electromigration were not checked.
 
 Metal fill
@@ -499,17 +647,17 @@ Metal fill
 
 Neither level carries metal fill. Their rows are closed with filler cells
 only. Sign-off's DRC check did not check the kit's density rules at
-either level, and its report of each level says so (release-8). They were
+either level, and its report of each level says so (release-10). They were
 left out because metal fill is added, and density checked, when the chip
 is assembled, not in this block.
 
-The top's strip is mostly empty. Its standard cells cover 18.5% of the
+The top's strip is mostly empty. Its standard cells cover 18.6% of the
 core outside the partitions and SRAMs, against 57.3% in a partition
-(release-8), and the rest of its rows are filler cells. The integrator's
+(release-10), and the rest of its rows are filler cells. The integrator's
 fill will therefore be heavy over the strip.
 
 The parasitics behind all timing figures in these notes were extracted
 without fill, and no run has seen the capacitance that fill adds. The
-flat setup slack is +0.578 ns and the flat hold slack +0.077 ns
-(release-8). The chip's timing with its fill in place is the check that
+flat setup slack is +0.578 ns and the flat hold slack +0.078 ns
+(release-10). The chip's timing with its fill in place is the check that
 covers this.
