@@ -203,6 +203,9 @@ with a caveat:
 - The partitions come out 0.001 to 0.052 ns early against the top's own
   mean at every corner in release-10, all on the same side. The cause of
   that bias was not traced.
+- `ring_clk` is not balanced to a hand-off figure. Its mean register
+  arrival moved from 0.584 to 0.723 ns at the slow corner against
+  release 1.3 (doc/integration.rst), and no check bounds it.
 - The balance moves gates onto other nets of the top's tree after
   routing. Each move changes the clock net of a gated group, which is
   proved by sign-off's equivalence and timed by sign-off, but has no test
