@@ -103,5 +103,8 @@ and which now stays ``inv_2``. Its timing view takes that latency, so the
 top balances to it. The top spends 0.36 mW more on its clock for the
 balance buffers and repeaters.
 
-Not run at the release commit: ``make enable-mutants`` (51 of 56 caught
-at 95c001a, with the same RTL and testbench) and the kit's density rules.
+``make enable-mutants`` ran afterwards on the same build at da16088,
+whose RTL and testbench are those of 32af997 (run enable-mutants-3, 10
+minutes): 51 of 56 caught, the ``armed`` mutant among them by the
+``timeouts`` run alone, and the other 5 listed. The kit's density rules
+were not run.

@@ -79,7 +79,7 @@ things changed:
 | Static IR drop | 1.5% per level, 3% in all | partition 0.051%, top 0.675% |
 | Coverage | 90% lines and branches | partition 100% / 99.5%, top 99.7% / 99.2% |
 | Mutants | 85% caught, 70% in control | partition 28 of 30, top 30 of 30; control 20 of 20 at both |
-| Enable mutants (`make enable-mutants`, run enable-mutants-2 at 95c001a) | every new enable's mutants caught | 51 of 56 caught, 5 listed survivors (see Open items) |
+| Enable mutants (`make enable-mutants`, run enable-mutants-3 at da16088, the RTL and bench of 32af997) | every new enable's mutants caught | 51 of 56 caught, 5 listed survivors (see Open items) |
 | DRC and LVS, both levels | clean | clean (density rules not checked, see below) |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide |
 | Spare cells | about 2% of the logic, 14 clusters in the partition, 8 in the top | 14 and 8 clusters of 13 gates and a spare flop, fixed, inputs tied |
@@ -182,8 +182,7 @@ with a caveat:
   reset term, and three counters whose enables lose a reset term that
   their asynchronous reset makes redundant. The `timeouts` run's last
   phase now catches the `armed` fault of release 1.3 (run
-  enable-mutants-2, at 95c001a, with the RTL and bench of release 1.4;
-  not run again at 32af997).
+  enable-mutants-3, 10 minutes, on release-10's build).
 - The `armed` case tries one channel, one wheel phase and one stall of
   576 cycles (36 ticks of 16). Its window for the next copy after the
   stall (29 to 56 cycles after the resend's last word) allows 8 cycles
