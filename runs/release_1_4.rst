@@ -30,7 +30,8 @@ cycles at every channel).
 
 The run's layout equals that of trial balance-12 (runs/clock_balance_1_4.rst).
 ``make handoff`` at da16088 built the views of release 1.4 and read back
-all 16 files. At 32af997 it had failed its standalone SDC check: the
+all 16 files, and again at 4addfd9, whose manifest and SDC header no
+longer carry release 1.2.1's wording. At 32af997 it had failed its standalone SDC check: the
 SDC's latency now counts with sign-off's corner capacitance, while the
 check still timed the top's nominal SPEF, so the port tables differed by
 0.16 ns. The check now reads a copy of the SPEF scaled to the corner. The

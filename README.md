@@ -22,8 +22,9 @@ scan shift through every chain, the four-state check after reset, the
 TopMetal2 spacing, the clock slew, the `scan_en` slew, the clock gate
 report, the power feed points, the placed-design check, the spare-pin
 access and the acknowledgment latency at all four channels. `make
-handoff` at da16088, which changes only how the hand-off reads its
-SPEF, then built and read back all 16 views of release 1.4. Every figure
+handoff` at 4addfd9, whose changes since 32af997 are in how the
+hand-off checks its SDC against the SPEF and in documents, then built and
+read back all 16 views of release 1.4. Every figure
 below comes from release-10 (runs/release_1_4.rst) unless its table
 names another run.
 
@@ -141,7 +142,7 @@ netlist changed slightly with the same RTL.
 | 1.2 | 7761e10 | release-5 | `make signoff` at 7761e10 to 23b3679 (see below) |
 | 1.2.1 | 7761e10, metal-only change of 1.2 | release-5 | `make signoff` at 7761e10 to 23b3679, which builds 1.2 and then the change; `make handoff` there hands off 1.2.1 |
 | 1.3 | 8adab86 | release-8 | `make signoff` at 8adab86, `make handoff` (from 6bd1c55 on, the clock balance check fails it) |
-| 1.4 | 32af997 | release-10 | `make signoff` at 32af997 or later; `make handoff` at da16088 or later |
+| 1.4 | 32af997 | release-10 | `make signoff` at 32af997 or later; `make handoff` at da16088 or later (run at 4addfd9) |
 
 Releases 1.2 and 1.2.1 are rebuilt together from any commit between
 7761e10 and 23b3679, where `make signoff` builds release 1.2 from the
