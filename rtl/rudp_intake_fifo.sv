@@ -282,7 +282,9 @@ module rudp_intake_fifo
     end
   end
 
-  rudp_sram_bank u_bank (
+  rudp_sram_bank #(
+    .WORDS (512)
+  ) u_bank (
     .clk           (clk),
     .write_enable  (write_enable_q),
     .write_address (write_address_q),

@@ -10,6 +10,16 @@ package rudp_pkg;
   localparam int PAYLOAD_WORDS = BUFFER_WORDS / WINDOW_SLOTS;
   localparam int PAYLOAD_BITS = $clog2(PAYLOAD_WORDS);
 
+  // Words of each SRAM macro of the retransmit buffer: 512 in two banks of
+  // a pair each, or 1024 in one bank of one pair in the 1K derivative,
+  // whose design descriptions define RUDP_RETX_1K. Every other SRAM
+  // wrapper passes its own depth.
+`ifdef RUDP_RETX_1K
+  localparam int RETX_SRAM_WORDS = 1024;
+`else
+  localparam int RETX_SRAM_WORDS = 512;
+`endif
+
   // Fragment limits
   localparam int MAX_FRAGMENT_WORDS = 512;
   localparam int MAX_DATAGRAMS = MAX_FRAGMENT_WORDS / PAYLOAD_WORDS;
