@@ -3,7 +3,8 @@
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
--include mk/*.mk
+include mk/levels.mk
+-include $(filter-out mk/levels.mk,$(wildcard mk/*.mk))
 
 .PHONY: help FORCE
 help:
