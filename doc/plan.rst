@@ -21,7 +21,10 @@ The design has two levels in IHP SG13G2. The channel partition
 ``rudp_channel`` is laid out once and placed four times as
 ``u_channel0`` to ``u_channel3``, west to east. The top ``rudp_sender``
 holds the intake FIFO, the distributor, the acknowledgment receiver, the
-ring node and the stations of the long buses.
+ring node and the stations of the long buses. Release 1.5 adds a second
+product from the same sources, the 1K derivative, whose partition has
+larger and fewer SRAMs (section The 1K derivative). The rest of this
+plan describes release 1.4 unless it names the derivative.
 
 ===== ========================= ==================================================
 Level Unit                      Job
@@ -165,15 +168,14 @@ their Liberty tables, and the 2P 512x32 used here takes 6.56 ns. In the
 routed partition of release-5 the path reads as follows at the slow
 corner (sign-off's derates, the flow's extraction):
 
-======================================= ========
-Part of the read path                   ns
-======================================= ========
-clock to ``B_DOUT``, 5% late derate     6.911
-capture flop's setup                    0.323
-clock uncertainty                       0.250
-sum, with the SRAM and its capture      7.484
-registers on one clock arrival
-======================================= ========
+================================================================= ========
+Part of the read path                                             ns
+================================================================= ========
+clock to ``B_DOUT``, 5% late derate                               6.911
+capture flop's setup                                              0.323
+clock uncertainty                                                 0.250
+sum, with the SRAM and its capture registers on one clock arrival 7.484
+================================================================= ========
 
 With the clocks balanced this is a ceiling of 134 MHz, and about
 130 MHz once a layout's skew and wire are allowed for. The SRAM clock
@@ -338,7 +340,7 @@ add gates and one checksum register, so the partition's cells take
 the floorplan aims at 0.53. For release 1.1::
 
     core area = cell area / 0.52 + 4 x (695.49 x 229.77) um2
-              = 214,507 / 0.52 + 639,213 = 1,051,726 um2
+              = 214,507 / 0.52 + 639,211 = 1,051,724 um2
 
 The partition's width W is set. Its core is W less two 10.08 um
 margins, and its core height is the core area over that width, rounded
@@ -798,3 +800,271 @@ channel positions. Sign-off runs with ``signoff/rudp_channel.toml`` and
 shift through every chain, the four-state check after reset, the
 TopMetal2 spacing and the clock slew are the project's own scripts
 (``mk/checks.mk``).
+
+The 1K derivative (release 1.5)
+-------------------------------
+
+Release 1.5 adds a second product for chips that need a smaller die.
+In the 1K derivative each channel's retransmit buffer is one 1,024 x 64
+bank built from two RM_IHPSG13_2P_1024x32_c2_bm_bist macros, where
+release 1.4 has two 512 x 64 banks of two 512 x 32 macros each. A slot's
+words sit at address ``{slot, word}``, so the bank select and the second
+set of capture registers go away. Read data is still captured by
+flip-flops next to the macro pins with no logic between. The intake
+FIFO, the other units, the ports and registers and the timing at the
+ports in cycles are those of release 1.4, and ``REVISION`` reads 1.
+
+Both products are built from the same sources and flow scripts. The
+derivative's levels are ``rudp_channel_1k`` (partition) and
+``rudp_sender_1k`` (top), and these names are used for its design
+descriptions, settings, limits, pin assignments, sign-off
+configurations, build folders and hand-off views. The modules keep the
+names ``rudp_channel`` and ``rudp_sender``, because the testbench and
+its interface assertions instantiate and bind to them. The derivative
+runs the locked testbench unchanged.
+
+``rudp_sram_bank`` takes its depth as a parameter of each instance. The
+intake FIFO always passes 512. The retransmit buffer passes the package
+constant ``RETX_SRAM_WORDS``, which is 1024 when ``RUDP_RETX_1K`` is
+defined and 512 otherwise. Both of the derivative's design descriptions
+define it. The derivative's top, and with it the bench, coverage and
+mutants run on that top, therefore has the 1K buffer and a 512-word FIFO.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1,024 x 32 macro is 685.49 x 385.37 um. Like the 512 x 32 it has
+every pin on the bottom edge and its supply on Metal4, and the kit gives
+both the same setup and hold tables. Each address bus has one more bit.
+The timing figures below are the kit's Liberty values at the smallest
+input slew and load, the later of rise and fall. The energies are the
+clock pin's internal power for a write on port A and a read on port B at
+the typical corner. Halos are 5 um wide on each side.
+
+========================================= ====================== ======================
+Memory                                    Release 1.4            1K derivative
+========================================= ====================== ======================
+Retransmit buffer, each partition         2 banks of 512 x 64,   1 bank of 1,024 x 64,
+                                          4 macros of 512 x 32   2 macros of 1024 x 32
+SRAMs in the block                        18                     10
+Macro and halo area, each partition       4 x 695.49 x 229.77    2 x 695.49 x 395.37
+                                          = 639,211 um2          = 549,952 um2
+Clock to read data, slow / typical / fast 6.56 / 3.90 / 2.39 ns  7.41 / 4.42 / 2.72 ns
+Energy of a write / a read, typical       42.3 / 36.0 pJ         58.9 / 48.3 pJ
+========================================= ====================== ======================
+
+The 1K macro thus costs 39% more energy per write and 34% more per read.
+The derivative's 10 SRAMs are the FIFO's two 512 x 32 macros and two
+1024 x 32 macros in each of the four partitions.
+
+Departure from the requirements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative departs from the requirements in its memories and
+nowhere else. The requirements ask for each channel's retransmit buffer
+to be four 512 x 32 macros in two 64-bit banks, and for 18 SRAMs in the
+block. The derivative has one bank of two 1024 x 32 macros per channel
+and 10 SRAMs. Release 1.4 remains the product that meets those clauses.
+The derivative's target table in the README states the departure and
+does not claim those rows. Every other requirement holds for the
+derivative as written.
+
+The read path of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The larger macro is slower to read, and at the slow corner its read no
+longer fits the period on balanced clocks. With sign-off's derates the
+path reads as follows, the macro's delay taken at the smallest slew and
+load of its table and at a realistic clock slew and load:
+
+============================================ ============
+Part of the read path                        ns
+============================================ ============
+clock to ``B_DOUT``, 5% late derate          7.78 to 7.85
+capture flop's setup                         0.32
+clock uncertainty                            0.25
+sum, SRAM and capture registers on one clock 8.35 to 8.42
+============================================ ============
+
+That is up to 0.09 ns more than the 8.333 ns period. The path therefore
+closes only on the macro clock's lead over its capture registers. Release 1.4
+already has such a lead, 0.5 to 0.8 ns, for the macro inputs' hold. The
+derivative plans it at 0.6 to 0.9 ns on each macro at the slow corner,
+with the late derate on the lead's own buffers, and the partition's
+settings aim at 0.75 ns. A lead of 0.6 ns leaves about 0.5 ns for wire
+and skew. ``make read-path`` reports the read path of each macro at the
+slow corner after routing and fails under 0.2 ns, because this is the
+one path of the derivative whose slack rests on clock skew.
+
+The same lead is taken from the macro's input paths. The write and read
+enables need about 0.3 to 0.4 ns of setup at the slow corner at the
+slews of registers next to the pins, and address and data need none.
+Even at a 0.9 ns lead an enable keeps about 6.8 ns. The registers that
+drive the macro inputs still sit next to the pins. The inputs' hold,
+about 1.0 ns at the slow corner, is the same as in release 1.4.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition keeps release 1.1's rule (see Compact outline) at the same
+width of 1018.08 um, with 52% starting utilization and the core height
+rounded up to whole 3.78 um rows. The SRAM column on the west side now
+holds one facing pair, 2 x 385.37 um of macro with the 42 um pin
+channel and the halos, 822.74 um in all. The logic band over it along
+the north edge and the logic column on the east side stay. We take
+release 1.3's cell area of 220,108 um2, which errs a little high,
+because the derivative's buffer has 64 fewer capture registers, one
+clock gate fewer and no bank select::
+
+    core area   = 220,108 / 0.52 + 2 x (695.49 x 395.37) um2
+                = 423,285 + 549,952 = 973,236 um2
+    core height = 973,236 / (1018.08 - 2 x 10.08) = 975.26 um
+                -> 259 rows = 979.02 um
+    height      = 979.02 + 2 x 11.34 = 1001.70 um
+
+The partition is 1018.08 x 1001.70 um (1,019,811 um2), 7.0% less than
+release 1.4's 1018.08 x 1077.30 um and within its locked area goal of
+1,020,000 um2. Its starting utilization is 51.5%. The band over the
+SRAM column grows from about 70 um in release 1.4 to about 156 um.
+
+The top keeps its margins, channels, FIFO corner, bus stations and
+strip of 302.4 um. With the formulas of Compact outline the die's width
+is 4 x 1018.08 + 3 x 20 + 2 x 20 + 2 x 10.08 = 4192.48 um, and with the
+core rounded up to whole 0.48 um sites it stays at release 1.4's
+4192.80 um. Its height is 1001.70 + 302.4 + 5 x 3.78 + 11.34 =
+1334.34 um, exactly 353 rows. The die of 4192.80 x 1334.34 um
+(5,594,621 um2, 3.14:1) is 5.4% smaller than release 1.4's. The locked
+area goal of 5,600,000 um2 admits a die height of 5,600,000 / 4192.80 =
+1335.62 um. That leaves a strip of at most 303.68 um above the
+partitions' top edge at 1031.94 um, and the strip cannot grow by a row.
+
+The width stays release 1.4's unless a placement trial shows a reason.
+The north and south pins of both levels then keep their positions along
+their edges.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each derivative level has its own fixed assignment
+(``constraints/rudp_channel_1k.pins`` and
+``constraints/rudp_sender_1k.pins``), written once from release 1.4's
+by a committed script and committed with it. Each pin keeps its edge,
+layer, size and order. Pins on the north and south edges keep their x,
+and the north edge's pins move down with the edge. Pins on the west and
+east edges keep their distance from the die's north edge, because they
+sit in the strip.
+
+=========== ======= ================================= ==============================
+Level       Edge    Release 1.4                       1K derivative
+=========== ======= ================================= ==============================
+partition   north   y = 1076.94 um                    y = 1001.34 um, same x
+partition   south   y = 0.36 um                       unchanged
+top         north   y = 1409.58 um                    y = 1333.98 um, same x
+top         south   y = 0.36 um                       unchanged
+top         west,   188.58 to 296.94 um below the     the same distance, y = 1037.40
+            east    north edge                        to 1145.76 um
+=========== ======= ================================= ==============================
+
+For example, the top's ``clk`` moves from (1857.600, 1409.580) to
+(1857.600, 1333.980), and ``in_data[0]`` on the west edge from y =
+1134.000 to 1058.400 um. The lowest west or east pin stays 5.46 um
+above the partitions' top edge at y = 1031.94 um, and the side margins
+keep it clear of ``u_channel0`` and ``u_channel3``. ``make check-pins``
+holds each level to its own assignment, and the integration notes list
+both products' pin tables side by side.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures in this section are an estimate until sign-off measures the
+derivative's workload. In release 1.3 the retransmit buffer's four
+macros drew 0.76 mW per partition on the workload at the typical corner
+(release-8). Each channel makes the same accesses to its buffer, and
+each access still reaches two macros, at about 35% more energy. The
+derivative therefore draws about 0.76 x 0.35 = 0.27 mW more per
+partition and about 1.1 mW more for the block. From release-10's 4.94 mW
+per partition and 51.72 mW for the top with its partitions, that gives
+about 5.2 and 52.8 mW. The goals stay 6.9 mW for the partition and
+60.0 mW for the top with its partitions. The integration notes give the
+derivative's area and power against release 1.4's. A chip can then
+weigh about 0.32 mm2 of die against about 1 mW.
+
+Design descriptions
+~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.4 the flow found its SRAMs by the 512 x 32's name and
+took the level's name as the top module. It now reads both from the
+level's design description, ``designs/<level>.json``. Its field ``top``
+names the module to synthesize and link, ``macros`` lists the macros
+that the level instantiates and ``defines`` holds the defines for
+synthesis and the simulator. ``scripts/design_info.py`` prints one
+field as words. It splits ``macros`` into SRAM masters (names that begin
+with ``RM_IHPSG13_``) and hardened blocks (the partition), and gives
+defines as NAME=VALUE. ``mk/levels.mk`` reads the description of each
+level into ``MODULE_<level>``, ``SRAMS_<level>`` and ``DEFINES_<level>`` and
+stops make when a description cannot be read.
+
+================= ================ ================================== ==================
+Level             Module           SRAM masters                       Defines
+================= ================ ================================== ==================
+rudp_channel      rudp_channel     RM_IHPSG13_2P_512x32_c2_bm_bist    none
+rudp_sender       rudp_sender      RM_IHPSG13_2P_512x32_c2_bm_bist    none
+rudp_channel_1k   rudp_channel     RM_IHPSG13_2P_1024x32_c2_bm_bist   RUDP_RETX_1K=1
+rudp_sender_1k    rudp_sender      RM_IHPSG13_2P_512x32_c2_bm_bist,   RUDP_RETX_1K=1
+                                   RM_IHPSG13_2P_1024x32_c2_bm_bist
+================= ================ ================================== ==================
+
+Each layout step gets ``LEVEL``, ``DESIGN_TOP`` and ``SRAMS`` in its
+environment. The level's name sets only the build folder
+(``build/<level>/``), the settings (``flow/settings/<level>.tcl``), the
+limits and the pins. A partition's views are written to
+``build/<level>/views/`` under the module's name. The derivative
+partition's abstract, for example, is
+``build/rudp_channel_1k/views/rudp_channel.lef``.
+
+The steps that treat SRAMs apart look for instances of the listed
+masters. These are the clock tree's macro lead, the hold margin of the
+macro inputs and placement, which takes every other macro for a
+partition. A step stops with an error when the netlist lacks an SRAM
+that the description lists. Left to carry on, it would leave the 1K
+macros on the register tree with no lead, and placement would treat
+them as partitions. ``make check-sram-selftest`` shows a layout step
+failing on a netlist without its SRAM, and ``make check-srams`` checks
+that the derivative's synthesized top holds 2 x 512x32 and 8 x 1024x32.
+
+Build, sign-off and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds and signs off all four levels from one clean
+checkout, release 1.4's and the derivative's, as it once built release
+1.2 and its metal-only change together. The derivative's levels are
+signed off with ``signoff/rudp_channel_1k.toml`` and
+``signoff/rudp_sender_1k.toml`` and their own locked limits. The
+derivative's top names its partition macro ``rudp_channel`` and takes
+that macro's views and sign-off report from ``rudp_channel_1k``'s build.
+Its levels check and its power thus rest on the derivative's partition.
+Its feed points are written from its final DEF by
+``scripts/power_sources.py``, as release 1.4's are. CI runs the lock,
+design and bench groups and the placement checks of both products, so
+that a change to a shared file such as the package or the retransmit
+buffer cannot break one product unseen.
+
+Release 1.4 is built from the same changed sources and must give the
+same result: netlists equivalent to the RTL, pins as assigned and
+sign-off figures within sign-off's record of release-10.
+
+Everything else follows release 1.4. That covers the clock, corners,
+OCV, uncertainty, port budgets, transition limits, IR shares, spares and
+revision cells, the scan and clock gate structure, the bus plan, the
+acknowledgment latency of at most 7 cycles, flat timing at three corners
+and the project's own checks in ``make signoff``. The clock balance keeps its
+bounds between the levels (0.10 ns, and 0.40 ns of spread at the slow
+corner). The window on the top's own mean belongs to release 1.4 alone,
+and the derivative's mean is a figure of its hand-off.
+
+The derivative's hand-off has the same 16 views as release 1.4's, under
+the derivative's names, so that both products can stand in one library.
+A derivative cell must never carry release 1.4's name. The hand-off
+therefore renames the derivative's own cells to ``rudp_channel_1k`` and
+``rudp_sender_1k`` in every view and checks each renamed view against
+the signed-off one. The kit's cells keep their names.
