@@ -282,3 +282,69 @@ H3   medium   The pins were frozen but not the clock latency   The top's own mea
               count from; rebuilding the tree moves the top's  0.942 ns), reported and bounded by the same    against release 1.3's (release-10)
               own mean by up to 0.15 ns between close builds.  clock check.
 ==== ======== ================================================ ============================================== ====================================
+
+
+The 1K derivative (release 1.5)
+-------------------------------
+
+Two readers reviewed the requirements and the whole plan, looking for
+cases in which the plan's section on the 1K derivative fails in
+operation, at resets, modes and corners, or against its budgets (rows
+D1 to D6). Release 1.5 has had no release run yet, so no row gives a
+result. Each is to be filled from that run.
+
+==== ======== ================================================ ============================================== ====================================
+Row  Severity Failing case                                     Fix                                            Covered by
+==== ======== ================================================ ============================================== ====================================
+D1   high     The flow found its SRAMs by the 512 x 32's name. The flow reads each level's SRAM masters from  ``make check-sram-selftest`` (a
+              Built with those scripts, the derivative's 1K    its design description, and a step stops where layout step seen to fail on a
+              macros stay on the register tree with no lead,   the netlist lacks a listed SRAM. The macro     missing SRAM); ``make read-path``
+              and the read path, which needs 8.35 to 8.42 ns,  clock's lead is planned at 0.6 to 0.9 ns at    (the read path per macro at the slow
+              fails by up to 0.09 ns. The hold margin step     the slow corner. Release 1.4 is rebuilt from   corner, at least 0.2 ns); the
+              finds no SRAM and returns silently, and          the changed sources and must give the same     release run's record check of
+              placement takes the 1K macros for partitions and result (equivalence, pins, sign-off's record   release 1.4. Results to be filled
+              lifts the logic under them to about y = 825 um,  of release-10).                                from the release run.
+              800 um from the MAC pins and the 1.5 ns
+              ``mac_ready`` path. The plan also claimed that
+              release 1.4's scripts stay unchanged.
+D2   high     A depth taken from the level's configuration     The depth is a parameter of each wrapper       ``make check-srams`` (the derivative
+              reaches every instance of the shared SRAM        instance. The FIFO passes 512, and only the    top's synthesized netlist has 2 x
+              wrapper. Set to 1024 at the top, it makes the    retransmit buffer reads the package constant   512x32 and 8 x 1024x32); the top's
+              intake FIFO 8 KB in two 1K macros, which needs a that ``RUDP_RETX_1K`` sets, which both of the  testbench on the derivative
+              strip of about 437 um (a die of about 6.14 mm2,  derivative's design descriptions define.       (sign-off's bench of
+              over 5.6 mm2) and about 26 mW. Set only in the                                                  ``rudp_sender_1k``). Results to be
+              partition's description, it leaves the top's                                                    filled from the release run.
+              bench, coverage and mutants on release 1.4's
+              buffer.
+D3   medium   The flow took the level's name as the synthesis  The top module comes from the design           sign-off's levels check of
+              top and the linked design, so                    description, and the level's name sets only    ``rudp_sender_1k`` on
+              ``rudp_channel_1k`` finds no module. Run as      folders, settings, limits and pins. The        ``rudp_channel_1k``'s run. Result to
+              ``rudp_channel``, it reads release 1.4's pins    derivative top's partition macro takes its     be filled from the release run.
+              (north pins at y = 1076.94 um over a die about   views and sign-off report from
+              1002 um tall) and overwrites release 1.4's       ``rudp_channel_1k``'s build.
+              build. The derivative top's ``rudp_channel``
+              macro takes release 1.4's partition run for its
+              levels check and power.
+D4   medium   The plan built the derivative outside ``make     ``make signoff`` builds and signs off all four CI on a clean clone; the release
+              signoff`` and CI, so a change to a shared file   levels from one clean checkout. CI runs the    run. Results to be filled from the
+              (the package, the retransmit buffer) passes both lock, design and bench groups and the          release run.
+              while the derivative no longer builds.           placement checks of both products.
+D5   medium   The power estimate started from release 1.2.1's  The estimate is corrected and marked as one    sign-off's power at both derivative
+              SRAM power (1.25 mW a partition). Release 1.3    until sign-off measures the derivative's       levels; the integration notes'
+              brought it to 0.76 mW, so the cost is about 0.27 workload.                                      comparison with release 1.4. Results
+              mW a partition and 1.1 mW in all, not 0.4 and                                                   to be filled from the release run.
+              1.8 mW.
+D6   medium   The derivative contradicts the requirements'     The plan states the departure. Release 1.4     the README's derivative table
+              memory clauses (four 512 x 32 macros in two      remains the product that meets those clauses,
+              64-bit banks per channel, 18 SRAMs), so a target and the derivative's target table names the
+              table that claimed them would be false.          departure instead of claiming those rows.
+==== ======== ================================================ ============================================== ====================================
+
+The same reading corrected two figures. The outline rule rounds up to
+259 rows, so the partition is 1018.08 x 1001.70 um and the die 4192.80 x
+1334.34 um, 5.4% smaller than release 1.4's, with room under its goal
+for a strip of at most about 303.7 um. The 1K macro has one more address
+bit on each port. The readers found the macro figures, the read path
+with a lead of 0.6 ns or more, the pin positions on the new outline, the
+testbench's reach into the design (its ports and ``u_window`` only) and
+the renaming in the hand-off sound.
