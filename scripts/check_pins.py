@@ -6,11 +6,12 @@ import sys
 from pin_assignment import AssignmentError, natural_key, read_assignment, read_def_pins, row_of, um
 
 
-def compare(assignment, def_file):
+def compare(assignment, def_file, module=None):
     design, units, rows = read_assignment(assignment)
     built_design, built_units, die, pins = read_def_pins(def_file)
-    if built_design != design:
-        raise AssignmentError(f"{def_file} is a layout of {built_design}, and {assignment} assigns the pins of {design}")
+    if built_design != (module or design):
+        raise AssignmentError(f"{def_file} is a layout of {built_design}, and {assignment} assigns the pins of "
+                              f"{design}{f' with the module {module}' if module else ''}")
     if built_units != units:
         raise AssignmentError(f"{def_file} has {built_units} database units per um, {assignment} {units}")
 
@@ -47,9 +48,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pins", required=True, help="the level's assignment")
     parser.add_argument("--def", dest="def_file", required=True, help="the level's built layout")
+    parser.add_argument("--module", help="the layout's design, when the level's module has another name")
     args = parser.parse_args()
     try:
-        design, count, faults = compare(args.pins, args.def_file)
+        design, count, faults = compare(args.pins, args.def_file, args.module)
     except AssignmentError as error:
         print(f"check_pins: {error}")
         print(f"check_pins: {args.def_file} not compared: FAIL")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pin assignment of a level: written from a DEF, read back, and tabled for the integration notes."""
+"""Pin assignment of a level: written from a DEF or derived from another level's, read back, and tabled."""
 import argparse
 import re
 import sys
@@ -139,17 +139,9 @@ def read_assignment(path):
     return keys["design"], int(keys["units"]), rows
 
 
-def write(args):
-    design, units, die, pins = read_def_pins(args.def_file)
-    rows = {}
-    for name, pin in pins.items():
-        rows[name] = row_of(dict(pin, name=name), die)
-        if rows[name]["edge"] not in EDGES:
-            raise AssignmentError(f"pin {name} touches {rows[name]['edge']} edge of the die, not one")
-    header = (f"Written by scripts/pin_assignment.py from {args.source}. A pin moves only by a change to "
-              "this file, with its reason. Supply pins are the power grid's straps and have no rows here.")
+def assignment_lines(design, units, rows, header):
     lines = [f"# Pin assignment of {design}, {len(rows)} pins, centres and sizes in um"]
-    lines += ["# " + line for line in textwrap.wrap(header, 74)]
+    lines += ["# " + line for line in header]
     lines += [f"design {design}", f"units {units}"]
     table = [list(COLUMNS)]
     for name in sorted(rows, key=natural_key):
@@ -159,9 +151,123 @@ def write(args):
     for index, cells in enumerate(table):
         text = "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
         lines.append(("# " if index == 0 else "  ") + text)
+    return lines
+
+
+def write(args):
+    design, units, die, pins = read_def_pins(args.def_file)
+    rows = {}
+    for name, pin in pins.items():
+        rows[name] = row_of(dict(pin, name=name), die)
+        if rows[name]["edge"] not in EDGES:
+            raise AssignmentError(f"pin {name} touches {rows[name]['edge']} edge of the die, not one")
+    header = (f"Written by scripts/pin_assignment.py from {args.source}. A pin moves only by a change to "
+              "this file, with its reason. Supply pins are the power grid's straps and have no rows here.")
     with open(args.out, "w") as out:
-        out.write("\n".join(lines) + "\n")
+        out.write("\n".join(assignment_lines(design, units, rows, textwrap.wrap(header, 74))) + "\n")
     print(f"pin_assignment: {len(rows)} pins of {design} written to {args.out}")
+
+
+def box_of(row):
+    return (row["x"] - row["width"] // 2, row["y"] - row["height"] // 2,
+            row["x"] + row["width"] // 2, row["y"] + row["height"] // 2)
+
+
+def die_of(values, units, what):
+    """A die given as width and height in um, as database units."""
+    die = []
+    for text in values:
+        try:
+            scaled = float(text) * units
+        except ValueError:
+            raise AssignmentError(f"{what} {' '.join(values)} is not a width and height in um")
+        if scaled <= 0 or abs(scaled - round(scaled)) > 1e-6:
+            raise AssignmentError(f"{what} {' '.join(values)} is not a positive size on the grid of 1/{units} um")
+        die.append(round(scaled))
+    return (0, 0, die[0], die[1])
+
+
+def edge_faults(rows, die, units):
+    """Pins that do not touch their own edge of the die, or stick out along it."""
+    faults = []
+    size = f"{um(die[2], units)} x {um(die[3], units)} um"
+    for name in sorted(rows, key=natural_key):
+        row = rows[name]
+        if row["width"] % 2 or row["height"] % 2:
+            faults.append(f"pin {name} has a size of an odd number of database units")
+            continue
+        box = box_of(row)
+        if row["edge"] in ("north", "south"):
+            along = die[0] <= box[0] and box[2] <= die[2]
+            span = f"x = {um(box[0], units)} to {um(box[2], units)}"
+        else:
+            along = die[1] <= box[1] and box[3] <= die[3]
+            span = f"y = {um(box[1], units)} to {um(box[3], units)}"
+        side = {"north": box[3] == die[3], "south": box[1] == die[1],
+                "east": box[2] == die[2], "west": box[0] == die[0]}[row["edge"]]
+        if not side:
+            faults.append(f"pin {name} does not reach the {row['edge']} edge of the {size} die")
+        elif not along:
+            faults.append(f"pin {name} leaves the {row['edge']} edge of the {size} die at {span}")
+    return faults
+
+
+def overlap_faults(rows, units):
+    """Pairs of pins on one layer whose shapes overlap or touch."""
+    faults = []
+    by_layer = {}
+    for name, row in rows.items():
+        by_layer.setdefault(row["layer"], []).append((box_of(row), name))
+    for layer, shapes in sorted(by_layer.items()):
+        shapes.sort()
+        for index, (box, name) in enumerate(shapes):
+            for other, other_name in shapes[index + 1:]:
+                if other[0] > box[2]:
+                    break
+                if other[1] <= box[3] and box[1] <= other[3]:
+                    first, second = sorted((name, other_name), key=natural_key)
+                    faults.append(f"pins {first} and {second} overlap on {layer}")
+    return faults
+
+
+def derive(args):
+    design, units, rows = read_assignment(args.source)
+    old = die_of(args.from_die, units, "--from-die")
+    new = die_of(args.die, units, "--die")
+    faults = edge_faults(rows, old, units)
+    if faults:
+        raise AssignmentError(f"{args.source} does not fit a die of {' x '.join(args.from_die)} um:\n  "
+                              + "\n  ".join(faults))
+
+    # North and east pins follow their edge, and west and east pins keep
+    # their distance from the north edge
+    rise = new[3] - old[3]
+    widen = new[2] - old[2]
+    derived = {}
+    for name, row in rows.items():
+        moved = dict(row)
+        if row["edge"] in ("north", "west", "east"):
+            moved["y"] += rise
+        if row["edge"] == "east":
+            moved["x"] += widen
+        derived[name] = moved
+    faults = edge_faults(derived, new, units) + overlap_faults(derived, units)
+    if faults:
+        raise AssignmentError(f"{len(faults)} fault{'s' if len(faults) > 1 else ''} in the pins derived for "
+                              f"{args.design}:\n  " + "\n  ".join(faults))
+
+    command = " ".join(["scripts/pin_assignment.py derive", args.source, "--design", args.design,
+                        "--from-die", *args.from_die, "--die", *args.die])
+    header = textwrap.wrap(f"Generated from {args.source} ({design}, die {' x '.join(args.from_die)} um) "
+                           f"for a die of {' x '.join(args.die)} um by", 74)
+    header += ["  " + line for line in textwrap.wrap(command, 72, break_on_hyphens=False)]
+    header += textwrap.wrap("Every pin keeps its edge, layer, size and order. North and south pins keep their "
+                            "x, and west and east pins their distance from the north edge. Change the source "
+                            "or the command rather than this file, because the pin checks derive it again "
+                            "and fail when the two differ.", 74)
+    with open(args.out, "w") as out:
+        out.write("\n".join(assignment_lines(args.design, units, derived, header)) + "\n")
+    print(f"pin_assignment: {len(derived)} pins of {args.design} derived from {args.source} into {args.out}")
 
 
 def port_of(name):
@@ -170,12 +276,12 @@ def port_of(name):
 
 
 def pin_table(rows, units):
-    """One line a port, in edge order and along each edge from its lower end."""
+    """Label, edge, layer and centres of each port, in edge order and along each edge from its lower end."""
     ports = {}
     for name, row in rows.items():
         port, index = port_of(name)
         ports.setdefault(port, []).append((index, row))
-    lines = []
+    lines = {}
     for port, bits in ports.items():
         edges = {row["edge"] for _, row in bits}
         layers = {row["layer"] for _, row in bits}
@@ -195,24 +301,51 @@ def pin_table(rows, units):
             label = f"``{port}[{indices[0]}]``"
         else:
             label = f"``{port}[{max(indices)}:{min(indices)}]``"
-        lines.append((EDGES.index(edge), places[0], [label, edge, layers.pop(), span]))
-    return [cells for _, _, cells in sorted(lines, key=lambda line: line[:2])]
+        lines[port] = ((EDGES.index(edge), places[0]), [label, edge, layers.pop()], span)
+    return lines
+
+
+def doc_table(paths):
+    """One row a port, with the centres of every assignment side by side in the order given."""
+    tables = []
+    for path in paths:
+        design, units, rows = read_assignment(path)
+        try:
+            tables.append((design, pin_table(rows, units)))
+        except AssignmentError as error:
+            raise AssignmentError(f"{path}: {error}")
+    first_design, first = tables[0]
+    for design, table in tables[1:]:
+        if set(table) != set(first):
+            differ = sorted(set(table) ^ set(first), key=natural_key)
+            raise AssignmentError(f"{design} and {first_design} do not have the same ports: {' '.join(differ[:5])}")
+        for port, (_, cells, _) in table.items():
+            if cells != first[port][1]:
+                raise AssignmentError(f"port {port} is {' '.join(cells[1:])} in {design} "
+                                      f"and {' '.join(first[port][1][1:])} in {first_design}")
+    if len(tables) == 1:
+        header = ["Port", "Edge", "Layer", "Pin centres, um"]
+    else:
+        header = ["Port", "Edge", "Layer"] + [f"``{design}`` centres, um" for design, _ in tables]
+    order = sorted(first, key=lambda port: first[port][0])
+    rows = [first[port][1] + [table[port][2] for _, table in tables] for port in order]
+    return doc_tables.rst_table(header, rows)
 
 
 def doc(args):
-    design, units, rows = read_assignment(args.pins)
-    table = doc_tables.rst_table(["Port", "Edge", "Layer", "Pin centres, um"], pin_table(rows, units))
+    table = doc_table(args.pins)
     if args.check:
         text = open(args.doc).read()
         block = re.search(r"^\.\. begin generated pins\n\n(.*?)\n\n^\.\. end generated pins\n", text, re.S | re.M)
         if not block:
             raise AssignmentError(f"{args.doc}: no block '.. begin generated pins' ... '.. end generated pins'")
         if block.group(1) != table:
-            raise AssignmentError(f"{args.doc}: the pin table is not the one that {args.pins} gives; run make pin-table")
-        print(f"pin_assignment: the pin table of {args.doc} is the one that {args.pins} gives")
+            raise AssignmentError(f"{args.doc}: the pin table is not the one that {' and '.join(args.pins)} give; "
+                                  "run make pin-table")
+        print(f"pin_assignment: the pin table of {args.doc} is the one that {' and '.join(args.pins)} give")
         return
     doc_tables.replace_blocks(args.doc, {"pins": table})
-    print(f"pin_assignment: pin table of {design} written into {args.doc}")
+    print(f"pin_assignment: pin table of {' and '.join(args.pins)} written into {args.doc}")
 
 
 def main():
@@ -223,13 +356,21 @@ def main():
     writer.add_argument("--source", required=True, help="what the DEF is, for the file's header")
     writer.add_argument("--out", required=True)
     tabler = commands.add_parser("doc", help="the pin table of the integration notes")
-    tabler.add_argument("--pins", required=True)
+    tabler.add_argument("--pins", required=True, nargs="+", help="assignments, tabled side by side")
     tabler.add_argument("--doc", required=True)
     tabler.add_argument("--check", action="store_true", help="fail if the document's table differs, and write nothing")
+    deriver = commands.add_parser("derive", help="the assignment of a level on a new die from another's")
+    deriver.add_argument("source", help="the assignment that the pins come from")
+    deriver.add_argument("--design", required=True, help="the level that the derived assignment is for")
+    deriver.add_argument("--from-die", nargs=2, required=True, metavar=("WIDTH", "HEIGHT"),
+                         help="the source's die in um, its lower left corner at the origin")
+    deriver.add_argument("--die", nargs=2, required=True, metavar=("WIDTH", "HEIGHT"),
+                         help="the new die in um, its lower left corner at the origin")
+    deriver.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        write(args) if args.command == "write" else doc(args)
-    except (AssignmentError, doc_tables.InputError) as error:
+        {"write": write, "doc": doc, "derive": derive}[args.command](args)
+    except (AssignmentError, doc_tables.InputError, OSError) as error:
         sys.exit(f"pin_assignment: {error}")
 
 
