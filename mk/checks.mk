@@ -303,10 +303,10 @@ endef
 checks: scan-enable-slew
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_enable_slew_rules,$(level))))
 
-# Floorplan and scan targets of both placed levels, the top's unit regions too
-checks: check-floorplan-rudp_channel check-floorplan-rudp_sender
+# Floorplan and scan targets of every placed level, the tops' unit regions too
+checks: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
-# Every pin of both levels where its assignment puts it
+# Every pin of every level where its assignment puts it
 checks: check-pins
 
 # Other nets' Metal2 over the spare and revision pins of each routed level

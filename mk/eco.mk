@@ -149,8 +149,8 @@ checks-eco: check-floorplan-eco
 # The placed-design check on the ECO'd top, where a spare pin may sit on a
 # net that the change touched, and on no other
 check-floorplan-eco: $(ECO_BUILD)/final.odb
-	$(PYTHON) scripts/check_floorplan.py --level rudp_sender --settings flow/settings/rudp_sender.tcl \
-	  --placed $(ECO_BUILD)/final.def --routed --touched $(ECO_BUILD)/eco_touched_nets.txt $(FLOORPLAN_ARGS_rudp_sender)
+	$(PYTHON) scripts/check_floorplan.py $(call floorplan_args,rudp_sender) \
+	  --placed $(ECO_BUILD)/final.def --routed --touched $(ECO_BUILD)/eco_touched_nets.txt
 
 # Bad cases of the patched copy and of the net check
 

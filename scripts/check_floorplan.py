@@ -5,10 +5,10 @@ import fnmatch
 import re
 import sys
 
-PLAN_LAYERS = {"rudp_channel": ("Metal1", "TopMetal1"), "rudp_sender": ("Metal1", "TopMetal2")}
+PLAN_LAYERS = {"partition": ("Metal1", "TopMetal1"), "top": ("Metal1", "TopMetal2")}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-PARTITION = "rudp_channel"
+SRAM_PREFIX = "RM_IHPSG13_"
+RETRANSMIT_WORDS = 1024
 PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 SPARE = re.compile(r"^spare_c(\d\d)_([a-z0-9]+)_(\d+)$")
 SPARE_TIE_NET = re.compile(r"^(spare_c(\d\d)_tie_\d+)_net$")
@@ -18,11 +18,16 @@ RING_UNIT = "u_ring_node"
 
 
 def read_settings(path):
-    """Values of the 'set' lines, a braced list as a list of words even over several lines."""
+    """Values of the 'set' lines, a braced list as a list of words even over several lines.
+    A sourced file is read where it is sourced, from the folder that the flow runs in."""
     settings = {}
     with open(path) as handle:
         lines = iter(handle.read().splitlines())
     for line in lines:
+        sourced = re.match(r"\s*source\s+(\S+)\s*$", line)
+        if sourced:
+            settings.update(read_settings(sourced.group(1)))
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if not match:
             continue
@@ -183,8 +188,8 @@ def core_box(design):
             max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + 3.78)
 
 
-def check_layers(check, level, settings, design):
-    low, high = PLAN_LAYERS[level]
+def check_layers(check, kind, settings, design):
+    low, high = PLAN_LAYERS[kind]
     check.expect(settings.get("min_layer") == low and settings.get("max_layer") == high,
                  f"routing layers are {settings.get('min_layer')} to {settings.get('max_layer')}, the plan has {low} to {high}")
     allowed = LAYER_ORDER[LAYER_ORDER.index(low):LAYER_ORDER.index(high) + 1]
@@ -242,7 +247,29 @@ def utilization(design, masters, halo):
     return cells / ((core[2] - core[0]) * (core[3] - core[1]) - blocked)
 
 
-def check_partition(check, settings, design, scan_design, masters):
+def sram_depth(master):
+    match = re.search(r"_(\d+)x\d+_", master)
+    if not match:
+        sys.exit(f"check_floorplan: the SRAM master {master} does not give its depth as WORDSxBITS")
+    return int(match.group(1))
+
+
+def check_srams(check, design, listed, inside_partitions=()):
+    """The layout holds an SRAM of every master that the design description
+    lists, save those that the top's partitions hold, and none of another."""
+    found = {}
+    for name, component in design["components"].items():
+        if component["master"].startswith(SRAM_PREFIX):
+            found.setdefault(component["master"], []).append(name)
+    for master in listed:
+        check.expect(master in found or master in inside_partitions,
+                     f"no SRAM of {master} in the layout, and the design description lists it")
+    for master, names in sorted(found.items()):
+        check.expect(master in listed, f"{len(names)} SRAMs of {master}, which the design description does not "
+                     f"list, such as {sorted(names)[0]}")
+
+
+def check_partition(check, settings, design, scan_design, masters, srams):
     die = design["die"]
     halo = float(settings["macro_halo"])
     target = float(settings["utilization"])
@@ -255,17 +282,28 @@ def check_partition(check, settings, design, scan_design, masters):
         wanted = "south" if name.startswith("mac_") else "north"
         check.expect(side == wanted, f"pin {name} is on the {side} edge, the plan puts it {wanted}")
 
+    # The retransmit buffer holds 1,024 words in banks of a low and a high
+    # half, two banks of 512 in release 1.4 and one of 1,024 in the 1K derivative
     banks = {}
+    loose = []
     for name, component in design["components"].items():
-        match = re.match(r"(.*)[./]u_sram_(low|high)$", name)
-        if component["master"] == SRAM and match:
-            banks.setdefault(match.group(1), {})[match.group(2)] = component
-    check.expect(len(banks) == 2 and all(len(halves) == 2 for halves in banks.values()),
-                 f"expected two banks of two macros, found {sorted(banks)}")
-    core = core_box(design)
-    for bank, halves in sorted(banks.items()):
-        if len(halves) != 2:
+        if component["master"] not in srams:
             continue
+        match = re.match(r"(.*)[./]u_sram_(low|high)$", name)
+        if match:
+            banks.setdefault(match.group(1), {})[match.group(2)] = component
+        else:
+            loose.append(name)
+    check.expect(not loose, f"SRAMs outside a bank's low and high halves: {sorted(loose)[:3]}")
+    whole = {bank: halves for bank, halves in banks.items()
+             if len(halves) == 2 and halves["low"]["master"] == halves["high"]["master"]}
+    check.expect(len(whole) == len(banks), f"banks without a low and a high half of one master: "
+                 f"{sorted(set(banks) - set(whole))}")
+    words = sum(sram_depth(halves["low"]["master"]) for halves in whole.values())
+    check.expect(words == RETRANSMIT_WORDS, f"the banks hold {words} words, the retransmit buffer "
+                 f"{RETRANSMIT_WORDS}: found {sorted(banks)}")
+    core = core_box(design)
+    for bank, halves in sorted(whole.items()):
         low, high = halves["low"], halves["high"]
         check.expect(low["orient"] == "FS" and high["orient"] == "N",
                      f"bank {bank} is {low['orient']}/{high['orient']}, its pins must face each other (FS below N)")
@@ -277,13 +315,15 @@ def check_partition(check, settings, design, scan_design, masters):
                      f"bank {bank} does not stand against the west edge of the core")
 
 
-def check_top(check, settings, design, masters):
+def check_top(check, settings, design, masters, srams):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     ratio = float(settings["aspect_ratio"])
     check.expect(abs(width / height - ratio) <= 0.1, f"outline {width:.0f} x {height:.0f} um is not {ratio}:1 within 0.1")
 
-    partitions = sorted((name, c) for name, c in design["components"].items() if c["master"] == PARTITION)
+    partition = settings.get("partition_master")
+    check.expect(partition is not None, "the top's settings name no partition master")
+    partitions = sorted((name, c) for name, c in design["components"].items() if c["master"] == partition)
     check.expect(len(partitions) == 4, f"expected four partitions, found {len(partitions)}")
     boxes = [box(c, masters) for _, c in partitions]
     for (name, component), placed in zip(partitions, boxes):
@@ -295,10 +335,10 @@ def check_top(check, settings, design, masters):
                      f"{left[0]} and {right[0]} stand {gap:.2f} um apart")
 
     core = core_box(design)
-    fifo = [box(c, masters) for c in design["components"].values() if c["master"] == SRAM]
+    fifo = [box(c, masters) for c in design["components"].values() if c["master"] in srams]
     check.expect(len(fifo) == 2, f"expected the two FIFO macros, found {len(fifo)}")
     for name, component in design["components"].items():
-        if component["master"] == SRAM:
+        if component["master"] in srams:
             placed = box(component, masters)
             check.expect(component["orient"] == "N" and core[3] - placed[3] <= float(settings["macro_halo"]) + 0.5,
                          f"FIFO macro {name} is not against the north edge with its pins facing south")
@@ -562,6 +602,7 @@ def check_scan(check, settings, design, masters, spare_flops=frozenset()):
     patterns = settings.get("sync_first_stages", [])
     if isinstance(patterns, str):
         patterns = [patterns]
+    partition = settings.get("partition_master")
     seen = set()
     chain = 0
     per_clock = {}
@@ -579,7 +620,7 @@ def check_scan(check, settings, design, masters, spare_flops=frozenset()):
                 if inst == "PIN":
                     if pin == f"scan_out[{chain}]":
                         found.append((inst, pin))
-                elif pin == "SCD" or (pin == f"scan_in[{chain}]" and components[inst]["master"] == PARTITION):
+                elif pin == "SCD" or (pin == f"scan_in[{chain}]" and components[inst]["master"] == partition):
                     found.append((inst, pin))
                 elif components[inst]["master"].startswith(PASS_THROUGH):
                     # Repair after the tree puts inverter pairs on some chain nets
@@ -623,7 +664,11 @@ def check_scan(check, settings, design, masters, spare_flops=frozenset()):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True, choices=sorted(PLAN_LAYERS))
+    parser.add_argument("--level", required=True, help="the level's name, for the report")
+    parser.add_argument("--kind", required=True, choices=sorted(PLAN_LAYERS))
+    parser.add_argument("--srams", nargs="+", required=True, help="the SRAM masters of the level's design description")
+    parser.add_argument("--partition-srams", nargs="+", default=[],
+                        help="at the top, the SRAM masters of its partitions' design description")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--scan-def", help="floorplan with scan flops, for the starting utilization")
@@ -641,14 +686,18 @@ def main():
         sys.exit(f"check_floorplan: no LEF for {unknown}")
 
     check = Checker()
-    check_layers(check, args.level, settings, design)
+    check_layers(check, args.kind, settings, design)
     check_keepouts(check, design, masters, float(settings["macro_halo"]))
-    if args.level == "rudp_channel":
+    if args.kind == "partition":
         if not args.scan_def:
             sys.exit("check_floorplan: the partition needs --scan-def")
-        check_partition(check, settings, design, read_def(args.scan_def), masters)
+        check_srams(check, design, args.srams)
+        check_partition(check, settings, design, read_def(args.scan_def), masters, args.srams)
     else:
-        check_top(check, settings, design, masters)
+        if not args.partition_srams:
+            sys.exit("check_floorplan: the top needs --partition-srams")
+        check_srams(check, design, args.srams, args.partition_srams)
+        check_top(check, settings, design, masters, args.srams)
         check_topmetal2_spacing(check, design)
         if not args.regions_def:
             sys.exit("check_floorplan: the top needs --regions-def")
@@ -658,7 +707,7 @@ def main():
     # Names as DEF escapes them, read without the escapes
     touched = frozenset(name.replace("\\", "") for name in open(args.touched).read().split()) if args.touched else frozenset()
     spare_flops = check_spares(check, settings, design, masters, regions, args.routed, touched)
-    if args.level == "rudp_sender" or "revision_unit" in settings:
+    if args.kind == "top" or "revision_unit" in settings:
         check.expect("revision_unit" in settings, "the top's settings name no revision unit")
         if "revision_unit" in settings:
             check_revision(check, settings, design, masters, regions)
