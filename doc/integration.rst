@@ -271,64 +271,84 @@ fixed the same way in ``constraints/rudp_channel.pins``, so that the
 top's bus stations and wiring meet them at the same place in all four
 instances. A pin moves only by a change to its assignment, with the
 reason, and these notes then name every pin that moved against the last
-hand-off. ``make check-pins`` compares every pin of both built levels
-with their assignments and fails on a pin that is missing, extra, moved,
-on another layer, of another size or not fixed.
+hand-off. ``make check-pins`` compares every pin of all four built
+levels, release 1.4's and the 1K derivative's, with their assignments and
+fails on a pin that is missing, extra, moved, on another layer, of
+another size or not fixed.
 
-Both assignments were written from release 1.3's final layouts (run
-release-8), so release 1.4's pins are release 1.3's and no pin moved.
-Release 1.3 itself had placed its pins from the placement of their
-logic, and against release 1.2 its MAC ports had moved 5 to 11 um east,
-``clk`` 450 um west and a few north pins by up to 95 um.
+Both of release 1.4's assignments were written from release 1.3's final
+layouts (run release-8), so release 1.4's pins are release 1.3's and no
+pin moved. Release 1.3 itself had placed its pins from the placement of
+their logic, and against release 1.2 its MAC ports had moved 5 to 11 um
+east, ``clk`` 450 um west and a few north pins by up to 95 um.
 
-The table gives the pin centres of each port. Every pin is 0.2 um wide
-and 0.72 um long and reaches the die's edge, so the other coordinate of
-a centre lies 0.36 um inside that edge. The table is written from the
-assignment by ``make pin-table``, and ``make check-pins`` fails when it
-differs.
+The 1K derivative's assignments, ``constraints/rudp_sender_1k.pins`` and
+``constraints/rudp_channel_1k.pins``, are generated once from release
+1.4's by ``make derived-pins`` and are not edited by hand. Every pin
+keeps its edge, layer, size and order. North and south pins keep their
+x, so the chip reaches the MAC ports, the ring and the test ports at the
+same places along the edge, and the north pins follow the north edge
+down. West and east pins keep their distance from the north edge, which
+leaves them in the strip. Both dies are 75.60 um lower than release
+1.4's, so every north, west and east pin sits 75.60 um lower as well. For
+example, ``in_valid`` moves from y = 1113.000 um to y = 1037.400 um,
+which with the partitions where the plan places them is 5.46 um above
+their north edges, as in release 1.4. The derivation stops on a pin that would leave its edge or overlap another,
+and ``make check-pins-derived`` fails when a committed assignment differs
+from what the derivation gives.
+
+The table gives the pin centres of each port of both tops side by side.
+Every pin is 0.2 um wide and 0.72 um long and reaches the die's edge, so
+the other coordinate of a centre lies 0.36 um inside that edge: north
+pins at y = 1409.58 um in ``rudp_sender`` and y = 1333.98 um in
+``rudp_sender_1k``, east pins at x = 4192.44 um in both. The
+partitions' pins are not tabled. The derivative's partition has release
+1.4's, with its north pins at y = 1001.34 um instead of 1076.94 um. The
+table is written from the assignments by ``make pin-table``, and ``make
+check-pins`` fails when it differs.
 
 .. begin generated pins
 
-======================= ===== ====== ========================
-Port                    Edge  Layer  Pin centres, um
-======================= ===== ====== ========================
-``scan_in[4:0]``        north Metal4 x = 1411.200 to 1415.040
-``clk``                 north Metal4 x = 1857.600
-``rst_n``               north Metal4 x = 2039.040
-``scan_out[4:0]``       north Metal4 x = 2095.680 to 4124.160
-``test_mode``           north Metal4 x = 2151.360
-``ring_out_data[15:0]`` north Metal4 x = 2163.840 to 2195.520
-``ring_in_data[15:0]``  north Metal4 x = 2177.280 to 2193.600
-``ring_in_valid``       north Metal4 x = 2178.240
-``ring_out_valid``      north Metal4 x = 2184.000
-``ring_clk``            north Metal4 x = 2206.080
-``ring_rst_n``          north Metal4 x = 2234.880
-``scan_en``             north Metal4 x = 2602.560
-``mac0_ready``          south Metal4 x = 808.320
-``mac0_valid``          south Metal4 x = 809.280
-``mac0_data[31:0]``     south Metal4 x = 810.240 to 870.720
-``mac0_last``           south Metal4 x = 827.520
-``mac1_ready``          south Metal4 x = 1847.040
-``mac1_valid``          south Metal4 x = 1848.000
-``mac1_data[31:0]``     south Metal4 x = 1848.960 to 1909.440
-``mac1_last``           south Metal4 x = 1866.240
-``mac2_ready``          south Metal4 x = 2884.800
-``mac2_valid``          south Metal4 x = 2885.760
-``mac2_data[31:0]``     south Metal4 x = 2886.720 to 2947.200
-``mac2_last``           south Metal4 x = 2904.000
-``mac3_ready``          south Metal4 x = 3922.560
-``mac3_valid``          south Metal4 x = 3923.520
-``mac3_data[31:0]``     south Metal4 x = 3924.480 to 3984.960
-``mac3_last``           south Metal4 x = 3941.760
-``ack_data[31:0]``      east  Metal3 y = 1160.880 to 1221.360
-``ack_last``            east  Metal3 y = 1207.920
-``ack_valid``           east  Metal3 y = 1212.120
-``ack_ready``           east  Metal3 y = 1213.800
-``in_valid``            west  Metal3 y = 1113.000
-``in_ready``            west  Metal3 y = 1113.840
-``in_last``             west  Metal3 y = 1114.680
-``in_data[63:0]``       west  Metal3 y = 1115.520 to 1168.440
-======================= ===== ====== ========================
+======================= ===== ====== =========================== ==============================
+Port                    Edge  Layer  ``rudp_sender`` centres, um ``rudp_sender_1k`` centres, um
+======================= ===== ====== =========================== ==============================
+``scan_in[4:0]``        north Metal4 x = 1411.200 to 1415.040    x = 1411.200 to 1415.040
+``clk``                 north Metal4 x = 1857.600                x = 1857.600
+``rst_n``               north Metal4 x = 2039.040                x = 2039.040
+``scan_out[4:0]``       north Metal4 x = 2095.680 to 4124.160    x = 2095.680 to 4124.160
+``test_mode``           north Metal4 x = 2151.360                x = 2151.360
+``ring_out_data[15:0]`` north Metal4 x = 2163.840 to 2195.520    x = 2163.840 to 2195.520
+``ring_in_data[15:0]``  north Metal4 x = 2177.280 to 2193.600    x = 2177.280 to 2193.600
+``ring_in_valid``       north Metal4 x = 2178.240                x = 2178.240
+``ring_out_valid``      north Metal4 x = 2184.000                x = 2184.000
+``ring_clk``            north Metal4 x = 2206.080                x = 2206.080
+``ring_rst_n``          north Metal4 x = 2234.880                x = 2234.880
+``scan_en``             north Metal4 x = 2602.560                x = 2602.560
+``mac0_ready``          south Metal4 x = 808.320                 x = 808.320
+``mac0_valid``          south Metal4 x = 809.280                 x = 809.280
+``mac0_data[31:0]``     south Metal4 x = 810.240 to 870.720      x = 810.240 to 870.720
+``mac0_last``           south Metal4 x = 827.520                 x = 827.520
+``mac1_ready``          south Metal4 x = 1847.040                x = 1847.040
+``mac1_valid``          south Metal4 x = 1848.000                x = 1848.000
+``mac1_data[31:0]``     south Metal4 x = 1848.960 to 1909.440    x = 1848.960 to 1909.440
+``mac1_last``           south Metal4 x = 1866.240                x = 1866.240
+``mac2_ready``          south Metal4 x = 2884.800                x = 2884.800
+``mac2_valid``          south Metal4 x = 2885.760                x = 2885.760
+``mac2_data[31:0]``     south Metal4 x = 2886.720 to 2947.200    x = 2886.720 to 2947.200
+``mac2_last``           south Metal4 x = 2904.000                x = 2904.000
+``mac3_ready``          south Metal4 x = 3922.560                x = 3922.560
+``mac3_valid``          south Metal4 x = 3923.520                x = 3923.520
+``mac3_data[31:0]``     south Metal4 x = 3924.480 to 3984.960    x = 3924.480 to 3984.960
+``mac3_last``           south Metal4 x = 3941.760                x = 3941.760
+``ack_data[31:0]``      east  Metal3 y = 1160.880 to 1221.360    y = 1085.280 to 1145.760
+``ack_last``            east  Metal3 y = 1207.920                y = 1132.320
+``ack_valid``           east  Metal3 y = 1212.120                y = 1136.520
+``ack_ready``           east  Metal3 y = 1213.800                y = 1138.200
+``in_valid``            west  Metal3 y = 1113.000                y = 1037.400
+``in_ready``            west  Metal3 y = 1113.840                y = 1038.240
+``in_last``             west  Metal3 y = 1114.680                y = 1039.080
+``in_data[63:0]``       west  Metal3 y = 1115.520 to 1168.440    y = 1039.920 to 1092.840
+======================= ===== ====== =========================== ==============================
 
 .. end generated pins
 

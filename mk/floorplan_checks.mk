@@ -101,8 +101,8 @@ check-pins-derived:
 	@mkdir -p build/pins_derived
 	$(foreach level,$(DERIVED_PIN_LEVELS),$(call pins_derived_check,constraints/$(level).pins,constraints/$(PINS_SOURCE_$(level)).pins,$(level),$(PINS_DIES_$(level)),build/pins_derived/$(level).pins) &&) true
 
-# The integration notes' table of the top's pins
-PIN_TABLE_ASSIGNMENTS := constraints/rudp_sender.pins
+# The integration notes' table puts release 1.4's top and the derivative's side by side
+PIN_TABLE_ASSIGNMENTS := constraints/rudp_sender.pins constraints/rudp_sender_1k.pins
 check-pin-table:
 	$(PYTHON) scripts/pin_assignment.py doc --pins $(PIN_TABLE_ASSIGNMENTS) --doc doc/integration.rst --check
 
@@ -134,5 +134,5 @@ check-pins-cases:
 	@$(call derive_case,assigned.pins,--from-die 100.00 61.00 --die 100.80 50.40,wrong_die,assigned.pins does not fit a die of 100.00 x 61.00 um)
 	@$(call derive_case,assigned.pins,--from-die 100.00 60.00 --die 100.00 25.00,off_edge,pin in_data\[0\] leaves the west edge of the 100.000 x 25.000 um die)
 	@$(call derive_case,derive_overlap.pins,--from-die 40.00 30.00 --die 40.00 20.00,overlap,pins in_last and out_ready overlap on Metal4)
-	@$(call expect_failure,$(PYTHON) scripts/pin_assignment.py doc --pins $(PIN_CASES)/assigned.pins \
+	@$(call expect_failure,$(PYTHON) scripts/pin_assignment.py doc --pins $(PIN_CASES)/assigned.pins $(PIN_CASES)/derived.pins \
 	  --doc $(PIN_CASES)/stale_table.rst --check,build/check_pins_stale_table.log,pin_assignment,stale_table.rst: the pin table is not the one that)

@@ -274,7 +274,8 @@ package rumur.
 | `make layout` | both levels of release 1.4 to GDS |
 | `make clock-balance` | the partitions' and the top's own mean `clk` arrival and the spread at three corners of flat timing, against the bounds of release 1.4 |
 | `make clock-trace` | arrival at each partition's pin and registers and at each gated group of the top, per corner, on sign-off's parasitics |
-| `make check-pins` | every pin of both built levels against its assignment |
+| `make check-pins` | every pin of every built level, release 1.4's and the 1K derivative's, against its assignment |
+| `make derived-pins`, `make check-pins-derived` | the 1K derivative's pin assignments derived again from release 1.4's, written or compared with the committed ones |
 | `make clock-gates` | each clock gate's registers, enable slack, lead and skew at both levels after the tree and after routing, failing on a gate whose enable slack is negative with the tree's clocks (runs/clock_gating.rst) |
 | `make spare-access` | other nets' Metal2 over the spare and revision pins of both routed levels (runs/spare_access.rst) |
 | `make enable-mutants` | the hand-written mutants of the clock-gating enables, each through the testbench in its own copy of the sources (about 30 minutes, outside CI) |
