@@ -212,7 +212,7 @@ def edge_faults(rows, die, units):
     return faults
 
 
-def overlap_faults(rows, units):
+def overlap_faults(rows):
     """Pairs of pins on one layer whose shapes overlap or touch."""
     faults = []
     by_layer = {}
@@ -251,7 +251,7 @@ def derive(args):
         if row["edge"] == "east":
             moved["x"] += widen
         derived[name] = moved
-    faults = edge_faults(derived, new, units) + overlap_faults(derived, units)
+    faults = edge_faults(derived, new, units) + overlap_faults(derived)
     if faults:
         raise AssignmentError(f"{len(faults)} fault{'s' if len(faults) > 1 else ''} in the pins derived for "
                               f"{args.design}:\n  " + "\n  ".join(faults))
