@@ -290,12 +290,13 @@ x, so the chip reaches the MAC ports, the ring and the test ports at the
 same places along the edge, and the north pins follow the north edge
 down. West and east pins keep their distance from the north edge, which
 leaves them in the strip. Both dies are 75.60 um lower than release
-1.4's, so every north, west and east pin sits 75.60 um lower as well. For
-example, ``in_valid`` moves from y = 1113.000 um to y = 1037.400 um,
+1.4's, so every north, west and east pin sits 75.60 um lower as well.
+For example, ``in_valid`` moves from y = 1113.000 um to y = 1037.400 um,
 which with the partitions where the plan places them is 5.46 um above
-their north edges, as in release 1.4. The derivation stops on a pin that would leave its edge or overlap another,
-and ``make check-pins-derived`` fails when a committed assignment differs
-from what the derivation gives.
+their north edges, as in release 1.4. The derivation stops on a pin that
+would leave its edge or overlap another, and ``make check-pins-derived``
+fails when a committed assignment differs from what the derivation
+gives.
 
 The table gives the pin centres of each port of both tops side by side.
 Every pin is 0.2 um wide and 0.72 um long and reaches the die's edge, so
