@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--hints", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--rtl", nargs="+", required=True)
+    parser.add_argument("--define", nargs="*", default=[], help="NAME=VALUE for the RTL")
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--hold", nargs="*", default=[], help="inputs held at 0")
     parser.add_argument("--clock", nargs="+", required=True)
@@ -54,6 +55,8 @@ def main():
         reference += ["--lib", lib]
     for port in args.remove_port:
         reference += ["--remove-port", port]
+    for define in args.define:
+        reference += ["-D", define]
     subprocess.run(reference + [os.path.abspath(path) for path in args.rtl], check=True)
 
     held = ", ".join(f"{name}: 0" for name in args.hold)

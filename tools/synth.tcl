@@ -24,6 +24,9 @@ set_register_policy keep
 set_keep_registers
 
 foreach block $::env(SYNTH_BLACKBOXES) { read_rtl -blackbox $block }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) { read_rtl -define $define }
+}
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 set_reset_inputs $::env(SYNTH_RESETS)
 
