@@ -1,10 +1,13 @@
 # Set-up shared by every stage: paths, settings, libraries and wire values
 
+# The level's name sets folders, settings, limits and pins. Its top module
+# and SRAM masters come from its design description, through make.
 set level $::env(LEVEL)
+set design_top $::env(DESIGN_TOP)
+set sram_masters $::env(SRAMS)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set sram_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set_thread_count $::env(THREADS)
 source flow/settings/$level.tcl
 
@@ -18,18 +21,55 @@ proc tool_options {command} {
   return {}
 }
 
-# Kit names of the corners, stdcell and SRAM
+# Kit names of the corners, stdcell and SRAMs
 set corner_libs [dict create \
-  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_ref/lib/${sram_master}_slow_1p08V_125C.lib] \
-  typical [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_ref/lib/${sram_master}_typ_1p20V_25C.lib] \
-  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_ref/lib/${sram_master}_fast_1p32V_m55C.lib]]
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+  typical [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]]
+foreach master $sram_masters {
+  dict lappend corner_libs slow $sram_ref/lib/${master}_slow_1p08V_125C.lib
+  dict lappend corner_libs typical $sram_ref/lib/${master}_typ_1p20V_25C.lib
+  dict lappend corner_libs fast $sram_ref/lib/${master}_fast_1p32V_m55C.lib
+}
+set sram_lefs [lmap master $sram_masters {string cat $sram_ref/lef/$master.lef}]
 
 proc read_physical {} {
-  global platform sram_ref sram_master
+  global platform sram_lefs
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $platform/lef/sg13g2_stdcell.lef
-  read_lef $sram_ref/lef/$sram_master.lef
+  foreach lef $sram_lefs { read_lef $lef }
   foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
+}
+
+# The level's SRAM instances. Where the design description lists SRAMs and
+# the netlist has none of them, the step stops: it would otherwise take the
+# macros for hardened blocks, or skip their clock lead and hold margin.
+proc sram_insts {} {
+  global sram_masters level
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] >= 0} { lappend insts $inst }
+  }
+  if {[llength $sram_masters] && ![llength $insts]} {
+    error "$level lists the SRAM masters $sram_masters in its design description, and the layout has none of them"
+  }
+  return $insts
+}
+
+proc is_sram_master {name} {
+  global sram_masters
+  return [expr {[lsearch -exact $sram_masters $name] >= 0}]
+}
+
+# SRAM cells for the timer
+proc sram_cells {} {
+  global sram_masters
+  sram_insts
+  set cells {}
+  foreach master $sram_masters {
+    set cells [concat $cells [get_cells -quiet -filter "ref_name == $master" *]]
+  }
+  return $cells
 }
 
 # Hardened blocks have one timing view per corner, named NAME.CORNER.lib
@@ -77,7 +117,7 @@ proc define_scenes {} {
 # the tree, and the SRAM clock pins take a wider hold uncertainty, which is
 # how the hold margin into the SRAMs is set.
 proc read_timing_behind_tree {} {
-  global sram_master hold_uncertainty sram_hold_margin
+  global hold_uncertainty sram_hold_margin
   set ::clock_tree_built 1
   read_modes
   define_scenes
@@ -87,8 +127,8 @@ proc read_timing_behind_tree {} {
 }
 
 proc set_sram_hold_margin {} {
-  global sram_master hold_uncertainty sram_hold_margin
-  set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_master" *] -filter "name =~ *_CLK"]
+  global hold_uncertainty sram_hold_margin
+  set pins [get_pins -quiet -of_objects [sram_cells] -filter "name =~ *_CLK"]
   if {![llength $pins]} return
   foreach mode {func shift} {
     set_mode $mode
@@ -134,11 +174,11 @@ set ::balance_touched [dict create]
 # release 1.4), which is more than the clock balance may be off. The
 # layout goes across as DEF.
 proc extract_layout {spef} {
-  global build platform sram_ref sram_master
+  global build platform sram_lefs
   write_def $build/extract.def
   set ::env(EXTRACT_DEF) $build/extract.def
   set ::env(EXTRACT_SPEF) $spef
-  set ::env(EXTRACT_LEFS) [concat $sram_ref/lef/$sram_master.lef $::env(BLOCK_LEFS)]
+  set ::env(EXTRACT_LEFS) [concat $sram_lefs $::env(BLOCK_LEFS)]
   exec openroad -no_splash -no_init -threads $::env(THREADS) -exit flow/extract.tcl > $build/extract.log 2>@1
   file delete $build/extract.def
   read_extraction $spef
@@ -458,10 +498,10 @@ proc driven_net {inst} {
 # Register latency, skew and the lead of every SRAM clock, at the slow
 # corner. Skew and latency count the clock tree inside hardened blocks.
 proc report_clock_tree {stage} {
-  global build sram_master
+  global build
   set latency [mean_clock_arrival clk func_slow]
   set lines [list [format "mean register latency of clk %.3f ns (func, slow)" $latency]]
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_master" *] -filter "name =~ *A_CLK"] {
+  foreach pin [get_pins -quiet -of_objects [sram_cells] -filter "name =~ *A_CLK"] {
     set arrival [pin_arrival $pin]
     lappend lines [format "%s at %.3f ns, %.3f ns ahead of the registers" [get_full_name $pin] $arrival [expr {$latency - $arrival}]]
   }

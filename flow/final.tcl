@@ -25,12 +25,12 @@ check_antennas -report_file $build/reports/9_final_antennas.rpt
 # views, without the hold margin that repair kept into the SRAMs
 write_verilog $build/final.v
 file mkdir $build/views
-file copy -force $build/final.v $build/views/$level.v
-set sram_clock_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_master" *] -filter "name =~ *_CLK"]
+file copy -force $build/final.v $build/views/$design_top.v
+set sram_clock_inputs [get_pins -quiet -of_objects [sram_cells] -filter "name =~ *_CLK"]
 foreach mode {func shift} {
   set_mode $mode
   if {[llength $sram_clock_inputs]} { unset_clock_uncertainty -hold $sram_clock_inputs }
-  write_sdc $build/views/$level.$mode.sdc
+  write_sdc $build/views/$design_top.$mode.sdc
 }
 write_db $build/final.odb
 write_def $build/final.def

@@ -6,7 +6,7 @@ source flow/pin_assignment.tcl
 read_physical
 read_timing slow
 read_verilog $build/1_synth.v
-link_design $level
+link_design $design_top
 read_sdc $sdc_func
 set_wire_values
 
@@ -33,7 +33,9 @@ foreach inst [$block getInsts] {
   set std_area [expr {$std_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Banks by instance name, each with its low and high macro
+# Banks by instance name, each with its low and high macro: two banks of
+# 512 x 32 pairs in release 1.4, one of 1024 x 32 in the 1K derivative
+if {[llength [sram_insts]] != [llength $macros]} { error "the partition holds macros that are not its SRAMs" }
 set banks [dict create]
 foreach inst $macros {
   if {![regexp {^(.*)[./]u_sram_(low|high)$} [$inst getName] -> bank half]} {
@@ -42,15 +44,16 @@ foreach inst $macros {
   dict set banks $bank $half $inst
 }
 set bank_names [lsort [dict keys $banks]]
-if {[llength $bank_names] != 2} { error "expected two SRAM banks, found: $bank_names" }
+set bank_count [llength $bank_names]
+if {$bank_count < 1 || 2 * $bank_count != [llength $macros]} { error "expected whole SRAM banks, found: $bank_names" }
 
 # Column height from the macros
 set master [[lindex $macros 0] getMaster]
 set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
-set column_height [expr {4 * $macro_height + 2 * $pair_channel + $pair_gap + 2 * $macro_halo}]
+set column_height [expr {$bank_count * (2 * $macro_height + $pair_channel) + ($bank_count - 1) * $pair_gap + 2 * $macro_halo}]
 set column_width [expr {$macro_width + 2 * $macro_halo}]
-set halo_area [expr {4 * ($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
+set halo_area [expr {2 * $bank_count * ($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
 set core_area [expr {$std_area / $utilization + $halo_area}]
 
 # Width as set, snapped to sites. The north pins must fit over the logic
@@ -72,6 +75,7 @@ if {$core_width < $column_width + $logic_gap + $pin_span} {
 # above the target. Release 1.3's clock gates take two rows more than
 # release 1.2's logic did, and the outline must stay as it was.
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+if {[info exists core_rows]} { set core_height [expr {$core_rows * $row_height}] }
 set die_width [expr {$core_width + 2 * $margin_x}]
 while {$die_width * ($core_height + 2 * $margin_y) > $die_area_goal} {
   set core_height [expr {$core_height - $row_height}]

@@ -7,7 +7,7 @@ source flow/pin_assignment.tcl
 read_physical
 read_timing slow
 read_verilog $build/1_synth.v
-link_design $level
+link_design $design_top
 read_sdc $sdc_func
 set_wire_values
 
@@ -41,7 +41,7 @@ set fifo_macros {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq $partition_master} { lappend partitions $inst }
-  if {$master eq $sram_master} { lappend fifo_macros $inst }
+  if {[is_sram_master $master]} { lappend fifo_macros $inst }
 }
 set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
 set fifo_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $fifo_macros]

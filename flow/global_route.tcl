@@ -30,7 +30,7 @@ proc add_diode {net x y} {
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq $sram_master} continue
+  if {![$master isBlock] || [is_sram_master [$master getName]]} continue
   set outline [$inst getBBox]
   foreach term [$inst getITerms] {
     set net [$term getNet]
@@ -69,7 +69,7 @@ foreach {layer adjustment} $layer_adjustments {
 # and makes one instance's surroundings differ from the other three.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq $sram_master} continue
+  if {![$master isBlock] || [is_sram_master [$master getName]]} continue
   set box [$inst getBBox]
   set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
   set_global_routing_region_adjustment $area -layer $partition_cover_layer -adjustment 1.0

@@ -25,7 +25,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # SRAM supplies run upright on Metal4. The Metal5 straps cross each macro
 # at a pitch under the 47 um height of its periphery supply, so that both
 # VDD! and VDDARRAY! are reached.
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -grid_over_boundary
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset [expr {$metal5_pitch / 4}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

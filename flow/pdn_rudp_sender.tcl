@@ -30,7 +30,7 @@ define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domain
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # FIFO SRAMs as in the partition: Metal5 across their Metal4 supplies
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -grid_over_boundary
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset [expr {$metal5_pitch / 4}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -55,7 +55,7 @@ if {[info exists revision_unit]} {
 set strip_floor 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] ne $sram_master} {
+  if {[$master isBlock] && ![is_sram_master [$master getName]]} {
     set strip_floor [expr {max($strip_floor, [[$inst getBBox] yMax])}]
   }
 }

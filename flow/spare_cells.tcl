@@ -53,8 +53,7 @@ if {[info exists spare_region_clusters]} {
 } else {
   set column_east 0
   set column_north 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
+  foreach inst [sram_insts] {
     set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
     set column_north [expr {max($column_north, [[$inst getBBox] yMax])}]
   }

@@ -23,8 +23,8 @@ proc registers {pattern} {
 }
 
 set classes [list all {}]
-set sram_cells [get_cells -quiet -filter "ref_name == $sram_master" *]
-if {$level eq "rudp_channel"} {
+set sram_cells [sram_cells]
+if {$design_top eq "rudp_channel"} {
   lappend classes "window loop" [list -from [registers u_window.*] -to [registers u_window.*]]
   lappend classes "SRAM read capture" [list -from $sram_cells]
   lappend classes "mac_ready" [list -from [get_ports mac_ready]]

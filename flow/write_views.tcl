@@ -1,4 +1,5 @@
-# Partition views for the top: the abstract, or the timing view of one corner
+# Partition views for the top: the abstract, or the timing view of one
+# corner, in files and cells named after the level's module
 
 source flow/common.tcl
 set view $::env(VIEW)
@@ -9,7 +10,7 @@ read_physical
 if {$view eq "lef"} {
   read_timing slow
   read_db $build/final.odb
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
   exit
 }
 
@@ -32,7 +33,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 set_propagated_clock [all_clocks]
 
 read_spef [corner_spef $build/final.spef $view]
-write_timing_model -library_name ${level}_$view -cell_name $level $views/$level.$view.lib
+write_timing_model -library_name ${level}_$view -cell_name $design_top $views/$design_top.$view.lib
 
 # Mean register latency inside the level at this corner, which the level
 # above balances its own registers to. It is taken with the SDC's driver on
@@ -40,6 +41,6 @@ write_timing_model -library_name ${level}_$view -cell_name $level $views/$level.
 # front of each instance's pin. With an ideal edge the registers read 0.05
 # ns earlier than the flat design has them at the slow corner.
 foreach arguments $sdc_drivers { set_driving_cell {*}$arguments }
-set latency_file [open $views/$level.$view.latency w]
+set latency_file [open $views/$design_top.$view.latency w]
 puts $latency_file [format "%.4f" [mean_clock_arrival clk]]
 close $latency_file

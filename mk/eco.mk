@@ -14,7 +14,7 @@ ECO_CONFIG ?= signoff/rudp_sender_eco.toml
 ECO_COPIED := Makefile mk tools scripts rtl tb model tests doc designs constraints
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_SETTINGS := flow/settings/rudp_sender.tcl flow/settings/rudp_sender_eco.tcl
-ECO_ENV = LEVEL=rudp_sender_eco BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+ECO_ENV = LEVEL=rudp_sender_eco DESIGN_TOP=$(MODULE_rudp_sender) SRAMS="$(SRAMS_rudp_sender)" BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   LAYOUT_HOOKS=$(LAYOUT_HOOKS) BLOCK_LEFS="$(BLOCK_LEFS_rudp_sender)"
 
 .PHONY: eco-src eco-cases synth-rudp_sender_eco eco-rudp_sender eco-check checks-eco check-floorplan-eco eco-selftest

@@ -5,3 +5,6 @@ source flow/settings/rudp_sender.tcl
 
 # Synthesis reads this list from the level's own settings
 set ungated_registers {}
+
+# The shorter partitions under the same strip give about 3.14:1
+set aspect_ratio 3.14
