@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""GDS cases of the hand-off checks: a good top, one a partition short, one with an empty SRAM, and a
-renamed top with one shape of its partition moved."""
+"""GDS cases of the hand-off checks: a good top, one a partition short, one with an empty SRAM, and
+tops with one shape of the partition moved, renamed and not."""
 
 import os
 import sys
@@ -35,3 +35,4 @@ write(os.path.join(out, 'good.gds'), 4, True)
 write(os.path.join(out, 'three_partitions.gds'), 3, True)
 write(os.path.join(out, 'empty_sram.gds'), 4, False)
 write(os.path.join(out, 'renamed_moved.gds'), 4, True, '_1k', 10)
+write(os.path.join(out, 'moved.gds'), 4, True, '', 10)
