@@ -322,9 +322,18 @@ $(foreach product,$(HANDOFF_PRODUCTS),$(eval $(call handoff_product,$(product)))
 handoff-files handoff-sdc handoff-gds handoff-lef handoff-netlist handoff-views handoff-constraints handoff-model handoff-renamed: \
   handoff-%: $(foreach product,$(HANDOFF_PRODUCTS),handoff-%-$(product))
 
+# The GDS files of all products in one library, where a cell name that two
+# files share must stand for the same cell
+
+.PHONY: handoff-library
+handoff-library: $(addprefix handoff-files-,$(HANDOFF_PRODUCTS))
+	@$(KLAYOUT_PYTHON) scripts/check_gds_library.py \
+	  $(foreach product,$(HANDOFF_PRODUCTS),$(HANDOFF)/$(call handoff_block,$(product)).gds $(HANDOFF)/$(product).gds) \
+	  > $(HANDOFF)/logs/gds_library.log 2>&1; status=$$?; cat $(HANDOFF)/logs/gds_library.log; exit $$status
+
 # Everything read back, then the manifest of both products
 
-handoff: $(addprefix handoff-,$(HANDOFF_PRODUCTS))
+handoff: $(addprefix handoff-,$(HANDOFF_PRODUCTS)) handoff-library
 	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) --commit "$(HANDOFF_COMMIT)" \
 	  $(foreach product,$(HANDOFF_PRODUCTS),--product $(product) $(call handoff_block,$(product)) \
 	    $(MODULE_$(product)) $(MODULE_$(call handoff_block,$(product))))
@@ -371,6 +380,10 @@ handoff-selftest:
 	  > $(HANDOFF_SELFTEST)/sdc_good.log 2>&1 || { cat $(HANDOFF_SELFTEST)/sdc_good.log; echo "selftest: the SDC comparison failed its good case"; exit 1; }
 	@$(call expect_failure,$(call sdc_compare,func,$(HANDOFF_SELFTEST)/sdc/case.func.sdc,$(HANDOFF_CASES)/case_latency.txt,$(HANDOFF_SELFTEST)/sdc/unmatched),$(HANDOFF_SELFTEST)/sdc_unmatched.log,SDC comparison,port 'data_spare' not found)
 	@$(call expect_failure,$(call sdc_compare,func,$(HANDOFF_SELFTEST)/sdc/case.func.sdc,$(HANDOFF_CASES)/case_latency.txt,$(HANDOFF_SELFTEST)/sdc/tight),$(HANDOFF_SELFTEST)/sdc_tight.log,SDC comparison,data_in: setup slack)
+	@$(KLAYOUT_PYTHON) scripts/check_gds_library.py $(HANDOFF_SELFTEST)/gds/good.gds $(HANDOFF_SELFTEST)/gds/renamed_moved.gds \
+	  > $(HANDOFF_SELFTEST)/gds_library.log 2>&1 \
+	  || { cat $(HANDOFF_SELFTEST)/gds_library.log; echo "selftest: the GDS library check failed its good case"; exit 1; }
+	@$(call expect_failure,$(KLAYOUT_PYTHON) scripts/check_gds_library.py $(HANDOFF_SELFTEST)/gds/good.gds $(HANDOFF_SELFTEST)/gds/moved.gds,$(HANDOFF_SELFTEST)/gds_library_clash.log,GDS library,rudp_channel in $(HANDOFF_SELFTEST)/gds/moved.gds differs)
 	@$(MAKE) --no-print-directory handoff-selftest-renamed
 	@echo "handoff-selftest: every bad case fails as it should"
 

@@ -172,7 +172,12 @@ def main():
         more, number = section(product, arguments.dir, os.path.join(arguments.dir, 'logs', product.top))
         lines += more
         count += number
+    verdicts(os.path.join(arguments.dir, 'logs'), 'gds_library.log')
     lines += ['Notes', '-----', '',
+              'The GDS files of all products can be read into one library. Where two of',
+              'them have a cell of the same name (the kit\'s cells, vias and SRAMs, and a',
+              'partition inside its top), its shapes and placements are the same in each',
+              '(``logs/gds_library.log``).', '',
               'The GDS, netlists and SPEF files are copies of the levels\' final files,',
               'renamed where the product\'s levels differ from their modules.',
               'The SPEF was extracted by the flow\'s final stage in OpenROAD with the platform\'s',
