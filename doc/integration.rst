@@ -42,6 +42,15 @@ SDC                         standalone constraints of the top in         ``rudp_
                             ``func`` and ``shift``                       ``rudp_sender.shift.sdc``
 =========================== ============================================ ==========================
 
+The 1K derivative's hand-off is the same 16 files in the same folder,
+named after its levels (``rudp_sender_1k.gds``, ``rudp_channel_1k.lef``
+and so on). Its cells are renamed in every view, so the GDS, LEF,
+Liberty, netlists, SPEF and SDC name ``rudp_channel_1k`` and
+``rudp_sender_1k`` and never release 1.4's ``rudp_channel`` and
+``rudp_sender``. Both products can therefore be read into one library.
+A cell name that the GDS files of both products share (the kit's cells,
+vias and SRAMs) stands for the same cell in each.
+
 The SDC files are generated from ``constraints/`` and need no other file.
 Each port delay is its budget moved by the clock's mean register latency
 on the final layout, added on inputs and subtracted on outputs. The

@@ -226,12 +226,20 @@ with a caveat:
 
 ## Hand-off
 
-`make handoff` writes `build/handoff/` from the final layouts of release
-1.4: GDS of the top (partitions and SRAMs merged) and of the partition,
+`make handoff` writes `build/handoff/` from the final layouts of both
+products: GDS of the top (partitions and SRAMs merged) and of the partition,
 the flat netlist, LEF and Liberty (slow, typical, fast) of both levels,
 their SPEF at the rules' nominal, and standalone SDC files of the top for `func` and `shift`
 with both transition limits, with a manifest that names the commit and
-how each view was read back. `doc/integration.rst` describes them for
+how each view was read back. Release 1.4's 16 files keep their names
+(`rudp_sender.gds`, `rudp_channel.lef` and so on). The 1K derivative's
+16 files are named after its levels, and every cell of its own is renamed
+in them (`rudp_channel` to `rudp_channel_1k`, `rudp_sender` to
+`rudp_sender_1k`), so that both products can stand in one library. Each
+renamed view is checked against the signed-off file it was made from.
+`make handoff-rudp_sender` and `make handoff-rudp_sender_1k` build and
+read back one product without the manifest, and the logs of each product
+are in `build/handoff/logs/` under its top level. `doc/integration.rst` describes them for
 the chip integrator, `doc/budgets.rst` gives the partition's port
 budgets and `doc/bus_plan.rst` the bus plan.
 
@@ -281,7 +289,7 @@ package rumur.
 | `make power-report` | workload power by class, unit and register group at both levels, from their sign-off runs |
 | `make signoff` | both levels to GDS, sign-off of the partition and the top, the project's own checks, the power report and the generated documents in `build/docs/` |
 | `make docs-update RUN_NAME=NAME` | the port budgets and the bus plan generated from the build and written into `doc/` under the run's name |
-| `make handoff` | the hand-off views of release 1.4 in `build/handoff/`, each read back, with a manifest |
+| `make handoff` | the hand-off views of release 1.4 and of the 1K derivative (its cells renamed) in `build/handoff/`, each read back, with a manifest |
 | `make eco-rudp_sender` | a metal-only change of the top, from its patch, edit and configuration (eco/README.rst) |
 | `make model` | the protocol models (outside CI) |
 
