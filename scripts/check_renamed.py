@@ -47,7 +47,7 @@ def check_bytes(renamed, signed_off, pairs, gds):
     if already:
         return notes, [f'the signed-off view already names {", ".join(already)}']
     olds = {name: number for name, number in count_names(signed_off, [old for old, _ in pairs]).items() if number}
-    if not olds and not gds:
+    if not olds:
         faults.append('the signed-off view names none of ' + ', '.join(old for old, _ in pairs))
 
     left = leftovers(renamed, pairs)
