@@ -11,3 +11,6 @@ define assertions_simulate
 $(ASSERTIONS_SIM) $(addprefix +incdir+,$(ASSERTIONS_INCLUDES)) $(1) --top $(2) $(3) > $(4) 2>&1; \
 echo $$? > $(basename $(4)).status
 endef
+
+# A product's defines, NAME=VALUE words
+assertions_defines = $(addprefix +define+,$(1))

@@ -10,3 +10,6 @@ CHECKS_RTL_SIM = poppy sim --threads 1 --seed 1 --timescale 1ns/1ps -notimingche
 
 # Timing sessions, OpenROAD Tcl
 CHECKS_TIMER = laypnr -exit
+
+# A product's defines, NAME=VALUE words, on the simulator's command line
+CHECKS_SIM_DEFINES = $(addprefix +define+,$(1))
