@@ -4,7 +4,9 @@
 Reads the clock tables that flat timing writes in functional mode and checks
 each partition's register mean against the top's own, the spread of every
 clk register at the slow corner, and the top's own mean against the
-latency that the hand-off gives the chip.
+latency that the hand-off gives the chip. A product whose top mean is a
+figure of its own hand-off gives --top-mean-unbound, and the mean is then
+reported without a bound.
 """
 
 import argparse
@@ -53,9 +55,11 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--partitions', nargs='+', required=True)
-    parser.add_argument('--top-mean', action='append', required=True, metavar='CORNER=NS',
+    parser.add_argument('--top-mean', action='append', default=[], metavar='CORNER=NS',
                         help="the top's own mean register arrival that the hand-off gives")
-    parser.add_argument('--mean-tolerance', type=float, required=True)
+    parser.add_argument('--mean-tolerance', type=float)
+    parser.add_argument('--top-mean-unbound', action='store_true',
+                        help="report the top's own mean at every corner without a bound")
     parser.add_argument('--offset-limit', type=float, required=True)
     parser.add_argument('--spread-limit', type=float, required=True)
     parser.add_argument('--spread-corner', default='slow')
@@ -64,8 +68,13 @@ def main():
     faults = []
     try:
         reports = dict(item.split('=', 1) for item in args.report)
+        if args.top_mean_unbound == bool(args.top_mean or args.mean_tolerance is not None):
+            raise CheckError("the top's own mean takes either --top-mean with --mean-tolerance "
+                             'or --top-mean-unbound')
+        if args.top_mean and args.mean_tolerance is None:
+            raise CheckError('--top-mean is given without --mean-tolerance')
         handed = {corner: float(value) for corner, value in (item.split('=', 1) for item in args.top_mean)}
-        if set(handed) != set(reports):
+        if not args.top_mean_unbound and set(handed) != set(reports):
             raise CheckError(f'corners of the reports ({", ".join(sorted(reports))}) and of the top means '
                              f'({", ".join(sorted(handed))}) differ')
         if args.spread_corner not in reports:
@@ -78,12 +87,16 @@ def main():
                 if owner not in rows:
                     raise CheckError(f'{reports[corner]}: no {args.clock} register row of {owner}')
             top_mean = rows[args.top][2]
-            shift = top_mean - handed[corner]
             offsets = [rows[name][2] - top_mean for name in args.partitions]
             spread = rows['flat'][3] - rows['flat'][1]
-            print(f'{corner:8} {top_mean:9.3f} {handed[corner]:7.3f} {shift:+7.3f} '
+            if args.top_mean_unbound:
+                bound = f'{"unbound":>15}'
+            else:
+                shift = top_mean - handed[corner]
+                bound = f'{handed[corner]:7.3f} {shift:+7.3f}'
+            print(f'{corner:8} {top_mean:9.3f} {bound} '
                   + ' '.join(f'{offset:+11.3f}' for offset in offsets) + f' {spread:7.3f}')
-            if abs(shift) > args.mean_tolerance:
+            if not args.top_mean_unbound and abs(shift) > args.mean_tolerance:
                 faults.append(f"{corner}: the top's own mean {top_mean:.3f} ns is {shift:+.3f} ns from the "
                               f'{handed[corner]:.3f} ns of the hand-off (at most {args.mean_tolerance:.2f})')
             for name, offset in zip(args.partitions, offsets):
