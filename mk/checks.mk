@@ -8,30 +8,59 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
 
 CHECKS := build/checks
 CHECK_CASES := tests/cases/checks
-CHECK_LEVELS := rudp_channel rudp_sender
 
+# Both products are checked. A product's targets and report folder end in
+# its levels' suffix (mk/levels.mk), so release 1.4 keeps checks, flat-timing
+# and build/checks, and the derivative has checks_1k, flat-timing_1k and
+# build/checks_1k. Targets of one level end in the level's name.
+check_dir = $(CHECKS)$(call level_suffix,$(1))
+PRODUCT_SUFFIXES := $(sort $(foreach top,$(TOP_LEVELS),$(call level_suffix,$(top))))
+
+.PHONY: checks checks-selftest $(addprefix checks,$(PRODUCT_SUFFIXES))
+checks: $(addprefix checks,$(PRODUCT_SUFFIXES))
+
+# Kit views. A top reads its own SRAMs and those of its partition, whose
+# netlist the flat checks link in.
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CHECK_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
-CHECK_LIBERTY_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/$(CHECK_SRAM)_slow_1p08V_125C.lib
-CHECK_LIBERTY_typical := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/$(CHECK_SRAM)_typ_1p20V_25C.lib
-CHECK_LIBERTY_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/$(CHECK_SRAM)_fast_1p32V_m55C.lib
+CELL_LIBERTY_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIBERTY_typical := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIBERTY_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typical := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CELL_PRIMITIVES := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
-SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(KIT_REF)/sg13g2_sram/verilog/$(CHECK_SRAM).v
+
+check_srams = $(sort $(SRAMS_$(1)) $(SRAMS_$(PARTITION_OF_$(1))))
+# Level, corner
+check_liberty = $(CELL_LIBERTY_$(2)) \
+  $(foreach master,$(call check_srams,$(1)),$(KIT_REF)/sg13g2_sram/lib/$(master)_$(SRAM_CORNER_$(2)).lib)
+check_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(call check_srams,$(1)),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
+check_sram_models = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach master,$(call check_srams,$(1)),$(KIT_REF)/sg13g2_sram/verilog/$(master).v)
+
+# Release 1.4's views, which the bad cases and the hand-off read too
+CHECK_LIBERTY_slow := $(call check_liberty,rudp_sender,slow)
+CHECK_LIBERTY_typical := $(call check_liberty,rudp_sender,typical)
+CHECK_LIBERTY_fast := $(call check_liberty,rudp_sender,fast)
+CHECK_LEFS := $(call check_lefs,rudp_sender)
 
 # The checks read the layouts that the flow has left and never start a
 # layout stage themselves, so make signoff runs the flow first. A missing
 # input fails the check. The routed netlist is taken once the flow has one,
 # the placed one until then. The top's folder can be another layout of it,
 # such as the ECO's (mk/eco.mk).
-CHECK_BUILD_rudp_channel := build/rudp_channel
-CHECK_BUILD_rudp_sender := build/rudp_sender
+$(foreach level,$(LEVELS),$(eval CHECK_BUILD_$(level) ?= build/$(level)))
 checked_stage = $(if $(wildcard $(CHECK_BUILD_$(1))/final.v),final,5_place)
 checked_netlist = $(CHECK_BUILD_$(1))/$(call checked_stage,$(1)).v
+
+# A top's partition views, taken from the partition level's build and named
+# after its module; level, view
+block_views = $(foreach partition,$(PARTITION_OF_$(1)),$(CHECK_BUILD_$(partition))/views/$(MODULE_$(partition)).$(2))
+
+# Constraints are named after the module; level, mode
+check_sdc = constraints/$(MODULE_$(1)).$(2).sdc
 
 # Command, log, check's name, message that the failure must show
 define expect_failure
@@ -40,60 +69,75 @@ grep -q "$(4)" $(2) || { cat $(2); echo "selftest: $(3) failed a bad case for an
 echo "selftest: $(3) fails as it should: $(4)"
 endef
 
-.PHONY: checks checks-selftest scan-shift xcheck
-
-checks: scan-shift xcheck
-
 # Scan shift through every chain
 
-SCAN_NETLISTS_rudp_channel = $(call checked_netlist,rudp_channel)
-SCAN_NETLISTS_rudp_sender = $(call checked_netlist,rudp_channel) $(call checked_netlist,rudp_sender)
-SCAN_BLOCKS_rudp_channel :=
-SCAN_BLOCKS_rudp_sender := --block-report rudp_channel=build/rudp_channel/logs/5_place.log
+# A top's chains run through its partitions, whose own chain reports give
+# their lengths; level
+scan_netlists = $(foreach level,$(PARTITION_OF_$(1)) $(1),$(call checked_netlist,$(level)))
+scan_blocks = $(foreach partition,$(PARTITION_OF_$(1)),--block-report $(MODULE_$(partition))=build/$(partition)/logs/5_place.log)
 
-# Level, netlists, chain report, block reports, work folder
+# Top module, netlists, chain report, block reports, work folder, level
+# whose kit views are read
 define scan_shift
 $(PYTHON) scripts/check_scan_shift.py prepare --top $(1) --netlist $(2) --chain-report $(3) $(4) \
-  --liberty $(CHECK_LIBERTY_slow) --models $(CELL_MODELS) --udp $(CELL_PRIMITIVES) \
-  --macro-models $(SRAM_MODELS) --work $(5) && \
+  --liberty $(call check_liberty,$(6),slow) --models $(CELL_MODELS) --udp $(CELL_PRIMITIVES) \
+  --macro-models $(call check_sram_models,$(6)) --work $(5) && \
 { $(CHECKS_NETLIST_SIM) -f $(5)/files.f --top scan_shift_tb > $(5)/sim.log 2>&1; \
   $(PYTHON) scripts/check_scan_shift.py judge --work $(5) --log $(5)/sim.log --status $$?; }
 endef
 
+# Level, work folder
+scan_shift_level = $(call scan_shift,$(MODULE_$(1)),$(call scan_netlists,$(1)),build/$(1)/logs/5_place.log,$(call scan_blocks,$(1)),$(2),$(1))
+
 define scan_rules
-.PHONY: scan-shift-$(1)
-scan-shift: scan-shift-$(1)
+.PHONY: scan-shift$(2) scan-shift-$(1)
+checks$(2): scan-shift$(2)
+scan-shift$(2): scan-shift-$(1)
 scan-shift-$(1):
-	@mkdir -p $(CHECKS)/scan_$(1)
-	@echo "scan shift of $$(SCAN_NETLISTS_$(1))"
-	@$$(call scan_shift,$(1),$$(SCAN_NETLISTS_$(1)),build/$(1)/logs/5_place.log,$$(SCAN_BLOCKS_$(1)),$(CHECKS)/scan_$(1))
+	@mkdir -p $$(call check_dir,$(1))/scan_$(1)
+	@echo "scan shift of $$(call scan_netlists,$(1))"
+	@$$(call scan_shift_level,$(1),$$(call check_dir,$(1))/scan_$(1))
 endef
 
-$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level),$(call level_suffix,$(level)))))
 
-# Unknown control outputs after the shortest reset, on RTL in four states
+# Unknown control outputs after the shortest reset, on RTL in four states.
+# The product's defines reach the RTL, and the run must show the words of
+# the retransmit buffer's SRAM that the partition's design description lists.
 
 XCHECK_RTL := rtl/rudp_pkg.sv $(filter-out rtl/rudp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-XCHECK_KIT = $(SRAM_MODELS) $(CELL_PRIMITIVES) $(CELL_MODELS)
+xcheck_kit = $(call check_sram_models,$(1)) $(CELL_PRIMITIVES) $(CELL_MODELS)
+retx_words = $(patsubst RM_IHPSG13_2P_%x32_c2_bm_bist,%,$(SRAMS_$(PARTITION_OF_$(1))))
 
-# Extra files and defines, log
+# Top level, extra files and defines, log
 define xcheck_run
-{ $(CHECKS_RTL_SIM) $(XCHECK_RTL) $(XCHECK_KIT) $(1) $(CHECK_CASES)/xcheck_tb.sv --top xcheck_tb > $(2) 2>&1; \
-  status=$$?; grep '^xcheck\|XCHECK' $(2); test $$status -eq 0 && grep -qx 'XCHECK PASS' $(2); }
+{ $(CHECKS_RTL_SIM) $(call CHECKS_SIM_DEFINES,$(DEFINES_$(1))) $(XCHECK_RTL) $(call xcheck_kit,$(1)) $(2) \
+  $(CHECK_CASES)/xcheck_tb.sv --top xcheck_tb > $(3) 2>&1; \
+  status=$$?; grep '^xcheck\|XCHECK' $(3); test $$status -eq 0 && grep -qx 'XCHECK PASS' $(3) && \
+  { grep -qx 'xcheck: retransmit SRAM words $(call retx_words,$(1))' $(3) || \
+    { echo "FAIL: the retransmit buffer's SRAMs are not the $(call retx_words,$(1))-word ones of $(PARTITION_OF_$(1))"; false; }; }; }
 endef
 
-xcheck:
-	@mkdir -p $(CHECKS)/xcheck
-	@$(call xcheck_run,,$(CHECKS)/xcheck/sim.log) || { echo "xcheck: FAIL ($(CHECKS)/xcheck/sim.log)"; exit 1; }
-	@echo "xcheck: PASS"
+define xcheck_rules
+.PHONY: xcheck$(2)
+checks$(2): xcheck$(2)
+xcheck$(2):
+	@mkdir -p $$(call check_dir,$(1))/xcheck
+	@$$(call xcheck_run,$(1),,$$(call check_dir,$(1))/xcheck/sim.log) || \
+	  { echo "xcheck$(2): FAIL ($$(call check_dir,$(1))/xcheck/sim.log)"; exit 1; }
+	@echo "xcheck$(2): PASS"
+endef
+
+$(foreach top,$(TOP_LEVELS),$(eval $(call xcheck_rules,$(top),$(call level_suffix,$(top)))))
 
 # Flat timing of the top with the four partitions linked in
 
-FLAT := $(CHECKS)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow typical fast
-# Twelve sessions run side by side
+# Twelve sessions of a product run side by side
 FLAT_THREADS ?= 1
+flat_dir = $(call check_dir,$(1))/flat
+FLAT := $(call flat_dir,rudp_sender)
 
 # The buses are planned for functional timing. Scan shift holds every
 # functional input of a register off, so most bus segments have no path there.
@@ -105,65 +149,65 @@ FLAT_PORTS_shift :=
 FLAT_SCAN_ENABLE_func :=
 FLAT_SCAN_ENABLE_shift := scan_en
 SCAN_PINS := SCE SCD
-CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(KIT_REF)/sg13g2_sram/lef/$(CHECK_SRAM).lef
-CHANNEL_LEF := build/rudp_channel/views/rudp_channel.lef
-CHANNEL_LIB := build/rudp_channel/views/rudp_channel.slow.lib
 
 # The sign-off run's extracted SPEF of a level at a corner, once the level is
 # routed. A run of some groups alone names its own folder here.
-SIGNOFF_OUT_rudp_channel ?= build/signoff/rudp_channel
-SIGNOFF_OUT_rudp_sender ?= build/signoff/rudp_sender
+$(foreach level,$(LEVELS),$(eval SIGNOFF_OUT_$(level) ?= build/signoff/$(level)))
 # Sign-off names its typical corner typ_*.
 signoff_corner = $(if $(filter typical,$(1)),typ,$(1))
 extracted_spef = $(if $(wildcard $(CHECK_BUILD_$(1))/final.v),$(firstword $(wildcard $(SIGNOFF_OUT_$(1))/parasitics/$(call signoff_corner,$(2))_*.spef)))
-flat_spef = $(or $(call extracted_spef,$(1),$(2)),$(FLAT)/$(1).estimated.spef)
-flat_parasitics = $(if $(call extracted_spef,rudp_channel,$(1)),$(if $(call extracted_spef,rudp_sender,$(1)),extracted,mixed),$(if $(call extracted_spef,rudp_sender,$(1)),mixed,estimated))
-flat_tree = $(if $(and $(wildcard $(CHECK_BUILD_rudp_channel)/final.v),$(wildcard $(CHECK_BUILD_rudp_sender)/final.v)),1,0)
-flat_stage = $(if $(filter 1,$(flat_tree)),routed,placed)
 
-# Level, extra LEFs, extra Liberty
+# Level, corner, folder of the product's flat reports
+flat_spef = $(or $(call extracted_spef,$(1),$(2)),$(3)/$(MODULE_$(1)).estimated.spef)
+
+# Top level, partition level, then a corner
+flat_parasitics = $(if $(call extracted_spef,$(2),$(3)),$(if $(call extracted_spef,$(1),$(3)),extracted,mixed),$(if $(call extracted_spef,$(1),$(3)),mixed,estimated))
+flat_tree = $(if $(and $(wildcard $(CHECK_BUILD_$(2))/final.v),$(wildcard $(CHECK_BUILD_$(1))/final.v)),1,0)
+flat_stage = $(if $(filter 1,$(call flat_tree,$(1),$(2))),routed,placed)
+
+# Level, folder
 define flat_layout
-env THREADS=$(FLAT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(CHECK_LEFS) $(2)" \
-  LIBS="$(CHECK_LIBERTY_slow) $(3)" DEF=$(CHECK_BUILD_$(1))/$(call checked_stage,$(1)).def \
-  REPORT=$(FLAT)/$(1).layout.rpt \
-  SPEF_OUT=$(if $(call extracted_spef,$(1),slow),,$(FLAT)/$(1).estimated.spef) \
-  $(CHECKS_TIMER) scripts/flat_timing_layout.tcl > $(FLAT)/$(1).layout.log 2>&1 \
-  || { tail -n 20 $(FLAT)/$(1).layout.log; echo "flat timing: the layout of $(1) was not read"; exit 1; }
+env THREADS=$(FLAT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(call check_lefs,$(1)) $(call block_views,$(1),lef)" \
+  LIBS="$(call check_liberty,$(1),slow) $(call block_views,$(1),slow.lib)" DEF=$(CHECK_BUILD_$(1))/$(call checked_stage,$(1)).def \
+  REPORT=$(2)/$(MODULE_$(1)).layout.rpt \
+  SPEF_OUT=$(if $(call extracted_spef,$(1),slow),,$(2)/$(MODULE_$(1)).estimated.spef) \
+  $(CHECKS_TIMER) scripts/flat_timing_layout.tcl > $(2)/$(MODULE_$(1)).layout.log 2>&1 \
+  || { tail -n 20 $(2)/$(MODULE_$(1)).layout.log; echo "flat timing: the layout of $(1) was not read"; false; }
 endef
 
-# Mode, corner
+# Top level, partition level, mode, corner
 define flat_session
-env THREADS=$(FLAT_THREADS) LIBS="$(CHECK_LIBERTY_$(2))" TOP=rudp_sender \
-  NETLISTS="$(call checked_netlist,rudp_channel) $(call checked_netlist,rudp_sender)" \
-  SDC=constraints/rudp_sender.$(1).sdc TREE=$(flat_tree) STAGE=$(flat_stage) MODE=$(1) CORNER=$(2) \
-  PARASITICS=$(call flat_parasitics,$(2)) SPEF=$(call flat_spef,rudp_sender,$(2)) \
-  BLOCK_SPEFS="rudp_channel $(call flat_spef,rudp_channel,$(2))" BUSES=$(FLAT_BUSES_$(1)) PORTS=$(FLAT_PORTS_$(1)) \
-  SCAN_ENABLE=$(FLAT_SCAN_ENABLE_$(1)) SCAN_PINS="$(SCAN_PINS)" \
-  TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(FLAT)/$(1)_$(2).rpt \
-  $(CHECKS_TIMER) scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1
+env THREADS=$(FLAT_THREADS) LIBS="$(call check_liberty,$(1),$(4))" TOP=$(MODULE_$(1)) \
+  NETLISTS="$(call checked_netlist,$(2)) $(call checked_netlist,$(1))" \
+  SDC=$(call check_sdc,$(1),$(3)) TREE=$(call flat_tree,$(1),$(2)) STAGE=$(call flat_stage,$(1),$(2)) MODE=$(3) CORNER=$(4) \
+  PARASITICS=$(call flat_parasitics,$(1),$(2),$(4)) SPEF=$(call flat_spef,$(1),$(4),$(call flat_dir,$(1))) \
+  BLOCK_SPEFS="$(MODULE_$(2)) $(call flat_spef,$(2),$(4),$(call flat_dir,$(1)))" BUSES=$(FLAT_BUSES_$(3)) PORTS=$(FLAT_PORTS_$(3)) \
+  SCAN_ENABLE=$(FLAT_SCAN_ENABLE_$(3)) SCAN_PINS="$(SCAN_PINS)" \
+  TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(call flat_dir,$(1))/$(3)_$(4).rpt \
+  $(CHECKS_TIMER) scripts/flat_timing.tcl > $(call flat_dir,$(1))/$(3)_$(4).log 2>&1
 endef
 
-# The partition alone, for its own clock arrival; corner
+# The partition alone, for its own clock arrival; top level, partition level, corner
 define channel_clocks
-env THREADS=$(FLAT_THREADS) LIBS="$(CHECK_LIBERTY_$(1))" TOP=rudp_channel \
-  NETLISTS="$(call checked_netlist,rudp_channel)" SDC=constraints/rudp_channel.func.sdc \
-  TREE=$(flat_tree) STAGE=$(flat_stage) MODE=func CORNER=$(1) \
-  PARASITICS=$(call flat_parasitics,$(1)) SPEF=$(call flat_spef,rudp_channel,$(1)) BLOCK_SPEFS= BUSES= \
+env THREADS=$(FLAT_THREADS) LIBS="$(call check_liberty,$(2),$(3))" TOP=$(MODULE_$(2)) \
+  NETLISTS="$(call checked_netlist,$(2))" SDC=$(call check_sdc,$(2),func) \
+  TREE=$(call flat_tree,$(1),$(2)) STAGE=$(call flat_stage,$(1),$(2)) MODE=func CORNER=$(3) \
+  PARASITICS=$(call flat_parasitics,$(1),$(2),$(3)) SPEF=$(call flat_spef,$(2),$(3),$(call flat_dir,$(1))) BLOCK_SPEFS= BUSES= \
   PORTS=$(FLAT_PORTS_func) SCAN_ENABLE= SCAN_PINS= \
-  TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=1 REPORT=$(FLAT)/rudp_channel_$(1).rpt \
-  $(CHECKS_TIMER) scripts/flat_timing.tcl > $(FLAT)/rudp_channel_$(1).log 2>&1
+  TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=1 REPORT=$(call flat_dir,$(1))/$(MODULE_$(2))_$(3).rpt \
+  $(CHECKS_TIMER) scripts/flat_timing.tcl > $(call flat_dir,$(1))/$(MODULE_$(2))_$(3).log 2>&1
 endef
 
-# The partition alone in scan shift, for the scan enable from its own pin; corner
+# The partition alone in scan shift, for the scan enable from its own pin;
+# top level, partition level, corner
 define channel_shift
-env THREADS=$(FLAT_THREADS) LIBS="$(CHECK_LIBERTY_$(1))" TOP=rudp_channel \
-  NETLISTS="$(call checked_netlist,rudp_channel)" SDC=constraints/rudp_channel.shift.sdc \
-  TREE=$(flat_tree) STAGE=$(flat_stage) MODE=shift CORNER=$(1) \
-  PARASITICS=$(call flat_parasitics,$(1)) SPEF=$(call flat_spef,rudp_channel,$(1)) BLOCK_SPEFS= BUSES= PORTS= \
+env THREADS=$(FLAT_THREADS) LIBS="$(call check_liberty,$(2),$(3))" TOP=$(MODULE_$(2)) \
+  NETLISTS="$(call checked_netlist,$(2))" SDC=$(call check_sdc,$(2),shift) \
+  TREE=$(call flat_tree,$(1),$(2)) STAGE=$(call flat_stage,$(1),$(2)) MODE=shift CORNER=$(3) \
+  PARASITICS=$(call flat_parasitics,$(1),$(2),$(3)) SPEF=$(call flat_spef,$(2),$(3),$(call flat_dir,$(1))) BLOCK_SPEFS= BUSES= PORTS= \
   SCAN_ENABLE=$(FLAT_SCAN_ENABLE_shift) SCAN_PINS="$(SCAN_PINS)" \
-  TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(FLAT)/rudp_channel_shift_$(1).rpt \
-  $(CHECKS_TIMER) scripts/flat_timing.tcl > $(FLAT)/rudp_channel_shift_$(1).log 2>&1
+  TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(call flat_dir,$(1))/$(MODULE_$(2))_shift_$(3).rpt \
+  $(CHECKS_TIMER) scripts/flat_timing.tcl > $(call flat_dir,$(1))/$(MODULE_$(2))_shift_$(3).log 2>&1
 endef
 
 # Case's SDC, buses, report, port groups
@@ -182,49 +226,62 @@ env THREADS=2 LIBS="$(CHECK_LIBERTY_slow)" TOP=scan_top \
   TIE_CELLS='sg13g2_tie*' MACRO_CELLS='RM_*' CLOCKS_ONLY=0 REPORT=$(2) $(CHECKS_TIMER) scripts/flat_timing.tcl
 endef
 
-.PHONY: flat-timing
-checks: flat-timing
-flat-timing:
-	@mkdir -p $(FLAT)
-	@rm -f $(FLAT)/*.rpt $(FLAT)/*.spef
-	@$(call flat_layout,rudp_channel,,)
-	@$(call flat_layout,rudp_sender,$(CHANNEL_LEF),$(CHANNEL_LIB))
+# Top level, partition level, suffix, folder
+define flat_rules
+.PHONY: flat-timing$(3)
+checks$(3): flat-timing$(3)
+flat-timing$(3):
+	@mkdir -p $(4)
+	@rm -f $(4)/*.rpt $(4)/*.spef
+	@$$(call flat_layout,$(2),$(4))
+	@$$(call flat_layout,$(1),$(4))
 	@pids=""; \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),{ $(call flat_session,$(mode),$(corner)); } & pids="$$pids $$!";)) \
-	$(foreach corner,$(FLAT_CORNERS),{ $(call channel_clocks,$(corner)); } & pids="$$pids $$!";) \
-	$(foreach corner,$(FLAT_CORNERS),{ $(call channel_shift,$(corner)); } & pids="$$pids $$!";) \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	{ cat $(FLAT)/rudp_channel.layout.rpt $(FLAT)/rudp_sender.layout.rpt; \
-	  for report in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).rpt)) \
-	    $(foreach corner,$(FLAT_CORNERS),$(FLAT)/rudp_channel_$(corner).rpt $(FLAT)/rudp_channel_shift_$(corner).rpt); do \
-	    test -f $$report || { echo "FAIL: $$report was not written"; continue; }; \
-	    grep -h '^FAIL\|^flat timing\|^timing of\|^clocks of' $$report; done; \
-	  test -f $(FLAT)/func_slow.rpt && sed -n '/^bus /,/^$$/p' $(FLAT)/func_slow.rpt; \
-	  $(PYTHON) scripts/scan_enable.py $(foreach corner,$(FLAT_CORNERS),$(FLAT)/shift_$(corner).rpt) \
-	    $(foreach corner,$(FLAT_CORNERS),$(FLAT)/rudp_channel_shift_$(corner).rpt) \
-	    || echo "FAIL: the scan enable lines were not all read"; } | tee $(FLAT)/summary.txt; \
-	if [ $$failed -ne 0 ] || grep -q '^FAIL' $(FLAT)/summary.txt; then \
-	  echo "flat-timing: FAIL (reports in $(FLAT))"; exit 1; fi; \
-	echo "flat-timing: PASS (reports in $(FLAT))"
+	$$(foreach mode,$$(FLAT_MODES),$$(foreach corner,$$(FLAT_CORNERS),{ $$(call flat_session,$(1),$(2),$$(mode),$$(corner)); } & pids="$$$$pids $$$$!";)) \
+	$$(foreach corner,$$(FLAT_CORNERS),{ $$(call channel_clocks,$(1),$(2),$$(corner)); } & pids="$$$$pids $$$$!";) \
+	$$(foreach corner,$$(FLAT_CORNERS),{ $$(call channel_shift,$(1),$(2),$$(corner)); } & pids="$$$$pids $$$$!";) \
+	failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
+	{ cat $(4)/$(MODULE_$(2)).layout.rpt $(4)/$(MODULE_$(1)).layout.rpt; \
+	  for report in $$(foreach mode,$$(FLAT_MODES),$$(foreach corner,$$(FLAT_CORNERS),$(4)/$$(mode)_$$(corner).rpt)) \
+	    $$(foreach corner,$$(FLAT_CORNERS),$(4)/$(MODULE_$(2))_$$(corner).rpt $(4)/$(MODULE_$(2))_shift_$$(corner).rpt); do \
+	    test -f $$$$report || { echo "FAIL: $$$$report was not written"; continue; }; \
+	    grep -h '^FAIL\|^flat timing\|^timing of\|^clocks of' $$$$report; done; \
+	  test -f $(4)/func_slow.rpt && sed -n '/^bus /,/^$$$$/p' $(4)/func_slow.rpt; \
+	  $$(PYTHON) scripts/scan_enable.py $$(foreach corner,$$(FLAT_CORNERS),$(4)/shift_$$(corner).rpt) \
+	    $$(foreach corner,$$(FLAT_CORNERS),$(4)/$(MODULE_$(2))_shift_$$(corner).rpt) \
+	    || echo "FAIL: the scan enable lines were not all read"; } | tee $(4)/summary.txt; \
+	if [ $$$$failed -ne 0 ] || grep -q '^FAIL' $(4)/summary.txt; then \
+	  echo "flat-timing$(3): FAIL (reports in $(4))"; exit 1; fi; \
+	echo "flat-timing$(3): PASS (reports in $(4))"
+endef
+
+$(foreach top,$(TOP_LEVELS),$(eval $(call flat_rules,$(top),$(PARTITION_OF_$(top)),$(call level_suffix,$(top)),$(call flat_dir,$(top)))))
 
 # Clock balance of the flat design: each partition's registers within 0.10 ns
-# of the top's own mean at every corner, all clk registers within 0.40 ns at
-# the slow corner, and the top's own mean within 0.05 ns of release 1.3's
-# hand-off (run release-8), which the chip balances to
+# of the top's own mean at every corner and all clk registers within 0.40 ns
+# at the slow corner. Release 1.4's own top mean must stay within 0.05 ns of
+# release 1.3's hand-off (run release-8), which the chip balances to. The
+# derivative's is a figure of its own hand-off, reported and not bound.
 
-CLOCK_BALANCE = $(PYTHON) scripts/check_clock_balance.py --top rudp_sender \
-  --partitions u_channel0 u_channel1 u_channel2 u_channel3 \
-  --top-mean slow=2.365 --top-mean typical=1.459 --top-mean fast=0.942 \
-  --mean-tolerance 0.05 --offset-limit 0.10 --spread-limit 0.40
+CLOCK_BALANCE_MEAN_rudp_sender := --top-mean slow=2.365 --top-mean typical=1.459 --top-mean fast=0.942 --mean-tolerance 0.05
+CLOCK_BALANCE_MEAN_rudp_sender_1k := --top-mean-unbound
+CLOCK_BALANCE_BOUNDS := --partitions u_channel0 u_channel1 u_channel2 u_channel3 --offset-limit 0.10 --spread-limit 0.40
+clock_balance = $(PYTHON) scripts/check_clock_balance.py --top $(MODULE_$(1)) $(CLOCK_BALANCE_BOUNDS) $(CLOCK_BALANCE_MEAN_$(1))
+CLOCK_BALANCE = $(call clock_balance,rudp_sender)
 CLOCK_BALANCE_CASES := $(CHECK_CASES)/clock_balance
 clock_balance_reports = $(foreach corner,slow typical fast,--report $(corner)=$(1)_$(corner).rpt)
 
-.PHONY: clock-balance clock-balance-selftest
-checks: clock-balance
-clock-balance: flat-timing
-	@$(CLOCK_BALANCE) $(call clock_balance_reports,$(FLAT)/func) > $(CHECKS)/clock_balance.txt; \
-	status=$$?; cat $(CHECKS)/clock_balance.txt; exit $$status
+# Top level, suffix
+define clock_balance_rules
+.PHONY: clock-balance$(2)
+checks$(2): clock-balance$(2)
+clock-balance$(2): flat-timing$(2)
+	@$$(call clock_balance,$(1)) $$(call clock_balance_reports,$$(call flat_dir,$(1))/func) > $$(call check_dir,$(1))/clock_balance.txt; \
+	status=$$$$?; cat $$(call check_dir,$(1))/clock_balance.txt; exit $$$$status
+endef
 
+$(foreach top,$(TOP_LEVELS),$(eval $(call clock_balance_rules,$(top),$(call level_suffix,$(top)))))
+
+.PHONY: clock-balance-selftest
 checks-selftest: clock-balance-selftest
 clock-balance-selftest:
 	@mkdir -p $(CHECKS)/selftest
@@ -235,51 +292,72 @@ clock-balance-selftest:
 	@$(call expect_failure,$(CLOCK_BALANCE) $(call clock_balance_reports,$(CLOCK_BALANCE_CASES)/release_1_3),$(CHECKS)/selftest/clock_balance_spread.log,clock balance,slow: clk registers spread over 0.507 ns)
 	@$(call expect_failure,$(CLOCK_BALANCE) $(call clock_balance_reports,$(CLOCK_BALANCE_CASES)/moved),$(CHECKS)/selftest/clock_balance_moved.log,clock balance,fast: the top's own mean)
 	@$(call expect_failure,$(CLOCK_BALANCE) $(call clock_balance_reports,$(CLOCK_BALANCE_CASES)/missing),$(CHECKS)/selftest/clock_balance_missing.log,clock balance,no clk register row of u_channel3)
+	@$(call clock_balance,rudp_sender_1k) $(call clock_balance_reports,$(CLOCK_BALANCE_CASES)/moved) > $(CHECKS)/selftest/clock_balance_unbound.log 2>&1 \
+	  && grep -q "^fast .* unbound" $(CHECKS)/selftest/clock_balance_unbound.log \
+	  || { cat $(CHECKS)/selftest/clock_balance_unbound.log; echo "selftest: the unbound top mean failed a moved top or was not reported"; exit 1; }
+	@echo "selftest: clock balance reports a moved top mean without a bound"
+	@$(call expect_failure,$(call clock_balance,rudp_sender_1k) $(call clock_balance_reports,$(CLOCK_BALANCE_CASES)/release_1_3),$(CHECKS)/selftest/clock_balance_unbound_offset.log,clock balance,slow: u_channel1 registers -0.159 ns)
+	@$(call expect_failure,$(call clock_balance,rudp_sender_1k) --top-mean slow=2.365 $(call clock_balance_reports,$(CLOCK_BALANCE_CASES)/balanced),$(CHECKS)/selftest/clock_balance_both.log,clock balance,takes either --top-mean with --mean-tolerance or --top-mean-unbound)
+	@$(call expect_failure,$(PYTHON) scripts/check_clock_balance.py --top rudp_sender $(CLOCK_BALANCE_BOUNDS) $(call clock_balance_reports,$(CLOCK_BALANCE_CASES)/balanced),$(CHECKS)/selftest/clock_balance_neither.log,clock balance,takes either --top-mean with --mean-tolerance or --top-mean-unbound)
 
 # Clock arrival from the clk port to each partition's registers and to the
 # top's gated groups, on the flat netlists with sign-off's parasitics, one
 # report per corner for the run records
 
-.PHONY: clock-trace
-clock-trace:
-	@mkdir -p $(CHECKS)/clock_trace
-	@$(foreach corner,$(FLAT_CORNERS),env THREADS=$(FLAT_THREADS) LIBS="$(CHECK_LIBERTY_$(corner))" TOP=rudp_sender \
-	  NETLISTS="$(call checked_netlist,rudp_channel) $(call checked_netlist,rudp_sender)" \
-	  SDC=constraints/rudp_sender.func.sdc SPEF=$(call extracted_spef,rudp_sender,$(corner)) \
-	  BLOCK_SPEFS="rudp_channel $(call extracted_spef,rudp_channel,$(corner))" CORNER=$(corner) \
-	  REPORT=$(CHECKS)/clock_trace/$(corner).rpt $(CHECKS_TIMER) scripts/clock_trace.tcl \
-	  > $(CHECKS)/clock_trace/$(corner).log 2>&1 || { tail -n 5 $(CHECKS)/clock_trace/$(corner).log; exit 1; }; )
-	@head -n 9 $(foreach corner,$(FLAT_CORNERS),$(CHECKS)/clock_trace/$(corner).rpt)
+# Top level, partition level, suffix
+define clock_trace_rules
+.PHONY: clock-trace$(3)
+clock-trace$(3):
+	@mkdir -p $$(call check_dir,$(1))/clock_trace
+	@$$(foreach corner,$$(FLAT_CORNERS),env THREADS=$$(FLAT_THREADS) LIBS="$$(call check_liberty,$(1),$$(corner))" TOP=$(MODULE_$(1)) \
+	  NETLISTS="$$(call checked_netlist,$(2)) $$(call checked_netlist,$(1))" \
+	  SDC=$$(call check_sdc,$(1),func) SPEF=$$(call extracted_spef,$(1),$$(corner)) \
+	  BLOCK_SPEFS="$(MODULE_$(2)) $$(call extracted_spef,$(2),$$(corner))" CORNER=$$(corner) \
+	  REPORT=$$(call check_dir,$(1))/clock_trace/$$(corner).rpt $$(CHECKS_TIMER) scripts/clock_trace.tcl \
+	  > $$(call check_dir,$(1))/clock_trace/$$(corner).log 2>&1 || { tail -n 5 $$(call check_dir,$(1))/clock_trace/$$(corner).log; exit 1; }; )
+	@head -n 9 $$(foreach corner,$$(FLAT_CORNERS),$$(call check_dir,$(1))/clock_trace/$$(corner).rpt)
+endef
+
+$(foreach top,$(TOP_LEVELS),$(eval $(call clock_trace_rules,$(top),$(PARTITION_OF_$(top)),$(call level_suffix,$(top)))))
 
 # TopMetal2 spacing of the top, on its power grid until the final DEF exists
 
-TM2_DEF = $(if $(wildcard $(CHECK_BUILD_rudp_sender)/final.def),$(CHECK_BUILD_rudp_sender)/final.def,$(CHECK_BUILD_rudp_sender)/4_pdn.def)
+tm2_def = $(if $(wildcard $(CHECK_BUILD_$(1))/final.def),$(CHECK_BUILD_$(1))/final.def,$(CHECK_BUILD_$(1))/4_pdn.def)
 
-.PHONY: tm2-spacing
-checks: tm2-spacing
-tm2-spacing:
-	@$(PYTHON) scripts/check_tm2_spacing.py $(TM2_DEF) --lef $(CHECK_LEFS) $(CHANNEL_LEF)
+tm2_spacing = $(PYTHON) scripts/check_tm2_spacing.py $(call tm2_def,$(1)) --lef $(call check_lefs,$(1)) $(call block_views,$(1),lef)
+
+# Top level, suffix
+define tm2_rules
+.PHONY: tm2-spacing$(2)
+checks$(2): tm2-spacing$(2)
+tm2-spacing$(2):
+	@$$(call tm2_spacing,$(1))
+endef
+
+$(foreach top,$(TOP_LEVELS),$(eval $(call tm2_rules,$(top),$(call level_suffix,$(top)))))
 
 # Clock slew against the SDCs' clock path limits, at every level, mode and corner
 
 CLOCK_SLEW_CORNERS := slow typical fast
-CLOCK_SLEW_VIEWS_rudp_channel :=
-CLOCK_SLEW_VIEWS_rudp_sender = build/rudp_channel/views/rudp_channel.$(1).lib
+# A top's Liberty at a corner holds its partition's view; level, corner
+level_liberty = "$(2)=$(call check_liberty,$(1),$(2)) $(call block_views,$(1),$(2).lib)"
+
+clock_slew = $(PYTHON) scripts/check_clock_slew.py --top $(MODULE_$(1)) \
+  --sdc func=$(call check_sdc,$(1),func) shift=$(call check_sdc,$(1),shift) \
+  --netlist $(call checked_netlist,$(1)) --tree $(if $(wildcard $(CHECK_BUILD_$(1))/final.v),1,0) \
+  --liberty $(foreach corner,$(CLOCK_SLEW_CORNERS),$(call level_liberty,$(1),$(corner))) \
+  --spef $(foreach corner,$(CLOCK_SLEW_CORNERS),$(if $(call extracted_spef,$(1),$(corner)),$(corner)=$(call extracted_spef,$(1),$(corner)))) \
+  --timer "$(CHECKS_TIMER)" --threads $(FLAT_THREADS) --work $(call check_dir,$(1))/clock_slew
 
 define clock_slew_rules
-.PHONY: clock-slew-$(1)
-clock-slew: clock-slew-$(1)
+.PHONY: clock-slew$(2) clock-slew-$(1)
+checks$(2): clock-slew$(2)
+clock-slew$(2): clock-slew-$(1)
 clock-slew-$(1):
-	@$(PYTHON) scripts/check_clock_slew.py --top $(1) \
-	  --sdc func=constraints/$(1).func.sdc shift=constraints/$(1).shift.sdc \
-	  --netlist $$(call checked_netlist,$(1)) --tree $$(if $$(wildcard $$(CHECK_BUILD_$(1))/final.v),1,0) \
-	  --liberty $$(foreach corner,$(CLOCK_SLEW_CORNERS),"$$(corner)=$$(CHECK_LIBERTY_$$(corner)) $$(call CLOCK_SLEW_VIEWS_$(1),$$(corner))") \
-	  --spef $$(foreach corner,$(CLOCK_SLEW_CORNERS),$$(if $$(call extracted_spef,$(1),$$(corner)),$$(corner)=$$(call extracted_spef,$(1),$$(corner)))) \
-	  --timer "$(CHECKS_TIMER)" --threads $(FLAT_THREADS) --work $(CHECKS)/clock_slew
+	@$$(call clock_slew,$(1))
 endef
 
-.PHONY: clock-slew
-checks: clock-slew
+$(foreach level,$(LEVELS),$(eval $(call clock_slew_rules,$(level),$(call level_suffix,$(level)))))
 
 # Worst transition on scan_en's tree in scan shift, at every corner, against
 # the SDC's data limit. Sign-off's extraction of a corner is read where the
@@ -288,20 +366,21 @@ checks: clock-slew
 SCAN_SLEW_CORNERS := slow typical fast
 scan_slew_spef = $(or $(call extracted_spef,$(1),$(2)),$(CHECK_BUILD_$(1))/final.spef)
 
+scan_enable_slew = $(PYTHON) scripts/check_scan_enable_slew.py --top $(MODULE_$(1)) --sdc $(call check_sdc,$(1),shift) \
+  --netlist $(CHECK_BUILD_$(1))/final.v \
+  --liberty $(foreach corner,$(SCAN_SLEW_CORNERS),$(call level_liberty,$(1),$(corner))) \
+  --spef $(foreach corner,$(SCAN_SLEW_CORNERS),$(corner)=$(call scan_slew_spef,$(1),$(corner))) \
+  --timer "$(CHECKS_TIMER)" --threads $(FLAT_THREADS) --work $(call check_dir,$(1))/scan_enable_slew
+
 define scan_enable_slew_rules
-.PHONY: scan-enable-slew-$(1)
-scan-enable-slew: scan-enable-slew-$(1)
+.PHONY: scan-enable-slew$(2) scan-enable-slew-$(1)
+checks$(2): scan-enable-slew$(2)
+scan-enable-slew$(2): scan-enable-slew-$(1)
 scan-enable-slew-$(1):
-	@$(PYTHON) scripts/check_scan_enable_slew.py --top $(1) --sdc constraints/$(1).shift.sdc \
-	  --netlist $$(CHECK_BUILD_$(1))/final.v \
-	  --liberty $$(foreach corner,$(SCAN_SLEW_CORNERS),"$$(corner)=$$(CHECK_LIBERTY_$$(corner)) $$(call CLOCK_SLEW_VIEWS_$(1),$$(corner))") \
-	  --spef $$(foreach corner,$(SCAN_SLEW_CORNERS),$$(corner)=$$(call scan_slew_spef,$(1),$$(corner))) \
-	  --timer "$(CHECKS_TIMER)" --threads $(FLAT_THREADS) --work $(CHECKS)/scan_enable_slew
+	@$$(call scan_enable_slew,$(1))
 endef
 
-.PHONY: scan-enable-slew
-checks: scan-enable-slew
-$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_enable_slew_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call scan_enable_slew_rules,$(level),$(call level_suffix,$(level)))))
 
 # Floorplan and scan targets of every placed level, the tops' unit regions too
 checks: $(foreach level,$(LEVELS),check-floorplan-$(level))
@@ -312,39 +391,59 @@ checks: check-pins
 # Other nets' Metal2 over the spare and revision pins of each routed level
 
 SPARE_ACCESS_CASES := tests/cases/spare_access
-SPARE_ACCESS_LEFS_rudp_channel = $(CHECK_LEFS)
-SPARE_ACCESS_LEFS_rudp_sender = $(CHECK_LEFS) $(CHANNEL_LEF)
+
+spare_access = $(PYTHON) scripts/check_spare_access.py $(CHECK_BUILD_$(1))/final.def --level $(1) \
+  --settings flow/settings/$(1).tcl --lef $(call check_lefs,$(1)) $(call block_views,$(1),lef)
 
 define spare_access_rules
-.PHONY: spare-access-$(1)
-spare-access: spare-access-$(1)
+.PHONY: spare-access$(2) spare-access-$(1)
+checks$(2): spare-access$(2)
+spare-access$(2): spare-access-$(1)
 spare-access-$(1):
-	@$(PYTHON) scripts/check_spare_access.py $(CHECK_BUILD_$(1))/final.def --level $(1) \
-	  --settings flow/settings/$(1).tcl --lef $$(SPARE_ACCESS_LEFS_$(1))
+	@$$(call spare_access,$(1))
 endef
 
-.PHONY: spare-access
-checks: spare-access
-$(foreach level,$(CHECK_LEVELS),$(eval $(call spare_access_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call spare_access_rules,$(level),$(call level_suffix,$(level)))))
 
 # Case of the spare access check, whose settings name the top's revision unit
 spare_access_case = $(PYTHON) scripts/check_spare_access.py $(SPARE_ACCESS_CASES)/$(1).def \
   --settings $(SPARE_ACCESS_CASES)/settings.tcl --lef $(CHECK_LEFS)
 
-$(foreach level,$(CHECK_LEVELS),$(eval $(call clock_slew_rules,$(level))))
+# A derivative level that is only floorplanned: every check that reads a
+# level's build must fail on it rather than pass or fall back to release
+# 1.4's files, and the derivative's xcheck must fail without its defines
+
+UNBUILT_LEVEL := $(CHECK_CASES)/unbuilt_level
+UNBUILT_WORK := $(CHECKS)/selftest/unbuilt
+
+.PHONY: unbuilt-level-selftest
+checks-selftest: unbuilt-level-selftest
+unbuilt-level-selftest: CHECK_BUILD_rudp_channel_1k := $(UNBUILT_LEVEL)
+unbuilt-level-selftest: CHECK_BUILD_rudp_sender_1k := $(UNBUILT_LEVEL)
+unbuilt-level-selftest: CHECKS := $(UNBUILT_WORK)
+unbuilt-level-selftest: DEFINES_rudp_sender_1k :=
+unbuilt-level-selftest:
+	@mkdir -p $(UNBUILT_WORK)/scan
+	@$(call expect_failure,$(call scan_shift_level,rudp_channel_1k,$(UNBUILT_WORK)/scan),$(UNBUILT_WORK)/scan_shift.log,scan shift,cannot read netlist $(UNBUILT_LEVEL)/5_place.v)
+	@$(call expect_failure,$(call flat_layout,rudp_channel_1k,$(UNBUILT_WORK)),$(UNBUILT_WORK)/flat_layout.log,flat timing,the layout of rudp_channel_1k was not read)
+	@$(call expect_failure,$(call clock_slew,rudp_channel_1k),$(UNBUILT_WORK)/clock_slew.log,clock slew,clock slew of rudp_channel func slow did not run)
+	@$(call expect_failure,$(call scan_enable_slew,rudp_sender_1k),$(UNBUILT_WORK)/scan_enable_slew.log,scan enable slew,scan_en slew of rudp_sender at slow was not measured)
+	@$(call expect_failure,$(call spare_access,rudp_channel_1k),$(UNBUILT_WORK)/spare_access.log,spare access,$(UNBUILT_LEVEL)/final.def is missing)
+	@$(call expect_failure,$(call tm2_spacing,rudp_sender_1k),$(UNBUILT_WORK)/tm2_spacing.log,TopMetal2 spacing,cannot read LEF $(UNBUILT_LEVEL)/views/rudp_channel.lef)
+	@$(call expect_failure,$(call xcheck_run,rudp_sender_1k,,$(UNBUILT_WORK)/xcheck.sim.log),$(UNBUILT_WORK)/xcheck.log,xcheck,are not the 1024-word ones of rudp_channel_1k)
 
 # Bad cases
 
 checks-selftest:
 	@mkdir -p $(CHECKS)/selftest
-	@{ $(call scan_shift,scan_case,$(CHECK_CASES)/scan_case.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_case); } \
+	@{ $(call scan_shift,scan_case,$(CHECK_CASES)/scan_case.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_case,rudp_sender); } \
 	  > $(CHECKS)/selftest/scan_case.log 2>&1 || { cat $(CHECKS)/selftest/scan_case.log; \
 	  echo "selftest: the scan shift check failed its good case"; exit 1; }
 	@echo "selftest: scan shift passes its good case"
-	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_enable_tied.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_enable_tied),$(CHECKS)/selftest/scan_enable_tied.log,scan shift,chain 0 should pass the pattern after 3 shifts)
-	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_mixed_clocks.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_mixed_clocks),$(CHECKS)/selftest/scan_mixed_clocks.log,scan shift,chain 0 mixes clocks)
-	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_spare_loose.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_spare_loose),$(CHECKS)/selftest/scan_spare_loose.log,scan shift,spare flop spare_c00_flop_0 has SCE not tied low)
-	@$(call expect_failure,$(call xcheck_run,+define+XCHECK_DUT=xcheck_unreset_sender $(CHECK_CASES)/xcheck_unreset_sender.sv,$(CHECKS)/selftest/xcheck_unreset.sim.log),$(CHECKS)/selftest/xcheck_unreset.log,xcheck,mac1_valid unknown at)
+	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_enable_tied.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_enable_tied,rudp_sender),$(CHECKS)/selftest/scan_enable_tied.log,scan shift,chain 0 should pass the pattern after 3 shifts)
+	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_mixed_clocks.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_mixed_clocks,rudp_sender),$(CHECKS)/selftest/scan_mixed_clocks.log,scan shift,chain 0 mixes clocks)
+	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_spare_loose.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_spare_loose,rudp_sender),$(CHECKS)/selftest/scan_spare_loose.log,scan shift,spare flop spare_c00_flop_0 has SCE not tied low)
+	@$(call expect_failure,$(call xcheck_run,rudp_sender,+define+XCHECK_DUT=xcheck_unreset_sender $(CHECK_CASES)/xcheck_unreset_sender.sv,$(CHECKS)/selftest/xcheck_unreset.sim.log),$(CHECKS)/selftest/xcheck_unreset.log,xcheck,mac1_valid unknown at)
 	@$(call flat_case,$(CHECK_CASES)/flat.sdc,$(CHECK_CASES)/flat_buses.tcl,$(CHECKS)/selftest/flat.rpt,$(CHECK_CASES)/flat_ports.tcl) \
 	  > $(CHECKS)/selftest/flat.log 2>&1 || { cat $(CHECKS)/selftest/flat.log; \
 	  echo "selftest: the flat timing check failed its good case"; exit 1; }

@@ -4,17 +4,18 @@
 GATE_CASES := tests/cases/clock_gates
 GATE_STAGES := 6_cts 9_eco
 
+# Level, suffix of its product's targets
 define clock_gate_rules
-.PHONY: clock-gates-$(1)
+.PHONY: clock-gates$(2) clock-gates-$(1)
+checks$(2): clock-gates$(2)
+clock-gates$(2): clock-gates-$(1)
 clock-gates-$(1): build/$(1)/9_eco.odb
 	$$(PYTHON) scripts/clock_gates.py $$(foreach stage,$$(GATE_STAGES),build/$(1)/reports/$$(stage)_gates.tsv) \
 	  --out build/$(1)/reports/clock_gates.rpt
 endef
-$(foreach level,rudp_channel rudp_sender,$(eval $(call clock_gate_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call clock_gate_rules,$(level),$(call level_suffix,$(level)))))
 
-.PHONY: clock-gates clock-gates-selftest
-clock-gates: clock-gates-rudp_channel clock-gates-rudp_sender
-checks: clock-gates
+.PHONY: clock-gates-selftest
 
 clock-gates-selftest:
 	@mkdir -p build/clock_gates_selftest

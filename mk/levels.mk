@@ -31,3 +31,8 @@ sram_models = $(foreach master,$(SRAMS_$(1)),$(SRAM_REF)/verilog/$(master).v)
 
 # What every layout step of a level is told
 level_env = LEVEL=$(1) DESIGN_TOP=$(MODULE_$(1)) SRAMS="$(SRAMS_$(1))"
+
+# What a level's name adds to its module's name: nothing for release 1.4,
+# _1k for the derivative. A product's check targets and report folders end
+# in it (checks_1k, build/checks_1k).
+level_suffix = $(patsubst $(MODULE_$(1))%,%,$(1))

@@ -80,6 +80,9 @@ module xcheck_tb;
     .ring_out_data  (ring_out_data)
   );
 
+  // Words of the retransmit buffer's SRAMs, which the product's defines set
+  initial $display("xcheck: retransmit SRAM words %0d", rudp_pkg::RETX_SRAM_WORDS);
+
   // Clocks, the ring's out of phase with the core's
   always #(CLK_PERIOD / 2) clk = !clk;
 
