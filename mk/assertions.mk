@@ -26,11 +26,12 @@ ASSERTIONS_BINDS := \
   tb/assertions/rudp_channel_bind.sv \
   tb/assertions/rudp_sender_tb_bind.sv
 
-# Design, kit models and bench
+# Design, kit models and bench. Each product runs with its own defines and
+# the SRAM models of its top and partition.
 ASSERTIONS_RTL := rtl/rudp_pkg.sv $(filter-out rtl/rudp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-ASSERTIONS_KIT := \
+assertions_kit = \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(foreach master,$(sort $(SRAMS_$(1)) $(SRAMS_$(PARTITION_OF_$(1)))),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(master).v) \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 ASSERTIONS_BENCH := tb/rudp_tb_pkg.sv tb/rudp_farm_pkg.sv tb/rudp_sender_tb.sv
@@ -46,41 +47,51 @@ ASSERTIONS_PLUSARGS_random3 := +test=random +seed=3
 ASSERTIONS_EXPECTED_resets := one_frame_on_ring
 assertions_plusargs = $(or $(ASSERTIONS_PLUSARGS_$(1)),+test=$(1))
 
-ASSERTIONS_SOURCES := rtl/rudp_pkg.sv $(ASSERTIONS_MODULES) $(ASSERTIONS_KIT) \
-  $(filter-out rtl/rudp_pkg.sv,$(ASSERTIONS_RTL)) $(ASSERTIONS_BENCH) $(ASSERTIONS_BINDS)
-
-.PHONY: assertions assertions-ring assertions-selftest assertions-always
-
-assertions: $(foreach run,$(ASSERTIONS_RUNS),$(ASSERTIONS_BUILD)/design/$(run).log)
-	@passed=0; failed=0; \
-	$(foreach run,$(ASSERTIONS_RUNS), \
-	  if $(ASSERTIONS_CHECK) --name $(run) --log $(ASSERTIONS_BUILD)/design/$(run).log \
-	    --status $(ASSERTIONS_BUILD)/design/$(run).status \
-	    $(foreach rule,$(ASSERTIONS_EXPECTED_$(run)),--expect-rule $(rule)); \
-	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;) \
-	echo "assertions: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-$(ASSERTIONS_BUILD)/design/%.log: assertions-always
-	@mkdir -p $(@D)
-	@rm -f $@ $(basename $@).status
-	@echo "assertion run $* ($(call assertions_plusargs,$*))"
-	@$(call assertions_simulate,$(ASSERTIONS_SOURCES),$(ASSERTIONS_BENCH_TOP),$(call assertions_plusargs,$*),$@)
+# Top level
+assertions_sources = $(call assertions_defines,$(DEFINES_$(1))) rtl/rudp_pkg.sv $(ASSERTIONS_MODULES) \
+  $(call assertions_kit,$(1)) $(filter-out rtl/rudp_pkg.sv,$(ASSERTIONS_RTL)) $(ASSERTIONS_BENCH) $(ASSERTIONS_BINDS)
 
 # The ring run sends frames into a busy node on purpose and carries no
 # acknowledgments, so only its ring overrun reports are expected
 ASSERTIONS_RING_RUNS := ring
 ASSERTIONS_EXPECTED_ring := one_frame_on_ring
 
-assertions-ring: $(foreach run,$(ASSERTIONS_RING_RUNS),$(ASSERTIONS_BUILD)/design/$(run).log)
+.PHONY: assertions assertions-ring assertions-selftest assertions-always
+
+# Runs of one product: top level, suffix, folder. make assertions runs
+# both products, and assertions_1k the derivative alone.
+define assertions_rules
+.PHONY: assertions$(2) assertions-ring$(2)
+$(if $(2),assertions: assertions$(2))
+
+assertions$(2): $$(foreach run,$$(ASSERTIONS_RUNS),$(3)/design/$$(run).log)
 	@passed=0; failed=0; \
-	$(foreach run,$(ASSERTIONS_RING_RUNS), \
-	  if $(ASSERTIONS_CHECK) --name $(run) --log $(ASSERTIONS_BUILD)/design/$(run).log \
-	    --status $(ASSERTIONS_BUILD)/design/$(run).status --no-latency \
-	    $(foreach rule,$(ASSERTIONS_EXPECTED_$(run)),--expect-rule $(rule)); \
-	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;) \
-	echo "assertions-ring: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$$(foreach run,$$(ASSERTIONS_RUNS), \
+	  if $$(ASSERTIONS_CHECK) --name $$(run)$(2) --log $(3)/design/$$(run).log \
+	    --status $(3)/design/$$(run).status \
+	    $$(foreach rule,$$(ASSERTIONS_EXPECTED_$$(run)),--expect-rule $$(rule)); \
+	  then passed=$$$$((passed + 1)); else failed=$$$$((failed + 1)); fi;) \
+	echo "assertions$(2): $$$$passed passed, $$$$failed failed"; \
+	test $$$$failed -eq 0
+
+$(3)/design/%.log: assertions-always
+	@mkdir -p $$(@D)
+	@rm -f $$@ $$(basename $$@).status
+	@echo "assertion run $$*$(if $(2), of $(1)) ($$(call assertions_plusargs,$$*)$$(if $$(DEFINES_$(1)), with $$(DEFINES_$(1))))"
+	@$$(call assertions_simulate,$$(call assertions_sources,$(1)),$$(ASSERTIONS_BENCH_TOP),$$(call assertions_plusargs,$$*),$$@)
+
+assertions-ring$(2): $$(foreach run,$$(ASSERTIONS_RING_RUNS),$(3)/design/$$(run).log)
+	@passed=0; failed=0; \
+	$$(foreach run,$$(ASSERTIONS_RING_RUNS), \
+	  if $$(ASSERTIONS_CHECK) --name $$(run)$(2) --log $(3)/design/$$(run).log \
+	    --status $(3)/design/$$(run).status --no-latency \
+	    $$(foreach rule,$$(ASSERTIONS_EXPECTED_$$(run)),--expect-rule $$(rule)); \
+	  then passed=$$$$((passed + 1)); else failed=$$$$((failed + 1)); fi;) \
+	echo "assertions-ring$(2): $$$$passed passed, $$$$failed failed"; \
+	test $$$$failed -eq 0
+endef
+
+$(foreach top,$(TOP_LEVELS),$(eval $(call assertions_rules,$(top),$(call level_suffix,$(top)),$(ASSERTIONS_BUILD)$(call level_suffix,$(top)))))
 
 # Each assertion module shown failing on a broken stimulus, and passing on a clean one
 ASSERTIONS_CASE_LIST := tests/cases/assertions/cases.txt
