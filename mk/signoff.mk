@@ -26,21 +26,40 @@ checks-signoff: signoff-rudp_sender
 	$(MAKE) --no-print-directory checks checks-selftest assertions
 	$(MAKE) --no-print-directory budgets bus-plan power-report
 
-# Feed points of the top's straps, generated from its final DEF
-.PHONY: power-sources check-power-sources power-sources-selftest
-power-sources: build/rudp_sender/final.def
-	python3 scripts/power_sources.py $< > signoff/rudp_sender.sources.toml
+# Feed points of each top's straps, generated from its final DEF into the
+# file that its sign-off configuration includes: power-sources and
+# check-power-sources for release 1.4, the same with _1k for the derivative
 
-check-power-sources: $(CHECK_BUILD_rudp_sender)/final.def
-	@python3 scripts/power_sources.py $< | diff -q - signoff/rudp_sender.sources.toml > /dev/null || \
-	  { echo "signoff/rudp_sender.sources.toml is not the one the final DEF gives: run make power-sources"; exit 1; }
+# Final DEF, feed point file, suffix
+define check_power_sources
+{ test -f $(2) || { echo "$(2) is missing: run make power-sources$(3)"; false; }; } && \
+{ python3 scripts/power_sources.py $(1) | diff -q - $(2) > /dev/null || \
+  { echo "$(2) is not the one the final DEF gives: run make power-sources$(3)"; false; }; }
+endef
 
+# Top level, suffix
+define power_sources_rules
+.PHONY: power-sources$(2) check-power-sources$(2)
+power-sources$(2): build/$(1)/final.def
+	python3 scripts/power_sources.py $$< > signoff/$(1).sources.toml
+
+check-power-sources$(2): $$(CHECK_BUILD_$(1))/final.def
+	@$$(call check_power_sources,$$<,signoff/$(1).sources.toml,$(2))
+endef
+$(foreach top,$(TOP_LEVELS),$(eval $(call power_sources_rules,$(top),$(call level_suffix,$(top)))))
+
+# A derivative top whose VSS strap moved after its feed points were written
+POWER_SOURCES_CASE := tests/cases/power_sources/strap_moved
+
+.PHONY: power-sources-selftest
 power-sources-selftest:
 	@mkdir -p build
 	@if python3 scripts/power_sources.py tests/cases/power_sources/no_supply.def > build/power_sources_bad.log 2>&1; then \
 	  echo "power_sources passed a DEF without supply pins"; exit 1; fi
 	@grep -q "no VDD and VSS supply pins" build/power_sources_bad.log && \
 	  echo "power_sources: a DEF without supply pins fails as it should"
+	@$(call expect_failure,$(call check_power_sources,$(POWER_SOURCES_CASE)/final.def,$(POWER_SOURCES_CASE)/sources.toml,_1k),build/power_sources_moved.log,check-power-sources_1k,sources.toml is not the one the final DEF gives)
+	@$(call expect_failure,$(call check_power_sources,$(POWER_SOURCES_CASE)/final.def,$(POWER_SOURCES_CASE)/none.toml,_1k),build/power_sources_none.log,check-power-sources_1k,none.toml is missing)
 
 signoff-rudp_sender: check-power-sources
 
