@@ -3,15 +3,17 @@
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci-cases ci-function-rudp_channel ci-function-rudp_sender ci-place ci-equiv ci-early ci-floorplan ci-assertions
+.PHONY: ci-cases ci-place ci-equiv ci-early ci-floorplan ci-assertions
 
 ci-cases: check-cases model-test
 
-ci-function-rudp_channel:
-	signoff run signoff/rudp_channel.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_rudp_channel
-
-ci-function-rudp_sender:
-	signoff run signoff/rudp_sender.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_rudp_sender
+# Sources, bench, coverage and mutants of every level of both products
+define ci_function_rules
+.PHONY: ci-function-$(1)
+ci-function-$(1):
+	signoff run signoff/$(1).toml --only $$(SIGNOFF_FUNCTION) -j $$(SIGNOFF_JOBS) --out build/signoff/ci_$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_function_rules,$(level))))
 
 ci-place: place-rudp_channel
 
@@ -24,4 +26,4 @@ ci-floorplan: check-floorplan
 ci-assertions: assertions-selftest assertions
 
 .PHONY: ci-checks
-ci-checks: checks-selftest clock-gates-selftest power-report-selftest enable-mutants-selftest scan-shift-rudp_channel power-sources-selftest bus-plan-selftest budgets-selftest docs-update-selftest handoff-selftest eco-selftest
+ci-checks: checks-selftest xcheck xcheck_1k clock-gates-selftest power-report-selftest enable-mutants-selftest scan-shift-rudp_channel power-sources-selftest bus-plan-selftest budgets-selftest docs-update-selftest handoff-selftest eco-selftest
