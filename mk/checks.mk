@@ -499,7 +499,7 @@ TREE_WORK := $(CHECKS)/selftest/scan_enable_tree
 
 # Netlist, extra settings
 define tree_case
-env LEVEL=rudp_channel BUILD_DIR=$(TREE_WORK) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=2 BLOCK_LEFS= \
+env $(call level_env,rudp_channel) BUILD_DIR=$(TREE_WORK) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=2 BLOCK_LEFS= \
   LAYOUT_HOOKS=$(LAYOUT_HOOKS) CASE_NETLIST=$(1) $(2) $(PNR_RUN) $(TREE_CASES)/run.tcl
 endef
 
