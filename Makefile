@@ -11,7 +11,7 @@ help:
 	@echo "Targets: layout signoff handoff checks bench assertions pictures model"
 	@echo "         synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL repair-LEVEL final-LEVEL trial-LEVEL"
 	@echo "         (LEVEL = rudp_channel or rudp_sender), views-rudp_channel equiv-rudp_channel check-floorplan early"
-	@echo "         checks and assertions run both products; checks_1k, assertions_1k, flat-timing_1k and the like the 1K derivative alone"
+	@echo "         checks and assertions run both products; checks-1k, assertions-1k, flat-timing-1k and the like the 1K derivative alone"
 	@echo "         enable-tree-LEVEL scan-enable-slack-LEVEL (scan_en's tree and its slack at a level alone)"
 	@echo "         budgets bus-plan (into build/docs), docs-update RUN_NAME=NAME (into doc/)"
 	@echo "         eco-src eco-cases synth-rudp_sender_eco eco-rudp_sender checks-eco (a metal-only change of the top, with its files in eco/)"

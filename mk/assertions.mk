@@ -59,7 +59,7 @@ ASSERTIONS_EXPECTED_ring := one_frame_on_ring
 .PHONY: assertions assertions-ring assertions-selftest assertions-always
 
 # Runs of one product: top level, suffix, folder. make assertions runs
-# both products, and assertions_1k the derivative alone.
+# both products, and assertions-1k the derivative alone.
 define assertions_rules
 .PHONY: assertions$(2) assertions-ring$(2)
 $(if $(2),assertions: assertions$(2))
@@ -91,7 +91,7 @@ assertions-ring$(2): $$(foreach run,$$(ASSERTIONS_RING_RUNS),$(3)/design/$$(run)
 	test $$$$failed -eq 0
 endef
 
-$(foreach top,$(TOP_LEVELS),$(eval $(call assertions_rules,$(top),$(call level_suffix,$(top)),$(ASSERTIONS_BUILD)$(call level_suffix,$(top)))))
+$(foreach top,$(TOP_LEVELS),$(eval $(call assertions_rules,$(top),$(call target_suffix,$(top)),$(ASSERTIONS_BUILD)$(call level_suffix,$(top)))))
 
 # Each assertion module shown failing on a broken stimulus, and passing on a clean one
 ASSERTIONS_CASE_LIST := tests/cases/assertions/cases.txt

@@ -10,11 +10,12 @@ CHECKS := build/checks
 CHECK_CASES := tests/cases/checks
 
 # Both products are checked. A product's targets and report folder end in
-# its levels' suffix (mk/levels.mk), so release 1.4 keeps checks, flat-timing
-# and build/checks, and the derivative has checks_1k, flat-timing_1k and
-# build/checks_1k. Targets of one level end in the level's name.
+# its levels' suffixes (mk/levels.mk), so release 1.4 keeps checks,
+# flat-timing and build/checks, and the derivative has checks-1k,
+# flat-timing-1k and build/checks_1k. Targets of one level end in the
+# level's name.
 check_dir = $(CHECKS)$(call level_suffix,$(1))
-PRODUCT_SUFFIXES := $(sort $(foreach top,$(TOP_LEVELS),$(call level_suffix,$(top))))
+PRODUCT_SUFFIXES := $(sort $(foreach top,$(TOP_LEVELS),$(call target_suffix,$(top))))
 
 .PHONY: checks checks-selftest $(addprefix checks,$(PRODUCT_SUFFIXES))
 checks: $(addprefix checks,$(PRODUCT_SUFFIXES))
@@ -31,14 +32,14 @@ SRAM_CORNER_fast := fast_1p32V_m55C
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CELL_PRIMITIVES := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-check_srams = $(sort $(SRAMS_$(1)) $(SRAMS_$(PARTITION_OF_$(1))))
+level_srams = $(sort $(SRAMS_$(1)) $(SRAMS_$(PARTITION_OF_$(1))))
 # Level, corner
 check_liberty = $(CELL_LIBERTY_$(2)) \
-  $(foreach master,$(call check_srams,$(1)),$(KIT_REF)/sg13g2_sram/lib/$(master)_$(SRAM_CORNER_$(2)).lib)
+  $(foreach master,$(call level_srams,$(1)),$(KIT_REF)/sg13g2_sram/lib/$(master)_$(SRAM_CORNER_$(2)).lib)
 check_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(foreach master,$(call check_srams,$(1)),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
+  $(foreach master,$(call level_srams,$(1)),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
 check_sram_models = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(foreach master,$(call check_srams,$(1)),$(KIT_REF)/sg13g2_sram/verilog/$(master).v)
+  $(foreach master,$(call level_srams,$(1)),$(KIT_REF)/sg13g2_sram/verilog/$(master).v)
 
 # Release 1.4's views, which the bad cases and the hand-off read too
 CHECK_LIBERTY_slow := $(call check_liberty,rudp_sender,slow)
@@ -99,7 +100,7 @@ scan-shift-$(1):
 	@$$(call scan_shift_level,$(1),$$(call check_dir,$(1))/scan_$(1))
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level),$(call level_suffix,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level),$(call target_suffix,$(level)))))
 
 # Unknown control outputs after the shortest reset, on RTL in four states.
 # The product's defines reach the RTL, and the run must show the words of
@@ -128,7 +129,7 @@ xcheck$(2):
 	@echo "xcheck$(2): PASS"
 endef
 
-$(foreach top,$(TOP_LEVELS),$(eval $(call xcheck_rules,$(top),$(call level_suffix,$(top)))))
+$(foreach top,$(TOP_LEVELS),$(eval $(call xcheck_rules,$(top),$(call target_suffix,$(top)))))
 
 # Flat timing of the top with the four partitions linked in
 
@@ -254,7 +255,7 @@ flat-timing$(3):
 	echo "flat-timing$(3): PASS (reports in $(4))"
 endef
 
-$(foreach top,$(TOP_LEVELS),$(eval $(call flat_rules,$(top),$(PARTITION_OF_$(top)),$(call level_suffix,$(top)),$(call flat_dir,$(top)))))
+$(foreach top,$(TOP_LEVELS),$(eval $(call flat_rules,$(top),$(PARTITION_OF_$(top)),$(call target_suffix,$(top)),$(call flat_dir,$(top)))))
 
 # Clock balance of the flat design: each partition's registers within 0.10 ns
 # of the top's own mean at every corner and all clk registers within 0.40 ns
@@ -279,7 +280,7 @@ clock-balance$(2): flat-timing$(2)
 	status=$$$$?; cat $$(call check_dir,$(1))/clock_balance.txt; exit $$$$status
 endef
 
-$(foreach top,$(TOP_LEVELS),$(eval $(call clock_balance_rules,$(top),$(call level_suffix,$(top)))))
+$(foreach top,$(TOP_LEVELS),$(eval $(call clock_balance_rules,$(top),$(call target_suffix,$(top)))))
 
 .PHONY: clock-balance-selftest
 checks-selftest: clock-balance-selftest
@@ -318,7 +319,7 @@ clock-trace$(3):
 	@head -n 9 $$(foreach corner,$$(FLAT_CORNERS),$$(call check_dir,$(1))/clock_trace/$$(corner).rpt)
 endef
 
-$(foreach top,$(TOP_LEVELS),$(eval $(call clock_trace_rules,$(top),$(PARTITION_OF_$(top)),$(call level_suffix,$(top)))))
+$(foreach top,$(TOP_LEVELS),$(eval $(call clock_trace_rules,$(top),$(PARTITION_OF_$(top)),$(call target_suffix,$(top)))))
 
 # TopMetal2 spacing of the top, on its power grid until the final DEF exists
 
@@ -334,7 +335,7 @@ tm2-spacing$(2):
 	@$$(call tm2_spacing,$(1))
 endef
 
-$(foreach top,$(TOP_LEVELS),$(eval $(call tm2_rules,$(top),$(call level_suffix,$(top)))))
+$(foreach top,$(TOP_LEVELS),$(eval $(call tm2_rules,$(top),$(call target_suffix,$(top)))))
 
 # Clock slew against the SDCs' clock path limits, at every level, mode and corner
 
@@ -357,7 +358,7 @@ clock-slew-$(1):
 	@$$(call clock_slew,$(1))
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call clock_slew_rules,$(level),$(call level_suffix,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call clock_slew_rules,$(level),$(call target_suffix,$(level)))))
 
 # Worst transition on scan_en's tree in scan shift, at every corner, against
 # the SDC's data limit. Sign-off's extraction of a corner is read where the
@@ -380,7 +381,7 @@ scan-enable-slew-$(1):
 	@$$(call scan_enable_slew,$(1))
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call scan_enable_slew_rules,$(level),$(call level_suffix,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call scan_enable_slew_rules,$(level),$(call target_suffix,$(level)))))
 
 # Floorplan and scan targets of every placed level, the tops' unit regions too
 checks: $(foreach level,$(LEVELS),check-floorplan-$(level))
@@ -403,7 +404,7 @@ spare-access-$(1):
 	@$$(call spare_access,$(1))
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call spare_access_rules,$(level),$(call level_suffix,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call spare_access_rules,$(level),$(call target_suffix,$(level)))))
 
 # Case of the spare access check, whose settings name the top's revision unit
 spare_access_case = $(PYTHON) scripts/check_spare_access.py $(SPARE_ACCESS_CASES)/$(1).def \

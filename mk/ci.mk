@@ -26,4 +26,4 @@ ci-floorplan: check-floorplan
 ci-assertions: assertions-selftest assertions
 
 .PHONY: ci-checks
-ci-checks: checks-selftest xcheck xcheck_1k clock-gates-selftest power-report-selftest enable-mutants-selftest scan-shift-rudp_channel power-sources-selftest bus-plan-selftest budgets-selftest docs-update-selftest handoff-selftest eco-selftest
+ci-checks: checks-selftest xcheck xcheck-1k clock-gates-selftest power-report-selftest enable-mutants-selftest scan-shift-rudp_channel power-sources-selftest bus-plan-selftest budgets-selftest docs-update-selftest handoff-selftest eco-selftest

@@ -13,7 +13,7 @@ clock-gates-$(1): build/$(1)/9_eco.odb
 	$$(PYTHON) scripts/clock_gates.py $$(foreach stage,$$(GATE_STAGES),build/$(1)/reports/$$(stage)_gates.tsv) \
 	  --out build/$(1)/reports/clock_gates.rpt
 endef
-$(foreach level,$(LEVELS),$(eval $(call clock_gate_rules,$(level),$(call level_suffix,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call clock_gate_rules,$(level),$(call target_suffix,$(level)))))
 
 .PHONY: clock-gates-selftest
 

@@ -33,6 +33,8 @@ sram_models = $(foreach master,$(SRAMS_$(1)),$(SRAM_REF)/verilog/$(master).v)
 level_env = LEVEL=$(1) DESIGN_TOP=$(MODULE_$(1)) SRAMS="$(SRAMS_$(1))"
 
 # What a level's name adds to its module's name: nothing for release 1.4,
-# _1k for the derivative. A product's check targets and report folders end
-# in it (checks_1k, build/checks_1k).
+# _1k for the derivative. A product's report folders end in it
+# (build/checks_1k), and its check targets in the same with a hyphen, as
+# the flow's product targets do (checks-1k, layout-1k).
 level_suffix = $(patsubst $(MODULE_$(1))%,%,$(1))
+target_suffix = $(subst _,-,$(call level_suffix,$(1)))

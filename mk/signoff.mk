@@ -28,7 +28,7 @@ checks-signoff: signoff-rudp_sender
 
 # Feed points of each top's straps, generated from its final DEF into the
 # file that its sign-off configuration includes: power-sources and
-# check-power-sources for release 1.4, the same with _1k for the derivative
+# check-power-sources for release 1.4, the same with -1k for the derivative
 
 # Final DEF, feed point file, suffix
 define check_power_sources
@@ -46,7 +46,7 @@ power-sources$(2): build/$(1)/final.def
 check-power-sources$(2): $$(CHECK_BUILD_$(1))/final.def
 	@$$(call check_power_sources,$$<,signoff/$(1).sources.toml,$(2))
 endef
-$(foreach top,$(TOP_LEVELS),$(eval $(call power_sources_rules,$(top),$(call level_suffix,$(top)))))
+$(foreach top,$(TOP_LEVELS),$(eval $(call power_sources_rules,$(top),$(call target_suffix,$(top)))))
 
 # A derivative top whose VSS strap moved after its feed points were written
 POWER_SOURCES_CASE := tests/cases/power_sources/strap_moved
@@ -58,8 +58,8 @@ power-sources-selftest:
 	  echo "power_sources passed a DEF without supply pins"; exit 1; fi
 	@grep -q "no VDD and VSS supply pins" build/power_sources_bad.log && \
 	  echo "power_sources: a DEF without supply pins fails as it should"
-	@$(call expect_failure,$(call check_power_sources,$(POWER_SOURCES_CASE)/final.def,$(POWER_SOURCES_CASE)/sources.toml,_1k),build/power_sources_moved.log,check-power-sources_1k,sources.toml is not the one the final DEF gives)
-	@$(call expect_failure,$(call check_power_sources,$(POWER_SOURCES_CASE)/final.def,$(POWER_SOURCES_CASE)/none.toml,_1k),build/power_sources_none.log,check-power-sources_1k,none.toml is missing)
+	@$(call expect_failure,$(call check_power_sources,$(POWER_SOURCES_CASE)/final.def,$(POWER_SOURCES_CASE)/sources.toml,-1k),build/power_sources_moved.log,check-power-sources-1k,sources.toml is not the one the final DEF gives)
+	@$(call expect_failure,$(call check_power_sources,$(POWER_SOURCES_CASE)/final.def,$(POWER_SOURCES_CASE)/none.toml,-1k),build/power_sources_none.log,check-power-sources-1k,none.toml is missing)
 
 signoff-rudp_sender: check-power-sources
 
