@@ -24,8 +24,10 @@ foreach group [$block getGroups] {
   puts "placement: group [$group getName] holds [llength [$group getInsts]] cells"
 }
 
-# First placement, then chains by location
-global_placement -timing_driven -density $place_density
+# First placement, then chains by location. A level whose settings ask for
+# it is placed for routability too.
+set routability [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $place_density
 source flow/scan_stitch.tcl
 source flow/spare_cells.tcl
 
