@@ -77,7 +77,8 @@
   "spec": "doc/interface.rst",
   "model": "model/rudp_model.py",
   "macros": [
-    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

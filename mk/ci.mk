@@ -15,9 +15,10 @@ ci-function-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_function_rules,$(level))))
 
-ci-place: place-rudp_channel
+# Both products' partitions, placed and proved equal to their RTL
+ci-place: place-rudp_channel place-rudp_channel_1k
 
-ci-equiv: equiv-rudp_channel
+ci-equiv: equiv-rudp_channel equiv-rudp_channel_1k
 
 ci-early: early
 
@@ -26,4 +27,5 @@ ci-floorplan: check-floorplan
 ci-assertions: assertions-selftest assertions
 
 .PHONY: ci-checks
-ci-checks: checks-selftest xcheck xcheck-1k clock-gates-selftest power-report-selftest enable-mutants-selftest scan-shift-rudp_channel power-sources-selftest bus-plan-selftest budgets-selftest docs-update-selftest handoff-selftest eco-selftest
+ci-checks: checks-selftest xcheck xcheck-1k clock-gates-selftest power-report-selftest enable-mutants-selftest scan-shift-rudp_channel \
+  scan-shift-rudp_channel_1k check-srams check-srams-selftest check-sram-selftest power-sources-selftest bus-plan-selftest budgets-selftest docs-update-selftest handoff-selftest eco-selftest

@@ -12,9 +12,14 @@ PARTITION_OF_rudp_sender_1k := rudp_channel_1k
 
 # Level, field
 design_field = $(shell $(PYTHON) scripts/design_info.py designs/$(1).json $(2) || echo DESIGN_INFO_FAILED)
+# The derivative partition's description also lists the intake FIFO's
+# 512 x 32, because its testbench builds the whole top; its layout holds
+# none of them
+BENCH_ONLY_SRAMS_rudp_channel_1k := RM_IHPSG13_2P_512x32_c2_bm_bist
+
 define level_design
 MODULE_$(1) := $$(call design_field,$(1),top)
-SRAMS_$(1) := $$(call design_field,$(1),srams)
+SRAMS_$(1) := $$(filter-out $$(BENCH_ONLY_SRAMS_$(1)),$$(call design_field,$(1),srams))
 DEFINES_$(1) := $$(call design_field,$(1),defines)
 ifneq ($$(findstring DESIGN_INFO_FAILED,$$(MODULE_$(1)) $$(SRAMS_$(1)) $$(DEFINES_$(1))),)
 $$(error designs/$(1).json could not be read)

@@ -9,9 +9,12 @@ SIGNOFF_RUN_JOBS ?= 12
 # comparing them, for a run whose layout has changed on purpose
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-rudp_channel signoff-rudp_sender signoff-rudp_sender_eco checks-signoff
+.PHONY: signoff signoff-rudp_channel signoff-rudp_sender signoff-rudp_channel_1k signoff-rudp_sender_1k \
+  signoff-rudp_sender_eco checks-signoff
 
-signoff: signoff-rudp_channel signoff-rudp_sender checks-signoff
+# Both products: release 1.4's levels and the 1K derivative's, one level at
+# a time, each top after its partition
+signoff: signoff-rudp_channel signoff-rudp_sender signoff-rudp_channel_1k signoff-rudp_sender_1k checks-signoff
 
 signoff-rudp_channel: layout
 	signoff run signoff/rudp_channel.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
@@ -19,10 +22,16 @@ signoff-rudp_channel: layout
 signoff-rudp_sender: layout signoff-rudp_channel
 	signoff run signoff/rudp_sender.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-rudp_channel_1k: layout signoff-rudp_sender
+	signoff run signoff/rudp_channel_1k.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-rudp_sender_1k: layout signoff-rudp_channel_1k
+	signoff run signoff/rudp_sender_1k.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
+
 signoff-rudp_sender_eco: eco-rudp_sender signoff-rudp_sender
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
-checks-signoff: signoff-rudp_sender
+checks-signoff: signoff-rudp_sender_1k
 	$(MAKE) --no-print-directory checks checks-selftest assertions
 	$(MAKE) --no-print-directory budgets bus-plan power-report
 
@@ -62,6 +71,7 @@ power-sources-selftest:
 	@$(call expect_failure,$(call check_power_sources,$(POWER_SOURCES_CASE)/final.def,$(POWER_SOURCES_CASE)/none.toml,-1k),build/power_sources_none.log,check-power-sources-1k,none.toml is missing)
 
 signoff-rudp_sender: check-power-sources
+signoff-rudp_sender_1k: check-power-sources-1k
 
 # Documents of the hand-off, generated from the layout and the flat timing.
 # make budgets and make bus-plan fill copies of them in build/docs, so that a
@@ -146,7 +156,7 @@ budgets-selftest:
 # Workload power by class, unit and register group, from a level's sign-off
 # run and final netlist
 .PHONY: power-report power-report-selftest
-power-report: power-report-rudp_channel power-report-rudp_sender
+power-report: power-report-rudp_channel power-report-rudp_sender power-report-rudp_channel_1k power-report-rudp_sender_1k
 power-report-%:
 	@mkdir -p build/reports
 	python3 scripts/power_report.py --signoff build/signoff/$* --netlist build/$*/final.v > build/reports/power_$*.rst

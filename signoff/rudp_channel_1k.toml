@@ -25,6 +25,10 @@ sdc = ["constraints/rudp_channel.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
+# The intake FIFO's SRAM, which the testbench's top holds
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # Partition port budgets, derived from the top's in doc/plan.rst
 [[timing.port]]
 name = "*"
