@@ -4,7 +4,10 @@
 source flow/common.tcl
 read_physical
 read_corner_libraries
-read_db $build/9_eco.odb
+# The metal-only stage's final reads its own 9_eco, since a metal-only
+# change takes no repair
+set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "9_fix"}]
+read_db $build/$final_input.odb
 read_timing_behind_tree
 
 # Extracted timing at both corners in both modes

@@ -107,7 +107,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/9_eco.odb FORCE
 	$(STAMP) $(ECO_BUILD)/final.stamp --log $(ECO_BUILD)/logs/final.log --env THREADS \
 	  --inputs flow/final.tcl $(FLOW_COMMON) $(ECO_SETTINGS) $(SDC_rudp_sender) $(LAYOUT_HOOKS) $< $(BLOCK_VIEWS_rudp_sender) \
 	  --outputs $@ $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef \
-	  -- env $(ECO_ENV) $(PNR_RUN) flow/final.tcl
+	  -- env $(ECO_ENV) FINAL_INPUT=9_eco $(PNR_RUN) flow/final.tcl
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(ECO_BASE)/final.gds FORCE
 	$(STAMP) $(ECO_BUILD)/final_gds.stamp --log $(ECO_BUILD)/logs/final_gds.log \

@@ -1,0 +1,93 @@
+# Last violations of the repaired layout, as an ECO on the routed database.
+# The post-route repair stops after its fifth round, and what that round
+# added is routed without another look: at the derivative's top one new
+# net broke the antenna rule on TopMetal1 (225 against 200) and one the
+# slew limit (1.012 ns against 1.0). Here a net over an antenna ratio gets
+# a diode, and a load over the slew or load limit gets its driver repaired,
+# each routed again. A layout without violations is saved as it is.
+
+source flow/common.tcl
+source flow/spare_access.tcl
+read_physical
+read_corner_libraries
+read_db $build/9_eco.odb
+read_timing_behind_tree
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Violations on the extracted layout
+extract_layout $build/9_fix_before.spef
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -violators}
+set electrical_violations [regexp -all {VIOLATED} $electrical]
+set antenna_violations [check_antennas -report_file $build/reports/9_fix_antennas_before.rpt]
+puts "fix: $electrical_violations slew or load violations, $antenna_violations antenna violations"
+
+if {$electrical_violations || $antenna_violations} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  if {$electrical_violations} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}[tool_options repair_design]
+  }
+  if {$antenna_violations} {
+    repair_antennas $diode_cell -ratio_margin 10
+  }
+
+  # New and resized cells into place, the others held
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # Nets of the changed cells routed again
+  set lines {}
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      lappend lines "inserted $name $master"
+    } elseif {[lindex [dict get $before $name] 0] ne $master} {
+      lappend lines "resized $name [lindex [dict get $before $name] 0] -> $master"
+    } elseif {[lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+      lappend lines "moved $name $master"
+    } else {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set file [open $build/reports/9_fix_changes.rpt w]
+  puts $file [join [lsort $lines] \n]
+  puts $file "[llength $lines] cells changed, [dict size $touched] nets rerouted"
+  close $file
+  puts "fix: [llength $lines] cells changed, [dict size $touched] nets rerouted"
+
+  global_route -end_incremental -congestion_report_file $build/reports/9_fix_congestion.rpt
+  set_routing_layers -signal $min_layer-$max_layer
+  spare_access_keep_out {}
+  detailed_route -output_drc $build/reports/9_fix_drc.rpt -verbose 1
+  spare_access_clear
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+} else {
+  set file [open $build/reports/9_fix_changes.rpt w]
+  puts $file "0 cells changed, 0 nets rerouted"
+  close $file
+}
+save_stage 9_fix
