@@ -454,7 +454,15 @@ proc balance_gate_clocks {stage} {
         set action [format "%d buffers out, %.3f ns after" $removed [expr {-$early}]]
       }
     } elseif {$early > $gate_balance_tolerance} {
-      lassign [delay_clock_pin $inst CLK ${stage}_[regsub -all {[^A-Za-z0-9]} $name _] $early] after sizes
+      # A group spread wide under its gate is delayed no further than keeps
+      # its latest register within gate_balance_latest of the level's mean,
+      # where the level's settings give that bound
+      set delay $early
+      if {[info exists ::gate_balance_latest]} {
+        set latest [tcl::mathfunc::max {*}[lmap pin $sinks {slow_arrival $pin}]]
+        set delay [expr {min($early, $::balance_own + $::gate_balance_latest - $latest)}]
+      }
+      lassign [delay_clock_pin $inst CLK ${stage}_[regsub -all {[^A-Za-z0-9]} $name _] $delay] after sizes
       if {[llength $sizes]} {
         incr changes [llength $sizes]
         set action [format "%s in front, %.3f ns after" [join $sizes { }] $after]

@@ -389,7 +389,8 @@ for {set round 2} {$round <= 5} {incr round} {
   # balance leaves short is repaired, for two rounds. Later rounds only
   # repair slew, so that the last routing changes no clock.
   set changed 0
-  if {$round <= 3} {
+  set balance_rounds [expr {[info exists eco_balance_rounds] ? $eco_balance_rounds : 3}]
+  if {$round <= $balance_rounds} {
     if {$gate_balance} { incr changed [balance_gate_clocks 9_eco_round$round] }
     incr changed [balance_block_clocks 9_eco_round$round]
     repair_timing -hold -hold_margin $eco_hold_margin
