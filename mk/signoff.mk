@@ -6,27 +6,31 @@
 
 SIGNOFF_RUN_JOBS ?= 12
 # --record writes the run's figures to runs/signoff.csv in place of
-# comparing them, for a run whose layout has changed on purpose
+# comparing them, for a run whose layout has changed on purpose;
+# SIGNOFF_FLAGS_LEVEL gives it to one level alone
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-rudp_channel signoff-rudp_sender signoff-rudp_channel_1k signoff-rudp_sender_1k \
   signoff-rudp_sender_eco checks-signoff
 
 # Both products: release 1.4's levels and the 1K derivative's, one level at
-# a time, each top after its partition
+# a time, each top after its partition. With make -j2 the derivative's
+# layout runs beside release 1.4's sign-off.
 signoff: signoff-rudp_channel signoff-rudp_sender signoff-rudp_channel_1k signoff-rudp_sender_1k checks-signoff
 
-signoff-rudp_channel: layout
-	signoff run signoff/rudp_channel.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
+signoff-rudp_channel: layout-1_4
+	signoff run signoff/rudp_channel.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_rudp_channel)
 
-signoff-rudp_sender: layout signoff-rudp_channel
-	signoff run signoff/rudp_sender.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
+signoff-rudp_sender: layout-1_4 signoff-rudp_channel
+	$(MAKE) --no-print-directory check-power-sources
+	signoff run signoff/rudp_sender.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_rudp_sender)
 
-signoff-rudp_channel_1k: layout signoff-rudp_sender
-	signoff run signoff/rudp_channel_1k.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
+signoff-rudp_channel_1k: layout-1k signoff-rudp_sender
+	signoff run signoff/rudp_channel_1k.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_rudp_channel_1k)
 
-signoff-rudp_sender_1k: layout signoff-rudp_channel_1k
-	signoff run signoff/rudp_sender_1k.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
+signoff-rudp_sender_1k: layout-1k signoff-rudp_channel_1k
+	$(MAKE) --no-print-directory check-power-sources-1k
+	signoff run signoff/rudp_sender_1k.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_rudp_sender_1k)
 
 signoff-rudp_sender_eco: eco-rudp_sender signoff-rudp_sender
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
@@ -70,8 +74,6 @@ power-sources-selftest:
 	@$(call expect_failure,$(call check_power_sources,$(POWER_SOURCES_CASE)/final.def,$(POWER_SOURCES_CASE)/sources.toml,-1k),build/power_sources_moved.log,check-power-sources-1k,sources.toml is not the one the final DEF gives)
 	@$(call expect_failure,$(call check_power_sources,$(POWER_SOURCES_CASE)/final.def,$(POWER_SOURCES_CASE)/none.toml,-1k),build/power_sources_none.log,check-power-sources-1k,none.toml is missing)
 
-signoff-rudp_sender: check-power-sources
-signoff-rudp_sender_1k: check-power-sources-1k
 
 # Documents of the hand-off, generated from the layout and the flat timing.
 # make budgets and make bus-plan fill copies of them in build/docs, so that a
