@@ -20,6 +20,7 @@ set block [ord::get_db_block]
 # left or fix_rounds have passed. A net routed again through the crowded
 # strip of the derivative's top can come out over the limit itself.
 set fix_limit [expr {[info exists fix_rounds] ? $fix_rounds : 5}]
+set fix_margin [expr {[info exists fix_repair_margin] ? $fix_repair_margin : 5}]
 set lines {}
 for {set round 1} {$round <= $fix_limit + 1} {incr round} {
   extract_layout $build/9_fix_before.spef
@@ -39,8 +40,11 @@ for {set round 1} {$round <= $fix_limit + 1} {incr round} {
   }
   remove_fillers
   global_route -start_incremental
+  # A small margin, so that only nets near the limit change: with the
+  # post-route repair's own margins each round changed more cells, and
+  # their rerouted nets left new misses in every round
   if {$electrical_violations} {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}[tool_options repair_design]
+    repair_design -slew_margin $fix_margin -cap_margin $fix_margin {*}[tool_options repair_design]
   }
   # Diodes alone: a bridge reroutes its net, and in the derivative's strip
   # the rerouted nets broke the rule elsewhere (8 nets became 16)
