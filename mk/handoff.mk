@@ -156,7 +156,7 @@ define handoff_netlist
   status=$$?; grep '^handoff netlist\|^FAIL' $(call handoff_logs,$(1))/netlist.log; \
   grep -q '^handoff netlist: PASS' $(call handoff_logs,$(1))/netlist.log && exit $$status; exit 1
 @mkdir -p $(call handoff_logs,$(1))/scan
-@{ $(call scan_shift,$(1),$(HANDOFF)/$(1).v,build/$(1)/logs/5_place.log,--block-report $(call handoff_block,$(1))=build/$(call handoff_block,$(1))/logs/5_place.log,$(call handoff_logs,$(1))/scan); } \
+@{ $(call scan_shift,$(1),$(HANDOFF)/$(1).v,build/$(1)/logs/5_place.log,--block-report $(call handoff_block,$(1))=build/$(call handoff_block,$(1))/logs/5_place.log,$(call handoff_logs,$(1))/scan,$(1)); } \
   > $(call handoff_logs,$(1))/scan.log 2>&1; status=$$?; cat $(call handoff_logs,$(1))/scan.log; exit $$status
 endef
 
