@@ -18,6 +18,25 @@ rudp_channel,setup_slack_ns,0.251458
 rudp_channel,synth_cells,9001
 rudp_channel,timed_endpoints,13641
 rudp_channel,wire_length_um,1.00021e+06
+rudp_channel_1k,bench_intake_rate_pct,100
+rudp_channel_1k,bench_short_15_rate_pct,100
+rudp_channel_1k,bench_short_1_rate_pct,35.45
+rudp_channel_1k,bench_short_8_rate_pct,82.39
+rudp_channel_1k,bench_unbalanced_rate_pct,33.36
+rudp_channel_1k,bench_workload_from_ns,50800
+rudp_channel_1k,bench_workload_to_ns,251799
+rudp_channel_1k,cell_area_um2,243839
+rudp_channel_1k,core_area_um2,976984
+rudp_channel_1k,die_area_um2,1.01981e+06
+rudp_channel_1k,excepted_endpoints,0
+rudp_channel_1k,exceptions,3
+rudp_channel_1k,hold_slack_ns,0.046936
+rudp_channel_1k,period_ns,8.333
+rudp_channel_1k,power_mw,5.44571
+rudp_channel_1k,setup_slack_ns,0.177316
+rudp_channel_1k,synth_cells,8872
+rudp_channel_1k,timed_endpoints,13101
+rudp_channel_1k,wire_length_um,846664
 rudp_sender,bench_intake_rate_pct,100
 rudp_sender,bench_short_15_rate_pct,100
 rudp_sender,bench_short_1_rate_pct,35.45
@@ -38,6 +57,26 @@ rudp_sender,setup_slack_ns,1.06995
 rudp_sender,synth_cells,4960
 rudp_sender,timed_endpoints,11156
 rudp_sender,wire_length_um,2.06249e+06
+rudp_sender_1k,bench_intake_rate_pct,100
+rudp_sender_1k,bench_short_15_rate_pct,100
+rudp_sender_1k,bench_short_1_rate_pct,35.45
+rudp_sender_1k,bench_short_8_rate_pct,82.39
+rudp_sender_1k,bench_unbalanced_rate_pct,33.36
+rudp_sender_1k,bench_workload_from_ns,50800
+rudp_sender_1k,bench_workload_to_ns,251799
+rudp_sender_1k,cell_area_um2,206724
+rudp_sender_1k,core_area_um2,5.47308e+06
+rudp_sender_1k,die_area_um2,5.59462e+06
+rudp_sender_1k,excepted_endpoints,5612
+rudp_sender_1k,exceptions,10
+rudp_sender_1k,hold_slack_ns,0.086171
+rudp_sender_1k,max_delays_ns,50.333
+rudp_sender_1k,period_ns,8.333
+rudp_sender_1k,power_mw,55.1991
+rudp_sender_1k,setup_slack_ns,0.029231
+rudp_sender_1k,synth_cells,4909
+rudp_sender_1k,timed_endpoints,11156
+rudp_sender_1k,wire_length_um,2.26229e+06
 rudp_sender_eco,bench_intake_rate_pct,100
 rudp_sender_eco,bench_short_15_rate_pct,100
 rudp_sender_eco,bench_short_1_rate_pct,35.45
