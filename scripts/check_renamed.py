@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-from handoff_rename import RenameError, count_names, mapping, rename_gds, rename_text
+from handoff_rename import RenameError, count_names, library_as_module, mapping, rename_gds, rename_text
 
 EXAMPLES = 3
 
@@ -42,6 +42,8 @@ def first_difference(ours, theirs):
 def check_bytes(renamed, signed_off, pairs, gds):
     """The renamed view, its names put back, must be the signed-off view byte for byte."""
     notes, faults = [], []
+    if not gds:
+        signed_off = library_as_module(signed_off, pairs)
     news = [new for _, new in pairs]
     already = {name: number for name, number in count_names(signed_off, news).items() if number}
     if already:

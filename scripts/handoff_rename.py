@@ -84,7 +84,21 @@ def rename_gds(data, pairs):
     return bytes(out), counts
 
 
+def library_as_module(data, pairs):
+    """A level's Liberty view names its library after the level and corner
+    (rudp_channel_1k_slow). That name is read as the module's
+    (rudp_channel_slow), which the renaming then turns back into the
+    level's, so the view may carry it."""
+    corners = '|'.join(CORNERS)
+    for old, new in pairs:
+        data = re.sub(rb'(library\s*\(\s*"?)' + re.escape(new.encode()) + rb'(_(?:' + corners.encode() + rb'))\b',
+                      rb'\g<1>' + old.encode() + rb'\g<2>', data)
+    return data
+
+
 def rename(data, pairs, gds):
+    if not gds:
+        data = library_as_module(data, pairs)
     news = [new for _, new in pairs]
     present = {name: number for name, number in count_names(data, news).items() if number}
     if present:
