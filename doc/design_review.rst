@@ -290,8 +290,8 @@ The 1K derivative (release 1.5)
 Two readers reviewed the requirements and the whole plan, looking for
 cases in which the plan's section on the 1K derivative fails in
 operation, at resets, modes and corners, or against its budgets (rows
-D1 to D6). Release 1.5 has had no release run yet, so no row gives a
-result. Each is to be filled from that run.
+D1 to D6). The results of the release run, release-12, follow the
+table.
 
 ==== ======== ================================================ ============================================== ====================================
 Row  Severity Failing case                                     Fix                                            Covered by
@@ -302,8 +302,8 @@ D1   high     The flow found its SRAMs by the 512 x 32's name. The flow reads ea
               and the read path, which needs 8.35 to 8.42 ns,  clock's lead is planned at 0.6 to 0.9 ns at    (the read path per macro at the slow
               fails by up to 0.09 ns. The hold margin step     the slow corner. Release 1.4 is rebuilt from   corner, at least 0.2 ns); the
               finds no SRAM and returns silently, and          the changed sources and must give the same     release run's record check of
-              placement takes the 1K macros for partitions and result (equivalence, pins, sign-off's record   release 1.4. Results to be filled
-              lifts the logic under them to about y = 825 um,  of release-10).                                from the release run.
+              placement takes the 1K macros for partitions and result (equivalence, pins, sign-off's record   release 1.4
+              lifts the logic under them to about y = 825 um,  of release-10).
               800 um from the MAC pins and the 1.5 ns
               ``mac_ready`` path. The plan also claimed that
               release 1.4's scripts stay unchanged.
@@ -312,33 +312,56 @@ D2   high     A depth taken from the level's configuration     The depth is a pa
               wrapper. Set to 1024 at the top, it makes the    retransmit buffer reads the package constant   512x32 and 8 x 1024x32); the top's
               intake FIFO 8 KB in two 1K macros, which needs a that ``RUDP_RETX_1K`` sets, which both of the  testbench on the derivative
               strip of about 437 um (a die of about 6.14 mm2,  derivative's design descriptions define.       (sign-off's bench of
-              over 5.6 mm2) and about 26 mW. Set only in the                                                  ``rudp_sender_1k``). Results to be
-              partition's description, it leaves the top's                                                    filled from the release run.
+              over 5.6 mm2) and about 26 mW. Set only in the                                                  ``rudp_sender_1k``)
+              partition's description, it leaves the top's
               bench, coverage and mutants on release 1.4's
               buffer.
 D3   medium   The flow took the level's name as the synthesis  The top module comes from the design           sign-off's levels check of
               top and the linked design, so                    description, and the level's name sets only    ``rudp_sender_1k`` on
-              ``rudp_channel_1k`` finds no module. Run as      folders, settings, limits and pins. The        ``rudp_channel_1k``'s run. Result to
-              ``rudp_channel``, it reads release 1.4's pins    derivative top's partition macro takes its     be filled from the release run.
+              ``rudp_channel_1k`` finds no module. Run as      folders, settings, limits and pins. The        ``rudp_channel_1k``'s run
+              ``rudp_channel``, it reads release 1.4's pins    derivative top's partition macro takes its
               (north pins at y = 1076.94 um over a die about   views and sign-off report from
               1002 um tall) and overwrites release 1.4's       ``rudp_channel_1k``'s build.
               build. The derivative top's ``rudp_channel``
               macro takes release 1.4's partition run for its
               levels check and power.
 D4   medium   The plan built the derivative outside ``make     ``make signoff`` builds and signs off all four CI on a clean clone; the release
-              signoff`` and CI, so a change to a shared file   levels from one clean checkout. CI runs the    run. Results to be filled from the
-              (the package, the retransmit buffer) passes both lock, design and bench groups and the          release run.
+              signoff`` and CI, so a change to a shared file   levels from one clean checkout. CI runs the    run
+              (the package, the retransmit buffer) passes both lock, design and bench groups and the
               while the derivative no longer builds.           placement checks of both products.
 D5   medium   The power estimate started from release 1.2.1's  The estimate is corrected and marked as one    sign-off's power at both derivative
               SRAM power (1.25 mW a partition). Release 1.3    until sign-off measures the derivative's       levels; the integration notes'
-              brought it to 0.76 mW, so the cost is about 0.27 workload.                                      comparison with release 1.4. Results
-              mW a partition and 1.1 mW in all, not 0.4 and                                                   to be filled from the release run.
+              brought it to 0.76 mW, so the cost is about 0.27 workload.                                      comparison with release 1.4
+              mW a partition and 1.1 mW in all, not 0.4 and
               1.8 mW.
 D6   medium   The derivative contradicts the requirements'     The plan states the departure. Release 1.4     the README's derivative table
               memory clauses (four 512 x 32 macros in two      remains the product that meets those clauses,
               64-bit banks per channel, 18 SRAMs), so a target and the derivative's target table names the
               table that claimed them would be false.          departure instead of claiming those rows.
 ==== ======== ================================================ ============================================== ====================================
+
+Results of release-12 (commit bcfef0e) and the hand-off at da81260:
+
+- D1: ``make check-sram-selftest`` stops the floorplan with "lists the
+  SRAM masters RM_IHPSG13_2P_512x32_c2_bm_bist in its design
+  description, and the layout has none of them", in CI. The read path
+  of each 1024 x 32 keeps +0.600 and +0.663 ns at the slow corner with a
+  lead of 0.760 and 0.821 ns. Release 1.4's two levels passed sign-off's
+  record check against release-10, every compared figure the same.
+- D2: ``make check-srams`` counts 2 of 512 x 32 and 8 of 1024 x 32 over
+  the derivative's synthesized netlists (18 of 512 x 32 for release
+  1.4), and the top's testbench passed all its runs on the derivative
+  in sign-off's bench, gate-level simulation and mutants.
+- D3: sign-off's levels check of ``rudp_sender_1k`` passed on
+  ``rudp_channel_1k``'s own run, which it names.
+- D4: CI ran both products on a clean clone (11 of 11 steps, 825 s), and
+  ``make signoff`` signed off all four levels.
+- D5: the derivative draws 5.45 mW a partition and 55.20 mW for the top
+  with its partitions, against 4.94 and 51.72 mW. That is 0.51 and 3.48
+  mW more, against the corrected estimate of 0.27 and 1.1 mW; the
+  integration notes break it down, and both stay under the goals.
+- D6: the README's derivative table states the memory departure in its
+  first row.
 
 The same reading corrected two figures. The outline rule rounds up to
 259 rows, so the partition is 1018.08 x 1001.70 um and the die 4192.80 x

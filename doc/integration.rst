@@ -691,3 +691,127 @@ without fill, and no run has seen the capacitance that fill adds. The
 flat setup slack is +0.578 ns and the flat hold slack +0.078 ns
 (release-10). The chip's timing with its fill in place is the check that
 covers this.
+
+The 1K derivative
+-----------------
+
+The 1K derivative is a second hard block from the same sources, for a
+chip that needs a smaller die. Each partition keeps its retransmit buffer
+in one bank of two ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` in place of four
+512 x 32 macros, and the block holds 10 SRAMs in place of 18. Its ports,
+registers, cycles at the ports, ``REVISION`` (1) and behaviour are release
+1.4's, so software and the chip's logic see no difference. Its hand-off
+views carry their own cell names (``rudp_sender_1k``, ``rudp_channel_1k``),
+so both products can stand in one library, but a chip uses one of them.
+Every figure in this section is from run release-12.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is 4192.80 x 1334.34 um (5,594,621 um2), 75.60 um lower than
+release 1.4's 4192.80 x 1409.94 um at the same width, and the partition
+1018.08 x 1001.70 um. The pin table under Pins and edges gives both tops'
+pins side by side. South pins (the MAC ports) stand where release 1.4 has
+them. North pins keep their x on the lower north edge, and west and east
+pins keep their distance from the north edge, so they sit 75.60 um lower.
+
+Clocks
+~~~~~~
+
+The derivative's clock latencies are its own hand-off figures and are
+not bound to release 1.4's. The insertion delay in ns from each port to
+the register clock pins, in functional mode, on the flat netlists with
+sign-off's parasitics (flat timing of release-12):
+
+======= ============================== ======= ======= =======
+Corner  Registers                      Min     Mean    Max
+======= ============================== ======= ======= =======
+slow    ``clk``, all 11,005            2.118   2.310   2.438
+slow    ``clk``, the top's own 1,613   2.118   2.307   2.436
+slow    ``ring_clk``, all 147          0.669   0.680   0.706
+typical ``clk``, all 11,005            1.330   1.479   1.562
+typical ``clk``, the top's own 1,613   1.330   1.472   1.544
+typical ``ring_clk``, all 147          0.419   0.424   0.435
+fast    ``clk``, all 11,005            0.882   1.006   1.061
+fast    ``clk``, the top's own 1,613   0.882   0.992   1.049
+fast    ``ring_clk``, all 147          0.268   0.276   0.282
+======= ============================== ======= ======= =======
+
+The top's own mean lies 0.021 ns before release 1.4's at the slow
+corner and 0.003 and 0.012 ns after it at the typical and fast corners,
+and ``ring_clk`` 0.043 ns before it at the slow corner. The partition's
+tree adds 1.280 ns (slow), 0.801 ns (typical) and 0.523 ns (fast) on
+average at its own sign-off.
+
+The partitions' registers sit within 0.035 ns of the top's own mean
+at every corner, and all ``clk`` registers spread over 0.320 ns at the
+slow corner (``make clock-balance-1k``, bound 0.10 and 0.40 ns). Each
+1024 x 32 SRAM's clock leads the registers that capture its read data by
+0.760 and 0.821 ns at the slow corner, and its read path keeps 0.600 and 0.663 ns of
+setup slack (``make read-path``).
+
+Timing, area and power against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From each level's sign-off and from flat timing of both products
+(release-12; release 1.4's figures are release-10's, which release-12
+reproduced). Port slack is the worst of each interface in flat timing,
+setup at the slow corner and hold at the fast one.
+
+=============================== ===================== =====================
+Figure                          Release 1.4           1K derivative
+=============================== ===================== =====================
+Die, top                        4192.80 x 1409.94 um  4192.80 x 1334.34 um
+Die area, top                   5,911,596 um2         5,594,621 um2 (-5.4%)
+Die area, partition             1,096,778 um2         1,019,811 um2 (-7.0%)
+SRAMs                           18 of 512 x 32        2 of 512 x 32,
+                                                      8 of 1024 x 32
+Setup / hold, partition         +0.251 / +0.073 ns    +0.177 / +0.047 ns
+Setup / hold, top               +1.070 / +0.069 ns    +0.029 / +0.086 ns
+Setup / hold, flat              +0.578 / +0.078 ns    +0.029 / +0.085 ns
+MAC outputs, setup / hold       +1.181 / +0.219 ns    +1.272 / +0.157 ns
+``mac<k>_ready``, setup / hold  +1.097 / +0.262 ns    +0.789 / +0.341 ns
+Power, partition                4.94 mW               5.45 mW
+Power, top with partitions      51.72 mW              55.20 mW
+Static IR drop, top             0.675%                0.580%
+Cell area, partition / top      257,810 / 204,222 um2 243,839 / 206,723 um2
+=============================== ===================== =====================
+
+The derivative saves 0.32 mm2 of die for 3.5 mW. Of that power, 2.0 mW
+is in the partitions, whose two 1024 x 32 macros draw 1.63 mW against
+the four 512 x 32 macros' 0.76 mW, and 1.4 mW in the top's own cells and
+clock, whose strip is more crowded over the shorter partitions. The
+derivative's worst setup path at the top leaves +0.029 ns, against
++1.070 ns in release 1.4: the top's repair after routing runs in a strip
+whose global routing reached 181% of the tracks at its tightest spot
+(runs/derivative_1_5.rst). The ports keep their budgets, as the table
+shows.
+
+Moving from one product to the other
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip that changes from release 1.4 to the derivative, or back, must
+redo the following. Nothing else changes: the ports, the protocol, the
+register map and the test procedure are the same.
+
+- Floorplan: the block's outline is 75.60 um lower, with the same width.
+  The chip's wiring to the north, west and east pins follows them 75.60 um
+  down (north pins at y = 1333.98 um in place of 1409.58 um), and the MAC
+  ports on the south edge stay where they are.
+- Power: the TopMetal2 straps keep their pitch and width, and their
+  ends on the west and east edges move with the die. The chip's ring
+  must feed them at the new positions, which
+  ``signoff/rudp_sender_1k.sources.toml`` lists: 23 VDD straps at 18.00
+  um and from 56.34 to 1316.34 um every 60 um, and 22 VSS straps from
+  26.34 to 1286.34 um (release 1.4: 24 and 23, up to 1376.34 um).
+- Clock: the chip balances its clock tree again, to the derivative's
+  own mean register arrival in the table above, and takes the
+  derivative's standalone SDC, whose latencies follow it.
+- Views: LEF, Liberty at each corner, netlist, SPEF and GDS are replaced
+  by the derivative's, whose cells are named ``rudp_sender_1k`` and
+  ``rudp_channel_1k``. The chip's timing, antenna check, LVS and IR drop
+  run again with them.
+- Test: the scan ports are the same, but each partition holds 65
+  fewer registers, so the chains through the partitions are shorter and
+  the tester's patterns are generated again from the derivative's
+  netlist.

@@ -890,9 +890,19 @@ That is up to 0.09 ns more than the 8.333 ns period. The path therefore
 closes only on the macro clock's lead over its capture registers. Release 1.4
 already has such a lead, 0.5 to 0.8 ns, for the macro inputs' hold. The
 derivative plans it at 0.6 to 0.9 ns on each macro at the slow corner,
-with the late derate on the lead's own buffers, and the partition's
-settings aim at 0.75 ns. A lead of 0.6 ns leaves about 0.5 ns for wire
-and skew. ``make read-path`` reports the read path of each macro at the
+with the late derate on the lead's own buffers. A lead of 0.6 ns leaves
+about 0.5 ns for wire and skew.
+
+The lead is built in the clock tree stage. The tree builder makes the
+upper levels of the partition's tree of inverters, and its buffered
+levels arrive too late for such a lead, so each SRAM's clock taps an
+upper level of either polarity, about 0.9 mm from the pins. A driver
+beside the tap takes the long wire, and a buffer beside the pins drives
+the two clock pins, so that the repair after routing finds no slew to
+mend on them and leaves the lead as built. The settings aim at 0.72 ns
+before the mean arrival of the registers that capture each SRAM's read
+data, which sit behind their gate about 0.09 ns after the mean of all
+registers (runs/derivative_1_5.rst). ``make read-path`` reports the read path of each macro at the
 slow corner after routing and fails under 0.2 ns, because this is the
 one path of the derivative whose slack rests on clock skew.
 
@@ -988,6 +998,14 @@ about 5.2 and 52.8 mW. The goals stay 6.9 mW for the partition and
 60.0 mW for the top with its partitions. The integration notes give the
 derivative's area and power against release 1.4's. A chip can then
 weigh about 0.32 mm2 of die against about 1 mW.
+
+Sign-off measured more (release-12). The partition draws 5.45 mW, 0.51
+mW more than release 1.4's, and its two 1024 x 32 macros draw 1.63 mW
+against the four 512 x 32 macros' 0.76 mW. The estimate took only the
+datasheet's energy per write and read, and where the rest of the
+macros' power comes from was not traced. The partition's own
+cells draw 0.36 mW less, with 65 fewer registers. The top with its
+partitions draws 55.20 mW, 3.48 mW more than release 1.4, within the goal of 60.0 mW.
 
 Design descriptions
 ~~~~~~~~~~~~~~~~~~~

@@ -11,115 +11,132 @@ parentheses. A dash marks a figure the stage doesn't give, "open" a check
 that had not finished, and "pass" a slack that passed in a sign-off run
 whose report had not been written yet.
 
-======================= ============ ========== ====== ====== ======= ======== ==== ===================
-Run                     Level        Stage      WNS ns TNS ns Hold ns Overflow DRC  Area um2 (die)
-======================= ============ ========== ====== ====== ======= ======== ==== ===================
-place-1 (cd5f7e3)       rudp_channel placement  +0.40  0      —       —        —    —
-place-1 (cd5f7e3)       rudp_sender  placement  +0.80  0      —       —        —    —
-place-2 (3b4de3f)       rudp_channel placement  +0.49  0      —       —        —    214,132 (1,097,222)
-place-2 (3b4de3f)       rudp_sender  placement  +0.86  0      —       —        —    — (6,672,932)
-flat-1 (be4383f)        flat         placement  +0.25  0      −0.653  —        —    —
-route-1 (7b7161a)       rudp_channel clock tree +0.250 0      +0.032  —        —    —
-route-1 (7b7161a)       rudp_channel global rt  +0.254 0      +0.059  0        —    —
-route-1 (7b7161a)       rudp_channel final      +0.269 0      +0.055  0        0    245,710 (1,098,200)
-route-1 (7b7161a)       rudp_sender  clock tree +1.333 0      +0.100  —        —    —
-route-1 (7b7161a)       rudp_sender  global rt  +1.373 0      +0.100  0        —    —
-route-1 (7b7161a)       rudp_sender  final      +1.249 0      +0.062  0        0    — (6,672,932)
-signoff-ch-2 (1c94f7c)  rudp_channel sign-off   +0.252 0      +0.055  —        0    245,710 (1,098,236)
-signoff-top-3 (9df1db9) rudp_sender  sign-off   +1.139 0      +0.068  —        open 180,197 (6,678,815)
-signoff-top-4 (adba134) rudp_sender  sign-off   pass   0      pass    —        open 180,197 (6,678,815)
-rebuild-1 (adba134)     both         final      —      —      —       —        —    —
-antenna-1 (adba134)     both         final      —      —      —       —        —    —
-flat-2 (9df1db9)        flat         sign-off   +0.417 0      +0.068  —        —    —
-signoff-top-5 (ad10203) rudp_sender  sign-off   pass   0      pass    —        open 180,197 (6,678,815)
-rowcut-1 (7bb4305)      rudp_sender  final      +1.066 0      +0.048  0        0    — (6,678,815)
-signoff-top-6 (7bb4305) rudp_sender  sign-off   +0.925 0      +0.083  —        0    182,835 (6,678,815)
-flat-3 (7bb4305)        flat         sign-off   +0.417 0      +0.030  —        —    —
-rebuild-2 (7bb4305)     both         final      —      —      —       —        —    —
-handoff-1 (84d6e91)     both         hand-off   —      —      —       —        —    —
-eco-1 (f828b4e)         rudp_sender  final      +1.261 0      +0.056  0        0    189,414 (6,678,815)
-signoff-ch-3 (f828b4e)  rudp_channel sign-off   +0.251 0      +0.055  —        0    245,730 (1,098,236)
-signoff-top-7 (f828b4e) rudp_sender  sign-off   +0.860 0      +0.102  —        0    189,414 (6,678,815)
-release-1 (32c457e)     rudp_channel sign-off   +0.251 0      +0.055  —        0    245,730 (1,098,236)
-release-1 (32c457e)     rudp_sender  sign-off   +0.860 0      +0.102  —        0    189,414 (6,678,815)
-release-1 (32c457e)     flat         sign-off   +0.417 0      +0.095  —        —    —
-station-1 (3f82667)     rudp_sender  final      +1.255 0      +0.074  0        0    —
-release-2 (3f82667)     rudp_channel sign-off   +0.251 0      +0.055  —        0    245,730 (1,098,236)
-release-2 (3f82667)     rudp_sender  sign-off   +1.289 0      +0.106  —        0    184,450 (6,678,815)
-release-2 (3f82667)     flat         sign-off   +0.417 0      +0.095  —        —    —
-antenna-2 (3f82667)     both         final      —      —      —       —        0    —
-ch-1018 (e55bf88)       rudp_channel global rt  +0.134 0      —       30       —    — (1,096,778)
-ch-1011 (e55bf88)       rudp_channel global rt  +0.164 0      —       37       —    — (1,096,663)
-corner-1 (e55bf88)      rudp_sender  global rt  failed —      —       32,604   —    — (5,911,596)
-columns-1 (e55bf88)     rudp_sender  global rt  failed —      —       58,859   —    — (5,911,596)
-columns-2 (e55bf88)     rudp_sender  global rt  failed —      —       24,012   —    — (5,911,596)
-corner-2 (01949b8)      rudp_sender  final      +0.565 0      +0.079  3,337    0    191,849 (5,911,596)
-trial-ch (01949b8)      rudp_channel sign-off   +0.089 0      +0.064  —        0    248,370 (1,096,778)
-trial-top (01949b8)     rudp_sender  sign-off   +0.308 0      +0.074  —        open 191,849 (5,911,596)
-trial-flat (01949b8)    flat         sign-off   +0.309 0      +0.074  —        —    —
-scan-0 (57105bd)        rudp_channel sign-off   +0.251 0      +0.055  —        —    —
-scan-0 (57105bd)        rudp_sender  sign-off   +1.289 0      +0.106  —        —    —
-scan-0 (57105bd)        flat         sign-off   +0.417 0      +0.095  —        —    —
-scan-1 (1a8174e)        rudp_channel sign-off   +0.155 0      +0.053  —        —    —
-scan-1 (1a8174e)        rudp_sender  sign-off   +0.908 0      +0.096  —        —    —
-scan-1 (1a8174e)        flat         sign-off   +1.020 0      +0.092  —        —    —
-scan-fix (8b30789)      rudp_sender  final      +0.999 0      +0.071  —        0    —
-release-3 (4e7055a)     rudp_channel sign-off   +0.113 0      +0.064  —        0    251,035 (1,096,778)
-release-3 (4e7055a)     rudp_sender  sign-off   +0.646 0      +0.059  —        0    192,228 (5,911,596)
-release-3 (4e7055a)     flat         sign-off   +0.646 0      −0.035  —        —    —
-release-4 (8b30789)     rudp_channel sign-off   +0.113 0      +0.064  —        0    251,035 (1,096,778)
-release-4 (8b30789)     rudp_sender  sign-off   +0.634 0      +0.067  —        0    192,345 (5,911,596)
-release-4 (8b30789)     flat         sign-off   +0.635 0      +0.067  —        —    —
-scanen-0 (4871ed0)      rudp_channel sign-off   +0.113 0      +0.064  —        —    251,035 (1,096,778)
-scanen-0 (4871ed0)      rudp_sender  sign-off   +0.518 0      +0.106  —        —    202,257 (5,911,596)
-scanen-0 (4871ed0)      flat         sign-off   +0.517 0      +0.082  —        —    —
-scanen-1 (ae16b9d)      rudp_channel sign-off   +0.181 0      +0.056  —        —    247,887 (1,096,778)
-scanen-1 (ae16b9d)      rudp_sender  sign-off   −0.123 −0.123 +0.102  —        —    191,441 (5,911,596)
-scanen-1 (ae16b9d)      flat         sign-off   −0.026 −0.026 +0.096  —        —    —
-spares-0 (4871ed0)      rudp_channel final      +0.184 0      +0.053  21       0    251,035 (1,096,778)
-spares-0 (4871ed0)      rudp_sender  final      +0.962 0      +0.107  4,652    0    202,257 (5,911,596)
-spares-1 (2165b32)      rudp_channel final      +0.133 0      +0.051  23       0    254,664 (1,096,778)
-spares-1 (2165b32)      rudp_sender  final      +0.801 0      +0.100  7,795    0    195,395 (5,911,596)
-balance-eco (41b54b0)   rudp_sender  final      +0.996 0      +0.085  —        0    — (5,911,596)
-cover-1 (d9d30e2)       rudp_sender  final      +0.524 0      +0.090  —        0    — (5,911,596)
-balance-cts (d9d30e2)   rudp_sender  final      +0.749 0      +0.105  —        0    — (5,911,596)
-release-5 (7761e10)     rudp_channel sign-off   +0.180 0      +0.054  —        0    250,779 (1,096,778)
-release-5 (7761e10)     rudp_sender  sign-off   +0.512 0      +0.095  —        0    199,038 (5,911,596)
-release-5 (7761e10)     ECO'd top    sign-off   +0.512 0      +0.095  —        0    199,038 (5,911,596)
-release-5 (7761e10)     flat         sign-off   +0.306 0      +0.095  —        —    —
-eco-standin-1 (bff1d88) rudp_sender  ECO final  +0.999 0      +0.071  —        0    —
-eco-mock-1 (bff1d88)    rudp_sender  ECO final  +0.705 0      +0.066  —        0    —
-eco-base-1 (6107416)    rudp_sender  ECO final  +0.666 0      +0.056  —        0    —
-eco-base-1 (6107416)    rudp_sender  sign-off   +0.817 0      +0.017  —        —    195,350 (5,911,596)
-eco-base-2 (52a18a6)    rudp_sender  ECO final  +0.420 0      +0.095  —        0    —
-eco-base-2 (52a18a6)    rudp_sender  sign-off   +0.512 0      +0.095  —        —    199,040 (5,911,596)
-eco-base-2 (52a18a6)    flat         ECO final  +0.306 0      +0.095  —        —    —
-base-13 (b5f1d06)       rudp_sender  sign-off   +0.533 0      +0.105  —        —    —
-access-1 (da5333c)      rudp_channel sign-off   +0.177 0      +0.053  —        —    —
-access-1 (da5333c)      rudp_sender  sign-off   −0.177 −0.177 +0.104  —        —    —
-access-iso (da5333c)    rudp_sender  final      +0.812 0      +0.076  —        0    —
-access-2 (9b87fe0)      rudp_channel sign-off   +0.177 0      +0.053  —        0    250,779 (1,096,778)
-access-2 (9b87fe0)      rudp_sender  sign-off   +0.694 0      +0.104  —        0    197,483 (5,911,596)
-release-6 (c251acc)     rudp_channel sign-off   +0.260 0      +0.070  —        0    257,605 (1,096,778)
-release-6 (c251acc)     rudp_sender  sign-off   +0.978 0      +0.075  —        0    203,062 (5,911,596)
-int-3 (528105e)         rudp_sender  final      +0.992 0      +0.057  —        0    —
-int-4 (2bb7e7a)         rudp_sender  final      +0.997 0      +0.029  —        0    —
-int-4 (2bb7e7a)         rudp_sender  sign-off   +0.915 0      +0.046  —        —    —
-int-4 (2bb7e7a)         flat         sign-off   +0.578 0      +0.046  —        —    —
-release-7 (2bb7e7a)     rudp_channel sign-off   +0.260 0      +0.070  —        0    257,605 (1,096,778)
-release-7 (2bb7e7a)     rudp_sender  sign-off   +0.915 0      +0.046  —        0    203,603 (5,911,596)
-int-5 (596f4c4)         rudp_sender  sign-off   +0.904 0      +0.077  —        —    —
-int-5 (596f4c4)         flat         sign-off   +0.578 0      +0.077  —        —    —
-release-8 (8adab86)     rudp_channel sign-off   +0.260 0      +0.070  —        0    257,605 (1,096,778)
-release-8 (8adab86)     rudp_sender  sign-off   +0.904 0      +0.077  —        0    203,643 (5,911,596)
-release-8 (8adab86)     flat         sign-off   +0.578 0      +0.077  —        —    —
-release-9 (6f80d5f)     rudp_channel sign-off   +0.251 0      +0.073  —        0    257,810 (1,096,778)
-release-9 (6f80d5f)     rudp_sender  sign-off   +0.860 0      +0.065  —        0    206,377 (5,911,596)
-release-9 (6f80d5f)     flat         sign-off   +0.578 0      +0.069  —        —    —
-release-10 (32af997)    rudp_channel sign-off   +0.251 0      +0.073  —        0    257,810 (1,096,778)
-release-10 (32af997)    rudp_sender  sign-off   +1.070 0      +0.069  —        0    204,222 (5,911,596)
-release-10 (32af997)    flat         sign-off   +0.578 0      +0.078  —        —    —
-======================= ============ ========== ====== ====== ======= ======== ==== ===================
+======================= =============== ========== ====== ====== ======= ======== ==== ===================
+Run                     Level           Stage      WNS ns TNS ns Hold ns Overflow DRC  Area um2 (die)
+======================= =============== ========== ====== ====== ======= ======== ==== ===================
+place-1 (cd5f7e3)       rudp_channel    placement  +0.40  0      —       —        —    —
+place-1 (cd5f7e3)       rudp_sender     placement  +0.80  0      —       —        —    —
+place-2 (3b4de3f)       rudp_channel    placement  +0.49  0      —       —        —    214,132 (1,097,222)
+place-2 (3b4de3f)       rudp_sender     placement  +0.86  0      —       —        —    — (6,672,932)
+flat-1 (be4383f)        flat            placement  +0.25  0      −0.653  —        —    —
+route-1 (7b7161a)       rudp_channel    clock tree +0.250 0      +0.032  —        —    —
+route-1 (7b7161a)       rudp_channel    global rt  +0.254 0      +0.059  0        —    —
+route-1 (7b7161a)       rudp_channel    final      +0.269 0      +0.055  0        0    245,710 (1,098,200)
+route-1 (7b7161a)       rudp_sender     clock tree +1.333 0      +0.100  —        —    —
+route-1 (7b7161a)       rudp_sender     global rt  +1.373 0      +0.100  0        —    —
+route-1 (7b7161a)       rudp_sender     final      +1.249 0      +0.062  0        0    — (6,672,932)
+signoff-ch-2 (1c94f7c)  rudp_channel    sign-off   +0.252 0      +0.055  —        0    245,710 (1,098,236)
+signoff-top-3 (9df1db9) rudp_sender     sign-off   +1.139 0      +0.068  —        open 180,197 (6,678,815)
+signoff-top-4 (adba134) rudp_sender     sign-off   pass   0      pass    —        open 180,197 (6,678,815)
+rebuild-1 (adba134)     both            final      —      —      —       —        —    —
+antenna-1 (adba134)     both            final      —      —      —       —        —    —
+flat-2 (9df1db9)        flat            sign-off   +0.417 0      +0.068  —        —    —
+signoff-top-5 (ad10203) rudp_sender     sign-off   pass   0      pass    —        open 180,197 (6,678,815)
+rowcut-1 (7bb4305)      rudp_sender     final      +1.066 0      +0.048  0        0    — (6,678,815)
+signoff-top-6 (7bb4305) rudp_sender     sign-off   +0.925 0      +0.083  —        0    182,835 (6,678,815)
+flat-3 (7bb4305)        flat            sign-off   +0.417 0      +0.030  —        —    —
+rebuild-2 (7bb4305)     both            final      —      —      —       —        —    —
+handoff-1 (84d6e91)     both            hand-off   —      —      —       —        —    —
+eco-1 (f828b4e)         rudp_sender     final      +1.261 0      +0.056  0        0    189,414 (6,678,815)
+signoff-ch-3 (f828b4e)  rudp_channel    sign-off   +0.251 0      +0.055  —        0    245,730 (1,098,236)
+signoff-top-7 (f828b4e) rudp_sender     sign-off   +0.860 0      +0.102  —        0    189,414 (6,678,815)
+release-1 (32c457e)     rudp_channel    sign-off   +0.251 0      +0.055  —        0    245,730 (1,098,236)
+release-1 (32c457e)     rudp_sender     sign-off   +0.860 0      +0.102  —        0    189,414 (6,678,815)
+release-1 (32c457e)     flat            sign-off   +0.417 0      +0.095  —        —    —
+station-1 (3f82667)     rudp_sender     final      +1.255 0      +0.074  0        0    —
+release-2 (3f82667)     rudp_channel    sign-off   +0.251 0      +0.055  —        0    245,730 (1,098,236)
+release-2 (3f82667)     rudp_sender     sign-off   +1.289 0      +0.106  —        0    184,450 (6,678,815)
+release-2 (3f82667)     flat            sign-off   +0.417 0      +0.095  —        —    —
+antenna-2 (3f82667)     both            final      —      —      —       —        0    —
+ch-1018 (e55bf88)       rudp_channel    global rt  +0.134 0      —       30       —    — (1,096,778)
+ch-1011 (e55bf88)       rudp_channel    global rt  +0.164 0      —       37       —    — (1,096,663)
+corner-1 (e55bf88)      rudp_sender     global rt  failed —      —       32,604   —    — (5,911,596)
+columns-1 (e55bf88)     rudp_sender     global rt  failed —      —       58,859   —    — (5,911,596)
+columns-2 (e55bf88)     rudp_sender     global rt  failed —      —       24,012   —    — (5,911,596)
+corner-2 (01949b8)      rudp_sender     final      +0.565 0      +0.079  3,337    0    191,849 (5,911,596)
+trial-ch (01949b8)      rudp_channel    sign-off   +0.089 0      +0.064  —        0    248,370 (1,096,778)
+trial-top (01949b8)     rudp_sender     sign-off   +0.308 0      +0.074  —        open 191,849 (5,911,596)
+trial-flat (01949b8)    flat            sign-off   +0.309 0      +0.074  —        —    —
+scan-0 (57105bd)        rudp_channel    sign-off   +0.251 0      +0.055  —        —    —
+scan-0 (57105bd)        rudp_sender     sign-off   +1.289 0      +0.106  —        —    —
+scan-0 (57105bd)        flat            sign-off   +0.417 0      +0.095  —        —    —
+scan-1 (1a8174e)        rudp_channel    sign-off   +0.155 0      +0.053  —        —    —
+scan-1 (1a8174e)        rudp_sender     sign-off   +0.908 0      +0.096  —        —    —
+scan-1 (1a8174e)        flat            sign-off   +1.020 0      +0.092  —        —    —
+scan-fix (8b30789)      rudp_sender     final      +0.999 0      +0.071  —        0    —
+release-3 (4e7055a)     rudp_channel    sign-off   +0.113 0      +0.064  —        0    251,035 (1,096,778)
+release-3 (4e7055a)     rudp_sender     sign-off   +0.646 0      +0.059  —        0    192,228 (5,911,596)
+release-3 (4e7055a)     flat            sign-off   +0.646 0      −0.035  —        —    —
+release-4 (8b30789)     rudp_channel    sign-off   +0.113 0      +0.064  —        0    251,035 (1,096,778)
+release-4 (8b30789)     rudp_sender     sign-off   +0.634 0      +0.067  —        0    192,345 (5,911,596)
+release-4 (8b30789)     flat            sign-off   +0.635 0      +0.067  —        —    —
+scanen-0 (4871ed0)      rudp_channel    sign-off   +0.113 0      +0.064  —        —    251,035 (1,096,778)
+scanen-0 (4871ed0)      rudp_sender     sign-off   +0.518 0      +0.106  —        —    202,257 (5,911,596)
+scanen-0 (4871ed0)      flat            sign-off   +0.517 0      +0.082  —        —    —
+scanen-1 (ae16b9d)      rudp_channel    sign-off   +0.181 0      +0.056  —        —    247,887 (1,096,778)
+scanen-1 (ae16b9d)      rudp_sender     sign-off   −0.123 −0.123 +0.102  —        —    191,441 (5,911,596)
+scanen-1 (ae16b9d)      flat            sign-off   −0.026 −0.026 +0.096  —        —    —
+spares-0 (4871ed0)      rudp_channel    final      +0.184 0      +0.053  21       0    251,035 (1,096,778)
+spares-0 (4871ed0)      rudp_sender     final      +0.962 0      +0.107  4,652    0    202,257 (5,911,596)
+spares-1 (2165b32)      rudp_channel    final      +0.133 0      +0.051  23       0    254,664 (1,096,778)
+spares-1 (2165b32)      rudp_sender     final      +0.801 0      +0.100  7,795    0    195,395 (5,911,596)
+balance-eco (41b54b0)   rudp_sender     final      +0.996 0      +0.085  —        0    — (5,911,596)
+cover-1 (d9d30e2)       rudp_sender     final      +0.524 0      +0.090  —        0    — (5,911,596)
+balance-cts (d9d30e2)   rudp_sender     final      +0.749 0      +0.105  —        0    — (5,911,596)
+release-5 (7761e10)     rudp_channel    sign-off   +0.180 0      +0.054  —        0    250,779 (1,096,778)
+release-5 (7761e10)     rudp_sender     sign-off   +0.512 0      +0.095  —        0    199,038 (5,911,596)
+release-5 (7761e10)     ECO'd top       sign-off   +0.512 0      +0.095  —        0    199,038 (5,911,596)
+release-5 (7761e10)     flat            sign-off   +0.306 0      +0.095  —        —    —
+eco-standin-1 (bff1d88) rudp_sender     ECO final  +0.999 0      +0.071  —        0    —
+eco-mock-1 (bff1d88)    rudp_sender     ECO final  +0.705 0      +0.066  —        0    —
+eco-base-1 (6107416)    rudp_sender     ECO final  +0.666 0      +0.056  —        0    —
+eco-base-1 (6107416)    rudp_sender     sign-off   +0.817 0      +0.017  —        —    195,350 (5,911,596)
+eco-base-2 (52a18a6)    rudp_sender     ECO final  +0.420 0      +0.095  —        0    —
+eco-base-2 (52a18a6)    rudp_sender     sign-off   +0.512 0      +0.095  —        —    199,040 (5,911,596)
+eco-base-2 (52a18a6)    flat            ECO final  +0.306 0      +0.095  —        —    —
+base-13 (b5f1d06)       rudp_sender     sign-off   +0.533 0      +0.105  —        —    —
+access-1 (da5333c)      rudp_channel    sign-off   +0.177 0      +0.053  —        —    —
+access-1 (da5333c)      rudp_sender     sign-off   −0.177 −0.177 +0.104  —        —    —
+access-iso (da5333c)    rudp_sender     final      +0.812 0      +0.076  —        0    —
+access-2 (9b87fe0)      rudp_channel    sign-off   +0.177 0      +0.053  —        0    250,779 (1,096,778)
+access-2 (9b87fe0)      rudp_sender     sign-off   +0.694 0      +0.104  —        0    197,483 (5,911,596)
+release-6 (c251acc)     rudp_channel    sign-off   +0.260 0      +0.070  —        0    257,605 (1,096,778)
+release-6 (c251acc)     rudp_sender     sign-off   +0.978 0      +0.075  —        0    203,062 (5,911,596)
+int-3 (528105e)         rudp_sender     final      +0.992 0      +0.057  —        0    —
+int-4 (2bb7e7a)         rudp_sender     final      +0.997 0      +0.029  —        0    —
+int-4 (2bb7e7a)         rudp_sender     sign-off   +0.915 0      +0.046  —        —    —
+int-4 (2bb7e7a)         flat            sign-off   +0.578 0      +0.046  —        —    —
+release-7 (2bb7e7a)     rudp_channel    sign-off   +0.260 0      +0.070  —        0    257,605 (1,096,778)
+release-7 (2bb7e7a)     rudp_sender     sign-off   +0.915 0      +0.046  —        0    203,603 (5,911,596)
+int-5 (596f4c4)         rudp_sender     sign-off   +0.904 0      +0.077  —        —    —
+int-5 (596f4c4)         flat            sign-off   +0.578 0      +0.077  —        —    —
+release-8 (8adab86)     rudp_channel    sign-off   +0.260 0      +0.070  —        0    257,605 (1,096,778)
+release-8 (8adab86)     rudp_sender     sign-off   +0.904 0      +0.077  —        0    203,643 (5,911,596)
+release-8 (8adab86)     flat            sign-off   +0.578 0      +0.077  —        —    —
+release-9 (6f80d5f)     rudp_channel    sign-off   +0.251 0      +0.073  —        0    257,810 (1,096,778)
+release-9 (6f80d5f)     rudp_sender     sign-off   +0.860 0      +0.065  —        0    206,377 (5,911,596)
+release-9 (6f80d5f)     flat            sign-off   +0.578 0      +0.069  —        —    —
+release-10 (32af997)    rudp_channel    sign-off   +0.251 0      +0.073  —        0    257,810 (1,096,778)
+release-10 (32af997)    rudp_sender     sign-off   +1.070 0      +0.069  —        0    204,222 (5,911,596)
+release-10 (32af997)    flat            sign-off   +0.578 0      +0.078  —        —    —
+der-ch-1 (work tree)    rudp_channel_1k final      +0.125 0      +0.027  0        0    —
+der-ch-3 (work tree)    rudp_channel_1k final      +0.235 0      +0.046  0        0    —
+der-ch-4 (work tree)    rudp_channel_1k final      +0.169 0      +0.046  0        0    —
+der-ch-6 (3e415e1)      rudp_channel_1k final      +0.164 0      +0.049  0        0    — (1,019,811)
+der-top-1 (work tree)   rudp_sender_1k  placement  −0.75  −0.81  —       197%     —    — (5,594,621)
+der-top-2 (9d14e6f)     rudp_sender_1k  global rt  +0.569 0      +0.057  0        —    —
+der-top-2 (9d14e6f)     rudp_sender_1k  final      +0.274 0      +0.085  0        0    —
+der-top-3 (165a769)     rudp_sender_1k  final      +0.114 0      +0.085  0        0    —
+release-11 (ae3cbb8)    rudp_channel    sign-off   +0.251 0      +0.073  —        0    257,810 (1,096,778)
+release-11 (ae3cbb8)    rudp_sender     sign-off   +1.070 0      +0.069  —        0    204,222 (5,911,596)
+release-11 (ae3cbb8)    rudp_channel_1k sign-off   +0.177 0      +0.047  —        0    243,839 (1,019,811)
+release-12 (bcfef0e)    rudp_channel    sign-off   +0.251 0      +0.073  —        0    257,810 (1,096,778)
+release-12 (bcfef0e)    rudp_sender     sign-off   +1.070 0      +0.069  —        0    204,222 (5,911,596)
+release-12 (bcfef0e)    flat            sign-off   +0.578 0      +0.078  —        —    —
+release-12 (bcfef0e)    rudp_channel_1k sign-off   +0.177 0      +0.047  —        0    243,839 (1,019,811)
+release-12 (bcfef0e)    rudp_sender_1k  sign-off   +0.029 0      +0.086  —        0    206,723 (5,594,621)
+release-12 (bcfef0e)    flat 1K         sign-off   +0.029 0      +0.085  —        —    —
+======================= =============== ========== ====== ====== ======= ======== ==== ===================
 
 Records
 -------
@@ -210,3 +227,9 @@ Records
 * ``release_1_4.rst``: run release-9, which failed the clock slew check
   on a trunk wire, and release-10, which signed off release 1.4, against
   release-8.
+* ``derivative_1_5.rst``: the 1K derivative's first layouts, the SRAM
+  clock's lead (trials der-ch-1 to der-ch-6), the top's congestion,
+  clock spread and fix stage (der-top-1 to der-top-3), and release 1.4
+  built again from the changed sources.
+* ``release_1_5.rst``: run release-11, stopped with two slew misses left
+  at the derivative's top, and release-12, which signed off release 1.5.

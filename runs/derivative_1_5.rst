@@ -41,19 +41,19 @@ At placement the only failing path was the SRAM read, -0.04 ns with
 ideal clocks, as the plan predicts. The read closes on the SRAM clock's
 lead, and getting that lead took six trials of the clock tree step:
 
-========= =========================================== ============ =========== ============
-Trial     SRAM clock                                  Lead at tree Final lead  Read margin
-========= =========================================== ============ =========== ============
-der-ch-1  leaf tap, ``buf_8`` at the pins, aim 0.75    0.39 (mean)  0.566       0.422
-          ns before the mean register
-der-ch-3  inverted upper tap, ``buf_8`` at the tap     0.66 (mean)  0.924       0.724
-der-ch-4  same, ``buf_4`` chosen by the aim            0.53 (mean)  0.914       0.700
-der-ch-5  aim from the capture registers, pin slew     —            —           —
-          held to 0.19 ns
-der-ch-6  driver at the tap, ``buf_8`` at the pins,    0.67         0.821       0.663
-          aim 0.72 ns before the capture registers    (capture)    0.760       0.600
-========= =========================================== ============ =========== ============
+========= ============================================ ============ ============ ============
+Trial     SRAM clock                                   Lead at tree Final lead   Read margin
+========= ============================================ ============ ============ ============
+der-ch-1  leaf tap, buf_8 at the pins, aim 0.75 ns     0.39         0.566        0.422
+der-ch-3  inverted upper tap, buf_8 at the tap         0.66         0.924        0.724
+der-ch-4  same, buf_4 chosen by the aim                0.53         0.914        0.700
+der-ch-5  aim from the capture registers, pin slew     —            —            —
+der-ch-6  driver at the tap, buf_8 at the pins         0.67, 0.65   0.821, 0.760 0.663, 0.600
+========= ============================================ ============ ============ ============
 
+The lead at the tree is the flow's own estimate in ns, counted from the
+mean of all registers in der-ch-1 to der-ch-4 and from the capture
+registers in der-ch-6; der-ch-6 gives both SRAMs.
 Final lead and read margin are ``make read-path`` on the routed partition
 at the slow corner with sign-off's capacitance scaling, the lead counted
 from the capture registers' mean clock arrival (bound 0.6 to 0.9 ns).
@@ -105,6 +105,57 @@ top: 80 seconds in all)::
 
   func_slow  setup +0.274  hold +0.271     func_fast  setup +1.756  hold +0.085
 
+Sign-off of der-top-2 failed two checks, and the project's clock check
+a third:
+
+- ``antenna``: one net that the last repair round had added, routed over
+  TopMetal1, reached a ratio of 225 against 200 (``net6952`` at
+  ``rebuffer6959/A``). The flow's own final check had reported it.
+- ``electrical``: one load of a net from that round reached 1.012 ns of
+  slew against 1.0 ns. The repair stops after its fifth round, and what
+  that round adds is not looked at again.
+- ``make clock-balance-1k``: all ``clk`` registers spread over 0.482 ns
+  at the slow corner against 0.40 ns. The latest were the intake queue's
+  (up to 2.71 ns late arrival): placed for routability, a queue entry
+  spreads its 69 registers wide, and the balance had put 0.28 ns of
+  buffers in front of its gate to bring the group's mean up, which took
+  its far registers with it. The earliest were ``u_channel0``'s, whose
+  balance in the third round read the partition 0.14 ns later than flat
+  timing found it once its new buffers' wires were routed through the
+  strip.
+
+The fixes, each kept to the derivative's settings or to a stage that
+changes nothing on a clean layout:
+
+- A fix stage after the post-route repair (``flow/fix.tcl``, 9_fix)
+  gives a net over an antenna ratio a diode and repairs a load over the
+  slew or load limit, and routes what changed, in rounds on a new
+  extraction until none is left. Release 1.4's levels have none, so the
+  stage saves them as they are.
+- A gated group is delayed no further than keeps its latest register
+  within 0.18 ns of the level's mean (``gate_balance_latest``), and the
+  partitions are balanced in a fourth repair round, on their routed
+  buffers (``eco_balance_rounds``).
+
+der-top-3 then spread its ``clk`` registers over 0.301 ns at the slow
+corner, with every partition within 0.036 ns of the top's own mean::
+
+  corner    top mean  handed   shift  u_channel0  u_channel1  u_channel2  u_channel3  spread
+  fast         0.991         unbound      +0.010      -0.004      +0.036      +0.026   0.170
+  slow         2.307         unbound      +0.032      -0.006      +0.015      -0.026   0.301
+  typical      1.472         unbound      +0.009      -0.014      +0.030      +0.009   0.219
+
+Its fix stage first used the post-route repair's margins (25% on slew)
+and did not converge in five rounds: each round's rerouted nets left one
+or two new slew misses or antenna ratios, and bridges in the antenna
+repair rerouted more nets (8 violating nets became 16), so the stage now
+repairs antennas with diodes alone. With a repair margin of 5% it ended
+clean after two rounds of 8 and 10 cells, at +0.029 ns of setup on the
+flow's extraction, and sign-off's antenna, slack and electrical groups
+passed on it. Release-11 ran before the margin was changed and ended
+with two slew misses (runs/release_1_5.rst).
+
 Open after these runs: the derivative top's strip is more crowded than
-release 1.4's, which costs routing time and leaves less room for a
-metal-only change there.
+release 1.4's, which costs routing time (the post-route repair took about
+25 minutes against 2), leaves less setup margin at the top, and leaves
+less room for a metal-only change there.

@@ -8,9 +8,31 @@ MAC streams, and keeps each datagram in a retransmit buffer until the DAQ
 farm acknowledges it. One channel partition (`rudp_channel`, four SRAMs)
 is laid out once and placed four times under the top (`rudp_sender`, two
 SRAMs for the intake FIFO, the distributor, the acknowledgment receiver
-and the register ring node).
+and the register ring node). The 1K derivative is a second product from
+the same sources: its partitions (`rudp_channel_1k`) keep each channel's
+retransmit buffer in two 1,024 x 32 SRAMs, which makes the block 5.4%
+smaller (`rudp_sender_1k`, 10 SRAMs in all).
 
 ![Top level, routed: four partitions in a row along the south edge, the top's strip above them](runs/rudp_sender.png)
+
+**Release 1.5, signed off.** One `make -j2 signoff` of commit bcfef0e
+from a clean clone and an empty build folder (run release-12, 59 min)
+built all four levels to GDS and gave SIGNOFF PASS for `rudp_channel`,
+`rudp_sender`, `rudp_channel_1k` and `rudp_sender_1k`. Every project
+check of that run passed for both products, the read path of every SRAM
+and the clock balance of each among them (runs/release_1_5.rst).
+Release 1.4's two levels, built again from the changed sources, passed
+sign-off's record check against release-10 with every compared figure
+the same, so every figure of release 1.4 below still stands. `make
+handoff` at da81260, whose changes since bcfef0e are in the hand-off's
+scan shift and renaming, built the 16 views of each product and read
+every one back, the derivative's renamed and checked against its
+signed-off files, and then failed its last check: the kit's 512 x 32 and
+1024 x 32 layouts give three shared cells two Metal1 labels 10 to 25 nm
+apart, so one library cannot hold both products' GDS files as they are
+(signoff/pending, Open items). No manifest was written. The derivative
+has its own table of targets below, and it departs from the requirements
+in its memories alone.
 
 **Release 1.4, signed off.** One `make signoff` of commit 32af997 from
 a clean clone and an empty build folder (run release-10, 27 min) built
@@ -133,6 +155,44 @@ repeaters on its trunk, cost the top 0.36 mW of clock power. The top's
 synthesis reads the partition's timing views, which changed, so its
 netlist changed slightly with the same RTL.
 
+## The 1K derivative: targets and results
+
+The derivative is built and signed off by the same `make signoff` as
+release 1.4, from the same RTL with `RUDP_RETX_1K` defined in its design
+descriptions (`designs/rudp_channel_1k.json`, `designs/rudp_sender_1k.json`),
+on its own outline, derived pins and locked area goals (doc/plan.rst,
+section The 1K derivative). It departs from the requirements in its
+memories alone, which the first row states in place of claiming them.
+Release 1.4 remains the product that meets those clauses. Every figure
+is from release-11 (runs/release_1_5.rst).
+
+| Target | Goal | Measured in release-11 |
+| --- | --- | --- |
+| Memories | the requirements: four 512 x 32 per channel in two 64-bit banks, 18 SRAMs | **not met, by design**: one 1,024 x 64 bank of two 1024 x 32 per channel, 10 SRAMs (8 of 1024 x 32, 2 of 512 x 32 for the intake FIFO, `make check-srams`) |
+| Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.177 ns (slow), hold +0.047 ns (fast) |
+| Core clock, top | 8.333 ns, both modes, 5% OCV | setup +0.029 ns (slow), hold +0.086 ns (fast) |
+| Core clock, flat across both levels | non-negative slack, func and shift, slow, typical and fast | setup +0.029 ns, hold +0.085 ns; at typical +1.551 / +0.158 ns |
+| SRAM read path, each 1024 x 32 | at least 0.2 ns at the slow corner after routing (doc/plan.rst) | +0.600 and +0.663 ns (`make read-path`) |
+| SRAM clock's lead over its capture registers | 0.6 to 0.9 ns at the slow corner | 0.760 and 0.821 ns |
+| Clock balance, partitions against the top's own mean | 0.10 ns at slow, typical and fast | -0.026 to +0.032 ns (slow), -0.015 to +0.030 ns (typical), -0.005 to +0.035 ns (fast) |
+| Clock spread, all `clk` registers | 0.40 ns at the slow corner | 0.320 ns |
+| The top's own mean `clk` arrival | reported, not bound | 2.307 / 1.472 / 0.992 ns (release 1.4: 2.328 / 1.469 / 0.980 ns) |
+| Pins of both levels | every pin as its derived assignment | 251 of 251 and 292 of 292 (`make check-pins`, `make check-pins-derived`) |
+| Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel |
+| Intake rate, workload | one 64-bit word per cycle | 100% |
+| Workload power, partition | 6.9 mW or less | 5.45 mW (release 1.4: 4.94 mW; the plan estimated 5.2 mW) |
+| Workload power, top with its partitions | 60.0 mW or less | 55.20 mW (release 1.4: 51.72 mW; the plan estimated 52.8 mW) |
+| Die area, partition | 1,020,000 um2 or less | 1,019,811 um2 (1018.08 x 1001.70 um) |
+| Die area, top | 5,600,000 um2 or less | 5,594,621 um2 (4192.80 x 1334.34 um), 5.4% under release 1.4's |
+| Cells | 16,000 and 13,000 (estimates) | partition 8,654 logic cells, 12,182 placed; top 4,760 logic cells, 12,614 placed |
+| Static IR drop | 1.5% per level | partition 0.032%, top 0.580% |
+| Coverage | 90% lines and branches | partition 100% / 99.5%, top 99.7% / 99.2% |
+| Mutants | 85% caught, 70% in control | partition 93% (28 of 30), top 100%; every control mutant caught at both |
+| Data and clock transition, `scan_en` | 1.0 and 0.23 ns | every pin within its limit (sign-off electrical); clock 0.181 ns (partition) and 0.191 ns (top), `scan_en` 0.477 and 0.542 ns at the slow corner |
+| DRC and LVS, both levels | clean | clean (density rules not checked) |
+| Spare and revision pins under another net's Metal2 | none | 0 at both levels |
+| Hand-off views | 16 views under the derivative's names, each read back and checked against the signed-off one | 16 of 16 read back and equal to the signed-off files under the names put back (`make handoff-rudp_sender_1k`); the check that both products' GDS files stand in one library fails on three kit SRAM cells (see Open items) |
+
 ## Releases
 
 | Release | Commit | Run | Rebuilt by |
@@ -143,6 +203,7 @@ netlist changed slightly with the same RTL.
 | 1.2.1 | 7761e10, metal-only change of 1.2 | release-5 | `make signoff` at 7761e10 to 23b3679, which builds 1.2 and then the change; `make handoff` there hands off 1.2.1 |
 | 1.3 | 8adab86 | release-8 | `make signoff` at 8adab86, `make handoff` (from 6bd1c55 on, the clock balance check fails it) |
 | 1.4 | 32af997 | release-10 | `make signoff` at 32af997 or later; `make handoff` at da16088 or later (run at 4addfd9) |
+| 1.5 | bcfef0e: release 1.4's design unchanged, and the 1K derivative | release-12 | `make -j2 signoff` at bcfef0e, which builds and signs off all four levels; `make handoff` there hands off both products |
 
 Releases 1.2 and 1.2.1 are rebuilt together from any commit between
 7761e10 and 23b3679, where `make signoff` builds release 1.2 from the
@@ -166,8 +227,48 @@ fails on it; this was not run again here.
 
 ## Open items
 
-`signoff/pending` lists no open item. These were not checked, or hold
-with a caveat:
+`signoff/pending` lists no open item, for either product. These were
+not checked, or hold with a caveat.
+
+The 1K derivative:
+
+- `make handoff` fails its library check (signoff/pending). The kit's
+  512 x 32 and 1024 x 32 layouts share 88 cell names. Their polygons are
+  equal, but 21 of the cells place equal children under other names, and
+  three (`RM_IHPSG13_2P_BLDRV_CORE`, `RM_IHPSG13_2P_BLDRV`,
+  `RM_IHPSG13_2P_COLCTRL2`) put two Metal1 labels 10 to 25 nm apart. A
+  GDS merge keeps the first of each name, so the derivative's top, which
+  holds both kinds, carries the 512 x 32's labels in its 1024 x 32
+  macros, and a library with both products would do the same. The
+  macros are black boxes to sign-off's LVS, which did not see it. Both
+  products' views pass every other hand-off check.
+- Its top's worst setup path leaves +0.029 ns at the slow corner
+  (release 1.4's top: +1.070 ns). The top's strip is as tall as release
+  1.4's, and its placement crowded the intake logic against the FIFO
+  macros: global routing read 197% of the tracks at one spot until the
+  derivative's top was placed for routability, and still 181% after. The
+  post-route repair then took about 25 minutes in five rounds, and a fix
+  stage after it had to mend slew and antenna misses that the last round
+  left (runs/derivative_1_5.rst). Less room is left there for a
+  metal-only change than in release 1.4.
+- The fix stage ends clean after two rounds with a 5% repair margin. With
+  the post-route repair's 25% it did not converge in five (release-11).
+  A layout on which it ends with a miss left fails sign-off's electrical
+  or antenna check.
+- The derivative draws 3.48 mW more than release 1.4 (55.20 against
+  51.72 mW), against an estimate of 1.1 mW. Its 1024 x 32 macros draw
+  1.63 mW a partition against 0.76 mW, and only part of that is the
+  datasheet's energy per access; the rest was not traced.
+- Each SRAM's clock lead rests on a tap of the tree's inverted upper
+  levels about 0.9 mm from the pins, with a driver beside the tap and a
+  buffer beside the pins. A tree built differently could offer no such
+  tap; `make read-path` would then fail.
+- The partition keeps the plan's 259 rows. The derivative's own cells
+  would give 256 by the outline rule, 11 um less.
+- The derivative's hand-off views were checked against its signed-off
+  files and read back by their consumers; no chip has placed them.
+
+Release 1.4:
 
 - The kit's density rules were not checked at either level. Metal fill
   is added when the chip is assembled, not in this block, so the block
@@ -274,12 +375,15 @@ package rumur.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the landing checks (the test command): sign-off's lock, design, bench, coverage and mutants at both levels, the partition's flow through placement, equivalence, the early sign-off of both levels, the floorplan and scan targets, the own checks' bad cases (the metal-only stage's and the enable mutants' among them), and the interface assertions |
+| `.ci/run` | the landing checks (the test command): sign-off's lock, design, bench, coverage and mutants at all four levels, both products' partitions through placement and their equivalence, the early sign-off of all four levels, the SRAM counts, the floorplan and scan targets, the own checks' bad cases (the metal-only stage's and the enable mutants' among them), and the interface assertions |
 | `make bench` | every testbench run in the simulator |
 | `make assertions` | the interface assertion runs and the acknowledgment latency |
 | `make place-rudp_channel` | the partition through placement |
 | `make trial-rudp_channel`, `make trial-rudp_sender` | a level through global routing, with the slack of the paths that decide its floorplan |
-| `make layout` | both levels of release 1.4 to GDS |
+| `make layout` | all four levels to GDS: release 1.4's (`make layout-1_4`) and the 1K derivative's (`make layout-1k`) |
+| `make read-path` | each SRAM's read path, its clock's lead over the registers that capture its data, and the SRAM inputs' setup and hold, at every level on sign-off's extraction |
+| `make check-srams`, `make check-sram-selftest` | each product's SRAMs counted over its synthesized netlists; a layout step run on a netlist whose SRAMs were taken out, which must stop |
+| `make checks-1k`, `make early-1k` | the project's checks, or sign-off's early run, of the 1K derivative alone |
 | `make clock-balance` | the partitions' and the top's own mean `clk` arrival and the spread at three corners of flat timing, against the bounds of release 1.4 |
 | `make clock-trace` | arrival at each partition's pin and registers and at each gated group of the top, per corner, on sign-off's parasitics |
 | `make check-pins` | every pin of every built level, release 1.4's and the 1K derivative's, against its assignment |
@@ -288,7 +392,7 @@ package rumur.
 | `make spare-access` | other nets' Metal2 over the spare and revision pins of both routed levels (runs/spare_access.rst) |
 | `make enable-mutants` | the hand-written mutants of the clock-gating enables, each through the testbench in its own copy of the sources (about 30 minutes, outside CI) |
 | `make power-report` | workload power by class, unit and register group at both levels, from their sign-off runs |
-| `make signoff` | both levels to GDS, sign-off of the partition and the top, the project's own checks, the power report and the generated documents in `build/docs/` |
+| `make signoff` | all four levels to GDS, sign-off of each partition and top of both products, the project's own checks of both, the power report and the generated documents in `build/docs/` (`make -j2 signoff` lays out the derivative beside release 1.4's sign-off) |
 | `make docs-update RUN_NAME=NAME` | the port budgets and the bus plan generated from the build and written into `doc/` under the run's name |
 | `make handoff` | the hand-off views of release 1.4 and of the 1K derivative (its cells renamed) in `build/handoff/`, each read back, with a manifest |
 | `make eco-rudp_sender` | a metal-only change of the top, from its patch, edit and configuration (eco/README.rst) |
