@@ -164,9 +164,9 @@ on its own outline, derived pins and locked area goals (doc/plan.rst,
 section The 1K derivative). It departs from the requirements in its
 memories alone, which the first row states in place of claiming them.
 Release 1.4 remains the product that meets those clauses. Every figure
-is from release-11 (runs/release_1_5.rst).
+is from release-12 (runs/release_1_5.rst).
 
-| Target | Goal | Measured in release-11 |
+| Target | Goal | Measured in release-12 |
 | --- | --- | --- |
 | Memories | the requirements: four 512 x 32 per channel in two 64-bit banks, 18 SRAMs | **not met, by design**: one 1,024 x 64 bank of two 1024 x 32 per channel, 10 SRAMs (8 of 1024 x 32, 2 of 512 x 32 for the intake FIFO, `make check-srams`) |
 | Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.177 ns (slow), hold +0.047 ns (fast) |
@@ -203,7 +203,7 @@ is from release-11 (runs/release_1_5.rst).
 | 1.2.1 | 7761e10, metal-only change of 1.2 | release-5 | `make signoff` at 7761e10 to 23b3679, which builds 1.2 and then the change; `make handoff` there hands off 1.2.1 |
 | 1.3 | 8adab86 | release-8 | `make signoff` at 8adab86, `make handoff` (from 6bd1c55 on, the clock balance check fails it) |
 | 1.4 | 32af997 | release-10 | `make signoff` at 32af997 or later; `make handoff` at da16088 or later (run at 4addfd9) |
-| 1.5 | bcfef0e: release 1.4's design unchanged, and the 1K derivative | release-12 | `make -j2 signoff` at bcfef0e, which builds and signs off all four levels; `make handoff` there hands off both products |
+| 1.5 | bcfef0e: release 1.4's design unchanged, and the 1K derivative | release-12 | `make -j2 signoff` at bcfef0e or later, which builds and signs off all four levels; `make handoff` at da81260 or later reads back both products' views and fails its library check (Open items) |
 
 Releases 1.2 and 1.2.1 are rebuilt together from any commit between
 7761e10 and 23b3679, where `make signoff` builds release 1.2 from the
