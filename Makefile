@@ -10,7 +10,8 @@ include mk/levels.mk
 help:
 	@echo "Targets: layout signoff handoff checks bench assertions pictures model"
 	@echo "         synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL grt-LEVEL route-LEVEL repair-LEVEL final-LEVEL trial-LEVEL"
-	@echo "         (LEVEL = rudp_channel or rudp_sender), views-rudp_channel equiv-rudp_channel check-floorplan early"
+	@echo "         (LEVEL = rudp_channel, rudp_sender, rudp_channel_1k or rudp_sender_1k), views-PARTITION equiv-PARTITION"
+	@echo "         layout-1_4 layout-1k checks-1k read-path check-srams check-floorplan early"
 	@echo "         checks and assertions run both products; checks-1k, assertions-1k, flat-timing-1k and the like the 1K derivative alone"
 	@echo "         enable-tree-LEVEL scan-enable-slack-LEVEL (scan_en's tree and its slack at a level alone)"
 	@echo "         budgets bus-plan (into build/docs), docs-update RUN_NAME=NAME (into doc/)"
