@@ -8,6 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON ?= python3
 STAMP = $(PYTHON) scripts/stamp.py
+# Python with KLayout's module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export PDK_ROOT
 
 # Release 1.4's SRAM, which the checks and the hand-off of that product name
@@ -56,6 +58,28 @@ build/$(1)/$(2).odb: $(4) FORCE
 	     BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" $$(PNR_RUN) $(3)
 endef
 
+# The kit's SRAM layouts with the project's cell names, all masters in one
+# step, since a master's names depend on the masters before it
+PROJECT_SRAM_GDS := $(foreach master,$(PROJECT_SRAMS),$(SRAM_GDS_DIR)/$(master).gds)
+$(PROJECT_SRAM_GDS) &: FORCE
+	@mkdir -p $(SRAM_GDS_DIR)/logs
+	$(STAMP) $(SRAM_GDS_DIR)/srams.stamp --log $(SRAM_GDS_DIR)/logs/sram_gds.log \
+	  --inputs flow/sram_gds.py $(foreach master,$(PROJECT_SRAMS),$(SRAM_REF)/gds/$(master).gds) \
+	  --outputs $(PROJECT_SRAM_GDS) $(SRAM_GDS_DIR)/renamed.txt \
+	  -- $(KLAYOUT_PYTHON) flow/sram_gds.py --out $(SRAM_GDS_DIR) --report $(SRAM_GDS_DIR)/renamed.txt \
+	     $(foreach master,$(PROJECT_SRAMS),$(SRAM_REF)/gds/$(master).gds)
+
+.PHONY: sram-gds check-sram-gds
+sram-gds: $(PROJECT_SRAM_GDS)
+	@cat $(SRAM_GDS_DIR)/renamed.txt
+
+# The project's SRAM layouts can stand in one library; the kit's own files
+# cannot, which the check must show
+check-sram-gds: $(PROJECT_SRAM_GDS)
+	@$(KLAYOUT_PYTHON) scripts/check_gds_library.py $(PROJECT_SRAM_GDS) > $(SRAM_GDS_DIR)/logs/library.log 2>&1; \
+	  status=$$?; cat $(SRAM_GDS_DIR)/logs/library.log; exit $$status
+	@$(call expect_failure,$(KLAYOUT_PYTHON) scripts/check_gds_library.py $(foreach master,$(PROJECT_SRAMS),$(SRAM_REF)/gds/$(master).gds),$(SRAM_GDS_DIR)/logs/library_kit.log,GDS library,cell names stand for different cells)
+
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) cts-$(1) grt-$(1) route-$(1) repair-$(1) final-$(1) picture-$(1)
 
@@ -102,7 +126,7 @@ final-$(1): build/$(1)/final.gds
 	@cat build/$(1)/reports/9_final_timing.rpt
 
 # Routed layout with the layouts of its cells, SRAMs and partitions
-build/$(1)/final.gds: build/$(1)/final.odb $$(BLOCK_GDS_$(1)) FORCE
+build/$(1)/final.gds: build/$(1)/final.odb $$(call sram_gds,$(1)) $$(BLOCK_GDS_$(1)) FORCE
 	$$(STAMP) build/$(1)/final_gds.stamp --log build/$(1)/logs/final_gds.log \
 	  --inputs flow/merge_gds.py build/$(1)/final.def $$(LEVEL_LEFS_$(1)) $$(BLOCK_LEFS_$(1)) $$(CELL_GDS) $$(call sram_gds,$(1)) $$(BLOCK_GDS_$(1)) \
 	  --outputs $$@ \

@@ -12,7 +12,6 @@ HANDOFF_BUILD_rudp_sender = $(HANDOFF_TOP)
 HANDOFF_THREADS ?= 3
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Placements that each GDS must show: partitions and SRAMs directly in a
 # level's top cell, and SRAMs through the whole hierarchy of a top level

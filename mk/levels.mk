@@ -30,7 +30,13 @@ $(foreach level,$(LEVELS),$(eval $(call level_design,$(level))))
 # Kit views of a level's SRAM masters
 SRAM_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 sram_lefs = $(foreach master,$(SRAMS_$(1)),$(SRAM_REF)/lef/$(master).lef)
-sram_gds = $(foreach master,$(SRAMS_$(1)),$(SRAM_REF)/gds/$(master).gds)
+# The SRAMs' layouts come from build/srams, where the kit's cells that two
+# masters name alike but draw differently carry their master's size
+# (flow/sram_gds.py). Release 1.4's master comes first and keeps every name.
+unique_words = $(if $(1),$(firstword $(1)) $(call unique_words,$(filter-out $(firstword $(1)),$(1))))
+PROJECT_SRAMS := $(call unique_words,$(foreach level,$(LEVELS),$(SRAMS_$(level))))
+SRAM_GDS_DIR := build/srams
+sram_gds = $(foreach master,$(SRAMS_$(1)),$(SRAM_GDS_DIR)/$(master).gds)
 sram_slow_libs = $(foreach master,$(SRAMS_$(1)),$(SRAM_REF)/lib/$(master)_slow_1p08V_125C.lib)
 sram_models = $(foreach master,$(SRAMS_$(1)),$(SRAM_REF)/verilog/$(master).v)
 
