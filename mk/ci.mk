@@ -28,4 +28,4 @@ ci-assertions: assertions-selftest assertions
 
 .PHONY: ci-checks
 ci-checks: checks-selftest xcheck xcheck-1k clock-gates-selftest power-report-selftest enable-mutants-selftest scan-shift-rudp_channel \
-  scan-shift-rudp_channel_1k check-srams check-srams-selftest check-sram-selftest check-sram-gds power-sources-selftest bus-plan-selftest budgets-selftest docs-update-selftest handoff-selftest eco-selftest
+  scan-shift-rudp_channel_1k check-srams check-srams-selftest check-sram-selftest check-sram-gds power-sources-selftest bus-plan-selftest budgets-selftest macro-power-selftest docs-update-selftest handoff-selftest eco-selftest

@@ -164,6 +164,41 @@ power-report-%:
 	python3 scripts/power_report.py --signoff build/signoff/$* --netlist build/$*/final.v > build/reports/power_$*.rst
 	@cat build/reports/power_$*.rst
 
+# SRAM power with each access counted once, beside sign-off's figure, from
+# each level's sign-off run: sign-off weights an SRAM state by the product
+# of its pins' duty cycles, and the SRAM wrapper ties the enables of a port
+# to one net (scripts/macro_power.py). A top adds each partition's own
+# result. Every level is judged, and the target fails if one is over its
+# goal; listed in signoff/pending while it is.
+MACRO_POWER_LIBS = $(foreach master,$(PROJECT_SRAMS),$(SRAM_REF)/lib/$(master)_typ_1p20V_25C.lib)
+MACRO_POWER_RUN = python3 scripts/macro_power.py --liberty $(MACRO_POWER_LIBS)
+# Level
+define macro_power_level
+$(MACRO_POWER_RUN) --level $(1) --def build/$(1)/final.def --activity build/signoff/$(1)/activity/activity.tcl \
+  --report build/signoff/$(1)/report.json --limits signoff/$(1).limits.toml --out build/reports/macro_power_$(1).json \
+  $(if $(PARTITION_OF_$(1)),--block $(MODULE_$(PARTITION_OF_$(1))) 4 build/reports/macro_power_$(PARTITION_OF_$(1)).json)
+endef
+
+.PHONY: macro-power macro-power-selftest
+macro-power:
+	@mkdir -p build/reports
+	@failed=0; \
+	$(foreach level,$(PARTITION_LEVELS) $(TOP_LEVELS),$(call macro_power_level,$(level)) || failed=1;) \
+	exit $$failed
+
+MACRO_POWER_CASES := tests/cases/macro_power
+macro-power-selftest:
+	@mkdir -p build/checks/selftest
+	@$(MACRO_POWER_RUN) --level case_apart --def $(MACRO_POWER_CASES)/apart.def --activity $(MACRO_POWER_CASES)/activity.tcl \
+	  --report $(MACRO_POWER_CASES)/report.json --limits $(MACRO_POWER_CASES)/case.limits.toml --out build/checks/selftest/macro_power_apart.json \
+	  > build/checks/selftest/macro_power_apart.log 2>&1 || { cat build/checks/selftest/macro_power_apart.log; echo "selftest: macro power failed its good case"; exit 1; }
+	@grep -q "+0.00 mW for the SRAMs' tied enables" build/checks/selftest/macro_power_apart.log \
+	  || { cat build/checks/selftest/macro_power_apart.log; echo "selftest: macro power added power where no enables are tied"; exit 1; }
+	@$(call expect_failure,$(MACRO_POWER_RUN) --level case_tied --def $(MACRO_POWER_CASES)/tied.def --activity $(MACRO_POWER_CASES)/activity.tcl \
+	  --report $(MACRO_POWER_CASES)/report.json --limits $(MACRO_POWER_CASES)/case.limits.toml --out build/checks/selftest/macro_power_tied.json,build/checks/selftest/macro_power_tied.log,macro power,+0.94 mW for the SRAMs' tied enables$(comma) 1.94 mW against the goal of 1.50 mW: FAIL)
+	@$(call expect_failure,$(MACRO_POWER_RUN) --level case_unread --def $(MACRO_POWER_CASES)/tied.def --activity $(MACRO_POWER_CASES)/activity_cut.tcl \
+	  --report $(MACRO_POWER_CASES)/report.json --limits $(MACRO_POWER_CASES)/case.limits.toml --out build/checks/selftest/macro_power_unread.json,build/checks/selftest/macro_power_unread.log,macro power,no activity for pin A_WEN)
+
 power-report-selftest:
 	@mkdir -p build/checks/selftest
 	@$(call expect_failure,python3 scripts/power_report.py --signoff tests/cases/power_report/cut_short \
