@@ -359,7 +359,13 @@ Results of release-12 (commit bcfef0e) and the hand-off at da81260:
 - D5: the derivative draws 5.45 mW a partition and 55.20 mW for the top
   with its partitions, against 4.94 and 51.72 mW. That is 0.51 and 3.48
   mW more, against the corrected estimate of 0.27 and 1.1 mW; the
-  integration notes break it down, and both stay under the goals.
+  integration notes break it down, and both stay under the goals by
+  sign-off's figure. The excess is sign-off's weighting of the SRAMs'
+  write and read states by the square of their tied enables' duty,
+  which doubled in the derivative (runs/sram_power.rst). Counted once
+  per access (``make macro-power``), the derivative costs 1.23 mW a
+  partition and 6.38 mW in all, and neither product meets its power
+  goal (signoff/pending).
 - D6: the README's derivative table states the memory departure in its
   first row.
 

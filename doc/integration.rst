@@ -49,7 +49,15 @@ Liberty, netlists, SPEF and SDC name ``rudp_channel_1k`` and
 ``rudp_sender_1k`` and never release 1.4's ``rudp_channel`` and
 ``rudp_sender``. Both products can therefore be read into one library.
 A cell name that the GDS files of both products share (the kit's cells,
-vias and SRAMs) stands for the same cell in each.
+vias and SRAMs) stands for the same cell in each. The kit's 512 x 32 and
+1024 x 32 layouts give 26 of their inner cells the same names but draw
+them differently (two Metal1 labels of three driver cells lie 10 to 25
+nm apart, and 23 more cells hold those or place children under other
+names). The derivative's GDS carries the 1024 x 32's versions of these
+cells as ``NAME_1024x32`` (``flow/sram_gds.py``, listed by ``make
+sram-gds``), so that its macros keep their own labels beside the
+512 x 32s of the intake FIFO. A chip that reads the kit's 1024 x 32 GDS
+into the same library as release 1.4 meets the same clash.
 
 The SDC files are generated from ``constraints/`` and need no other file.
 Each port delay is its budget moved by the clock's mean register latency
@@ -672,6 +680,17 @@ levels and share it as 1.5% per level. The two levels add up to 0.58% on
 VDD and 0.71% on VSS. Dynamic IR drop and
 electromigration were not checked.
 
+Sign-off's power figure counts the retransmit buffer's SRAMs low. It
+weights each SRAM state, such as a write, by the product of its enables'
+duty cycles, and the SRAM wrapper ties each port's enables to one net,
+so a macro written on 12% of the cycles is counted as if written on
+1.4%. Counted once per access (``make macro-power``, on release-12's
+sign-off results), each partition draws 8.89 mW and the top with its
+partitions 67.56 mW, over the goals of 6.9 and 60.0 mW
+(runs/sram_power.rst). A chip's power budget should take these figures.
+The IR drop above was analysed at sign-off's figures only, not at
+these.
+
 Metal fill
 ----------
 
@@ -756,7 +775,9 @@ Timing, area and power against release 1.4
 From each level's sign-off and from flat timing of both products
 (release-12; release 1.4's figures are release-10's, which release-12
 reproduced). Port slack is the worst of each interface in flat timing,
-setup at the slow corner and hold at the fast one.
+setup at the slow corner and hold at the fast one. The power rows marked
+per access count each SRAM access once (``make macro-power`` on the same
+runs' sign-off results, runs/sram_power.rst).
 
 =============================== ===================== =====================
 Figure                          Release 1.4           1K derivative
@@ -773,14 +794,19 @@ MAC outputs, setup / hold       +1.181 / +0.219 ns    +1.272 / +0.157 ns
 ``mac<k>_ready``, setup / hold  +1.097 / +0.262 ns    +0.789 / +0.341 ns
 Power, partition                4.94 mW               5.45 mW
 Power, top with partitions      51.72 mW              55.20 mW
+Power, partition, per access    8.89 mW               10.12 mW
+Power, top, per access          67.56 mW              73.94 mW
 Static IR drop, top             0.675%                0.580%
 Cell area, partition / top      257,810 / 204,222 um2 243,839 / 206,723 um2
 =============================== ===================== =====================
 
-The derivative saves 0.32 mm2 of die for 3.5 mW. Of that power, 2.0 mW
-is in the partitions, whose two 1024 x 32 macros draw 1.63 mW against
-the four 512 x 32 macros' 0.76 mW, and 1.4 mW in the top's own cells and
-clock, whose strip is more crowded over the shorter partitions. The
+The derivative saves 0.32 mm2 of die for 3.5 mW by sign-off's figure.
+Of that power, 2.0 mW is in the partitions, whose two 1024 x 32 macros
+draw 1.63 mW against the four 512 x 32 macros' 0.76 mW, and 1.4 mW in
+the top's own cells and clock, whose strip is more crowded over the
+shorter partitions. Counted once per access (``make macro-power``), the
+difference is 6.4 mW, 4.9 mW of it in the partitions, whose two
+1024 x 32 macros draw 6.22 mW against 4.55 mW for the four 512 x 32. The
 derivative's worst setup path at the top leaves +0.029 ns, against
 +1.070 ns in release 1.4: the top's repair after routing runs in a strip
 whose global routing reached 181% of the tracks at its tightest spot

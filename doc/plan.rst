@@ -1002,10 +1002,21 @@ weigh about 0.32 mm2 of die against about 1 mW.
 Sign-off measured more (release-12). The partition draws 5.45 mW, 0.51
 mW more than release 1.4's, and its two 1024 x 32 macros draw 1.63 mW
 against the four 512 x 32 macros' 0.76 mW. The estimate took only the
-datasheet's energy per write and read, and where the rest of the
-macros' power comes from was not traced. The partition's own
+datasheet's energy per write and read. Sign-off's power check weights
+the SRAM's write and read states by the product of the enables' duty
+cycles, and the wrapper ties each port's enables to one net, so each
+macro counts at the square of its duty: release 1.4's macros are enabled
+on about 12% of the cycles, the derivative's on about 24%, and their
+counted power grew 4.3 times (runs/sram_power.rst). The partition's own
 cells draw 0.36 mW less, with 65 fewer registers. The top with its
 partitions draws 55.20 mW, 3.48 mW more than release 1.4, within the goal of 60.0 mW.
+
+Counted once per access (``make macro-power``), the SRAMs add 3.95 mW to
+release 1.4's partition and 4.68 mW to the derivative's, which then draw
+8.89 and 10.12 mW, and the tops with their partitions 67.56 and 73.94 mW
+(release-12's sign-off results). By that count neither product meets
+its power goal, and the derivative costs 1.23 mW more per partition and
+6.38 mW more for the block, not 0.27 and 1.1 mW.
 
 Design descriptions
 ~~~~~~~~~~~~~~~~~~~

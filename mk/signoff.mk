@@ -187,6 +187,13 @@ macro-power:
 	exit $$failed
 
 MACRO_POWER_CASES := tests/cases/macro_power
+
+# Probe, not a check: the power that OpenSTA gives one 1024 x 32 SRAM whose
+# write enables share one input, at three write duties (runs/sram_power.rst)
+.PHONY: macro-power-probe
+macro-power-probe:
+	SRAM_TYP_LIB=$(SRAM_REF)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib PROBE_NETLIST=$(MACRO_POWER_CASES)/probe.v \
+	  sta -no_splash -exit $(MACRO_POWER_CASES)/probe.tcl
 macro-power-selftest:
 	@mkdir -p build/checks/selftest
 	@$(MACRO_POWER_RUN) --level case_apart --def $(MACRO_POWER_CASES)/apart.def --activity $(MACRO_POWER_CASES)/activity.tcl \
