@@ -15,6 +15,7 @@ help:
 	@echo "         checks and assertions run both products; checks-1k, assertions-1k, flat-timing-1k and the like the 1K derivative alone"
 	@echo "         enable-tree-LEVEL scan-enable-slack-LEVEL (scan_en's tree and its slack at a level alone)"
 	@echo "         budgets bus-plan (into build/docs), docs-update RUN_NAME=NAME (into doc/)"
+	@echo "         macro-power (power with each SRAM access counted once, after signoff), sram-gds check-sram-gds"
 	@echo "         eco-src eco-cases synth-rudp_sender_eco eco-rudp_sender checks-eco (a metal-only change of the top, with its files in eco/)"
 
 FORCE:

@@ -1096,4 +1096,9 @@ the derivative's names, so that both products can stand in one library.
 A derivative cell must never carry release 1.4's name. The hand-off
 therefore renames the derivative's own cells to ``rudp_channel_1k`` and
 ``rudp_sender_1k`` in every view and checks each renamed view against
-the signed-off one. The kit's cells keep their names.
+the signed-off one. The kit's cells keep their names, except 26 inner
+cells of the 1024 x 32 that the kit's 512 x 32 names alike but draws
+differently: the layout carries them as ``NAME_1024x32`` from the GDS
+merge on (``flow/sram_gds.py``), so that the derivative's top, which
+holds both macros, and a library with both products keep each macro's
+own cells.

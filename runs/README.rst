@@ -136,6 +136,12 @@ release-12 (bcfef0e)    flat            sign-off   +0.578 0      +0.078  —    
 release-12 (bcfef0e)    rudp_channel_1k sign-off   +0.177 0      +0.047  —        0    243,839 (1,019,811)
 release-12 (bcfef0e)    rudp_sender_1k  sign-off   +0.029 0      +0.086  —        0    206,723 (5,594,621)
 release-12 (bcfef0e)    flat 1K         sign-off   +0.029 0      +0.085  —        —    —
+release-13 (521537d)    rudp_channel    sign-off   +0.251 0      +0.073  —        0    257,810 (1,096,778)
+release-13 (521537d)    rudp_sender     sign-off   +1.070 0      +0.069  —        0    204,222 (5,911,596)
+release-13 (521537d)    flat            sign-off   +0.578 0      +0.078  —        —    —
+release-13 (521537d)    rudp_channel_1k sign-off   +0.177 0      +0.047  —        0    243,839 (1,019,811)
+release-13 (521537d)    rudp_sender_1k  sign-off   +0.029 0      +0.086  —        0    206,723 (5,594,621)
+release-13 (521537d)    flat 1K         sign-off   +0.029 0      +0.085  —        —    —
 ======================= =============== ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -232,4 +238,10 @@ Records
   clock spread and fix stage (der-top-1 to der-top-3), and release 1.4
   built again from the changed sources.
 * ``release_1_5.rst``: run release-11, stopped with two slew misses left
-  at the derivative's top, and release-12, which signed off release 1.5.
+  at the derivative's top, release-12, which signed off release 1.5 but
+  whose hand-off failed its library check, and release-13, with the
+  SRAM layouts' own cell names, which signed off and handed off release
+  1.5.
+* ``sram_power.rst``: why the derivative drew more power than estimated,
+  and both products' power with each SRAM access counted once
+  (``make macro-power`` on release-12 and release-13).

@@ -1,8 +1,60 @@
-Release 1.5 (runs release-11 and release-12)
-============================================
+Release 1.5 (runs release-11, release-12 and release-13)
+========================================================
 
 Release 1.5 is release 1.4's design, unchanged, and the 1K derivative,
-both built and signed off by one ``make signoff``. Run release-12 built
+both built and signed off by one ``make signoff``.
+
+Release-13
+----------
+
+Release-12 signed off all four levels, but its hand-off failed the check
+that both products' GDS files can stand in one library (below). Commit
+070b586 gives the kit's SRAM layouts the project's cell names: the 26
+inner cells of the 1024 x 32 that the 512 x 32 names alike but draws
+differently become ``NAME_1024x32`` in ``build/srams/`` (``make
+sram-gds``), each written layout is checked to differ from the kit's in
+names only, and the GDS merge reads these files. Release 1.4's two GDS
+files came out equal to release-12's cell for cell. The derivative's
+partition, with its renamed cells, passed sign-off's ``drc`` and ``lvs``
+on release-12's build before the run (a run of those checks alone, 7
+minutes).
+
+Run release-13 built commit 521537d from a clean clone into an empty
+build folder with ``make -j2 signoff RUN_NAME=release-13
+SIGNOFF_RUN_JOBS=8`` (8 threads a layout), in 61 minutes, ending with
+exit 0::
+
+  SIGNOFF PASS rudp_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS rudp_sender: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS rudp_channel_1k: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS rudp_sender_1k: 31 passed; not applicable: frozen, rebuilt, faults
+
+All four levels passed the ``record`` check, release 1.4's against
+release-10's figures and the derivative's against release-12's, so every
+figure below under release-12 holds for release-13 too. The project's
+checks gave the same figures as release-12's (flat timing of the
+derivative +0.029 / +0.085 ns, of release 1.4 +0.578 / +0.078 ns).
+
+``make handoff HANDOFF_THREADS=4`` at b21f94d, whose changes since
+521537d are in documents, tests and a probe target, passed::
+
+  renamed rudp_sender_1k.gds: KLayout: 374 cells, shapes and placements equal to the signed-off layout's
+  gds library: build/handoff/rudp_channel.gds, 248 cells
+  gds library: build/handoff/rudp_sender.gds, 261 cells
+  gds library: build/handoff/rudp_channel_1k.gds, 248 cells
+  gds library: build/handoff/rudp_sender_1k.gds, 374 cells
+  gds library: 377 cell names, 375 of them in more than one file
+  gds library: PASS
+  handoff manifest: build/handoff/MANIFEST.rst, 32 files of rudp_sender and rudp_sender_1k
+
+``make macro-power`` on release-13's sign-off results gave 8.89, 67.56,
+10.12 and 73.94 mW, over the power goals at every level
+(runs/sram_power.rst, signoff/pending).
+
+Release-12
+----------
+
+Run release-12 built
 commit bcfef0e from a clean clone into an empty build folder with
 ``make -j2 signoff RUN_NAME=release-12 SIGNOFF_RUN_JOBS=8
 SIGNOFF_FLAGS_rudp_channel_1k=--record
@@ -48,7 +100,7 @@ The project's checks then passed for both products:
   acknowledgment latency (6 cycles at every channel of both products).
 
 The derivative
---------------
+~~~~~~~~~~~~~~
 
 The derivative's partition signed off at +0.177 ns setup and +0.047 ns
 hold, 5.45 mW, on 1,019,811 um2; its top at +0.029 ns and +0.086 ns,
@@ -63,7 +115,7 @@ filled to 181% at its tightest spot, and the fix stage's buffers took
 the flow's figure from +0.114 to +0.029 ns.
 
 The hand-off
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` at da81260 (whose changes since bcfef0e are the
 hand-off's scan shift, which now reads each product's SRAM views, and
@@ -87,10 +139,10 @@ derivative's top carries the 512 x 32's labels in its 1024 x 32 macros.
 The check first compared the cells' hierarchy alone and reported 24
 cells. It now compares shapes as drawn where the hierarchy differs
 (``scripts/check_gds_library.py``). The miss is listed in
-``signoff/pending``, and no manifest was written.
+``signoff/pending``, and no manifest was written. Release-13 mended it.
 
-The run before it
------------------
+Release-11
+----------
 
 Release-11 (commit ae3cbb8) signed off release 1.4's two levels (both
 record checks passed) and ``rudp_channel_1k``, and was stopped during

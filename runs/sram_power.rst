@@ -65,7 +65,7 @@ power. ``make macro-power-selftest`` (in CI) shows a case with every
 enable on a net of its own unchanged, and fails a tied case over its
 goal and a case with a missing activity line.
 
-On release-12's sign-off results:
+On release-12's sign-off results (release-13's gave the same figures):
 
 =================== ============== =============== =========== ======
 Level               Sign-off       Added for tied  Counted     Goal

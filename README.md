@@ -15,24 +15,24 @@ smaller (`rudp_sender_1k`, 10 SRAMs in all).
 
 ![Top level, routed: four partitions in a row along the south edge, the top's strip above them](runs/rudp_sender.png)
 
-**Release 1.5, signed off.** One `make -j2 signoff` of commit bcfef0e
-from a clean clone and an empty build folder (run release-12, 59 min)
+**Release 1.5, signed off.** One `make -j2 signoff` of commit 521537d
+from a clean clone and an empty build folder (run release-13, 61 min)
 built all four levels to GDS and gave SIGNOFF PASS for `rudp_channel`,
 `rudp_sender`, `rudp_channel_1k` and `rudp_sender_1k`. Every project
 check of that run passed for both products, the read path of every SRAM
-and the clock balance of each among them (runs/release_1_5.rst).
-Release 1.4's two levels, built again from the changed sources, passed
-sign-off's record check against release-10 with every compared figure
-the same, so every figure of release 1.4 below still stands. `make
-handoff` at da81260, whose changes since bcfef0e are in the hand-off's
-scan shift and renaming, built the 16 views of each product and read
-every one back, the derivative's renamed and checked against its
-signed-off files, and then failed its last check: the kit's 512 x 32 and
-1024 x 32 layouts give three shared cells two Metal1 labels 10 to 25 nm
-apart, so one library cannot hold both products' GDS files as they are
-(signoff/pending, Open items). No manifest was written. The derivative
-has its own table of targets below, and it departs from the requirements
-in its memories alone.
+and the clock balance of each among them (runs/release_1_5.rst). All
+four levels passed sign-off's record check: release 1.4's against
+release-10's figures and the derivative's against release-12's, every
+compared figure the same, so every figure of release 1.4 below still
+stands. `make handoff` at b21f94d, whose changes since 521537d are in
+documents, tests and a probe target, built the 16 views of each product,
+read every one back, checked the derivative's renamed views against its
+signed-off files, found that the four GDS files can stand in one library,
+and wrote the manifest of both products. The derivative has its own
+table of targets below, and it departs from the requirements in its
+memories alone. Both products meet their power goals by sign-off's
+figure but not when each SRAM access is counted once (Open items,
+runs/sram_power.rst).
 
 **Release 1.4, signed off.** One `make signoff` of commit 32af997 from
 a clean clone and an empty build folder (run release-10, 27 min) built
@@ -89,8 +89,8 @@ things changed:
 | Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel |
 | Intake rate, workload | one 64-bit word per cycle | 100% |
 | Short and unbalanced fragments | computed ceiling 35.6 / 82.8 / 99.2 / 33.3 % | 35.5 / 82.4 / 100 / 33.4 % |
-| Workload power, partition | 6.9 mW or less | 4.94 mW (4.93 in release-8) |
-| Workload power, top with its partitions | 60.0 mW or less | 51.72 mW (51.40 in release-8) |
+| Workload power, partition | 6.9 mW or less | 4.94 mW by sign-off (4.93 in release-8); **not met** with each SRAM access counted once: 8.89 mW (`make macro-power`, release-13) |
+| Workload power, top with its partitions | 60.0 mW or less | 51.72 mW by sign-off (51.40 in release-8); **not met** with each SRAM access counted once: 67.56 mW (release-13) |
 | Data transition | 1.0 ns in every mode | every pin within its limit at every corner; closest at the top 0.746 ns at the slow corner (sign-off electrical) |
 | Clock path transition | 0.23 ns in every mode (doc/plan.rst, section Transition limits) | 0.198 ns (partition) and 0.200 ns (top) at the slow corner; register clock pins 125 ps at typical at both levels, against sign-off's 150 ps |
 | `scan_en` transition in shift | 1.0 ns, sized for about 0.6 ns | 0.479 ns (partition) and 0.489 ns (top) at the slow corner, on the routed layout with sign-off's extraction |
@@ -164,9 +164,10 @@ on its own outline, derived pins and locked area goals (doc/plan.rst,
 section The 1K derivative). It departs from the requirements in its
 memories alone, which the first row states in place of claiming them.
 Release 1.4 remains the product that meets those clauses. Every figure
-is from release-12 (runs/release_1_5.rst).
+is from release-13, which gave the same figures as release-12
+(runs/release_1_5.rst).
 
-| Target | Goal | Measured in release-12 |
+| Target | Goal | Measured in release-13 |
 | --- | --- | --- |
 | Memories | the requirements: four 512 x 32 per channel in two 64-bit banks, 18 SRAMs | **not met, by design**: one 1,024 x 64 bank of two 1024 x 32 per channel, 10 SRAMs (8 of 1024 x 32, 2 of 512 x 32 for the intake FIFO, `make check-srams`) |
 | Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.177 ns (slow), hold +0.047 ns (fast) |
@@ -180,8 +181,8 @@ is from release-12 (runs/release_1_5.rst).
 | Pins of both levels | every pin as its derived assignment | 251 of 251 and 292 of 292 (`make check-pins`, `make check-pins-derived`) |
 | Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel |
 | Intake rate, workload | one 64-bit word per cycle | 100% |
-| Workload power, partition | 6.9 mW or less | 5.45 mW (release 1.4: 4.94 mW; the plan estimated 5.2 mW) |
-| Workload power, top with its partitions | 60.0 mW or less | 55.20 mW (release 1.4: 51.72 mW; the plan estimated 52.8 mW) |
+| Workload power, partition | 6.9 mW or less | 5.45 mW by sign-off (release 1.4: 4.94 mW; the plan estimated 5.2 mW); **not met** with each SRAM access counted once: 10.12 mW (`make macro-power`) |
+| Workload power, top with its partitions | 60.0 mW or less | 55.20 mW by sign-off (release 1.4: 51.72 mW; the plan estimated 52.8 mW); **not met** with each SRAM access counted once: 73.94 mW |
 | Die area, partition | 1,020,000 um2 or less | 1,019,811 um2 (1018.08 x 1001.70 um) |
 | Die area, top | 5,600,000 um2 or less | 5,594,621 um2 (4192.80 x 1334.34 um), 5.4% under release 1.4's |
 | Cells | 16,000 and 13,000 (estimates) | partition 8,654 logic cells, 12,182 placed; top 4,760 logic cells, 12,614 placed |
@@ -191,7 +192,7 @@ is from release-12 (runs/release_1_5.rst).
 | Data and clock transition, `scan_en` | 1.0 and 0.23 ns | every pin within its limit (sign-off electrical); clock 0.181 ns (partition) and 0.191 ns (top), `scan_en` 0.477 and 0.542 ns at the slow corner |
 | DRC and LVS, both levels | clean | clean (density rules not checked) |
 | Spare and revision pins under another net's Metal2 | none | 0 at both levels |
-| Hand-off views | 16 views under the derivative's names, each read back and checked against the signed-off one | 16 of 16 read back and equal to the signed-off files under the names put back (`make handoff-rudp_sender_1k`); the check that both products' GDS files stand in one library fails on three kit SRAM cells (see Open items) |
+| Hand-off views | 16 views under the derivative's names, each read back and checked against the signed-off one | 16 of 16 read back and equal to the signed-off files under the names put back (`make handoff-rudp_sender_1k`); both products' four GDS files stand in one library, and the manifest lists both (`make handoff` at b21f94d) |
 
 ## Releases
 
@@ -203,7 +204,7 @@ is from release-12 (runs/release_1_5.rst).
 | 1.2.1 | 7761e10, metal-only change of 1.2 | release-5 | `make signoff` at 7761e10 to 23b3679, which builds 1.2 and then the change; `make handoff` there hands off 1.2.1 |
 | 1.3 | 8adab86 | release-8 | `make signoff` at 8adab86, `make handoff` (from 6bd1c55 on, the clock balance check fails it) |
 | 1.4 | 32af997 | release-10 | `make signoff` at 32af997 or later; `make handoff` at da16088 or later (run at 4addfd9) |
-| 1.5 | bcfef0e: release 1.4's design unchanged, and the 1K derivative | release-12 | `make -j2 signoff` at bcfef0e or later, which builds and signs off all four levels; `make handoff` at da81260 or later reads back both products' views and fails its library check (Open items) |
+| 1.5 | 521537d: release 1.4's design unchanged, and the 1K derivative | release-13 (release-12 at bcfef0e signed off the same figures, with the derivative's SRAM cells named as the 512 x 32's) | `make -j2 signoff` at 521537d or later, which builds and signs off all four levels; `make handoff` at b21f94d or later hands off both products |
 
 Releases 1.2 and 1.2.1 are rebuilt together from any commit between
 7761e10 and 23b3679, where `make signoff` builds release 1.2 from the
@@ -227,21 +228,40 @@ fails on it; this was not run again here.
 
 ## Open items
 
-`signoff/pending` lists no open item, for either product. These were
-not checked, or hold with a caveat.
+`signoff/pending` lists one open item, for both products:
+
+- Power counted once per SRAM access (`macro-power`, a `tool:` row).
+  Sign-off's power check weights an SRAM state such as a write by the
+  product of its pins' duty cycles, and the SRAM wrapper ties each port's
+  enables to one net, so a write on 12% of the cycles is counted as if on
+  1.4% (`make macro-power-probe` shows the timer doing so on one macro).
+  `make macro-power` (`scripts/macro_power.py`) counts those states with
+  each net as one variable, from sign-off's own activity and results,
+  and stands in for sign-off's power check: on release-13 it gives 8.89
+  mW for release 1.4's partition and 10.12 mW for the derivative's,
+  against 6.9 mW, and 67.56 and 73.94 mW for the tops with their
+  partitions, against 60.0 mW. **Neither product meets its power goal by
+  this count**; by sign-off's figure both do. The goals were set under
+  release 1.2.1's sign-off figures, counted the same way, and that
+  release was not counted again. The retransmit buffer's accesses follow
+  the workload, so no layout setting closes the gap; a change of the
+  channel's data path was not studied (runs/sram_power.rst).
+
+These were not checked, or hold with a caveat.
 
 The 1K derivative:
 
-- `make handoff` fails its library check (signoff/pending). The kit's
-  512 x 32 and 1024 x 32 layouts share 88 cell names. Their polygons are
-  equal, but 21 of the cells place equal children under other names, and
-  three (`RM_IHPSG13_2P_BLDRV_CORE`, `RM_IHPSG13_2P_BLDRV`,
-  `RM_IHPSG13_2P_COLCTRL2`) put two Metal1 labels 10 to 25 nm apart. A
-  GDS merge keeps the first of each name, so the derivative's top, which
-  holds both kinds, carries the 512 x 32's labels in its 1024 x 32
-  macros, and a library with both products would do the same. The
-  macros are black boxes to sign-off's LVS, which did not see it. Both
-  products' views pass every other hand-off check.
+- The derivative's GDS names 26 of the kit's 1024 x 32 inner cells
+  `NAME_1024x32` (`make sram-gds`), because the kit's 512 x 32 and
+  1024 x 32 layouts give them the same names but draw them differently
+  (three with two Metal1 labels 10 to 25 nm apart, the others placing
+  those or equal children under other names). Each renamed layout is
+  checked to differ from the kit's only in names, and `make
+  check-sram-gds` (in CI) shows that the two can stand in one library
+  and that the kit's own files cannot. The macros are black boxes to
+  sign-off's LVS, which reads only their pins; release-12, before the
+  renaming, passed it with the 512 x 32's labels in the derivative top's
+  1024 x 32 macros.
 - Its top's worst setup path leaves +0.029 ns at the slow corner
   (release 1.4's top: +1.070 ns). The top's strip is as tall as release
   1.4's, and its placement crowded the intake logic against the FIFO
@@ -255,10 +275,11 @@ The 1K derivative:
   the post-route repair's 25% it did not converge in five (release-11).
   A layout on which it ends with a miss left fails sign-off's electrical
   or antenna check.
-- The derivative draws 3.48 mW more than release 1.4 (55.20 against
-  51.72 mW), against an estimate of 1.1 mW. Its 1024 x 32 macros draw
-  1.63 mW a partition against 0.76 mW, and only part of that is the
-  datasheet's energy per access; the rest was not traced.
+- The derivative draws 3.48 mW more than release 1.4 by sign-off's
+  figure (55.20 against 51.72 mW), against an estimate of 1.1 mW: its
+  macros are enabled on twice the share of cycles, which sign-off's
+  weighting counts four times (runs/sram_power.rst). Counted once per
+  access the difference is 6.38 mW.
 - Each SRAM's clock lead rests on a tap of the tree's inverted upper
   levels about 0.9 mm from the pins, with a driver beside the tap and a
   buffer beside the pins. A tree built differently could offer no such
@@ -337,7 +358,9 @@ how each view was read back. Release 1.4's 16 files keep their names
 16 files are named after its levels, and every cell of its own is renamed
 in them (`rudp_channel` to `rudp_channel_1k`, `rudp_sender` to
 `rudp_sender_1k`), so that both products can stand in one library. Each
-renamed view is checked against the signed-off file it was made from.
+renamed view is checked against the signed-off file it was made from,
+and the four GDS files are checked to stand in one library, where a
+cell name that two files share must stand for the same cell.
 `make handoff-rudp_sender` and `make handoff-rudp_sender_1k` build and
 read back one product without the manifest, and the logs of each product
 are in `build/handoff/logs/` under its top level. `doc/integration.rst` describes them for
@@ -392,6 +415,8 @@ package rumur.
 | `make spare-access` | other nets' Metal2 over the spare and revision pins of both routed levels (runs/spare_access.rst) |
 | `make enable-mutants` | the hand-written mutants of the clock-gating enables, each through the testbench in its own copy of the sources (about 30 minutes, outside CI) |
 | `make power-report` | workload power by class, unit and register group at both levels, from their sign-off runs |
+| `make macro-power`, `make macro-power-selftest`, `make macro-power-probe` | each level's power with every SRAM access counted once, from its sign-off run, against its goal (fails while both products are over, signoff/pending); its cases; the timer's weighting of tied enables on one macro |
+| `make sram-gds`, `make check-sram-gds` | the kit's SRAM layouts with the project's cell names in `build/srams/`, and the check that they stand in one library while the kit's own files do not |
 | `make signoff` | all four levels to GDS, sign-off of each partition and top of both products, the project's own checks of both, the power report and the generated documents in `build/docs/` (`make -j2 signoff` lays out the derivative beside release 1.4's sign-off) |
 | `make docs-update RUN_NAME=NAME` | the port budgets and the bus plan generated from the build and written into `doc/` under the run's name |
 | `make handoff` | the hand-off views of release 1.4 and of the 1K derivative (its cells renamed) in `build/handoff/`, each read back, with a manifest |
