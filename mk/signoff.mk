@@ -175,7 +175,8 @@ MACRO_POWER_RUN = python3 scripts/macro_power.py --liberty $(MACRO_POWER_LIBS)
 # Level
 define macro_power_level
 $(MACRO_POWER_RUN) --level $(1) --def build/$(1)/final.def --activity build/signoff/$(1)/activity/activity.tcl \
-  --report build/signoff/$(1)/report.json --limits signoff/$(1).limits.toml --out build/reports/macro_power_$(1).json \
+  --report build/signoff/$(1)/report.json --instances build/signoff/$(1)/power/instances.tsv \
+  --limits signoff/$(1).limits.toml --out build/reports/macro_power_$(1).json \
   $(if $(PARTITION_OF_$(1)),--block $(MODULE_$(PARTITION_OF_$(1))) 4 build/reports/macro_power_$(PARTITION_OF_$(1)).json)
 endef
 
@@ -197,14 +198,17 @@ macro-power-probe:
 macro-power-selftest:
 	@mkdir -p build/checks/selftest
 	@$(MACRO_POWER_RUN) --level case_apart --def $(MACRO_POWER_CASES)/apart.def --activity $(MACRO_POWER_CASES)/activity.tcl \
-	  --report $(MACRO_POWER_CASES)/report.json --limits $(MACRO_POWER_CASES)/case.limits.toml --out build/checks/selftest/macro_power_apart.json \
+	  --report $(MACRO_POWER_CASES)/report.json --instances $(MACRO_POWER_CASES)/instances.tsv --limits $(MACRO_POWER_CASES)/case.limits.toml --out build/checks/selftest/macro_power_apart.json \
 	  > build/checks/selftest/macro_power_apart.log 2>&1 || { cat build/checks/selftest/macro_power_apart.log; echo "selftest: macro power failed its good case"; exit 1; }
 	@grep -q "+0.00 mW for the SRAMs' tied enables" build/checks/selftest/macro_power_apart.log \
 	  || { cat build/checks/selftest/macro_power_apart.log; echo "selftest: macro power added power where no enables are tied"; exit 1; }
 	@$(call expect_failure,$(MACRO_POWER_RUN) --level case_tied --def $(MACRO_POWER_CASES)/tied.def --activity $(MACRO_POWER_CASES)/activity.tcl \
-	  --report $(MACRO_POWER_CASES)/report.json --limits $(MACRO_POWER_CASES)/case.limits.toml --out build/checks/selftest/macro_power_tied.json,build/checks/selftest/macro_power_tied.log,macro power,+0.94 mW for the SRAMs' tied enables$(comma) 1.94 mW against the goal of 1.50 mW: FAIL)
+	  --report $(MACRO_POWER_CASES)/report.json --instances $(MACRO_POWER_CASES)/instances.tsv --limits $(MACRO_POWER_CASES)/case.limits.toml --out build/checks/selftest/macro_power_tied.json,build/checks/selftest/macro_power_tied.log,macro power,+0.94 mW for the SRAMs' tied enables$(comma) 1.94 mW against the goal of 1.50 mW: FAIL)
+	@$(call expect_failure,$(MACRO_POWER_RUN) --level case_counted --def $(MACRO_POWER_CASES)/tied.def --activity $(MACRO_POWER_CASES)/activity.tcl \
+	  --report $(MACRO_POWER_CASES)/report.json --instances $(MACRO_POWER_CASES)/instances_counted.tsv --limits $(MACRO_POWER_CASES)/case.limits.toml \
+	  --out build/checks/selftest/macro_power_counted.json,build/checks/selftest/macro_power_counted.log,macro power,sign-off may count the tied enables as one already)
 	@$(call expect_failure,$(MACRO_POWER_RUN) --level case_unread --def $(MACRO_POWER_CASES)/tied.def --activity $(MACRO_POWER_CASES)/activity_cut.tcl \
-	  --report $(MACRO_POWER_CASES)/report.json --limits $(MACRO_POWER_CASES)/case.limits.toml --out build/checks/selftest/macro_power_unread.json,build/checks/selftest/macro_power_unread.log,macro power,no activity for pin A_WEN)
+	  --report $(MACRO_POWER_CASES)/report.json --instances $(MACRO_POWER_CASES)/instances.tsv --limits $(MACRO_POWER_CASES)/case.limits.toml --out build/checks/selftest/macro_power_unread.json,build/checks/selftest/macro_power_unread.log,macro power,no activity for pin A_WEN)
 
 power-report-selftest:
 	@mkdir -p build/checks/selftest

@@ -61,9 +61,16 @@ share a net it computes the state's probability with each net as one
 variable, and adds the difference to sign-off's figure. Nets that
 differ stay independent, as sign-off has them. A top adds each
 partition's own result four times, as sign-off adds the partition's own
-power. ``make macro-power-selftest`` (in CI) shows a case with every
-enable on a net of its own unchanged, and fails a tied case over its
-goal and a case with a missing activity line.
+power. It also holds each SRAM's addition against sign-off's own figure for
+that instance (``power/instances.tsv``): that figure must cover the tied
+states as weighted independently, and must not already hold half of
+what the check adds, which would mean that sign-off counts the tied
+enables as one and the check would count them twice (additions under 5%
+of the SRAM's figure, as at the FIFO's macros, are not held to this).
+``make macro-power-selftest`` (in CI) shows a case with every enable on
+a net of its own unchanged, and fails a tied case over its goal, a case
+whose sign-off figure already holds the tied states, and a case with a
+missing activity line.
 
 On release-12's sign-off results (release-13's gave the same figures):
 

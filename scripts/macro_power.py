@@ -205,12 +205,44 @@ def level_correction(def_path, activity_path, liberty_paths):
     return rows
 
 
+def check_instances(path, rows):
+    """Sign-off's own figure for each SRAM must hold the tied states as this
+    check counts them under independent pins, and no more than half of
+    what it adds: a sign-off that counted the tied enables as one would
+    otherwise be counted twice here. Only additions of 5% or more of the
+    SRAM's figure are held to the second bound."""
+    internal = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip('\n').split('\t')
+        if 'instance' not in header or 'internal_w' not in header:
+            raise Failure(f'{path}: no instance and internal_w columns')
+        for line in handle:
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) == len(header):
+                internal[fields[header.index('instance')].replace('\\', '')] = float(fields[header.index('internal_w')]) * 1e3
+    for row in rows:
+        if row['instance'] not in internal:
+            raise Failure(f'{path}: no power for {row["instance"]}')
+        figure = internal[row['instance']]
+        row['signoff_internal_mw'] = figure
+        if figure < row['counted_mw'] * 0.99:
+            raise Failure(f'{row["instance"]}: sign-off gives {figure:.3f} mW of internal power, under the '
+                          f'{row["counted_mw"]:.3f} mW that its tied states take when weighted as independent pins')
+        # An addition under 5% of the SRAM's own figure (the FIFO's macros,
+        # enabled on nearly every cycle) moves little even if counted twice
+        if row['added_mw'] > 0.05 * figure and figure > row['counted_mw'] + row['added_mw'] / 2:
+            raise Failure(f'{row["instance"]}: sign-off gives {figure:.3f} mW of internal power, more than half of the '
+                          f'{row["added_mw"]:.3f} mW that this check would add over the independent weighting '
+                          f'({row["counted_mw"]:.3f} mW): sign-off may count the tied enables as one already')
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split('\n\n')[0])
     parser.add_argument('--level', required=True)
     parser.add_argument('--def', dest='def_path', required=True, help='final layout of the level')
     parser.add_argument('--activity', required=True, help="sign-off's workload activity of the level")
     parser.add_argument('--report', required=True, help="sign-off's report.json of the level")
+    parser.add_argument('--instances', required=True, help="sign-off's power of each instance (power/instances.tsv)")
     parser.add_argument('--limits', required=True, help='the level\'s limits, with the power_mw goal')
     parser.add_argument('--liberty', nargs='+', required=True, help='SRAM views at the power corner')
     parser.add_argument('--block', nargs=3, action='append', default=[], metavar=('MASTER', 'INSTANCES', 'RESULT'),
@@ -229,6 +261,7 @@ def main():
             raise Failure(f'{arguments.limits}: {len(goals)} power_mw goals with a max')
         goal = float(goals[0]['max'])
         rows = level_correction(arguments.def_path, arguments.activity, arguments.liberty)
+        check_instances(arguments.instances, rows)
         added = sum(row['added_mw'] for row in rows)
         blocks = []
         for master, count, path in arguments.block:
