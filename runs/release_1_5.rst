@@ -21,7 +21,7 @@ minutes).
 
 Run release-13 built commit 521537d from a clean clone into an empty
 build folder with ``make -j2 signoff RUN_NAME=release-13
-SIGNOFF_RUN_JOBS=8`` (8 threads a layout), in 61 minutes, ending with
+SIGNOFF_RUN_JOBS=8`` (8 threads a layout), in 51 minutes, ending with
 exit 0::
 
   SIGNOFF PASS rudp_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults

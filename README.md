@@ -16,7 +16,7 @@ smaller (`rudp_sender_1k`, 10 SRAMs in all).
 ![Top level, routed: four partitions in a row along the south edge, the top's strip above them](runs/rudp_sender.png)
 
 **Release 1.5, signed off.** One `make -j2 signoff` of commit 521537d
-from a clean clone and an empty build folder (run release-13, 61 min)
+from a clean clone and an empty build folder (run release-13, 51 min)
 built all four levels to GDS and gave SIGNOFF PASS for `rudp_channel`,
 `rudp_sender`, `rudp_channel_1k` and `rudp_sender_1k`. Every project
 check of that run passed for both products, the read path of every SRAM
