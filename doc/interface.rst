@@ -60,8 +60,9 @@ new datagrams from old ones by number. Every datagram therefore carries
 the channel's session number (register ``SESSION``), and a channel
 applies only acknowledgments of its current session. After a core reset
 software writes a new ``SESSION`` to each channel and only then sets
-``CTRL.enable``. The farm restarts its sequence when it sees a new
-session number.
+``CTRL.enable``. Until software writes ``SESSION`` after a core reset,
+the channel drops every acknowledgment and counts it in ACK_DROPPED.
+The farm restarts its sequence when it sees a new session number.
 
 After a core reset the intake resynchronizes. It drops every word up to
 and including the first word with ``in_last``, and takes the word after
@@ -256,7 +257,8 @@ An acknowledgment reaches the channel as a session number, a cumulative
 sequence number ``cum`` and a bitmap aligned to slot positions (see
 Acknowledgment dispatch). In one cycle the channel:
 
-1. drops it whole, counting it in ACK_DROPPED, unless its session equals
+1. drops it whole, counting it in ACK_DROPPED, unless ``SESSION`` has
+   been written since the last core reset, its session equals
    ``SESSION`` and ``base - 1 <= cum <= next - 1`` modulo 2^32 (that is,
    ``(cum - (base - 1)) mod 2^32 <= next - base``);
 2. otherwise acknowledges every datagram from ``base`` through ``cum``,
@@ -496,10 +498,11 @@ Addr Name             Type Reset      Fields
 Revisions
 ---------
 
-The block changes after hand-off in metal alone where it can, and each
-such change raises ``REVISION`` (CONFIG bits 15:8), so that software can
-tell the revisions apart. Everything in this document holds for every
-revision except what the table below names.
+The block changes after hand-off in metal alone where it can. Each
+change of behaviour, in metal or in new base layers, raises ``REVISION``
+(CONFIG bits 15:8), so that software can tell the revisions apart.
+Everything in this document holds for every revision except what the
+table below names.
 
 ======== ======== =========================================================
 Release  REVISION Differences
@@ -514,6 +517,10 @@ Release  REVISION Differences
                   power
 1.4      1        identical to 1.3 in behaviour, on new base layers with
                   release 1.3's pins and clock latency
+1.5      1        identical to 1.4 in behaviour: the 1K derivative
+1.6      2        a channel drops every acknowledgment until ``SESSION``
+                  is written after a core reset (Core reset alone), in
+                  both products
 ======== ======== =========================================================
 
 Releases 1.0 and 1.1 have no REVISION field, and CONFIG bits 15:8 read 0
@@ -521,9 +528,9 @@ there.
 
 A revision number is given out once, across every base: it names a
 behaviour, not a mask set. Release 1.3 reads 1 because it behaves as
-release 1.2.1, and the next metal-only change of either base takes the
-next number that no release has used (2), never a number that the other
-base already gives.
+release 1.2.1, and the next change of any base takes the next number
+that no release has used (3), never a number that another base already
+gives.
 
 Throughput
 ----------

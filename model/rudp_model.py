@@ -270,9 +270,12 @@ def classify_ack(words, ack_port=DEFAULT_ACK_PORT):
 
 @dataclass
 class Window:
-    """Window of one channel once every read has ended."""
+    """Window of one channel once every read has ended.
+
+    session is None from a core reset until software writes SESSION.
+    """
     slots: int = WINDOW_SLOTS
-    session: int = 0
+    session: int = None
     base: int = 0
     next: int = 0
     acknowledged: set = field(default_factory=set)
@@ -288,7 +291,7 @@ class Window:
     def apply(self, session, cum, aligned_bitmap):
         """Apply one dispatched acknowledgment; returns the credits returned."""
         span = (self.next - self.base) & MASK32
-        if session != self.session or (cum - self.base + 1) & MASK32 > span:
+        if self.session is None or session != self.session or (cum - self.base + 1) & MASK32 > span:
             self.dropped += 1
             return None
         self.applied += 1
