@@ -505,8 +505,10 @@ order. Both clocks must run while either reset is low, and each reset
 must be held low for at least 160 ns (4 ``ring_clk`` cycles), which covers
 the ring-to-core crossing. Counting the first rising ``clk`` edge that
 sees ``rst_n`` high as edge 0, ``in_ready`` and ``ack_ready`` rise at
-edge 4. The ring node leaves reset 2 to 3 ``ring_clk`` edges after
-``ring_rst_n`` rises.
+edge 4. Counting the first rising ``ring_clk`` edge that sees
+``ring_rst_n`` high as edge 0, the ring node ignores a run of ring words
+that has a word at edge 2 up to its end, and takes every frame whose
+first word arrives at edge 3 or later.
 
 A reset acts only while ``test_mode`` is 0, because ``test_mode`` holds
 the asynchronous resets off. The reset pins have no clock relation at the
@@ -527,6 +529,10 @@ means that the core is still in reset. Software then must:
    from that channel since its last restart.
 3. Optionally write START_SEQ, while the intake is quiet.
 4. Set CTRL.enable.
+
+Fragments that the aggregator sends before the enable are stored, and
+their datagrams go out with the values written in steps 1 and 2, because
+every header is built when its datagram is sent.
 
 The aggregator must expect its first fragment after a core reset to be
 dropped, because the intake resynchronizes on the first ``in_last``. A

@@ -79,10 +79,12 @@ crossing. A frame on the ring is lost. A core access whose request had
 already crossed completes in the core (a write takes place), and its
 answer is discarded. The core side waits for the request flag to drop
 before it accepts another access, so the four-phase handshake always
-returns to idle. ``ring_out_valid`` is low while the ring is in reset. The node leaves
-reset 2 to 3 ``ring_clk`` edges after ``ring_rst_n`` rises, and a run of
-ring words that is already under way then is ignored up to its end, so
-a frame is never taken or passed on without its first word.
+returns to idle. ``ring_out_valid`` is low while the ring is in reset.
+Counting the first rising ``ring_clk`` edge that sees ``ring_rst_n``
+high as edge 0, the node ignores a run of ring words that has a word at
+edge 2 up to its end, and takes every frame whose first word arrives at
+edge 3 or later, so a frame is never taken or passed on without its
+first word.
 
 Intake
 ------
@@ -99,8 +101,10 @@ in_last      in  last word of a fragment
 ``in_ready`` comes from a register. It is high while the FIFO has room
 and the intake is not padding a fragment, and low during a core reset.
 It keeps room for two words, so it falls once the stored words and the
-pending write would pass 510. After an early ``in_last`` with n pad words
-it is low for n + 1 cycles. ``in_ready`` and ``ack_ready`` rise one edge
+pending write would pass 510. With the distributor held, the intake
+takes 517 words in all, counting a five-word read queue ahead of the
+distributor, before ``in_ready`` stays low. After an early ``in_last``
+with n pad words it is low for n + 1 cycles. ``in_ready`` and ``ack_ready`` rise one edge
 after the top leaves reset: counting the first rising edge of ``clk``
 that sees ``rst_n`` high as edge 0, they are high from edge 4.
 The transfer rule is the usual one: a word moves at a rising edge where
@@ -197,10 +201,12 @@ The transport header is the 10 bytes from ``seq`` to the flags byte.
 Flags bit 7 marks the first datagram of a fragment, bit 6 the last, bits
 5:4 give the number of the channel that sends it (``channel_id``, which
 equals the event number's low bits) and bits 3:0 the datagram's index in
-its fragment. The
-MAC addresses, IP addresses, ports, TOS and TTL come from the channel's
-registers at the time the datagram is sent, so they may only be changed
-while the channel is disabled and idle.
+its fragment.
+
+The MAC addresses, IP addresses, ports, TOS, TTL and session come from
+the channel's registers at the time the datagram is sent, so they may
+only be changed while the channel is disabled and no datagram is being
+sent. Datagrams already stored then go out with the new values.
 
 Both checksums are the Internet one's-complement checksum. The IPv4
 checksum covers the 20-byte IPv4 header. The UDP checksum covers the
@@ -360,7 +366,9 @@ count other than 10, a wrong fixed field, a wrong port or a channel
 above 3; ACK_BAD_CHECKSUM for a checksum mismatch or a zero UDP
 checksum. A good one is counted in ACK_GOOD and dispatched. Whether the
 reserved flag bit (word 1, bit 15) is checked depends on the revision
-(see Revisions). The acknowledgment stream does not
+(see Revisions). An acknowledgment that is on the stream while
+``ACK_PORT`` is written is judged by the old or the new port. The
+acknowledgment stream does not
 resynchronize after a core reset: the first word taken starts a
 datagram, so the rest of a datagram cut by the reset counts once in
 ACK_BAD_FORMAT.
@@ -403,9 +411,10 @@ Word  Contents
 3     data bits 15:0
 ===== ==================================================================
 
-The node's number is 1. A frame whose node is 1, whose status is 00 and
-whose operation is read or write is an access for this node; every
-other frame passes on unchanged, two ``ring_clk`` cycles later. The node
+The node's number is 1. A frame whose node is 1 and whose status is 00
+is addressed to this node, and it is an access when its operation is
+read or write. Every other frame passes on unchanged, two ``ring_clk``
+cycles later. The node
 holds an access frame until the access ends and then sends it on with
 status 01 and, for a read, the read data. It answers with status 10 and
 unchanged data while the core is in reset, for a unit above 4, or for
@@ -414,9 +423,13 @@ operation 00 or 11 addressed to it.
 Address bits 15:9 are not checked. A frame for another node passes on
 as it came, even if it is incomplete, because the node has passed its
 first words on before it could see the end. An incomplete access frame
-for this node is dropped. A ring read takes about 420 ns from the end
-of its frame to the end of its answer, most of it in the two
-synchronizers. RING_OVERRUN is answered in the ``ring_clk`` domain with
+for this node is dropped. An access of a core register takes 10 to 11
+``ring_clk`` cycles (400 to 440 ns at the rated clocks), most of it in
+the two synchronizers, counted from the edge at which the node takes the
+frame's last word to the edge at which the next node takes the answer's
+last word. In the same count a passed frame takes two cycles, and an
+answer made in the ring domain (the error status, RING_OVERRUN) takes 6.
+RING_OVERRUN is answered in the ``ring_clk`` domain with
 status 01, even while the core is in reset, and a write to it is
 ignored with status 01.
 
