@@ -72,6 +72,30 @@ proc sram_cells {} {
   return $cells
 }
 
+# Routing layers and the global router's capacity: the layer adjustments,
+# and at a top no signal wire on the partition cover layer over a
+# partition. The database keeps neither, so every session that routes sets
+# them, or a repair stage's incremental route counts every track as free.
+proc set_routing_capacity {} {
+  global min_layer max_layer layer_adjustments
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set_routing_layers -signal $min_layer-$max_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  # A signal on TopMetal2 over a partition couples into the partition's
+  # own TopMetal1 wires, which neither level's extraction sees, and makes
+  # one instance's surroundings differ from the other three
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [is_sram_master [$master getName]]} continue
+    set box [$inst getBBox]
+    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    set_global_routing_region_adjustment $area -layer $::partition_cover_layer -adjustment 1.0
+  }
+}
+
 # Hardened blocks have one timing view per corner, named NAME.CORNER.lib
 proc read_timing {corner} {
   global corner_libs

@@ -3,6 +3,7 @@
 
 source flow/common.tcl
 source flow/spare_access.tcl
+source flow/reroute.tcl
 read_physical
 read_corner_libraries
 read_db $build/8_route.odb
@@ -159,12 +160,14 @@ proc reroute_changes {before stubs stage} {
   spare_access_keep_out {}
   detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1
   spare_access_clear
+  reroute_violations $build/reports/${stage}_drc.rpt
 }
 
 set before [cell_snapshot]
 set ::grown_fixed {}
 
 remove_fillers
+set_routing_capacity
 global_route -start_incremental
 
 # Worst slew at the loads of a net, over every scene

@@ -9,12 +9,14 @@
 
 source flow/common.tcl
 source flow/spare_access.tcl
+source flow/reroute.tcl
 read_physical
 read_corner_libraries
 read_db $build/9_eco.odb
 read_timing_behind_tree
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set_routing_capacity
 
 # Rounds of repair and routing, each on a new extraction, until none is
 # left or fix_rounds have passed. A net routed again through the crowded
@@ -93,6 +95,7 @@ for {set round 1} {$round <= $fix_limit + 1} {incr round} {
   spare_access_keep_out {}
   detailed_route -output_drc $build/reports/9_fix_drc.rpt -verbose 1
   spare_access_clear
+  reroute_violations $build/reports/9_fix_drc.rpt
   filler_placement $fill_cells
   global_connect
   check_placement
