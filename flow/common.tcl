@@ -246,19 +246,35 @@ proc buffer_delay {buffer} {
 # the pin goes back on the tree's net. Returns their count and delay. The
 # nets whose wires change are kept for rerouting.
 proc remove_balance_buffers {inst term_name} {
+  global diode_cell
   set removed 0
   set delay 0.0
   while 1 {
     set net [[$inst findITerm $term_name] getNet]
     set driver [net_driver $net]
     if {$driver eq "" || ![string match clock_balance_* [$driver getName]]} break
-    if {[llength [$net getITerms]] != 2} break
+    # The antenna diode beside a partition's pin shares the net, and goes
+    # with the pin to the net before the buffer
+    set diodes {}
+    set others 0
+    foreach term [$net getITerms] {
+      set load [$term getInst]
+      if {$load eq $driver || $load eq $inst} continue
+      if {[[$load getMaster] getName] eq $diode_cell} {
+        lappend diodes $term
+      } else {
+        incr others
+      }
+    }
+    if {$others} break
     set delay [expr {$delay + [buffer_delay $driver]}]
     set input_net [[$driver findITerm A] getNet]
     [$inst findITerm $term_name] disconnect
+    foreach term $diodes { $term disconnect }
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     [$inst findITerm $term_name] connect $input_net
+    foreach term $diodes { $term connect $input_net }
     dict set ::balance_touched [$input_net getName] 1
     incr removed
   }
@@ -272,12 +288,23 @@ proc remove_balance_buffers {inst term_name} {
 # delay is what counts, because a net whose pins changed has lost its
 # extracted wire until the next extraction.
 proc delay_clock_pin {inst term_name name early} {
-  global clock_balance_buffers clock_balance_limit clock_balance_tolerance
+  global clock_balance_buffers clock_balance_limit clock_balance_tolerance diode_cell
   set count 0
   set sizes {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   while {$count < $clock_balance_limit && $early > $clock_balance_tolerance} {
-    set pin [get_pins [$inst getName]/$term_name]
-    insert_buffer -load_pins $pin -buffer_cell [lindex $clock_balance_buffers 0] \
+    # The pin takes its antenna diode, within 20 um of it, to the new net
+    set loads [list [get_pins [$inst getName]/$term_name]]
+    set box [[$inst findITerm $term_name] getBBox]
+    foreach term [[[$inst findITerm $term_name] getNet] getITerms] {
+      set diode [$term getInst]
+      if {[[$diode getMaster] getName] ne $diode_cell} continue
+      lassign [$diode getLocation] x y
+      if {abs($x - [$box xMin]) < 20 * $dbu && abs($y - [$box yMin]) < 20 * $dbu} {
+        lappend loads [get_pins [$diode getName]/A]
+      }
+    }
+    insert_buffer -load_pins $loads -buffer_cell [lindex $clock_balance_buffers 0] \
       -buffer_name clock_balance_${name}_$count -net_name clock_balance_${name}_${count}_net
     # The names given get a number appended, so the buffer is found as the pin's new driver
     set net [[$inst findITerm $term_name] getNet]
@@ -295,10 +322,11 @@ proc delay_clock_pin {inst term_name name early} {
     lassign $best master after
     if {abs($after) >= abs($early)} {
       set input_net [[$buffer findITerm A] getNet]
-      [$inst findITerm $term_name] disconnect
+      set moved [lsearch -all -inline -not [lmap term [$net getITerms] {expr {[$term getInst] eq $buffer ? "" : $term}}] {}]
+      foreach term $moved { $term disconnect }
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
-      [$inst findITerm $term_name] connect $input_net
+      foreach term $moved { $term connect $input_net }
       break
     }
     $buffer swapMaster [[ord::get_db] findMaster $master]

@@ -16,6 +16,11 @@ set south_rows 5
 set side_margin 20.0
 set macro_halo 5.0
 set fifo_gap 20.0
+# The FIFO macros stand against the core's north edge, since the die's edge
+# margin above them keeps cells away as a halo would. The strip under them,
+# which the intake and every net to u_channel0's north pins cross, gains
+# the 5 um.
+set fifo_north_halo 0.0
 set fifo_side_width 300.0
 set ack_side_width 300.0
 set ring_box_width 400.0
@@ -67,6 +72,13 @@ set topmetal2_pitch 60.0
 # Placement
 set port_buffer_cell sg13g2_buf_4
 set place_density 0.50
+# The strip under the FIFO macros holds the intake and every net to
+# u_channel0's north pins. Placed for timing alone, release 1.6's first
+# layout left global routing 12,909 tracks over the adjusted capacity,
+# 147% at the tightest spot there, and the repair after routing could not
+# route its changes. The placer weighs routing too, as at the derivative's
+# top.
+set place_routability 1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
 # A clock gate whose enable has under gate_clone_slack of setup slack after

@@ -15,6 +15,11 @@ set aspect_ratio 3.14
 # longest path missed by 0.75 ns there. The placer weighs routing too.
 set place_routability 1
 
+# The macros keep a halo below the core's north edge. Against it, the
+# derivative's first detailed route still had 57 violations after ten
+# minutes in a trial, where it closes in under two with the halo kept.
+set fifo_north_halo $macro_halo
+
 # That placement spreads the intake queue's registers, so a queue entry's
 # gate drives a deep subtree, and delaying the gate to bring its mean up
 # took its latest registers 0.40 ns past the top's own mean (2.71 ns), and
