@@ -5,7 +5,9 @@
 # find no room among the wires that stay. Every net with wire within
 # 10 um of a violation is then routed again together with them, as the
 # detailed route stage routes the whole layout, for up to three passes.
-# Spare and revision nets keep their wires.
+# Spare and revision nets keep their wires. The global route of these nets
+# ends over capacity in that strip, as the first one does, and the
+# detailed router then finds their way.
 
 # Violation boxes of a detailed route's report, in database units
 proc drc_boxes {report} {
@@ -55,7 +57,7 @@ proc reroute_violations {report} {
     puts "reroute: [llength $boxes] violations, $ripped nets near them routed again (pass $pass)"
 
     set report [file rootname $report]_pass$pass.rpt
-    global_route -congestion_report_file [file rootname $report]_congestion.rpt
+    global_route -allow_congestion -congestion_report_file [file rootname $report]_congestion.rpt
     spare_access_keep_out {}
     detailed_route -output_drc $report -verbose 1
     spare_access_clear
