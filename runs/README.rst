@@ -142,6 +142,25 @@ release-13 (521537d)    flat            sign-off   +0.578 0      +0.078  —    
 release-13 (521537d)    rudp_channel_1k sign-off   +0.177 0      +0.047  —        0    243,839 (1,019,811)
 release-13 (521537d)    rudp_sender_1k  sign-off   +0.029 0      +0.086  —        0    206,723 (5,594,621)
 release-13 (521537d)    flat 1K         sign-off   +0.029 0      +0.085  —        —    —
+release-14 (13faa69)    rudp_channel    final      +0.302 0      +0.022  —        0    —
+release-14 (13faa69)    rudp_channel_1k final      +0.105 0      +0.024  —        0    —
+release-14 (13faa69)    rudp_sender     global rt  —      —      —       12,909   —    —
+release-14 (13faa69)    rudp_sender     final      +0.644 0      +0.081  —        1504 — (5,911,596)
+release-14 (13faa69)    rudp_sender_1k  global rt  —      —      —       10,468   —    —
+release-14 (13faa69)    rudp_sender_1k  final      −1.158 −2.697 +0.084  —        668  — (5,594,621)
+fifo-up (367ecbd)       rudp_sender     global rt  −1.37  —      —       9,288    —    —
+routability (367ecbd)   rudp_sender     global rt  +0.08  —      —       10,887   —    —
+both (367ecbd)          rudp_sender     final      +0.746 0      +0.036  7,307    0    —
+release-15 (367ecbd)    rudp_sender     repair     —      —      —       —        2810 —
+release-15 (367ecbd)    rudp_sender_1k  repair     —      —      —       —        519  —
+release-16 (0836307)    rudp_channel    sign-off   +0.235 0      +0.034  —        0    257,902 (1,096,778)
+release-16 (0836307)    rudp_sender     sign-off   +0.443 0      +0.074  —        0    210,458 (5,911,596)
+release-16 (0836307)    rudp_sender_1k  repair     failed —      —       —        —    —
+release-17 (4ee5d08)    rudp_channel    sign-off   +0.235 0      +0.034  —        0    257,902 (1,096,778)
+release-17 (4ee5d08)    rudp_sender     sign-off   +0.443 0      +0.074  —        0    210,458 (5,911,596)
+release-17 (4ee5d08)    flat            sign-off   +0.443 0      +0.076  —        —    —
+release-17 (4ee5d08)    rudp_channel_1k sign-off   +0.044 0      +0.039  —        0    245,040 (1,019,811)
+release-17 (4ee5d08)    rudp_sender_1k  repair     —      —      —       —        2880 —
 ======================= =============== ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -242,6 +261,11 @@ Records
   whose hand-off failed its library check, and release-13, with the
   SRAM layouts' own cell names, which signed off and handed off release
   1.5.
+* ``release_1_6.rst``: the acknowledgment rule after a core reset laid
+  out again in both products: release-14, whose tops' repair after routing
+  could not route its changes under the FIFO macros, the trials on that
+  repair and on the top's placement (fifo-up, routability, both), release-15
+  and release-16, which each stopped at a top's repair, and release-17.
 * ``sram_power.rst``: why the derivative drew more power than estimated,
   and both products' power with each SRAM access counted once
   (``make macro-power`` on release-12 and release-13).
