@@ -8,9 +8,11 @@ notes are for the chip integrator who places it beside the aggregator, the
 four link MACs and the register ring. Port behaviour is specified in the
 Banchory-RUDP interface specification, and the structure and budgets in
 the Banchory-RUDP design plan. Each figure names the run that produced it.
-Figures from run release-10 are those of release 1.4, the hand-off.
-Release 1.3's figures (run release-8) are quoted only where they are
-compared.
+Release 1.6 (run release-17) is the current release and is not signed
+off (Changes against release 1.5's hand-off). Figures from run release-10
+belong to release 1.4's layouts, which release 1.5 (run release-13) kept;
+the views, port timing and model checks of the hand-off were last built
+and read back for release 1.5.
 
 Hand-off views
 --------------
@@ -94,17 +96,17 @@ model's slack lies within 0.011 ns of the netlist's.
 Revisions and metal-only changes
 --------------------------------
 
-The hand-off is release 1.4, ``REVISION`` 1 in ``CONFIG[15:8]``. It is a
-new base on every mask with the RTL of release 1.3, which holds the
-change of release 1.2.1: an acknowledgment whose reserved IPv4 flag is
-set is dropped and counted in ACK_BAD_FORMAT (the interface
-specification, section Revisions). It behaves exactly as releases 1.3
-and 1.2.1 and therefore reads the same ``REVISION``. The outline, the
-supply straps and every signal pin are those of release 1.3, so the
-chip's wiring to the block stays as it is, but every view is new (see
-Changes against release 1.3's hand-off).
-A revision number is given out once across every base: the next
-metal-only change of any base takes 2.
+The hand-off is release 1.6, ``REVISION`` 2 in ``CONFIG[15:8]``, for
+both products. It is a new base on every mask. From a core reset until
+software writes ``SESSION``, a channel now drops every acknowledgment
+and counts it in ACK_DROPPED, where releases up to 1.5 (``REVISION`` 1)
+applied acknowledgments of session 0 (the interface specification,
+sections Core reset alone and Revisions). Software that follows the
+start-up sequence sees no other difference. The outline, the supply
+straps and every signal pin are those of release 1.5, so the chip's
+wiring to the block stays as it is, but every view is new (see Changes
+against release 1.5's hand-off). A revision number is given out once
+across every base: the next change of any base takes 3.
 
 Later changes in metal follow the same path, and every one raises
 ``REVISION``:
@@ -142,134 +144,45 @@ or net (runs/metal_eco.rst). From release 1.3 on, the routing keeps every
 spare and revision pin clear of other nets' Metal2 at both levels
 (runs/spare_access.rst).
 
-Changes against release 1.3's hand-off
+Changes against release 1.5's hand-off
 --------------------------------------
 
-Release 1.4 has release 1.3's RTL, constraints and pins on new layouts of
-both levels. Its clock trees were rebuilt so that the partitions'
-registers come in with the top's own (the design plan, section Clocks,
-resets and modes). Every view of the hand-off is new and replaces
-release 1.3's, while the wiring to the pins and the supply feeds stay as
-they are.
+Release 1.6 has new RTL in the partition (the ``SESSION`` rule above,
+one flag register in each channel) and new layouts of every level. Its
+outline, supply straps and pins are release 1.5's: the floorplans place
+every pin from the same assignments. Its figures come from run
+release-17 (runs/release_1_6.rst), release 1.5's from release-13.
 
-No pin moved. The pins of both levels are placed from their assignment,
-which was written from release 1.3's final layouts, and ``make
-check-pins`` found all 292 pins of the top and all 251 of the partition
-as assigned (release-10). Release-10's LEF files equal release-8's
-except for the antenna figures on the pins, so the chip's antenna check
-must read the new LEF. The pin table under Pins and edges
-is written from the assignment by ``make pin-table`` and must not be
-edited by hand.
+**Release 1.6 is not signed off.** Both of release 1.4's levels pass
+sign-off and flat timing passes in both modes at every corner, but the
+clock balance between the levels misses its bounds, and with it the
+top's own mean arrival, which the chip balances to, moved by more than
+the 0.05 ns that the hand-off allows. The 1K derivative's status is
+given under The 1K derivative below. ``make handoff`` was not run for
+release 1.6, so its views were not built or read back.
 
-The chip balances its clock to the mean arrival at the top's own
-registers, and the port budgets count from it. Release 1.4 keeps that
-mean within 0.05 ns of release 1.3's at each corner. The mean insertion
-delay from each clock port in ns, from flat timing of both runs:
+=================================== ===================== =====================
+Figure, release 1.4's product       release-13            release-17
+=================================== ===================== =====================
+top's own mean clk, slow            2.328 ns              2.444 ns
+top's own mean clk, typical         1.469 ns              1.549 ns
+top's own mean clk, fast            0.980 ns              1.036 ns
+partitions against it, slow         -0.043 to -0.001 ns   -0.161 to -0.092 ns
+spread of all clk registers, slow   0.296 ns              0.753 ns
+flat timing, worst setup, slow      +0.578 ns             +0.443 ns
+flat timing, worst hold, fast       +0.078 ns             +0.076 ns
+partition's sign-off, setup / hold  +0.251 / +0.073 ns    +0.235 / +0.034 ns
+top's sign-off, setup / hold        +1.070 / +0.069 ns    +0.443 / +0.074 ns
+power, top with partitions          51.72 mW              52.89 mW
+power, each partition               4.94 mW               4.97 mW
+static IR drop, partition / top     0.051% / 0.675%       0.041% / 0.683%
+=================================== ===================== =====================
 
-======= ============================== =========== =========== =======
-Corner  Registers                      release-8   release-10  Change
-======= ============================== =========== =========== =======
-slow    ``clk``, the top's own 1,613   2.365       2.328       -0.037
-typical ``clk``, the top's own 1,613   1.459       1.469       +0.010
-fast    ``clk``, the top's own 1,613   0.942       0.980       +0.038
-slow    ``clk``, all 11,265            2.288       2.304       +0.016
-typical ``clk``, all 11,265            1.409       1.436       +0.027
-fast    ``clk``, all 11,265            0.916       0.955       +0.039
-slow    ``ring_clk``, all 147          0.584       0.723       +0.139
-typical ``ring_clk``, all 147          0.364       0.454       +0.090
-fast    ``ring_clk``, all 147          0.235       0.299       +0.064
-======= ============================== =========== =========== =======
-
-No check holds the ``ring_clk`` tree to release 1.3's, and its mean now
-comes 0.139 ns later at the slow corner. A ring master whose clock was
-balanced to release 1.3's ``ring_clk`` latency must be balanced again.
-
-The partitions' registers now come in within 0.052 ns of the top's own
-mean at every corner, where ``u_channel1`` was 0.159 ns early in
-release 1.3 (release-8). Each partition's mean register arrival against the top's
-own, and the spread of all ``clk`` registers, in ns from flat timing:
-
-======= ========== ============ ============ ============ ============ ======
-Corner  Run        u_channel0   u_channel1   u_channel2   u_channel3   Spread
-======= ========== ============ ============ ============ ============ ======
-slow    release-8  +0.022       -0.159       -0.107       -0.114       0.507
-slow    release-10 -0.043       -0.001       -0.042       -0.029       0.296
-typical release-8  +0.007       -0.114       -0.061       -0.066       0.337
-typical release-10 -0.052       -0.025       -0.050       -0.026       0.193
-fast    release-8  +0.010       -0.075       -0.026       -0.029       0.228
-fast    release-10 -0.046       -0.023       -0.038       -0.010       0.142
-======= ========== ============ ============ ============ ============ ======
-
-The timing views are now taken the way sign-off times the layouts. The
-partition's and the top's Liberty models read OpenROAD's extraction with
-the capacitance scaled to each corner, and the partition's register
-latency is taken with the SDC's driver on its clock port. At the slow
-corner that latency is 1.342 ns in release-10's view, against 1.183 ns
-in release-8's, and the partition's own sign-off gives 1.343 ns
-(release-10). The SPEF files are OpenROAD's nominal extraction, where
-release 1.3's came from the router's own. The latencies in the
-standalone SDC files moved with the trees, and every port delay in them
-moved by the same amount:
-
-============ ====== =========== ===========
-Clock        Corner release-8   release-10
-                    ns          ns
-============ ====== =========== ===========
-``clk``      slow   2.245       2.327
-``clk``      fast   0.949       0.980
-``ring_clk`` slow   0.573       0.723
-``ring_clk`` fast   0.241       0.299
-============ ====== =========== ===========
-
-The worst port slack of each interface in functional mode, from the
-hand-off's port timing of both runs (setup at the slow corner, hold at
-the fast corner, in ns). Release-8's tables timed the top on its nominal
-SPEF and release-10's on the SPEF scaled to each corner, so part of each
-difference comes from the parasitics, which now read the slow corner
-slower and the fast corner faster:
-
-===================== ========== ========== ========== ==========
-Interface             Setup,     Setup,     Hold,      Hold,
-                      release-8  release-10 release-8  release-10
-===================== ========== ========== ========== ==========
-intake inputs         +1.207     +1.309     +0.211     +0.321
-``in_ready``          +2.801     +2.240     +0.389     +0.549
-acknowledgment inputs +2.513     +2.039     +0.213     +0.312
-``ack_ready``         +2.988     +3.016     +0.169     +0.129
-``mac<k>_ready``      +1.172     +1.071     +0.254     +0.287
-MAC outputs           +0.892     +1.204     +0.333     +0.192
-ring inputs           +22.874    +22.917    +0.098     +0.069
-ring outputs          +22.952    +22.970    +0.102     +0.102
-===================== ========== ========== ========== ==========
-
-The least setup margin moved from the MAC outputs to ``mac<k>_ready``.
-The least hold margin of any port fell from +0.098 ns to +0.069 ns and is
-still at the ring inputs, and the MAC outputs lost 0.141 ns of hold.
-
-===================================== =========== ===========
-Figure                                release-8   release-10
-===================================== =========== ===========
-flat timing, worst setup, slow        +0.578 ns   +0.578 ns
-flat timing, worst hold, fast         +0.077 ns   +0.078 ns
-partition's sign-off, worst setup     +0.260 ns   +0.251 ns
-partition's sign-off, worst hold      +0.070 ns   +0.073 ns
-top's sign-off, worst setup           +0.904 ns   +1.070 ns
-top's sign-off, worst hold            +0.077 ns   +0.069 ns
-power, top with partitions            51.40 mW    51.72 mW
-power, each partition                 4.93 mW     4.94 mW
-static IR drop of both levels, VDD    0.58%       0.58%
-static IR drop of both levels, VSS    0.70%       0.71%
-top's standard cells in its strip     18.5%       18.6%
-===================================== =========== ===========
-
-The chip integrator therefore needs to:
-
-* replace every view of the block and run the chip's timing, DRC, LVS and
-  antenna checks again,
-* balance ``clk`` to the new mean and ``ring_clk`` again,
-* check hold at the ring inputs and the MAC outputs with the new views,
-* move the tester's ``scan_en`` window to the new mean arrivals (section
-  Test).
+A chip that takes release 1.6 as it stands must balance ``clk`` to the
+new mean at each corner, time the partitions' registers against it with
+the skew above, and replace every view and run its timing, DRC, LVS and
+antenna checks again. The scan chains of the top are 2,802, 2,802, 2,802
+and 2,799 flops long (section Test).
 
 Pins and edges
 --------------
@@ -556,15 +469,15 @@ Chain Clock        Partition flops   Top flops Length
 0     ``clk``      4 x 600           402       2,802
 1     ``clk``      4 x 600           402       2,802
 2     ``clk``      4 x 600           402       2,802
-3     ``clk``      4 x 599           399       2,795
+3     ``clk``      4 x 600           399       2,799
 4     ``ring_clk`` none              147       147
 ===== ============ ================= ========= ========
 
 The lengths are from the scan shift check of both levels, which traces
 each chain on the routed netlists and found the counts that placement's
 stitch reported. ``make scan-shift`` shifted a pattern through each chain
-of the routed netlists in the simulator (release-10), and the hand-off's
-read-back did the same on the flat netlist. A full
+of the routed netlists in the simulator (release-17), and the hand-off's
+read-back did the same on release 1.5's flat netlist. A full
 load takes 2,802 shift cycles, 112.1 us at 25 MHz. The 64 spare flops
 (14 in each partition, 8 in the top) are outside the chains, held in
 reset with their data and scan inputs tied low.
@@ -724,8 +637,8 @@ The 1K derivative is a second hard block from the same sources, for a
 chip that needs a smaller die. Each partition keeps its retransmit buffer
 in one bank of two ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` in place of four
 512 x 32 macros, and the block holds 10 SRAMs in place of 18. Its ports,
-registers, cycles at the ports, ``REVISION`` (1) and behaviour are release
-1.4's, so software and the chip's logic see no difference. Its hand-off
+registers, cycles at the ports, ``REVISION`` and behaviour are those of
+the 18-SRAM product, so software and the chip's logic see no difference. Its hand-off
 views carry their own cell names (``rudp_sender_1k``, ``rudp_channel_1k``),
 so both products can stand in one library, but a chip uses one of them.
 Every figure in this section is from run release-12.

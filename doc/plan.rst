@@ -94,7 +94,9 @@ tree builder balances a partition's pin by the latest path in the view
 instead, which is longer, so left alone the partitions' registers come
 in early. The top's clock tree stage therefore puts buffers in
 front of each partition's clock pin, and the repair stage after routing
-takes them out and builds the chain again on the extracted layout. Each
+takes them out and builds the chain again on the extracted layout. The
+antenna diode that global routing puts beside the partition's pin shares
+the chain's last net and moves with the pin. Each
 buffer takes the size of ``sg13g2_buf_4``, ``_8`` or ``_16`` that brings
 the partition's mean closest to the top's own mean at the slow corner,
 and the chain stops once the two agree within 0.04 ns. Arrivals count
@@ -374,7 +376,14 @@ macro over the SRAM column of one of the first two partitions, where no
 partition pin lies, spreads the intake and distributor over 1.7 mm and
 failed global routing under the second macro's pin row at the same
 strip. The corner arrangement routed, with a tightest gcell of 117% at
-global route and no violation after detailed routing. Turning the
+global route and no violation after detailed routing. That strip stays
+the top's most crowded place, and the repair after routing must find
+room there for the cells it changes. Release 1.4's FIFO macros therefore
+stand against the core's north edge, whose margin keeps cells away as a
+halo would, which gives the strip below them 66 um, and the top is
+placed for routability as well as timing. Where a repair round's
+incremental route still leaves violations, every net within 10 um of one
+is routed again with the changed nets (runs/release_1_6.rst). Turning the
 partition's SRAMs (R90) was not tried: a turned column with its pin
 channels is 985 um wide and leaves no room on the south edge for the 35
 MAC pins below a width of about 1030 um.
@@ -812,7 +821,8 @@ words sit at address ``{slot, word}``, so the bank select and the second
 set of capture registers go away. Read data is still captured by
 flip-flops next to the macro pins with no logic between. The intake
 FIFO, the other units, the ports and registers and the timing at the
-ports in cycles are those of release 1.4, and ``REVISION`` reads 1.
+ports in cycles are those of release 1.4, and both products read the
+same ``REVISION``.
 
 Both products are built from the same sources and flow scripts. The
 derivative's levels are ``rudp_channel_1k`` (partition) and

@@ -15,147 +15,112 @@ smaller (`rudp_sender_1k`, 10 SRAMs in all).
 
 ![Top level, routed: four partitions in a row along the south edge, the top's strip above them](runs/rudp_sender.png)
 
-**Release 1.5, signed off.** One `make -j2 signoff` of commit 521537d
-from a clean clone and an empty build folder (run release-13, 51 min)
-built all four levels to GDS and gave SIGNOFF PASS for `rudp_channel`,
-`rudp_sender`, `rudp_channel_1k` and `rudp_sender_1k`. Every project
-check of that run passed for both products, the read path of every SRAM
-and the clock balance of each among them (runs/release_1_5.rst). All
-four levels passed sign-off's record check: release 1.4's against
-release-10's figures and the derivative's against release-12's, every
-compared figure the same, so every figure of release 1.4 below still
-stands. `make handoff` at b21f94d, whose changes since 521537d are in
-documents, tests and a probe target, built the 16 views of each product,
-read every one back, checked the derivative's renamed views against its
-signed-off files, found that the four GDS files can stand in one library,
-and wrote the manifest of both products. The derivative has its own
-table of targets below, and it departs from the requirements in its
-memories alone. Both products meet their power goals by sign-off's
-figure but not when each SRAM access is counted once (Open items,
-runs/sram_power.rst).
+**Release 1.6, not signed off.** Release 1.6 mends the acknowledgment
+rule after a core reset: until software writes `SESSION`, a channel drops
+every acknowledgment and counts it in ACK_DROPPED, where it used to apply
+acknowledgments of session 0, the register's reset value (doc/interface.rst,
+sections Core reset alone and Revisions). `REVISION` reads 2. The change is
+in the partition that both products share, so every level was laid out
+again. One `make -j2 signoff` of commit 4ee5d08 from a clean clone and an
+empty build folder (run release-17) gave SIGNOFF PASS for `rudp_channel`
+and `rudp_sender`, and release 1.4's flat timing passed in both modes at
+every corner. Release 1.4's clock balance between the levels misses its
+bounds: the top's strip had to be placed for routability before the
+repair after routing could route its changes, and that placement left the
+intake's and the ring node's gated groups up to 0.69 ns late against the
+top's own mean, which spreads all `clk` registers over 0.753 ns at the
+slow corner against 0.40 ns (signoff/pending, runs/release_1_6.rst).
+The 1K derivative is not signed off either: its partition passed
+sign-off (release-17), but its top's repair after routing left 3,456
+violations under the FIFO macros in its last round, and the fix stage's
+rerouting had not cleared them (2,880 after its second round) when the
+run was stopped. Release 1.5 (run release-13) stays the last release
+signed off at every level with every project check; its figures are in
+runs/release_1_5.rst.
 
-**Release 1.4, signed off.** One `make signoff` of commit 32af997 from
-a clean clone and an empty build folder (run release-10, 27 min) built
-both levels to GDS and gave SIGNOFF PASS for `rudp_channel` and for
-`rudp_sender`. Every project check of that run passed: flat timing in
-both modes at the slow, typical and fast corners, the clock balance
-between the levels, the pin assignment of both levels, the bus plan, the
-scan shift through every chain, the four-state check after reset, the
-TopMetal2 spacing, the clock slew, the `scan_en` slew, the clock gate
-report, the power feed points, the placed-design check, the spare-pin
-access and the acknowledgment latency at all four channels. `make
-handoff` at 4addfd9, whose changes since 32af997 are in how the
-hand-off checks its SDC against the SPEF and in documents, then built and
-read back all 16 views of release 1.4. Every figure
-below comes from release-10 (runs/release_1_4.rst) unless its table
-names another run.
-
-Release 1.4 is a base-layer release that keeps the block's hand-off
-still from one base to the next. It behaves exactly as release 1.3 and
-reads `REVISION` 1 (doc/interface.rst, section Revisions), on the same
-outline, clock, limits, power goals, spares and revision cells. Three
-things changed:
-
-- The pins of both levels are a fixed assignment, written once from
-  release 1.3's final layouts (`constraints/*.pins`,
-  `scripts/pin_assignment.py`). The floorplans place every pin from it,
-  and `make check-pins` fails on a missing, extra or moved pin. No pin
-  moved against release 1.3.
-- The clock is balanced between the levels and through the top's clock
-  gates after routing, measured as sign-off measures (doc/plan.rst,
-  section Clocks, resets and modes; runs/clock_balance_1_4.rst). Every
-  partition's registers now sit within 0.052 ns of the top's own mean at
-  every corner (0.159 ns in release 1.3), all `clk` registers spread over
-  0.296 ns at the slow corner (0.507 ns), and the top's own mean stays
-  within 0.038 ns of release 1.3's, which the chip balances to. `make
-  clock-balance` bounds all three.
-- A top-level bench case holds a channel's MAC not ready for more than a
-  turn of the timeout wheel while a resend goes out, and the enable
-  mutant that release 1.3 left uncaught (the window's `armed` vector
-  without the wheel tick) now fails it.
+Release 1.4 made the pins of both levels a fixed assignment
+(`constraints/*.pins`, `make check-pins`), balanced the clock between the
+levels and through the top's clock gates after routing (`make
+clock-balance`), and added the bench case that holds a resend over a turn
+of the timeout wheel. Release 1.5 added the 1K derivative. Release 1.6
+keeps the outline, pins, limits and power goals of both products.
 
 ## Targets and results
 
-| Target | Goal | Measured in release-10 |
+Release 1.4's product, the 18-SRAM block. Every figure is from run
+release-17 at commit 4ee5d08 unless its row names another run; the
+project's checks on release 1.4's levels ran on that build (`make
+flat-timing clock-balance scan-shift xcheck tm2-spacing clock-slew
+scan-enable-slew check-floorplan-rudp_channel check-floorplan-rudp_sender
+spare-access clock-gates`), because the run stopped at the derivative's
+top before `make signoff` reached them.
+
+| Target | Goal | Measured in release-17 |
 | --- | --- | --- |
-| Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.251 ns (slow), hold +0.073 ns (fast) |
-| Core clock, top | 8.333 ns, both modes, 5% OCV | setup +1.070 ns (slow), hold +0.069 ns (fast) |
-| Core clock, flat across both levels | non-negative slack, func and shift, slow, typical and fast | setup +0.578 ns, hold +0.078 ns; at typical +1.627 / +0.132 ns |
-| Every planned bus, flat | non-negative slack | worst +2.987 ns setup (fragment bus), +0.164 ns hold (register bus out), `doc/bus_plan.rst`; longest segment 1.92 mm |
-| Clock balance, partitions against the top's own mean | 0.10 ns at slow, typical and fast | -0.043 to -0.001 ns (slow), -0.052 to -0.025 ns (typical), -0.046 to -0.010 ns (fast) (release-8: up to -0.159 ns) |
-| Clock spread, all `clk` registers | 0.40 ns at the slow corner | 0.296 ns (release-8: 0.507 ns) |
-| The top's own mean `clk` arrival | within 0.05 ns of release 1.3's 2.365 / 1.459 / 0.942 ns | 2.328 / 1.469 / 0.980 ns (-0.037 / +0.010 / +0.038 ns) |
-| Pins of both levels | every pin as assigned | 251 of 251 (partition) and 292 of 292 (top), none moved against release 1.3 (`make check-pins`) |
-| Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel |
+| Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.235 ns (slow), hold +0.034 ns (fast) |
+| Core clock, top | 8.333 ns, both modes, 5% OCV | setup +0.443 ns (slow), hold +0.074 ns (fast) |
+| Core clock, flat across both levels | non-negative slack, func and shift, slow, typical and fast | setup +0.443 ns, hold +0.076 ns; at typical +1.505 / +0.143 ns |
+| Every planned bus, flat | non-negative slack | worst +2.384 ns setup (credit returns), +0.498 ns hold (fragment bus) |
+| Clock balance, partitions against the top's own mean | 0.10 ns at slow, typical and fast | **not met**: -0.161 to -0.092 ns (slow), -0.113 to -0.061 ns (typical), -0.073 to -0.027 ns (fast) |
+| Clock spread, all `clk` registers | 0.40 ns at the slow corner | **not met**: 0.753 ns |
+| The top's own mean `clk` arrival | within 0.05 ns of release 1.3's 2.365 / 1.459 / 0.942 ns | **not met**: 2.444 / 1.549 / 1.036 ns (+0.079 / +0.090 / +0.094 ns) |
+| Pins of both levels | every pin as assigned | 251 of 251 (partition) and 292 of 292 (top), none moved (`make check-pins`) |
+| Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel (`make assertions`) |
 | Intake rate, workload | one 64-bit word per cycle | 100% |
 | Short and unbalanced fragments | computed ceiling 35.6 / 82.8 / 99.2 / 33.3 % | 35.5 / 82.4 / 100 / 33.4 % |
-| Workload power, partition | 6.9 mW or less | 4.94 mW by sign-off (4.93 in release-8); **not met** with each SRAM access counted once: 8.89 mW (`make macro-power`, release-13) |
-| Workload power, top with its partitions | 60.0 mW or less | 51.72 mW by sign-off (51.40 in release-8); **not met** with each SRAM access counted once: 67.56 mW (release-13) |
-| Data transition | 1.0 ns in every mode | every pin within its limit at every corner; closest at the top 0.746 ns at the slow corner (sign-off electrical) |
-| Clock path transition | 0.23 ns in every mode (doc/plan.rst, section Transition limits) | 0.198 ns (partition) and 0.200 ns (top) at the slow corner; register clock pins 125 ps at typical at both levels, against sign-off's 150 ps |
-| `scan_en` transition in shift | 1.0 ns, sized for about 0.6 ns | 0.479 ns (partition) and 0.489 ns (top) at the slow corner, on the routed layout with sign-off's extraction |
-| Clock gates | no enable short of its gate's lead | 194 gates in the partition and 47 in the top, none flagged after the tree or after routing; least enable slack +0.307 ns (the MAC output gate, lead 0.387 ns) |
+| Workload power, partition | 6.9 mW or less | 4.97 mW by sign-off; **not met** with each SRAM access counted once: 8.93 mW (`make macro-power`) |
+| Workload power, top with its partitions | 60.0 mW or less | 52.89 mW by sign-off; **not met** with each SRAM access counted once: 68.74 mW |
+| Data transition | 1.0 ns in every mode | every pin within its limit at every corner (sign-off electrical) |
+| Clock path transition | 0.23 ns in every mode (doc/plan.rst, section Transition limits) | 0.188 ns at both levels at the slow corner; register clock pins 120 and 122 ps at typical, against sign-off's 150 ps |
+| `scan_en` transition in shift | 1.0 ns, sized for about 0.6 ns | 0.518 ns (partition) and 0.578 ns (top) at the slow corner, on the routed layout with sign-off's extraction |
+| Clock gates | no enable short of its gate's lead | 192 gates in the partition and 47 in the top, none flagged after the tree or after routing |
 | Die area, partition | 1,098,300 um2 or less | 1,096,778 um2 (1018.08 x 1077.30 um, the outline of release 1.1) |
 | Die area, top | 5,950,000 um2 or less | 5,911,596 um2 (4192.80 x 1409.94 um) |
-| Partition cells | 16,000 (estimate) | 8,763 logic cells, 13,228 placed |
-| Top cells of its own | 13,000 (estimate) | 4,784 logic cells, 12,415 placed (whole design 39,836 logic and 65,327 placed) |
-| Static IR drop | 1.5% per level, 3% in all | partition 0.051%, top 0.675% |
+| Partition cells | 16,000 (estimate) | 8,824 logic cells, 13,173 placed |
+| Top cells of its own | 13,000 (estimate) | 4,748 logic cells, 13,280 placed (whole design 40,044 logic and 65,972 placed) |
+| Static IR drop | 1.5% per level, 3% in all | partition 0.041%, top 0.683% |
 | Coverage | 90% lines and branches | partition 100% / 99.5%, top 99.7% / 99.2% |
-| Mutants | 85% caught, 70% in control | partition 28 of 30, top 30 of 30; control 20 of 20 at both |
-| Enable mutants (`make enable-mutants`, run enable-mutants-3 at da16088, the RTL and bench of 32af997) | every new enable's mutants caught | 51 of 56 caught, 5 listed survivors (see Open items) |
+| Mutants | 85% caught, 70% in control | partition 27 of 30, top 30 of 30; control 20 of 20 at both |
+| Enable mutants (`make enable-mutants`) | every new enable's mutants caught | not run on release 1.6's RTL; on release 1.4's (run enable-mutants-3 at da16088) 51 of 56 caught, 5 listed survivors (see Open items) |
 | DRC and LVS, both levels | clean | clean (density rules not checked, see below) |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide |
 | Spare cells | about 2% of the logic, 14 clusters in the partition, 8 in the top | 14 and 8 clusters of 13 gates and a spare flop, fixed, inputs tied |
 | Spare and revision pins under another net's Metal2 | none | 0 at both levels (`make spare-access`) |
-| `REVISION` | 1 | read by every bench run |
-| Hand-off views | every view read back by its consumer | 16 files of release 1.4, all read back (`make handoff`) |
+| `REVISION` | 2 | read by every bench run |
+| Hand-off views | every view read back by its consumer | not built for release 1.6 (`make handoff` was not run) |
 
 The cell counts are about half of the requirements' estimates; nothing
 was added to reach them (runs/first_synthesis.rst).
 
-Against release 1.3 (release-8), per level, from each run's sign-off,
-flat timing and `make power-report` (runs/release_1_4.rst). The
-partition, one of four:
+Against release 1.5 (release-13), from each run's sign-off and flat
+timing (runs/release_1_6.rst):
 
-| Figure | Release-8 | Release-10 |
+| Figure | Release-13 | Release-17 |
 | --- | --- | --- |
-| Mean clk insertion, alone, slow / typical / fast | 1.259 / 0.778 / 0.508 ns | 1.343 / 0.822 / 0.532 ns |
-| Spread of its registers, slow | 0.202 ns | 0.201 ns |
-| Clock buffers | 482, 1.36 mW | 482, 1.36 mW |
-| Clock power (sign-off) | 1.79 mW | 1.79 mW |
-| Workload power (sign-off) | 4.93 mW | 4.94 mW |
-| Setup / hold slack (sign-off) | +0.260 / +0.070 ns | +0.251 / +0.073 ns |
-| Placed cells, cell area | 13,204, 257,605 um2 | 13,228, 257,810 um2 |
-| Static IR drop | 0.051% | 0.051% |
+| Partition setup / hold (sign-off) | +0.251 / +0.073 ns | +0.235 / +0.034 ns |
+| Partition workload power, clock power (sign-off) | 4.94, 1.79 mW | 4.97, 1.86 mW |
+| Partition placed cells, cell area | 13,228, 257,810 um2 | 13,173, 257,902 um2 |
+| Partition's own mean clk insertion, slow | 1.343 ns | 1.323 ns |
+| Top setup / hold (sign-off) | +1.070 / +0.069 ns | +0.443 / +0.074 ns |
+| Top workload power with partitions, clock power (sign-off) | 51.72, 2.40 mW | 52.89, 2.28 mW |
+| Top placed cells, cell area | 12,415, 204,222 um2 | 13,280, 210,458 um2 |
+| The top's own mean clk insertion, slow / typical / fast | 2.328 / 1.469 / 0.980 ns | 2.444 / 1.549 / 1.036 ns |
+| Spread of all clk registers, slow | 0.296 ns | 0.753 ns |
+| Flat setup / hold | +0.578 / +0.078 ns | +0.443 / +0.076 ns |
+| Static IR drop, partition / top | 0.051% / 0.675% | 0.041% / 0.683% |
 
-The partition's root clock inverter stays `inv_2` in release 1.4, where
-release 1.3's repair had grown it to `inv_4` on the router's extraction,
-which accounts for its longer insertion (runs/clock_balance_1_4.rst).
-
-The top (its own cells; the power row includes the four partitions), and
-the flat design:
-
-| Figure | Release-8 | Release-10 |
-| --- | --- | --- |
-| The top's own mean clk insertion, slow / typical / fast | 2.365 / 1.459 / 0.942 ns | 2.328 / 1.469 / 0.980 ns |
-| Partitions against the top's own mean, slow | +0.022, -0.159, -0.107, -0.114 ns | -0.043, -0.001, -0.042, -0.029 ns |
-| Spread of the top's own registers, slow | 0.473 ns | 0.290 ns |
-| Spread of all clk registers, slow / typical / fast | 0.507 / 0.337 / 0.228 ns | 0.296 / 0.193 / 0.142 ns |
-| Clock buffers | 351, 1.91 mW | 387, 2.25 mW |
-| Clock power (sign-off) | 2.04 mW | 2.40 mW |
-| Workload power (sign-off) | 51.40 mW | 51.72 mW |
-| Setup / hold slack (sign-off) | +0.904 / +0.077 ns | +1.070 / +0.069 ns |
-| Flat setup / hold slack | +0.578 / +0.077 ns | +0.578 / +0.078 ns |
-| Synthesized cells, placed cells | 4,907, 12,459 | 4,960, 12,415 |
-| Cell area | 203,643 um2 | 204,222 um2 |
-| Static IR drop | 0.663% | 0.675% |
-
-The balance buffers in front of the top's gates and partitions, and the
-repeaters on its trunk, cost the top 0.36 mW of clock power. The top's
-synthesis reads the partition's timing views, which changed, so its
-netlist changed slightly with the same RTL.
+The top now places for routability and stands its FIFO macros against
+the core's north edge, so that its repair after routing can route its
+changes in the strip under them (doc/plan.rst, section Floorplan). It
+spends 6,236 um2 more on cells, most of them repair buffers in that
+strip, and its gated groups come in late.
 
 ## The 1K derivative: targets and results
+
+Release 1.6's derivative is not signed off: its partition passes
+sign-off (release-17: setup +0.044 ns, hold +0.039 ns, 5.36 mW), but its
+top's repair after routing does not route (Open items). The table below is release 1.5's derivative, with release 1.5's
+RTL (`REVISION` 1), which stays the derivative to use.
 
 The derivative is built and signed off by the same `make signoff` as
 release 1.4, from the same RTL with `RUDP_RETX_1K` defined in its design
@@ -203,8 +168,9 @@ is from release-13, which gave the same figures as release-12
 | 1.2 | 7761e10 | release-5 | `make signoff` at 7761e10 to 23b3679 (see below) |
 | 1.2.1 | 7761e10, metal-only change of 1.2 | release-5 | `make signoff` at 7761e10 to 23b3679, which builds 1.2 and then the change; `make handoff` there hands off 1.2.1 |
 | 1.3 | 8adab86 | release-8 | `make signoff` at 8adab86, `make handoff` (from 6bd1c55 on, the clock balance check fails it) |
-| 1.4 | 32af997 | release-10 | `make signoff` at 32af997 or later; `make handoff` at da16088 or later (run at 4addfd9) |
-| 1.5 | 521537d: release 1.4's design unchanged, and the 1K derivative | release-13 (release-12 at bcfef0e signed off the same figures, with the derivative's SRAM cells named as the 512 x 32's) | `make -j2 signoff` at 521537d or later, which builds and signs off all four levels; `make handoff` at b21f94d or later hands off both products |
+| 1.4 | 32af997 | release-10 | `make signoff` at 32af997 to 1c0e20d; `make handoff` at da16088 to 1c0e20d (run at 4addfd9) |
+| 1.5 | 521537d: release 1.4's design unchanged, and the 1K derivative | release-13 (release-12 at bcfef0e signed off the same figures, with the derivative's SRAM cells named as the 512 x 32's) | `make -j2 signoff` at 521537d to 1c0e20d, which builds and signs off all four levels; `make handoff` at b21f94d to 1c0e20d hands off both products |
+| 1.6, not signed off | 4ee5d08: the acknowledgment rule after a core reset, `REVISION` 2, new layouts of both products | release-17 | `make -j2 signoff` at 4ee5d08 or later builds all four levels; release 1.4's levels pass sign-off, its clock balance check fails, and the derivative's top fails (Open items) |
 
 Releases 1.2 and 1.2.1 are rebuilt together from any commit between
 7761e10 and 23b3679, where `make signoff` builds release 1.2 from the
@@ -228,8 +194,31 @@ fails on it; this was not run again here.
 
 ## Open items
 
-`signoff/pending` lists one open item, for both products:
+`signoff/pending` lists these open items:
 
+- Release 1.4's clock balance between the levels (`clock-balance`, run
+  release-17). The top's own mean `clk` arrival is 0.079 to 0.094 ns
+  later than the hand-off's at the three corners (0.05 allowed), three
+  partitions sit up to 0.161 ns behind it (0.10 allowed), and all `clk`
+  registers spread over 0.753 ns at the slow corner (0.40 allowed). The
+  top is now placed for routability, because with timing alone its
+  repair after routing could not route its changes in the strip under
+  the FIFO macros (release-14 and release-15). That placement spread 13
+  gated groups of the intake, the register station and the ring node so
+  far from any earlier net of the tree that the balance after routing
+  left them 0.3 to 0.69 ns late. A balance that can build a new tap for
+  such a group, or a placement that keeps the groups near their gates
+  while it eases the strip, was not tried (runs/release_1_6.rst).
+- The derivative's top (`layout-rudp_sender_1k`, run release-17). Its
+  strip under the FIFO macros is as crowded as release 1.4's, and its
+  repair after routing changes 400 to 800 cells a round there. The first
+  two rounds routed after the rerouting of `flow/reroute.tcl`, the last
+  three left 2,022, 54 and 3,456 violations, and the fix stage's first two rounds
+  left 3,088 and 2,880 before the run was stopped; its sign-off was not
+  run. The derivative already places for routability, and a trial with
+  its macros against the core's edge did not finish its first detailed
+  route in ten minutes. The chip that needs the smaller die has release
+  1.5's derivative (run release-13, `REVISION` 1) until this is mended.
 - Power counted once per SRAM access (`macro-power`, a `tool:` row).
   Sign-off's power check weights an SRAM state such as a write by the
   product of its pins' duty cycles, and the SRAM wrapper ties each port's
@@ -237,15 +226,34 @@ fails on it; this was not run again here.
   1.4% (`make macro-power-probe` shows the timer doing so on one macro).
   `make macro-power` (`scripts/macro_power.py`) counts those states with
   each net as one variable, from sign-off's own activity and results,
-  and stands in for sign-off's power check: on release-13 it gives 8.89
-  mW for release 1.4's partition and 10.12 mW for the derivative's,
-  against 6.9 mW, and 67.56 and 73.94 mW for the tops with their
-  partitions, against 60.0 mW. **Neither product meets its power goal by
-  this count**; by sign-off's figure both do. The goals were set under
-  release 1.2.1's sign-off figures, counted the same way, and that
-  release was not counted again. The retransmit buffer's accesses follow
-  the workload, so no layout setting closes the gap; a change of the
-  channel's data path was not studied (runs/sram_power.rst).
+  and stands in for sign-off's power check: on release-17 it gives 8.93
+  mW for release 1.4's partition and 68.74 mW for its top with the
+  partitions, against 6.9 and 60.0 mW, and on release-13 (release 1.5)
+  10.12 and 73.94 mW for the derivative's. **Neither product meets its
+  power goal by this count**; by sign-off's figure both do. The goals
+  were set under release 1.2.1's sign-off figures, counted the same way,
+  and that release was not counted again. The retransmit buffer's
+  accesses follow the workload, so no layout setting closes the gap; a
+  change of the channel's data path was not studied (runs/sram_power.rst).
+
+Release 1.6 also leaves these:
+
+- The partition's mutants: 27 of 30 caught (the bar is 26). The three
+  survivors are `frag_valid_q` without its reset, which the top's reset
+  hides because the distributor holds `frag_valid` low for longer than a
+  cycle; the test enable of a retransmit bank's capture gate inverted,
+  which only scan shift shows; and the header builder's `in_payload`
+  stuck at 1 in `final_word`, which no run tells apart. None has a test
+  yet. The new `SESSION` flag drew no mutant; three hand-made faults of
+  it fail the `resets` run (tb/README.rst).
+- No bench run sends a ring frame in the first `ring_clk` cycle in which
+  the node takes frames after a ring reset (the interface specification,
+  section Ring reset alone). Only the assertion self-test's node model
+  (`tests/cases/assertions/`) and a trial on the node's RTL cover it.
+- The bench marks `SESSION` as written when the ring's answer returns,
+  later than the core takes the write, so an acknowledgment in between
+  would be judged wrongly; no run sends one there.
+- `make handoff` and the enable mutants were not run on release 1.6.
 
 These were not checked, or hold with a caveat.
 
@@ -317,17 +325,11 @@ Release 1.4:
   has no spare for it.
 - The top's own mean `clk` arrival is held to release 1.3's by aiming
   the gated groups, not by the tree: the tree builder's own mean moved by
-  up to 0.17 ns between close builds (runs/clock_balance_1_4.rst). A
-  tree scales from the fast corner to the slow one by 2.37 to 2.51 and
-  balance buffers by about 2.4, so release-10 sits 0.037 ns under the
-  slow figure and 0.038 ns over the fast one, with 0.05 ns allowed. A
-  tree that scales further from release 1.3's could fail one corner.
-- The partitions come out 0.001 to 0.052 ns early against the top's own
-  mean at every corner in release-10, all on the same side. The cause of
-  that bias was not traced.
-- `ring_clk` is not balanced to a hand-off figure. Its mean register
-  arrival moved from 0.584 to 0.723 ns at the slow corner against
-  release 1.3 (doc/integration.rst), and no check bounds it.
+  up to 0.17 ns between close builds (runs/clock_balance_1_4.rst), and in
+  release-17 the late gated groups moved it out of bounds (above).
+- `ring_clk` is not balanced to a hand-off figure, and no check bounds
+  its mean register arrival (0.723 ns at the slow corner in release-10,
+  0.584 ns in release 1.3).
 - The balance moves gates onto other nets of the top's tree after
   routing. Each move changes the clock net of a gated group, which is
   proved by sign-off's equivalence and timed by sign-off, but has no test
@@ -343,8 +345,9 @@ Release 1.4:
   runs/release_1_1.rst).
 - The sign-off compares some of the partition's points with the RTL by
   random simulation rather than a proof (3 of the partition's 2,399 registers in release-10, bits of the answer register `u_regs.reg_rdata`).
-- The partition's worst hold slack at its own sign-off is +0.073 ns, and
-  the top's +0.069 ns.
+- The partition's worst hold slack at its own sign-off is +0.034 ns, and
+  the top's +0.074 ns (release-17). The derivative's partition keeps
+  +0.044 ns of setup.
 
 ## Hand-off
 
@@ -372,7 +375,9 @@ layouts and the flat timing. `make signoff` fills copies of both
 documents in `build/docs/` and leaves `doc/` as it is. After a run whose
 figures are to be kept, `make docs-update RUN_NAME=release-10` generates
 them again from that build and writes them into `doc/` with the run's
-name in each. Without a name it stops and writes nothing.
+name in each. Without a name it stops and writes nothing. The committed
+documents carry release-10's figures: release 1.6 is not signed off, and
+its hand-off views were not built.
 
 ## Documents
 
