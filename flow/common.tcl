@@ -381,21 +381,25 @@ proc balance_block_clocks {stage} {
 }
 
 # True-phase nets of a clock's tree, reached from its port through buffers
-# and inverters alone, each with its driver's slow arrival, place and loads
+# and inverters alone, each with its driver's slow arrival and place
 proc clock_tree_taps {port} {
   set block [ord::get_db_block]
   set taps {}
-  set front [list [[$block findBTerm $port] getNet]]
+  set front [list [list [[$block findBTerm $port] getNet] 0]]
   while {[llength $front]} {
     set next {}
-    foreach net $front {
+    foreach entry $front {
+      lassign $entry net inversions
       foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
         set inst [$term getInst]
-        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} continue
         set output [driven_net $inst]
         if {$output eq ""} continue
-        lappend next $output
+        set phase [expr {$inversions + [string match sg13g2_inv_* $master]}]
+        lappend next [list $output $phase]
+        if {$phase % 2} continue
         # A net into a macro or a balance buffer's net keeps the load that
         # its own balance counted
         if {[string match clock_balance_* [$inst getName]]} continue
@@ -406,7 +410,7 @@ proc clock_tree_taps {port} {
         if {$macro} continue
         set arrival [slow_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
         if {$arrival eq ""} continue
-        lappend taps [list $output $arrival {*}[$inst getLocation] [expr {[llength [$output getITerms]] - 1}]]
+        lappend taps [list $output $arrival {*}[$inst getLocation]]
       }
     }
     set front $next
@@ -420,7 +424,7 @@ proc clock_tree_taps {port} {
 # estimated, and the next extraction measures it.
 proc balance_gate_clocks {stage} {
   global gate_balance_tolerance gate_balance_reach gate_balance_lead gate_balance_handoff gate_balance_ratio \
-    clock_wire_delay cts_cluster_size clock_gate_cell clock_eco_slew
+    gate_balance_tap_loads clock_wire_delay cts_cluster_size clock_gate_cell clock_eco_slew
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set ::balance_own [mean_clock_arrival clk func_slow]
@@ -435,10 +439,15 @@ proc balance_gate_clocks {stage} {
     set aim [expr {($slow_handed + $fast_handed - $own_fast + $::balance_own / $gate_balance_ratio) \
       / (1.0 + 1.0 / $gate_balance_ratio)}]
     # The ungated registers and the groups kept within tolerance leave the
-    # mean short of the groups' aim, by as much as the last pass left it
+    # mean short of the groups' aim, by as much as the last pass left it.
+    # The correction stays within the tolerance, because groups that found
+    # no earlier tap would otherwise drive every other group further early
+    # with each pass (0.23 ns over three passes in run release-17).
     set gated_aim $aim
     if {[info exists ::clock_gated_aim]} {
-      set gated_aim [expr {$aim + $::clock_gated_aim - $::balance_own}]
+      set correction [expr {$::clock_gated_aim - $::balance_own}]
+      set correction [expr {max(-$gate_balance_tolerance, min($gate_balance_tolerance, $correction))}]
+      set gated_aim [expr {$aim + $correction}]
     }
     puts [format "clock balance: the level's own mean is %.3f ns slow and %.3f ns fast, aimed at %.3f ns, the gated groups at %.3f ns" \
       $::balance_own $own_fast $aim $gated_aim]
@@ -447,6 +456,7 @@ proc balance_gate_clocks {stage} {
     set ::clock_aim $aim
   }
   set taps [clock_tree_taps clk]
+  set joined [dict create]
   set changes 0
   set lines {}
   foreach group [clock_gate_groups] {
@@ -476,8 +486,11 @@ proc balance_gate_clocks {stage} {
       lassign [$inst getLocation] x y
       set best ""
       foreach tap $taps {
-        lassign $tap net tap_arrival tap_x tap_y loads
+        lassign $tap net tap_arrival tap_x tap_y
         if {$net eq $clock_net || [llength [$net getITerms]] > $cts_cluster_size} continue
+        # Each new load slows every other load of its tap, so a tap takes
+        # few of them in one pass
+        if {[dict exists $joined $net] && [dict get $joined $net] >= $gate_balance_tap_loads} continue
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
         if {$distance > $gate_balance_reach} continue
         set estimate [expr {$tap_arrival + $distance * $clock_wire_delay}]
@@ -494,6 +507,7 @@ proc balance_gate_clocks {stage} {
         lassign $best estimate net distance
         [$inst findITerm CLK] disconnect
         [$inst findITerm CLK] connect $net
+        dict incr joined $net
         dict set ::balance_touched [$clock_net getName] 1
         dict set ::balance_touched [$net getName] 1
         incr changes
@@ -527,9 +541,9 @@ proc balance_gate_clocks {stage} {
       $name [llength $sinks] [expr {-$early}] $action]
   }
   puts [join $lines \n]
+
   return $changes
 }
-
 # Port that a net of the tree comes from through buffers and inverters alone
 proc tree_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {

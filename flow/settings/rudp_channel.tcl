@@ -49,6 +49,9 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_output GCLK
 set gate_cluster_size 8
 set gate_clone_slack 1.5
+# A gate whose registers spread over more than gate_clone_spread (half the
+# perimeter of their box, in um) is cloned whatever its slack. Empty: none.
+set gate_clone_spread {}
 # The MAC output gate takes its enable from mac_ready, which arrives 1.5 ns
 # before the edge. Each clone would be one more load on that net, so the
 # gate drives its 33 registers alone as the RTL intends.

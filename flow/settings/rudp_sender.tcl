@@ -92,6 +92,13 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_output GCLK
 set gate_cluster_size 8
 set gate_clone_slack 1.5
+# The intake's queue entries, capture and write registers follow the FIFO
+# macros' data pins over 1.2 mm of the strip. Behind one gate each, their
+# subtrees took 0.68 to 0.75 ns after the gate, and 13 such groups stayed
+# 0.3 to 0.69 ns behind the top's own mean, with no earlier net of the tree
+# near their gates (run release-17). A gate whose registers spread over
+# more than this is cloned whatever its slack.
+set gate_clone_spread 400.0
 set clock_gates_whole {}
 # Registers that synthesis leaves ungated, as patterns of their names
 # (u_unit.register*). They keep their enable multiplexer and the tree's
@@ -225,6 +232,10 @@ set gate_balance 1
 set gate_balance_tolerance 0.04
 set gate_balance_reach 250
 set gate_balance_lead 0.2
+# A tap takes at most this many moved gates in one pass. Six gates moved onto
+# one net of the tree with their wires made it 0.35 ns later for the gates
+# that stayed on it (a trial of release 1.6).
+set gate_balance_tap_loads 2
 # The gated groups, 1,504 of the top's 1,613 registers, aim at the top's
 # own mean of release 1.3 at the slow and fast corners, which the chip
 # balances to (and 1.459 ns at typical), within 0.05 ns. The tree as built
