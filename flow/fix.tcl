@@ -10,6 +10,7 @@
 source flow/common.tcl
 source flow/spare_access.tcl
 source flow/reroute.tcl
+source flow/clock_repair.tcl
 read_physical
 read_corner_libraries
 read_db $build/9_eco.odb
@@ -45,7 +46,12 @@ for {set round 1} {$round <= $fix_limit + 1} {incr round} {
   # A small margin, so that only nets near the limit change: with the
   # post-route repair's own margins each round changed more cells, and
   # their rerouted nets left new misses in every round
+  # The repair leaves clock nets alone, and the last round of the repair
+  # stage routes its clock changes without another look: at the
+  # derivative's top three clock pins came out at 0.25 to 0.26 ns against
+  # the 0.23 ns limit (a trial of release 1.6). Their drivers grow here.
   if {$electrical_violations} {
+    grow_clock_trees $clock_fix_slew
     repair_design -slew_margin $fix_margin -cap_margin $fix_margin {*}[tool_options repair_design]
   }
   # Diodes alone: a bridge reroutes its net, and in the derivative's strip
@@ -65,6 +71,8 @@ for {set round 1} {$round <= $fix_limit + 1} {incr round} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst $::grown_fixed { $inst setPlacementStatus FIRM }
+  set ::grown_fixed {}
 
   # Nets of the changed cells routed again
   set touched [dict create]

@@ -145,6 +145,8 @@ set clock_eco_slew 0.19
 # A clock load still over this after the driver's largest size gets a
 # repeater halfway along its wire, under the 0.23 ns clock path limit
 set clock_repeat_slew 0.21
+# The fix stage grows clock drivers whose loads are over this
+set clock_fix_slew 0.21
 
 # The partition's gated groups stay as the tree builds them
 set gate_balance 0

@@ -201,6 +201,8 @@ set clock_eco_slew 0.19
 # A clock load still over this after the driver's largest size gets a
 # repeater halfway along its wire, under the 0.23 ns clock path limit
 set clock_repeat_slew 0.21
+# The fix stage grows clock drivers whose loads are over this
+set clock_fix_slew 0.21
 # test_mode's tree to 0.6 ns there, against the 1.0 ns data limit. Its
 # long nets read up to 1.3 times higher at sign-off's slow corner than on
 # the flow's extraction (u_channel0/test_mode: 0.84 against 1.095 ns in
