@@ -15,10 +15,9 @@ set aspect_ratio 3.14
 # longest path missed by 0.75 ns there. The placer weighs routing too.
 set place_routability 1
 
-# The macros keep a halo below the core's north edge. Against it, the
-# derivative's first detailed route still had 57 violations after ten
-# minutes in a trial, where it closes in under two with the halo kept.
-set fifo_north_halo $macro_halo
+# The FIFO macros stand against the core's north edge, as at release 1.4's
+# top. Held a halo lower, 61 um of strip under them left the repair after
+# routing thousands of violations from its third round on (run release-17).
 
 # That placement spreads the intake queue's registers, so a queue entry's
 # gate drives a deep subtree, and delaying the gate to bring its mean up
