@@ -116,15 +116,22 @@ routing too, ahead of the partitions. A group behind a clock gate whose
 mean is more than 0.04 ns late moves its gate to another net of the tree
 within 250 um that comes at most 0.2 ns earlier than needed, with
 balance buffers for the rest, and an early group gets balance buffers in
-front of its gate. The groups do not aim at the mean as built, because
-the tree builder's own mean moved by up to 0.17 ns between close builds.
+front of its gate. A tap takes at most two moved gates a pass, since
+each new load with its wire slows the tap's other loads, and only a net
+of the tree's own phase serves as a tap. The groups do not aim at the
+mean as built, because the tree builder's own mean moved by up to
+0.17 ns between close builds.
 They aim where the top's own mean sits as far inside release 1.3's window
 (below) at the slow corner as at the fast one. A balance buffer adds about
 2.4 times as much delay at the slow corner as at the fast one, while the
 trees built so far scale by 2.37 to 2.51, so the aim splits the
 difference. With release-10's tree it leaves the mean 0.037 ns under
-release 1.3's at the slow corner and 0.038 ns over it at the fast one. Each
-pass counts a buffer by its own delay, because a net whose pins changed
+release 1.3's at the slow corner and 0.038 ns over it at the fast one.
+Groups kept within tolerance leave the mean off the aim, so each pass
+moves the groups' aim by what the last pass left, but by no more than
+the tolerance of 0.04 ns, because late groups that find no earlier tap
+would otherwise pull every other group further early with each pass.
+Each pass counts a buffer by its own delay, because a net whose pins changed
 has lost its extracted wire until the next extraction, and the stage
 measures again on each new extraction for two more rounds. A trunk wire
 that the largest driver cannot take under 0.21 ns gets a repeater halfway
@@ -378,11 +385,12 @@ failed global routing under the second macro's pin row at the same
 strip. The corner arrangement routed, with a tightest gcell of 117% at
 global route and no violation after detailed routing. That strip stays
 the top's most crowded place, and the repair after routing must find
-room there for the cells it changes. Release 1.4's FIFO macros therefore
-stand against the core's north edge, whose margin keeps cells away as a
-halo would, which gives the strip below them 66 um, and the top is
-placed for routability as well as timing. Where a repair round's
-incremental route still leaves violations, every net within 10 um of one
+room there for the cells it changes. The FIFO macros of both products
+therefore stand against the core's north edge, whose margin keeps cells
+away as a halo would, which gives the strip below them 66 um (61 um at
+the derivative's, 5 um more than with a halo), and both tops are placed
+for routability as well as timing. Where a repair round's incremental
+route still leaves violations, every net within 10 um of one
 is routed again with the changed nets (runs/release_1_6.rst). Turning the
 partition's SRAMs (R90) was not tried: a turned column with its pin
 channels is 985 um wide and leaves no room on the south edge for the 35
@@ -495,6 +503,13 @@ extra hold margin, so that flat timing keeps the 0.1 ns that the SRAM
 inputs have (runs/eco_stage.rst). The neighbours' earliest output change
 is bounded only at the mean register arrival, and the intake registers
 sit behind a clock gate that clocks them later than that mean.
+
+The stage's last round is routed without another look, so a fix stage
+after it (``flow/fix.tcl``) extracts again and repairs what is still over
+a slew, load or antenna limit, for up to five rounds. Data nets get a
+repair with a 5% margin, antennas a diode, and a clock driver whose
+loads are over 0.21 ns grows a size or gets a repeater, because the
+data repair leaves clock nets alone (``flow/clock_repair.tcl``).
 
 Scan enable tree
 ----------------
@@ -767,7 +782,12 @@ twice that at the slow one. That lead comes off the enable's slack once
 the tree is built. We therefore time enables with each gate's lead added
 to its setup uncertainty from placement on, clone a gate whose enable
 has under 1.5 ns of slack after placement repair (one clone a leaf
-cluster of eight, placed at its registers), and leave a group ungated by
+cluster of eight, placed at its registers), and at the top also a gate
+whose registers spread over more than 400 um, half the perimeter of
+their box. The intake's queue, capture and write registers follow the
+FIFO macros' data pins along up to 1.5 mm of the strip, and behind one
+gate each their subtrees took 0.7 ns after the gate, far more than the
+tree's other branches. We leave a group ungated by
 listing it in the level's settings where the lead would cost more than
 its path has. Cloning every gate would cut the largest lead from 0.78
 to 0.51 ns, but each clone's latch clocks every cycle and adds a sink to
