@@ -43,16 +43,32 @@ for {set round 1} {$round <= $fix_limit + 1} {incr round} {
   }
   remove_fillers
   global_route -start_incremental
-  # A small margin, so that only nets near the limit change: with the
-  # post-route repair's own margins each round changed more cells, and
-  # their rerouted nets left new misses in every round
-  # The repair leaves clock nets alone, and the last round of the repair
-  # stage routes its clock changes without another look: at the
-  # derivative's top three clock pins came out at 0.25 to 0.26 ns against
-  # the 0.23 ns limit (a trial of release 1.6). Their drivers grow here.
   if {$electrical_violations} {
+    # The repair leaves clock nets alone, and the last round of the repair
+    # stage routes its clock changes without another look: at the
+    # derivative's top three clock pins came out at 0.25 to 0.26 ns
+    # against the 0.23 ns limit (a trial of release 1.6). Their drivers
+    # grow here.
     grow_clock_trees $clock_fix_slew
+    # A small margin, so that only nets near the limit change: with the
+    # post-route repair's own margins each round changed more cells, and
+    # their rerouted nets left new misses in every round
     repair_design -slew_margin $fix_margin -cap_margin $fix_margin {*}[tool_options repair_design]
+  }
+  # Nets of the pins over a limit, which are routed again below if the
+  # repair changed none of their cells
+  set missed [dict create]
+  foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $electrical] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    } elseif {[$block findBTerm $name] ne "NULL"} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      error "fix: no pin or port $name of the electrical report"
+    }
+    if {$net ne "NULL"} { dict set missed [$net getName] $net }
   }
   # Diodes alone: a bridge reroutes its net, and in the derivative's strip
   # the rerouted nets broke the rule elsewhere (8 nets became 16)
@@ -92,6 +108,15 @@ for {set round 1} {$round <= $fix_limit + 1} {incr round} {
       set net [$term getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
+  }
+  # The repair prices wires by estimate, so a net over the limit only
+  # through its routed detour looks clean to it and stays as it is (a
+  # two-pin net in the derivative's strip, 1.07 ns against the 1.0 ns
+  # limit in run release-18). Its wire is routed again instead.
+  dict for {name net} $missed {
+    if {[$net getSigType] eq "CLOCK" || [dict exists $touched $name]} continue
+    dict set touched $name $net
+    lappend lines "round $round rerouted $name"
   }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
