@@ -206,5 +206,99 @@ gated groups within 0.25 ns but could not route its repair. Both misses
 are open (signoff/pending). ``make macro-power`` on release-17 gives 8.93
 mW for the partition and 68.74 mW for the top with its partitions.
 
-Not run for release 1.6: ``make handoff``, the enable mutants, and the
-project's checks of the derivative.
+The clock balance of release 1.4's top
+---------------------------------------
+
+The 13 late groups of release-17 sit behind single gates whose registers
+follow the FIFO macros' data pins: the intake queue's five entries, its
+capture and write registers spread over 0.7 to 1.5 mm of the strip (half
+the perimeter of their box), and their subtrees took 0.68 to 0.75 ns
+after the gate, against about 0.4 ns elsewhere. No net of the tree within
+250 um came early enough for them. The balance then aimed every other
+group earlier to bring the mean to its aim, by 0.12 ns in the second
+pass and 0.23 ns in the third, which spread the rest.
+
+Each trial below ran the repair stage again on release-17's placement
+and routing of the top (8 threads; the last at 4), with release-17's
+partitions, and was judged on the flow's own extraction, which is
+sign-off's. Offsets are from the top's own mean at the slow corner.
+
+===== ======================================================= ========= ============== ==============
+Trial Change                                                  Own mean  Gated groups   clk registers
+===== ======================================================= ========= ============== ==============
+r17   as built (run release-17)                               2.443 ns  -0.40 to +0.28 spread 0.753
+a     gates of registers over 400 um apart cloned (67 clones) 2.401 ns  -0.33 to +0.26
+c     a, the aim's correction bounded, two gates a tap a pass 2.383 ns  -0.18 to +0.23 2.148 to 2.616
+b     c, taps measured at their nearest pin                   —         -0.20 to +0.19 see below
+d     c, clock routed on Metal4 to TopMetal1                  see below
+e     c, reach 400 um, lead 0.35 ns                           2.374 ns  -0.25 to +0.23
+f     c, a new tap shared by late gates that find none        2.343 ns  -0.22 to +0.33
+g     f, each gate's own subtree drivers resized by measure   2.343 ns                 2.123 to 2.696
+h     c, hold buffers kept rather than rebuilt                2.470 ns                 see below
+j     c, early leaves delayed, partitions aimed at the mean   2.353 ns                 2.134 to 2.649
+===== ======================================================= ========= ============== ==============
+
+In trial b the hold repair of the second round added 2,528 buffers and
+setup ended at -0.249 ns. In trial d the mean moved from 2.334 to 2.506
+ns in the first round, and the trial was stopped. In trial h hold ended
+at -0.086 ns at the fast corner. Trial f's new tap is a twin of a buffer
+of the tree, fed from the same net and placed among up to six late
+gates. Trial c also takes only nets of the tree's own phase as taps. The
+old search took nets behind an odd number of inverters too; the 15 nets
+that release-17's balance moved gates onto each have four inverters
+before them.
+
+Trial c was the best and is what release-18 builds. The others fail
+for one reason: a moved gate's arrival after the next round differs
+from the balance's estimate by -0.11 to +0.12 ns (22 moves of trial c,
+mean error 0.01 ns), with no trend in the distance moved. The rest of
+the round moves the tree that much: it rebuilds about 1,900 hold
+buffers, routes 3,000 nets in the strip again, and the router moves
+clock wires beside them. The groups' offsets at global route predicted
+those after detailed routing with a residual of 0.064 ns (standard
+deviation), so moves there would do no better. Moves and new taps that
+rest on such estimates cannot bring 109 groups within 0.1 ns of the
+mean, and resizes, which the timer measures exactly, change a group by
+only 0.02 to 0.05 ns. The clock balance stays open
+(signoff/pending) with trial c's layout.
+
+The derivative's top
+--------------------
+
+With the gate clones and its FIFO macros against the core's north edge
+(61 um of strip under them at the derivative's height, against 56 um
+with the halo), a trial on release-17's partition routed its first
+detailed route without a violation, and every round of its repair with
+at most one rerouting pass. The fix stage then found three clock pins at
+0.25 to 0.26 ns against the 0.23 ns limit, which its data repair leaves
+alone, so it now grows clock drivers too (``flow/clock_repair.tcl``);
+two rounds cleared them.
+
+Release-18
+----------
+
+Run release-18 built commit d5db394 from a clean clone with ``make -j2
+signoff RUN_NAME=release-18 SIGNOFF_RUN_JOBS=8 SIGNOFF_FLAGS=--record``.
+The partition's layout equals release-17's, final DEF for final DEF, and
+the top's equals trial c's. Both of release 1.4's levels passed::
+
+  SIGNOFF PASS rudp_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS rudp_sender: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Release 1.4's project checks, run by hand on that build, passed but for
+the clock balance, which improved on release-17 without meeting its
+bounds::
+
+  corner    top mean  handed   shift  u_channel0  u_channel1  u_channel2  u_channel3  spread
+  fast         1.007   0.942  +0.065      -0.081      -0.049      -0.059      -0.035   0.245
+  slow         2.384   2.365  +0.019      -0.089      -0.047      -0.034      -0.096   0.468
+  typical      1.512   1.459  +0.053      -0.094      -0.061      -0.063      -0.066   0.324
+
+The derivative's top routed every round of its repair. Its fix stage
+left one slew miss after five rounds: ``load_slew13149/A`` at 1.07 ns
+against 1.0 ns, at the end of a two-pin net that the router had taken
+round the strip, from x = 715 to 1415 um. The repair prices wires by
+estimate, so it saw nothing to mend. The fix stage now routes such a net
+again (commit 7c54654); on release-18's repair stage that left no miss
+after its fourth round. The run was stopped in the derivative's
+partition sign-off.
