@@ -8,7 +8,7 @@ notes are for the chip integrator who places it beside the aggregator, the
 four link MACs and the register ring. Port behaviour is specified in the
 Banchory-RUDP interface specification, and the structure and budgets in
 the Banchory-RUDP design plan. Each figure names the run that produced it.
-Release 1.6 (run release-17) is the current release and is not signed
+Release 1.6 (run release-19) is the current release and is not signed
 off (Changes against release 1.5's hand-off). Figures from run release-10
 belong to release 1.4's layouts, which release 1.5 (run release-13) kept;
 the views, port timing and model checks of the hand-off were last built
@@ -151,31 +151,33 @@ Release 1.6 has new RTL in the partition (the ``SESSION`` rule above,
 one flag register in each channel) and new layouts of every level. Its
 outline, supply straps and pins are release 1.5's: the floorplans place
 every pin from the same assignments. Its figures come from run
-release-17 (runs/release_1_6.rst), release 1.5's from release-13.
+release-19 (runs/release_1_6.rst), release 1.5's from release-13.
 
 **Release 1.6 is not signed off.** Both of release 1.4's levels pass
 sign-off and flat timing passes in both modes at every corner, but the
-clock balance between the levels misses its bounds, and with it the
-top's own mean arrival, which the chip balances to, moved by more than
-the 0.05 ns that the hand-off allows. The 1K derivative's status is
+clock balance misses two of its bounds: all ``clk`` registers spread
+over 0.468 ns at the slow corner (0.40 allowed), and the top's own mean
+arrival, which the chip balances to, is 0.053 and 0.065 ns later than
+the hand-off's at the typical and fast corners (0.05 allowed; 0.019 ns
+at the slow corner). The 1K derivative's status is
 given under The 1K derivative below. ``make handoff`` was not run for
 release 1.6, so its views were not built or read back.
 
 =================================== ===================== =====================
-Figure, release 1.4's product       release-13            release-17
+Figure, release 1.4's product       release-13            release-19
 =================================== ===================== =====================
-top's own mean clk, slow            2.328 ns              2.444 ns
-top's own mean clk, typical         1.469 ns              1.549 ns
-top's own mean clk, fast            0.980 ns              1.036 ns
-partitions against it, slow         -0.043 to -0.001 ns   -0.161 to -0.092 ns
-spread of all clk registers, slow   0.296 ns              0.753 ns
-flat timing, worst setup, slow      +0.578 ns             +0.443 ns
-flat timing, worst hold, fast       +0.078 ns             +0.076 ns
+top's own mean clk, slow            2.328 ns              2.384 ns
+top's own mean clk, typical         1.469 ns              1.512 ns
+top's own mean clk, fast            0.980 ns              1.007 ns
+partitions against it, slow         -0.043 to -0.001 ns   -0.096 to -0.034 ns
+spread of all clk registers, slow   0.296 ns              0.468 ns
+flat timing, worst setup, slow      +0.578 ns             +0.518 ns
+flat timing, worst hold, fast       +0.078 ns             +0.066 ns
 partition's sign-off, setup / hold  +0.251 / +0.073 ns    +0.235 / +0.034 ns
-top's sign-off, setup / hold        +1.070 / +0.069 ns    +0.443 / +0.074 ns
-power, top with partitions          51.72 mW              52.89 mW
+top's sign-off, setup / hold        +1.070 / +0.069 ns    +0.518 / +0.066 ns
+power, top with partitions          51.72 mW              53.90 mW
 power, each partition               4.94 mW               4.97 mW
-static IR drop, partition / top     0.051% / 0.675%       0.041% / 0.683%
+static IR drop, partition / top     0.051% / 0.675%       0.041% / 0.670%
 =================================== ===================== =====================
 
 A chip that takes release 1.6 as it stands must balance ``clk`` to the
@@ -476,7 +478,7 @@ Chain Clock        Partition flops   Top flops Length
 The lengths are from the scan shift check of both levels, which traces
 each chain on the routed netlists and found the counts that placement's
 stitch reported. ``make scan-shift`` shifted a pattern through each chain
-of the routed netlists in the simulator (release-17), and the hand-off's
+of the routed netlists in the simulator (release-19), and the hand-off's
 read-back did the same on release 1.5's flat netlist. A full
 load takes 2,802 shift cycles, 112.1 us at 25 MHz. The 64 spare flops
 (14 in each partition, 8 in the top) are outside the chains, held in
@@ -641,7 +643,12 @@ registers, cycles at the ports, ``REVISION`` and behaviour are those of
 the 18-SRAM product, so software and the chip's logic see no difference. Its hand-off
 views carry their own cell names (``rudp_sender_1k``, ``rudp_channel_1k``),
 so both products can stand in one library, but a chip uses one of them.
-Every figure in this section is from run release-12.
+Every figure in this section is from run release-12, release 1.5's
+derivative (``REVISION`` 1), which stays the one to use: release 1.6's
+derivative (run release-19) passes sign-off at its partition, but its
+top fails sign-off's electrical and routing checks, and its clock
+balance and its partition's timing in shift mode miss the project's
+bounds (runs/release_1_6.rst).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

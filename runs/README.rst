@@ -161,6 +161,18 @@ release-17 (4ee5d08)    rudp_sender     sign-off   +0.443 0      +0.074  —    
 release-17 (4ee5d08)    flat            sign-off   +0.443 0      +0.076  —        —    —
 release-17 (4ee5d08)    rudp_channel_1k sign-off   +0.044 0      +0.039  —        0    245,040 (1,019,811)
 release-17 (4ee5d08)    rudp_sender_1k  repair     —      —      —       —        2880 —
+balance-c (on r17)      rudp_sender     repair     +0.518 0      +0.055  —        0    —
+derivative (on r17)     rudp_sender_1k  final      +0.310 0      −0.006  —        0    —
+release-18 (d5db394)    rudp_channel    sign-off   +0.235 0      +0.034  —        0    257,902 (1,096,778)
+release-18 (d5db394)    rudp_sender     sign-off   +0.518 0      +0.066  —        0    212,597 (5,911,596)
+release-18 (d5db394)    flat            sign-off   +0.518 0      +0.066  —        —    —
+release-18 (d5db394)    rudp_sender_1k  final      +0.495 0      +0.084  —        0    —
+release-19 (7c54654)    rudp_channel    sign-off   +0.235 0      +0.034  —        0    257,902 (1,096,778)
+release-19 (7c54654)    rudp_sender     sign-off   +0.518 0      +0.066  —        0    212,597 (5,911,596)
+release-19 (7c54654)    flat            sign-off   +0.518 0      +0.066  —        —    —
+release-19 (7c54654)    rudp_channel_1k sign-off   +0.044 0      +0.039  —        0    245,040 (1,019,811)
+release-19 (7c54654)    rudp_sender_1k  sign-off   +0.523 0      +0.084  —        1    212,071 (5,594,621)
+release-19 (7c54654)    flat 1k         sign-off   +0.139 0      +0.084  —        —    —
 ======================= =============== ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -265,7 +277,9 @@ Records
   out again in both products: release-14, whose tops' repair after routing
   could not route its changes under the FIFO macros, the trials on that
   repair and on the top's placement (fifo-up, routability, both), release-15
-  and release-16, which each stopped at a top's repair, and release-17.
+  and release-16, which each stopped at a top's repair, release-17, the
+  trials on the clock balance of release 1.4's top and on the derivative's
+  FIFO placement, release-18 and release-19.
 * ``sram_power.rst``: why the derivative drew more power than estimated,
   and both products' power with each SRAM access counted once
   (``make macro-power`` on release-12 and release-13).

@@ -302,3 +302,71 @@ estimate, so it saw nothing to mend. The fix stage now routes such a net
 again (commit 7c54654); on release-18's repair stage that left no miss
 after its fourth round. The run was stopped in the derivative's
 partition sign-off.
+
+Release-19
+----------
+
+Run release-19 built commit 7c54654 from a clean clone into an empty
+build folder with ``make -j2 signoff RUN_NAME=release-19
+SIGNOFF_RUN_JOBS=8 SIGNOFF_FLAGS=--record`` (8 threads a layout).
+Release 1.4's layouts equal release-18's and the derivative's partition
+equals release-17's, final DEF for final DEF. The derivative's fix stage
+rerouted the net that release-18 had left over the limit and ended
+clean after four rounds, with no rule violation by the router's count::
+
+  SIGNOFF PASS rudp_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS rudp_sender: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS rudp_channel_1k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF FAIL rudp_sender_1k (not signed off): 28 passed; failed: routing, electrical; not applicable: frozen, rebuilt, faults, record
+
+The derivative top's two failures::
+
+  fail slew/func/slow_1p08V_125C: 2 pins over; worst u_intake.u_word_gate.u_cell/SCE 1.26 ns (at most 1), u_intake.u_write_gate.u_cell/SCE 1.238 ns (at most 1)
+  fail rules/Metal_Spacing/Metal1: 1 in .../routing/violations.txt: u_intake.g_queue[0].entry_data[60] at 781.717 1068.900 um
+
+Both test enables hang on ``load_slew7805``, at the end of a chain of
+seven ``rebuffer`` cells of size 1 and 2 that setup repair strung on
+``test_mode``'s tree (``test_mode_port5212`` to ``load_slew7802``). The
+repair stage sizes that tree with the case analysis lifted and read at
+most 0.576 ns there, and the fix stage, which keeps the case analysis,
+does not see the tree. The Metal1 violation lies in the strip under the
+FIFO macros. Neither was mended for this release.
+
+``make signoff`` stopped at the derivative's sign-off, so its project
+checks ran by hand on the same build with ``make -k checks assertions
+macro-power``. Release 1.4's gave the figures of release-18 above. Of the
+derivative's, the scan shift, the four-state check, the pins, the read
+path (0.483 ns of margin at the partition), the clock slew (0.192 ns at
+the top), the ``scan_en`` slew (0.579 ns), the TopMetal2 spacing, the
+spare-pin access, the placed-design check and the assertions (6 cycles
+of acknowledgment latency at every channel) passed, and three failed:
+
+* ``flat-timing-1k``: the partition alone in shift mode at the slow
+  corner misses setup by 0.007 ns at
+  ``u_builder.u_mac_buffer.u_output_gate.u_cell/GATE``. Flat timing of
+  both levels passes in both modes (setup +0.139 ns, hold +0.084 ns).
+* ``clock-gates-rudp_channel_1k``: the same gate's enable is flagged
+  after the tree, with -0.014 ns of slack against a lead of 0.533 ns;
+  after routing no gate is flagged. The partition is release-17's layout,
+  whose project checks had not been run.
+* The clock balance, which ``make`` skipped behind the flat timing and
+  which ran by hand on its reports::
+
+    corner    top mean  handed   shift  u_channel0  u_channel1  u_channel2  u_channel3  spread
+    fast         0.996         unbound      +0.014      -0.078      -0.028      -0.060   0.254
+    slow         2.321         unbound      -0.062      -0.100      -0.098      -0.107   0.571
+    typical      1.477         unbound      -0.008      -0.086      -0.050      -0.076   0.374
+
+  Its earliest registers sit straight on leaves of the tree, 0.37 ns
+  ahead of the top's own mean (the intake's write and read addresses).
+  Trial j showed that balance buffers in front of such leaves land where
+  aimed, but it was not built into this release.
+
+``make macro-power`` gives 8.93 and 69.74 mW for release 1.4's levels and
+10.04 and 74.36 mW for the derivative's. ``--record`` wrote the figures
+of the three levels that passed to ``runs/signoff.csv``; the
+derivative's top keeps release-13's there. The pictures of both tops are
+release-19's layouts.
+
+Not run for release 1.6: ``make handoff``, the enable mutants and ``make
+docs-update``.

@@ -44,19 +44,19 @@ rudp_sender,bench_short_8_rate_pct,82.39
 rudp_sender,bench_unbalanced_rate_pct,33.36
 rudp_sender,bench_workload_from_ns,50800
 rudp_sender,bench_workload_to_ns,251799
-rudp_sender,cell_area_um2,210458
+rudp_sender,cell_area_um2,212597
 rudp_sender,core_area_um2,5.78854e+06
 rudp_sender,die_area_um2,5.9116e+06
 rudp_sender,excepted_endpoints,5612
 rudp_sender,exceptions,10
-rudp_sender,hold_slack_ns,0.07413
+rudp_sender,hold_slack_ns,0.066269
 rudp_sender,max_delays_ns,50.333
 rudp_sender,period_ns,8.333
-rudp_sender,power_mw,52.894
-rudp_sender,setup_slack_ns,0.44324
+rudp_sender,power_mw,53.8973
+rudp_sender,setup_slack_ns,0.518454
 rudp_sender,synth_cells,4934
-rudp_sender,timed_endpoints,11156
-rudp_sender,wire_length_um,2.2923e+06
+rudp_sender,timed_endpoints,11290
+rudp_sender,wire_length_um,2.30666e+06
 rudp_sender_1k,bench_intake_rate_pct,100
 rudp_sender_1k,bench_short_15_rate_pct,100
 rudp_sender_1k,bench_short_1_rate_pct,35.45
@@ -64,19 +64,19 @@ rudp_sender_1k,bench_short_8_rate_pct,82.39
 rudp_sender_1k,bench_unbalanced_rate_pct,33.36
 rudp_sender_1k,bench_workload_from_ns,50800
 rudp_sender_1k,bench_workload_to_ns,251799
-rudp_sender_1k,cell_area_um2,206724
+rudp_sender_1k,cell_area_um2,212071
 rudp_sender_1k,core_area_um2,5.47308e+06
 rudp_sender_1k,die_area_um2,5.59462e+06
 rudp_sender_1k,excepted_endpoints,5612
 rudp_sender_1k,exceptions,10
-rudp_sender_1k,hold_slack_ns,0.086171
+rudp_sender_1k,hold_slack_ns,0.084007
 rudp_sender_1k,max_delays_ns,50.333
 rudp_sender_1k,period_ns,8.333
-rudp_sender_1k,power_mw,55.1991
-rudp_sender_1k,setup_slack_ns,0.029231
-rudp_sender_1k,synth_cells,4909
-rudp_sender_1k,timed_endpoints,11156
-rudp_sender_1k,wire_length_um,2.26229e+06
+rudp_sender_1k,power_mw,55.6244
+rudp_sender_1k,setup_slack_ns,0.522682
+rudp_sender_1k,synth_cells,4900
+rudp_sender_1k,timed_endpoints,11256
+rudp_sender_1k,wire_length_um,2.27116e+06
 rudp_sender_eco,bench_intake_rate_pct,100
 rudp_sender_eco,bench_short_15_rate_pct,100
 rudp_sender_eco,bench_short_1_rate_pct,35.45

@@ -21,22 +21,24 @@ every acknowledgment and counts it in ACK_DROPPED, where it used to apply
 acknowledgments of session 0, the register's reset value (doc/interface.rst,
 sections Core reset alone and Revisions). `REVISION` reads 2. The change is
 in the partition that both products share, so every level was laid out
-again. One `make -j2 signoff` of commit 4ee5d08 from a clean clone and an
-empty build folder (run release-17) gave SIGNOFF PASS for `rudp_channel`
-and `rudp_sender`, and release 1.4's flat timing passed in both modes at
-every corner. Release 1.4's clock balance between the levels misses its
-bounds: the top's strip had to be placed for routability before the
-repair after routing could route its changes, and that placement left the
-intake's and the ring node's gated groups up to 0.69 ns late against the
-top's own mean, which spreads all `clk` registers over 0.753 ns at the
-slow corner against 0.40 ns (signoff/pending, runs/release_1_6.rst).
-The 1K derivative is not signed off either: its partition passed
-sign-off (release-17), but its top's repair after routing left 3,456
-violations under the FIFO macros in its last round, and the fix stage's
-rerouting had not cleared them (2,880 after its second round) when the
-run was stopped. Release 1.5 (run release-13) stays the last release
-signed off at every level with every project check; its figures are in
-runs/release_1_5.rst.
+again. One `make -j2 signoff` of commit 7c54654 from a clean clone and an
+empty build folder (run release-19) gave SIGNOFF PASS for `rudp_channel`,
+`rudp_sender` and `rudp_channel_1k`, and release 1.4's flat timing passed
+in both modes at every corner. What stays open (signoff/pending,
+runs/release_1_6.rst):
+
+- Release 1.4's clock balance between the levels: all `clk` registers
+  spread over 0.468 ns at the slow corner against 0.40 ns, and the top's
+  own mean is 0.053 and 0.065 ns later than the hand-off's at the
+  typical and fast corners against 0.05 ns. The derivative's spreads
+  over 0.571 ns.
+- The derivative's top fails sign-off on two clock gates' test enables
+  (1.26 ns against the 1.0 ns slew limit) and one Metal1 spacing
+  violation, and the derivative's partition misses the project's flat
+  timing in shift mode by 0.007 ns at the MAC output gate's enable.
+
+Release 1.5 (run release-13) stays the last release signed off at every
+level with every project check; its figures are in runs/release_1_5.rst.
 
 Release 1.4 made the pins of both levels a fixed assignment
 (`constraints/*.pins`, `make check-pins`), balanced the clock between the
@@ -48,39 +50,36 @@ keeps the outline, pins, limits and power goals of both products.
 ## Targets and results
 
 Release 1.4's product, the 18-SRAM block. Every figure is from run
-release-17 at commit 4ee5d08 unless its row names another run; the
-project's checks on release 1.4's levels ran on that build (`make
-flat-timing clock-balance scan-shift xcheck tm2-spacing clock-slew
-scan-enable-slew check-floorplan-rudp_channel check-floorplan-rudp_sender
-spare-access clock-gates`), because the run stopped at the derivative's
-top before `make signoff` reached them.
+release-19 at commit 7c54654 unless its row names another run. Release
+1.4's layouts in release-19 equal those of release-18 (d5db394), final
+DEF for final DEF.
 
-| Target | Goal | Measured in release-17 |
+| Target | Goal | Measured in release-19 |
 | --- | --- | --- |
 | Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.235 ns (slow), hold +0.034 ns (fast) |
-| Core clock, top | 8.333 ns, both modes, 5% OCV | setup +0.443 ns (slow), hold +0.074 ns (fast) |
-| Core clock, flat across both levels | non-negative slack, func and shift, slow, typical and fast | setup +0.443 ns, hold +0.076 ns; at typical +1.505 / +0.143 ns |
-| Every planned bus, flat | non-negative slack | worst +2.384 ns setup (credit returns), +0.498 ns hold (fragment bus) |
-| Clock balance, partitions against the top's own mean | 0.10 ns at slow, typical and fast | **not met**: -0.161 to -0.092 ns (slow), -0.113 to -0.061 ns (typical), -0.073 to -0.027 ns (fast) |
-| Clock spread, all `clk` registers | 0.40 ns at the slow corner | **not met**: 0.753 ns |
-| The top's own mean `clk` arrival | within 0.05 ns of release 1.3's 2.365 / 1.459 / 0.942 ns | **not met**: 2.444 / 1.549 / 1.036 ns (+0.079 / +0.090 / +0.094 ns) |
+| Core clock, top | 8.333 ns, both modes, 5% OCV | setup +0.518 ns (slow), hold +0.066 ns (fast) |
+| Core clock, flat across both levels | non-negative slack, func and shift, slow, typical and fast | setup +0.518 ns, hold +0.066 ns; at typical +1.712 / +0.128 ns |
+| Every planned bus, flat | non-negative slack | worst +2.425 ns setup (credit returns), +0.531 ns hold (register bus out) |
+| Clock balance, partitions against the top's own mean | 0.10 ns at slow, typical and fast | -0.096 to -0.034 ns (slow), -0.094 to -0.061 ns (typical), -0.081 to -0.035 ns (fast) |
+| Clock spread, all `clk` registers | 0.40 ns at the slow corner | **not met**: 0.468 ns |
+| The top's own mean `clk` arrival | within 0.05 ns of release 1.3's 2.365 / 1.459 / 0.942 ns | 2.384 ns at slow (+0.019); **not met** at typical and fast: 1.512 / 1.007 ns (+0.053 / +0.065 ns) |
 | Pins of both levels | every pin as assigned | 251 of 251 (partition) and 292 of 292 (top), none moved (`make check-pins`) |
 | Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel (`make assertions`) |
 | Intake rate, workload | one 64-bit word per cycle | 100% |
 | Short and unbalanced fragments | computed ceiling 35.6 / 82.8 / 99.2 / 33.3 % | 35.5 / 82.4 / 100 / 33.4 % |
 | Workload power, partition | 6.9 mW or less | 4.97 mW by sign-off; **not met** with each SRAM access counted once: 8.93 mW (`make macro-power`) |
-| Workload power, top with its partitions | 60.0 mW or less | 52.89 mW by sign-off; **not met** with each SRAM access counted once: 68.74 mW |
+| Workload power, top with its partitions | 60.0 mW or less | 53.90 mW by sign-off; **not met** with each SRAM access counted once: 69.74 mW |
 | Data transition | 1.0 ns in every mode | every pin within its limit at every corner (sign-off electrical) |
-| Clock path transition | 0.23 ns in every mode (doc/plan.rst, section Transition limits) | 0.188 ns at both levels at the slow corner; register clock pins 120 and 122 ps at typical, against sign-off's 150 ps |
-| `scan_en` transition in shift | 1.0 ns, sized for about 0.6 ns | 0.518 ns (partition) and 0.578 ns (top) at the slow corner, on the routed layout with sign-off's extraction |
-| Clock gates | no enable short of its gate's lead | 192 gates in the partition and 47 in the top, none flagged after the tree or after routing |
+| Clock path transition | 0.23 ns in every mode (doc/plan.rst, section Transition limits) | 0.188 ns (partition) and 0.197 ns (top) at the slow corner; register clock pins 120 and 141 ps at typical, against sign-off's 150 ps |
+| `scan_en` transition in shift | 1.0 ns, sized for about 0.6 ns | 0.518 ns (partition) and 0.527 ns (top) at the slow corner, on the routed layout with sign-off's extraction |
+| Clock gates | no enable short of its gate's lead | 192 gates in the partition and 114 in the top (47 of the RTL's and 67 clones), none flagged after the tree or after routing |
 | Die area, partition | 1,098,300 um2 or less | 1,096,778 um2 (1018.08 x 1077.30 um, the outline of release 1.1) |
 | Die area, top | 5,950,000 um2 or less | 5,911,596 um2 (4192.80 x 1409.94 um) |
 | Partition cells | 16,000 (estimate) | 8,824 logic cells, 13,173 placed |
-| Top cells of its own | 13,000 (estimate) | 4,748 logic cells, 13,280 placed (whole design 40,044 logic and 65,972 placed) |
-| Static IR drop | 1.5% per level, 3% in all | partition 0.041%, top 0.683% |
+| Top cells of its own | 13,000 (estimate) | 4,748 logic cells, 13,060 placed (whole design 40,044 logic and 65,752 placed) |
+| Static IR drop | 1.5% per level, 3% in all | partition 0.041%, top 0.670% |
 | Coverage | 90% lines and branches | partition 100% / 99.5%, top 99.7% / 99.2% |
-| Mutants | 85% caught, 70% in control | partition 27 of 30, top 30 of 30; control 20 of 20 at both |
+| Mutants | 85% caught, 70% in control | partition 28 of 30, top 30 of 30; control 20 of 20 at both |
 | Enable mutants (`make enable-mutants`) | every new enable's mutants caught | not run on release 1.6's RTL; on release 1.4's (run enable-mutants-3 at da16088) 51 of 56 caught, 5 listed survivors (see Open items) |
 | DRC and LVS, both levels | clean | clean (density rules not checked, see below) |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide |
@@ -95,32 +94,36 @@ was added to reach them (runs/first_synthesis.rst).
 Against release 1.5 (release-13), from each run's sign-off and flat
 timing (runs/release_1_6.rst):
 
-| Figure | Release-13 | Release-17 |
+| Figure | Release-13 | Release-19 |
 | --- | --- | --- |
 | Partition setup / hold (sign-off) | +0.251 / +0.073 ns | +0.235 / +0.034 ns |
 | Partition workload power, clock power (sign-off) | 4.94, 1.79 mW | 4.97, 1.86 mW |
 | Partition placed cells, cell area | 13,228, 257,810 um2 | 13,173, 257,902 um2 |
 | Partition's own mean clk insertion, slow | 1.343 ns | 1.323 ns |
-| Top setup / hold (sign-off) | +1.070 / +0.069 ns | +0.443 / +0.074 ns |
-| Top workload power with partitions, clock power (sign-off) | 51.72, 2.40 mW | 52.89, 2.28 mW |
-| Top placed cells, cell area | 12,415, 204,222 um2 | 13,280, 210,458 um2 |
-| The top's own mean clk insertion, slow / typical / fast | 2.328 / 1.469 / 0.980 ns | 2.444 / 1.549 / 1.036 ns |
-| Spread of all clk registers, slow | 0.296 ns | 0.753 ns |
-| Flat setup / hold | +0.578 / +0.078 ns | +0.443 / +0.076 ns |
-| Static IR drop, partition / top | 0.051% / 0.675% | 0.041% / 0.683% |
+| Top setup / hold (sign-off) | +1.070 / +0.069 ns | +0.518 / +0.066 ns |
+| Top workload power with partitions, clock power (sign-off) | 51.72, 2.40 mW | 53.90, 2.87 mW |
+| Top placed cells, cell area | 12,415, 204,222 um2 | 13,060, 212,597 um2 |
+| The top's own mean clk insertion, slow / typical / fast | 2.328 / 1.469 / 0.980 ns | 2.384 / 1.512 / 1.007 ns |
+| Spread of all clk registers, slow | 0.296 ns | 0.468 ns |
+| Flat setup / hold | +0.578 / +0.078 ns | +0.518 / +0.066 ns |
+| Static IR drop, partition / top | 0.051% / 0.675% | 0.041% / 0.670% |
 
 The top now places for routability and stands its FIFO macros against
 the core's north edge, so that its repair after routing can route its
 changes in the strip under them (doc/plan.rst, section Floorplan). It
-spends 6,236 um2 more on cells, most of them repair buffers in that
-strip, and its gated groups come in late.
+spends 8,375 um2 more on cells, most of them repair buffers in that
+strip, and 67 clones of clock gates whose registers spread along the
+FIFO's data pins; its clock power rose by 0.47 mW.
 
 ## The 1K derivative: targets and results
 
-Release 1.6's derivative is not signed off: its partition passes
-sign-off (release-17: setup +0.044 ns, hold +0.039 ns, 5.36 mW), but its
-top's repair after routing does not route (Open items). The table below is release 1.5's derivative, with release 1.5's
-RTL (`REVISION` 1), which stays the derivative to use.
+Release 1.6's derivative is not signed off. In run release-19 its
+partition passed sign-off (setup +0.044 ns, hold +0.039 ns, 5.36 mW) and
+its top routed, met timing (+0.523 / +0.084 ns at sign-off, flat +0.139
+/ +0.084 ns) and drew 55.62 mW, but the top failed sign-off's electrical
+and routing checks and the project's clock balance and partition timing
+in shift mode (Open items). The table below is release 1.5's derivative,
+with release 1.5's RTL (`REVISION` 1), which stays the derivative to use.
 
 The derivative is built and signed off by the same `make signoff` as
 release 1.4, from the same RTL with `RUDP_RETX_1K` defined in its design
@@ -170,7 +173,7 @@ is from release-13, which gave the same figures as release-12
 | 1.3 | 8adab86 | release-8 | `make signoff` at 8adab86, `make handoff` (from 6bd1c55 on, the clock balance check fails it) |
 | 1.4 | 32af997 | release-10 | `make signoff` at 32af997 to 1c0e20d; `make handoff` at da16088 to 1c0e20d (run at 4addfd9) |
 | 1.5 | 521537d: release 1.4's design unchanged, and the 1K derivative | release-13 (release-12 at bcfef0e signed off the same figures, with the derivative's SRAM cells named as the 512 x 32's) | `make -j2 signoff` at 521537d to 1c0e20d, which builds and signs off all four levels; `make handoff` at b21f94d to 1c0e20d hands off both products |
-| 1.6, not signed off | 4ee5d08: the acknowledgment rule after a core reset, `REVISION` 2, new layouts of both products | release-17 | `make -j2 signoff` at 4ee5d08 or later builds all four levels; release 1.4's levels pass sign-off, its clock balance check fails, and the derivative's top fails (Open items) |
+| 1.6, not signed off | 7c54654: the acknowledgment rule after a core reset, `REVISION` 2, new layouts of both products | release-19 | `make -j2 signoff` at 7c54654 or later builds all four levels; three levels pass sign-off, the derivative's top fails it, and the clock balance checks of both products fail (Open items) |
 
 Releases 1.2 and 1.2.1 are rebuilt together from any commit between
 7761e10 and 23b3679, where `make signoff` builds release 1.2 from the
@@ -196,29 +199,36 @@ fails on it; this was not run again here.
 
 `signoff/pending` lists these open items:
 
-- Release 1.4's clock balance between the levels (`clock-balance`, run
-  release-17). The top's own mean `clk` arrival is 0.079 to 0.094 ns
-  later than the hand-off's at the three corners (0.05 allowed), three
-  partitions sit up to 0.161 ns behind it (0.10 allowed), and all `clk`
-  registers spread over 0.753 ns at the slow corner (0.40 allowed). The
-  top is now placed for routability, because with timing alone its
-  repair after routing could not route its changes in the strip under
-  the FIFO macros (release-14 and release-15). That placement spread 13
-  gated groups of the intake, the register station and the ring node so
-  far from any earlier net of the tree that the balance after routing
-  left them 0.3 to 0.69 ns late. A balance that can build a new tap for
-  such a group, or a placement that keeps the groups near their gates
-  while it eases the strip, was not tried (runs/release_1_6.rst).
-- The derivative's top (`layout-rudp_sender_1k`, run release-17). Its
-  strip under the FIFO macros is as crowded as release 1.4's, and its
-  repair after routing changes 400 to 800 cells a round there. The first
-  two rounds routed after the rerouting of `flow/reroute.tcl`, the last
-  three left 2,022, 54 and 3,456 violations, and the fix stage's first two rounds
-  left 3,088 and 2,880 before the run was stopped; its sign-off was not
-  run. The derivative already places for routability, and a trial with
-  its macros against the core's edge did not finish its first detailed
-  route in ten minutes. The chip that needs the smaller die has release
-  1.5's derivative (run release-13, `REVISION` 1) until this is mended.
+- The clock balance between the levels (`clock-balance`, run
+  release-19). At release 1.4's top all `clk` registers spread over
+  0.468 ns at the slow corner (0.40 allowed), and the top's own mean is
+  2.384, 1.512 and 1.007 ns, +0.019, +0.053 and +0.065 ns from the
+  hand-off's (0.05 allowed); the partitions sit within 0.096 ns of it.
+  The derivative's registers spread over 0.571 ns, and two of its
+  partitions sit 0.100 and 0.107 ns behind its top's mean. The top is
+  placed for routability, so that its repair after routing can route in
+  the strip under the FIFO macros, and its intake spreads along the
+  FIFO's data pins. Release 1.6 clones the gates of spread groups and
+  keeps the gate balance from drifting, which took the spread from
+  0.753 to 0.468 ns. The balance moves late groups to earlier taps on
+  estimated wires, and each round of repair in the strip moves the tree
+  by -0.11 to +0.12 ns against those estimates, so nine trials of other
+  moves, new taps and resizes did no better (runs/release_1_6.rst). The
+  registers straight on the tree's early leaves (0.23 ns ahead of the
+  mean at release 1.4's top, 0.37 ns at the derivative's) are not yet
+  delayed in the final layouts.
+- The derivative's top at sign-off (`rudp_sender_1k:electrical`,
+  `rudp_sender_1k:routing`, run release-19). The test enables of the
+  intake's word and write gates see 1.26 and 1.24 ns at the slow corner
+  against 1.0 ns: they hang on a chain of seven small repair buffers of
+  `test_mode`'s tree, which the repair stage read at 0.58 ns. One Metal1
+  spacing violation under the FIFO macros is left that the router's own
+  check does not count. Its partition's layout (release-17's) misses the
+  project's partition timing in shift mode by 0.007 ns at the MAC output
+  gate's enable (`flat-timing-1k`), and that gate's enable is flagged
+  after the tree (`clock-gates-rudp_channel_1k`); sign-off of the
+  partition passes. The chip that needs the smaller die has release
+  1.5's derivative (run release-13, `REVISION` 1) until these are mended.
 - Power counted once per SRAM access (`macro-power`, a `tool:` row).
   Sign-off's power check weights an SRAM state such as a write by the
   product of its pins' duty cycles, and the SRAM wrapper ties each port's
@@ -226,21 +236,22 @@ fails on it; this was not run again here.
   1.4% (`make macro-power-probe` shows the timer doing so on one macro).
   `make macro-power` (`scripts/macro_power.py`) counts those states with
   each net as one variable, from sign-off's own activity and results,
-  and stands in for sign-off's power check: on release-17 it gives 8.93
-  mW for release 1.4's partition and 68.74 mW for its top with the
-  partitions, against 6.9 and 60.0 mW, and on release-13 (release 1.5)
-  10.12 and 73.94 mW for the derivative's. **Neither product meets its
-  power goal by this count**; by sign-off's figure both do. The goals
-  were set under release 1.2.1's sign-off figures, counted the same way,
-  and that release was not counted again. The retransmit buffer's
-  accesses follow the workload, so no layout setting closes the gap; a
-  change of the channel's data path was not studied (runs/sram_power.rst).
+  and stands in for sign-off's power check: on release-19 it gives 8.93
+  mW for release 1.4's partition and 69.74 mW for its top with the
+  partitions, and 10.04 and 74.36 mW for the derivative's, against 6.9
+  and 60.0 mW. **Neither product meets its power goal by this count**;
+  by sign-off's figure both do. The goals were set under release 1.2.1's
+  sign-off figures, counted the same way, and that release was not
+  counted again. The retransmit buffer's accesses follow the workload,
+  so no layout setting closes the gap; a change of the channel's data
+  path was not studied (runs/sram_power.rst). Sign-off 1.6d, tried
+  again on release-17's partition, gave the same 4.97 mW.
 
 Release 1.6 also leaves these:
 
-- The partition's mutants: 27 of 30 caught (the bar is 26). The three
-  survivors are `frag_valid_q` without its reset, which the top's reset
-  hides because the distributor holds `frag_valid` low for longer than a
+- The partition's mutants: 28 of 30 caught in release-19 (the bar is 26;
+  27 of 30 in release-17's draw). The survivors seen in these draws are
+  `frag_valid_q` without its reset, which the top's reset hides because the distributor holds `frag_valid` low for longer than a
   cycle; the test enable of a retransmit bank's capture gate inverted,
   which only scan shift shows; and the header builder's `in_payload`
   stuck at 1 in `final_word`, which no run tells apart. None has a test
@@ -253,7 +264,9 @@ Release 1.6 also leaves these:
 - The bench marks `SESSION` as written when the ring's answer returns,
   later than the core takes the write, so an acknowledgment in between
   would be judged wrongly; no run sends one there.
-- `make handoff` and the enable mutants were not run on release 1.6.
+- `make handoff` and the enable mutants were not run on release 1.6, and
+  the hand-off's budgets and bus plan (doc/budgets.rst, doc/bus_plan.rst)
+  still carry release-10's tables.
 
 These were not checked, or hold with a caveat.
 
@@ -326,7 +339,8 @@ Release 1.4:
 - The top's own mean `clk` arrival is held to release 1.3's by aiming
   the gated groups, not by the tree: the tree builder's own mean moved by
   up to 0.17 ns between close builds (runs/clock_balance_1_4.rst), and in
-  release-17 the late gated groups moved it out of bounds (above).
+  release-19 the late gated groups held it out of bounds at the typical
+  and fast corners (above).
 - `ring_clk` is not balanced to a hand-off figure, and no check bounds
   its mean register arrival (0.723 ns at the slow corner in release-10,
   0.584 ns in release 1.3).
@@ -334,8 +348,10 @@ Release 1.4:
   routing. Each move changes the clock net of a gated group, which is
   proved by sign-off's equivalence and timed by sign-off, but has no test
   of its own.
-- Gate cloning is built but clones only gates whose enable has under
-  1.5 ns of slack after placement; in releases 1.3 and 1.4 none had, so each level keeps the gates that synthesis made. Cloning every gate cost
+- Gate cloning clones a gate whose enable has under 1.5 ns of slack after
+  placement, and at the top a gate whose registers spread over more than
+  400 um. In release 1.6 the partition keeps the gates that synthesis
+  made, and the top's 47 gates gain 67 clones. Cloning every gate cost
   the partition 0.87 mW in a trial.
 - The antenna fix by changing layers, in the metal-only stage, was never
   exercised.
@@ -346,7 +362,7 @@ Release 1.4:
 - The sign-off compares some of the partition's points with the RTL by
   random simulation rather than a proof (3 of the partition's 2,399 registers in release-10, bits of the answer register `u_regs.reg_rdata`).
 - The partition's worst hold slack at its own sign-off is +0.034 ns, and
-  the top's +0.074 ns (release-17). The derivative's partition keeps
+  the top's +0.066 ns (release-19). The derivative's partition keeps
   +0.044 ns of setup.
 
 ## Hand-off
