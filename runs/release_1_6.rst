@@ -368,5 +368,6 @@ of the three levels that passed to ``runs/signoff.csv``; the
 derivative's top keeps release-13's there. The pictures of both tops are
 release-19's layouts.
 
-Not run for release 1.6: ``make handoff``, the enable mutants and ``make
-docs-update``.
+``make docs-update RUN_NAME=release-19`` then wrote the budgets' and the
+bus plan's tables of release 1.4's product from that build. Not run for
+release 1.6: ``make handoff`` and the enable mutants.

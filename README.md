@@ -59,7 +59,7 @@ DEF for final DEF.
 | Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.235 ns (slow), hold +0.034 ns (fast) |
 | Core clock, top | 8.333 ns, both modes, 5% OCV | setup +0.518 ns (slow), hold +0.066 ns (fast) |
 | Core clock, flat across both levels | non-negative slack, func and shift, slow, typical and fast | setup +0.518 ns, hold +0.066 ns; at typical +1.712 / +0.128 ns |
-| Every planned bus, flat | non-negative slack | worst +2.425 ns setup (credit returns), +0.531 ns hold (register bus out) |
+| Every planned bus, flat | non-negative slack | worst +2.425 ns setup at the slow corner (credit returns), +0.166 ns hold at the fast corner (register bus out); doc/bus_plan.rst |
 | Clock balance, partitions against the top's own mean | 0.10 ns at slow, typical and fast | -0.096 to -0.034 ns (slow), -0.094 to -0.061 ns (typical), -0.081 to -0.035 ns (fast) |
 | Clock spread, all `clk` registers | 0.40 ns at the slow corner | **not met**: 0.468 ns |
 | The top's own mean `clk` arrival | within 0.05 ns of release 1.3's 2.365 / 1.459 / 0.942 ns | 2.384 ns at slow (+0.019); **not met** at typical and fast: 1.512 / 1.007 ns (+0.053 / +0.065 ns) |
@@ -264,9 +264,9 @@ Release 1.6 also leaves these:
 - The bench marks `SESSION` as written when the ring's answer returns,
   later than the core takes the write, so an acknowledgment in between
   would be judged wrongly; no run sends one there.
-- `make handoff` and the enable mutants were not run on release 1.6, and
-  the hand-off's budgets and bus plan (doc/budgets.rst, doc/bus_plan.rst)
-  still carry release-10's tables.
+- `make handoff` and the enable mutants were not run on release 1.6. The
+  budgets and the bus plan (doc/budgets.rst, doc/bus_plan.rst) carry
+  release-19's tables of release 1.4's product (`make docs-update`).
 
 These were not checked, or hold with a caveat.
 
