@@ -16,6 +16,15 @@ read_corner_libraries
 read_db $build/9_eco.odb
 read_timing_behind_tree
 set_dont_use $dont_use_cells
+
+# Both modes hold test_mode, and a held net's slew reads lower than
+# sign-off's (0.93 against 1.26 ns at the intake's clock gates of the
+# derivative's top, run release-19). This stage repairs no timing, so the
+# case is lifted and its tree is repaired like any other net.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $test_mode_port]
+}
 set block [ord::get_db_block]
 set_routing_capacity
 
