@@ -295,7 +295,11 @@ Post-route repair only resizes the tree's cells, to 0.52 ns on the flow's
 extraction, and never adds or removes one. ``test_mode`` is held in both
 modes, so no repair computes its slew, while sign-off's electrical check
 does. Post-route repair resizes its buffers to 0.8 ns with the case
-analysis lifted.
+analysis lifted. The fix stage after it repairs no timing, so it lifts
+the case for its whole run and mends the tree like any other net. A
+held net reads lower than sign-off's (0.93 against 1.26 ns on a 1.45 mm
+net of the derivative's top, run release-19), and the repair's last
+round routes its changes without another look.
 
 Floorplan
 ---------
@@ -942,6 +946,17 @@ slews of registers next to the pins, and address and data need none.
 Even at a 0.9 ns lead an enable keeps about 6.8 ns. The registers that
 drive the macro inputs still sit next to the pins. The inputs' hold,
 about 1.0 ns at the slow corner, is the same as in release 1.4.
+
+The MAC output gate is the one gate of the derivative's partition whose
+registers are clocked late on purpose. Its enable comes from
+``mac_ready`` 1.5 ns before the edge. The tree builder gives the gate's
+33 registers a subtree of buffers that leads them by 0.53 ns at the
+slow corner, where release 1.4's subtree of inverters leads by 0.39 ns,
+so the enable missed setup by 0.014 ns after the tree (run release-19).
+The clock tree stage therefore puts a buffer of about 0.15 ns in front
+of the gate's clock pin (``gate_clock_delays`` in the partition's
+settings). Those registers drive the MAC pins, whose paths keep about
+1.4 ns in hand.
 
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
