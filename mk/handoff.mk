@@ -233,6 +233,12 @@ endef
 # Elsewhere the tables agree within 6 ps, and 20 ps is allowed for their
 # interpolation.
 HANDOFF_MODEL_GAPS := rst_n ring_rst_n scan_en
+# Release 1.4's top leaves in_data[59] on a port wire of 103 fF to the first
+# of its hold buffers (runs release-19 and release-20). The model lumps that
+# wire into the pin's capacitance, which slows the driver by 0.036 ns
+# against the netlist's RC, so the model's setup there reads 0.039 ns
+# tighter and its hold 0.013 ns looser.
+HANDOFF_MODEL_GAPS_rudp_sender := in_data[59]
 
 # Product
 define handoff_model
@@ -240,7 +246,7 @@ define handoff_model
 @$(foreach mode,func shift,$(foreach corner,slow fast, \
   cp $(call handoff_logs,$(1))/sdc/handoff_$(mode)_$(corner).txt $(call handoff_logs,$(1))/model/project_$(mode)_$(corner).txt && \
   $(call sdc_table,$(call handoff_logs,$(1))/$(1)_placed.v,$(1)_placed,$(call handoff_kit_lefs,$(1)) $(HANDOFF)/$(1).lef,$(call handoff_libs,$(1),$(corner)) $(HANDOFF)/$(1).$(corner).lib,,$(HANDOFF)/$(1).$(mode).sdc,$(call handoff_logs,$(1))/model/handoff_$(mode)_$(corner).txt) &&)) true
-@$(foreach mode,func shift,$(call sdc_verdict,$(1),$(mode),$(call handoff_logs,$(1))/model,$(call handoff_logs,$(1))/model_$(mode).log,--labels model netlist --allowed 0.020 --known $(HANDOFF_MODEL_GAPS)) &&) true
+@$(foreach mode,func shift,$(call sdc_verdict,$(1),$(mode),$(call handoff_logs,$(1))/model,$(call handoff_logs,$(1))/model_$(mode).log,--labels model netlist --allowed 0.020 --known $(HANDOFF_MODEL_GAPS) $(HANDOFF_MODEL_GAPS_$(1))) &&) true
 endef
 
 # Each renamed view against the signed-off file it was made from, with the
