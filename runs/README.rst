@@ -173,6 +173,18 @@ release-19 (7c54654)    flat            sign-off   +0.518 0      +0.066  —    
 release-19 (7c54654)    rudp_channel_1k sign-off   +0.044 0      +0.039  —        0    245,040 (1,019,811)
 release-19 (7c54654)    rudp_sender_1k  sign-off   +0.523 0      +0.084  —        1    212,071 (5,594,621)
 release-19 (7c54654)    flat 1k         sign-off   +0.139 0      +0.084  —        —    —
+release-20 (61209be)    rudp_channel    sign-off   +0.235 0      +0.034  —        0    257,902 (1,096,778)
+release-20 (61209be)    rudp_sender     sign-off   +0.518 0      +0.066  —        0    212,597 (5,911,596)
+release-20 (61209be)    flat            sign-off   +0.518 0      +0.066  —        —    —
+release-20 (61209be)    rudp_channel_1k sign-off   +0.110 0      +0.048  —        0    245,120 (1,019,811)
+release-20 (61209be)    rudp_sender_1k  sign-off   +0.794 0      +0.083  —        0    209,654 (5,594,621)
+release-20 (61209be)    flat 1k         sign-off   +0.500 0      +0.068  —        —    —
+release-21 (849c8c0)    rudp_channel    sign-off   +0.235 0      +0.034  —        0    257,902 (1,096,778)
+release-21 (849c8c0)    rudp_sender     sign-off   +0.518 0      +0.066  —        0    212,597 (5,911,596)
+release-21 (849c8c0)    flat            sign-off   +0.518 0      +0.066  —        —    —
+release-21 (849c8c0)    rudp_channel_1k sign-off   +0.110 0      +0.048  —        0    245,120 (1,019,811)
+release-21 (849c8c0)    rudp_sender_1k  sign-off   +0.794 0      +0.083  —        0    209,654 (5,594,621)
+release-21 (849c8c0)    flat 1k         sign-off   +0.500 0      +0.068  —        —    —
 ======================= =============== ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -279,7 +291,9 @@ Records
   repair and on the top's placement (fifo-up, routability, both), release-15
   and release-16, which each stopped at a top's repair, release-17, the
   trials on the clock balance of release 1.4's top and on the derivative's
-  FIFO placement, release-18 and release-19.
+  FIFO placement, release-18, release-19, release-20, whose derivative
+  passed sign-off at both levels and whose hand-off met a model gap, and
+  release-21, the run of release 1.6.
 * ``sram_power.rst``: why the derivative drew more power than estimated,
   and both products' power with each SRAM access counted once
   (``make macro-power`` on release-12 and release-13).

@@ -25,18 +25,18 @@ rudp_channel_1k,bench_short_8_rate_pct,82.39
 rudp_channel_1k,bench_unbalanced_rate_pct,33.36
 rudp_channel_1k,bench_workload_from_ns,50800
 rudp_channel_1k,bench_workload_to_ns,251799
-rudp_channel_1k,cell_area_um2,245040
+rudp_channel_1k,cell_area_um2,245120
 rudp_channel_1k,core_area_um2,976984
 rudp_channel_1k,die_area_um2,1.01981e+06
 rudp_channel_1k,excepted_endpoints,0
 rudp_channel_1k,exceptions,3
-rudp_channel_1k,hold_slack_ns,0.03923
+rudp_channel_1k,hold_slack_ns,0.048194
 rudp_channel_1k,period_ns,8.333
-rudp_channel_1k,power_mw,5.36126
-rudp_channel_1k,setup_slack_ns,0.044317
+rudp_channel_1k,power_mw,5.36586
+rudp_channel_1k,setup_slack_ns,0.11018
 rudp_channel_1k,synth_cells,8840
 rudp_channel_1k,timed_endpoints,13107
-rudp_channel_1k,wire_length_um,855474
+rudp_channel_1k,wire_length_um,853101
 rudp_sender,bench_intake_rate_pct,100
 rudp_sender,bench_short_15_rate_pct,100
 rudp_sender,bench_short_1_rate_pct,35.45
@@ -64,19 +64,19 @@ rudp_sender_1k,bench_short_8_rate_pct,82.39
 rudp_sender_1k,bench_unbalanced_rate_pct,33.36
 rudp_sender_1k,bench_workload_from_ns,50800
 rudp_sender_1k,bench_workload_to_ns,251799
-rudp_sender_1k,cell_area_um2,212071
+rudp_sender_1k,cell_area_um2,209654
 rudp_sender_1k,core_area_um2,5.47308e+06
 rudp_sender_1k,die_area_um2,5.59462e+06
 rudp_sender_1k,excepted_endpoints,5612
 rudp_sender_1k,exceptions,10
-rudp_sender_1k,hold_slack_ns,0.084007
+rudp_sender_1k,hold_slack_ns,0.083125
 rudp_sender_1k,max_delays_ns,50.333
 rudp_sender_1k,period_ns,8.333
-rudp_sender_1k,power_mw,55.6244
-rudp_sender_1k,setup_slack_ns,0.522682
-rudp_sender_1k,synth_cells,4900
-rudp_sender_1k,timed_endpoints,11256
-rudp_sender_1k,wire_length_um,2.27116e+06
+rudp_sender_1k,power_mw,54.7872
+rudp_sender_1k,setup_slack_ns,0.794314
+rudp_sender_1k,synth_cells,4940
+rudp_sender_1k,timed_endpoints,11272
+rudp_sender_1k,wire_length_um,2.22727e+06
 rudp_sender_eco,bench_intake_rate_pct,100
 rudp_sender_eco,bench_short_15_rate_pct,100
 rudp_sender_eco,bench_short_1_rate_pct,35.45
