@@ -8,11 +8,11 @@ notes are for the chip integrator who places it beside the aggregator, the
 four link MACs and the register ring. Port behaviour is specified in the
 Banchory-RUDP interface specification, and the structure and budgets in
 the Banchory-RUDP design plan. Each figure names the run that produced it.
-Release 1.6 (run release-19) is the current release and is not signed
-off (Changes against release 1.5's hand-off). Figures from run release-10
-belong to release 1.4's layouts, which release 1.5 (run release-13) kept;
-the views, port timing and model checks of the hand-off were last built
-and read back for release 1.5.
+Release 1.6 (run release-21) is the current release and is not signed
+off (Changes against release 1.5's hand-off). Its views were built and
+read back from that run's layouts. Figures from runs release-10 and
+release-12 belong to the layouts of releases 1.4 and 1.5, and where a
+section still gives them they were not measured again on release 1.6's.
 
 Hand-off views
 --------------
@@ -72,10 +72,10 @@ The latencies are measured on the extraction with its capacitance scaled
 to each corner as sign-off scales it (1.12 of nominal at the slow corner
 and 0.88 at the fast one). The read-back times the top's netlist under
 each SDC file and under the project's constraints, with the SPEF scaled
-the same way, and compares the slack at every port. In release-10 the
-standalone files gave from 0.064 ns less to 0.117 ns more setup slack
-than the project's constraints, and from 0.020 ns less to 0.050 ns more
-hold slack. All 16 files of the hand-off were read back.
+the same way, and compares the slack at every port. In release-21 the
+standalone files of release 1.4's top gave from 0 to 0.119 ns more setup
+slack than the project's constraints, and from 0.018 ns less to 0.051 ns
+more hold slack. All 16 files of the hand-off were read back.
 
 The top's LEF obstructs every routing layer, Metal1 to TopMetal2, over
 the whole block, because the block's own grid and long buses use them
@@ -89,9 +89,14 @@ of the top reads ``rst_n`` and ``ring_rst_n``, and ``scan_en`` in scan
 shift, looser than the netlist does. Their bounds ignore the clock
 latency, which the model folds into its arcs, so these three wires are
 checked on the netlist. In scan shift at the slow corner, for example,
-the model gives ``scan_en`` +29.412 ns of setup slack where the netlist
-has +28.535 ns (release-10, ``make handoff``). At every other port the
-model's slack lies within 0.011 ns of the netlist's.
+the model gives ``scan_en`` +29.350 ns of setup slack where the netlist
+has +28.422 ns (release-21, ``make handoff``). One input of release 1.4's
+top also reads apart. The wire of ``in_data[59]`` carries 103 fF to the
+first of its hold buffers, so the model gives that pin 0.103 pF, five
+times the next largest input's, and lumps the wire there. Its setup
+then reads 0.039 ns tighter than the netlist's at the slow corner. At
+every other port the model's slack lies within 0.007 ns of the
+netlist's.
 
 Revisions and metal-only changes
 --------------------------------
@@ -151,20 +156,20 @@ Release 1.6 has new RTL in the partition (the ``SESSION`` rule above,
 one flag register in each channel) and new layouts of every level. Its
 outline, supply straps and pins are release 1.5's: the floorplans place
 every pin from the same assignments. Its figures come from run
-release-19 (runs/release_1_6.rst), release 1.5's from release-13.
+release-21 (runs/release_1_6.rst), release 1.5's from release-13.
 
-**Release 1.6 is not signed off.** Both of release 1.4's levels pass
+**Release 1.6 is not signed off.** Every level of both products passes
 sign-off and flat timing passes in both modes at every corner, but the
 clock balance misses two of its bounds: all ``clk`` registers spread
 over 0.468 ns at the slow corner (0.40 allowed), and the top's own mean
 arrival, which the chip balances to, is 0.053 and 0.065 ns later than
 the hand-off's at the typical and fast corners (0.05 allowed; 0.019 ns
-at the slow corner). The 1K derivative's status is
-given under The 1K derivative below. ``make handoff`` was not run for
-release 1.6, so its views were not built or read back.
+at the slow corner). The 1K derivative's clock balance is given under
+The 1K derivative below. ``make handoff`` built and read back every view
+of both products.
 
 =================================== ===================== =====================
-Figure, release 1.4's product       release-13            release-19
+Figure, release 1.4's product       release-13            release-21
 =================================== ===================== =====================
 top's own mean clk, slow            2.328 ns              2.384 ns
 top's own mean clk, typical         1.469 ns              1.512 ns
@@ -298,47 +303,49 @@ The chip should balance its clock to the block's registers, not to the
 pins is given below in ns, in functional mode. Scan shift uses the same
 trees and gives the same figures. An arrival is the mean of the early and
 late arrival at one pin, with 5% OCV, on the routed netlists of both
-levels with their sign-off parasitics (run release-10, flat timing).
+levels with their sign-off parasitics (run release-21, flat timing).
 
 ======= ============================== ======= ======= =======
 Corner  Registers                      Min     Mean    Max
 ======= ============================== ======= ======= =======
-slow    ``clk``, all 11,265            2.135   2.304   2.431
-slow    ``clk``, the top's own 1,613   2.135   2.328   2.425
-slow    ``ring_clk``, all 147          0.672   0.723   0.738
-typical ``clk``, all 11,265            1.342   1.436   1.535
-typical ``clk``, the top's own 1,613   1.342   1.469   1.535
-typical ``ring_clk``, all 147          0.422   0.454   0.466
-fast    ``clk``, all 11,265            0.886   0.955   1.028
-fast    ``clk``, the top's own 1,613   0.888   0.980   1.028
-fast    ``ring_clk``, all 147          0.274   0.299   0.309
+slow    ``clk``, all 11,269            2.148   2.327   2.616
+slow    ``clk``, the top's own 1,613   2.148   2.384   2.616
+slow    ``ring_clk``, all 147          0.594   0.613   0.626
+typical ``clk``, all 11,269            1.334   1.451   1.658
+typical ``clk``, the top's own 1,613   1.361   1.512   1.658
+typical ``ring_clk``, all 147          0.366   0.379   0.388
+fast    ``clk``, all 11,269            0.856   0.959   1.101
+fast    ``clk``, the top's own 1,613   0.906   1.007   1.101
+fast    ``ring_clk``, all 147          0.235   0.247   0.255
 ======= ============================== ======= ======= =======
 
-The rows for all ``clk`` registers include the 9,652 of the four
+The rows for all ``clk`` registers include the 9,656 of the four
 partitions (the 56 spare flops among them), with the partitions'
-internal latency. The partition's tree adds 1.343 ns (slow), 0.822 ns
-(typical) and 0.532 ns (fast) on average at its own sign-off, with a
-spread of 0.201 ns at the slow corner. The top's tree balances the
+internal latency. The partition's tree adds 1.323 ns (slow), 0.829 ns
+(typical) and 0.553 ns (fast) on average at its own sign-off, with a
+spread of 0.208 ns at the slow corner. The top's tree balances the
 partitions' registers to its own (the design plan, section Clocks,
 resets and modes). In place, the registers of ``u_channel0`` to
-``u_channel3`` average 2.285, 2.327, 2.286 and 2.299 ns at the slow
-corner, 0.001 to 0.043 ns before the top's own mean, and all ``clk``
-registers together spread over 0.296 ns. At the typical and fast corners
-the partitions come 0.010 to 0.052 ns before it. ``make clock-balance``
+``u_channel3`` average 2.295, 2.337, 2.350 and 2.288 ns at the slow
+corner, 0.034 to 0.096 ns before the top's own mean, and all ``clk``
+registers together spread over 0.468 ns. At the typical and fast corners
+the partitions come 0.035 to 0.094 ns before it. ``make clock-balance``
 fails when a partition's mean lies more than 0.10 ns from the top's own
 at any corner, when all ``clk`` registers spread over more than 0.40 ns
 at the slow corner, or when the top's own mean moves more than 0.05 ns
-from release 1.3's. The top's own registers reach from 0.193 ns before
-their mean to 0.097 ns after it. Every path passes flat timing in both
-modes at all three corners (+0.578 ns setup, +0.078 ns hold).
+from release 1.3's, and on release-21 it fails on the spread and on the
+top's own mean at the typical and fast corners. The top's own registers
+reach from 0.236 ns before their mean to 0.232 ns after it. Every path
+passes flat timing in both modes at all three corners (+0.518 ns setup,
++0.066 ns hold).
 
 The 36 SRAM clock pins are not registers for balancing. Their clocks are
 planned 0.5 ns ahead of the registers around them for the SRAMs' hold,
-and arrive at 1.630 to 1.924 ns at the slow corner (release-10).
+and arrive at 1.826 to 1.960 ns at the slow corner (release-21).
 
 The block is built for 120 MHz and must not be clocked faster. At the
-slow corner its worst path leaves +0.251 ns in the partition (release-10,
-about 124 MHz), and the
+slow corner its worst path leaves +0.235 ns in the partition (release-21,
+about 123 MHz), and the
 SRAM read caps any re-timed version of this architecture at about
 130 MHz (the design plan, section Speed ceiling).
 
@@ -348,12 +355,12 @@ Port timing
 Each port budget counts from the mean clock arrival at the block's
 registers. When the top is signed off with its partitions as views, that
 is the mean of the top's own registers. In flat timing it is the mean of
-all registers, 0.024 ns before the top's own at the slow corner and
-0.025 ns before it at the fast corner (release-10).
+all registers, 0.057 ns before the top's own at the slow corner and
+0.048 ns before it at the fast corner (release-21).
 Each input is driven by sg13g2_buf_4 and each output loads 10 fF.
 
 The worst slack of each interface in functional mode, from the hand-off's
-port timing (release-10, ``make handoff``), which times the top's netlist
+port timing (release-21, ``make handoff``), which times the top's netlist
 under the project's constraints, with the partitions as their timing
 views and the top's SPEF scaled to each corner:
 
@@ -361,24 +368,25 @@ views and the top's SPEF scaled to each corner:
 Interface             Clock        Outside Setup,     Hold,
                                    ns      slow, ns   fast, ns
 ===================== ============ ======= ========== ==========
-intake inputs         ``clk``      3.8     +1.309     +0.321
-``in_ready``          ``clk``      3.8     +2.240     +0.549
-acknowledgment inputs ``clk``      4.2     +2.039     +0.312
-``ack_ready``         ``clk``      4.2     +3.016     +0.129
-``mac<k>_ready``      ``clk``      5.4     +1.071     +0.287
-MAC outputs           ``clk``      5.4     +1.204     +0.192
-ring inputs           ``ring_clk`` 16.0    +22.917    +0.069
-ring outputs          ``ring_clk`` 16.0    +22.970    +0.102
+intake inputs         ``clk``      3.8     +0.600     +0.430
+``in_ready``          ``clk``      3.8     +1.399     +0.728
+acknowledgment inputs ``clk``      4.2     +1.951     +0.359
+``ack_ready``         ``clk``      4.2     +3.018     +0.148
+``mac<k>_ready``      ``clk``      5.4     +1.095     +0.308
+MAC outputs           ``clk``      5.4     +1.221     +0.122
+ring inputs           ``ring_clk`` 16.0    +22.714    +0.066
+ring outputs          ``ring_clk`` 16.0    +22.992    +0.127
 ===================== ============ ======= ========== ==========
 
-The MAC ports have the least setup margin. ``mac2_ready`` has +1.071 ns
-and runs through the top's port buffer straight into the partition's pin.
-The MAC outputs follow with +1.204 ns at ``mac1_data[5]``. Each of them
-leaves a partition's output register, 2.08 ns inside the partition's
-budget, and then passes the top's output buffer. The top's sign-off,
-with its own parasitics, reads its worst setup path at +1.070 ns, from
-``mac2_ready`` into ``u_channel2``'s pin, and its worst path between its
-own registers at +1.085 ns (``u_intake.write_enable_q`` to
+The intake inputs have the least setup margin, +0.600 ns at
+``in_data[34]``, which passes six hold buffers and the intake's header
+decode on its way to ``in_ready_q``. The MAC ports follow. ``mac3_ready`` has
++1.095 ns and runs through the top's port buffer straight into the
+partition's pin, and the MAC outputs have +1.221 ns at ``mac0_data[29]``.
+Each MAC output leaves a partition's output register, 2.08 ns inside the
+partition's budget, and then passes the top's output buffer. The top's
+sign-off, with its own parasitics, reads its worst setup path at
++0.518 ns between its own registers (``u_intake.write_enable_q`` to
 ``u_intake.in_ready_q``).
 
 All minimum delays in the constraints are 0 ns. The block therefore
@@ -394,10 +402,10 @@ balanced clock.
 The layout flow's last repair, after detailed routing, fixes hold behind
 the top's functional inputs (``in_*``, ``ack_*`` and ``mac<k>_ready``,
 the last straight into the partitions' pins) with 0.2 ns of extra margin
-on its own extraction. The least hold slack at any port, +0.069 ns, is at
-``ring_in_data[11]``, which gets no such margin. In flat timing the worst
-hold slack of the whole design is +0.078 ns at the fast corner, at the
-same input (release-10). An aggregator whose outputs can
+on its own extraction. The least hold slack at any port, +0.066 ns, is at
+``ring_in_data[7]``, which gets no such margin. In flat timing the worst
+hold slack of the whole design is +0.066 ns at the fast corner, at the
+same input (release-21). An aggregator whose outputs can
 change before the mean clock arrival needs delay added on the chip.
 
 Resets
@@ -643,12 +651,10 @@ registers, cycles at the ports, ``REVISION`` and behaviour are those of
 the 18-SRAM product, so software and the chip's logic see no difference. Its hand-off
 views carry their own cell names (``rudp_sender_1k``, ``rudp_channel_1k``),
 so both products can stand in one library, but a chip uses one of them.
-Every figure in this section is from run release-12, release 1.5's
-derivative (``REVISION`` 1), which stays the one to use: release 1.6's
-derivative (run release-19) passes sign-off at its partition, but its
-top fails sign-off's electrical and routing checks, and its clock
-balance and its partition's timing in shift mode miss the project's
-bounds (runs/release_1_6.rst).
+Every figure in this section is from run release-21, release 1.6's
+derivative (``REVISION`` 2), and release 1.4's figures beside them are
+from the same run. Both of its levels pass sign-off, and of the
+project's checks only its clock balance fails (runs/release_1_6.rst).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -666,41 +672,42 @@ Clocks
 The derivative's clock latencies are its own hand-off figures and are
 not bound to release 1.4's. The insertion delay in ns from each port to
 the register clock pins, in functional mode, on the flat netlists with
-sign-off's parasitics (flat timing of release-12):
+sign-off's parasitics (flat timing of release-21):
 
 ======= ============================== ======= ======= =======
 Corner  Registers                      Min     Mean    Max
 ======= ============================== ======= ======= =======
-slow    ``clk``, all 11,005            2.118   2.310   2.438
-slow    ``clk``, the top's own 1,613   2.118   2.307   2.436
-slow    ``ring_clk``, all 147          0.669   0.680   0.706
-typical ``clk``, all 11,005            1.330   1.479   1.562
-typical ``clk``, the top's own 1,613   1.330   1.472   1.544
-typical ``ring_clk``, all 147          0.419   0.424   0.435
-fast    ``clk``, all 11,005            0.882   1.006   1.061
-fast    ``clk``, the top's own 1,613   0.882   0.992   1.049
-fast    ``ring_clk``, all 147          0.268   0.276   0.282
+slow    ``clk``, all 11,009            2.018   2.195   2.546
+slow    ``clk``, the top's own 1,613   2.018   2.325   2.546
+slow    ``ring_clk``, all 147          0.547   0.594   0.615
+typical ``clk``, all 11,009            1.282   1.376   1.620
+typical ``clk``, the top's own 1,613   1.284   1.474   1.620
+typical ``ring_clk``, all 147          0.344   0.370   0.387
+fast    ``clk``, all 11,009            0.850   0.913   1.089
+fast    ``clk``, the top's own 1,613   0.860   0.986   1.089
+fast    ``ring_clk``, all 147          0.225   0.241   0.254
 ======= ============================== ======= ======= =======
 
-The top's own mean lies 0.021 ns before release 1.4's at the slow
-corner and 0.003 and 0.012 ns after it at the typical and fast corners,
-and ``ring_clk`` 0.043 ns before it at the slow corner. The partition's
-tree adds 1.280 ns (slow), 0.801 ns (typical) and 0.523 ns (fast) on
-average at its own sign-off.
+The top's own mean lies 0.059, 0.038 and 0.021 ns before release 1.4's
+at the slow, typical and fast corners, and ``ring_clk`` 0.019 ns before
+it at the slow corner. The partition's tree adds 1.311 ns (slow),
+0.813 ns (typical) and 0.525 ns (fast) on average at its own sign-off.
 
-The partitions' registers sit within 0.035 ns of the top's own mean
-at every corner, and all ``clk`` registers spread over 0.320 ns at the
-slow corner (``make clock-balance-1k``, bound 0.10 and 0.40 ns). Each
-1024 x 32 SRAM's clock leads the registers that capture its read data by
-0.760 and 0.821 ns at the slow corner, and its read path keeps 0.600 and 0.663 ns of
-setup slack (``make read-path``).
+The partitions' registers sit 0.130 to 0.169 ns ahead of the top's own
+mean at the slow corner, 0.091 to 0.125 ns at typical and 0.064 to
+0.097 ns at fast, and all ``clk`` registers spread over 0.528 ns at the
+slow corner, so ``make clock-balance-1k`` fails both of its bounds (0.10
+and 0.40 ns). A chip that balances its clock to the top's own mean sees
+the partitions' registers that much earlier. Each 1024 x 32 SRAM's clock
+leads the registers that capture its read data by 0.639 and 0.629 ns at
+the slow corner, and its read path keeps 0.512 and 0.500 ns of setup
+slack (``make read-path``).
 
 Timing, area and power against release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From each level's sign-off and from flat timing of both products
-(release-12; release 1.4's figures are release-10's, which release-12
-reproduced). Port slack is the worst of each interface in flat timing,
+(release-21). Port slack is the worst of each interface in flat timing,
 setup at the slow corner and hold at the fast one. The power rows marked
 per access count each SRAM access once (``make macro-power`` on the same
 runs' sign-off results, runs/sram_power.rst).
@@ -713,31 +720,30 @@ Die area, top                   5,911,596 um2         5,594,621 um2 (-5.4%)
 Die area, partition             1,096,778 um2         1,019,811 um2 (-7.0%)
 SRAMs                           18 of 512 x 32        2 of 512 x 32,
                                                       8 of 1024 x 32
-Setup / hold, partition         +0.251 / +0.073 ns    +0.177 / +0.047 ns
-Setup / hold, top               +1.070 / +0.069 ns    +0.029 / +0.086 ns
-Setup / hold, flat              +0.578 / +0.078 ns    +0.029 / +0.085 ns
-MAC outputs, setup / hold       +1.181 / +0.219 ns    +1.272 / +0.157 ns
-``mac<k>_ready``, setup / hold  +1.097 / +0.262 ns    +0.789 / +0.341 ns
-Power, partition                4.94 mW               5.45 mW
-Power, top with partitions      51.72 mW              55.20 mW
-Power, partition, per access    8.89 mW               10.12 mW
-Power, top, per access          67.56 mW              73.94 mW
-Static IR drop, top             0.675%                0.580%
-Cell area, partition / top      257,810 / 204,222 um2 243,839 / 206,723 um2
+Setup / hold, partition         +0.235 / +0.034 ns    +0.110 / +0.048 ns
+Setup / hold, top               +0.518 / +0.066 ns    +0.794 / +0.083 ns
+Setup / hold, flat              +0.518 / +0.066 ns    +0.500 / +0.068 ns
+MAC outputs, setup / hold       +1.114 / +0.215 ns    +0.694 / +0.340 ns
+``mac<k>_ready``, setup / hold  +1.214 / +0.224 ns    +1.111 / +0.216 ns
+Power, partition                4.97 mW               5.37 mW
+Power, top with partitions      53.90 mW              54.79 mW
+Power, partition, per access    8.93 mW               10.04 mW
+Power, top, per access          69.74 mW              73.52 mW
+Static IR drop, top             0.670%                0.595%
+Cell area, partition / top      257,902 / 212,597 um2 245,120 / 209,654 um2
 =============================== ===================== =====================
 
-The derivative saves 0.32 mm2 of die for 3.5 mW by sign-off's figure.
-Of that power, 2.0 mW is in the partitions, whose two 1024 x 32 macros
-draw 1.63 mW against the four 512 x 32 macros' 0.76 mW, and 1.4 mW in
-the top's own cells and clock, whose strip is more crowded over the
-shorter partitions. Counted once per access (``make macro-power``), the
-difference is 6.4 mW, 4.9 mW of it in the partitions, whose two
-1024 x 32 macros draw 6.22 mW against 4.55 mW for the four 512 x 32. The
-derivative's worst setup path at the top leaves +0.029 ns, against
-+1.070 ns in release 1.4: the top's repair after routing runs in a strip
-whose global routing reached 181% of the tracks at its tightest spot
-(runs/derivative_1_5.rst). The ports keep their budgets, as the table
-shows.
+The derivative saves 0.32 mm2 of die for 0.9 mW by sign-off's figure.
+Each partition draws 0.40 mW more, because its two 1024 x 32 macros
+draw 1.63 mW against the four 512 x 32 macros' 0.76 mW, and the top's
+own cells draw 0.71 mW less. Counted once per access (``make
+macro-power``), the difference is 3.8 mW, 4.4 mW more in the partitions,
+whose two 1024 x 32 macros draw 6.22 mW against 4.55 mW for the four
+512 x 32. The derivative's MAC outputs keep +0.694 ns of setup slack
+against release 1.4's +1.114 ns. Of that difference 0.15 ns is the late
+clock that its partition gives the MAC output registers for their
+gate's enable (the design plan, section The 1K derivative). The ports
+keep their budgets, as the table shows.
 
 Moving from one product to the other
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -955,8 +955,8 @@ slow corner, where release 1.4's subtree of inverters leads by 0.39 ns,
 so the enable missed setup by 0.014 ns after the tree (run release-19).
 The clock tree stage therefore puts a buffer of about 0.15 ns in front
 of the gate's clock pin (``gate_clock_delays`` in the partition's
-settings). Those registers drive the MAC pins, whose paths keep about
-1.4 ns in hand.
+settings). Those registers drive the MAC pins, whose outputs then keep
++0.694 ns of setup slack in flat timing (run release-21).
 
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~

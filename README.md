@@ -21,21 +21,22 @@ every acknowledgment and counts it in ACK_DROPPED, where it used to apply
 acknowledgments of session 0, the register's reset value (doc/interface.rst,
 sections Core reset alone and Revisions). `REVISION` reads 2. The change is
 in the partition that both products share, so every level was laid out
-again. One `make -j2 signoff` of commit 7c54654 from a clean clone and an
-empty build folder (run release-19) gave SIGNOFF PASS for `rudp_channel`,
-`rudp_sender` and `rudp_channel_1k`, and release 1.4's flat timing passed
-in both modes at every corner. What stays open (signoff/pending,
-runs/release_1_6.rst):
+again. One `make -j2 signoff` of commit 849c8c0 from a clean clone and an
+empty build folder (run release-21) gave SIGNOFF PASS at all four
+levels, `rudp_channel`, `rudp_sender`, `rudp_channel_1k` and
+`rudp_sender_1k`, and every project check passed but one, which keeps
+the release from being signed off (signoff/pending, runs/release_1_6.rst):
 
-- Release 1.4's clock balance between the levels: all `clk` registers
-  spread over 0.468 ns at the slow corner against 0.40 ns, and the top's
-  own mean is 0.053 and 0.065 ns later than the hand-off's at the
-  typical and fast corners against 0.05 ns. The derivative's spreads
-  over 0.571 ns.
-- The derivative's top fails sign-off on two clock gates' test enables
-  (1.26 ns against the 1.0 ns slew limit) and one Metal1 spacing
-  violation, and the derivative's partition misses the project's flat
-  timing in shift mode by 0.007 ns at the MAC output gate's enable.
+- The clock balance between the levels. At release 1.4's top all `clk`
+  registers spread over 0.468 ns at the slow corner against 0.40 ns, and
+  the top's own mean is 0.053 and 0.065 ns later than the hand-off's at
+  the typical and fast corners against 0.05 ns. The derivative's registers
+  spread over 0.528 ns, and its partitions sit 0.130 to 0.169 ns ahead of its
+  top's mean at the slow corner against 0.10 ns.
+
+Counted once per SRAM access, neither product meets its power goal (a
+`tool:` row, see Open items). `make handoff` built and read back every
+view of both products from the same build.
 
 Release 1.5 (run release-13) stays the last release signed off at every
 level with every project check; its figures are in runs/release_1_5.rst.
@@ -50,11 +51,11 @@ keeps the outline, pins, limits and power goals of both products.
 ## Targets and results
 
 Release 1.4's product, the 18-SRAM block. Every figure is from run
-release-19 at commit 7c54654 unless its row names another run. Release
-1.4's layouts in release-19 equal those of release-18 (d5db394), final
+release-21 at commit 849c8c0 unless its row names another run. Release
+1.4's layouts in release-21 equal those of release-18 (d5db394), final
 DEF for final DEF.
 
-| Target | Goal | Measured in release-19 |
+| Target | Goal | Measured in release-21 |
 | --- | --- | --- |
 | Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.235 ns (slow), hold +0.034 ns (fast) |
 | Core clock, top | 8.333 ns, both modes, 5% OCV | setup +0.518 ns (slow), hold +0.066 ns (fast) |
@@ -80,13 +81,13 @@ DEF for final DEF.
 | Static IR drop | 1.5% per level, 3% in all | partition 0.041%, top 0.670% |
 | Coverage | 90% lines and branches | partition 100% / 99.5%, top 99.7% / 99.2% |
 | Mutants | 85% caught, 70% in control | partition 28 of 30, top 30 of 30; control 20 of 20 at both |
-| Enable mutants (`make enable-mutants`) | every new enable's mutants caught | not run on release 1.6's RTL; on release 1.4's (run enable-mutants-3 at da16088) 51 of 56 caught, 5 listed survivors (see Open items) |
+| Enable mutants (`make enable-mutants`) | every new enable's mutants caught | 51 of 56 caught on release 1.6's RTL (run enable-mutants-4 at 61209be), 5 listed survivors (see Open items) |
 | DRC and LVS, both levels | clean | clean (density rules not checked, see below) |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide |
 | Spare cells | about 2% of the logic, 14 clusters in the partition, 8 in the top | 14 and 8 clusters of 13 gates and a spare flop, fixed, inputs tied |
 | Spare and revision pins under another net's Metal2 | none | 0 at both levels (`make spare-access`) |
 | `REVISION` | 2 | read by every bench run |
-| Hand-off views | every view read back by its consumer | not built for release 1.6 (`make handoff` was not run) |
+| Hand-off views | every view read back by its consumer | 16 of 16 read back (`make handoff` on release-21's build); the top's model reads `in_data[59]` 0.039 ns tighter than its netlist, reported apart (Open items) |
 
 The cell counts are about half of the requirements' estimates; nothing
 was added to reach them (runs/first_synthesis.rst).
@@ -94,7 +95,7 @@ was added to reach them (runs/first_synthesis.rst).
 Against release 1.5 (release-13), from each run's sign-off and flat
 timing (runs/release_1_6.rst):
 
-| Figure | Release-13 | Release-19 |
+| Figure | Release-13 | Release-21 |
 | --- | --- | --- |
 | Partition setup / hold (sign-off) | +0.251 / +0.073 ns | +0.235 / +0.034 ns |
 | Partition workload power, clock power (sign-off) | 4.94, 1.79 mW | 4.97, 1.86 mW |
@@ -117,13 +118,10 @@ FIFO's data pins; its clock power rose by 0.47 mW.
 
 ## The 1K derivative: targets and results
 
-Release 1.6's derivative is not signed off. In run release-19 its
-partition passed sign-off (setup +0.044 ns, hold +0.039 ns, 5.36 mW) and
-its top routed, met timing (+0.523 / +0.084 ns at sign-off, flat +0.139
-/ +0.084 ns) and drew 55.62 mW, but the top failed sign-off's electrical
-and routing checks and the project's clock balance and partition timing
-in shift mode (Open items). The table below is release 1.5's derivative,
-with release 1.5's RTL (`REVISION` 1), which stays the derivative to use.
+Release 1.6's derivative passes sign-off at both levels in run
+release-21, and of the project's checks only its clock balance fails.
+Release 1.5's derivative (run release-13, `REVISION` 1) is recorded in
+runs/release_1_5.rst.
 
 The derivative is built and signed off by the same `make signoff` as
 release 1.4, from the same RTL with `RUDP_RETX_1K` defined in its design
@@ -132,35 +130,35 @@ on its own outline, derived pins and locked area goals (doc/plan.rst,
 section The 1K derivative). It departs from the requirements in its
 memories alone, which the first row states in place of claiming them.
 Release 1.4 remains the product that meets those clauses. Every figure
-is from release-13, which gave the same figures as release-12
-(runs/release_1_5.rst).
+is from release-21 at 849c8c0.
 
-| Target | Goal | Measured in release-13 |
+| Target | Goal | Measured in release-21 |
 | --- | --- | --- |
 | Memories | the requirements: four 512 x 32 per channel in two 64-bit banks, 18 SRAMs | **not met, by design**: one 1,024 x 64 bank of two 1024 x 32 per channel, 10 SRAMs (8 of 1024 x 32, 2 of 512 x 32 for the intake FIFO, `make check-srams`) |
-| Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.177 ns (slow), hold +0.047 ns (fast) |
-| Core clock, top | 8.333 ns, both modes, 5% OCV | setup +0.029 ns (slow), hold +0.086 ns (fast) |
-| Core clock, flat across both levels | non-negative slack, func and shift, slow, typical and fast | setup +0.029 ns, hold +0.085 ns; at typical +1.551 / +0.158 ns |
-| SRAM read path, each 1024 x 32 | at least 0.2 ns at the slow corner after routing (doc/plan.rst) | +0.600 and +0.663 ns (`make read-path`) |
-| SRAM clock's lead over its capture registers | 0.6 to 0.9 ns at the slow corner | 0.760 and 0.821 ns |
-| Clock balance, partitions against the top's own mean | 0.10 ns at slow, typical and fast | -0.026 to +0.032 ns (slow), -0.015 to +0.030 ns (typical), -0.005 to +0.035 ns (fast) |
-| Clock spread, all `clk` registers | 0.40 ns at the slow corner | 0.320 ns |
-| The top's own mean `clk` arrival | reported, not bound | 2.307 / 1.472 / 0.992 ns (release 1.4: 2.328 / 1.469 / 0.980 ns) |
+| Core clock, partition | 8.333 ns, both modes, 5% OCV | setup +0.110 ns (slow), hold +0.048 ns (fast) |
+| Core clock, top | 8.333 ns, both modes, 5% OCV | setup +0.794 ns (slow), hold +0.083 ns (fast) |
+| Core clock, flat across both levels | non-negative slack, func and shift, slow, typical and fast | setup +0.500 ns, hold +0.068 ns; at typical +1.557 / +0.134 ns; the partition alone in shift mode +0.134 ns |
+| SRAM read path, each 1024 x 32 | at least 0.2 ns at the slow corner after routing (doc/plan.rst) | +0.512 and +0.500 ns (`make read-path`) |
+| SRAM clock's lead over its capture registers | 0.6 to 0.9 ns at the slow corner | 0.639 and 0.629 ns |
+| Clock balance, partitions against the top's own mean | 0.10 ns at slow, typical and fast | **not met**: -0.169 to -0.130 ns (slow), -0.125 to -0.091 ns (typical); -0.097 to -0.064 ns (fast) |
+| Clock spread, all `clk` registers | 0.40 ns at the slow corner | **not met**: 0.528 ns |
+| The top's own mean `clk` arrival | reported, not bound | 2.325 / 1.474 / 0.986 ns (release 1.4: 2.384 / 1.512 / 1.007 ns) |
 | Pins of both levels | every pin as its derived assignment | 251 of 251 and 292 of 292 (`make check-pins`, `make check-pins-derived`) |
 | Acknowledgment latency, all four channels | 7 cycles or fewer | 6 at every channel |
 | Intake rate, workload | one 64-bit word per cycle | 100% |
-| Workload power, partition | 6.9 mW or less | 5.45 mW by sign-off (release 1.4: 4.94 mW; the plan estimated 5.2 mW); **not met** with each SRAM access counted once: 10.12 mW (`make macro-power`) |
-| Workload power, top with its partitions | 60.0 mW or less | 55.20 mW by sign-off (release 1.4: 51.72 mW; the plan estimated 52.8 mW); **not met** with each SRAM access counted once: 73.94 mW |
+| Workload power, partition | 6.9 mW or less | 5.37 mW by sign-off (release 1.4: 4.97 mW; the plan estimated 5.2 mW); **not met** with each SRAM access counted once: 10.04 mW (`make macro-power`) |
+| Workload power, top with its partitions | 60.0 mW or less | 54.79 mW by sign-off (release 1.4: 53.90 mW); **not met** with each SRAM access counted once: 73.52 mW |
 | Die area, partition | 1,020,000 um2 or less | 1,019,811 um2 (1018.08 x 1001.70 um) |
 | Die area, top | 5,600,000 um2 or less | 5,594,621 um2 (4192.80 x 1334.34 um), 5.4% under release 1.4's |
-| Cells | 16,000 and 13,000 (estimates) | partition 8,654 logic cells, 12,182 placed; top 4,760 logic cells, 12,614 placed |
-| Static IR drop | 1.5% per level | partition 0.032%, top 0.580% |
+| Cells | 16,000 and 13,000 (estimates) | partition 8,635 logic cells, 12,191 placed; top 4,792 logic cells, 12,910 placed |
+| Static IR drop | 1.5% per level | partition 0.034%, top 0.595% |
 | Coverage | 90% lines and branches | partition 100% / 99.5%, top 99.7% / 99.2% |
 | Mutants | 85% caught, 70% in control | partition 93% (28 of 30), top 100%; every control mutant caught at both |
-| Data and clock transition, `scan_en` | 1.0 and 0.23 ns | every pin within its limit (sign-off electrical); clock 0.181 ns (partition) and 0.191 ns (top), `scan_en` 0.477 and 0.542 ns at the slow corner |
+| Data and clock transition, `scan_en` | 1.0 and 0.23 ns | every pin within its limit (sign-off electrical); clock 0.189 ns (partition) and 0.199 ns (top), `scan_en` 0.489 and 0.538 ns at the slow corner |
+| Clock gates | no enable short of its gate's lead | 191 gates in the partition and 105 in the top, none flagged after the tree or after routing |
 | DRC and LVS, both levels | clean | clean (density rules not checked) |
 | Spare and revision pins under another net's Metal2 | none | 0 at both levels |
-| Hand-off views | 16 views under the derivative's names, each read back and checked against the signed-off one | 16 of 16 read back and equal to the signed-off files under the names put back (`make handoff-rudp_sender_1k`); both products' four GDS files stand in one library, and the manifest lists both (`make handoff` at b21f94d) |
+| Hand-off views | 16 views under the derivative's names, each read back and checked against the signed-off one | 16 of 16 read back and equal to the signed-off files under the names put back; both products' four GDS files stand in one library, and the manifest lists both (`make handoff` on release-21's build) |
 
 ## Releases
 
@@ -173,7 +171,7 @@ is from release-13, which gave the same figures as release-12
 | 1.3 | 8adab86 | release-8 | `make signoff` at 8adab86, `make handoff` (from 6bd1c55 on, the clock balance check fails it) |
 | 1.4 | 32af997 | release-10 | `make signoff` at 32af997 to 1c0e20d; `make handoff` at da16088 to 1c0e20d (run at 4addfd9) |
 | 1.5 | 521537d: release 1.4's design unchanged, and the 1K derivative | release-13 (release-12 at bcfef0e signed off the same figures, with the derivative's SRAM cells named as the 512 x 32's) | `make -j2 signoff` at 521537d to 1c0e20d, which builds and signs off all four levels; `make handoff` at b21f94d to 1c0e20d hands off both products |
-| 1.6, not signed off | 7c54654: the acknowledgment rule after a core reset, `REVISION` 2, new layouts of both products | release-19 | `make -j2 signoff` at 7c54654 or later builds all four levels; three levels pass sign-off, the derivative's top fails it, and the clock balance checks of both products fail (Open items) |
+| 1.6, not signed off | 849c8c0: the acknowledgment rule after a core reset, `REVISION` 2, new layouts of both products | release-21 | `make -j2 signoff` at 849c8c0 builds all four levels, all four pass sign-off, and the clock balance checks of both products fail (Open items); `make handoff` there hands off both products |
 
 Releases 1.2 and 1.2.1 are rebuilt together from any commit between
 7761e10 and 23b3679, where `make signoff` builds release 1.2 from the
@@ -200,35 +198,28 @@ fails on it; this was not run again here.
 `signoff/pending` lists these open items:
 
 - The clock balance between the levels (`clock-balance`, run
-  release-19). At release 1.4's top all `clk` registers spread over
+  release-21). At release 1.4's top all `clk` registers spread over
   0.468 ns at the slow corner (0.40 allowed), and the top's own mean is
   2.384, 1.512 and 1.007 ns, +0.019, +0.053 and +0.065 ns from the
   hand-off's (0.05 allowed); the partitions sit within 0.096 ns of it.
-  The derivative's registers spread over 0.571 ns, and two of its
-  partitions sit 0.100 and 0.107 ns behind its top's mean. The top is
-  placed for routability, so that its repair after routing can route in
-  the strip under the FIFO macros, and its intake spreads along the
-  FIFO's data pins. Release 1.6 clones the gates of spread groups and
-  keeps the gate balance from drifting, which took the spread from
-  0.753 to 0.468 ns. The balance moves late groups to earlier taps on
-  estimated wires, and each round of repair in the strip moves the tree
-  by -0.11 to +0.12 ns against those estimates, so nine trials of other
-  moves, new taps and resizes did no better (runs/release_1_6.rst). The
-  registers straight on the tree's early leaves (0.23 ns ahead of the
-  mean at release 1.4's top, 0.37 ns at the derivative's) are not yet
-  delayed in the final layouts.
-- The derivative's top at sign-off (`rudp_sender_1k:electrical`,
-  `rudp_sender_1k:routing`, run release-19). The test enables of the
-  intake's word and write gates see 1.26 and 1.24 ns at the slow corner
-  against 1.0 ns: they hang on a chain of seven small repair buffers of
-  `test_mode`'s tree, which the repair stage read at 0.58 ns. One Metal1
-  spacing violation under the FIFO macros is left that the router's own
-  check does not count. Its partition's layout (release-17's) misses the
-  project's partition timing in shift mode by 0.007 ns at the MAC output
-  gate's enable (`flat-timing-1k`), and that gate's enable is flagged
-  after the tree (`clock-gates-rudp_channel_1k`); sign-off of the
-  partition passes. The chip that needs the smaller die has release
-  1.5's derivative (run release-13, `REVISION` 1) until these are mended.
+  The derivative's registers spread over 0.528 ns, and its partitions
+  sit 0.130 to 0.169 ns ahead of its top's mean at the slow corner and
+  0.091 to 0.125 ns at typical. At both tops the spread lies among the
+  top's own registers. The top is placed for routability, so that its
+  repair after routing can route in the strip under the FIFO macros,
+  and its intake spreads along the FIFO's data pins. Release 1.6 clones
+  the gates of spread groups and keeps the gate balance from drifting,
+  which took release 1.4's spread from 0.753 to 0.468 ns. The balance
+  moves late groups to earlier taps on estimated wires, and each round
+  of repair in the strip moves the tree by -0.11 to +0.12 ns against
+  those estimates, so nine trials of other moves, new taps and resizes
+  did no better (runs/release_1_6.rst). The registers straight on the
+  tree's early leaves are not yet delayed in the final layouts. The
+  partitions' offset has a cause of its own: the top's balance takes
+  each partition's latency from its timing view, which is measured with
+  the SDC's `sg13g2_buf_4` on the clock port and reads the derivative's
+  partition 0.109 ns slower than behind the balance buffer that drives
+  it in the layout. Neither was changed in release 1.6.
 - Power counted once per SRAM access (`macro-power`, a `tool:` row).
   Sign-off's power check weights an SRAM state such as a write by the
   product of its pins' duty cycles, and the SRAM wrapper ties each port's
@@ -236,20 +227,20 @@ fails on it; this was not run again here.
   1.4% (`make macro-power-probe` shows the timer doing so on one macro).
   `make macro-power` (`scripts/macro_power.py`) counts those states with
   each net as one variable, from sign-off's own activity and results,
-  and stands in for sign-off's power check: on release-19 it gives 8.93
+  and stands in for sign-off's power check: on release-21 it gives 8.93
   mW for release 1.4's partition and 69.74 mW for its top with the
-  partitions, and 10.04 and 74.36 mW for the derivative's, against 6.9
+  partitions, and 10.04 and 73.52 mW for the derivative's, against 6.9
   and 60.0 mW. **Neither product meets its power goal by this count**;
   by sign-off's figure both do. The goals were set under release 1.2.1's
   sign-off figures, counted the same way, and that release was not
   counted again. The retransmit buffer's accesses follow the workload,
   so no layout setting closes the gap; a change of the channel's data
   path was not studied (runs/sram_power.rst). Sign-off 1.6d, tried
-  again on release-17's partition, gave the same 4.97 mW.
+  again in release-21, gave the same 4.97 mW for release 1.4's partition.
 
 Release 1.6 also leaves these:
 
-- The partition's mutants: 28 of 30 caught in release-19 (the bar is 26;
+- The partition's mutants: 28 of 30 caught in release-21 (the bar is 26;
   27 of 30 in release-17's draw). The survivors seen in these draws are
   `frag_valid_q` without its reset, which the top's reset hides because the distributor holds `frag_valid` low for longer than a
   cycle; the test enable of a retransmit bank's capture gate inverted,
@@ -264,9 +255,16 @@ Release 1.6 also leaves these:
 - The bench marks `SESSION` as written when the ring's answer returns,
   later than the core takes the write, so an acknowledgment in between
   would be judged wrongly; no run sends one there.
-- `make handoff` and the enable mutants were not run on release 1.6. The
-  budgets and the bus plan (doc/budgets.rst, doc/bus_plan.rst) carry
-  release-19's tables of release 1.4's product (`make docs-update`).
+- The budgets and the bus plan (doc/budgets.rst, doc/bus_plan.rst) carry
+  release-19's tables of release 1.4's product (`make docs-update`),
+  whose layouts release-21 rebuilt unchanged.
+- Release 1.4's top leaves `in_data[59]` on a port wire of 103 fF to the
+  first of its 15 hold buffers, five times the next largest input pin's
+  load. The top's Liberty model lumps that wire into the pin's
+  capacitance and reads the port's setup 0.039 ns tighter than the
+  netlist at the slow corner, beyond the 0.020 ns that the hand-off's
+  model check allows, so the check reports that port apart
+  (`mk/handoff.mk`). The aggregator's driver must take the 103 fF.
 
 These were not checked, or hold with a caveat.
 
@@ -283,24 +281,25 @@ The 1K derivative:
   sign-off's LVS, which reads only their pins; release-12, before the
   renaming, passed it with the 512 x 32's labels in the derivative top's
   1024 x 32 macros.
-- Its top's worst setup path leaves +0.029 ns at the slow corner
-  (release 1.4's top: +1.070 ns). The top's strip is as tall as release
-  1.4's, and its placement crowded the intake logic against the FIFO
-  macros: global routing read 197% of the tracks at one spot until the
-  derivative's top was placed for routability, and still 181% after. The
-  post-route repair then took about 25 minutes in five rounds, and a fix
-  stage after it had to mend slew and antenna misses that the last round
-  left (runs/derivative_1_5.rst). Less room is left there for a
-  metal-only change than in release 1.4.
-- The fix stage ends clean after two rounds with a 5% repair margin. With
-  the post-route repair's 25% it did not converge in five (release-11).
-  A layout on which it ends with a miss left fails sign-off's electrical
-  or antenna check.
-- The derivative draws 3.48 mW more than release 1.4 by sign-off's
-  figure (55.20 against 51.72 mW), against an estimate of 1.1 mW: its
-  macros are enabled on twice the share of cycles, which sign-off's
-  weighting counts four times (runs/sram_power.rst). Counted once per
-  access the difference is 6.38 mW.
+- Its top's strip is as tall as release 1.4's over shorter partitions,
+  and the repair after routing works among wires that already fill the
+  strip under the FIFO macros (runs/derivative_1_5.rst,
+  runs/release_1_6.rst). Less room is left there for a metal-only change
+  than in release 1.4.
+- The fix stage after the repair mends what the repair's last round left
+  over a limit, with a 5% repair margin and `test_mode`'s case analysis
+  lifted. In release-21 it found nothing to mend at the derivative's
+  top. A layout on which it ends with a miss left fails sign-off's
+  electrical or antenna check.
+- The partition clocks its MAC output registers 0.15 ns late, for their
+  gate's enable from `mac<k>_ready` (doc/plan.rst, section The 1K
+  derivative), so its MAC outputs keep +0.694 ns of setup slack in flat
+  timing against release 1.4's +1.114 ns.
+- The derivative draws 0.89 mW more than release 1.4 by sign-off's
+  figure (54.79 against 53.90 mW), against an estimate of 1.1 mW.
+  Counted once per access the difference is 3.78 mW, because its macros
+  are enabled on twice the share of cycles, which sign-off's weighting
+  counts four times (runs/sram_power.rst).
 - Each SRAM's clock lead rests on a tap of the tree's inverted upper
   levels about 0.9 mm from the pins, with a driver beside the tap and a
   buffer beside the pins. A tree built differently could offer no such
@@ -339,11 +338,11 @@ Release 1.4:
 - The top's own mean `clk` arrival is held to release 1.3's by aiming
   the gated groups, not by the tree: the tree builder's own mean moved by
   up to 0.17 ns between close builds (runs/clock_balance_1_4.rst), and in
-  release-19 the late gated groups held it out of bounds at the typical
+  release-21 the late gated groups held it out of bounds at the typical
   and fast corners (above).
 - `ring_clk` is not balanced to a hand-off figure, and no check bounds
-  its mean register arrival (0.723 ns at the slow corner in release-10,
-  0.584 ns in release 1.3).
+  its mean register arrival (0.613 ns at the slow corner in release-21,
+  0.723 ns in release-10, 0.584 ns in release 1.3).
 - The balance moves gates onto other nets of the top's tree after
   routing. Each move changes the clock net of a gated group, which is
   proved by sign-off's equivalence and timed by sign-off, but has no test
@@ -362,8 +361,8 @@ Release 1.4:
 - The sign-off compares some of the partition's points with the RTL by
   random simulation rather than a proof (3 of the partition's 2,399 registers in release-10, bits of the answer register `u_regs.reg_rdata`).
 - The partition's worst hold slack at its own sign-off is +0.034 ns, and
-  the top's +0.066 ns (release-19). The derivative's partition keeps
-  +0.044 ns of setup.
+  the top's +0.066 ns (release-21). The derivative's partition keeps
+  +0.110 ns of setup and +0.048 ns of hold.
 
 ## Hand-off
 
@@ -389,11 +388,11 @@ budgets and `doc/bus_plan.rst` the bus plan.
 The tables in the budgets and the bus plan are generated from the final
 layouts and the flat timing. `make signoff` fills copies of both
 documents in `build/docs/` and leaves `doc/` as it is. After a run whose
-figures are to be kept, `make docs-update RUN_NAME=release-10` generates
+figures are to be kept, `make docs-update RUN_NAME=release-19` generates
 them again from that build and writes them into `doc/` with the run's
 name in each. Without a name it stops and writes nothing. The committed
-documents carry release-10's figures: release 1.6 is not signed off, and
-its hand-off views were not built.
+documents carry release-19's figures of release 1.4's product, whose
+layouts release-21 rebuilt unchanged.
 
 ## Documents
 
