@@ -24,8 +24,8 @@ in the partition that both products share, so every level was laid out
 again. One `make -j2 signoff` of commit 849c8c0 from a clean clone and an
 empty build folder (run release-21) gave SIGNOFF PASS at all four
 levels, `rudp_channel`, `rudp_sender`, `rudp_channel_1k` and
-`rudp_sender_1k`, and every project check passed but one, which keeps
-the release from being signed off (signoff/pending, runs/release_1_6.rst):
+`rudp_sender_1k`. Every project check passed but two, which keep the
+release from being signed off (signoff/pending, runs/release_1_6.rst):
 
 - The clock balance between the levels. At release 1.4's top all `clk`
   registers spread over 0.468 ns at the slow corner against 0.40 ns, and
@@ -33,10 +33,13 @@ the release from being signed off (signoff/pending, runs/release_1_6.rst):
   the typical and fast corners against 0.05 ns. The derivative's registers
   spread over 0.528 ns, and its partitions sit 0.130 to 0.169 ns ahead of its
   top's mean at the slow corner against 0.10 ns.
+- The workload power with each SRAM access counted once (`make
+  macro-power`), which stands in for sign-off's power check where that
+  check miscounts the SRAMs (a `tool:` row, see Open items): neither
+  product meets its power goal by that count.
 
-Counted once per SRAM access, neither product meets its power goal (a
-`tool:` row, see Open items). `make handoff` built and read back every
-view of both products from the same build.
+`make handoff` built and read back every view of both products from the
+same build.
 
 Release 1.5 (run release-13) stays the last release signed off at every
 level with every project check; its figures are in runs/release_1_5.rst.
