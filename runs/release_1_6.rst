@@ -437,7 +437,8 @@ drives the pin. On release-20's derivative partition with sign-off's
 parasitics at the slow corner the mean register latency is 1.310 ns with
 the SDC's driver and 1.201 ns behind a ``sg13g2_buf_16`` or an ideal
 edge, so the balance places the partitions up to 0.1 ns early. The
-balance's own figures put them 0.024 to 0.048 ns early in its last round.
+balance's own figures put them 0.024 to 0.043 ns early in its last round,
+where a ``sg13g2_buf_16`` drives three of the four pins.
 This was not changed in release 1.6.
 
 ``make macro-power`` gives 8.93 and 69.74 mW for release 1.4's levels and

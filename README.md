@@ -221,8 +221,8 @@ fails on it; this was not run again here.
   partitions' offset has a cause of its own: the top's balance takes
   each partition's latency from its timing view, which is measured with
   the SDC's `sg13g2_buf_4` on the clock port and reads the derivative's
-  partition 0.109 ns slower than behind the balance buffer that drives
-  it in the layout. Neither was changed in release 1.6.
+  partition 0.109 ns slower than behind the `sg13g2_buf_16` that drives
+  three of its four instances in the layout. Neither was changed in release 1.6.
 - Power counted once per SRAM access (`macro-power`, a `tool:` row).
   Sign-off's power check weights an SRAM state such as a write by the
   product of its pins' duty cycles, and the SRAM wrapper ties each port's
