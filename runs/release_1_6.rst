@@ -409,13 +409,12 @@ The derivative top's two failures were the pending rows themselves::
   pending/* nothing fails under the pending row rudp_sender_1k:electrical: remove the row
 
 So its electrical and routing checks passed. Release-19's Metal1
-spacing violation had been a finding of the router's checker alone. Run
-on release-19's routed nets in sign-off's way, that checker reported it
-as a spacing violation on gcells of 5.285 and 6.571 um and as a width
-violation of a 0.03 um patch on gcells of 4.142 um. The router's own
-check reported nothing there, and the merged Metal1 shapes of the
-checked GDS kept 0.16 um width and 0.18 um space. The new layout has no
-such patch. ``make signoff`` stopped
+spacing violation had been a finding of sign-off's routing check alone.
+That check's own tiles reported it as a spacing violation on gcells of
+5.285 and 6.571 um and as a width violation of a 0.03 um patch on
+gcells of 4.142 um. The router's own check reported nothing there, and
+the merged Metal1 shapes of the checked GDS kept 0.16 um width and
+0.18 um space. The new layout has no such finding. ``make signoff`` stopped
 there, and the project's checks ran by hand on the same build with
 ``make -k FLAT_THREADS=2 checks assertions macro-power``. Release 1.4's
 gave release-19's figures. Every check of the derivative passed but its
