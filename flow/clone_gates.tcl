@@ -29,14 +29,6 @@ proc cluster_centre {sinks} {
   return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
-# Half the perimeter of the box around a gate's registers, in um
-proc sink_spread {sinks} {
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}
-}
-
 # Enable slack of each gate on the placement estimate
 estimate_parasitics -placement
 proc enable_slack {gate} {
@@ -72,12 +64,11 @@ foreach entry [lsort -index 0 $gates] {
     continue
   }
   set slack [enable_slack $gate]
-  set spread [sink_spread $sinks]
-  if {$slack >= $gate_clone_slack && ($gate_clone_spread eq "" || $spread <= $gate_clone_spread)} {
+  if {$slack >= $gate_clone_slack} {
     incr kept
     continue
   }
-  puts [format "clock gates: %s cloned, %d registers over %.0f um, enable slack %.3f ns" [$gate getName] [llength $sinks] $spread $slack]
+  puts [format "clock gates: %s cloned, %d registers, enable slack %.3f ns" [$gate getName] [llength $sinks] $slack]
 
   # The gate keeps the cluster nearest to it and moves to its centre
   set leaves [expr {([llength $sinks] + $gate_cluster_size - 1) / $gate_cluster_size}]
@@ -126,5 +117,5 @@ foreach entry [lsort -index 0 $gates] {
     incr clones
   }
 }
-puts "clock gates: $gates_before before cloning, $kept kept whole with enable slack to spare and registers close together,\
+puts "clock gates: $gates_before before cloning, $kept kept whole with enable slack to spare,\
   $clones clones added, [expr {$gates_before + $clones}] after"

@@ -72,30 +72,6 @@ proc sram_cells {} {
   return $cells
 }
 
-# Routing layers and the global router's capacity: the layer adjustments,
-# and at a top no signal wire on the partition cover layer over a
-# partition. The database keeps neither, so every session that routes sets
-# them, or a repair stage's incremental route counts every track as free.
-proc set_routing_capacity {} {
-  global min_layer max_layer layer_adjustments
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set_routing_layers -signal $min_layer-$max_layer
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  # A signal on TopMetal2 over a partition couples into the partition's
-  # own TopMetal1 wires, which neither level's extraction sees, and makes
-  # one instance's surroundings differ from the other three
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [is_sram_master [$master getName]]} continue
-    set box [$inst getBBox]
-    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
-    set_global_routing_region_adjustment $area -layer $::partition_cover_layer -adjustment 1.0
-  }
-}
-
 # Hardened blocks have one timing view per corner, named NAME.CORNER.lib
 proc read_timing {corner} {
   global corner_libs
@@ -246,35 +222,19 @@ proc buffer_delay {buffer} {
 # the pin goes back on the tree's net. Returns their count and delay. The
 # nets whose wires change are kept for rerouting.
 proc remove_balance_buffers {inst term_name} {
-  global diode_cell
   set removed 0
   set delay 0.0
   while 1 {
     set net [[$inst findITerm $term_name] getNet]
     set driver [net_driver $net]
     if {$driver eq "" || ![string match clock_balance_* [$driver getName]]} break
-    # The antenna diode beside a partition's pin shares the net, and goes
-    # with the pin to the net before the buffer
-    set diodes {}
-    set others 0
-    foreach term [$net getITerms] {
-      set load [$term getInst]
-      if {$load eq $driver || $load eq $inst} continue
-      if {[[$load getMaster] getName] eq $diode_cell} {
-        lappend diodes $term
-      } else {
-        incr others
-      }
-    }
-    if {$others} break
+    if {[llength [$net getITerms]] != 2} break
     set delay [expr {$delay + [buffer_delay $driver]}]
     set input_net [[$driver findITerm A] getNet]
     [$inst findITerm $term_name] disconnect
-    foreach term $diodes { $term disconnect }
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     [$inst findITerm $term_name] connect $input_net
-    foreach term $diodes { $term connect $input_net }
     dict set ::balance_touched [$input_net getName] 1
     incr removed
   }
@@ -288,23 +248,12 @@ proc remove_balance_buffers {inst term_name} {
 # delay is what counts, because a net whose pins changed has lost its
 # extracted wire until the next extraction.
 proc delay_clock_pin {inst term_name name early} {
-  global clock_balance_buffers clock_balance_limit clock_balance_tolerance diode_cell
+  global clock_balance_buffers clock_balance_limit clock_balance_tolerance
   set count 0
   set sizes {}
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   while {$count < $clock_balance_limit && $early > $clock_balance_tolerance} {
-    # The pin takes its antenna diode, within 20 um of it, to the new net
-    set loads [list [get_pins [$inst getName]/$term_name]]
-    set box [[$inst findITerm $term_name] getBBox]
-    foreach term [[[$inst findITerm $term_name] getNet] getITerms] {
-      set diode [$term getInst]
-      if {[[$diode getMaster] getName] ne $diode_cell} continue
-      lassign [$diode getLocation] x y
-      if {abs($x - [$box xMin]) < 20 * $dbu && abs($y - [$box yMin]) < 20 * $dbu} {
-        lappend loads [get_pins [$diode getName]/A]
-      }
-    }
-    insert_buffer -load_pins $loads -buffer_cell [lindex $clock_balance_buffers 0] \
+    set pin [get_pins [$inst getName]/$term_name]
+    insert_buffer -load_pins $pin -buffer_cell [lindex $clock_balance_buffers 0] \
       -buffer_name clock_balance_${name}_$count -net_name clock_balance_${name}_${count}_net
     # The names given get a number appended, so the buffer is found as the pin's new driver
     set net [[$inst findITerm $term_name] getNet]
@@ -322,11 +271,10 @@ proc delay_clock_pin {inst term_name name early} {
     lassign $best master after
     if {abs($after) >= abs($early)} {
       set input_net [[$buffer findITerm A] getNet]
-      set moved [lsearch -all -inline -not [lmap term [$net getITerms] {expr {[$term getInst] eq $buffer ? "" : $term}}] {}]
-      foreach term $moved { $term disconnect }
+      [$inst findITerm $term_name] disconnect
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
-      foreach term $moved { $term connect $input_net }
+      [$inst findITerm $term_name] connect $input_net
       break
     }
     $buffer swapMaster [[ord::get_db] findMaster $master]
@@ -381,25 +329,21 @@ proc balance_block_clocks {stage} {
 }
 
 # True-phase nets of a clock's tree, reached from its port through buffers
-# and inverters alone, each with its driver's slow arrival and place
+# and inverters alone, each with its driver's slow arrival, place and loads
 proc clock_tree_taps {port} {
   set block [ord::get_db_block]
   set taps {}
-  set front [list [list [[$block findBTerm $port] getNet] 0]]
+  set front [list [[$block findBTerm $port] getNet]]
   while {[llength $front]} {
     set next {}
-    foreach entry $front {
-      lassign $entry net inversions
+    foreach net $front {
       foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
         set inst [$term getInst]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} continue
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
         set output [driven_net $inst]
         if {$output eq ""} continue
-        set phase [expr {$inversions + [string match sg13g2_inv_* $master]}]
-        lappend next [list $output $phase]
-        if {$phase % 2} continue
+        lappend next $output
         # A net into a macro or a balance buffer's net keeps the load that
         # its own balance counted
         if {[string match clock_balance_* [$inst getName]]} continue
@@ -410,7 +354,7 @@ proc clock_tree_taps {port} {
         if {$macro} continue
         set arrival [slow_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
         if {$arrival eq ""} continue
-        lappend taps [list $output $arrival {*}[$inst getLocation]]
+        lappend taps [list $output $arrival {*}[$inst getLocation] [expr {[llength [$output getITerms]] - 1}]]
       }
     }
     set front $next
@@ -424,7 +368,7 @@ proc clock_tree_taps {port} {
 # estimated, and the next extraction measures it.
 proc balance_gate_clocks {stage} {
   global gate_balance_tolerance gate_balance_reach gate_balance_lead gate_balance_handoff gate_balance_ratio \
-    gate_balance_tap_loads clock_wire_delay cts_cluster_size clock_gate_cell clock_eco_slew
+    clock_wire_delay cts_cluster_size clock_gate_cell clock_eco_slew
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set ::balance_own [mean_clock_arrival clk func_slow]
@@ -439,15 +383,10 @@ proc balance_gate_clocks {stage} {
     set aim [expr {($slow_handed + $fast_handed - $own_fast + $::balance_own / $gate_balance_ratio) \
       / (1.0 + 1.0 / $gate_balance_ratio)}]
     # The ungated registers and the groups kept within tolerance leave the
-    # mean short of the groups' aim, by as much as the last pass left it.
-    # The correction stays within the tolerance, because groups that found
-    # no earlier tap would otherwise drive every other group further early
-    # with each pass (0.23 ns over three passes in run release-17).
+    # mean short of the groups' aim, by as much as the last pass left it
     set gated_aim $aim
     if {[info exists ::clock_gated_aim]} {
-      set correction [expr {$::clock_gated_aim - $::balance_own}]
-      set correction [expr {max(-$gate_balance_tolerance, min($gate_balance_tolerance, $correction))}]
-      set gated_aim [expr {$aim + $correction}]
+      set gated_aim [expr {$aim + $::clock_gated_aim - $::balance_own}]
     }
     puts [format "clock balance: the level's own mean is %.3f ns slow and %.3f ns fast, aimed at %.3f ns, the gated groups at %.3f ns" \
       $::balance_own $own_fast $aim $gated_aim]
@@ -456,7 +395,6 @@ proc balance_gate_clocks {stage} {
     set ::clock_aim $aim
   }
   set taps [clock_tree_taps clk]
-  set joined [dict create]
   set changes 0
   set lines {}
   foreach group [clock_gate_groups] {
@@ -486,11 +424,8 @@ proc balance_gate_clocks {stage} {
       lassign [$inst getLocation] x y
       set best ""
       foreach tap $taps {
-        lassign $tap net tap_arrival tap_x tap_y
+        lassign $tap net tap_arrival tap_x tap_y loads
         if {$net eq $clock_net || [llength [$net getITerms]] > $cts_cluster_size} continue
-        # Each new load slows every other load of its tap, so a tap takes
-        # few of them in one pass
-        if {[dict exists $joined $net] && [dict get $joined $net] >= $gate_balance_tap_loads} continue
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
         if {$distance > $gate_balance_reach} continue
         set estimate [expr {$tap_arrival + $distance * $clock_wire_delay}]
@@ -507,7 +442,6 @@ proc balance_gate_clocks {stage} {
         lassign $best estimate net distance
         [$inst findITerm CLK] disconnect
         [$inst findITerm CLK] connect $net
-        dict incr joined $net
         dict set ::balance_touched [$clock_net getName] 1
         dict set ::balance_touched [$net getName] 1
         incr changes
@@ -541,9 +475,9 @@ proc balance_gate_clocks {stage} {
       $name [llength $sinks] [expr {-$early}] $action]
   }
   puts [join $lines \n]
-
   return $changes
 }
+
 # Port that a net of the tree comes from through buffers and inverters alone
 proc tree_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {

@@ -230,21 +230,6 @@ set_sram_hold_margin
 estimate_parasitics -placement
 report_stage_timing 6_cts_tree
 
-# Gates whose registers the settings let late, each by its delay in ns at
-# the slow corner, through buffers in front of the gate's clock pin
-if {[info exists gate_clock_delays]} {
-  dict for {name delay} $gate_clock_delays {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "clock tree: no clock gate $name to delay" }
-    set before [slow_arrival [get_pins $name/CLK]]
-    lassign [delay_clock_pin $inst CLK 6_cts_[regsub -all {[^A-Za-z0-9]} $name _] $delay] left sizes
-    if {![llength $sizes]} { error "clock tree: no buffer brings $name closer to $delay ns later" }
-    estimate_parasitics -placement
-    puts [format "clock tree: gate %s clocked %.3f ns later through %s" $name \
-      [expr {[slow_arrival [get_pins $name/CLK]] - $before}] [join $sizes { }]]
-  }
-}
-
 # Slew, load and fanout, the scan enable's buffer tree among them
 repair_design {*}[tool_options repair_design]
 

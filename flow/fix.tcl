@@ -9,24 +9,12 @@
 
 source flow/common.tcl
 source flow/spare_access.tcl
-source flow/reroute.tcl
-source flow/clock_repair.tcl
 read_physical
 read_corner_libraries
 read_db $build/9_eco.odb
 read_timing_behind_tree
 set_dont_use $dont_use_cells
-
-# Both modes hold test_mode, and a held net's slew reads lower than
-# sign-off's (0.93 against 1.26 ns at the intake's clock gates of the
-# derivative's top, run release-19). This stage repairs no timing, so the
-# case is lifted and its tree is repaired like any other net.
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports $test_mode_port]
-}
 set block [ord::get_db_block]
-set_routing_capacity
 
 # Rounds of repair and routing, each on a new extraction, until none is
 # left or fix_rounds have passed. A net routed again through the crowded
@@ -52,32 +40,11 @@ for {set round 1} {$round <= $fix_limit + 1} {incr round} {
   }
   remove_fillers
   global_route -start_incremental
+  # A small margin, so that only nets near the limit change: with the
+  # post-route repair's own margins each round changed more cells, and
+  # their rerouted nets left new misses in every round
   if {$electrical_violations} {
-    # The repair leaves clock nets alone, and the last round of the repair
-    # stage routes its clock changes without another look: at the
-    # derivative's top three clock pins came out at 0.25 to 0.26 ns
-    # against the 0.23 ns limit (a trial of release 1.6). Their drivers
-    # grow here.
-    grow_clock_trees $clock_fix_slew
-    # A small margin, so that only nets near the limit change: with the
-    # post-route repair's own margins each round changed more cells, and
-    # their rerouted nets left new misses in every round
     repair_design -slew_margin $fix_margin -cap_margin $fix_margin {*}[tool_options repair_design]
-  }
-  # Nets of the pins over a limit, which are routed again below if the
-  # repair changed none of their cells
-  set missed [dict create]
-  foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $electrical] {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin]} {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-    } elseif {[$block findBTerm $name] ne "NULL"} {
-      set net [[$block findBTerm $name] getNet]
-    } else {
-      error "fix: no pin or port $name of the electrical report"
-    }
-    if {$net ne "NULL"} { dict set missed [$net getName] $net }
   }
   # Diodes alone: a bridge reroutes its net, and in the derivative's strip
   # the rerouted nets broke the rule elsewhere (8 nets became 16)
@@ -96,8 +63,6 @@ for {set round 1} {$round <= $fix_limit + 1} {incr round} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  foreach inst $::grown_fixed { $inst setPlacementStatus FIRM }
-  set ::grown_fixed {}
 
   # Nets of the changed cells routed again
   set touched [dict create]
@@ -118,15 +83,6 @@ for {set round 1} {$round <= $fix_limit + 1} {incr round} {
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
   }
-  # The repair prices wires by estimate, so a net over the limit only
-  # through its routed detour looks clean to it and stays as it is (a
-  # two-pin net in the derivative's strip, 1.07 ns against the 1.0 ns
-  # limit in run release-18). Its wire is routed again instead.
-  dict for {name net} $missed {
-    if {[$net getSigType] eq "CLOCK" || [dict exists $touched $name]} continue
-    dict set touched $name $net
-    lappend lines "round $round rerouted $name"
-  }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -137,7 +93,6 @@ for {set round 1} {$round <= $fix_limit + 1} {incr round} {
   spare_access_keep_out {}
   detailed_route -output_drc $build/reports/9_fix_drc.rpt -verbose 1
   spare_access_clear
-  reroute_violations $build/reports/9_fix_drc.rpt
   filler_placement $fill_cells
   global_connect
   check_placement

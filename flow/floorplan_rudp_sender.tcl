@@ -101,7 +101,7 @@ puts [format "floorplan: die %.2f x %.2f um (%.0f um2, %.2f:1), partitions %.2f 
 set master [[lindex $fifo_macros 0] getMaster]
 set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
-set fifo_y [expr {$core_top - $fifo_north_halo - $macro_height}]
+set fifo_y [expr {$core_top - $macro_halo - $macro_height}]
 if {$fifo_site eq "corner"} {
   set x [expr {$margin_x + $macro_halo}]
   foreach inst $fifo_macros {

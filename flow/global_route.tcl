@@ -58,7 +58,22 @@ if {$diodes} {
   puts "antennas: $diodes diodes at the pins of hardened blocks"
 }
 
-set_routing_capacity
+set_routing_layers -signal $min_layer-$max_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The top's signal wires stay off the partitions. TopMetal2 over a
+# partition belongs to the top, but a signal there couples into the
+# partition's own TopMetal1 wires, which neither level's extraction sees,
+# and makes one instance's surroundings differ from the other three.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [is_sram_master [$master getName]]} continue
+  set box [$inst getBBox]
+  set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  set_global_routing_region_adjustment $area -layer $partition_cover_layer -adjustment 1.0
+}
 global_route -congestion_report_file $build/reports/7_grt_congestion.rpt -verbose
 
 # Antennas, then the routes of the nets that gained diodes

@@ -106,8 +106,8 @@ $(call pnr_stage,$(1),5_place,flow/place.tcl,build/$(1)/4_pdn.odb flow/scan_stit
 $(call pnr_stage,$(1),6_cts,flow/cts.tcl,build/$(1)/5_place.odb $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LATENCY_$(1)))
 $(call pnr_stage,$(1),7_grt,flow/global_route.tcl,build/$(1)/6_cts.odb $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),8_route,flow/detail_route.tcl,build/$(1)/7_grt.odb flow/spare_access.tcl $$(BLOCK_VIEWS_$(1)))
-$(call pnr_stage,$(1),9_eco,flow/eco.tcl,build/$(1)/8_route.odb flow/spare_access.tcl flow/reroute.tcl flow/clock_repair.tcl $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LATENCY_$(1)))
-$(call pnr_stage,$(1),9_fix,flow/fix.tcl,build/$(1)/9_eco.odb flow/spare_access.tcl flow/reroute.tcl flow/clock_repair.tcl $$(BLOCK_VIEWS_$(1)))
+$(call pnr_stage,$(1),9_eco,flow/eco.tcl,build/$(1)/8_route.odb flow/spare_access.tcl $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LATENCY_$(1)))
+$(call pnr_stage,$(1),9_fix,flow/fix.tcl,build/$(1)/9_eco.odb flow/spare_access.tcl $$(BLOCK_VIEWS_$(1)))
 $(call pnr_stage,$(1),final,flow/final.tcl,build/$(1)/9_fix.odb $$(BLOCK_VIEWS_$(1)),build/$(1)/final.v build/$(1)/final.spef)
 
 floorplan-$(1): build/$(1)/2_floorplan.odb

@@ -270,12 +270,9 @@ def classify_ack(words, ack_port=DEFAULT_ACK_PORT):
 
 @dataclass
 class Window:
-    """Window of one channel once every read has ended.
-
-    session is None from a core reset until software writes SESSION.
-    """
+    """Window of one channel once every read has ended."""
     slots: int = WINDOW_SLOTS
-    session: int = None
+    session: int = 0
     base: int = 0
     next: int = 0
     acknowledged: set = field(default_factory=set)
@@ -291,7 +288,7 @@ class Window:
     def apply(self, session, cum, aligned_bitmap):
         """Apply one dispatched acknowledgment; returns the credits returned."""
         span = (self.next - self.base) & MASK32
-        if self.session is None or session != self.session or (cum - self.base + 1) & MASK32 > span:
+        if session != self.session or (cum - self.base + 1) & MASK32 > span:
             self.dropped += 1
             return None
         self.applied += 1

@@ -100,14 +100,6 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(window.apply(1, 9, 0), 0)
         self.assertEqual(window.apply(1, 13, 0), 4)
 
-    def test_no_session_after_reset(self):
-        window = model.Window()
-        window.add(6)
-        self.assertIsNone(window.apply(0, 0xFFFFFFFF, model.align_bitmap(0xFFFFFFFF, 0x003E)))
-        self.assertEqual(window.dropped, 1)
-        window.session = 0x9A
-        self.assertEqual(window.apply(0x9A, 5, 0), 6)
-
     def test_alignment(self):
         self.assertEqual(model.align_bitmap(14, 0x0001), 1 << 15)
         self.assertEqual(model.align_bitmap(15, 0x0003), 0x0003)

@@ -115,7 +115,6 @@ module rudp_channel
   // Registers
   logic        enable;
   logic [7:0]  session;
-  logic        session_set;
   logic [47:0] dst_mac;
   logic [47:0] src_mac;
   logic [31:0] src_ip;
@@ -158,7 +157,6 @@ module rudp_channel
     .channel_idle    (segmenter_idle && window_empty),
     .enable          (enable),
     .session         (session),
-    .session_set     (session_set),
     .dst_mac         (dst_mac),
     .src_mac         (src_mac),
     .src_ip          (src_ip),
@@ -273,7 +271,6 @@ module rudp_channel
     .ack_cum         (ack_cum_q),
     .ack_bitmap      (ack_bitmap_q),
     .session         (session),
-    .session_set     (session_set),
     .timeout_buckets (timeout_buckets),
     .timeout_tick    (timeout_tick),
     .start_load      (start_load),

@@ -19,7 +19,6 @@ module rudp_channel_regs (
   input  logic        channel_idle,
   output logic        enable,
   output logic [7:0]  session,
-  output logic        session_set,
   output logic [47:0] dst_mac,
   output logic [47:0] src_mac,
   output logic [31:0] src_ip,
@@ -76,16 +75,6 @@ module rudp_channel_regs (
     .write_data (reg_wdata[7:0]),
     .value      (session)
   );
-
-  // Until SESSION is written after a reset, the reset value is no session
-  // of this run, so the window drops every acknowledgment.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      session_set <= 1'b0;
-    end else if (write_access && reg_addr == SESSION) begin
-      session_set <= 1'b1;
-    end
-  end
 
   rudp_channel_register #(.WIDTH(16)) u_dst_mac_hi (
     .clk        (clk),

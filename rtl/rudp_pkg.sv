@@ -27,8 +27,9 @@ package rudp_pkg;
   // Datagram layout on the MAC stream
   localparam int HEADER_WORDS = 13;
 
-  // Revision in metal, read in CONFIG[15:8]. Every change seen at the ports
-  // takes the next number that no release has used, in metal or base layers.
-  localparam logic [7:0] REVISION = 8'd2;
+  // Metal revision, read in CONFIG[15:8]; every metal-only change raises it.
+  // Release 1.3 keeps 1, the behaviour of release 1.2.1, whose change is now
+  // in the RTL; numbers are given out once across both bases
+  localparam logic [7:0] REVISION = 8'd1;
 
 endpackage

@@ -18,7 +18,6 @@ module rudp_window
   input  logic [31:0]             ack_cum,
   input  logic [WINDOW_SLOTS-1:0] ack_bitmap,
   input  logic [7:0]              session,
-  input  logic                    session_set,
   input  logic [4:0]              timeout_buckets,
   input  logic [15:0]             timeout_tick,
   input  logic                    start_load,
@@ -132,7 +131,7 @@ module rudp_window
   assign cum_after_freed = |(cum_slots & after_freed);
   assign cum_occupied = |(cum_slots & occupied);
   assign in_range = (same_block && (cum_at_freed || (cum_after_freed && cum_occupied))) || (next_block && !cum_after_freed && cum_occupied);
-  assign apply = ack_valid && session_set && ack_session == session && in_range;
+  assign apply = ack_valid && ack_session == session && in_range;
   assign ack_applied = apply;
   assign ack_dropped = ack_valid && !apply;
 

@@ -49,9 +49,6 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_output GCLK
 set gate_cluster_size 8
 set gate_clone_slack 1.5
-# A gate whose registers spread over more than gate_clone_spread (half the
-# perimeter of their box, in um) is cloned whatever its slack. Empty: none.
-set gate_clone_spread {}
 # The MAC output gate takes its enable from mac_ready, which arrives 1.5 ns
 # before the edge. Each clone would be one more load on that net, so the
 # gate drives its 33 registers alone as the RTL intends.
@@ -145,8 +142,6 @@ set clock_eco_slew 0.19
 # A clock load still over this after the driver's largest size gets a
 # repeater halfway along its wire, under the 0.23 ns clock path limit
 set clock_repeat_slew 0.21
-# The fix stage grows clock drivers whose loads are over this
-set clock_fix_slew 0.21
 
 # The partition's gated groups stay as the tree builds them
 set gate_balance 0

@@ -32,14 +32,3 @@ set sram_pin_buffer sg13g2_buf_8
 # lead by up to 0.3 ns in the first trials, so the long wire and the pins
 # keep to the repair's own clock slew already at the tree
 set sram_pin_slew 0.19
-
-# The MAC output gate's subtree is built of buffers here, where release
-# 1.4's is of inverters, so the gate leads its registers by 0.53 ns at the
-# slow corner against 0.39 ns, and its enable from mac_ready missed setup
-# by 0.014 ns after the tree in run release-19. Its registers are let late
-# by 0.15 ns instead. They drive the MAC pins, whose paths have about
-# 1.4 ns in hand.
-set gate_clock_delays {u_builder.u_mac_buffer.u_output_gate.u_cell 0.15}
-set clock_balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
-set clock_balance_limit 2
-set clock_balance_tolerance 0.03

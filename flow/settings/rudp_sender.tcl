@@ -16,11 +16,6 @@ set south_rows 5
 set side_margin 20.0
 set macro_halo 5.0
 set fifo_gap 20.0
-# The FIFO macros stand against the core's north edge, since the die's edge
-# margin above them keeps cells away as a halo would. The strip under them,
-# which the intake and every net to u_channel0's north pins cross, gains
-# the 5 um.
-set fifo_north_halo 0.0
 set fifo_side_width 300.0
 set ack_side_width 300.0
 set ring_box_width 400.0
@@ -72,13 +67,6 @@ set topmetal2_pitch 60.0
 # Placement
 set port_buffer_cell sg13g2_buf_4
 set place_density 0.50
-# The strip under the FIFO macros holds the intake and every net to
-# u_channel0's north pins. Placed for timing alone, release 1.6's first
-# layout left global routing 12,909 tracks over the adjusted capacity,
-# 147% at the tightest spot there, and the repair after routing could not
-# route its changes. The placer weighs routing too, as at the derivative's
-# top.
-set place_routability 1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_dlygate*}
 
 # A clock gate whose enable has under gate_clone_slack of setup slack after
@@ -92,13 +80,6 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_output GCLK
 set gate_cluster_size 8
 set gate_clone_slack 1.5
-# The intake's queue entries, capture and write registers follow the FIFO
-# macros' data pins over 1.2 mm of the strip. Behind one gate each, their
-# subtrees took 0.68 to 0.75 ns after the gate, and 13 such groups stayed
-# 0.3 to 0.69 ns behind the top's own mean, with no earlier net of the tree
-# near their gates (run release-17). A gate whose registers spread over
-# more than this is cloned whatever its slack.
-set gate_clone_spread 400.0
 set clock_gates_whole {}
 # Registers that synthesis leaves ungated, as patterns of their names
 # (u_unit.register*). They keep their enable multiplexer and the tree's
@@ -201,8 +182,6 @@ set clock_eco_slew 0.19
 # A clock load still over this after the driver's largest size gets a
 # repeater halfway along its wire, under the 0.23 ns clock path limit
 set clock_repeat_slew 0.21
-# The fix stage grows clock drivers whose loads are over this
-set clock_fix_slew 0.21
 # test_mode's tree to 0.6 ns there, against the 1.0 ns data limit. Its
 # long nets read up to 1.3 times higher at sign-off's slow corner than on
 # the flow's extraction (u_channel0/test_mode: 0.84 against 1.095 ns in
@@ -234,10 +213,6 @@ set gate_balance 1
 set gate_balance_tolerance 0.04
 set gate_balance_reach 250
 set gate_balance_lead 0.2
-# A tap takes at most this many moved gates in one pass. Six gates moved onto
-# one net of the tree with their wires made it 0.35 ns later for the gates
-# that stayed on it (a trial of release 1.6).
-set gate_balance_tap_loads 2
 # The gated groups, 1,504 of the top's 1,613 registers, aim at the top's
 # own mean of release 1.3 at the slow and fast corners, which the chip
 # balances to (and 1.459 ns at typical), within 0.05 ns. The tree as built

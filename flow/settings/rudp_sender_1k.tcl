@@ -15,10 +15,6 @@ set aspect_ratio 3.14
 # longest path missed by 0.75 ns there. The placer weighs routing too.
 set place_routability 1
 
-# The FIFO macros stand against the core's north edge, as at release 1.4's
-# top. Held a halo lower, 61 um of strip under them left the repair after
-# routing thousands of violations from its third round on (run release-17).
-
 # That placement spreads the intake queue's registers, so a queue entry's
 # gate drives a deep subtree, and delaying the gate to bring its mean up
 # took its latest registers 0.40 ns past the top's own mean (2.71 ns), and
