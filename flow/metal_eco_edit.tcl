@@ -26,6 +26,19 @@ foreach net [$block getNets] {
 set cells_before [dict create]
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
 
+proc cell_pins {inst} {
+  set pins {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    lappend pins [[$term getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
+set spare_pins_before [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $spare_pattern [$inst getName]]} { dict set spare_pins_before [$inst getName] [cell_pins $inst] }
+}
+
 # Queries for the change's scripts
 
 # Netlist names escape the brackets of RTL names, which the change's scripts
@@ -43,10 +56,12 @@ proc eco_instance {name} {
   return [lindex $found 0]
 }
 
-# A register by its RTL name, which synthesis extends with the kind of flop
+# A register by its RTL name, which synthesis extends with the kind of flop.
+# The tie cell of a flop without a reset takes the flop's name and a number.
 proc eco_register {name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
     set cell [plain_name [$inst getName]]
     if {$cell eq $name || [string first "$name\$" $cell] == 0} { lappend found $inst }
   }
@@ -85,7 +100,8 @@ proc is_tie_net {net} {
 # reached on Metal1 beside wires that stay, and gates of this kind did not
 # route (an input under a gated clock's trunk, an output under a signal), so
 # they are not taken. The cluster's own tie nets don't count, because they
-# are routed again once a pin leaves them. Counted once for the base.
+# are routed again once a pin leaves them, and nor does the pin's own net (a
+# spare flop's clock). Counted once for the base.
 proc covered_spares {} {
   global covered spare_pattern
   if {[info exists covered]} { return $covered }
@@ -97,7 +113,9 @@ proc covered_spares {} {
     foreach term [$inst getITerms] {
       if {!([$term isInputSignal] || [$term isOutputSignal])} continue
       set box [$term getBBox]
-      set pin [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set own ""
+      if {[$term getNet] ne "NULL"} { set own [[$term getNet] getName] }
+      set pin [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $own]
       dict lappend pins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $pin
     }
   }
@@ -124,10 +142,10 @@ proc covered_spares {} {
         for {set by [expr {$y1 / $bin - 1}]} {$by <= $y2 / $bin} {incr by} {
           if {![dict exists $pins "$bx $by"]} continue
           foreach pin [dict get $pins "$bx $by"] {
-            lassign $pin inst px1 py1 px2 py2
+            lassign $pin inst px1 py1 px2 py2 own
             if {$x2 <= $px1 || $x1 >= $px2 || $y2 <= $py1 || $y1 >= $py2} continue
             regexp $spare_pattern $inst -> cluster
-            if {[string match ${cluster}_tie_* $name]} continue
+            if {[string match ${cluster}_tie_* $name] || $name eq $own} continue
             dict set covered $inst $name
           }
         }
@@ -228,11 +246,16 @@ proc on_the_way {term} {
 }
 
 # A spare gate is free while every input is on a tie net and off the way of
-# its wiring, no output has a load and no other net's wire covers a pin
+# its wiring, no output has a load and no other net's wire covers a pin. The
+# spare flop's clock pin is on the clock tree from the base on.
 proc spare_is_free {inst} {
   if {[dict exists [covered_spares] [$inst getName]]} { return 0 }
   foreach term [$inst getITerms] {
     set net [$term getNet]
+    if {[[$term getMTerm] getSigType] eq "CLOCK" || [[$term getMTerm] getName] eq "CLK"} {
+      if {$net eq "NULL" || [is_tie_net $net]} { return 0 }
+      continue
+    }
     if {[$term isInputSignal]} {
       if {![is_tie_net $net] || [on_the_way $term]} { return 0 }
     } elseif {[$term isOutputSignal] && $net ne "NULL"} {
@@ -395,6 +418,33 @@ proc eco_move_loads {from to_inst} {
   return $to
 }
 
+# The cell that drives a net
+proc eco_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
+  }
+  error "eco: [$net getName] has no driving cell"
+}
+
+# Register outputs and ports that a net depends on through logic, as net
+# names. A cone deeper than the given number of cells adds the name "deep".
+proc eco_support {net depth} {
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] }
+  }
+  if {$driver eq "" || [[$driver getMaster] isSequential]} { return [list [$net getName]] }
+  if {$depth == 0} { return deep }
+  set sources {}
+  foreach term [$driver getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+    foreach source [eco_support [$term getNet] [expr {$depth - 1}]] {
+      if {$source ni $sources} { lappend sources $source }
+    }
+  }
+  return $sources
+}
+
 # A net whose pins stay as they are but whose wires are routed again
 proc eco_reroute {net} {
   global reroute
@@ -453,18 +503,19 @@ foreach name [dict keys $pins_before] {
   if {[$block findNet $name] eq "NULL"} { error "eco: the edit removed net $name" }
 }
 
-# A net that only lost pins keeps its wiring less the branches to those pins
-# (scripts/eco_def.py trim). Routed anew beside held wires, a spare tie net
-# broke the spacing to the supply rail at its tie cell's pin. Every other
-# changed net loses its wires here and is routed again.
+# A net of the base keeps its wiring less the branches to the pins that it
+# lost (scripts/eco_def.py trim), and the router joins its new pins to what
+# is left. Routed anew beside held wires, a spare tie net broke the spacing
+# to the supply rail at its tie cell's pin, and a reset net shorted its
+# driver's output to a held via on the driver's input net. New nets and
+# nets with ports are routed from nothing.
 set trimmed {}
 foreach net [dict values $touched] {
   set name [$net getName]
   if {[dict exists $pins_before $name] && [$net getWire] ne "NULL" && ![llength [$net getBTerms]]} {
     set before [dict get $pins_before $name]
     set now [net_pins $net]
-    set gained [lmap pin $now { if {$pin in $before} continue; set pin }]
-    if {![llength $gained] && [llength $now] >= 2} {
+    if {[llength $now] >= 2} {
       lappend trimmed $net [lmap pin $before { if {$pin in $now} continue; set pin }]
       continue
     }
@@ -507,6 +558,16 @@ close $file
 set file [open $build/reports/eco_edit.rpt w]
 puts $file [join $lines \n]
 close $file
+# Spare cells that the change took into use, for the checks that count
+# spare flops apart
+set used {}
+dict for {name pins} $spare_pins_before {
+  if {[cell_pins [$block findInst $name]] ne $pins} { lappend used $name }
+}
+set file [open $build/eco_used_spares.txt w]
+puts $file [join [lsort $used] \n]
+close $file
+
 set file [open $build/eco_touched_nets.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
