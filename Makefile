@@ -16,6 +16,7 @@ help:
 	@echo "         enable-tree-LEVEL scan-enable-slack-LEVEL (scan_en's tree and its slack at a level alone)"
 	@echo "         budgets bus-plan (into build/docs), docs-update RUN_NAME=NAME (into doc/)"
 	@echo "         macro-power (power with each SRAM access counted once, after signoff), sram-gds check-sram-gds"
-	@echo "         eco-src eco-cases synth-rudp_sender_eco eco-rudp_sender checks-eco (a metal-only change of the top, with its files in eco/)"
+	@echo "         eco eco-LEVEL synth-LEVEL_eco eco-src eco-cases checks-eco (the metal-only change of every level, with its files in eco/)"
+	@echo "         signoff-LEVEL_eco (one changed level), signoff-base (the base levels, outside make signoff)"
 
 FORCE:

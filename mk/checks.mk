@@ -76,6 +76,10 @@ endef
 # their lengths; level
 scan_netlists = $(foreach level,$(PARTITION_OF_$(1)) $(1),$(call checked_netlist,$(level)))
 scan_blocks = $(foreach partition,$(PARTITION_OF_$(1)),--block-report $(MODULE_$(partition))=build/$(partition)/logs/5_place.log)
+# Spare flops that a metal change took into use, where the checked folder
+# is a changed level's (mk/metal_eco.mk)
+scan_used_spares = $(if $(wildcard $(CHECK_BUILD_$(1))/eco_used_spares.txt),--used-spares $(CHECK_BUILD_$(1))/eco_used_spares.txt) \
+  $(foreach partition,$(PARTITION_OF_$(1)),$(if $(wildcard $(CHECK_BUILD_$(partition))/eco_used_spares.txt),--block-used-spares $(CHECK_BUILD_$(partition))/eco_used_spares.txt))
 
 # Top module, netlists, chain report, block reports, work folder, level
 # whose kit views are read
@@ -88,7 +92,7 @@ $(PYTHON) scripts/check_scan_shift.py prepare --top $(1) --netlist $(2) --chain-
 endef
 
 # Level, work folder
-scan_shift_level = $(call scan_shift,$(MODULE_$(1)),$(call scan_netlists,$(1)),build/$(1)/logs/5_place.log,$(call scan_blocks,$(1)),$(2),$(1))
+scan_shift_level = $(call scan_shift,$(MODULE_$(1)),$(call scan_netlists,$(1)),build/$(1)/logs/5_place.log,$(call scan_blocks,$(1)) $(call scan_used_spares,$(1)),$(2),$(1))
 
 define scan_rules
 .PHONY: scan-shift$(2) scan-shift-$(1)
@@ -444,6 +448,13 @@ checks-selftest:
 	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_enable_tied.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_enable_tied,rudp_sender),$(CHECKS)/selftest/scan_enable_tied.log,scan shift,chain 0 should pass the pattern after 3 shifts)
 	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_mixed_clocks.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_mixed_clocks,rudp_sender),$(CHECKS)/selftest/scan_mixed_clocks.log,scan shift,chain 0 mixes clocks)
 	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_spare_loose.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_spare_loose,rudp_sender),$(CHECKS)/selftest/scan_spare_loose.log,scan shift,spare flop spare_c00_flop_0 has SCE not tied low)
+	@{ $(call scan_shift,scan_case,$(CHECK_CASES)/scan_spare_used.v,$(CHECK_CASES)/scan_case_chains.txt,--used-spares $(CHECK_CASES)/scan_used_spares.txt,$(CHECKS)/selftest/scan_spare_used,rudp_sender); } \
+	  > $(CHECKS)/selftest/scan_spare_used.log 2>&1 || { cat $(CHECKS)/selftest/scan_spare_used.log; \
+	  echo "selftest: the scan shift check failed its case of a spare flop in use"; exit 1; }
+	@echo "selftest: scan shift passes its case of a spare flop in use"
+	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_spare_used.v,$(CHECK_CASES)/scan_case_chains.txt,,$(CHECKS)/selftest/scan_spare_unlisted,rudp_sender),$(CHECKS)/selftest/scan_spare_unlisted.log,scan shift,spare flop spare_c00_flop_0 has D$(comma) RESET_B not tied low)
+	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_spare_loose.v,$(CHECK_CASES)/scan_case_chains.txt,--used-spares $(CHECK_CASES)/scan_used_spares.txt,$(CHECKS)/selftest/scan_spare_used_loose,rudp_sender),$(CHECKS)/selftest/scan_spare_used_loose.log,scan shift,spare flop spare_c00_flop_0 has SCE not tied low)
+	@$(call expect_failure,$(call scan_shift,scan_case,$(CHECK_CASES)/scan_case.v,$(CHECK_CASES)/scan_case_chains.txt,--used-spares $(CHECK_CASES)/scan_used_missing.txt,$(CHECKS)/selftest/scan_spare_missing,rudp_sender),$(CHECKS)/selftest/scan_spare_missing.log,scan shift,spare flop spare_c01_flop_0$(comma) which the change uses$(comma) is not in the netlist)
 	@$(call expect_failure,$(call xcheck_run,rudp_sender,+define+XCHECK_DUT=xcheck_unreset_sender $(CHECK_CASES)/xcheck_unreset_sender.sv,$(CHECKS)/selftest/xcheck_unreset.sim.log),$(CHECKS)/selftest/xcheck_unreset.log,xcheck,mac1_valid unknown at)
 	@$(call flat_case,$(CHECK_CASES)/flat.sdc,$(CHECK_CASES)/flat_buses.tcl,$(CHECKS)/selftest/flat.rpt,$(CHECK_CASES)/flat_ports.tcl) \
 	  > $(CHECKS)/selftest/flat.log 2>&1 || { cat $(CHECKS)/selftest/flat.log; \

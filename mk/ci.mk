@@ -5,14 +5,18 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: ci-cases ci-place ci-equiv ci-early ci-floorplan ci-assertions
 
-ci-cases: check-cases model-test
+ci-cases: check-cases model-test eco-cases
 
-# Sources, bench, coverage and mutants of every level of both products
+# Sources, bench, coverage and mutants of every level of both products, on
+# the sources patched by the metal-only change, and the bench of the frozen
+# base sources
 define ci_function_rules
 .PHONY: ci-function-$(1)
-ci-function-$(1):
-	signoff run signoff/$(1).toml --only $$(SIGNOFF_FUNCTION) -j $$(SIGNOFF_JOBS) --out build/signoff/ci_$(1)
+ci-function-$(1): eco-src
+	signoff run signoff/$(1)_eco.toml --only $$(SIGNOFF_FUNCTION) -j $$(SIGNOFF_JOBS) --out build/signoff/ci_$(1)_eco
+	signoff run signoff/$(1).toml --only $$(SIGNOFF_BASE_FUNCTION) -j $$(SIGNOFF_JOBS) --out build/signoff/ci_$(1)
 endef
+SIGNOFF_BASE_FUNCTION := lock,design,bench
 $(foreach level,$(LEVELS),$(eval $(call ci_function_rules,$(level))))
 
 # Both products' partitions, placed and proved equal to their RTL

@@ -5,10 +5,9 @@
 
 HANDOFF := build/handoff
 HANDOFF_PRODUCTS := $(TOP_LEVELS)
-# Release 1.4's hand-off is the base release's top with its partition; a
-# metal-only change hands off its own top with HANDOFF_TOP=$(ECO_BUILD)
-HANDOFF_TOP ?= build/rudp_sender
-HANDOFF_BUILD_rudp_sender = $(HANDOFF_TOP)
+# The hand-off is the metal-only change of every level (mk/metal_eco.mk);
+# HANDOFF_BUILD_LEVEL=build/LEVEL hands off a base level instead
+$(foreach level,$(LEVELS),$(eval HANDOFF_BUILD_$(level) ?= build/$(level)_eco))
 HANDOFF_THREADS ?= 3
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
@@ -40,7 +39,8 @@ handoff_block = $(PARTITION_OF_$(1))
 handoff_build = $(or $(HANDOFF_BUILD_$(1)),build/$(1))
 handoff_logs = $(HANDOFF)/logs/$(1)
 handoff_top_views = $(call handoff_build,$(1))/views/$(MODULE_$(1))
-handoff_block_views = build/$(PARTITION_OF_$(1))/views/$(MODULE_$(PARTITION_OF_$(1)))
+handoff_block_build = $(call handoff_build,$(PARTITION_OF_$(1)))
+handoff_block_views = $(call handoff_block_build,$(1))/views/$(MODULE_$(PARTITION_OF_$(1)))
 handoff_block_files = $(call handoff_block_views,$(1)).lef $(foreach corner,$(CORNERS),$(call handoff_block_views,$(1)).$(corner).lib)
 
 # A product whose levels differ from their modules carries the levels' names
@@ -85,11 +85,11 @@ define handoff_files
   $(HANDOFF)/$(level).*.lib $(HANDOFF)/$(level).spef) $(HANDOFF)/$(1).v $(HANDOFF)/$(1).top.v $(HANDOFF)/$(1).*.sdc \
   $(HANDOFF)/MANIFEST.rst $(call handoff_logs,$(1))
 @mkdir -p $(call handoff_logs,$(1))
-@$(call handoff_copy,$(1),build/$(call handoff_block,$(1))/final.gds,$(HANDOFF)/$(call handoff_block,$(1)).gds)
-@$(call handoff_copy,$(1),build/$(call handoff_block,$(1))/final.spef,$(HANDOFF)/$(call handoff_block,$(1)).spef)
+@$(call handoff_copy,$(1),$(call handoff_block_build,$(1))/final.gds,$(HANDOFF)/$(call handoff_block,$(1)).gds)
+@$(call handoff_copy,$(1),$(call handoff_block_build,$(1))/final.spef,$(HANDOFF)/$(call handoff_block,$(1)).spef)
 @$(call handoff_copy,$(1),$(call handoff_build,$(1))/final.gds,$(HANDOFF)/$(1).gds)
 @$(call handoff_copy,$(1),$(call handoff_build,$(1))/final.spef,$(HANDOFF)/$(1).spef)
-@$(call handoff_copy,$(1),build/$(call handoff_block,$(1))/final.v,$(call handoff_logs,$(1))/$(call handoff_block,$(1)).v)
+@$(call handoff_copy,$(1),$(call handoff_block_build,$(1))/final.v,$(call handoff_logs,$(1))/$(call handoff_block,$(1)).v)
 @$(call handoff_copy,$(1),$(call handoff_build,$(1))/final.v,$(HANDOFF)/$(1).top.v)
 @{ echo "// $(1) with its partition $(call handoff_block,$(1)), joined by make handoff from the final netlists of both levels"; \
   cat $(call handoff_logs,$(1))/$(call handoff_block,$(1)).v $(HANDOFF)/$(1).top.v; } > $(HANDOFF)/$(1).v
@@ -126,7 +126,7 @@ define handoff_gds
   --flat $(call handoff_block,$(1))=$(HANDOFF_PARTITIONS) $(HANDOFF_FLAT_SRAMS_$(1)) > $(call handoff_logs,$(1))/gds_$(1).log 2>&1; \
   status=$$?; cat $(call handoff_logs,$(1))/gds_$(1).log; exit $$status
 @$(KLAYOUT_PYTHON) scripts/check_gds.py $(HANDOFF)/$(call handoff_block,$(1)).gds --top $(call handoff_block,$(1)) \
-  --def build/$(call handoff_block,$(1))/final.def --instances $(HANDOFF_SRAMS_$(call handoff_block,$(1))) \
+  --def $(call handoff_block_build,$(1))/final.def --instances $(HANDOFF_SRAMS_$(call handoff_block,$(1))) \
   > $(call handoff_logs,$(1))/gds_$(call handoff_block,$(1)).log 2>&1; \
   status=$$?; cat $(call handoff_logs,$(1))/gds_$(call handoff_block,$(1)).log; exit $$status
 endef
@@ -139,12 +139,16 @@ define handoff_lef
   --def $(call handoff_build,$(1))/final.def --netlist $(HANDOFF)/$(1).top.v > $(call handoff_logs,$(1))/lef_$(1).log 2>&1; \
   status=$$?; cat $(call handoff_logs,$(1))/lef_$(1).log; exit $$status
 @$(PYTHON) scripts/check_lef_view.py $(HANDOFF)/$(call handoff_block,$(1)).lef --macro $(call handoff_block,$(1)) \
-  --supply-layer TopMetal1 --def build/$(call handoff_block,$(1))/final.def \
+  --supply-layer TopMetal1 --def $(call handoff_block_build,$(1))/final.def \
   --netlist $(call handoff_logs,$(1))/$(call handoff_block,$(1)).v > $(call handoff_logs,$(1))/lef_$(call handoff_block,$(1)).log 2>&1; \
   status=$$?; cat $(call handoff_logs,$(1))/lef_$(call handoff_block,$(1)).log; exit $$status
 endef
 
 # Flat netlist: linked and annotated in the timer, scan shift in the simulator
+
+# Spare flops that the change took into use, at the top and in its partition
+handoff_used_spares = $(if $(wildcard $(call handoff_build,$(1))/eco_used_spares.txt),--used-spares $(call handoff_build,$(1))/eco_used_spares.txt) \
+  $(if $(wildcard $(call handoff_block_build,$(1))/eco_used_spares.txt),--block-used-spares $(call handoff_block_build,$(1))/eco_used_spares.txt)
 
 # Product
 define handoff_netlist
@@ -155,7 +159,7 @@ define handoff_netlist
   status=$$?; grep '^handoff netlist\|^FAIL' $(call handoff_logs,$(1))/netlist.log; \
   grep -q '^handoff netlist: PASS' $(call handoff_logs,$(1))/netlist.log && exit $$status; exit 1
 @mkdir -p $(call handoff_logs,$(1))/scan
-@{ $(call scan_shift,$(1),$(HANDOFF)/$(1).v,build/$(1)/logs/5_place.log,--block-report $(call handoff_block,$(1))=build/$(call handoff_block,$(1))/logs/5_place.log,$(call handoff_logs,$(1))/scan,$(1)); } \
+@{ $(call scan_shift,$(1),$(HANDOFF)/$(1).v,build/$(1)/logs/5_place.log,--block-report $(call handoff_block,$(1))=build/$(call handoff_block,$(1))/logs/5_place.log $(call handoff_used_spares,$(1)),$(call handoff_logs,$(1))/scan,$(1)); } \
   > $(call handoff_logs,$(1))/scan.log 2>&1; status=$$?; cat $(call handoff_logs,$(1))/scan.log; exit $$status
 endef
 
@@ -233,12 +237,6 @@ endef
 # Elsewhere the tables agree within 6 ps, and 20 ps is allowed for their
 # interpolation.
 HANDOFF_MODEL_GAPS := rst_n ring_rst_n scan_en
-# Release 1.4's top leaves in_data[59] on a port wire of 103 fF to the first
-# of its hold buffers (runs release-19 and release-20). The model lumps that
-# wire into the pin's capacitance, which slows the driver by 0.036 ns
-# against the netlist's RC, so the model's setup there reads 0.039 ns
-# tighter and its hold 0.013 ns looser.
-HANDOFF_MODEL_GAPS_rudp_sender := in_data[59]
 
 # Product
 define handoff_model
@@ -246,7 +244,7 @@ define handoff_model
 @$(foreach mode,func shift,$(foreach corner,slow fast, \
   cp $(call handoff_logs,$(1))/sdc/handoff_$(mode)_$(corner).txt $(call handoff_logs,$(1))/model/project_$(mode)_$(corner).txt && \
   $(call sdc_table,$(call handoff_logs,$(1))/$(1)_placed.v,$(1)_placed,$(call handoff_kit_lefs,$(1)) $(HANDOFF)/$(1).lef,$(call handoff_libs,$(1),$(corner)) $(HANDOFF)/$(1).$(corner).lib,,$(HANDOFF)/$(1).$(mode).sdc,$(call handoff_logs,$(1))/model/handoff_$(mode)_$(corner).txt) &&)) true
-@$(foreach mode,func shift,$(call sdc_verdict,$(1),$(mode),$(call handoff_logs,$(1))/model,$(call handoff_logs,$(1))/model_$(mode).log,--labels model netlist --allowed 0.020 --known $(HANDOFF_MODEL_GAPS) $(HANDOFF_MODEL_GAPS_$(1))) &&) true
+@$(foreach mode,func shift,$(call sdc_verdict,$(1),$(mode),$(call handoff_logs,$(1))/model,$(call handoff_logs,$(1))/model_$(mode).log,--labels model netlist --allowed 0.020 --known $(HANDOFF_MODEL_GAPS)) &&) true
 endef
 
 # Each renamed view against the signed-off file it was made from, with the
@@ -261,11 +259,11 @@ endef
 
 # Product
 define handoff_renamed
-@$(call renamed_check,$(1),$(call handoff_block,$(1)).gds,build/$(call handoff_block,$(1))/final.gds,--top $(call handoff_block,$(1)))
+@$(call renamed_check,$(1),$(call handoff_block,$(1)).gds,$(call handoff_block_build,$(1))/final.gds,--top $(call handoff_block,$(1)))
 @$(call renamed_check,$(1),$(1).gds,$(call handoff_build,$(1))/final.gds,--top $(1))
-@$(call renamed_check,$(1),$(1).v,build/$(call handoff_block,$(1))/final.v $(call handoff_build,$(1))/final.v,--header 1)
+@$(call renamed_check,$(1),$(1).v,$(call handoff_block_build,$(1))/final.v $(call handoff_build,$(1))/final.v,--header 1)
 @$(call renamed_check,$(1),$(1).top.v,$(call handoff_build,$(1))/final.v)
-@$(call renamed_check,$(1),$(call handoff_block,$(1)).spef,build/$(call handoff_block,$(1))/final.spef)
+@$(call renamed_check,$(1),$(call handoff_block,$(1)).spef,$(call handoff_block_build,$(1))/final.spef)
 @$(call renamed_check,$(1),$(1).spef,$(call handoff_build,$(1))/final.spef)
 @$(call renamed_check,$(1),$(call handoff_block,$(1)).lef,$(call handoff_block_views,$(1)).lef)
 @$(call renamed_check,$(1),$(1).lef,$(call handoff_top_views,$(1)).lef)
@@ -284,7 +282,7 @@ $(call handoff_view_rules,$(1))
 .PHONY: handoff-$(1) handoff-files-$(1) handoff-sdc-$(1) handoff-gds-$(1) handoff-lef-$(1) handoff-netlist-$(1) \
   handoff-views-$(1) handoff-constraints-$(1) handoff-model-$(1) handoff-renamed-$(1)
 
-handoff-files-$(1): build/$(call handoff_block,$(1))/final.odb build/$(call handoff_block,$(1))/final.gds \
+handoff-files-$(1): $(call handoff_block_build,$(1))/final.odb $(call handoff_block_build,$(1))/final.gds \
   $(call handoff_build,$(1))/final.odb $(call handoff_build,$(1))/final.gds \
   $(call handoff_top_views,$(1)).lef $(foreach corner,$(CORNERS),$(call handoff_top_views,$(1)).$(corner).lib) \
   $(call handoff_block_files,$(1))

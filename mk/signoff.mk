@@ -1,8 +1,10 @@
-# Whole sign-off: both levels to GDS, the sign-off command on each, then
-# the project's own checks on the top. One whole sign-off runs at a time.
-# A metal-only change of the top (mk/eco.mk) is signed off by
-# signoff-rudp_sender_eco, with a patch and an edit in eco/ and a
-# configuration of its own; none is in make signoff of a base release.
+# Whole sign-off. The product is the metal-only change on the base's routed
+# levels (mk/metal_eco.mk): every base level is built to GDS, then each
+# changed level, then the sign-off command runs on each changed level, each
+# top after its partition, and the project's own checks on the changed
+# levels. One whole sign-off runs at a time. The base levels have sign-off
+# targets of their own (signoff-rudp_channel and so on), outside make
+# signoff.
 
 SIGNOFF_RUN_JOBS ?= 12
 # --record writes the run's figures to runs/signoff.csv in place of
@@ -10,34 +12,31 @@ SIGNOFF_RUN_JOBS ?= 12
 # SIGNOFF_FLAGS_LEVEL gives it to one level alone
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-rudp_channel signoff-rudp_sender signoff-rudp_channel_1k signoff-rudp_sender_1k \
-  signoff-rudp_sender_eco checks-signoff
+.PHONY: signoff checks-signoff signoff-base
+signoff: $(addprefix signoff-,$(ECO_LEVELS)) checks-signoff
 
-# Both products: release 1.4's levels and the 1K derivative's, one level at
-# a time, each top after its partition. With make -j2 the derivative's
-# layout runs beside release 1.4's sign-off.
-signoff: signoff-rudp_channel signoff-rudp_sender signoff-rudp_channel_1k signoff-rudp_sender_1k checks-signoff
+# Level, level whose sign-off must come first, what it judges, and for a
+# top the check of its feed points against that layout
+define signoff_rules
+.PHONY: signoff-$(1)
+signoff-$(1): $(3) $(if $(2),signoff-$(2))
+	$(if $(4),$$(MAKE) --no-print-directory $(4))
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_RUN_JOBS) $$(SIGNOFF_FLAGS) $$(SIGNOFF_FLAGS_$(1))
+endef
+$(eval $(call signoff_rules,rudp_channel,,build/rudp_channel/final.gds))
+$(eval $(call signoff_rules,rudp_sender,rudp_channel,build/rudp_sender/final.gds,check-power-sources))
+$(eval $(call signoff_rules,rudp_channel_1k,rudp_sender,build/rudp_channel_1k/final.gds))
+$(eval $(call signoff_rules,rudp_sender_1k,rudp_channel_1k,build/rudp_sender_1k/final.gds,check-power-sources-1k))
+$(eval $(call signoff_rules,rudp_channel_eco,,eco-rudp_channel))
+$(eval $(call signoff_rules,rudp_sender_eco,rudp_channel_eco,eco-rudp_sender,CHECK_BUILD_rudp_sender=build/rudp_sender_eco check-power-sources))
+$(eval $(call signoff_rules,rudp_channel_1k_eco,rudp_sender_eco,eco-rudp_channel_1k))
+$(eval $(call signoff_rules,rudp_sender_1k_eco,rudp_channel_1k_eco,eco-rudp_sender_1k,CHECK_BUILD_rudp_sender_1k=build/rudp_sender_1k_eco check-power-sources-1k))
+signoff-base: signoff-rudp_sender_1k
 
-signoff-rudp_channel: layout-1_4
-	signoff run signoff/rudp_channel.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_rudp_channel)
-
-signoff-rudp_sender: layout-1_4 signoff-rudp_channel
-	$(MAKE) --no-print-directory check-power-sources
-	signoff run signoff/rudp_sender.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_rudp_sender)
-
-signoff-rudp_channel_1k: layout-1k signoff-rudp_sender
-	signoff run signoff/rudp_channel_1k.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_rudp_channel_1k)
-
-signoff-rudp_sender_1k: layout-1k signoff-rudp_channel_1k
-	$(MAKE) --no-print-directory check-power-sources-1k
-	signoff run signoff/rudp_sender_1k.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_rudp_sender_1k)
-
-signoff-rudp_sender_eco: eco-rudp_sender signoff-rudp_sender
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
-
-checks-signoff: signoff-rudp_sender_1k
-	$(MAKE) --no-print-directory checks checks-selftest assertions
-	$(MAKE) --no-print-directory budgets bus-plan power-report
+checks-signoff: signoff-rudp_sender_1k_eco
+	$(MAKE) --no-print-directory checks-eco
+	$(MAKE) --no-print-directory checks-selftest
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) budgets bus-plan power-report
 
 # Feed points of each top's straps, generated from its final DEF into the
 # file that its sign-off configuration includes: power-sources and
@@ -105,7 +104,7 @@ bus-plan:
 	@mkdir -p $(DOCS_BUILD)
 	@cp doc/bus_plan.rst $(DOCS_BUILD)/bus_plan.rst
 	python3 scripts/bus_plan.py --run "$(HANDOFF_RUN)" --def $(CHECK_BUILD_rudp_sender)/final.def \
-	  --block-lef build/rudp_channel/views/rudp_channel.lef --block-def build/rudp_channel/final.def \
+	  --block-lef $(CHECK_BUILD_rudp_channel)/views/rudp_channel.lef --block-def $(CHECK_BUILD_rudp_channel)/final.def \
 	  --rtl rtl/rudp_channel.sv --setup-report $(FLAT)/func_slow.rpt \
 	  --hold-report $(FLAT)/func_fast.rpt --doc $(DOCS_BUILD)/bus_plan.rst
 
@@ -158,10 +157,10 @@ budgets-selftest:
 # Workload power by class, unit and register group, from a level's sign-off
 # run and final netlist
 .PHONY: power-report power-report-selftest
-power-report: power-report-rudp_channel power-report-rudp_sender power-report-rudp_channel_1k power-report-rudp_sender_1k
-power-report-%:
+power-report: $(addprefix power-report-,$(LEVELS))
+$(foreach level,$(LEVELS),power-report-$(level)): power-report-%:
 	@mkdir -p build/reports
-	python3 scripts/power_report.py --signoff build/signoff/$* --netlist build/$*/final.v > build/reports/power_$*.rst
+	python3 scripts/power_report.py --signoff $(SIGNOFF_OUT_$*) --netlist $(CHECK_BUILD_$*)/final.v > build/reports/power_$*.rst
 	@cat build/reports/power_$*.rst
 
 # SRAM power with each access counted once, beside sign-off's figure, from
@@ -174,8 +173,8 @@ MACRO_POWER_LIBS = $(foreach master,$(PROJECT_SRAMS),$(SRAM_REF)/lib/$(master)_t
 MACRO_POWER_RUN = python3 scripts/macro_power.py --liberty $(MACRO_POWER_LIBS)
 # Level
 define macro_power_level
-$(MACRO_POWER_RUN) --level $(1) --def build/$(1)/final.def --activity build/signoff/$(1)/activity/activity.tcl \
-  --report build/signoff/$(1)/report.json --instances build/signoff/$(1)/power/instances.tsv \
+$(MACRO_POWER_RUN) --level $(1) --def $(CHECK_BUILD_$(1))/final.def --activity $(SIGNOFF_OUT_$(1))/activity/activity.tcl \
+  --report $(SIGNOFF_OUT_$(1))/report.json --instances $(SIGNOFF_OUT_$(1))/power/instances.tsv \
   --limits signoff/$(1).limits.toml --out build/reports/macro_power_$(1).json \
   $(if $(PARTITION_OF_$(1)),--block $(MODULE_$(PARTITION_OF_$(1))) 4 build/reports/macro_power_$(PARTITION_OF_$(1)).json)
 endef

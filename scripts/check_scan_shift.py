@@ -16,6 +16,7 @@ EXTRA_CYCLES = 256
 CHAIN_LINE = re.compile(r'^scan: chain (\d+) has (\d+) flops$')
 SPARE_FLOP = re.compile(r'(^|/)spare_c\d\d_flop_\d+$')
 HELD_PINS = ('D', 'SCD', 'SCE', 'RESET_B')
+SCAN_PINS = ('SCD', 'SCE')
 
 
 def chain_report(path):
@@ -159,19 +160,30 @@ def tied_low(design, net):
     return cell.functions.get(driver[1], '').strip() == '0'
 
 
-def spare_flops(design, faults):
+def spare_flops(design, faults, used=frozenset()):
     """Spare flops stand outside the chains by design, held in reset with
-    their data, scan input and scan enable tied low."""
+    their data, scan input and scan enable tied low. One that a metal change
+    took into use (its name, or a partition's instance of it, in used) is a
+    plain register there, with only its scan input and enable tied low. A
+    block's name in used starts with */ and holds in each of its instances."""
     spares = set()
+    taken = set()
     for name in scan_flops(design):
         if not SPARE_FLOP.search(name):
             continue
         pins = design.leaves[name][1]
-        loose = [pin for pin in HELD_PINS if not tied_low(design, pins.get(pin))]
+        held = HELD_PINS
+        if name in used or ('/' in name and '*/' + name.rsplit('/', 1)[-1] in used):
+            held = SCAN_PINS
+            taken.add(name)
+        loose = [pin for pin in held if not tied_low(design, pins.get(pin))]
         if loose:
             faults.append(f'spare flop {name} has {", ".join(loose)} not tied low')
         spares.add(name)
-    return spares
+    for name in sorted(used):
+        if not any(flop == name or (name.startswith('*/') and flop.endswith(name[1:])) for flop in taken):
+            faults.append(f'spare flop {name}, which the change uses, is not in the netlist')
+    return spares, taken
 
 
 def segments(flops):
@@ -250,14 +262,22 @@ def prepare(arguments):
         chain['expected'] = total
         chain['blocks'] = through
 
-    spares = spare_flops(design, faults)
+    used = set()
+    for paths, prefix in ((arguments.used_spares, ''), (arguments.block_used_spares, '*/')):
+        for path in paths:
+            with open(path) as handle:
+                used |= {prefix + line.strip() for line in handle if SPARE_FLOP.search(line.strip())}
+    spares, taken = spare_flops(design, faults, used)
     missing = [flop for flop in scan_flops(design) if flop not in on_chain and flop not in spares]
     if missing:
         faults.append(f'{len(missing)} scan flops are on no chain, e.g. {", ".join(missing[:3])}')
     if spares & on_chain:
         faults.append(f'spare flops on a chain: {", ".join(sorted(spares & on_chain)[:3])}')
-    if spares:
-        print(f'{len(spares)} spare flops stand outside the chains, held in reset with D, SCD and SCE tied low')
+    if spares - taken:
+        print(f'{len(spares - taken)} spare flops stand outside the chains, held in reset with D, SCD and SCE tied low')
+    if taken:
+        print(f'{len(taken)} spare flops that a metal change took into use stand outside the chains, '
+              f'with SCD and SCE tied low: {", ".join(sorted(taken)[:4])}')
 
     for chain in chains:
         print(f'chain {chain["index"]}: {chain["scan_in"]} to {chain["scan_out"]}, '
@@ -432,6 +452,10 @@ def main():
     setup.add_argument('--scan-enable', default='scan_en')
     setup.add_argument('--test-mode', default='test_mode')
     setup.add_argument('--seed', type=int, default=1)
+    setup.add_argument('--used-spares', nargs='*', default=[], metavar='FILE',
+                       help='spare cells that a metal change took into use, one name a line')
+    setup.add_argument('--block-used-spares', nargs='*', default=[], metavar='FILE',
+                       help="the same of the hardened blocks, whose names hold in every instance")
     setup.add_argument('--work', required=True)
     verdict = steps.add_parser('judge', help="compare the simulator's log with the patterns")
     verdict.add_argument('--work', required=True)
