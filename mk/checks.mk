@@ -398,6 +398,7 @@ checks: check-pins
 SPARE_ACCESS_CASES := tests/cases/spare_access
 
 spare_access = $(PYTHON) scripts/check_spare_access.py $(CHECK_BUILD_$(1))/final.def --level $(1) \
+  $(if $(wildcard $(CHECK_BUILD_$(1))/eco_used_spares.txt),--used $(CHECK_BUILD_$(1))/eco_used_spares.txt) \
   --settings flow/settings/$(1).tcl --lef $(call check_lefs,$(1)) $(call block_views,$(1),lef)
 
 define spare_access_rules
@@ -480,6 +481,10 @@ checks-selftest:
 	@$(call expect_failure,$(call spare_access_case,bad_covered),$(CHECKS)/selftest/spare_access_covered.log,spare access,COVERED spare pin spare_c00_nand2_0/B (spare_c00_tie_0_net) under Metal2 of u_logic.data)
 	@$(call expect_failure,$(call spare_access_case,bad_revision),$(CHECKS)/selftest/spare_access_revision.log,spare access,COVERED revision pin u_revision.g_bit\[0\].u_high/L_HI)
 	@$(call expect_failure,$(call spare_access_case,bad_obstruction),$(CHECKS)/selftest/spare_access_obstruction.log,spare access,OBSTRUCTION on Metal2 left in the layout)
+	@$(call spare_access_case,bad_covered) --used $(SPARE_ACCESS_CASES)/used_covered.txt > $(CHECKS)/selftest/spare_access_used.log 2>&1 \
+	  || { cat $(CHECKS)/selftest/spare_access_used.log; echo "selftest: the spare access check failed with the covered gate in use"; exit 1; }
+	@echo "selftest: spare access passes with the covered gate in use"
+	@$(call expect_failure,$(call spare_access_case,bad_covered) --used $(SPARE_ACCESS_CASES)/used_missing.txt,$(CHECKS)/selftest/spare_access_used_missing.log,spare access,spare cell spare_c09_nand2_0$(comma) which the change uses$(comma) is not in the layout)
 	@$(PYTHON) scripts/check_clock_slew.py --top flat_block --sdc case=$(CHECK_CASES)/clock_slew_loose.sdc \
 	  --netlist $(CHECK_CASES)/flat_block.v --liberty "slow=$(CHECK_LIBERTY_slow)" "fast=$(CHECK_LIBERTY_fast)" \
 	  --timer "$(CHECKS_TIMER)" --threads 2 --work $(CHECKS)/selftest/clock_slew_loose > $(CHECKS)/selftest/clock_slew_loose.log 2>&1 \

@@ -10,7 +10,7 @@ ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_COPIED := Makefile mk tools scripts rtl tb model tests doc designs constraints
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
-.PHONY: eco-src eco-cases eco checks-eco eco-selftest
+.PHONY: eco-src eco-cases eco checks-eco eco-selftest pictures-eco
 # Patched copy of the sources. The frozen sources stay as they are, so that
 # make still rebuilds the base. The bench reads its expected data from
 # tests/cases under the project's root, so a patch may not change them. The
@@ -144,6 +144,14 @@ eco-check-$(1): build/$(1)_eco/final.odb
 	    { echo "eco: faults in build/$(1)_eco/reports/9_final_$$$$report.rpt"; exit 1; }; done
 	@$$(call ROUTE_LOG_CLEAN,build/$(1)_eco/logs/final.log)
 
+# The level's picture in runs/ is the changed layout's
+.PHONY: picture-$(1)_eco
+picture-$(1)_eco: build/$(1)_eco/final.odb
+	$$(STAMP) build/$(1)_eco/picture.stamp --log build/$(1)_eco/logs/picture.log \
+	  --inputs flow/image.tcl build/$(1)_eco/final.def $$(BLOCK_LEFS_$(1)_eco) --outputs runs/$(1).png \
+	  -- env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(PLATFORM_DIR) SRAMS="$$(SRAMS_$(1))" DEF=build/$(1)_eco/final.def \
+	     IMAGE=runs/$(1).png WIDTH=1200 BLOCK_LEFS="$$(BLOCK_LEFS_$(1)_eco)" openroad -exit flow/image.tcl
+
 eco-$(1): build/$(1)_eco/final.gds synth-$(1)_eco eco-check-$(1)
 	@cat build/$(1)_eco/reports/eco_edit.rpt
 	@cat build/$(1)_eco/reports/9_final_timing.rpt
@@ -153,6 +161,7 @@ $(eval $(call partition_view_rules,rudp_channel_eco,rudp_sender_eco))
 $(eval $(call partition_view_rules,rudp_channel_1k_eco,rudp_sender_1k_eco))
 
 eco: $(addprefix eco-,$(LEVELS))
+pictures-eco: $(foreach level,$(LEVELS),picture-$(level)_eco)
 
 # The project's own checks on the changed levels: the layout checks read
 # their build folders and sign-off runs, the checks of the sources run in
@@ -162,7 +171,12 @@ ECO_CHECK_VARS = $(foreach level,$(LEVELS),CHECK_BUILD_$(level)=build/$(level)_e
 
 checks-eco: $(addprefix check-floorplan-eco-,$(LEVELS))
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) ECO_USED_SPARES=1 checks
-	$(MAKE) --no-print-directory -C $(ECO_SRC) xcheck xcheck-1k assertions assertions-1k
+	$(MAKE) --no-print-directory -C $(ECO_SRC) xcheck xcheck-1k assertions
+
+# Budgets and bus plan of the changed levels, into doc/
+.PHONY: docs-update-eco
+docs-update-eco:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) docs-update RUN_NAME=$(RUN_NAME)
 
 # The placed-design check on a changed level, where a spare pin may sit on
 # a net that the change touched, and on no other

@@ -294,21 +294,30 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True, help="the level's flow settings, for its revision unit")
     parser.add_argument("--level", default="", help="name printed with the result")
+    parser.add_argument("--used", help="spare cells that a metal change took into use, one name a line, "
+                        "which are no longer spares")
     args = parser.parse_args()
-    for path in [args.def_file, args.settings] + args.lef:
+    for path in [args.def_file, args.settings] + args.lef + ([args.used] if args.used else []):
         if not os.path.isfile(path):
             sys.exit(f"check_spare_access: {path} is missing")
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.strip() for line in handle if line.strip()}
     revision_unit = read_settings(args.settings).get("revision_unit", "")
 
     widths, lef_vias, masters = read_lefs(args.lef)
     components, nets, shapes, blockages = read_def(args.def_file, widths, lef_vias)
 
+    missing = sorted(used - set(components))
+    if missing:
+        sys.exit(f"check_spare_access: spare cell {missing[0]}, which the change uses, is not in the layout")
     pins = []
     cells = {"spare": 0, "tie": 0, "revision": 0}
     for name, component in components.items():
         spare = SPARE.match(name)
         revision = revision_unit and name.startswith(revision_unit + ".")
-        if not (spare or revision):
+        if not (spare or revision) or name in used:
             continue
         master = masters.get(component["master"])
         if master is None:
@@ -358,7 +367,8 @@ def main():
           f"({cells['spare']} spare, {cells['tie']} tie, {cells['revision']} revision), "
           f"{len(covered)} pins of {sum(len(names) for names in by_kind.values())} cells under other nets' {COVER_LAYER} "
           f"({len(by_kind['spare'])} spare, {len(by_kind['tie'])} tie, {len(by_kind['revision'])} revision), "
-          f"{len(blockages)} routing obstructions")
+          f"{len(blockages)} routing obstructions"
+          + (f", {len(used)} cells left out as in use by the change" if used else ""))
     sys.exit(1 if covered or blockages else 0)
 
 
