@@ -173,10 +173,14 @@ checks-eco: $(addprefix check-floorplan-eco-,$(LEVELS))
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) ECO_USED_SPARES=1 checks
 	$(MAKE) --no-print-directory -C $(ECO_SRC) xcheck xcheck-1k assertions
 
-# Budgets and bus plan of the changed levels, into doc/
-.PHONY: docs-update-eco
+# Budgets and bus plan of the changed levels, into doc/, and their power
+# with each SRAM access counted once
+.PHONY: docs-update-eco macro-power-eco
 docs-update-eco:
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) docs-update RUN_NAME=$(RUN_NAME)
+
+macro-power-eco:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) macro-power
 
 # The placed-design check on a changed level, where a spare pin may sit on
 # a net that the change touched, and on no other
