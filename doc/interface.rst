@@ -533,7 +533,7 @@ Release  REVISION Differences
 1.5      1        identical to 1.4 in behaviour: the 1K derivative
 1.6      2        a channel drops every acknowledgment until ``SESSION``
                   is written after a core reset (Core reset alone), in
-                  both products
+                  both products, in metal on release 1.5's base layers
 ======== ======== =========================================================
 
 Releases 1.0 and 1.1 have no REVISION field, and CONFIG bits 15:8 read 0

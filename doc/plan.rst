@@ -94,9 +94,7 @@ tree builder balances a partition's pin by the latest path in the view
 instead, which is longer, so left alone the partitions' registers come
 in early. The top's clock tree stage therefore puts buffers in
 front of each partition's clock pin, and the repair stage after routing
-takes them out and builds the chain again on the extracted layout. The
-antenna diode that global routing puts beside the partition's pin shares
-the chain's last net and moves with the pin. Each
+takes them out and builds the chain again on the extracted layout. Each
 buffer takes the size of ``sg13g2_buf_4``, ``_8`` or ``_16`` that brings
 the partition's mean closest to the top's own mean at the slow corner,
 and the chain stops once the two agree within 0.04 ns. Arrivals count
@@ -116,22 +114,15 @@ routing too, ahead of the partitions. A group behind a clock gate whose
 mean is more than 0.04 ns late moves its gate to another net of the tree
 within 250 um that comes at most 0.2 ns earlier than needed, with
 balance buffers for the rest, and an early group gets balance buffers in
-front of its gate. A tap takes at most two moved gates a pass, since
-each new load with its wire slows the tap's other loads, and only a net
-of the tree's own phase serves as a tap. The groups do not aim at the
-mean as built, because the tree builder's own mean moved by up to
-0.17 ns between close builds.
+front of its gate. The groups do not aim at the mean as built, because
+the tree builder's own mean moved by up to 0.17 ns between close builds.
 They aim where the top's own mean sits as far inside release 1.3's window
 (below) at the slow corner as at the fast one. A balance buffer adds about
 2.4 times as much delay at the slow corner as at the fast one, while the
 trees built so far scale by 2.37 to 2.51, so the aim splits the
 difference. With release-10's tree it leaves the mean 0.037 ns under
-release 1.3's at the slow corner and 0.038 ns over it at the fast one.
-Groups kept within tolerance leave the mean off the aim, so each pass
-moves the groups' aim by what the last pass left, but by no more than
-the tolerance of 0.04 ns, because late groups that find no earlier tap
-would otherwise pull every other group further early with each pass.
-Each pass counts a buffer by its own delay, because a net whose pins changed
+release 1.3's at the slow corner and 0.038 ns over it at the fast one. Each
+pass counts a buffer by its own delay, because a net whose pins changed
 has lost its extracted wire until the next extraction, and the stage
 measures again on each new extraction for two more rounds. A trunk wire
 that the largest driver cannot take under 0.21 ns gets a repeater halfway
@@ -295,11 +286,7 @@ Post-route repair only resizes the tree's cells, to 0.52 ns on the flow's
 extraction, and never adds or removes one. ``test_mode`` is held in both
 modes, so no repair computes its slew, while sign-off's electrical check
 does. Post-route repair resizes its buffers to 0.8 ns with the case
-analysis lifted. The fix stage after it repairs no timing, so it lifts
-the case for its whole run and mends the tree like any other net. A
-held net reads lower than sign-off's (0.93 against 1.26 ns on a 1.45 mm
-net of the derivative's top, run release-19), and the repair's last
-round routes its changes without another look.
+analysis lifted.
 
 Floorplan
 ---------
@@ -387,15 +374,7 @@ macro over the SRAM column of one of the first two partitions, where no
 partition pin lies, spreads the intake and distributor over 1.7 mm and
 failed global routing under the second macro's pin row at the same
 strip. The corner arrangement routed, with a tightest gcell of 117% at
-global route and no violation after detailed routing. That strip stays
-the top's most crowded place, and the repair after routing must find
-room there for the cells it changes. The FIFO macros of both products
-therefore stand against the core's north edge, whose margin keeps cells
-away as a halo would, which gives the strip below them 66 um (61 um at
-the derivative's, 5 um more than with a halo), and both tops are placed
-for routability as well as timing. Where a repair round's incremental
-route still leaves violations, every net within 10 um of one
-is routed again with the changed nets (runs/release_1_6.rst). Turning the
+global route and no violation after detailed routing. Turning the
 partition's SRAMs (R90) was not tried: a turned column with its pin
 channels is 985 um wide and leaves no room on the south edge for the 35
 MAC pins below a width of about 1030 um.
@@ -507,13 +486,6 @@ extra hold margin, so that flat timing keeps the 0.1 ns that the SRAM
 inputs have (runs/eco_stage.rst). The neighbours' earliest output change
 is bounded only at the mean register arrival, and the intake registers
 sit behind a clock gate that clocks them later than that mean.
-
-The stage's last round is routed without another look, so a fix stage
-after it (``flow/fix.tcl``) extracts again and repairs what is still over
-a slew, load or antenna limit, for up to five rounds. Data nets get a
-repair with a 5% margin, antennas a diode, and a clock driver whose
-loads are over 0.21 ns grows a size or gets a repeater, because the
-data repair leaves clock nets alone (``flow/clock_repair.tcl``).
 
 Scan enable tree
 ----------------
@@ -786,12 +758,7 @@ twice that at the slow one. That lead comes off the enable's slack once
 the tree is built. We therefore time enables with each gate's lead added
 to its setup uncertainty from placement on, clone a gate whose enable
 has under 1.5 ns of slack after placement repair (one clone a leaf
-cluster of eight, placed at its registers), and at the top also a gate
-whose registers spread over more than 400 um, half the perimeter of
-their box. The intake's queue, capture and write registers follow the
-FIFO macros' data pins along up to 1.5 mm of the strip, and behind one
-gate each their subtrees took 0.7 ns after the gate, far more than the
-tree's other branches. We leave a group ungated by
+cluster of eight, placed at its registers), and leave a group ungated by
 listing it in the level's settings where the lead would cost more than
 its path has. Cloning every gate would cut the largest lead from 0.78
 to 0.51 ns, but each clone's latch clocks every cycle and adds a sink to
@@ -946,17 +913,6 @@ slews of registers next to the pins, and address and data need none.
 Even at a 0.9 ns lead an enable keeps about 6.8 ns. The registers that
 drive the macro inputs still sit next to the pins. The inputs' hold,
 about 1.0 ns at the slow corner, is the same as in release 1.4.
-
-The MAC output gate is the one gate of the derivative's partition whose
-registers are clocked late on purpose. Its enable comes from
-``mac_ready`` 1.5 ns before the edge. The tree builder gives the gate's
-33 registers a subtree of buffers that leads them by 0.53 ns at the
-slow corner, where release 1.4's subtree of inverters leads by 0.39 ns,
-so the enable missed setup by 0.014 ns after the tree (run release-19).
-The clock tree stage therefore puts a buffer of about 0.15 ns in front
-of the gate's clock pin (``gate_clock_delays`` in the partition's
-settings). Those registers drive the MAC pins, whose outputs then keep
-+0.694 ns of setup slack in flat timing (run release-21).
 
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1147,3 +1103,83 @@ differently: the layout carries them as ``NAME_1024x32`` from the GDS
 merge on (``flow/sram_gds.py``), so that the derivative's top, which
 holds both macros, and a library with both products keep each macro's
 own cells.
+
+The session mend in metal (release 1.6)
+---------------------------------------
+
+From a core reset until software wrote ``SESSION``, a channel applied
+every acknowledgment of session 0, the register's reset value, so a late
+acknowledgment of the previous run could free datagrams of the new run
+that were never sent. Release 1.6 mends it in both products. Each channel
+holds a flag that the core reset clears and a ``SESSION`` write sets, and
+the window applies an acknowledgment only with the flag set
+(doc/interface.rst, sections Core reset alone and Acknowledgment rules).
+``REVISION`` reads 2.
+
+The mend is a flop and two gates per channel and two revision bits, so
+it is made in metal on release 1.5's routed levels of both products. A
+new base would have to be laid out again, and the release 1.6 layouts
+that were tried that way lost the clock balance between the levels and
+drew 2.2 mW more at release 1.4's top (runs/release_1_6.rst). In metal
+every cell stays where release 1.5 has it, so the clock trees, the
+balance, the pins, the placement and the power grid are release 1.5's.
+
+The frozen design is release 1.5. Its RTL and flow scripts are the
+project's sources, so ``make`` rebuilds its routed levels, and the
+change is ``eco/rudp_1_6.patch`` (RTL, reference model, bench) with one
+edit script per module (``eco/rudp_channel.tcl``, ``eco/rudp_sender.tcl``,
+run on each product's level of that module). The edit finds everything
+by query, because the two products' partitions are different netlists:
+
+==================== =====================================================
+Piece                How it is made in the partition
+==================== =====================================================
+The flag             the spare flop (``sg13g2_sdfrbpq_1``) of the cluster
+                     nearest ``SESSION``'s clock gate, its ``RESET_B`` on
+                     the net of the channel's reset tree nearest that
+                     cluster that has room for a load
+Its next state       the cluster's ``sg13g2_or2_2``: the flag or
+                     ``SESSION``'s gate enable. The enable is the write or
+                     the reset, and in reset ``RESET_B`` holds the flag low
+The window's term    ``ack_valid_q`` enters the session compare at one
+                     gate whose other inputs come from the compared bits
+                     alone. That pin takes ``ack_valid_q`` and the flag
+                     from the ``sg13g2_and2_2`` of the cluster nearest it,
+                     so a compare fails before the write and the drop
+                     count, which takes ``ack_valid_q`` elsewhere, counts
+                     the acknowledgment
+The flag's wire      the first cluster's ``sg13g2_buf_4`` where the AND is
+                     in another cluster, because ``SESSION``'s enable has a
+                     weak driver that could not also drive the wire
+==================== =====================================================
+
+At the top, ``REVISION`` bit 0 moves from its tie-high cell to its
+tie-low cell and bit 1 the other way. The changed nets are routed on
+Metal1 to Metal5 with every other net held, and a net of the base keeps
+its wiring less the branches to the pins that it lost, so the router only
+joins its new pins. Each changed level has a sign-off configuration of
+its own (``signoff/LEVEL_eco.toml``) with the level's locked limits, a
+``[frozen]`` table on the base's final DEF and goals of no cell added,
+removed, moved or resized and the edit's touched nets as the bound on
+rerouted ones. Equivalence is against the patched RTL, resynthesized.
+``make signoff`` builds the base levels, the changed levels and signs off
+the changed ones, which are the hand-off of both products, and the
+project's checks run on them.
+
+The flag is the spare flop used as a plain register, with its scan input
+and scan enable left tied low, so it is on no chain: restitching a chain
+in metal would change a chain length that the test patterns assume. The
+patterns can therefore set the flag only by its reset and a ``SESSION``
+write, and cannot load or read it through a chain. That is a loss of
+coverage on one flop, one OR, one AND and one buffer a channel, which the
+scan shift check and the spare-pin check count apart (they read the
+edit's list of spare cells in use).
+
+The partitions' timing views still take each partition's register
+latency with the constraints' ``sg13g2_buf_4`` on its clock port, while
+in the tops a balance buffer of up to ``sg13g2_buf_16`` drives it. On a
+new layout of the derivative that read the partition 0.109 ns slower
+than behind its buffer, and the balance placed the partitions early by
+about as much (runs/release_1_6.rst). Release 1.5's trees were balanced
+the same way and meet the bounds between the levels, and the view script
+belongs to the frozen flow, so it changes with the next base.

@@ -46,7 +46,6 @@ puts "eco: [$join_gate getName] ([[$join_gate getMaster] getName]) joins ack_val
 # enable has a weak driver, and the AND in the one nearest the join gate. A
 # spare buffer drives the flag to a cluster of its own.
 set cluster [eco_nearest_cluster $session_gate {flop 1 or2 1 buf 1}]
-set join_cluster [eco_nearest_cluster $join_gate {and2 1}]
 
 # The reset that SESSION's registers take, from the buffer of its tree
 # nearest the flag's cluster that has room for a load
@@ -82,9 +81,49 @@ set session_set [eco_gate $cluster flop [list RESET_B $reset] eco_session_set]
 set flop [eco_driver $session_set]
 set next [eco_gate $cluster or2 [list A $session_set B $session_write] eco_session_set_next]
 eco_connect $flop D $next
+
+# test_mode holds the reset off and no chain loads the flag, so in test its
+# state is unknown and would hide the window's whole apply logic from the
+# patterns. The AND therefore takes the flag or test_mode, from a net of
+# test_mode's buffer tree near it that has room for a load.
+set join_cluster [eco_nearest_cluster $join_gate {and2 1 or2 1}]
 set session_set_at_join $session_set
 if {$join_cluster ne $cluster} {
   set session_set_at_join [eco_gate $cluster buf [list A $session_set] eco_session_set_buffered]
 }
-set valid_in_session [eco_gate $join_cluster and2 [list A $ack_valid B $session_set_at_join] eco_ack_valid_in_session]
+set test_nets {}
+set front [list [[$block findBTerm test_mode] getNet]]
+while {[llength $front]} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  lappend test_nets $net
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && [driven_net $inst] ne ""} {
+      lappend front [driven_net $inst]
+    }
+  }
+}
+lassign [cell_centre [lindex [dict get [spare_clusters] $join_cluster all] 0]] join_x join_y
+set test_mode ""
+foreach net $test_nets {
+  set loads 0
+  set nearest ""
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    incr loads
+    lassign [cell_centre [$term getInst]] x y
+    set distance [expr {abs($x - $join_x) + abs($y - $join_y)}]
+    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+  }
+  if {$loads >= $eco_max_fanout || $nearest eq ""} continue
+  if {$test_mode eq "" || $nearest < $test_distance} {
+    set test_mode $net
+    set test_distance $nearest
+  }
+}
+if {$test_mode eq ""} { error "eco: no net of test_mode's tree has room for a load" }
+puts "eco: the flag's test bypass takes test_mode from [$test_mode getName]"
+set session_set_or_test [eco_gate $join_cluster or2 [list A $session_set_at_join B $test_mode] eco_session_set_or_test]
+set valid_in_session [eco_gate $join_cluster and2 [list A $ack_valid B $session_set_or_test] eco_ack_valid_in_session]
 eco_connect $join_gate $join_pin $valid_in_session

@@ -532,27 +532,27 @@ proc pin_lines {kind term} {
   }
   return $lines
 }
-set lines {}
+set trim_lines {}
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} { lappend lines "width [$layer getName] [$layer getWidth]" }
+  if {[$layer getType] eq "ROUTING"} { lappend trim_lines "width [$layer getName] [$layer getWidth]" }
 }
 foreach via [[ord::get_db_tech] getVias] {
-  lappend lines "via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+  lappend trim_lines "via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
 }
 foreach via [$block getVias] {
-  lappend lines "via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+  lappend trim_lines "via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
 }
 foreach {net lost} $trimmed {
-  lappend lines "net [$net getName]"
-  foreach term [$net getITerms] { lappend lines {*}[pin_lines keep $term] }
+  lappend trim_lines "net [$net getName]"
+  foreach term [$net getITerms] { lappend trim_lines {*}[pin_lines keep $term] }
   foreach pin $lost {
     set slash [string last / $pin]
     set term [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-    lappend lines {*}[pin_lines lift $term]
+    lappend trim_lines {*}[pin_lines lift $term]
   }
 }
 set file [open $build/eco_trim.txt w]
-puts $file [join $lines \n]
+puts $file [join $trim_lines \n]
 close $file
 
 set file [open $build/reports/eco_edit.rpt w]

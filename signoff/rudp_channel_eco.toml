@@ -32,15 +32,16 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The edit's touched list: the 4 new nets of the flag, its next state, its
-# buffered copy and the gated valid, the 3 nets that gain a load
-# (ack_valid_q, which also loses the join gate, SESSION's gate enable and
-# a reset net) and the 3 tie nets of the two clusters that lose the
-# flop's D and RESET_B and the gates' inputs: 10 in all. make
-# eco-rudp_channel fails while this bound and the list differ.
+# The edit's touched list: the 5 new nets of the flag, its next state, its
+# buffered copy, the flag or test_mode and the gated valid, the 4 nets that
+# gain a load (ack_valid_q, which also loses the join gate, SESSION's gate
+# enable, a reset net and a net of test_mode's tree) and the 3 tie nets of
+# the two clusters that lose the flop's D and RESET_B and the gates'
+# inputs: 12 in all. make eco-rudp_channel fails while this bound and the list
+# differ.
 [[goal]]
 figure = "nets_rerouted"
-max = 10
+max = 12
 
 # Modes
 [[mode]]
