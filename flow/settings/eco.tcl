@@ -12,5 +12,7 @@ set tie_masters {sg13g2_tiehi sg13g2_tielo}
 set eco_max_fanout 8
 
 # Held clock wires keep their wider spacing this far around the changed
-# nets' routing guides, in um
-set eco_guide_reach 5.0
+# nets' routing guides, in um. The detailed router strays up to a gcell
+# (7.2 um) off a guide, and at 5 um a flag wire of release 1.6 came
+# within 0.28 um of a clock stub with 0.56 um of spacing.
+set eco_guide_reach 15.0
