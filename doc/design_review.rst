@@ -377,3 +377,41 @@ bit on each port. The readers found the macro figures, the read path
 with a lead of 0.6 ns or more, the pin positions on the new outline, the
 testbench's reach into the design (its ports and ``u_window`` only) and
 the renaming in the hand-off sound.
+
+The session mend in metal (release 1.6)
+---------------------------------------
+
+One reader reviewed the requirements and the plan's section on the
+session mend in metal, with the change's patch and edit scripts, looking
+for cases in which the change fails in operation, at resets and in test,
+or in sign-off and the hand-off (rows M1 to M3).
+
+==== ======== ================================================ ============================================== ====================================
+Row  Severity Failing case                                     Fix                                            Covered by
+==== ======== ================================================ ============================================== ====================================
+M1   medium   ``test_mode`` holds the channel's reset off and  The AND takes the flag or ``test_mode``, from  sign-off's equivalence (functional
+              no chain loads the flag, so in test the flag is  a spare OR on a net of ``test_mode``'s buffer  mode) and electrical check of each
+              unknown, and the AND that joins it to            tree beside it. The flag, its OR and buffer    changed partition; the scan shift
+              ``ack_valid_q`` gives an unknown ``apply``       and the bypass's flag input stay untested,     check with the edit's spare list
+              whenever ``ack_valid_q`` is 1. Every fault of    and the plan and README say so.                (release-24)
+              the window that needs an applied acknowledgment
+              to show would be lost to the patterns, not four
+              cells. The plan said the patterns set the flag
+              by its reset.
+M2   low      The edit's report and log listed only the trim   The trim data has a list of its own, and the   ``reports/eco_edit.rpt`` of every
+              data, because the list of changed nets was       report lists every new and changed net.        changed level (release-24)
+              overwritten before it was written.
+M3   low      The specification's revision table named the     A sentence under the table says what releases  none (document)
+              rule only for 1.6, while the sections on the     before 1.6 do from a core reset until
+              core reset and the acknowledgment rules state    ``SESSION`` is written.
+              it for every revision, so a part of release 1.5
+              would be judged against the wrong rule.
+==== ======== ================================================ ============================================== ====================================
+
+The reader found sound the patch's flag, set by the decode that opens
+``SESSION``'s gate, the flag's reset from the same tree root as
+``SESSION``'s registers, the query that finds the join gate and fails
+on anything but one gate, the revision bits, and the nets that each
+changed level routes against its bound. The first release run of the
+change, release-22, was stopped for M1 after its first partition passed
+sign-off.

@@ -537,7 +537,9 @@ Release  REVISION Differences
 ======== ======== =========================================================
 
 Releases 1.0 and 1.1 have no REVISION field, and CONFIG bits 15:8 read 0
-there.
+there. Before release 1.6 (``REVISION`` 0 and 1), from a core reset
+until ``SESSION`` is written, a channel applies every acknowledgment of
+session 0, the register's reset value, that passes the other rules.
 
 A revision number is given out once, across every base: it names a
 behaviour, not a mask set. Release 1.3 reads 1 because it behaves as

@@ -1116,8 +1116,8 @@ the window applies an acknowledgment only with the flag set
 (doc/interface.rst, sections Core reset alone and Acknowledgment rules).
 ``REVISION`` reads 2.
 
-The mend is a flop and two gates per channel and two revision bits, so
-it is made in metal on release 1.5's routed levels of both products. A
+The mend is a flop and a few gates per channel and two revision bits,
+which the spare cells and revision cells can carry, so it is made in metal on release 1.5's routed levels of both products. A
 new base would have to be laid out again, and the release 1.6 layouts
 that were tried that way lost the clock balance between the levels and
 drew 2.2 mW more at release 1.4's top (runs/release_1_6.rst). In metal
@@ -1140,17 +1140,23 @@ The flag             the spare flop (``sg13g2_sdfrbpq_1``) of the cluster
                      cluster that has room for a load
 Its next state       the cluster's ``sg13g2_or2_2``: the flag or
                      ``SESSION``'s gate enable. The enable is the write or
-                     the reset, and in reset ``RESET_B`` holds the flag low
+                     the reset, and in reset ``RESET_B`` holds the flag
+                     low. The enable's driver is weak, so the OR sits near
+                     the gate
 The window's term    ``ack_valid_q`` enters the session compare at one
                      gate whose other inputs come from the compared bits
                      alone. That pin takes ``ack_valid_q`` and the flag
-                     from the ``sg13g2_and2_2`` of the cluster nearest it,
+                     from the ``sg13g2_and2_2`` of the cluster nearest it
+                     (through the test bypass below),
                      so a compare fails before the write and the drop
                      count, which takes ``ack_valid_q`` elsewhere, counts
                      the acknowledgment
-The flag's wire      the first cluster's ``sg13g2_buf_4`` where the AND is
-                     in another cluster, because ``SESSION``'s enable has a
-                     weak driver that could not also drive the wire
+The flag's wire      the first cluster's ``sg13g2_buf_4``, which drives the
+                     flag to the AND where that is in another cluster
+The test bypass      the AND's cluster's ``sg13g2_or2_2``: the flag or
+                     ``test_mode``, from the net of ``test_mode``'s buffer
+                     tree nearest it that has room for a load, so that the
+                     AND passes ``ack_valid_q`` in test
 ==================== =====================================================
 
 At the top, ``REVISION`` bit 0 moves from its tie-high cell to its
@@ -1162,18 +1168,20 @@ its own (``signoff/LEVEL_eco.toml``) with the level's locked limits, a
 ``[frozen]`` table on the base's final DEF and goals of no cell added,
 removed, moved or resized and the edit's touched nets as the bound on
 rerouted ones. Equivalence is against the patched RTL, resynthesized.
-``make signoff`` builds the base levels, the changed levels and signs off
-the changed ones, which are the hand-off of both products, and the
+``make signoff`` builds the base levels and the changed levels and signs
+off the changed ones, which are the hand-off of both products, and the
 project's checks run on them.
 
 The flag is the spare flop used as a plain register, with its scan input
 and scan enable left tied low, so it is on no chain: restitching a chain
-in metal would change a chain length that the test patterns assume. The
-patterns can therefore set the flag only by its reset and a ``SESSION``
-write, and cannot load or read it through a chain. That is a loss of
-coverage on one flop, one OR, one AND and one buffer a channel, which the
-scan shift check and the spare-pin check count apart (they read the
-edit's list of spare cells in use).
+in metal would change a chain length that the test patterns assume. In
+test, ``test_mode`` holds the asynchronous resets off, so nothing puts
+the flag in a known state, and an unknown flag would hide the window's
+whole apply logic from the patterns behind the AND. The test bypass
+keeps that logic as testable as in release 1.5. What scan does not reach
+is the flag itself, its OR and its buffer, and the flag's input of the
+bypass OR. The scan shift check and the spare-pin check count the cells
+in use apart (they read the edit's list of spare cells in use).
 
 The partitions' timing views still take each partition's register
 latency with the constraints' ``sg13g2_buf_4`` on its clock port, while
