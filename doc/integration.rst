@@ -8,11 +8,13 @@ notes are for the chip integrator who places it beside the aggregator, the
 four link MACs and the register ring. Port behaviour is specified in the
 Banchory-RUDP interface specification, and the structure and budgets in
 the Banchory-RUDP design plan. Each figure names the run that produced it.
-Release 1.6 (run release-21) is the current release and is not signed
-off (Changes against release 1.5's hand-off). Its views were built and
-read back from that run's layouts. Figures from runs release-10 and
-release-12 belong to the layouts of releases 1.4 and 1.5, and where a
-section still gives them they were not measured again on release 1.6's.
+The hand-off is release 1.6, a change in metal on release 1.5's routed
+levels of both products, and figures from run release-24 are those of
+release 1.6. The base layers are release 1.5's: where a section gives a
+figure from run release-10 (release 1.4's layouts, which release 1.5
+rebuilt unchanged) or release-12 and release-13 (the derivative's), it
+belongs to those layers and was not measured again. Release 1.3's
+figures (run release-8) are quoted only where they are compared.
 
 Hand-off views
 --------------
@@ -72,10 +74,10 @@ The latencies are measured on the extraction with its capacitance scaled
 to each corner as sign-off scales it (1.12 of nominal at the slow corner
 and 0.88 at the fast one). The read-back times the top's netlist under
 each SDC file and under the project's constraints, with the SPEF scaled
-the same way, and compares the slack at every port. In release-21 the
-standalone files of release 1.4's top gave from 0 to 0.119 ns more setup
-slack than the project's constraints, and from 0.018 ns less to 0.051 ns
-more hold slack. All 16 files of the hand-off were read back.
+the same way, and compares the slack at every port. In release-10 the
+standalone files gave from 0.064 ns less to 0.117 ns more setup slack
+than the project's constraints, and from 0.020 ns less to 0.050 ns more
+hold slack. All 16 files of the hand-off were read back.
 
 The top's LEF obstructs every routing layer, Metal1 to TopMetal2, over
 the whole block, because the block's own grid and long buses use them
@@ -89,32 +91,27 @@ of the top reads ``rst_n`` and ``ring_rst_n``, and ``scan_en`` in scan
 shift, looser than the netlist does. Their bounds ignore the clock
 latency, which the model folds into its arcs, so these three wires are
 checked on the netlist. In scan shift at the slow corner, for example,
-the model gives ``scan_en`` +29.350 ns of setup slack where the netlist
-has +28.422 ns (release-21, ``make handoff``). One input of release 1.4's
-top also reads apart. The wire of ``in_data[59]`` carries 103 fF to the
-first of its hold buffers, so the model gives that pin 0.103 pF, five
-times the next largest input's, and lumps the wire there. Its setup
-then reads 0.039 ns tighter than the netlist's at the slow corner. At
-every other port the model's slack lies within 0.007 ns of the
-netlist's.
+the model gives ``scan_en`` +29.412 ns of setup slack where the netlist
+has +28.535 ns (release-10, ``make handoff``). At every other port the
+model's slack lies within 0.011 ns of the netlist's.
 
 Revisions and metal-only changes
 --------------------------------
 
 The hand-off is release 1.6, ``REVISION`` 2 in ``CONFIG[15:8]``, for
-both products. It is a new base on every mask. From a core reset until
-software writes ``SESSION``, a channel now drops every acknowledgment
-and counts it in ACK_DROPPED, where releases up to 1.5 (``REVISION`` 1)
-applied acknowledgments of session 0 (the interface specification,
-sections Core reset alone and Revisions). Software that follows the
-start-up sequence sees no other difference. The outline, the supply
-straps and every signal pin are those of release 1.5, so the chip's
-wiring to the block stays as it is, but every view is new (see Changes
-against release 1.5's hand-off). A revision number is given out once
-across every base: the next change of any base takes 3.
+both products. From a core reset until software writes ``SESSION``, a
+channel drops every acknowledgment and counts it in ACK_DROPPED, where
+releases up to 1.5 (``REVISION`` 1) applied acknowledgments of session 0
+(the interface specification, sections Core reset alone and Revisions).
+Software that follows the start-up sequence sees no other difference.
+The change is made in metal on release 1.5's routed levels: every cell,
+pin, clock tree cell and supply strap stays where release 1.5 has it,
+and only wiring on Metal1 to Metal5 changes (see Changes against release
+1.5's hand-off). A revision number is given out once across every base:
+the next change of any base takes 3.
 
-Later changes in metal follow the same path, and every one raises
-``REVISION``:
+Release 1.6 was made this way, and later changes in metal follow the
+same path, each raising ``REVISION``:
 
 * Spare cells. Each level holds clusters of spare gates, a spare scan flop
   and their own tie cells (14 clusters in the partition, 8 in the top, at
@@ -125,22 +122,25 @@ Later changes in metal follow the same path, and every one raises
 * The revision number. ``u_revision`` holds a tie-high and a tie-low cell
   for each of the 8 bits, both placed and one connected. A change moves a
   bit's load from one to the other.
-* The script. The change's RTL, reference model and testbench changes are
-  a patch in ``eco/``, and its netlist edit a script beside it that finds
-  registers, nets and the nearest free spare gates by query. ``make
-  eco-rudp_sender`` applies the edit to the base release's routed top, routes
-  only the changed nets with every other net held as fixed wiring, and
-  writes the database, GDS and views of the changed top. A net that only
-  loses pins keeps its wiring less the dead branches. Antenna rules are met
-  by the router's layer changes, since a diode would be a new cell.
-* The checks. The change has its own sign-off configuration, with the same
-  limits as the top, a ``[frozen]`` table that holds the base layers,
-  placement, clock tree, ports, pins, outline and the two top metals to
-  the base's routed top, and goals of no cell added, removed, moved or
-  resized and no more rerouted nets than the edit's list. Equivalence is
-  proved against the patched RTL synthesized again, and every project
-  check (flat timing, scan shift, the bus plan and the rest) runs on the
-  changed top as on the base.
+* The scripts. The change's RTL, reference model and testbench changes
+  are a patch in ``eco/``, and its netlist edit one script for each
+  module, which finds registers, nets and the nearest free spare gates by
+  query, so that both products take the same edit. ``make eco`` applies
+  it to each base level's routed database, a top's over its partition's
+  changed views, routes only the changed nets with every other net held
+  as fixed wiring, and writes the database, GDS and views of each changed
+  level. A net of the base keeps its wiring less the branches to pins
+  that it lost, and the router joins its new pins to it. Antenna rules
+  are met by the router's layer changes, since a diode would be a new
+  cell.
+* The checks. Each changed level has its own sign-off configuration, with
+  the level's limits, a ``[frozen]`` table that holds the base layers,
+  placement, clock tree, ports, pins, outline and the supply grid's top
+  metals to the base level's routed layout, and goals of no cell added,
+  removed, moved or resized and no more rerouted nets than the edit's
+  list. Equivalence is proved against the patched RTL synthesized again,
+  and every project check (flat timing, the clock balance, scan shift,
+  the bus plan and the rest) runs on the changed levels as on the base.
 
 A change that needs more gates than the nearest cluster has free, a spare
 pin that another net's Metal2 covers, or a net past the fanout limit of 8
@@ -152,44 +152,176 @@ spare and revision pin clear of other nets' Metal2 at both levels
 Changes against release 1.5's hand-off
 --------------------------------------
 
-Release 1.6 has new RTL in the partition (the ``SESSION`` rule above,
-one flag register in each channel) and new layouts of every level. Its
-outline, supply straps and pins are release 1.5's: the floorplans place
-every pin from the same assignments. Its figures come from run
-release-21 (runs/release_1_6.rst), release 1.5's from release-13.
+Release 1.6 is release 1.5's base layers with a change in metal at every
+level of both products, so the floorplan, pins, supply straps, clock
+trees and every placed cell are those of release 1.5. In each partition
+the change takes a spare flop, two ORs, an AND and a buffer of two spare
+clusters and reroutes 12 nets on Metal1 to Metal5. In each top it moves
+``REVISION`` bits 0 and 1 to their other tie cells and reroutes 4 nets.
+Sign-off's ``frozen`` check holds every changed level to its base: no
+cell added, removed, moved or resized, and no change to the pins, the
+outline, the clock tree or TopMetal1 and TopMetal2 (run release-24).
 
-**Release 1.6 is not signed off.** Every level of both products passes
-sign-off and flat timing passes in both modes at every corner, but the
-clock balance misses two of its bounds: all ``clk`` registers spread
-over 0.468 ns at the slow corner (0.40 allowed), and the top's own mean
-arrival, which the chip balances to, is 0.053 and 0.065 ns later than
-the hand-off's at the typical and fast corners (0.05 allowed; 0.019 ns
-at the slow corner). The 1K derivative's clock balance is given under
-The 1K derivative below. ``make handoff`` built and read back every view
-of both products.
+The timing at the ports and the clock that the chip balances to are
+release 1.5's. From each level's sign-off and flat timing (runs
+release-13 and release-24):
 
 =================================== ===================== =====================
-Figure, release 1.4's product       release-13            release-21
+Figure, release 1.4's product       release-13            release-24
 =================================== ===================== =====================
-top's own mean clk, slow            2.328 ns              2.384 ns
-top's own mean clk, typical         1.469 ns              1.512 ns
-top's own mean clk, fast            0.980 ns              1.007 ns
-partitions against it, slow         -0.043 to -0.001 ns   -0.096 to -0.034 ns
-spread of all clk registers, slow   0.296 ns              0.468 ns
-flat timing, worst setup, slow      +0.578 ns             +0.518 ns
-flat timing, worst hold, fast       +0.078 ns             +0.066 ns
-partition's sign-off, setup / hold  +0.251 / +0.073 ns    +0.235 / +0.034 ns
-top's sign-off, setup / hold        +1.070 / +0.069 ns    +0.518 / +0.066 ns
-power, top with partitions          51.72 mW              53.90 mW
-power, each partition               4.94 mW               4.97 mW
-static IR drop, partition / top     0.051% / 0.675%       0.041% / 0.670%
+top's own mean clk, slow            2.328 ns              2.328 ns
+top's own mean clk, typical         1.469 ns              1.469 ns
+top's own mean clk, fast            0.980 ns              0.980 ns
+partitions against it, slow         -0.043 to -0.001 ns   -0.043 to +0.000 ns
+spread of all clk registers, slow   0.296 ns              0.296 ns
+flat timing, worst setup, slow      +0.578 ns             +0.578 ns
+flat timing, worst hold, fast       +0.078 ns             +0.078 ns
+partition's sign-off, setup / hold  +0.251 / +0.073 ns    +0.251 / +0.073 ns
+top's sign-off, setup / hold        +1.070 / +0.069 ns    +1.070 / +0.069 ns
+power, top with partitions          51.72 mW              51.72 mW
+power, each partition               4.94 mW               4.94 mW
 =================================== ===================== =====================
 
-A chip that takes release 1.6 as it stands must balance ``clk`` to the
-new mean at each corner, time the partitions' registers against it with
-the skew above, and replace every view and run its timing, DRC, LVS and
-antenna checks again. The scan chains of the top are 2,802, 2,802, 2,802
-and 2,799 flops long (section Test).
+The derivative's figures are release 1.5's in the same way (The 1K
+derivative, below). Every view of the hand-off is a new file, because the
+changed nets' wiring and parasitics are in the GDS, netlists, SPEF and
+Liberty models of every level. A chip that takes release 1.6 in place of
+release 1.5 keeps its floorplan, its wiring to the block and its clock
+balance, replaces every view, and runs its timing, DRC, LVS and antenna
+checks again. The scan chains are unchanged. The flag of each channel is
+on no chain, with its scan input and enable tied low as the spare flop
+had them, and ``test_mode`` bypasses it, so the test patterns reach the
+window's logic as before (the design plan, section The session mend in
+metal).
+
+Changes against release 1.3's hand-off
+--------------------------------------
+
+Release 1.4 has release 1.3's RTL, constraints and pins on new layouts of
+both levels. Its clock trees were rebuilt so that the partitions'
+registers come in with the top's own (the design plan, section Clocks,
+resets and modes). Every view of the hand-off is new and replaces
+release 1.3's, while the wiring to the pins and the supply feeds stay as
+they are.
+
+No pin moved. The pins of both levels are placed from their assignment,
+which was written from release 1.3's final layouts, and ``make
+check-pins`` found all 292 pins of the top and all 251 of the partition
+as assigned (release-10). Release-10's LEF files equal release-8's
+except for the antenna figures on the pins, so the chip's antenna check
+must read the new LEF. The pin table under Pins and edges
+is written from the assignment by ``make pin-table`` and must not be
+edited by hand.
+
+The chip balances its clock to the mean arrival at the top's own
+registers, and the port budgets count from it. Release 1.4 keeps that
+mean within 0.05 ns of release 1.3's at each corner. The mean insertion
+delay from each clock port in ns, from flat timing of both runs:
+
+======= ============================== =========== =========== =======
+Corner  Registers                      release-8   release-10  Change
+======= ============================== =========== =========== =======
+slow    ``clk``, the top's own 1,613   2.365       2.328       -0.037
+typical ``clk``, the top's own 1,613   1.459       1.469       +0.010
+fast    ``clk``, the top's own 1,613   0.942       0.980       +0.038
+slow    ``clk``, all 11,265            2.288       2.304       +0.016
+typical ``clk``, all 11,265            1.409       1.436       +0.027
+fast    ``clk``, all 11,265            0.916       0.955       +0.039
+slow    ``ring_clk``, all 147          0.584       0.723       +0.139
+typical ``ring_clk``, all 147          0.364       0.454       +0.090
+fast    ``ring_clk``, all 147          0.235       0.299       +0.064
+======= ============================== =========== =========== =======
+
+No check holds the ``ring_clk`` tree to release 1.3's, and its mean now
+comes 0.139 ns later at the slow corner. A ring master whose clock was
+balanced to release 1.3's ``ring_clk`` latency must be balanced again.
+
+The partitions' registers now come in within 0.052 ns of the top's own
+mean at every corner, where ``u_channel1`` was 0.159 ns early in
+release 1.3 (release-8). Each partition's mean register arrival against the top's
+own, and the spread of all ``clk`` registers, in ns from flat timing:
+
+======= ========== ============ ============ ============ ============ ======
+Corner  Run        u_channel0   u_channel1   u_channel2   u_channel3   Spread
+======= ========== ============ ============ ============ ============ ======
+slow    release-8  +0.022       -0.159       -0.107       -0.114       0.507
+slow    release-10 -0.043       -0.001       -0.042       -0.029       0.296
+typical release-8  +0.007       -0.114       -0.061       -0.066       0.337
+typical release-10 -0.052       -0.025       -0.050       -0.026       0.193
+fast    release-8  +0.010       -0.075       -0.026       -0.029       0.228
+fast    release-10 -0.046       -0.023       -0.038       -0.010       0.142
+======= ========== ============ ============ ============ ============ ======
+
+The timing views are now taken the way sign-off times the layouts. The
+partition's and the top's Liberty models read OpenROAD's extraction with
+the capacitance scaled to each corner, and the partition's register
+latency is taken with the SDC's driver on its clock port. At the slow
+corner that latency is 1.342 ns in release-10's view, against 1.183 ns
+in release-8's, and the partition's own sign-off gives 1.343 ns
+(release-10). The SPEF files are OpenROAD's nominal extraction, where
+release 1.3's came from the router's own. The latencies in the
+standalone SDC files moved with the trees, and every port delay in them
+moved by the same amount:
+
+============ ====== =========== ===========
+Clock        Corner release-8   release-10
+                    ns          ns
+============ ====== =========== ===========
+``clk``      slow   2.245       2.327
+``clk``      fast   0.949       0.980
+``ring_clk`` slow   0.573       0.723
+``ring_clk`` fast   0.241       0.299
+============ ====== =========== ===========
+
+The worst port slack of each interface in functional mode, from the
+hand-off's port timing of both runs (setup at the slow corner, hold at
+the fast corner, in ns). Release-8's tables timed the top on its nominal
+SPEF and release-10's on the SPEF scaled to each corner, so part of each
+difference comes from the parasitics, which now read the slow corner
+slower and the fast corner faster:
+
+===================== ========== ========== ========== ==========
+Interface             Setup,     Setup,     Hold,      Hold,
+                      release-8  release-10 release-8  release-10
+===================== ========== ========== ========== ==========
+intake inputs         +1.207     +1.309     +0.211     +0.321
+``in_ready``          +2.801     +2.240     +0.389     +0.549
+acknowledgment inputs +2.513     +2.039     +0.213     +0.312
+``ack_ready``         +2.988     +3.016     +0.169     +0.129
+``mac<k>_ready``      +1.172     +1.071     +0.254     +0.287
+MAC outputs           +0.892     +1.204     +0.333     +0.192
+ring inputs           +22.874    +22.917    +0.098     +0.069
+ring outputs          +22.952    +22.970    +0.102     +0.102
+===================== ========== ========== ========== ==========
+
+The least setup margin moved from the MAC outputs to ``mac<k>_ready``.
+The least hold margin of any port fell from +0.098 ns to +0.069 ns and is
+still at the ring inputs, and the MAC outputs lost 0.141 ns of hold.
+
+===================================== =========== ===========
+Figure                                release-8   release-10
+===================================== =========== ===========
+flat timing, worst setup, slow        +0.578 ns   +0.578 ns
+flat timing, worst hold, fast         +0.077 ns   +0.078 ns
+partition's sign-off, worst setup     +0.260 ns   +0.251 ns
+partition's sign-off, worst hold      +0.070 ns   +0.073 ns
+top's sign-off, worst setup           +0.904 ns   +1.070 ns
+top's sign-off, worst hold            +0.077 ns   +0.069 ns
+power, top with partitions            51.40 mW    51.72 mW
+power, each partition                 4.93 mW     4.94 mW
+static IR drop of both levels, VDD    0.58%       0.58%
+static IR drop of both levels, VSS    0.70%       0.71%
+top's standard cells in its strip     18.5%       18.6%
+===================================== =========== ===========
+
+The chip integrator therefore needs to:
+
+* replace every view of the block and run the chip's timing, DRC, LVS and
+  antenna checks again,
+* balance ``clk`` to the new mean and ``ring_clk`` again,
+* check hold at the ring inputs and the MAC outputs with the new views,
+* move the tester's ``scan_en`` window to the new mean arrivals (section
+  Test).
 
 Pins and edges
 --------------
@@ -303,49 +435,47 @@ The chip should balance its clock to the block's registers, not to the
 pins is given below in ns, in functional mode. Scan shift uses the same
 trees and gives the same figures. An arrival is the mean of the early and
 late arrival at one pin, with 5% OCV, on the routed netlists of both
-levels with their sign-off parasitics (run release-21, flat timing).
+levels with their sign-off parasitics (run release-10, flat timing).
 
 ======= ============================== ======= ======= =======
 Corner  Registers                      Min     Mean    Max
 ======= ============================== ======= ======= =======
-slow    ``clk``, all 11,269            2.148   2.327   2.616
-slow    ``clk``, the top's own 1,613   2.148   2.384   2.616
-slow    ``ring_clk``, all 147          0.594   0.613   0.626
-typical ``clk``, all 11,269            1.334   1.451   1.658
-typical ``clk``, the top's own 1,613   1.361   1.512   1.658
-typical ``ring_clk``, all 147          0.366   0.379   0.388
-fast    ``clk``, all 11,269            0.856   0.959   1.101
-fast    ``clk``, the top's own 1,613   0.906   1.007   1.101
-fast    ``ring_clk``, all 147          0.235   0.247   0.255
+slow    ``clk``, all 11,265            2.135   2.304   2.431
+slow    ``clk``, the top's own 1,613   2.135   2.328   2.425
+slow    ``ring_clk``, all 147          0.672   0.723   0.738
+typical ``clk``, all 11,265            1.342   1.436   1.535
+typical ``clk``, the top's own 1,613   1.342   1.469   1.535
+typical ``ring_clk``, all 147          0.422   0.454   0.466
+fast    ``clk``, all 11,265            0.886   0.955   1.028
+fast    ``clk``, the top's own 1,613   0.888   0.980   1.028
+fast    ``ring_clk``, all 147          0.274   0.299   0.309
 ======= ============================== ======= ======= =======
 
-The rows for all ``clk`` registers include the 9,656 of the four
+The rows for all ``clk`` registers include the 9,652 of the four
 partitions (the 56 spare flops among them), with the partitions'
-internal latency. The partition's tree adds 1.323 ns (slow), 0.829 ns
-(typical) and 0.553 ns (fast) on average at its own sign-off, with a
-spread of 0.208 ns at the slow corner. The top's tree balances the
+internal latency. The partition's tree adds 1.343 ns (slow), 0.822 ns
+(typical) and 0.532 ns (fast) on average at its own sign-off, with a
+spread of 0.201 ns at the slow corner. The top's tree balances the
 partitions' registers to its own (the design plan, section Clocks,
 resets and modes). In place, the registers of ``u_channel0`` to
-``u_channel3`` average 2.295, 2.337, 2.350 and 2.288 ns at the slow
-corner, 0.034 to 0.096 ns before the top's own mean, and all ``clk``
-registers together spread over 0.468 ns. At the typical and fast corners
-the partitions come 0.035 to 0.094 ns before it. ``make clock-balance``
+``u_channel3`` average 2.285, 2.327, 2.286 and 2.299 ns at the slow
+corner, 0.001 to 0.043 ns before the top's own mean, and all ``clk``
+registers together spread over 0.296 ns. At the typical and fast corners
+the partitions come 0.010 to 0.052 ns before it. ``make clock-balance``
 fails when a partition's mean lies more than 0.10 ns from the top's own
 at any corner, when all ``clk`` registers spread over more than 0.40 ns
 at the slow corner, or when the top's own mean moves more than 0.05 ns
-from release 1.3's, and on release-21 it fails on the spread and on the
-top's own mean at the typical and fast corners. The top's own registers
-reach from 0.236 ns before their mean to 0.232 ns after it. Every path
-passes flat timing in both modes at all three corners (+0.518 ns setup,
-+0.066 ns hold).
+from release 1.3's. The top's own registers reach from 0.193 ns before
+their mean to 0.097 ns after it. Every path passes flat timing in both
+modes at all three corners (+0.578 ns setup, +0.078 ns hold).
 
 The 36 SRAM clock pins are not registers for balancing. Their clocks are
 planned 0.5 ns ahead of the registers around them for the SRAMs' hold,
-and arrive at 1.826 to 1.960 ns at the slow corner (release-21).
+and arrive at 1.630 to 1.924 ns at the slow corner (release-10).
 
 The block is built for 120 MHz and must not be clocked faster. At the
-slow corner its worst path leaves +0.235 ns in the partition (release-21,
-about 123 MHz), and the
+slow corner its worst path leaves +0.251 ns in the partition (release-10,
+about 124 MHz), and the
 SRAM read caps any re-timed version of this architecture at about
 130 MHz (the design plan, section Speed ceiling).
 
@@ -355,12 +485,12 @@ Port timing
 Each port budget counts from the mean clock arrival at the block's
 registers. When the top is signed off with its partitions as views, that
 is the mean of the top's own registers. In flat timing it is the mean of
-all registers, 0.057 ns before the top's own at the slow corner and
-0.048 ns before it at the fast corner (release-21).
+all registers, 0.024 ns before the top's own at the slow corner and
+0.025 ns before it at the fast corner (release-10).
 Each input is driven by sg13g2_buf_4 and each output loads 10 fF.
 
 The worst slack of each interface in functional mode, from the hand-off's
-port timing (release-21, ``make handoff``), which times the top's netlist
+port timing (release-10, ``make handoff``), which times the top's netlist
 under the project's constraints, with the partitions as their timing
 views and the top's SPEF scaled to each corner:
 
@@ -368,25 +498,24 @@ views and the top's SPEF scaled to each corner:
 Interface             Clock        Outside Setup,     Hold,
                                    ns      slow, ns   fast, ns
 ===================== ============ ======= ========== ==========
-intake inputs         ``clk``      3.8     +0.600     +0.430
-``in_ready``          ``clk``      3.8     +1.399     +0.728
-acknowledgment inputs ``clk``      4.2     +1.951     +0.359
-``ack_ready``         ``clk``      4.2     +3.018     +0.148
-``mac<k>_ready``      ``clk``      5.4     +1.095     +0.308
-MAC outputs           ``clk``      5.4     +1.221     +0.122
-ring inputs           ``ring_clk`` 16.0    +22.714    +0.066
-ring outputs          ``ring_clk`` 16.0    +22.992    +0.127
+intake inputs         ``clk``      3.8     +1.309     +0.321
+``in_ready``          ``clk``      3.8     +2.240     +0.549
+acknowledgment inputs ``clk``      4.2     +2.039     +0.312
+``ack_ready``         ``clk``      4.2     +3.016     +0.129
+``mac<k>_ready``      ``clk``      5.4     +1.071     +0.287
+MAC outputs           ``clk``      5.4     +1.204     +0.192
+ring inputs           ``ring_clk`` 16.0    +22.917    +0.069
+ring outputs          ``ring_clk`` 16.0    +22.970    +0.102
 ===================== ============ ======= ========== ==========
 
-The intake inputs have the least setup margin, +0.600 ns at
-``in_data[34]``, which passes six hold buffers and the intake's header
-decode on its way to ``in_ready_q``. The MAC ports follow. ``mac3_ready`` has
-+1.095 ns and runs through the top's port buffer straight into the
-partition's pin, and the MAC outputs have +1.221 ns at ``mac0_data[29]``.
-Each MAC output leaves a partition's output register, 2.08 ns inside the
-partition's budget, and then passes the top's output buffer. The top's
-sign-off, with its own parasitics, reads its worst setup path at
-+0.518 ns between its own registers (``u_intake.write_enable_q`` to
+The MAC ports have the least setup margin. ``mac2_ready`` has +1.071 ns
+and runs through the top's port buffer straight into the partition's pin.
+The MAC outputs follow with +1.204 ns at ``mac1_data[5]``. Each of them
+leaves a partition's output register, 2.08 ns inside the partition's
+budget, and then passes the top's output buffer. The top's sign-off,
+with its own parasitics, reads its worst setup path at +1.070 ns, from
+``mac2_ready`` into ``u_channel2``'s pin, and its worst path between its
+own registers at +1.085 ns (``u_intake.write_enable_q`` to
 ``u_intake.in_ready_q``).
 
 All minimum delays in the constraints are 0 ns. The block therefore
@@ -402,10 +531,10 @@ balanced clock.
 The layout flow's last repair, after detailed routing, fixes hold behind
 the top's functional inputs (``in_*``, ``ack_*`` and ``mac<k>_ready``,
 the last straight into the partitions' pins) with 0.2 ns of extra margin
-on its own extraction. The least hold slack at any port, +0.066 ns, is at
-``ring_in_data[7]``, which gets no such margin. In flat timing the worst
-hold slack of the whole design is +0.066 ns at the fast corner, at the
-same input (release-21). An aggregator whose outputs can
+on its own extraction. The least hold slack at any port, +0.069 ns, is at
+``ring_in_data[11]``, which gets no such margin. In flat timing the worst
+hold slack of the whole design is +0.078 ns at the fast corner, at the
+same input (release-10). An aggregator whose outputs can
 change before the mean clock arrival needs delay added on the chip.
 
 Resets
@@ -453,9 +582,10 @@ means that the core is still in reset. Software then must:
 3. Optionally write START_SEQ, while the intake is quiet.
 4. Set CTRL.enable.
 
-Fragments that the aggregator sends before the enable are stored, and
-their datagrams go out with the values written in steps 1 and 2, because
-every header is built when its datagram is sent.
+Until step 2, a channel drops every acknowledgment and counts it in
+ACK_DROPPED. Fragments that the aggregator sends before the enable are
+stored, and their datagrams go out with the values written in steps 1
+and 2, because every header is built when its datagram is sent.
 
 The aggregator must expect its first fragment after a core reset to be
 dropped, because the intake resynchronizes on the first ``in_last``. A
@@ -479,18 +609,20 @@ Chain Clock        Partition flops   Top flops Length
 0     ``clk``      4 x 600           402       2,802
 1     ``clk``      4 x 600           402       2,802
 2     ``clk``      4 x 600           402       2,802
-3     ``clk``      4 x 600           399       2,799
+3     ``clk``      4 x 599           399       2,795
 4     ``ring_clk`` none              147       147
 ===== ============ ================= ========= ========
 
 The lengths are from the scan shift check of both levels, which traces
 each chain on the routed netlists and found the counts that placement's
 stitch reported. ``make scan-shift`` shifted a pattern through each chain
-of the routed netlists in the simulator (release-19), and the hand-off's
-read-back did the same on release 1.5's flat netlist. A full
-load takes 2,802 shift cycles, 112.1 us at 25 MHz. The 64 spare flops
-(14 in each partition, 8 in the top) are outside the chains, held in
-reset with their data and scan inputs tied low.
+of the routed netlists of the changed levels in the simulator
+(release-24), and the hand-off's read-back did the same on the flat
+netlist. A full load takes 2,802 shift cycles, 112.1 us at 25 MHz. The 64
+spare flops (14 in each partition, 8 in the top) are outside the chains.
+Four of them are the channels' flags of release 1.6, with their scan
+inputs and enables tied low, and the other 60 are held in reset with
+their data and scan inputs tied low.
 
 The test ports are timed in scan shift (release-10, the hand-off's port
 timing, with the top's SPEF scaled to each corner):
@@ -647,14 +779,11 @@ The 1K derivative is a second hard block from the same sources, for a
 chip that needs a smaller die. Each partition keeps its retransmit buffer
 in one bank of two ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` in place of four
 512 x 32 macros, and the block holds 10 SRAMs in place of 18. Its ports,
-registers, cycles at the ports, ``REVISION`` and behaviour are those of
-the 18-SRAM product, so software and the chip's logic see no difference. Its hand-off
+registers, cycles at the ports, ``REVISION`` (1) and behaviour are release
+1.4's, so software and the chip's logic see no difference. Its hand-off
 views carry their own cell names (``rudp_sender_1k``, ``rudp_channel_1k``),
 so both products can stand in one library, but a chip uses one of them.
-Every figure in this section is from run release-21, release 1.6's
-derivative (``REVISION`` 2), and release 1.4's figures beside them are
-from the same run. Both of its levels pass sign-off, and of the
-project's checks only its clock balance fails (runs/release_1_6.rst).
+Every figure in this section is from run release-12.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -672,42 +801,41 @@ Clocks
 The derivative's clock latencies are its own hand-off figures and are
 not bound to release 1.4's. The insertion delay in ns from each port to
 the register clock pins, in functional mode, on the flat netlists with
-sign-off's parasitics (flat timing of release-21):
+sign-off's parasitics (flat timing of release-12):
 
 ======= ============================== ======= ======= =======
 Corner  Registers                      Min     Mean    Max
 ======= ============================== ======= ======= =======
-slow    ``clk``, all 11,009            2.018   2.195   2.546
-slow    ``clk``, the top's own 1,613   2.018   2.325   2.546
-slow    ``ring_clk``, all 147          0.547   0.594   0.615
-typical ``clk``, all 11,009            1.282   1.376   1.620
-typical ``clk``, the top's own 1,613   1.284   1.474   1.620
-typical ``ring_clk``, all 147          0.344   0.370   0.387
-fast    ``clk``, all 11,009            0.850   0.913   1.089
-fast    ``clk``, the top's own 1,613   0.860   0.986   1.089
-fast    ``ring_clk``, all 147          0.225   0.241   0.254
+slow    ``clk``, all 11,005            2.118   2.310   2.438
+slow    ``clk``, the top's own 1,613   2.118   2.307   2.436
+slow    ``ring_clk``, all 147          0.669   0.680   0.706
+typical ``clk``, all 11,005            1.330   1.479   1.562
+typical ``clk``, the top's own 1,613   1.330   1.472   1.544
+typical ``ring_clk``, all 147          0.419   0.424   0.435
+fast    ``clk``, all 11,005            0.882   1.006   1.061
+fast    ``clk``, the top's own 1,613   0.882   0.992   1.049
+fast    ``ring_clk``, all 147          0.268   0.276   0.282
 ======= ============================== ======= ======= =======
 
-The top's own mean lies 0.059, 0.038 and 0.021 ns before release 1.4's
-at the slow, typical and fast corners, and ``ring_clk`` 0.019 ns before
-it at the slow corner. The partition's tree adds 1.311 ns (slow),
-0.813 ns (typical) and 0.525 ns (fast) on average at its own sign-off.
+The top's own mean lies 0.021 ns before release 1.4's at the slow
+corner and 0.003 and 0.012 ns after it at the typical and fast corners,
+and ``ring_clk`` 0.043 ns before it at the slow corner. The partition's
+tree adds 1.280 ns (slow), 0.801 ns (typical) and 0.523 ns (fast) on
+average at its own sign-off.
 
-The partitions' registers sit 0.130 to 0.169 ns ahead of the top's own
-mean at the slow corner, 0.091 to 0.125 ns at typical and 0.064 to
-0.097 ns at fast, and all ``clk`` registers spread over 0.528 ns at the
-slow corner, so ``make clock-balance-1k`` fails both of its bounds (0.10
-and 0.40 ns). A chip that balances its clock to the top's own mean sees
-the partitions' registers that much earlier. Each 1024 x 32 SRAM's clock
-leads the registers that capture its read data by 0.639 and 0.629 ns at
-the slow corner, and its read path keeps 0.512 and 0.500 ns of setup
-slack (``make read-path``).
+The partitions' registers sit within 0.035 ns of the top's own mean
+at every corner, and all ``clk`` registers spread over 0.320 ns at the
+slow corner (``make clock-balance-1k``, bound 0.10 and 0.40 ns). Each
+1024 x 32 SRAM's clock leads the registers that capture its read data by
+0.760 and 0.821 ns at the slow corner, and its read path keeps 0.600 and 0.663 ns of
+setup slack (``make read-path``).
 
 Timing, area and power against release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From each level's sign-off and from flat timing of both products
-(release-21). Port slack is the worst of each interface in flat timing,
+(release-12; release 1.4's figures are release-10's, which release-12
+reproduced). Port slack is the worst of each interface in flat timing,
 setup at the slow corner and hold at the fast one. The power rows marked
 per access count each SRAM access once (``make macro-power`` on the same
 runs' sign-off results, runs/sram_power.rst).
@@ -720,30 +848,31 @@ Die area, top                   5,911,596 um2         5,594,621 um2 (-5.4%)
 Die area, partition             1,096,778 um2         1,019,811 um2 (-7.0%)
 SRAMs                           18 of 512 x 32        2 of 512 x 32,
                                                       8 of 1024 x 32
-Setup / hold, partition         +0.235 / +0.034 ns    +0.110 / +0.048 ns
-Setup / hold, top               +0.518 / +0.066 ns    +0.794 / +0.083 ns
-Setup / hold, flat              +0.518 / +0.066 ns    +0.500 / +0.068 ns
-MAC outputs, setup / hold       +1.114 / +0.215 ns    +0.694 / +0.340 ns
-``mac<k>_ready``, setup / hold  +1.214 / +0.224 ns    +1.111 / +0.216 ns
-Power, partition                4.97 mW               5.37 mW
-Power, top with partitions      53.90 mW              54.79 mW
-Power, partition, per access    8.93 mW               10.04 mW
-Power, top, per access          69.74 mW              73.52 mW
-Static IR drop, top             0.670%                0.595%
-Cell area, partition / top      257,902 / 212,597 um2 245,120 / 209,654 um2
+Setup / hold, partition         +0.251 / +0.073 ns    +0.177 / +0.047 ns
+Setup / hold, top               +1.070 / +0.069 ns    +0.029 / +0.086 ns
+Setup / hold, flat              +0.578 / +0.078 ns    +0.029 / +0.085 ns
+MAC outputs, setup / hold       +1.181 / +0.219 ns    +1.272 / +0.157 ns
+``mac<k>_ready``, setup / hold  +1.097 / +0.262 ns    +0.789 / +0.341 ns
+Power, partition                4.94 mW               5.45 mW
+Power, top with partitions      51.72 mW              55.20 mW
+Power, partition, per access    8.89 mW               10.12 mW
+Power, top, per access          67.56 mW              73.94 mW
+Static IR drop, top             0.675%                0.580%
+Cell area, partition / top      257,810 / 204,222 um2 243,839 / 206,723 um2
 =============================== ===================== =====================
 
-The derivative saves 0.32 mm2 of die for 0.9 mW by sign-off's figure.
-Each partition draws 0.40 mW more, because its two 1024 x 32 macros
-draw 1.63 mW against the four 512 x 32 macros' 0.76 mW, and the top's
-own cells draw 0.71 mW less. Counted once per access (``make
-macro-power``), the difference is 3.8 mW, 4.4 mW more in the partitions,
-whose two 1024 x 32 macros draw 6.22 mW against 4.55 mW for the four
-512 x 32. The derivative's MAC outputs keep +0.694 ns of setup slack
-against release 1.4's +1.114 ns. Of that difference 0.15 ns is the late
-clock that its partition gives the MAC output registers for their
-gate's enable (the design plan, section The 1K derivative). The ports
-keep their budgets, as the table shows.
+The derivative saves 0.32 mm2 of die for 3.5 mW by sign-off's figure.
+Of that power, 2.0 mW is in the partitions, whose two 1024 x 32 macros
+draw 1.63 mW against the four 512 x 32 macros' 0.76 mW, and 1.4 mW in
+the top's own cells and clock, whose strip is more crowded over the
+shorter partitions. Counted once per access (``make macro-power``), the
+difference is 6.4 mW, 4.9 mW of it in the partitions, whose two
+1024 x 32 macros draw 6.22 mW against 4.55 mW for the four 512 x 32. The
+derivative's worst setup path at the top leaves +0.029 ns, against
++1.070 ns in release 1.4: the top's repair after routing runs in a strip
+whose global routing reached 181% of the tracks at its tightest spot
+(runs/derivative_1_5.rst). The ports keep their budgets, as the table
+shows.
 
 Moving from one product to the other
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

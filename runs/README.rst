@@ -9,7 +9,9 @@ flow's own extraction unless the run is a sign-off run.
 Area is the standard-cell area after that stage, with the die in
 parentheses. A dash marks a figure the stage doesn't give, "open" a check
 that had not finished, and "pass" a slack that passed in a sign-off run
-whose report had not been written yet.
+whose report had not been written yet. The rows of release 1.6's
+metal-only change (eco-ch-1 to eco-ch-3, release-22 to release-24) are the changed
+levels (``rudp_channel_eco`` and so on) under their base level's name.
 
 ======================= =============== ========== ====== ====== ======= ======== ==== ===================
 Run                     Level           Stage      WNS ns TNS ns Hold ns Overflow DRC  Area um2 (die)
@@ -185,6 +187,17 @@ release-21 (849c8c0)    flat            sign-off   +0.518 0      +0.066  —    
 release-21 (849c8c0)    rudp_channel_1k sign-off   +0.110 0      +0.048  —        0    245,120 (1,019,811)
 release-21 (849c8c0)    rudp_sender_1k  sign-off   +0.794 0      +0.083  —        0    209,654 (5,594,621)
 release-21 (849c8c0)    flat 1k         sign-off   +0.500 0      +0.068  —        —    —
+eco-ch-1 (release 1.5)  rudp_channel    final      +0.307 0      +0.049  —        2    257,810 (1,096,778)
+eco-ch-2 (release 1.5)  rudp_channel    sign-off   +0.251 0      +0.073  —        open 257,810 (1,096,778)
+eco-ch-3 (release 1.5)  rudp_channel    sign-off   +0.251 0      +0.073  —        0    257,810 (1,096,778)
+release-22 (66ab41a)    rudp_channel    sign-off   +0.251 0      +0.073  —        0    257,810 (1,096,778)
+release-23 (8d633b5)    rudp_channel    final      +0.307 0      +0.049  —        0    257,810 (1,096,778)
+release-24 (ae04578)    rudp_channel    sign-off   +0.251 0      +0.073  —        0    257,810 (1,096,778)
+release-24 (ae04578)    rudp_sender     sign-off   +1.070 0      +0.069  —        0    204,222 (5,911,596)
+release-24 (ae04578)    flat            sign-off   +0.578 0      +0.078  —        —    —
+release-24 (ae04578)    rudp_channel_1k sign-off   +0.177 0      +0.047  —        0    243,839 (1,019,811)
+release-24 (ae04578)    rudp_sender_1k  sign-off   +0.029 0      +0.086  —        0    206,724 (5,594,621)
+release-24 (ae04578)    flat 1k         sign-off   +0.029 0      +0.085  —        —    —
 ======================= =============== ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -293,7 +306,11 @@ Records
   trials on the clock balance of release 1.4's top and on the derivative's
   FIFO placement, release-18, release-19, release-20, whose derivative
   passed sign-off at both levels and whose hand-off met a model gap, and
-  release-21, the run of release 1.6.
+  release-21, whose layouts passed sign-off and missed the clock balance;
+  then the mend in metal on release 1.5's levels, the edit's trials
+  (eco-ch-1 to eco-ch-3), release-22, stopped for a finding of the
+  change's review, release-23, whose partition's change failed the
+  routed-log check, and release-24, which signed off release 1.6.
 * ``sram_power.rst``: why the derivative drew more power than estimated,
   and both products' power with each SRAM access counted once
   (``make macro-power`` on release-12 and release-13).

@@ -1,4 +1,4 @@
-Release 1.6 (runs release-14 to release-21)
+Release 1.6 (runs release-14 to release-22)
 ===========================================
 
 Release 1.6 mends a fault of the channel's acknowledgment rule in both
@@ -9,10 +9,16 @@ new run that were never sent. Each channel now holds a flag that the core
 reset clears and a ``SESSION`` write sets, and the window applies an
 acknowledgment only with the flag set (the interface specification,
 sections Core reset alone and Acknowledgment rules). ``REVISION`` reads
-2. The partition's RTL changed, so every level of both products was laid
-out again. The top-level bench gained the case (tb/README.rst, run
-``resets``); without the flag it fails with ACK_DROPPED at 0 and only
-datagram 0 of six reaching the farm.
+2. The top-level bench gained the case (tb/README.rst, run ``resets``);
+without the flag it fails with ACK_DROPPED at 0 and only datagram 0 of
+six reaching the farm.
+
+The mend was first built into the RTL, and every level of both products
+was laid out again (runs release-14 to release-21). Those layouts passed
+sign-off but lost the clock balance between the levels and 2.2 mW of
+power at release 1.4's top against release 1.5. Release 1.6 is therefore
+the mend made in metal on release 1.5's routed levels (run release-22,
+the last section).
 
 Release-14
 ----------
@@ -507,3 +513,159 @@ derivative power, sign-off          55.62 mW         54.79 mW
 derivative top, placed cells        13,131           12,910
 release 1.4, all levels             release-18's     release-18's
 =================================== ================ ================
+
+The mend in metal (release-22)
+------------------------------
+
+Release-21's layouts missed the clock balance at both products and drew
+2.2 mW more at release 1.4's top than release 1.5, for causes that lie
+in the new placement of the tops and in the partitions' timing views
+(above), not in the mend. The mend is a flag and a gate per channel and
+two revision bits, which release 1.5's spare cells and revision cells
+can carry, so release 1.6 makes it in metal on release 1.5's routed
+levels of both products (the design plan, section The session mend in
+metal). Commit d84b2db makes release 1.5's RTL, reference model, bench
+and flow scripts the frozen sources again, and the change is
+``eco/rudp_1_6.patch`` with one edit script per module. Release 1.5's
+levels were built again from 521537d into their own folder for the
+trials below, and every later run on them took the same databases.
+
+The partition's edit finds the gate where ``ack_valid_q`` enters the
+session compare by query: in release 1.4's partition a ``sg13g2_nand4_1``
+that joins it to the compare of all eight bits, in the derivative's a
+``sg13g2_nand3_1`` that joins it to bits 0 to 4, whose output a
+``sg13g2_nor4_1`` joins to the other three. Three trials of the edit on
+release 1.4's partition:
+
+=================================================== ================================================
+Edit                                                Result
+=================================================== ================================================
+flop, OR and AND of the cluster nearest the join    the router's final check: a Metal2 short of the
+gate (135 um), every changed net routed from        new reset net ``net5135`` to a held via of
+nothing                                             ``net5134``, the net on its driver's input
+the same, nets of the base keeping their wiring     clean; sign-off's electrical check: 1.77 ns of
+less the branches to lost pins                      slew at the OR's input and at ``SESSION``'s
+                                                    gate, on the gate's enable (at most 1.0 ns)
+flop and OR in the cluster nearest ``SESSION``'s    clean; sign-off passes
+gate (137 um), its ``sg13g2_buf_4`` driving the
+flag to the AND in the cluster nearest the join
+(64 um)
+=================================================== ================================================
+
+The short lay where the router had placed the new reset net's pin access
+on its driver's output, under a via of the held input net. Routing only
+the new branch keeps the driver's access as the base has it. The enable
+of ``SESSION``'s gate comes from a ``sg13g2_o21ai_1``, which drove the
+far cluster's OR through a long wire; the flow's own extraction read no
+violation there, sign-off's did. The derivative's partition took the
+same edit in clusters 164 and 51 um from its two gates. A ``make -j2
+signoff`` on these databases then gave SIGNOFF PASS at all four changed
+levels, and every project check passed on them.
+
+Release-22 to release-24
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run release-22 built commit 66ab41a from a clean clone into an empty
+build folder with ``make -j2 signoff RUN_NAME=release-22
+SIGNOFF_RUN_JOBS=8 SIGNOFF_FLAGS=--record``. It was stopped after release
+1.4's changed partition passed sign-off, because a review of the change
+(doc/design_review.rst, row M1) showed that in test the flag is unknown:
+``test_mode`` holds the channel's reset off and no chain loads the flag,
+so the AND would have hidden the window's whole apply logic from the
+scan patterns. The AND now takes the flag or ``test_mode``, through the
+spare OR of its own cluster on the nearest net of ``test_mode``'s buffer
+tree, and each partition routes 12 nets (commit 8d633b5).
+
+Run release-23 built 8d633b5 the same way and stopped in the change of
+release 1.4's partition, whose routed-log check read::
+
+  [WARNING DRT-9801] Metal lies inside the spacing of a non-default rule at 2 places; the first is of net clknet_leaf_2_clk.
+
+The flag's buffered wire ran on Metal4 0.28 um from a stub of that clock
+leaf, whose rule asks 0.56 um. The routing session keeps a held clock
+wire's wider spacing by obstructions within 5 um of the changed nets'
+guides, and the router had taken that wire 7 um off its guide, past the
+obstructions. They now reach 15 um (commit ae04578), which gives 241
+obstructions in that partition where there were 75, and all four changed
+levels route clean.
+
+Run release-24 built commit ae04578 from a clean clone into an empty
+build folder with ``make -j2 signoff RUN_NAME=release-24
+SIGNOFF_RUN_JOBS=8 SIGNOFF_FLAGS=--record`` (8 threads a layout), in 43
+minutes, ending with exit 0. The base levels' final DEFs equal those
+built from 521537d for the trials, file for file, and the four changed
+levels passed::
+
+  SIGNOFF PASS rudp_channel_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS rudp_sender_eco: 31 passed; not applicable: rebuilt, faults, record
+  SIGNOFF PASS rudp_channel_1k_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS rudp_sender_1k_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The ``frozen`` check found 0 cells added, removed, moved or resized at
+every changed level, 12 nets rerouted in each partition and 4 in each
+top, and equivalence proved all 2,400 registers of release 1.4's changed
+partition (2,335 of the derivative's) against the patched RTL. The
+project's checks then passed on the changed levels of both products:
+flat timing in both modes at three corners, the clock balance, the pins,
+the read path of every SRAM, the scan shift through every chain (with
+the four flags counted apart), the four-state check, the TopMetal2
+spacing, the clock and ``scan_en`` slew, the clock gates, the spare-pin
+access, the placed-design check of each changed level and the
+acknowledgment latency (6 cycles at every channel of both products)::
+
+  corner    top mean  handed   shift  u_channel0  u_channel1  u_channel2  u_channel3  spread
+  fast         0.980   0.942  +0.038      -0.046      -0.023      -0.038      -0.010   0.142
+  slow         2.328   2.365  -0.037      -0.043      +0.000      -0.041      -0.028   0.296
+  typical      1.469   1.459  +0.010      -0.052      -0.025      -0.050      -0.026   0.193
+  clock balance: PASS
+
+and for the derivative::
+
+  fast         0.992         unbound      +0.009      -0.005      +0.036      +0.025   0.179
+  slow         2.307         unbound      +0.032      -0.007      +0.015      -0.026   0.320
+  typical      1.472         unbound      +0.010      -0.014      +0.030      +0.009   0.232
+  clock balance: PASS
+
+``make macro-power-eco`` gave 8.89, 67.56, 10.12 and 73.94 mW, release
+1.5's figures, over the power goals as before (signoff/pending), and
+``make handoff`` on the same build handed off both products from the
+changed levels, read every view back and wrote the manifest. Its model
+check no longer reports ``in_data[59]`` apart: release 1.5's top reads
+every port of its Liberty model within 0.011 ns of its netlist at the
+slow corner, but for the resets and ``scan_en`` that it always lists::
+
+  handoff sdc: func setup at slow: 286 ports compared, model minus netlist from -0.011 ns (ring_out_data[15]) to +0.009 ns (ring_in_data[9]), allowed 0.020 ns
+  gds library: PASS
+  handoff manifest: build/handoff/MANIFEST.rst, 32 files of rudp_sender and rudp_sender_1k
+
+The manifest names ae04578 with local changes, the figures that
+``--record`` had written to ``runs/signoff.csv``. ``make docs-update-eco
+RUN_NAME=release-24`` wrote the budgets' and the bus plan's tables, and
+the pictures are the changed levels' (``make pictures-eco``).
+
+
+=================================== ============= ============= =============
+Figure, release 1.4's product       release-13    release-21    release-24
+=================================== ============= ============= =============
+partition setup / hold (sign-off)   +0.251/+0.073 +0.235/+0.034 +0.251/+0.073
+top setup / hold (sign-off)         +1.070/+0.069 +0.518/+0.066 +1.070/+0.069
+partition power (sign-off)          4.9377 mW     4.97 mW       4.9387 mW
+top with partitions (sign-off)      51.716 mW     53.90 mW      51.720 mW
+power counted once per access       8.89/67.56    8.93/69.74    8.89/67.56
+top's own mean clk, slow/typ/fast   2.328/1.469/  2.384/1.512/  2.328/1.469/
+                                    0.980 ns      1.007 ns      0.980 ns
+spread of all clk registers, slow   0.296 ns      0.468 ns      0.296 ns
+top placed cells, cell area         12,415,       13,060,       12,415,
+                                    204,222 um2   212,597 um2   204,222 um2
+derivative partitions, slow         -0.026 to     -0.169 to     -0.026 to
+                                    +0.032 ns     -0.130 ns     +0.032 ns
+derivative spread, slow             0.320 ns      0.528 ns      0.320 ns
+=================================== ============= ============= =============
+
+The change costs each partition 1.0 uW at the workload, the flag's own
+cells, since the spare flop was clocked in the base. ``--record`` wrote
+the four changed levels' figures to ``runs/signoff.csv``; the base
+levels' rows there are release-13's, whose layouts the base levels
+equal. Not run: the base levels' own sign-off (``make signoff-base``),
+and ``make enable-mutants`` on the changed sources, whose RTL equals the
+RTL of run enable-mutants-4 (51 of 56 caught).
