@@ -198,6 +198,10 @@ release-24 (ae04578)    flat            sign-off   +0.578 0      +0.078  —    
 release-24 (ae04578)    rudp_channel_1k sign-off   +0.177 0      +0.047  —        0    243,839 (1,019,811)
 release-24 (ae04578)    rudp_sender_1k  sign-off   +0.029 0      +0.086  —        0    206,724 (5,594,621)
 release-24 (ae04578)    flat 1k         sign-off   +0.029 0      +0.085  —        —    —
+base-24 (5fa23e8)       rudp_channel    sign-off   +0.251 0      +0.073  —        0    257,810 (1,096,778)
+base-24 (5fa23e8)       rudp_sender     sign-off   +1.070 0      +0.069  —        0    204,222 (5,911,596)
+base-24 (5fa23e8)       rudp_channel_1k sign-off   +0.177 0      +0.047  —        0    243,839 (1,019,811)
+base-24 (5fa23e8)       rudp_sender_1k  sign-off   +0.029 0      +0.086  —        0    206,724 (5,594,621)
 ======================= =============== ========== ====== ====== ======= ======== ==== ===================
 
 Records
@@ -310,7 +314,8 @@ Records
   then the mend in metal on release 1.5's levels, the edit's trials
   (eco-ch-1 to eco-ch-3), release-22, stopped for a finding of the
   change's review, release-23, whose partition's change failed the
-  routed-log check, and release-24, which signed off release 1.6.
+  routed-log check, release-24, which signed off release 1.6, and base-24,
+  the sign-off of its base levels on the same build.
 * ``sram_power.rst``: why the derivative drew more power than estimated,
   and both products' power with each SRAM access counted once
   (``make macro-power`` on release-12 and release-13).

@@ -665,7 +665,15 @@ derivative spread, slow             0.320 ns      0.528 ns      0.320 ns
 The change costs each partition 1.0 uW at the workload, the flag's own
 cells, since the spare flop was clocked in the base. ``--record`` wrote
 the four changed levels' figures to ``runs/signoff.csv``; the base
-levels' rows there are release-13's, whose layouts the base levels
-equal. Not run: the base levels' own sign-off (``make signoff-base``),
-and ``make enable-mutants`` on the changed sources, whose RTL equals the
-RTL of run enable-mutants-4 (51 of 56 caught).
+levels' rows there are release-13's. ``make signoff-base`` on the same
+build, from a clone of 5fa23e8, whose changes since ae04578 are in
+documents and in those rows, then signed off the four base levels, and
+each passed sign-off's record check against release-13's figures::
+
+  SIGNOFF PASS rudp_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS rudp_sender: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS rudp_channel_1k: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS rudp_sender_1k: 31 passed; not applicable: frozen, rebuilt, faults
+
+Not run: ``make enable-mutants`` on the changed sources, whose RTL equals
+the RTL of run enable-mutants-4 (51 of 56 caught).

@@ -32,7 +32,9 @@ change on each and gave SIGNOFF PASS for the four changed levels,
 `rudp_sender_1k_eco`. Every project check of that run passed on them for
 both products, the clock balance among them (runs/release_1_6.rst).
 `make handoff` on the same build handed off both products from the
-changed levels and read every view back. Both products meet their power
+changed levels and read every view back, and `make signoff-base` on the
+same build signed off the four base levels, each with release-13's
+figures by sign-off's record check. Both products meet their power
 goals by sign-off's figure but not when each SRAM access is counted once
 (Open items, runs/sram_power.rst). Every figure below is from
 release-24 unless its row names another run.
@@ -155,7 +157,7 @@ meets those clauses.
 | 1.2.1 | 7761e10, metal-only change of 1.2 | release-5 | `make signoff` at 7761e10 to 23b3679, which builds 1.2 and then the change; `make handoff` there hands off 1.2.1 |
 | 1.3 | 8adab86 | release-8 | `make signoff` at 8adab86, `make handoff` (from 6bd1c55 on, the clock balance check fails it) |
 | 1.4 | 32af997 | release-10 | `make signoff` at 32af997 to 1c0e20d; `make handoff` at da16088 to 1c0e20d (run at 4addfd9) |
-| 1.5 | 521537d: release 1.4's design unchanged, and the 1K derivative | release-13 (release-12 at bcfef0e signed off the same figures, with the derivative's SRAM cells named as the 512 x 32's) | `make -j2 signoff` at 521537d to 1c0e20d, which builds and signs off all four levels; `make handoff` at b21f94d to 1c0e20d hands off both products; from ae04578 on, `make signoff` builds its levels as release 1.6's base, and `make signoff-base` would sign them off (not run there) |
+| 1.5 | 521537d: release 1.4's design unchanged, and the 1K derivative | release-13 (release-12 at bcfef0e signed off the same figures, with the derivative's SRAM cells named as the 512 x 32's) | `make -j2 signoff` at 521537d to 1c0e20d, which builds and signs off all four levels; `make handoff` at b21f94d to 1c0e20d hands off both products; from ae04578 on, `make signoff` builds its levels as release 1.6's base, and `make signoff-base` signs them off (on release-24's build at 5fa23e8, every level equal to release-13 by sign-off's record check) |
 | 1.6 | ae04578: the acknowledgment rule after a core reset and `REVISION` 2, in metal on release 1.5's routed levels of both products | release-24 | `make -j2 signoff` at ae04578 or later, which builds release 1.5's four levels and the changed levels and signs off the changed ones; `make handoff` there hands off both products |
 
 Releases 1.2 and 1.2.1 are rebuilt together from any commit between
@@ -238,9 +240,6 @@ Release 1.6's change, in both products:
   which no run tells apart. None has a test yet. The flag drew no
   mutant; three hand-made faults of it fail the `resets` run
   (tb/README.rst, on the changed sources).
-- The base's own sign-off configurations (`make signoff-base`) were not
-  run on release-24's base levels; the changed levels' `[frozen]` check
-  holds them to those levels.
 
 The 1K derivative:
 
