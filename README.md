@@ -15,29 +15,28 @@ smaller (`rudp_sender_1k`, 10 SRAMs in all).
 
 ![Top level, routed: four partitions in a row along the south edge, the top's strip above them](runs/rudp_sender.png)
 
-**Release 1.6, signed off.** Release 1.6 mends the acknowledgment
-rule after a core reset in both products: until software writes
-`SESSION`, a channel drops every acknowledgment and counts it in
-ACK_DROPPED, where it used to apply acknowledgments of session 0, the
-register's reset value (doc/interface.rst, sections Core reset alone and
-Revisions). `REVISION` reads 2. The mend is made in metal on release
-1.5's routed levels: each channel takes a spare flop, two ORs, an AND
-and a buffer, each top moves two revision bits, and every cell, pin, clock tree and
-supply strap stays where release 1.5 has it (doc/plan.rst, section The
-session mend in metal; eco/README.rst). One `make -j2 signoff` of commit
-ae04578 from a clean clone and an empty build folder (run
-release-24, 43 min) built release 1.5's four levels, made the
-change on each and gave SIGNOFF PASS for the four changed levels,
-`rudp_channel_eco`, `rudp_sender_eco`, `rudp_channel_1k_eco` and
-`rudp_sender_1k_eco`. Every project check of that run passed on them for
-both products, the clock balance among them (runs/release_1_6.rst).
-`make handoff` on the same build handed off both products from the
-changed levels and read every view back, and `make signoff-base` on the
-same build signed off the four base levels, each with release-13's
-figures by sign-off's record check. Both products meet their power
-goals by sign-off's figure but not when each SRAM access is counted once
-(Open items, runs/sram_power.rst). Every figure below is from
-release-24 unless its row names another run.
+**Release 1.6, signed off.** Release 1.6 mends the acknowledgment rule
+after a core reset in both products: until software writes `SESSION`, a
+channel drops every acknowledgment and counts it in ACK_DROPPED, where it
+used to apply acknowledgments of session 0, the register's reset value
+(doc/interface.rst, sections Core reset alone and Revisions). `REVISION`
+reads 2. The mend is made in metal on release 1.5's routed levels. Each
+channel takes a spare flop, two ORs, an AND and a buffer, each top moves
+two revision bits, and every cell, pin, clock tree and supply strap
+stays where release 1.5 has it (doc/plan.rst, section The session mend
+in metal; eco/README.rst). One `make -j2 signoff` of commit ae04578 from
+a clean clone and an empty build folder (run release-24, 43 min) built
+release 1.5's four levels, made the change on each and gave SIGNOFF PASS
+for the four changed levels, `rudp_channel_eco`, `rudp_sender_eco`,
+`rudp_channel_1k_eco` and `rudp_sender_1k_eco`. Every project check of
+that run passed on them for both products, the clock balance among them
+(runs/release_1_6.rst). `make handoff` on the same build handed off both
+products from the changed levels and read every view back, and `make
+signoff-base` on the same build signed off the four base levels, each
+with release-13's figures by sign-off's record check. Both products meet
+their power goals by sign-off's figure but not when each SRAM access is
+counted once (Open items, runs/sram_power.rst). Every figure below is
+from release-24 unless its row names another run.
 
 **Release 1.5, signed off.** One `make -j2 signoff` of commit 521537d
 (run release-13, 51 min) built and signed off release 1.4's two levels
