@@ -169,12 +169,6 @@ locked limits have since gained the data transition limit and the power
 goals, which release 1.2 was not built to; the rest was not run again
 here.
 
-Release 1.6 was first built as new layouts of every level, with the mend
-in the RTL, at 849c8c0 (run release-21). Those layouts passed sign-off
-but missed the clock balance between the levels at both products and
-drew 2.2 mW more at release 1.4's top than release 1.5, so they were not
-released (runs/release_1_6.rst); that commit still rebuilds them.
-
 Release 1.0 is rebuilt from its own commit with the same `make signoff`.
 Its `signoff/rudp_sender.limits.toml` holds the earlier goal of
 6,679,000 um2, which its outline of 6,678,815 um2 meets. That file is
